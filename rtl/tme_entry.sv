@@ -63,4 +63,297 @@ module tme_entry
   output logic [CSR_DATA_W-1:0]   reg_rdata
 );
 
+  localparam int REISSUE_W = RES_STATUS_LSB - RES_REISSUE_LSB;
+
+  logic rst;
+  logic test_enable;
+
+  assign rst         = !rst_match_n;
+  assign test_enable = scan_en || test_mode;
+
+  // ---------------------------------------------------------------- scan
+  // Chains are stitched in the layout. The low post bits and byte address
+  // bits carry nothing.
+  // verilator lint_off UNUSEDSIGNAL
+  logic unused_inputs;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign unused_inputs = ^{scan_in, post_data[POST_ANY_TAG-1:0], reg_addr[1:0]};
+  assign scan_out      = '0;
+
+  // ---------------------------------------------------------------- registers
+  logic [BUCKET_W-1:0][31:0] src_key;
+  logic [BUCKET_W-1:0][31:0] tag_key;
+  logic [BUCKET_W-1:0][15:0] ctx_key;
+  logic                      enable;
+  logic                      engine_empty;
+  logic                      init_busy;
+  logic                      hdr_accepted;
+  logic                      post_accepted;
+  logic                      match_event;
+  logic                      no_match_event;
+  logic                      alias_event;
+  logic [PTR_W-1:0]          ring_head;
+  logic [SLOT_W-1:0]         ring_tail;
+  logic [PTR_W-1:0]          ring_used;
+  logic [PTR_W-1:0]          free_slots;
+  logic                      ring_empty;
+
+  tme_entry_regs u_regs (
+    .clk            (clk_match),
+    .rst            (rst),
+    .test_enable    (test_enable),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr[CSR_ADDR_W-1:2]),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .src_key        (src_key),
+    .tag_key        (tag_key),
+    .ctx_key        (ctx_key),
+    .enable         (enable),
+    .empty          (engine_empty),
+    .init_busy      (init_busy),
+    .ring_full      (free_slots == '0),
+    .occupancy      (ring_used),
+    .hdr_accepted   (hdr_accepted),
+    .post_accepted  (post_accepted),
+    .match_event    (match_event),
+    .no_match_event (no_match_event),
+    .alias_event    (alias_event)
+  );
+
+  // ---------------------------------------------------------------- ingress
+  logic                hdr_head_valid;
+  logic [BUCKET_W-1:0] hdr_head_bucket_src;
+  logic [BUCKET_W-1:0] hdr_head_bucket_tag;
+  logic [BUCKET_W-1:0] hdr_head_bucket_ctx;
+  logic [HDR_W-1:0]    hdr_head_data;
+  logic                hdr_pop;
+  logic                post_head_first;
+  logic [BUCKET_W-1:0] post_head_bucket_src;
+  logic [BUCKET_W-1:0] post_head_bucket_tag;
+  logic [BUCKET_W-1:0] post_head_bucket_ctx;
+  logic [POST_W-1:POST_ANY_TAG] post_head_data;
+  logic                post_pop;
+  logic                ingress_idle;
+
+  tme_entry_ingress u_ingress (
+    .clk                  (clk_match),
+    .rst                  (rst),
+    .test_enable          (test_enable),
+    .hdr_valid            (hdr_valid),
+    .hdr_ready            (hdr_ready),
+    .hdr_data             (hdr_data),
+    .post_valid           (post_valid),
+    .post_ready           (post_ready),
+    .post_data            (post_data[POST_W-1:POST_ANY_TAG]),
+    .src_key              (src_key),
+    .tag_key              (tag_key),
+    .ctx_key              (ctx_key),
+    .enable               (enable),
+    .tables_ready         (tables_ready),
+    .free_slots           (free_slots),
+    .post_issued          (cmd_valid && cmd_post),
+    .hdr_head_valid       (hdr_head_valid),
+    .hdr_head_bucket_src  (hdr_head_bucket_src),
+    .hdr_head_bucket_tag  (hdr_head_bucket_tag),
+    .hdr_head_bucket_ctx  (hdr_head_bucket_ctx),
+    .hdr_head_data        (hdr_head_data),
+    .hdr_pop              (hdr_pop),
+    .post_head_first      (post_head_first),
+    .post_head_bucket_src (post_head_bucket_src),
+    .post_head_bucket_tag (post_head_bucket_tag),
+    .post_head_bucket_ctx (post_head_bucket_ctx),
+    .post_head_data       (post_head_data),
+    .post_pop             (post_pop),
+    .hdr_accepted         (hdr_accepted),
+    .post_accepted        (post_accepted),
+    .idle                 (ingress_idle),
+    .init_busy            (init_busy)
+  );
+
+  // ---------------------------------------------------------------- replay buffer
+  logic                 reissue_pending;
+  logic [BUCKET_W-1:0]  reissue_bucket_src;
+  logic [BUCKET_W-1:0]  reissue_bucket_tag;
+  logic [BUCKET_W-1:0]  reissue_bucket_ctx;
+  logic [SLOT_W-1:0]    reissue_head;
+  logic [PTR_W-1:0]     reissue_start_age;
+  logic [PTR_W-1:0]     reissue_limit_age;
+  logic [SLOT_W-1:0]    reissue_start_slot;
+  logic                 reissue_take;
+  logic                 replay_empty;
+  logic                 replay_full;
+  logic [PTR_W-1:0]     oldest_head;
+  logic [HDR_W-1:0]     oldest_header;
+  logic [REISSUE_W-1:0] oldest_reissues;
+  logic                 resolve;
+  logic                 alias_found;
+  logic [PTR_W-1:0]     alias_start_age;
+  logic [SLOT_W-1:0]    alias_start_slot;
+
+  tme_entry_replay #(
+    .REISSUE_W (REISSUE_W)
+  ) u_replay (
+    .clk                (clk_match),
+    .rst                (rst),
+    .test_enable        (test_enable),
+    .append             (hdr_pop),
+    .append_bucket_src  (hdr_head_bucket_src),
+    .append_bucket_tag  (hdr_head_bucket_tag),
+    .append_bucket_ctx  (hdr_head_bucket_ctx),
+    .append_head        (ring_head),
+    .append_limit_age   (ring_used),
+    .append_header      (hdr_head_data),
+    .resolve            (resolve),
+    .alias_found        (alias_found),
+    .alias_start_age    (alias_start_age),
+    .alias_start_slot   (alias_start_slot),
+    .empty              (replay_empty),
+    .full               (replay_full),
+    .oldest_head        (oldest_head),
+    .oldest_header      (oldest_header),
+    .oldest_reissues    (oldest_reissues),
+    .reissue_take       (reissue_take),
+    .reissue_pending    (reissue_pending),
+    .reissue_bucket_src (reissue_bucket_src),
+    .reissue_bucket_tag (reissue_bucket_tag),
+    .reissue_bucket_ctx (reissue_bucket_ctx),
+    .reissue_head       (reissue_head),
+    .reissue_start_age  (reissue_start_age),
+    .reissue_limit_age  (reissue_limit_age),
+    .reissue_start_slot (reissue_start_slot)
+  );
+
+  // ---------------------------------------------------------------- issue
+  logic credits_full;
+
+  tme_entry_issue u_issue (
+    .clk                  (clk_match),
+    .rst                  (rst),
+    .test_enable          (test_enable),
+    .hdr_head_valid       (hdr_head_valid),
+    .hdr_head_bucket_src  (hdr_head_bucket_src),
+    .hdr_head_bucket_tag  (hdr_head_bucket_tag),
+    .hdr_head_bucket_ctx  (hdr_head_bucket_ctx),
+    .hdr_pop              (hdr_pop),
+    .post_head_first      (post_head_first),
+    .post_head_bucket_src (post_head_bucket_src),
+    .post_head_bucket_tag (post_head_bucket_tag),
+    .post_head_bucket_ctx (post_head_bucket_ctx),
+    .post_head_any_src    (post_head_data[POST_ANY_SRC]),
+    .post_head_any_tag    (post_head_data[POST_ANY_TAG]),
+    .post_pop             (post_pop),
+    .reissue_pending      (reissue_pending),
+    .reissue_bucket_src   (reissue_bucket_src),
+    .reissue_bucket_tag   (reissue_bucket_tag),
+    .reissue_bucket_ctx   (reissue_bucket_ctx),
+    .reissue_head         (reissue_head),
+    .reissue_start_age    (reissue_start_age),
+    .reissue_limit_age    (reissue_limit_age),
+    .reissue_start_slot   (reissue_start_slot),
+    .replay_full          (replay_full),
+    .reissue_take         (reissue_take),
+    .ring_head            (ring_head[SLOT_W-1:0]),
+    .ring_tail            (ring_tail),
+    .ring_used            (ring_used),
+    .epoch                (epoch),
+    .result_credit        (result_credit),
+    .credits_full         (credits_full),
+    .cmd_valid            (cmd_valid),
+    .cmd_post             (cmd_post),
+    .cmd_id               (cmd_id),
+    .cmd_bucket_src       (cmd_bucket_src),
+    .cmd_bucket_tag       (cmd_bucket_tag),
+    .cmd_bucket_ctx       (cmd_bucket_ctx),
+    .cmd_slot             (cmd_slot),
+    .cmd_any_src          (cmd_any_src),
+    .cmd_any_tag          (cmd_any_tag),
+    .cmd_head             (cmd_head),
+    .cmd_start_age        (cmd_start_age),
+    .cmd_limit_age        (cmd_limit_age),
+    .cmd_epoch            (cmd_epoch)
+  );
+
+  // ---------------------------------------------------------------- ring
+  logic              release_valid;
+  logic [SLOT_W-1:0] release_slot;
+
+  tme_entry_ring u_ring (
+    .clk           (clk_match),
+    .rst           (rst),
+    .test_enable   (test_enable),
+    .allocate      (post_pop),
+    .release_valid (release_valid),
+    .release_slot  (release_slot),
+    .base_valid    (!replay_empty),
+    .base_head     (oldest_head),
+    .head          (ring_head),
+    .tail_slot     (ring_tail),
+    .used          (ring_used),
+    .free_slots    (free_slots),
+    .empty         (ring_empty)
+  );
+
+  // ---------------------------------------------------------------- entry store
+  logic [SLOT_W-1:0]   read_slot;
+  logic [ROW_BITS-1:0] read_word;
+
+  tme_entry_store u_store (
+    .clk         (clk_match),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .write_load  (post_pop),
+    .write_slot  (ring_tail),
+    .write_word  (post_head_data),
+    .win_valid   (win_valid),
+    .win_found   (win_found),
+    .win_slot    (win_slot),
+    .read_slot   (read_slot),
+    .read_word   (read_word)
+  );
+
+  // ---------------------------------------------------------------- verify
+  logic verify_busy;
+
+  tme_entry_verify #(
+    .REISSUE_W (REISSUE_W)
+  ) u_verify (
+    .clk              (clk_match),
+    .rst              (rst),
+    .test_enable      (test_enable),
+    .cmd_valid        (cmd_valid),
+    .cmd_post         (cmd_post),
+    .cmd_epoch        (cmd_epoch),
+    .win_valid        (win_valid),
+    .win_found        (win_found),
+    .win_slot         (win_slot),
+    .read_slot        (read_slot),
+    .read_word        (read_word),
+    .oldest_header    (oldest_header),
+    .oldest_head      (oldest_head[SLOT_W-1:0]),
+    .oldest_reissues  (oldest_reissues),
+    .resolve          (resolve),
+    .alias_found      (alias_found),
+    .alias_start_age  (alias_start_age),
+    .alias_start_slot (alias_start_slot),
+    .commit_valid     (commit_valid),
+    .commit_slot      (commit_slot),
+    .epoch            (epoch),
+    .result_valid     (result_valid),
+    .result_data      (result_data),
+    .release_valid    (release_valid),
+    .release_slot     (release_slot),
+    .match_event      (match_event),
+    .no_match_event   (no_match_event),
+    .alias_event      (alias_event),
+    .busy             (verify_busy)
+  );
+
+  // ---------------------------------------------------------------- empty
+  // Results still queued at the east edge count as in flight.
+  assign engine_empty = ring_empty && ingress_idle && replay_empty && !verify_busy && credits_full;
+
 endmodule

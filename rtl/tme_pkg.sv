@@ -26,7 +26,7 @@ package tme_pkg;
   // ---------------------------------------------------------------- pipeline
   localparam int EPOCH_W         = 3;
   localparam int ID_W            = 2;
-  localparam int REPLAY_DEPTH    = 8;
+  localparam int REPLAY_DEPTH    = 4;
   localparam int RESULT_CREDITS  = 8;
 
   // ---------------------------------------------------------------- ports

@@ -1,0 +1,153 @@
+// ============================================================================
+// tme_entry_ring.sv
+// Ring pointers and slot allocation bitmap
+// ============================================================================
+
+module tme_entry_ring
+  import tme_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               test_enable,
+
+  // allocation at post issue
+  input  logic               allocate,
+
+  // release in the commit's table write cycle
+  input  logic               release_valid,
+  input  logic [SLOT_W-1:0]  release_slot,
+
+  // head snapshot of the oldest header in flight
+  input  logic               base_valid,
+  input  logic [PTR_W-1:0]   base_head,
+
+  output logic [PTR_W-1:0]   head,
+  output logic [SLOT_W-1:0]  tail_slot,
+  output logic [PTR_W-1:0]   used,
+  output logic [PTR_W-1:0]   free_slots,
+  output logic               empty
+);
+
+  localparam int GROUP   = 16;
+  localparam int GROUP_W = $clog2(GROUP);
+  localparam int GROUPS  = CAPACITY / GROUP;
+
+  // ---------------------------------------------------------------- pointer arithmetic
+  function automatic logic [PTR_W-1:0] ring_next(input logic [PTR_W-1:0] pointer);
+    logic [PTR_W-1:0] result;
+    if (pointer[SLOT_W-1:0] == SLOT_W'(CAPACITY - 1)) begin
+      result = {!pointer[SLOT_W], SLOT_W'(0)};
+    end else begin
+      result = pointer + PTR_W'(1);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [PTR_W-1:0] ring_distance(input logic [PTR_W-1:0] later,
+                                                     input logic [PTR_W-1:0] earlier);
+    logic [PTR_W-1:0] span;
+    span = {1'b0, later[SLOT_W-1:0]} - {1'b0, earlier[SLOT_W-1:0]};
+    if (later[SLOT_W] != earlier[SLOT_W]) begin
+      span = span + PTR_W'(CAPACITY);
+    end
+    return span;
+  endfunction
+
+  // ---------------------------------------------------------------- allocation bitmap
+  // A slot is marked in its post's issue cycle, on the same edge as the tail
+  // moves, so that the head can never take a newly allocated slot for a
+  // released one.
+  logic [PTR_W-1:0]    tail;
+  logic [CAPACITY-1:0] allocated;
+  logic [CAPACITY-1:0] set_mask;
+  logic [CAPACITY-1:0] clear_mask;
+
+  always_comb begin
+    for (int s = 0; s < CAPACITY; s++) begin
+      set_mask[s]   = allocate && tail[SLOT_W-1:0] == SLOT_W'(s);
+      clear_mask[s] = release_valid && release_slot == SLOT_W'(s);
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic             group_clk;
+    logic             group_write;
+    logic [GROUP-1:0] group_bits;
+
+    assign group_write = (allocate && tail[SLOT_W-1:GROUP_W] == (SLOT_W - GROUP_W)'(g))
+                      || (release_valid && release_slot[SLOT_W-1:GROUP_W] == (SLOT_W - GROUP_W)'(g));
+
+    tme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_write || rst),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst) begin
+        group_bits <= '0;
+      end else begin
+        group_bits <= (group_bits | set_mask[g*GROUP +: GROUP]) & ~clear_mask[g*GROUP +: GROUP];
+      end
+    end
+
+    assign allocated[g*GROUP +: GROUP] = group_bits;
+  end
+
+  // ---------------------------------------------------------------- head and tail
+  // The head steps over one released slot per cycle and stops at the tail.
+  logic advance;
+
+  assign empty   = head == tail;
+  assign advance = !empty && !allocated[head[SLOT_W-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (advance) begin
+        head <= ring_next(head);
+      end
+      if (allocate) begin
+        tail <= ring_next(tail);
+      end
+    end
+  end
+
+  assign used      = ring_distance(tail, head);
+  assign tail_slot = tail[SLOT_W-1:0];
+
+  // ---------------------------------------------------------------- free slots
+  // Posts may not pass the head snapshot of the oldest header in flight, so the
+  // free count is taken from that snapshot rather than from the head.
+  logic [PTR_W-1:0] base;
+  logic [PTR_W-1:0] base_used;
+
+  assign base      = base_valid ? base_head : head;
+  assign base_used = ring_distance(tail, base);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_slots <= PTR_W'(CAPACITY);
+    end else begin
+      free_slots <= PTR_W'(CAPACITY) - base_used;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  assert property (@(posedge clk) disable iff (rst) used <= PTR_W'(CAPACITY))
+    else $error("head passed the tail");
+  assert property (@(posedge clk) disable iff (rst) base_used <= PTR_W'(CAPACITY))
+    else $error("tail passed the oldest head snapshot");
+  assert property (@(posedge clk) disable iff (rst) allocate |-> base_used < PTR_W'(CAPACITY))
+    else $error("post issued without a free slot");
+  assert property (@(posedge clk) disable iff (rst) allocate |-> !allocated[tail[SLOT_W-1:0]])
+    else $error("allocated slot still in use");
+  assert property (@(posedge clk) disable iff (rst) release_valid |-> allocated[release_slot])
+    else $error("released slot not allocated");
+`endif
+
+endmodule
