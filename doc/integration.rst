@@ -1,0 +1,144 @@
+.. ============================================================================
+.. integration.rst
+.. Notes for placing the engine in the chip
+.. ============================================================================
+
+===============================
+vaporetto-tme Integration Notes
+===============================
+
+
+1 Block
+=======
+
+vaporetto-tme is the tag-matching engine of the NIC, delivered as one hard block of
+about 400 x 266 um in the ASAP7 kit, with its own partitions hardened inside it. It
+also carries the NIC's 1,088-bit receive data bus from its north edge to its south
+edge. The ports, handshakes and registers are specified in the Interface document,
+and the design, floorplan and budgets in the Specification.
+
+The RTL is not frozen, and no view has been built yet. The outline and every figure
+below that rests on it are estimates until the first synthesis.
+
+
+2 Pins and Edges
+================
+
+Every interface sits on one edge, as listed below. Positions are measured from the
+block's south-west corner and are estimates until the pin placement is run.
+
+==============================  =====  =================================================
+Ports                           Edge   Position
+==============================  =====  =================================================
+hdr\_ and post\_                west   along the entry partition, y from 12.5 to 253.5 um
+res\_                           east   in the east column, near the horizontal channel
+rxd_in                          north  at the lane's x, from 66 to 214 um and 226 to 374 um
+clk_pass, rst_pass_n            north  east of x = 374 um
+rxd_out                         south  at the same x as rxd_in
+clk_match                       south  between the slice columns, x about 220 um
+csr\_, clk_csr, rst_match_n,    south  west of the lanes, x below 66 um
+rst_csr_n, scan and test ports
+==============================  =====  =================================================
+
+The neighbours of the block should place their ends of the receive data bus at the
+same x as the block's pins, in ascending bit order from west to east, so that the
+bus needs no jog at either edge. The header and post sources connect at the west edge
+and the result receiver at the east edge. The post budget is the tightest at the
+pins, so the host command unit's last register should sit as close to the west edge
+as the chip floorplan allows.
+
+
+3 Clocks
+========
+
+The block has three clocks, clk_match, clk_pass and clk_csr, with periods given in
+the Specification, section 7.1. They are mutually
+asynchronous, and the block requires no phase relation between them. clk_pass must be
+the clock of the receive data path that drives rxd_in and takes rxd_out. clk_match
+must be the clock of the header, post and result interfaces, and clk_csr that of the
+register host.
+
+The port budgets of the Specification, section 9.2, count from the mean clock arrival
+at the block's port registers. The chip's clock tree must deliver each clock to the
+block's clock pin with a latency that leaves those budgets intact. In the scan shift
+mode every clock runs at 10.0 ns, and scan_en and test_mode must be driven low in the
+functional mode.
+
+
+4 Resets
+========
+
+The three resets are active low and may be asserted at any time, in any order. Each is
+synchronized inside the block, and every flop behind it has a synchronous reset, so its
+clock must run while the reset is asserted. Each reset must be held for at least its
+minimum length (Specification, section 7.3). A reset of one domain leaves the others
+running, and its effects at the pins are given in the Interface document, section 7.
+
+After rst_match_n ends, the block clears its tables before it accepts a header or a
+post (Interface, section 7.1). CTRL.enable is 1 after the reset, so
+the hash keys can only be changed after software has written it to 0.
+
+
+5 Pass-Through
+==============
+
+The receive data bus runs through the block on 1,088 M7 lanes over the two slice
+columns, with station 1 in the north strip and station 2 in the south strip. rxd_out is
+rxd_in delayed by exactly two clk_pass cycles. The lanes are grouped in bundles at the
+M7 pitch of 0.064 um, and the gaps between bundles hold the block's power via stacks.
+The chip must not route over the block on M7 or below. The bus's input and output
+budgets are given in the Specification, section 9.2.
+
+
+6 Power
+=======
+
+The block has one supply, VDD, and one ground, VSS. It is fed from bump sites on M9,
+with a mesh of horizontal M8 straps and vertical M9 straps. M8 and M9 above the block
+belong to the block's grid. The chip's bumps must land on the block's M9 bump sites, or
+the chip's M9 grid must join the block's M9 straps.
+
+The static IR-drop limit of 3% per rail is used up inside the block (1% in the
+partitions, 2% at the top level), measured from the bump sites. Any drop in the chip's
+own grid ahead of the bumps is outside this budget. The block's power is measured from
+the workload's activity, with each SRAM taken as 1.5 mW at full access on top of its
+Liberty power. No power figure has been measured yet.
+
+
+7 Hand-Off Views
+================
+
+make builds the hand-off views from a clean checkout into the build folder, for each
+partition and for the top. The views are listed below. None of them exists yet.
+
+=======  ==========================================================  =============
+View     Content                                                     Status
+=======  ==========================================================  =============
+GDS      final layout of each level                                  not built yet
+LEF      abstract of each level, with pins and obstructions          not built yet
+Liberty  timing model of each level, one file per corner (SS, FF)    not built yet
+netlist  Verilog netlist of each level, with scan stitched           not built yet
+SPEF     extracted parasitics of each level, one file per corner     not built yet
+SDC      constraints of the top level for each mode (func, shift)    not built yet
+=======  ==========================================================  =============
+
+The pin assignment and the partition port budgets are part of the hand-off, in the
+Specification, section 8, and the Partition Port Budgets document. Built views are
+never committed. A Liberty view that rests on the typical-only SRAM model is an
+estimate.
+
+
+8 Known Limits
+==============
+
+The block has the following known limits:
+
+* While one receive stays posted, no post is accepted once the tail of the ring has
+  come round to its slot, even if other slots are free. Posts then wait until that
+  receive is matched. This case is open (Design Review, case 10).
+* A header that meets a hash alias is reissued, which adds latency for each reissue
+  and takes issue slots from new requests. The latency bound of 17
+  cycles and the rate of one request every two cycles hold for requests resolved in one
+  pass (Specification, section 10).
+* The SRAM Liberty is typical only, so SRAM timing figures are estimates.
+* The block is not signed off. Nothing has been synthesized, simulated or placed yet.

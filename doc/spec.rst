@@ -1,0 +1,895 @@
+.. ============================================================================
+.. spec.rst
+.. Specification, floorplan and clocking of the engine
+.. ============================================================================
+
+===========================
+vaporetto-tme Specification
+===========================
+
+
+1 Design
+========
+
+vaporetto-tme is the MPI tag-matching engine of an HPC NIC. Each NIC has one.
+The host posts receives, each with a source rank, a tag, a communicator context
+and a receive handle. For every message header that arrives from the network,
+the engine finds the oldest posted receive that the header matches and returns
+that receive's handle, so that the NIC can place the payload without help from
+host software.
+
+Headers arrive from the NIC's packet path and posts from the host command unit,
+both at the west edge. Results leave at the east edge. The die also carries the
+NIC's 1,088-bit receive data bus from the north edge to the south edge through
+two pipeline stations, and a register port on the south edge.
+
+The engine is built in the ASAP7 kit. Its match clock runs at 900 MHz, it takes
+one header or post every two cycles (450 million requests per second), and it
+holds up to 1,024 posted receives.
+
+The design has one top level and two partition types, shown in the table below.
+The four slice instances are one hardened block, closed once against one set of
+constraints. Partitions are instantiated without parameter overrides.
+
+=========  ==========  ====================  =================================================  ================  =========
+Level      Module      Instances             Contents                                           Cells (estimate)  SRAMs
+=========  ==========  ====================  =================================================  ================  =========
+top        tme_top     1                     merge, command and result stations, east result     9,000             0
+                                             queue, register port, reset synchronizers,
+                                             pass-through stations
+partition  tme_slice   u_slice0 to u_slice3  bucket tables, valid and wildcard bitmaps, row      19,000 each       6 each
+                                             hold, find
+partition  tme_entry   u_entry               ingress queues, hash, issue, ring, allocation      18,000            4
+                                             bitmap, replay buffer, entry store, verify,
+                                             result queue, registers and counters
+total                                                                                           103,000           28
+=========  ==========  ====================  =================================================  ================  =========
+
+The RTL is not frozen. Nothing has been synthesized, simulated or placed yet.
+Every cell count, area, utilization and power figure in this document is an
+estimate until the first synthesis, and the measured figures go into sections
+12 and 13. The outline is fixed at RTL freeze.
+
+
+2 Function
+==========
+
+2.1 Posts and headers
+---------------------
+
+A post becomes a posted receive. It carries a context, a source rank, a tag, a
+receive handle and two wildcard flags (any_src, any_tag). A header carries a
+context, a source rank, a tag and a message identifier. The field layouts are
+given in the Interface document, section 4.
+
+A header matches a posted receive when the contexts are equal, the source ranks
+are equal or the receive has any_src set, and the tags are equal or the receive
+has any_tag set. Of all the receives that it matches, the header takes the oldest,
+which is the one accepted first. Its result then carries that receive's handle and
+slot with status match, and the receive is removed. When no receive matches, the
+result has status no match and the posted receives are unchanged. Every accepted
+header gets exactly one result.
+
+2.2 Ordering
+------------
+
+Requests take effect in the order in which they are accepted at the pins. A post
+and a header accepted in the same cycle take effect post first, so that header
+can match that post. Results leave in the order in which their headers were
+accepted.
+
+Inside the engine, requests are issued to the match pipeline in acceptance order,
+and the issue order is the matching order. A hash alias reissues headers without
+changing this order (section 5.5).
+
+2.3 Capacity
+------------
+
+Posted receives occupy slots of a ring. The capacity is 4 x SLOTS_PER_SLICE, which
+is 1,024 at the planned SLOTS_PER_SLICE of 256. The n-th post accepted since the
+last match reset (n = 0, 1, 2 and so on) takes slot n mod 1,024. Slot s belongs to
+slice s mod 4, where it has the local index s div 4.
+
+The ring runs from the head, the oldest slot still allocated, to the tail, the next
+slot to be allocated. A slot that is freed in the middle of the ring is reused only
+after the head has passed it. While a receive stays posted in slot s, no post is
+accepted once the tail has come round to s again, even if other slots are free.
+This limit is known and open (Design Review, case 10). Headers are never held by a
+full ring, because only matches can free it.
+
+SLOTS_PER_SLICE is a constant of the package. The design allows 128, 256 or
+384. It is set after the first synthesis to the value whose cell and SRAM count
+comes nearest the stated size. The capacity follows the constant, and the rate does
+not change. A slice holds SLOTS_PER_SLICE/128 SRAMs per table.
+
+2.4 Hash
+--------
+
+Each key field is reduced to an 8-bit bucket index by an H3 hash with programmable
+keys. Bit b of the bucket (b = 0 to 7) is the parity of the field ANDed with key
+word b of that field. The source and tag keys are 32-bit words and the context keys
+16-bit words. The default keys make each bucket the XOR of the field's bytes. Keys
+and their reset values are listed in the Interface document, section 5. A key write
+takes effect only while the engine is disabled and empty.
+
+2.5 Hash alias and reissue
+--------------------------
+
+The slices find candidates from bucket bits alone. A receive whose three buckets
+equal the header's, with a wildcarded field counting as equal, but whose keys do
+not match the header is a hash alias. When the oldest candidate is an alias, the
+header is reissued with its search resuming just after the aliased slot.
+
+The result is therefore always the one defined in section 2.1, and an alias costs
+only time. A header is reissued once for every alias that is older than its match,
+or once for every alias when nothing matches. Only receives posted before the header
+count. The count is returned in the result's reissues field, saturating at 15, and
+added to the REISSUES register. Headers that are replayed only because an older header aliased
+(section 5.5) do not count. The cost of a reissue is given in section 10.3.
+
+
+3 Partitions
+============
+
+3.1 Slice (tme_slice)
+---------------------
+
+Slice k owns the slots s with s mod 4 = k. It holds one table for each key field
+(source, tag, context), and each table is two SRAMs, one for local slots 0 to 127
+and one for local slots 128 to 255. The SRAM address is the bucket index, and bit j
+of half h's row stands for local slot 128h + j. A row bit is set while a live
+receive in that slot has that bucket in a field that is not wildcarded.
+
+The slice contains the following logic:
+
+* Three flop bitmaps (valid, any_src, any_tag) of SLOTS_PER_SLICE bits each.
+* A stage pipeline that keeps each request's kind, identifier, buckets, index and
+  wildcards from cycle 5 to cycle 11, so that the slice knows which request reaches
+  its table write.
+* A row hold of four entries, selected by the command identifier, each holding the
+  six rows (768 bits) that its request read.
+* The match vector, (src_row | any_src) & (tag_row | any_tag) & ctx_row & valid &
+  ~reserved, registered in cycle 5.
+* A find that returns the first two set bits of the vector in ring order from the
+  local start. It is built in two levels of 16-bit groups to close at 1.111 ns.
+* Reservation registers with epochs, and the table clear after reset.
+
+3.2 Entry (tme_entry)
+---------------------
+
+The entry partition registers headers and posts at its west pins and holds them in
+a header queue and a post queue of four places each. Every accepted request gets an
+acceptance sequence number. Two H3 units hash the header and the post fields.
+
+The issue arbiter runs on the even phase of a free-running phase bit. It issues, in
+this priority, pending reissues from the replay buffer in order, and then the older
+of the two queue heads. A header is issued only when it holds a result credit and a
+free replay-buffer place. When the oldest request has to wait, every younger request
+waits behind it. The command identifier is the issue slot number mod 4, so that a
+slice's row-hold entry is reused exactly eight cycles later.
+
+The ring is kept as a head and a tail pointer of 11 bits, the slot index and one
+wrap bit. An allocation bitmap holds one flop per slot. The entry store holds the
+full keys, handle and wildcards of every slot in four SRAMs, with slot s at address
+s div 4 of SRAM s mod 4, in the same bit layout as the post. The replay buffer holds
+up to eight issued headers until they resolve. The verify stage compares the
+winner's entry with the header, and a result queue and eight result credits cover
+the path to the east edge. The control register, the status register, the counters
+and the hash keys live here, behind a register bus from the top.
+
+A header command carries its three buckets, the head at its first issue (the head
+snapshot), a start age (0 at first issue, or the resume point after an alias), a
+limit age (tail minus head at its first issue, 0 to 1,024), the global start slot
+and the current epoch. A reissued header keeps its head snapshot and limit age. A
+post command carries its slot, buckets and wildcards.
+
+3.3 Top (tme_top)
+-----------------
+
+The top contains the command station, which registers the entry's command in cycle
+3 and decodes it for each slice. A header goes to all four slices and a post only to
+the slice that owns its slot. The index sent to slice k is the post's local slot
+(slot div 4), or for a header the local start ((start + 3 - k) div 4) mod
+SLOTS_PER_SLICE.
+
+The merge takes each slice's first candidate, or its second where the first is the
+previous winner (section 5.3). It forms the global slot g = 4l + k and the age
+(g - head) mod 1,024, keeps candidates whose age is at least the start age and below
+the limit age, and chooses the least age. The winner goes to the entry and, as a
+reservation, to the winner's slice. A merge pipeline carries each command's head
+snapshot, ages and epoch from cycle 3 to cycle 7.
+
+The top also contains the commit decode (plain wires from the entry to the slices),
+the result station, the east result queue of eight places with its output registers,
+the credit return to the entry through two flops, the register port and its
+crossing, the three reset synchronizers and the two pass-through stations. In the RTL
+every scan_out is tied to zero, because the chains are stitched in the layout.
+
+
+4 Cycle Plan
+============
+
+The table below follows one header without contention. Cycle 0 is the cycle in which
+hdr_valid and hdr_ready are both high. A value registered in cycle N is loaded at the
+rising edge that ends cycle N.
+
+=====  ============  =======================================================================
+Cycle  Unit          Action
+=====  ============  =======================================================================
+0      entry         header registered at the entry's input
+1      entry         hash, header queue
+2      entry         issue on the even phase (one cycle of wait on the odd phase), command
+                     registered
+3      top           command station registered, with the decode for each slice
+4      slice         command registered, SRAM read address presented from the same input
+5      slice         SRAM data, wildcard OR, post bypass, valid AND, reservation mask, match
+                     vector registered, row hold loaded
+6      slice         first two set bits from the local start, candidates registered
+7      top           merge with previous-winner check and age range, winner registered
+8      entry, slice  entry SRAM read address presented, reservation registered in the
+                     winner's slice
+9      entry         entry data, key compare, commit, alias or no match registered with the
+                     result
+10     top, slice    result station registered, commit and epoch registered in the slice
+11     top, slice    result enters the east queue, slice presents the table write
+12     pins          res_valid high
+=====  ============  =======================================================================
+
+Issue happens only on even cycles of the phase bit, so every table read (cycle 4)
+falls on an even cycle and every table write (cycle 11) on an odd one. No two
+requests meet on a single-port bucket SRAM, whatever the traffic. The entry store is
+written by a post in its cycle 3 and read by a header in its cycle 8, so it has the
+same property.
+
+A post follows the same cycles. It reads the SRAMs of its slot's half for its fields
+that are not wildcarded in cycle 4, sets its slot's valid and wildcard bits in cycle
+5, and in cycle 11 writes the rows back with its slot bit set. A committed header
+writes, in its cycle 11, the rows of the winner's half in the winner's slice with the
+slot bit cleared, for every field that the post did not wildcard.
+
+
+5 Hazards and Ordering Rules
+============================
+
+A match clears its slot's bit by reading a row in cycle 4 and writing it back in
+cycle 11, because the SRAMs have no write mask. With a request issued every two
+cycles, up to three younger requests read the same row before the older write takes
+effect. Pipelining cannot remove this read-clear loop, so it is closed by the rules
+below. The Murphi models described in the Protocol Models document must confirm
+these rules before the RTL is written.
+
+5.1 Row hold and snoop
+----------------------
+
+Each request keeps the rows that it read until its own write. Every table write in a
+slice is broadcast inside the slice, and a held row with the same table, half and
+bucket is replaced by the written data. A write therefore always carries the latest
+row with one bit changed, and no update is lost. In cycle 5 a write presented in the
+same cycle is loaded into the row hold instead of the SRAM data.
+
+5.2 Post bypass
+---------------
+
+A header whose SRAM read is presented before a post's write takes effect must still
+see that post. These are the posts of the same slice issued 2, 4 and 6 cycles before
+the header, which are in their cycles 7, 9 and 11 when the header is in cycle 5. For
+each field that the post does not wildcard, the post's slot bit is ORed into the
+header's row where the bucket indices are equal. The post's valid and wildcard bits
+are set in its cycle 5, early enough for every later header.
+
+5.3 Previous winner
+-------------------
+
+The winner of the header issued two cycles earlier is reserved only in that header's
+cycle 8, which is too late for the mask in the next header's cycle 5. Each slice
+therefore reports its first two set bits, and the merge takes the second where the
+first equals the previous winner. The previous winner counts only if that header has
+the same epoch and found a winner. The header issued four cycles earlier is already
+masked by its reservation.
+
+5.4 Reservations and epochs
+---------------------------
+
+A winner is reserved in its slice from cycle 8 and masked from every later lookup.
+Each reservation carries its header's epoch, and it is kept only while that epoch
+equals the current one. A commit turns the reservation into a cleared valid bit. An
+alias advances the epoch, and the slices drop every reservation of an older epoch,
+including one that arrives after the alias.
+
+5.5 Alias, squash and replay
+----------------------------
+
+An alias squashes every younger header in flight by advancing an epoch (3 bits) that
+every stage compares. A younger header cannot be spared in general, because its
+winner may be a slot that the aliased header's retry must take first. A squashed
+header does nothing at verify, so it produces no result, commit or alias.
+
+The replay buffer keeps every header from its first issue until it resolves.
+Headers resolve in issue order, so an aliasing header is always the oldest entry. On
+an alias the epoch is advanced in cycle 9, the oldest entry's start age becomes the
+aliased slot's age plus one, and its reissue count is incremented. Every entry is
+then reissued in its original order with the new epoch, ahead of any new request,
+each with its original head snapshot and limit age. Posts are never squashed, and the
+limit keeps a reissued header from matching a younger post.
+
+5.6 Slot reuse and the allocation bitmap
+----------------------------------------
+
+The allocation bit of a slot is set when a post is issued and cleared when the
+commit's table write is presented in cycle 11, which the entry knows because it
+makes the commit. The head advances over clear bits only, by at most one slot per
+cycle and never past the tail. A post is accepted only when a slot is reserved for
+it, which holds while the number of posts accepted but not yet issued is below the
+free count, 1,024 - (tail - base). The base is the head snapshot of the oldest header
+in flight, or the head when none is in flight. An age base is therefore never
+overtaken by a new post.
+
+5.7 Full ring
+-------------
+
+A post is held with post_ready low while no slot can be reserved for it. Headers keep
+flowing, so that matches can free the ring. Head, tail, start and limit carry the
+wrap bit, so a full ring has a limit age of 1,024 and differs from an empty one.
+
+5.8 Reset and table clear
+-------------------------
+
+After rst_match_n ends, every slice writes zero to rows 0 to 255 of its six SRAMs,
+one row per cycle and all six together, and then raises init_done. The top registers
+the AND of the four init_done outputs as tables_ready, and hdr_ready and post_ready
+stay low until it is high. The bitmaps and reservations are cleared by the
+synchronous reset, and every clock gate is held open while the reset is asserted so
+that the reset reaches gated flops.
+
+5.9 Loop length
+---------------
+
+The read in cycle 4, the reservation in cycle 8 and the write in cycle 11 are fixed,
+and the wires between them are budgeted now. Stations that the layout needs are added
+only before the slice's command register (cycles 1 to 3) or on the result path after
+cycle 9. Such a station moves no part of the loop, and it adds a cycle of latency.
+
+5.10 Model findings
+-------------------
+
+The protocol models have not been run yet. Their findings, the choices made while
+writing them and the bench cases taken from their counterexamples are entered in
+this section.
+
+
+6 Memories
+==========
+
+Every SRAM is the kit's fakeram_256x128, behind the wrapper tme_sram_256x128. It is a
+single-port memory of 256 words of 128 bits without a write mask, 16.72 x 84.0 um,
+with all signal pins on its left edge in M4 and an obstruction on M1 to M4. The table
+below lists the memories at SLOTS_PER_SLICE = 256.
+
+=====================  =====  ============  ========================  ====  =====
+Memory                 Count  Address       Word                      Read  Write
+=====================  =====  ============  ========================  ====  =====
+bucket table, low      12     bucket index  local slots 0 to 127      4     11
+bucket table, high     12     bucket index  local slots 128 to 255    4     11
+entry store            4      slot div 4    keys, handle, wildcards   8     3
+=====================  =====  ============  ========================  ====  =====
+
+The read and write columns give the request cycle in which the address is presented.
+Each slice has three low and three high tables, one of each per key field.
+
+The SRAM's Liberty has a typical view only (0.7 V, 25 C). SRAM timing figures are
+therefore estimates, and timing applies a 10% derate to the SRAM instances at every
+corner. For power and IR-drop analysis each SRAM is taken as 1.5 mW at full access
+(an estimate), which is added on top of the power in the Liberty. That makes the
+analysis conservative. The 28 SRAMs together give 42 mW by this assumption.
+
+
+7 Clocking, Reset and Test
+==========================
+
+7.1 Clocks
+----------
+
+The design has three clock domains, listed below. They are mutually asynchronous.
+
+=========  ========  =========  =====================================================
+Clock      Period    Frequency  Drives
+=========  ========  =========  =====================================================
+clk_match  1.111 ns  900 MHz    both partitions, merge, stations, east queue, match
+                                side of the register port
+clk_pass   1.000 ns  1.0 GHz    the two pass-through stations only
+clk_csr    10.0 ns   100 MHz    register side of the register port
+=========  ========  =========  =====================================================
+
+In the scan shift mode every clock runs at 10.0 ns. Each partition receives
+clk_match at its own clock port and builds its own tree, and the top tree drives the
+partition clock ports and the top's own registers.
+
+7.2 Crossings and synchronizers
+-------------------------------
+
+Only the register port and the reset synchronizers cross between domains. All
+synchronizers sit behind the wrapper tme_sync and have two stages.
+
+The register port crosses from clk_csr to clk_match by a four-phase handshake. The
+register side raises a request flag, which the match side synchronizes, and the
+match side answers with an acknowledge flag, which the register side synchronizes.
+The registers that hold the address, the write data and the read data have no reset.
+Address and write data change only while both flags are low, and read data only
+before the match side raises its flag, so a reset on either side never alters data
+that the other side is capturing. Every crossing path, and every asynchronous input,
+is bounded by a maximum delay of 1.0 ns with no hold check.
+
+The pin-level handshake and the register map are given in the Interface document,
+sections 3 and 5.
+
+7.3 Resets
+----------
+
+The three resets (rst_match_n, rst_pass_n, rst_csr_n) are active low. Each may be
+asserted at any time at its pin and is synchronized into its own domain, where every
+flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Each
+clock must therefore run while its reset is asserted. A reset of one domain clears
+that domain only:
+
+* rst_match_n clears the ring and every posted receive, the queues, the pipeline, the
+  replay buffer, the result queue, the counters, CTRL, STATUS and the hash keys, and
+  then starts the table clear of section 5.8.
+* rst_pass_n clears both pass-through stations, so rxd_out is driven to zero.
+* rst_csr_n abandons a register transfer. The match side completes or drops its half
+  without a hang, and the register side starts a new transfer only after the match
+  side's half has returned to idle.
+
+A reset must last at least four cycles of the slowest clock whose logic or
+synchronizer has to see it. One cycle covers the phase of the pin edge, two cover the
+synchronizer and one the synchronous clear. A match reset also clears the match side
+of the register crossing, and the register side must see that flag drop, so it is
+counted in clk_csr cycles. The resulting minimum lengths are shown below.
+
+===========  ===================  =========================  ==============
+Reset        Slowest clock        Derivation                 Minimum length
+===========  ===================  =========================  ==============
+rst_match_n  clk_csr (crossing)   4 x 10.0 ns                40 ns
+rst_csr_n    clk_csr              4 x 10.0 ns                40 ns
+rst_pass_n   clk_pass             4 x 1.0 ns                 4 ns
+===========  ===================  =========================  ==============
+
+The resets may be asserted alone or together, in any order. What each reset shows at
+the pins, in mid-transfer and in the first cycle after it ends, is specified in the
+Interface document, section 7.
+
+7.4 Clock gating
+----------------
+
+Clock gates are the kit's ICG behind the wrapper tme_clock_gate. The test enable of
+every gate is scan_en OR test_mode, and every gate is held open while its domain's
+reset is asserted.
+
+7.5 Scan
+--------
+
+Every flop is a scan flop. Chains hold flops of one clock domain only, at most about
+600 flops each, and are stitched by location during layout. Each partition brings out
+its own chains, and no chain ends on a synchronizer's first stage. The chains are
+allotted as follows, with flop counts that are estimates.
+
+==============  =========  ======  ==================  =====================
+Level           Domain     Chains  Flops (estimate)    scan_in bits at top
+==============  =========  ======  ==================  =====================
+u_slice0 to 3   clk_match  8 each  4,400 each          [31:0], 8 per slice
+u_entry         clk_match  8       4,500               [39:32]
+tme_top         clk_match  3       1,400               [42:40]
+tme_top         clk_pass   4       2,176               [46:43]
+tme_top         clk_csr    1       100                 [47]
+total                      48      25,800
+==============  =========  ======  ==================  =====================
+
+Slice k uses scan_in and scan_out bits 8k to 8k + 7. The chain lengths are measured
+after scan insertion.
+
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+Each partition is sized for 54% utilization, where utilization is the standard-cell
+area divided by the core area less the SRAMs and their halos. Cell areas do not
+exist until the first synthesis, so the derivation below rests on these estimates:
+
+* a mean cell area of 0.17 um\ :sup:`2`, from a scan flop (SDFHx1, 0.365 um\ :sup:`2`)
+  in about one cell of four and gates of 0.06 to 0.13 um\ :sup:`2` in the rest,
+* a halo of 2 um on every side of an SRAM, which makes each SRAM claim
+  20.72 x 88.0 um = 1,823 um\ :sup:`2`,
+* the cell counts of section 1.
+
+The derivation for the two partitions is shown below. Every figure in it is an
+estimate, to be replaced after the first synthesis.
+
+=================================  ====================  ====================
+Quantity                           tme_slice             tme_entry
+=================================  ====================  ====================
+cells                              19,000                18,000
+cell area (x 0.17 um2)             3,230 um2             3,060 um2
+placeable area (/ 0.54)            5,981 um2             5,667 um2
+SRAMs with halos                   6 x 1,823 = 10,940    4 x 1,823 = 7,294
+required area                      16,921 um2            12,960 um2
+outline                            148 x 114.5 um        54 x 241 um
+outline area                       16,946 um2            13,014 um2
+utilization                        53.8 %                53.5 %
+=================================  ====================  ====================
+
+The slice width of 148 um holds its six SRAMs in one row (124.3 um with halos) and a
+column of logic beside them. Its height is then rounded to 212 double rows of 0.54 um
+(114.48 um, written 114.5 below), so that mirrored copies stay on the row grid. The
+entry's height is fixed by the two slice rows and the channel between them
+(114.5 + 12 + 114.5 = 241 um), which gives its width.
+
+The die width is the sum of the entry (54 um), four channels of 12 um, two slices of
+148 um and the east station column (14 um), which gives 400 um. Its height is the sum
+of the south and north strips (12.5 um each), two slices of 114.5 um and one channel,
+which gives 266 um.
+
+The die is 400 x 266 um (106,400 um\ :sup:`2`), a 3:2 landscape rectangle. The east
+column and the two strips are not sized by utilization. The east column takes the
+width left by the aspect ratio, and the strips take the height left. The top logic
+needs about 1,530 um\ :sup:`2` of cells (9,000 cells, estimate), well within the
+channels, strips and east column.
+
+8.2 Partition placement
+-----------------------
+
+The slices stand in two rows and two columns around a central crossing, with the
+entry in the west column. The sketch below shows the arrangement.
+
+::
+
+     north pins: rxd_in
+    +----------------------------------------------------------------+
+    | north strip: pass-through station 1                            |
+    +-------+---+-----------------+---+-----------------+---+--------+
+    |       |   | u_slice0  R0    |   | u_slice1  MY    |   |        |
+    |       |   | SRAMs north     |   | SRAMs north     |   |        |
+    |       |   +-----------------+   +-----------------+   |        |
+    | u_    |     horizontal channel, crossing at centre    | east   |
+    | entry |   +-----------------+   +-----------------+   | column |
+    |       |   | u_slice2  MX    |   | u_slice3  R180  |   | res_   |
+    |       |   | SRAMs south     |   | SRAMs south     |   | pins   |
+    +-------+---+-----------------+---+-----------------+---+--------+
+    | south strip: station 2, register port, resets, scan            |
+    +----------------------------------------------------------------+
+     west pins: hdr_, post_    south pins: rxd_out, csr_, clocks, resets, scan
+
+The placement of each instance is given below. Coordinates are the lower-left corner
+from the die's south-west corner, and are estimates that the floorplan script snaps to
+the row and track grid.
+
+=========  ===========  ============  ===========  ==================================
+Instance   Orientation  Origin (um)   Size (um)    SRAMs
+=========  ===========  ============  ===========  ==================================
+u_entry    R0           (0, 12.5)     54 x 241     two facing pairs
+u_slice0   R0           (66, 139)     148 x 114.5  one row along the north edge
+u_slice1   MY           (226, 139)    148 x 114.5  one row along the north edge
+u_slice2   MX           (66, 12.5)    148 x 114.5  one row along the south edge
+u_slice3   R180         (226, 12.5)   148 x 114.5  one row along the south edge
+=========  ===========  ============  ===========  ==================================
+
+In each slice the three SRAMs of each half stand side by side, so that the AND for
+that half is bit-aligned, and the copies are mirrored so that every slice's signal
+pins sit at the corner nearest the crossing. The entry's four SRAMs
+stand in two facing pairs with about 12.5 um of logic between their pin edges. Its
+header and post pins face the west edge, its command, winner, commit and result pins
+face the horizontal channel, and its register bus faces the south strip.
+
+8.3 Channels and stations
+-------------------------
+
+Channels between partitions are 12 um wide and hold no partition logic. The merge,
+the command, winner and result stations and their repeaters are placed in the
+channels near the crossing (x from 214 to 226 um, y from 127 to 139 um). Elsewhere a
+channel carries only repeaters. The east column holds the result queue and its
+output registers. The north strip holds the pass-through reset synchronizer, and the
+south strip the register port, the other two reset synchronizers and the scan ports.
+
+Two loop paths run the length of the horizontal channel, the winner from the merge to
+the entry and the commit from the entry to the slices, each about 170 um. Each must
+close in one cycle with repeaters in the channel, and both are budgeted in the
+Partition Port Budgets document.
+
+8.4 Pass-through
+----------------
+
+The 1,088 lanes of the receive data bus run straight from rxd_in[i] on the north edge
+to rxd_out[i] on the south edge at the same x, on M7 over the two slice columns.
+Station 1 is placed in the north strip and station 2 in the south strip, each at its
+lane's x. Bits are ordered by ascending x from west to east, with bits 0 to 543 over
+u_slice0 and u_slice2 and bits 544 to 1087 over u_slice1 and u_slice3.
+
+At the M7 pitch of 0.064 um the lanes need 69.6 um of M7, spread over the 296 um of
+the two slice columns, which is 23.5% of the M7 tracks there. The lanes are grouped in
+bundles at full pitch, and the gaps between bundles hold the power via stacks. No top
+cell can sit over a partition, so a lane runs about 241 um between its stations
+without a repeater, and placed timing must show that this fits in the 1.0 ns period.
+clk_pass and rst_pass_n enter at the north edge east of the lanes, and the clk_pass
+tree reaches station 2 through the east column, which is top-level area.
+
+8.5 Layers and power grid
+-------------------------
+
+Layers are assigned as shown below.
+
+==========  ==========  ==================================================
+Level       Signals     Power
+==========  ==========  ==================================================
+partitions  M1 to M6    rails, straps on M1 to M6, pins as M6 straps
+top         M1 to M7    M5 and M6 straps in top areas, M8 and M9 mesh
+==========  ==========  ==================================================
+
+Partition power pins are horizontal M6 straps, placed symmetrically about the
+partition's centre line so that mirrored copies share the top's grid. Top M8 straps
+run horizontally over them and join them by stacked vias through M7, which are placed
+only outside the pass-through lanes. M9 straps run vertically. In the channels, strips
+and east column the cells' rails join M5 and M6 straps under the M8 and M9 mesh. The
+top is fed from bump sites on M9, which are given to sign-off as power sources.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their
+drops add. Each partition is allowed 1% and the top 2%.
+
+
+9 Budgets
+=========
+
+9.1 Corners, derates and uncertainty
+------------------------------------
+
+Timing is checked at the corners listed below, in both modes, with extracted
+parasitics.
+
+======  =======  ===========  ===================================================
+Corner  Voltage  Temperature  Use
+======  =======  ===========  ===================================================
+SS      0.63 V   100 C        setup closure, hold
+FF      0.77 V   0 C          hold closure, setup
+======  =======  ===========  ===================================================
+
+Every corner applies a 5% OCV derate, early and late, on cells and nets, and 10% on
+the SRAMs, whose Liberty is typical only. The clock uncertainty is listed below.
+
+=========  ======  ========  ====
+Clock      Mode    Setup     Hold
+=========  ======  ========  ====
+clk_match  func    33.4 ps   8 ps
+clk_pass   func    30 ps     8 ps
+clk_csr    func    300 ps    8 ps
+all        shift   300 ps    8 ps
+=========  ======  ========  ====
+
+The setup figure is 3% of each period, rounded up for clk_match (3% of 1.111 ns is
+33.3 ps).
+
+9.2 Port budgets at the pins
+----------------------------
+
+Each budget is the part of the period used outside the die, and it applies to both
+directions of an interface. The table below also shows what is left inside after the
+setup uncertainty.
+
+=============  =========  ======  =========  ===========
+Interface      Clock      Period  Outside    Left inside
+=============  =========  ======  =========  ===========
+header         clk_match  1111    450        628
+post           clk_match  1111    610        468
+result         clk_match  1111    500        578
+pass-through   clk_pass   1000    500        470
+register port  clk_csr    10000   4000       5700
+scan (shift)   per chain  10000   4000       5700
+=============  =========  ======  =========  ===========
+
+All figures are in picoseconds. Every port is driven by a BUFx2_ASAP7_75t_R and loaded
+with 4 fF. Every top-level input goes to a flop and every output comes from one, so
+that no path runs from pin to pin. The post interface has the least left inside,
+because the host command unit is farther away, and the entry's input registers are
+therefore placed at the west pins.
+
+9.3 Partition port budgets
+--------------------------
+
+Every partition output comes from a flop, and every partition input goes to a flop or
+an SRAM pin, so each crossing between partitions has a full cycle, shared between the
+two sides and the top's wire. One set of budgets applies to all four slices. The
+budget table for every partition port, and the comparison of budgeted against flat
+slack on the slice ports, are kept in the Partition Port Budgets document.
+
+9.4 Threshold voltage
+---------------------
+
+Flops and clock buffers use LVT cells. RVT cells are used where slack allows, and SLVT
+cells on critical paths only, at most 32% of the cells at each level.
+
+9.5 Cell ceilings
+-----------------
+
+The ceiling of each level is twice its estimate, as listed below.
+
+=========  =================  =======
+Level      Estimate (cells)   Ceiling
+=========  =================  =======
+tme_slice  19,000             38,000
+tme_entry  18,000             36,000
+tme_top    9,000              18,000
+=========  =================  =======
+
+The SRAM count is 28.
+
+
+10 Throughput and Latency
+=========================
+
+10.1 Latency
+------------
+
+The latency of a header is counted from the cycle in which it is accepted (cycle 0)
+to the first cycle in which its result is valid at the result pins. The cycle plan of
+section 4 gives 12 cycles when the header reaches issue on the even phase and 13 when
+it waits one cycle for it. The bound is 17 cycles, which leaves four cycles for
+stations outside the read-clear loop (section 5.9).
+
+The bound applies to a header that is resolved in one pass without contention, that
+is with no alias, with res_ready high and with no older request waiting for issue.
+
+10.2 Rate
+---------
+
+At most one request (header, post or reissue) is issued every two clk_match cycles.
+With headers and posts offered back to back and no reissue, the sustained rate is one
+request every two cycles, 450 million requests per second. Posts and headers share
+the issue slots. Back-pressure on the result port slows issue only once the eight
+result credits are in use.
+
+10.3 Cost of a reissue
+----------------------
+
+An alias is registered in cycle 9, and the reissued header can issue in the next even
+cycle, eight cycles after its previous issue. Each reissue therefore adds 8 cycles of
+latency, or 10 when the reissue misses that cycle, so a header with one reissue gives
+its result in about cycle 20 and with two in about cycle 28. No placement of stations
+can bring a reissue within 17 cycles.
+
+Each alias takes one issue slot for the aliased header and one for every younger
+header in flight, which is squashed and replayed. Up to three younger requests can be
+in flight, so an alias costs one to four issue slots (2 to 8 cycles). The throughput
+and latency figures of this section hold for requests resolved in one pass. A workload
+whose rate misses 2.0 cycles per request only because of reissues is a listed miss,
+and a design change is then sought.
+
+
+11 Verification Plan
+====================
+
+11.1 Reference model
+--------------------
+
+A transaction-level reference model, written in SystemVerilog as a package of the
+testbench, implements section 2 and the register map of the Interface document. It
+keeps the posted receives in acceptance order, computes the hash with the current
+keys, predicts each result with its reissue count, and predicts each register value.
+
+11.2 Testbench
+--------------
+
+The top-level testbench is self-checking, and it is written from this specification
+and the Interface document, independently of the RTL. Each run ends with BENCH PASS
+when every check holds. The runs are listed below by name (the plusarg +test=NAME).
+
+================  ==================================================================
+Run               Checks
+================  ==================================================================
+workload          sustained mixed traffic offered back to back, prints FIGURE
+                  cycles_per_request (at most 2.0) and FIGURE reissues, and gives the
+                  activity for power
+latency           single headers without contention, prints FIGURE latency_cycles,
+                  the largest latency seen (at most 17)
+alias             forced aliases with one and two reissues, prints FIGURE
+                  reissue_latency_cycles
+wildcard          every combination of any_src and any_tag
+full_ring         all slots filled, then matched, including an alias on the youngest
+                  slot
+backpressure      res_ready low in random patterns, with no result lost or reordered
+registers         every register's access and reset value, refused key writes,
+                  unmapped addresses
+passthrough       the two-cycle delay of every rxd bit
+reset_alone       each reset alone in mid-traffic, and an access in the first cycle
+                  after each reset ends
+reset_together    all resets together at their minimum length from a random start,
+                  with the bitmaps checked afterwards
+reset_csr_cycles  rst_match_n and rst_csr_n, alone and together, in every cycle of a
+                  register transfer
+order             post then header on an empty ring and after a drain, a forced alias
+                  with a younger matching header two cycles behind, a post and a header
+                  on one row at spacings of 2 to 10 cycles, a header accepted after a
+                  post
+================  ==================================================================
+
+The figure cycles_per_request is the number of cycles from the first accepted request
+to the last, divided by the number of accepted requests less one. The figure reissues
+is the REISSUES count over the run.
+
+One more run, long_lived, keeps one receive posted while the others are matched and
+reposted, and checks that posts are held once the tail returns to its slot. It shows
+the limit of section 2.3 and stands as a listed miss.
+
+11.3 Protocol models
+--------------------
+
+Two Murphi models check the ordering and replay rules before the RTL is written. The
+message model treats every request as a message and makes any message that a state
+does not expect an error. The pipeline model follows the match pipeline cycle by cycle
+with all its tables and only the stalls and bypasses of section 5. Both check
+ownership, data, order and deadlock at the smallest size at which requests collide.
+They are run by make model, outside CI. Their sizes, what they leave out and their
+results are given in the Protocol Models document, and every counterexample becomes a
+case of the order run.
+
+11.4 Own scripts
+----------------
+
+The project's own scripts cover what the sign-off command does not:
+
+* a scan shift simulation through every chain,
+* a short four-state simulation in Icarus, in which no control output is unknown after
+  reset,
+* flat timing across the hierarchy, with the slice port table of section 9.3,
+* a check in CI that holds the placed design and the flow's settings to the floorplan
+  and scan targets (utilization, keep-outs, pin sides, macro orientation, chains,
+  routing layers),
+* the remaining targets of this document, such as the SLVT share and the two
+  pass-through stations.
+
+11.5 Sign-off
+-------------
+
+Each level (tme_slice, tme_entry, tme_top) has its own sign-off configuration, and the
+top's includes the locked targets. CI runs the lock, design and bench checks, the
+early checks, and the flow through global placement of each level. make signoff
+rebuilds every level from a clean checkout to GDS and runs the sign-off command and
+the scripts above. The design is signed off when every level gives SIGNOFF PASS and
+the scripts pass. Until then each miss is listed with its figure.
+
+
+12 Synthesis Results
+====================
+
+No level has been synthesized yet. The table below receives the first measured
+figures, which replace the estimates of sections 1, 8.1 and 9.5.
+
+=========  ================  ===================  ===================  ==========
+Level      Cells (estimate)  Cells (measured)     Cell area (um2)      SLVT share
+=========  ================  ===================  ===================  ==========
+tme_slice  19,000            not run              not run              not run
+tme_entry  18,000            not run              not run              not run
+tme_top    9,000             not run              not run              not run
+=========  ================  ===================  ===================  ==========
+
+The outline of section 8.1 is recomputed from the measured cell areas, and
+SLOTS_PER_SLICE is confirmed here.
+
+
+13 Layout and Sign-off Results
+==============================
+
+No level has been placed or routed yet. Placement, routing, timing at each corner and
+mode, IR drop, power, the flat timing comparison, and the measured throughput and
+latency figures are entered here, each with the run that gave it.
+
+====================================  ===========  ==========
+Target                                Limit        Measured
+====================================  ===========  ==========
+cycles_per_request (workload)         2.0          not run
+latency_cycles (latency)              17           not run
+reissue_latency_cycles (alias)        none         not run
+setup slack, SS, func                 0 ps         not run
+hold slack, FF, func                  0 ps         not run
+IR drop, partitions                   1%           not run
+IR drop, top                          2%           not run
+SLVT share, each level                32%          not run
+====================================  ===========  ==========
