@@ -22,17 +22,42 @@
   ],
   "bench": {
     "top": "tme_tb",
-    "files": ["tb/tme_tb.sv"],
+    "files": [
+      "tb/tme_ref_pkg.sv",
+      "tb/tme_tb_stimulus.sv",
+      "tb/tme_tb_traffic.sv",
+      "tb/tme_tb_register.sv",
+      "tb/tme_tb_passthrough.sv",
+      "tb/tme_tb_checks.sv",
+      "tb/tme_tb_flow_tests.sv",
+      "tb/tme_tb_ring_tests.sv",
+      "tb/tme_tb_control_tests.sv",
+      "tb/tme_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency",
+      "+test=alias +seed=2",
+      "+test=wildcard +seed=3",
+      "+test=full_ring",
+      "+test=backpressure +seed=4",
+      "+test=registers +seed=5",
+      "+test=passthrough +seed=6",
+      "+test=reset_alone +seed=7",
+      "+test=reset_together +seed=8",
+      "+test=reset_csr_cycles",
+      "+test=order +seed=9"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/tme_ref_pkg.sv",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/tme_top.mk", "sdc": ["constraints/tme_top.func.sdc"]},
+  "flow": {"config": "flow/tme_top.tcl", "sdc": ["constraints/tme_top.func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
