@@ -5,20 +5,66 @@
     "rtl/tme_sram_256x128.sv",
     "rtl/tme_clock_gate.sv",
     "rtl/tme_sync.sv",
+    "rtl/tme_slice_bitmap.sv",
+    "rtl/tme_slice_find.sv",
+    "rtl/tme_slice_group.sv",
+    "rtl/tme_slice_hold.sv",
+    "rtl/tme_slice_prefix.sv",
+    "rtl/tme_slice_table.sv",
     "rtl/tme_slice.sv",
+    "rtl/tme_entry_hash.sv",
+    "rtl/tme_entry_ingress.sv",
+    "rtl/tme_entry_issue.sv",
+    "rtl/tme_entry_queue.sv",
+    "rtl/tme_entry_regs.sv",
+    "rtl/tme_entry_replay.sv",
+    "rtl/tme_entry_ring.sv",
+    "rtl/tme_entry_store.sv",
+    "rtl/tme_entry_verify.sv",
     "rtl/tme_entry.sv",
+    "rtl/tme_top_command_station.sv",
+    "rtl/tme_top_csr_access.sv",
+    "rtl/tme_top_csr_port.sv",
+    "rtl/tme_top_local_start.sv",
+    "rtl/tme_top_merge.sv",
+    "rtl/tme_top_pass_station.sv",
+    "rtl/tme_top_result_queue.sv",
     "rtl/tme_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_match", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_pass", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_csr", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_match",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_pass",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_csr",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_match_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_match_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_pass_n", "active": "low", "sync": false},
-    {"port": "rst_csr_n", "active": "low", "sync": false}
+    {
+      "port": "rst_pass_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_csr_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tme_tb",
@@ -55,9 +101,19 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/tme_ref_pkg.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tme_top.tcl", "sdc": ["constraints/tme_top.func.sdc"]},
+  "flow": {
+    "config": "flow/tme_top.tcl",
+    "sdc": [
+      "constraints/tme_top.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
