@@ -102,7 +102,9 @@
   "spec": "doc/spec.rst",
   "model": "tb/tme_ref_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "tme_slice",
+    "tme_entry"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,359 @@
+// ============================================================================
+// tme_tb_ring_tests.sv
+// Alias, full ring, order and long-lived receive runs
+// ============================================================================
+
+module tme_tb_ring_tests;
+
+  import tme_pkg::*;
+  import tme_ref_pkg::*;
+
+  tme_random random;
+  longint    seed;
+  int        single_reissue_latency;
+  int        spacings_met;
+  int        spacings_tried;
+
+  initial begin
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random                 = new(64'(seed) ^ 64'h5249_4E47_0000_0000);
+    single_reissue_latency = 0;
+    spacings_met           = 0;
+    spacings_tried         = 0;
+  end
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  function automatic void post(logic [15:0] ctx, logic [31:0] src, logic [31:0] tag,
+                               int delay = 0, bit any_src = 1'b0, bit any_tag = 1'b0);
+    tme_tb.u_stimulus.push_post(post_word(ctx, src, tag, random.word(), any_src, any_tag), delay);
+  endfunction
+
+  function automatic void header(logic [15:0] ctx, logic [31:0] src, logic [31:0] tag,
+                                 int delay = 0);
+    tme_tb.u_stimulus.push_header(header_word(ctx, src, tag, 16'(random.word())), delay);
+  endfunction
+
+  task automatic wait_posts(string where, int limit);
+    int waited;
+    waited = 0;
+    while (!tme_tb.u_traffic.posts_idle() && waited < limit) begin
+      tme_tb.u_traffic.wait_cycles(1);
+      waited++;
+    end
+    if (!tme_tb.u_traffic.posts_idle())
+      tme_tb.fail($sformatf("%s: posts not accepted after %0d cycles", where, limit));
+  endtask
+
+  // Posts and then matches count receives, sixteen at a time, each group
+  // on distinct buckets.
+  task automatic turn_over(logic [15:0] ctx, int count, string where);
+    for (int first = 0; first < count; first += 16) begin
+      for (int i = first; i < first + 16 && i < count; i++)
+        post(ctx, 32'(i & 255), 32'h12);
+      wait_posts(where, 400);
+      for (int i = first; i < first + 16 && i < count; i++)
+        header(ctx, 32'(i & 255), 32'h12);
+      tme_tb.u_stimulus.drain(where);
+    end
+  endtask
+
+  // A lone header on an idle engine. Each reissue may add at most 10 cycles
+  // to the 13 of a header resolved in one pass.
+  task automatic lone_header(logic [15:0] ctx, logic [31:0] src, logic [31:0] tag, string what,
+                             bit posts_first = 1'b1);
+    int latency;
+    int aliases;
+    if (posts_first)
+      tme_tb.u_stimulus.drain(what);
+    else
+      tme_tb.u_stimulus.drain_headers(what);
+    tme_tb.u_traffic.wait_cycles(random.range(0, 3));
+    header(ctx, src, tag);
+    tme_tb.u_stimulus.drain_headers(what);
+    latency = tme_tb.u_traffic.latency_log[$];
+    aliases = tme_tb.u_traffic.alias_log[$];
+    tme_tb.note($sformatf("%s: %0d reissues, %0d cycles", what, aliases, latency));
+    if (latency > 13 + 10 * aliases)
+      tme_tb.fail($sformatf("%s: %0d cycles for %0d reissues", what, latency, aliases));
+    if (aliases == 1 && latency > single_reissue_latency)
+      single_reissue_latency = latency;
+  endtask
+
+  // Post then header, offered spacing cycles apart on an idle engine.
+  task automatic spaced_pair(logic [15:0] ctx, logic [31:0] src, logic [31:0] tag,
+                             logic [31:0] header_src, int spacing, string what);
+    longint achieved;
+    post(ctx, src, tag);
+    header(ctx, header_src, tag, spacing);
+    tme_tb.u_stimulus.drain(what);
+    achieved = tme_tb.u_traffic.last_header_cycle - tme_tb.u_traffic.last_post_cycle;
+    spacings_tried++;
+    if (achieved == longint'(spacing))
+      spacings_met++;
+    else
+      tme_tb.note($sformatf("%s: spacing %0d offered, %0d accepted", what, spacing, achieved));
+  endtask
+
+  // An aliasing header with a younger header spacing cycles behind. With
+  // same_keys the younger one wants the receive that the retry must take.
+  task automatic squash_case(logic [15:0] ctx, int spacing, bit same_keys);
+    post(ctx, 32'h0000_0163, 32'h0000_0070);
+    post(ctx, 32'h0000_0062, 32'h0000_0070);
+    post(ctx, 32'h0000_0062, 32'h0000_0070);
+    post(ctx, 32'h0000_0033, 32'h0000_0071);
+    post(ctx, 32'h0000_0033, 32'h0000_0071);
+    tme_tb.u_stimulus.drain("squash, posts");
+    header(ctx, 32'h0000_0062, 32'h0000_0070);
+    if (same_keys)
+      header(ctx, 32'h0000_0062, 32'h0000_0070, spacing - 1);
+    else
+      header(ctx, 32'h0000_0033, 32'h0000_0071, spacing - 1);
+    tme_tb.u_stimulus.drain("squash, headers");
+    tme_tb.u_checks.clear_ring("squash");
+  endtask
+
+  // ==========================================================================
+  // Alias
+  // ==========================================================================
+
+  task automatic hash_alias();
+    logic [31:0] src_keys[8];
+    logic [31:0] tag_keys[8];
+    logic [31:0] ctx_keys[8];
+    logic [31:0] src_kernel;
+    logic [31:0] tag_kernel;
+    logic [15:0] ctx_kernel;
+
+    tme_tb.u_traffic.ready_high();
+    tme_tb.u_traffic.clear_statistics();
+
+    // colliding values under the default keys
+    post(16'h21, 32'h31 ^ 32'h0101, 32'h41);
+    post(16'h21, 32'h31, 32'h41);
+    lone_header(16'h21, 32'h31, 32'h41, "alias, source");
+
+    post(16'h22, 32'h31 ^ 32'h0101, 32'h41);
+    post(16'h22, 32'h31 ^ 32'h0202, 32'h41);
+    post(16'h22, 32'h31, 32'h41);
+    lone_header(16'h22, 32'h31, 32'h41, "alias, two");
+
+    post(16'h23, 32'h31, 32'h41 ^ 32'h0101);
+    lone_header(16'h23, 32'h31, 32'h41, "alias, tag, no match");
+
+    post(16'h24 ^ 16'h0101, 32'h31, 32'h41);
+    post(16'h24, 32'h31, 32'h41);
+    lone_header(16'h24, 32'h31, 32'h41, "alias, context");
+
+    post(16'h25, 32'h31 ^ 32'h0101, 32'h0, 0, 1'b0, 1'b1);
+    post(16'h25, 32'h31, 32'h41);
+    lone_header(16'h25, 32'h31, 32'h41, "alias, any tag");
+
+    for (int k = 1; k <= 17; k++)
+      post(16'h26, 32'h31 ^ {8'(k), 8'(k), 16'h0}, 32'h41);
+    post(16'h26, 32'h31, 32'h41);
+    lone_header(16'h26, 32'h31, 32'h41, "alias, seventeen");
+
+    // younger header squashed behind an alias
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      squash_case(16'h27, spacing, 1'b1);
+      squash_case(16'h28, spacing, 1'b0);
+    end
+    tme_tb.u_checks.clear_ring("alias, default keys");
+    tme_tb.u_checks.compare_registers("alias, default keys");
+
+    // programmed keys
+    for (int b = 0; b < 8; b++) begin
+      src_keys[b] = random.word();
+      tag_keys[b] = random.word();
+      ctx_keys[b] = random.word();
+    end
+    tme_tb.u_checks.load_keys(src_keys, tag_keys, ctx_keys, "alias, key load");
+    src_kernel = tme_tb.u_traffic.model.src_kernel(random);
+    tag_kernel = tme_tb.u_traffic.model.tag_kernel(random);
+    ctx_kernel = tme_tb.u_traffic.model.ctx_kernel(random);
+    if (src_kernel == '0 || tag_kernel == '0 || ctx_kernel == '0)
+      tme_tb.fail("alias: no colliding value found for the programmed keys");
+
+    post(16'h31, 32'h1234_5678 ^ src_kernel, 32'h9ABC_DEF0);
+    post(16'h31, 32'h1234_5678, 32'h9ABC_DEF0);
+    lone_header(16'h31, 32'h1234_5678, 32'h9ABC_DEF0, "alias, programmed source");
+    post(16'h32, 32'h1234_5678, 32'h9ABC_DEF0 ^ tag_kernel);
+    post(16'h32 ^ ctx_kernel, 32'h1234_5678, 32'h9ABC_DEF0);
+    post(16'h32, 32'h1234_5678, 32'h9ABC_DEF0);
+    lone_header(16'h32, 32'h1234_5678, 32'h9ABC_DEF0, "alias, programmed tag and context");
+
+    tme_tb.u_stimulus.ctx_pool = '{16'h41, 16'h41 ^ ctx_kernel, 16'h42};
+    tme_tb.u_stimulus.src_pool = '{32'h11, 32'h11 ^ src_kernel, 32'h12, 32'h12 ^ src_kernel, 32'h13};
+    tme_tb.u_stimulus.tag_pool = '{32'h21, 32'h21 ^ tag_kernel, 32'h22};
+    tme_tb.u_stimulus.gen_match_percent    = 70;
+    tme_tb.u_stimulus.gen_wildcard_percent = 20;
+    tme_tb.u_traffic.ready_random(60);
+    tme_tb.u_stimulus.start_generator(300, 300);
+    tme_tb.u_stimulus.drain("alias, random", 40000);
+    tme_tb.u_traffic.ready_high();
+    tme_tb.u_checks.clear_ring("alias, programmed keys");
+    tme_tb.u_checks.compare_registers("alias, programmed keys");
+
+    tme_tb.note($sformatf("alias: %0d results, %0d reissues", tme_tb.u_traffic.results_taken,
+                          tme_tb.u_traffic.reissues_seen));
+    tme_tb.figure("reissue_latency_cycles", $sformatf("%0d", single_reissue_latency));
+  endtask
+
+  // ==========================================================================
+  // Full ring
+  // ==========================================================================
+
+  // Slots 0 to 1022 hold distinct buckets. Slot 1023 aliases a header that
+  // has no true match, so its retry starts at the limit age of a full ring.
+  function automatic void full_keys(int index, output logic [15:0] ctx,
+                                    output logic [31:0] src, output logic [31:0] tag);
+    ctx = 16'(1 + (index >> 8));
+    src = 32'(index & 8'hFF);
+    tag = 32'h77;
+    if (index == CAPACITY - 1)
+      src = 32'h01FE;
+  endfunction
+
+  task automatic full_ring();
+    logic [15:0] ctx;
+    logic [31:0] src;
+    logic [31:0] tag;
+    int          order[$];
+    int          posts_before;
+
+    tme_tb.u_traffic.ready_high();
+    for (int i = 0; i < CAPACITY; i++) begin
+      full_keys(i, ctx, src, tag);
+      post(ctx, src, tag);
+    end
+    wait_posts("full_ring, fill", 8 * CAPACITY);
+    tme_tb.u_traffic.wait_cycles(40);
+    if (!tme_tb.u_traffic.model.full())
+      tme_tb.fail("full_ring: ring not full after the fill");
+    tme_tb.u_checks.compare_registers("full_ring, full");
+
+    // refused post while headers flow
+    posts_before = tme_tb.u_traffic.posts_accepted;
+    post(16'h5, 32'h1, 32'h1);
+    for (int i = 0; i < 4; i++)
+      header(16'h6, 32'(i), 32'h0);
+    tme_tb.u_stimulus.drain_headers("full_ring, headers past a full ring");
+    lone_header(16'h4, 32'hFF, 32'h77, "full_ring, alias on the youngest slot", 1'b0);
+    lone_header(16'h4, 32'h01FE, 32'h77, "full_ring, youngest slot", 1'b0);
+    tme_tb.u_traffic.wait_cycles(100);
+    if (tme_tb.u_traffic.posts_accepted != posts_before || tme_tb.u_traffic.post_ready_seen)
+      tme_tb.fail("full_ring: post_ready high with no free slot at the tail");
+
+    // freeing the head slot lets the post in
+    lone_header(16'h1, 32'h0, 32'h77, "full_ring, oldest slot", 1'b0);
+    wait_posts("full_ring, post after the head slot was freed", 400);
+
+    for (int i = 1; i < CAPACITY - 1; i++)
+      order.push_back(i);
+    order.shuffle();
+    foreach (order[i]) begin
+      full_keys(order[i], ctx, src, tag);
+      header(ctx, src, tag);
+    end
+    header(16'h5, 32'h1, 32'h1);
+    tme_tb.u_stimulus.drain("full_ring, match all", 40000);
+    if (tme_tb.u_traffic.model.live() != 0)
+      tme_tb.fail($sformatf("full_ring: %0d receives left", tme_tb.u_traffic.model.live()));
+    tme_tb.u_checks.compare_registers("full_ring, empty");
+  endtask
+
+  // ==========================================================================
+  // Order
+  // ==========================================================================
+
+  task automatic order();
+    tme_tb.u_traffic.ready_high();
+
+    // post then header on an empty ring, same cycle up to ten apart
+    for (int spacing = 0; spacing <= 10; spacing++)
+      spaced_pair(16'h30, 32'h40 + 32'(spacing), 32'h50, 32'h40 + 32'(spacing), spacing,
+                  "order, post then header");
+
+    // header then post: the younger post is not matched
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      header(16'h31, 32'(spacing), 32'h50);
+      post(16'h31, 32'(spacing), 32'h50, spacing);
+      tme_tb.u_stimulus.drain("order, header then post");
+    end
+    tme_tb.u_checks.clear_ring("order, header then post");
+
+    // an older and a younger receive on one row
+    for (int spacing = 2; spacing <= 10; spacing++) begin
+      post(16'h32, 32'(spacing), 32'h51);
+      tme_tb.u_stimulus.drain("order, older receive");
+      post(16'h32, 32'(spacing), 32'h51);
+      header(16'h32, 32'(spacing), 32'h51, spacing);
+      header(16'h32, 32'(spacing), 32'h51, 20);
+      tme_tb.u_stimulus.drain("order, younger receive");
+    end
+
+    // aliasing post on the header's row
+    for (int spacing = 2; spacing <= 10; spacing++)
+      spaced_pair(16'h33, 32'h0101 ^ (32'h60 + 32'(spacing)), 32'h52, 32'h60 + 32'(spacing), spacing,
+                  "order, alias on one row");
+    tme_tb.u_checks.clear_ring("order, alias on one row");
+
+    // after a drain, and across the wrap of the slot numbers
+    for (int i = 0; i < 37; i++)
+      post(16'h34, 32'(i), 32'h53);
+    tme_tb.u_checks.clear_ring("order, drain");
+    for (int spacing = 0; spacing <= 2; spacing++)
+      spaced_pair(16'h35, 32'(spacing), 32'h54, 32'(spacing), spacing, "order, after a drain");
+    turn_over(16'h36, CAPACITY - 3 - int'(tme_tb.u_traffic.model.posts_total % CAPACITY),
+              "order, toward the wrap");
+    for (int spacing = 0; spacing <= 5; spacing++)
+      spaced_pair(16'h37, 32'(spacing), 32'h56, 32'(spacing), spacing, "order, across the wrap");
+
+    // alias with a younger header two cycles behind
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      squash_case(16'h38, spacing, 1'b1);
+      squash_case(16'h39, spacing, 1'b0);
+    end
+
+    tme_tb.note($sformatf("order: %0d of %0d spacings accepted as offered", spacings_met,
+                          spacings_tried));
+    tme_tb.u_checks.clear_ring("order");
+    tme_tb.u_checks.compare_registers("order");
+  endtask
+
+  // ==========================================================================
+  // Long-lived receive
+  // ==========================================================================
+
+  // Receive R stays posted while 1,023 others come and go. Up to 1,024
+  // receives may be outstanding, so one more post must then be accepted.
+  task automatic long_lived();
+    int posts_before;
+
+    tme_tb.u_traffic.model.any_free_slot = 1'b1;
+    tme_tb.u_traffic.ready_high();
+    post(16'h5A, 32'hAA, 32'hBB);
+    tme_tb.u_stimulus.drain("long_lived, R");
+
+    turn_over(16'h60, CAPACITY - 1, "long_lived, turn-over");
+    if (tme_tb.u_traffic.model.live() != 1)
+      tme_tb.fail($sformatf("long_lived: %0d receives live, expected only R",
+                            tme_tb.u_traffic.model.live()));
+
+    posts_before = tme_tb.u_traffic.posts_accepted;
+    post(16'h5B, 32'hCC, 32'hDD);
+    tme_tb.u_traffic.wait_cycles(2000);
+    if (tme_tb.u_traffic.posts_accepted == posts_before)
+      tme_tb.fail("long_lived: post refused with one receive outstanding, although 1,024 may be");
+
+    header(16'h5A, 32'hAA, 32'hBB);
+    tme_tb.u_stimulus.drain("long_lived, R matched");
+    header(16'h5B, 32'hCC, 32'hDD);
+    tme_tb.u_stimulus.drain("long_lived, last");
+  endtask
+
+endmodule
