@@ -1,0 +1,154 @@
+# ============================================================================
+# Makefile
+# Synthesis and physical build of every level
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DEFAULT_GOAL := place
+.NOTPARALLEL:
+
+LEVELS       := tme_slice tme_entry tme_top
+PARTITIONS   := tme_slice tme_entry
+BUILD        := build
+THREADS      := 6
+
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS
+
+YOSYS        := yosys
+OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Partitions' views at the top come from this checkpoint.
+ABSTRACT_FROM := 4_place
+
+-include model/model.mk
+
+# ============================================================================
+# Inputs of each level
+# ============================================================================
+
+# A level's own file list wins over the design's, and DESIGN_<level> on the
+# command line wins over both.
+design_json   = $(or $(DESIGN_$(1)),$(wildcard designs/$(1).json),design.json)
+rtl_files     = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)))
+
+# The flow times the functional mode. Its SDC sources the shared files.
+sdc_files     = constraints/$(1).func.sdc
+sdc_inputs    = $(sort $(wildcard constraints/$(1).*.sdc constraints/*.tcl))
+
+common_inputs = flow/kit.tcl flow/$(1).tcl
+or_inputs     = $(call common_inputs,$(1)) flow/common.tcl
+
+# ============================================================================
+# Stamps
+# ============================================================================
+# A stamp holds the hashes of a stage's inputs and is rewritten only when one
+# of them changes, so a stage reruns on content, never on dates.
+
+define update_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "[stamp] $(@F) of $(word 2,$(subst /, ,$@)) changed"; fi
+endef
+
+# Run one stage with its log, and keep its wall time.
+# $(1) level, $(2) stage, $(3) command
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "[$(1)] $(2)"
+	@start=$$(date +%s); \
+	if ! $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+	  tail -30 $(BUILD)/$(1)/logs/$(2).log; echo "[$(1)] $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; \
+	fi; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	sed -i "/^$(2) /d" $(BUILD)/$(1)/reports/run_times.txt 2>/dev/null || true; \
+	echo "$(2) $$elapsed s" >> $(BUILD)/$(1)/reports/run_times.txt; \
+	echo "[$(1)] $(2) done in $$elapsed s"
+endef
+
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILES="$(call sdc_files,$(1))"
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Rules of one level
+# ============================================================================
+
+define level_rules
+
+# ---------------------------------------------------------------- synthesis
+$(BUILD)/$(1)/stamps/synth: $(sort $(call rtl_files,$(1)) $(wildcard rtl/*.sv)) $(call design_json,$(1)) flow/synth.tcl $(call common_inputs,$(1)) FORCE
+	$$(update_stamp)
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
+	$$(call run_stage,$(1),1_synth,$(call stage_env,$(1)) RTL_FILES="$(call rtl_files,$(1))" $(YOSYS) -c flow/synth.tcl)
+
+# ---------------------------------------------------------------- floorplan
+$(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/1_synth.v $(call sdc_inputs,$(1)) flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan_replace.tcl $(call or_inputs,$(1)) $(if $(filter tme_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef $(BUILD)/$(p)/abstract/$(p)_SS.lib)) FORCE
+	$$(update_stamp)
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
+	$$(call run_stage,$(1),2_floorplan,$(call stage_env,$(1)) $(OPENROAD) flow/floorplan.tcl)
+
+# ---------------------------------------------------------------- power grid
+$(BUILD)/$(1)/stamps/pdn: $(BUILD)/$(1)/2_floorplan.odb flow/pdn.tcl $(call or_inputs,$(1)) FORCE
+	$$(update_stamp)
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn
+	$$(call run_stage,$(1),3_pdn,$(call stage_env,$(1)) $(OPENROAD) flow/pdn.tcl)
+
+# ---------------------------------------------------------------- placement
+$(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/3_pdn.odb $(call sdc_inputs,$(1)) flow/place.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
+	$$(update_stamp)
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place
+	$$(call run_stage,$(1),4_place,$(call stage_env,$(1)) $(OPENROAD) flow/place.tcl)
+
+# ---------------------------------------------------------------- abstract
+$(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/$(ABSTRACT_FROM).odb $(call sdc_inputs,$(1)) flow/abstract.tcl $(call or_inputs,$(1)) FORCE
+	$$(update_stamp)
+
+# One corner a session: with several loaded, every view gets the slow
+# corner's clock-to-output.
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_SS.lib $(BUILD)/$(1)/abstract/$(1)_FF.lib &: $(BUILD)/$(1)/stamps/abstract
+	$$(call run_stage,$(1),5_abstract_SS,$(call stage_env,$(1)) CORNER=SS CHECKPOINT=$(ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl)
+	$$(call run_stage,$(1),5_abstract_FF,$(call stage_env,$(1)) CORNER=FF CHECKPOINT=$(ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl)
+
+# ---------------------------------------------------------------- targets
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) abstract-$(1) check-floorplan-$(1)
+synth-$(1):     $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+pdn-$(1):       $(BUILD)/$(1)/3_pdn.odb
+place-$(1):     $(BUILD)/$(1)/4_place.odb
+abstract-$(1):  $(BUILD)/$(1)/abstract/$(1).lef
+
+check-floorplan-$(1): $(BUILD)/$(1)/4_place.odb
+	LEVEL=$(1) $(OPENROAD) tests/check_floorplan.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ============================================================================
+# Whole design
+# ============================================================================
+
+.PHONY: synth place ci-flow ci clean
+synth: $(foreach level,$(LEVELS),synth-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# Every landing's checks
+ci:
+	bash tests/ci.sh
+
+# The main partition through placement, held to its constraints, its macros
+# and its supplies.
+ci-flow: place-tme_slice
+	$(call run_stage,tme_slice,ci_checks,$(call stage_env,tme_slice) $(OPENROAD) flow/ci_checks.tcl)
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# Later stages and the project's own checks use the rules above.
+-include flow/backend.mk tests/checks.mk

@@ -1,0 +1,211 @@
+# ============================================================================
+# floorplan_tme_top.tcl
+# Die, partition outlines, pass-through lanes and pins
+# ============================================================================
+
+set entry  [$block findInst u_entry]
+set slices [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {$block findInst $name}]
+
+proc master_size {inst} {
+  global dbu
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+lassign [master_size $entry] entry_width entry_height
+lassign [master_size [lindex $slices 0]] slice_width slice_height
+
+# ============================================================================
+# Die
+# ============================================================================
+# West to east: strip, entry, channel, slice column, crossing channel, slice
+# column, east strip. South to north: strip, slice row, channel, slice row,
+# strip. Channels are snapped down so that they stay within 12 um.
+
+set channel_x [snap_down $channel 0.432]
+set channel_y [snap_down $channel [expr {2 * $row_height}]]
+
+set core_x1 [snap_up $pin_margin 0.432]
+set core_y1 [snap_up $pin_margin [expr {2 * $row_height}]]
+set core_width  [snap_up [expr {$west_strip + $entry_width + 2 * $channel_x + 2 * $slice_width + $east_strip}] 0.432]
+set core_height [snap_up [expr {$south_strip + 2 * $slice_height + $channel_y + $north_strip}] [expr {2 * $row_height}]]
+set core_x2 [expr {$core_x1 + $core_width}]
+set core_y2 [expr {$core_y1 + $core_height}]
+set die_x2  [expr {$core_x2 + $core_x1}]
+set die_y2  [expr {$core_y2 + $core_y1}]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_x2 $die_y2] \
+  -core_area [list $core_x1 $core_y1 $core_x2 $core_y2]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ============================================================================
+# Partitions
+# ============================================================================
+# Slices stand in two rows and two columns around the crossing, mirrored so
+# that each one's pin corner faces it. The entry is centred on the horizontal
+# channel, which its east pins face.
+
+set row_south   [expr {$core_y1 + [snap_up $south_strip [expr {2 * $row_height}]]}]
+set row_north   [expr {$row_south + $slice_height + $channel_y}]
+set column_west [expr {$core_x1 + [snap_up [expr {$west_strip + $entry_width}] 0.432] + $channel_x}]
+set column_east [expr {$column_west + $slice_width + $channel_x}]
+set crossing_y  [expr {$row_south + $slice_height + $channel_y / 2}]
+set entry_y     [expr {$core_y1 + [snap_down [expr {$crossing_y - $core_y1 - $entry_height / 2}] [expr {2 * $row_height}]]}]
+
+set placements [list \
+  u_entry  [list [expr {$core_x1 + $west_strip}] $entry_y] \
+  u_slice0 [list $column_west $row_north] \
+  u_slice1 [list $column_east $row_north] \
+  u_slice2 [list $column_west $row_south] \
+  u_slice3 [list $column_east $row_south]]
+
+foreach {name location} $placements {
+  place_macro -macro_name $name -location $location \
+    -orientation [dict get $partition_orientations $name]
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - [dbu $macro_halo]}] [expr {[$box yMin] - [dbu $macro_halo]}] \
+    [expr {[$box xMax] + [dbu $macro_halo]}] [expr {[$box yMax] + [dbu $macro_halo]}]
+}
+
+# ============================================================================
+# Pass-through lanes
+# ============================================================================
+# Bit i enters at x_i on the north edge and leaves at the same x_i on the
+# south edge, both on M5, so that M7 above the partitions carries the lane.
+# Lanes skip the M7 power columns of the grid, and the vertical channels and
+# strips that no column crosses: the grid's channel repair puts an M7 strap
+# there.
+
+set rxd_width [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {rxd_in*}]]
+
+set blocked {}
+set columns {}
+for {set x [expr {$core_x1 + $power_column_pitch / 2}]} {$x < $core_x2} {set x [expr {$x + $power_column_pitch}]} {
+  lappend columns $x
+  set reach [expr {$power_column_width / 2 + $power_column_keepout}]
+  lappend blocked [list [expr {$x - $reach}] [expr {$x + $reach}]]
+}
+set spans [lmap inst [concat $entry $slices] {
+  list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]
+}]
+set spans [lsort -real -index 0 [concat [list [list $core_x1 $core_x1] [list $core_x2 $core_x2]] $spans]]
+foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+  set gap_x1 [lindex $left 1]
+  set gap_x2 [lindex $right 0]
+  if {$gap_x2 <= $gap_x1} {
+    continue
+  }
+  set crossed 0
+  foreach column $columns {
+    if {$column > $gap_x1 && $column < $gap_x2} {
+      set crossed 1
+    }
+  }
+  if {!$crossed} {
+    lappend blocked [list [expr {$gap_x1 - $power_column_keepout}] [expr {$gap_x2 + $power_column_keepout}]]
+  }
+}
+
+proc lane_positions {start count} {
+  global blocked lane_pitch
+  set lanes {}
+  for {set x $start} {[llength $lanes] < $count} {set x [expr {$x + $lane_pitch}]} {
+    set free 1
+    foreach range $blocked {
+      if {$x > [lindex $range 0] && $x < [lindex $range 1]} {
+        set free 0
+      }
+    }
+    if {$free} {
+      lappend lanes $x
+    }
+  }
+  return $lanes
+}
+
+# Centre the field on the die, with every lane on an M5 track.
+set lanes [lane_positions [expr {$core_x1 + 0.012}] $rxd_width]
+set shift [expr {$die_x2 / 2 - ([lindex $lanes 0] + [lindex $lanes end]) / 2}]
+set lanes [lane_positions [expr {$core_x1 + 0.012 + [snap_down $shift 0.048]}] $rxd_width]
+
+# Lane pins are drawn directly, on the M5 track at each lane.
+set pin_layer [[[ord::get_db] getTech] findLayer $pin_layer_vertical]
+proc lane_pin {name x y1 y2} {
+  global block pin_layer
+  set bpin [odb::dbBPin_create [$block findBTerm $name]]
+  odb::dbBox_create $bpin $pin_layer [dbu [expr {$x - 0.012}]] [dbu $y1] [dbu [expr {$x + 0.012}]] [dbu $y2]
+  $bpin setPlacementStatus FIRM
+}
+for {set bit 0} {$bit < $rxd_width} {incr bit} {
+  set x [lindex $lanes $bit]
+  lane_pin "rxd_in\[$bit\]"  $x [expr {$die_y2 - 0.288}] $die_y2
+  lane_pin "rxd_out\[$bit\]" $x 0 0.288
+}
+set lane_west [lindex $lanes 0]
+set lane_east [lindex $lanes end]
+
+# ============================================================================
+# Pass-through stations
+# ============================================================================
+# Each bit's flops stand on its lane next to its pins: station 1 in the north
+# strip under rxd_in, station 2 in the south strip over rxd_out. Left free,
+# the placer pulls both stations to the middle of the die, where the wire
+# length is the same. A flop is wider than a lane, so neighbouring bits take
+# successive rows. Placement holds these cells through global placement and
+# then only legalizes them.
+
+set top_row [expr {int(round(($core_y2 - $core_y1) / $row_height)) - 1}]
+foreach {station first_row step} [list u_pass_north $top_row -1 u_pass_south 0 1] {
+  foreach inst [$block getInsts] {
+    if {![string match $station.* [$inst getName]] || ![regexp {\[(\d+)\\?\]} [$inst getName] -> bit]} {
+      continue
+    }
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set rows  [expr {int(ceil($width / $lane_pitch))}]
+    set row   [expr {$first_row + $step * ($bit % $rows)}]
+    set x [expr {$core_x1 + [snap_down [expr {[lindex $lanes $bit] - $width / 2 - $core_x1}] $site_width]}]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation [dbu $x] [dbu [expr {$core_y1 + $row * $row_height}]]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ============================================================================
+# Other pins
+# ============================================================================
+# Header and post face the entry's own west pins, results leave east at the
+# crossing's height. On the south edge, register, clock and reset pins sit
+# west of the lanes, under the register port, and scan pins east of them.
+
+set groups {west {} east {} south {} scan {}}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || [string match rxd_* $name]} {
+    continue
+  }
+  foreach {pattern side} $pin_sides {
+    if {[string match $pattern $name]} {
+      if {[string match scan_* $name]} {
+        set side scan
+      }
+      dict lappend groups $side $name
+      break
+    }
+  }
+}
+
+set entry_box [$entry getBBox]
+set entry_middle [expr {([$entry_box yMin] + [$entry_box yMax]) / 2.0 / $dbu}]
+set_io_pin_constraint -pin_names [dict get $groups west] \
+  -region left:[expr {$entry_middle - 30}]-[expr {$entry_middle + 30}]
+set_io_pin_constraint -pin_names [dict get $groups east] \
+  -region right:[expr {$crossing_y - 40}]-[expr {$crossing_y + 40}]
+set_io_pin_constraint -pin_names [dict get $groups south] \
+  -region bottom:$core_x1-[expr {$lane_west - 1.0}]
+set_io_pin_constraint -pin_names [dict get $groups scan] \
+  -region bottom:[expr {$lane_east + 1.0}]-$core_x2
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,61 @@
+# ============================================================================
+# tme_top.tcl
+# Flow settings of the top level
+# ============================================================================
+
+set top_module           tme_top
+set level_kind           top
+
+# ---------------------------------------------------------------- synthesis
+# Partitions are black boxes here and come back as their placed abstracts.
+set synth_vts            {LVT RVT}
+set black_boxes          {tme_slice tme_entry}
+set clock_period_ns      1.111
+
+# ---------------------------------------------------------------- scan
+set scan_enable_port     scan_en
+
+# ---------------------------------------------------------------- floorplan
+# Strips and channels around the partitions, in um
+set west_strip           4.0
+set east_strip           18.0
+set north_strip          10.0
+set south_strip          10.0
+set channel              12.0
+set pin_margin           1.08
+set macro_halo           1.0
+
+set partition_orientations {
+  u_entry  R0
+  u_slice0 R0
+  u_slice1 MY
+  u_slice2 MX
+  u_slice3 R180
+}
+
+set pin_sides {
+  hdr_*     west
+  post_*    west
+  res_*     east
+  rxd_in*   north
+  rxd_out*  south
+  *         south
+}
+
+# Pass-through lanes: one bit every five M5 tracks between the M7 power
+# columns (a VDD and a VSS strap each), with rxd_in and rxd_out of a bit at
+# the same x.
+set lane_pitch           0.240
+set power_column_pitch   21.6
+set power_column_width   1.6
+set power_column_keepout 0.6
+
+# ---------------------------------------------------------------- routing
+set min_routing_layer    M2
+set max_routing_layer    M7
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ---------------------------------------------------------------- placement
+set place_density        0.55
+set repair_vts           {LVT RVT SLVT}
