@@ -134,7 +134,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Whole design
 # ============================================================================
 
-.PHONY: synth place ci-flow ci clean
+.PHONY: synth place picture ci-flow ci clean
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 
@@ -146,6 +146,12 @@ ci:
 # and its supplies.
 ci-flow: place-tme_slice
 	$(call run_stage,tme_slice,ci_checks,$(call stage_env,tme_slice) $(OPENROAD) flow/ci_checks.tcl)
+
+# Layout picture of the placed top, with the partitions drawn inside
+picture: place
+	mkdir -p $(BUILD)/picture
+	for level in $(LEVELS); do LEVEL=$$level OUTPUT=$(BUILD)/picture/$$level.txt $(OPENROAD) flow/picture.tcl > $(BUILD)/picture/$$level.log; done
+	DUMP_DIR=$(BUILD)/picture OUTPUT=runs/tme_top_place.png klayout -zz -r flow/picture.py
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
