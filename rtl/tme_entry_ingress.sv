@@ -240,12 +240,19 @@ module tme_entry_ingress
   assign idle = !hdr_in_valid && !post_in_valid && hdr_count == 3'd0 && post_count == 3'd0;
 
 `ifndef SYNTHESIS
+  // Invariants hold only once a reset has acted, not from power-up state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (rst) hdr_count + 3'(hdr_in_valid) <= 3'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) hdr_count + 3'(hdr_in_valid) <= 3'(DEPTH))
     else $error("header queue over its reservation");
-  assert property (@(posedge clk) disable iff (rst) post_count + 3'(post_in_valid) <= 3'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) post_count + 3'(post_in_valid) <= 3'(DEPTH))
     else $error("post queue over its reservation");
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
                    hdr_head_valid && post_head_valid
                    |-> (sequence_gap <= SEQ_W'(DEPTH + 1) || sequence_gap >= SEQ_W'(2 ** SEQ_W - DEPTH - 1)))
     else $error("acceptance order window exceeded");

@@ -190,14 +190,21 @@ module tme_entry_issue
   end
 
 `ifndef SYNTHESIS
+  // Invariants hold only once a reset has acted, not from power-up state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (rst) hdr_pop |-> credits != '0)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) hdr_pop |-> credits != '0)
     else $error("header issued without a result credit");
-  assert property (@(posedge clk) disable iff (rst) credits <= CREDIT_W'(RESULT_CREDITS))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) credits <= CREDIT_W'(RESULT_CREDITS))
     else $error("result credits above their reset value");
-  assert property (@(posedge clk) disable iff (rst) issue |-> !cmd_valid)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) issue |-> !cmd_valid)
     else $error("two issues in consecutive cycles");
-  assert property (@(posedge clk) disable iff (rst) $onehot0({reissue_take, post_pop, hdr_pop}))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0({reissue_take, post_pop, hdr_pop}))
     else $error("more than one issue in a cycle");
 `endif
 

@@ -64,10 +64,17 @@ module tme_entry_queue #(
   assign head_data  = entry[read_index];
 
 `ifndef SYNTHESIS
+  // Invariants hold only once a reset has acted, not from power-up state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (rst) push |-> count < 3'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) push |-> count < 3'(DEPTH))
     else $error("queue overflow");
-  assert property (@(posedge clk) disable iff (rst) pop |-> head_valid)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) pop |-> head_valid)
     else $error("queue underflow");
 `endif
 

@@ -197,18 +197,25 @@ module tme_entry_replay
   assign reissue_start_slot = start_slot[reissue_index];
 
 `ifndef SYNTHESIS
+  // Invariants hold only once a reset has acted, not from power-up state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (rst) append |-> !full)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) append |-> !full)
     else $error("replay buffer overflow");
-  assert property (@(posedge clk) disable iff (rst) (resolve || alias_found) |-> !empty)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (resolve || alias_found) |-> !empty)
     else $error("verify without a header in the replay buffer");
-  assert property (@(posedge clk) disable iff (rst) !(resolve && alias_found))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(resolve && alias_found))
     else $error("resolve and alias together");
-  assert property (@(posedge clk) disable iff (rst) !(append && (resolve || alias_found)))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(append && (resolve || alias_found)))
     else $error("append in a verify cycle");
-  assert property (@(posedge clk) disable iff (rst) append |-> !reissue_pending)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) append |-> !reissue_pending)
     else $error("new header ahead of a pending reissue");
-  assert property (@(posedge clk) disable iff (rst) reissue_left <= count)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) reissue_left <= count)
     else $error("more reissues pending than headers held");
 `endif
 

@@ -137,16 +137,23 @@ module tme_entry_ring
   end
 
 `ifndef SYNTHESIS
+  // Invariants hold only once a reset has acted, not from power-up state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (rst) used <= PTR_W'(CAPACITY))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) used <= PTR_W'(CAPACITY))
     else $error("head passed the tail");
-  assert property (@(posedge clk) disable iff (rst) base_used <= PTR_W'(CAPACITY))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) base_used <= PTR_W'(CAPACITY))
     else $error("tail passed the oldest head snapshot");
-  assert property (@(posedge clk) disable iff (rst) allocate |-> base_used < PTR_W'(CAPACITY))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) allocate |-> base_used < PTR_W'(CAPACITY))
     else $error("post issued without a free slot");
-  assert property (@(posedge clk) disable iff (rst) allocate |-> !allocated[tail[SLOT_W-1:0]])
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) allocate |-> !allocated[tail[SLOT_W-1:0]])
     else $error("allocated slot still in use");
-  assert property (@(posedge clk) disable iff (rst) release_valid |-> allocated[release_slot])
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) release_valid |-> allocated[release_slot])
     else $error("released slot not allocated");
 `endif
 

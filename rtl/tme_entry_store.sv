@@ -106,8 +106,15 @@ module tme_entry_store
   assign read_word = ram_data[read_bank][read_ram];
 
 `ifndef SYNTHESIS
+  // Invariants hold only once a reset has acted, not from power-up state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (rst) !(write_valid && win_read))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(write_valid && win_read))
     else $error("entry store read and write in one cycle");
 `endif
 

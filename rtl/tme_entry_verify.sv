@@ -235,14 +235,21 @@ module tme_entry_verify
   assign busy           = |stage_valid || cmd_valid || result_valid || commit_valid || release_valid;
 
 `ifndef SYNTHESIS
+  // Invariants hold only once a reset has acted, not from power-up state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (rst) win_valid |-> stage_header[VERIFY_STAGE-1])
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) win_valid |-> stage_header[VERIFY_STAGE-1])
     else $error("winner without a header in cycle 8");
-  assert property (@(posedge clk) disable iff (rst) live |-> win_valid_q)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) live |-> win_valid_q)
     else $error("header in cycle 9 without a winner");
-  assert property (@(posedge clk) disable iff (rst) live |-> oldest_head_q == oldest_head)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) live |-> oldest_head_q == oldest_head)
     else $error("stale head snapshot copy at verify");
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
                    live |-> {oldest_ctx, oldest_src, oldest_tag} == oldest_header[HDR_W-1:HDR_TAG_LSB])
     else $error("stale key copy at verify");
 `endif

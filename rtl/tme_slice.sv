@@ -496,10 +496,17 @@ module tme_slice
 
   // ---------------------------------------------------------------- checks
 `ifndef SYNTHESIS
-  read_write_apart : assert property (@(posedge clk_match) disable iff (!rst_match_n)
+  // Invariants hold only once a reset has acted, not from power-up state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_match)
+    if (!rst_match_n)
+      reset_seen <= 1'b1;
+
+  read_write_apart : assert property (@(posedge clk_match) disable iff (!rst_match_n || !reset_seen)
     !((|read_request) && (|write_request)));
 
-  commit_with_header : assert property (@(posedge clk_match) disable iff (!rst_match_n)
+  commit_with_header : assert property (@(posedge clk_match) disable iff (!rst_match_n || !reset_seen)
     !commit_valid_q || (stage_valid[11] && !stage_11.post));
 `endif
 
