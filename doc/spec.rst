@@ -45,10 +45,9 @@ partition  tme_entry   u_entry               ingress queues, hash, issue, ring, 
 total                                                                                           103,000           28
 =========  ==========  ====================  =================================================  ================  =========
 
-The RTL is not frozen. Nothing has been synthesized, simulated or placed yet.
-Every cell count, area, utilization and power figure in this document is an
-estimate until the first synthesis, and the measured figures go into sections
-12 and 13. The outline is fixed at RTL freeze.
+The RTL is not frozen. The cell counts in this table are the plan's estimates.
+Sections 12 and 13 give the measured figures of synthesis, placement and
+simulation, each with its run. The outline is fixed at RTL freeze.
 
 
 2 Function
@@ -859,37 +858,48 @@ the scripts pass. Until then each miss is listed with its figure.
 12 Synthesis Results
 ====================
 
-No level has been synthesized yet. The table below receives the first measured
-figures, which replace the estimates of sections 1, 8.1 and 9.5.
+All three levels were synthesized at full size with SLOTS_PER_SLICE at 256, at
+the SS corner, with flops mapped to scan flops (runs P1 to P3 of the run table,
+commit e104e30). The table below gives the measured figures.
 
-=========  ================  ===================  ===================  ==========
-Level      Cells (estimate)  Cells (measured)     Cell area (um2)      SLVT share
-=========  ================  ===================  ===================  ==========
-tme_slice  19,000            not run              not run              not run
-tme_entry  18,000            not run              not run              not run
-tme_top    9,000             not run              not run              not run
-=========  ================  ===================  ===================  ==========
+=========  ================  ================  ================  ==========
+Level      Cells (estimate)  Cells (measured)  Cell area (um2)   SLVT share
+=========  ================  ================  ================  ==========
+tme_slice  19,000            21,491            3,869             0.1%
+tme_entry  18,000            16,366            3,144             0.0%
+tme_top    9,000             9,121             2,258             0.4%
+=========  ================  ================  ================  ==========
 
-The outline of section 8.1 is recomputed from the measured cell areas, and
-SLOTS_PER_SLICE is confirmed here.
+Cell area and SLVT share are taken after placement. With four slices the design
+has 111,451 synthesized cells, 8% above the estimate of 103,000, and 28 SRAMs.
+The SRAM count follows from the slot count alone: three tables of
+SLOTS_PER_SLICE/128 SRAMs in each slice and SLOTS_PER_SLICE/64 SRAMs of entry
+store give 14 SRAMs at 128 and 42 at 384, and exactly 28 only at 256.
+SLOTS_PER_SLICE therefore stays at 256. The sizes 128 and 384 were not
+synthesized.
+
+Each partition's outline was sized from its synthesized cell area at 54%
+utilization with 10% added for placement buffers. The slice measures 148.2 x
+115.6 um and the entry 54.9 x 231.1 um, and the die 399.2 x 265.7 um, a ratio
+of 1.50. The outline is not frozen, since the RTL is not frozen.
 
 
 13 Layout and Sign-off Results
 ==============================
 
-No level has been placed or routed yet. Placement, routing, timing at each corner and
-mode, IR drop, power, the flat timing comparison, and the measured throughput and
-latency figures are entered here, each with the run that gave it.
+The levels are placed, and no level is routed yet. Slack is setup at SS with
+ideal clocks after placement (runs P1 to P3). The bench figures come from run
+B1 on commit 1c1fa4e.
 
-====================================  ===========  ==========
+====================================  ===========  =============================
 Target                                Limit        Measured
-====================================  ===========  ==========
-cycles_per_request (workload)         2.0          not run
-latency_cycles (latency)              17           not run
-reissue_latency_cycles (alias)        none         not run
-setup slack, SS, func                 0 ps         not run
+====================================  ===========  =============================
+cycles_per_request (workload)         2.0          1.997, no reissue in the run
+latency_cycles (latency)              17           13
+reissue_latency_cycles (alias)        none         21
+setup slack, SS, func, placed         0 ps         -2.1 slice, -2.1 entry, 0 top
 hold slack, FF, func                  0 ps         not run
 IR drop, partitions                   1%           not run
 IR drop, top                          2%           not run
-SLVT share, each level                32%          not run
-====================================  ===========  ==========
+SLVT share, each level                32%          0.1%, 0.0%, 0.4%
+====================================  ===========  =============================
