@@ -263,6 +263,85 @@ module tme_tb_control_tests;
   endtask
 
   // ==========================================================================
+  // Laps of a nearly full ring
+  // ==========================================================================
+
+  // Posts are offered back to back while headers follow whenever the ring
+  // holds LAP_LIVE receives or more, so every slot is allocated and freed on
+  // each lap. A post that waits longer than LAP_WAIT cycles means a freed
+  // slot was never given back to the tail.
+  localparam int LAP_LIVE  = CAPACITY - 16;
+  localparam int LAP_WAIT  = 64;
+  localparam int LAP_DEFER = 4;
+
+  function automatic void lap_keys(int index, output logic [15:0] ctx, output logic [31:0] src);
+    ctx = 16'(16'h60 + ((index >> 8) & 3));
+    src = 32'(index & 255);
+  endfunction
+
+  // Headers take the receives in posting order, except that one in every
+  // LAP_DEFER waits until the next LAP_DEFER - 1 are matched, which gives
+  // the head time to reach its slot. A slot freed before its own match then
+  // shows as a receive that the head has already passed. The deferred
+  // residue moves on every lap, so four laps defer every slot once.
+  function automatic bit deferred(int index);
+    return (index % LAP_DEFER) == ((index / CAPACITY) % LAP_DEFER);
+  endfunction
+
+  task automatic laps(int count, string where);
+    logic [15:0] ctx;
+    logic [31:0] src;
+    int          order[$];
+    int          posted;
+    int          accepted;
+    int          waited;
+    int          longest;
+
+    for (int i = 0; i < count; i++) begin
+      if (!deferred(i))
+        order.push_back(i);
+      if (i >= LAP_DEFER - 1 && deferred(i - LAP_DEFER + 1))
+        order.push_back(i - LAP_DEFER + 1);
+    end
+
+    posted   = 0;
+    accepted = tme_tb.u_traffic.posts_accepted;
+    waited   = 0;
+    longest  = 0;
+    while (posted < count || !tme_tb.u_traffic.posts_idle()) begin
+      if (posted < count && tme_tb.u_stimulus.post_queue.size() == 0) begin
+        lap_keys(posted, ctx, src);
+        tme_tb.u_stimulus.push_post(post_word(ctx, src, 32'h46, random.word(), 1'b0, 1'b0));
+        posted++;
+      end
+      if (tme_tb.u_traffic.model.live() >= LAP_LIVE && !tme_tb.u_traffic.hdr_valid
+          && tme_tb.u_stimulus.header_queue.size() == 0) begin
+        lap_keys(order.pop_front(), ctx, src);
+        tme_tb.u_stimulus.push_header(header_word(ctx, src, 32'h46, 16'(posted)));
+      end
+
+      // sampled after the traffic agent has acted on this edge
+      tme_tb.u_traffic.wait_cycles(1);
+      #(0.3);
+      if (tme_tb.u_traffic.posts_accepted != accepted) begin
+        accepted = tme_tb.u_traffic.posts_accepted;
+        waited   = 0;
+      end else if (tme_tb.u_traffic.post_valid) begin
+        waited++;
+        if (waited > longest)
+          longest = waited;
+        if (waited > LAP_WAIT) begin
+          tme_tb.fail($sformatf("%s: post waiting %0d cycles after %0d posts, %0d receives live",
+                                where, waited, posted, tme_tb.u_traffic.model.live()));
+          break;
+        end
+      end
+    end
+    tme_tb.u_stimulus.drain_headers(where);
+    tme_tb.note($sformatf("%s: %0d posts, longest wait %0d cycles", where, posted, longest));
+  endtask
+
+  // ==========================================================================
   // Resets together
   // ==========================================================================
 
@@ -285,6 +364,10 @@ module tme_tb_control_tests;
     tme_tb.u_stimulus.drain("reset_together, sweep", 40000);
     tme_tb.u_checks.clear_ring("reset_together, sweep");
     tme_tb.u_checks.compare_registers("reset_together, sweep");
+
+    // four laps matched with the ring nearly full, reset while it stays so
+    laps(5 * CAPACITY, "reset_together, laps");
+    tme_tb.u_checks.compare_registers("reset_together, laps");
 
     // again in mid-traffic
     background_traffic();

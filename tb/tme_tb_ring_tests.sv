@@ -116,6 +116,40 @@ module tme_tb_ring_tests;
     tme_tb.u_checks.clear_ring("squash");
   endtask
 
+  // Receives of a few keys in random order, then back-to-back headers in
+  // runs of one key, so that each slice's first two candidates fall at
+  // scattered places within its groups. Key 0 takes split percent of the
+  // receives and the others share the rest.
+  task automatic mixed_keys(int count, int keys, int split, string what);
+    int remaining[4];
+    int left;
+    int key;
+    int length;
+
+    foreach (remaining[k])
+      remaining[k] = 0;
+    for (int i = 0; i < count; i++) begin
+      key = random.chance(split) ? 0 : 1 + random.below(keys - 1);
+      remaining[key]++;
+      post(16'h3A, 32'h70 + 32'(key), 32'h5A);
+    end
+    wait_posts(what, 8 * count);
+
+    left = count;
+    while (left > 0) begin
+      key    = random.below(keys);
+      length = random.range(1, 6);
+      for (int i = 0; i < length && remaining[key] > 0; i++) begin
+        header(16'h3A, 32'h70 + 32'(key), 32'h5A);
+        remaining[key]--;
+        left--;
+      end
+    end
+    tme_tb.u_stimulus.drain(what, 40000);
+    if (tme_tb.u_traffic.model.live() != 0)
+      tme_tb.fail($sformatf("%s: %0d receives left", what, tme_tb.u_traffic.model.live()));
+  endtask
+
   // ==========================================================================
   // Alias
   // ==========================================================================
@@ -207,8 +241,13 @@ module tme_tb_ring_tests;
   // Full ring
   // ==========================================================================
 
-  // Slots 0 to 1022 hold distinct buckets. Slot 1023 aliases a header that
-  // has no true match, so its retry starts at the limit age of a full ring.
+  // The fill starts at slot RING_BASE, so the ring wraps past slot 1,023 and
+  // the receives in the low slots lie behind every header's start.
+  localparam int RING_BASE = 600;
+
+  // Fill positions 0 to 1022 hold distinct buckets. Position 1023 aliases a
+  // header that has no true match, so its retry starts at the limit age of a
+  // full ring.
   function automatic void full_keys(int index, output logic [15:0] ctx,
                                     output logic [31:0] src, output logic [31:0] tag);
     ctx = 16'(1 + (index >> 8));
@@ -218,6 +257,44 @@ module tme_tb_ring_tests;
       src = 32'h01FE;
   endfunction
 
+  // Every slot holds a receive of one key, and headers of that key follow
+  // back to back, so each one must take the next oldest receive while the
+  // winners of the headers ahead of it are still in flight. The burst starts
+  // on a fixed cycle modulo 8 behind lead headers of another key, and a
+  // second burst with one lead header more gives every winner an issue slot
+  // of the other parity.
+  task automatic one_key(int lead, string what);
+    for (int i = 0; i < CAPACITY; i++)
+      post(16'h7, 32'h5, 32'h5);
+    wait_posts(what, 8 * CAPACITY);
+    tme_tb.u_stimulus.drain(what);
+    while (tme_tb.u_traffic.cycle % 8 != 0)
+      tme_tb.u_traffic.wait_cycles(1);
+    for (int i = 0; i < lead; i++)
+      header(16'h7, 32'h6, 32'h5);
+    for (int i = 0; i < CAPACITY; i++)
+      header(16'h7, 32'h5, 32'h5);
+    tme_tb.u_stimulus.drain(what, 40000);
+    if (tme_tb.u_traffic.model.live() != 0)
+      tme_tb.fail($sformatf("%s: %0d receives left", what, tme_tb.u_traffic.model.live()));
+  endtask
+
+  // Each run of four slots holds a key of its own, so every slice sees one
+  // candidate of that key. Six headers per key follow back to back: each
+  // must pass over the slot that the header ahead of it has just won, and
+  // the last two find nothing.
+  task automatic quad_keys(string what);
+    for (int i = 0; i < CAPACITY; i++)
+      post(16'h8, 32'(i >> 2), 32'h33);
+    wait_posts(what, 8 * CAPACITY);
+    for (int group = 0; group < CAPACITY / 4; group++)
+      for (int i = 0; i < 6; i++)
+        header(16'h8, 32'(group), 32'h33);
+    tme_tb.u_stimulus.drain(what, 40000);
+    if (tme_tb.u_traffic.model.live() != 0)
+      tme_tb.fail($sformatf("%s: %0d receives left", what, tme_tb.u_traffic.model.live()));
+  endtask
+
   task automatic full_ring();
     logic [15:0] ctx;
     logic [31:0] src;
@@ -226,6 +303,19 @@ module tme_tb_ring_tests;
     int          posts_before;
 
     tme_tb.u_traffic.ready_high();
+
+    // move the head to RING_BASE
+    for (int i = 0; i < RING_BASE; i++)
+      post(16'h9, 32'(i & 8'hFF), 32'(i >> 8));
+    wait_posts("full_ring, head move", 8 * RING_BASE);
+    for (int i = 0; i < RING_BASE; i++)
+      order.push_back(i);
+    order.shuffle();
+    foreach (order[i])
+      header(16'h9, 32'(order[i] & 8'hFF), 32'(order[i] >> 8));
+    tme_tb.u_stimulus.drain("full_ring, head move", 40000);
+
+    // fill
     for (int i = 0; i < CAPACITY; i++) begin
       full_keys(i, ctx, src, tag);
       post(ctx, src, tag);
@@ -248,10 +338,8 @@ module tme_tb_ring_tests;
     if (tme_tb.u_traffic.posts_accepted != posts_before || tme_tb.u_traffic.post_ready_seen)
       tme_tb.fail("full_ring: post_ready high with no free slot at the tail");
 
-    // freeing the head slot lets the post in
-    lone_header(16'h1, 32'h0, 32'h77, "full_ring, oldest slot", 1'b0);
-    wait_posts("full_ring, post after the head slot was freed", 400);
-
+    // every other receive matched in random order behind the oldest
+    order.delete();
     for (int i = 1; i < CAPACITY - 1; i++)
       order.push_back(i);
     order.shuffle();
@@ -259,11 +347,24 @@ module tme_tb_ring_tests;
       full_keys(order[i], ctx, src, tag);
       header(ctx, src, tag);
     end
+    tme_tb.u_stimulus.drain_headers("full_ring, match behind the oldest", 40000);
+    if (tme_tb.u_traffic.posts_accepted != posts_before || tme_tb.u_traffic.post_ready_seen)
+      tme_tb.fail("full_ring: post_ready high while the oldest receive holds the tail");
+
+    // freeing the head slot lets the post in
+    lone_header(16'h1, 32'h0, 32'h77, "full_ring, oldest slot", 1'b0);
+    wait_posts("full_ring, post after the head slot was freed", 400);
     header(16'h5, 32'h1, 32'h1);
-    tme_tb.u_stimulus.drain("full_ring, match all", 40000);
+    tme_tb.u_stimulus.drain("full_ring, match all");
     if (tme_tb.u_traffic.model.live() != 0)
       tme_tb.fail($sformatf("full_ring: %0d receives left", tme_tb.u_traffic.model.live()));
     tme_tb.u_checks.compare_registers("full_ring, empty");
+
+    // back-to-back headers of one key
+    one_key(0, "full_ring, one key");
+    one_key(1, "full_ring, one key, burst moved");
+    quad_keys("full_ring, one key per four slots");
+    tme_tb.u_checks.compare_registers("full_ring, one key");
   endtask
 
   // ==========================================================================
@@ -318,6 +419,11 @@ module tme_tb_ring_tests;
       squash_case(16'h38, spacing, 1'b1);
       squash_case(16'h39, spacing, 1'b0);
     end
+
+    // scattered candidates of one key
+    tme_tb.u_checks.clear_ring("order, before mixed keys");
+    mixed_keys(1000, 3, 34, "order, three keys");
+    mixed_keys(1000, 2, 30, "order, two keys");
 
     tme_tb.note($sformatf("order: %0d of %0d spacings accepted as offered", spacings_met,
                           spacings_tried));

@@ -46,8 +46,8 @@ needs() {
 }
 
 # ---------------------------------------------------------------- sign-off of the sources
-# Mutants join once the testbench passes, coverage at RTL freeze.
-step signoff-sources 30 signoff run signoff/tme_top.toml --only lock,design,bench
+# Coverage joins at RTL freeze.
+step signoff-sources 40 signoff run signoff/tme_top.toml --only lock,design,bench,mutants -j 6
 
 # ---------------------------------------------------------------- flow
 step flow-tme_slice 90 make ci-flow
