@@ -37,3 +37,29 @@ The bench gets directed cases for each observable survivor: a wrapped full
 ring with the head near slot 600, several laps of the ring near full, long
 bursts of headers on one key at both issue phases, and irregular holes among
 receives of one key. The design and the draw are not changed.
+
+Run B2
+======
+
+With those cases, ``signoff run signoff/tme_top.toml --only
+design,bench,mutants -j 6`` on commit 513d2d7 took 12 minutes. All twelve runs
+passed in 27.2 s of simulation, and the mutant check passed::
+
+    mutants_percent=96.67 control_mutants_percent=90.0
+
+The table below compares the two runs.
+
+==========================  ======  ======
+Figure                      B1      B2
+==========================  ======  ======
+General draw caught         24/30   29/30
+Control draw caught         18/20   18/20
+Bench simulation time (s)   19.4    27.2
+==========================  ======  ======
+
+One general survivor is left: the release of one slot's allocation bit with
+one address bit stuck, in the entry's ring. Deferred matching at occupancies
+from 1 to 1,008 over four laps did not expose it, so it may not be observable
+at the pins, but its proof did not finish and it is not shown to be
+equivalent. The two control survivors of B1 remain, for the reasons given
+above.

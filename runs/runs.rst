@@ -20,4 +20,5 @@ P1     2026-12-24  e104e30    tme_slice   placement    -2.1      -12.7      n/a 
 P2     2026-12-24  e104e30    tme_entry   placement    -2.1      -2.1       n/a     n/a       n/a    3,144       `First placement <2026-12-24-first-placement.rst>`_
 P3     2026-12-24  e104e30    tme_top     placement    0.0       0.0        n/a     n/a       n/a    2,258       `First placement <2026-12-24-first-placement.rst>`_
 B1     2026-12-24  1c1fa4e    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         `First bench and mutants <2026-12-24-bench-mutants.rst>`_
+B2     2026-12-24  513d2d7    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         `First bench and mutants <2026-12-24-bench-mutants.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

@@ -21,7 +21,7 @@ trees, routing, GDS and the whole `signoff run` of each level are open; what
 fails stands in `signoff/pending` with its reason. The RTL is not frozen.
 
 The figures below come from commit e104e30 (placement, runs P1 to P3) and
-commit 1c1fa4e (bench and mutants, run B1). The runs are listed in
+commits 1c1fa4e and 513d2d7 (bench and mutants, runs B1 and B2). The runs are listed in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
@@ -38,7 +38,7 @@ commit 1c1fa4e (bench and mutants, run B1). The runs are listed in
 | SLVT share, slice / entry / top | at most 32% | 0.1% / 0.0% / 0.4% | P1 to P3 |
 | Die | about 3:2, channels at most 12 um | 399.2 x 265.7 um, channels 11.7 to 12.0 um | P3 |
 | Static IR drop | 1% partitions, 2% top | not run | |
-| Mutants, general / control | 85% / 70% | 80% / 90% | B1 |
+| Mutants, general / control | 85% / 70% | 96.7% / 90% | B2 |
 | Flat timing, every mode and corner | no violation | not run | |
 
 Known limitation: one long-lived posted receive holds the head of the ring, so
