@@ -3,9 +3,9 @@
 .. First bench and mutant run on the full RTL
 .. ============================================================================
 
-=========================================
+==========================================
 Run B1: first bench and mutants on the RTL
-=========================================
+==========================================
 
 ``signoff run signoff/tme_top.toml --only lock,design,bench,mutants -j 6`` was
 run on the RTL of commit 1c1fa4e. It took 12 minutes and 35 seconds.

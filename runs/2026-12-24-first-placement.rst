@@ -3,9 +3,9 @@
 .. First placement of every level at full size
 .. ============================================================================
 
-===========================================
+============================================
 Run P1 to P3: first placement of every level
-===========================================
+============================================
 
 The three levels were built from a clean checkout by ``make clean place`` at
 commit e104e30, with the functional constraints of each level, in 15 minutes
