@@ -21,7 +21,12 @@ then fixed as shown, and the Specification describes the fixed design.
 Severity is high for a wrong result, a lost request or a hang, and medium for a
 missed target with correct results. The runs named in the last column are those of
 the Specification, section 11.2, and the models are those of the Protocol Models
-document. None of them has been run yet.
+document. Every bench run named here passes on the current RTL (run B2 of the
+run table), and the four-state simulation passes. The placed timing of case 7 is
+setup at SS with ideal clocks (run P1). The crossings check needs the routed
+netlist and has not run. Case 10 is open, and its run fails as expected. The
+workload run of case 9 has no alias in its traffic, so its rate leaves out the
+cost of reissues, which the alias run measures instead.
 
 
 2 Findings
