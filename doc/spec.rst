@@ -792,7 +792,9 @@ alias             forced aliases with one and two reissues, prints FIGURE
                   reissue_latency_cycles
 wildcard          every combination of any_src and any_tag
 full_ring         all slots filled, then matched, including an alias on the youngest
-                  slot
+                  slot; the ring filled again with its head near slot 600 so that
+                  low slots are found through the wrap; bursts of 1,024 headers on
+                  one key at both issue phases; groups of four slots on one key
 backpressure      res_ready low in random patterns, with no result lost or reordered
 registers         every register's access and reset value, refused key writes,
                   unmapped addresses
@@ -800,13 +802,16 @@ passthrough       the two-cycle delay of every rxd bit
 reset_alone       each reset alone in mid-traffic, and an access in the first cycle
                   after each reset ends
 reset_together    all resets together at their minimum length from a random start,
-                  with the bitmaps checked afterwards
+                  with the bitmaps checked afterwards; about four laps of the ring
+                  held at 1,008 receives, with some matches deferred, and a bound of
+                  64 cycles on any post's wait
 reset_csr_cycles  rst_match_n and rst_csr_n, alone and together, in every cycle of a
                   register transfer
 order             post then header on an empty ring and after a drain, a forced alias
                   with a younger matching header two cycles behind, a post and a header
                   on one row at spacings of 2 to 10 cycles, a header accepted after a
-                  post
+                  post, and back-to-back headers over receives of two or three keys
+                  spread irregularly over the ring
 ================  ==================================================================
 
 The figure cycles_per_request is the number of cycles from the first accepted request
@@ -836,13 +841,13 @@ The project's own scripts cover what the sign-off command does not:
 
 * a scan shift simulation through every chain,
 * a short four-state simulation in Icarus, in which no control output is unknown after
-  reset,
+  reset (make check-four-state),
 * flat timing across the hierarchy, with the slice port table of section 9.3,
 * a check in CI that holds the placed design and the flow's settings to the floorplan
   and scan targets (utilization, keep-outs, pin sides, macro orientation, chains,
   routing layers),
-* the remaining targets of this document, such as the SLVT share and the two
-  pass-through stations.
+* the remaining targets of this document, such as the SLVT share (in the placement
+  reports) and the two pass-through stations (make check-passthrough).
 
 11.5 Sign-off
 -------------
