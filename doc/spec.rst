@@ -351,9 +351,32 @@ cycle 9. Such a station moves no part of the loop, and it adds a cycle of latenc
 5.10 Model findings
 -------------------
 
-The protocol models have not been run yet. Their findings, the choices made while
-writing them and the bench cases taken from their counterexamples are entered in
-this section.
+Both protocol models run to completion without error (the Protocol Models
+document gives their sizes and run figures). They found one fault in a
+statement of the rules, not in the design: a reservation that is only masked
+while its epoch differs comes back when the epoch counter wraps, and then hides
+a live post from a later header. A reservation of another epoch must therefore
+be cleared, as rule 4 states and the slice does.
+
+Writing the models settled the following rules, which the design keeps:
+
+* A reservation loaded in cycle 8 wins over a commit's release in the same
+  cycle.
+* The new epoch reaches the slices in the aliasing header's cycle 10, so the
+  epoch wires carry no station.
+* A post writes, rather than ORs, its slot's any_src and any_tag bits in
+  cycle 5.
+* The replay buffer keeps each head snapshot with its wrap bit.
+* A post is accepted only while posts waiting to issue are fewer than the free
+  slots counted from the oldest head snapshot.
+* A header takes a result credit only at its first issue.
+* A header is reissued exactly once for each older live post in its buckets
+  whose keys differ.
+* An aliasing header is always the oldest entry of the replay buffer.
+
+Each fix of section 5, removed from a copy of a model, gives a counterexample.
+Those counterexamples are the bench cases listed in the Protocol Models
+document.
 
 
 6 Memories

@@ -1,0 +1,349 @@
+.. ============================================================================
+.. models.rst
+.. Murphi models of the ordering and replay rules
+.. ============================================================================
+
+=============================
+vaporetto-tme Protocol Models
+=============================
+
+
+1 Models
+========
+
+The ordering and replay rules of the Specification, section 3 (Partitions), section
+4 (Cycle Plan) and section 5 (Hazards and Ordering Rules), are checked by two Murphi
+models before the RTL is relied on. The message model lets the units exchange their
+messages in every order that the channels allow, and a message that its receiver
+does not expect in its present state is an error. The pipeline model steps the
+slices, the merge and the entry cycle by cycle with all their tables, and it holds
+only the stalls and bypasses that the specification states.
+
+Both models carry a reference that applies every request at its acceptance at the
+pins, as in the Specification, section 2. A post takes the next slot in acceptance
+order, and a header takes the oldest live post that it matches. Each result of the
+model is compared with the reference when it is made, including the number of
+reissues.
+
+The two models are listed below.
+
+==============  ====================  =====================================================
+Model           File                  Holds
+==============  ====================  =====================================================
+message         model/tme_messages.m  ingress order, issue, ring and allocation, replay
+                                      buffer, epochs, reservations, verify, result
+                                      credits, with every channel free to reorder
+pipeline        model/tme_pipeline.m  cycles 3 to 11 of every request, bucket rows, bitmaps,
+                                      row hold and snoop, post bypass, first two candidates,
+                                      previous winner, reservations, verify, replay,
+                                      allocation bitmap, ring pointers, ready flops
+==============  ====================  =====================================================
+
+``make model`` builds both with rumur, compiles each verifier with
+``gcc -O2 -mcx16`` and runs it on two threads with a time-out of 300 s. The target
+fails when a model reports an error, runs out of time or cannot be built or run.
+``make model-tools`` installs rumur. The runs are outside CI.
+
+
+2 Message Model
+===============
+
+2.1 Units and messages
+----------------------
+
+The entry, the slices with the merge, and the east result queue are the units. The
+lookup of a header in the slices and the merge is one step, and a post's command
+sets its valid bit in the same way. The channels are first in, first out, and each
+holds two messages. The messages are listed below with the states in which they are
+unexpected.
+
+==============  ================  ==========================================  ==========================================
+Message         Path              Delivery                                    Error when
+==============  ================  ==========================================  ==========================================
+command         entry to slices   in issue order, never ahead of a commit or  post to a live slot
+                                  epoch notice sent before it
+winner          merge to slice    in lookup order, reserves the slot and is   reservation of a slot that is not live or
+                and entry         verified by the entry in the same step      is reserved, winner for no header, winner
+                                                                              for a header other than the oldest
+commit          entry to slices   in verify order                             commit of a slot that is not live, not
+                                                                              reserved or reserved in another epoch
+epoch notice    entry to slices   in verify order, drops every reservation    none
+                                  of another epoch
+result          entry to east     at verify, into a reserved place            result without a place
+credit          east to entry     any time after the result is taken          none (a conserved count)
+==============  ================  ==========================================  ==========================================
+
+A lookup skips a winner of its own epoch that is still on its way to its slice,
+which is the general form of the previous-winner rule. A commit clears the valid
+bit, the reservation and the allocation bit in one step, which keeps the order of
+the hardware (valid bit in cycle 10, allocation bit in cycle 11). The head advances
+over clear allocation bits at any time.
+
+2.2 Size
+--------
+
+The ring has four slots. The ingress queue holds two requests in acceptance order.
+The replay buffer has two entries and two result credits exist. The epoch has one
+bit, so it wraps after two aliases. Every header carries key 1, and a post carries
+key 1 (a match) or key 2 (a hash alias, equal in every bucket).
+
+2.3 Left out
+------------
+
+The bucket rows, the row hold, the bypass and the cycle timing are left to the
+pipeline model. The slices are one unit with one reservation flag per slot.
+Wildcards, the hash and the register port are not modelled.
+
+
+3 Pipeline Model
+================
+
+3.1 Cycle plan as held
+----------------------
+
+The model follows the cycle plan of the Specification, section 4, from the command
+register (cycle 2) to the table write (cycle 11). Every request is issued on an even
+cycle, so one model step runs an even and an odd cycle, one after the other. The
+actions of each cycle are shown below.
+
+=====  ======================================================================
+Cycle  Action in the model
+=====  ======================================================================
+2      issue of a pending reissue, or else of the older queue head, where a
+       header needs a credit and a replay entry and a post nothing more
+4      SRAM read address presented (even cycle only)
+5      SRAM data, post bypass of the posts in cycles 7, 9 and 11, wildcard OR,
+       valid AND, reservation mask, row hold loaded, and for a post its valid
+       and wildcard bits written
+6      first two set bits from the local start in ring order
+7      merge: the second candidate where the first equals the winner of the
+       header in cycle 9 of the same epoch, range check, least age
+8      reservation loaded if the header's epoch is current
+9      verify with squash, no match, commit or alias, where an alias advances
+       the epoch, moves the oldest entry's start and replays every entry
+10     commit clears the valid bit and the reservation, then cycle 8 may load
+       a new one
+11     table write of the held rows with one bit set or cleared, snooped into
+       every held row of cycles 5 to 10, and a commit's allocation bit cleared
+=====  ======================================================================
+
+In every cycle the head advances over one clear allocation bit and a reservation of
+another epoch is dropped. Reads in cycle 4 of a request fall on even cycles and
+writes in cycle 11 on odd cycles, so each SRAM port serves one access per cycle.
+
+3.2 Size
+--------
+
+Two slices of two slots give a ring of four. Each slice has three tables (source,
+tag, context) of two buckets, one half each, so a row is two bits. The replay buffer
+has two entries and two result credits exist. The epoch has one bit. Every header is
+(source 1, tag 1). A post is one of four kinds, shown below.
+
+====  ================  ======================================================
+Post  Keys              Role
+====  ================  ======================================================
+B     (1, 1)            matches
+C     (2, 1)            hash alias, source keys 1 and 2 share bucket 1
+W     (any, 1)          matches through the any_src bitmap
+Y     (0, 0)            lies in the other source and tag buckets
+====  ================  ======================================================
+
+3.3 Left out
+------------
+
+The ingress register and the hash cycle are folded into the queues, which hold one
+request each. The ready flops are loaded after the issue of the even cycle. Results
+leave the east queue as they arrive and return their credit at once, so the result
+back-pressure and the credit return flops are held only in the message model. The
+row hold is kept with each request instead of in four entries indexed by cmd_id,
+which is the same because an entry is reused exactly eight cycles later. A slice
+has one reservation register. Any-tag posts, more than one context value and more
+than one header key are left out, and so are the register port, resets and clock
+gates.
+
+At most two headers are in flight. A copy of each model with three replay entries
+and three credits was run once (section 5), because that size takes too long for
+``make model``.
+
+
+4 Properties
+============
+
+The checks that both models make are listed below. A deadlock is a state from which
+the accepted headers can no longer all be answered.
+
+===========  ======================================================  ==========================
+Property     Check                                                   Model
+===========  ======================================================  ==========================
+ownership    a post never enters a live or allocated slot, a commit  both
+             clears only a live slot that its own header reserved,
+             and two headers never win one slot
+data         with no request in cycles 3 to 11, every bucket row     pipeline
+             holds exactly the bits of the live posts hashed there,
+             and the valid bits equal the allocation bits
+order        every result (status, slot, reissue count) equals the   both
+             reference, in header acceptance order
+no lost      the live slots and their keys equal the reference once  both
+update       every header is answered
+deadlock     pipeline: from every state, with no new request and     both
+             every result taken, a header is answered within 100
+             cycles. message: from every state a state with every
+             header answered is reachable, and no state is stuck
+credits      each credit is held once, and the east queue never      both
+             overflows
+ring         tail - head and tail - base never exceed the capacity   both
+===========  ======================================================  ==========================
+
+
+5 Run Figures
+=============
+
+The figures of ``make model`` are given below, on two threads with a set of 1 GiB.
+The times are those of one run and vary with the load of the machine.
+
+================================  ===========  =============  ==========  ==========
+Run                               States       Rules fired    Time        State
+================================  ===========  =============  ==========  ==========
+tme_messages                      2,029,880    6,217,424      36 s        261 bits
+tme_pipeline                      2,964,016    10,362,544     145 s       706 bits
+tme_messages, three headers       8,894,544    29,968,392     176 s       (one run)
+tme_pipeline, three headers       4,258,736    15,064,048     248 s       (one run)
+================================  ===========  =============  ==========  ==========
+
+Every run ended with no error found.
+
+
+6 Findings
+==========
+
+6.1 Stale reservation after an epoch wrap
+-----------------------------------------
+
+A reservation that is only masked while its epoch equals the current one, and is
+never cleared, returns to force when the epoch counter wraps. With a one-bit epoch
+the pipeline model found it with the sequence below.
+
+1. Posts C in slot 0 (slice 0) and slot 1 (slice 1), then a header.
+2. The header aliases on slot 0, which is reserved in slice 0 with epoch 0, and the
+   epoch becomes 1. The retry aliases on slot 1, and the epoch returns to 0.
+   The header gets no match. The reservation of slot 0 is still in slice 0.
+3. Post B in slot 2 and a second header. Slot 0 is masked, so the header reissues
+   once instead of twice.
+
+Slot 0 stays masked from every lookup, so a header that matches it would take a
+younger post instead. The model has one header key and does not show that case.
+
+With the 3-bit epoch the same fault needs eight aliases in a row, none of which
+reserves or commits in the slice of the first. The fix is the one of the
+Specification, section 5.4: a slice clears every reservation whose epoch differs
+from the current epoch. Both models do so and pass.
+
+6.2 Rules confirmed
+-------------------
+
+No other fault was found in the rules. Each rule holds in the models that contain
+it at the sizes above, and removing any one of them gives a counterexample
+(section 8).
+
+
+7 Decisions
+===========
+
+The models needed the following choices, which the specification must state.
+
+1. A reservation lives from the end of its header's cycle 8 to the end of cycle 10,
+   or until the epoch changes. One register per slice is enough only if a
+   reservation loaded in cycle 8 wins over the drop by a commit in the same cycle.
+   With the drop first, the three-header copy fails (section 8). Two entries
+   with a drop that compares the commit index, as in the slice RTL, are equally
+   safe.
+2. A reservation of another epoch is cleared, not only masked (section 6.1).
+3. The new epoch must reach the slices in cycle 10 of the aliasing header, before
+   the squashed header's reservation in its cycle 8 and before the first reissued
+   lookup. The epoch wires therefore carry no station. When an epoch notice is
+   overtaken by a later command, the message model finds a wrong reissue count.
+4. A post writes, rather than ORs, the any_src and any_tag bits of its slot in its
+   cycle 5, so that a reused slot never keeps the wildcards of its last post.
+5. The replay buffer keeps each head snapshot with its wrap bit, because the
+   allocator's free count compares it with the tail.
+6. A post is taken only while the posts accepted and not yet issued are fewer than
+   the free slots counted from the oldest head snapshot in flight. hdr_ready and
+   post_ready are flops loaded after the issue of the same cycle.
+7. A header takes a result credit at its first issue only, and a reissue takes
+   none.
+8. A header is reissued exactly once for every older live post in its buckets
+   whose keys differ, so reissues[17:14] of every result can be predicted by the
+   testbench's reference.
+9. Headers resolve in issue order, so an aliasing header is always the oldest
+   replay entry (asserted in both models).
+10. An alias in cycle 9 of a header squashes the commands issued up to that
+    header's cycle 8. They are all verified by its cycle 17, and the next alias
+    comes in its cycle 19 at the earliest. Only the reservations live longer, so
+    only they need the drop of decision 2, and a one-bit epoch in the models
+    covers the 3-bit epoch of the design.
+
+
+8 Counterexamples
+=================
+
+Each rule was removed in a copy of a model, which was run once. The results are
+listed below with the number of states explored up to the failure. Every copy
+failed. In the copies that count free slots from the head, the look-ahead of the
+pipeline model's traffic rule was changed in the same way.
+
+==================================================  ========  =======================================  ========
+Rule removed                                        Model     First failure                            States
+==================================================  ========  =======================================  ========
+bypass of the post 6 cycles older                   pipeline  matched a post other than the oldest     2,830
+snoop into the row hold loaded in cycle 5           pipeline  tables do not hold the live posts        889
+previous winner at the merge                        pipeline  two headers own one slot                 6,645
+reservation in cycle 8 (moved to cycle 9)           pipeline  winner is not allocated                  139
+epoch check on a reservation that arrives late      pipeline  reissue count differs                    920
+drop of reservations of another epoch               pipeline  reissue count differs                    24,869
+head advance over allocation bits (valid instead)   pipeline  result status differs                    15
+wrap bit on the limit                               pipeline  result status differs                    9,266
+issue in acceptance order (headers first)           pipeline  result status differs                    12
+free count from the oldest snapshot (head instead)  pipeline  matched a post other than the oldest     433,499
+new reservation before the commit's drop            pipeline  commit of a slot reserved by another     163,649
+(three headers)                                               header
+wrap bit on the limit                               message   result status differs                    18,281
+post taken only with a reserved slot                message   deadlock                                 13,460
+epoch check on a reservation that arrives late      message   reservation of a reserved slot           3,815
+epoch notice ahead of later commands                message   reissue count differs                    13,453
+skip of winners on their way to the slice           message   reservation of a reserved slot           868
+head advance over allocation bits (valid instead)   message   result status differs                    1,459
+free count from the oldest snapshot (head instead)  message   result status differs                    626,362
+==================================================  ========  =======================================  ========
+
+Each counterexample becomes a bench case at full size, listed below. Requests are
+one every two cycles unless stated, K is a header key, and C is a post whose keys
+differ from K but whose three buckets equal those of K.
+
+===  ===============================================================  ======================================  ==============
+#    Stimulus                                                         Expected                                Run
+===  ===============================================================  ======================================  ==============
+1    three posts with key K, then a header K                          the header matches the first post       order
+2    post Q (K) in slot s, three posts in other slices, post P (K)    H matches Q, the last header matches P  order
+     in slot s + 4, two posts in other slices, header H (K) six
+     cycles after P, then a header K
+3    one post K, then two headers K back to back                      first matches, second gets no match     order
+4    post K, header K, post K, header K                               each header matches its own post        order
+5    post C with header K, a post in other buckets, then post K with  first: no match with 1 reissue,         alias
+     header K                                                         second: post K with 1 reissue
+6    posts C in slot 0 and in the slots 1, 2, 3, 5, 6, 7 and 9,       first header: no match with 8           alias
+     posts in other buckets in slots 4 and 8, a header K, then a      reissues, second header: slot 0
+     header with the keys of slot 0
+7    a post K and a header K in the same cycle on an empty ring,      the header matches the post             order
+     and again after a drain
+8    1,024 posts, the last with key K, then a header K, and an        the header matches, and the alias on    full_ring
+     alias on the youngest slot of a full ring                        the youngest slot ends in no match
+9    a post K and a header K accepted in the same cycle               the post comes first and is matched     order
+10   a header held in flight by aliases while matches free the        every result equals the reference       order
+     oldest slots and posts refill the ring
+11   a header commits slot s in its cycle 10 while the header two     each header takes a different post,     alias
+     cycles behind reserves slot s + 4 in its cycle 8, and a third    and every result equals the reference
+     header follows four cycles behind the second
+12   a full ring, one more post offered, then a header K matching     post_ready stays low until the match,   full_ring
+     the oldest post                                                  then the post is taken
+13   post C, then two headers K back to back                          both get no match with 1 reissue        alias
+===  ===============================================================  ======================================  ==============

@@ -1,0 +1,972 @@
+-- ============================================================================
+-- tme_pipeline.m
+-- Cycle model of the match pipeline and its tables
+-- ============================================================================
+
+-- ---------------------------------------------------------------- sizes
+const
+  SLICES          : 2;
+  SLOTS_PER_SLICE : 2;
+  CAPACITY        : 4;
+  BUCKETS         : 2;
+  REPLAY_DEPTH    : 2;
+  RESULT_CREDITS  : 2;
+  EPOCHS          : 2;
+  HEADER_KINDS    : 1;
+  POST_KINDS      : 4;
+  EXPECTED_DEPTH  : 3;
+  DRAIN_CYCLES    : 100;
+
+  -- pipe entry of a request in each cycle, entry 0 issued in this even cycle
+  CYCLE_3         : 0;
+  CYCLE_4         : 1;
+  CYCLE_5         : 1;
+  CYCLE_6         : 2;
+  CYCLE_7         : 2;
+  CYCLE_8         : 3;
+  CYCLE_9         : 3;
+  CYCLE_10        : 4;
+  CYCLE_11        : 4;
+
+  FIELD_SRC       : 0;
+  FIELD_TAG       : 1;
+  FIELD_CTX       : 2;
+
+type
+  slice_t        : 0..SLICES-1;
+  local_t        : 0..SLOTS_PER_SLICE-1;
+  slot_t         : 0..CAPACITY-1;
+  ptr_t          : 0..2*CAPACITY-1;
+  age_t          : 0..CAPACITY;
+  bucket_t       : 0..BUCKETS-1;
+  field_t        : 0..2;
+  epoch_t        : 0..EPOCHS-1;
+  index_t        : 0..4;
+  src_t          : 0..2;
+  tag_t          : 0..1;
+  header_input_t : 0..HEADER_KINDS;
+  post_input_t   : 0..POST_KINDS;
+  replay_index_t : 0..REPLAY_DEPTH-1;
+  replay_count_t : 0..REPLAY_DEPTH;
+
+  row_t     : array [local_t] of boolean;
+  rows_t    : array [field_t] of row_t;
+  buckets_t : array [field_t] of bucket_t;
+
+  -- a header never has wildcards
+  keys_t : record
+    src     : src_t;
+    tag     : tag_t;
+    any_src : boolean;
+    any_tag : boolean;
+  end;
+
+  candidate_t : record
+    valid : boolean;
+    index : local_t;
+  end;
+
+  kind_t    : enum { IDLE, HEADER, POST };
+  outcome_t : enum { NO_MATCH, MATCH };
+  issue_t   : enum { ISSUE_NONE, ISSUE_REPLAY, ISSUE_HEADER, ISSUE_POST };
+
+  request_t : record
+    kind    : kind_t;
+    keys    : keys_t;
+    buckets : buckets_t;
+    slot    : slot_t;
+    head    : slot_t;
+    start   : age_t;
+    limit   : age_t;
+    epoch   : epoch_t;
+    vector  : array [slice_t] of row_t;
+    first   : array [slice_t] of candidate_t;
+    second  : array [slice_t] of candidate_t;
+    found   : boolean;
+    winner  : slot_t;
+    outcome : outcome_t;
+    hold    : array [slice_t] of rows_t;
+  end;
+
+  replay_t : record
+    keys     : keys_t;
+    head     : ptr_t;
+    start    : age_t;
+    limit    : age_t;
+    reissues : 0..CAPACITY;
+  end;
+
+  queue_t : record
+    valid : boolean;
+    keys  : keys_t;
+  end;
+
+  reservation_t : record
+    valid : boolean;
+    index : local_t;
+    epoch : epoch_t;
+  end;
+
+  live_post_t : record
+    slot : slot_t;
+    keys : keys_t;
+  end;
+
+  expected_t : record
+    found    : boolean;
+    slot     : slot_t;
+    reissues : 0..CAPACITY;
+  end;
+
+-- ---------------------------------------------------------------- state
+var
+  -- slices
+  sram          : array [slice_t] of array [field_t] of array [bucket_t] of row_t;
+  valid         : array [slot_t] of boolean;
+  any_src       : array [slot_t] of boolean;
+  any_tag       : array [slot_t] of boolean;
+  reservation   : array [slice_t] of reservation_t;
+
+  -- pipeline by issue slot
+  pipe          : array [index_t] of request_t;
+
+  -- entry
+  epoch         : epoch_t;
+  head          : ptr_t;
+  tail          : ptr_t;
+  allocated     : array [slot_t] of boolean;
+  store         : array [slot_t] of keys_t;
+  replay        : array [replay_index_t] of replay_t;
+  replay_count  : replay_count_t;
+  reissue_next  : replay_count_t;
+  credits       : 0..RESULT_CREDITS;
+  header_queue  : queue_t;
+  post_queue    : queue_t;
+  older_post    : boolean;
+
+  -- reference in acceptance order
+  live_posts    : array [slot_t] of live_post_t;
+  live_count    : 0..CAPACITY;
+  next_slot     : slot_t;
+  expected      : array [0..EXPECTED_DEPTH-1] of expected_t;
+  expected_count: 0..EXPECTED_DEPTH;
+
+-- ---------------------------------------------------------------- keys and hash
+-- Every header is (1, 1). Posts: B (1, 1) matches, C (2, 1) aliases it,
+-- W (any, 1) matches by wildcard and Y (0, 0) lies in the other buckets.
+function header_keys(kind: header_input_t): keys_t;
+var keys: keys_t;
+begin
+  keys.src := 1;
+  keys.tag := 1;
+  keys.any_src := false;
+  keys.any_tag := false;
+  return keys;
+end;
+
+function post_keys(kind: post_input_t): keys_t;
+var keys: keys_t;
+begin
+  keys.any_src := false;
+  keys.any_tag := false;
+  switch kind
+    case 0: keys.src := 1; keys.tag := 1;
+    case 1: keys.src := 2; keys.tag := 1;
+    case 2: keys.any_src := true; keys.tag := 1;
+    case 3: keys.src := 0; keys.tag := 0;
+  end;
+  return keys;
+end;
+
+-- Source keys 1 and 2 share bucket 1, which gives the hash alias.
+-- The context field takes one value.
+function bucket(field: field_t; keys: keys_t): bucket_t;
+begin
+  if field = FIELD_SRC then
+    if keys.src = 0 then
+      return 0;
+    else
+      return 1;
+    end;
+  elsif field = FIELD_TAG then
+    return keys.tag;
+  else
+    return 0;
+  end;
+end;
+
+function uses_field(field: field_t; keys: keys_t): boolean;
+begin
+  if field = FIELD_SRC then
+    return !keys.any_src;
+  elsif field = FIELD_TAG then
+    return !keys.any_tag;
+  else
+    return true;
+  end;
+end;
+
+function hash(keys: keys_t): buckets_t;
+var buckets: buckets_t;
+begin
+  for field: field_t do
+    if uses_field(field, keys) then
+      buckets[field] := bucket(field, keys);
+    end;
+  end;
+  return buckets;
+end;
+
+function keys_match(header: keys_t; post: keys_t): boolean;
+begin
+  return (post.any_src | post.src = header.src) & (post.any_tag | post.tag = header.tag);
+end;
+
+function buckets_match(header: keys_t; post: keys_t): boolean;
+begin
+  return forall field: field_t do
+    !uses_field(field, post) | bucket(field, post) = bucket(field, header)
+  end;
+end;
+
+-- ---------------------------------------------------------------- ring arithmetic
+function slice_of(slot: slot_t): slice_t;
+begin
+  return slot % SLICES;
+end;
+
+function local_of(slot: slot_t): local_t;
+begin
+  return slot / SLICES;
+end;
+
+function slot_of(slice: slice_t; index: local_t): slot_t;
+begin
+  return index * SLICES + slice;
+end;
+
+function age_of(slot: slot_t; base: slot_t): 0..CAPACITY-1;
+begin
+  return (slot + CAPACITY - base) % CAPACITY;
+end;
+
+function distance(later: ptr_t; earlier: ptr_t): 0..2*CAPACITY-1;
+begin
+  return (later + 2 * CAPACITY - earlier) % (2 * CAPACITY);
+end;
+
+-- ---------------------------------------------------------------- entry status
+function allocation_base(): ptr_t;
+begin
+  if replay_count > 0 then
+    return replay[0].head;
+  else
+    return head;
+  end;
+end;
+
+function free_slots(): 0..CAPACITY;
+begin
+  return CAPACITY - distance(tail, allocation_base());
+end;
+
+function header_ready(): boolean;
+begin
+  return !header_queue.valid;
+end;
+
+-- A post is taken only with a slot reserved for it.
+function post_ready(): boolean;
+begin
+  return !post_queue.valid & free_slots() > 0;
+end;
+
+function pipe_empty(): boolean;
+begin
+  return forall index: index_t do pipe[index].kind = IDLE end;
+end;
+
+-- ---------------------------------------------------------------- reference
+procedure accept_post(keys: keys_t);
+begin
+  assert live_count < CAPACITY "post taken with no free slot";
+  assert forall i: slot_t do i >= live_count | live_posts[i].slot != next_slot end
+    "post taken into a live slot";
+  live_posts[live_count].slot := next_slot;
+  live_posts[live_count].keys := keys;
+  live_count := live_count + 1;
+  next_slot := (next_slot + 1) % CAPACITY;
+end;
+
+-- Every older post in the header's buckets with other keys costs one reissue.
+procedure accept_header(keys: keys_t);
+var
+  hit      : 0..CAPACITY;
+  reissues : 0..CAPACITY;
+begin
+  hit := CAPACITY;
+  reissues := 0;
+  for i: slot_t do
+    if hit = CAPACITY & i < live_count then
+      if keys_match(keys, live_posts[i].keys) then
+        hit := i;
+      elsif buckets_match(keys, live_posts[i].keys) then
+        reissues := reissues + 1;
+      end;
+    end;
+  end;
+
+  assert expected_count < EXPECTED_DEPTH "reference queue overflow";
+  expected[expected_count].reissues := reissues;
+  if hit = CAPACITY then
+    expected[expected_count].found := false;
+  else
+    expected[expected_count].found := true;
+    expected[expected_count].slot := live_posts[hit].slot;
+    for i: slot_t do
+      if i >= hit & i + 1 < live_count then
+        live_posts[i] := live_posts[i + 1];
+      end;
+    end;
+    live_count := live_count - 1;
+    undefine live_posts[live_count];
+  end;
+  expected_count := expected_count + 1;
+end;
+
+procedure check_result(found: boolean; slot: slot_t);
+begin
+  assert expected_count > 0 "result for no header";
+  assert expected[0].found = found "result status differs from the reference";
+  if found then
+    assert expected[0].slot = slot "matched a post other than the oldest";
+  end;
+  assert expected[0].reissues = replay[0].reissues "reissue count differs from the reference";
+  for i: 0..EXPECTED_DEPTH-2 do
+    expected[i] := expected[i + 1];
+  end;
+  undefine expected[EXPECTED_DEPTH - 1];
+  expected_count := expected_count - 1;
+end;
+
+-- ---------------------------------------------------------------- slice, cycle 5
+procedure lookup(var request: request_t; current_epoch: epoch_t);
+var
+  row    : rows_t;
+  slot   : slot_t;
+  masked : boolean;
+begin
+  for slice: slice_t do
+    for field: field_t do
+      row[field] := sram[slice][field][request.buckets[field]];
+      request.hold[slice][field] := row[field];
+    end;
+
+    -- post bypass, issued 2, 4 and 6 cycles earlier
+    for index := CYCLE_7 to CYCLE_11 do
+      if pipe[index].kind = POST then
+        if slice_of(pipe[index].slot) = slice then
+          for field: field_t do
+            if uses_field(field, pipe[index].keys) then
+              if pipe[index].buckets[field] = request.buckets[field] then
+                row[field][local_of(pipe[index].slot)] := true;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    -- match vector
+    for index: local_t do
+      slot := slot_of(slice, index);
+      if valid[slot] then
+        masked := false;
+        if reservation[slice].valid then
+          masked := reservation[slice].index = index & reservation[slice].epoch = current_epoch;
+        end;
+        request.vector[slice][index] :=
+            (row[FIELD_SRC][index] | any_src[slot])
+          & (row[FIELD_TAG][index] | any_tag[slot])
+          & row[FIELD_CTX][index]
+          & !masked;
+      else
+        request.vector[slice][index] := false;
+      end;
+    end;
+  end;
+end;
+
+procedure post_load(var request: request_t);
+var slice: slice_t;
+begin
+  slice := slice_of(request.slot);
+  for field: field_t do
+    if uses_field(field, request.keys) then
+      request.hold[slice][field] := sram[slice][field][request.buckets[field]];
+    end;
+  end;
+
+  assert !valid[request.slot] "post into a live slot";
+  valid[request.slot] := true;
+  any_src[request.slot] := request.keys.any_src;
+  any_tag[request.slot] := request.keys.any_tag;
+end;
+
+-- ---------------------------------------------------------------- slice, cycle 6
+procedure find(var request: request_t);
+var
+  start_slot : slot_t;
+  first      : local_t;
+  index      : local_t;
+begin
+  start_slot := (request.head + request.start) % CAPACITY;
+  for slice: slice_t do
+    request.first[slice].valid := false;
+    request.second[slice].valid := false;
+    first := ((start_slot + SLICES - 1 - slice) / SLICES) % SLOTS_PER_SLICE;
+    for step := 0 to SLOTS_PER_SLICE - 1 do
+      index := (first + step) % SLOTS_PER_SLICE;
+      if request.vector[slice][index] then
+        if !request.first[slice].valid then
+          request.first[slice].valid := true;
+          request.first[slice].index := index;
+        elsif !request.second[slice].valid then
+          request.second[slice].valid := true;
+          request.second[slice].index := index;
+        end;
+      end;
+    end;
+  end;
+  undefine request.vector;
+end;
+
+-- ---------------------------------------------------------------- merge, cycle 7
+-- The header one issue slot ahead is in cycle 9 and holds the winner register.
+procedure merge(var request: request_t);
+var
+  previous_found : boolean;
+  candidate      : candidate_t;
+  slot           : slot_t;
+  age            : 0..CAPACITY-1;
+begin
+  previous_found := false;
+  if pipe[CYCLE_9].kind = HEADER then
+    previous_found := pipe[CYCLE_9].epoch = request.epoch & pipe[CYCLE_9].found;
+  end;
+
+  request.found := false;
+  for slice: slice_t do
+    candidate := request.first[slice];
+    if candidate.valid & previous_found then
+      if slot_of(slice, candidate.index) = pipe[CYCLE_9].winner then
+        candidate := request.second[slice];
+      end;
+    end;
+    if candidate.valid then
+      slot := slot_of(slice, candidate.index);
+      age := age_of(slot, request.head);
+      if age >= request.start & age < request.limit then
+        if !request.found then
+          request.found := true;
+          request.winner := slot;
+        elsif age < age_of(request.winner, request.head) then
+          request.winner := slot;
+        end;
+      end;
+    end;
+  end;
+  undefine request.first;
+  undefine request.second;
+end;
+
+-- ---------------------------------------------------------------- entry, cycle 9
+procedure pop_replay();
+begin
+  assert replay_count > 0 & reissue_next > 0 "resolved header is not in the replay buffer";
+  for i: 0..REPLAY_DEPTH-2 do
+    replay[i] := replay[i + 1];
+  end;
+  undefine replay[REPLAY_DEPTH - 1];
+  replay_count := replay_count - 1;
+  reissue_next := reissue_next - 1;
+end;
+
+procedure verify(var request: request_t; current_epoch: epoch_t);
+var entry: keys_t;
+begin
+  if request.epoch != current_epoch then
+    undefine request;
+    request.kind := IDLE;
+    return;
+  end;
+
+  assert replay_count > 0 "header in flight without a replay entry";
+  assert replay[0].keys = request.keys
+       & replay[0].head % CAPACITY = request.head
+       & replay[0].start = request.start
+       & replay[0].limit = request.limit
+    "header resolved out of issue order";
+
+  if !request.found then
+    check_result(false, 0);
+    pop_replay();
+    undefine request;
+    request.kind := HEADER;
+    request.outcome := NO_MATCH;
+    return;
+  end;
+
+  assert allocated[request.winner] "winner is not allocated";
+  entry := store[request.winner];
+  if keys_match(request.keys, entry) then
+    check_result(true, request.winner);
+    pop_replay();
+    request.outcome := MATCH;
+    undefine request.head;
+    undefine request.start;
+    undefine request.limit;
+    for slice: slice_t do
+      if slice != slice_of(request.winner) then
+        undefine request.hold[slice];
+      end;
+    end;
+  else
+    -- hash alias: squash everything in flight and replay from the oldest
+    epoch := (epoch + 1) % EPOCHS;
+    replay[0].start := age_of(request.winner, request.head) + 1;
+    replay[0].reissues := replay[0].reissues + 1;
+    reissue_next := 0;
+    undefine request;
+    request.kind := IDLE;
+  end;
+end;
+
+-- ---------------------------------------------------------------- slice, cycles 8 and 10
+procedure commit(var request: request_t);
+var slice: slice_t;
+begin
+  slice := slice_of(request.winner);
+  assert valid[request.winner] "commit of a slot that is not live";
+  assert reservation[slice].valid "commit without a reservation";
+  assert reservation[slice].index = local_of(request.winner) & reservation[slice].epoch = request.epoch
+    "commit of a slot reserved by another header";
+  if pipe[CYCLE_8].kind = HEADER then
+    if pipe[CYCLE_8].found & pipe[CYCLE_8].epoch = request.epoch then
+      assert pipe[CYCLE_8].winner != request.winner "two headers own one slot";
+    end;
+  end;
+
+  valid[request.winner] := false;
+  undefine reservation[slice];
+  reservation[slice].valid := false;
+end;
+
+procedure reserve(var request: request_t; current_epoch: epoch_t);
+var slice: slice_t;
+begin
+  if request.found & request.epoch = current_epoch then
+    slice := slice_of(request.winner);
+    reservation[slice].valid := true;
+    reservation[slice].index := local_of(request.winner);
+    reservation[slice].epoch := request.epoch;
+  end;
+end;
+
+function next_head(): ptr_t;
+begin
+  if head != tail then
+    if !allocated[head % CAPACITY] then
+      return (head + 1) % (2 * CAPACITY);
+    end;
+  end;
+  return head;
+end;
+
+-- ---------------------------------------------------------------- issue choice
+-- Replays first, then the older queue head. A header that cannot issue
+-- holds back a younger post.
+function issue_choice(): issue_t;
+begin
+  if reissue_next < replay_count then
+    return ISSUE_REPLAY;
+  elsif header_queue.valid & (!post_queue.valid | !older_post) then
+    if credits > 0 & replay_count < REPLAY_DEPTH then
+      return ISSUE_HEADER;
+    end;
+    return ISSUE_NONE;
+  elsif post_queue.valid then
+    return ISSUE_POST;
+  end;
+  return ISSUE_NONE;
+end;
+
+-- The ready flops are loaded at the end of the even cycle, after its issue.
+-- The traffic rule skips a request that they would refuse.
+function header_queue_open(): boolean;
+begin
+  return !header_queue.valid | issue_choice() = ISSUE_HEADER;
+end;
+
+function post_queue_open(): boolean;
+var
+  choice : issue_t;
+  base   : ptr_t;
+  used   : 0..2*CAPACITY;
+begin
+  choice := issue_choice();
+  if post_queue.valid & choice != ISSUE_POST then
+    return false;
+  end;
+  if replay_count > 0 then
+    base := replay[0].head;
+  elsif choice = ISSUE_HEADER then
+    base := head;
+  else
+    base := next_head();
+  end;
+  used := distance(tail, base);
+  if choice = ISSUE_POST then
+    used := used + 1;
+  end;
+  return used < CAPACITY;
+end;
+
+-- ---------------------------------------------------------------- shared per cycle
+procedure drop_stale_reservations(current_epoch: epoch_t);
+begin
+  for slice: slice_t do
+    if reservation[slice].valid then
+      if reservation[slice].epoch != current_epoch then
+        undefine reservation[slice];
+        reservation[slice].valid := false;
+      end;
+    end;
+  end;
+end;
+
+-- The east queue takes every result as it arrives and returns its credit.
+procedure move_results(arriving: boolean);
+begin
+  if arriving then
+    assert credits < RESULT_CREDITS "result without a credit";
+    credits := credits + 1;
+  end;
+end;
+
+-- ---------------------------------------------------------------- even cycle
+-- Cycles 4, 6, 8 and 10 of the requests in flight, and issue.
+procedure even_cycle();
+var
+  choice        : issue_t;
+  current_epoch : epoch_t;
+  head_after    : ptr_t;
+  entry         : replay_t;
+  slot          : slot_t;
+begin
+  current_epoch := epoch;
+  head_after := next_head();
+
+  -- cycle 6
+  if pipe[CYCLE_6].kind = HEADER then
+    find(pipe[CYCLE_6]);
+  end;
+
+  -- cycles 10 and 8, so that a new reservation wins the register
+  drop_stale_reservations(current_epoch);
+  if pipe[CYCLE_10].kind = HEADER then
+    if pipe[CYCLE_10].outcome = MATCH then
+      commit(pipe[CYCLE_10]);
+    end;
+  end;
+  if pipe[CYCLE_8].kind = HEADER then
+    reserve(pipe[CYCLE_8], current_epoch);
+  end;
+
+  -- issue
+  choice := issue_choice();
+  if choice = ISSUE_REPLAY then
+    entry := replay[reissue_next];
+    pipe[0].kind := HEADER;
+    pipe[0].keys := entry.keys;
+    pipe[0].buckets := hash(entry.keys);
+    pipe[0].head := entry.head % CAPACITY;
+    pipe[0].start := entry.start;
+    pipe[0].limit := entry.limit;
+    pipe[0].epoch := current_epoch;
+    reissue_next := reissue_next + 1;
+  elsif choice = ISSUE_HEADER then
+    entry.keys := header_queue.keys;
+    entry.head := head;
+    entry.start := 0;
+    entry.limit := distance(tail, head);
+    entry.reissues := 0;
+    replay[replay_count] := entry;
+    replay_count := replay_count + 1;
+    reissue_next := reissue_next + 1;
+    credits := credits - 1;
+    pipe[0].kind := HEADER;
+    pipe[0].keys := entry.keys;
+    pipe[0].buckets := hash(entry.keys);
+    pipe[0].head := head % CAPACITY;
+    pipe[0].start := 0;
+    pipe[0].limit := entry.limit;
+    pipe[0].epoch := current_epoch;
+    undefine header_queue;
+    header_queue.valid := false;
+  elsif choice = ISSUE_POST then
+    slot := tail % CAPACITY;
+    assert !allocated[slot] "post issued into an allocated slot";
+    assert distance(tail, allocation_base()) < CAPACITY "post issued past the oldest head snapshot";
+    allocated[slot] := true;
+    store[slot] := post_queue.keys;
+    tail := (tail + 1) % (2 * CAPACITY);
+    pipe[0].kind := POST;
+    pipe[0].keys := post_queue.keys;
+    pipe[0].buckets := hash(post_queue.keys);
+    pipe[0].slot := slot;
+    undefine post_queue;
+    post_queue.valid := false;
+  end;
+
+  head := head_after;
+end;
+
+-- ---------------------------------------------------------------- odd cycle
+-- Cycles 3, 5, 7, 9 and 11 of the requests in flight, and the pins.
+procedure odd_cycle(header_in: header_input_t; post_in: post_input_t;
+                    header_open: boolean; post_open: boolean);
+var
+  current_epoch : epoch_t;
+  head_after    : ptr_t;
+  writing       : array [field_t] of boolean;
+  write_slice   : slice_t;
+  write_bucket  : array [field_t] of bucket_t;
+  write_row     : array [field_t] of row_t;
+  keys          : keys_t;
+  slot          : slot_t;
+  arriving      : boolean;
+  header_taken  : boolean;
+  post_taken    : boolean;
+begin
+  current_epoch := epoch;
+  head_after := next_head();
+
+  -- table write presented in cycle 11
+  for field: field_t do
+    writing[field] := false;
+  end;
+  if pipe[CYCLE_11].kind = POST then
+    write_slice := slice_of(pipe[CYCLE_11].slot);
+    for field: field_t do
+      if uses_field(field, pipe[CYCLE_11].keys) then
+        writing[field] := true;
+        write_bucket[field] := pipe[CYCLE_11].buckets[field];
+        write_row[field] := pipe[CYCLE_11].hold[write_slice][field];
+        write_row[field][local_of(pipe[CYCLE_11].slot)] := true;
+      end;
+    end;
+  elsif pipe[CYCLE_11].kind = HEADER then
+    if pipe[CYCLE_11].outcome = MATCH then
+      slot := pipe[CYCLE_11].winner;
+      write_slice := slice_of(slot);
+      for field: field_t do
+        if field = FIELD_CTX
+         | (field = FIELD_SRC & !any_src[slot])
+         | (field = FIELD_TAG & !any_tag[slot]) then
+          writing[field] := true;
+          write_bucket[field] := pipe[CYCLE_11].buckets[field];
+          write_row[field] := pipe[CYCLE_11].hold[write_slice][field];
+          write_row[field][local_of(slot)] := false;
+        end;
+      end;
+    end;
+  end;
+
+  -- cycle 5
+  if pipe[CYCLE_5].kind = HEADER then
+    lookup(pipe[CYCLE_5], current_epoch);
+  elsif pipe[CYCLE_5].kind = POST then
+    post_load(pipe[CYCLE_5]);
+  end;
+
+  -- cycle 7
+  if pipe[CYCLE_7].kind = HEADER then
+    merge(pipe[CYCLE_7]);
+  end;
+
+  -- cycle 9
+  if pipe[CYCLE_9].kind = HEADER then
+    verify(pipe[CYCLE_9], current_epoch);
+  end;
+
+  drop_stale_reservations(current_epoch);
+
+  -- cycle 11, the write replaces every held copy of its row, cycle 5 included
+  for field: field_t do
+    if writing[field] then
+      sram[write_slice][field][write_bucket[field]] := write_row[field];
+      for index := CYCLE_5 to CYCLE_9 do
+        if !isundefined(pipe[index].hold[write_slice][field][0]) then
+          if pipe[index].buckets[field] = write_bucket[field] then
+            pipe[index].hold[write_slice][field] := write_row[field];
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  arriving := false;
+  if pipe[CYCLE_11].kind = HEADER then
+    arriving := true;
+    if pipe[CYCLE_11].outcome = MATCH then
+      slot := pipe[CYCLE_11].winner;
+      allocated[slot] := false;
+      undefine store[slot];
+      undefine any_src[slot];
+      undefine any_tag[slot];
+    end;
+  end;
+  move_results(arriving);
+
+  -- pins, a post first, with ready flops loaded after the even cycle
+  post_taken := post_in != POST_KINDS & post_open;
+  header_taken := header_in != HEADER_KINDS & header_open;
+  if post_taken then
+    keys := post_keys(post_in);
+    accept_post(keys);
+    post_queue.valid := true;
+    post_queue.keys := keys;
+  end;
+  if header_taken then
+    keys := header_keys(header_in);
+    accept_header(keys);
+    header_queue.valid := true;
+    header_queue.keys := keys;
+  end;
+  if header_queue.valid & post_queue.valid then
+    if header_taken then
+      older_post := true;
+    elsif post_taken then
+      older_post := false;
+    end;
+  else
+    undefine older_post;
+  end;
+
+  -- every request moves on two cycles
+  for index := CYCLE_11 to 1 by -1 do
+    pipe[index] := pipe[index - 1];
+  end;
+  undefine pipe[0];
+  pipe[0].kind := IDLE;
+  head := head_after;
+end;
+
+procedure two_cycles(header_in: header_input_t; post_in: post_input_t);
+begin
+  even_cycle();
+  odd_cycle(header_in, post_in, header_ready(), post_ready());
+end;
+
+-- ---------------------------------------------------------------- reset
+startstate "reset"
+begin
+  for slice: slice_t do
+    for field: field_t do
+      for b: bucket_t do
+        for index: local_t do
+          sram[slice][field][b][index] := false;
+        end;
+      end;
+    end;
+    undefine reservation[slice];
+    reservation[slice].valid := false;
+  end;
+  for slot: slot_t do
+    valid[slot] := false;
+    undefine any_src[slot];
+    undefine any_tag[slot];
+    allocated[slot] := false;
+    undefine store[slot];
+    undefine live_posts[slot];
+  end;
+  for index: index_t do
+    undefine pipe[index];
+    pipe[index].kind := IDLE;
+  end;
+  epoch := 0;
+  head := 0;
+  tail := 0;
+  undefine replay;
+  replay_count := 0;
+  reissue_next := 0;
+  credits := RESULT_CREDITS;
+  undefine header_queue;
+  header_queue.valid := false;
+  undefine post_queue;
+  post_queue.valid := false;
+  undefine older_post;
+  live_count := 0;
+  next_slot := 0;
+  undefine expected;
+  expected_count := 0;
+end;
+
+-- ---------------------------------------------------------------- traffic
+ruleset header_in: header_input_t; post_in: post_input_t do
+  rule "two cycles"
+    (header_in = HEADER_KINDS | header_queue_open())
+    & (post_in = POST_KINDS | post_queue_open())
+  ==>
+  begin
+    two_cycles(header_in, post_in);
+  end;
+end;
+
+-- With no new request and every result taken, some header must be answered
+-- within the drain limit. Checked from every state, this answers them all.
+rule "drain"
+  expected_count > 0
+==>
+var
+  cycles  : 0..DRAIN_CYCLES;
+  waiting : 0..EXPECTED_DEPTH;
+begin
+  cycles := 0;
+  waiting := expected_count;
+  while expected_count = waiting & cycles < DRAIN_CYCLES do
+    two_cycles(HEADER_KINDS, POST_KINDS);
+    cycles := cycles + 2;
+  end;
+  assert expected_count < waiting "no header answered within the drain limit";
+end;
+
+-- ---------------------------------------------------------------- properties
+invariant "tables hold exactly the live posts once writes settle"
+  pipe_empty() ->
+  forall slice: slice_t do forall field: field_t do forall b: bucket_t do forall index: local_t do
+    sram[slice][field][b][index]
+      = (valid[slot_of(slice, index)]
+         & uses_field(field, store[slot_of(slice, index)])
+         & bucket(field, store[slot_of(slice, index)]) = b)
+  end end end end;
+
+invariant "live slots agree with the reference once writes settle"
+  (pipe_empty() & !post_queue.valid & expected_count = 0) ->
+  forall slot: slot_t do
+    valid[slot] = allocated[slot]
+    & valid[slot] = (exists i: slot_t do i < live_count & live_posts[i].slot = slot end)
+  end;
+
+invariant "live posts keep their keys"
+  forall i: slot_t do
+    i < live_count ->
+      (allocated[live_posts[i].slot] & store[live_posts[i].slot] = live_posts[i].keys)
+      | (post_queue.valid & i = live_count - 1)
+  end;
+
+invariant "ring pointers stay within capacity"
+  distance(tail, head) <= CAPACITY
+  & distance(head, allocation_base()) <= CAPACITY
+  & distance(tail, allocation_base()) <= CAPACITY;
