@@ -20,9 +20,9 @@ Document                                           Contents
                                                    layouts, registers, resets at the pins
 `Design Review <design_review.html>`_              review findings, fixes and the runs that cover
                                                    them
-`Partition Port Budgets <budgets.html>`_            budgets on every partition port, one set for all
+`Partition Port Budgets <budgets.html>`_           budgets on every partition port, one set for all
                                                    four slices, and their derivation
-`Protocol Models <models.html>`_                    Murphi models of the ordering and replay rules,
+`Protocol Models <models.html>`_                   Murphi models of the ordering and replay rules,
                                                    their sizes, results and counterexamples
 `Integration Notes <integration.html>`_            pins, clocks, resets, pass-through, power and
                                                    hand-off views for chip integration
