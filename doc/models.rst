@@ -317,33 +317,38 @@ free count from the oldest snapshot (head instead)  message   result status diff
 
 Each counterexample becomes a bench case at full size, listed below. Requests are
 one every two cycles unless stated, K is a header key, and C is a post whose keys
-differ from K but whose three buckets equal those of K.
+differ from K but whose three buckets equal those of K. The check is the step of
+the run whose label appears in its log and in any failure message. Every result is
+compared with the reference of the testbench. A directed case (1 to 6, 11 and 13)
+also fails when a request is not accepted at exactly its planned cycle, or when a
+reissue count differs from the expected column. Case 6 runs first after reset, so
+that its posts take slots 0 to 9.
 
-===  ===============================================================  ======================================  ==============
-#    Stimulus                                                         Expected                                Run
-===  ===============================================================  ======================================  ==============
-1    three posts with key K, then a header K                          the header matches the first post       order
-2    post Q (K) in slot s, three posts in other slices, post P (K)    H matches Q, the last header matches P  order
+===  ===============================================================  ======================================  ==============  ====================================
+#    Stimulus                                                         Expected                                Run             Check
+===  ===============================================================  ======================================  ==============  ====================================
+1    three posts with key K, then a header K                          the header matches the first post       order           three posts then a header
+2    post Q (K) in slot s, three posts in other slices, post P (K)    H matches Q, the last header matches P  order           row snoop
      in slot s + 4, two posts in other slices, header H (K) six
      cycles after P, then a header K
-3    one post K, then two headers K back to back                      first matches, second gets no match     order
-4    post K, header K, post K, header K                               each header matches its own post        order
-5    post C with header K, a post in other buckets, then post K with  first: no match with 1 reissue,         alias
+3    one post K, then two headers K back to back                      first matches, second gets no match     order           one post and two headers
+4    post K, header K, post K, header K                               each header matches its own post        order           post and header twice
+5    post C with header K, a post in other buckets, then post K with  first: no match with 1 reissue,         alias           late reservation
      header K                                                         second: post K with 1 reissue
-6    posts C in slot 0 and in the slots 1, 2, 3, 5, 6, 7 and 9,       first header: no match with 8           alias
+6    posts C in slot 0 and in the slots 1, 2, 3, 5, 6, 7 and 9,       first header: no match with 8           alias           epoch wrap
      posts in other buckets in slots 4 and 8, a header K, then a      reissues, second header: slot 0
      header with the keys of slot 0
-7    a post K and a header K in the same cycle on an empty ring,      the header matches the post             order
-     and again after a drain
-8    1,024 posts, the last with key K, then a header K, and an        the header matches, and the alias on    full_ring
-     alias on the youngest slot of a full ring                        the youngest slot ends in no match
-9    a post K and a header K accepted in the same cycle               the post comes first and is matched     order
-10   a header held in flight by aliases while matches free the        every result equals the reference       order
+7    a post K and a header K in the same cycle on an empty ring,      the header matches the post             order           post then header at spacing 0
+     and again after a drain                                                                                                  (first pair), after a drain
+8    1,024 posts, the last with key K, then a header K, and an        the header matches, and the alias on    full_ring       alias on the youngest slot,
+     alias on the youngest slot of a full ring                        the youngest slot ends in no match                      youngest slot
+9    a post K and a header K accepted in the same cycle               the post comes first and is matched     order           post then header at spacing 0
+10   a header held in flight by aliases while matches free the        every result equals the reference       order           header held in flight
      oldest slots and posts refill the ring
-11   a header commits slot s in its cycle 10 while the header two     each header takes a different post,     alias
+11   a header commits slot s in its cycle 10 while the header two     each header takes a different post,     alias           commit and reservation in one slice
      cycles behind reserves slot s + 4 in its cycle 8, and a third    and every result equals the reference
      header follows four cycles behind the second
-12   a full ring, one more post offered, then a header K matching     post_ready stays low until the match,   full_ring
-     the oldest post                                                  then the post is taken
-13   post C, then two headers K back to back                          both get no match with 1 reissue        alias
-===  ===============================================================  ======================================  ==============
+12   a full ring, one more post offered, then a header K matching     post_ready stays low until the match,   full_ring       refused post while headers flow,
+     the oldest post                                                  then the post is taken                                  oldest slot
+13   post C, then two headers K back to back                          both get no match with 1 reissue        alias           two headers on one alias
+===  ===============================================================  ======================================  ==============  ====================================

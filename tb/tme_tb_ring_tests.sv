@@ -151,8 +151,198 @@ module tme_tb_ring_tests;
   endtask
 
   // ==========================================================================
+  // Directed sequences
+  // ==========================================================================
+
+  typedef struct {
+    int          at;
+    bit          is_post;
+    logic [15:0] ctx;
+    logic [31:0] src;
+    logic [31:0] tag;
+  } step_t;
+
+  step_t script[$];
+
+  function automatic void post_at(int at, logic [15:0] ctx, logic [31:0] src, logic [31:0] tag);
+    step_t step;
+    step.at      = at;
+    step.is_post = 1'b1;
+    step.ctx     = ctx;
+    step.src     = src;
+    step.tag     = tag;
+    script.push_back(step);
+  endfunction
+
+  function automatic void header_at(int at, logic [15:0] ctx, logic [31:0] src,
+                                    logic [31:0] tag);
+    step_t step;
+    step.at      = at;
+    step.is_post = 1'b0;
+    step.ctx     = ctx;
+    step.src     = src;
+    step.tag     = tag;
+    script.push_back(step);
+  endfunction
+
+  // Each request of the script must be accepted exactly at its cycle,
+  // counted from the first, on an idle engine. A request held back by a
+  // low ready fails the case, since the hazard needs that spacing.
+  task automatic play(string what);
+    int     last_post;
+    int     last_header;
+    int     post_times[$];
+    int     header_times[$];
+    longint origin;
+    longint seen;
+
+    tme_tb.u_stimulus.drain(what);
+    tme_tb.u_traffic.post_accept_log.delete();
+    tme_tb.u_traffic.header_accept_log.delete();
+    tme_tb.u_traffic.log_accepts = 1'b1;
+    last_post   = -1;
+    last_header = -1;
+    foreach (script[i]) begin
+      if (script[i].is_post) begin
+        post(script[i].ctx, script[i].src, script[i].tag, script[i].at - last_post - 1);
+        last_post = script[i].at;
+        post_times.push_back(script[i].at);
+      end else begin
+        header(script[i].ctx, script[i].src, script[i].tag, script[i].at - last_header - 1);
+        last_header = script[i].at;
+        header_times.push_back(script[i].at);
+      end
+    end
+    script.delete();
+    tme_tb.u_stimulus.drain(what);
+    tme_tb.u_traffic.log_accepts = 1'b0;
+
+    if (tme_tb.u_traffic.post_accept_log.size() != post_times.size()
+        || tme_tb.u_traffic.header_accept_log.size() != header_times.size()) begin
+      tme_tb.fail($sformatf("%s: %0d posts and %0d headers accepted, %0d and %0d offered", what,
+                            tme_tb.u_traffic.post_accept_log.size(),
+                            tme_tb.u_traffic.header_accept_log.size(),
+                            post_times.size(), header_times.size()));
+      return;
+    end
+    if (post_times.size() > 0)
+      origin = tme_tb.u_traffic.post_accept_log[0] - longint'(post_times[0]);
+    else
+      origin = tme_tb.u_traffic.header_accept_log[0] - longint'(header_times[0]);
+    foreach (post_times[i]) begin
+      seen = tme_tb.u_traffic.post_accept_log[i] - origin;
+      if (seen != longint'(post_times[i]))
+        tme_tb.fail($sformatf("%s: post %0d accepted at cycle %0d, planned %0d", what, i, seen,
+                              post_times[i]));
+    end
+    foreach (header_times[i]) begin
+      seen = tme_tb.u_traffic.header_accept_log[i] - origin;
+      if (seen != longint'(header_times[i]))
+        tme_tb.fail($sformatf("%s: header %0d accepted at cycle %0d, planned %0d", what, i, seen,
+                              header_times[i]));
+    end
+  endtask
+
+  // Reissue counts of the last results, oldest first. The reference already
+  // gives them; this holds the reference to the case as written.
+  function automatic void expect_reissues(string what, int counts[$]);
+    int base;
+    base = tme_tb.u_traffic.alias_log.size() - counts.size();
+    if (base < 0) begin
+      tme_tb.fail($sformatf("%s: %0d results, expected %0d", what,
+                            tme_tb.u_traffic.alias_log.size(), counts.size()));
+      return;
+    end
+    foreach (counts[i])
+      if (tme_tb.u_traffic.alias_log[base + i] != counts[i])
+        tme_tb.fail($sformatf("%s: header %0d reissued %0d times, expected %0d", what, i,
+                              tme_tb.u_traffic.alias_log[base + i], counts[i]));
+  endfunction
+
+  // Moves the tail off slots 504 to 511 of each 512, where slot s + 4 or
+  // s + 8 of one slice would fall in the other half of its tables.
+  task automatic align_tail(string what);
+    while (((tme_tb.u_traffic.model.posts_total % longint'(CAPACITY)) >> 2) % 128 >= 126) begin
+      post(16'h4F, 32'hE0, 32'hE0);
+      tme_tb.u_stimulus.drain(what);
+    end
+    tme_tb.u_checks.clear_ring(what);
+  endtask
+
+  // ==========================================================================
   // Alias
   // ==========================================================================
+
+  // Protocol Models, section 8, case 6 (drop of reservations of another
+  // epoch). Eight aliases in a row wrap the 3-bit epoch, and only the first
+  // reserves in slice 0, so a stale reservation of slot 0 would be back in
+  // force. The run must start from reset so that the posts take slots 0 to 9.
+  task automatic epoch_wrap();
+    string what;
+    what = "alias, epoch wrap";
+    if (tme_tb.u_traffic.model.posts_total != 0)
+      tme_tb.fail($sformatf("%s: %0d posts before the case, slot 0 missed", what,
+                            tme_tb.u_traffic.model.posts_total));
+    for (int slot = 0; slot < 10; slot++) begin
+      if (slot == 4 || slot == 8)
+        post_at(2 * slot, 16'h51, 32'h90 + 32'(slot), 32'h90);
+      else
+        post_at(2 * slot, 16'h51, 32'h31 ^ {8'(slot + 1), 8'(slot + 1), 16'h0}, 32'h41);
+    end
+    header_at(20, 16'h51, 32'h31, 32'h41);
+    header_at(22, 16'h51, 32'h31 ^ 32'h0101_0000, 32'h41);
+    play(what);
+    expect_reissues(what, '{8, 0});
+    tme_tb.u_checks.clear_ring(what);
+  endtask
+
+  task automatic alias_model_cases();
+    string what;
+
+    // Protocol Models, section 8, case 5 (epoch check on a late reservation).
+    // Each post C or K is accepted in the same cycle as its header.
+    what = "alias, late reservation";
+    post_at(0, 16'h52, 32'h31 ^ 32'h0101, 32'h41);
+    header_at(0, 16'h52, 32'h31, 32'h41);
+    post_at(2, 16'h52, 32'h77, 32'h78);
+    post_at(4, 16'h52, 32'h31, 32'h41);
+    header_at(4, 16'h52, 32'h31, 32'h41);
+    play(what);
+    expect_reissues(what, '{1, 1});
+    tme_tb.u_checks.clear_ring(what);
+
+    // Protocol Models, section 8, case 11 (new reservation before the
+    // commit's drop). The first header commits slot s in the cycle in which
+    // the second reserves slot s + 4 in the same slice, and the third must
+    // still see s + 4 masked.
+    what = "alias, commit and reservation in one slice";
+    align_tail(what);
+    for (int i = 0; i < 9; i++) begin
+      if (i % 4 == 0)
+        post(16'h53, 32'h31, 32'h41);
+      else
+        post(16'h53, 32'h80 + 32'(i), 32'h81);
+    end
+    tme_tb.u_stimulus.drain(what);
+    header_at(0, 16'h53, 32'h31, 32'h41);
+    header_at(2, 16'h53, 32'h31, 32'h41);
+    header_at(6, 16'h53, 32'h31, 32'h41);
+    play(what);
+    expect_reissues(what, '{0, 0, 0});
+    if (tme_tb.u_traffic.model.live() != 6)
+      tme_tb.fail($sformatf("%s: %0d receives left, expected 6", what,
+                            tme_tb.u_traffic.model.live()));
+    tme_tb.u_checks.clear_ring(what);
+
+    // Protocol Models, section 8, case 13 (skip of winners on their way)
+    what = "alias, two headers on one alias";
+    post_at(0, 16'h54, 32'h31 ^ 32'h0101, 32'h41);
+    header_at(2, 16'h54, 32'h31, 32'h41);
+    header_at(4, 16'h54, 32'h31, 32'h41);
+    play(what);
+    expect_reissues(what, '{1, 1});
+    tme_tb.u_checks.clear_ring(what);
+  endtask
 
   task automatic hash_alias();
     logic [31:0] src_keys[8];
@@ -164,6 +354,10 @@ module tme_tb_ring_tests;
 
     tme_tb.u_traffic.ready_high();
     tme_tb.u_traffic.clear_statistics();
+
+    // protocol model cases
+    epoch_wrap();
+    alias_model_cases();
 
     // colliding values under the default keys
     post(16'h21, 32'h31 ^ 32'h0101, 32'h41);
@@ -371,6 +565,87 @@ module tme_tb_ring_tests;
   // Order
   // ==========================================================================
 
+  task automatic order_model_cases();
+    string what;
+
+    // Protocol Models, section 8, case 1 (bypass of the post 6 cycles older)
+    what = "order, three posts then a header";
+    for (int i = 0; i < 3; i++)
+      post_at(2 * i, 16'h41, 32'h45, 32'h46);
+    header_at(6, 16'h41, 32'h45, 32'h46);
+    play(what);
+    tme_tb.u_checks.clear_ring(what);
+
+    // Protocol Models, section 8, case 2 (snoop into the row hold). Q and
+    // P share a slice and a row, and H loads that row in the cycle in which
+    // P writes it.
+    what = "order, row snoop";
+    align_tail(what);
+    post_at(0, 16'h42, 32'h45, 32'h46);
+    for (int i = 1; i <= 3; i++)
+      post_at(2 * i, 16'h42, 32'h90 + 32'(i), 32'h91);
+    post_at(8, 16'h42, 32'h45, 32'h46);
+    for (int i = 5; i <= 6; i++)
+      post_at(2 * i, 16'h42, 32'h90 + 32'(i), 32'h91);
+    header_at(14, 16'h42, 32'h45, 32'h46);
+    header_at(16, 16'h42, 32'h45, 32'h46);
+    play(what);
+    tme_tb.u_checks.clear_ring(what);
+
+    // Protocol Models, section 8, case 3 (previous winner at the merge)
+    what = "order, one post and two headers";
+    post_at(0, 16'h43, 32'h45, 32'h46);
+    header_at(2, 16'h43, 32'h45, 32'h46);
+    header_at(4, 16'h43, 32'h45, 32'h46);
+    play(what);
+    if (tme_tb.u_traffic.model.live() != 0)
+      tme_tb.fail($sformatf("%s: %0d receives left", what, tme_tb.u_traffic.model.live()));
+
+    // Protocol Models, section 8, case 4 (reservation in cycle 8)
+    what = "order, post and header twice";
+    post_at(0, 16'h44, 32'h45, 32'h46);
+    header_at(2, 16'h44, 32'h45, 32'h46);
+    post_at(4, 16'h44, 32'h45, 32'h46);
+    header_at(6, 16'h44, 32'h45, 32'h46);
+    play(what);
+    if (tme_tb.u_traffic.model.live() != 0)
+      tme_tb.fail($sformatf("%s: %0d receives left", what, tme_tb.u_traffic.model.live()));
+  endtask
+
+  // Protocol Models, section 8, case 10 (free count from the oldest
+  // snapshot). Two headers stay in flight through eight aliases each while
+  // the four oldest slots of a full ring are matched, and posts of their key
+  // wait at the pins. A post let in before both resolve would land inside
+  // their snapshot.
+  task automatic held_in_flight();
+    string what;
+    what = "order, header held in flight";
+
+    tme_tb.u_checks.clear_ring(what);
+    for (int i = 0; i < CAPACITY; i++) begin
+      if (i < 4)
+        post(16'h4A, 32'h10 + 32'(i), 32'h20);
+      else if (i < 12)
+        post(16'h4A, 32'h99 ^ {8'(i), 8'(i), 16'h0}, 32'h21);
+      else
+        post(16'h4B + 16'(i >> 8), 32'(i & 8'hFF), 32'h22);
+    end
+    wait_posts(what, 8 * CAPACITY);
+    tme_tb.u_stimulus.drain(what);
+    if (!tme_tb.u_traffic.model.full())
+      tme_tb.fail($sformatf("%s: ring not full after the fill", what));
+
+    for (int i = 0; i < 4; i++)
+      header(16'h4A, 32'h10 + 32'(i), 32'h20);
+    header(16'h4A, 32'h99, 32'h21);
+    header(16'h4A, 32'h99, 32'h21);
+    for (int i = 0; i < 4; i++)
+      post(16'h4A, 32'h99, 32'h21);
+    tme_tb.u_stimulus.drain(what);
+    expect_reissues(what, '{0, 0, 0, 0, 8, 8});
+    tme_tb.u_checks.clear_ring(what);
+  endtask
+
   task automatic order();
     tme_tb.u_traffic.ready_high();
 
@@ -419,6 +694,11 @@ module tme_tb_ring_tests;
       squash_case(16'h38, spacing, 1'b1);
       squash_case(16'h39, spacing, 1'b0);
     end
+
+    // protocol model cases
+    tme_tb.u_checks.clear_ring("order, before the model cases");
+    order_model_cases();
+    held_in_flight();
 
     // scattered candidates of one key
     tme_tb.u_checks.clear_ring("order, before mixed keys");

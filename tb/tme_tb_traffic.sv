@@ -85,6 +85,11 @@ module tme_tb_traffic
   int                  latency_log[$];
   int                  alias_log[$];
 
+  // acceptance cycles of directed sequences
+  bit                  log_accepts       = 1'b0;
+  longint              post_accept_log[$];
+  longint              header_accept_log[$];
+
   function automatic void clear_statistics();
     first_accept     = -1;
     last_accept      = -1;
@@ -169,6 +174,8 @@ module tme_tb_traffic
     posts_accepted++;
     last_post_cycle = cycle;
     post_taken      = 1'b1;
+    if (log_accepts)
+      post_accept_log.push_back(cycle);
     count_accept();
   endfunction
 
@@ -185,6 +192,8 @@ module tme_tb_traffic
     headers_accepted++;
     last_header_cycle = cycle;
     hdr_taken         = 1'b1;
+    if (log_accepts)
+      header_accept_log.push_back(cycle);
     count_accept();
   endfunction
 
