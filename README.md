@@ -39,6 +39,7 @@ commits 1c1fa4e and 513d2d7 (bench and mutants, runs B1 and B2). The runs are li
 | Die | about 3:2, channels at most 12 um | 399.2 x 265.7 um, channels 11.7 to 12.0 um | P3 |
 | Static IR drop | 1% partitions, 2% top | not run | |
 | Mutants, general / control | 85% / 70% | 96.7% / 90% | B2 |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.9% | C1 |
 | Flat timing, every mode and corner | no violation | not run | |
 
 Known limitation: one long-lived posted receive holds the head of the ring, so
