@@ -21,5 +21,5 @@ P2     2026-12-24  e104e30    tme_entry   placement    -2.1      -2.1       n/a 
 P3     2026-12-24  e104e30    tme_top     placement    0.0       0.0        n/a     n/a       n/a    2,258       `First placement <2026-12-24-first-placement.rst>`_
 B1     2026-12-24  1c1fa4e    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         `First bench and mutants <2026-12-24-bench-mutants.rst>`_
 B2     2026-12-24  513d2d7    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         `First bench and mutants <2026-12-24-bench-mutants.rst>`_
-C1     2026-12-24  63779a3    tme_top     coverage     n/a       n/a        n/a     n/a       n/a    n/a         lines 99.4%, branches 98.9%; not yet in CI
+C1     2026-12-24  43b573b    tme_top     coverage     n/a       n/a        n/a     n/a       n/a    n/a         lines 99.4%, branches 98.9%; not yet in CI
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
