@@ -1,0 +1,74 @@
+# ============================================================================
+# backend.mk
+# Scan, clock tree, routing and final views of partitions
+# ============================================================================
+
+KLAYOUT      := klayout
+KIT_DIR      := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS     := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach tag,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                $(KIT_DIR)/lef/fakeram_256x128.lef
+KIT_GDS      := $(foreach tag,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# The SRAM abstract has no layout of its own.
+GDS_EMPTY    := fakeram.*
+
+# The .lyt names its LEFs relative to the DEF's folder, so it is written
+# beside the DEF.
+# $(1) level
+define stream_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT_DIR)/KLayout/asap7.lyt --output $(BUILD)/$(1)/6_final.lyt \
+	  --lef-files $(KIT_LEFS) --reference-dir $(BUILD)/$(1) && \
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) \
+	  -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(KIT_GDS)" \
+	  -rd tech_file=$(BUILD)/$(1)/6_final.lyt -rd layer_map= -rd seal_file= \
+	  -rd out_file=$(BUILD)/$(1)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py
+endef
+
+# ============================================================================
+# Rules of one partition
+# ============================================================================
+
+define backend_rules
+
+# ---------------------------------------------------------------- scan
+$(BUILD)/$(1)/stamps/scan: $(BUILD)/$(1)/4_place.odb flow/scan.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
+	$$(update_stamp)
+
+$(BUILD)/$(1)/5_1_scan.odb: $(BUILD)/$(1)/stamps/scan
+	$$(call run_stage,$(1),5_1_scan,$(call stage_env,$(1)) $(OPENROAD) flow/scan.tcl)
+
+# ---------------------------------------------------------------- clock tree
+$(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/5_1_scan.odb $(call sdc_inputs,$(1)) flow/cts.tcl flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
+	$$(update_stamp)
+
+$(BUILD)/$(1)/5_2_cts.odb: $(BUILD)/$(1)/stamps/cts
+	$$(call run_stage,$(1),5_2_cts,$(call stage_env,$(1)) $(OPENROAD) flow/cts.tcl)
+
+# ---------------------------------------------------------------- routing
+$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/5_2_cts.odb $(call sdc_inputs,$(1)) flow/route.tcl flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
+	$$(update_stamp)
+
+$(BUILD)/$(1)/5_3_route.odb: $(BUILD)/$(1)/stamps/route
+	$$(call run_stage,$(1),5_3_route,$(call stage_env,$(1)) $(OPENROAD) flow/route.tcl)
+
+# ---------------------------------------------------------------- final views
+$(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_3_route.odb $(call sdc_inputs,$(1)) flow/finish.tcl flow/corners.tcl flow/report.tcl flow/backend.mk $(call or_inputs,$(1)) FORCE
+	$$(update_stamp)
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/stamps/finish
+	$$(call run_stage,$(1),6_final,$(call stage_env,$(1)) $(OPENROAD) flow/finish.tcl)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def
+	$$(call run_stage,$(1),6_gds,$(call stream_gds,$(1)))
+
+# ---------------------------------------------------------------- targets
+.PHONY: scan-$(1) cts-$(1) route-$(1) finish-$(1)
+scan-$(1):   $(BUILD)/$(1)/5_1_scan.odb
+cts-$(1):    $(BUILD)/$(1)/5_2_cts.odb
+route-$(1):  $(BUILD)/$(1)/5_3_route.odb
+finish-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))

@@ -1,0 +1,269 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, post-tree timing repair and legalization
+# ============================================================================
+
+source flow/corners.tcl
+source flow/report.tcl
+load_checkpoint 5_1_scan
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# The platform's clock wire estimate is 51 ohm/um; the tree is routed on M5,
+# which has 19.
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# SRAM clock pins off the tree
+# ============================================================================
+# Left on, the builder gives the SRAMs a macro tree of their own that
+# arrives well before the flops. They are hung on the register tree after.
+
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend sram_clocks [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -apply_ndr none
+
+# ============================================================================
+# SRAM clock pins on the register tree
+# ============================================================================
+# The clock pins sit at the far ends of the macros, away from every leaf
+# cluster: a leaf net stretched to one arrived 200 ps after the flops. Each
+# SRAM gets a strong buffer of its own at the pin, fed from the register
+# tree through buffers only, never from a gated branch. The feeding net is
+# picked among the ancestors of the nearest branch by the arrival that it
+# gives, closest to the registers' mean.
+
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set core [$block getCoreArea]
+
+proc buffer_output {inst} {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    return [[$inst findITerm Y] getNet]
+  }
+  return NULL
+}
+
+# Nets that drive leaf buffers, one level above the flops
+proc branch_nets {root} {
+  set branches {}
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set out [buffer_output [$iterm getInst]]
+        if {$out eq "NULL"} {
+          continue
+        }
+        lappend next $out
+        foreach load [$out getITerms] {
+          if {[$load isInputSignal] && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+            lappend branches $net
+            break
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $branches]
+}
+
+# The net itself and every net above it, up to the root
+proc ancestors {net} {
+  set chain [list $net]
+  while {1} {
+    set up $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set up [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    if {$up eq $net} {
+      return $chain
+    }
+    lappend chain $up
+    set net $up
+  }
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+proc feed {buffer net} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+}
+
+set sram_feeds {}
+set index 0
+foreach entry $sram_clocks {
+  lassign $entry pin root
+  set sram [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+
+  set nearest $root
+  set nearest_distance -1
+  foreach net [branch_nets $root] {
+    set location [driver_location $net]
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+
+  # Beside the pin, outside the macro; legalization moves it to a site.
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer$index]
+  set box [$sram getBBox]
+  set x [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] : [$box xMin] - [$sram_buffer getWidth]}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$sram_buffer getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$sram_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block sram_clock$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $nearest
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  lappend sram_feeds [list $pin $buffer [ancestors $nearest]]
+  incr index
+}
+global_connect
+
+# Arrivals are read with the tree's parameters and the constraints as they
+# stand after the tree; each trial level is applied to every SRAM at once.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set register_sum 0.0
+set register_count 0
+foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival ne "" && ![string match *u_ram* [get_full_name $clock_pin]]} {
+    set register_sum [expr {$register_sum + $arrival}]
+    incr register_count
+  }
+}
+set register_mean [expr {$register_sum / $register_count}]
+puts [format "cts: mean register clock arrival %.1f" $register_mean]
+
+set depth [tcl::mathfunc::max {*}[lmap entry $sram_feeds {llength [lindex $entry 2]}]]
+set trials {}
+for {set level 0} {$level < $depth} {incr level} {
+  foreach entry $sram_feeds {
+    lassign $entry pin buffer chain
+    feed $buffer [lindex $chain [expr {min($level, [llength $chain] - 1)}]]
+  }
+  estimate_parasitics -placement
+  foreach entry $sram_feeds {
+    lassign $entry pin buffer chain
+    set arrival [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
+    dict set trials [$buffer getName] $level $arrival
+  }
+}
+
+foreach entry $sram_feeds {
+  lassign $entry pin buffer chain
+  set best_level 0
+  set best_error -1
+  dict for {level arrival} [dict get $trials [$buffer getName]] {
+    set error [expr {abs($arrival - $register_mean)}]
+    if {$best_error < 0 || $error < $best_error} {
+      set best_level $level
+      set best_error $error
+    }
+  }
+  set net [lindex $chain [expr {min($best_level, [llength $chain] - 1)}]]
+  feed $buffer $net
+  puts [format "cts: %s clocked from %s, arrival %.1f" [[$pin getInst] getName] [$net getName] \
+    [dict get $trials [$buffer getName] $best_level]]
+}
+
+# ============================================================================
+# Constraints on the built tree
+# ============================================================================
+# Port budgets count from the mean clock arrival, which the SDC takes from
+# the tree once it is built, SRAMs included.
+
+read_constraints
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew -digits 1 > $build_dir/reports/5_2_cts_skew.rpt
+report_clock_latency -digits 1 >> $build_dir/reports/5_2_cts_skew.rpt
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+# The scan enable is freed for slews and for hold, so that the shift paths
+# from QN to SI get their hold buffers. The constraints are read again
+# afterwards to restore the functional case analysis.
+
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports test_mode]
+repair_design
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 0 -repair_tns 100
+estimate_parasitics -placement
+
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports and checkpoint
+# ============================================================================
+
+write_report $build_dir/reports/5_2_cts_area.rpt [area_report "clock tree" $macro_halo]
+report_timing_summary $build_dir/reports/5_2_cts_timing.rpt
+write_corner_summary $build_dir/reports/5_2_cts_corners.rpt
+
+save_checkpoint 5_2_cts

@@ -1,0 +1,246 @@
+# ============================================================================
+# scan.tcl
+# Scan chains stitched by location
+# ============================================================================
+
+source flow/common.tcl
+source flow/report.tcl
+load_checkpoint 4_place
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# One chain for each scan_in bit of the RTL (SLICE_CHAINS, ENTRY_CHAINS)
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+if {$chain_count == 0} {
+  error "scan: $top_module has no scan_in port"
+}
+set chain_limit 600
+set port_buffer BUFx2_ASAP7_75t_R
+
+# ============================================================================
+# Scan flops by clock domain
+# ============================================================================
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Walk back through buffers and clock gates to the port that feeds the pin.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      ICG*        { set net [[$inst findITerm CLK] getNet] }
+      BUF* - HB*  { set net [[$inst findITerm A] getNet] }
+      default     { return [$inst getName] }
+    }
+  }
+  return [$net getName]
+}
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  dict lappend domains $root $inst
+}
+
+set flop_total 0
+dict for {root flops} $domains {
+  incr flop_total [llength $flops]
+  puts "scan: domain $root has [llength $flops] flops"
+}
+
+# ============================================================================
+# Chains per domain
+# ============================================================================
+# Chains are shared out by flop count, at least one a domain.
+
+set domain_chains [dict create]
+set assigned 0
+dict for {root flops} $domains {
+  set share [expr {max(1, int(round($chain_count * [llength $flops] / double($flop_total))))}]
+  dict set domain_chains $root $share
+  incr assigned $share
+}
+while {$assigned != $chain_count} {
+  set largest ""
+  dict for {root flops} $domains {
+    set per_chain [expr {[llength $flops] / double([dict get $domain_chains $root])}]
+    if {$assigned > $chain_count} {
+      if {[dict get $domain_chains $root] > 1 && ($largest eq "" || $per_chain < $best)} {
+        set largest $root
+        set best $per_chain
+      }
+    } elseif {$largest eq "" || $per_chain > $best} {
+      set largest $root
+      set best $per_chain
+    }
+  }
+  if {$largest eq ""} {
+    error "scan: $chain_count chains cannot serve [dict size $domains] clock domains"
+  }
+  dict incr domain_chains $largest [expr {$assigned > $chain_count ? -1 : 1}]
+  incr assigned [expr {$assigned > $chain_count ? -1 : 1}]
+}
+
+# ============================================================================
+# Ordering by location
+# ============================================================================
+# Each domain is cut into vertical stripes of equal flop count. A chain runs
+# up the west half of its stripe and back down the east half, so it starts
+# and ends on the south edge, near the scan ports.
+
+proc inst_x {inst} { return [lindex [$inst getLocation] 0] }
+proc inst_y {inst} { return [lindex [$inst getLocation] 1] }
+
+proc by_x {a b} { return [expr {[inst_x $a] - [inst_x $b]}] }
+proc by_y {a b} { return [expr {[inst_y $a] - [inst_y $b]}] }
+
+# A synchronizer's first stage may be metastable, so it never drives scan_out.
+proc is_first_sync_stage {inst} {
+  return [regexp {sync[^.]*\.stage1} [$inst getName]]
+}
+
+set chains {}
+dict for {root flops} $domains {
+  set stripes [dict get $domain_chains $root]
+  set sorted [lsort -command by_x $flops]
+  set total [llength $sorted]
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set first [expr {$stripe * $total / $stripes}]
+    set last  [expr {($stripe + 1) * $total / $stripes - 1}]
+    set members [lrange $sorted $first $last]
+    set half [expr {[llength $members] / 2}]
+    set west [lsort -command by_y [lrange $members 0 [expr {$half - 1}]]]
+    set east [lsort -decreasing -command by_y [lrange $members $half end]]
+    set order [concat $west $east]
+
+    set tail [expr {[llength $order] - 1}]
+    while {$tail > 0 && [is_first_sync_stage [lindex $order end]]} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+      incr tail -1
+    }
+    if {[is_first_sync_stage [lindex $order end]]} {
+      error "scan: chain of $root holds only synchronizer first stages"
+    }
+    lappend chains [list $root $order]
+  }
+}
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+set buffer_master [$db findMaster $port_buffer]
+set core [$block getCoreArea]
+
+# The buffer is dropped at the port and legalized with the rest.
+proc port_buffer {bterm name} {
+  global block buffer_master core
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# ============================================================================
+# Stitching
+# ============================================================================
+# SDFH has only QN, so each flop's QN feeds the next SI and the data is
+# inverted at every stage.
+
+set report_lines {}
+lappend report_lines "scan chains: $top_module"
+lappend report_lines "Each stage inverts: SI of a flop takes QN of the one before it."
+lappend report_lines "Flops are listed from scan_in to scan_out."
+
+set index 0
+foreach chain $chains {
+  lassign $chain root order
+  set length [llength $order]
+  if {$length > $chain_limit * 1.05} {
+    puts "scan: warning, chain $index holds $length flops"
+  }
+
+  # scan_in to the first SI
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  if {$in_port eq "NULL"} {
+    error "scan: port scan_in\[$index\] missing"
+  }
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $in_port connect $in_net
+  }
+  set in_buffer [port_buffer $in_port scan_input$index]
+  set chain_net [odb::dbNet_create $block scan_chain${index}_in]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $chain_net
+
+  # flop to flop
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $chain_net
+    set chain_net [[$flop findITerm QN] getNet]
+  }
+
+  # last QN to scan_out, off the tie net that held the port low
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  if {$out_port eq "NULL"} {
+    error "scan: port scan_out\[$index\] missing"
+  }
+  $out_port disconnect
+  set out_net [odb::dbNet_create $block "scan_out\[$index\]_port"]
+  $out_port connect $out_net
+  set out_buffer [port_buffer $out_port scan_output$index]
+  [$out_buffer findITerm A] connect $chain_net
+  [$out_buffer findITerm Y] connect $out_net
+
+  lappend report_lines ""
+  lappend report_lines [format "chain %d  clock %s  flops %d  scan_in\[%d\] to scan_out\[%d\]" \
+    $index $root $length $index $index]
+  set position 0
+  foreach flop $order {
+    lappend report_lines [format "  %4d  %s" $position [$flop getName]]
+    incr position
+  }
+  incr index
+}
+
+write_report $build_dir/reports/5_1_scan_chains.rpt [join $report_lines "\n"]
+
+# ============================================================================
+# Legalization and checks
+# ============================================================================
+
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_report $build_dir/reports/5_1_scan_area.rpt [area_report scan $macro_halo]
+report_timing_summary $build_dir/reports/5_1_scan_timing.rpt
+
+save_checkpoint 5_1_scan
