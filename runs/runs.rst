@@ -22,4 +22,5 @@ P3     2026-12-24  e104e30    tme_top     placement    0.0       0.0        n/a 
 B1     2026-12-24  1c1fa4e    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         `First bench and mutants <2026-12-24-bench-mutants.rst>`_
 B2     2026-12-24  513d2d7    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         `First bench and mutants <2026-12-24-bench-mutants.rst>`_
 C1     2026-12-24  43b573b    tme_top     coverage     n/a       n/a        n/a     n/a       n/a    n/a         lines 99.4%, branches 98.9%; not yet in CI
+L1     2026-12-24  2c0e2bd    tme_slice   gl. route    -103.3    -47,322.5  -21.6   0         n/a    4,317       `Slice clock tree and routing <2026-12-24-slice-cts-route.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
