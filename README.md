@@ -16,9 +16,13 @@ It has 28 SRAMs of the kit's `fakeram_256x128`.
 ## Status
 
 The design is not signed off. Every level is synthesized and placed at full
-size on its floorplan at the specified clocks, and the testbench passes. Clock
-trees, routing, GDS and the whole `signoff run` of each level are open; what
-fails stands in `signoff/pending` with its reason. The RTL is not frozen.
+size on its floorplan at the specified clocks, the testbench passes with its
+mutants, and the protocol models pass. The slice has a clock tree (setup WNS
+-4.7 ps at SS, hold met at FF) and has been routed globally, where setup fell to
+-103 ps and hold at FF to -21.6 ps (run L1); its detailed routing did not finish.
+Routing and GDS of every level, flat timing, IR drop and the whole `signoff run`
+of each level are open. What fails stands in `signoff/pending` with its reason.
+The RTL is not frozen.
 
 The figures below come from commit e104e30 (placement, runs P1 to P3) and
 commits 1c1fa4e and 513d2d7 (bench and mutants, runs B1 and B2). The runs are listed in
@@ -28,7 +32,7 @@ commits 1c1fa4e and 513d2d7 (bench and mutants, runs B1 and B2). The runs are li
 |---|---|---|---|
 | Match clock at SS, placed | 1.111 ns | WNS -2.1 ps slice, -2.1 ps entry, 0.0 ps top (ideal clocks) | P1 to P3 |
 | Pass-through clock at SS, placed | 1.000 ns | 30 ps slack, station 1 to station 2 | P3 |
-| Hold at FF | no violation | not run | |
+| Hold at FF, slice after the clock tree | no violation | +3.1 ps (-21.6 ps at global route) | L1 |
 | Throughput (`bench_cycles_per_request`) | at most 2.0 | 1.997, with no reissue in the workload | B1 |
 | Latency (`bench_max_latency_cycles`) | at most 17 | 13 | B1 |
 | Latency with one reissue | stated, not bounded | 21 | B1 |
