@@ -19,8 +19,8 @@ export THREADS
 YOSYS        := yosys
 OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# Partitions' views at the top come from this checkpoint.
-ABSTRACT_FROM := 4_place
+# Partitions' views at the top come from their final databases.
+ABSTRACT_FROM := 6_final
 
 -include model/model.mk
 
@@ -156,5 +156,28 @@ picture: place
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
+# ============================================================================
+# Sign-off and hand-off views
+# ============================================================================
+
+.PHONY: views signoff handoff
+views: $(foreach level,$(LEVELS),finish-$(level) abstract-$(level))
+
+signoff: views
+	bash flow/signoff.sh
+
+# GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of each level
+handoff: views
+	for level in $(LEVELS); do \
+	  mkdir -p $(BUILD)/handoff/$$level; \
+	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef \
+	     $(BUILD)/$$level/abstract/* constraints/$$level.*.sdc constraints/*.tcl $(BUILD)/handoff/$$level/; \
+	done
+
 # Later stages and the project's own checks use the rules above.
--include flow/backend.mk tests/checks.mk
+-include flow/backend.mk tests/checks.mk tests/levels.mk tests/scan.mk
+
+# Supply bump sites of the top, pasted into signoff/tme_top.toml
+.PHONY: bumps
+bumps: $(BUILD)/tme_top/3_pdn.odb
+	DATABASE=$< $(OPENROAD) flow/bumps.tcl | sed -n '/^sources/,/^\]/p'

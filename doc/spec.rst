@@ -32,22 +32,23 @@ The four slice instances are one hardened block, closed once against one set of
 constraints. Partitions are instantiated without parameter overrides.
 
 =========  ==========  ====================  =================================================  ================  =========
-Level      Module      Instances             Contents                                           Cells (estimate)  SRAMs
+Level      Module      Instances             Contents                                           Cells             SRAMs
 =========  ==========  ====================  =================================================  ================  =========
-top        tme_top     1                     merge, command and result stations, east result     9,000             0
+top        tme_top     1                     merge, command and result stations, east result     9,116             0
                                              queue, register port, reset synchronizers,
                                              pass-through stations
-partition  tme_slice   u_slice0 to u_slice3  bucket tables, valid and wildcard bitmaps, row      19,000 each       6 each
+partition  tme_slice   u_slice0 to u_slice3  bucket tables, valid and wildcard bitmaps, row      21,485 each       6 each
                                              hold, find
-partition  tme_entry   u_entry               ingress queues, hash, issue, ring, allocation      18,000            4
+partition  tme_entry   u_entry               ingress queues, hash, issue, ring, allocation      16,362            4
                                              bitmap, replay buffer, entry store, verify,
                                              result queue, registers and counters
-total                                                                                           103,000           28
+total                                                                                           111,418           28
 =========  ==========  ====================  =================================================  ================  =========
 
-The RTL is not frozen. The cell counts in this table are the plan's estimates.
-Sections 12 and 13 give the measured figures of synthesis, placement and
-simulation, each with its run. The outline is fixed at RTL freeze.
+The RTL is frozen at this revision, and the outline is fixed with it (section
+8.6). The cell counts in this table are those of the synthesized netlists, with
+the SRAMs counted apart (runs P1 to P3). Sections 12 and 13 give the measured
+figures of synthesis, placement and simulation, each with its run.
 
 
 2 Function
@@ -489,24 +490,37 @@ reset is asserted.
 7.5 Scan
 --------
 
-Every flop is a scan flop. Chains hold flops of one clock domain only, at most about
-600 flops each, and are stitched by location during layout. Each partition brings out
-its own chains, and no chain ends on a synchronizer's first stage. The chains are
-allotted as follows, with flop counts that are estimates.
+Every flop is a scan flop (SDFHx1), and every chain holds flops of one clock domain
+only, at most about 600 of them. Each partition brings out eight chains, shared out
+by flop count within its single domain, clk_match. The top's own eight chains are
+given to its domains by the top's flow settings, three to clk_match, four to clk_pass
+and one to clk_csr. No chain ends on a synchronizer's first stage.
 
-==============  =========  ======  ==================  =====================
-Level           Domain     Chains  Flops (estimate)    scan_in bits at top
-==============  =========  ======  ==================  =====================
-u_slice0 to 3   clk_match  8 each  4,400 each          [31:0], 8 per slice
-u_entry         clk_match  8       4,500               [39:32]
-tme_top         clk_match  3       1,400               [42:40]
-tme_top         clk_pass   4       2,176               [46:43]
-tme_top         clk_csr    1       100                 [47]
-total                      48      25,800
-==============  =========  ======  ==================  =====================
+The allotment is shown below. Flop counts are measured, for the partitions by the
+stitching of the placed partitions (with the flop totals of runs P1 and P2), and for
+the top by a trial stitching of the placed top.
 
-Slice k uses scan_in and scan_out bits 8k to 8k + 7. The chain lengths are measured
-after scan insertion.
+==============  =========  ======  ===========  ===============  =====================
+Level           Domain     Chains  Flops        Flops per chain  scan_in bits at top
+==============  =========  ======  ===========  ===============  =====================
+u_slice0 to 3   clk_match  8 each  4,799 each   599 to 600       [31:0], 8 per slice
+u_entry         clk_match  8       4,348        543 to 544       [39:32]
+tme_top         clk_match  3       1,052        350 to 351       [42:40]
+tme_top         clk_pass   4       2,178        544 to 545       [46:43]
+tme_top         clk_csr    1       89           89               [47]
+total                      48      26,863
+==============  =========  ======  ===========  ===============  =====================
+
+Slice k uses scan_in and scan_out bits 8k to 8k + 7.
+
+Chains are stitched by location after placement. After the clock tree is built, the
+flops of each chain are regrouped by the clock net that drives them, which keeps
+shift paths between neighbours on one leaf and cuts the hold buffers on them, while
+each chain keeps its flops, length and ports.
+
+SDFHx1 has only an inverted output, so each stage takes the QN of the stage before it
+at SI and inverts the shifted data. A bit therefore leaves at scan_out inverted when
+its chain holds an odd number of flops.
 
 
 8 Floorplan
@@ -516,47 +530,88 @@ after scan insertion.
 -----------
 
 Each partition is sized for 54% utilization, where utilization is the standard-cell
-area divided by the core area less the SRAMs and their halos. Cell areas do not
-exist until the first synthesis, so the derivation below rests on these estimates:
+area divided by the core area less the SRAMs and their halos. The floorplan script of
+each partition derives the outline from the synthesized netlist after scan
+replacement, with taps left out. It grows that cell area by 10% for the buffers that
+placement and repair add, divides it by the target utilization and adds the area that
+the SRAMs keep out. Each SRAM keeps out its own area with one 2 um halo in each
+direction (18.72 x 86.0 um), because its other halos lie outside the core or against
+the back of its neighbour.
 
-* a mean cell area of 0.17 um\ :sup:`2`, from a scan flop (SDFHx1, 0.365 um\ :sup:`2`)
-  in about one cell of four and gates of 0.06 to 0.13 um\ :sup:`2` in the rest,
-* a halo of 2 um on every side of an SRAM, which makes each SRAM claim
-  20.72 x 88.0 um = 1,823 um\ :sup:`2`,
-* the cell counts of section 1.
+The core keeps the shape of the plan, 148:114 for the slice, whose width was set by
+its row of six SRAMs, and 56:240 for the entry, whose height was set by the two slice
+rows and the channel between them. The height is rounded up to a multiple of 1.08 um
+(two double rows), so that mirrored copies stay on the row grid. The width then
+follows from the area and is rounded up to 0.432 um, which is a multiple of both the
+site and the M5 pitch. A lower bound on the width holds the SRAMs with pin channels
+of 12 um (six SRAMs and three channels in the slice, two and one in the entry), and
+neither partition reaches it.
 
-The derivation for the two partitions is shown below. Every figure in it is an
-estimate, to be replaced after the first synthesis.
+The derivation is shown below with the cell areas of runs P1 and P2. Areas are in
+um\ :sup:`2` and lengths in um.
 
-=================================  ====================  ====================
-Quantity                           tme_slice             tme_entry
-=================================  ====================  ====================
-cells                              19,000                18,000
-cell area (x 0.17 um2)             3,230 um2             3,060 um2
-placeable area (/ 0.54)            5,981 um2             5,667 um2
-SRAMs with halos                   6 x 1,823 = 10,940    4 x 1,823 = 7,294
-required area                      16,921 um2            12,960 um2
-outline                            148 x 114.5 um        54 x 241 um
-outline area                       16,946 um2            13,014 um2
-utilization                        53.8 %                53.5 %
-=================================  ====================  ====================
+==========================================  ==================  ==================
+Quantity                                    tme_slice           tme_entry
+==========================================  ==================  ==================
+cell area after scan replacement            3,518.1             2,894.6
+grown by 10%                                3,869.9             3,184.1
+placeable area (/ 0.54)                     7,166.5             5,896.4
+SRAM keep-out                               6 x 1,609.9         4 x 1,609.9
+required core area                          16,826.0            12,336.1
+aspect (width : height)                     148 : 114           56 : 240
+core height, in steps of 1.08               114.480             230.040
+core width, in steps of 0.432               147.312             54.000
+least width for the SRAMs                   136.512             45.792
+==========================================  ==================  ==================
 
-The slice width of 148 um holds its six SRAMs in one row (124.3 um with halos) and a
-column of logic beside them. Its height is then rounded to 212 double rows of 0.54 um
-(114.48 um, written 114.5 below), so that mirrored copies stay on the row grid. The
-entry's height is fixed by the two slice rows and the channel between them
-(114.5 + 12 + 114.5 = 241 um), which gives its width.
+The die is built from the partition outlines, the strips and the channels. Channels
+are 12 um at most, so the top script rounds them down to the grid, 11.664 um across
+(0.432 um steps) and 11.880 um up (double rows). The strips are not sized by
+utilization. They hold the stations, the result queue and the register port, and
+their widths, set in the top script, bring the die to 3:2. The sum is shown below,
+in um.
 
-The die width is the sum of the entry (54 um), four channels of 12 um, two slices of
-148 um and the east station column (14 um), which gives 400 um. Its height is the sum
-of the south and north strips (12.5 um each), two slices of 114.5 um and one channel,
-which gives 266 um.
+================  =======  ================  =======
+West to east      Width    South to north    Height
+================  =======  ================  =======
+west strip        4.000    south strip       10.000
+u_entry           54.864   slice row         115.560
+channel           11.664   channel           11.880
+slice column      148.176  slice row         115.560
+crossing          11.664   north strip       10.000
+slice column      148.176
+east strip        18.000
+sum               396.544  sum               263.000
+core, rounded up  396.576  core, rounded up  263.520
+die               399.168  die               265.680
+================  =======  ================  =======
 
-The die is 400 x 266 um (106,400 um\ :sup:`2`), a 3:2 landscape rectangle. The east
-column and the two strips are not sized by utilization. The east column takes the
-width left by the aspect ratio, and the strips take the height left. The top logic
-needs about 1,530 um\ :sup:`2` of cells (9,000 cells, estimate), well within the
-channels, strips and east column.
+The core edges are rounded to the same grids, and the top's pin margin of 1.08 um
+becomes 1.296 um on the west and east sides and 1.080 um on the south and north
+sides. A partition's core is its die less 0.432 um on the west and east sides and
+0.540 um on the south and north sides, where the edge rails get their vias. The die is
+399.168 x 265.680 um, a ratio of 1.502. With the partitions placed on the track grid,
+the channels measure 11.984 um between the entry and the slices, 11.688 um at the
+crossing and 11.880 um between the slice rows (run P3).
+
+The measured outlines and utilization of every level are shown below (runs P1 to P3).
+At floorplan the utilization is that of the synthesized cells, before the growth that
+placement brings.
+
+=========  =================  =================  ======  =========  ======
+Level      Die (um)           Core (um)          Target  Floorplan  Placed
+=========  =================  =================  ======  =========  ======
+tme_slice  148.176 x 115.560  147.312 x 114.480  54.0%   48.9%      53.8%
+tme_entry  54.864 x 231.120   54.000 x 230.040   54.0%   48.4%      52.6%
+tme_top    399.168 x 265.680  396.576 x 263.520  none    8.2%       10.9%
+=========  =================  =================  ======  =========  ======
+
+Rounding the outlines up leaves 53.8% and 53.3% after a growth of exactly 10%.
+Placement grew the slice's cell area by 10.0% and the entry's by 8.6%, so the entry
+places below the target. The top logic takes 2,258.0 um\ :sup:`2` of cells after
+placement, in the 20,630.8 um\ :sup:`2` of channels and strips left free by the
+partitions and their halos.
+
 
 8.2 Partition placement
 -----------------------
@@ -567,34 +622,34 @@ entry in the west column. The sketch below shows the arrangement.
 ::
 
      north pins: rxd_in
-    +----------------------------------------------------------------+
-    | north strip: pass-through station 1                            |
-    +-------+---+-----------------+---+-----------------+---+--------+
-    |       |   | u_slice0  R0    |   | u_slice1  MY    |   |        |
-    |       |   | SRAMs north     |   | SRAMs north     |   |        |
-    |       |   +-----------------+   +-----------------+   |        |
-    | u_    |     horizontal channel, crossing at centre    | east   |
-    | entry |   +-----------------+   +-----------------+   | column |
-    |       |   | u_slice2  MX    |   | u_slice3  R180  |   | res_   |
-    |       |   | SRAMs south     |   | SRAMs south     |   | pins   |
-    +-------+---+-----------------+---+-----------------+---+--------+
-    | south strip: station 2, register port, resets, scan            |
-    +----------------------------------------------------------------+
+    +------------------------------------------------------------------+
+    | north strip: pass-through station 1                              |
+    +--+-------+---+-----------------+---+-----------------+-----------+
+    |  |       |   | u_slice0  R0    |   | u_slice1  MY    |           |
+    |  |       |   | SRAMs north     |   | SRAMs north     | east      |
+    |  |       |   +-----------------+   +-----------------+ strip:    |
+    |  | u_    |    horizontal channel, crossing at centre | result    |
+    |  | entry |   +-----------------+   +-----------------+ queue,    |
+    |  |       |   | u_slice2  MX    |   | u_slice3  R180  | res_ pins |
+    |  |       |   | SRAMs south     |   | SRAMs south     |           |
+    +--+-------+---+-----------------+---+-----------------+-----------+
+    | south strip: station 2, register port, resets, scan              |
+    +------------------------------------------------------------------+
      west pins: hdr_, post_    south pins: rxd_out, csr_, clocks, resets, scan
 
-The placement of each instance is given below. Coordinates are the lower-left corner
-from the die's south-west corner, and are estimates that the floorplan script snaps to
-the row and track grid.
+The placement of each instance is given below, as measured in run P3. The origin
+is the lower-left corner of the outline from the die's south-west corner, after the
+floorplan script has snapped it to the row and track grid.
 
-=========  ===========  ============  ===========  ==================================
-Instance   Orientation  Origin (um)   Size (um)    SRAMs
-=========  ===========  ============  ===========  ==================================
-u_entry    R0           (0, 12.5)     54 x 241     two facing pairs
-u_slice0   R0           (66, 139)     148 x 114.5  one row along the north edge
-u_slice1   MY           (226, 139)    148 x 114.5  one row along the north edge
-u_slice2   MX           (66, 12.5)    148 x 114.5  one row along the south edge
-u_slice3   R180         (226, 12.5)   148 x 114.5  one row along the south edge
-=========  ===========  ============  ===========  ==================================
+=========  ===========  ==================  =================  ==================================
+Instance   Orientation  Origin (um)         Size (um)          SRAMs
+=========  ===========  ==================  =================  ==================================
+u_entry    R0           (5.296, 17.280)     54.864 x 231.120   two facing pairs
+u_slice0   R0           (72.144, 138.816)   148.176 x 115.560  one row along the north edge
+u_slice1   MY           (232.008, 138.816)  148.176 x 115.560  one row along the north edge
+u_slice2   MX           (72.144, 11.376)    148.176 x 115.560  one row along the south edge
+u_slice3   R180         (232.008, 11.376)   148.176 x 115.560  one row along the south edge
+=========  ===========  ==================  =================  ==================================
 
 In each slice the three SRAMs of each half stand side by side, so that the AND for
 that half is bit-aligned, and the copies are mirrored so that every slice's signal
@@ -606,12 +661,14 @@ face the horizontal channel, and its register bus faces the south strip.
 8.3 Channels and stations
 -------------------------
 
-Channels between partitions are 12 um wide and hold no partition logic. The merge,
-the command, winner and result stations and their repeaters are placed in the
-channels near the crossing (x from 214 to 226 um, y from 127 to 139 um). Elsewhere a
-channel carries only repeaters. The east column holds the result queue and its
-output registers. The north strip holds the pass-through reset synchronizer, and the
-south strip the register port, the other two reset synchronizers and the scan ports.
+Channels between partitions are at most 12 um wide, snapped down to the grid as
+derived in section 8.1 (11.664 um across and 11.880 um up), and hold no partition
+logic. The merge, the command, winner and result stations and their repeaters are
+placed in the channels near the crossing (x from 220.320 to 232.008 um, y from
+126.936 to 138.816 um). Elsewhere a channel carries only repeaters. The east strip
+holds the result queue and its output registers. The north strip holds the
+pass-through reset synchronizer, and the south strip the register port, the other
+two reset synchronizers and the scan ports.
 
 Two loop paths run the length of the horizontal channel, the winner from the merge to
 the entry and the commit from the entry to the slices, each about 170 um. Each must
@@ -633,7 +690,7 @@ bundles at full pitch, and the gaps between bundles hold the power via stacks. N
 cell can sit over a partition, so a lane runs about 241 um between its stations
 without a repeater, and placed timing must show that this fits in the 1.0 ns period.
 clk_pass and rst_pass_n enter at the north edge east of the lanes, and the clk_pass
-tree reaches station 2 through the east column, which is top-level area.
+tree reaches station 2 through the east strip, which is top-level area.
 
 8.5 Layers and power grid
 -------------------------
@@ -650,12 +707,23 @@ top         M1 to M7    M5 and M6 straps in top areas, M8 and M9 mesh
 Partition power pins are horizontal M6 straps, placed symmetrically about the
 partition's centre line so that mirrored copies share the top's grid. Top M8 straps
 run horizontally over them and join them by stacked vias through M7, which are placed
-only outside the pass-through lanes. M9 straps run vertically. In the channels, strips
-and east column the cells' rails join M5 and M6 straps under the M8 and M9 mesh. The
+only outside the pass-through lanes. M9 straps run vertically. In the channels and
+strips the cells' rails join M5 and M6 straps under the M8 and M9 mesh. The
 top is fed from bump sites on M9, which are given to sign-off as power sources.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their
 drops add. Each partition is allowed 1% and the top 2%.
+
+
+8.6 RTL freeze
+--------------
+
+The RTL is frozen at this revision. The outline of section 8.1 is fixed with it, and
+the die and core of each level join that level's locked limits. A later change to the
+RTL needs a reason from a report, a review or a failing test, and each such change is
+recorded in a run record with its reason. Note that the floorplan scripts derive each
+partition's outline from its synthesized cell area, so a change that alters that area
+can also alter the outline, which must then still meet the locked figures.
 
 
 9 Budgets
@@ -906,10 +974,8 @@ store give 14 SRAMs at 128 and 42 at 384, and exactly 28 only at 256.
 SLOTS_PER_SLICE therefore stays at 256. The sizes 128 and 384 were not
 synthesized.
 
-Each partition's outline was sized from its synthesized cell area at 54%
-utilization with 10% added for placement buffers. The slice measures 148.2 x
-115.6 um and the entry 54.9 x 231.1 um, and the die 399.2 x 265.7 um, a ratio
-of 1.50. The outline is not frozen, since the RTL is not frozen.
+The outlines derived from these cell areas are given in section 8.1, and they
+are fixed with the RTL at this revision (section 8.6).
 
 
 13 Layout and Sign-off Results

@@ -5,13 +5,21 @@
 
 source flow/common.tcl
 set checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "4_place"}]
+set ::clock_tree_built [expr {$checkpoint ne "4_place"}]
 read_db $build_dir/$checkpoint.odb
 
 # The model must not carry the port driver into every arc, so the
 # constraints are read without set_driving_cell.
 read_constraints -no_driving_cell
 set_layer_parasitics
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$checkpoint eq "6_final"} {
+  read_spef $build_dir/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Source latency would be counted into the model's arcs.
 set_clock_latency -source 0 [all_clocks]

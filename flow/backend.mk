@@ -1,6 +1,6 @@
 # ============================================================================
 # backend.mk
-# Scan, clock tree, routing and final views of partitions
+# Scan, clock tree, routing and final views of every level
 # ============================================================================
 
 KLAYOUT      := klayout
@@ -13,15 +13,19 @@ KIT_GDS      := $(foreach tag,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121
 # The SRAM abstract has no layout of its own.
 GDS_EMPTY    := fakeram.*
 
+# The top merges the partitions' own GDS, found by their abstracts.
+level_lefs   = $(KIT_LEFS) $(if $(filter tme_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef))
+level_gds    = $(KIT_GDS) $(if $(filter tme_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds))
+
 # The .lyt names its LEFs relative to the DEF's folder, so it is written
 # beside the DEF.
 # $(1) level
 define stream_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(KIT_DIR)/KLayout/asap7.lyt --output $(BUILD)/$(1)/6_final.lyt \
-	  --lef-files $(KIT_LEFS) --reference-dir $(BUILD)/$(1) && \
+	  --lef-files $(call level_lefs,$(1)) --reference-dir $(BUILD)/$(1) && \
 	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) \
-	  -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(KIT_GDS)" \
+	  -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(call level_gds,$(1))" \
 	  -rd tech_file=$(BUILD)/$(1)/6_final.lyt -rd layer_map= -rd seal_file= \
 	  -rd out_file=$(BUILD)/$(1)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py
 endef
@@ -53,22 +57,30 @@ $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/5_2_cts.odb $(call sdc_inputs,$(1)) fl
 $(BUILD)/$(1)/5_3_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call run_stage,$(1),5_3_route,$(call stage_env,$(1)) $(OPENROAD) flow/route.tcl)
 
-# ---------------------------------------------------------------- final views
-$(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_3_route.odb $(call sdc_inputs,$(1)) flow/finish.tcl flow/corners.tcl flow/report.tcl flow/backend.mk $(call or_inputs,$(1)) FORCE
+# ---------------------------------------------------------------- ECO on extracted parasitics
+$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_3_route.odb $(call sdc_inputs,$(1)) flow/eco.tcl flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
 	$$(update_stamp)
 
-$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/stamps/finish
+$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/stamps/eco
+	$$(call run_stage,$(1),5_4_eco,$(call stage_env,$(1)) $(OPENROAD) flow/eco.tcl)
+
+# ---------------------------------------------------------------- final views
+$(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_4_eco.odb $(call sdc_inputs,$(1)) flow/finish.tcl flow/corners.tcl flow/report.tcl flow/backend.mk $(call or_inputs,$(1)) FORCE
+	$$(update_stamp)
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/stamps/finish
 	$$(call run_stage,$(1),6_final,$(call stage_env,$(1)) $(OPENROAD) flow/finish.tcl)
 
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(if $(filter tme_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds))
 	$$(call run_stage,$(1),6_gds,$(call stream_gds,$(1)))
 
 # ---------------------------------------------------------------- targets
-.PHONY: scan-$(1) cts-$(1) route-$(1) finish-$(1)
+.PHONY: scan-$(1) cts-$(1) route-$(1) eco-$(1) finish-$(1)
 scan-$(1):   $(BUILD)/$(1)/5_1_scan.odb
 cts-$(1):    $(BUILD)/$(1)/5_2_cts.odb
 route-$(1):  $(BUILD)/$(1)/5_3_route.odb
+eco-$(1):    $(BUILD)/$(1)/5_4_eco.odb
 finish-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))

@@ -22,7 +22,7 @@ set_wire_rc -clock -layer M5
 
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   set pin [$inst findITerm clk]
@@ -178,7 +178,7 @@ foreach clock_pin [all_registers -edge_triggered -clock_pins] {
 set register_mean [expr {$register_sum / $register_count}]
 puts [format "cts: mean register clock arrival %.1f" $register_mean]
 
-set depth [tcl::mathfunc::max {*}[lmap entry $sram_feeds {llength [lindex $entry 2]}]]
+set depth [tcl::mathfunc::max 0 {*}[lmap entry $sram_feeds {llength [lindex $entry 2]}]]
 set trials {}
 for {set level 0} {$level < $depth} {incr level} {
   foreach entry $sram_feeds {
@@ -209,6 +209,84 @@ foreach entry $sram_feeds {
   puts [format "cts: %s clocked from %s, arrival %.1f" [[$pin getInst] getName] [$net getName] \
     [dict get $trials [$buffer getName] $best_level]]
 }
+
+# ============================================================================
+# Scan order by clock leaf
+# ============================================================================
+# Chains were ordered by location before the tree existed, so neighbouring
+# flops often sit on different leaves, and at FF nearly every shift path
+# missed hold. Within each chain the flops are regrouped by the net that
+# clocks them, leaf groups in the order in which the chain first meets them,
+# and flops of a group in their placed order. Membership, length and ports
+# of each chain stay as stitched.
+
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set stream [open $build_dir/reports/5_1_scan_chains.rpt]
+set stitched_report [read $stream]
+close $stream
+
+set chain_lines {}
+lappend chain_lines "scan chains: $top_module, regrouped by clock leaf after the tree"
+lappend chain_lines "Each stage inverts: SI of a flop takes QN of the one before it."
+lappend chain_lines "Flops are listed from scan_in to scan_out."
+
+foreach {line index} [regexp -all -inline {(?n)^chain ([0-9]+) } $stitched_report] {
+  set in_net [[[$block findInst scan_input$index] findITerm Y] getNet]
+  set out_buffer [$block findInst scan_output$index]
+  set order {}
+  set net $in_net
+  while {[set flop [scan_successor $net]] ne "NULL"} {
+    lappend order $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$net ne [[$out_buffer findITerm A] getNet]} {
+    error "cts: chain $index does not end at scan_output$index"
+  }
+
+  set groups [dict create]
+  foreach flop $order {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set regrouped [concat {*}[dict values $groups]]
+  for {set turn 0} {[regexp {sync[^.]*\.stage1} [[lindex $regrouped end] getName]]} {incr turn} {
+    if {$turn >= [llength $regrouped]} {
+      error "cts: chain $index holds only synchronizer first stages"
+    }
+    set regrouped [linsert [lrange $regrouped 0 end-1] 0 [lindex $regrouped end]]
+  }
+
+  set net $in_net
+  foreach flop $regrouped {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $net
+
+  if {![regexp "chain $index  clock (\\S+)" $stitched_report -> root]} {
+    error "cts: chain $index is not in 5_1_scan_chains.rpt"
+  }
+  lappend chain_lines ""
+  lappend chain_lines [format "chain %d  clock %s  flops %d  scan_in\[%d\] to scan_out\[%d\]" \
+    $index $root [llength $regrouped] $index $index]
+  set position 0
+  foreach flop $regrouped {
+    lappend chain_lines [format "  %4d  %s" $position [$flop getName]]
+    incr position
+  }
+  puts "cts: chain $index regrouped over [dict size $groups] clock leaves"
+}
+write_report $build_dir/reports/5_2_cts_chains.rpt [join $chain_lines "\n"]
 
 # ============================================================================
 # Constraints on the built tree

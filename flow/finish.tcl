@@ -6,7 +6,7 @@
 source flow/corners.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_checkpoint 5_3_route
+load_checkpoint 5_4_eco
 set_propagated_clock [all_clocks]
 
 # ============================================================================

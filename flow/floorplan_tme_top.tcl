@@ -177,8 +177,12 @@ foreach {station first_row step} [list u_pass_north $top_row -1 u_pass_south 0 1
 # Other pins
 # ============================================================================
 # Header and post face the entry's own west pins, results leave east at the
-# crossing's height. On the south edge, register, clock and reset pins sit
-# west of the lanes, under the register port, and scan pins east of them.
+# crossing's height. The engine and pass-through clocks enter there too: the
+# horizontal channel leads the engine clock to the partitions' clock pins,
+# which all face the crossing, and the east strip leads the pass-through
+# clock north and south to its stations over equal lengths. On the south
+# edge, register, reset and the register clock pins sit west of the lanes,
+# under the register port, and scan pins east of them.
 
 set groups {west {} east {} south {} scan {}}
 foreach bterm [$block getBTerms] {

@@ -26,8 +26,29 @@ global_route -congestion_report_file $build_dir/reports/5_3_congestion.rpt -verb
 estimate_parasitics -global_routing
 write_corner_summary $build_dir/reports/5_3_groute_corners.rpt
 
-# Timing is not repaired on global routes: repair_timing there stopped
-# with GRT-0228 inside the incremental router.
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+# repair_design is left out here: its buffering inside the incremental
+# router stopped with GRT-0228. The scan enable is freed for hold, as after
+# the tree, and the functional constraints are read again afterwards.
+
+repair_timing -setup -setup_margin 0 -repair_tns 100
+estimate_parasitics -global_routing
+
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10
+read_constraints
+set_propagated_clock [all_clocks]
+
+# New and resized cells are legalized, and only the nets that moved are
+# routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion_repair.rpt
+estimate_parasitics -global_routing
+write_corner_summary $build_dir/reports/5_3_repair_corners.rpt
 
 # ============================================================================
 # Antennas
@@ -47,22 +68,11 @@ detailed_route -output_drc $build_dir/reports/5_3_route_drc.rpt \
 check_antennas -report_file $build_dir/reports/5_3_antenna.rpt
 
 # ============================================================================
-# Fill
-# ============================================================================
-# Fillers only, no decap: decap placed after routing can break spacing to
-# the wires.
-
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-global_connect
-check_placement -verbose
-
-# ============================================================================
-# Reports and checkpoint
+# Checkpoint and reports
 # ============================================================================
 
+save_checkpoint 5_3_route
 estimate_parasitics -global_routing
 write_report $build_dir/reports/5_3_route_area.rpt [area_report routing $macro_halo]
 report_timing_summary $build_dir/reports/5_3_route_timing.rpt
 write_corner_summary $build_dir/reports/5_3_route_corners.rpt
-
-save_checkpoint 5_3_route

@@ -10,11 +10,29 @@ load_checkpoint 4_place
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# One chain for each scan_in bit of the RTL (SLICE_CHAINS, ENTRY_CHAINS)
-set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
-if {$chain_count == 0} {
-  error "scan: $top_module has no scan_in port"
+# The level's own chains are the scan_out bits that the RTL ties low. At
+# the top the other bits come from the partitions' chains.
+proc tied_low {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match TIELO* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 1
 }
+
+set chain_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> bit] && [tied_low [$bterm getNet]]} {
+    lappend chain_ports $bit
+  }
+}
+set chain_ports [lsort -integer $chain_ports]
+set chain_count [llength $chain_ports]
+if {$chain_count == 0} {
+  error "scan: $top_module has no scan_out bit tied low"
+}
+puts "scan: chains on scan_out bits $chain_ports"
 set chain_limit 600
 set port_buffer BUFx2_ASAP7_75t_R
 
@@ -101,6 +119,17 @@ while {$assigned != $chain_count} {
   incr assigned [expr {$assigned > $chain_count ? -1 : 1}]
 }
 
+# A level may fix the scan_out bits of each domain instead.
+if {[info exists scan_domain_ports]} {
+  if {[lsort [dict keys $scan_domain_ports]] ne [lsort [dict keys $domains]]
+      || [lsort -integer [concat {*}[dict values $scan_domain_ports]]] ne $chain_ports} {
+    error "scan: scan_domain_ports does not match the domains [dict keys $domains] and bits $chain_ports"
+  }
+  dict for {root bits} $scan_domain_ports {
+    dict set domain_chains $root [llength $bits]
+  }
+}
+
 # ============================================================================
 # Ordering by location
 # ============================================================================
@@ -175,8 +204,19 @@ lappend report_lines "scan chains: $top_module"
 lappend report_lines "Each stage inverts: SI of a flop takes QN of the one before it."
 lappend report_lines "Flops are listed from scan_in to scan_out."
 
-set index 0
+set tie_nets {}
+set chain_indices {}
 foreach chain $chains {
+  set root [lindex $chain 0]
+  if {[info exists scan_domain_ports]} {
+    lappend chain_indices [lindex [dict get $scan_domain_ports $root] 0]
+    dict set scan_domain_ports $root [lrange [dict get $scan_domain_ports $root] 1 end]
+  } else {
+    lappend chain_indices [lindex $chain_ports [llength $chain_indices]]
+  }
+}
+
+foreach chain $chains index $chain_indices {
   lassign $chain root order
   set length [llength $order]
   if {$length > $chain_limit * 1.05} {
@@ -211,6 +251,7 @@ foreach chain $chains {
   if {$out_port eq "NULL"} {
     error "scan: port scan_out\[$index\] missing"
   }
+  lappend tie_nets [$out_port getNet]
   $out_port disconnect
   set out_net [odb::dbNet_create $block "scan_out\[$index\]_port"]
   $out_port connect $out_net
@@ -226,10 +267,39 @@ foreach chain $chains {
     lappend report_lines [format "  %4d  %s" $position [$flop getName]]
     incr position
   }
-  incr index
 }
 
 write_report $build_dir/reports/5_1_scan_chains.rpt [join $report_lines "\n"]
+
+# ============================================================================
+# Tie nets left by the ports
+# ============================================================================
+# A tie net that kept a port's name would be written out as that port
+# beside the chain's own driver. One that still feeds logic, where
+# synthesis shared the constant, is renamed; one that feeds nothing goes
+# with its tie cell.
+
+set tie_index 0
+foreach net [lsort -unique $tie_nets] {
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    $net rename scan_tie_low$tie_index
+    incr tie_index
+  } else {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
 
 # ============================================================================
 # Legalization and checks

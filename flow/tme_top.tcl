@@ -14,6 +14,7 @@ set clock_period_ns      1.111
 
 # ---------------------------------------------------------------- scan
 set scan_enable_port     scan_en
+set scan_domain_ports    {clk_match {40 41 42} clk_pass {43 44 45 46} clk_csr {47}}
 
 # ---------------------------------------------------------------- floorplan
 # Strips and channels around the partitions, in um
@@ -37,6 +38,8 @@ set pin_sides {
   hdr_*     west
   post_*    west
   res_*     east
+  clk_match east
+  clk_pass  east
   rxd_in*   north
   rxd_out*  south
   *         south

@@ -46,8 +46,8 @@ needs() {
 }
 
 # ---------------------------------------------------------------- sign-off of the sources
-# Coverage joins at RTL freeze.
-step signoff-sources 40 signoff run signoff/tme_top.toml --only lock,design,bench,mutants -j 6
+# Coverage is judged from RTL freeze on.
+step signoff-sources 40 signoff run signoff/tme_top.toml --only lock,design,bench,mutants,coverage -j 6
 
 # ---------------------------------------------------------------- flow
 step flow-tme_slice 90 make ci-flow
