@@ -175,7 +175,7 @@ handoff: views
 	done
 
 # Later stages and the project's own checks use the rules above.
--include flow/backend.mk tests/checks.mk tests/levels.mk tests/scan.mk
+-include flow/backend.mk flow/flat.mk tests/checks.mk tests/levels.mk tests/scan.mk
 
 # Supply bump sites of the top, pasted into signoff/tme_top.toml
 .PHONY: bumps

@@ -26,11 +26,11 @@ Specification, section 7.1, and the minimum reset lengths in section 7.3.
 ===========  =====  ===  =========  =====  ==================================================
 Port         Width  Dir  Clock      Edge   Meaning
 ===========  =====  ===  =========  =====  ==================================================
-clk_match    1      in   (clock)    south  engine clock, enters at the crossing's x
-clk_pass     1      in   (clock)    north  pass-through clock, east of the lanes
+clk_match    1      in   (clock)    east   engine clock, at the crossing's height
+clk_pass     1      in   (clock)    east   pass-through clock, at the crossing's height
 clk_csr      1      in   (clock)    south  register port clock
 rst_match_n  1      in   async      south  engine reset, active low
-rst_pass_n   1      in   async      north  pass-through reset, active low
+rst_pass_n   1      in   async      south  pass-through reset, active low
 rst_csr_n    1      in   async      south  register port reset, active low
 ===========  =====  ===  =========  =====  ==================================================
 
@@ -95,16 +95,18 @@ The die has 2,673 signal pins. The edges carry them as shown below.
 =====  ====  =============================================================
 Edge   Pins  Ports
 =====  ====  =============================================================
-north  1090  rxd_in, clk_pass, rst_pass_n
-south  1273  rxd_out, csr\_, clk_match, clk_csr, rst_match_n, rst_csr_n,
+north  1088  rxd_in
+south  1273  rxd_out, csr\_, clk_csr, rst_match_n, rst_pass_n, rst_csr_n,
              scan_en, test_mode, scan_in, scan_out
 west   228   hdr\_, post\_
-east   82    res\_
+east   84    res\_, clk_match, clk_pass
 =====  ====  =============================================================
 
 rxd_in[i] and rxd_out[i] sit at the same x, in ascending order of i from west to east
-over the two slice columns. The other south pins sit west of the lanes, except
-clk_match, which enters between the two slice columns.
+over the two slice columns. The other south pins sit west of the lanes. Both fast
+clocks enter on the east edge at the height of the crossing: clk_match reaches the
+partitions' clock pins, which all face the crossing, along the horizontal channel, and
+clk_pass reaches its two stations along the east strip over equal lengths.
 
 
 2 Valid and Ready Handshake

@@ -689,8 +689,13 @@ the two slice columns, which is 23.5% of the M7 tracks there. The lanes are grou
 bundles at full pitch, and the gaps between bundles hold the power via stacks. No top
 cell can sit over a partition, so a lane runs about 241 um between its stations
 without a repeater, and placed timing must show that this fits in the 1.0 ns period.
-clk_pass and rst_pass_n enter at the north edge east of the lanes, and the clk_pass
-tree reaches station 2 through the east strip, which is top-level area.
+clk_pass enters on the east edge at the crossing's height, and its tree runs north and
+south along the east strip, which is top-level area, to the two stations over equal
+lengths. rst_pass_n enters on the south edge west of the lanes.
+
+Each clock port drives a BUFx12 placed at its pin, so that the port's driver never
+carries the trunk. Each partition clock pin has a BUFx12 of its own in the channel
+beside it, which the tree feeds. Both are placed by the floorplan script.
 
 8.5 Layers and power grid
 -------------------------

@@ -47,8 +47,10 @@ $(BUILD)/$(1)/5_1_scan.odb: $(BUILD)/$(1)/stamps/scan
 $(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/5_1_scan.odb $(call sdc_inputs,$(1)) flow/cts.tcl flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
 	$$(update_stamp)
 
+# The tree and its repairs are run on four threads, at which they repeat
+# exactly.
 $(BUILD)/$(1)/5_2_cts.odb: $(BUILD)/$(1)/stamps/cts
-	$$(call run_stage,$(1),5_2_cts,$(call stage_env,$(1)) $(OPENROAD) flow/cts.tcl)
+	$$(call run_stage,$(1),5_2_cts,$(call stage_env,$(1)) $(subst -threads $(THREADS),-threads 4,$(OPENROAD)) flow/cts.tcl)
 
 # ---------------------------------------------------------------- routing
 $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/5_2_cts.odb $(call sdc_inputs,$(1)) flow/route.tcl flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE

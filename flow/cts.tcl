@@ -14,6 +14,14 @@ set block [ord::get_db_block]
 # which has 19.
 set_wire_rc -clock -layer M5
 
+# Clock buffers that the floorplan placed are dont_touch through placement
+# only, since the tree builder must connect to them.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # ============================================================================
 # SRAM clock pins off the tree
 # ============================================================================

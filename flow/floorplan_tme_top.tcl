@@ -184,7 +184,7 @@ foreach {station first_row step} [list u_pass_north $top_row -1 u_pass_south 0 1
 # edge, register, reset and the register clock pins sit west of the lanes,
 # under the register port, and scan pins east of them.
 
-set groups {west {} east {} south {} scan {}}
+set groups {west {} east {} south {} scan {} clock {}}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND} || [string match rxd_* $name]} {
@@ -194,6 +194,9 @@ foreach bterm [$block getBTerms] {
     if {[string match $pattern $name]} {
       if {[string match scan_* $name]} {
         set side scan
+      }
+      if {$name in {clk_match clk_pass}} {
+        set side clock
       }
       dict lappend groups $side $name
       break
@@ -207,9 +210,77 @@ set_io_pin_constraint -pin_names [dict get $groups west] \
   -region left:[expr {$entry_middle - 30}]-[expr {$entry_middle + 30}]
 set_io_pin_constraint -pin_names [dict get $groups east] \
   -region right:[expr {$crossing_y - 40}]-[expr {$crossing_y + 40}]
+set_io_pin_constraint -pin_names [dict get $groups clock] \
+  -region right:[expr {$crossing_y - 2}]-[expr {$crossing_y + 2}]
 set_io_pin_constraint -pin_names [dict get $groups south] \
   -region bottom:$core_x1-[expr {$lane_west - 1.0}]
 set_io_pin_constraint -pin_names [dict get $groups scan] \
   -region bottom:[expr {$lane_east + 1.0}]-$core_x2
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance 2 -min_distance_in_tracks
+
+# ============================================================================
+# Clock entry
+# ============================================================================
+# Each clock port drives one strong buffer inside the core at its pin, so
+# that the port's driver never sees the trunk. Each partition clock pin gets
+# a buffer of its own in the channel beside it, which the tree then feeds:
+# on a shared leaf the long wire to a partition pin slowed its edge past
+# 200 ps. They are dont_touch until the tree is built, so that buffer
+# removal before placement keeps them, and placement holds them and then
+# only legalizes them.
+
+set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set clock_width  [expr {[$clock_master getWidth] / double($dbu)}]
+
+proc clock_buffer {name x y input} {
+  global block clock_master core_x1 core_y1 core_x2 core_y2 clock_width row_height site_width
+  set x [expr {min(max($x, $core_x1), $core_x2 - $clock_width)}]
+  set row [expr {int(($y - $core_y1) / $row_height)}]
+  set row [expr {min(max($row, 0), int(($core_y2 - $core_y1) / $row_height) - 1)}]
+  set buffer [odb::dbInst_create $block $clock_master $name]
+  $buffer setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $buffer setLocation [dbu [expr {$core_x1 + [snap_down [expr {$x - $core_x1}] $site_width]}]] \
+    [dbu [expr {$core_y1 + $row * $row_height}]]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setDoNotTouch 1
+  return $output
+}
+
+proc pin_center {box} {
+  global dbu
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+foreach port {clk_match clk_pass clk_csr} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  lassign [pin_center [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
+  set loads [lmap iterm [$port_net getITerms] {set iterm}]
+  set root [clock_buffer ${port}_root [expr {$pin_x - 2 * $clock_width}] $pin_y $port_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [pin_center [$iterm getBBox]] partition_x partition_y
+    if {$partition_x > ([$box xMin] + [$box xMax]) / 2.0 / $dbu} {
+      set x [expr {[$box xMax] / double($dbu) + $macro_halo + 0.5}]
+    } else {
+      set x [expr {[$box xMin] / double($dbu) - $macro_halo - 0.5 - $clock_width}]
+    }
+    $iterm disconnect
+    set feed [clock_buffer [$inst getName]_${port} $x $partition_y $root]
+    $iterm connect $feed
+  }
+}

@@ -1,0 +1,231 @@
+# ============================================================================
+# flat_tables.tcl
+# Flat timing summary and partition port slack table
+# ============================================================================
+
+set out_dir    $::env(FLAT_OUT)
+set sessions   $::env(FLAT_SESSIONS)
+set top        $::env(FLAT_TOP)
+set port_level $::env(PORT_LEVEL)
+set develop    $::env(FLAT_DEV)
+set failed     0
+
+proc read_file {path} {
+  set stream [open $path r]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+proc write_file {path text} {
+  set stream [open $path w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
+proc ps {value} {
+  return [expr {[string is double -strict $value] ? [format %.1f $value] : $value}]
+}
+
+# ============================================================================
+# Session summary
+# ============================================================================
+
+set records {}
+set row_format "%-24s %10s %10s %10s %10s %8s %8s  %s"
+set lines [list "Flat timing by session and capture clock (ps)" ""]
+lappend lines [format $row_format session "setup WNS" "setup TNS" "hold WNS" "hold TNS" \
+                 unconstr unannot verdict]
+foreach session $sessions {
+  set path $out_dir/$session.summary
+  if {![file exists $path]} {
+    lappend lines [format $row_format $session - - - - - - "FAIL no result, see the session log"]
+    set failed 1
+    continue
+  }
+  set record [read_file $path]
+  dict set records $session $record
+  set verdict [dict get $record verdict]
+  if {$verdict ne "PASS"} {
+    set failed 1
+    append verdict " [join [dict get $record failures] {, }]"
+  }
+  if {![dict get $record flat]} {
+    append verdict " (alone, slack not judged)"
+  }
+  lappend lines [format $row_format $session \
+    [ps [dict get $record setup_wns]] [ps [dict get $record setup_tns]] \
+    [ps [dict get $record hold_wns]] [ps [dict get $record hold_tns]] \
+    [dict get $record unconstrained] [dict get $record unannotated] $verdict]
+  dict for {clock sides} [dict get $record clocks] {
+    lappend lines [format $row_format "  $clock" \
+      [ps [dict get $sides max wns]] [ps [dict get $sides max tns]] \
+      [ps [dict get $sides min wns]] [ps [dict get $sides min tns]] "" "" ""]
+  }
+}
+lappend lines ""
+if {$develop} {
+  lappend lines "Development run: placed netlists, no parasitics, ideal clocks."
+}
+lappend lines "Result: [expr {$failed ? "FAIL" : "PASS"}]"
+set lines [lmap line $lines {string trimright $line}]
+write_file $out_dir/summary.txt [join $lines \n]\n
+puts [join $lines \n]
+
+# ============================================================================
+# Port slack table
+# ============================================================================
+# Budgeted slack comes from the partition timed alone, flat slack from each
+# copy in the flat run: setup at SS, hold at FF.
+
+set slack {}
+set ports {}
+set copies {}
+foreach {corner check} {SS setup FF hold} {
+  foreach design [list $port_level $top] {
+    set path $out_dir/ports_${design}_$corner.txt
+    if {![file exists $path]} {
+      puts "missing port slack: $path"
+      set failed 1
+      continue
+    }
+    foreach line [split [string trim [read_file $path]] \n] {
+      lassign $line copy port direction value
+      if {$copy eq "budget"} {
+        set copy alone
+        if {$port ni [dict keys $ports]} {
+          dict set ports $port $direction
+        }
+      } elseif {$copy ni $copies} {
+        lappend copies $copy
+      }
+      dict set slack $check $copy $port $value
+    }
+  }
+}
+set copies [lsort $copies]
+if {$failed && ![dict size $ports]} {
+  exit 1
+}
+
+proc slack_of {check copy port} {
+  global slack
+  return [expr {[dict exists $slack $check $copy $port] ? [dict get $slack $check $copy $port] : "-"}]
+}
+
+proc worst {values} {
+  set numbers [lsearch -all -inline -not -exact $values -]
+  return [expr {[llength $numbers] ? [tcl::mathfunc::min {*}$numbers] : "-"}]
+}
+
+# ---------------------------------------------------------------- sources
+set flat_record  [expr {[dict exists $records func_SS] ? [dict get $records func_SS] : {}}]
+set alone_record [expr {[dict exists $records ${port_level}_func_SS] ? [dict get $records ${port_level}_func_SS] : {}}]
+proc sources {record} {
+  if {![llength $record]} {
+    return "inputs unknown"
+  }
+  set files [concat [dict get $record netlists] [dict get $record parasitics]]
+  return "[join $files {, }] with [dict get $record sdc]"
+}
+set description [list \
+  "Slack on the ports of $port_level in functional mode, in ps, setup at SS and hold at FF." \
+  "Alone is the worst path from an input port or to an output port of $port_level timed by itself" \
+  "([sources $alone_record])." \
+  "The copies give the worst path through the same port pin of each copy in the flat run" \
+  "([sources $flat_record])." \
+  "A dash marks a port that no timed path crosses."]
+if {$develop} {
+  lappend description "Development run: placed netlists, no parasitics, ideal clocks."
+}
+
+# ---------------------------------------------------------------- CSV, bit by bit
+set header [list port direction setup_alone]
+foreach copy $copies {
+  lappend header setup_$copy
+}
+lappend header setup_flat_minus_alone hold_alone
+foreach copy $copies {
+  lappend header hold_$copy
+}
+lappend header hold_flat_minus_alone
+
+set rows {}
+foreach line $description {
+  lappend rows "# $line"
+}
+lappend rows "# One row a bit. Written by flow/flat_tables.tcl."
+lappend rows [join $header ,]
+dict for {port direction} $ports {
+  set row [list $port $direction]
+  foreach check {setup hold} {
+    set alone [slack_of $check alone $port]
+    set flat [lmap copy $copies {slack_of $check $copy $port}]
+    set worst_flat [worst $flat]
+    set gap [expr {"-" in [list $alone $worst_flat] ? "-" : $worst_flat - $alone}]
+    lappend row [ps $alone] {*}[lmap value $flat {ps $value}] [ps $gap]
+  }
+  lappend rows [join $row ,]
+}
+write_file $out_dir/[string map {tme_ ""} $port_level]_ports.csv [join $rows \n]\n
+
+# ---------------------------------------------------------------- RST, bus by bus
+set buses {}
+dict for {port direction} $ports {
+  set bus [regsub {\[\d+\]$} $port ""]
+  dict lappend buses $bus $port
+  dict set bus_direction $bus $direction
+}
+
+set table {}
+set header [list Port Dir Bits "Setup alone"]
+foreach copy $copies {
+  lappend header "Setup $copy"
+}
+lappend header "Hold alone"
+foreach copy $copies {
+  lappend header "Hold $copy"
+}
+lappend table $header
+dict for {bus bits} $buses {
+  set row [list "``$bus``" [dict get {input in output out} [dict get $bus_direction $bus]] [llength $bits]]
+  foreach check {setup hold} {
+    foreach copy [concat alone $copies] {
+      lappend row [ps [worst [lmap bit $bits {slack_of $check $copy $bit}]]]
+    }
+  }
+  lappend table $row
+}
+
+set widths {}
+foreach column [lindex $table 0] {
+  lappend widths 0
+}
+foreach row $table {
+  set index 0
+  foreach cell $row {
+    lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+    incr index
+  }
+}
+set rule [join [lmap width $widths {string repeat = $width}] "  "]
+proc table_row {row widths} {
+  set cells {}
+  foreach cell $row width $widths {
+    lappend cells [format "%-${width}s" $cell]
+  }
+  return [string trimright [join $cells "  "]]
+}
+
+set text [join $description " "]
+append text " Each bus shows its worst bit in every column, and"
+append text " the bit-by-bit figures are in the CSV file beside this table.\n\n"
+append text "$rule\n[table_row [lindex $table 0] $widths]\n$rule\n"
+foreach row [lrange $table 1 end] {
+  append text "[table_row $row $widths]\n"
+}
+append text "$rule\n"
+write_file $out_dir/[string map {tme_ ""} $port_level]_ports.rst $text
+
+puts "Port table: $out_dir/[string map {tme_ ""} $port_level]_ports.csv and .rst"
+exit $failed
