@@ -58,7 +58,7 @@ define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "[$(1)] $(2)"
 	@start=$$(date +%s); \
-	if ! $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+	if ! { $(3); } > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
 	  tail -30 $(BUILD)/$(1)/logs/$(2).log; echo "[$(1)] $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; \
 	fi; \
 	elapsed=$$(( $$(date +%s) - start )); \

@@ -17,9 +17,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_match", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "clk_match",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "rst_match_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_match_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tme_tb",
     "files": [
@@ -45,13 +53,36 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_entry",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency",
+      "+test=alias +seed=2",
+      "+test=wildcard +seed=3",
+      "+test=full_ring",
+      "+test=backpressure +seed=4",
+      "+test=registers +seed=5",
+      "+test=passthrough +seed=6",
+      "+test=reset_alone +seed=7",
+      "+test=reset_together +seed=8",
+      "+test=reset_csr_cycles",
+      "+test=order +seed=9"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/tme_ref_pkg.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tme_entry.tcl", "sdc": ["constraints/tme_entry.func.sdc"]},
+  "flow": {
+    "config": "flow/tme_entry.tcl",
+    "sdc": [
+      "constraints/tme_entry.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -20,19 +20,20 @@ level_gds    = $(KIT_GDS) $(if $(filter tme_top,$(1)),$(foreach p,$(PARTITIONS),
 # The .lyt names its LEFs relative to the DEF's folder, so it is written
 # beside the DEF.
 # $(1) level
-define stream_gds
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(KIT_DIR)/KLayout/asap7.lyt --output $(BUILD)/$(1)/6_final.lyt \
-	  --lef-files $(call level_lefs,$(1)) --reference-dir $(BUILD)/$(1) && \
-	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) \
-	  -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(call level_gds,$(1))" \
-	  -rd tech_file=$(BUILD)/$(1)/6_final.lyt -rd layer_map= -rd seal_file= \
-	  -rd out_file=$(BUILD)/$(1)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py
-endef
+stream_gds   = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+                 --template $(KIT_DIR)/KLayout/asap7.lyt --output $(BUILD)/$(1)/6_final.lyt \
+                 --lef-files $(call level_lefs,$(1)) --reference-dir $(BUILD)/$(1) && \
+               GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) \
+                 -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(call level_gds,$(1))" \
+                 -rd tech_file=$(BUILD)/$(1)/6_final.lyt -rd layer_map= -rd seal_file= \
+                 -rd out_file=$(BUILD)/$(1)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py
 
 # ============================================================================
 # Rules of one partition
 # ============================================================================
+
+# A level may wrap a stage's script in one of its own.
+stage_script = $(or $(wildcard flow/$(2)_$(1).tcl),flow/$(2).tcl)
 
 define backend_rules
 
@@ -53,18 +54,18 @@ $(BUILD)/$(1)/5_2_cts.odb: $(BUILD)/$(1)/stamps/cts
 	$$(call run_stage,$(1),5_2_cts,$(call stage_env,$(1)) $(subst -threads $(THREADS),-threads 4,$(OPENROAD)) flow/cts.tcl)
 
 # ---------------------------------------------------------------- routing
-$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/5_2_cts.odb $(call sdc_inputs,$(1)) flow/route.tcl flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
+$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/5_2_cts.odb $(call sdc_inputs,$(1)) $(if $(wildcard flow/route_$(1).tcl),flow/route_$(1).tcl flow/over_partitions.tcl) flow/route.tcl flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/5_3_route.odb: $(BUILD)/$(1)/stamps/route
-	$$(call run_stage,$(1),5_3_route,$(call stage_env,$(1)) $(OPENROAD) flow/route.tcl)
+	$$(call run_stage,$(1),5_3_route,$(call stage_env,$(1)) $(OPENROAD) $(call stage_script,$(1),route))
 
 # ---------------------------------------------------------------- ECO on extracted parasitics
-$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_3_route.odb $(call sdc_inputs,$(1)) flow/eco.tcl flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
+$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_3_route.odb $(call sdc_inputs,$(1)) $(if $(wildcard flow/eco_$(1).tcl),flow/eco_$(1).tcl flow/over_partitions.tcl) flow/eco.tcl flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/stamps/eco
-	$$(call run_stage,$(1),5_4_eco,$(call stage_env,$(1)) $(OPENROAD) flow/eco.tcl)
+	$$(call run_stage,$(1),5_4_eco,$(call stage_env,$(1)) $(OPENROAD) $(call stage_script,$(1),eco))
 
 # ---------------------------------------------------------------- final views
 $(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_4_eco.odb $(call sdc_inputs,$(1)) flow/finish.tcl flow/corners.tcl flow/report.tcl flow/backend.mk $(call or_inputs,$(1)) FORCE

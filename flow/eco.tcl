@@ -11,8 +11,13 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 
+# Port budgets count from the register nearest the mean clock arrival,
+# which is picked when the constraints are read, so they are read again on
+# the extracted parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+read_constraints
+set_propagated_clock [all_clocks]
 write_corner_summary $build_dir/reports/5_4_eco_before.rpt
 
 remove_fillers
@@ -28,10 +33,33 @@ set_global_routing_layer_adjustment $min_routing_layer 0.40
 set_global_routing_layer_adjustment M3-$max_routing_layer 0.25
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# ============================================================================
+# Test mode input buffer
+# ============================================================================
+# buffer_ports leaves out inputs under case analysis, so the test mode port
+# would meet logic directly.
+
+set test_port [[ord::get_db_block] findBTerm test_mode]
+set port_box [[lindex [$test_port getBPins] 0] getBBox]
+set port_x [$port_box xMin]
+set port_y [$port_box yMin]
+set core [[ord::get_db_block] getCoreArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$test_port getNet] getName]] \
+  -buffer_name test_mode_input -location [list \
+    [expr {min(max($port_x, [$core xMin]), [$core xMax] - 2 * $units) / double($units)}] \
+    [expr {min(max($port_y, [$core yMin]), [$core yMax] - 2 * $units) / double($units)}]]
+
+# Sign-off times one corner a session and picks its budget reference
+# register at that corner alone. With both corners loaded here another
+# register is picked, and port paths read up to 60 ps better than at
+# sign-off, so setup is repaired with that margin.
+repair_design
+repair_timing -setup -setup_margin 60 -repair_tns 100
 unset_case_analysis [get_ports $scan_enable_port]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
 read_constraints
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -72,6 +100,8 @@ check_placement -verbose
 
 save_checkpoint 5_4_eco
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+read_constraints
+set_propagated_clock [all_clocks]
 write_report $build_dir/reports/5_4_eco_area.rpt [area_report eco $macro_halo]
 report_timing_summary $build_dir/reports/5_4_eco_timing.rpt
 write_corner_summary $build_dir/reports/5_4_eco_corners.rpt

@@ -28,6 +28,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
+read_constraints
+set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Reports

@@ -174,6 +174,48 @@ foreach {station first_row step} [list u_pass_north $top_row -1 u_pass_south 0 1
 }
 
 # ============================================================================
+# Lane drivers
+# ============================================================================
+# Between the stations each lane holds one gate, the synchronous reset of
+# station 2. Placed by timing, it went to the horizontal channel, and repair
+# then put a repeater there for every lane: a thousand via stacks in a
+# 12 um channel overflowed M3. The gate is placed under station 1 on its
+# lane and doubled in strength, and its net to station 2 is dont_touch, so
+# that the lane crosses the partitions on M7 without a repeater.
+
+set gate_row [expr {$top_row - int(ceil([[[$block findInst [lindex [lsearch -all -inline -glob \
+  [lmap inst [$block getInsts] {$inst getName}] u_pass_north.*] 0]] getMaster] getWidth] / double($dbu) / $lane_pitch))}]
+set lane_gates 0
+foreach inst [$block getInsts] {
+  if {![string match u_pass_south.* [$inst getName]] || ![regexp {\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    continue
+  }
+  set data [[$inst findITerm D] getNet]
+  set gate ""
+  foreach iterm [$data getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || [string match u_pass_* [$gate getName]]} {
+    continue
+  }
+  set stronger [[ord::get_db] findMaster [string map {x1_ x2_} [[$gate getMaster] getName]]]
+  if {$stronger ne "NULL" && $stronger ne [$gate getMaster]} {
+    $gate swapMaster $stronger
+  }
+  set width [expr {[[$gate getMaster] getWidth] / double($dbu)}]
+  set row   [expr {$gate_row - 1 - $bit % int(ceil($width / $lane_pitch))}]
+  set x [expr {$core_x1 + [snap_down [expr {[lindex $lanes $bit] - $width / 2 - $core_x1}] $site_width]}]
+  $gate setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $gate setLocation [dbu $x] [dbu [expr {$core_y1 + $row * $row_height}]]
+  $gate setPlacementStatus PLACED
+  $data setDoNotTouch 1
+  incr lane_gates
+}
+puts "floorplan: $lane_gates lane gates placed under station 1"
+
+# ============================================================================
 # Other pins
 # ============================================================================
 # Header and post face the entry's own west pins, results leave east at the
@@ -265,6 +307,26 @@ foreach port {clk_match clk_pass clk_csr} {
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $root
+  }
+
+  # Each pass-through station gets a branch of its own, driven from the
+  # east strip at the station's height: one tree over both strips crossed
+  # the partitions with unbuffered branches, and a station's neighbouring
+  # flops then differed by over 200 ps.
+  if {$port eq "clk_pass"} {
+    foreach {station y} [list u_pass_north [expr {$core_y2 - $north_strip / 2}] u_pass_south [expr {$core_y1 + $south_strip / 2}]] {
+      set flops {}
+      foreach iterm [$root getITerms] {
+        if {[string match $station.* [[$iterm getInst] getName]]} {
+          lappend flops $iterm
+        }
+      }
+      set branch [clock_buffer ${station}_clock [expr {$pin_x - 2 * $clock_width}] $y $root]
+      foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
   }
 
   foreach iterm [$root getITerms] {

@@ -99,3 +99,27 @@ reason = "chains are stitched and flops swapped for scan flops after synthesis"
 # ---------------------------------------------------------------- memories
 [[macro]]
 name = "fakeram_256x128"
+
+# ---------------------------------------------------------------- constant and unread ports
+# Result bits 13:0 are reserved and read as zero. The status field takes only
+# the values 0 and 1, so its bits 20:19 stay zero, and the slot field is 11
+# bits wide for 1,024 slots, so its top bit 31 stays zero.
+[[allow]]
+what   = "constant_output"
+names  = [
+  "result_data[0]", "result_data[1]", "result_data[2]", "result_data[3]", "result_data[4]", "result_data[5]",
+  "result_data[6]", "result_data[7]", "result_data[8]", "result_data[9]", "result_data[10]", "result_data[11]",
+  "result_data[12]", "result_data[13]", "result_data[19]", "result_data[20]", "result_data[31]",
+]
+reason = "reserved result bits, and the unused top values of the status and slot fields (interface, result format)"
+
+# Post bits 13:0 are reserved, and the register address counts bytes of
+# 32-bit registers, so its two low bits are ignored.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "post_data[0]", "post_data[1]", "post_data[2]", "post_data[3]", "post_data[4]", "post_data[5]",
+  "post_data[6]", "post_data[7]", "post_data[8]", "post_data[9]", "post_data[10]", "post_data[11]",
+  "post_data[12]", "post_data[13]", "reg_addr[0]", "reg_addr[1]",
+]
+reason = "reserved post bits, and the byte offset within a 32-bit register (interface, post format and register port)"

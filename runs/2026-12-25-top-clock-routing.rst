@@ -1,0 +1,98 @@
+.. ============================================================================
+.. 2026-12-25-top-clock-routing.rst
+.. Top clock entry and global routing over the partitions
+.. ============================================================================
+
+===========================================================
+Runs T1 to T4: top clock entry and routing over partitions
+===========================================================
+
+The top was taken from placement through scan, the clock tree and global
+routing in trial builds of its own, on partition views written from the
+partitions' clock-tree databases (run L2), with the committed flow scripts of
+each step. The trials decided the clock entry of the top and a workaround in
+the global router. Their databases were not kept, and their figures are
+estimates from placement parasitics, so they stand in no sign-off table.
+
+Clock entry
+===========
+
+In T1 both fast clocks entered on the south edge west of the lanes, and the
+tree builder put the partitions' clock pins on one macro tree. Each clock port
+drove the trunk through the port's BUFx2 driver, and one leaf buffer served
+several partition pins over long wires::
+
+     2   49.2  390.3  247.2  247.2 ^ clk_match (in)
+     3   45.6   65.4   35.5  515.9 ^ clkbuf_leaf_1_clk_match/Y (BUFx8_ASAP7_75t_L)
+               240.3   76.8  592.8 ^ u_slice0/clk_match (tme_slice)
+
+The latency balancer then delayed the top's own registers to the partitions'
+internal flops (353 to 423 ps behind their pins), and the registers' clock
+arrived anywhere from 472 to 1,013 ps. Hold repair needed 8,756 buffers.
+
+Two changes followed. Both fast clocks now enter on the east edge at the
+crossing's height, where the horizontal channel leads to the partitions' clock
+pins and the east strip to both pass-through stations. The floorplan places a
+BUFx12 at each clock port and one beside each partition clock pin, so that the
+tree feeds every partition pin from a buffer of its own.
+
+=====  ==============================  ===========  =============  ==========
+Run    Clock entry                     Setup (ps)   Hold buffers   clk_match
+=====  ==============================  ===========  =============  ==========
+T1     south-west, no entry buffers    -218.2       8,756          472-1,013
+T2     east at the crossing            -158.7       6,977          869-1,023
+T3     east, port and pin buffers      -11.4        4,771          595-782
+T4     as T3, lane gates placed        -1.0         5,918          n/a
+=====  ==============================  ===========  =============  ==========
+
+The clk_match column gives the spread of the top registers' clock arrival at
+SS after the tree. In T3 the partitions' clock pins were reached at 335 to
+370 ps, so their internal flops sit within the spread of the top's own.
+
+Pass-through lanes
+==================
+
+In T3 the timing repair of placement put a repeater on every lane, and, since
+no cell can sit over a partition, all 1,088 of them landed in the 12 um
+horizontal channel. Each lane gate, the synchronous reset of station 2, is now
+placed under station 1 on its own lane, doubled in strength, and the net from
+it to station 2 is dont_touch, so that the lane runs to station 2 without a
+repeater (T4).
+
+Global routing over the partitions
+==================================
+
+Global routing of T4 still overflowed on M3 by 188,062 and on M5 by 27,068, and
+the guides of every lane ran on M3 straight over the partitions::
+
+    133380 10830 133950 262200 M3
+
+The congestion report gave zero capacity on every vertical edge over any
+partition, M7 included, although the partitions' abstracts obstruct only M1 to
+M6. The router's derated M7 resource was 428,378 of a possible 2.7 million,
+the same share that the partitions remove from M3. Three trials isolated the
+cause.
+
+==========================================  ============  ===============
+Trial on the T4 database                    M7 resource   Total overflow
+==========================================  ============  ===============
+as built                                    428,378       216,496
+power grid removed                          461,442       318,095
+partitions' implant obstructions removed    428,378       216,496
+partitions' masters of class RING           1,835,655     1,486
+==========================================  ============  ===============
+
+The global router blocks every routing layer over a master of class BLOCK.
+``flow/over_partitions.tcl`` gives the partitions class RING for each global
+routing call of the top and restores BLOCK when the call returns, so placement,
+repair and detailed routing see the partitions as they are. The top's routing
+and ECO stages source it through ``flow/route_tme_top.tcl`` and
+``flow/eco_tme_top.tcl``. With it, a full global route of T4 had no overflow on
+any layer, with M7 at 23.9% of its resource.
+
+Not checked
+===========
+
+The trials ran on partition views from before routing, so their slack and hold
+figures are not the final top's. The final top is built on the routed
+partitions' views.
