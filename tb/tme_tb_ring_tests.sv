@@ -437,7 +437,8 @@ module tme_tb_ring_tests;
 
   // The fill starts at slot RING_BASE, so the ring wraps past slot 1,023 and
   // the receives in the low slots lie behind every header's start.
-  localparam int RING_BASE = 600;
+  localparam int RING_BASE      = 662;
+  localparam int REUSE_BASES[2] = '{766, 952};
 
   // Fill positions 0 to 1022 hold distinct buckets. Position 1023 aliases a
   // header that has no true match, so its retry starts at the limit age of a
@@ -450,6 +451,54 @@ module tme_tb_ring_tests;
     if (index == CAPACITY - 1)
       src = 32'h01FE;
   endfunction
+
+  // The head passes released slots one per cycle, so 1,100 quiet cycles let it
+  // sweep the whole ring before OCCUPANCY is compared.
+  task automatic after_sweep(string what);
+    tme_tb.u_traffic.wait_cycles(1100);
+    tme_tb.u_register.expect_read(REG_OCCUPANCY,
+                                  tme_tb.u_traffic.model.register_read(REG_OCCUPANCY), what);
+  endtask
+
+  // The oldest receive of a full ring sits at slot base and is matched last
+  // and alone, so the post waiting at the pins takes the slot just released
+  // with no other commit in between. After the head has swept the freed
+  // ring, it must stop at that post, which a header must still find.
+  task automatic head_slot_reuse(int base);
+    string what;
+    int    gap;
+
+    what = $sformatf("full_ring, head slot %0d reused", base);
+    gap  = (base - int'(tme_tb.u_traffic.model.posts_total % CAPACITY) + CAPACITY) % CAPACITY;
+
+    // tail to base
+    for (int i = 0; i < gap; i++)
+      post(16'hB, 32'h1, 32'h1);
+    wait_posts(what, 8 * CAPACITY);
+    for (int i = 0; i < gap; i++)
+      header(16'hB, 32'h1, 32'h1);
+    tme_tb.u_stimulus.drain(what);
+
+    // fill with the oldest at base
+    post(16'hC, 32'h2, 32'h2);
+    for (int i = 1; i < CAPACITY; i++)
+      post(16'hB, 32'h1, 32'h1);
+    wait_posts(what, 8 * CAPACITY);
+
+    // all but the oldest, then the oldest alone
+    post(16'hC, 32'h3, 32'h3);
+    for (int i = 1; i < CAPACITY; i++)
+      header(16'hB, 32'h1, 32'h1);
+    tme_tb.u_stimulus.drain_headers(what, 40000);
+    lone_header(16'hC, 32'h2, 32'h2, what, 1'b0);
+    wait_posts(what, 400);
+
+    after_sweep(what);
+    header(16'hC, 32'h3, 32'h3);
+    tme_tb.u_stimulus.drain(what);
+    if (tme_tb.u_traffic.model.live() != 0)
+      tme_tb.fail($sformatf("%s: %0d receives left", what, tme_tb.u_traffic.model.live()));
+  endtask
 
   // Every slot holds a receive of one key, and headers of that key follow
   // back to back, so each one must take the next oldest receive while the
@@ -548,6 +597,7 @@ module tme_tb_ring_tests;
     // freeing the head slot lets the post in
     lone_header(16'h1, 32'h0, 32'h77, "full_ring, oldest slot", 1'b0);
     wait_posts("full_ring, post after the head slot was freed", 400);
+    after_sweep("full_ring, post in the freed head slot");
     header(16'h5, 32'h1, 32'h1);
     tme_tb.u_stimulus.drain("full_ring, match all");
     if (tme_tb.u_traffic.model.live() != 0)
@@ -559,6 +609,11 @@ module tme_tb_ring_tests;
     one_key(1, "full_ring, one key, burst moved");
     quad_keys("full_ring, one key per four slots");
     tme_tb.u_checks.compare_registers("full_ring, one key");
+
+    // head slot reuse in two other groups of sixteen allocation bits
+    foreach (REUSE_BASES[i])
+      head_slot_reuse(REUSE_BASES[i]);
+    tme_tb.u_checks.compare_registers("full_ring, head slot reuse");
   endtask
 
   // ==========================================================================

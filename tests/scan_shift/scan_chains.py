@@ -185,7 +185,7 @@ def parse_report(path):
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise CannotRun(f'cannot read {path}: {error}')
-    title = re.match(r'^scan chains:\s*(\S+)', lines[0]) if lines else None
+    title = re.match(r'^scan chains:\s*([^\s,]+)', lines[0]) if lines else None
     if not title:
         raise CannotRun(f'{path} has no title line')
     chains, problems = [], []
