@@ -13,9 +13,14 @@ set_wire_rc -clock -layer M5
 
 # Port budgets count from the register nearest the mean clock arrival,
 # which is picked when the constraints are read, so they are read again on
-# the extracted parasitics.
+# the extracted parasitics. These are written out and read back first:
+# taken straight from extraction, they left the reset paths of both
+# partitions 140 to 380 ps better than sign-off read them, and the repair
+# missed them. Read from the SPEF, the flow's slack equals sign-off's.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/5_4_eco_routed.spef
+read_spef $build_dir/5_4_eco_routed.spef
 read_constraints
 set_propagated_clock [all_clocks]
 write_corner_summary $build_dir/reports/5_4_eco_before.rpt
@@ -100,6 +105,8 @@ check_placement -verbose
 
 save_checkpoint 5_4_eco
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/5_4_eco.spef
+read_spef $build_dir/5_4_eco.spef
 read_constraints
 set_propagated_clock [all_clocks]
 write_report $build_dir/reports/5_4_eco_area.rpt [area_report eco $macro_halo]
