@@ -25,19 +25,18 @@ below that rests on it are estimates until the first synthesis.
 ================
 
 Every interface sits on one edge, as listed below. Positions are measured from the
-block's south-west corner and are estimates until the pin placement is run.
+block's south-west corner, as the pin placement of the top's floorplan sets them.
 
 ==============================  =====  =================================================
 Ports                           Edge   Position
 ==============================  =====  =================================================
-hdr\_ and post\_                west   along the entry partition, y from 12.5 to 253.5 um
-res\_                           east   in the east column, near the horizontal channel
-rxd_in                          north  at the lane's x, from 66 to 214 um and 226 to 374 um
-clk_pass, rst_pass_n            north  east of x = 374 um
+hdr\_ and post\_                west   facing the entry partition, y from 102.8 to 162.8 um
+res\_                           east   near the horizontal channel, y from 92.8 to 172.8 um
+clk_match, clk_pass             east   at the crossing's height, y from 130.8 to 134.8 um
+rxd_in                          north  at the lane's x, between x = 37.9 and 352.3 um
 rxd_out                         south  at the same x as rxd_in
-clk_match                       south  between the slice columns, x about 220 um
-csr\_, clk_csr, rst_match_n,    south  west of the lanes, x below 66 um
-rst_csr_n, scan and test ports
+csr\_, clk_csr and the resets   south  west of the lanes, x from 1.3 to 36.9 um
+scan and test ports             south  east of the lanes, x from 353.3 to 397.9 um
 ==============================  =====  =================================================
 
 The neighbours of the block should place their ends of the receive data bus at the

@@ -888,9 +888,11 @@ alias             forced aliases with one and two reissues, prints FIGURE
                   reissue_latency_cycles
 wildcard          every combination of any_src and any_tag
 full_ring         all slots filled, then matched, including an alias on the youngest
-                  slot; the ring filled again with its head near slot 600 so that
-                  low slots are found through the wrap; bursts of 1,024 headers on
-                  one key at both issue phases; groups of four slots on one key
+                  slot; the ring filled again with its head at slot 662 so that
+                  low slots are found through the wrap; a freed head slot taken
+                  again at once and checked after a full sweep, at slots 662, 766
+                  and 952; bursts of 1,024 headers on one key at both issue
+                  phases; groups of four slots on one key
 backpressure      res_ready low in random patterns, with no result lost or reordered
 registers         every register's access and reset value, refused key writes,
                   unmapped addresses

@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ===========================================================
-Runs T1 to T4: top clock entry and routing over partitions
+Runs T1 to T5: top clock entry and routing over partitions
 ===========================================================
 
 The top was taken from placement through scan, the clock tree and global
@@ -86,9 +86,25 @@ The global router blocks every routing layer over a master of class BLOCK.
 ``flow/over_partitions.tcl`` gives the partitions class RING for each global
 routing call of the top and restores BLOCK when the call returns, so placement,
 repair and detailed routing see the partitions as they are. The top's routing
-and ECO stages source it through ``flow/route_tme_top.tcl`` and
-``flow/eco_tme_top.tcl``. With it, a full global route of T4 had no overflow on
-any layer, with M7 at 23.9% of its resource.
+stage sources it through ``flow/route_tme_top.tcl``. With it, a full global
+route of T4, with repair, had no overflow on any layer, with M7 at 23.9% of its
+resource.
+
+Pass-through clock branches
+===========================
+
+With the lanes routed, global-route parasitics showed hold misses of up to
+149 ps between neighbouring station flops: the tree builder had spread one
+H-tree over both strips, and its branches crossed the partitions without a
+buffer, so one leaf arrived at 295 ps and its neighbour at 522 ps::
+
+   8.1   30.7  283.0  521.0 ^ clkbuf_leaf_129_clk_pass_root_clock/Y (BUFx8_ASAP7_75t_L)
+
+The floorplan now gives each station a clock branch of its own, a BUFx12 in
+the east strip at the station's height, so that each tree stays in its strip.
+In T5 the stations' flops are clocked at 447 to 476 ps in the north and 446 to
+489 ps in the south, against 452 to 622 ps before, the tree needed 4,492 hold
+buffers, and setup after the tree was +1.5 ps.
 
 Not checked
 ===========

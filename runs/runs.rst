@@ -21,6 +21,20 @@ P2     2026-12-24  e104e30    tme_entry   placement    -2.1      -2.1       n/a 
 P3     2026-12-24  e104e30    tme_top     placement    0.0       0.0        n/a     n/a       n/a    2,258       `First placement <2026-12-24-first-placement.rst>`_
 B1     2026-12-24  1c1fa4e    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         `First bench and mutants <2026-12-24-bench-mutants.rst>`_
 B2     2026-12-24  513d2d7    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         `First bench and mutants <2026-12-24-bench-mutants.rst>`_
-C1     2026-12-24  43b573b    tme_top     coverage     n/a       n/a        n/a     n/a       n/a    n/a         lines 99.4%, branches 98.9%; not yet in CI
+C1     2026-12-24  43b573b    tme_top     coverage     n/a       n/a        n/a     n/a       n/a    n/a         lines 99.4%, branches 98.9%; in CI since ec8a066
+B3     2026-12-25  e01512a    tme_top     mutants      n/a       n/a        n/a     n/a       n/a    n/a         28 of 30 general, 18 of 20 control; entry level 28 of 30
 L1     2026-12-24  2c0e2bd    tme_slice   gl. route    -103.3    -47,322.5  -21.6   0         n/a    4,317       `Slice clock tree and routing <2026-12-24-slice-cts-route.rst>`_
+L2     2026-12-25  731bd56    tme_slice   gl. route    -48.8     -10,563.5  -6.3    0         n/a    4,375       `Partition back end <2026-12-25-partition-back-end.rst>`_
+L2     2026-12-25  731bd56    tme_entry   gl. route    -48.3     -796.2     -3.1    0         n/a    3,500       `Partition back end <2026-12-25-partition-back-end.rst>`_
+L3     2026-12-25  adb3c00    tme_entry   ECO          +58.9     0.0        -3.9    n/a       0      3,506       `Partition back end <2026-12-25-partition-back-end.rst>`_
+S1     2026-12-25  adb3c00    tme_entry   sign-off     -58.2     n/a        -10.5   n/a       0      3,506       `Partition back end <2026-12-25-partition-back-end.rst>`_
+L4     2026-12-25  731bd56    tme_slice   GDS          +110.5    0.0        +10.1   n/a       0      4,412       `Partition back end <2026-12-25-partition-back-end.rst>`_
+L4     2026-12-25  731bd56    tme_entry   GDS          +60.6     0.0        +10.0   n/a       0      3,548       `Partition back end <2026-12-25-partition-back-end.rst>`_
+S2     2026-12-25  731bd56    tme_slice   sign-off     -265.5    -71,390    -10.7   n/a       0      4,412       `Partition back end <2026-12-25-partition-back-end.rst>`_
+S3     2026-12-25  731bd56    tme_entry   sign-off     -83.2     -1,980     -7.5    n/a       0      3,548       `Partition back end <2026-12-25-partition-back-end.rst>`_
+T1     2026-12-25  ec8a066    tme_top     clock tree   -218.2    n/a        n/a     n/a       n/a    n/a         `Top clock and routing <2026-12-25-top-clock-routing.rst>`_
+T2     2026-12-25  adb3c00    tme_top     clock tree   -158.7    n/a        +0.1    n/a       n/a    n/a         `Top clock and routing <2026-12-25-top-clock-routing.rst>`_
+T3     2026-12-25  adb3c00    tme_top     clock tree   -11.4     n/a        +1.0    n/a       n/a    n/a         `Top clock and routing <2026-12-25-top-clock-routing.rst>`_
+T4     2026-12-25  731bd56    tme_top     gl. route    -97.8     n/a        -149.3  0         n/a    n/a         `Top clock and routing <2026-12-25-top-clock-routing.rst>`_
+T5     2026-12-25  731bd56    tme_top     clock tree   +1.5      n/a        +0.6    n/a       n/a    n/a         `Top clock and routing <2026-12-25-top-clock-routing.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

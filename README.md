@@ -15,36 +15,42 @@ It has 28 SRAMs of the kit's `fakeram_256x128`.
 
 ## Status
 
-The design is not signed off. Every level is synthesized and placed at full
-size on its floorplan at the specified clocks, the testbench passes with its
-mutants, and the protocol models pass. The slice has a clock tree (setup WNS
--4.7 ps at SS, hold met at FF) and has been routed globally, where setup fell to
--103 ps and hold at FF to -21.6 ps (run L1); its detailed routing did not finish.
-Routing and GDS of every level, flat timing, IR drop and the whole `signoff run`
-of each level are open. What fails stands in `signoff/pending` with its reason.
-The RTL is not frozen.
+The design is not signed off. The RTL is frozen, with the outline derived from
+it (specification, sections 8.1 and 8.6). Both partitions are routed to GDS on
+M1 to M6 with no routing violation, and each has had a whole `signoff run`
+(runs S2 and S3): every check passes except setup and hold slack, slew on the
+reset fan-out and, at the slice, four output paths. Those misses come from
+the ECO stage, which timed parasitics taken straight from extraction and read
+the reset paths as met. Its fix is committed (75651b7) and the partitions have
+not been rebuilt with it. The top is routed on the partitions' final views
+TOP_STATUS. What fails stands in `signoff/pending` with its figure.
 
-The figures below come from commit e104e30 (placement, runs P1 to P3) and
-commits 1c1fa4e and 513d2d7 (bench and mutants, runs B1 and B2). The runs are listed in
+The figures below come from commit 731bd56 (partition layouts, runs L4, S2 and
+S3), commit a5a0c42 (top), e104e30 (placement, runs P1 to P3) and the bench
+and mutant runs named in the table. The runs are listed in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Match clock at SS, placed | 1.111 ns | WNS -2.1 ps slice, -2.1 ps entry, 0.0 ps top (ideal clocks) | P1 to P3 |
-| Pass-through clock at SS, placed | 1.000 ns | 30 ps slack, station 1 to station 2 | P3 |
-| Hold at FF, slice after the clock tree | no violation | +3.1 ps (-21.6 ps at global route) | L1 |
-| Throughput (`bench_cycles_per_request`) | at most 2.0 | 1.997, with no reissue in the workload | B1 |
+| Match clock, setup at SS, slice / entry | 1.111 ns | -265.5 ps / -83.2 ps (reset fan-out) | S2, S3 |
+| Hold at FF, slice / entry | no violation | -10.7 ps / -7.5 ps (SRAM write data) | S2, S3 |
+| Top setup and hold | no violation | TOP_SLACK | TOP_RUN |
+| Flat timing, every mode and corner | no violation | FLAT_RESULT | FLAT_RUN |
+| Throughput (`bench_cycles_per_request`) | at most 2.0 | 1.997, with no reissue in the workload | S3 |
 | Latency (`bench_max_latency_cycles`) | at most 17 | 13 | B1 |
 | Latency with one reissue | stated, not bounded | 21 | B1 |
-| Cells, slice / entry / top logic (synthesized) | 38,000 / 36,000 / 18,000 | 21,491 / 16,366 / 9,121 | P1 to P3 |
+| Cells, slice / entry / top logic (synthesized) | 38,000 / 36,000 / 18,000 | 21,485 / 16,362 / 9,116 | P1 to P3 |
 | SRAMs | 28 | 28 | P1, P2 |
-| Utilization, slice / entry | 54% | 53.8% / 52.6% | P1, P2 |
-| SLVT share, slice / entry / top | at most 32% | 0.1% / 0.0% / 0.4% | P1 to P3 |
+| Utilization at placement, slice / entry | 54% | 53.8% / 52.6% | P1, P2 |
+| Utilization routed, slice / entry | not a limit | 61.3% / 59.3% | L4 |
+| SLVT share, slice / entry / top | at most 32% | SLVT_FIGURES | LEVELS_RUN |
 | Die | about 3:2, channels at most 12 um | 399.2 x 265.7 um, channels 11.7 to 12.0 um | P3 |
-| Static IR drop | 1% partitions, 2% top | not run | |
-| Mutants, general / control | 85% / 70% | 96.7% / 90% | B2 |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.9% | C1 |
-| Flat timing, every mode and corner | no violation | not run | |
+| Static IR drop, slice / entry | 1% | 0.63% / ENTRY_IR | S2, S3 |
+| Static IR drop, top | 2% | TOP_IR | TOP_RUN |
+| DRC and LVS, slice / entry | kit's stock classes only | pass / pass | S2, S3 |
+| Mutants, general / control, top bench | 85% / 70% | 93.3% / 90% | B3 |
+| Coverage, lines / branches, top | 90% / 90% | 99.4% / 98.9% | C1, in CI |
+| Scan shift, every chain | every chain passes | slice 8 of 8, entry 8 of 8, top SCAN_TOP | own check |
 
 Known limitation: one long-lived posted receive holds the head of the ring, so
 new posts stall once the tail reaches it, although other slots are free. The
