@@ -111,10 +111,11 @@ $(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/$(ABSTRACT_FROM).odb $(call sdc_inp
 	$$(update_stamp)
 
 # One corner a session: with several loaded, every view gets the slow
-# corner's clock-to-output.
-$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_SS.lib $(BUILD)/$(1)/abstract/$(1)_FF.lib &: $(BUILD)/$(1)/stamps/abstract
+# corner's clock-to-output. Sign-off reads the typical view for power.
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_SS.lib $(BUILD)/$(1)/abstract/$(1)_FF.lib $(BUILD)/$(1)/abstract/$(1)_TT.lib &: $(BUILD)/$(1)/stamps/abstract
 	$$(call run_stage,$(1),5_abstract_SS,$(call stage_env,$(1)) CORNER=SS CHECKPOINT=$(ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl)
 	$$(call run_stage,$(1),5_abstract_FF,$(call stage_env,$(1)) CORNER=FF CHECKPOINT=$(ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl)
+	$$(call run_stage,$(1),5_abstract_TT,$(call stage_env,$(1)) CORNER=TT CHECKPOINT=$(ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl)
 
 # ---------------------------------------------------------------- targets
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) abstract-$(1) check-floorplan-$(1)

@@ -197,6 +197,47 @@ scan_en is held at 0 in functional mode and at 1 in shift.
 7 Flat Check
 ============
 
-The budgets above rest on the measured delays of section 3 and on placement estimates.
-No partition has been routed and no flat timing run exists yet, so the comparison of
-budgeted against flat slack on the slice ports is still to be made.
+Flat timing reads the final netlists of all three levels with each level's
+extracted parasitics, one corner a session, with the top's constraints (make
+flat-timing, on the partition layouts of commit 731bd56 and the top of commit
+a5a0c42). In functional mode it gives setup -95.5 ps at SS, with -87.9 ps and a
+total of -83.8 ns on clk_match from the slices' reset paths, and hold -7.6 ps at
+FF. In shift mode the flat sessions count 25,260 unconstrained endpoints, mostly
+SI pins, which the top's own shift sign-off does not report. That difference is
+not yet understood, so the shift figures are not given here.
+
+The table below compares, on every slice port, the slack of the slice timed
+alone against its budgets with the slack through the same pin of each copy in
+the flat run, in ps, setup at SS and hold at FF. Each bus shows its worst bit.
+The table is written by flow/flat_tables.tcl.
+
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
+Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
+``cand_first``         out  8     31.5         14.7            17.3            19.6            27.0            90.0        77.2           74.7           65.5           83.5
+``cand_first_valid``   out  1     85.6         475.5           508.8           442.2           480.9           89.2        78.7           90.0           105.6          95.0
+``cand_second``        out  8     -138.6       5.9             -13.1           -4.0            15.4            85.1        74.7           76.4           56.9           73.7
+``cand_second_valid``  out  1     -22.5        334.2           343.8           306.1           356.8           133.9       140.3          169.9          159.1          157.8
+``clk_match``          in   1     -            -               -               -               -               -           -              -              -              -
+``cmd_any_src``        in   1     190.4        87.3            72.3            84.1            77.8            85.2        266.4          277.4          270.2          269.8
+``cmd_any_tag``        in   1     135.1        39.1            24.0            35.6            29.6            78.5        245.7          259.0          249.5          251.3
+``cmd_bucket_ctx``     in   8     145.6        21.7            -24.0           19.3            -18.6           26.0        195.3          214.2          198.8          206.7
+``cmd_bucket_src``     in   8     174.1        64.5            -0.1            65.3            2.5             40.7        238.1          265.6          237.8          258.4
+``cmd_bucket_tag``     in   8     106.7        3.1             -35.5           38.3            -31.6           26.1        202.2          224.0          205.7          216.4
+``cmd_id``             in   2     531.6        402.7           370.6           397.0           376.7           22.2        198.9          226.8          201.2          218.7
+``cmd_index``          in   8     153.7        267.9           193.4           261.8           144.5           30.5        106.3          117.7          117.4          128.4
+``cmd_post``           in   1     40.6         48.3            69.3            43.9            75.2            119.7       221.4          218.3          226.0          210.7
+``cmd_valid``          in   1     257.8        345.7           307.4           362.4           278.5           36.4        102.2          121.6          98.3           126.3
+``commit_index``       in   8     -13.1        194.9           15.0            192.5           14.4            25.3        212.0          233.1          217.3          220.8
+``commit_valid``       in   1     317.1        458.1           268.8           456.9           262.8           35.1        191.2          251.5          194.9          242.1
+``epoch``              in   3     -45.7        33.4            -3.3            34.0            -7.8            14.3        181.7          204.8          187.4          192.9
+``init_done``          out  1     301.9        691.6           612.1           701.6           600.1           113.6       50.0           93.7           44.1           103.4
+``rst_match_n``        in   1     -251.9       -76.1           -87.9           -80.5           -87.8           125.2       269.0          282.5          273.5          276.8
+``rsv_epoch``          in   3     55.5         78.4            58.7            74.1            63.9            20.5        82.8           135.0          87.5           127.6
+``rsv_index``          in   8     342.1        292.9           313.2           295.0           320.2           33.7        173.4          126.7          132.1          119.0
+``rsv_valid``          in   1     308.9        371.6           338.3           382.7           359.6           50.1        131.1          147.6          128.7          133.3
+``scan_en``            in   1     -            -               -               -               -               -           -              -              -              -
+``scan_in``            in   8     235.4        69.9            210.4           104.2           233.2           16.9        177.2          120.6          173.8          99.1
+``scan_out``           out  8     258.6        135.3           124.9           233.5           173.1           93.0        232.9          220.7          217.9          233.4
+``test_mode``          in   1     -            -               -               -               -               -           -              -              -              -
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============

@@ -937,22 +937,32 @@ case of the order run.
 
 The project's own scripts cover what the sign-off command does not:
 
-* a scan shift simulation through every chain,
+* a scan shift simulation through every chain of the final netlists, against the
+  chain reports of the clock-tree stage (make check-scan-shift),
 * a short four-state simulation in Icarus, in which no control output is unknown after
   reset (make check-four-state),
-* flat timing across the hierarchy, with the slice port table of section 9.3,
+* flat timing across the hierarchy on the final netlists and SPEF of every level, in
+  both modes at SS and FF, with the slice port table of section 9.3 (make
+  flat-timing),
 * a check in CI that holds the placed design and the flow's settings to the floorplan
   and scan targets (utilization, keep-outs, pin sides, macro orientation, chains,
   routing layers),
-* the remaining targets of this document, such as the SLVT share (in the placement
-  reports) and the two pass-through stations (make check-passthrough).
+* the utilization of each partition as section 8.1 defines it and the SLVT share of
+  every level on the final databases (make check-levels), and the two pass-through
+  stations (make check-passthrough).
+
+Each has a fault target (for example make check-levels-fault) that passes only when
+the check fails on a bad input from tests/cases. No SDC limits the slew on clock
+paths, so no clock-pin slew script applies; sign-off measures the slew at the
+registers' clock pins.
 
 11.5 Sign-off
 -------------
 
 Each level (tme_slice, tme_entry, tme_top) has its own sign-off configuration, and the
-top's includes the locked targets. CI runs the lock, design and bench checks, the
-early checks, and the flow through global placement of each level. make signoff
+top's includes the locked targets. CI runs the lock, design, bench, mutant and
+coverage checks, the early checks, and the flow through global placement of the
+slice. make signoff
 rebuilds every level from a clean checkout to GDS and runs the sign-off command and
 the scripts above. The design is signed off when every level gives SIGNOFF PASS and
 the scripts pass. Until then each miss is listed with its figure.
@@ -988,9 +998,12 @@ are fixed with the RTL at this revision (section 8.6).
 13 Layout and Sign-off Results
 ==============================
 
-The levels are placed, and no level is routed yet. Slack is setup at SS with
-ideal clocks after placement (runs P1 to P3). The bench figures come from run
-B1 on commit 1c1fa4e.
+Both partitions are routed and have had a whole sign-off run at commit 75651b7
+on the layouts of commit 731bd56 (runs S4 and S5). Every check passes at both
+except setup and hold slack and slew on the reset fan-out, and at the slice four
+candidate outputs. The flow's ECO read those paths as met, because it timed the
+parasitics straight from extraction. The bench figures come from the same runs.
+The figures are listed below.
 
 ====================================  ===========  =============================
 Target                                Limit        Measured
@@ -998,9 +1011,15 @@ Target                                Limit        Measured
 cycles_per_request (workload)         2.0          1.997, no reissue in the run
 latency_cycles (latency)              17           13
 reissue_latency_cycles (alias)        none         21
-setup slack, SS, func, placed         0 ps         -2.1 slice, -2.1 entry, 0 top
-hold slack, FF, func                  0 ps         not run
-IR drop, partitions                   1%           not run
-IR drop, top                          2%           not run
-SLVT share, each level                32%          0.1%, 0.0%, 0.4%
+setup slack, SS, slice / entry        0 ps         -265.5 / -83.2 (reset)
+hold slack, FF, slice / entry         0 ps         -10.7 / -7.5 (SRAM data)
+IR drop, slice / entry                1%           0.63% / 0.56%
+power, slice / entry (workload)       none         28.0 / 19.6 mW
+clock skew, slice / entry             none         84 / 81 ps
+clock slew at registers               60 ps        47 / 44 ps
+routing violations, DRC, LVS          none         none at either partition
 ====================================  ===========  =============================
+
+The SRAM power of 1.5 mW for each SRAM at full access is added to the SRAM
+Liberty's own power, so the power and IR-drop figures are conservative, and the
+SRAM timing views are typical only, so paths through an SRAM are estimates.

@@ -106,9 +106,34 @@ In T5 the stations' flops are clocked at 447 to 476 ps in the north and 446 to
 489 ps in the south, against 452 to 622 ps before, the tree needed 4,492 hold
 buffers, and setup after the tree was +1.5 ps.
 
+Final top (L5)
+==============
+
+The top was then built by ``make finish-tme_top`` at commit a5a0c42 on the
+final views of the routed partitions (run L4), through placement (5 minutes),
+scan, the clock tree (4,303 hold buffers, setup -18.4 ps), routing and final
+views. Global routing with repair had no overflow, and detailed routing took
+51 minutes on six threads and ended with no violation. The top's ECO stage
+only places fillers, because a repair on extracted parasitics would route every
+net of the top again. On the extracted parasitics the top reads as follows.
+
+=========================  ===============
+Figure                     tme_top
+=========================  ===============
+Cells                      18,401
+Setup WNS / TNS SS (ps)    -95.5 / -450.3
+Hold WNS / TNS FF (ps)     -10.9 / -554.1
+Hold WNS SS (ps)           +8.3
+Routing violations         0
+Global route wire          486,538 um
+=========================  ===============
+
+The worst setup paths carry the synchronized engine reset from the top to the
+slices' ``rst_match_n`` pins, against the partitions' 450 ps input budget.
+
 Not checked
 ===========
 
 The trials ran on partition views from before routing, so their slack and hold
-figures are not the final top's. The final top is built on the routed
-partitions' views.
+figures are not the final top's. The top has had no repair on extracted
+parasitics.

@@ -32,9 +32,15 @@ L4     2026-12-25  731bd56    tme_slice   GDS          +110.5    0.0        +10.
 L4     2026-12-25  731bd56    tme_entry   GDS          +60.6     0.0        +10.0   n/a       0      3,548       `Partition back end <2026-12-25-partition-back-end.rst>`_
 S2     2026-12-25  731bd56    tme_slice   sign-off     -265.5    -71,390    -10.7   n/a       0      4,412       `Partition back end <2026-12-25-partition-back-end.rst>`_
 S3     2026-12-25  731bd56    tme_entry   sign-off     -83.2     -1,980     -7.5    n/a       0      3,548       `Partition back end <2026-12-25-partition-back-end.rst>`_
+S4     2026-12-25  75651b7    tme_entry   sign-off     -83.2     -1,980     -7.5    n/a       0      3,548       OPEN, 25 checks pass, recorded; IR 0.56%
+S5     2026-12-25  75651b7    tme_slice   sign-off     -265.5    -71,390    -10.7   n/a       0      4,412       OPEN, 25 checks pass, recorded; IR 0.63%
 T1     2026-12-25  ec8a066    tme_top     clock tree   -218.2    n/a        n/a     n/a       n/a    n/a         `Top clock and routing <2026-12-25-top-clock-routing.rst>`_
 T2     2026-12-25  adb3c00    tme_top     clock tree   -158.7    n/a        +0.1    n/a       n/a    n/a         `Top clock and routing <2026-12-25-top-clock-routing.rst>`_
 T3     2026-12-25  adb3c00    tme_top     clock tree   -11.4     n/a        +1.0    n/a       n/a    n/a         `Top clock and routing <2026-12-25-top-clock-routing.rst>`_
 T4     2026-12-25  731bd56    tme_top     gl. route    -97.8     n/a        -149.3  0         n/a    n/a         `Top clock and routing <2026-12-25-top-clock-routing.rst>`_
 T5     2026-12-25  731bd56    tme_top     clock tree   +1.5      n/a        +0.6    n/a       n/a    n/a         `Top clock and routing <2026-12-25-top-clock-routing.rst>`_
+L5     2026-12-25  a5a0c42    tme_top     GDS          -95.5     -450.3     -10.9   0         0      2,569       `Top clock and routing <2026-12-25-top-clock-routing.rst>`_
+S6     2026-12-25  a5a0c42    tme_top     sign-off     -95.5     n/a        -10.4   n/a       n/a    2,569       DRC and LVS running at the time of writing; IR VDD 6.57%, VSS 14.63%; lane slew 1.305 ns
+F1     2026-12-25  a5a0c42    all levels  flat timing  -95.5     -84,049    -7.6    n/a       n/a    n/a         functional mode; shift mode counts 25,260 unconstrained endpoints
+K1     2026-12-25  a5a0c42    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains pass; SLVT 1.6%, 1.4%, 0.4%; utilization 61.3%, 59.3%
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
