@@ -131,9 +131,29 @@ Global route wire          486,538 um
 The worst setup paths carry the synchronized engine reset from the top to the
 slices' ``rst_match_n`` pins, against the partitions' 450 ps input budget.
 
+Sign-off of the top (S6)
+========================
+
+``signoff run signoff/tme_top.toml --record`` on this layout passed structure,
+equivalence, bench, gate-level simulation, coverage, mutants, placement, grid,
+routing, power, corners and the constraint checks other than the ones below.
+It found these misses, each now a pending row:
+
+* slew of up to 1.305 ns on 647 pins, the station 2 inputs of the lanes, which
+  run 241 um from their gates with no repeater, since the lane nets are
+  dont_touch,
+* setup -95.5 ps from the pass-through reset through the lanes, and hold
+  -10.4 ps from rxd_in into station 1,
+* 182 ps of clock slew at the pass-through reset synchronizer, which hangs on
+  the clk_pass root net at the east edge,
+* static IR drop of 6.57% on VDD and 14.63% on VSS against 2%,
+* the entry's constant result bits, taken as asynchronous crossings and
+  unconstrained endpoints, and traced as one net in LVS because they share a
+  tie net inside the entry.
+
 Not checked
 ===========
 
 The trials ran on partition views from before routing, so their slack and hold
 figures are not the final top's. The top has had no repair on extracted
-parasitics.
+parasitics. The DRC result of S6 was not in when this record was written.

@@ -23,7 +23,7 @@ and gate-level simulation included, except setup and hold slack and slew on
 the reset fan-out and, at the slice, four candidate outputs. The flow's ECO
 stage read those paths as met, because it timed the parasitics straight from
 extraction. Its fix is committed (75651b7), and the partitions have not been
-rebuilt with it. The top is routed to GDS on M2 to M7 over the partitions' final views with no routing violation, and has had a whole `signoff run` (run S6): its structure, equivalence, bench, gate-level simulation, coverage, mutants, routing and power checks pass, and it misses slew on the 1,088 pass-through lanes (1.305 ns against 0.32), setup (-95.5 ps) and hold (-10.4 ps), clock slew at the pass-through reset synchronizer, static IR drop, and two crossing and constraint items from the entry's constant result bits. What fails stands in `signoff/pending` with its
+rebuilt with it. The top is routed to GDS on M2 to M7 over the partitions' final views with no routing violation, and has had a whole `signoff run` (run S6): its structure, equivalence, bench, gate-level simulation, coverage, mutants, routing and power checks pass, and it misses slew on the 1,088 pass-through lanes (1.305 ns against 0.32), setup (-95.5 ps) and hold (-10.4 ps), clock slew at the pass-through reset synchronizer, static IR drop, and three items from the entry's constant result bits (crossings, unconstrained endpoints, and an LVS short between those ports, which share one tie net inside the entry). What fails stands in `signoff/pending` with its
 figure and reason.
 
 The partition layouts come from commit 731bd56 (runs L4, S4 and S5), the top
