@@ -60,11 +60,15 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$test_port getNet]
 # register at that corner alone. With both corners loaded here another
 # register is picked, and port paths read up to 60 ps better than at
 # sign-off, so setup is repaired with that margin.
-repair_design
+# Slew and capacitance are repaired with a margin, since the rerouted wires
+# differ from the extracted ones that the repair reads.
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 60 -repair_tns 100
 unset_case_analysis [get_ports $scan_enable_port]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
+# Hold inside a block reads some picoseconds worse in flat timing than
+# alone, so the block keeps 15 ps.
+repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 10
 read_constraints
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -68,7 +68,13 @@ module tme_entry
   logic rst;
   logic test_enable;
 
-  assign rst         = !rst_match_n;
+  // The synchronized match reset is registered once at the entry's edge, so
+  // that its fan-out has a whole cycle and the port sees a single flop. The
+  // entry leaves and enters reset one cycle after the top's own match logic,
+  // together with the slices.
+  always_ff @(posedge clk_match)
+    rst <= !rst_match_n;
+
   assign test_enable = scan_en || test_mode;
 
   // ---------------------------------------------------------------- scan

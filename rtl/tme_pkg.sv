@@ -68,6 +68,12 @@ package tme_pkg;
   localparam int RES_STATUS_LSB  = 18;
   localparam int RES_REISSUE_LSB = 14;
 
+  // Result bits that are zero in every result: the reserved bits [13:0],
+  // the two high status bits (only no match and match are produced) and the
+  // slot's top bit (slots run to CAPACITY - 1 = 1023). The top takes them as
+  // constants instead of from the entry's pins.
+  localparam logic [79:0] RES_ZERO_BITS = 80'h0000_0000_8018_3FFF;
+
   localparam logic [2:0] STATUS_NO_MATCH = 3'd0;
   localparam logic [2:0] STATUS_MATCH    = 3'd1;
 

@@ -60,6 +60,16 @@ module tme_slice
     logic [FIELDS-1:0]               any;
   } request_t;
 
+  // ---------------------------------------------------------------- reset
+  // The synchronized match reset is registered once at the slice's edge, so
+  // that its fan-out to every flop and clock gate of the slice has a whole
+  // cycle and the port sees a single flop. The slice leaves and enters reset
+  // one cycle after the top's own match logic.
+  logic match_reset_n;
+
+  always_ff @(posedge clk_match)
+    match_reset_n <= rst_match_n;
+
   // ---------------------------------------------------------------- test
   logic test_enable;
   logic unused_scan_in;
@@ -92,7 +102,7 @@ module tme_slice
   logic [11:6] stage_clock;
 
   always_ff @(posedge clk_match) begin
-    if (!rst_match_n) begin
+    if (!match_reset_n) begin
       stage_valid <= '0;
     end else begin
       stage_valid <= {stage_valid[10:5], cmd_valid};
@@ -106,7 +116,7 @@ module tme_slice
   for (genvar n = 6; n <= 11; n++) begin : g_stage_gate
     tme_clock_gate u_gate (
       .clk         (clk_match),
-      .enable      (stage_valid[n-1] | ~rst_match_n),
+      .enable      (stage_valid[n-1] | ~match_reset_n),
       .test_enable (test_enable),
       .gated_clk   (stage_clock[n])
     );
@@ -144,7 +154,7 @@ module tme_slice
   logic [LOCAL_W-1:0] commit_index_q;
 
   always_ff @(posedge clk_match) begin
-    if (!rst_match_n) begin
+    if (!match_reset_n) begin
       commit_valid_q <= 1'b0;
     end else begin
       commit_valid_q <= commit_valid;
@@ -162,7 +172,7 @@ module tme_slice
   logic [BUCKET_W-1:0] clear_row;
 
   always_ff @(posedge clk_match) begin
-    if (!rst_match_n) begin
+    if (!match_reset_n) begin
       clearing  <= 1'b0;
       clear_row <= '0;
       init_done <= 1'b0;
@@ -186,7 +196,7 @@ module tme_slice
     .GROUP_BITS (GROUP_BITS)
   ) u_bitmap (
     .clk_match   (clk_match),
-    .rst_match_n (rst_match_n),
+    .rst_match_n (match_reset_n),
     .test_enable (test_enable),
     .set_valid   (stage_valid[5] & stage_5.post),
     .set_index   (stage_5.index),
@@ -275,7 +285,7 @@ module tme_slice
   // ---------------------------------------------------------------- row hold
   tme_slice_hold u_hold (
     .clk_match     (clk_match),
-    .rst_match_n   (rst_match_n),
+    .rst_match_n   (match_reset_n),
     .test_enable   (test_enable),
     .load_valid    (stage_valid[5]),
     .load_id       (stage_5.id),
@@ -310,7 +320,7 @@ module tme_slice
     assign drop = (commit_valid_q & (commit_index_q == reserve_index[r])) | (reserve_epoch[r] != epoch);
 
     always_ff @(posedge clk_match) begin
-      if (!rst_match_n) begin
+      if (!match_reset_n) begin
         reserve_live[r] <= 1'b0;
       end else if (load) begin
         reserve_live[r] <= 1'b1;
@@ -448,7 +458,7 @@ module tme_slice
 
   tme_clock_gate u_vector_gate (
     .clk         (clk_match),
-    .enable      ((stage_valid[5] & ~stage_5.post) | ~rst_match_n),
+    .enable      ((stage_valid[5] & ~stage_5.post) | ~match_reset_n),
     .test_enable (test_enable),
     .gated_clk   (vector_clock)
   );
@@ -479,7 +489,7 @@ module tme_slice
   assign candidate_load = stage_valid[6] & ~stage_6.post;
 
   always_ff @(posedge clk_match) begin
-    if (!rst_match_n) begin
+    if (!match_reset_n) begin
       cand_first_valid  <= 1'b0;
       cand_second_valid <= 1'b0;
       cand_first        <= '0;
@@ -500,13 +510,13 @@ module tme_slice
   logic reset_seen = 1'b0;
 
   always @(posedge clk_match)
-    if (!rst_match_n)
+    if (!match_reset_n)
       reset_seen <= 1'b1;
 
-  read_write_apart : assert property (@(posedge clk_match) disable iff (!rst_match_n || !reset_seen)
+  read_write_apart : assert property (@(posedge clk_match) disable iff (!match_reset_n || !reset_seen)
     !((|read_request) && (|write_request)));
 
-  commit_with_header : assert property (@(posedge clk_match) disable iff (!rst_match_n || !reset_seen)
+  commit_with_header : assert property (@(posedge clk_match) disable iff (!match_reset_n || !reset_seen)
     !commit_valid_q || (stage_valid[11] && !stage_11.post));
 `endif
 

@@ -380,7 +380,7 @@ module tme_top
     .rst_match_n   (match_reset_n),
     .test_enable   (test_enable),
     .result_valid  (result_valid),
-    .result_data   (result_data),
+    .result_data   (result_data & ~RES_ZERO_BITS),
     .result_credit (result_credit),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
