@@ -181,4 +181,4 @@ handoff: views
 # Supply bump sites of the top, pasted into signoff/tme_top.toml
 .PHONY: bumps
 bumps: $(BUILD)/tme_top/3_pdn.odb
-	DATABASE=$< $(OPENROAD) flow/bumps.tcl | sed -n '/^sources/,/^\]/p'
+	DATABASE=$< $(OPENROAD) flow/bumps.tcl | sed -n '/^# V/p;/^sources/,/^\]/p'

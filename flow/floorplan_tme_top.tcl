@@ -83,7 +83,8 @@ set rxd_width [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bter
 
 set blocked {}
 set columns {}
-for {set x [expr {$core_x1 + $power_column_pitch / 2}]} {$x < $core_x2} {set x [expr {$x + $power_column_pitch}]} {
+lassign [power_columns $block] column_first column_pitch
+for {set x $column_first} {$x < $core_x2} {set x [expr {$x + $column_pitch}]} {
   lappend columns $x
   set reach [expr {$power_column_width / 2 + $power_column_keepout}]
   lappend blocked [list [expr {$x - $reach}] [expr {$x + $reach}]]
@@ -183,6 +184,7 @@ foreach {station first_row step} [list u_pass_north $top_row -1 u_pass_south 0 1
 # lane and doubled in strength, and its net to station 2 is dont_touch, so
 # that the lane crosses the partitions on M7 without a repeater.
 
+set lane_driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set gate_row [expr {$top_row - int(ceil([[[$block findInst [lindex [lsearch -all -inline -glob \
   [lmap inst [$block getInsts] {$inst getName}] u_pass_north.*] 0]] getMaster] getWidth] / double($dbu) / $lane_pitch))}]
 set lane_gates 0
@@ -210,10 +212,28 @@ foreach inst [$block getInsts] {
   $gate setOrient [expr {$row % 2 ? "MX" : "R0"}]
   $gate setLocation [dbu $x] [dbu [expr {$core_y1 + $row * $row_height}]]
   $gate setPlacementStatus PLACED
+
+  # The gate's strongest size left 647 lanes over the slew limit, up to
+  # 1.3 ns (run S6): a strong buffer beside it drives the lane.
+  set gate_rows [expr {int(ceil($width / $lane_pitch))}]
+  set driver [odb::dbInst_create $block $lane_driver_master lane_driver_$bit]
+  set driver_width [expr {[$lane_driver_master getWidth] / double($dbu)}]
+  set row [expr {$gate_row - 1 - $gate_rows - $bit % int(ceil($driver_width / $lane_pitch))}]
+  set x [expr {$core_x1 + [snap_down [expr {[lindex $lanes $bit] - $driver_width / 2 - $core_x1}] $site_width]}]
+  $driver setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $driver setLocation [dbu $x] [dbu [expr {$core_y1 + $row * $row_height}]]
+  $driver setPlacementStatus PLACED
+  set gate_output [odb::dbNet_create $block lane_gate_$bit]
+  set gate_pin [$gate findITerm Y]
+  $gate_pin disconnect
+  $gate_pin connect $gate_output
+  [$driver findITerm A] connect $gate_output
+  [$driver findITerm Y] connect $data
+  $driver setDoNotTouch 1
   $data setDoNotTouch 1
   incr lane_gates
 }
-puts "floorplan: $lane_gates lane gates placed under station 1"
+puts "floorplan: $lane_gates lane gates and drivers placed under station 1"
 
 # ============================================================================
 # Other pins
@@ -325,6 +345,18 @@ foreach port {clk_match clk_pass clk_csr} {
       foreach iterm $flops {
         $iterm disconnect
         $iterm connect $branch
+      }
+      set branches($station) $branch
+    }
+
+    # The pass-through reset synchronizer hung on the root net, and its
+    # clock pins, placed far from the root buffer, saw 182 ps of slew (run
+    # S6). It joins the branch of station 1, whose lane gates it drives.
+    foreach iterm [$root getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![string match *_clock [$inst getName]] && ![string match ${port}_root [$inst getName]]} {
+        $iterm disconnect
+        $iterm connect $branches(u_pass_north)
       }
     }
   }

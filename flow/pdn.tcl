@@ -55,20 +55,26 @@ if {$level_kind eq "partition"} {
   # between the columns. Cut pitches keep V6 and V8 arrays at the spacing
   # that the technology asks above M6.
 
-  # Offsets count to the first strap's centre.
+  # Offsets count to the first strap's centre. The columns stand where the
+  # floorplan left them free of lanes (power_columns).
   set column_strap  0.544
-  set column_offset [expr {($power_column_pitch - $power_column_width + $column_strap) / 2}]
+  lassign [power_columns $block] column_first column_pitch
+  set column_offset [expr {$column_first - [$core xMin] / double($dbu) - ($power_column_width - $column_strap) / 2}]
 
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+  # M6 straps of each net every 5.4 um, so that a 12 um channel holds two
+  # of each: at 10.8 um the horizontal channel held no VSS strap, its rails
+  # ran to the vertical channels, and VSS dropped 102 mV there (run S6).
+  # M8 and M9 carry no signals, so each net has a strap every 10.8 um.
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
   add_pdn_stripe -grid core -layer M7 -width $column_strap \
     -spacing [expr {$power_column_width - 2 * $column_strap}] \
-    -pitch $power_column_pitch -offset $column_offset
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+    -pitch $column_pitch -offset $column_offset
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

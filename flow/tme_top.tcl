@@ -53,6 +53,32 @@ set power_column_pitch   21.6
 set power_column_width   1.6
 set power_column_keepout 0.6
 
+# The columns are spread so that one passes over the middle of every slice,
+# where sign-off's drop analysis draws a partition's current into the
+# middle of each of its M6 pins: with the columns 4.5 and 8.4 um off those
+# middles, the slices read 38 and 46 mV of VDD drop (run S6). The pitch is
+# the nearest to the nominal one that fits a whole number of columns
+# between the two slice columns' middles; it returns the first column's
+# centre and the pitch, in um.
+proc power_columns {block} {
+  global power_column_pitch power_column_width
+  set units [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set middles [lmap name {u_slice0 u_slice1} {
+    set box [[$block findInst $name] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0 / $units}
+  }]
+  lassign [lsort -real $middles] west east
+  set count [expr {max(1, round(($east - $west) / $power_column_pitch))}]
+  set pitch [expr {round(($east - $west) / $count / 0.004) * 0.004}]
+  set core_x1 [expr {[$core xMin] / double($units)}]
+  set first [expr {$core_x1 + fmod($west - $core_x1, $pitch)}]
+  if {$first - $core_x1 < $power_column_width} {
+    set first [expr {$first + $pitch}]
+  }
+  return [list $first $pitch]
+}
+
 # ---------------------------------------------------------------- routing
 set min_routing_layer    M2
 set max_routing_layer    M7
