@@ -205,6 +205,12 @@ the credit return to the entry through two flops, the register port and its
 crossing, the three reset synchronizers and the two pass-through stations. In the RTL
 every scan_out is tied to zero, because the chains are stitched in the layout.
 
+The result bits that are zero in every result (the reserved bits 13:0, status bits
+20:19 and slot bit 31) are tied to zero at the top's result station rather than taken
+from the entry's pins. Taken from the pins, they reached station flops with no timed
+path, which sign-off read as 17 unconstrained endpoints and unlisted crossings, and the
+entry's shared tie net joined three of its result pins in the top's layout (run S6).
+
 
 4 Cycle Plan
 ============
@@ -476,6 +482,18 @@ rst_csr_n    clk_csr              4 x 10.0 ns                40 ns
 rst_pass_n   clk_pass             4 x 1.0 ns                 4 ns
 ===========  ===================  =========================  ==============
 
+Inside each partition the synchronized match reset is registered once at the
+partition's edge before it fans out. Taken straight from the port, the reset's fan-out
+to the 4,800 flops and clock gates of a slice took 926 ps where the port budget of
+450 ps leaves 627 (sign-off run S5, setup -265.5 ps), and the entry missed by 83 ps
+(run S4). With the register, the port sees one flop and the fan-out has a whole cycle.
+The partitions therefore enter and leave reset one clk_match cycle after the top's own
+match logic, the entry and the slices together. hdr_ready and post_ready, which the
+entry drives, fall at most four cycles after the pin: one for the pin's phase, two for
+the synchronizer, one for the partition's register, and the port's own register
+clears on the following edge. The match reset's minimum length, set by the register
+crossing, is unchanged.
+
 The resets may be asserted alone or together, in any order. What each reset shows at
 the pins, in mid-transfer and in the first cycle after it ends, is specified in the
 Interface document, section 7.
@@ -689,6 +707,9 @@ the two slice columns, which is 23.5% of the M7 tracks there. The lanes are grou
 bundles at full pitch, and the gaps between bundles hold the power via stacks. No top
 cell can sit over a partition, so a lane runs about 241 um between its stations
 without a repeater, and placed timing must show that this fits in the 1.0 ns period.
+Each lane is driven by a BUFx12f placed under station 1 beside the lane's gate (the
+synchronous reset of station 2): the gate alone, at its strongest size, left 647
+lanes over the slew limit of 0.32 ns, up to 1.305 ns (run S6).
 clk_pass enters on the east edge at the crossing's height, and its tree runs north and
 south along the east strip, which is top-level area, to the two stations over equal
 lengths. rst_pass_n enters on the south edge west of the lanes.
@@ -715,6 +736,24 @@ run horizontally over them and join them by stacked vias through M7, which are p
 only outside the pass-through lanes. M9 straps run vertically. In the channels and
 strips the cells' rails join M5 and M6 straps under the M8 and M9 mesh. The
 top is fed from bump sites on M9, which are given to sign-off as power sources.
+
+The top's grid is as follows.
+
+* M7 columns, each a VDD and a VSS strap of 0.544 um, stand outside the lanes at a
+  pitch near 21.6 um that puts a column over the middle of each slice (22.836 um,
+  seven pitches between the two slice columns' middles). Sign-off's drop analysis
+  draws a partition's current into the middle of each of its M6 pins, and with the
+  columns 4.5 and 8.4 um off those middles the slices read 38 and 46 mV of VDD drop
+  (run S6). The entry's middle lies 0.7 um from a column.
+* M6 straps of each net every 5.4 um in the top's own areas, so that a 12 um channel
+  holds two of each. At 10.8 um the horizontal channel held no VSS strap, its rails
+  ran to the vertical channels, and VSS dropped 102 mV there (run S6).
+* M8 and M9 carry no signals, so each net has a 1.6 um strap every 10.8 um on both.
+* The bumps stand in rows 21.6 um apart, one net to a row, each row's bumps 43.2 um
+  apart and alternate rows shifted by half that, so that each net has a bump every
+  43.2 um in both directions. A bump is a 16 um pad centred on a strap of the other
+  net, which lands on the two M9 straps of its own net beside it; sign-off takes it
+  as feed points every 2 um along those strap pieces (54 bumps a net, 864 points).
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their
 drops add. Each partition is allowed 1% and the top 2%.

@@ -85,6 +85,26 @@ if {[llength $unlinked]} {
 set ::clock_tree_built [expr {!$develop}]
 read_sdc $sdc_file
 
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, so with scan_en held high at the port every register behind a
+# gate was left unclocked in shift (25,260 unconstrained endpoints). In
+# shift, the scan enable is held at the scan flops' own SE pins instead, and
+# the gates' test enables are left free, which times them as clocked.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend scan_enables $pin
+    }
+  }
+  if {![llength $scan_enables]} {
+    error "shift: no scan flop's SE pin found"
+  }
+  set_case_analysis 1 $scan_enables
+  puts "shift: scan enable held at [llength $scan_enables] scan flops' SE pins"
+}
+
 # The top's own constraints see no SRAM, so the derate of the SRAM's typical
 # view is set here as the partitions' constraints set it.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$sram_master]
