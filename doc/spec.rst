@@ -769,6 +769,21 @@ recorded in a run record with its reason. Note that the floorplan scripts derive
 partition's outline from its synthesized cell area, so a change that alters that area
 can also alter the outline, which must then still meet the locked figures.
 
+Changes after the freeze:
+
+==========================================  =============================================
+Change                                      Reason
+==========================================  =============================================
+The match reset is registered once at each  Sign-off runs S4 and S5: setup -83.2 ps and
+partition's edge (section 7.3)              -265.5 ps on the reset fan-out, which cannot
+                                            fit the 627 ps left inside the partition
+The top ties the always-zero result bits    Sign-off run S6: 17 unconstrained station
+(section 3.3)                               flops, unlisted crossings and an LVS short
+                                            through the entry's shared tie net
+==========================================  =============================================
+
+Neither changes a partition's outline: each adds or removes a few flops.
+
 
 9 Budgets
 =========

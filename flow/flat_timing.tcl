@@ -146,8 +146,13 @@ if {!$develop} {
       lappend unannotated $name
       continue
     }
+    # A driver on no net, such as a tree's dummy load, has no load either;
+    # get_nets gives NULL for it.
     set net [get_nets -quiet -of_objects $driver]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$net eq "NULL" || ![llength $net]} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       lappend unannotated $name
     }
   }
