@@ -61,14 +61,21 @@ $(BUILD)/$(1)/5_3_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call run_stage,$(1),5_3_route,$(call stage_env,$(1)) $(OPENROAD) $(call stage_script,$(1),route))
 
 # ---------------------------------------------------------------- ECO on extracted parasitics
-$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_3_route.odb $(call sdc_inputs,$(1)) $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl) $(if $(wildcard flow/eco_$(1).tcl),flow/over_partitions.tcl) flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
+$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_3_route.odb $(call sdc_inputs,$(1)) $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl) $(if $(wildcard flow/eco_$(1).tcl),flow/over_partitions.tcl flow/reroute.tcl) flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/stamps/eco
 	$$(call run_stage,$(1),5_4_eco,$(call stage_env,$(1)) $(OPENROAD) $(call stage_script,$(1),eco))
 
+# ---------------------------------------------------------------- last repair on its own extraction
+$(BUILD)/$(1)/stamps/fix: $(BUILD)/$(1)/5_4_eco.odb $(call sdc_inputs,$(1)) flow/fix.tcl flow/reroute.tcl $(if $(filter tme_top,$(1)),flow/over_partitions.tcl) flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
+	$$(update_stamp)
+
+$(BUILD)/$(1)/5_5_fix.odb: $(BUILD)/$(1)/stamps/fix
+	$$(call run_stage,$(1),5_5_fix,$(call stage_env,$(1)) $(OPENROAD) flow/fix.tcl)
+
 # ---------------------------------------------------------------- final views
-$(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_4_eco.odb $(call sdc_inputs,$(1)) flow/finish.tcl flow/corners.tcl flow/report.tcl flow/backend.mk $(call or_inputs,$(1)) FORCE
+$(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_5_fix.odb $(call sdc_inputs,$(1)) flow/finish.tcl flow/corners.tcl flow/report.tcl flow/backend.mk $(call or_inputs,$(1)) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/stamps/finish
@@ -78,11 +85,12 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(if $(filter tme_top,$(1))
 	$$(call run_stage,$(1),6_gds,$(call stream_gds,$(1)))
 
 # ---------------------------------------------------------------- targets
-.PHONY: scan-$(1) cts-$(1) route-$(1) eco-$(1) finish-$(1)
+.PHONY: scan-$(1) cts-$(1) route-$(1) eco-$(1) fix-$(1) finish-$(1)
 scan-$(1):   $(BUILD)/$(1)/5_1_scan.odb
 cts-$(1):    $(BUILD)/$(1)/5_2_cts.odb
 route-$(1):  $(BUILD)/$(1)/5_3_route.odb
 eco-$(1):    $(BUILD)/$(1)/5_4_eco.odb
+fix-$(1):    $(BUILD)/$(1)/5_5_fix.odb
 finish-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
 endef
 

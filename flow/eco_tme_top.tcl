@@ -5,9 +5,9 @@
 # The top's routing stage repairs setup and hold on its global routes, and
 # its input hold read 15 ps worse at sign-off (run S6). This stage reads the
 # extracted parasitics back from SPEF, as sign-off does, and repairs what
-# still fails. Unlike the partitions' ECO it reroutes only the nets whose
-# pins were added, resized or moved: a full reroute of the top takes most
-# of an hour. Where nothing fails, it only places the fillers.
+# still fails, then routes every signal net again (reroute.tcl), which
+# takes most of an hour at the top. Where nothing fails, it only places the
+# fillers.
 
 source flow/corners.tcl
 source flow/report.tcl
@@ -42,29 +42,7 @@ puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_worst $hol
 
 if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
 
-  # ==========================================================================
-  # Snapshot of every instance and net, to find what the repair touches
-  # ==========================================================================
-
-  proc instance_state {} {
-    set state {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-  }
-  proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-  }
-  set before_insts [instance_state]
-  set before_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      dict set before_nets [$net getName] [net_pins $net]
-    }
-  }
+  source flow/reroute.tcl
 
   # ==========================================================================
   # Repair
@@ -85,43 +63,7 @@ if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
   set_propagated_clock [all_clocks]
   detailed_placement
 
-  # ==========================================================================
-  # Nets to route again
-  # ==========================================================================
-  # A net is rerouted where an instance on it was added, resized or moved,
-  # or where its pins changed.
-
-  set after_insts [instance_state]
-  set changed {}
-  dict for {name state} $after_insts {
-    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $state} {
-      dict set changed $name 1
-    }
-  }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set name [$net getName]
-    set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-    if {!$touched} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} {
-          set touched 1
-          break
-        }
-      }
-    }
-    if {$touched && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "eco: [dict size $changed] instances added, resized or moved, $rerouted nets to route again"
-
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $build_dir/reports/5_4_eco_drc.rpt -verbose 1
+  reroute_signal_nets $build_dir/reports/5_4_eco_drc.rpt
 }
 
 # ============================================================================
