@@ -6,7 +6,7 @@
 source flow/corners.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_checkpoint 5_4_eco
+load_checkpoint 5_5_fix
 set_propagated_clock [all_clocks]
 
 # ============================================================================
