@@ -565,20 +565,21 @@ site and the M5 pitch. A lower bound on the width holds the SRAMs with pin chann
 of 12 um (six SRAMs and three channels in the slice, two and one in the entry), and
 neither partition reaches it.
 
-The derivation is shown below with the cell areas of runs P1 and P2. Areas are in
+The derivation is shown below with the cell areas of the synthesis at commit
+86736aa, which carries the reset register of section 7.3 (run L6). Areas are in
 um\ :sup:`2` and lengths in um.
 
 ==========================================  ==================  ==================
 Quantity                                    tme_slice           tme_entry
 ==========================================  ==================  ==================
-cell area after scan replacement            3,518.1             2,894.6
-grown by 10%                                3,869.9             3,184.1
-placeable area (/ 0.54)                     7,166.5             5,896.4
+cell area after scan replacement            3,600.4             2,881.1
+grown by 10%                                3,960.4             3,169.2
+placeable area (/ 0.54)                     7,334.1             5,868.9
 SRAM keep-out                               6 x 1,609.9         4 x 1,609.9
-required core area                          16,826.0            12,336.1
+required core area                          16,993.5            12,308.5
 aspect (width : height)                     148 : 114           56 : 240
 core height, in steps of 1.08               114.480             230.040
-core width, in steps of 0.432               147.312             54.000
+core width, in steps of 0.432               148.608             53.568
 least width for the SRAMs                   136.512             45.792
 ==========================================  ==================  ==================
 
@@ -593,42 +594,41 @@ in um.
 West to east      Width    South to north    Height
 ================  =======  ================  =======
 west strip        4.000    south strip       10.000
-u_entry           54.864   slice row         115.560
+u_entry           54.432   slice row         115.560
 channel           11.664   channel           11.880
-slice column      148.176  slice row         115.560
+slice column      149.472  slice row         115.560
 crossing          11.664   north strip       10.000
-slice column      148.176
+slice column      149.472
 east strip        18.000
-sum               396.544  sum               263.000
-core, rounded up  396.576  core, rounded up  263.520
-die               399.168  die               265.680
+sum               398.704  sum               263.000
+core, rounded up  398.736  core, rounded up  263.520
+die               401.328  die               265.680
 ================  =======  ================  =======
 
 The core edges are rounded to the same grids, and the top's pin margin of 1.08 um
 becomes 1.296 um on the west and east sides and 1.080 um on the south and north
 sides. A partition's core is its die less 0.432 um on the west and east sides and
 0.540 um on the south and north sides, where the edge rails get their vias. The die is
-399.168 x 265.680 um, a ratio of 1.502. With the partitions placed on the track grid,
+401.328 x 265.680 um, a ratio of 1.511. With the partitions placed on the track grid,
 the channels measure 11.984 um between the entry and the slices, 11.688 um at the
-crossing and 11.880 um between the slice rows (run P3).
+crossing and 11.880 um between the slice rows (run L7).
 
-The measured outlines and utilization of every level are shown below (runs P1 to P3).
-At floorplan the utilization is that of the synthesized cells, before the growth that
-placement brings.
+The measured outlines and utilization of every level are shown below (runs L6 and
+L7). At floorplan the utilization is that of the synthesized cells, before the growth
+that placement brings.
 
 =========  =================  =================  ======  =========  ======
 Level      Die (um)           Core (um)          Target  Floorplan  Placed
 =========  =================  =================  ======  =========  ======
-tme_slice  148.176 x 115.560  147.312 x 114.480  54.0%   48.9%      53.8%
-tme_entry  54.864 x 231.120   54.000 x 230.040   54.0%   48.4%      52.6%
-tme_top    399.168 x 265.680  396.576 x 263.520  none    8.2%       10.9%
+tme_slice  149.472 x 115.560  148.608 x 114.480  54.0%   49.0%      53.8%
+tme_entry  54.432 x 231.120   53.568 x 230.040   54.0%   49.0%      53.4%
+tme_top    401.328 x 265.680  398.736 x 263.520  none    9.5%       11.1%
 =========  =================  =================  ======  =========  ======
 
-Rounding the outlines up leaves 53.8% and 53.3% after a growth of exactly 10%.
-Placement grew the slice's cell area by 10.0% and the entry's by 8.6%, so the entry
-places below the target. The top logic takes 2,258.0 um\ :sup:`2` of cells after
-placement, in the 20,630.8 um\ :sup:`2` of channels and strips left free by the
-partitions and their halos.
+Placement grew the slice's cell area by 9.8% and the entry's by 8.9%, so both place
+just below the target. The top logic takes 2,291.0 um\ :sup:`2` of cells after
+placement, the 1,088 lane drivers included, in the 20,691.3 um\ :sup:`2` of channels
+and strips left free by the partitions and their halos.
 
 
 8.2 Partition placement
@@ -782,7 +782,11 @@ The top ties the always-zero result bits    Sign-off run S6: 17 unconstrained st
                                             through the entry's shared tie net
 ==========================================  =============================================
 
-Neither changes a partition's outline: each adds or removes a few flops.
+The first change moved the outlines through the derivation of section 8.1: the
+slice's synthesized cell area rose by 82.3 um\ :sup:`2` (2.3%, 576 more cells; which
+logic grew was not analysed) and its width from 148.176 to 149.472 um; the entry's fell by 13.5 um\ :sup:`2` and its
+width from 54.864 to 54.432 um. The die grew from 399.168 to 401.328 um in width, a
+ratio of 1.511.
 
 
 9 Budgets
