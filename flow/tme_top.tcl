@@ -18,7 +18,12 @@ set scan_domain_ports    {clk_match {40 41 42} clk_pass {43 44 45 46} clk_csr {4
 
 # ---------------------------------------------------------------- floorplan
 # Strips and channels around the partitions, in um
-set west_strip           4.0
+# The west strip is 0.432 um wider than the 4 um planned so that the pins
+# on the east edges of u_slice0 and u_slice2 lie in global-routing cells
+# (0.57 um) that reach past the slices' edge: with the edges 0.024 um past
+# a cell boundary, those pins fell in cells that the slices' obstruction
+# fills, and global routing ended with 80 overflows (run L7).
+set west_strip           4.432
 set east_strip           18.0
 set north_strip          10.0
 set south_strip          10.0
