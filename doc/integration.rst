@@ -26,7 +26,7 @@ below that rests on it are estimates until the first synthesis.
 
 Every interface sits on one edge, as listed below. Positions are pin centres measured
 from the block's south-west corner, as the pin placement of the top's floorplan sets
-them on the die of 401.328 x 265.680 um (run L7).
+them on the die of 401.760 x 265.680 um (run L7).
 
 ==============================  =====  =================================================
 Ports                           Edge   Position
@@ -34,10 +34,10 @@ Ports                           Edge   Position
 hdr\_ and post\_                west   facing the entry partition, y from 122.2 to 161.8 um
 res\_                           east   near the horizontal channel, y from 131.3 to 139.1 um
 clk_match, clk_pass             east   at the crossing's height, y from 130.9 to 131.0 um
-rxd_in                          north  at the lane's x, between x = 32.7 and 359.1 um
+rxd_in                          north  at the lane's x, between x = 33.2 and 359.6 um
 rxd_out                         south  at the same x as rxd_in
-csr\_, clk_csr, resets, test    south  west of the lanes, x from 23.4 to 31.7 um
-scan_en, scan_in, scan_out      south  east of the lanes, x from 360.2 to 369.4 um
+csr\_, clk_csr, resets, test    south  west of the lanes, x from 23.9 to 32.2 um
+scan_en, scan_in, scan_out      south  east of the lanes, x from 360.6 to 369.9 um
 ==============================  =====  =================================================
 
 The neighbours of the block should place their ends of the receive data bus at the

@@ -587,29 +587,33 @@ The die is built from the partition outlines, the strips and the channels. Chann
 are 12 um at most, so the top script rounds them down to the grid, 11.664 um across
 (0.432 um steps) and 11.880 um up (double rows). The strips are not sized by
 utilization. They hold the stations, the result queue and the register port, and
-their widths, set in the top script, bring the die to 3:2. The sum is shown below,
+their widths, set in the top script, bring the die to 3:2. The west strip is 0.432 um
+wider than the 4 um planned, so that the pins on the east edges of u_slice0 and
+u_slice2 lie in global-routing cells (0.57 um) that reach past the slices' edge: with
+that edge 0.024 um past a cell boundary, those pins fell in cells that the slices'
+obstruction fills, and global routing ended with 80 overflows (run L7). The sum is shown below,
 in um.
 
 ================  =======  ================  =======
 West to east      Width    South to north    Height
 ================  =======  ================  =======
-west strip        4.000    south strip       10.000
+west strip        4.432    south strip       10.000
 u_entry           54.432   slice row         115.560
 channel           11.664   channel           11.880
 slice column      149.472  slice row         115.560
 crossing          11.664   north strip       10.000
 slice column      149.472
 east strip        18.000
-sum               398.704  sum               263.000
-core, rounded up  398.736  core, rounded up  263.520
-die               401.328  die               265.680
+sum               399.136  sum               263.000
+core, rounded up  399.168  core, rounded up  263.520
+die               401.760  die               265.680
 ================  =======  ================  =======
 
 The core edges are rounded to the same grids, and the top's pin margin of 1.08 um
 becomes 1.296 um on the west and east sides and 1.080 um on the south and north
 sides. A partition's core is its die less 0.432 um on the west and east sides and
 0.540 um on the south and north sides, where the edge rails get their vias. The die is
-401.328 x 265.680 um, a ratio of 1.511. With the partitions placed on the track grid,
+401.760 x 265.680 um, a ratio of 1.512. With the partitions placed on the track grid,
 the channels measure 11.984 um between the entry and the slices, 11.688 um at the
 crossing and 11.880 um between the slice rows (run L7).
 
@@ -622,7 +626,7 @@ Level      Die (um)           Core (um)          Target  Floorplan  Placed
 =========  =================  =================  ======  =========  ======
 tme_slice  149.472 x 115.560  148.608 x 114.480  54.0%   49.0%      53.8%
 tme_entry  54.432 x 231.120   53.568 x 230.040   54.0%   49.0%      53.4%
-tme_top    401.328 x 265.680  398.736 x 263.520  none    9.5%       11.1%
+tme_top    401.760 x 265.680  399.168 x 263.520  none    9.5%       11.1%
 =========  =================  =================  ======  =========  ======
 
 Placement grew the slice's cell area by 9.8% and the entry's by 8.9%, so both place
@@ -786,7 +790,8 @@ The first change moved the outlines through the derivation of section 8.1: the
 slice's synthesized cell area rose by 82.3 um\ :sup:`2` (2.3%, 576 more cells; which
 logic grew was not analysed) and its width from 148.176 to 149.472 um; the entry's fell by 13.5 um\ :sup:`2` and its
 width from 54.864 to 54.432 um. The die grew from 399.168 to 401.328 um in width, a
-ratio of 1.511.
+ratio of 1.511, and to 401.760 um when the west strip was widened by 0.432 um to
+keep the west slices' pins clear of the global router's blocked cells (section 8.1).
 
 
 9 Budgets

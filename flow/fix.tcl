@@ -52,8 +52,9 @@ write_corner_summary $build_dir/reports/5_5_fix_before.rpt
 set before [misses]
 puts "fix: before, [join [lmap {key value} $before {format {%s %.1f} $key $value}] {, }]"
 
-if {[dict get $before setup] < 0 || [dict get $before hold] < 0
-    || [dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
+set repaired [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0
+                    || [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
+if {$repaired} {
   remove_fillers
 
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -83,9 +84,17 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0
 # ============================================================================
 # Checkpoint and reports
 # ============================================================================
-# Saved ahead of extraction, which drops the router's patches.
+# Saved ahead of extraction, which drops the router's patches. Without a
+# repair the extraction above has already dropped them from this session's
+# database, so the ECO's database is copied as it is: saved from here, the
+# slice lost its patches and showed 8,313 M2 minimum-area and 4,500 corner
+# spacing markers (run S8).
 
-save_checkpoint 5_5_fix
+if {$repaired} {
+  save_checkpoint 5_5_fix
+} else {
+  file copy -force $build_dir/5_4_eco.odb $build_dir/5_5_fix.odb
+}
 read_extracted 5_5_fix
 set after [misses]
 puts "fix: after, [join [lmap {key value} $after {format {%s %.1f} $key $value}] {, }]"
