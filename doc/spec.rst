@@ -626,12 +626,12 @@ Level      Die (um)           Core (um)          Target  Floorplan  Placed
 =========  =================  =================  ======  =========  ======
 tme_slice  149.472 x 115.560  148.608 x 114.480  54.0%   49.0%      53.8%
 tme_entry  54.432 x 231.120   53.568 x 230.040   54.0%   49.0%      53.4%
-tme_top    401.760 x 265.680  399.168 x 263.520  none    9.5%       11.1%
+tme_top    401.760 x 265.680  399.168 x 263.520  none    9.5%       11.0%
 =========  =================  =================  ======  =========  ======
 
 Placement grew the slice's cell area by 9.8% and the entry's by 8.9%, so both place
-just below the target. The top logic takes 2,291.0 um\ :sup:`2` of cells after
-placement, the 1,088 lane drivers included, in the 20,691.3 um\ :sup:`2` of channels
+just below the target. The top logic takes 2,289.4 um\ :sup:`2` of cells after
+placement, the 1,088 lane drivers included, in the 20,805.1 um\ :sup:`2` of channels
 and strips left free by the partitions and their halos.
 
 

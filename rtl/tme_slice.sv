@@ -506,12 +506,18 @@ module tme_slice
 
   // ---------------------------------------------------------------- checks
 `ifndef SYNTHESIS
-  // Invariants hold only once a reset has acted, not from power-up state
+  // Invariants hold only once a reset has acted, not from power-up state.
+  // A reset counts once it has been seen at two edges in a row: at power-up
+  // the random state of the reset synchronizer and of the reset register
+  // can give a one-cycle pulse before the pin's reset arrives.
   logic reset_seen = 1'b0;
+  logic reset_before = 1'b0;
 
-  always @(posedge clk_match)
-    if (!match_reset_n)
+  always @(posedge clk_match) begin
+    reset_before <= !match_reset_n;
+    if (!match_reset_n && reset_before)
       reset_seen <= 1'b1;
+  end
 
   read_write_apart : assert property (@(posedge clk_match) disable iff (!match_reset_n || !reset_seen)
     !((|read_request) && (|write_request)));
