@@ -36,14 +36,18 @@ write_corner_summary $build_dir/reports/5_3_groute_corners.rpt
 repair_timing -setup -setup_margin 0 -repair_tns 100
 estimate_parasitics -global_routing
 
-# A level may ask for more hold margin than the default 5 ps, where no
-# later stage repairs on extracted parasitics.
+# A level may ask for more hold margin than the default 5 ps, and for a
+# larger share of hold buffers than the default 10% of its instances.
 if {![info exists route_hold_margin]} {
   set route_hold_margin 5
 }
+if {![info exists route_hold_buffer_percent]} {
+  set route_hold_buffer_percent 10
+}
 unset_case_analysis [get_ports $scan_enable_port]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations -max_buffer_percent 10
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
+  -max_buffer_percent $route_hold_buffer_percent
 read_constraints
 set_propagated_clock [all_clocks]
 

@@ -7,5 +7,11 @@
 # station 1 read 15 ps worse at sign-off than on global routes (run S6), so
 # hold is repaired here with 20 ps of margin.
 set route_hold_margin 20
+# The top registers' clock runs through long delay chains that match the
+# partitions' insertion, and its two subtrees, behind the result queue's
+# clock gates and for the plain registers, arrived up to 54 ps apart at FF.
+# Hold repair stopped at its 10% share of buffers (2,547) with -54 ps left
+# (first routing of run L8), so the top may use up to 30%.
+set route_hold_buffer_percent 30
 source flow/over_partitions.tcl
 source flow/route.tcl
