@@ -197,12 +197,18 @@ module tme_entry_replay
   assign reissue_start_slot = start_slot[reissue_index];
 
 `ifndef SYNTHESIS
-  // Invariants hold only once a reset has acted, not from power-up state
+  // Invariants hold only once a reset has acted, not from power-up state.
+  // A reset counts once it has been seen at two edges in a row: at power-up
+  // the random state of the reset synchronizer and of the reset register
+  // can give a one-cycle pulse before the pin's reset arrives.
   logic reset_seen = 1'b0;
+  logic reset_before = 1'b0;
 
-  always @(posedge clk)
-    if (rst)
+  always @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before)
       reset_seen <= 1'b1;
+  end
 
   // ---------------------------------------------------------------- checks
   assert property (@(posedge clk) disable iff (rst || !reset_seen) append |-> !full)

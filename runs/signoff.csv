@@ -3,18 +3,18 @@ tme_entry,bench_cycles_per_request,1.997
 tme_entry,bench_latency_cycles,13
 tme_entry,bench_reissue_latency_cycles,21
 tme_entry,bench_reissues,0
-tme_entry,cell_area_um2,3548.16
+tme_entry,cell_area_um2,3548.68
 tme_entry,core_area_um2,12322.8
 tme_entry,die_area_um2,12580.3
 tme_entry,excepted_endpoints,0
 tme_entry,exceptions,3
-tme_entry,hold_slack_ns,0.01108
+tme_entry,hold_slack_ns,0.01086
 tme_entry,period_ns,1.111
-tme_entry,power_mw,19.5381
-tme_entry,setup_slack_ns,-0.022313
+tme_entry,power_mw,19.5389
+tme_entry,setup_slack_ns,0.01777
 tme_entry,synth_cells,16214
 tme_entry,timed_endpoints,19010
-tme_entry,wire_length_um,205220
+tme_entry,wire_length_um,204827
 tme_slice,bench_cycles_per_request,1.997
 tme_slice,bench_latency_cycles,13
 tme_slice,bench_reissue_latency_cycles,21
