@@ -40,7 +40,9 @@ set_propagated_clock [all_clocks]
 set setup_worst [sta::worst_slack -max]
 puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
 
-if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
+# A repair reroutes every net, most of an hour at the top, so it runs only
+# where sign-off would fail, and then repairs with the margins.
+if {$setup_worst < 0 || $hold_worst < 0} {
 
   source flow/reroute.tcl
 

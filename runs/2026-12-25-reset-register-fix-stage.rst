@@ -1,0 +1,117 @@
+.. ============================================================================
+.. 2026-12-25-reset-register-fix-stage.rst
+.. Partitions rebuilt with the reset register, the fix stage, the top's grid
+.. ============================================================================
+
+=====================================================================
+Runs B4 and L6 to L8, S7 to S13: reset register, fix stage, top grid
+=====================================================================
+
+Sign-off runs S4 to S6 left the reset fan-out of both partitions, the
+pass-through lanes, the top's IR drop and the entry's constant result bits
+open. This record covers the RTL changes that those reports called for, the
+partitions rebuilt from synthesis, a new last stage of the back end, and the
+top rebuilt on a new grid. Every run used the committed scripts through
+``make``, at six threads a stage (four for the clock tree), unless said
+otherwise.
+
+Reset fan-out
+=============
+
+Run S5 showed the slice's reset entering at the port and fanning out to
+4,800 flops and 47 clock gates::
+
+                              0.4500    0.8427 ^ input external delay
+     1   19.6911    0.1643    0.0877    0.9304 ^ rst_match_n (in)
+     1    0.7885    0.0197    0.0653    0.9957 ^ hold11598/Y (BUFx2_ASAP7_75t_R)
+     ...
+    45   41.8886    0.1470    0.1425    1.2319 ^ place7098/Y (BUFx5_ASAP7_75t_R)
+    23   20.9883    0.1666    0.2003    1.4323 ^ place7097/Y (BUFx2_ASAP7_75t_R)
+     1   12.6521    0.1627    0.1248    1.5570 v _36437_/Y (NAND2x1_ASAP7_75t_R)
+                                        -0.2655   slack (VIOLATED)
+
+The 450 ps budget leaves 627 ps inside, and the tree, hold buffers included,
+took 926. Flat timing F1 showed the same paths at -87.9 ps. The match reset
+is now registered once at each partition's edge (specification, section
+7.3), so the port sees one flop and the fan-out has a whole cycle; the
+partitions enter and leave reset one cycle after the top's own match logic.
+The entry's new view gives rst_match_n a setup time of -117 ps at SS.
+
+The same commit takes the always-zero result bits (13:0, 20:19, 31) as
+constants at the top, since from the entry's pins they reached 17 station
+flops with no timed path (S6: constrained endpoints, unlisted crossings) and
+joined three entry pins through one tie net in the top's LVS.
+
+Run B4 (commit 86736aa) ran the bench on the RTL: 17 of 17 items pass, 1.997
+cycles per request, latency 13 cycles.
+
+Partitions, run L6
+==================
+
+Both partitions were rebuilt from synthesis (commit 782982c; the later
+commits change no partition input except the fix stage and finish.tcl). The
+slice's synthesized cell area rose from 3,518.1 to 3,600.4 um\ :sup:`2` and
+its derived width from 148.176 to 149.472 um; the entry's fell to 2,881.1
+um\ :sup:`2` and 54.432 um. Setup at SS and hold at FF by stage (ps):
+
+=========  ==============  ==============  ===============  ===============
+Level      After the tree  Global route    After repair     ECO, extracted
+=========  ==============  ==============  ===============  ===============
+tme_slice  -9.0 / +3.9     -95.7 / -45.0   -27.2 / -3.7     +6.3 / +9.1
+tme_entry  +3.0 / +3.7     -41.2 / -11.4   -2.5 / -0.7      -21.5 / +11.2
+=========  ==============  ==============  ===============  ===============
+
+At L2 the slice's global-route repair ended at -48.8 ps with a TNS of
+-10,563.5 ps; with the reset registered it ended at -27.2 ps and -1,263.7 ps.
+The ECO, which now reads its parasitics back from SPEF (commit 75651b7),
+closed the slice.
+
+Fix stage
+=========
+
+Sign-off run S7 of the entry (commit 263b816) found one input path 22.3 ps
+short and 23 pins over the slew limit, up to 0.367 ns::
+
+    fail setup/func/SS: -0.022313 ns (at least 0), post_data[16] to u_ingress.post_in_data[2]$_DFF_P_/D
+    fail slew/func/SS: 23 pins over; worst _25167_/A 0.3667 ns (at most 0.32)
+
+The ECO had repaired on the parasitics of the old routes, and its 1,218 hold
+buffers and the new nets were sized on wire-load estimates (EST-0027 in its
+log); the slew misses sit on six nets that its reroute lengthened, and the
+setup miss runs through three hold buffers. A new stage, flow/fix.tcl, reads
+the ECO's routed database back from its own extraction and, where anything
+still fails, repairs slew (10% margin), setup (without removing the hold
+buffers) and hold (only where setup allows) and routes every signal net
+again. Its first version rerouted only the nets that the repair touched; the
+detailed router then stopped with connectivity errors on untouched nets and
+crashed, so it reroutes everything, as the ECO does. On the entry it took
+-21.5 ps, 23 slew pins to +18.8 ps, no slew miss, hold +11.0 ps (1,135 s).
+
+On the slice nothing failed, and the stage saved the database it had loaded.
+That database had been extracted first, which drops the router's patches:
+run S8 of the slice then showed 8,313 M2 minimum-area and about 4,500 corner
+spacing markers, and three M2 shapes of the database missing from the GDS.
+The stage now copies the ECO's database where it repairs nothing; S12 and
+S13 show routing and LVS clean.
+
+Bench assertions at power-up
+============================
+
+The entry's gate-level runs (S9) failed in the slice's own read/write check
+at 2 ns, with random power-up state (seed 3), and the slice's gate-level runs
+(S12) failed in the entry's verify check, with random and all-ones state,
+before the pin's reset had arrived. Each check was enabled by a one-cycle
+pulse of the reset synchronizer's or the reset register's random state. The
+checks now count a reset only once it is seen at two edges in a row. The
+synthesized netlists of both partitions are byte-identical with and without
+the change, so the layouts stand.
+
+Partition sign-off
+==================
+
+RUNS_PARTITIONS
+
+Top: grid, lanes and clocks
+===========================
+
+RUNS_TOP
