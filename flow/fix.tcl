@@ -52,8 +52,12 @@ write_corner_summary $build_dir/reports/5_5_fix_before.rpt
 set before [misses]
 puts "fix: before, [join [lmap {key value} $before {format {%s %.1f} $key $value}] {, }]"
 
-set repaired [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0
-                    || [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
+# At the top the ECO stage already repairs on extracted parasitics, and a
+# second full reroute of the top would take most of another hour, so there
+# this stage only reports.
+set repaired [expr {$level_kind ne "top"
+                    && ([dict get $before setup] < 0 || [dict get $before hold] < 0
+                        || [dict get $before slew] > 0 || [dict get $before capacitance] > 0)}]
 if {$repaired} {
   remove_fillers
 
