@@ -13,5 +13,12 @@ set route_hold_margin 20
 # Hold repair stopped at its 10% share of buffers (2,547) with -54 ps left
 # (first routing of run L8), so the top may use up to 30%.
 set route_hold_buffer_percent 30
+# With the scan enable free, 4,083 endpoints missed hold at FF by up to
+# 89.3 ps, most on the stations' scan chains, where the pass-through
+# clock's tree leaves up to 90 ps between neighbouring flops of a chain;
+# the repair had not ended after 35 minutes (run L8). The top's routing
+# repairs hold in the functional mode only, and shift-mode hold at the
+# stations stays open until their tree is rebalanced.
+set route_hold_in_shift 0
 source flow/over_partitions.tcl
 source flow/route.tcl

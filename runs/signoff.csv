@@ -19,15 +19,15 @@ tme_slice,bench_cycles_per_request,1.997
 tme_slice,bench_latency_cycles,13
 tme_slice,bench_reissue_latency_cycles,21
 tme_slice,bench_reissues,0
-tme_slice,cell_area_um2,4412.29
-tme_slice,core_area_um2,16864.3
-tme_slice,die_area_um2,17123.2
+tme_slice,cell_area_um2,4607.94
+tme_slice,core_area_um2,17012.6
+tme_slice,die_area_um2,17273
 tme_slice,excepted_endpoints,0
 tme_slice,exceptions,3
-tme_slice,hold_slack_ns,-0.010671
+tme_slice,hold_slack_ns,0.011443
 tme_slice,period_ns,1.111
-tme_slice,power_mw,28.0266
-tme_slice,setup_slack_ns,-0.265546
-tme_slice,synth_cells,21485
-tme_slice,timed_endpoints,20998
-tme_slice,wire_length_um,306193
+tme_slice,power_mw,28.1735
+tme_slice,setup_slack_ns,0.006284
+tme_slice,synth_cells,22067
+tme_slice,timed_endpoints,21002
+tme_slice,wire_length_um,316692
