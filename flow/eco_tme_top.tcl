@@ -32,11 +32,9 @@ write_corner_summary $build_dir/reports/5_4_eco_before.rpt
 set setup_margin 20
 set hold_margin  10
 
-unset_case_analysis [get_ports $scan_enable_port]
-unset_case_analysis [get_ports test_mode]
+# Hold is judged and repaired in the functional mode, as at the top's
+# routing stage (route_tme_top.tcl).
 set hold_worst  [sta::worst_slack -min]
-read_constraints
-set_propagated_clock [all_clocks]
 set setup_worst [sta::worst_slack -max]
 puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
 
@@ -58,11 +56,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   global_route -start_incremental
 
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  unset_case_analysis [get_ports $scan_enable_port]
-  unset_case_analysis [get_ports test_mode]
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 10
-  read_constraints
-  set_propagated_clock [all_clocks]
   detailed_placement
 
   reroute_signal_nets $build_dir/reports/5_4_eco_drc.rpt
