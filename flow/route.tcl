@@ -44,15 +44,8 @@ if {![info exists route_hold_margin]} {
 if {![info exists route_hold_buffer_percent]} {
   set route_hold_buffer_percent 10
 }
-# A level may also repair hold in the functional mode only, with the scan
-# enable held low.
-if {![info exists route_hold_in_shift]} {
-  set route_hold_in_shift 1
-}
-if {$route_hold_in_shift} {
-  unset_case_analysis [get_ports $scan_enable_port]
-  unset_case_analysis [get_ports test_mode]
-}
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
   -max_buffer_percent $route_hold_buffer_percent
 read_constraints
