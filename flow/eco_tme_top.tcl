@@ -56,7 +56,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   global_route -start_incremental
 
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 10
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 30
   detailed_placement
 
   reroute_signal_nets $build_dir/reports/5_4_eco_drc.rpt

@@ -44,12 +44,18 @@ if {![info exists route_hold_margin]} {
 if {![info exists route_hold_buffer_percent]} {
   set route_hold_buffer_percent 10
 }
-unset_case_analysis [get_ports $scan_enable_port]
-unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
-  -max_buffer_percent $route_hold_buffer_percent
-read_constraints
-set_propagated_clock [all_clocks]
+# A level may also leave hold to its ECO stage.
+if {![info exists route_hold_repair]} {
+  set route_hold_repair 1
+}
+if {$route_hold_repair} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  unset_case_analysis [get_ports test_mode]
+  repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
+    -max_buffer_percent $route_hold_buffer_percent
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
 
 # New and resized cells are legalized, and only the nets that moved are
 # routed again.

@@ -109,7 +109,44 @@ the change, so the layouts stand.
 Partition sign-off
 ==================
 
-RUNS_PARTITIONS
+Whole ``signoff run`` of each partition, both modes, SS, TT and FF, with
+``--record`` (figures in runs/signoff.csv):
+
+=====  =========  ==========  ===============  ========================================
+Run    Level      Commit      Verdict          Misses
+=====  =========  ==========  ===============  ========================================
+S7     tme_entry  263b816     FAIL             setup -22.3 ps (1 endpoint), 23 slew pins
+S8     tme_slice  4af3ed8     stopped          routing and LVS (patches lost), see above
+S9     tme_entry  3c1fa76     stopped          gate-level runs (bench assertion)
+S10    tme_slice  d5036d6     stopped          pending rows under which nothing failed
+S11    tme_entry  be092ed     PASS             none: 27 checks pass
+S12    tme_slice  be092ed     stopped          port skew; gate-level runs (assertion)
+S13    tme_slice  887a25e     OPEN             port skew 65.1 ps against 55.6 (pending)
+=====  =========  ==========  ===============  ========================================
+
+The figures of S11 and S13:
+
+=============================  ==============  ==============
+Figure                         tme_entry S11   tme_slice S13
+=============================  ==============  ==============
+setup slack, SS                +17.8 ps        +6.3 ps
+hold slack, FF                 +10.9 ps        +11.4 ps
+clock skew / port skew         66.0 / 27.0 ps  101.0 / 65.1 ps
+clock slew at registers        41.7 ps         34.9 ps
+static IR drop (limit 1%)      0.47%           0.65%
+power, workload                19.5 mW         28.2 mW
+cell area                      3,548.7 um2     4,607.9 um2
+mutants, general / control     93.3% / 90%     86.7% / 70%
+coverage, lines / branches     100% / 100%     100% / 100%
+DRC, routing, LVS              clean           clean
+=============================  ==============  ==============
+
+The slice's port registers, the command registers behind the stage clock
+gates, arrive up to 65.1 ps from the mean (stage_5[23] at 409.8 ps against
+344.7 ps), and 29 of 104 are over the limit of 5% of the period. The clock
+tree is built without regard to which registers sit at ports, and the
+rebuilt slice's tree came out so; S5 had passed this check. It stands in
+signoff/pending.
 
 Top: grid, lanes and clocks
 ===========================
