@@ -39,8 +39,13 @@ set setup_worst [sta::worst_slack -max]
 puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
 
 # A repair reroutes every net, most of an hour at the top, so it runs only
-# where sign-off would fail, and then repairs with the margins.
-if {$setup_worst < 0 || $hold_worst < 0} {
+# where sign-off would fail, and then repairs with the margins. ECO_REPAIR=0
+# in the environment leaves it out, for a quick first look at a layout.
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {!$eco_repair} {
+  puts "eco: repair left out (ECO_REPAIR=0)"
+}
+if {$eco_repair && ($setup_worst < 0 || $hold_worst < 0)} {
 
   source flow/reroute.tcl
 

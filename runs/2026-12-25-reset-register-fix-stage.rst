@@ -43,7 +43,17 @@ flops with no timed path (S6: constrained endpoints, unlisted crossings) and
 joined three entry pins through one tie net in the top's LVS.
 
 Run B4 (commit 86736aa) ran the bench on the RTL: 17 of 17 items pass, 1.997
-cycles per request, latency 13 cycles.
+cycles per request, latency 13 cycles. Run B5 (commit 5ae2a62, with the
+assertion change below) ran the sign-off of the sources as CI does (lock,
+design, bench, mutants, coverage): all pass, lines 99.4% and branches 98.9%,
+mutants 28 of 30 general and 18 of 20 control. The four survivors are a
+prefix bit stuck at 0 (tme_slice_prefix.sv, line 45), one release-slot bit
+stuck at 1 (tme_entry_ring.sv, line 68; the case of the earlier mutant
+record), u_csr_access.start inverted in the register address logic
+(tme_top_csr_access.sv, line 100), and the reset term of a bitmap group's
+clock-gate enable inverted (tme_slice_bitmap.sv, line 59), which leaves that
+group's bits uncleared by a reset unless traffic had set them before it. No
+test was added for them in this round; they are listed as open.
 
 Partitions, run L6
 ==================

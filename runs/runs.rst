@@ -43,4 +43,14 @@ L5     2026-12-25  a5a0c42    tme_top     GDS          -95.5     -450.3     -10.
 S6     2026-12-25  a5a0c42    tme_top     sign-off     -95.5     n/a        -10.4   n/a       n/a    2,569       DRC and LVS running at the time of writing; IR VDD 6.57%, VSS 14.63%; lane slew 1.305 ns
 F1     2026-12-25  a5a0c42    all levels  flat timing  -95.5     -84,049    -7.6    n/a       n/a    n/a         functional mode; shift mode counts 25,260 unconstrained endpoints
 K1     2026-12-25  a5a0c42    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains pass; SLVT 1.6%, 1.4%, 0.4%; utilization 61.3%, 59.3%
+B4     2026-12-25  86736aa    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         `Reset register and fix stage <2026-12-25-reset-register-fix-stage.rst>`_
+B5     2026-12-25  5ae2a62    tme_top     mutants      n/a       n/a        n/a     n/a       n/a    n/a         28 of 30 general, 18 of 20 control; lines 99.4%, branches 98.9%
+L6     2026-12-25  782982c    tme_slice   ECO          +6.3      0.0        +9.1    0         0      4,608       `Reset register and fix stage <2026-12-25-reset-register-fix-stage.rst>`_
+L6     2026-12-25  782982c    tme_entry   fix          +18.8     0.0        +11.0   0         0      3,549       `Reset register and fix stage <2026-12-25-reset-register-fix-stage.rst>`_
+S7     2026-12-25  263b816    tme_entry   sign-off     -22.3     n/a        +11.1   n/a       0      3,548       `Reset register and fix stage <2026-12-25-reset-register-fix-stage.rst>`_
+S8     2026-12-25  4af3ed8    tme_slice   sign-off     n/a       n/a        n/a     n/a       n/a    4,608       stopped: patches lost by the fix stage; `Reset register and fix stage <2026-12-25-reset-register-fix-stage.rst>`_
+S11    2026-12-25  be092ed    tme_entry   sign-off     +17.8     0.0        +10.9   n/a       0      3,549       PASS, 27 checks, recorded; IR 0.47%
+S13    2026-12-25  887a25e    tme_slice   sign-off     +6.3      0.0        +11.4   n/a       0      4,608       OPEN, port skew 65.1 ps; recorded; IR 0.65%
+L7     2026-12-25  4af3ed8    tme_top     gl. route    n/a       n/a        n/a     80        n/a    2,289       new die; pins in blocked routing cells; `Reset register and fix stage <2026-12-25-reset-register-fix-stage.rst>`_
+TOPROWS
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

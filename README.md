@@ -15,44 +15,45 @@ It has 28 SRAMs of the kit's `fakeram_256x128`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen, with the outline derived from
-it (specification, sections 8.1 and 8.6). Both partitions are routed to GDS on
-M1 to M6 and have had a whole `signoff run` (runs S4 and S5, verdict OPEN):
-every check passes, DRC, LVS, routing, IR drop, power, equivalence, crossings
-and gate-level simulation included, except setup and hold slack and slew on
-the reset fan-out and, at the slice, four candidate outputs. The flow's ECO
-stage read those paths as met, because it timed the parasitics straight from
-extraction. Its fix is committed (75651b7), and the partitions have not been
-rebuilt with it. The top is routed to GDS on M2 to M7 over the partitions' final views with no routing violation, and has had a whole `signoff run` (run S6): its structure, equivalence, bench, gate-level simulation, coverage, mutants, routing and power checks pass, and it misses slew on the 1,088 pass-through lanes (1.305 ns against 0.32), setup (-95.5 ps) and hold (-10.4 ps), clock slew at the pass-through reset synchronizer, static IR drop, and three items from the entry's constant result bits (crossings, unconstrained endpoints, and an LVS short between those ports, which share one tie net inside the entry). What fails stands in `signoff/pending` with its
-figure and reason.
+The design is not signed off: the entry partition is, the slice and the top
+are not. The RTL is frozen; two later changes, each with the report behind it,
+are listed in the specification (section 8.6), and they moved the outline
+(section 8.1).
 
-The partition layouts come from commit 731bd56 (runs L4, S4 and S5), the top
-from commit a5a0c42 (runs L5 and S6), placement from e104e30 (runs P1 to P3), and the bench
-and mutant figures from the runs named in the table. The runs are listed in
-[runs/runs.rst](runs/runs.rst).
+- `tme_entry`: **SIGNOFF PASS** (run S11), every check in both modes at SS, TT
+  and FF with extracted parasitics, DRC, LVS, IR drop, gate-level simulation
+  and mutants included.
+- `tme_slice`: SIGNOFF OPEN (run S13). Every check passes except the skew at
+  its port registers, 65.1 ps against 55.6 (5% of the period): the command
+  registers behind the stage clock gates arrive late.
+- `tme_top`: TOP_STATUS
+
+What fails stands in `signoff/pending` with its figure and reason. The
+partition layouts come from commit 782982c with the fix stage of d5036d6
+(run L6), the top's from commit TOP_COMMIT (run L8), and the sign-off figures
+from the runs named in the table. The runs are listed in
+[runs/runs.rst](runs/runs.rst) and recorded in
+[runs/2026-12-25-reset-register-fix-stage.rst](runs/2026-12-25-reset-register-fix-stage.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Match clock, setup at SS, slice / entry | 1.111 ns | -265.5 ps / -83.2 ps, reset fan-out | S5, S4 |
-| Hold at FF, slice / entry | no violation | -10.7 ps / -7.5 ps, SRAM write data | S5, S4 |
-| Slew, slice / entry | 0.32 ns | 0.359 / 0.344 ns on 19 / 16 pins | S5, S4 |
-| Top, setup at SS and hold at FF | no violation | -95.5 ps / -10.4 ps | S6 |
-| Flat timing across both levels | no violation | setup -95.5 ps at SS, hold -7.6 ps at FF, functional mode; shift mode not judged (see the budgets document) | F1 |
-| Throughput (`bench_cycles_per_request`) | at most 2.0 | 1.997, with no reissue in the workload | S4 |
-| Latency (`bench_max_latency_cycles`) | at most 17 | 13 | S4 |
-| Latency with one reissue | stated, not bounded | 21 | S4 |
-| Cells, slice / entry / top logic (synthesized) | 38,000 / 36,000 / 18,000 | 21,485 / 16,362 / 9,116 | P1 to P3 |
-| SRAMs | 28 | 28 | P1, P2 |
-| Utilization at placement, slice / entry | 54% | 53.8% / 52.6% | P1, P2 |
-| Utilization routed, slice / entry | not a limit | 61.3% / 59.3% | L4 |
-| SLVT share, slice / entry / top | at most 32% | 1.6% / 1.4% / 0.4% | own check |
-| Die | about 3:2, channels at most 12 um | 399.2 x 265.7 um, channels 11.7 to 12.0 um | P3 |
-| Static IR drop, slice / entry | 1% | 0.63% / 0.56% | S5, S4 |
-| Static IR drop, top | 2% | VDD 6.57%, VSS 14.63% | S6 |
-| DRC, LVS and routing, slice / entry | kit's stock classes only | pass / pass | S5, S4 |
-| Mutants, general / control | 85% / 70% | top 93.3% / 90%, entry 93.3% / 90%, slice 86.7% / 70% | B3, S4, S5 |
-| Coverage, lines / branches | 90% / 90% | top 99.4% / 98.9% in CI, partitions 100% / 100% | C1, S4, S5 |
-| Scan shift, every chain | every chain passes | slice 8 of 8, entry 8 of 8, top 48 of 48 | own check |
+| Match clock, setup at SS, slice / entry | 1.111 ns | +6.3 ps / +17.8 ps | S13, S11 |
+| Hold at FF, slice / entry | no violation | +11.4 ps / +10.9 ps | S13, S11 |
+| Slew, slice / entry | 0.32 ns | no pin over | S13, S11 |
+| Port-register skew, slice / entry | 55.6 ps | 65.1 ps / 27.0 ps | S13, S11 |
+TOP_ROWS
+| Throughput (`bench_cycles_per_request`) | at most 2.0 | 1.997, with no reissue in the workload | S11 |
+| Latency (`bench_max_latency_cycles`) | at most 17 | 13 | S11 |
+| Latency with one reissue | stated, not bounded | 21 | S11 |
+| Cells, slice / entry / top logic (synthesized) | 38,000 / 36,000 / 18,000 | 22,067 / 16,214 / TOP_CELLS | L6, L8 |
+| SRAMs | 28 | 28 | L6 |
+| Utilization at placement, slice / entry | 54% | 53.8% / 53.4% | L6 |
+| Die | about 3:2, channels at most 12 um | 401.8 x 265.7 um, channels 11.7 to 12.0 um | L8 |
+| Static IR drop, slice / entry | 1% | 0.65% / 0.47% | S13, S11 |
+| DRC, LVS and routing, slice / entry | kit's stock classes only | pass / pass | S13, S11 |
+| Mutants, general / control | 85% / 70% | top 93.3% / 90%, entry 93.3% / 90%, slice 86.7% / 70% | B5, S11, S13 |
+| Coverage, lines / branches | 90% / 90% | top 99.4% / 98.9% (in CI), partitions 100% / 100% | B5, S11, S13 |
+OWN_ROWS
 
 The SRAM power of 1.5 mW at full access is added to the SRAM Liberty's own
 power, so power and IR drop are conservative. The SRAM has a typical timing view
