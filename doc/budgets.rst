@@ -134,7 +134,10 @@ total                        1077
 
 The synchronized match reset leaves a flop in the south strip and may travel 250 um
 to five partitions, which takes 300 ps plus about 40 ps for the fan-out, 417 ps with
-derate and skew. The budget of 450 ps leaves 627 ps for the reset tree inside.
+derate and skew. The budget of 450 ps left 627 ps for the reset tree inside, which
+the slice's fan-out to 4,800 flops and 47 clock gates could not meet (926 ps, run S5).
+Each partition now registers the reset once at its edge (Specification, section 7.3),
+so inside the port reaches one flop, and the fan-out has a whole cycle from it.
 init_done goes to one AND gate and a register at the crossing, and its budget of
 500 ps holds twice what that needs.
 

@@ -74,8 +74,10 @@ clock must run while the reset is asserted. Each reset must be held for at least
 minimum length (Specification, section 7.3). A reset of one domain leaves the others
 running, and its effects at the pins are given in the Interface document, section 7.
 
-After rst_match_n ends, the block clears its tables before it accepts a header or a
-post (Interface, section 7.1). CTRL.enable is 1 after the reset, so
+Inside the block each partition registers the synchronized match reset once more
+before it fans out (Specification, section 7.3), so hdr_ready and post_ready fall at
+most four clk_match cycles after rst_match_n falls. After rst_match_n ends, the block
+clears its tables before it accepts a header or a post (Interface, section 7.1). CTRL.enable is 1 after the reset, so
 the hash keys can only be changed after software has written it to 0.
 
 
@@ -94,32 +96,38 @@ budgets are given in the Specification, section 9.2.
 =======
 
 The block has one supply, VDD, and one ground, VSS. It is fed from bump sites on M9,
-with a mesh of horizontal M8 straps and vertical M9 straps. M8 and M9 above the block
-belong to the block's grid. The chip's bumps must land on the block's M9 bump sites, or
-the chip's M9 grid must join the block's M9 straps.
+with a mesh of horizontal M8 straps and vertical M9 straps, each net's straps 1.6 um
+wide every 10.8 um on both layers. M8 and M9 above the block belong to the block's
+grid. The bump plan that sign-off assumes has a bump of each net every 43.2 um in both
+directions, in rows 21.6 um apart that alternate between the nets, each bump a 16 um
+pad centred on a strap of the other net and landing on the two M9 straps of its own
+net beside it (Specification, section 8.5). The chip's bumps must land there, or the
+chip's grid must join the block's M9 straps at least as densely.
 
 The static IR-drop limit of 3% per rail is used up inside the block (1% in the
 partitions, 2% at the top level), measured from the bump sites. Any drop in the chip's
 own grid ahead of the bumps is outside this budget. The block's power is measured from
 the workload's activity, with each SRAM taken as 1.5 mW at full access on top of its
-Liberty power. No power figure has been measured yet.
+Liberty power: 28.2 mW for each slice (run S13) and 19.5 mW for the entry (run S11).
+TOP_POWER
 
 
 7 Hand-Off Views
 ================
 
-make builds the hand-off views from a clean checkout into the build folder, for each
-partition and for the top. The views are listed below. None of them exists yet.
+``make handoff`` builds the hand-off views from a clean checkout into
+build/handoff, for each partition and for the top. The views are listed below. They
+are built by the flow and are never committed.
 
 =======  ==========================================================  =============
-View     Content                                                     Status
+View     Content                                                     Source
 =======  ==========================================================  =============
-GDS      final layout of each level                                  not built yet
-LEF      abstract of each level, with pins and obstructions          not built yet
-Liberty  timing model of each level, one file per corner (SS, FF)    not built yet
-netlist  Verilog netlist of each level, with scan stitched           not built yet
-SPEF     extracted parasitics of each level, one file per corner     not built yet
-SDC      constraints of the top level for each mode (func, shift)    not built yet
+GDS      final layout of each level, the top with its partitions     6_final.gds
+LEF      abstract of each partition, with pins and obstructions      abstract/
+Liberty  timing model of each partition, one file per corner         abstract/
+netlist  Verilog netlist of each level, with scan stitched           6_final.v
+SPEF     extracted parasitics of each level                          6_final.spef
+SDC      constraints of each level for each mode (func, shift)       constraints/
 =======  ==========================================================  =============
 
 The pin assignment and the partition port budgets are part of the hand-off, in the

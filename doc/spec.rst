@@ -1061,12 +1061,11 @@ are fixed with the RTL at this revision (section 8.6).
 13 Layout and Sign-off Results
 ==============================
 
-Both partitions are routed and have had a whole sign-off run at commit 75651b7
-on the layouts of commit 731bd56 (runs S4 and S5). Every check passes at both
-except setup and hold slack and slew on the reset fan-out, and at the slice four
-candidate outputs. The flow's ECO read those paths as met, because it timed the
-parasitics straight from extraction. The bench figures come from the same runs.
-The figures are listed below.
+Both partitions were rebuilt with the reset register of section 7.3 (run L6) and
+have had a whole sign-off run in both modes at SS, TT and FF with extracted
+parasitics: the entry passes every check (run S11, SIGNOFF PASS), and the slice
+every check but the skew at its port registers (run S13, OPEN). The bench figures
+come from the same runs. The figures are listed below.
 
 ====================================  ===========  =============================
 Target                                Limit        Measured
@@ -1074,14 +1073,17 @@ Target                                Limit        Measured
 cycles_per_request (workload)         2.0          1.997, no reissue in the run
 latency_cycles (latency)              17           13
 reissue_latency_cycles (alias)        none         21
-setup slack, SS, slice / entry        0 ps         -265.5 / -83.2 (reset)
-hold slack, FF, slice / entry         0 ps         -10.7 / -7.5 (SRAM data)
-IR drop, slice / entry                1%           0.63% / 0.56%
-power, slice / entry (workload)       none         28.0 / 19.6 mW
-clock skew, slice / entry             none         84 / 81 ps
-clock slew at registers               60 ps        47 / 44 ps
+setup slack, SS, slice / entry        0 ps         +6.3 / +17.8
+hold slack, FF, slice / entry         0 ps         +11.4 / +10.9
+port-register skew, slice / entry     55.6 ps      65.1 / 27.0
+IR drop, slice / entry                1%           0.65% / 0.47%
+power, slice / entry (workload)       none         28.2 / 19.5 mW
+clock skew, slice / entry             none         101 / 66 ps
+clock slew at registers               60 ps        34.9 / 41.7 ps
 routing violations, DRC, LVS          none         none at either partition
 ====================================  ===========  =============================
+
+TOP_RESULTS
 
 The SRAM power of 1.5 mW for each SRAM at full access is added to the SRAM
 Liberty's own power, so the power and IR-drop figures are conservative, and the
