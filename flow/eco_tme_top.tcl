@@ -19,6 +19,21 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
+# ============================================================================
+# Fill and checkpoint of the routed database
+# ============================================================================
+# The fillers go in and the database is saved before any extraction, which
+# drops the router's patches: saved after it, the top showed 12,906 M2
+# minimum-area markers and 1,198 corner spacing markers (run S14).
+
+proc place_fill {} {
+  filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+  global_connect
+  check_placement -verbose
+}
+place_fill
+save_checkpoint 5_4_eco
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/5_4_eco_routed.spef
@@ -48,6 +63,7 @@ if {!$eco_repair} {
 if {$eco_repair && ($setup_worst < 0 || $hold_worst < 0)} {
 
   source flow/reroute.tcl
+  remove_fillers
 
   # ==========================================================================
   # Repair
@@ -65,22 +81,13 @@ if {$eco_repair && ($setup_worst < 0 || $hold_worst < 0)} {
   detailed_placement
 
   reroute_signal_nets $build_dir/reports/5_4_eco_drc.rpt
+  place_fill
+  save_checkpoint 5_4_eco
 }
 
 # ============================================================================
-# Fill
+# Reports
 # ============================================================================
-
-filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-global_connect
-check_placement -verbose
-
-# ============================================================================
-# Checkpoint and reports
-# ============================================================================
-# Saved ahead of extraction, which drops the router's patches.
-
-save_checkpoint 5_4_eco
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/5_4_eco.spef
 read_spef $build_dir/5_4_eco.spef
