@@ -202,45 +202,51 @@ scan_en is held at 0 in functional mode and at 1 in shift.
 
 Flat timing reads the final netlists of all three levels with each level's
 extracted parasitics, one corner a session, with the top's constraints (make
-flat-timing, on the partition layouts of commit 731bd56 and the top of commit
-a5a0c42). In functional mode it gives setup -95.5 ps at SS, with -87.9 ps and a
-total of -83.8 ns on clk_match from the slices' reset paths, and hold -7.6 ps at
-FF. In shift mode the flat sessions count 25,260 unconstrained endpoints, mostly
-SI pins, which the top's own shift sign-off does not report. That difference is
-not yet understood, so the shift figures are not given here.
+flat-timing, run F2, on the partition layouts of run L6 and the top of run L8,
+commit c1f2deb). In functional mode it gives setup -31.1 ps at SS, all on
+clk_match (a total of -83.9 ps), and hold -78.5 ps at SS and -87.4 ps at FF,
+most on clk_pass at the stations, where the top's layout had no hold repair.
+With the partitions' reset registered (Specification, section 7.3), rst_match_n
+meets its budget at every slice copy. In shift mode the scan enable is now held
+at the scan flops' own SE pins, since OpenSTA clocks nothing behind a clock gate
+whose test enable is held at 1; the shift sessions then count no unconstrained
+endpoint (25,260 before, run F1), with setup +523.1 ps at SS and the same hold
+misses as in functional mode.
 
 The table below compares, on every slice port, the slack of the slice timed
 alone against its budgets with the slack through the same pin of each copy in
 the flat run, in ps, setup at SS and hold at FF. Each bus shows its worst bit.
 The table is written by flow/flat_tables.tcl.
 
+Slack on the ports of tme_slice in functional mode, in ps, setup at SS and hold at FF. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.func.sdc). The copies give the worst path through the same port pin of each copy in the flat run (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.func.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
+
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
-``cand_first``         out  8     31.5         14.7            17.3            19.6            27.0            90.0        77.2           74.7           65.5           83.5
-``cand_first_valid``   out  1     85.6         475.5           508.8           442.2           480.9           89.2        78.7           90.0           105.6          95.0
-``cand_second``        out  8     -138.6       5.9             -13.1           -4.0            15.4            85.1        74.7           76.4           56.9           73.7
-``cand_second_valid``  out  1     -22.5        334.2           343.8           306.1           356.8           133.9       140.3          169.9          159.1          157.8
+``cand_first``         out  8     37.6         25.8            6.8             9.3             8.9             107.0       102.6          102.8          92.5           99.7
+``cand_first_valid``   out  1     70.0         496.9           461.3           503.0           487.4           109.9       115.7          125.1          121.8          109.8
+``cand_second``        out  8     19.6         58.5            58.9            106.4           51.9            90.7        90.0           87.4           81.9           95.2
+``cand_second_valid``  out  1     88.9         484.1           367.4           506.9           446.1           94.9        104.5          149.9          111.5          111.3
 ``clk_match``          in   1     -            -               -               -               -               -           -              -              -              -
-``cmd_any_src``        in   1     190.4        87.3            72.3            84.1            77.8            85.2        266.4          277.4          270.2          269.8
-``cmd_any_tag``        in   1     135.1        39.1            24.0            35.6            29.6            78.5        245.7          259.0          249.5          251.3
-``cmd_bucket_ctx``     in   8     145.6        21.7            -24.0           19.3            -18.6           26.0        195.3          214.2          198.8          206.7
-``cmd_bucket_src``     in   8     174.1        64.5            -0.1            65.3            2.5             40.7        238.1          265.6          237.8          258.4
-``cmd_bucket_tag``     in   8     106.7        3.1             -35.5           38.3            -31.6           26.1        202.2          224.0          205.7          216.4
-``cmd_id``             in   2     531.6        402.7           370.6           397.0           376.7           22.2        198.9          226.8          201.2          218.7
-``cmd_index``          in   8     153.7        267.9           193.4           261.8           144.5           30.5        106.3          117.7          117.4          128.4
-``cmd_post``           in   1     40.6         48.3            69.3            43.9            75.2            119.7       221.4          218.3          226.0          210.7
-``cmd_valid``          in   1     257.8        345.7           307.4           362.4           278.5           36.4        102.2          121.6          98.3           126.3
-``commit_index``       in   8     -13.1        194.9           15.0            192.5           14.4            25.3        212.0          233.1          217.3          220.8
-``commit_valid``       in   1     317.1        458.1           268.8           456.9           262.8           35.1        191.2          251.5          194.9          242.1
-``epoch``              in   3     -45.7        33.4            -3.3            34.0            -7.8            14.3        181.7          204.8          187.4          192.9
-``init_done``          out  1     301.9        691.6           612.1           701.6           600.1           113.6       50.0           93.7           44.1           103.4
-``rst_match_n``        in   1     -251.9       -76.1           -87.9           -80.5           -87.8           125.2       269.0          282.5          273.5          276.8
-``rsv_epoch``          in   3     55.5         78.4            58.7            74.1            63.9            20.5        82.8           135.0          87.5           127.6
-``rsv_index``          in   8     342.1        292.9           313.2           295.0           320.2           33.7        173.4          126.7          132.1          119.0
-``rsv_valid``          in   1     308.9        371.6           338.3           382.7           359.6           50.1        131.1          147.6          128.7          133.3
+``cmd_any_src``        in   1     336.5        193.5           167.3           201.0           162.7           21.1        200.2          223.3          193.5          220.5
+``cmd_any_tag``        in   1     276.5        132.7           110.3           139.6           105.7           37.4        219.9          239.7          213.8          236.9
+``cmd_bucket_ctx``     in   8     279.7        148.6           117.8           157.3           113.0           11.4        155.6          180.0          147.2          177.6
+``cmd_bucket_src``     in   8     137.9        100.4           13.5            94.5            10.1            9.5         175.8          205.7          167.8          203.3
+``cmd_bucket_tag``     in   8     267.0        101.7           76.9            111.0           71.6            12.9        150.0          176.9          141.6          174.1
+``cmd_id``             in   2     352.0        316.6           198.4           293.1           196.5           21.2        195.4          221.5          190.3          218.6
+``cmd_index``          in   8     165.1        236.1           111.2           237.7           180.5           39.4        93.3           129.8          108.6          130.1
+``cmd_post``           in   1     187.0        166.6           133.6           172.8           130.4           45.7        151.9          181.8          146.5          177.7
+``cmd_valid``          in   1     144.8        187.7           151.0           186.5           137.2           88.8        166.1          191.1          169.5          190.0
+``commit_index``       in   8     192.9        295.8           218.0           300.1           206.3           16.4        192.8          203.5          188.8          196.4
+``commit_valid``       in   1     327.7        427.0           283.7           446.2           242.8           23.7        180.2          236.2          176.4          241.0
+``epoch``              in   3     71.9         208.1           118.4           204.1           109.9           40.0        253.3          273.3          251.3          267.0
+``init_done``          out  1     309.4        693.3           621.0           693.4           619.4           123.2       70.2           109.7          71.8           115.3
+``rst_match_n``        in   1     270.8        104.4           224.2           109.0           139.6           74.0        323.0          296.5          319.1          325.8
+``rsv_epoch``          in   3     177.2        155.7           167.8           161.2           221.2           21.1        95.0           140.1          90.7           137.3
+``rsv_index``          in   8     425.4        356.1           387.3           419.1           382.7           13.3        121.9          122.1          91.4           92.1
+``rsv_valid``          in   1     463.2        516.6           507.6           538.6           519.8           9.6         92.5           96.3           80.9           85.8
 ``scan_en``            in   1     -            -               -               -               -               -           -              -              -              -
-``scan_in``            in   8     235.4        69.9            210.4           104.2           233.2           16.9        177.2          120.6          173.8          99.1
-``scan_out``           out  8     258.6        135.3           124.9           233.5           173.1           93.0        232.9          220.7          217.9          233.4
+``scan_in``            in   8     203.6        59.0            172.3           24.4            98.1            24.0        240.5          135.8          214.4          146.9
+``scan_out``           out  8     239.2        164.6           129.4           209.4           234.3           103.0       202.8          205.4          181.7          188.2
 ``test_mode``          in   1     -            -               -               -               -               -           -              -              -              -
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============

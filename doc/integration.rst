@@ -109,7 +109,7 @@ partitions, 2% at the top level), measured from the bump sites. Any drop in the 
 own grid ahead of the bumps is outside this budget. The block's power is measured from
 the workload's activity, with each SRAM taken as 1.5 mW at full access on top of its
 Liberty power: 28.2 mW for each slice (run S13) and 19.5 mW for the entry (run S11).
-TOP_POWER
+The whole block takes 152 mW in the workload (run S14).
 
 
 7 Hand-Off Views
@@ -149,4 +149,8 @@ The block has the following known limits:
   cycles and the rate of one request every two cycles hold for requests resolved in one
   pass (Specification, section 10).
 * The SRAM Liberty is typical only, so SRAM timing figures are estimates.
-* The block is not signed off. Nothing has been synthesized, simulated or placed yet.
+* The block is not signed off. The entry partition is; the slice misses the skew at
+  its port registers, and the top misses hold, the pass-through lanes' slew, VSS IR
+  drop, clock slew at the register port and the stations' port-register skew (runs
+  S13 to S15). The open items and their figures are listed with the block's sign-off
+  configuration.

@@ -1083,7 +1083,16 @@ clock slew at registers               60 ps        34.9 / 41.7 ps
 routing violations, DRC, LVS          none         none at either partition
 ====================================  ===========  =============================
 
-TOP_RESULTS
+The top was rebuilt on the new grid of section 8.5, with a driver on every lane
+(run L8, commit c1f2deb) and has had whole sign-off runs (S14 and S15). It is not
+signed off. Its setup, crossings, equivalence, bench, gate-level simulation,
+coverage, power (152 mW in all) and VDD IR drop (1.93%) pass. Hold misses by
+72.1 ps at FF, since the layout had no hold repair; the lanes' slew reaches
+1.028 ns against 0.32, as the resistance of 241 um of minimum-width M7 sets it;
+VSS IR drop is 9.30% against 2%, in the lower half of the horizontal channel;
+nine register-port clock pins exceed the clock slew limit at TT (88.1 ps); and
+the stations' port registers spread by 61.9 ps against 50. The flat timing
+across both levels (run F2) gives setup -31.1 ps at SS and hold -87.4 ps at FF.
 
 The SRAM power of 1.5 mW for each SRAM at full access is added to the SRAM
 Liberty's own power, so the power and IR-drop figures are conservative, and the

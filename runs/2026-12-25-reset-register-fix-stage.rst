@@ -161,4 +161,69 @@ signoff/pending.
 Top: grid, lanes and clocks
 ===========================
 
-RUNS_TOP
+Run S6 left four things at the top that the grid and the floorplan decide:
+lane slew up to 1.305 ns, a clock slew of 182 ps at the pass-through reset
+synchronizer, and IR drop of 6.57% on VDD, inside the slices, and 14.63% on
+VSS, in the horizontal channel.
+
+- IR drop. Sign-off's drop analysis draws a partition's current into the
+  middle of each of its M6 pins (in OpenROAD's source, an instance's terminal
+  node stands at the middle of each pin shape). The M7 power columns stood 4.5 and
+  8.4 um off the slices' middles, and the worst VDD drop sat at those middles
+  (38 and 46 mV), while the entry's middle, 1 um from a column, was not among
+  the worst. The columns now stand at a pitch of 22.836 um, which puts one over
+  each slice's middle. The horizontal channel held no VSS M6 strap at a pitch
+  of 10.8 um: M6 straps now come every 5.4 um for each net. M8 and M9, which
+  carry no signal, have a strap of each net every 10.8 um instead of 21.6, and
+  each bump is a 16 um pad fed at points every 2 um along the two M9 straps of
+  its net beneath it (specification, section 8.5).
+- Lanes. Each lane's gate now drives a BUFx12f beside it under station 1.
+- Clock slew. The pass-through reset synchronizer hangs on station 1's clock
+  branch instead of the root net.
+
+The new slice width moved the west slices' east edge to 0.024 um past a
+boundary of the global router's 0.57 um cells, so their pins fell in cells that
+the slices' obstruction fills: global routing ended with 80 overflows at x = 220
+to 221 um (run L7). The west strip was widened by 0.432 um, which put the edge
+0.456 um past a boundary, and global routing had no overflow.
+
+Hold at the top (run L8) did not close. After the clock tree the top's
+registers are delayed by chains of 13 to 15 BUFx12 to meet the partitions'
+insertion, in two subtrees that arrived up to 54 ps apart at FF (result queue
+registers behind their clock gates against the plain registers), and the
+stations' scan chains missed hold by up to 89 ps on global routes. With 20 ps
+of margin the repair stopped at its 10% share of buffers (2,547) with -54.3 ps
+left; with 10 ps and a 30% share it had not ended after 40 minutes on 1,965
+endpoints and was stopped. The routing stage now leaves hold to the ECO stage.
+For time, that ECO ran with ECO_REPAIR=0 (fill only), at 14 and 12 threads for
+routing and the later stages, so the layout of L8 has no hold repair at all.
+
+The top's ECO stage first saved its database after an extraction, which lost
+the router's patches: run S14 counted 12,906 M2 minimum-area and 1,198 corner
+spacing markers. It now fills and saves before any extraction, and run S15 was
+made on the database saved so.
+
+Run S14 (commit c1f2deb, layout before that fix) gave the following, against
+S6:
+
+===============================  ==========================  ==========================
+Figure                           S6                          S14
+===============================  ==========================  ==========================
+IR drop, VDD / VSS (limit 2%)    6.57% / 14.63%              1.93% / 9.30%
+lane slew at SS (limit 0.32 ns)  1.305 ns, 647 pins          1.028 ns, 577 pins
+setup, SS                        -95.5 ps                    passes
+hold, FF                         -10.4 ps, 143 endpoints     -72.1 ps, 480 endpoints
+clock slew, TT (limit 60 ps)     182.1 ps, pass-through sync 88.1 ps, 9 register-port pins
+port skew, clk_pass, SS          passed                      61.9 ps against 50
+crossings, constrained           17 unlisted, 17 untimed     pass
+power                            150 mW                      152 mW
+===============================  ==========================  ==========================
+
+VSS now drops in the lower half of the horizontal channel only (65.1 mV near
+y = 128 um); the upper half reads 1 to 5 mV. The lanes' slew fell by a fifth
+only: the resistance of 241 um of minimum-width M7 sets most of it, so the
+lanes need wider wires or a repeater mid-way. The top's remaining misses stand
+in signoff/pending.
+
+S15_RESULTS
+

@@ -26,11 +26,17 @@ are listed in the specification (section 8.6), and they moved the outline
 - `tme_slice`: SIGNOFF OPEN (run S13). Every check passes except the skew at
   its port registers, 65.1 ps against 55.6 (5% of the period): the command
   registers behind the stage clock gates arrive late.
-- `tme_top`: TOP_STATUS
+- `tme_top`: not signed off (runs S14 and S15). It passes setup, crossings,
+  equivalence, the bench, gate-level simulation, coverage, power and VDD
+  IR drop (1.93%), and misses hold (-72.1 ps at FF: the layout had no hold
+  repair), slew on the 1,088 pass-through lanes (up to 1.028 ns against
+  0.32), VSS IR drop (9.30% against 2%, in the horizontal channel), clock
+  slew at nine register-port clock pins and the skew at the stations' port
+  registers. S15_STATUS
 
 What fails stands in `signoff/pending` with its figure and reason. The
 partition layouts come from commit 782982c with the fix stage of d5036d6
-(run L6), the top's from commit TOP_COMMIT (run L8), and the sign-off figures
+(run L6), the top's from commit c1f2deb (run L8), and the sign-off figures
 from the runs named in the table. The runs are listed in
 [runs/runs.rst](runs/runs.rst) and recorded in
 [runs/2026-12-25-reset-register-fix-stage.rst](runs/2026-12-25-reset-register-fix-stage.rst).
@@ -41,11 +47,14 @@ from the runs named in the table. The runs are listed in
 | Hold at FF, slice / entry | no violation | +11.4 ps / +10.9 ps | S13, S11 |
 | Slew, slice / entry | 0.32 ns | no pin over | S13, S11 |
 | Port-register skew, slice / entry | 55.6 ps | 65.1 ps / 27.0 ps | S13, S11 |
-TOP_ROWS
+| Top, setup at SS / hold at FF | no violation | passes / -72.1 ps on 480 endpoints | S14 |
+| Top, lane slew | 0.32 ns | 1.028 ns on 577 pins | S14 |
+| Static IR drop, top, VDD / VSS | 2% | 1.93% / 9.30% | S14 |
+| Flat timing across both levels, functional, SS / FF | no violation | setup -31.1 ps, hold -78.5 ps / hold -87.4 ps | F2 |
 | Throughput (`bench_cycles_per_request`) | at most 2.0 | 1.997, with no reissue in the workload | S11 |
 | Latency (`bench_max_latency_cycles`) | at most 17 | 13 | S11 |
 | Latency with one reissue | stated, not bounded | 21 | S11 |
-| Cells, slice / entry / top logic (synthesized) | 38,000 / 36,000 / 18,000 | 22,067 / 16,214 / TOP_CELLS | L6, L8 |
+| Cells, slice / entry / top logic (synthesized) | 38,000 / 36,000 / 18,000 | 22,067 / 16,214 / 8,739 | L6, L8 |
 | SRAMs | 28 | 28 | L6 |
 | Utilization at placement, slice / entry | 54% | 53.8% / 53.4% | L6 |
 | Die | about 3:2, channels at most 12 um | 401.8 x 265.7 um, channels 11.7 to 12.0 um | L8 |
@@ -53,7 +62,10 @@ TOP_ROWS
 | DRC, LVS and routing, slice / entry | kit's stock classes only | pass / pass | S13, S11 |
 | Mutants, general / control | 85% / 70% | top 93.3% / 90%, entry 93.3% / 90%, slice 86.7% / 70% | B5, S11, S13 |
 | Coverage, lines / branches | 90% / 90% | top 99.4% / 98.9% (in CI), partitions 100% / 100% | B5, S11, S13 |
-OWN_ROWS
+| Utilization routed, slice / entry | not a limit (own ceiling 70%) | 62.8% / 60.4% | K2 |
+| SLVT share, slice / entry / top | at most 32% | 2.8% / 1.3% / 0.5% | K2 |
+| Scan shift, every chain | every chain passes | slice 8 of 8, entry 8 of 8, top 48 of 48 | K2 |
+| Four-state reset and pass-through stations | own checks pass | pass / pass | K2 |
 
 The SRAM power of 1.5 mW at full access is added to the SRAM Liberty's own
 power, so power and IR drop are conservative. The SRAM has a typical timing view
