@@ -225,5 +225,12 @@ only: the resistance of 241 um of minimum-width M7 sets most of it, so the
 lanes need wider wires or a repeater mid-way. The top's remaining misses stand
 in signoff/pending.
 
-S15_RESULTS
+Run S15 (commit c1f2deb, on the layout saved before extraction) repeats the
+figures of S14 and adds: routing with one marker, net5339 on M6 against
+u_slice0's obstruction at its east edge, which the detailed router left after
+its last iteration (1 violation in its own report); LVS with one short,
+result_data[0] to [10], [11] and [12] of the entry, which the top no longer
+connects but which one tie net drives inside the entry; structure,
+crossings, constrained endpoints, mutants and gate-level simulation pass. Its
+DRC had not finished when this record was written.
 

@@ -54,7 +54,7 @@ S13    2026-12-25  887a25e    tme_slice   sign-off     +6.3      0.0        +11.
 L7     2026-12-25  4af3ed8    tme_top     gl. route    n/a       n/a        n/a     80        n/a    2,289       new die; pins in blocked routing cells; `Reset register and fix stage <2026-12-25-reset-register-fix-stage.rst>`_
 L8     2026-12-25  c1f2deb    tme_top     GDS          +14.4     0.0        -73.1   0         1      2,654       no hold repair (ECO_REPAIR=0); `Reset register and fix stage <2026-12-25-reset-register-fix-stage.rst>`_
 S14    2026-12-25  c1f2deb    tme_top     sign-off     passes    n/a        -72.1   n/a       n/a    2,654       patches lost; IR VDD 1.93%, VSS 9.30%; lane slew 1.028 ns
-S15    2026-12-25  c1f2deb    tme_top     sign-off     passes    n/a        -72.1   n/a       S15DRC 2,654       S15NOTE
+S15    2026-12-25  c1f2deb    tme_top     sign-off     passes    n/a        -72.1   n/a       1      2,654       routing 1 marker, LVS 1 short; DRC running when recorded
 F2     2026-12-25  c1f2deb    all levels  flat timing  -31.1     -83.9      -87.4   n/a       n/a    n/a         shift mode: no unconstrained endpoint (scan enable at the SE pins)
 K2     2026-12-25  c1f2deb    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains pass; SLVT 2.8%, 1.3%, 0.5%; utilization 62.8%, 60.4%; four-state and pass-through pass
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

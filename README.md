@@ -32,7 +32,10 @@ are listed in the specification (section 8.6), and they moved the outline
   repair), slew on the 1,088 pass-through lanes (up to 1.028 ns against
   0.32), VSS IR drop (9.30% against 2%, in the horizontal channel), clock
   slew at nine register-port clock pins and the skew at the stations' port
-  registers. S15_STATUS
+  registers. Run S15 on the layout with the router's patches kept also
+  leaves one M6 spacing marker at u_slice0's edge and an LVS short between
+  four always-zero result pins of the entry, which one tie net drives; its
+  DRC had not finished when these figures were written.
 
 What fails stands in `signoff/pending` with its figure and reason. The
 partition layouts come from commit 782982c with the fix stage of d5036d6
@@ -49,7 +52,8 @@ from the runs named in the table. The runs are listed in
 | Port-register skew, slice / entry | 55.6 ps | 65.1 ps / 27.0 ps | S13, S11 |
 | Top, setup at SS / hold at FF | no violation | passes / -72.1 ps on 480 endpoints | S14 |
 | Top, lane slew | 0.32 ns | 1.028 ns on 577 pins | S14 |
-| Static IR drop, top, VDD / VSS | 2% | 1.93% / 9.30% | S14 |
+| Static IR drop, top, VDD / VSS | 2% | 1.93% / 9.30% | S14, S15 |
+| Routing and LVS, top | no marker, no short | 1 M6 spacing marker; 1 short through the entry's tie net | S15 |
 | Flat timing across both levels, functional, SS / FF | no violation | setup -31.1 ps, hold -78.5 ps / hold -87.4 ps | F2 |
 | Throughput (`bench_cycles_per_request`) | at most 2.0 | 1.997, with no reissue in the workload | S11 |
 | Latency (`bench_max_latency_cycles`) | at most 17 | 13 | S11 |
@@ -90,7 +94,8 @@ kit under `$FLOW_HOME/platforms/asap7`. `make model` needs the Debian package
 |---|---|
 | `make ci` | The test command: sources, bench, mutants and coverage through `signoff`, the slice through placement with its checks, early sign-off of every level, the floorplan check |
 | `make place` | Synthesis, floorplan, power grid and placement of every level |
-| `make finish-LEVEL`, `make views` | Scan, clock tree, routing, ECO, final database, GDS and timing views of one level or of all |
+| `make finish-LEVEL`, `make views` | Scan, clock tree, routing, ECO, the last repair on its own extraction (fix), final database, GDS and timing views of one level or of all |
+| `make bumps` | The top's bump feed points for the `[power]` table of `signoff/tme_top.toml`, from its power grid |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, and the own checks |
 | `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of every level under `build/handoff` |
 | `make check-four-state`, `make check-passthrough` | Own checks of reset values and of the two pass-through stations |
