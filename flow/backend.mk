@@ -35,6 +35,11 @@ stream_gds   = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 # A level may wrap a stage's script in one of its own.
 stage_script = $(or $(wildcard flow/$(2)_$(1).tcl),flow/$(2).tcl)
 
+# The top's final views come from its repair on flat timing (flat_eco.tcl,
+# below), the partitions' from their fix stage.
+finish_from  = $(if $(filter $(FLAT_ECO_LEVEL),$(1)),5_6_flat,5_5_fix)
+FLAT_ECO_LEVEL := tme_top
+
 define backend_rules
 
 # ---------------------------------------------------------------- scan
@@ -75,11 +80,11 @@ $(BUILD)/$(1)/5_5_fix.odb: $(BUILD)/$(1)/stamps/fix
 	$$(call run_stage,$(1),5_5_fix,$(call stage_env,$(1)) $(call level_openroad,$(1)) flow/fix.tcl)
 
 # ---------------------------------------------------------------- final views
-$(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_5_fix.odb $(call sdc_inputs,$(1)) flow/finish.tcl flow/corners.tcl flow/report.tcl flow/backend.mk $(call or_inputs,$(1)) FORCE
+$(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/$(call finish_from,$(1)).odb $(call sdc_inputs,$(1)) flow/finish.tcl flow/corners.tcl flow/report.tcl flow/backend.mk $(call or_inputs,$(1)) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/stamps/finish
-	$$(call run_stage,$(1),6_final,$(call stage_env,$(1)) $(call level_openroad,$(1)) flow/finish.tcl)
+	$$(call run_stage,$(1),6_final,$(call stage_env,$(1)) FINISH_FROM=$(call finish_from,$(1)) $(call level_openroad,$(1)) flow/finish.tcl)
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(if $(filter tme_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds))
 	$$(call run_stage,$(1),6_gds,$(call stream_gds,$(1)))
@@ -95,3 +100,22 @@ finish-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# ============================================================================
+# The top's last repair, from flat timing across the levels
+# ============================================================================
+# It times the top's routed database with each partition's final netlist and
+# SPEF, as the flat check does, so those are among its inputs.
+
+$(BUILD)/$(FLAT_ECO_LEVEL)/stamps/flat: $(BUILD)/$(FLAT_ECO_LEVEL)/5_5_fix.odb $(call sdc_inputs,$(FLAT_ECO_LEVEL)) \
+    flow/flat_eco.tcl flow/flat_timing.tcl flow/routed_paths.tcl flow/reroute.tcl flow/lanes.tcl \
+    flow/over_partitions.tcl flow/corners.tcl flow/report.tcl \
+    $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.v $(BUILD)/$(p)/6_final.spef $(BUILD)/$(p)/abstract/$(p)_FF.lib) \
+    $(call or_inputs,$(FLAT_ECO_LEVEL)) FORCE
+	$(update_stamp)
+
+$(BUILD)/$(FLAT_ECO_LEVEL)/5_6_flat.odb: $(BUILD)/$(FLAT_ECO_LEVEL)/stamps/flat
+	$(call run_stage,$(FLAT_ECO_LEVEL),5_6_flat,$(call stage_env,$(FLAT_ECO_LEVEL)) $(call level_openroad,$(FLAT_ECO_LEVEL)) flow/flat_eco.tcl)
+
+.PHONY: flat-eco-$(FLAT_ECO_LEVEL)
+flat-eco-$(FLAT_ECO_LEVEL): $(BUILD)/$(FLAT_ECO_LEVEL)/5_6_flat.odb

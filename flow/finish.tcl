@@ -6,7 +6,8 @@
 source flow/corners.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_checkpoint 5_5_fix
+# The top's last repair (flat_eco.tcl) follows its fix stage.
+load_checkpoint [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_5_fix"}]
 set_propagated_clock [all_clocks]
 
 # ============================================================================

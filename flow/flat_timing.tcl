@@ -22,13 +22,22 @@ suppress_msg 1212
 # stops on any other instance that is left unlinked.
 suppress_msg 198 199
 
+# The top's ECO from flat timing times its own database before the final
+# views exist: FLAT_TOP_NETLIST and FLAT_TOP_PARASITICS then name the top's
+# netlist and SPEF.
 proc netlist_of {level} {
-  global build develop
+  global build develop design
+  if {$level eq $design && [info exists ::env(FLAT_TOP_NETLIST)]} {
+    return $::env(FLAT_TOP_NETLIST)
+  }
   return [expr {$develop ? "$::env(FLAT_DEV_DIR)/$level.v" : "$build/$level/6_final.v"}]
 }
 
 proc parasitics_of {level} {
-  global build
+  global build design
+  if {$level eq $design && [info exists ::env(FLAT_TOP_PARASITICS)]} {
+    return $::env(FLAT_TOP_PARASITICS)
+  }
   return $build/$level/6_final.spef
 }
 
@@ -362,6 +371,58 @@ if {$mode eq "func" && [info exists ::env(PORT_LEVEL)] && $::env(PORT_LEVEL) ne 
   set stream [open $out_dir/ports_${design}_$corner.txt w]
   puts $stream [join $lines \n]
   close $stream
+}
+
+# ============================================================================
+# Paths for the top's ECO
+# ============================================================================
+# With FLAT_PATHS set, every endpoint whose worst path has less setup slack
+# than FLAT_PATHS_SETUP or less hold slack than FLAT_PATHS_HOLD (ps) is
+# written as a Tcl list: side, slack, endpoint and the path's pins from its
+# startpoint on. Paths that lie wholly inside one partition copy are left
+# out, since only the top's cells can be changed there.
+
+if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS) ne ""} {
+  set copy_prefixes {}
+  dict for {level copies} $partition_copies {
+    foreach copy $copies {
+      lappend copy_prefixes $copy/
+    }
+  }
+  proc copy_of {name} {
+    global copy_prefixes
+    foreach prefix $copy_prefixes {
+      if {[string match $prefix* $name]} {
+        return $prefix
+      }
+    }
+    return ""
+  }
+  set written 0
+  set stream [open $::env(FLAT_PATHS) w]
+  foreach {side bound} [list max $::env(FLAT_PATHS_SETUP) min $::env(FLAT_PATHS_HOLD)] {
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 \
+                        -endpoint_path_count 1 -slack_max $bound] {
+      # The path's pins run from the endpoint back through the launching
+      # clock's network; only the data path, from the startpoint on, is
+      # written.
+      set pins [lreverse [lmap pin [[$path_end path] pins] {get_full_name $pin}]]
+      set start [lsearch -exact $pins [get_full_name [get_property $path_end startpoint]]]
+      if {$start < 0} {
+        error "paths: startpoint of [get_full_name [get_property $path_end endpoint]] not on its path"
+      }
+      set pins [lrange $pins $start end]
+      set copies [lsort -unique [lmap name $pins {copy_of $name}]]
+      if {[llength $copies] == 1 && [lindex $copies 0] ne ""} {
+        continue
+      }
+      puts $stream [list $side [get_property $path_end slack] \
+        [get_full_name [get_property $path_end endpoint]] $pins]
+      incr written
+    }
+  }
+  close $stream
+  puts "paths: $written endpoints written to $::env(FLAT_PATHS)"
 }
 
 puts "$session: $verdict [join $failures {, }]"
