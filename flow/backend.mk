@@ -66,7 +66,7 @@ $(BUILD)/$(1)/5_3_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call run_stage,$(1),5_3_route,$(call stage_env,$(1)) $(call level_openroad,$(1)) $(call stage_script,$(1),route))
 
 # ---------------------------------------------------------------- ECO on extracted parasitics
-$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_3_route.odb $(call sdc_inputs,$(1)) $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl) $(if $(wildcard flow/eco_$(1).tcl),flow/over_partitions.tcl flow/reroute.tcl flow/lanes.tcl) flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
+$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_3_route.odb $(call sdc_inputs,$(1)) $(or $(wildcard flow/eco_$(1).tcl),flow/eco.tcl) $(if $(wildcard flow/eco_$(1).tcl),flow/over_partitions.tcl flow/reroute.tcl flow/lanes.tcl flow/routed_paths.tcl) flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/stamps/eco
