@@ -202,21 +202,29 @@ scan_en is held at 0 in functional mode and at 1 in shift.
 
 Flat timing reads the final netlists of all three levels with each level's
 extracted parasitics, one corner a session, with the top's constraints (make
-flat-timing). On the layouts of run L17 (run F4, commit 1403fc9) it gives, in
-functional mode, setup -86.5 ps at SS on clk_match (a total of -126.2 ps over
-three endpoints) and hold -3.9 ps at FF (a total of -25.3 ps); shift mode shows
-the same hold miss and meets setup. The setup miss runs from scan_in[19] into the
-scan chain of u_slice2, whose top net from place4916 is routed round the slice
-(70.2 fF, 485 ps of wire), and two paths of 20.0 and 19.7 ps run from
-u_merge.rsv_index[0] into the address of two of the entry's SRAMs. The hold
-miss runs from the entry's result_data registers into
-u_result_queue.station_data. The top's own sign-off, which reads the partitions
-through their views, passes all of them; they stand open as the flat check's
-pending row. In shift mode the scan enable is held at the scan flops' own SE
-pins, since OpenSTA clocks nothing behind a clock gate whose test enable is held
-at 1; the shift sessions count no unconstrained endpoint (25,260 before, run
-F1). Earlier runs: F2 (setup -31.1 ps, hold -87.4 ps) and F3 (setup +8.1 ps,
-hold -4.9 ps), on the layouts of runs L8 and L11.
+flat-timing). On the layouts of run L18 (run F5, commit 9cb9109) every session
+passes: in functional mode setup +25.6 ps at SS and hold +10.1 ps at FF, in
+shift mode setup +604.3 ps and hold +10.1 ps, with no unconstrained endpoint.
+The worst setup path runs from post_data[106] into the entry's ingress
+registers; the worst hold path lies inside each slice, from its hold registers
+into an SRAM (+7.1 ps with the slice timed alone).
+
+The partitions' timing views carry each input pin's setup and hold check as one
+value, taken with an ideal transition at the pin, so the top's own sign-off
+does not see what a slow top net costs inside a partition. Run F4, on the
+layouts of run L17, missed setup by 86.5 ps on scan_in[19] into the scan chain
+of u_slice2, whose top net ran round u_slice3 and reached the slice's pin with
+958 ps of transition, and by 20.0 ps from u_merge.rsv_index[0] into two entry
+SRAM addresses; it missed hold by 3.9 ps from the entry's result_data
+registers into u_result_queue.station_data. The top's sign-off passed all of
+them. The top's last stage (flow/flat_eco.tcl) now runs this analysis on its
+routed database and repairs the top's cells until it passes with 15 ps of
+setup and 10 ps of hold (Integration Notes). In shift mode the scan enable is
+held at the scan flops' own SE pins, since OpenSTA clocks nothing behind a
+clock gate whose test enable is held at 1; the shift sessions count no
+unconstrained endpoint (25,260 before, run F1). Earlier runs: F2 (setup -31.1
+ps, hold -87.4 ps), F3 (setup +8.1 ps, hold -4.9 ps) and F4 (setup -86.5 ps,
+hold -3.9 ps), on the layouts of runs L8, L11 and L17.
 
 The table below compares, on every slice port, the slack of the slice timed
 alone against its budgets with the slack through the same pin of each copy in
@@ -228,30 +236,30 @@ Slack on the ports of tme_slice in functional mode, in ps, setup at SS and hold 
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
-``cand_first``         out  8     49.8         58.4            57.1            47.2            45.5            92.0        104.8          91.0           88.5           105.1
-``cand_first_valid``   out  1     85.1         538.0           477.6           514.7           507.5           91.5        86.9           115.1          101.9          103.3
-``cand_second``        out  8     57.3         95.8            91.4            161.2           123.7           79.9        83.2           77.0           88.4           87.3
-``cand_second_valid``  out  1     91.3         495.7           407.0           513.6           478.3           85.3        98.3           131.6          98.2           107.2
+``cand_first``         out  8     49.8         53.1            51.8            43.7            41.0            92.0        110.7          96.9           92.9           109.0
+``cand_first_valid``   out  1     85.1         532.4           472.2           509.2           504.0           91.5        91.4           119.5          106.3          106.5
+``cand_second``        out  8     57.3         90.8            86.1            162.1           118.8           79.9        86.4           80.9           93.3           91.7
+``cand_second_valid``  out  1     91.3         490.3           401.6           507.5           471.6           85.3        102.6          136.1          102.8          111.8
 ``clk_match``          in   1     -            -               -               -               -               -           -              -              -              -
-``cmd_any_src``        in   1     339.5        291.8           263.6           296.8           260.1           18.8        173.1          195.5          168.9          192.7
-``cmd_any_tag``        in   1     279.4        213.7           170.3           220.4           166.9           31.0        204.5          236.2          199.1          233.3
-``cmd_bucket_ctx``     in   8     262.6        131.3           107.4           139.4           103.9           7.2         150.6          182.5          145.0          179.9
-``cmd_bucket_src``     in   8     202.7        138.4           84.9            134.4           82.8            9.3         125.4          146.7          124.4          143.2
-``cmd_bucket_tag``     in   8     204.9        156.4           87.2            151.8           85.8            19.9        151.6          181.8          151.1          178.6
-``cmd_id``             in   2     478.7        327.8           299.1           332.2           295.8           18.7        168.9          197.2          164.2          194.4
-``cmd_index``          in   8     252.8        370.0           240.2           379.4           279.9           19.5        76.6           127.9          71.4           110.3
-``cmd_post``           in   1     189.0        217.5           208.1           219.4           205.2           37.3        122.0          130.4          120.3          127.1
-``cmd_valid``          in   1     192.3        275.1           248.3           290.7           189.7           58.3        126.3          150.9          119.4          160.1
-``commit_index``       in   8     245.0        376.4           342.9           377.9           332.5           13.7        193.9          202.2          192.7          194.7
-``commit_valid``       in   1     390.7        481.4           335.8           482.2           348.6           8.7         171.2          234.6          169.9          213.5
-``epoch``              in   3     158.4        301.2           265.0           310.1           247.9           15.5        192.3          202.4          189.7          195.4
-``init_done``          out  1     334.8        725.2           661.0           727.8           663.3           100.5       48.9           86.5           48.5           89.6
-``rst_match_n``        in   1     424.3        456.9           364.2           457.7           360.7           13.2        205.4          256.7          204.7          253.9
-``rsv_epoch``          in   3     302.0        388.8           228.7           390.3           226.9           12.1        88.7           149.9          87.4           146.7
-``rsv_index``          in   8     479.6        429.7           419.9           455.8           416.7           13.7        118.5          103.2          106.4          99.9
-``rsv_valid``          in   1     499.3        555.3           568.0           561.7           562.5           28.8        114.6          108.7          111.2          107.0
+``cmd_any_src``        in   1     339.5        299.5           271.7           304.4           267.8           18.8        169.7          191.8          165.6          189.4
+``cmd_any_tag``        in   1     279.4        219.1           175.7           225.8           171.9           31.0        202.2          233.9          196.8          231.4
+``cmd_bucket_ctx``     in   8     262.6        138.0           114.2           146.2           110.2           7.2         148.0          180.1          142.4          178.0
+``cmd_bucket_src``     in   8     202.7        145.1           92.7            142.0           90.2            9.3         126.3          149.2          125.4          146.2
+``cmd_bucket_tag``     in   8     204.9        158.6           94.2            158.6           92.3            19.9        148.6          179.1          148.2          176.4
+``cmd_id``             in   2     478.7        334.6           305.9           339.0           302.1           18.7        166.1          194.4          161.3          192.0
+``cmd_index``          in   8     252.8        378.2           248.0           386.8           287.5           19.5        73.2           124.5          68.4           107.3
+``cmd_post``           in   1     189.0        224.9           215.5           226.8           212.2           37.3        118.9          127.3          117.2          124.5
+``cmd_valid``          in   1     192.3        282.5           257.3           298.1           196.2           58.3        123.2          147.1          116.3          157.8
+``commit_index``       in   8     245.0        376.3           342.9           377.8           332.1           13.7        194.7          203.2          193.5          196.1
+``commit_valid``       in   1     390.7        481.1           384.1           482.1           343.4           8.7         171.5          219.5          170.1          215.8
+``epoch``              in   3     158.4        301.0           264.8           309.9           247.3           15.5        192.4          202.4          189.7          195.8
+``init_done``          out  1     334.8        719.4           657.0           722.0           658.2           100.5       53.1           89.7           52.7           93.2
+``rst_match_n``        in   1     424.3        463.7           371.1           464.4           367.1           13.2        202.6          253.9          202.0          251.6
+``rsv_epoch``          in   3     302.0        396.5           236.5           398.0           234.2           12.1        85.3           146.6          84.1           143.8
+``rsv_index``          in   8     479.6        437.9           428.1           503.4           424.5           13.7        103.9          99.8           103.7          96.9
+``rsv_valid``          in   1     499.3        562.9           575.5           582.3           569.9           28.8        111.3          105.5          102.5          104.1
 ``scan_en``            in   1     -            -               -               -               -               -           -              -              -              -
-``scan_in``            in   8     299.1        96.9            100.4           -86.5           90.2            13.0        225.9          158.7          180.2          184.3
-``scan_out``           out  8     241.2        139.3           190.0           177.9           208.2           109.7       236.5          193.4          201.1          192.7
+``scan_in``            in   8     299.1        110.7           134.4           95.0            185.6           13.0        193.7          164.8          177.8          150.9
+``scan_out``           out  8     241.2        140.6           194.6           182.2           209.6           109.7       237.6          193.9          190.8          192.6
 ``test_mode``          in   1     -            -               -               -               -               -           -              -              -              -
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============

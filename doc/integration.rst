@@ -17,8 +17,8 @@ also carries the NIC's 1,088-bit receive data bus from its north edge to its sou
 edge. The ports, handshakes and registers are specified in the Interface document,
 and the design, floorplan and budgets in the Specification.
 
-The RTL is not frozen, and no view has been built yet. The outline and every figure
-below that rests on it are estimates until the first synthesis.
+The RTL is frozen (Specification, section 8.6), and every level has been built to
+GDS and signed off; the figures below name the runs behind them.
 
 
 2 Pins and Edges
@@ -111,7 +111,7 @@ partitions, 2% at the top level), measured from the bump sites. Any drop in the 
 own grid ahead of the bumps is outside this budget. The block's power is measured from
 the workload's activity, with each SRAM taken as 1.5 mW at full access on top of its
 Liberty power: 28.2 mW for each slice (run S22) and 19.5 mW for the entry (run S20).
-The whole block takes 151.2 mW in the workload (run S26).
+The whole block takes 151.2 mW in the workload (run S27).
 
 
 7 Hand-Off Views
@@ -137,6 +137,17 @@ Specification, section 8, and the Partition Port Budgets document. Built views a
 never committed. A Liberty view that rests on the typical-only SRAM model is an
 estimate.
 
+A partition's Liberty view gives each input pin's setup and hold check as one value,
+taken with an ideal transition at the pin, and its pins carry no transition limit. A
+top that is timed only on these views does not see what a slow net into a partition
+costs inside it: on the layout of run L17 the top's own sign-off passed a path into
+u_slice2 that missed setup by 86.5 ps timed flat, since its net reached the slice's
+pin with 958 ps of transition (run F4). The block's top therefore ends with a repair
+on flat timing across both levels (flow/flat_eco.tcl), and the flat check
+(make flat-timing) is part of its sign-off. A chip that builds on the partitions'
+views should time the block flat too, with each partition's netlist and SPEF under
+every copy (read_spef -path).
+
 
 8 Known Limits
 ==============
@@ -151,8 +162,11 @@ The block has the following known limits:
   cycles and the rate of one request every two cycles hold for requests resolved in one
   pass (Specification, section 10).
 * The SRAM Liberty is typical only, so SRAM timing figures are estimates.
-* Every level is signed off (runs S20, S22 and S26), but the flat timing across both
-  levels misses setup at SS by 86.5 ps on scan_in[19] into one slice's scan chain
-  and by 20 ps into two of the entry's SRAM addresses, and hold at FF by 3.9 ps from
-  the entry's result registers into the result queue (run F4). The open items and
-  their figures are listed with the block's sign-off configuration.
+* Every level is signed off (runs S20, S22 and S27), and the flat timing across both
+  levels passes in both modes at SS and FF (run F5: setup +25.6 ps, hold +10.1 ps).
+  53 partition input pins, on the nets that fan out to all four slices and on
+  test_mode, still read more than 320 ps of transition at SS in the flow's extraction,
+  up to 506 ps, past the kit's limit on the first cell inside (run L18); no check
+  judges a partition pin's transition, and the slice ports they enter keep at least
+  90 ps of flat setup slack (run F5). The open
+  items and their figures are listed with the block's sign-off configuration.

@@ -762,6 +762,23 @@ its reroute a buffer for each full 100 um of routed path, spread along the path,
 that the buffers stand in the strip or channel that the detour follows (runs L15 and
 L16).
 
+Nets into a partition are judged by no slew limit at the top, and the partitions'
+timing views take each input pin's check with an ideal transition, so the top's own
+sign-off does not see what a detour into a partition costs inside it. The top's scan
+ports lie on the south edge and the slices' pins face the middle channel, and the net
+from scan_in[19] into u_slice2 ran 415 um round u_slice3 and reached the slice's pin
+with 958 ps of transition: timed flat, that path missed setup by 86.5 ps (run F4).
+The top's last stage (flow/flat_eco.tcl) times its routed database flat with the
+partitions' final netlists and SPEF, as the flat check does, gives each two-pin net
+into a partition pin over 90% of the slew limit a repeater for each full 100 um of
+its routed path, moves the top cells of paths short of 15 ps of flat setup slack, or
+of 10 ps in the top's own view, to their SLVT twins, and puts hold buffers before the
+top's load pins of paths short of 10 ps of flat hold slack, within the setup slack of
+the paths through them. Only the nets that it touches are routed again. In run L18 it
+put 62 repeaters on 32 nets, 31 of them scan inputs, moved 48 cells to SLVT and added
+52 hold buffers; flat setup went from -86.5 to +25.6 ps and flat hold from -3.9 to
++10.1 ps, and the top's own setup from +2.6 to +26.9 ps in the flow's extraction.
+
 clk_pass enters on the east edge at the crossing's height. Each station has a branch
 of its own, driven by a BUFx12 in the middle of its strip, and the tree feeds the two
 branch buffers over equal lengths. Driven from the east strip, the 200 um wire along
@@ -1144,15 +1161,29 @@ clock slew at registers               60 ps        33.5 / 41.3 ps
 routing violations, DRC, LVS          none         none at either partition
 ====================================  ===========  =============================
 
-The top was built again on the partitions of run L11 (run L17, commit 1403fc9) and
-signed off (S26): every check passes in both modes at SS, TT and FF, with DRC, LVS,
-routing, IR drop, gate-level simulation and mutants. Against S23 the lanes' slew, the
-hold at FF, the clk_match port registers' skew and the register port's clock slew are
-closed (sections 7.1 and 8.4). The flat timing across both levels (run F4) misses
-setup at SS by 86.5 ps on scan_in[19] into u_slice2's scan chain, whose top net runs
-round the slice, and by 20 ps into two of the entry's SRAM addresses, and hold at FF
-by 3.9 ps from the entry's result registers into the result queue; the top's own
-sign-off, which reads the partitions through their views, passes these paths.
+The top was built again on the partitions of run L11 (run L17, commit 1403fc9), and
+against S23 the lanes' slew, the hold at FF, the clk_match port registers' skew and
+the register port's clock slew were closed (sections 7.1 and 8.4). The flat timing
+across both levels on that layout (run F4) missed setup at SS by 86.5 ps on
+scan_in[19] into u_slice2's scan chain and by 20 ps into two of the entry's SRAM
+addresses, and hold at FF by 3.9 ps, which the top's own sign-off (S26) passed. The
+top's last stage now repairs from flat timing (section 8.4, run L18, commit 9cb9109),
+and the top is signed off on that layout (S27): every check passes in both modes at
+SS, TT and FF, with DRC, LVS, routing, IR drop, gate-level simulation and mutants.
+The flat timing passes in both modes at SS and FF (run F5).
+
+====================================  ===========  =============================
+Target                                Limit        Measured (S27, F5)
+====================================  ===========  =============================
+setup slack, SS, top                  0 ps         +26.7
+hold slack, FF, top                   0 ps         +11.6
+flat setup / hold, func               0 ps         +25.6 / +10.1
+flat setup / hold, shift              0 ps         +604.3 / +10.1
+slew, top                             0.32 ns      worst 0.286 ns
+port-register skew, clk_match         55.6 ps      18.9
+IR drop, top, VDD / VSS               2%           1.64% / 1.74%
+power, top (workload)                 none         151.2 mW
+====================================  ===========  =============================
 
 The SRAM power of 1.5 mW for each SRAM at full access is added to the SRAM
 Liberty's own power, so the power and IR-drop figures are conservative, and the

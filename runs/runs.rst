@@ -91,4 +91,8 @@ L17    2026-12-26  1403fc9    tme_top     GDS          +2.6      0.0        +5.1
 S26    2026-12-26  9d86e75    tme_top     sign-off     +1.7      0.0        +3.6    n/a       0      2,845       PASS, 29 checks, recorded; lanes 248.8 ps (flow); IR 1.64% / 1.74%; `Top gates, clusters and lanes <2026-12-26-top-gates-lanes.rst>`_
 F4     2026-12-26  1403fc9    all levels  flat timing  -86.5     -126.2     -3.9    n/a       n/a    n/a         func SS: scan_in[19] into u_slice2 (net round the slice), u_merge into entry SRAM addresses; FF hold into u_result_queue; `Top gates, clusters and lanes <2026-12-26-top-gates-lanes.rst>`_
 K4     2026-12-26  1403fc9    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains pass; SLVT 2.7%, 1.3%, 1.4%; utilization 62.5%, 60.4%; four-state and pass-through pass
+L18    2026-12-26  9cb9109    tme_top     GDS          +26.9     0.0        +9.7    0         0      2,858       repair on flat timing (5_6_flat): 62 repeaters, 48 cells to SLVT, 52 hold buffers; flat -86.5 to +25.6 ps; `Flat repair <2026-12-26-flat-eco.rst>`_
+S27    2026-12-26  9cb9109    tme_top     sign-off     +26.7     0.0        +11.6   n/a       0      2,858       PASS, 29 checks, recorded; worst slew 0.286 ns; IR 1.64% / 1.74%; `Flat repair <2026-12-26-flat-eco.rst>`_
+F5     2026-12-26  9cb9109    all levels  flat timing  +25.6     0.0        +10.1   n/a       n/a    n/a         PASS in both modes at SS and FF; `Flat repair <2026-12-26-flat-eco.rst>`_
+K5     2026-12-26  9cb9109    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains pass; SLVT 2.7%, 1.3%, 1.6%; utilization 62.5%, 60.4%; four-state and pass-through pass
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

@@ -35,16 +35,16 @@ tme_top,bench_cycles_per_request,1.997
 tme_top,bench_latency_cycles,13
 tme_top,bench_reissue_latency_cycles,21
 tme_top,bench_reissues,0
-tme_top,cell_area_um2,2845.29
+tme_top,cell_area_um2,2858.12
 tme_top,core_area_um2,105189
 tme_top,die_area_um2,106740
 tme_top,excepted_endpoints,344
 tme_top,exceptions,13
-tme_top,hold_slack_ns,0.003558
+tme_top,hold_slack_ns,0.011596
 tme_top,max_delays_ns,1
 tme_top,period_ns,1.111
-tme_top,power_mw,151.231
-tme_top,setup_slack_ns,0.001682
+tme_top,power_mw,151.238
+tme_top,setup_slack_ns,0.026717
 tme_top,synth_cells,8734
 tme_top,timed_endpoints,16320
-tme_top,wire_length_um,458119
+tme_top,wire_length_um,458242

@@ -16,48 +16,59 @@ It has 28 SRAMs of the kit's `fakeram_256x128`.
 ## Status
 
 Every level says **SIGNOFF PASS**: the two partitions and the top. The flat
-timing across both levels, an own check, still misses (below), so the design
-is not closed as a whole. The RTL is frozen; two later changes, each with the
-report behind it, are listed in the specification (section 8.6), and they
-moved the outline (section 8.1).
+timing across both levels, an own check, passes in both modes at SS and FF, and
+so do the other own checks. The RTL is frozen; two later changes, each with the
+report behind it, are listed in the specification (section 8.6), and they moved
+the outline (section 8.1). One known limit of the design stays open (below).
 
 - `tme_slice`: **SIGNOFF PASS** (run S22, commit b679807), every check in both
   modes at SS, TT and FF with extracted parasitics, DRC, LVS, IR drop,
   gate-level simulation and mutants included.
 - `tme_entry`: **SIGNOFF PASS** (run S20, commit 619d0b4, whose layout commit
   b679807 rebuilds unchanged).
-- `tme_top`: **SIGNOFF PASS** (run S26 at commit 9d86e75, on the layout of run
-  L17, built at commit 1403fc9). The
-  four items that S23 left open are closed:
-  - the lanes' slew, since the top's vertical M7 tracks lie at twice the kit's
-    pitch and no two lanes are adjacent (worst lane 248.8 ps at SS in the
-    flow's extraction of run L17, against 550.8 ps in run L11);
-  - hold at FF, since the top's ECO now reads the partitions' fast views at the
-    fast corner (the flow read their slow views there before);
-  - the clk_match port registers' skew, since the result queue's clock gates
-    are fed from the point of the tree whose arrival matches the plain
-    registers;
-  - clock slew at the register port's far flops, which now have a buffer of
-    their own at each cluster.
-- Flat timing across both levels (run F4, `make flat-timing`) misses setup at
-  SS by 86.5 ps on scan_in[19] into the scan chain of u_slice2, whose top net
-  is routed round the slice, and by 20 ps on two paths into the entry's SRAM
-  addresses, and hold at FF by 3.9 ps from the entry's result registers into
-  the result queue. The top's own sign-off, which reads the partitions through
-  their views, passes these paths. They stand in `signoff/pending`.
+- `tme_top`: **SIGNOFF PASS** (run S27 at commit 9cb9109, on the layout of run
+  L18). L18 adds a last stage to the top (`flow/flat_eco.tcl`), which times
+  the top's routed database flat with the partitions' final netlists and SPEF
+  and repairs the top's cells where that analysis or the top's own view falls
+  short: repeaters on two-pin nets into partition pins over 288 ps of
+  transition, SLVT twins of the cells on paths short of setup, and hold buffers
+  before the top's load pins. Only the nets it touches are routed again.
+- Flat timing across both levels (run F5, `make flat-timing`): setup +25.6 ps
+  at SS and hold +10.1 ps at FF in functional mode, +604.3 ps and +10.1 ps in
+  shift mode. Run F4, on the layout of run L17, missed setup by 86.5 ps on
+  scan_in[19] into u_slice2, whose top net reached the slice's pin with 958 ps
+  of transition, and hold by 3.9 ps; the partitions' timing views take each
+  input pin's check with an ideal transition, so the top's own sign-off passed
+  those paths.
+
+Open:
+
+- `long_lived_receive` (in `signoff/pending`): one long-lived posted receive
+  holds the head of the ring, so new posts stall once the tail reaches it,
+  although other slots are free. The bench's extra run `long_lived` shows it
+  and fails. The specification's design review gives the case.
+- Known weaknesses, none of them judged by a limit: 53 partition input pins on
+  nets that fan out to all four slices, and on test_mode, still read more than
+  320 ps of transition at SS in the flow's extraction, up to 506 ps (run L18),
+  past the kit's limit on the first cell inside; the slice ports they enter
+  keep at least 90 ps of flat setup slack (F5). The top's tree, route and fix
+  stages read the partitions' slow views at the FF corner (the ECO and the flat
+  repair read the fast ones). The top's tree stage repeats the tail of the
+  shared one.
+- `make signoff` from a clean clone in one invocation: run E1, at commit
+  9227116, is recorded in the run record of this round; the layouts of this
+  round were built through `make` stage by stage.
 
 What fails stands in `signoff/pending` with its figure and reason. The
 partitions' layouts come from run L11 and are unchanged since; the top's comes
-from run L17, built through `make` from the committed files at commit 1403fc9.
-Each level's stages run at a fixed thread count, seven for the partitions and
-eight for the top, which the Makefile now sets. After a rebuild, a partition's
-GDS is streamed again with new dates in it, so each partition's sign-off has
-to run again before the top's. `make signoff` has not been run end to end in
-one invocation: the levels, their sign-off runs and the own checks were run one
-by one, as the run table lists. The sign-off figures come from the runs named in
-the table. The runs are listed in [runs/runs.rst](runs/runs.rst), and this
-round is recorded in
-[runs/2026-12-26-top-gates-lanes.rst](runs/2026-12-26-top-gates-lanes.rst).
+from run L18, built through `make` from the committed files (stages up to its
+fix stage as in run L17). Each level's stages run at a fixed thread count,
+seven for the partitions and eight for the top, which the Makefile sets. After
+a rebuild, a partition's GDS is streamed again with new dates in it, so each
+partition's sign-off has to run again before the top's. The sign-off figures
+come from the runs named in the table. The runs are listed in
+[runs/runs.rst](runs/runs.rst), and this round is recorded in
+[runs/2026-12-26-flat-eco.rst](runs/2026-12-26-flat-eco.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,14 +76,14 @@ round is recorded in
 | Hold at FF, slice / entry | no violation | +7.1 ps / +11.6 ps | S22, S20 |
 | Slew, slice / entry | 0.32 ns | no pin over | S22, S20 |
 | Port-register skew, slice / entry | 55.6 ps | 44.4 ps / 26.7 ps | S22, S20 |
-| Top, setup at SS / hold at FF | no violation | +1.7 ps / +3.6 ps | S26 |
-| Top, slew (lanes included) | 0.32 ns | no pin over, worst 0.316 ns (input1370/Y) | S26 |
-| Static IR drop, top, VDD / VSS | 2% | 1.64% / 1.74% | S26 |
-| Routing and LVS, top | no marker, no short | pass / pass | S26 |
-| Port-register skew, top, clk_match / clk_pass | 55.6 ps / 50 ps | 21.9 ps / 17.3 ps | S26 |
-| Clock slew at register pins, top, TT | 60 ps | 52.1 ps, no pin over | S26 |
-| DRC, top | kit's stock classes only | pass | S26 |
-| Flat timing across both levels, func and shift, SS / FF | no violation | setup -86.5 ps (3 endpoints) / hold -3.9 ps | F4 |
+| Top, setup at SS / hold at FF | no violation | +26.7 ps / +11.6 ps | S27 |
+| Top, slew (lanes included) | 0.32 ns | no pin over, worst 0.286 ns (_08545_/Y) | S27 |
+| Static IR drop, top, VDD / VSS | 2% | 1.64% / 1.74% | S27 |
+| Routing and LVS, top | no marker, no short | pass / pass | S27 |
+| Port-register skew, top, clk_match / clk_pass | 55.6 ps / 50 ps | 18.9 ps / 17.3 ps | S27 |
+| Clock slew at register pins, top, TT | 60 ps | 52.1 ps, no pin over | S27 |
+| DRC, top | kit's stock classes only | pass | S27 |
+| Flat timing across both levels, func and shift, SS / FF | no violation | func +25.6 ps / +10.1 ps, shift +604.3 ps / +10.1 ps | F5 |
 | Throughput (`bench_cycles_per_request`) | at most 2.0 | 1.997, with no reissue in the workload | S20, S22 |
 | Latency (`bench_max_latency_cycles`) | at most 17 | 13 | S20, S22 |
 | Latency with one reissue | stated, not bounded | 21 | S20, S22 |
@@ -82,22 +93,20 @@ round is recorded in
 | Die | about 3:2, channels at most 12 um | 401.8 x 265.7 um, channels 11.7 to 12.0 um | L11 |
 | Static IR drop, slice / entry | 1% | 0.65% / 0.47% | S22, S20 |
 | DRC, LVS and routing, slice / entry | kit's stock classes only | pass / pass | S22, S20 |
-| Mutants, general / control | 85% / 70% | top 96.7% / 90%, entry 93.3% / 90%, slice 93.3% / 95% | S26, S20, B8 |
-| Coverage, lines / branches | 90% / 90% | top 99.4% / 98.9% (in CI), partitions 100% / 100% | S26, S20, S22 |
-| Utilization routed, slice / entry | not a limit (own ceiling 70%) | 62.5% / 60.4% | K4 |
-| SLVT share, slice / entry / top | at most 32% | 2.7% / 1.3% / 1.4% | K4 |
-| Scan shift, every chain | every chain passes | slice 8 of 8, entry 8 of 8, top 48 of 48 | K4 |
-| Four-state reset and pass-through stations | own checks pass | pass / pass | K4 |
-| Power, top, workload at TT | stated | 151.2 mW | S26 |
+| Mutants, general / control | 85% / 70% | top 96.7% / 90%, entry 93.3% / 90%, slice 93.3% / 95% | S27, S20, B8 |
+| Coverage, lines / branches | 90% / 90% | top 99.4% / 98.9% (in CI), partitions 100% / 100% | S27, S20, S22 |
+| Utilization routed, slice / entry | not a limit (own ceiling 70%) | 62.5% / 60.4% | K5 |
+| SLVT share, slice / entry / top | at most 32% | 2.7% / 1.3% / 1.6% | K5 |
+| Scan shift, every chain | every chain passes | slice 8 of 8, entry 8 of 8, top 48 of 48 | K5 |
+| Four-state reset and pass-through stations | own checks pass | pass / pass | K5 |
+| Power, top, workload at TT | stated | 151.2 mW | S27 |
 
 The SRAM power of 1.5 mW at full access is added to the SRAM Liberty's own
 power, so power and IR drop are conservative. The SRAM has a typical timing view
 only, so paths through it are estimates.
 
-Known limitation: one long-lived posted receive holds the head of the ring, so
-new posts stall once the tail reaches it, although other slots are free. The
-bench's extra run `long_lived` shows it and fails. The specification's design
-review gives the case.
+The `make signoff` run from a clean clone (run E1) is described in the run
+record of this round.
 
 ## Tools
 
@@ -113,7 +122,7 @@ kit under `$FLOW_HOME/platforms/asap7`. `make model` needs the Debian package
 |---|---|
 | `make ci` | The test command: sources, bench, mutants and coverage through `signoff`, the slice through placement with its checks, early sign-off of every level, the floorplan check |
 | `make place` | Synthesis, floorplan, power grid and placement of every level |
-| `make finish-LEVEL`, `make views` | Scan, clock tree, routing, ECO, the last repair on its own extraction (fix), final database, GDS and timing views of one level or of all |
+| `make finish-LEVEL`, `make views` | Scan, clock tree, routing, ECO, the last repair on its own extraction (fix), at the top the repair on flat timing (`make flat-eco-tme_top`), final database, GDS and timing views of one level or of all |
 | `make bumps` | The top's bump feed points for the `[power]` table of `signoff/tme_top.toml`, from its power grid |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, and the own checks |
 | `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of every level under `build/handoff` |
