@@ -154,6 +154,14 @@ database of L17, in a build folder of its own at eight threads, gave a
 5_4_eco.odb byte for byte as L17's (sha256 c9e77f7d...); its SPEF differed only in
 its date line.
 
+With that commit, make ran the top's fix, flat repair and final stages again
+on the main build (the partitions' final stage ran again too, and their SPEF
+files took new dates, which the flat repair reads). The flat repair gave the
+same rounds and a 5_6_flat.odb byte for byte as the one S27 signed off (sha256
+4bbfe61c...), and so did the final database; the partitions' final databases
+were again those of S20 and S22. The GDS files of all three levels were kept as
+signed off.
+
 Sign-off run S27
 ================
 
