@@ -28,7 +28,10 @@ for level in tme_slice tme_entry tme_top; do
   status=$?
   verdict=$(tail -1 "$log")
   note "$level: $verdict (exit $status)"
-  [[ $verdict == "SIGNOFF PASS" ]] || failed=$((failed + 1))
+  # The command's last line names the level and its counts after the
+  # verdict: "SIGNOFF PASS tme_top: 29 passed; ..." (run E1 counted every
+  # level as failed while this compared the whole line).
+  [[ $status -eq 0 && $verdict == "SIGNOFF PASS "* ]] || failed=$((failed + 1))
 done
 
 # ---------------------------------------------------------------- own checks

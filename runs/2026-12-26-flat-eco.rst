@@ -231,8 +231,45 @@ Build from a clean clone, run E1
 ``make signoff`` was started from a clean clone of commit 9227116 (the state
 signed off in S20, S22 and S26), in a build folder of its own, at the
 Makefile's thread counts and at low priority beside the runs above. The entry
-was built by a second make invocation in the same clone, started while the
-first built the slice, since the Makefile builds one level at a time.
+was built by a second make invocation in the same clone (``make finish-tme_entry
+abstract-tme_entry``), started while the first built the slice, since the
+Makefile builds one level at a time; the first then found the entry built. The
+build took from 04:27 to about 07:25 and the sign-off script ran to 08:55:
+
+::
+
+    tme_slice: SIGNOFF PASS tme_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record (exit 0)
+    tme_entry: SIGNOFF PASS tme_entry: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record (exit 0)
+    tme_top: SIGNOFF PASS tme_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record (exit 0)
+    check-scan-shift: pass
+    flat-timing: FAIL, see build/signoff/flat-timing.log
+    check-levels: pass
+    check-four-state: pass
+    check-passthrough: pass
+    4 of 8 steps failed
+
+Every level was rebuilt and signed off from the clean clone. The top's lock
+check had nothing to compare at the clone's location, so it reads not
+applicable there. Two findings:
+
+* flow/signoff.sh compared the command's whole last line with "SIGNOFF PASS"
+  and so counted each level as failed: three of the four failed steps. It now
+  takes a line that starts with "SIGNOFF PASS " from a run that exited 0, and
+  was tried on the three logs of E1 (pass) and on "SIGNOFF OPEN ..." and
+  "SIGNOFF PASSED" lines (fail).
+* The entry came out byte for byte as in L11 (sha256 ca29b28d...). The slice
+  did not: its clock-tree stage, on inputs whose stamp is identical, printed a
+  mean register arrival of 394.9 ps against 395.0 in L11 and mirrored one
+  instance fewer in legalization, and from there its layout differs. The
+  rebuilt slice passes sign-off with setup +17.6 ps (+28.1 in S22), hold
+  +13.3 ps (+7.1) and port-register skew 51.5 ps (44.4, limit 55.6). The top,
+  built on it, passes with setup +24.5 ps, hold +12.6 ps, worst slew 0.308 ns
+  and IR drop 1.63% / 1.74%.
+
+The flat check fails at this commit, which has no flat repair: setup -57.6 ps
+at SS from scan_in[20] into u_slice2 (TNS -164.4 ps), hold +12.1 ps at FF, the
+same kind of path as in F4 on another layout of the slice. The flat repair of
+this round is not in E1.
 
 Open
 ====
@@ -247,3 +284,7 @@ Open
   (12 min); the other wires are kept as its start.
 * The top's fix stage keeps its database by copying it with its old date, so
   make runs it again on every build (about two minutes).
+* The slice's clock-tree stage does not repeat exactly (E1), so a rebuild from
+  the committed files gives a slice that differs from L11 from that stage on;
+  E1's rebuilt slice and top pass sign-off. ``make signoff`` has not been run
+  end to end at a commit with the flat repair.

@@ -55,9 +55,16 @@ Open:
   stages read the partitions' slow views at the FF corner (the ECO and the flat
   repair read the fast ones). The top's tree stage repeats the tail of the
   shared one.
-- `make signoff` from a clean clone in one invocation: run E1, at commit
-  9227116, is recorded in the run record of this round; the layouts of this
-  round were built through `make` stage by stage.
+- `make signoff` from a clean clone (run E1, at commit 9227116, before the
+  flat repair): every level was rebuilt and says SIGNOFF PASS, and the own
+  checks pass except flat timing (setup -57.6 ps on scan_in[20] into u_slice2,
+  the kind of path that the flat repair now mends). The script counted the
+  three passing levels as failed, since it compared the command's whole last
+  line; that is fixed. The entry came out byte for byte as signed off, the
+  slice did not: its clock-tree stage does not repeat exactly (a mean arrival
+  of 394.9 ps against 395.0), and the rebuilt slice passes with other figures.
+  `make signoff` has not been run end to end at a commit with the flat repair;
+  the layouts of this round were built through `make` stage by stage.
 
 What fails stands in `signoff/pending` with its figure and reason. The
 partitions' layouts come from run L11 and are unchanged since; the top's comes
@@ -105,8 +112,6 @@ The SRAM power of 1.5 mW at full access is added to the SRAM Liberty's own
 power, so power and IR drop are conservative. The SRAM has a typical timing view
 only, so paths through it are estimates.
 
-The `make signoff` run from a clean clone (run E1) is described in the run
-record of this round.
 
 ## Tools
 
