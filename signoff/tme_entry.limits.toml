@@ -28,3 +28,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline fixed at RTL freeze from 54% utilization (54.432 x 231.120 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 12581

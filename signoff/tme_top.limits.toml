@@ -92,3 +92,15 @@ max    = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 17
+
+# Outline fixed at RTL freeze: 54% utilization in each partition, channels of
+# 12 um at most, 3:2 landscape (401.760 x 265.680 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 106740
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.45
+max    = 1.55
