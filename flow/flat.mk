@@ -16,6 +16,11 @@ FLAT_THREADS         := 2
 # in the session's report
 FLAT_UNANNOTATED_MAX := 10
 
+# Loads of one driver, flat across the levels. The kit's Liberty and the
+# constraints set no fanout limit; the largest repair buffer inside a
+# partition drives 71 loads.
+FLAT_MAX_FANOUT      := 100
+
 # Development switch: placed netlists, no parasitics and ideal clocks, with
 # results under $(FLAT_DEV_DIR). flat-timing never uses it.
 FLAT_DEV             ?= 0
@@ -35,7 +40,7 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 # $(1) development switch, $(2) output folder
 define flat_environment
 BUILD=$(BUILD) FLAT_DEV=$(1) FLAT_DEV_DIR=$(FLAT_DEV_DIR) FLAT_OUT=$(2) \
-FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX)
+FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_MAX_FANOUT=$(FLAT_MAX_FANOUT)
 endef
 
 # Placed netlists of every level for a development run

@@ -243,6 +243,33 @@ set hold_wns  [sta::worst_slack -min]
 set setup_tns [sta::total_negative_slack -max]
 set hold_tns  [sta::total_negative_slack -min]
 
+# ---------------------------------------------------------------- slew, capacitance and fanout
+# Limits come from the kit's Liberty and the constraints. Flat, a slow top
+# net into a partition is seen at the first cell inside, which the
+# partition's own view does not show. Neither sets a fanout limit, so every
+# driver is held to FLAT_MAX_FANOUT loads.
+# The violators are counted from the report: sta::max_fanout_violation_count
+# crashes the session.
+set_max_fanout $::env(FLAT_MAX_FANOUT) [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 1000000
+set electrical_report [sta::redirect_string_end]
+set electrical {slew 0 capacitance 0 fanout 0}
+set check ""
+foreach line [split $electrical_report \n] {
+  if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} {
+    continue
+  }
+  if {[regexp {^\s*$|^-+$|^Pin\s+Limit\s} $line]} {
+    continue
+  }
+  if {$check ne "" && [regexp {^\S+\s+\S+\s+\S+\s+\S*\s*\(VIOLATED\)$} $line]} {
+    dict incr electrical $check
+    continue
+  }
+  error "electrical checks: unparsed line: $line"
+}
+
 # ---------------------------------------------------------------- verdict
 # A partition alone is timed only for its port slack, so its own slack does
 # not decide the verdict.
@@ -255,6 +282,11 @@ if {$flat && $hold_wns < 0} {
 }
 if {[llength $unconstrained]} {
   lappend failures "[llength $unconstrained] unconstrained endpoints"
+}
+dict for {check count} $electrical {
+  if {$flat && $count > 0} {
+    lappend failures "$count max $check violations"
+  }
 }
 if {[llength $unannotated] > $unannotated_limit} {
   lappend failures "[llength $unannotated] unannotated drivers, over $unannotated_limit"
@@ -313,6 +345,11 @@ if {$develop} {
   puts $stream [string trim $annotation]
 }
 puts $stream ""
+puts $stream "Max slew, capacitance and fanout violations:\
+  [join [lmap {check count} $electrical {expr {"$check $count"}}] {, }]\
+  (fanout limit $::env(FLAT_MAX_FANOUT))"
+puts $stream [string trim $electrical_report]
+puts $stream ""
 puts $stream "Verdict: $verdict [join $failures {, }]"
 puts $stream ""
 close $stream
@@ -333,7 +370,7 @@ puts $stream [list session $session design $design mode $mode corner $corner fla
   sdc $sdc_file netlists [lmap level $levels {netlist_of $level}] parasitics $parasitics \
   verdict $verdict failures $failures clocks $clock_slack \
   setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns \
-  unconstrained [llength $unconstrained] unannotated [expr {$develop ? "-" : [llength $unannotated]}]]
+  unconstrained [llength $unconstrained] electrical $electrical unannotated [expr {$develop ? "-" : [llength $unannotated]}]]
 close $stream
 
 # ============================================================================
