@@ -260,7 +260,8 @@ module tme_tb;
       "registers", "reset_csr_cycles":               watchdog_ns = 80_000.0;
       "full_ring":                                   watchdog_ns = 120_000.0;
       "reset_together", "order":                     watchdog_ns = 60_000.0;
-      "workload", "long_lived", "alias":             watchdog_ns = 40_000.0;
+      "long_lived", "alias":                         watchdog_ns = 40_000.0;
+      "workload":                                    watchdog_ns = 60_000.0;
       default:                                       watchdog_ns = 30_000.0;
     endcase
     fork

@@ -21,11 +21,105 @@ module tme_tb_flow_tests;
   // Workload
   // ==========================================================================
 
-  // The default pools fall in distinct buckets, so this mix resolves every
-  // header in one pass and measures the rate without reissues.
-  task automatic workload();
-    real cycles_per_request;
+  // Cycles per accepted request
+  function automatic real request_rate();
+    return real'(tme_tb.u_traffic.last_accept - tme_tb.u_traffic.first_accept)
+         / real'(tme_tb.u_traffic.accepted - 1);
+  endfunction
 
+  // Job mix: source ranks of a job of 384 processes, tags 0 to 127 and four
+  // communicators (contexts 1 to 4), each drawn uniformly. A receive is any_src
+  // with 10% and any_tag with 10%, independently. 85% of headers take the keys
+  // of one of the 16 oldest receives. Ranks from 256 up share buckets with
+  // lower ones under the reset keys, so aliases arise without being placed.
+  function automatic void job_pools();
+    tme_tb.u_stimulus.default_pools();
+    tme_tb.u_stimulus.src_pool.delete();
+    for (int i = 0; i < 384; i++)
+      tme_tb.u_stimulus.src_pool.push_back(32'(i));
+    tme_tb.u_stimulus.gen_match_percent    = 85;
+    tme_tb.u_stimulus.gen_wildcard_percent = 10;
+    tme_tb.u_stimulus.gen_window           = 16;
+  endfunction
+
+  // The rate counts every cycle from the first accepted request to the last,
+  // so issue slots taken by reissues and by replayed headers are included.
+  task automatic job_mix(input string keys, output real cycles_per_request,
+                         output int reissues);
+    logic [31:0] reissues_before;
+    logic [31:0] reissues_after;
+    string       where;
+    string       suffix;
+    int          aliased;
+    longint      extra_cycles;
+    real         alias_percent;
+    real         wildcard_percent;
+
+    where  = {"workload, ", keys, " keys"};
+    suffix = {"_", keys, "_keys"};
+    job_pools();
+    tme_tb.u_register.read(REG_REISSUES, reissues_before);
+    tme_tb.u_traffic.ready_high();
+    tme_tb.u_traffic.clear_statistics();
+    tme_tb.u_stimulus.start_generator(1600, 1600);
+    tme_tb.u_stimulus.drain(where, 40000);
+
+    cycles_per_request = request_rate();
+    extra_cycles       = tme_tb.u_traffic.last_accept - tme_tb.u_traffic.first_accept
+                       - 2 * (tme_tb.u_traffic.accepted - 1);
+    aliased = 0;
+    foreach (tme_tb.u_traffic.alias_log[i])
+      if (tme_tb.u_traffic.alias_log[i] > 0)
+        aliased++;
+    alias_percent    = 100.0 * real'(aliased) / real'(tme_tb.u_traffic.results_taken);
+    wildcard_percent = 100.0 * real'(tme_tb.u_traffic.posts_wildcard)
+                     / real'(tme_tb.u_traffic.posts_accepted);
+
+    // REISSUES against the model and the results
+    tme_tb.u_checks.compare_registers(where);
+    tme_tb.u_register.read(REG_REISSUES, reissues_after);
+    reissues = int'(reissues_after - reissues_before);
+    if (reissues_after != tme_tb.u_traffic.model.reissue_count
+        || reissues != tme_tb.u_traffic.reissues_seen)
+      tme_tb.fail($sformatf("%s: REISSUES went from %0d to %0d, expected %0d with %0d in the results",
+                            where, reissues_before, reissues_after,
+                            tme_tb.u_traffic.model.reissue_count, tme_tb.u_traffic.reissues_seen));
+
+    tme_tb.note($sformatf("%s: %0d headers, %0d posts, %0d results, %0d cycles over two per request",
+                          where, tme_tb.u_traffic.headers_accepted,
+                          tme_tb.u_traffic.posts_accepted, tme_tb.u_traffic.results_taken,
+                          extra_cycles));
+    tme_tb.figure({"cycles_per_request", suffix}, $sformatf("%0.3f", cycles_per_request));
+    tme_tb.figure({"reissues", suffix}, $sformatf("%0d", reissues));
+    tme_tb.figure({"aliased_headers", suffix}, $sformatf("%0d", aliased));
+    tme_tb.figure({"alias_percent", suffix}, $sformatf("%0.2f", alias_percent));
+    tme_tb.figure({"wildcard_percent", suffix}, $sformatf("%0.1f", wildcard_percent));
+
+    // An alias costs at most four issue slots, so each reissue may add up to
+    // 8 cycles and nothing else may add any.
+    if (reissues == 0 && extra_cycles > 0)
+      tme_tb.fail($sformatf("%s: %0.3f cycles per request without reissues", where,
+                            cycles_per_request));
+    else if (extra_cycles > 8 * reissues)
+      tme_tb.fail($sformatf("%s: %0.3f cycles per request, %0d cycles over two per request for %0d reissues",
+                            where, cycles_per_request, extra_cycles, reissues));
+  endtask
+
+  task automatic workload();
+    real         one_pass_rate;
+    real         reset_keys_rate;
+    real         random_keys_rate;
+    real         cycles_per_request;
+    int          reset_keys_reissues;
+    int          random_keys_reissues;
+    int          reissues;
+    logic [31:0] src_keys[8];
+    logic [31:0] tag_keys[8];
+    logic [31:0] ctx_keys[8];
+
+    // One-pass mix. The default pools fall in distinct buckets, so every
+    // header resolves in one pass. Power takes its activity up to the end of
+    // this mix (one_pass_end_ns).
     tme_tb.u_stimulus.default_pools();
     tme_tb.u_stimulus.gen_match_percent    = 85;
     tme_tb.u_stimulus.gen_wildcard_percent = 10;
@@ -35,19 +129,43 @@ module tme_tb_flow_tests;
     tme_tb.u_stimulus.start_generator(2200, 2200);
     tme_tb.u_stimulus.drain("workload", 40000);
 
-    cycles_per_request = real'(tme_tb.u_traffic.last_accept - tme_tb.u_traffic.first_accept)
-                       / real'(tme_tb.u_traffic.accepted - 1);
+    one_pass_rate = request_rate();
     tme_tb.note($sformatf("workload: %0d headers, %0d posts, %0d results, cycles %0d to %0d",
                           tme_tb.u_traffic.headers_accepted, tme_tb.u_traffic.posts_accepted,
                           tme_tb.u_traffic.results_taken, tme_tb.u_traffic.first_accept,
                           tme_tb.u_traffic.last_accept));
-    tme_tb.figure("cycles_per_request", $sformatf("%0.3f", cycles_per_request));
-    tme_tb.figure("reissues", $sformatf("%0d", tme_tb.u_traffic.reissues_seen));
-    if (tme_tb.u_traffic.reissues_seen == 0 && cycles_per_request > 2.0)
+    tme_tb.figure("cycles_per_request_one_pass", $sformatf("%0.3f", one_pass_rate));
+    if (tme_tb.u_traffic.reissues_seen != 0)
+      tme_tb.fail($sformatf("workload: %0d reissues in the one-pass mix",
+                            tme_tb.u_traffic.reissues_seen));
+    if (one_pass_rate > 2.0)
       tme_tb.fail($sformatf("workload: %0.3f cycles per request without reissues",
-                            cycles_per_request));
-
+                            one_pass_rate));
     tme_tb.u_checks.compare_registers("workload");
+    tme_tb.figure("one_pass_end_ns", $sformatf("%0.1f", $realtime));
+
+    // job mix under the reset keys
+    tme_tb.u_checks.clear_ring("workload, one pass");
+    job_mix("reset", reset_keys_rate, reset_keys_reissues);
+
+    // job mix under random keys
+    for (int b = 0; b < 8; b++) begin
+      src_keys[b] = random.word();
+      tag_keys[b] = random.word();
+      ctx_keys[b] = random.word();
+    end
+    tme_tb.u_checks.load_keys(src_keys, tag_keys, ctx_keys, "workload, key load");
+    job_mix("random", random_keys_rate, random_keys_reissues);
+
+    // slower key set, and reissues of both
+    cycles_per_request = (reset_keys_rate > random_keys_rate) ? reset_keys_rate
+                                                              : random_keys_rate;
+    reissues = reset_keys_reissues + random_keys_reissues;
+    tme_tb.figure("cycles_per_request", $sformatf("%0.3f", cycles_per_request));
+    tme_tb.figure("reissues", $sformatf("%0d", reissues));
+    if (cycles_per_request > 2.0)
+      tme_tb.note($sformatf("workload: %0.3f cycles per request is over 2.0, with %0d and %0d reissues under the reset and random keys",
+                            cycles_per_request, reset_keys_reissues, random_keys_reissues));
   endtask
 
   // ==========================================================================

@@ -77,6 +77,7 @@ module tme_tb_traffic
   longint              accepted;
   int                  headers_accepted;
   int                  posts_accepted;
+  int                  posts_wildcard;
   int                  results_taken;
   int                  reissues_seen;
   int                  max_latency;
@@ -96,6 +97,7 @@ module tme_tb_traffic
     accepted         = 0;
     headers_accepted = 0;
     posts_accepted   = 0;
+    posts_wildcard   = 0;
     results_taken    = 0;
     reissues_seen    = 0;
     max_latency      = 0;
@@ -172,6 +174,8 @@ module tme_tb_traffic
                             model.occupancy(), model.live()));
     entry = model.post(post_data);
     posts_accepted++;
+    if (entry.any_src || entry.any_tag)
+      posts_wildcard++;
     last_post_cycle = cycle;
     post_taken      = 1'b1;
     if (log_accepts)
