@@ -123,3 +123,9 @@ names  = [
   "post_data[12]", "post_data[13]", "reg_addr[0]", "reg_addr[1]",
 ]
 reason = "reserved post bits, and the byte offset within a 32-bit register (interface, post format and register port)"
+
+# ---------------------------------------------------------------- power
+# Activity of the workload run up to the end of its one-pass mix, ahead of
+# the key loads
+[power]
+to_ns = "one_pass_end_ns"

@@ -83,3 +83,9 @@ reason = "chains are stitched and flops swapped for scan flops after synthesis"
 # ---------------------------------------------------------------- memories
 [[macro]]
 name = "fakeram_256x128"
+
+# ---------------------------------------------------------------- power
+# Activity of the workload run up to the end of its one-pass mix, ahead of
+# the key loads
+[power]
+to_ns = "one_pass_end_ns"
