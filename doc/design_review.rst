@@ -25,8 +25,8 @@ document. Every bench run named here passes on the current RTL (run B2 of the
 run table), and the four-state simulation passes. The placed timing of case 7 is
 setup at SS with ideal clocks (run P1). The crossings check needs the routed
 netlist and has not run. Case 10 is open, and its run fails as expected. The
-workload run of case 9 has no alias in its traffic, so its rate leaves out the
-cost of reissues, which the alias run measures instead.
+workload run of case 9 carries aliases that arise from its job mix under the
+reset and random keys, and its rate with them misses 2.0 (run B9).
 
 
 2 Findings

@@ -109,7 +109,8 @@ chip's grid must join the block's M9 straps at least as densely.
 The static IR-drop limit of 3% per rail is used up inside the block (1% in the
 partitions, 2% at the top level), measured from the bump sites. Any drop in the chip's
 own grid ahead of the bumps is outside this budget. The block's power is measured from
-the workload's activity, with each SRAM taken as 1.5 mW at full access on top of its
+the activity of the workload's one-pass mix (Specification, section 11.2), with each
+SRAM taken as 1.5 mW at full access on top of its
 Liberty power: 28.2 mW for each slice (run S22) and 19.5 mW for the entry (run S20).
 The whole block takes 151.2 mW in the workload (run S27).
 
@@ -160,7 +161,8 @@ The block has the following known limits:
 * A header that meets a hash alias is reissued, which adds latency for each reissue
   and takes issue slots from new requests. The latency bound of 17
   cycles and the rate of one request every two cycles hold for requests resolved in one
-  pass (Specification, section 10).
+  pass (Specification, section 10). A mix of MPI keys under random hash keys, with
+  0.75% of its headers reissued, ran at 2.010 cycles per request (run B9).
 * The SRAM Liberty is typical only, so SRAM timing figures are estimates.
 * Every level is signed off (runs S20, S22 and S27), and the flat timing across both
   levels passes in both modes at SS and FF (run F5: setup +25.6 ps, hold +10.1 ps).

@@ -995,6 +995,22 @@ and latency figures of this section hold for requests resolved in one pass. A wo
 whose rate misses 2.0 cycles per request only because of reissues is a listed miss,
 and a design change is then sought.
 
+The workload run (section 11.2) measures both cases. Its figures from run B9 are
+listed below.
+
+===========  ==================  ========  ===============  ========================
+Mix          Cycles per request  Reissues  Aliased headers  Posts with a wildcard
+===========  ==================  ========  ===============  ========================
+one pass     1.997               0         0                not measured
+job, reset   1.999               2         2 (0.12%)        17.8%
+job, random  2.010               12        12 (0.75%)       19.5%
+===========  ==================  ========  ===============  ========================
+
+The job mix under random keys takes 33 cycles more than two per request over its
+3,200 requests, about three for each of its 12 reissues, and the miss is listed. The
+same run with seeds 2 to 9, on a local build outside sign-off, gave 1.997 to 2.014
+cycles per request, with 0 to 15 reissues under random keys (record of run B9).
+
 
 11 Verification Plan
 ====================
@@ -1017,9 +1033,10 @@ when every check holds. The runs are listed below by name (the plusarg +test=NAM
 ================  ==================================================================
 Run               Checks
 ================  ==================================================================
-workload          sustained mixed traffic offered back to back, prints FIGURE
-                  cycles_per_request (at most 2.0) and FIGURE reissues, and gives the
-                  activity for power
+workload          sustained traffic offered back to back in three mixes, one of them
+                  resolved in one pass and two with the aliases of an MPI job's keys,
+                  prints FIGURE cycles_per_request (at most 2.0) and FIGURE reissues,
+                  and gives the activity for power
 latency           single headers without contention, prints FIGURE latency_cycles,
                   the largest latency seen (at most 17)
 alias             forced aliases with one and two reissues, prints FIGURE
@@ -1054,9 +1071,59 @@ order             post then header on an empty ring and after a drain, a forced 
                   spread irregularly over the ring
 ================  ==================================================================
 
-The figure cycles_per_request is the number of cycles from the first accepted request
-to the last, divided by the number of accepted requests less one. The figure reissues
-is the REISSUES count over the run.
+The workload run offers headers and posts back to back in the three mixes listed
+below, in this order. Every post draws its keys uniformly from the ranges of its mix
+and is any_src with 10% and any_tag with 10%, independently. 85% of headers take the
+keys of one of the 16 oldest posted receives, and the others draw from the same
+ranges. The job mixes start from an empty ring, and the random keys are written
+through the register port while the engine is disabled and empty.
+
+==============  ===============  ==========  ========  ========  ==========
+Mix             Headers + posts  Ranks       Tags      Contexts  Hash keys
+==============  ===============  ==========  ========  ========  ==========
+one pass        2,200 + 2,200    0 to 63     0 to 127  1 to 4    reset
+job, reset      1,600 + 1,600    0 to 383    0 to 127  1 to 4    reset
+job, random     1,600 + 1,600    0 to 383    0 to 127  1 to 4    random
+==============  ===============  ==========  ========  ========  ==========
+
+Every value of the one-pass mix has its own bucket under the reset keys, so every
+header resolves in one pass. The job mixes stand for a job of 384 processes with small
+tags and four communicators. Their aliases come from the draw alone: under the reset
+keys a rank from 256 up shares its bucket with a lower rank, and random keys can
+also put two tags or two contexts in one bucket.
+
+The rate of a mix is the number of cycles from its first accepted request to its
+last, divided by the number of accepted requests less one. Issue slots taken by
+reissues and by replayed headers are therefore counted. The run's figures and the
+checks made on them are listed below (KEYS is reset_keys or random_keys).
+
+============================  =========================================  ===========================
+Figure                        Measures                                   Check in the run
+============================  =========================================  ===========================
+cycles_per_request_one_pass   rate of the one-pass mix                   no reissue, at most 2.0
+cycles_per_request_KEYS       rate of a job mix                          at most 8 cycles over two
+                                                                         per request for each
+                                                                         reissue, none without one
+reissues_KEYS                 increase of REISSUES over a job mix, read  equals the model's count
+                              through the register port                  and the sum over the
+                                                                         results
+aliased_headers_KEYS,         headers of a job mix with at least one     none
+alias_percent_KEYS            reissue, as a count and as a share of its
+                              results
+wildcard_percent_KEYS         share of a job mix's posts with any_src    none
+                              or any_tag
+cycles_per_request            the larger of the two job mixes' rates     none, sign-off holds it to
+                                                                         2.0
+reissues                      sum of reissues_reset_keys and             none
+                              reissues_random_keys
+one_pass_end_ns               end of the one-pass mix                    none
+============================  =========================================  ===========================
+
+Every result is compared with the reference model, and every register after each mix.
+A job mix whose rate is over 2.0 by no more than its reissues' cost passes the run,
+and sign-off reports the miss of section 10.3 through cycles_per_request. Power takes
+the run's activity up to one_pass_end_ns, that is over the one-pass mix alone, so the
+idle time of the key load is left out.
 
 One more run, long_lived, keeps one receive posted while the others are matched and
 reposted, and checks that posts are held once the tail returns to its slot. It shows

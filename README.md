@@ -47,6 +47,13 @@ Open:
   holds the head of the ring, so new posts stall once the tail reaches it,
   although other slots are free. The bench's extra run `long_lived` shows it
   and fails. The specification's design review gives the case.
+- `tme_top:goals:bench_cycles_per_request` (in `signoff/pending`): the
+  workload run now carries a job mix of MPI keys whose hash aliases arise from
+  the draw. Under random hash keys 12 of its 1,600 headers are reissued and it
+  runs at 2.010 cycles per request; the mix resolved in one pass stays at 1.997
+  (run B9, bench check only). The sign-offs above predate this run, and
+  `runs/signoff.csv` still holds their bench figures, so each level's record
+  check fails until a run with `--record` renews them.
 - Known weaknesses, none of them judged by a limit: 53 partition input pins on
   nets that fan out to all four slices, and on test_mode, still read more than
   320 ps of transition at SS in the flow's extraction, up to 506 ps (run L18),
@@ -91,7 +98,7 @@ come from the runs named in the table. The runs are listed in
 | Clock slew at register pins, top, TT | 60 ps | 52.1 ps, no pin over | S27 |
 | DRC, top | kit's stock classes only | pass | S27 |
 | Flat timing across both levels, func and shift, SS / FF | no violation | func +25.6 ps / +10.1 ps, shift +604.3 ps / +10.1 ps | F5 |
-| Throughput (`bench_cycles_per_request`) | at most 2.0 | 1.997, with no reissue in the workload | S20, S22 |
+| Throughput (`bench_cycles_per_request`) | at most 2.0 | 2.010 with 12 reissues (job mix, random keys); 1.997 with none (one-pass mix) | B9 |
 | Latency (`bench_max_latency_cycles`) | at most 17 | 13 | S20, S22 |
 | Latency with one reissue | stated, not bounded | 21 | S20, S22 |
 | Cells, slice / entry / top logic (synthesized) | 38,000 / 36,000 / 18,000 | 22,067 / 16,214 / 8,739 | S22, S20, L11 |
