@@ -13,18 +13,6 @@ source flow/corners.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
 
-# The shared corner setup takes each file's fast twin by the kit's "_SS_"
-# in its name, and so read the partitions' views, which end in "_SS.lib",
-# at the fast corner too: the top's hold repair then saw the entry's slow
-# clock-to-output at FF, 367.9 ps in place of 212.6 at u_entry/cmd_any_tag,
-# and sign-off found hold 5.9 ps short on 8 endpoints behind the entry (run
-# S25). Each partition's fast view is read for the fast corner here, before
-# the design is linked, which binds it there (checked on the layout of run
-# L13: hold at FF read -5.9 ps on that path, as at sign-off).
-foreach partition $black_boxes {
-  sta::read_liberty -corner FF [file dirname $build_dir]/$partition/abstract/${partition}_FF.lib
-}
-
 load_checkpoint 5_3_route
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells

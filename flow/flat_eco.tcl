@@ -57,12 +57,6 @@ source flow/lanes.tcl
 source flow/routed_paths.tcl
 set ::clock_tree_built 1
 
-# Each partition's fast view bound at the fast corner, as in the ECO stage
-# (the shared corner setup would read the slow view there).
-foreach partition $black_boxes {
-  sta::read_liberty -corner FF [file dirname $build_dir]/$partition/abstract/${partition}_FF.lib
-}
-
 load_checkpoint 5_5_fix
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells

@@ -372,3 +372,104 @@ foreach port {clk_match clk_pass clk_csr} {
     $iterm connect $feed
   }
 }
+
+# ============================================================================
+# Partition input drivers
+# ============================================================================
+# A net that the top sends to several partitions (commands, commit index,
+# epoch, test mode, resets) ran round the crossing to every copy's pin with
+# one driver, and reached the slices' first cells at up to 526 ps, past
+# the kit's 320 ps (flat timing on the layout of run L18). Each partition
+# input on such a net gets a buffer of its own outside the partition's halo
+# beside its pin, so that only the short stub is left to the pin and
+# repair buffers the trunk from the source to the drivers. They are
+# dont_touch, so that buffer removal and repair keep them where they stand.
+
+set input_driver_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set input_driver_width  [expr {[$input_driver_master getWidth] / double($dbu)}]
+set row_count           [expr {int(round(($core_y2 - $core_y1) / $row_height))}]
+set driver_rows         {}
+
+# Free x for a driver in a row, moving away from the partition
+proc driver_site {row x step} {
+  global driver_rows input_driver_width site_width core_x1 core_x2
+  set x [expr {$core_x1 + [snap_down [expr {$x - $core_x1}] $site_width]}]
+  set taken [expr {[dict exists $driver_rows $row] ? [dict get $driver_rows $row] : {}}]
+  for {set try 0} {$try < 40} {incr try} {
+    set clear 1
+    foreach other $taken {
+      if {$x < $other + $input_driver_width && $other < $x + $input_driver_width} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && $x >= $core_x1 && $x + $input_driver_width <= $core_x2} {
+      dict lappend driver_rows $row $x
+      return $x
+    }
+    set x [expr {$x + $step}]
+  }
+  error "floorplan: no site for a partition input driver in row $row near x $x"
+}
+
+set input_drivers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net isSpecial]} {
+    continue
+  }
+  set partition_inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend partition_inputs $iterm
+    }
+  }
+  if {[llength $partition_inputs] < 2} {
+    continue
+  }
+  foreach iterm $partition_inputs {
+    set inst [$iterm getInst]
+    set box  [$inst getBBox]
+    lassign [pin_center [$iterm getBBox]] pin_x pin_y
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    set edge [lindex [lsort -real -index 1 [list \
+      [list north [expr {$y2 - $pin_y}]] [list south [expr {$pin_y - $y1}]] \
+      [list east  [expr {$x2 - $pin_x}]] [list west  [expr {$pin_x - $x1}]]]] 0 0]
+    switch $edge {
+      north {
+        set row  [expr {int(ceil(($y2 + $macro_halo - $core_y1) / $row_height))}]
+        set x    [driver_site $row [expr {$pin_x - $input_driver_width / 2}] $site_width]
+      }
+      south {
+        set row  [expr {int(floor(($y1 - $macro_halo - $core_y1) / $row_height)) - 1}]
+        set x    [driver_site $row [expr {$pin_x - $input_driver_width / 2}] $site_width]
+      }
+      east {
+        set row  [expr {int(($pin_y - $core_y1) / $row_height)}]
+        set x    [driver_site $row [expr {$x2 + $macro_halo + 0.2}] $site_width]
+      }
+      west {
+        set row  [expr {int(($pin_y - $core_y1) / $row_height)}]
+        set x    [driver_site $row [expr {$x1 - $macro_halo - 0.2 - $input_driver_width}] [expr {-$site_width}]]
+      }
+    }
+    if {$row < 0 || $row >= $row_count} {
+      error "floorplan: partition input driver of [$inst getName]/[[$iterm getMTerm] getName] falls outside the rows"
+    }
+    set name [string map {[ _ ] _ / _ . _} "[$inst getName]_[[$iterm getMTerm] getName]"]
+    set driver [odb::dbInst_create $block $input_driver_master ${name}_driver]
+    $driver setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $driver setLocation [dbu $x] [dbu [expr {$core_y1 + $row * $row_height}]]
+    $driver setPlacementStatus PLACED
+    set stub [odb::dbNet_create $block ${name}_stub]
+    $iterm disconnect
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $stub
+    $iterm connect $stub
+    $driver setDoNotTouch 1
+    incr input_drivers
+  }
+}
+puts "floorplan: $input_drivers partition input drivers placed beside their pins"

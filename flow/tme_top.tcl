@@ -10,6 +10,23 @@ set level_kind           top
 # Partitions are black boxes here and come back as their placed abstracts.
 set synth_vts            {LVT RVT}
 set black_boxes          {tme_slice tme_entry}
+
+# The shared corner setup finds each file's fast twin by the kit's "_SS_"
+# in its name, and so read the partitions' views, which end in "_SS.lib",
+# at the fast corner too: hold repair then saw the entry's slow
+# clock-to-output at FF, 367.9 ps in place of 212.6 (run S25). While that
+# setup reads the libraries, a partition's view is bound to its own corner.
+if {[llength [info procs ::read_liberty]]} {
+  rename ::read_liberty ::read_liberty_both_corners
+  proc ::read_liberty {file} {
+    if {[regexp {^(.*)_SS\.lib$} $file -> stem] && [file exists ${stem}_FF.lib]} {
+      sta::read_liberty -corner SS $file
+      sta::read_liberty -corner FF ${stem}_FF.lib
+    } else {
+      read_liberty_both_corners $file
+    }
+  }
+}
 set clock_period_ns      1.111
 
 # ---------------------------------------------------------------- scan
