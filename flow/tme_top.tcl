@@ -16,7 +16,7 @@ set black_boxes          {tme_slice tme_entry}
 # at the fast corner too: hold repair then saw the entry's slow
 # clock-to-output at FF, 367.9 ps in place of 212.6 (run S25). While that
 # setup reads the libraries, a partition's view is bound to its own corner.
-if {[llength [info procs ::read_liberty]]} {
+if {[llength [info procs ::read_liberty]] && [string match {*-corner FF*} [info body ::read_liberty]]} {
   rename ::read_liberty ::read_liberty_both_corners
   proc ::read_liberty {file} {
     if {[regexp {^(.*)_SS\.lib$} $file -> stem] && [file exists ${stem}_FF.lib]} {
