@@ -390,26 +390,36 @@ set input_driver_width  [expr {[$input_driver_master getWidth] / double($dbu)}]
 set row_count           [expr {int(round(($core_y2 - $core_y1) / $row_height))}]
 set driver_rows         {}
 
-# Free x for a driver in a row, moving away from the partition
-proc driver_site {row x step} {
+# First free site near (row, x): rows step away from the partition by
+# row_step, and x moves by x_step, alternately to either side when x_step
+# is zero
+proc driver_site {row x row_step x_step} {
   global driver_rows input_driver_width site_width core_x1 core_x2
   set x [expr {$core_x1 + [snap_down [expr {$x - $core_x1}] $site_width]}]
-  set taken [expr {[dict exists $driver_rows $row] ? [dict get $driver_rows $row] : {}}]
-  for {set try 0} {$try < 40} {incr try} {
-    set clear 1
-    foreach other $taken {
-      if {$x < $other + $input_driver_width && $other < $x + $input_driver_width} {
-        set clear 0
-        break
+  for {set shift 0} {$shift < 24} {incr shift} {
+    if {$x_step == 0} {
+      set offset [expr {($shift + 1) / 2 * ($shift % 2 ? 1 : -1) * $input_driver_width}]
+    } else {
+      set offset [expr {$shift * $x_step}]
+    }
+    for {set away 0} {$away < 8} {incr away} {
+      set site_row [expr {$row + $away * $row_step}]
+      set site_x [expr {$x + $offset}]
+      set taken [expr {[dict exists $driver_rows $site_row] ? [dict get $driver_rows $site_row] : {}}]
+      set clear [expr {$site_x >= $core_x1 && $site_x + $input_driver_width <= $core_x2}]
+      foreach other $taken {
+        if {$site_x < $other + $input_driver_width && $other < $site_x + $input_driver_width} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        dict lappend driver_rows $site_row $site_x
+        return [list $site_row $site_x]
       }
     }
-    if {$clear && $x >= $core_x1 && $x + $input_driver_width <= $core_x2} {
-      dict lappend driver_rows $row $x
-      return $x
-    }
-    set x [expr {$x + $step}]
   }
-  error "floorplan: no site for a partition input driver in row $row near x $x"
+  error "floorplan: no site for a partition input driver near row $row, x $x"
 }
 
 set input_drivers 0
@@ -439,20 +449,20 @@ foreach net [$block getNets] {
       [list east  [expr {$x2 - $pin_x}]] [list west  [expr {$pin_x - $x1}]]]] 0 0]
     switch $edge {
       north {
-        set row  [expr {int(ceil(($y2 + $macro_halo - $core_y1) / $row_height))}]
-        set x    [driver_site $row [expr {$pin_x - $input_driver_width / 2}] $site_width]
+        set row [expr {int(ceil(($y2 + $macro_halo - $core_y1) / $row_height))}]
+        lassign [driver_site $row [expr {$pin_x - $input_driver_width / 2}] 1 0] row x
       }
       south {
-        set row  [expr {int(floor(($y1 - $macro_halo - $core_y1) / $row_height)) - 1}]
-        set x    [driver_site $row [expr {$pin_x - $input_driver_width / 2}] $site_width]
+        set row [expr {int(floor(($y1 - $macro_halo - $core_y1) / $row_height)) - 1}]
+        lassign [driver_site $row [expr {$pin_x - $input_driver_width / 2}] -1 0] row x
       }
       east {
-        set row  [expr {int(($pin_y - $core_y1) / $row_height)}]
-        set x    [driver_site $row [expr {$x2 + $macro_halo + 0.2}] $site_width]
+        set row [expr {int(($pin_y - $core_y1) / $row_height)}]
+        lassign [driver_site $row [expr {$x2 + $macro_halo + 0.2}] 1 $input_driver_width] row x
       }
       west {
-        set row  [expr {int(($pin_y - $core_y1) / $row_height)}]
-        set x    [driver_site $row [expr {$x1 - $macro_halo - 0.2 - $input_driver_width}] [expr {-$site_width}]]
+        set row [expr {int(($pin_y - $core_y1) / $row_height)}]
+        lassign [driver_site $row [expr {$x1 - $macro_halo - 0.2 - $input_driver_width}] 1 [expr {-$input_driver_width}]] row x
       }
     }
     if {$row < 0 || $row >= $row_count} {
