@@ -59,7 +59,9 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "[stamp] $(@F) of $(word 2,$(subst /, ,$@)) changed"; fi
 endef
 
-# Run one stage with its log, and keep its wall time.
+# Run one stage with its log, and keep its wall time. The target is dated
+# after the stage, since a stage may copy its input's file (the fix stage
+# with nothing to repair), which would leave it older than its stamp.
 # $(1) level, $(2) stage, $(3) command
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -69,6 +71,7 @@ define run_stage
 	  tail -30 $(BUILD)/$(1)/logs/$(2).log; echo "[$(1)] $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; \
 	fi; \
 	elapsed=$$(( $$(date +%s) - start )); \
+	if [ -e "$@" ]; then touch "$@"; fi; \
 	sed -i "/^$(2) /d" $(BUILD)/$(1)/reports/run_times.txt 2>/dev/null || true; \
 	echo "$(2) $$elapsed s" >> $(BUILD)/$(1)/reports/run_times.txt; \
 	echo "[$(1)] $(2) done in $$elapsed s"

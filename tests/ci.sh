@@ -11,7 +11,7 @@ cd "${BASH_SOURCE[0]%/*}/.."
 
 log_dir=build/ci
 mkdir -p "$log_dir"
-rm -f "$log_dir"/*.log "$log_dir"/summary
+rm -f "$log_dir"/*.log "$log_dir"/*.out "$log_dir"/*.status "$log_dir"/summary
 
 passed=0
 failed=0
@@ -34,6 +34,29 @@ step() {
   fi
 }
 
+# A step in the background writes its verdict to NAME.status, which
+# join_step reads once it ends.
+background_step() {
+  local name=$1
+  ( passed=0; failed=0; step "$@" > "$log_dir/$name.out"; echo "$passed $failed" > "$log_dir/$name.status" ) &
+  background_pids[$name]=$!
+}
+
+join_step() {
+  local name=$1 step_passed step_failed
+  wait "${background_pids[$name]}"
+  cat "$log_dir/$name.out"
+  if [[ ! -s $log_dir/$name.status ]]; then
+    echo "FAIL $name: no verdict"
+    failed=$((failed + 1))
+    return
+  fi
+  read -r step_passed step_failed < "$log_dir/$name.status"
+  passed=$((passed + step_passed))
+  failed=$((failed + step_failed))
+}
+declare -A background_pids
+
 # A file that a step needs must exist; a missing one fails that step.
 needs() {
   local file
@@ -47,7 +70,8 @@ needs() {
 
 # ---------------------------------------------------------------- sign-off of the sources
 # Coverage is judged from RTL freeze on.
-step signoff-sources 40 signoff run signoff/tme_top.toml --only lock,design,bench,mutants,coverage -j 6
+# It runs beside the flow, each on about half of the machine.
+background_step signoff-sources 40 signoff run signoff/tme_top.toml --only lock,design,bench,mutants,coverage -j 6
 
 # ---------------------------------------------------------------- flow
 step flow-tme_slice 90 make ci-flow
@@ -61,6 +85,8 @@ step early-tme_top 20 bash -c "$(declare -f needs); needs build/tme_top/1_synth.
 
 # ---------------------------------------------------------------- floorplan and scan targets
 step floorplan-tme_slice 20 bash -c "$(declare -f needs); needs tests/check_floorplan.tcl $slice_placed && make check-floorplan-tme_slice"
+
+join_step signoff-sources
 
 # ---------------------------------------------------------------- summary
 echo "$passed $failed" > "$log_dir/summary"
