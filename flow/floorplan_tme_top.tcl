@@ -382,8 +382,10 @@ foreach port {clk_match clk_pass clk_csr} {
 # the kit's 320 ps (flat timing on the layout of run L18). Each partition
 # input on such a net gets a buffer of its own outside the partition's halo
 # beside its pin, so that only the short stub is left to the pin and
-# repair buffers the trunk from the source to the drivers. They are
-# dont_touch, so that buffer removal and repair keep them where they stand.
+# repair buffers the trunk from the source to the drivers. Each stub net
+# is dont_touch, so that buffer removal and repair keep its driver, and
+# the drivers themselves are left free: timing-driven placement stops on a
+# dont_touch load when it buffers the trunk (RSZ-3006).
 
 set input_driver_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set input_driver_width  [expr {[$input_driver_master getWidth] / double($dbu)}]
@@ -478,7 +480,7 @@ foreach net [$block getNets] {
     [$driver findITerm A] connect $net
     [$driver findITerm Y] connect $stub
     $iterm connect $stub
-    $driver setDoNotTouch 1
+    $stub setDoNotTouch 1
     incr input_drivers
   }
 }
