@@ -50,7 +50,7 @@ $(BUILD)/$(1)/5_1_scan.odb: $(BUILD)/$(1)/stamps/scan
 	$$(call run_stage,$(1),5_1_scan,$(call stage_env,$(1)) $(call level_openroad,$(1)) flow/scan.tcl)
 
 # ---------------------------------------------------------------- clock tree
-$(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/5_1_scan.odb $(call sdc_inputs,$(1)) $(wildcard flow/cts_$(1).tcl) flow/cts.tcl flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
+$(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/5_1_scan.odb $(call sdc_inputs,$(1)) $(wildcard flow/cts_$(1).tcl) flow/cts.tcl flow/mirror.tcl flow/corners.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
 	$$(update_stamp)
 
 # The tree and its repairs are run on four threads, at which they repeat

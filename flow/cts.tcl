@@ -5,6 +5,7 @@
 
 source flow/corners.tcl
 source flow/report.tcl
+source flow/mirror.tcl
 load_checkpoint 5_1_scan
 set_dont_use $dont_use_cells
 
@@ -189,7 +190,11 @@ proc branch_nets {root} {
     }
     set front $next
   }
-  return [lsort -unique $branches]
+  # Sorted by name rather than by handle, which holds the net's address.
+  # Sibling branches whose buffers share a location tie on distance below,
+  # and the first one listed is taken.
+  set block [ord::get_db_block]
+  return [lmap name [lsort -unique [lmap net $branches {$net getName}]] {$block findNet $name}]
 }
 
 # The net itself and every net above it, up to the root
@@ -436,7 +441,7 @@ estimate_parasitics -placement
 # ============================================================================
 
 detailed_placement
-optimize_mirroring
+mirror_for_wirelength
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -276,7 +276,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 detailed_placement
-optimize_mirroring
+mirror_for_wirelength
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
