@@ -107,7 +107,7 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn
 	$$(call run_stage,$(1),3_pdn,$(call stage_env,$(1)) $(call level_openroad,$(1)) flow/pdn.tcl)
 
 # ---------------------------------------------------------------- placement
-$(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/3_pdn.odb $(call sdc_inputs,$(1)) flow/place.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
+$(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/3_pdn.odb $(call sdc_inputs,$(1)) flow/place.tcl flow/mirror.tcl flow/report.tcl $(call or_inputs,$(1)) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/report.tcl
+source flow/mirror.tcl
 load_checkpoint 3_pdn
 
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
@@ -58,7 +59,7 @@ estimate_parasitics -placement
 # ============================================================================
 
 detailed_placement
-optimize_mirroring
+mirror_for_wirelength
 check_placement -verbose
 estimate_parasitics -placement
 
