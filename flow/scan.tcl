@@ -277,10 +277,12 @@ write_report $build_dir/reports/5_1_scan_chains.rpt [join $report_lines "\n"]
 # A tie net that kept a port's name would be written out as that port
 # beside the chain's own driver. One that still feeds logic, where
 # synthesis shared the constant, is renamed; one that feeds nothing goes
-# with its tie cell.
+# with its tie cell. The nets are taken in name order, because handles
+# sort by address.
 
 set tie_index 0
-foreach net [lsort -unique $tie_nets] {
+foreach name [lsort -unique [lmap net $tie_nets {$net getName}]] {
+  set net [$block findNet $name]
   if {[llength [$net getBTerms]]} {
     continue
   }
