@@ -96,4 +96,8 @@ S27    2026-12-26  9cb9109    tme_top     sign-off     +26.7     0.0        +11.
 F5     2026-12-26  9cb9109    all levels  flat timing  +25.6     0.0        +10.1   n/a       n/a    n/a         PASS in both modes at SS and FF; `Flat repair <2026-12-26-flat-eco.rst>`_
 K5     2026-12-26  9cb9109    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains pass; SLVT 2.7%, 1.3%, 1.6%; utilization 62.5%, 60.4%; four-state and pass-through pass
 E1     2026-12-26  9227116    all levels  full build   +24.5     0.0        +12.6   n/a       0      n/a         clean clone: every level SIGNOFF PASS; flat -57.6 ps (no flat repair at this commit); slice not bit-identical from its tree stage; `Flat repair <2026-12-26-flat-eco.rst>`_
+R1     2026-12-26  cb7aaee    tme_slice   clock tree   -12.9     -35.4      +3.9    n/a       n/a    4,320       two make runs, both as L11; printed mean 394.9 and 395.0; `Repeatable clock tree <2026-12-26-repeatable-tree.rst>`_
+R2     2026-12-26  cb7aaee    tme_slice   clock tree   -12.9     -35.4      +3.9    n/a       n/a    4,320       saved after each step: first difference after optimize_mirroring (10,883 and 10,882 mirrored); `Repeatable clock tree <2026-12-26-repeatable-tree.rst>`_
+R3     2026-12-26  fa9350f    tme_slice   clock tree   -12.9     -35.4      +3.9    n/a       n/a    4,320       mirroring in net order: three runs as L11; entry and top two runs each as signed off; `Repeatable clock tree <2026-12-26-repeatable-tree.rst>`_
+R4     2026-12-26  6677cd9    all levels  placement    n/a       n/a        n/a     n/a       n/a    n/a         placement and scan of every level as L11; `Repeatable clock tree <2026-12-26-repeatable-tree.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

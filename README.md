@@ -61,8 +61,11 @@ Open:
   the kind of path that the flat repair now mends). The script counted the
   three passing levels as failed, since it compared the command's whole last
   line; that is fixed. The entry came out byte for byte as signed off, the
-  slice did not: its clock-tree stage does not repeat exactly (a mean arrival
-  of 394.9 ps against 395.0), and the rebuilt slice passes with other figures.
+  slice did not: its clock-tree stage mirrored three cells otherwise, because
+  `optimize_mirroring` takes nets in an order that follows their addresses.
+  Placement and the tree now mirror cells in net order, and both stages give
+  the signed-off databases of every level again (runs R1 to R4, recorded in
+  [runs/2026-12-26-repeatable-tree.rst](runs/2026-12-26-repeatable-tree.rst)).
   `make signoff` has not been run end to end at a commit with the flat repair;
   the layouts of this round were built through `make` stage by stage.
 
@@ -70,7 +73,8 @@ What fails stands in `signoff/pending` with its figure and reason. The
 partitions' layouts come from run L11 and are unchanged since; the top's comes
 from run L18, built through `make` from the committed files (stages up to its
 fix stage as in run L17). Each level's stages run at a fixed thread count,
-seven for the partitions and eight for the top, which the Makefile sets. After
+seven for the partitions and eight for the top, which the Makefile sets, and
+the clock-tree stage at four. After
 a rebuild, a partition's GDS is streamed again with new dates in it, so each
 partition's sign-off has to run again before the top's. The sign-off figures
 come from the runs named in the table. The runs are listed in
