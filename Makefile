@@ -168,19 +168,37 @@ clean:
 # Sign-off and hand-off views
 # ============================================================================
 
-.PHONY: views signoff handoff
+.PHONY: views signoff handoff handoff-only handoff-fault
 views: $(foreach level,$(LEVELS),finish-$(level) abstract-$(level))
 
 signoff: views
 	bash flow/signoff.sh
 
-# GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of each level
+# ---------------------------------------------------------------- hand-off views
+# Each level's GDS, netlist, abstract and Liberty are copied, its SPEF is
+# extracted at each corner and its SDC written for each mode and corner with
+# every arrival resolved to a number. Every view is then read back and timed
+# against the level's sign-off report. VIEWS is the build that they are
+# read from.
+VIEWS        ?= $(BUILD)
+HANDOFF_DIR  ?= $(BUILD)/handoff
+SIGNOFF_DIR  ?= $(BUILD)/signoff
+HANDOFF_JOBS := 3
+
+handoff_run = VIEWS=$(VIEWS) HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+              LEVELS="$(LEVELS)" HANDOFF_JOBS=$(HANDOFF_JOBS) bash flow/handoff.sh
+
 handoff: views
-	for level in $(LEVELS); do \
-	  mkdir -p $(BUILD)/handoff/$$level; \
-	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef \
-	     $(BUILD)/$$level/abstract/* constraints/$$level.*.sdc constraints/*.tcl $(BUILD)/handoff/$$level/; \
-	done
+	$(handoff_run)
+
+# The same steps on the views of another build, which is only read
+handoff-only:
+	$(handoff_run)
+
+# The read-back must fail on an SDC that sources a file outside the
+# hand-off folder, on a missing SPEF and on a cell that no LEF holds.
+handoff-fault:
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FAULT_DIR=$(BUILD)/handoff_fault bash tests/handoff_fault.sh
 
 # Later stages and the project's own checks use the rules above.
 -include flow/backend.mk flow/flat.mk tests/checks.mk tests/levels.mk tests/scan.mk
