@@ -168,7 +168,7 @@ clean:
 # Sign-off and hand-off views
 # ============================================================================
 
-.PHONY: views signoff handoff handoff-only handoff-fault
+.PHONY: views signoff handoff handoff-only handoff-fault pins
 views: $(foreach level,$(LEVELS),finish-$(level) abstract-$(level))
 
 signoff: views
@@ -199,6 +199,22 @@ handoff-only:
 # hand-off folder, on a missing SPEF and on a cell that no LEF holds.
 handoff-fault:
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FAULT_DIR=$(BUILD)/handoff_fault bash tests/handoff_fault.sh
+
+# ---------------------------------------------------------------- pin assignment
+# doc/pins.rst from the final layouts and the constraints. PINS_SOURCE
+# names the layouts in the document's opening sentence.
+PINS_DIR    := $(BUILD)/pins
+PINS_LEVELS := tme_top tme_slice tme_entry
+PINS_SOURCE ?=
+
+pins: $(foreach level,$(LEVELS),$(VIEWS)/$(level)/6_final.odb)
+	@mkdir -p $(PINS_DIR)
+	@for level in $(PINS_LEVELS); do for mode in func shift; do \
+	  LEVEL=$$level MODE=$$mode VIEWS=$(VIEWS) PINS_DIR=$(PINS_DIR) \
+	    openroad -no_init -no_splash -threads 2 -exit flow/pins.tcl > $(PINS_DIR)/$$level.$$mode.log 2>&1 \
+	  || { echo "[pins] $$level $$mode failed, see $(PINS_DIR)/$$level.$$mode.log"; exit 1; }; \
+	done; done
+	PINS_DIR=$(PINS_DIR) OUTPUT=doc/pins.rst LEVELS="$(PINS_LEVELS)" PINS_SOURCE="$(PINS_SOURCE)" tclsh flow/pins_doc.tcl
 
 # Later stages and the project's own checks use the rules above.
 -include flow/backend.mk flow/flat.mk tests/checks.mk tests/levels.mk tests/scan.mk

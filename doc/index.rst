@@ -26,4 +26,6 @@ Document                                           Contents
                                                    their sizes, results and counterexamples
 `Integration Notes <integration.html>`_            pins, clocks, resets, pass-through, power and
                                                    hand-off views for chip integration
+`Pin Assignment <pins.html>`_                      side, layer, position and budget of every pin of
+                                                   the top and both partitions, generated
 =================================================  ==================================================
