@@ -45,7 +45,8 @@ same x as the block's pins, in ascending bit order from west to east, so that th
 bus needs no jog at either edge. The header and post sources connect at the west edge
 and the result receiver at the east edge. The post budget is the tightest at the
 pins, so the host command unit's last register should sit as close to the west edge
-as the chip floorplan allows.
+as the chip floorplan allows. Every pin's layer, exact position and budget are
+listed in the Pin Assignment document, which is generated from the final layouts.
 
 
 3 Clocks
@@ -117,25 +118,82 @@ The whole block takes 151.2 mW in the workload (run S27).
 7 Hand-Off Views
 ================
 
-``make handoff`` builds the hand-off views from a clean checkout into
-build/handoff, for each partition and for the top. The views are listed below. They
-are built by the flow and are never committed.
+``make handoff`` builds the final views of every level and writes the hand-off
+views into build/handoff, one folder for each partition and one for the top. The
+files of a level (LEVEL) are listed below. They are built by the flow and are never
+committed.
 
-=======  ==========================================================  =============
-View     Content                                                     Source
-=======  ==========================================================  =============
-GDS      final layout of each level, the top with its partitions     6_final.gds
-LEF      abstract of each partition, with pins and obstructions      abstract/
-Liberty  timing model of each partition, one file per corner         abstract/
-netlist  Verilog netlist of each level, with scan stitched           6_final.v
-SPEF     extracted parasitics of each level                          6_final.spef
-SDC      constraints of each level for each mode (func, shift)       constraints/
-=======  ==========================================================  =============
+=======  ===================================  ==========================================
+View     Files                                Content
+=======  ===================================  ==========================================
+GDS      LEVEL.gds                            final layout, the top with its partitions
+LEF      LEVEL.lef                            abstract, with pins and obstructions
+Liberty  LEVEL_SS.lib, _TT.lib, _FF.lib       timing model at each corner
+netlist  LEVEL.v                              Verilog netlist, with scan stitched
+SPEF     LEVEL_SS.spef, _TT.spef, _FF.spef    parasitics extracted from the final
+                                              database at each corner
+SDC      LEVEL.MODE.CORNER.sdc                constraints of the functional (func) and
+                                              scan shift (shift) modes at each corner
+=======  ===================================  ==========================================
 
-The pin assignment and the partition port budgets are part of the hand-off, in the
-Specification, section 8, and the Partition Port Budgets document. Built views are
-never committed. A Liberty view that rests on the typical-only SRAM model is an
-estimate.
+Each SPEF is extracted in a session of its own with the kit's extraction rules, as
+the final stage extracts. The ASAP7 rules hold a single process model, so the three
+files carry the same resistance and capacitance and differ only in their header
+date. The corners differ only in the Liberty of the cells and of the level.
+
+The SDC stands alone. The project's constraints count each port budget from the mean
+clock arrival at the level's registers, and name the register nearest that mean as
+a reference pin through a helper of the sign-off installation. The hand-off SDC is
+written from those constraints on the final layout, and replaces each reference by
+that register's clock arrival, early for -min and late for -max, so that every port
+delay is a number against the clock edge with clocks propagated. The arrival
+changes with the corner, so each mode has one SDC for each corner, and its header
+names the reference registers and their arrivals. The SDC holds plain SDC commands
+and object queries only, with no file path, variable or other Tcl, which the writer
+checks. A partition's SDC holds its port budgets, one set for all four slices, and
+the path delay bounds and false paths of the top are those of its constraints,
+where each has its reason.
+
+The views are then read back in fresh OpenROAD sessions, one for each level, mode
+and corner (flow/handoff_read.tcl). The netlist is linked against the kit's LEF and
+Liberty and, at the top, against the partitions' hand-off LEF and Liberty, and the
+SDC and SPEF are read. A session fails on any error or warning, on a view that is
+missing, on an SDC that does not stand alone, on a cell without a LEF or timing
+view, on a driver without parasitics and on an unconstrained endpoint. In the
+functional mode the slack at every endpoint of a port path must also equal that of
+the project's constraints within 0.01 ps. The pins of each level's netlist, LEF and
+Liberty at every corner must agree (flow/handoff_macro.tcl). Worst setup and hold
+slack at each corner are finally compared with each level's sign-off report, and a
+difference of more than 5 ps fails the target. ``make handoff-fault`` shows the
+read-back failing on an SDC that sources a file outside the folder, on a missing
+SPEF and on a cell that no LEF holds.
+
+In shift, OpenSTA passes no rising clock edge through the kit's clock gate while its
+test enable is held at 1, so with scan_en held at the port the registers behind
+gates are left unclocked. The writer and the read-back therefore hold the scan
+enable at the scan flops' own SE pins, and leave out the gates' test-enable checks,
+whose pin is constant in shift. The SDC itself keeps scan_en held at the port.
+
+On the final layouts of runs L11 and L18, every view reads back and times as
+sign-off timed it (run H1). The worst slack of the top is listed below, in ps, with
+sign-off run S27.
+
+=====  ==================  ========  ========  ==========
+Mode   Check               Hand-off  Sign-off  Difference
+=====  ==================  ========  ========  ==========
+func   setup at SS         +26.7     +26.7     0.0
+func   hold at FF          +11.6     +11.6     0.0
+shift  setup at SS         +604.3    +604.3    0.0
+shift  hold at FF          +11.6     +11.6     0.0
+=====  ==================  ========  ========  ==========
+
+The timing models list the supply pins VDD and VSS as plain inputs without
+capacitance, as OpenROAD's model writer does, while the LEF marks them as supplies.
+
+The pin assignment of every level, with each pin's budget, is given in the Pin
+Assignment document (``make pins``), and the derivation of the partition budgets in
+the Partition Port Budgets document. A Liberty view that rests on the typical-only
+SRAM model is an estimate.
 
 A partition's Liberty view gives each input pin's setup and hold check as one value,
 taken with an ideal transition at the pin, and its pins carry no transition limit. A

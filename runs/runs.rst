@@ -96,4 +96,6 @@ S27    2026-12-26  9cb9109    tme_top     sign-off     +26.7     0.0        +11.
 F5     2026-12-26  9cb9109    all levels  flat timing  +25.6     0.0        +10.1   n/a       n/a    n/a         PASS in both modes at SS and FF; `Flat repair <2026-12-26-flat-eco.rst>`_
 K5     2026-12-26  9cb9109    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains pass; SLVT 2.7%, 1.3%, 1.6%; utilization 62.5%, 60.4%; four-state and pass-through pass
 E1     2026-12-26  9227116    all levels  full build   +24.5     0.0        +12.6   n/a       0      n/a         clean clone: every level SIGNOFF PASS; flat -57.6 ps (no flat repair at this commit); slice not bit-identical from its tree stage; `Flat repair <2026-12-26-flat-eco.rst>`_
+H1     2026-12-26  e5a93c3    all levels  hand-off     +15.5     0.0        +7.1    n/a       n/a    n/a         worst of the three levels; every level's views time as signed off in both modes at SS, TT and FF; `Hand-off views <2026-12-26-handoff.rst>`_
+H2     2026-12-26  e5a93c3    tme_slice   hand-off     n/a       n/a        n/a     n/a       n/a    n/a         read-back fails on an outside path, a missing SPEF and an unknown cell; `Hand-off views <2026-12-26-handoff.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
