@@ -178,8 +178,8 @@ signoff: views
 # Each level's GDS, netlist, abstract and Liberty are copied, its SPEF is
 # extracted at each corner and its SDC written for each mode and corner with
 # every arrival resolved to a number. Every view is then read back and timed
-# against the level's sign-off report. VIEWS is the build that they are
-# read from.
+# against the level's report from make signoff, in SIGNOFF_DIR. VIEWS is
+# the build that they are read from.
 VIEWS        ?= $(BUILD)
 HANDOFF_DIR  ?= $(BUILD)/handoff
 SIGNOFF_DIR  ?= $(BUILD)/signoff

@@ -17,6 +17,13 @@ corners="SS TT FF"
 openroad="openroad -no_init -no_splash -threads $threads -exit"
 
 export VIEWS=$views HANDOFF_DIR=$handoff FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+
+# Each level's folder is emptied below, so it must not be one of the views'.
+if [ "$(realpath -m "$handoff")" = "$(realpath -m "$views")" ]; then
+  echo "[handoff] HANDOFF_DIR must not be the views' folder $views"
+  exit 1
+fi
+
 logs=$handoff/logs
 mkdir -p "$logs" "$handoff/readback"
 
