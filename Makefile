@@ -171,19 +171,53 @@ clean:
 # Sign-off and hand-off views
 # ============================================================================
 
-.PHONY: views signoff handoff
+.PHONY: views signoff handoff handoff-only handoff-fault pins
 views: $(foreach level,$(LEVELS),finish-$(level) abstract-$(level))
 
 signoff: views
 	bash flow/signoff.sh
 
-# GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of each level
+# ---------------------------------------------------------------- hand-off views
+# Each level's GDS, netlist, abstract and Liberty are copied, its SPEF is
+# extracted at each corner and its SDC written for each mode and corner with
+# every arrival resolved to a number. Every view is then read back and timed
+# against the level's report from make signoff, in SIGNOFF_DIR. VIEWS is
+# the build that they are read from.
+VIEWS        ?= $(BUILD)
+HANDOFF_DIR  ?= $(BUILD)/handoff
+SIGNOFF_DIR  ?= $(BUILD)/signoff
+HANDOFF_JOBS := 3
+
+handoff_run = VIEWS=$(VIEWS) HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+              LEVELS="$(LEVELS)" HANDOFF_JOBS=$(HANDOFF_JOBS) bash flow/handoff.sh
+
 handoff: views
-	for level in $(LEVELS); do \
-	  mkdir -p $(BUILD)/handoff/$$level; \
-	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef \
-	     $(BUILD)/$$level/abstract/* constraints/$$level.*.sdc constraints/*.tcl $(BUILD)/handoff/$$level/; \
-	done
+	$(handoff_run)
+
+# The same steps on the views of another build, which is only read
+handoff-only:
+	$(handoff_run)
+
+# The read-back must fail on an SDC that sources a file outside the
+# hand-off folder, on a missing SPEF and on a cell that no LEF holds.
+handoff-fault:
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FAULT_DIR=$(BUILD)/handoff_fault bash tests/handoff_fault.sh
+
+# ---------------------------------------------------------------- pin assignment
+# doc/pins.rst from the final layouts and the constraints. PINS_SOURCE
+# names the layouts in the document's opening sentence.
+PINS_DIR    := $(BUILD)/pins
+PINS_LEVELS := tme_top tme_slice tme_entry
+PINS_SOURCE ?=
+
+pins: $(foreach level,$(LEVELS),$(VIEWS)/$(level)/6_final.odb)
+	@mkdir -p $(PINS_DIR)
+	@for level in $(PINS_LEVELS); do for mode in func shift; do \
+	  LEVEL=$$level MODE=$$mode VIEWS=$(VIEWS) PINS_DIR=$(PINS_DIR) \
+	    openroad -no_init -no_splash -threads 2 -exit flow/pins.tcl > $(PINS_DIR)/$$level.$$mode.log 2>&1 \
+	  || { echo "[pins] $$level $$mode failed, see $(PINS_DIR)/$$level.$$mode.log"; exit 1; }; \
+	done; done
+	PINS_DIR=$(PINS_DIR) OUTPUT=doc/pins.rst LEVELS="$(PINS_LEVELS)" PINS_SOURCE="$(PINS_SOURCE)" tclsh flow/pins_doc.tcl
 
 # Later stages and the project's own checks use the rules above.
 -include flow/backend.mk flow/flat.mk tests/checks.mk tests/levels.mk tests/scan.mk
