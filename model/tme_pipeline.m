@@ -16,6 +16,8 @@ const
   POST_KINDS      : 4;
   EXPECTED_DEPTH  : 3;
   DRAIN_CYCLES    : 100;
+  WAIT_CYCLES     : 110;
+  CHECK_CYCLES    : 126;
 
   -- pipe entry of a request in each cycle, entry 0 issued in this even cycle
   CYCLE_3         : 0;
@@ -66,15 +68,17 @@ type
     index : local_t;
   end;
 
-  kind_t    : enum { IDLE, HEADER, POST };
+  kind_t    : enum { IDLE, HEADER, POST, MOVE };
   outcome_t : enum { NO_MATCH, MATCH };
-  issue_t   : enum { ISSUE_NONE, ISSUE_REPLAY, ISSUE_HEADER, ISSUE_POST };
+  issue_t   : enum { ISSUE_NONE, ISSUE_REPLAY, ISSUE_MOVE, ISSUE_HEADER, ISSUE_POST };
+  move_t    : enum { MOVE_IDLE, MOVE_SCANNED, MOVE_READ, MOVE_HASHED, MOVE_FLIGHT, MOVE_RELEASED };
 
   request_t : record
     kind    : kind_t;
     keys    : keys_t;
     buckets : buckets_t;
     slot    : slot_t;
+    source  : slot_t;
     head    : slot_t;
     start   : age_t;
     limit   : age_t;
@@ -144,10 +148,19 @@ var
   post_queue    : queue_t;
   older_post    : boolean;
 
+  -- compaction
+  move_phase    : move_t;
+  move_source   : slot_t;
+  move_target   : slot_t;
+  move_keys     : keys_t;
+  header_turn   : boolean;
+
+  -- post held at the pins
+  post_waiting  : boolean;
+
   -- reference in acceptance order
   live_posts    : array [slot_t] of live_post_t;
   live_count    : 0..CAPACITY;
-  next_slot     : slot_t;
   expected      : array [0..EXPECTED_DEPTH-1] of expected_t;
   expected_count: 0..EXPECTED_DEPTH;
 
@@ -275,10 +288,50 @@ begin
   return !header_queue.valid;
 end;
 
--- A post is taken only with a slot reserved for it.
+-- A post is taken only with a slot reserved for it, and not while the
+-- post hash unit hashes a moved receive.
 function post_ready(): boolean;
 begin
-  return !post_queue.valid & free_slots() > 0;
+  return !post_queue.valid & free_slots() > 0 & move_phase != MOVE_READ;
+end;
+
+-- ---------------------------------------------------------------- compaction status
+function compaction_wanted(): boolean;
+var queued: 0..1;
+begin
+  queued := 0;
+  if post_queue.valid then
+    queued := 1;
+  end;
+  return post_waiting & free_slots() <= queued;
+end;
+
+-- No header between issue and cycle 11, and none waiting for reissue.
+function pipeline_quiet(): boolean;
+begin
+  return replay_count = 0
+       & forall index: index_t do pipe[index].kind != HEADER end;
+end;
+
+-- While a post waits for a slot, the tail steps back in an odd cycle over a
+-- free slot, provided no header waits for its result.
+function tail_can_step_back(): boolean;
+begin
+  return compaction_wanted()
+       & replay_count = 0
+       & distance(tail, head) >= 2
+       & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY];
+end;
+
+-- While a post waits for a slot and the ring can be compacted, new headers
+-- wait, but one is let through after each move or step of the tail.
+function header_held(): boolean;
+begin
+  if header_turn | !compaction_wanted() then
+    return false;
+  end;
+  return move_phase != MOVE_IDLE
+       | (distance(tail, head) >= 2 & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY]);
 end;
 
 function pipe_empty(): boolean;
@@ -287,15 +340,44 @@ begin
 end;
 
 -- ---------------------------------------------------------------- reference
+-- The slot of a post is known at its issue, because the tail steps back
+-- over free slots. Only one post waits for issue.
 procedure accept_post(keys: keys_t);
 begin
   assert live_count < CAPACITY "post taken with no free slot";
-  assert forall i: slot_t do i >= live_count | live_posts[i].slot != next_slot end
-    "post taken into a live slot";
-  live_posts[live_count].slot := next_slot;
+  undefine live_posts[live_count].slot;
   live_posts[live_count].keys := keys;
   live_count := live_count + 1;
-  next_slot := (next_slot + 1) % CAPACITY;
+end;
+
+procedure place_post(slot: slot_t);
+var placed: boolean;
+begin
+  assert forall i: slot_t do
+    i >= live_count | isundefined(live_posts[i].slot) | live_posts[i].slot != slot
+  end "post issued into a live slot";
+  placed := false;
+  for i: slot_t do
+    if i < live_count then
+      if isundefined(live_posts[i].slot) then
+        assert !placed "two posts waiting for issue";
+        live_posts[i].slot := slot;
+        placed := true;
+      end;
+    end;
+  end;
+  for i: 0..EXPECTED_DEPTH-1 do
+    if i < expected_count then
+      if expected[i].found then
+        if isundefined(expected[i].slot) then
+          assert !placed "two posts waiting for issue";
+          expected[i].slot := slot;
+          placed := true;
+        end;
+      end;
+    end;
+  end;
+  assert placed "issued post unknown to the reference";
 end;
 
 -- Every older post in the header's buckets with other keys costs one reissue.
@@ -322,7 +404,11 @@ begin
     expected[expected_count].found := false;
   else
     expected[expected_count].found := true;
-    expected[expected_count].slot := live_posts[hit].slot;
+    if isundefined(live_posts[hit].slot) then
+      undefine expected[expected_count].slot;
+    else
+      expected[expected_count].slot := live_posts[hit].slot;
+    end;
     for i: slot_t do
       if i >= hit & i + 1 < live_count then
         live_posts[i] := live_posts[i + 1];
@@ -332,6 +418,31 @@ begin
     undefine live_posts[live_count];
   end;
   expected_count := expected_count + 1;
+end;
+
+-- A move changes where a receive sits, not which receive a header takes.
+procedure relocate(source: slot_t; target: slot_t);
+begin
+  for i: slot_t do
+    if i < live_count then
+      if !isundefined(live_posts[i].slot) then
+        if live_posts[i].slot = source then
+          live_posts[i].slot := target;
+        end;
+      end;
+    end;
+  end;
+  for i: 0..EXPECTED_DEPTH-1 do
+    if i < expected_count then
+      if expected[i].found then
+        if !isundefined(expected[i].slot) then
+          if expected[i].slot = source then
+            expected[i].slot := target;
+          end;
+        end;
+      end;
+    end;
+  end;
 end;
 
 procedure check_result(found: boolean; slot: slot_t);
@@ -364,7 +475,7 @@ begin
 
     -- post bypass, issued 2, 4 and 6 cycles earlier
     for index := CYCLE_7 to CYCLE_11 do
-      if pipe[index].kind = POST then
+      if pipe[index].kind = POST | pipe[index].kind = MOVE then
         if slice_of(pipe[index].slot) = slice then
           for field: field_t do
             if uses_field(field, pipe[index].keys) then
@@ -411,6 +522,31 @@ begin
   valid[request.slot] := true;
   any_src[request.slot] := request.keys.any_src;
   any_tag[request.slot] := request.keys.any_tag;
+end;
+
+-- The target's slice loads and sets like a post, the source's slice loads
+-- the same buckets and clears the valid bit in the same cycle.
+procedure move_load(var request: request_t);
+var
+  target_slice : slice_t;
+  source_slice : slice_t;
+begin
+  target_slice := slice_of(request.slot);
+  source_slice := slice_of(request.source);
+  assert target_slice != source_slice "move within one slice";
+  for field: field_t do
+    if uses_field(field, request.keys) then
+      request.hold[target_slice][field] := sram[target_slice][field][request.buckets[field]];
+      request.hold[source_slice][field] := sram[source_slice][field][request.buckets[field]];
+    end;
+  end;
+
+  assert !valid[request.slot] "move into a live slot";
+  assert valid[request.source] "move of a slot that is not live";
+  valid[request.slot] := true;
+  any_src[request.slot] := request.keys.any_src;
+  any_tag[request.slot] := request.keys.any_tag;
+  valid[request.source] := false;
 end;
 
 -- ---------------------------------------------------------------- slice, cycle 6
@@ -583,6 +719,75 @@ begin
   return head;
 end;
 
+-- ---------------------------------------------------------------- compaction scan
+-- From the head, find the first free slot c and the first allocated slot
+-- after it. The receive before c moves to the last slot of that free run
+-- that lies in another slice. A free slot before the tail is left to the
+-- tail instead.
+procedure scan();
+var
+  used     : 0..CAPACITY;
+  gap      : 0..CAPACITY;
+  run_end  : 0..CAPACITY;
+  target   : 0..CAPACITY;
+begin
+  used := distance(tail, head);
+  gap := CAPACITY;
+  if used >= 2 & allocated[head % CAPACITY] & allocated[(tail + 2 * CAPACITY - 1) % CAPACITY] then
+    for age := 1 to CAPACITY - 1 do
+      if gap = CAPACITY & age < used then
+        if !allocated[(head + age) % CAPACITY] then
+          gap := age;
+        end;
+      end;
+    end;
+  end;
+
+  if gap = CAPACITY then
+    move_phase := MOVE_IDLE;
+    undefine move_source;
+    undefine move_target;
+    return;
+  end;
+
+  run_end := used;
+  for age := 1 to CAPACITY - 1 do
+    if run_end = used & age > gap & age < used then
+      if allocated[(head + age) % CAPACITY] then
+        run_end := age;
+      end;
+    end;
+  end;
+
+  target := run_end - 1;
+  if (target - (gap - 1)) % SLICES = 0 then
+    target := target - 1;
+  end;
+  assert target >= gap "no target in another slice";
+
+  move_phase := MOVE_SCANNED;
+  move_source := (head + gap - 1) % CAPACITY;
+  move_target := (head + target) % CAPACITY;
+end;
+
+-- After a release the next receive down the run follows into the slot
+-- before the last target, without a new scan.
+procedure next_move();
+var
+  source : slot_t;
+  target : slot_t;
+begin
+  source := (move_source + CAPACITY - 1) % CAPACITY;
+  target := (move_target + CAPACITY - 1) % CAPACITY;
+  if move_source != head % CAPACITY & allocated[source] & !allocated[target] then
+    move_phase := MOVE_SCANNED;
+    move_source := source;
+    move_target := target;
+  else
+    scan();
+  end;
+end;
+
 -- ---------------------------------------------------------------- issue choice
 -- Replays first, then the older queue head. A header that cannot issue
 -- holds back a younger post.
@@ -590,8 +795,10 @@ function issue_choice(): issue_t;
 begin
   if reissue_next < replay_count then
     return ISSUE_REPLAY;
+  elsif move_phase = MOVE_HASHED then
+    return ISSUE_MOVE;
   elsif header_queue.valid & (!post_queue.valid | !older_post) then
-    if credits > 0 & replay_count < REPLAY_DEPTH then
+    if credits > 0 & replay_count < REPLAY_DEPTH & !header_held() then
       return ISSUE_HEADER;
     end;
     return ISSUE_NONE;
@@ -602,12 +809,15 @@ begin
 end;
 
 -- The ready flops are loaded at the end of the even cycle, after its issue.
--- The traffic rule skips a request that they would refuse.
+-- The traffic rule skips a header that they would refuse. A refused post
+-- stays at the pins until it is taken.
 function header_queue_open(): boolean;
 begin
   return !header_queue.valid | issue_choice() = ISSUE_HEADER;
 end;
 
+-- A refused post leaves the engine in the same state whatever its kind, so
+-- the traffic rule offers one kind only when the post will be refused.
 function post_queue_open(): boolean;
 var
   choice : issue_t;
@@ -617,6 +827,12 @@ begin
   choice := issue_choice();
   if post_queue.valid & choice != ISSUE_POST then
     return false;
+  end;
+  if move_phase = MOVE_SCANNED & compaction_wanted() & pipeline_quiet() & choice != ISSUE_HEADER then
+    if allocated[move_source] & !allocated[move_target]
+     & age_of(move_target, head % CAPACITY) < distance(tail, head) then
+      return false;
+    end;
   end;
   if replay_count > 0 then
     base := replay[0].head;
@@ -663,9 +879,13 @@ var
   head_after    : ptr_t;
   entry         : replay_t;
   slot          : slot_t;
+  wanted        : boolean;
+  quiet         : boolean;
 begin
   current_epoch := epoch;
   head_after := next_head();
+  wanted := compaction_wanted();
+  quiet := pipeline_quiet();
 
   -- cycle 6
   if pipe[CYCLE_6].kind = HEADER then
@@ -695,7 +915,21 @@ begin
     pipe[0].limit := entry.limit;
     pipe[0].epoch := current_epoch;
     reissue_next := reissue_next + 1;
+  elsif choice = ISSUE_MOVE then
+    assert allocated[move_source] & !allocated[move_target] "move issued over an allocated slot";
+    allocated[move_target] := true;
+    store[move_target] := move_keys;
+    relocate(move_source, move_target);
+    pipe[0].kind := MOVE;
+    pipe[0].keys := move_keys;
+    pipe[0].buckets := hash(move_keys);
+    pipe[0].slot := move_target;
+    pipe[0].source := move_source;
+    move_phase := MOVE_FLIGHT;
+    undefine move_keys;
+    header_turn := header_queue.valid;
   elsif choice = ISSUE_HEADER then
+    header_turn := false;
     entry.keys := header_queue.keys;
     entry.head := head;
     entry.start := 0;
@@ -720,6 +954,7 @@ begin
     assert distance(tail, allocation_base()) < CAPACITY "post issued past the oldest head snapshot";
     allocated[slot] := true;
     store[slot] := post_queue.keys;
+    place_post(slot);
     tail := (tail + 1) % (2 * CAPACITY);
     pipe[0].kind := POST;
     pipe[0].keys := post_queue.keys;
@@ -727,6 +962,33 @@ begin
     pipe[0].slot := slot;
     undefine post_queue;
     post_queue.valid := false;
+  end;
+
+  -- compaction: scan, or the store read of the source once no header is in flight
+  if move_phase = MOVE_SCANNED then
+    if !wanted then
+      move_phase := MOVE_IDLE;
+      undefine move_source;
+      undefine move_target;
+    elsif quiet & choice != ISSUE_HEADER then
+      if allocated[move_source] & !allocated[move_target]
+       & age_of(move_target, head % CAPACITY) < distance(tail, head) then
+        move_phase := MOVE_READ;
+        move_keys := store[move_source];
+      else
+        scan();
+      end;
+    end;
+  elsif move_phase = MOVE_IDLE | move_phase = MOVE_RELEASED then
+    if !wanted then
+      move_phase := MOVE_IDLE;
+      undefine move_source;
+      undefine move_target;
+    elsif move_phase = MOVE_RELEASED then
+      next_move();
+    else
+      scan();
+    end;
   end;
 
   head := head_after;
@@ -739,31 +1001,36 @@ procedure odd_cycle(header_in: header_input_t; post_in: post_input_t;
 var
   current_epoch : epoch_t;
   head_after    : ptr_t;
-  writing       : array [field_t] of boolean;
+  writing       : array [slice_t] of array [field_t] of boolean;
+  write_bucket  : array [slice_t] of array [field_t] of bucket_t;
+  write_row     : array [slice_t] of rows_t;
   write_slice   : slice_t;
-  write_bucket  : array [field_t] of bucket_t;
-  write_row     : array [field_t] of row_t;
+  source_slice  : slice_t;
   keys          : keys_t;
   slot          : slot_t;
   arriving      : boolean;
+  step_back     : boolean;
   header_taken  : boolean;
   post_taken    : boolean;
 begin
   current_epoch := epoch;
   head_after := next_head();
+  step_back := tail_can_step_back();
 
   -- table write presented in cycle 11
-  for field: field_t do
-    writing[field] := false;
+  for slice: slice_t do
+    for field: field_t do
+      writing[slice][field] := false;
+    end;
   end;
-  if pipe[CYCLE_11].kind = POST then
+  if pipe[CYCLE_11].kind = POST | pipe[CYCLE_11].kind = MOVE then
     write_slice := slice_of(pipe[CYCLE_11].slot);
     for field: field_t do
       if uses_field(field, pipe[CYCLE_11].keys) then
-        writing[field] := true;
-        write_bucket[field] := pipe[CYCLE_11].buckets[field];
-        write_row[field] := pipe[CYCLE_11].hold[write_slice][field];
-        write_row[field][local_of(pipe[CYCLE_11].slot)] := true;
+        writing[write_slice][field] := true;
+        write_bucket[write_slice][field] := pipe[CYCLE_11].buckets[field];
+        write_row[write_slice][field] := pipe[CYCLE_11].hold[write_slice][field];
+        write_row[write_slice][field][local_of(pipe[CYCLE_11].slot)] := true;
       end;
     end;
   elsif pipe[CYCLE_11].kind = HEADER then
@@ -774,11 +1041,25 @@ begin
         if field = FIELD_CTX
          | (field = FIELD_SRC & !any_src[slot])
          | (field = FIELD_TAG & !any_tag[slot]) then
-          writing[field] := true;
-          write_bucket[field] := pipe[CYCLE_11].buckets[field];
-          write_row[field] := pipe[CYCLE_11].hold[write_slice][field];
-          write_row[field][local_of(slot)] := false;
+          writing[write_slice][field] := true;
+          write_bucket[write_slice][field] := pipe[CYCLE_11].buckets[field];
+          write_row[write_slice][field] := pipe[CYCLE_11].hold[write_slice][field];
+          write_row[write_slice][field][local_of(slot)] := false;
         end;
+      end;
+    end;
+  end;
+
+  -- a move clears its source in the other slice in the same cycle
+  if pipe[CYCLE_11].kind = MOVE then
+    slot := pipe[CYCLE_11].source;
+    source_slice := slice_of(slot);
+    for field: field_t do
+      if uses_field(field, pipe[CYCLE_11].keys) then
+        writing[source_slice][field] := true;
+        write_bucket[source_slice][field] := pipe[CYCLE_11].buckets[field];
+        write_row[source_slice][field] := pipe[CYCLE_11].hold[source_slice][field];
+        write_row[source_slice][field][local_of(slot)] := false;
       end;
     end;
   end;
@@ -788,6 +1069,8 @@ begin
     lookup(pipe[CYCLE_5], current_epoch);
   elsif pipe[CYCLE_5].kind = POST then
     post_load(pipe[CYCLE_5]);
+  elsif pipe[CYCLE_5].kind = MOVE then
+    move_load(pipe[CYCLE_5]);
   end;
 
   -- cycle 7
@@ -803,13 +1086,15 @@ begin
   drop_stale_reservations(current_epoch);
 
   -- cycle 11, the write replaces every held copy of its row, cycle 5 included
-  for field: field_t do
-    if writing[field] then
-      sram[write_slice][field][write_bucket[field]] := write_row[field];
-      for index := CYCLE_5 to CYCLE_9 do
-        if !isundefined(pipe[index].hold[write_slice][field][0]) then
-          if pipe[index].buckets[field] = write_bucket[field] then
-            pipe[index].hold[write_slice][field] := write_row[field];
+  for slice: slice_t do
+    for field: field_t do
+      if writing[slice][field] then
+        sram[slice][field][write_bucket[slice][field]] := write_row[slice][field];
+        for index := CYCLE_5 to CYCLE_9 do
+          if !isundefined(pipe[index].hold[slice][field][0]) then
+            if pipe[index].buckets[field] = write_bucket[slice][field] then
+              pipe[index].hold[slice][field] := write_row[slice][field];
+            end;
           end;
         end;
       end;
@@ -826,10 +1111,25 @@ begin
       undefine any_src[slot];
       undefine any_tag[slot];
     end;
+  elsif pipe[CYCLE_11].kind = MOVE then
+    slot := pipe[CYCLE_11].source;
+    assert move_phase = MOVE_FLIGHT "move released twice";
+    allocated[slot] := false;
+    undefine store[slot];
+    undefine any_src[slot];
+    undefine any_tag[slot];
+    move_phase := MOVE_RELEASED;
   end;
   move_results(arriving);
 
-  -- pins, a post first, with ready flops loaded after the even cycle
+  -- the post hash unit hashes the receive read in the even cycle
+  if move_phase = MOVE_READ then
+    move_phase := MOVE_HASHED;
+  end;
+
+  -- pins, a post first, with ready flops loaded after the even cycle. The
+  -- engine reads no post data before the transfer, so the kind of a held
+  -- post is chosen when it is taken.
   post_taken := post_in != POST_KINDS & post_open;
   header_taken := header_in != HEADER_KINDS & header_open;
   if post_taken then
@@ -837,6 +1137,9 @@ begin
     accept_post(keys);
     post_queue.valid := true;
     post_queue.keys := keys;
+    post_waiting := false;
+  elsif post_in != POST_KINDS then
+    post_waiting := true;
   end;
   if header_taken then
     keys := header_keys(header_in);
@@ -861,6 +1164,12 @@ begin
   undefine pipe[0];
   pipe[0].kind := IDLE;
   head := head_after;
+  if step_back then
+    tail := (tail + 2 * CAPACITY - 1) % (2 * CAPACITY);
+    if header_queue.valid then
+      header_turn := true;
+    end;
+  end;
 end;
 
 procedure two_cycles(header_in: header_input_t; post_in: post_input_t);
@@ -907,8 +1216,13 @@ begin
   undefine post_queue;
   post_queue.valid := false;
   undefine older_post;
+  move_phase := MOVE_IDLE;
+  undefine move_source;
+  undefine move_target;
+  undefine move_keys;
+  header_turn := false;
+  post_waiting := false;
   live_count := 0;
-  next_slot := 0;
   undefine expected;
   expected_count := 0;
 end;
@@ -917,29 +1231,48 @@ end;
 ruleset header_in: header_input_t; post_in: post_input_t do
   rule "two cycles"
     (header_in = HEADER_KINDS | header_queue_open())
-    & (post_in = POST_KINDS | post_queue_open())
+    & (post_in = POST_KINDS | !post_queue.valid | post_waiting)
+    & (post_in != POST_KINDS | !post_waiting)
+    & (post_in = POST_KINDS | post_in = 0 | post_queue_open())
   ==>
+  var open: boolean;
   begin
+    open := post_queue_open();
     two_cycles(header_in, post_in);
+    assert post_in = POST_KINDS | open = !post_waiting "post ready differs from its prediction";
   end;
 end;
 
 -- With no new request and every result taken, some header must be answered
--- within the drain limit. Checked from every state, this answers them all.
+-- within the drain limit, and a held post must be taken within the wait
+-- limit while fewer receives than the capacity are posted. Checked from
+-- every state, this answers every header and takes every post.
 rule "drain"
-  expected_count > 0
+  expected_count > 0 | (post_waiting & live_count < CAPACITY)
 ==>
 var
-  cycles  : 0..DRAIN_CYCLES;
-  waiting : 0..EXPECTED_DEPTH;
+  cycles      : 0..CHECK_CYCLES;
+  waiting     : 0..EXPECTED_DEPTH;
+  answered    : boolean;
+  post_check  : boolean;
 begin
   cycles := 0;
   waiting := expected_count;
-  while expected_count = waiting & cycles < DRAIN_CYCLES do
-    two_cycles(HEADER_KINDS, POST_KINDS);
+  answered := waiting = 0;
+  post_check := post_waiting & live_count < CAPACITY;
+  while (!answered | (post_check & post_waiting)) & cycles < CHECK_CYCLES do
+    if post_waiting then
+      two_cycles(HEADER_KINDS, 0);
+    else
+      two_cycles(HEADER_KINDS, POST_KINDS);
+    end;
     cycles := cycles + 2;
+    if !answered & expected_count < waiting then
+      answered := true;
+    end;
+    assert answered | cycles < DRAIN_CYCLES "no header answered within the drain limit";
+    assert !(post_check & post_waiting & cycles >= WAIT_CYCLES) "post waited past the bound";
   end;
-  assert expected_count < waiting "no header answered within the drain limit";
 end;
 
 -- ---------------------------------------------------------------- properties
@@ -962,11 +1295,21 @@ invariant "live slots agree with the reference once writes settle"
 invariant "live posts keep their keys"
   forall i: slot_t do
     i < live_count ->
-      (allocated[live_posts[i].slot] & store[live_posts[i].slot] = live_posts[i].keys)
-      | (post_queue.valid & i = live_count - 1)
+      isundefined(live_posts[i].slot)
+      | (allocated[live_posts[i].slot] & store[live_posts[i].slot] = live_posts[i].keys)
   end;
 
 invariant "ring pointers stay within capacity"
   distance(tail, head) <= CAPACITY
   & distance(head, allocation_base()) <= CAPACITY
   & distance(tail, allocation_base()) <= CAPACITY;
+
+invariant "a valid slot is allocated"
+  forall slot: slot_t do valid[slot] -> allocated[slot] end;
+
+invariant "live receives keep their acceptance order in the ring"
+  forall i: slot_t do forall j: slot_t do
+    (i < j & j < live_count & !isundefined(live_posts[j].slot))
+    -> (live_posts[i].slot != live_posts[j].slot
+        & age_of(live_posts[i].slot, head % CAPACITY) < age_of(live_posts[j].slot, head % CAPACITY))
+  end end;
