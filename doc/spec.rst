@@ -1188,3 +1188,225 @@ power, top (workload)                 none         151.2 mW
 The SRAM power of 1.5 mW for each SRAM at full access is added to the SRAM
 Liberty's own power, so the power and IR-drop figures are conservative, and the
 SRAM timing views are typical only, so paths through an SRAM are estimates.
+
+
+14 Slot Compaction (Change after Freeze)
+========================================
+
+14.1 Rule
+---------
+
+The ring of section 2.3 frees a slot only when the head passes it, so one receive
+that stays posted holds every slot behind it, and posts stall once the tail comes
+round to it with 1,023 slots free (Design Review, case 10). Slot compaction closes
+this case. With it, a post waits for a slot only while 1,024 receives are posted, or
+at most for the time given in section 14.6, and every header still takes the oldest
+receive that it matches, whatever the order of earlier matches. This section
+specifies the change ahead of its RTL, and the frozen RTL does not contain it yet.
+
+Compaction keeps the ring and its age order. It reclaims free slots in two ways:
+
+* The tail steps back over a free slot just before it.
+* A receive moves forward, towards the tail, into free slots just after it. A
+  receive moved into a free slot with only free slots between keeps its place in
+  ring order. Once the receive at the head has moved, the head advances over the
+  slots that it left, as it does today.
+
+Compaction runs only while a post waits for a slot, that is while post_valid is high
+and post_ready is low because the free count of section 5.6 is no larger than the
+number of posts accepted and not yet issued. At all other times the engine behaves
+as the earlier sections state, and no issue slot is spent on compaction.
+
+14.2 Choice of the step
+-----------------------
+
+A compaction unit in the entry partition chooses each step from the allocation
+bitmap:
+
+1. When the slot before the tail is free and tail minus head is at least 2, the tail
+   steps back over that slot. No move is made.
+2. Otherwise the unit scans the bitmap from the head, one group of 16 slots per
+   cycle. It finds the first free slot c after the head and the first allocated slot
+   e after c. The receive in slot s = c - 1 then moves to slot t = e - 1, or to
+   e - 2 when e - 1 lies in the same slice as s (t - s a multiple of 4). The target
+   is therefore always in another slice. When the free run is one slot long, t is
+   s + 1.
+3. When the head slot is free, the head advances by itself and the unit waits.
+4. When no slot between the head and the tail is free, every slot holds a receive or
+   a commit in progress, and the unit waits for a match.
+
+After the move (s, t) has released its source, the next move is (s - 1, t - 1)
+without a new scan, provided that s is not the head and slot s - 1 is allocated.
+Otherwise the unit scans again. The receives from the head to c - 1 therefore move
+forward one after another, youngest first, and the head slot is freed by the last of
+them. The number of moves before the head slot is freed is j, the number of receives
+from the head to the first free slot (1 in the case of the design review).
+
+14.3 Tail step-back
+-------------------
+
+The tail steps back by one slot in an odd cycle in which the replay buffer is empty,
+a post waits for a slot, tail minus head is at least 2 and the slot before the tail
+has a clear allocation bit. Requests are issued only in even cycles, so the step
+never meets a post's allocation. With the replay buffer empty, no header in flight
+has a limit that reaches past the new tail, so a later post in that slot can never
+be matched by an older header. The slot's table write has already been presented,
+because its allocation bit is cleared only then (section 5.6). The free count rises
+by one with each step.
+
+14.4 A move, cycle by cycle
+---------------------------
+
+A move travels the match pipeline as a post does, in one issue slot. Its command
+carries cmd_post = 1 and cmd_move = 1, the target in cmd_slot, the source in cmd_head,
+the receive's buckets in cmd_bucket_src, cmd_bucket_tag and cmd_bucket_ctx, and its
+wildcards in cmd_any_src and cmd_any_tag. The command station sends the target's
+slice a post with cmd_index = t div 4, and the source's slice a clear with cmd_clear =
+1 and cmd_index = s div 4. The cycles are listed below, numbered as in section 4 from
+the move's issue in cycle 2.
+
+=====  ============  =======================================================================
+Cycle  Unit          Action
+=====  ============  =======================================================================
+0      entry         entry store read of the source presented (even cycle), post_ready low
+1      entry         store data through the post H3 unit, buckets and word registered in
+                     the move register
+2      entry         issue on the even phase, allocation bit of t set, store write register
+                     loaded with the word
+3      entry, top    store written at t, command station registered with both decodes
+4      slices        each of the two slices reads the rows of its own half for the fields
+                     that the receive does not wildcard
+5      slices        target slice sets its valid and wildcard bits, source slice clears its
+                     valid bit, both load the row hold
+7, 9   slices        target slice bypasses t into later lookups as a post
+11     slices, entry target slice writes its rows with bit t set, source slice writes its
+                     rows with bit s cleared, both writes snooped, allocation bit of s
+                     cleared in the entry (release)
+=====  ============  =======================================================================
+
+The store read of cycle 0 falls on an even cycle, in which headers otherwise read in
+their cycle 8, and the store write of cycle 3 on an odd one, as for a post. The two
+slices each make one read in cycle 4 and one write in cycle 11, like any request, so
+no SRAM sees two accesses in a cycle. The source's clear uses the valid bitmap's
+clear port in cycle 5, which a commit uses only in its own cycle 11 and which no
+header in flight can reach in that cycle (rule 1 of section 14.7). A clear is never
+bypassed into a lookup, because the cleared valid bit already hides the old slot.
+The post H3 unit is free in cycle 1 because post_ready is held low in cycle 0, so no
+post is registered at the entry's input in that cycle.
+
+The ports that are added or take a new use are listed below. cmd_head is an existing
+entry output that the top leaves unconnected today, and the change connects it to the
+command station.
+
+=========  =========  =====  ===  =======  =============================================
+Partition  Port       Width  Dir  Valid    Meaning
+=========  =========  =====  ===  =======  =============================================
+tme_entry  cmd_move   1      out  cycle 3  the command is a move
+tme_entry  cmd_head   10     out  cycle 3  for a move, the source slot
+tme_slice  cmd_clear  1      in   cycle 4  with cmd_post, clear the slot at cmd_index
+=========  =========  =====  ===  =======  =============================================
+
+14.5 Cost
+---------
+
+A move takes one issue slot. Because a move's read needs a pipeline without headers
+(rule 1 of section 14.7), new headers are held for up to 10 cycles before the read
+and 4 cycles after it, so a move costs the header traffic up to 7 issue slots. A
+tail step takes no issue slot and holds new headers until the replay buffer is empty.
+Both happen only while a post waits for a slot, so the rate of section 10.2 holds for
+every workload in which no post waits.
+
+The logic is an estimate, since the change has not been synthesized. The entry
+gains the compaction unit (a scan pointer, a 64-to-1 multiplexer of 16-bit bitmap
+groups with a find-first of 16 bits, the source and target, a move register of 138
+bits and its control), one more input on the store address, the post hash input and
+the allocation set address, and the tail's decrement, about 1,700 cells. Each slice
+gains the clear flag through its stage pipeline and the clear path of its write and
+bitmap, about 60 cells, and the top about 30 cells of decode. At the entry's cell
+size (section 12) 1,700 cells widen its derived outline (section 8.1) by about
+2.6 um, beyond the die area fixed at freeze.
+
+14.6 Bounds
+-----------
+
+While fewer than 1,024 receives are posted, a post waits at most
+
+    W = 98 + 14 j + 8 r cycles,
+
+counted from the later of the cycle in which the post is offered and the cycle in
+which a header brings the number of posted receives below 1,024. Here j is the number
+of moves (section 14.2), and r is the number of reissues of the headers issued before
+the post is taken. For the first move the bound allows 19 cycles for the header that
+frees a slot to present its table write (8 behind the header queue and 11 of its
+own), 66 for the scan, 10 for the pipeline to empty of headers, 4 for the read, hash
+and issue on the even phase, 9 from issue to release, and 4 for the head, the free
+count, the ready flop and the transfer. Each further move costs 14 cycles, which
+include the one header let through after each move (rule 8 of section 14.7), and each
+reissue costs 8 (section 10.3). In the case of the design review (j = 1) a post waits
+at most 112 cycles when no header aliases. With one free slot behind a run of 1,023
+receives (j = 1,023) it waits at most 14,420 cycles. A post that needs only a tail
+step waits within the same bound with j = 0.
+
+A header accepted while compaction runs is issued after at most one move for itself
+and one for every header ahead of it in the header queue, so it gives its result
+within 13 + 14 (q + 1) cycles, where q is the number of headers ahead of it (at most
+4, so 83 cycles), plus 8 cycles for every reissue of an older header and with
+res_ready high. The 17-cycle bound of section 10.1 does not apply while a post waits
+for a slot.
+
+14.7 Ordering rules
+-------------------
+
+1. A move's source is read only in a cycle in which no header is between its issue
+   and its cycle 11 and the replay buffer is empty, and no header is issued from that
+   read until the move has issued. No header in flight can then hold the source as a
+   candidate, a previous winner or a reservation, and no commit of it is pending.
+   Every header that looks the receive up is issued after the move, and sees it in
+   the target from its cycle 5.
+2. Head snapshots, limit ages, start slots and resume points are unchanged by a move,
+   because no header is in the replay buffer while a move is read, and a move keeps
+   the receive inside every later header's range (the target lies after the source and
+   before the tail). The read checks that the source is still allocated and the target
+   still free and before the tail, and otherwise the unit scans again.
+3. A move carries no epoch and is never squashed, because no header older than it is
+   in flight. Reservations and the epoch are not touched by it.
+4. The target's allocation bit is set at the move's issue, and the source's is
+   cleared with its table write in cycle 11, as for a commit. The head passes the
+   source only after its rows are cleared, and the tail steps back over it only then.
+   A move leaves the free count unchanged until the head advances.
+5. One move is in flight at a time, and the next move's read waits for the previous
+   release.
+6. A match reset in mid-move clears the move with every posted receive, the queues
+   and the tables (section 7.3), so no half-moved receive remains. A register reset
+   has no effect on a move, because the register side holds no match state.
+7. A key write is refused while any receive is posted (section 2.4), and a move
+   exists only while its receive is posted. A move therefore always hashes a receive
+   with the keys that it was posted with.
+8. While a post waits for a slot and the unit holds a move or can step the tail back,
+   new headers are not issued, except that one waiting header is issued after each
+   move and each step of the tail. Reissues are never held.
+9. A header accepted in the cycle of a move's read, or a post and a header accepted in
+   the cycle of its issue, are issued after the move, post first. The post takes the
+   tail, which is never a move's target, and the header finds the moved receive in
+   its target. No post is accepted in the cycle of the read.
+10. A result's slot field gives the slot that the receive holds when it is matched,
+    which differs from the slot that it was posted into once it has moved or the tail
+    has stepped back.
+
+14.8 Model findings
+-------------------
+
+The pipeline model of the Protocol Models document holds the tail step and the move
+as specified here, and it checks the wait bound at its size. While this section was
+written it gave two counterexamples, which set rules of this section:
+
+* With moves alone, a match of the youngest receive left the only free slot just
+  before the tail, and the whole run from the head had to move forward by one slot
+  before a post was taken. The tail step of section 14.3 reclaims that slot at once,
+  and a move is made only for a free run that ends at an allocated slot.
+* Headers issued while a move was in flight took head snapshots from before it,
+  aliased, and kept the free count's base behind the freed slots, so a post waited
+  for as long as headers kept coming. Rule 8 holds new headers from the first scan
+  until the post is taken, with one header after each move.
+
+Both are bench cases of the Protocol Models document.
