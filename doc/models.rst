@@ -36,7 +36,9 @@ message         model/tme_messages.m  ingress order, issue, ring and allocation,
 pipeline        model/tme_pipeline.m  cycles 3 to 11 of every request, bucket rows, bitmaps,
                                       row hold and snoop, post bypass, first two candidates,
                                       previous winner, reservations, verify, replay,
-                                      allocation bitmap, ring pointers, ready flops
+                                      allocation bitmap, ring pointers, ready flops, a post
+                                      held at the pins, slot compaction (tail step and
+                                      moves)
 ==============  ====================  =====================================================
 
 ``make model`` builds both with rumur, compiles each verifier with
@@ -131,6 +133,33 @@ In every cycle the head advances over one clear allocation bit and a reservation
 another epoch is dropped. Reads in cycle 4 of a request fall on even cycles and
 writes in cycle 11 on odd cycles, so each SRAM port serves one access per cycle.
 
+Slot compaction follows the Specification, section 14. A post that the ready flop
+refuses stays at the pins and is offered again in every step. While it waits for a
+slot, the compaction unit either steps the tail back in an odd cycle, or scans for a
+move and then reads, hashes and issues it. The actions of a move are shown below,
+with its cycles numbered from its issue in cycle 2 as for a post.
+
+=====  ======================================================================
+Cycle  Action of a move in the model
+=====  ======================================================================
+0      scan done in an earlier step, source read from the entry store when no
+       header is in cycles 2 to 11 and the replay buffer is empty, post_ready
+       low for the hash cycle
+1      hash of the read keys
+2      issue ahead of the queue heads, target allocated, store written, the
+       reference moved to the target
+5      target slice: row hold loaded, valid and wildcard bits set. Source
+       slice: row hold loaded, valid bit cleared
+7, 9   target bypassed into lookups as a post
+11     both slices write their rows, target bit set and source bit cleared,
+       both writes snooped, source's allocation bit cleared, next move of the
+       chain or a new scan
+=====  ======================================================================
+
+The reference follows a moved receive to its target, so every result is still
+compared with the receive that the reference chose. It learns a post's slot at the
+post's issue, because the tail may have stepped back since the post was taken.
+
 3.2 Size
 --------
 
@@ -152,7 +181,13 @@ Y     (0, 0)            lies in the other source and tag buckets
 ------------
 
 The ingress register and the hash cycle are folded into the queues, which hold one
-request each. The ready flops are loaded after the issue of the even cycle. Results
+request each. A new post is offered only while the post queue is empty or while a
+post is held. The engine reads no post data before the transfer, so the kind of a
+held post is chosen in the step that takes it, and a refused post is offered as one
+kind only. The compaction scan takes one step, because the whole ring is one group of
+16 slots. Tail steps and moves are modelled, but key writes and resets in mid-move
+are not, since the model has neither the register port nor resets. The message model
+does not hold compaction. The ready flops are loaded after the issue of the even cycle. Results
 leave the east queue as they arrive and return their credit at once, so the result
 back-pressure and the credit return flops are held only in the message model. The
 row hold is kept with each request instead of in four entries indexed by cmd_id,
@@ -177,18 +212,24 @@ Property     Check                                                   Model
 ===========  ======================================================  ==========================
 ownership    a post never enters a live or allocated slot, a commit  both
              clears only a live slot that its own header reserved,
-             and two headers never win one slot
+             two headers never win one slot, a move enters only a
+             free slot of another slice from a live one, a valid
+             slot is allocated, and no two receives share a slot
 data         with no request in cycles 3 to 11, every bucket row     pipeline
              holds exactly the bits of the live posts hashed there,
              and the valid bits equal the allocation bits
 order        every result (status, slot, reissue count) equals the   both
-             reference, in header acceptance order
+             reference, in header acceptance order, and the live
+             receives lie in the ring in acceptance order (pipeline)
 no lost      the live slots and their keys equal the reference once  both
 update       every header is answered
 deadlock     pipeline: from every state, with no new request and     both
              every result taken, a header is answered within 100
              cycles. message: from every state a state with every
              header answered is reachable, and no state is stuck
+post wait    from every state in which a post is held with fewer     pipeline
+             receives posted than the capacity, with no new header,
+             the post is taken within 110 cycles
 credits      each credit is held once, and the east queue never      both
              overflows
 ring         tail - head and tail - base never exceed the capacity   both
@@ -204,13 +245,16 @@ The times are those of one run and vary with the load of the machine.
 ================================  ===========  =============  ==========  ==========
 Run                               States       Rules fired    Time        State
 ================================  ===========  =============  ==========  ==========
-tme_messages                      2,029,880    6,217,424      36 s        261 bits
-tme_pipeline                      2,964,016    10,362,544     145 s       706 bits
+tme_messages                      2,029,880    6,217,424      32 s        261 bits
+tme_pipeline                      3,231,112    11,976,448     230 s       744 bits
 tme_messages, three headers       8,894,544    29,968,392     176 s       (one run)
 tme_pipeline, three headers       4,258,736    15,064,048     248 s       (one run)
 ================================  ===========  =============  ==========  ==========
 
-Every run ended with no error found.
+Every run ended with no error found. The first two rows are those of ``make model``
+with slot compaction in the pipeline model. The pipeline model takes 230 s of its
+300 s limit, against 111 s for the same run without compaction. The three-header
+copies were run before compaction was added and have not been run with it.
 
 
 6 Findings
@@ -244,6 +288,33 @@ from the current epoch. Both models do so and pass.
 No other fault was found in the rules. Each rule holds in the models that contain
 it at the sizes above, and removing any one of them gives a counterexample
 (section 8).
+
+6.3 Slot compaction
+-------------------
+
+The compaction rules of the Specification, section 14, were written together with
+the pipeline model, and two counterexamples changed them.
+
+In the first version, compaction only moved receives. A header matched the youngest
+receive of a ring whose tail had come round to the head, and the only free slot lay
+just before the tail. The scan found it as the free run after the head's run of
+receives, and every receive from the head had to move forward by one slot before
+the post was taken, one move after the other. The wait grew with the number of live
+receives, past the bound of the model. The tail now steps back over a free slot just
+before it, and a move is made only for a free run that ends at an allocated slot.
+
+In the second version, new headers were held only while a move was being read. They
+were issued while a move was in flight, took the old head as their snapshot, aliased
+on hash aliases and were replayed, so the free count's base stayed behind the slots
+that the move freed for as long as such headers kept coming. New headers are now held
+from the scan until the post is taken, with one header let through after each move
+or step of the tail.
+
+With these rules the model passes, and the post wait check holds at 110 cycles and
+fails at 100. At the model's size the bound of the Specification, section 14.6, is
+28 + 14 j + 8 r cycles (a scan of 2 cycles in place of 66 and a header queue of one
+place), with j at most 2 and r at most 9 (three headers, each aliased by up to three
+receives C), so at most 128 cycles.
 
 
 7 Decisions
@@ -281,6 +352,23 @@ The models needed the following choices, which the specification must state.
     comes in its cycle 19 at the earliest. Only the reservations live longer, so
     only they need the drop of decision 2, and a one-bit epoch in the models
     covers the 3-bit epoch of the design.
+11. A move's source is read only when no header is between its issue and its cycle
+    11 and the replay buffer is empty, and no header issues from the read to the
+    move's issue. Without this rule the model finds a wrong reissue count (section
+    8).
+12. The move's target lies in another slice than its source, so that each slice
+    makes one read in cycle 4 and one write in cycle 11 for the move, and the source
+    slice clears its valid bit in cycle 5, the cycle in which the target slice sets
+    its own.
+13. The read checks again that the source is allocated and the target is free and
+    before the tail, because commits and tail steps may have changed the bitmap
+    since the scan.
+14. The tail steps back only in an odd cycle with the replay buffer empty, so no
+    header in flight has a limit beyond the new tail.
+15. post_ready is low in the cycle of a move's read, because the post H3 unit hashes
+    the moved receive in the next cycle.
+16. The reference learns each post's slot at its issue and follows every move, so
+    that results are compared by receive and not by the slot it was posted into.
 
 
 8 Counterexamples
@@ -313,7 +401,19 @@ epoch notice ahead of later commands                message   reissue count diff
 skip of winners on their way to the slice           message   reservation of a reserved slot           868
 head advance over allocation bits (valid instead)   message   result status differs                    1,459
 free count from the oldest snapshot (head instead)  message   result status differs                    626,362
+move's read with no header in flight                pipeline  reissue count differs                    68,893
+row write of the move's source (bit left set)       pipeline  tables do not hold the live posts        59,288
+valid clear of the move's source in cycle 5         pipeline  read of an undefined entry in the        57,803
+                                                              tables check (stale valid bit)
+tail step (moves only, first version)               pipeline  post waited past the bound               943,491
+hold of new headers during a move in flight         pipeline  post waited past the bound               10,111,533
+(second version)
 ==================================================  ========  =======================================  ========
+
+The three compaction rules at the top of these rows were removed from copies of the
+final model, each run once on three threads. The last two rows are the
+counterexamples of section 6.3, found by earlier versions of the model that carried a
+wait counter in the state, with limits of 40 and 100 steps.
 
 Each counterexample becomes a bench case at full size, listed below. Requests are
 one every two cycles unless stated, K is a header key, and C is a post whose keys
@@ -351,4 +451,18 @@ that its posts take slots 0 to 9.
 12   a full ring, one more post offered, then a header K matching     post_ready stays low until the match,   full_ring       refused post while headers flow,
      the oldest post                                                  then the post is taken                                  oldest slot
 13   post C, then two headers K back to back                          both get no match with 1 reissue        alias           two headers on one alias
+14   1,024 posts of distinct keys, a post P held at the pins, then a  P is taken into slot 1,023 within 98    long_lived      tail step
+     header matching the receive in slot 1,023                        cycles of the header, and every later
+                                                                      result gives the slot posted into
+15   1,024 posts, a header matching the receive in slot 1, a post P   one move (slot 0 to 1), P taken within  long_lived      headers held during a move
+     held, then headers K back to back while three posts C alias K    112 + 8 r cycles, at most one header
+                                                                      issued between the move and P
+16   as case 15 with the held post offered while two headers K are    every reissue count equals the          long_lived      move after headers in flight
+     in flight and aliasing                                           reference, and the moved receive is
+                                                                      matched once, at slot 1
+17   a move from slot 0 to slot 1, the ring filled again so that a    the header takes the new receive with   long_lived      source row cleared
+     new receive with the moved receive's buckets takes slot 0, then  no reissue
+     a header matching the new receive only
+18   a move from slot 0 to slot 1, then two headers matching the      the first gets slot 1, the second no    long_lived      source valid bit cleared
+     moved receive                                                    match
 ===  ===============================================================  ======================================  ==============  ====================================
