@@ -187,7 +187,12 @@ held post is chosen in the step that takes it, and a refused post is offered as 
 kind only. The compaction scan takes one step, because the whole ring is one group of
 16 slots. Tail steps and moves are modelled, but key writes and resets in mid-move
 are not, since the model has neither the register port nor resets. The message model
-does not hold compaction. The ready flops are loaded after the issue of the even cycle. Results
+does not hold compaction.
+
+Every range and constant of the pipeline model stays below 128. With a larger one,
+rumur 2025.02.02 chose a 16-bit value type but kept 8-bit raw values, and its verifier
+then stopped at the first loop with a negative step, reporting that the step ran the
+wrong way. The ready flops are loaded after the issue of the even cycle. Results
 leave the east queue as they arrive and return their credit at once, so the result
 back-pressure and the credit return flops are held only in the message model. The
 row hold is kept with each request instead of in four entries indexed by cmd_id,
@@ -315,6 +320,10 @@ fails at 100. At the model's size the bound of the Specification, section 14.6, 
 28 + 14 j + 8 r cycles (a scan of 2 cycles in place of 66 and a header queue of one
 place), with j at most 2 and r at most 9 (three headers, each aliased by up to three
 receives C), so at most 128 cycles.
+
+Copies of the final model with an assertion at a tail step, at a chained move and at
+a lookup that sees a move through the bypass each failed within about 185,000 states,
+so the model reaches all three.
 
 
 7 Decisions
