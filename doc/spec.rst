@@ -1390,8 +1390,8 @@ for a slot.
    tail, which is never a move's target, and the header finds the moved receive in
    its target. No post is accepted in the cycle of the read.
 10. A result's slot field gives the slot that the receive holds when it is matched,
-    which differs from the slot that it was posted into once it has moved or the tail
-    has stepped back.
+    which differs from the slot that it was posted into once it has moved. After a
+    tail step, the n-th post no longer takes slot n mod 1,024.
 
 14.8 Model findings
 -------------------
