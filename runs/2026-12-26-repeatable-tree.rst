@@ -4,7 +4,7 @@
 .. ============================================================================
 
 =====================================================================
-Runs R1 to R4: why the slice's clock-tree stage did not repeat
+Runs R1 to R5: why the slice's clock-tree stage did not repeat
 =====================================================================
 
 Run E1 rebuilt every level from a clean clone of 9227116. Its slice had the
@@ -142,6 +142,21 @@ the same database in L11 and E1, came out of its routing, ECO and fix stages
 byte for byte alike in both (5_5_fix.odb ca29b28d...), under different loads
 on the machine.
 
+The slice's later stages were then run through make at 6677cd9 (run R5), on
+the tree database of R3, with seven threads and a load average near 20 from
+other jobs on the 15-core machine. Routing ran in two builds side by side,
+the ECO and fix stages in one. Each database came out as in L11, as the
+following table shows. The SPEF files differ from L11's only in their
+``*DATE`` line.
+
+=========  ====  ==================  ==================  ========
+Stage      Runs  Database            L11                 Time (s)
+=========  ====  ==================  ==================  ========
+5_3_route  2     d585b5ca... twice   d585b5ca...         1938, 2009
+5_4_eco    1     897eff95...         897eff95...         1209
+5_5_fix    1     813263e9...         813263e9...         1162
+=========  ====  ==================  ==================  ========
+
 Open
 ====
 
@@ -154,4 +169,6 @@ Open
   rerun the top's placement, tree or routing.
 * The tree stage reads reports/5_1_scan_chains.rpt, which is not in its
   stamp. The scan stage writes it together with 5_1_scan.odb.
-* The routing, ECO and fix stages were not run twice for this record.
+* The ECO and fix stages ran once, and are compared with L11 only. The
+  final views, the abstracts and sign-off were not run, and the entry's and
+  top's routing stages were not run for this record.

@@ -100,4 +100,5 @@ R1     2026-12-26  cb7aaee    tme_slice   clock tree   -12.9     -35.4      +3.9
 R2     2026-12-26  cb7aaee    tme_slice   clock tree   -12.9     -35.4      +3.9    n/a       n/a    4,320       saved after each step: first difference after optimize_mirroring (10,883 and 10,882 mirrored); `Repeatable clock tree <2026-12-26-repeatable-tree.rst>`_
 R3     2026-12-26  fa9350f    tme_slice   clock tree   -12.9     -35.4      +3.9    n/a       n/a    4,320       mirroring in net order: three runs as L11; entry and top two runs each as signed off; `Repeatable clock tree <2026-12-26-repeatable-tree.rst>`_
 R4     2026-12-26  6677cd9    all levels  placement    n/a       n/a        n/a     n/a       n/a    n/a         placement and scan of every level as L11; `Repeatable clock tree <2026-12-26-repeatable-tree.rst>`_
+R5     2026-12-26  6677cd9    tme_slice   fix          +28.1     0.0        +4.3    0         0      4,592       routing (twice), ECO and fix stages as L11 byte for byte; `Repeatable clock tree <2026-12-26-repeatable-tree.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

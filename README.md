@@ -64,7 +64,8 @@ Open:
   slice did not: its clock-tree stage mirrored three cells otherwise, because
   `optimize_mirroring` takes nets in an order that follows their addresses.
   Placement and the tree now mirror cells in net order, and both stages give
-  the signed-off databases of every level again (runs R1 to R4, recorded in
+  the signed-off databases of every level again, as do the slice's routing,
+  ECO and fix stages after them (runs R1 to R5, recorded in
   [runs/2026-12-26-repeatable-tree.rst](runs/2026-12-26-repeatable-tree.rst)).
   `make signoff` has not been run end to end at a commit with the flat repair;
   the layouts of this round were built through `make` stage by stage.
