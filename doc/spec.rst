@@ -1389,9 +1389,11 @@ groups with a find-first of 16 bits, the source and target, a move register of 1
 bits and its control), one more input on the store address, the post hash input and
 the allocation set address, and the tail's decrement, about 1,700 cells. Each slice
 gains the clear flag through its stage pipeline and the clear path of its write and
-bitmap, about 60 cells, and the top about 30 cells of decode. At the entry's cell
-size (section 12) 1,700 cells widen its derived outline (section 8.1) by about
-2.6 um, beyond the die area fixed at freeze.
+bitmap, about 60 cells, and the top about 30 cells of decode. The outline is fixed
+at freeze, so the change must fit in the entry's present outline. Scaled from the
+entry's 16,214 synthesized cells (section 12), 1,700 cells raise its utilization
+from 53.4% to about 59% at placement and from 60.4% to about 67% after routing
+(runs L11 and K5), which is an estimate until the change is synthesized and placed.
 
 14.6 Bounds
 -----------
