@@ -145,7 +145,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Whole design
 # ============================================================================
 
-.PHONY: synth place picture ci-flow ci clean
+.PHONY: synth place picture picture-final ci-flow ci clean
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 
@@ -163,6 +163,11 @@ picture: place
 	mkdir -p $(BUILD)/picture
 	for level in $(LEVELS); do LEVEL=$$level OUTPUT=$(BUILD)/picture/$$level.txt $(OPENROAD) flow/picture.tcl > $(BUILD)/picture/$$level.log; done
 	DUMP_DIR=$(BUILD)/picture OUTPUT=runs/tme_top_place.png klayout -zz -r flow/picture.py
+
+# Layout picture of the routed top from its GDS, drawn by flow/picture_final.py
+picture-final: $(BUILD)/tme_top/6_final.gds
+	$(KLAYOUT) -zz -rd gds=$< -rd png=runs/tme_top_final.png \
+	  -rd sram_lef=$(KIT_DIR)/lef/fakeram_256x128.lef -r flow/picture_final.py
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
