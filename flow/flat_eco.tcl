@@ -157,7 +157,7 @@ proc flat_analysis {round} {
     set commands {}
     foreach {mode corner} $flat_sessions {
       set environment [list BUILD=$build FLAT_DEV=0 FLAT_DEV_DIR=$out FLAT_OUT=$out \
-        FLAT_UNANNOTATED_MAX=10 DESIGN=$top_module "FLAT_LEVELS=[concat $black_boxes $top_module]" \
+        FLAT_UNANNOTATED_MAX=10 FLAT_MAX_FANOUT=100 DESIGN=$top_module "FLAT_LEVELS=[concat $black_boxes $top_module]" \
         MODE=$mode CORNER=$corner FLAT_TOP_NETLIST=$out/$top_module.v \
         FLAT_TOP_PARASITICS=$out/$top_module.spef FLAT_PATHS=$out/${mode}_$corner.paths \
         FLAT_PATHS_SETUP=$paths_setup_bound FLAT_PATHS_HOLD=$paths_hold_bound]
