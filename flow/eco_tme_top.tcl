@@ -183,27 +183,31 @@ if {$eco_repair && ($setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0 || $
     set count [expr {max(1, int($length / (100.0 * $units)))}]
     set fractions [lmap k [lsearch -all [lrepeat $count x] x] {expr {($k + 1.0) / ($count + 1)}}]
     set points [lindex [routed_points $segments [iterm_center $driver] [iterm_center $load] $fractions] 0]
-    lappend detours [list $net $points $length $slew]
+    lappend detours [list $net $load $points $length $slew]
   }
 
   global_route -start_incremental
   set index 0
   foreach detour $detours {
-    lassign $detour net points length slew
+    lassign $detour net load points length slew
     set name [$net getName]
-    # From the load back to the driver: each buffer takes the net's load,
-    # and the net then ends at that buffer.
+    # From the driver to the load: each buffer goes in front of the load on
+    # the net that feeds it at that moment, so the one before drives it.
+    # Inserted on the original net's name from the load back, the chain
+    # came out in reverse, since that name stays with the load's side: the
+    # last buffer, beside the driver, drove the load over 231 um and read
+    # 384 ps there (net5121, run L19).
     set placed {}
-    foreach point [lreverse $points] {
+    foreach point $points {
       lassign $point x y
-      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets $name] \
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets [[$load getNet] getName]] \
         -buffer_name detour_buffer$index \
         -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
       lappend placed [format "(%.1f, %.1f)" [expr {$x / double($units)}] [expr {$y / double($units)}]]
       incr index
     }
     puts [format "eco: %s, %.3f ns at its load over %.1f um of wire, gets %d buffers at %s um" \
-      $name [expr {$slew / 1000.0}] [expr {$length / double($units)}] [llength $points] [join [lreverse $placed] {, }]]
+      $name [expr {$slew / 1000.0}] [expr {$length / double($units)}] [llength $points] [join $placed {, }]]
   }
   puts "eco: $index repeaters on routed detours"
   if {$index > 0} {
