@@ -29,9 +29,9 @@ FLAT_STA             := sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
 FLAT_OPENROAD        := openroad -no_init -no_splash -threads 1 -exit
 
 # The flat sessions of every mode and corner, named MODE_CORNER, then the
-# slice alone, named with its level
+# slice alone in every mode and corner, named with its level
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner):$(FLAT_TOP):$(mode):$(corner))) \
-                 $(foreach corner,$(FLAT_CORNERS),$(FLAT_PORT_LEVEL)_func_$(corner):$(FLAT_PORT_LEVEL):func:$(corner))
+                 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_PORT_LEVEL)_$(mode)_$(corner):$(FLAT_PORT_LEVEL):$(mode):$(corner)))
 
 # ============================================================================
 # Sessions
@@ -74,7 +74,7 @@ define flat_run
 	  echo "$$name $$elapsed s" >> $(2)/run_times.txt; \
 	  echo "[flat] $$(tail -1 $(2)/$$name.log) ($$elapsed s)"; \
 	done; \
-	FLAT_OUT=$(2) FLAT_DEV=$(1) FLAT_TOP=$(FLAT_TOP) PORT_LEVEL=$(FLAT_PORT_LEVEL) \
+	FLAT_OUT=$(2) FLAT_DEV=$(1) FLAT_TOP=$(FLAT_TOP) PORT_LEVEL=$(FLAT_PORT_LEVEL) FLAT_MODES="$(FLAT_MODES)" \
 	  FLAT_SESSIONS="$(foreach session,$(FLAT_SESSIONS),$(firstword $(subst :, ,$(session))))" \
 	  tclsh flow/flat_tables.tcl || status=1; \
 	exit $$status

@@ -73,33 +73,38 @@ write_file $out_dir/summary.txt [join $lines \n]\n
 puts [join $lines \n]
 
 # ============================================================================
-# Port slack table
+# Port slack tables
 # ============================================================================
 # Budgeted slack comes from the partition timed alone, flat slack from each
-# copy in the flat run: setup at SS, hold at FF.
+# copy in the flat run: setup at SS, hold at FF, one table a mode.
+
+set modes      $::env(FLAT_MODES)
+set mode_names {func "functional mode" shift "scan shift mode"}
 
 set slack {}
 set ports {}
 set copies {}
-foreach {corner check} {SS setup FF hold} {
-  foreach design [list $port_level $top] {
-    set path $out_dir/ports_${design}_$corner.txt
-    if {![file exists $path]} {
-      puts "missing port slack: $path"
-      set failed 1
-      continue
-    }
-    foreach line [split [string trim [read_file $path]] \n] {
-      lassign $line copy port direction value
-      if {$copy eq "budget"} {
-        set copy alone
-        if {$port ni [dict keys $ports]} {
-          dict set ports $port $direction
-        }
-      } elseif {$copy ni $copies} {
-        lappend copies $copy
+foreach mode $modes {
+  foreach {corner check} {SS setup FF hold} {
+    foreach design [list $port_level $top] {
+      set path $out_dir/ports_${design}_${mode}_$corner.txt
+      if {![file exists $path]} {
+        puts "missing port slack: $path"
+        set failed 1
+        continue
       }
-      dict set slack $check $copy $port $value
+      foreach line [split [string trim [read_file $path]] \n] {
+        lassign $line copy port direction value
+        if {$copy eq "budget"} {
+          set copy alone
+          if {$port ni [dict keys $ports]} {
+            dict set ports $port $direction
+          }
+        } elseif {$copy ni $copies} {
+          lappend copies $copy
+        }
+        dict set slack $mode $check $copy $port $value
+      }
     }
   }
 }
@@ -108,19 +113,46 @@ if {$failed && ![dict size $ports]} {
   exit 1
 }
 
-proc slack_of {check copy port} {
+# ---------------------------------------------------------------- unread cells
+# A cell with no figure, from a missing file or line, reads n/a and fails
+# the run. A dash is only written by a session that found no path.
+set unread {}
+foreach mode $modes {
+  dict set unread $mode 0
+  foreach check {setup hold} {
+    foreach copy [concat alone $copies] {
+      dict for {port direction} $ports {
+        if {[dict exists $slack $mode $check $copy $port]} {
+          set value [dict get $slack $mode $check $copy $port]
+          if {$value eq "-" || [string is double -strict $value]} continue
+        }
+        dict set slack $mode $check $copy $port n/a
+        dict incr unread $mode
+      }
+    }
+  }
+}
+dict for {mode count} $unread {
+  if {$count} {
+    puts "port slack, $mode: $count cells not read, marked n/a"
+    set failed 1
+  }
+}
+
+proc slack_of {mode check copy port} {
   global slack
-  return [expr {[dict exists $slack $check $copy $port] ? [dict get $slack $check $copy $port] : "-"}]
+  return [dict get $slack $mode $check $copy $port]
 }
 
 proc worst {values} {
+  if {"n/a" in $values} {
+    return n/a
+  }
   set numbers [lsearch -all -inline -not -exact $values -]
   return [expr {[llength $numbers] ? [tcl::mathfunc::min {*}$numbers] : "-"}]
 }
 
 # ---------------------------------------------------------------- sources
-set flat_record  [expr {[dict exists $records func_SS] ? [dict get $records func_SS] : {}}]
-set alone_record [expr {[dict exists $records ${port_level}_func_SS] ? [dict get $records ${port_level}_func_SS] : {}}]
 proc sources {record} {
   if {![llength $record]} {
     return "inputs unknown"
@@ -128,19 +160,34 @@ proc sources {record} {
   set files [concat [dict get $record netlists] [dict get $record parasitics]]
   return "[join $files {, }] with [dict get $record sdc]"
 }
-set description [list \
-  "Slack on the ports of $port_level in functional mode, in ps, setup at SS and hold at FF." \
-  "Alone is the worst path from an input port or to an output port of $port_level timed by itself" \
-  "([sources $alone_record])." \
-  "The copies give the worst path through the same port pin of each copy in the flat run" \
-  "([sources $flat_record])." \
-  "A dash marks a port that no timed path crosses."]
-if {$develop} {
-  lappend description "Development run: placed netlists, no parasitics, ideal clocks."
+
+proc record_of {session} {
+  global records
+  return [expr {[dict exists $records $session] ? [dict get $records $session] : {}}]
+}
+
+set descriptions {}
+foreach mode $modes {
+  set description [list \
+    "Slack on the ports of $port_level in [dict get $mode_names $mode], in ps, setup at SS and hold at FF." \
+    "Setup at FF and hold at SS are left out, because on the signed-off layouts they gave more slack" \
+    "than setup at SS and hold at FF on every port pin, alone and in each copy, in both modes." \
+    "Alone is the worst path from an input port or to an output port of $port_level timed by itself" \
+    "([sources [record_of ${port_level}_${mode}_SS]])." \
+    "The copies give the worst path through the same port pin of each copy in the flat run" \
+    "([sources [record_of ${mode}_SS]])." \
+    "A dash marks a port that no timed path crosses."]
+  if {[dict get $unread $mode]} {
+    lappend description "A cell marked n/a has no figure from its session and fails the run."
+  }
+  if {$develop} {
+    lappend description "Development run: placed netlists, no parasitics, ideal clocks."
+  }
+  dict set descriptions $mode $description
 }
 
 # ---------------------------------------------------------------- CSV, bit by bit
-set header [list port direction setup_alone]
+set header [list mode port direction setup_alone]
 foreach copy $copies {
   lappend header setup_$copy
 }
@@ -151,21 +198,30 @@ foreach copy $copies {
 lappend header hold_flat_minus_alone
 
 set rows {}
-foreach line $description {
-  lappend rows "# $line"
-}
-lappend rows "# One row a bit. Written by flow/flat_tables.tcl."
-lappend rows [join $header ,]
-dict for {port direction} $ports {
-  set row [list $port $direction]
-  foreach check {setup hold} {
-    set alone [slack_of $check alone $port]
-    set flat [lmap copy $copies {slack_of $check $copy $port}]
-    set worst_flat [worst $flat]
-    set gap [expr {"-" in [list $alone $worst_flat] ? "-" : $worst_flat - $alone}]
-    lappend row [ps $alone] {*}[lmap value $flat {ps $value}] [ps $gap]
+dict for {mode description} $descriptions {
+  foreach line $description {
+    lappend rows "# $line"
   }
-  lappend rows [join $row ,]
+}
+lappend rows "# One row a bit and mode. Written by flow/flat_tables.tcl."
+lappend rows [join $header ,]
+foreach mode $modes {
+  dict for {port direction} $ports {
+    set row [list $mode $port $direction]
+    foreach check {setup hold} {
+      set alone [slack_of $mode $check alone $port]
+      set flat [lmap copy $copies {slack_of $mode $check $copy $port}]
+      set worst_flat [worst $flat]
+      set gap [worst [list $alone $worst_flat]]
+      if {[string is double -strict $alone] && [string is double -strict $worst_flat]} {
+        set gap [expr {$worst_flat - $alone}]
+      } elseif {$gap ne "n/a"} {
+        set gap "-"
+      }
+      lappend row [ps $alone] {*}[lmap value $flat {ps $value}] [ps $gap]
+    }
+    lappend rows [join $row ,]
+  }
 }
 write_file $out_dir/[string map {tme_ ""} $port_level]_ports.csv [join $rows \n]\n
 
@@ -177,38 +233,6 @@ dict for {port direction} $ports {
   dict set bus_direction $bus $direction
 }
 
-set table {}
-set header [list Port Dir Bits "Setup alone"]
-foreach copy $copies {
-  lappend header "Setup $copy"
-}
-lappend header "Hold alone"
-foreach copy $copies {
-  lappend header "Hold $copy"
-}
-lappend table $header
-dict for {bus bits} $buses {
-  set row [list "``$bus``" [dict get {input in output out} [dict get $bus_direction $bus]] [llength $bits]]
-  foreach check {setup hold} {
-    foreach copy [concat alone $copies] {
-      lappend row [ps [worst [lmap bit $bits {slack_of $check $copy $bit}]]]
-    }
-  }
-  lappend table $row
-}
-
-set widths {}
-foreach column [lindex $table 0] {
-  lappend widths 0
-}
-foreach row $table {
-  set index 0
-  foreach cell $row {
-    lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
-    incr index
-  }
-}
-set rule [join [lmap width $widths {string repeat = $width}] "  "]
 proc table_row {row widths} {
   set cells {}
   foreach cell $row width $widths {
@@ -217,15 +241,51 @@ proc table_row {row widths} {
   return [string trimright [join $cells "  "]]
 }
 
-set text [join $description " "]
-append text " Each bus shows its worst bit in every column, and"
-append text " the bit-by-bit figures are in the CSV file beside this table.\n\n"
-append text "$rule\n[table_row [lindex $table 0] $widths]\n$rule\n"
-foreach row [lrange $table 1 end] {
-  append text "[table_row $row $widths]\n"
+set text ""
+foreach mode $modes {
+  set table {}
+  set header [list Port Dir Bits "Setup alone"]
+  foreach copy $copies {
+    lappend header "Setup $copy"
+  }
+  lappend header "Hold alone"
+  foreach copy $copies {
+    lappend header "Hold $copy"
+  }
+  lappend table $header
+  dict for {bus bits} $buses {
+    set row [list "``$bus``" [dict get {input in output out} [dict get $bus_direction $bus]] [llength $bits]]
+    foreach check {setup hold} {
+      foreach copy [concat alone $copies] {
+        lappend row [ps [worst [lmap bit $bits {slack_of $mode $check $copy $bit}]]]
+      }
+    }
+    lappend table $row
+  }
+
+  set widths [lmap column [lindex $table 0] {expr 0}]
+  foreach row $table {
+    set index 0
+    foreach cell $row {
+      lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+      incr index
+    }
+  }
+  set rule [join [lmap width $widths {string repeat = $width}] "  "]
+
+  if {$text ne ""} {
+    append text "\n"
+  }
+  append text [join [dict get $descriptions $mode] " "]
+  append text " Each bus shows its worst bit in every column, and"
+  append text " the bit-by-bit figures are in the CSV file beside this table.\n\n"
+  append text "$rule\n[table_row [lindex $table 0] $widths]\n$rule\n"
+  foreach row [lrange $table 1 end] {
+    append text "[table_row $row $widths]\n"
+  }
+  append text "$rule\n"
 }
-append text "$rule\n"
 write_file $out_dir/[string map {tme_ ""} $port_level]_ports.rst $text
 
-puts "Port table: $out_dir/[string map {tme_ ""} $port_level]_ports.csv and .rst"
+puts "Port tables: $out_dir/[string map {tme_ ""} $port_level]_ports.csv and .rst"
 exit $failed

@@ -376,12 +376,12 @@ close $stream
 # ============================================================================
 # Partition port slack
 # ============================================================================
-# Setup at the slow corner and hold at the fast one, bit by bit. Alone, a
-# partition's paths start or end at its ports. Flat, every path through the
-# port pin of each copy is taken.
+# Setup at the slow corner and hold at the fast one, bit by bit, in every
+# mode. Alone, a partition's paths start or end at its ports. Flat, every
+# path through the port pin of each copy is taken.
 
 set side [dict get {SS max FF min} $corner]
-if {$mode eq "func" && [info exists ::env(PORT_LEVEL)] && $::env(PORT_LEVEL) ne ""} {
+if {[info exists ::env(PORT_LEVEL)] && $::env(PORT_LEVEL) ne ""} {
   set port_level $::env(PORT_LEVEL)
   set lines {}
   if {$flat} {
@@ -405,7 +405,7 @@ if {$mode eq "func" && [info exists ::env(PORT_LEVEL)] && $::env(PORT_LEVEL) ne 
       lappend lines [list budget $port $direction $slack]
     }
   }
-  set stream [open $out_dir/ports_${design}_$corner.txt w]
+  set stream [open $out_dir/ports_${design}_${mode}_$corner.txt w]
   puts $stream [join $lines \n]
   close $stream
 }
