@@ -229,9 +229,11 @@ hold -3.9 ps), on the layouts of runs L8, L11 and L17.
 The table below compares, on every slice port, the slack of the slice timed
 alone against its budgets with the slack through the same pin of each copy in
 the flat run, in ps, setup at SS and hold at FF. Each bus shows its worst bit.
-The table is written by flow/flat_tables.tcl.
+flow/flat_tables.tcl writes one such table for each mode, and the functional
+one is shown here. The CSV file beside the tables lists every bit, with the
+mode in its first column.
 
-Slack on the ports of tme_slice in functional mode, in ps, setup at SS and hold at FF. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.func.sdc). The copies give the worst path through the same port pin of each copy in the flat run (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.func.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
+Slack on the ports of tme_slice in functional mode, in ps, setup at SS and hold at FF. Setup at FF and hold at SS are left out, because on the signed-off layouts they gave more slack than setup at SS and hold at FF on every port pin, alone and in each copy, in both modes. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.func.sdc). The copies give the worst path through the same port pin of each copy in the flat run (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.func.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
 
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
