@@ -45,7 +45,11 @@ sdc_files     = constraints/$(1).func.sdc
 sdc_inputs    = $(sort $(wildcard constraints/$(1).*.sdc constraints/*.tcl))
 
 common_inputs = flow/kit.tcl flow/$(1).tcl
-or_inputs     = $(call common_inputs,$(1)) flow/common.tcl
+# The top's OpenROAD stages read the partitions' abstract and their Liberty
+# at every corner, so each of its stamps lists them: a partition whose timing
+# changes and whose outline does not still reruns the top's stages.
+level_views   = $(if $(filter tme_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef $(foreach c,SS FF TT,$(BUILD)/$(p)/abstract/$(p)_$(c).lib)))
+or_inputs     = $(call common_inputs,$(1)) flow/common.tcl $(call level_views,$(1))
 
 # ============================================================================
 # Stamps
@@ -179,7 +183,9 @@ clean:
 .PHONY: views signoff handoff handoff-only handoff-fault pins
 views: $(foreach level,$(LEVELS),finish-$(level) abstract-$(level))
 
-signoff: views
+# The script builds the views itself, the two partitions side by side, and
+# signs the partitions off while the top is built.
+signoff:
 	bash flow/signoff.sh
 
 # ---------------------------------------------------------------- hand-off views

@@ -1,49 +1,107 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff.sh
-# Sign-off run of every level and own checks
+# Build of every level, sign-off run of every level and own checks
 # ============================================================================
-# Run from the repository root by 'make signoff', after the views are built.
-# Every step runs, and the script fails unless every level says SIGNOFF PASS
-# and every own check passes.
+# Run from the repository root by 'make signoff'. The Makefile builds one
+# level at a time, so the script runs the two partitions' builds as two make
+# invocations side by side (their stages write only their own level's
+# folder), then signs the partitions off while the top is built, and runs the
+# own checks beside the top's sign-off. Every step runs, and the script fails
+# unless every build step succeeds, every level says SIGNOFF PASS and every
+# own check passes.
+#
+# Threads: each partition build runs at its pinned count (seven), the top's at
+# eight. The partitions' sign-off runs use SIGNOFF_PARTITION_JOBS (6) one
+# after the other beside the top's build; the top's uses SIGNOFF_JOBS (8).
 
 set -uo pipefail
 cd "${BASH_SOURCE[0]%/*}/.."
 
 jobs=${SIGNOFF_JOBS:-8}
-summary=build/signoff/summary.txt
-mkdir -p build/signoff
+partition_jobs=${SIGNOFF_PARTITION_JOBS:-6}
+out=build/signoff
+summary=$out/summary.txt
+mkdir -p "$out"
 : > "$summary"
 failed=0
+steps=0
 
 note() {
-  echo "$*" | tee -a "$summary"
+  echo "$(date -u +%H:%M:%S) $*" | tee -a "$summary"
 }
 
-# ---------------------------------------------------------------- sign-off command
-# The partitions go first: the top's levels check reads their runs.
-for level in tme_slice tme_entry tme_top; do
-  log=build/signoff/$level.log
-  signoff run "signoff/$level.toml" -j "$jobs" --record > "$log" 2>&1
+# $1 step name, $2 exit status
+count() {
+  steps=$((steps + 1))
+  if [[ $2 -eq 0 ]]; then note "$1: pass"; else note "$1: FAIL (exit $2), see $out/$1.log"; failed=$((failed + 1)); fi
+}
+
+# $1 level: one sign-off run, recorded. The command's last line names the
+# level and its counts after the verdict: "SIGNOFF PASS tme_top: 29 passed;
+# ..." (run E1 counted every level as failed while this compared the whole
+# line).
+signoff_level() {
+  local level=$1 j=$2 log=$out/$1.log status verdict
+  signoff run "signoff/$level.toml" -j "$j" --record > "$log" 2>&1
   status=$?
   verdict=$(tail -1 "$log")
+  steps=$((steps + 1))
   note "$level: $verdict (exit $status)"
-  # The command's last line names the level and its counts after the
-  # verdict: "SIGNOFF PASS tme_top: 29 passed; ..." (run E1 counted every
-  # level as failed while this compared the whole line).
-  [[ $status -eq 0 && $verdict == "SIGNOFF PASS "* ]] || failed=$((failed + 1))
-done
+  if [[ $status -eq 0 && $verdict == "SIGNOFF PASS "* ]]; then return 0; fi
+  failed=$((failed + 1))
+  return 1
+}
 
-# ---------------------------------------------------------------- own checks
-for target in check-scan-shift flat-timing check-levels check-four-state check-passthrough; do
-  log=build/signoff/$target.log
-  if make --no-print-directory "$target" > "$log" 2>&1; then
-    note "$target: pass"
-  else
-    note "$target: FAIL, see $log"
-    failed=$((failed + 1))
-  fi
-done
+# ---------------------------------------------------------------- partitions
+note "build of the partitions"
+make --no-print-directory finish-tme_slice abstract-tme_slice > "$out/build-tme_slice.log" 2>&1 &
+slice_pid=$!
+make --no-print-directory finish-tme_entry abstract-tme_entry > "$out/build-tme_entry.log" 2>&1 &
+entry_pid=$!
+wait "$slice_pid"; count build-tme_slice $?
+wait "$entry_pid"; count build-tme_entry $?
 
-note "$failed of $((3 + 5)) steps failed"
+# ---------------------------------------------------------------- top, and the partitions' sign-off
+# The partitions go first: the top's levels check reads their runs. They
+# run one after the other, since each records into runs/signoff.csv.
+(
+  f=0
+  signoff_level tme_slice "$partition_jobs" || f=$((f + 1))
+  signoff_level tme_entry "$partition_jobs" || f=$((f + 1))
+  exit $f
+) &
+partitions_pid=$!
+note "build of the top"
+make --no-print-directory finish-tme_top abstract-tme_top > "$out/build-tme_top.log" 2>&1
+count build-tme_top $?
+# The subshell exits with the number of partitions not signed off; its
+# notes are in the summary.
+wait "$partitions_pid"
+partitions_failed=$?
+steps=$((steps + 2))
+failed=$((failed + partitions_failed))
+
+# ---------------------------------------------------------------- top's sign-off and own checks
+# The own checks run one after the other beside the top's sign-off.
+(
+  f=0
+  for target in check-scan-shift flat-timing check-levels check-four-state check-passthrough; do
+    if make --no-print-directory "$target" > "$out/$target.log" 2>&1; then
+      echo "$(date -u +%H:%M:%S) $target: pass" | tee -a "$summary"
+    else
+      echo "$(date -u +%H:%M:%S) $target: FAIL, see $out/$target.log" | tee -a "$summary"
+      f=$((f + 1))
+    fi
+  done
+  exit $f
+) &
+checks_pid=$!
+signoff_level tme_top "$jobs"
+wait "$checks_pid"
+checks_failed=$?
+steps=$((steps + 5))
+failed=$((failed + checks_failed))
+
+note "$failed of $steps steps failed"
 (( failed == 0 ))
