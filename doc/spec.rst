@@ -779,6 +779,22 @@ put 62 repeaters on 32 nets, 31 of them scan inputs, moved 48 cells to SLVT and 
 52 hold buffers; flat setup went from -86.5 to +25.6 ps and flat hold from -3.9 to
 +10.1 ps, and the top's own setup from +2.6 to +26.9 ps in the flow's extraction.
 
+Nets that the top sends to several partition inputs (commit_index, epoch, the
+command's bucket fields, cmd_any_tag and test_mode) ran from one driver to pins that
+stand up to 82 um apart along the channel, and timed flat, 59 partition input pins
+read more than the kit's 320 ps of transition at SS, up to 525.8 ps (run F6). The
+floorplan therefore puts a BUFx2 beside each partition input pin on a net that
+reaches more than one partition input, just outside the partition's halo, and marks
+the stub from it to the pin dont_touch, so that placement buffers only the trunk to
+these drivers (227 of them, 54 for each slice and 11 for the entry). Each
+partition's timing view gives every input pin a max_transition of 320 ps less the
+transition that the pin's own net adds inside the partition (at most 65.9 ps in the
+slice and 86.8 ps in the entry), so that the top's repair and its sign-off hold each
+partition pin to a limit. The top's stages read each partition's fast view at FF.
+The top's ECO places the repeaters of a routed detour from the driver towards the
+load, each in front of the load on the net that feeds it, since the net's name stays
+with the load's side when a buffer is inserted (run L19 placed them in reverse).
+
 clk_pass enters on the east edge at the crossing's height. Each station has a branch
 of its own, driven by a BUFx12 in the middle of its strip, and the tree feeds the two
 branch buffers over equal lengths. Driven from the east strip, the 200 um wire along

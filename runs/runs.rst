@@ -104,4 +104,9 @@ R4     2026-12-26  6677cd9    all levels  placement    n/a       n/a        n/a 
 R5     2026-12-26  6677cd9    tme_slice   fix          +28.1     0.0        +4.3    0         0      4,592       routing (twice), ECO and fix stages as L11 byte for byte; `Repeatable clock tree <2026-12-26-repeatable-tree.rst>`_
 H1     2026-12-26  e5a93c3    all levels  hand-off     +15.5     0.0        +7.1    n/a       n/a    n/a         worst of the three levels; every level's views time as signed off in both modes at SS, TT and FF; `Hand-off views <2026-12-26-handoff.rst>`_
 H2     2026-12-26  e5a93c3    tme_slice   hand-off     n/a       n/a        n/a     n/a       n/a    n/a         read-back fails on an outside path, a missing SPEF and an unknown cell; `Hand-off views <2026-12-26-handoff.rst>`_
+F6     2026-12-26  5a7aab6    all levels  flat timing  +25.6     0.0        +10.1   n/a       n/a    n/a         layouts of L18 with the new slew, capacitance and fanout count: FAIL, 59 slew pins at SS (525.8 ps), 21 at FF; `Partition inputs <2026-12-26-partition-inputs.rst>`_
+L19    2026-12-26  f3143ba    tme_top     ECO          -51.3     n/a        n/a     0         n/a    n/a         drivers at partition inputs, pin limits, fast views at FF; 227 slew pins at placement; detour chains reversed by the ECO; stopped; `Partition inputs <2026-12-26-partition-inputs.rst>`_
+L20    2026-12-26  f776d57    tme_top     flat repair  +30.7     0.0        +6.8    0         n/a    n/a         ECO chains detours from the driver; flat round 1 +22.2 ps SS; lost with the machine in round 2; `Partition inputs <2026-12-26-partition-inputs.rst>`_
+S28    2026-12-26  e4ba58a    tme_entry   sign-off     +15.5     0.0        +11.6   n/a       0      3,550       PASS, 28 checks, recorded, layout unchanged; job-mix bench; IR 0.47% / 0.46%; `Partition inputs <2026-12-26-partition-inputs.rst>`_
+S29    2026-12-26  e4ba58a    tme_slice   sign-off     +28.1     0.0        +7.1    n/a       0      4,592       PASS, 28 checks, recorded, layout unchanged; skew 44.4 ps; IR 0.65% / 0.50%; `Partition inputs <2026-12-26-partition-inputs.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
