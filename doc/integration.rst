@@ -71,9 +71,24 @@ functional mode.
 
 The three resets are active low and may be asserted at any time, in any order. Each is
 synchronized inside the block, and every flop behind it has a synchronous reset, so its
-clock must run while the reset is asserted. Each reset must be held for at least its
-minimum length (Specification, section 7.3). A reset of one domain leaves the others
-running, and its effects at the pins are given in the Interface document, section 7.
+clock must run while the reset is asserted. Each reset must be held for at least the
+minimum length shown below, derived in the Specification, section 7.3. The match
+reset is counted in clk_csr cycles, because the register side of the register
+crossing must see it.
+
+===========  ===========  ==============  ==============================================
+Reset        Domain       Minimum length  Clears
+===========  ===========  ==============  ==============================================
+rst_match_n  clk_match    40 ns           ring, posted receives, queues, pipeline, result
+                                          queue, counters, CTRL, STATUS, hash keys
+rst_csr_n    clk_csr      40 ns           the register transfer in progress
+rst_pass_n   clk_pass     4 ns            both pass-through stations (rxd_out low)
+===========  ===========  ==============  ==============================================
+
+No order is required between them. A reset of one domain leaves the others running,
+and its effects at the pins are given in the Interface document, section 7. After
+power-up each of the three must be asserted for its minimum length, with its clock
+running, before the block is used, since no flop has an asynchronous reset.
 
 Inside the block each partition registers the synchronized match reset once more
 before it fans out (Specification, section 7.3), so hdr_ready and post_ready fall at
@@ -95,7 +110,33 @@ The chip must not route over the block on M7 or below. The bus's input and outpu
 budgets are given in the Specification, section 9.2.
 
 
-6 Power
+6 Scan and Test
+===============
+
+Every flop is a scan flop, and the block has 48 scan chains, each of one clock domain,
+with scan_in and scan_out on the south edge. The chains are listed below.
+
+=========  =================  =========  ======  ===============
+Scan bits  Level              Domain     Chains  Flops per chain
+=========  =================  =========  ======  ===============
+[31:0]     u_slice0 to 3      clk_match  8 each  599 to 600
+[39:32]    u_entry            clk_match  8       543 to 544
+[42:40]    top                clk_match  3       350 to 351
+[46:43]    top                clk_pass   4       544 to 545
+[47]       top                clk_csr    1       89
+=========  =================  =========  ======  ===============
+
+Slice k uses bits 8k to 8k + 7. During shift scan_en is held at 1, and test_mode
+at 1 holds every clock gate open (Specification, section 7.4). The shift mode is
+timed with every clock at 10.0 ns. Each chain shifts on its own domain's clock, so
+the tester must run all three clocks during shift. In the functional mode both
+scan_en and test_mode must be held at 0. The scan shift check simulates the final
+netlists with scan_en and test_mode at 1, every reset released and the three clocks
+tied to one shift clock, and shifts a pattern through every chain at once (run
+RUN_K).
+
+
+7 Power
 =======
 
 The block has one supply, VDD, and one ground, VSS. It is fed from bump sites on M9,
@@ -116,7 +157,7 @@ Liberty power: 28.2 mW for each slice (run S22) and 19.5 mW for the entry (run S
 The whole block takes 151.2 mW in the workload (run S27).
 
 
-7 Hand-Off Views
+8 Hand-Off Views
 ================
 
 ``make handoff`` builds the final views of every level and writes the hand-off
@@ -208,7 +249,7 @@ views should time the block flat too, with each partition's netlist and SPEF und
 every copy (read_spef -path).
 
 
-8 Known Limits
+9 Known Limits
 ==============
 
 The block has the following known limits:

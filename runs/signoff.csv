@@ -1,8 +1,20 @@
 name,figure,value
-tme_entry,bench_cycles_per_request,1.997
+tme_entry,bench_alias_percent_random_keys,0.75
+tme_entry,bench_alias_percent_reset_keys,0.12
+tme_entry,bench_aliased_headers_random_keys,12
+tme_entry,bench_aliased_headers_reset_keys,2
+tme_entry,bench_cycles_per_request,2.01
+tme_entry,bench_cycles_per_request_one_pass,1.997
+tme_entry,bench_cycles_per_request_random_keys,2.01
+tme_entry,bench_cycles_per_request_reset_keys,1.999
 tme_entry,bench_latency_cycles,13
+tme_entry,bench_one_pass_end_ns,11251.7
 tme_entry,bench_reissue_latency_cycles,21
-tme_entry,bench_reissues,0
+tme_entry,bench_reissues,14
+tme_entry,bench_reissues_random_keys,12
+tme_entry,bench_reissues_reset_keys,2
+tme_entry,bench_wildcard_percent_random_keys,19.5
+tme_entry,bench_wildcard_percent_reset_keys,17.8
 tme_entry,cell_area_um2,3550.03
 tme_entry,core_area_um2,12322.8
 tme_entry,die_area_um2,12580.3
@@ -15,10 +27,22 @@ tme_entry,setup_slack_ns,0.015503
 tme_entry,synth_cells,16214
 tme_entry,timed_endpoints,19010
 tme_entry,wire_length_um,204691
-tme_slice,bench_cycles_per_request,1.997
+tme_slice,bench_alias_percent_random_keys,0.75
+tme_slice,bench_alias_percent_reset_keys,0.12
+tme_slice,bench_aliased_headers_random_keys,12
+tme_slice,bench_aliased_headers_reset_keys,2
+tme_slice,bench_cycles_per_request,2.01
+tme_slice,bench_cycles_per_request_one_pass,1.997
+tme_slice,bench_cycles_per_request_random_keys,2.01
+tme_slice,bench_cycles_per_request_reset_keys,1.999
 tme_slice,bench_latency_cycles,13
+tme_slice,bench_one_pass_end_ns,11251.7
 tme_slice,bench_reissue_latency_cycles,21
-tme_slice,bench_reissues,0
+tme_slice,bench_reissues,14
+tme_slice,bench_reissues_random_keys,12
+tme_slice,bench_reissues_reset_keys,2
+tme_slice,bench_wildcard_percent_random_keys,19.5
+tme_slice,bench_wildcard_percent_reset_keys,17.8
 tme_slice,cell_area_um2,4592.23
 tme_slice,core_area_um2,17012.6
 tme_slice,die_area_um2,17273
