@@ -71,7 +71,8 @@ type
   kind_t    : enum { IDLE, HEADER, POST, MOVE };
   outcome_t : enum { NO_MATCH, MATCH };
   issue_t   : enum { ISSUE_NONE, ISSUE_REPLAY, ISSUE_MOVE, ISSUE_HEADER, ISSUE_POST };
-  move_t    : enum { MOVE_IDLE, MOVE_SCANNED, MOVE_READ, MOVE_HASHED, MOVE_FLIGHT, MOVE_RELEASED };
+  move_t    : enum { MOVE_IDLE, MOVE_SCANNING, MOVE_SCANNED, MOVE_READ, MOVE_HASHED, MOVE_FLIGHT,
+                     MOVE_RELEASED };
 
   request_t : record
     kind    : kind_t;
@@ -323,15 +324,27 @@ begin
        & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY];
 end;
 
--- While a post waits for a slot and the ring can be compacted, new headers
--- wait, but one is let through after each move or step of the tail.
+-- While a post waits for a slot and the unit holds a move or can step the
+-- tail, new headers wait, except in the issue slot right after each move or
+-- step of the tail. Headers flow during a scan and while no move is found.
 function header_held(): boolean;
 begin
   if header_turn | !compaction_wanted() then
     return false;
   end;
-  return move_phase != MOVE_IDLE
+  return (move_phase != MOVE_IDLE & move_phase != MOVE_SCANNING)
        | (distance(tail, head) >= 2 & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY]);
+end;
+
+-- A held move or a chain waiting for its next move is dropped, because a
+-- tail step or a pause in compaction lets later posts into its free run.
+procedure drop_held_move();
+begin
+  if move_phase = MOVE_SCANNING | move_phase = MOVE_SCANNED | move_phase = MOVE_RELEASED then
+    move_phase := MOVE_IDLE;
+    undefine move_source;
+    undefine move_target;
+  end;
 end;
 
 function pipe_empty(): boolean;
@@ -765,21 +778,42 @@ begin
   end;
   assert target >= gap "no target in another slice";
 
-  move_phase := MOVE_SCANNED;
+  move_phase := MOVE_SCANNING;
   move_source := (head + gap - 1) % CAPACITY;
   move_target := (head + target) % CAPACITY;
 end;
 
--- After a release the next receive down the run follows into the slot
--- before the last target, without a new scan.
+-- After a release the next allocated slot below the source follows into the
+-- slot before the last target, without a new scan. Where a match has freed
+-- the slot below, the chain skips it.
 procedure next_move();
 var
+  found  : boolean;
   source : slot_t;
   target : slot_t;
+  offset : 0..CAPACITY;
 begin
-  source := (move_source + CAPACITY - 1) % CAPACITY;
+  found := false;
+  offset := age_of(move_source, head % CAPACITY);
+  for k := 1 to CAPACITY - 1 do
+    if !found & k <= offset then
+      if allocated[(move_source + CAPACITY - k) % CAPACITY] then
+        found := true;
+        source := (move_source + CAPACITY - k) % CAPACITY;
+      end;
+    end;
+  end;
+  if !found then
+    scan();
+    return;
+  end;
+
   target := (move_target + CAPACITY - 1) % CAPACITY;
-  if move_source != head % CAPACITY & allocated[source] & !allocated[target] then
+  if (target + CAPACITY - source) % SLICES = 0 then
+    target := (target + CAPACITY - 1) % CAPACITY;
+  end;
+  assert age_of(target, head % CAPACITY) > age_of(source, head % CAPACITY) "chained move runs backwards";
+  if !allocated[target] then
     move_phase := MOVE_SCANNED;
     move_source := source;
     move_target := target;
@@ -917,6 +951,7 @@ begin
     reissue_next := reissue_next + 1;
   elsif choice = ISSUE_MOVE then
     assert allocated[move_source] & !allocated[move_target] "move issued over an allocated slot";
+    assert age_of(move_target, head % CAPACITY) < distance(tail, head) "move issued past the tail";
     allocated[move_target] := true;
     store[move_target] := move_keys;
     relocate(move_source, move_target);
@@ -927,9 +962,7 @@ begin
     pipe[0].source := move_source;
     move_phase := MOVE_FLIGHT;
     undefine move_keys;
-    header_turn := header_queue.valid;
   elsif choice = ISSUE_HEADER then
-    header_turn := false;
     entry.keys := header_queue.keys;
     entry.head := head;
     entry.start := 0;
@@ -964,13 +997,17 @@ begin
     post_queue.valid := false;
   end;
 
+  -- one let-through slot after a move or a tail step
+  header_turn := choice = ISSUE_MOVE;
+
   -- compaction: scan, or the store read of the source once no header is in flight
-  if move_phase = MOVE_SCANNED then
-    if !wanted then
-      move_phase := MOVE_IDLE;
-      undefine move_source;
-      undefine move_target;
-    elsif quiet & choice != ISSUE_HEADER then
+  if !wanted then
+    drop_held_move();
+  end;
+  if move_phase = MOVE_SCANNING then
+    move_phase := MOVE_SCANNED;
+  elsif move_phase = MOVE_SCANNED & wanted then
+    if quiet & choice != ISSUE_HEADER then
       if allocated[move_source] & !allocated[move_target]
        & age_of(move_target, head % CAPACITY) < distance(tail, head) then
         move_phase := MOVE_READ;
@@ -979,16 +1016,10 @@ begin
         scan();
       end;
     end;
-  elsif move_phase = MOVE_IDLE | move_phase = MOVE_RELEASED then
-    if !wanted then
-      move_phase := MOVE_IDLE;
-      undefine move_source;
-      undefine move_target;
-    elsif move_phase = MOVE_RELEASED then
-      next_move();
-    else
-      scan();
-    end;
+  elsif wanted & move_phase = MOVE_RELEASED then
+    next_move();
+  elsif wanted & move_phase = MOVE_IDLE then
+    scan();
   end;
 
   head := head_after;
@@ -1166,9 +1197,8 @@ begin
   head := head_after;
   if step_back then
     tail := (tail + 2 * CAPACITY - 1) % (2 * CAPACITY);
-    if header_queue.valid then
-      header_turn := true;
-    end;
+    header_turn := true;
+    drop_held_move();
   end;
 end;
 
