@@ -14,6 +14,9 @@ const
   EPOCHS          : 2;
   HEADER_KINDS    : 1;
   POST_KINDS      : 4;
+  HEADER_PLACES   : 1;
+  POST_PLACES     : 1;
+  INGRESS_DEPTH   : 2;
   EXPECTED_DEPTH  : 3;
   DRAIN_CYCLES    : 100;
   WAIT_CYCLES     : 110;
@@ -101,9 +104,9 @@ type
     reissues : 0..CAPACITY;
   end;
 
-  queue_t : record
-    valid : boolean;
-    keys  : keys_t;
+  request_in_t : record
+    post : boolean;
+    keys : keys_t;
   end;
 
   reservation_t : record
@@ -112,14 +115,17 @@ type
     epoch : epoch_t;
   end;
 
+  -- order counts the posts accepted before this one and not yet issued
   live_post_t : record
-    slot : slot_t;
-    keys : keys_t;
+    slot  : slot_t;
+    order : 0..POST_PLACES-1;
+    keys  : keys_t;
   end;
 
   expected_t : record
     found    : boolean;
     slot     : slot_t;
+    order    : 0..POST_PLACES-1;
     reissues : 0..CAPACITY;
   end;
 
@@ -145,9 +151,8 @@ var
   replay_count  : replay_count_t;
   reissue_next  : replay_count_t;
   credits       : 0..RESULT_CREDITS;
-  header_queue  : queue_t;
-  post_queue    : queue_t;
-  older_post    : boolean;
+  ingress       : array [0..INGRESS_DEPTH-1] of request_in_t;
+  ingress_count : 0..INGRESS_DEPTH;
 
   -- compaction
   move_phase    : move_t;
@@ -284,27 +289,36 @@ begin
   return CAPACITY - distance(tail, allocation_base());
 end;
 
+function posts_queued(): 0..INGRESS_DEPTH;
+var count: 0..INGRESS_DEPTH;
+begin
+  count := 0;
+  for i: 0..INGRESS_DEPTH-1 do
+    if i < ingress_count then
+      if ingress[i].post then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 function header_ready(): boolean;
 begin
-  return !header_queue.valid;
+  return ingress_count - posts_queued() < HEADER_PLACES;
 end;
 
 -- A post is taken only with a slot reserved for it, and not while the
 -- post hash unit hashes a moved receive.
 function post_ready(): boolean;
 begin
-  return !post_queue.valid & free_slots() > 0 & move_phase != MOVE_READ;
+  return posts_queued() < POST_PLACES & free_slots() > posts_queued() & move_phase != MOVE_READ;
 end;
 
 -- ---------------------------------------------------------------- compaction status
 function compaction_wanted(): boolean;
-var queued: 0..1;
 begin
-  queued := 0;
-  if post_queue.valid then
-    queued := 1;
-  end;
-  return post_waiting & free_slots() <= queued;
+  return post_waiting & free_slots() <= posts_queued();
 end;
 
 -- No header between issue and cycle 11, and none waiting for reissue.
@@ -354,11 +368,13 @@ end;
 
 -- ---------------------------------------------------------------- reference
 -- The slot of a post is known at its issue, because the tail steps back
--- over free slots. Only one post waits for issue.
-procedure accept_post(keys: keys_t);
+-- over free slots. Posts issue in acceptance order.
+procedure accept_post(keys: keys_t; order: 0..INGRESS_DEPTH);
 begin
   assert live_count < CAPACITY "post taken with no free slot";
+  assert order < POST_PLACES "post queue overflow";
   undefine live_posts[live_count].slot;
+  live_posts[live_count].order := order;
   live_posts[live_count].keys := keys;
   live_count := live_count + 1;
 end;
@@ -373,9 +389,14 @@ begin
   for i: slot_t do
     if i < live_count then
       if isundefined(live_posts[i].slot) then
-        assert !placed "two posts waiting for issue";
-        live_posts[i].slot := slot;
-        placed := true;
+        if live_posts[i].order = 0 then
+          assert !placed "two posts issued at once";
+          live_posts[i].slot := slot;
+          undefine live_posts[i].order;
+          placed := true;
+        else
+          live_posts[i].order := live_posts[i].order - 1;
+        end;
       end;
     end;
   end;
@@ -383,9 +404,14 @@ begin
     if i < expected_count then
       if expected[i].found then
         if isundefined(expected[i].slot) then
-          assert !placed "two posts waiting for issue";
-          expected[i].slot := slot;
-          placed := true;
+          if expected[i].order = 0 then
+            assert !placed "two posts issued at once";
+            expected[i].slot := slot;
+            undefine expected[i].order;
+            placed := true;
+          else
+            expected[i].order := expected[i].order - 1;
+          end;
         end;
       end;
     end;
@@ -419,6 +445,7 @@ begin
     expected[expected_count].found := true;
     if isundefined(live_posts[hit].slot) then
       undefine expected[expected_count].slot;
+      expected[expected_count].order := live_posts[hit].order;
     else
       expected[expected_count].slot := live_posts[hit].slot;
     end;
@@ -822,6 +849,15 @@ begin
   end;
 end;
 
+procedure pop_ingress();
+begin
+  for i: 0..INGRESS_DEPTH-2 do
+    ingress[i] := ingress[i + 1];
+  end;
+  undefine ingress[INGRESS_DEPTH - 1];
+  ingress_count := ingress_count - 1;
+end;
+
 -- ---------------------------------------------------------------- issue choice
 -- Replays first, then the older queue head. A header that cannot issue
 -- holds back a younger post.
@@ -831,13 +867,12 @@ begin
     return ISSUE_REPLAY;
   elsif move_phase = MOVE_HASHED then
     return ISSUE_MOVE;
-  elsif header_queue.valid & (!post_queue.valid | !older_post) then
-    if credits > 0 & replay_count < REPLAY_DEPTH & !header_held() then
+  elsif ingress_count > 0 then
+    if ingress[0].post then
+      return ISSUE_POST;
+    elsif credits > 0 & replay_count < REPLAY_DEPTH & !header_held() then
       return ISSUE_HEADER;
     end;
-    return ISSUE_NONE;
-  elsif post_queue.valid then
-    return ISSUE_POST;
   end;
   return ISSUE_NONE;
 end;
@@ -847,7 +882,7 @@ end;
 -- stays at the pins until it is taken.
 function header_queue_open(): boolean;
 begin
-  return !header_queue.valid | issue_choice() = ISSUE_HEADER;
+  return ingress_count - posts_queued() < HEADER_PLACES | issue_choice() = ISSUE_HEADER;
 end;
 
 -- A refused post leaves the engine in the same state whatever its kind, so
@@ -857,9 +892,14 @@ var
   choice : issue_t;
   base   : ptr_t;
   used   : 0..2*CAPACITY;
+  queued : 0..INGRESS_DEPTH;
 begin
   choice := issue_choice();
-  if post_queue.valid & choice != ISSUE_POST then
+  queued := posts_queued();
+  if choice = ISSUE_POST then
+    queued := queued - 1;
+  end;
+  if queued >= POST_PLACES then
     return false;
   end;
   if move_phase = MOVE_SCANNED & compaction_wanted() & pipeline_quiet() & choice != ISSUE_HEADER then
@@ -875,7 +915,7 @@ begin
   else
     base := next_head();
   end;
-  used := distance(tail, base);
+  used := distance(tail, base) + queued;
   if choice = ISSUE_POST then
     used := used + 1;
   end;
@@ -963,7 +1003,7 @@ begin
     move_phase := MOVE_FLIGHT;
     undefine move_keys;
   elsif choice = ISSUE_HEADER then
-    entry.keys := header_queue.keys;
+    entry.keys := ingress[0].keys;
     entry.head := head;
     entry.start := 0;
     entry.limit := distance(tail, head);
@@ -979,22 +1019,20 @@ begin
     pipe[0].start := 0;
     pipe[0].limit := entry.limit;
     pipe[0].epoch := current_epoch;
-    undefine header_queue;
-    header_queue.valid := false;
+    pop_ingress();
   elsif choice = ISSUE_POST then
     slot := tail % CAPACITY;
     assert !allocated[slot] "post issued into an allocated slot";
     assert distance(tail, allocation_base()) < CAPACITY "post issued past the oldest head snapshot";
     allocated[slot] := true;
-    store[slot] := post_queue.keys;
+    store[slot] := ingress[0].keys;
     place_post(slot);
     tail := (tail + 1) % (2 * CAPACITY);
     pipe[0].kind := POST;
-    pipe[0].keys := post_queue.keys;
-    pipe[0].buckets := hash(post_queue.keys);
+    pipe[0].keys := ingress[0].keys;
+    pipe[0].buckets := hash(ingress[0].keys);
     pipe[0].slot := slot;
-    undefine post_queue;
-    post_queue.valid := false;
+    pop_ingress();
   end;
 
   -- one let-through slot after a move or a tail step
@@ -1165,9 +1203,10 @@ begin
   header_taken := header_in != HEADER_KINDS & header_open;
   if post_taken then
     keys := post_keys(post_in);
-    accept_post(keys);
-    post_queue.valid := true;
-    post_queue.keys := keys;
+    accept_post(keys, posts_queued());
+    ingress[ingress_count].post := true;
+    ingress[ingress_count].keys := keys;
+    ingress_count := ingress_count + 1;
     post_waiting := false;
   elsif post_in != POST_KINDS then
     post_waiting := true;
@@ -1175,17 +1214,9 @@ begin
   if header_taken then
     keys := header_keys(header_in);
     accept_header(keys);
-    header_queue.valid := true;
-    header_queue.keys := keys;
-  end;
-  if header_queue.valid & post_queue.valid then
-    if header_taken then
-      older_post := true;
-    elsif post_taken then
-      older_post := false;
-    end;
-  else
-    undefine older_post;
+    ingress[ingress_count].post := false;
+    ingress[ingress_count].keys := keys;
+    ingress_count := ingress_count + 1;
   end;
 
   -- every request moves on two cycles
@@ -1241,11 +1272,8 @@ begin
   replay_count := 0;
   reissue_next := 0;
   credits := RESULT_CREDITS;
-  undefine header_queue;
-  header_queue.valid := false;
-  undefine post_queue;
-  post_queue.valid := false;
-  undefine older_post;
+  undefine ingress;
+  ingress_count := 0;
   move_phase := MOVE_IDLE;
   undefine move_source;
   undefine move_target;
@@ -1261,7 +1289,7 @@ end;
 ruleset header_in: header_input_t; post_in: post_input_t do
   rule "two cycles"
     (header_in = HEADER_KINDS | header_queue_open())
-    & (post_in = POST_KINDS | !post_queue.valid | post_waiting)
+    & (post_in = POST_KINDS | posts_queued() = 0 | post_waiting)
     & (post_in != POST_KINDS | !post_waiting)
     & (post_in = POST_KINDS | post_in = 0 | post_queue_open())
   ==>
@@ -1316,7 +1344,7 @@ invariant "tables hold exactly the live posts once writes settle"
   end end end end;
 
 invariant "live slots agree with the reference once writes settle"
-  (pipe_empty() & !post_queue.valid & expected_count = 0) ->
+  (pipe_empty() & ingress_count = 0 & expected_count = 0) ->
   forall slot: slot_t do
     valid[slot] = allocated[slot]
     & valid[slot] = (exists i: slot_t do i < live_count & live_posts[i].slot = slot end)
