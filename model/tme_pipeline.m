@@ -321,11 +321,31 @@ begin
   return post_waiting & free_slots() <= posts_queued();
 end;
 
--- No header between issue and cycle 11, and none waiting for reissue.
+-- No header that can hit the held move's source is between issue and
+-- cycle 11 or waiting for reissue.
 function pipeline_quiet(): boolean;
+var quiet: boolean;
 begin
-  return replay_count = 0
-       & forall index: index_t do pipe[index].kind != HEADER end;
+  quiet := true;
+  for i: replay_index_t do
+    if i < replay_count then
+      if buckets_match(replay[i].keys, move_keys) then
+        quiet := false;
+      end;
+    end;
+  end;
+
+  -- a header resolved with no match keeps no keys and does nothing more
+  for index: index_t do
+    if pipe[index].kind = HEADER then
+      if !isundefined(pipe[index].keys.tag) then
+        if buckets_match(pipe[index].keys, move_keys) then
+          quiet := false;
+        end;
+      end;
+    end;
+  end;
+  return quiet;
 end;
 
 -- While a post waits for a slot, the tail steps back in an odd cycle over a
@@ -338,16 +358,23 @@ begin
        & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY];
 end;
 
--- While a post waits for a slot and the unit holds a move or can step the
--- tail, new headers wait, except in the issue slot right after each move or
--- step of the tail. Headers flow during a scan and while no move is found.
+-- While a post waits for a slot and the unit can step the tail or has a
+-- move in flight, new headers wait. While it holds a move that has not
+-- issued, only headers that can hit the source wait. One header is let
+-- through in the issue slot right after each move or step of the tail, and
+-- headers flow during a scan and while no move is found.
 function header_held(): boolean;
 begin
   if header_turn | !compaction_wanted() then
     return false;
   end;
-  return (move_phase != MOVE_IDLE & move_phase != MOVE_SCANNING)
-       | (distance(tail, head) >= 2 & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY]);
+  if distance(tail, head) >= 2 & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY] then
+    return true;
+  end;
+  if move_phase = MOVE_SCANNED | move_phase = MOVE_READ | move_phase = MOVE_HASHED then
+    return buckets_match(ingress[0].keys, move_keys);
+  end;
+  return move_phase = MOVE_FLIGHT | move_phase = MOVE_RELEASED;
 end;
 
 -- A held move or a chain waiting for its next move is dropped, because a
@@ -358,6 +385,7 @@ begin
     move_phase := MOVE_IDLE;
     undefine move_source;
     undefine move_target;
+    undefine move_keys;
   end;
 end;
 
@@ -844,6 +872,7 @@ begin
     move_phase := MOVE_SCANNED;
     move_source := source;
     move_target := target;
+    move_keys := store[source];
   else
     scan();
   end;
@@ -902,10 +931,12 @@ begin
   if queued >= POST_PLACES then
     return false;
   end;
-  if move_phase = MOVE_SCANNED & compaction_wanted() & pipeline_quiet() & choice != ISSUE_HEADER then
-    if allocated[move_source] & !allocated[move_target]
-     & age_of(move_target, head % CAPACITY) < distance(tail, head) then
-      return false;
+  if move_phase = MOVE_SCANNED & compaction_wanted() & choice != ISSUE_HEADER then
+    if pipeline_quiet() then
+      if allocated[move_source] & !allocated[move_target]
+       & age_of(move_target, head % CAPACITY) < distance(tail, head) then
+        return false;
+      end;
     end;
   end;
   if replay_count > 0 then
@@ -959,7 +990,10 @@ begin
   current_epoch := epoch;
   head_after := next_head();
   wanted := compaction_wanted();
-  quiet := pipeline_quiet();
+  quiet := false;
+  if move_phase = MOVE_SCANNED then
+    quiet := pipeline_quiet();
+  end;
 
   -- cycle 6
   if pipe[CYCLE_6].kind = HEADER then
@@ -1043,7 +1077,14 @@ begin
     drop_held_move();
   end;
   if move_phase = MOVE_SCANNING then
-    move_phase := MOVE_SCANNED;
+    if allocated[move_source] then
+      move_phase := MOVE_SCANNED;
+      move_keys := store[move_source];
+    else
+      move_phase := MOVE_IDLE;
+      undefine move_source;
+      undefine move_target;
+    end;
   elsif move_phase = MOVE_SCANNED & wanted then
     if quiet & choice != ISSUE_HEADER then
       if allocated[move_source] & !allocated[move_target]
