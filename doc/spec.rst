@@ -66,9 +66,11 @@ A header matches a posted receive when the contexts are equal, the source ranks
 are equal or the receive has any_src set, and the tags are equal or the receive
 has any_tag set. Of all the receives that it matches, the header takes the oldest,
 which is the one accepted first. Its result then carries that receive's handle and
-slot with status match, and the receive is removed. When no receive matches, the
-result has status no match and the posted receives are unchanged. Every accepted
-header gets exactly one result.
+slot with status match, and the receive is removed. The slot is the one that the
+receive holds when it is matched. Until slot compaction is built this is the slot
+that it was posted into, and after that it can be a later slot (section 14.7, rule
+10). When no receive matches, the result has status no match and the posted receives
+are unchanged. Every accepted header gets exactly one result.
 
 2.2 Ordering
 ------------
@@ -86,16 +88,23 @@ changing this order (section 5.5).
 ------------
 
 Posted receives occupy slots of a ring. The capacity is 4 x SLOTS_PER_SLICE, which
-is 1,024 at the planned SLOTS_PER_SLICE of 256. The n-th post accepted since the
-last match reset (n = 0, 1, 2 and so on) takes slot n mod 1,024. Slot s belongs to
-slice s mod 4, where it has the local index s div 4.
+is 1,024 at the planned SLOTS_PER_SLICE of 256. A post takes the slot at the tail.
+Until the first tail step of slot compaction (section 14.3) since the last match
+reset, the n-th post accepted since that reset (n = 0, 1, 2 and so on) therefore
+takes slot n mod 1,024. After a tail step the slot depends on when compaction ran,
+which only the engine knows. Slot s belongs to slice s mod 4, where it has the local
+index s div 4.
 
 The ring runs from the head, the oldest slot still allocated, to the tail, the next
 slot to be allocated. A slot that is freed in the middle of the ring is reused only
 after the head has passed it. While a receive stays posted in slot s, no post is
 accepted once the tail has come round to s again, even if other slots are free.
-This limit is known and open (Design Review, case 10). Headers are never held by a
-full ring, because only matches can free it.
+This limit is known and open in the frozen RTL (Design Review, case 10), and slot
+compaction (section 14) closes it once it is built. Headers are never held by a full
+ring, because only matches can free it. With slot compaction, headers can be held
+while a post waits for a slot and the compaction unit holds a move or can step the
+tail (section 14.7, rule 8), but not while it scans or waits for a match, so a ring
+whose every slot holds a receive is still freed by matches.
 
 SLOTS_PER_SLICE is a constant of the package. The design allows 128, 256 or
 384. It is set after the first synthesis to the value whose cell and SRAM count
@@ -334,7 +343,8 @@ overtaken by a new post.
 -------------
 
 A post is held with post_ready low while no slot can be reserved for it. Headers keep
-flowing, so that matches can free the ring. Head, tail, start and limit carry the
+flowing, so that matches can free the ring. Slot compaction holds headers only in the
+cases of section 14.7, rule 8, and never while every slot holds a receive. Head, tail, start and limit carry the
 wrap bit, so a full ring has a limit age of 1,024 and differs from an empty one.
 
 5.8 Reset and table clear
@@ -483,7 +493,8 @@ that domain only:
 
 * rst_match_n clears the ring and every posted receive, the queues, the pipeline, the
   replay buffer, the result queue, the counters, CTRL, STATUS and the hash keys, and
-  then starts the table clear of section 5.8.
+  then starts the table clear of section 5.8. Once slot compaction is built, it also
+  clears the compaction unit (scan pointer, held move and move register).
 * rst_pass_n clears both pass-through stations, so rxd_out is driven to zero.
 * rst_csr_n abandons a register transfer. The match side completes or drops its half
   without a hang, and the register side starts a new transfer only after the match
@@ -970,6 +981,13 @@ stations outside the read-clear loop (section 5.9).
 The bound applies to a header that is resolved in one pass without contention, that
 is with no alias, with res_ready high and with no older request waiting for issue.
 
+Once slot compaction is built, a post that waits for a slot while fewer than 1,024
+receives are posted also counts as contention, because compaction then holds headers
+(section 14.7, rule 8). A header accepted while such a post waits gives its result
+within 25 + 14 q cycles, where q is the number of headers ahead of it in the header
+queue (at most 4, so 81 cycles), with res_ready high. Each reissue of an older header
+adds 10 cycles. Section 14.6 derives this bound.
+
 10.2 Rate
 ---------
 
@@ -1011,6 +1029,18 @@ The job mix under random keys takes 33 cycles more than two per request over its
 same run with seeds 2 to 9, on a local build outside sign-off, gave 1.997 to 2.014
 cycles per request, with 0 to 15 reissues under random keys (record of run B9).
 
+Slot compaction (section 14) also costs issue slots, but only while a post waits for
+a slot. Its worst case is the workload that it is built for: one long-lived receive at
+the head, the other receives matched oldest first, and each header followed by a
+post. Every post then needs one move, and a header and a post take about 20 cycles
+together, about 10 cycles per request against 2.0. Inside a long chain a header is
+issued once every 14 cycles, one seventh of the rate, for up to 14,308 cycles (j =
+1,022). This miss is listed. Any compaction that keeps age in ring order needs at least
+one move for each post in this workload. Chains issued back to back, one move every
+two cycles with headers held for the whole chain, would cost about 2 cycles per move
+in place of 14, but they have not been modelled and are not adopted. These figures
+come from the cycle plan of section 14.4 and have not been measured.
+
 
 11 Verification Plan
 ====================
@@ -1022,6 +1052,13 @@ A transaction-level reference model, written in SystemVerilog as a package of th
 testbench, implements section 2 and the register map of the Interface document. It
 keeps the posted receives in acceptance order, computes the hash with the current
 keys, predicts each result with its reissue count, and predicts each register value.
+
+Once slot compaction is built, the model predicts a result's slot field only until
+the first post since the last match reset that waits for a slot while fewer than
+1,024 receives are posted. After that a tail step or a move can change slots at times
+that only the compaction unit decides (section 14.7, rule 10), so the model checks
+every match through its handle, which the testbench makes unique for each posted
+receive, and the slot only for being below 1,024.
 
 11.2 Testbench
 --------------
@@ -1127,7 +1164,9 @@ idle time of the key load is left out.
 
 One more run, long_lived, keeps one receive posted while the others are matched and
 reposted, and checks that posts are held once the tail returns to its slot. It shows
-the limit of section 2.3 and stands as a listed miss.
+the limit of section 2.3 in the frozen RTL and stands as a listed miss. Once slot
+compaction is built, it is replaced by the run compaction, which holds the compaction
+cases of the Protocol Models document (cases 14 to 27).
 
 11.3 Protocol models
 --------------------
@@ -1267,9 +1306,10 @@ The ring of section 2.3 frees a slot only when the head passes it, so one receiv
 that stays posted holds every slot behind it, and posts stall once the tail comes
 round to it with 1,023 slots free (Design Review, case 10). Slot compaction closes
 this case. With it, a post waits for a slot only while 1,024 receives are posted, or
-at most for the time given in section 14.6, and every header still takes the oldest
-receive that it matches, whatever the order of earlier matches. This section
+at most for the time W given in section 14.6, and every header still takes the
+oldest receive that it matches, whatever the order of earlier matches. This section
 specifies the change ahead of its RTL, and the frozen RTL does not contain it yet.
+Sections 2, 5, 10 and 11 state where the change alters them once it is built.
 
 Compaction keeps the ring and its age order. It reclaims free slots in two ways:
 
@@ -1281,8 +1321,10 @@ Compaction keeps the ring and its age order. It reclaims free slots in two ways:
 
 Compaction runs only while a post waits for a slot, that is while post_valid is high
 and post_ready is low because the free count of section 5.6 is no larger than the
-number of posts accepted and not yet issued. At all other times the engine behaves
-as the earlier sections state, and no issue slot is spent on compaction.
+number of posts accepted and not yet issued. At all other times no issue slot is
+spent on compaction. Its effects outlast it, however: after a tail step a post no
+longer takes slot n mod 1,024, and a moved receive is matched at its new slot (rule
+10 of section 14.7).
 
 14.2 Choice of the step
 -----------------------
@@ -1293,21 +1335,40 @@ bitmap:
 1. When the slot before the tail is free and tail minus head is at least 2, the tail
    steps back over that slot. No move is made.
 2. Otherwise the unit scans the bitmap from the head, one group of 16 slots per
-   cycle. It finds the first free slot c after the head and the first allocated slot
-   e after c. The receive in slot s = c - 1 then moves to slot t = e - 1, or to
-   e - 2 when e - 1 lies in the same slice as s (t - s a multiple of 4). The target
-   is therefore always in another slice. When the free run is one slot long, t is
+   cycle, which takes at most 66 cycles (64 groups and 2 cycles for the find). It
+   finds the first free slot c after the head and the first allocated slot e after
+   c. The receive in slot s = c - 1 then moves to slot t = e - 1, or to e - 2 when
+   e - 1 lies in the same slice as s (t - s a multiple of 4). The target is
+   therefore always in another slice. When the free run is one slot long, t is
    s + 1.
 3. When the head slot is free, the head advances by itself and the unit waits.
 4. When no slot between the head and the tail is free, every slot holds a receive or
-   a commit in progress, and the unit waits for a match.
+   a commit in progress. The scan then finds nothing, and the unit scans again until
+   a match frees a slot.
 
-After the move (s, t) has released its source, the next move is (s - 1, t - 1)
-without a new scan, provided that s is not the head and slot s - 1 is allocated.
-Otherwise the unit scans again. The receives from the head to c - 1 therefore move
-forward one after another, youngest first, and the head slot is freed by the last of
-them. The number of moves before the head slot is freed is j, the number of receives
-from the head to the first free slot (1 in the case of the design review).
+A scan starts in the cycle after a post begins to wait for a slot, and again after a
+scan that found nothing, after a held move is dropped or fails its read check, and
+after a chain ends. Headers are issued during a scan (rule 8 of section 14.7).
+
+After the move (s, t) has released its source, the next source is the nearest
+allocated slot s' before s, found without a new scan. The unit reads the group of 16
+slots that holds s - 1 in the cycle after the release, and earlier groups in the
+cycles after that, as far as the head. The next target is t - 1, or t - 2 when t - 1
+lies in the slice of s'. The slots between s' and its target are all free, because
+the receives passed over were matched during the chain and a tail step ends the
+chain. When no allocated slot remains before s, the head slot is free, and the chain
+ends. The receives from the head to c - 1 therefore move forward one after another,
+youngest first, and the head slot is freed by the last of them. The number of moves
+before the head slot is freed is at most j, the number of receives from the head to
+the first free slot (1 in the case of the Design Review, case 10). A receive matched
+during the chain is passed over and costs no move.
+
+A scan in progress, a move that the unit holds (found by a scan or as the next move
+of a chain) and a chain between two moves are dropped at every tail step and whenever
+compaction stops, and the unit scans again when it next runs. A tail step lets later posts into slots between the source and the target,
+and so does a pause in compaction, in which posts are taken at the tail. The read
+check of rule 2 tests only the source and the target, so it cannot see such a post,
+and the move would place the older receive behind it (Design Review, case 12).
 
 14.3 Tail step-back
 -------------------
@@ -1319,7 +1380,13 @@ never meets a post's allocation. With the replay buffer empty, no header in flig
 has a limit that reaches past the new tail, so a later post in that slot can never
 be matched by an older header. The slot's table write has already been presented,
 because its allocation bit is cleared only then (section 5.6). The free count rises
-by one with each step.
+by one with each step, and the step drops any move that the unit holds (section
+14.2).
+
+A flag holds whether the slot before the tail is free. A commit or a move's release of
+the slot before the tail sets it, and an issued post clears it. After a tail step the
+flag is loaded in the next cycle from the scan's group multiplexer, which is idle then
+because the step has dropped any scan in progress.
 
 14.4 A move, cycle by cycle
 ---------------------------
@@ -1329,41 +1396,59 @@ carries cmd_post = 1 and cmd_move = 1, the target in cmd_slot, the source in cmd
 the receive's buckets in cmd_bucket_src, cmd_bucket_tag and cmd_bucket_ctx, and its
 wildcards in cmd_any_src and cmd_any_tag. The command station sends the target's
 slice a post with cmd_index = t div 4, and the source's slice a clear with cmd_clear =
-1 and cmd_index = s div 4. The cycles are listed below, numbered as in section 4 from
-the move's issue in cycle 2.
+1 and cmd_index = s div 4.
 
-=====  ============  =======================================================================
-Cycle  Unit          Action
-=====  ============  =======================================================================
-0      entry         entry store read of the source presented (even cycle), post_ready low
-1      entry         store data through the post H3 unit, buckets and word registered in
-                     the move register
-2      entry         issue on the even phase, allocation bit of t set, store write register
-                     loaded with the word
-3      entry, top    store written at t, command station registered with both decodes
-4      slices        each of the two slices reads the rows of its own half for the fields
-                     that the receive does not wildcard
-5      slices        target slice sets its valid and wildcard bits, source slice clears its
-                     valid bit, both load the row hold
-7, 9   slices        target slice bypasses t into later lookups as a post
-11     slices, entry target slice writes its rows with bit t set, source slice writes its
-                     rows with bit s cleared, both writes snooped, allocation bit of s
-                     cleared in the entry (release)
-=====  ============  =======================================================================
+The source's entry is read before the move issues, so that its buckets are known
+while the unit waits for headers in flight to leave the pipeline (rule 8 of section
+14.7). The read takes an odd cycle in which no post or move writes the entry store,
+that is one that does not follow the issue of a post or a move, and post_ready is low
+in that cycle. Headers read the store only in even cycles (their cycle 8). In the next
+cycle the store data passes through the post H3 unit into the move register, which
+holds the 128-bit word, the 24 bucket bits and the slots s and t until the release.
+The word stays correct until the move issues, because a slot's entry is written only
+by a post or a move into it, which needs the slot free. The remaining cycles are
+listed below, numbered as in section 4 from the move's issue in cycle 2.
 
-The store read of cycle 0 falls on an even cycle, in which headers otherwise read in
-their cycle 8, and the store write of cycle 3 on an odd one, as for a post. The two
-slices each make one read in cycle 4 and one write in cycle 11, like any request, so
-no SRAM sees two accesses in a cycle. The source's clear uses the valid bitmap's
-clear port in cycle 5, which a commit uses only in its own cycle 11 and which no
-header in flight can reach in that cycle (rule 1 of section 14.7). A clear is never
-bypassed into a lookup, because the cleared valid bit already hides the old slot.
-The post H3 unit is free in cycle 1 because post_ready is held low in cycle 0, so no
-post is registered at the entry's input in that cycle.
+========  =============  ==================================================================
+Cycle     Unit           Action
+========  =============  ==================================================================
+2         entry          issue on the even phase, allocation bit of t set, store write
+                         register loaded from the move register
+3         entry, top     store written at t, command station registered with both decodes
+4         slices         each of the two slices reads the rows of its own half for the
+                         fields that the receive does not wildcard
+5         slices         target slice sets its valid and wildcard bits, source slice
+                         clears its valid bit, both load the row hold
+7, 9, 11  slices         target slice bypasses t into later lookups as a post
+11        slices, entry  target slice writes its rows with bit t set, source slice writes
+                         its rows with bit s cleared, both writes snooped, allocation bit
+                         of s cleared in the entry (release)
+========  =============  ==================================================================
 
-The ports that are added or take a new use are listed below. cmd_head is an existing
-entry output that the top leaves unconnected today, and the change connects it to the
-command station.
+The store write of cycle 3 falls on an odd cycle, as for a post. The two slices each
+make one read in cycle 4 and one write in cycle 11, like any request, so no SRAM sees
+two accesses in a cycle. The source's clear uses the valid bitmap's clear port in
+cycle 5, which a commit uses only in its own cycle 11 and which no header in flight
+can reach in that cycle (rule 1 of section 14.7). A clear is never bypassed into a
+lookup, because the cleared valid bit already hides the old slot. The release of s
+in cycle 11 shares the allocation bitmap's clear address with commits, which fall in
+the cycle 11 of other issue slots, so the address takes a multiplexer and not a
+second decoder. The post H3 unit is free in the cycle after the read because
+post_ready is low in the read cycle, so no post is registered at the entry's input
+then.
+
+The path from the entry store through the post H3 unit into the move register has one
+cycle. It has the shape of the verify path of cycle 9 (store data to key compare),
+which closes today, and its slack must be shown at placement of the change, with the
+10% derate that the store's typical-only timing view takes (section 6). If it does not
+close, the hash moves to the following cycle, and each move then costs two more cycles
+in section 14.6.
+
+The ports that are added or take a new use are listed below. cmd_head carries a
+header's head snapshot (section 3.2), but the merge of the frozen RTL counts ages from
+the start slot and the limit (cmd_slot, cmd_start_age and cmd_limit_age), so the
+frozen top leaves cmd_head unconnected. The change connects it to the command station,
+which reads it only for a move.
 
 =========  =========  =====  ===  =======  =============================================
 Partition  Port       Width  Dir  Valid    Meaning
@@ -1376,98 +1461,185 @@ tme_slice  cmd_clear  1      in   cycle 4  with cmd_post, clear the slot at cmd_
 14.5 Cost
 ---------
 
-A move takes one issue slot. Because a move's read needs a pipeline without headers
-(rule 1 of section 14.7), new headers are held for up to 10 cycles before the read
-and 4 cycles after it, so a move costs the header traffic up to 7 issue slots. A
+A move takes one issue slot. Headers that can hit the source are held from the move's
+choice until its issue, and every header is held from the issue to the release except
+in the slot right after the issue (rule 8 of section 14.7). A move therefore costs the
+header traffic up to 7 issue slots, and a chain allows one header every 14 cycles. A
 tail step takes no issue slot and holds new headers until the replay buffer is empty.
 Both happen only while a post waits for a slot, so the rate of section 10.2 holds for
-every workload in which no post waits.
+every workload in which no post waits. Where posts wait behind a long-lived receive,
+the rate falls far below it, and section 10.3 lists the miss.
 
-The logic is an estimate, since the change has not been synthesized. The entry
-gains the compaction unit (a scan pointer, a 64-to-1 multiplexer of 16-bit bitmap
-groups with a find-first of 16 bits, the source and target, a move register of 138
-bits and its control), one more input on the store address, the post hash input and
-the allocation set address, and the tail's decrement, about 1,700 cells. Each slice
-gains the clear flag through its stage pipeline and the clear path of its write and
-bitmap, about 60 cells, and the top about 30 cells of decode. The outline is fixed
-at freeze, so the change must fit in the entry's present outline. Scaled from the
-entry's 16,214 synthesized cells (section 12), 1,700 cells raise its utilization
-from 53.4% to about 59% at placement and from 60.4% to about 67% after routing
-(runs L11 and K5), which is an estimate until the change is synthesized and placed.
+The logic is an estimate, counted by hand, since the change has not been synthesized.
+Its parts are listed below.
+
+==================================================================  ==========  =======
+Part                                                                Partition   Cells
+==================================================================  ==========  =======
+compaction unit: scan pointer, 64-to-1 multiplexer of 16-bit        tme_entry   1,700
+bitmap groups with a find-first of 16 bits, source and target,
+move register and control, one more input on the store address,
+the post hash input and the allocation set address, tail decrement
+move register widened from 138 to 152 bits (word and 24 bucket      tme_entry   30
+bits)
+find-last of 16 bits for the chain's next source, on the scan's     tme_entry   30
+group multiplexer
+flag of the slot before the tail (section 14.3)                     tme_entry   40
+second input on the allocation bitmap's clear address               tme_entry   10
+bucket filter: compare of a header's buckets with the source's,     tme_entry   60
+and a count of headers issued before the source's read
+clear flag through the stage pipeline, clear path of the write      tme_slice   60 each
+and the valid bitmap
+decode of cmd_move and cmd_clear in the command station             tme_top     30
+==================================================================  ==========  =======
+
+The checks of the source and the target at the issue take their groups through the
+scan's multiplexer, which is idle while a move is held, so they need no 1,024-to-1
+select of their own. The source and target are held in the move register until the
+release, because one move is in flight at a time (rule 5), so no pipeline carries s to
+cycle 11. The entry gains about 1,870 cells in all.
+
+Every outline stays as frozen, because the locked limits bound the die's area. The
+change must therefore fit in the entry's present outline, at a higher utilization than
+the 54% from which section 8.1 derives it. Scaled from the entry's 16,214 synthesized
+cells of sign-off run S20, 1,870 cells raise its utilization at floorplan from 49.0%
+to about 54.7%, at placement from 53.4% to about 59.6% and after routing from 60.4%
+to about 67.4% (runs L11 and K5). These figures are estimates until the change is
+synthesized and placed. The entry must therefore place and route at about 59%
+utilization with the timing, DRC and IR-drop results of section 13. The floorplan
+scripts, which derive each outline from the cell area, must then take the frozen
+outline instead, and the utilization check in CI must take the entry's new figure,
+both with this written reason. The slice's 60 cells need 17.5 to 20.5 um\ :sup:`2`
+of core at 54%, against the 19.1 um\ :sup:`2` that the rounding of its width leaves,
+so its derivation must also be held at the frozen outline, where it places at about
+54.0% against 53.8% (run L7).
+
+The three ports of section 14.4 change both abstracts, and their budgets are to be
+added to the Partition Port Budgets document with the RTL. cmd_move and cmd_head run
+from the entry to the command station and cmd_clear from the command station to the
+slices, on the paths of cmd_post.
 
 14.6 Bounds
 -----------
 
-While fewer than 1,024 receives are posted, a post waits at most
+While fewer than 1,024 receives are posted, with res_ready high and no reissue, a post
+waits at most
 
-    W = 98 + 14 j + 8 r cycles,
+    W = 165 + 14 j cycles,
 
 counted from the later of the cycle in which the post is offered and the cycle in
 which a header brings the number of posted receives below 1,024. Here j is the number
-of moves (section 14.2), and r is the number of reissues of the headers issued before
-the post is taken. For the first move the bound allows 19 cycles for the header that
-frees a slot to present its table write (8 behind the header queue and 11 of its
-own), 66 for the scan, 10 for the pipeline to empty of headers, 4 for the read, hash
-and issue on the even phase, 9 from issue to release, and 4 for the head, the free
-count, the ready flop and the transfer. Each further move costs 14 cycles, which
-include the one header let through after each move (rule 8 of section 14.7), and each
-reissue costs 8 (section 10.3). In the case of the design review (j = 1) a post waits
-at most 112 cycles when no header aliases. With one free slot behind a run of 1,023
-receives (j = 1,023) it waits at most 14,420 cycles. A post that needs only a tail
-step waits within the same bound with j = 0.
+of receives from the head to the first free slot (section 14.2). Each reissue of a
+header issued before the post is taken adds 10 cycles (section 10.3). The terms of the
+first move are listed below.
 
-A header accepted while compaction runs is issued after at most one move for itself
-and one for every header ahead of it in the header queue, so it gives its result
-within 13 + 14 (q + 1) cycles, where q is the number of headers ahead of it (at most
-4, so 83 cycles), plus 8 cycles for every reissue of an older header and with
-res_ready high. The 17-cycle bound of section 10.1 does not apply while a post waits
-for a slot.
+==================================================================  ======
+Term                                                                Cycles
+==================================================================  ======
+the header that frees a slot: 8 behind the header queue and 12 of   20
+its own to its release in cycle 11, with one cycle of wait for the
+even phase
+the scan in progress ends, having passed the freed slot             66
+the next scan finds the move                                        66
+headers issued during the scans leave the pipeline and the replay   10
+buffer
+read, hash and issue on the even phase                              4
+issue to release                                                    9
+head, free count, ready flop and transfer                           4
+total for j = 1                                                     179
+==================================================================  ======
+
+Each further move costs 14 cycles. A move released in cycle R + 11 lets the next
+source be found in cycle R + 12 and read in cycle R + 13, and the next move issues in
+cycle R + 16, once the header let through in cycle R + 4 has passed its cycle 11 in
+cycle R + 13. When that header matches the next source, the read fails its check and
+the chain goes on from the freed slot two cycles later, which costs less than the move
+it saves.
+
+In the case of the Design Review, case 10 (j = 1), a post waits at most 179 cycles.
+The longest chain has j = 1,022, with receives in slots 0 to 1,021 and 1,023 and the
+only free slot at 1,022. A free slot behind 1,023 receives is the slot before the
+tail, which a tail step reclaims (j = 0). At j = 1,022 a post waits at most 14,473
+cycles (16.1 us). The engine therefore meets the rule of section 14.1 in its bounded
+form, and not in the form in which no post waits while a slot is free.
+
+A header accepted while a post waits for a slot is issued after at most one move for
+itself and one for every header ahead of it in the header queue, because one header
+is let through after each move. The longest wait falls inside a chain: a header
+accepted just after the let-through slot of a move issues after the next move, 14
+cycles later, and gives its result 25 cycles after its acceptance. Each header ahead
+of it adds one move. This gives the bound of section 10.1 for a header accepted while
+a post waits (25 + 14 q cycles). Outside a chain the wait is shorter: a header accepted
+together with the last header issued before a move is found gives its result in 22
+cycles. A header whose buckets cannot hit the source's (rule 8 of section 14.7) is not
+held while a move waits for the headers before it to leave the pipeline, but it is
+held behind a tail step, while a move is in flight and behind an older held header, so
+the bound applies to it as well.
 
 14.7 Ordering rules
 -------------------
 
-1. A move's source is read only in a cycle in which no header is between its issue
-   and its cycle 11 and the replay buffer is empty, and no header is issued from that
-   read until the move has issued. No header in flight can then hold the source as a
+1. A move is issued only in a cycle in which no header that can hit its source is
+   between its issue and its cycle 11 or in the replay buffer, and no such header is
+   issued from the source's read until the move has issued. A header can hit the
+   source when each of its three buckets equals the source's bucket in that field or
+   the source wildcards that field. No header in flight can then hold the source as a
    candidate, a previous winner or a reservation, and no commit of it is pending.
-   Every header that looks the receive up is issued after the move, and sees it in
-   the target from its cycle 5.
-2. Head snapshots, limit ages, start slots and resume points are unchanged by a move,
-   because no header is in the replay buffer while a move is read, and a move keeps
-   the receive inside every later header's range (the target lies after the source and
-   before the tail). The read checks that the source is still allocated and the target
-   still free and before the tail, and otherwise the unit scans again.
-3. A move carries no epoch and is never squashed, because no header older than it is
-   in flight. Reservations and the epoch are not touched by it.
+   Every header that can find the receive is issued after the move, and sees it in the
+   target from its cycle 5. In the RTL the move waits until every header issued
+   before the read has passed its cycle 11 and left the replay buffer, which implies
+   this rule.
+2. Head snapshots, limit ages, start slots and resume points are unchanged by a move.
+   No header that can find the receive is in the replay buffer when the move issues,
+   and a move keeps the receive inside every later header's range (the target lies
+   after the source and before the tail). The move is checked at its issue: the
+   source must still be allocated and the target still free and before the tail.
+   Otherwise the unit scans again.
+3. A move carries no epoch and is never squashed, like a post. A header older than
+   the move that is still in flight cannot hit its source, so an alias replays only
+   headers that cannot see the receive or that were issued after the move.
+   Reservations and the epoch are not touched by a move.
 4. The target's allocation bit is set at the move's issue, and the source's is
    cleared with its table write in cycle 11, as for a commit. The head passes the
    source only after its rows are cleared, and the tail steps back over it only then.
    A move leaves the free count unchanged until the head advances.
 5. One move is in flight at a time, and the next move's read waits for the previous
    release.
-6. A match reset in mid-move clears the move with every posted receive, the queues
-   and the tables (section 7.3), so no half-moved receive remains. A register reset
-   has no effect on a move, because the register side holds no match state.
-7. A key write is refused while any receive is posted (section 2.4), and a move
-   exists only while its receive is posted. A move therefore always hashes a receive
-   with the keys that it was posted with.
-8. While a post waits for a slot and the unit holds a move or can step the tail back,
-   new headers are not issued, except that one waiting header is issued after each
-   move and each step of the tail. Reissues are never held.
-9. A header accepted in the cycle of a move's read, or a post and a header accepted in
-   the cycle of its issue, are issued after the move, post first. The post takes the
-   tail, which is never a move's target, and the header finds the moved receive in
-   its target. No post is accepted in the cycle of the read.
+6. A match reset in mid-move clears the compaction unit (scan pointer, held move and
+   move register) with every posted receive, the queues and the tables (section 7.3),
+   so no half-moved receive remains. Neither rst_csr_n nor rst_pass_n has any effect
+   on compaction, because neither domain holds match state.
+7. A key write takes effect only while the engine is disabled and empty (section
+   2.4). Empty means that the head equals the tail and no request or move is in
+   flight. A move exists only while its receive is posted, so it always hashes the
+   receive with the keys that it was posted with.
+8. While a post waits for a slot, new headers are held as follows. While the unit can
+   step the tail, every header is held. From the cycle in which the unit holds a move
+   until the source's buckets are known, every header is held, and from then until
+   the move issues, every header that can hit the source. From a move's issue until
+   its release, and while the unit finds and reads the next move of a chain, every
+   header is held. One waiting header is issued in the issue slot right after each move's issue
+   and after each tail step, and in no later slot. Headers are issued during a scan
+   and while the unit waits for a match. Reissues are never held. A held header holds
+   every younger request behind it (section 3.2).
+9. A header accepted in the cycle of a move's read, or a post and a header accepted
+   in the cycle of its issue, are issued after the move, post first. The post takes
+   the tail, which is never a move's target, and the header finds the moved receive
+   in its target. No post is accepted in the cycle of the read.
 10. A result's slot field gives the slot that the receive holds when it is matched,
     which differs from the slot that it was posted into once it has moved. After a
-    tail step, the n-th post no longer takes slot n mod 1,024.
+    tail step, the n-th post no longer takes slot n mod 1,024, for the rest of the run
+    until the next match reset.
+11. A scan in progress, a held move and a chain between two moves are dropped at
+    every tail step and whenever compaction stops (section 14.2).
 
 14.8 Model findings
 -------------------
 
-The pipeline model of the Protocol Models document holds the tail step and the move
-as specified here, and it checks the wait bound at its size. While this section was
-written it gave two counterexamples, which set rules of this section:
+The pipeline model of the Protocol Models document holds the tail step, the scan, the
+move, the chain and the bucket filter as specified here, and it checks the wait bound
+at its size. While this section was written it gave the following counterexamples,
+which set rules of this section:
 
 * With moves alone, a match of the youngest receive left the only free slot just
   before the tail, and the whole run from the head had to move forward by one slot
@@ -1475,7 +1647,21 @@ written it gave two counterexamples, which set rules of this section:
   and a move is made only for a free run that ends at an allocated slot.
 * Headers issued while a move was in flight took head snapshots from before it,
   aliased, and kept the free count's base behind the freed slots, so a post waited
-  for as long as headers kept coming. Rule 8 holds new headers from the first scan
-  until the post is taken, with one header after each move.
+  for as long as headers kept coming. Rule 8 holds new headers while the unit holds
+  a move, and lets one through after each move.
+* A move held across three tail steps, with posts queued behind held headers, passed
+  its read check and placed its receive behind a younger post (Design Review, case
+  12). Rule 11 drops it. The model needs four slices of one slot and queues of three
+  headers and two posts to reach this case.
 
-Both are bench cases of the Protocol Models document.
+Each is a bench case of the Protocol Models document.
+
+14.9 Interface
+--------------
+
+The Interface document marks what applies once the change is built. Its result word
+(section 4.3) gives the slot that the receive holds when it is matched, its table of
+requests that meet (section 8) gives the bound W for a post that waits while fewer
+than 1,024 receives are posted, and its partition ports (section 9) list cmd_clear,
+cmd_move and the move's use of cmd_head. The latency of a header while a post waits
+is that of section 10.1.
