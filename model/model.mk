@@ -30,3 +30,37 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
 	grep -q "No error found" $@.run
 	mv $@.run $@
 	tail -n 3 $@
+
+# ---------------------------------------------------------------- burst configuration
+# The pipeline model with four slices of one slot and queues of three headers
+# and two posts, which a burst of tail steps needs. It runs apart from make
+# model because it takes longer than the time-out. The recipe checks that
+# all eight constants were replaced, since a renamed one would pass unseen.
+MODEL_BURST_SET     := 4294967296
+MODEL_BURST_TIMEOUT := 3600
+
+.PHONY: model-burst
+
+model-burst: $(MODEL_BUILD)/tme_pipeline_burst.log
+
+$(MODEL_BUILD)/tme_pipeline_burst.m: model/tme_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  SLICES          : 2;/  SLICES          : 4;/' \
+	    -e 's/^  SLOTS_PER_SLICE : 2;/  SLOTS_PER_SLICE : 1;/' \
+	    -e 's/^  HEADER_PLACES   : 1;/  HEADER_PLACES   : 3;/' \
+	    -e 's/^  POST_PLACES     : 1;/  POST_PLACES     : 2;/' \
+	    -e 's/^  INGRESS_DEPTH   : 2;/  INGRESS_DEPTH   : 5;/' \
+	    -e 's/^  EXPECTED_DEPTH  : 3;/  EXPECTED_DEPTH  : 5;/' \
+	    -e 's/^  POST_KINDS      : 4;/  POST_KINDS      : 2;/' \
+	    -e 's/^  WAIT_CYCLES     : 110;/  WAIT_CYCLES     : 127;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 8
+
+$(MODEL_BUILD)/tme_pipeline_burst.c: $(MODEL_BUILD)/tme_pipeline_burst.m
+	rumur --threads $(MODEL_THREADS) --set-capacity $(MODEL_BURST_SET) --output $@ $<
+
+$(MODEL_BUILD)/tme_pipeline_burst.log: $(MODEL_BUILD)/tme_pipeline_burst.verifier
+	rm -f $@
+	timeout $(MODEL_BURST_TIMEOUT) $< > $@.run 2>&1 || { tail -n 60 $@.run; echo "model tme_pipeline_burst failed or timed out"; exit 1; }
+	grep -q "No error found" $@.run
+	mv $@.run $@
+	tail -n 3 $@

@@ -348,14 +348,16 @@ begin
   return quiet;
 end;
 
+function slot_before_tail_free(): boolean;
+begin
+  return distance(tail, head) >= 2 & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY];
+end;
+
 -- While a post waits for a slot, the tail steps back in an odd cycle over a
 -- free slot, provided no header waits for its result.
 function tail_can_step_back(): boolean;
 begin
-  return compaction_wanted()
-       & replay_count = 0
-       & distance(tail, head) >= 2
-       & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY];
+  return compaction_wanted() & replay_count = 0 & slot_before_tail_free();
 end;
 
 -- While a post waits for a slot and the unit can step the tail or has a
@@ -368,7 +370,7 @@ begin
   if header_turn | !compaction_wanted() then
     return false;
   end;
-  if distance(tail, head) >= 2 & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY] then
+  if slot_before_tail_free() then
     return true;
   end;
   if move_phase = MOVE_SCANNED | move_phase = MOVE_READ | move_phase = MOVE_HASHED then
@@ -931,7 +933,8 @@ begin
   if queued >= POST_PLACES then
     return false;
   end;
-  if move_phase = MOVE_SCANNED & compaction_wanted() & choice != ISSUE_HEADER then
+  if move_phase = MOVE_SCANNED & compaction_wanted() & choice != ISSUE_HEADER
+   & !slot_before_tail_free() then
     if pipeline_quiet() then
       if allocated[move_source] & !allocated[move_target]
        & age_of(move_target, head % CAPACITY) < distance(tail, head) then
@@ -1086,7 +1089,7 @@ begin
       undefine move_target;
     end;
   elsif move_phase = MOVE_SCANNED & wanted then
-    if quiet & choice != ISSUE_HEADER then
+    if quiet & choice != ISSUE_HEADER & !slot_before_tail_free() then
       if allocated[move_source] & !allocated[move_target]
        & age_of(move_target, head % CAPACITY) < distance(tail, head) then
         move_phase := MOVE_READ;
@@ -1330,7 +1333,7 @@ end;
 ruleset header_in: header_input_t; post_in: post_input_t do
   rule "two cycles"
     (header_in = HEADER_KINDS | header_queue_open())
-    & (post_in = POST_KINDS | posts_queued() = 0 | post_waiting)
+    & (post_in = POST_KINDS | posts_queued() < POST_PLACES | post_waiting)
     & (post_in != POST_KINDS | !post_waiting)
     & (post_in = POST_KINDS | post_in = 0 | post_queue_open())
   ==>
