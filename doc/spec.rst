@@ -1333,7 +1333,8 @@ A compaction unit in the entry partition chooses each step from the allocation
 bitmap:
 
 1. When the slot before the tail is free and tail minus head is at least 2, the tail
-   steps back over that slot. No move is made.
+   steps back over that slot. No move is made, and a held move is not issued while
+   this holds.
 2. Otherwise the unit scans the bitmap from the head, one group of 16 slots per
    cycle, which takes at most 66 cycles (64 groups and 2 cycles for the find). It
    finds the first free slot c after the head and the first allocated slot e after
@@ -1365,10 +1366,13 @@ during the chain is passed over and costs no move.
 
 A scan in progress, a move that the unit holds (found by a scan or as the next move
 of a chain) and a chain between two moves are dropped at every tail step and whenever
-compaction stops, and the unit scans again when it next runs. A tail step lets later posts into slots between the source and the target,
-and so does a pause in compaction, in which posts are taken at the tail. The read
-check of rule 2 tests only the source and the target, so it cannot see such a post,
-and the move would place the older receive behind it (Design Review, case 12).
+compaction stops, and the unit scans again when it next runs. A tail step can bring
+the tail back between a held move's source and target, and posts taken later fill
+those slots. The check at the move's issue (rule 2 of section 14.7) tests only the
+source and the target, so it cannot see such a post, and the move would place the
+older receive behind it (Design Review, case 12). The drop at each tail step is what
+keeps the order. The drop when compaction stops ends a move that no post needs any
+more.
 
 14.3 Tail step-back
 -------------------
@@ -1552,9 +1556,9 @@ total for j = 1                                                     179
 Each further move costs 14 cycles. A move released in cycle R + 11 lets the next
 source be found in cycle R + 12 and read in cycle R + 13, and the next move issues in
 cycle R + 16, once the header let through in cycle R + 4 has passed its cycle 11 in
-cycle R + 13. When that header matches the next source, the read fails its check and
-the chain goes on from the freed slot two cycles later, which costs less than the move
-it saves.
+cycle R + 13. When that header matches the next source, its release in cycle R + 13
+makes the unit search again below the freed slot, and the next move issues two cycles
+later, which costs less than the move that the match saves.
 
 In the case of the Design Review, case 10 (j = 1), a post waits at most 179 cycles.
 The longest chain has j = 1,022, with receives in slots 0 to 1,021 and 1,023 and the
@@ -1569,7 +1573,7 @@ is let through after each move. The longest wait falls inside a chain: a header
 accepted just after the let-through slot of a move issues after the next move, 14
 cycles later, and gives its result 25 cycles after its acceptance. Each header ahead
 of it adds one move. This gives the bound of section 10.1 for a header accepted while
-a post waits (25 + 14 q cycles). Outside a chain the wait is shorter: a header accepted
+a post waits. Outside a chain the wait is shorter: a header accepted
 together with the last header issued before a move is found gives its result in 22
 cycles. A header whose buckets cannot hit the source's (rule 8 of section 14.7) is not
 held while a move waits for the headers before it to leave the pipeline, but it is
@@ -1622,8 +1626,9 @@ the bound applies to it as well.
    and after each tail step, and in no later slot. Headers are issued during a scan
    and while the unit waits for a match. Reissues are never held. A held header holds
    every younger request behind it (section 3.2).
-9. A header accepted in the cycle of a move's read, or a post and a header accepted
-   in the cycle of its issue, are issued after the move, post first. The post takes
+9. A header that can hit the source and is accepted in the cycle of the source's
+   read or later, and a post and a header accepted in the cycle of the move's issue,
+   are issued after the move, post first. The post takes
    the tail, which is never a move's target, and the header finds the moved receive
    in its target. No post is accepted in the cycle of the read.
 10. A result's slot field gives the slot that the receive holds when it is matched,
