@@ -16,17 +16,24 @@ and who worked from the requirements and the plan alone. They worked concrete ca
 through it, recomputed its budgets, and reported only faults that they could show
 with a failing case. Twelve reports reduced to nine distinct findings, listed as
 cases 1 to 9. A second review of the revised plan added cases 10 and 11. The plan was
-then fixed as shown, and the Specification describes the fixed design.
+then fixed as shown, and the Specification describes the fixed design. A third review,
+of the slot compaction change (Specification, section 14), added cases 12 to 22. That
+change is not yet in the RTL, so its bench cases are listed in the Protocol Models
+document but not yet written.
 
 Severity is high for a wrong result, a lost request or a hang, and medium for a
-missed target with correct results. The runs named in the last column are those of
-the Specification, section 11.2, and the models are those of the Protocol Models
-document. Every bench run named here passes on the current RTL (run B2 of the
-run table), and the four-state simulation passes. The placed timing of case 7 is
-setup at SS with ideal clocks (run P1). The crossings check needs the routed
-netlist and has not run. Case 10 is open, and its run fails as expected. The
-workload run of case 9 carries aliases that arise from its job mix under the
-reset and random keys, and its rate with them misses 2.0 (run B9).
+missed target with correct results. The third review also rated as high a miss of the
+latency bound and a break of the outline locked at freeze (cases 14 and 15), and as
+low a wrong example or wording that hides no fault of the design.
+
+The runs named in the last column are those of the Specification, section 11.2, and
+the models and bench cases are those of the Protocol Models document, whose section 5
+gives the model runs M2 to M4. Every bench run named for cases 1 to 11 passes on the
+current RTL (run B2 of the run table), and the four-state simulation passes. The
+placed timing of case 7 is setup at SS with ideal clocks (run P1). The crossings check
+needs the routed netlist and has not run. Case 10 is open in the frozen RTL, and its
+run fails as expected. The workload run of case 9 carries aliases that arise from its
+job mix under the reset and random keys, and its rate with them misses 2.0 (run B9).
 
 
 2 Findings
@@ -86,14 +93,104 @@ No.   Failing case                              Severity  Fix, or reason for non
       request.                                            rate above 2.0 caused by reissues is a
                                                           listed miss that calls for a design
                                                           change.
-10    One long-lived receive keeps its slot,    high      Open. The design keeps the ring, because  long_lived, an extra run of
-      and once the tail comes round to it,                the merge takes a slot's age from its     the testbench, listed as a
-      new posts are held while 1,023 slots                distance to the head, and a slot reused   miss
-      are free (Specification, sections 5.6               out of ring order would break that age.
-      and 5.7).
+10    One long-lived receive keeps its slot,    high      Open in the frozen RTL. The design keeps  long_lived, an extra run of
+      and once the tail comes round to it,                the ring, because the merge takes a       the testbench, listed as a
+      new posts are held while 1,023 slots                slot's age from its distance to the       miss, until the run
+      are free (Specification, sections 5.6               head. Slot compaction (Specification,     compaction replaces it
+      and 5.7).                                           section 14) closes the case once built.
 11    A header accepted after a post could      high      Requests are issued in acceptance order,  order (a header accepted after
       overtake it at an arbiter that                      post first within a cycle. A post is      a post)
       alternates between the two queues, and              accepted only with a reserved slot, so
       then miss it.                                       that a post waiting for a slot never
                                                           blocks the headers behind it.
+12    Slots 0 to 1,019 hold receives (X at      high      A scan in progress, a held move and a     pipeline model in its burst
+      1,019), 1,020 and 1,021 are free, and E             chain between two moves are dropped at    configuration (run M3), which
+      and G sit in 1,022 and 1,023. A waiting             every tail step and whenever compaction   fails without the drop (run
+      post starts a scan, which holds the move            stops, and the unit scans again           M4), and bench case 19
+      of X to 1,021. Headers issued during the            (Specification, section 14.7, rule 11).   (compaction)
+      scan free 1,022 and 1,023, the tail
+      steps back four times while four held
+      headers go through one after each step,
+      and four posts queued behind them fill
+      1,020 to 1,023. The post in 1,021 is
+      matched and the next post waits. The
+      held move still passes its read check,
+      so X lands behind the younger post in
+      1,020, which then wins a header that
+      matches both.
+13    With 1,024 receives posted a post waits,  high      Rule 8 alone states the hold. Headers     pipeline model (run M2: the
+      and a header that matches slot 500 is               are held only while the unit holds a      scan takes a step in which
+      accepted. The scan finds no free slot,              move or can step the tail, and they are   headers issue, deadlock and
+      and the model findings of section 14                issued during a scan and while the unit   post wait checks), and bench
+      held new headers from the first scan, so            waits for a match. Sections 2.3 and 5.7   case 20 (compaction)
+      the header is never issued and no slot              state the exception.
+      is ever freed.
+14    A scan ends with a move held two cycles   high      None within 17 cycles. Section 10.1       pipeline model with the bucket
+      after header G issued, and header H was             counts a post waiting for a slot as       filter (run M2), and bench
+      accepted with G, with nothing older                 contention, with a bound of 25 + 14 q     case 21 (compaction, FIGURE
+      waiting, no alias and res_ready high. H             cycles (at most 81). While a move waits   compaction_latency_cycles)
+      waits for G to leave the pipeline and               for the headers before it, only headers
+      for the move, and gives its result in 24            whose buckets can hit the source are
+      cycles (25 inside a chain, 18 behind a              held (bucket filter).
+      tail step), past the bound of 17.
+15    About 1,700 more cells in the entry need  high      Every outline stays as frozen. The entry  placement, routing and sign-
+      495 to 610 um2 more core at 54%, which              must place and route at about 59% (54.7%  off of the entry and the slice
+      would widen the entry by 2.2 to 2.6 um              at floorplan), the floorplan scripts and  with the change, and make
+      and the die past its locked 401.760 um.             the utilization check take the frozen     check-levels, to be run with
+      The three new ports have no budgets.                outline with a written reason, and the    the RTL
+                                                          ports are budgeted with the RTL
+                                                          (Specification, section 14.5).
+16    With 600 receives ahead of the free slot  medium    A broken chain continues from the next    pipeline model (run M2: chain
+      and a match of the next source after                allocated slot below its source without   continuation, post wait
+      each move, the read fails and the unit              a scan. The let-through header takes      check), and bench case 22
+      rescans from the head (up to 66 cycles              only the slot right after a move. W is    (compaction)
+      each time), 10,851 cycles against the               stated with res_ready high, 10 cycles
+      stated 8,498. A header let through late             per reissue, the odd phase and a second
+      delays every later read (13,233 cycles).            scan, and what starts a scan is stated
+      The bound took 8 cycles per reissue and             (W = 165 + 14 j).
+      left out result credits and the odd
+      phase.
+17    With 1,023 receives posted and the only   medium    W is stated for no reissue, with 10       bench case 23 (compaction,
+      free slot at 1,022, a post waits about              cycles for each reissue, and its largest  FIGURE post_wait_cycles)
+      14,400 cycles while a slot is free. The             value is given (j = 1,022, 14,473
+      stated bound held a reissue count r with            cycles). The rule is stated as met in
+      no limit, so it gave no number.                     its bounded form only.
+18    One long-lived receive sits at the head,  medium    None. Any compaction that keeps age in    bench case 24 (compaction,
+      the others are matched oldest first, and            ring order needs a move for each post in  FIGURE cycles_per_request_comp
+      each header is followed by a post. Every            this workload. The miss is listed in the  action), a listed miss
+      post then needs a move, about 20 cycles             Specification, section 10.3. Chains
+      for each header and post, or 10 per                 issued back to back were not modelled
+      request against 2.0, and inside a long              and are not adopted.
+      chain headers run at one seventh of the
+      rate for up to 14,308 cycles. The miss
+      was not listed.
+19    After one tail step the n-th post no      medium    Sections 2.1, 2.3 and 11 and the          bench cases 25 (compaction)
+      longer takes slot n mod 1,024, and after            Interface document are amended. The       and 26 (reset_alone)
+      a move the slot in a result depends on              reference checks the slot only up to the
+      when compaction ran. The reference model            first compaction after a match reset,
+      cannot predict the slot field, and                  and every match through its unique
+      long_lived still checks that posts are              handle. long_lived is replaced by the
+      held. No bench case covers compaction or            run compaction once the change is built,
+      a reset in mid-move.                                and cases 14 to 27 are added.
+20    The move register is given as 138 bits    medium    The register is 152 bits. The release     synthesis and placement of the
+      but holds the 128-bit word and 24 bucket            shares the clear address through a        entry with the change, to be
+      bits. The estimate leaves out the                   multiplexer, s stays in the move          run with the RTL
+      release's input on the allocation                   register, the selects use the scan's
+      bitmap's clear address, the carry of s              multiplexer, and the slot before the
+      to cycle 11 and the bit selects for s,              tail has a flag. The estimate is 1,870
+      t, s - 1 and the slot before the tail.              cells (Specification, section 14.5).
+21    The example of a post behind 1,023        low       The longest chain is given as j = 1,022,  bench case 23 (compaction)
+      receives with one free slot (j = 1,023)             with the free slot at 1,022.
+      cannot occur, because that slot is the
+      one before the tail, which a tail step
+      reclaims.
+22    cmd_head is called unconnected although   low       Each statement is corrected in sections   bench case 27 (registers), and
+      section 3.2 gives it a head snapshot.               7.3 and 14. The path takes the shape of   placed timing of the entry
+      The target's bypass leaves out cycle 11.            the verify path and is to be timed at     with the change
+      Rule 7 restates the key-write rule of               placement, with the hash one cycle later
+      section 2.4 differently. The reset list             if it fails.
+      of section 7.3 and rule 6 leave out the
+      compaction unit and rst_pass_n. The path
+      from the store through the post hash
+      into the move register has no budget.
 ====  ========================================  ========  ========================================  ==============================
