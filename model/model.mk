@@ -3,7 +3,7 @@
 # Murphi model checks of the match protocol
 # ============================================================================
 
-MODEL_NAMES   := tme_messages tme_pipeline
+MODEL_NAMES   := tme_messages tme_pipeline tme_pipeline_burst
 MODEL_BUILD   := build/model
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
@@ -33,16 +33,8 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
 
 # ---------------------------------------------------------------- burst configuration
 # The pipeline model with four slices of one slot and queues of three headers
-# and two posts, which a burst of tail steps needs. It runs apart from make
-# model because it takes longer than the time-out. The recipe checks that
-# all eight constants were replaced, since a renamed one would pass unseen.
-MODEL_BURST_SET     := 4294967296
-MODEL_BURST_TIMEOUT := 3600
-
-.PHONY: model-burst
-
-model-burst: $(MODEL_BUILD)/tme_pipeline_burst.log
-
+# and two posts, which a burst of tail steps needs. The recipe checks that all
+# eight constants were replaced, since a renamed one would pass unseen.
 $(MODEL_BUILD)/tme_pipeline_burst.m: model/tme_pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  SLICES          : 2;/  SLICES          : 4;/' \
@@ -56,11 +48,4 @@ $(MODEL_BUILD)/tme_pipeline_burst.m: model/tme_pipeline.m
 	test $$(diff $< $@ | grep -c '^>') -eq 8
 
 $(MODEL_BUILD)/tme_pipeline_burst.c: $(MODEL_BUILD)/tme_pipeline_burst.m
-	rumur --threads $(MODEL_THREADS) --set-capacity $(MODEL_BURST_SET) --output $@ $<
-
-$(MODEL_BUILD)/tme_pipeline_burst.log: $(MODEL_BUILD)/tme_pipeline_burst.verifier
-	rm -f $@
-	timeout $(MODEL_BURST_TIMEOUT) $< > $@.run 2>&1 || { tail -n 60 $@.run; echo "model tme_pipeline_burst failed or timed out"; exit 1; }
-	grep -q "No error found" $@.run
-	mv $@.run $@
-	tail -n 3 $@
+	rumur --threads $(MODEL_THREADS) --set-capacity $(MODEL_SET) --output $@ $<
