@@ -17,6 +17,8 @@ const
   HEADER_PLACES   : 1;
   POST_PLACES     : 1;
   INGRESS_DEPTH   : 2;
+  OFFER_WHEN_FULL : false;
+  BACK_TO_BACK    : false;
   EXPECTED_DEPTH  : 3;
   DRAIN_CYCLES    : 100;
   WAIT_CYCLES     : 110;
@@ -1109,7 +1111,7 @@ end;
 
 -- ---------------------------------------------------------------- odd cycle
 -- Cycles 3, 5, 7, 9 and 11 of the requests in flight, and the pins.
-procedure odd_cycle(header_in: header_input_t; post_in: post_input_t;
+procedure odd_cycle(header_in: header_input_t; post_in: post_input_t; follow: boolean;
                     header_open: boolean; post_open: boolean);
 var
   current_epoch : epoch_t;
@@ -1251,7 +1253,7 @@ begin
     ingress[ingress_count].post := true;
     ingress[ingress_count].keys := keys;
     ingress_count := ingress_count + 1;
-    post_waiting := false;
+    post_waiting := follow;
   elsif post_in != POST_KINDS then
     post_waiting := true;
   end;
@@ -1277,10 +1279,10 @@ begin
   end;
 end;
 
-procedure two_cycles(header_in: header_input_t; post_in: post_input_t);
+procedure two_cycles(header_in: header_input_t; post_in: post_input_t; follow: boolean);
 begin
   even_cycle();
-  odd_cycle(header_in, post_in, header_ready(), post_ready());
+  odd_cycle(header_in, post_in, follow, header_ready(), post_ready());
 end;
 
 -- ---------------------------------------------------------------- reset
@@ -1330,18 +1332,21 @@ begin
 end;
 
 -- ---------------------------------------------------------------- traffic
-ruleset header_in: header_input_t; post_in: post_input_t do
+-- With follow, another post is at the pins in the cycle after this one is
+-- taken, so that compaction does not pause between them.
+ruleset header_in: header_input_t; post_in: post_input_t; follow: boolean do
   rule "two cycles"
     (header_in = HEADER_KINDS | header_queue_open())
-    & (post_in = POST_KINDS | posts_queued() < POST_PLACES | post_waiting)
+    & (post_in = POST_KINDS | posts_queued() < POST_PLACES | post_waiting | OFFER_WHEN_FULL)
+    & (!follow | (BACK_TO_BACK & post_in != POST_KINDS & post_queue_open()))
     & (post_in != POST_KINDS | !post_waiting)
     & (post_in = POST_KINDS | post_in = 0 | post_queue_open())
   ==>
   var open: boolean;
   begin
     open := post_queue_open();
-    two_cycles(header_in, post_in);
-    assert post_in = POST_KINDS | open = !post_waiting "post ready differs from its prediction";
+    two_cycles(header_in, post_in, follow);
+    assert post_in = POST_KINDS | open = (!post_waiting | follow) "post ready differs from its prediction";
   end;
 end;
 
@@ -1364,9 +1369,9 @@ begin
   post_check := post_waiting & live_count < CAPACITY;
   while (!answered | (post_check & post_waiting)) & cycles < CHECK_CYCLES do
     if post_waiting then
-      two_cycles(HEADER_KINDS, 0);
+      two_cycles(HEADER_KINDS, 0, false);
     else
-      two_cycles(HEADER_KINDS, POST_KINDS);
+      two_cycles(HEADER_KINDS, POST_KINDS, false);
     end;
     cycles := cycles + 2;
     if !answered & expected_count < waiting then
