@@ -504,7 +504,8 @@ cmd_id             2      out  cycle 3       issue slot number mod 4
 cmd_bucket_src     8      out  cycle 3       source bucket index
 cmd_bucket_tag     8      out  cycle 3       tag bucket index
 cmd_bucket_ctx     8      out  cycle 3       context bucket index
-cmd_slot           10     out  cycle 3       the post's slot, or the header's global start slot
+cmd_slot           10     out  cycle 3       the post's slot, or the header's global start slot, or
+                                                 for a move the target (once slot compaction is built)
 cmd_any_src        1      out  cycle 3       the post's any_src
 cmd_any_tag        1      out  cycle 3       the post's any_tag
 cmd_head           10     out  cycle 3       head snapshot of the header, or for a move the source
