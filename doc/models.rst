@@ -37,14 +37,16 @@ pipeline        model/tme_pipeline.m  cycles 3 to 11 of every request, bucket ro
                                       row hold and snoop, post bypass, first two candidates,
                                       previous winner, reservations, verify, replay,
                                       allocation bitmap, ring pointers, ready flops, a post
-                                      held at the pins, slot compaction (tail step and
-                                      moves)
+                                      held at the pins, slot compaction (scan, tail step,
+                                      moves, chains, drops and the bucket filter)
 ==============  ====================  =====================================================
 
 ``make model`` builds both with rumur, compiles each verifier with
 ``gcc -O2 -mcx16`` and runs it on two threads with a time-out of 300 s. The target
 fails when a model reports an error, runs out of time or cannot be built or run.
-``make model-tools`` installs rumur. The runs are outside CI.
+``make model-tools`` installs rumur. The runs are outside CI. ``make model`` also runs
+the pipeline model in its burst configuration (section 3.2), which it makes from the
+same file by replacing ten constants.
 
 
 2 Message Model
@@ -136,25 +138,35 @@ writes in cycle 11 on odd cycles, so each SRAM port serves one access per cycle.
 Slot compaction follows the Specification, section 14. A post that the ready flop
 refuses stays at the pins and is offered again in every step. While it waits for a
 slot, the compaction unit either steps the tail back in an odd cycle, or scans for a
-move and then reads, hashes and issues it. The actions of a move are shown below,
-with its cycles numbered from its issue in cycle 2 as for a post.
+move, holds it, and then reads, hashes and issues it. The scan reads the bitmap in the
+even cycle in which it starts and gives its move one step later, and headers are
+issued in that step. The held move knows its source's keys from then on, so that only
+headers whose buckets can hit the source wait for it. The actions of a move are shown
+below, with its cycles numbered from its issue in cycle 2 as for a post.
 
-=====  ======================================================================
-Cycle  Action of a move in the model
-=====  ======================================================================
-0      scan done in an earlier step, source read from the entry store when no
-       header is in cycles 2 to 11 and the replay buffer is empty, post_ready
-       low for the hash cycle
-1      hash of the read keys
-2      issue ahead of the queue heads, target allocated, store written, the
-       reference moved to the target
-5      target slice: row hold loaded, valid and wildcard bits set. Source
-       slice: row hold loaded, valid bit cleared
-7, 9   target bypassed into lookups as a post
-11     both slices write their rows, target bit set and source bit cleared,
-       both writes snooped, source's allocation bit cleared, next move of the
-       chain or a new scan
-=====  ======================================================================
+========  ===================================================================
+Cycle     Action of a move in the model
+========  ===================================================================
+0         move held since an earlier step, source read again from the entry
+          store when no header that can hit it is in cycles 2 to 11 or in
+          the replay buffer and no tail step is due, and checked to be
+          allocated with the target free and before the tail, post_ready
+          low for the hash cycle
+1         hash of the read keys
+2         issue ahead of the queue heads, target allocated, store written,
+          the reference moved to the target
+5         target slice: row hold loaded, valid and wildcard bits set. Source
+          slice: row hold loaded, valid bit cleared
+7, 9, 11  target bypassed into lookups as a post
+11        both slices write their rows, target bit set and source bit
+          cleared, both writes snooped, source's allocation bit cleared, then
+          the next allocated slot below the source moves to the slot before
+          the last target, or a new scan
+========  ===================================================================
+
+A tail step drops a scan in progress, a held move and a chain between two moves, and
+so does a step in which no post waits for a slot. One header may issue in the slot
+right after a move's issue or a tail step, and in no later slot.
 
 The reference follows a moved receive to its target, so every result is still
 compared with the receive that the reference chose. It learns a post's slot at the
@@ -166,7 +178,8 @@ post's issue, because the tail may have stepped back since the post was taken.
 Two slices of two slots give a ring of four. Each slice has three tables (source,
 tag, context) of two buckets, one half each, so a row is two bits. The replay buffer
 has two entries and two result credits exist. The epoch has one bit. Every header is
-(source 1, tag 1). A post is one of four kinds, shown below.
+(source 1, tag 1). Each queue holds one request. A post is one of four kinds, shown
+below.
 
 ====  ================  ======================================================
 Post  Keys              Role
@@ -177,17 +190,49 @@ W     (any, 1)          matches through the any_src bitmap
 Y     (0, 0)            lies in the other source and tag buckets
 ====  ================  ======================================================
 
+The case of the Design Review, case 12, cannot arise at this size. It needs a free
+run of two slots between a source and a target in another slice, which two slices of
+two slots never give, and a burst of three tail steps, which needs posts queued behind
+three held headers, with a third post offered while two are queued. In the standard
+configuration a post can only be offered in the step after the last one was taken, so
+no post waits in the even cycle between them, compaction pauses and the held headers
+go through. The burst configuration therefore changes the constants shown below, and
+the rest of the model is the same text. Its posts are B and C only, a post may be
+offered while the post queue is full, a taken post may have the next one waiting
+behind it at once, as post_valid held high at the pins gives, and its post wait check
+is off, because its deeper queues hold a post for longer than the check's loop of 126
+cycles can follow.
+
+=================  ========  ======
+Constant           Standard  Burst
+=================  ========  ======
+SLICES             2         4
+SLOTS_PER_SLICE    2         1
+HEADER_PLACES      1         3
+POST_PLACES        1         2
+INGRESS_DEPTH      2         5
+OFFER_WHEN_FULL    false     true
+BACK_TO_BACK       false     true
+POST_KINDS         4         2
+EXPECTED_DEPTH     3         5
+WAIT_CYCLES        110       127
+=================  ========  ======
+
 3.3 Left out
 ------------
 
-The ingress register and the hash cycle are folded into the queues, which hold one
-request each. A new post is offered only while the post queue is empty or while a
-post is held. The engine reads no post data before the transfer, so the kind of a
-held post is chosen in the step that takes it, and a refused post is offered as one
-kind only. The compaction scan takes one step, because the whole ring is one group of
-16 slots. Tail steps and moves are modelled, but key writes and resets in mid-move
-are not, since the model has neither the register port nor resets. The message model
-does not hold compaction.
+The ingress register and the hash cycle are folded into the queues, which keep
+headers and posts in acceptance order. In the standard configuration a new post is
+offered only while the post queue has a free place or while a post is held. The
+engine reads no post data before the transfer, so the kind of a held post is chosen in
+the step that takes it, and a refused post is offered as one kind only. The
+compaction scan takes one step, because the whole ring is one group of 16 slots, so a
+scan that misses a slot freed behind it is not modelled. The source is read when the
+move is held and again when it issues, and the store's single port, the odd cycle of
+the first read and the flag of the slot before the tail are not modelled. Tail steps,
+moves and chains are modelled, but key writes and resets in mid-move are not, since
+the model has neither the register port nor resets. The message model does not hold
+compaction.
 
 Every range and constant of the pipeline model stays below 128. With a larger one,
 rumur 2025.02.02 chose a 16-bit value type but kept 8-bit raw values, and its verifier
@@ -218,14 +263,16 @@ Property     Check                                                   Model
 ownership    a post never enters a live or allocated slot, a commit  both
              clears only a live slot that its own header reserved,
              two headers never win one slot, a move enters only a
-             free slot of another slice from a live one, a valid
-             slot is allocated, and no two receives share a slot
+             free slot of another slice from a live one, before the
+             tail and after its source, a valid slot is allocated,
+             and no two receives share a slot
 data         with no request in cycles 3 to 11, every bucket row     pipeline
              holds exactly the bits of the live posts hashed there,
              and the valid bits equal the allocation bits
 order        every result (status, slot, reissue count) equals the   both
              reference, in header acceptance order, and the live
-             receives lie in the ring in acceptance order (pipeline)
+             receives lie in the ring in acceptance order
+             (pipeline)
 no lost      the live slots and their keys equal the reference once  both
 update       every header is answered
 deadlock     pipeline: from every state, with no new request and     both
@@ -234,7 +281,8 @@ deadlock     pipeline: from every state, with no new request and     both
              header answered is reachable, and no state is stuck
 post wait    from every state in which a post is held with fewer     pipeline
              receives posted than the capacity, with no new header,
-             the post is taken within 110 cycles
+             the post is taken within 110 cycles (not in the burst
+             configuration)
 credits      each credit is held once, and the east queue never      both
              overflows
 ring         tail - head and tail - base never exceed the capacity   both
@@ -361,23 +409,45 @@ The models needed the following choices, which the specification must state.
     comes in its cycle 19 at the earliest. Only the reservations live longer, so
     only they need the drop of decision 2, and a one-bit epoch in the models
     covers the 3-bit epoch of the design.
-11. A move's source is read only when no header is between its issue and its cycle
-    11 and the replay buffer is empty, and no header issues from the read to the
-    move's issue. Without this rule the model finds a wrong reissue count (section
-    8).
+11. A move issues only when no header that can hit its source is between its issue
+    and its cycle 11 or in the replay buffer, and no such header issues from the read
+    to the move's issue. Without this rule, in its first form that waited for every
+    header, the model finds a wrong reissue count (section 8).
 12. The move's target lies in another slice than its source, so that each slice
     makes one read in cycle 4 and one write in cycle 11 for the move, and the source
     slice clears its valid bit in cycle 5, the cycle in which the target slice sets
     its own.
 13. The read checks again that the source is allocated and the target is free and
-    before the tail, because commits and tail steps may have changed the bitmap
-    since the scan.
+    before the tail, because commits may have changed the bitmap since the scan.
+    The check cannot see a younger post between the source and the target, so a
+    tail step, which lets such a post in, drops the held move (decision 17).
 14. The tail steps back only in an odd cycle with the replay buffer empty, so no
     header in flight has a limit beyond the new tail.
 15. post_ready is low in the cycle of a move's read, because the post H3 unit hashes
     the moved receive in the next cycle.
 16. The reference learns each post's slot at its issue and follows every move, so
     that results are compared by receive and not by the slot it was posted into.
+17. A scan in progress, a held move and a chain between two moves are dropped at
+    every tail step and in every cycle in which no post waits for a slot (section
+    6.3).
+18. A held move is not read while the slot before the tail is free and tail minus
+    head is at least 2, because the tail step comes first and drops it.
+19. The scan reads the bitmap when it starts and gives its move a step later, and
+    headers issue meanwhile, so the move found can be stale and the read check
+    must catch it.
+20. A chain goes on from the nearest allocated slot below its last source, into the
+    slot before the last target, or the one before that where it lies in the
+    source's slice. No scan is needed when a let-through header matches the next
+    receive of the chain.
+21. The header let through after a move or a tail step takes the issue slot right
+    after it, or none.
+22. The held move knows its source's keys, and holds only the headers whose buckets
+    can hit them (bucket filter). A header that has resolved with no match is not
+    waited for.
+23. Requests wait in one queue in acceptance order, with separate places for
+    headers and posts, so that posts can queue behind held headers. The reference
+    gives each waiting post its place in that queue and learns its slot at its
+    issue.
 
 
 8 Counterexamples
@@ -431,7 +501,9 @@ the run whose label appears in its log and in any failure message. Every result 
 compared with the reference of the testbench. A directed case (1 to 6, 11 and 13)
 also fails when a request is not accepted at exactly its planned cycle, or when a
 reissue count differs from the expected column. Case 6 runs first after reset, so
-that its posts take slots 0 to 9.
+that its posts take slots 0 to 9. Cases 14 to 27 cover slot compaction and are
+written with its RTL, in the run compaction, which replaces long_lived, and in the
+runs reset_alone and registers.
 
 ===  ===============================================================  ======================================  ==============  ====================================
 #    Stimulus                                                         Expected                                Run             Check
@@ -460,18 +532,46 @@ that its posts take slots 0 to 9.
 12   a full ring, one more post offered, then a header K matching     post_ready stays low until the match,   full_ring       refused post while headers flow,
      the oldest post                                                  then the post is taken                                  oldest slot
 13   post C, then two headers K back to back                          both get no match with 1 reissue        alias           two headers on one alias
-14   1,024 posts of distinct keys, a post P held at the pins, then a  P is taken into slot 1,023 within 98    long_lived      tail step
-     header matching the receive in slot 1,023                        cycles of the header, and every later
-                                                                      result gives the slot posted into
-15   1,024 posts, a header matching the receive in slot 1, a post P   one move (slot 0 to 1), P taken within  long_lived      headers held during a move
-     held, then headers K back to back while three posts C alias K    112 + 8 r cycles, at most one header
+14   1,024 posts of distinct keys, a post P held at the pins, then a  P is taken into slot 1,023 within 165   compaction      tail step
+     header matching the receive in slot 1,023                        cycles of the header
+15   1,024 posts, a header matching the receive in slot 1, a post P   one move (slot 0 to 1), P taken within  compaction      headers held during a move
+     held, then headers K back to back while three posts C alias K    179 + 10 r cycles, at most one header
                                                                       issued between the move and P
-16   as case 15 with the held post offered while two headers K are    every reissue count equals the          long_lived      move after headers in flight
+16   as case 15 with the held post offered while two headers K are    every reissue count equals the          compaction      move after headers in flight
      in flight and aliasing                                           reference, and the moved receive is
                                                                       matched once, at slot 1
-17   a move from slot 0 to slot 1, the ring filled again so that a    the header takes the new receive with   long_lived      source row cleared
+17   a move from slot 0 to slot 1, the ring filled again so that a    the header takes the new receive with   compaction      source row cleared
      new receive with the moved receive's buckets takes slot 0, then  no reissue
      a header matching the new receive only
-18   a move from slot 0 to slot 1, then two headers matching the      the first gets slot 1, the second no    long_lived      source valid bit cleared
+18   a move from slot 0 to slot 1, then two headers matching the      the first gets slot 1, the second no    compaction      source valid bit cleared
      moved receive                                                    match
+19   posts in slots 0 to 1,021 (C in 1,019, B elsewhere), 1,020 and   after the tail burst no move of slot    compaction      held move after a tail burst
+     1,021 matched, a post held, headers matching 1,022 and 1,023     1,019 is made from the old scan, and
+     issued during the scan, four headers K and four posts (C first)  every result equals the reference
+     queued behind them, a header matching the post in 1,021,
+     another post held, then a header K
+20   1,024 posts, a post P held, then a header matching the receive   the header is answered, and P is taken  compaction      header during a scan
+     in slot 500                                                      within 165 + 14 x 500 cycles
+21   a move held with one header K accepted with the last header      each result within 25 + 14 q cycles,    compaction      latency while a post waits
+     issued before it, one just after the let-through slot of a       prints FIGURE
+     chain and one behind a tail step, each with q = 0 to 4 headers   compaction_latency_cycles, and the
+     ahead, then the same with a header whose buckets differ from     header of other buckets issued before
+     the source's                                                     the move
+22   600 receives ahead of a free slot, a post P held, a header       P taken within 165 + 14 x 600 cycles,   compaction      match in a chain
+     matching the next source after each move, and a header offered   no scan inside the chain
+     two cycles after each let-through slot
+23   receives in slots 0 to 1,021 and 1,023, slot 1,022 freed by a    P taken within 14,473 cycles, prints    compaction      longest chain
+     match, a post P held                                             FIGURE post_wait_cycles
+24   one receive in slot 0 that is never matched, then 2,000 pairs    every result equals the reference,      compaction      long-lived receive
+     of a header matching the oldest other receive and a post         prints FIGURE
+                                                                      cycles_per_request_compaction (no
+                                                                      limit, a listed miss)
+25   posts and matches before and after a tail step and a move, with  slot fields equal the reference up to   compaction      slot field after compaction
+     a unique handle for every post                                   the first compaction, handles equal it
+                                                                      throughout
+26   rst_match_n asserted in the read cycle and each cycle 2 to 11    after a match reset the bitmaps are     reset_alone     reset during compaction
+     of a move, and in the cycle of a tail step, then rst_csr_n and   clear and the next post takes slot 0,
+     rst_pass_n in the same cycles                                    the other resets change nothing
+27   a key write with CTRL.enable 0 while a move is held and while    refused, STATUS.key_refused set, the    registers       key write during compaction
+     one is in flight                                                 keys unchanged
 ===  ===============================================================  ======================================  ==============  ====================================
