@@ -191,17 +191,18 @@ Y     (0, 0)            lies in the other source and tag buckets
 ====  ================  ======================================================
 
 The case of the Design Review, case 12, cannot arise at this size. It needs a free
-run of two slots between a source and a target in another slice, which two slices of
-two slots never give, and a burst of three tail steps, which needs posts queued behind
-three held headers, with a third post offered while two are queued. In the standard
-configuration a post can only be offered in the step after the last one was taken, so
-no post waits in the even cycle between them, compaction pauses and the held headers
-go through. The burst configuration therefore changes the constants shown below, and
-the rest of the model is the same text. Its posts are B and C only, a post may be
-offered while the post queue is full, a taken post may have the next one waiting
-behind it at once, as post_valid held high at the pins gives, and its post wait check
-is off, because its deeper queues hold a post for longer than the check's loop of 126
-cycles can follow.
+run of two slots after the source whose last slot, the target, lies in another slice,
+which two slices of two slots never give. It also needs a burst of three tail steps,
+with posts queued behind three held headers. In the standard configuration a post can
+only be offered in the step after the last one was taken, so no post waits in the
+even cycle between them, compaction pauses and the held headers go through. The burst
+configuration therefore changes the constants shown below, and the rest of the model
+is the same text. Its posts are B and C only. A taken post may have the next one
+waiting behind it at once (BACK_TO_BACK), as post_valid held high at the pins gives,
+and a post may be offered while the post queue is full (OFFER_WHEN_FULL). Its post
+wait check is off, because its deeper queues hold a post for longer than the check's
+loop of 126 cycles can follow. Of the two new constants, only BACK_TO_BACK is needed
+to reach the case (section 6.3).
 
 =================  ========  ======
 Constant           Standard  Burst
@@ -292,22 +293,45 @@ ring         tail - head and tail - base never exceed the capacity   both
 5 Run Figures
 =============
 
-The figures of ``make model`` are given below, on two threads with a set of 1 GiB.
-The times are those of one run and vary with the load of the machine.
+The runs are listed below, each with a set of 1 GiB. M1 gives the figures of ``make
+model`` recorded when slot compaction was first added to the pipeline model (commit
+1095e35), before the drops, the scan step, the chain rule and the bucket filter of
+section 6.3. M2 and M3 are ``make model`` with the present model, in the standard and
+the burst configuration of section 3.2, and M3 was run again with a longer time-out.
+M4 and M5 are copies of the burst and the standard configuration in which neither a
+tail step nor a pause in compaction drops a held move, while a scan in progress and a
+chain between two moves are still dropped. The times are those of one run on a loaded
+machine and vary with its load. The state size is given in bits.
 
-================================  ===========  =============  ==========  ==========
-Run                               States       Rules fired    Time        State
-================================  ===========  =============  ==========  ==========
-tme_messages                      2,029,880    6,217,424      32 s        261 bits
-tme_pipeline                      3,231,112    11,976,448     230 s       744 bits
-tme_messages, three headers       8,894,544    29,968,392     176 s       (one run)
-tme_pipeline, three headers       4,258,736    15,064,048     248 s       (one run)
-================================  ===========  =============  ==========  ==========
+====  ============================  =======  ========  =========  ===========  =====  =====  ==========
+Run   Model                         Threads  Time-out  States     Rules fired  Time   State  Result
+====  ============================  =======  ========  =========  ===========  =====  =====  ==========
+M1    tme_messages                  2        300 s     2,029,880  6,217,424    32 s   261    no error
+M1    tme_pipeline                  2        300 s     3,231,112  11,976,448   230 s  744    no error
+M2    tme_messages                  2        300 s     2,029,880  6,217,424    33 s   261    no error
+M2    tme_pipeline                  2        300 s     3,333,696  12,242,304   282 s  751    no error
+M3    tme_pipeline, burst           2        300 s     unknown    unknown      300 s  857    timed out
+M3    tme_pipeline, burst           2        1,800 s   2,243,984  9,967,544    339 s  857    no error
+M4    tme_pipeline, burst, no drop  1        1,800 s   2,538,743  10,985,887   777 s  857    order fails
+M5    tme_pipeline, no drop         1        1,800 s   3,480,912  12,799,984   560 s  751    no error
+====  ============================  =======  ========  =========  ===========  =====  =====  ==========
 
-Every run ended with no error found. The first two rows are those of ``make model``
-with slot compaction in the pipeline model. The pipeline model takes 230 s of its
-300 s limit, against 111 s for the same run without compaction. The three-header
-copies were run before compaction was added and have not been run with it.
+M2 gives the same states and rules as the standard configuration gave before the
+constants OFFER_WHEN_FULL and BACK_TO_BACK were added, since both are false there.
+The pipeline model takes 282 s of its 300 s limit in M2.
+
+The burst configuration does not finish within the 300 s of ``make model``, so ``make
+model`` fails. The verifier's last progress line before the time-out gave 1,630,000
+states explored at 221 s. With a time-out of 1,800 s the same verifier found no error
+in 339 s. With OFFER_WHEN_FULL false, which the case of section 6.3 does not need, it
+still took 334 s on two threads (2,240,336 states, no error). The burst configuration
+must therefore be cut down in another way to fit the limit, and until then M3 passes
+only with the longer time-out. M4 and M5 run on one thread. A first run of M4 with
+300 s ended without a result, so both were given 1,800 s, and M5 needed 560 s.
+
+Copies of both models with three replay entries and three credits were run once
+before compaction was added (8,894,544 states in 176 s and 4,258,736 states in 248 s,
+no error) and have not been run with it.
 
 
 6 Findings
@@ -346,7 +370,7 @@ it at the sizes above, and removing any one of them gives a counterexample
 -------------------
 
 The compaction rules of the Specification, section 14, were written together with
-the pipeline model, and two counterexamples changed them.
+the pipeline model, and the counterexamples below changed them.
 
 In the first version, compaction only moved receives. A header matched the youngest
 receive of a ring whose tail had come round to the head, and the only free slot lay
@@ -360,18 +384,66 @@ In the second version, new headers were held only while a move was being read. T
 were issued while a move was in flight, took the old head as their snapshot, aliased
 on hash aliases and were replayed, so the free count's base stayed behind the slots
 that the move freed for as long as such headers kept coming. New headers are now held
-from the scan until the post is taken, with one header let through after each move
-or step of the tail.
+while the unit holds a move or can step the tail, with one header let through in the
+slot right after each move or step of the tail.
 
-With these rules the model passes, and the post wait check holds at 110 cycles and
-fails at 100. At the model's size the bound of the Specification, section 14.6, is
-28 + 14 j + 8 r cycles (a scan of 2 cycles in place of 66 and a header queue of one
-place), with j at most 2 and r at most 9 (three headers, each aliased by up to three
-receives C), so at most 128 cycles.
+In the third version, a held move was kept until its read check. The burst
+configuration with the drop removed (run M4) failed after 2,538,743 states on the
+order invariant, with the move of the Design Review, case 12, at the size of the
+model: the receive in slot 0 moved to slot 2 behind a younger receive in slot 1. The
+trace has 27 steps, each one firing of the traffic rule (two cycles) or of the drain
+rule (cycles with no new request). X is the post C taken first, and K is the header
+(1, 1). The steps that matter are listed below.
 
-Copies of the final model with an assertion at a tail step, at a chained move and at
-a lookup that sees a move through the bypass each failed within about 185,000 states,
-so the model reaches all three.
+======  ===========================================================================
+Step    Event
+======  ===========================================================================
+1-6     X takes slot 0 and three posts B take slots 1 to 3. Three headers K match
+        the posts B, and slots 1 and 2 are released.
+7       A post B is refused, because tail minus head is 4, and waits at the pins.
+8, 9    The scan finds the move of X from slot 0 to slot 2, and the unit holds it.
+9-11    Three headers K are accepted and held, because they can hit X's buckets.
+12, 13  Slot 3 is released and the tail steps back to 3.
+14      One held header is let through, and a post C is accepted behind the other
+        two, with the next post B waiting behind it.
+22      The tail steps back to 2, over the held move's target.
+23, 24  The second held header is let through, the tail steps back to 1, the
+        third is let through, and the post C takes slot 1.
+25      A post B takes slot 2.
+27      Headers K match the posts B in slots 2 and 3. With slot 2 released, the
+        held move passes its read check (X allocated, slot 2 free and before the
+        tail), and X moves to slot 2, behind the younger post C in slot 1.
+======  ===========================================================================
+
+A scan in progress, a held move and a chain between two moves are now dropped at every
+tail step and whenever compaction stops. With one place in each queue the same copy
+found no error (run M5), because a burst of three tail steps needs posts queued behind
+three held headers. The copy of the burst configuration also found no error with both
+new constants false (1,997,824 states in 550 s) and with OFFER_WHEN_FULL alone
+(2,507,456 states in 762 s), and it failed on the same invariant with BACK_TO_BACK
+alone (2,493,354 states in 745 s), each on one thread. The case therefore needs a post
+waiting at the pins in the cycle after each post is taken, which keeps compaction
+running through the burst. The model also reads no held move while the tail can
+still step back, as the Specification, section 14.2, requires.
+
+The scan now takes a step in which headers are issued, a chain goes on past a matched
+receive from the next allocated slot below its source, and a held move holds only the
+headers whose buckets can hit its source. Run M2 passes with all of these, and the
+post wait check holds at 110 cycles. A lower limit was not run with these rules. At
+the model's size the terms of the Specification, section 14.6, give 31 + 14 j + 10 r
+cycles (a scan of one step, taken twice when a slot is freed behind it, and a header
+queue of one place), with j at most 2 and r at most 9 (three headers, each aliased by
+up to three receives C), so at most 149 cycles.
+
+Copies of the model before these changes, with an assertion at a tail step, at a
+chained move and at a lookup that sees a move through the bypass, each failed within
+about 185,000 states, so that model reached all three. Copies of the present model
+with an assertion at a header issued while a move is held and a post waits, at a held
+move dropped by a tail step and at a chained move failed after 216,071, 183,455 and
+185,972 states on one thread, so the bucket filter, the drop and the chain are
+reached. A chain that passes over a matched receive needs j of at least 3, which a
+ring of four never gives, so that part of the chain rule is not reached by either
+configuration.
 
 
 7 Decisions
