@@ -192,30 +192,47 @@ Y     (0, 0)            lies in the other source and tag buckets
 
 The case of the Design Review, case 12, cannot arise at this size. It needs a free
 run of two slots after the source whose last slot, the target, lies in another slice,
-which two slices of two slots never give. It also needs a burst of three tail steps,
-with posts queued behind three held headers. In the standard configuration a post can
+which two slices of two slots never give. With four slices of one slot the case takes
+the following form. The source X is at the head in slot 0, slots 1 and 2 are free and
+slot 3 holds a receive, so the held move targets slot 2. Once slot 3 is freed, the
+tail must step back three times, to slot 1, before a younger post can take slot 1.
+
+The burst of three tail steps sets the queue sizes. Compaction runs only while a post
+waits and the free count is no larger than the number of posts queued. The free count
+before the third step is 2, so two posts must be queued then while a third waits at
+the pins. A post at the head of the queue would take the tail slot at once, so a held
+header must stand ahead of the queued posts at every step, and each step lets one
+header through. After the first step the waiting post is taken as soon as the
+let-through header leaves the queue, and it goes ahead of a header accepted in the
+same cycle, so all three headers must be queued before the first step. The queue
+therefore needs three header places and two post places, and five places in all,
+because the two kinds of place are separate. In the standard configuration a post can
 only be offered in the step after the last one was taken, so no post waits in the
-even cycle between them, compaction pauses and the held headers go through. The burst
-configuration therefore changes the constants shown below, and the rest of the model
+even cycle between them, compaction pauses and the held headers go through.
+
+The burst configuration changes the constants shown below, and the rest of the model
 is the same text. Its posts are B and C only. A taken post may have the next one
-waiting behind it at once (BACK_TO_BACK), as post_valid held high at the pins gives,
-and a post may be offered while the post queue is full (OFFER_WHEN_FULL). Its post
-wait check is off, because its deeper queues hold a post for longer than the check's
-loop of 126 cycles can follow. Of the two new constants, only BACK_TO_BACK is needed
-to reach the case (section 6.3).
+waiting behind it at once (BACK_TO_BACK), as post_valid held high at the pins gives.
+One result credit keeps one header in flight, which is enough to reach the case (run
+M7 of section 5). With two credits the run exceeds the 300 s of ``make model``. The
+reference queue then holds at most four headers, three queued and one in flight. The
+post wait check is off, because the deeper queues hold a post for longer than the
+check's loop of 126 cycles can follow. OFFER_WHEN_FULL, which offers a post while the
+post queue is full, is false in both configurations because the case does not need it
+(section 6.3). It is kept so that runs M3 and M4 can be repeated.
 
 =================  ========  ======
 Constant           Standard  Burst
 =================  ========  ======
 SLICES             2         4
 SLOTS_PER_SLICE    2         1
+RESULT_CREDITS     2         1
+POST_KINDS         4         2
 HEADER_PLACES      1         3
 POST_PLACES        1         2
 INGRESS_DEPTH      2         5
-OFFER_WHEN_FULL    false     true
 BACK_TO_BACK       false     true
-POST_KINDS         4         2
-EXPECTED_DEPTH     3         5
+EXPECTED_DEPTH     3         4
 WAIT_CYCLES        110       127
 =================  ========  ======
 
@@ -223,17 +240,16 @@ WAIT_CYCLES        110       127
 ------------
 
 The ingress register and the hash cycle are folded into the queues, which keep
-headers and posts in acceptance order. In the standard configuration a new post is
-offered only while the post queue has a free place or while a post is held. The
-engine reads no post data before the transfer, so the kind of a held post is chosen in
-the step that takes it, and a refused post is offered as one kind only. The
-compaction scan takes one step, because the whole ring is one group of 16 slots, so a
-scan that misses a slot freed behind it is not modelled. The source is read when the
-move is held and again when it issues, and the store's single port, the odd cycle of
-the first read and the flag of the slot before the tail are not modelled. Tail steps,
-moves and chains are modelled, but key writes and resets in mid-move are not, since
-the model has neither the register port nor resets. The message model does not hold
-compaction.
+headers and posts in acceptance order. A new post is offered only while the post
+queue has a free place or while a post is held. The engine reads no post data before
+the transfer, so the kind of a held post is chosen in the step that takes it, and a
+refused post is offered as one kind only. The compaction scan takes one step,
+because the whole ring is one group of 16 slots, so a scan that misses a slot freed
+behind it is not modelled. The source is read when the move is held and again when it
+issues, and the store's single port, the odd cycle of the first read and the flag of
+the slot before the tail are not modelled. Tail steps, moves and chains are modelled,
+but key writes and resets in mid-move are not, since the model has neither the
+register port nor resets. The message model does not hold compaction.
 
 Every range and constant of the pipeline model stays below 128. With a larger one,
 rumur 2025.02.02 chose a 16-bit value type but kept 8-bit raw values, and its verifier
@@ -247,9 +263,13 @@ has one reservation register. Any-tag posts, more than one context value and mor
 than one header key are left out, and so are the register port, resets and clock
 gates.
 
-At most two headers are in flight. A copy of each model with three replay entries
-and three credits was run once (section 5), because that size takes too long for
-``make model``.
+At most two headers are in flight, and one in the burst configuration. There,
+compaction meets one header in flight at a time, so collisions between two headers in
+flight (previous winner, reservations, an alias that squashes a younger header) are
+checked only in the standard configuration, which holds every compaction rule as
+well. The burst configuration also holds only posts B and C and has no post wait
+check. A copy of each model with three replay entries and three credits was run
+once (section 5), because that size takes too long for ``make model``.
 
 
 4 Properties
@@ -296,12 +316,15 @@ ring         tail - head and tail - base never exceed the capacity   both
 The runs are listed below, each with a set of 1 GiB. M1 gives the figures of ``make
 model`` recorded when slot compaction was first added to the pipeline model (commit
 1095e35), before the drops, the scan step, the chain rule and the bucket filter of
-section 6.3. M2 and M3 are ``make model`` with the present model, in the standard and
-the burst configuration of section 3.2, and M3 was run again with a longer time-out.
-M4 and M5 are copies of the burst and the standard configuration in which neither a
-tail step nor a pause in compaction drops a held move, while a scan in progress and a
-chain between two moves are still dropped. The times are those of one run on a loaded
-machine and vary with its load. The state size is given in bits.
+section 6.3. M2 and M3 are ``make model`` with the present model, in the standard
+configuration and in the burst configuration as first set (two result credits,
+OFFER_WHEN_FULL true and a reference queue of five), and M3 was run again with a
+longer time-out. M4 and M5 are copies of that burst configuration and of the standard
+configuration in which neither a tail step nor a pause in compaction drops a held
+move, while a scan in progress and a chain between two moves are still dropped. M6 is
+``make model`` with the burst configuration of section 3.2, and M7 is its copy without
+the drop, made in the same way. The times are those of one run on a loaded machine
+and vary with its load. The state size is given in bits.
 
 ====  ============================  =======  ========  =========  ===========  =====  =====  ==========
 Run   Model                         Threads  Time-out  States     Rules fired  Time   State  Result
@@ -314,20 +337,30 @@ M3    tme_pipeline, burst           2        300 s     unknown    unknown      3
 M3    tme_pipeline, burst           2        1,800 s   2,243,984  9,967,544    339 s  857    no error
 M4    tme_pipeline, burst, no drop  1        1,800 s   2,538,743  10,985,887   777 s  857    order fails
 M5    tme_pipeline, no drop         1        1,800 s   3,480,912  12,799,984   560 s  751    no error
+M6    tme_messages                  2        300 s     2,029,880  6,217,424    32 s   261    no error
+M6    tme_pipeline                  2        300 s     3,333,696  12,242,304   268 s  751    no error
+M6    tme_pipeline, burst           2        300 s     994,864    4,152,256    127 s  847    no error
+M7    tme_pipeline, burst, no drop  1        900 s     1,032,337  4,117,668    265 s  847    order fails
 ====  ============================  =======  ========  =========  ===========  =====  =====  ==========
 
 M2 gives the same states and rules as the standard configuration gave before the
 constants OFFER_WHEN_FULL and BACK_TO_BACK were added, since both are false there.
-The pipeline model takes 282 s of its 300 s limit in M2.
+The standard configuration takes 282 s of its 300 s limit in M2 and 268 s in M6.
 
-The burst configuration does not finish within the 300 s of ``make model``, so ``make
-model`` fails. The verifier's last progress line before the time-out gave 1,630,000
+The burst configuration as first set does not finish within the 300 s of ``make
+model`` (M3). The verifier's last progress line before the time-out gave 1,630,000
 states explored at 221 s. With a time-out of 1,800 s the same verifier found no error
 in 339 s. With OFFER_WHEN_FULL false, which the case of section 6.3 does not need, it
-still took 334 s on two threads (2,240,336 states, no error). The burst configuration
-must therefore be cut down in another way to fit the limit, and until then M3 passes
-only with the longer time-out. M4 and M5 run on one thread. A first run of M4 with
-300 s ended without a result, so both were given 1,800 s, and M5 needed 560 s.
+still took 334 s on two threads (2,240,336 states, no error). The queue sizes cannot
+be cut, because the case sets them (section 3.2). With two header places, four places
+in all and a reference queue of four, the configuration took 241 s on two threads
+(1,618,760 states, 6,885,896 rules, no error), and its copy without the drop found no
+error on one thread (1,952,696 states, 8,100,584 rules, 569 s), so that size no longer
+reaches the case. One result credit with the queues of the case gives 994,864 states
+and 4,152,256 rules, which took 137 s on two threads in a first run and 127 s in M6.
+Its copy without the drop still fails (M7), so the cut keeps the case. M4, M5 and M7
+run on one thread. A first run of M4 with 300 s ended without a result, so M4 and M5
+were given 1,800 s, and M5 needed 560 s.
 
 Copies of both models with three replay entries and three credits were run once
 before compaction was added (8,894,544 states in 176 s and 4,258,736 states in 248 s,
@@ -388,12 +421,13 @@ while the unit holds a move or can step the tail, with one header let through in
 slot right after each move or step of the tail.
 
 In the third version, a held move was kept until its read check. The burst
-configuration with the drop removed (run M4) failed after 2,538,743 states on the
-order invariant, with the move of the Design Review, case 12, at the size of the
-model: the receive in slot 0 moved to slot 2 behind a younger receive in slot 1. The
-trace has 27 steps, each one firing of the traffic rule (two cycles) or of the drain
-rule (cycles with no new request). X is the post C taken first, and K is the header
-(1, 1). The steps that matter are listed below.
+configuration as first set, with two result credits and OFFER_WHEN_FULL true, failed
+with the drop removed (run M4) after 2,538,743 states on the order invariant, with
+the move of the Design Review, case 12, at the size of the model: the receive in slot
+0 moved to slot 2 behind a younger receive in slot 1. The trace has 27 steps, each one
+firing of the traffic rule (two cycles) or of the drain rule (cycles with no new
+request). X is the post C taken first, and K is the header (1, 1). The steps that
+matter are listed below.
 
 ======  ===========================================================================
 Step    Event
@@ -418,13 +452,19 @@ Step    Event
 A scan in progress, a held move and a chain between two moves are now dropped at every
 tail step and whenever compaction stops. With one place in each queue the same copy
 found no error (run M5), because a burst of three tail steps needs posts queued behind
-three held headers. The copy of the burst configuration also found no error with both
-new constants false (1,997,824 states in 550 s) and with OFFER_WHEN_FULL alone
-(2,507,456 states in 762 s), and it failed on the same invariant with BACK_TO_BACK
-alone (2,493,354 states in 745 s), each on one thread. The case therefore needs a post
-waiting at the pins in the cycle after each post is taken, which keeps compaction
-running through the burst. The model also reads no held move while the tail can
-still step back, as the Specification, section 14.2, requires.
+three held headers (section 3.2). The copy of the burst configuration before its cut
+also found no error with both new constants false (1,997,824 states in 550 s) and with
+OFFER_WHEN_FULL alone (2,507,456 states in 762 s), and it failed on the same invariant
+with BACK_TO_BACK alone (2,493,354 states in 745 s), each on one thread. The case
+therefore needs a post waiting at the pins in the cycle after each post is taken,
+which keeps compaction running through the burst. The model also reads no held move
+while the tail can still step back, as the Specification, section 14.2, requires.
+
+The burst configuration of section 3.2, with one result credit, still reaches the
+case. Its copy without the drop (run M7) fails on the same invariant after 1,032,337
+states, with a trace of 22 steps and the same move of X from slot 0 to slot 2 behind
+a younger post C in slot 1. Three headers are held when the tail first steps back,
+and two posts wait behind the last of them before the third step.
 
 The scan now takes a step in which headers are issued, a chain goes on past a matched
 receive from the next allocated slot below its source, and a held move holds only the
