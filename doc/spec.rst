@@ -1656,9 +1656,9 @@ which set rules of this section:
   a move, and lets one through after each move.
 * A move held across three tail steps, with posts queued behind held headers, passed
   its read check and placed its receive behind a younger post (Design Review, case
-  12). Rule 11 drops it. The model needs four slices of one slot, queues of three
-  headers and two posts, and posts offered back to back, so that one waits in every
-  cycle of the burst, to reach this case.
+  12). Rule 11 drops it. To reach this case the model needs four slices of one slot,
+  queues of three headers and two posts, and posts offered back to back, so that one
+  waits in every cycle of the burst. One header in flight is enough.
 
 Each is a bench case of the Protocol Models document.
 
