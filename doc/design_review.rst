@@ -28,13 +28,14 @@ low a wrong example or wording that hides no fault of the design.
 
 The runs named in the last column are those of the Specification, section 11.2, and
 the models and bench cases are those of the Protocol Models document, whose section 5
-gives the model runs M1 to M5. Run M3 passes only with a time-out longer than the
-300 s of make model. Every bench run named for cases 1 to 11 passes on the current
-RTL (run B2 of the run table), and the four-state simulation passes. The placed
-timing of case 7 is setup at SS with ideal clocks (run P1). The crossings check
-needs the routed netlist and has not run. Case 10 is open in the frozen RTL, and its
-run fails as expected. The workload run of case 9 carries aliases that arise from its
-job mix under the reset and random keys, and its rate with them misses 2.0 (run B9).
+gives the model runs M1 to M7. The burst configuration keeps one header in flight,
+so that it passes within the 300 s of make model (run M6). Every bench run named for
+cases 1 to 11 passes on the current RTL (run B2 of the run table), and the four-state
+simulation passes. The placed timing of case 7 is setup at SS with ideal clocks (run
+P1). The crossings check needs the routed netlist and has not run. Case 10 is open in
+the frozen RTL, and its run fails as expected. The workload run of case 9 carries
+aliases that arise from its job mix under the reset and random keys, and its rate with
+them misses 2.0 (run B9).
 
 
 2 Findings
@@ -105,11 +106,11 @@ No.   Failing case                              Severity  Fix, or reason for non
       then miss it.                                       that a post waiting for a slot never
                                                           blocks the headers behind it.
 12    Slots 0 to 1,019 hold receives (X at      high      A scan in progress, a held move and a     pipeline model in its burst
-      1,019), 1,020 and 1,021 are free, and E             chain between two moves are dropped at    configuration (run M3, over
-      and G sit in 1,022 and 1,023. A waiting             every tail step and whenever compaction   the 300 s limit of make
-      post starts a scan, which holds the move            stops, and the unit scans again           model), which fails without
-      of X to 1,021. Headers issued during the            (Specification, section 14.7, rule 11).   the drop (run M4), and bench
-      scan free 1,022 and 1,023, the tail                                                           case 19 (compaction)
+      1,019), 1,020 and 1,021 are free, and E             chain between two moves are dropped at    configuration (run M6), which
+      and G sit in 1,022 and 1,023. A waiting             every tail step and whenever compaction   fails without the drop (runs
+      post starts a scan, which holds the move            stops, and the unit scans again           M4 and M7), and bench case 19
+      of X to 1,021. Headers issued during the            (Specification, section 14.7, rule 11).   (compaction)
+      scan free 1,022 and 1,023, the tail
       steps back four times while four held
       headers go through one after each step,
       and four posts queued behind them fill
