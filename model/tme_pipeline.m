@@ -14,6 +14,11 @@ const
   EPOCHS          : 2;
   HEADER_KINDS    : 1;
   POST_KINDS      : 4;
+  HEADER_PLACES   : 1;
+  POST_PLACES     : 1;
+  INGRESS_DEPTH   : 2;
+  OFFER_WHEN_FULL : false;
+  BACK_TO_BACK    : false;
   EXPECTED_DEPTH  : 3;
   DRAIN_CYCLES    : 100;
   WAIT_CYCLES     : 110;
@@ -71,7 +76,8 @@ type
   kind_t    : enum { IDLE, HEADER, POST, MOVE };
   outcome_t : enum { NO_MATCH, MATCH };
   issue_t   : enum { ISSUE_NONE, ISSUE_REPLAY, ISSUE_MOVE, ISSUE_HEADER, ISSUE_POST };
-  move_t    : enum { MOVE_IDLE, MOVE_SCANNED, MOVE_READ, MOVE_HASHED, MOVE_FLIGHT, MOVE_RELEASED };
+  move_t    : enum { MOVE_IDLE, MOVE_SCANNING, MOVE_SCANNED, MOVE_READ, MOVE_HASHED, MOVE_FLIGHT,
+                     MOVE_RELEASED };
 
   request_t : record
     kind    : kind_t;
@@ -100,9 +106,9 @@ type
     reissues : 0..CAPACITY;
   end;
 
-  queue_t : record
-    valid : boolean;
-    keys  : keys_t;
+  request_in_t : record
+    post : boolean;
+    keys : keys_t;
   end;
 
   reservation_t : record
@@ -111,14 +117,17 @@ type
     epoch : epoch_t;
   end;
 
+  -- order counts the posts accepted before this one and not yet issued
   live_post_t : record
-    slot : slot_t;
-    keys : keys_t;
+    slot  : slot_t;
+    order : 0..POST_PLACES-1;
+    keys  : keys_t;
   end;
 
   expected_t : record
     found    : boolean;
     slot     : slot_t;
+    order    : 0..POST_PLACES-1;
     reissues : 0..CAPACITY;
   end;
 
@@ -144,9 +153,8 @@ var
   replay_count  : replay_count_t;
   reissue_next  : replay_count_t;
   credits       : 0..RESULT_CREDITS;
-  header_queue  : queue_t;
-  post_queue    : queue_t;
-  older_post    : boolean;
+  ingress       : array [0..INGRESS_DEPTH-1] of request_in_t;
+  ingress_count : 0..INGRESS_DEPTH;
 
   -- compaction
   move_phase    : move_t;
@@ -283,55 +291,106 @@ begin
   return CAPACITY - distance(tail, allocation_base());
 end;
 
+function posts_queued(): 0..INGRESS_DEPTH;
+var count: 0..INGRESS_DEPTH;
+begin
+  count := 0;
+  for i: 0..INGRESS_DEPTH-1 do
+    if i < ingress_count then
+      if ingress[i].post then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 function header_ready(): boolean;
 begin
-  return !header_queue.valid;
+  return ingress_count - posts_queued() < HEADER_PLACES;
 end;
 
 -- A post is taken only with a slot reserved for it, and not while the
 -- post hash unit hashes a moved receive.
 function post_ready(): boolean;
 begin
-  return !post_queue.valid & free_slots() > 0 & move_phase != MOVE_READ;
+  return posts_queued() < POST_PLACES & free_slots() > posts_queued() & move_phase != MOVE_READ;
 end;
 
 -- ---------------------------------------------------------------- compaction status
 function compaction_wanted(): boolean;
-var queued: 0..1;
 begin
-  queued := 0;
-  if post_queue.valid then
-    queued := 1;
-  end;
-  return post_waiting & free_slots() <= queued;
+  return post_waiting & free_slots() <= posts_queued();
 end;
 
--- No header between issue and cycle 11, and none waiting for reissue.
+-- No header that can hit the held move's source is between issue and
+-- cycle 11 or waiting for reissue.
 function pipeline_quiet(): boolean;
+var quiet: boolean;
 begin
-  return replay_count = 0
-       & forall index: index_t do pipe[index].kind != HEADER end;
+  quiet := true;
+  for i: replay_index_t do
+    if i < replay_count then
+      if buckets_match(replay[i].keys, move_keys) then
+        quiet := false;
+      end;
+    end;
+  end;
+
+  -- a header resolved with no match keeps no keys and does nothing more
+  for index: index_t do
+    if pipe[index].kind = HEADER then
+      if !isundefined(pipe[index].keys.tag) then
+        if buckets_match(pipe[index].keys, move_keys) then
+          quiet := false;
+        end;
+      end;
+    end;
+  end;
+  return quiet;
+end;
+
+function slot_before_tail_free(): boolean;
+begin
+  return distance(tail, head) >= 2 & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY];
 end;
 
 -- While a post waits for a slot, the tail steps back in an odd cycle over a
 -- free slot, provided no header waits for its result.
 function tail_can_step_back(): boolean;
 begin
-  return compaction_wanted()
-       & replay_count = 0
-       & distance(tail, head) >= 2
-       & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY];
+  return compaction_wanted() & replay_count = 0 & slot_before_tail_free();
 end;
 
--- While a post waits for a slot and the ring can be compacted, new headers
--- wait, but one is let through after each move or step of the tail.
+-- While a post waits for a slot and the unit can step the tail or has a
+-- move in flight, new headers wait. While it holds a move that has not
+-- issued, only headers that can hit the source wait. One header is let
+-- through in the issue slot right after each move or step of the tail, and
+-- headers flow during a scan and while no move is found.
 function header_held(): boolean;
 begin
   if header_turn | !compaction_wanted() then
     return false;
   end;
-  return move_phase != MOVE_IDLE
-       | (distance(tail, head) >= 2 & !allocated[(tail + 2 * CAPACITY - 1) % CAPACITY]);
+  if slot_before_tail_free() then
+    return true;
+  end;
+  if move_phase = MOVE_SCANNED | move_phase = MOVE_READ | move_phase = MOVE_HASHED then
+    return buckets_match(ingress[0].keys, move_keys);
+  end;
+  return move_phase = MOVE_FLIGHT | move_phase = MOVE_RELEASED;
+end;
+
+-- A held move or a chain waiting for its next move is dropped, because a
+-- tail step or a pause in compaction lets later posts into its free run.
+procedure drop_held_move();
+begin
+  if move_phase = MOVE_SCANNING | move_phase = MOVE_SCANNED | move_phase = MOVE_RELEASED then
+    move_phase := MOVE_IDLE;
+    undefine move_source;
+    undefine move_target;
+    undefine move_keys;
+  end;
 end;
 
 function pipe_empty(): boolean;
@@ -341,11 +400,13 @@ end;
 
 -- ---------------------------------------------------------------- reference
 -- The slot of a post is known at its issue, because the tail steps back
--- over free slots. Only one post waits for issue.
-procedure accept_post(keys: keys_t);
+-- over free slots. Posts issue in acceptance order.
+procedure accept_post(keys: keys_t; order: 0..INGRESS_DEPTH);
 begin
   assert live_count < CAPACITY "post taken with no free slot";
+  assert order < POST_PLACES "post queue overflow";
   undefine live_posts[live_count].slot;
+  live_posts[live_count].order := order;
   live_posts[live_count].keys := keys;
   live_count := live_count + 1;
 end;
@@ -360,9 +421,14 @@ begin
   for i: slot_t do
     if i < live_count then
       if isundefined(live_posts[i].slot) then
-        assert !placed "two posts waiting for issue";
-        live_posts[i].slot := slot;
-        placed := true;
+        if live_posts[i].order = 0 then
+          assert !placed "two posts issued at once";
+          live_posts[i].slot := slot;
+          undefine live_posts[i].order;
+          placed := true;
+        else
+          live_posts[i].order := live_posts[i].order - 1;
+        end;
       end;
     end;
   end;
@@ -370,9 +436,14 @@ begin
     if i < expected_count then
       if expected[i].found then
         if isundefined(expected[i].slot) then
-          assert !placed "two posts waiting for issue";
-          expected[i].slot := slot;
-          placed := true;
+          if expected[i].order = 0 then
+            assert !placed "two posts issued at once";
+            expected[i].slot := slot;
+            undefine expected[i].order;
+            placed := true;
+          else
+            expected[i].order := expected[i].order - 1;
+          end;
         end;
       end;
     end;
@@ -406,6 +477,7 @@ begin
     expected[expected_count].found := true;
     if isundefined(live_posts[hit].slot) then
       undefine expected[expected_count].slot;
+      expected[expected_count].order := live_posts[hit].order;
     else
       expected[expected_count].slot := live_posts[hit].slot;
     end;
@@ -765,27 +837,58 @@ begin
   end;
   assert target >= gap "no target in another slice";
 
-  move_phase := MOVE_SCANNED;
+  move_phase := MOVE_SCANNING;
   move_source := (head + gap - 1) % CAPACITY;
   move_target := (head + target) % CAPACITY;
 end;
 
--- After a release the next receive down the run follows into the slot
--- before the last target, without a new scan.
+-- After a release the next allocated slot below the source follows into the
+-- slot before the last target, without a new scan. Where a match has freed
+-- the slot below, the chain skips it.
 procedure next_move();
 var
+  found  : boolean;
   source : slot_t;
   target : slot_t;
+  offset : 0..CAPACITY;
 begin
-  source := (move_source + CAPACITY - 1) % CAPACITY;
+  found := false;
+  offset := age_of(move_source, head % CAPACITY);
+  for k := 1 to CAPACITY - 1 do
+    if !found & k <= offset then
+      if allocated[(move_source + CAPACITY - k) % CAPACITY] then
+        found := true;
+        source := (move_source + CAPACITY - k) % CAPACITY;
+      end;
+    end;
+  end;
+  if !found then
+    scan();
+    return;
+  end;
+
   target := (move_target + CAPACITY - 1) % CAPACITY;
-  if move_source != head % CAPACITY & allocated[source] & !allocated[target] then
+  if (target + CAPACITY - source) % SLICES = 0 then
+    target := (target + CAPACITY - 1) % CAPACITY;
+  end;
+  assert age_of(target, head % CAPACITY) > age_of(source, head % CAPACITY) "chained move runs backwards";
+  if !allocated[target] then
     move_phase := MOVE_SCANNED;
     move_source := source;
     move_target := target;
+    move_keys := store[source];
   else
     scan();
   end;
+end;
+
+procedure pop_ingress();
+begin
+  for i: 0..INGRESS_DEPTH-2 do
+    ingress[i] := ingress[i + 1];
+  end;
+  undefine ingress[INGRESS_DEPTH - 1];
+  ingress_count := ingress_count - 1;
 end;
 
 -- ---------------------------------------------------------------- issue choice
@@ -797,13 +900,12 @@ begin
     return ISSUE_REPLAY;
   elsif move_phase = MOVE_HASHED then
     return ISSUE_MOVE;
-  elsif header_queue.valid & (!post_queue.valid | !older_post) then
-    if credits > 0 & replay_count < REPLAY_DEPTH & !header_held() then
+  elsif ingress_count > 0 then
+    if ingress[0].post then
+      return ISSUE_POST;
+    elsif credits > 0 & replay_count < REPLAY_DEPTH & !header_held() then
       return ISSUE_HEADER;
     end;
-    return ISSUE_NONE;
-  elsif post_queue.valid then
-    return ISSUE_POST;
   end;
   return ISSUE_NONE;
 end;
@@ -813,7 +915,7 @@ end;
 -- stays at the pins until it is taken.
 function header_queue_open(): boolean;
 begin
-  return !header_queue.valid | issue_choice() = ISSUE_HEADER;
+  return ingress_count - posts_queued() < HEADER_PLACES | issue_choice() = ISSUE_HEADER;
 end;
 
 -- A refused post leaves the engine in the same state whatever its kind, so
@@ -823,15 +925,23 @@ var
   choice : issue_t;
   base   : ptr_t;
   used   : 0..2*CAPACITY;
+  queued : 0..INGRESS_DEPTH;
 begin
   choice := issue_choice();
-  if post_queue.valid & choice != ISSUE_POST then
+  queued := posts_queued();
+  if choice = ISSUE_POST then
+    queued := queued - 1;
+  end;
+  if queued >= POST_PLACES then
     return false;
   end;
-  if move_phase = MOVE_SCANNED & compaction_wanted() & pipeline_quiet() & choice != ISSUE_HEADER then
-    if allocated[move_source] & !allocated[move_target]
-     & age_of(move_target, head % CAPACITY) < distance(tail, head) then
-      return false;
+  if move_phase = MOVE_SCANNED & compaction_wanted() & choice != ISSUE_HEADER
+   & !slot_before_tail_free() then
+    if pipeline_quiet() then
+      if allocated[move_source] & !allocated[move_target]
+       & age_of(move_target, head % CAPACITY) < distance(tail, head) then
+        return false;
+      end;
     end;
   end;
   if replay_count > 0 then
@@ -841,7 +951,7 @@ begin
   else
     base := next_head();
   end;
-  used := distance(tail, base);
+  used := distance(tail, base) + queued;
   if choice = ISSUE_POST then
     used := used + 1;
   end;
@@ -885,7 +995,10 @@ begin
   current_epoch := epoch;
   head_after := next_head();
   wanted := compaction_wanted();
-  quiet := pipeline_quiet();
+  quiet := false;
+  if move_phase = MOVE_SCANNED then
+    quiet := pipeline_quiet();
+  end;
 
   -- cycle 6
   if pipe[CYCLE_6].kind = HEADER then
@@ -917,6 +1030,7 @@ begin
     reissue_next := reissue_next + 1;
   elsif choice = ISSUE_MOVE then
     assert allocated[move_source] & !allocated[move_target] "move issued over an allocated slot";
+    assert age_of(move_target, head % CAPACITY) < distance(tail, head) "move issued past the tail";
     allocated[move_target] := true;
     store[move_target] := move_keys;
     relocate(move_source, move_target);
@@ -927,10 +1041,8 @@ begin
     pipe[0].source := move_source;
     move_phase := MOVE_FLIGHT;
     undefine move_keys;
-    header_turn := header_queue.valid;
   elsif choice = ISSUE_HEADER then
-    header_turn := false;
-    entry.keys := header_queue.keys;
+    entry.keys := ingress[0].keys;
     entry.head := head;
     entry.start := 0;
     entry.limit := distance(tail, head);
@@ -946,31 +1058,40 @@ begin
     pipe[0].start := 0;
     pipe[0].limit := entry.limit;
     pipe[0].epoch := current_epoch;
-    undefine header_queue;
-    header_queue.valid := false;
+    pop_ingress();
   elsif choice = ISSUE_POST then
     slot := tail % CAPACITY;
     assert !allocated[slot] "post issued into an allocated slot";
     assert distance(tail, allocation_base()) < CAPACITY "post issued past the oldest head snapshot";
     allocated[slot] := true;
-    store[slot] := post_queue.keys;
+    store[slot] := ingress[0].keys;
     place_post(slot);
     tail := (tail + 1) % (2 * CAPACITY);
     pipe[0].kind := POST;
-    pipe[0].keys := post_queue.keys;
-    pipe[0].buckets := hash(post_queue.keys);
+    pipe[0].keys := ingress[0].keys;
+    pipe[0].buckets := hash(ingress[0].keys);
     pipe[0].slot := slot;
-    undefine post_queue;
-    post_queue.valid := false;
+    pop_ingress();
   end;
 
+  -- one let-through slot after a move or a tail step
+  header_turn := choice = ISSUE_MOVE;
+
   -- compaction: scan, or the store read of the source once no header is in flight
-  if move_phase = MOVE_SCANNED then
-    if !wanted then
+  if !wanted then
+    drop_held_move();
+  end;
+  if move_phase = MOVE_SCANNING then
+    if allocated[move_source] then
+      move_phase := MOVE_SCANNED;
+      move_keys := store[move_source];
+    else
       move_phase := MOVE_IDLE;
       undefine move_source;
       undefine move_target;
-    elsif quiet & choice != ISSUE_HEADER then
+    end;
+  elsif move_phase = MOVE_SCANNED & wanted then
+    if quiet & choice != ISSUE_HEADER & !slot_before_tail_free() then
       if allocated[move_source] & !allocated[move_target]
        & age_of(move_target, head % CAPACITY) < distance(tail, head) then
         move_phase := MOVE_READ;
@@ -979,16 +1100,10 @@ begin
         scan();
       end;
     end;
-  elsif move_phase = MOVE_IDLE | move_phase = MOVE_RELEASED then
-    if !wanted then
-      move_phase := MOVE_IDLE;
-      undefine move_source;
-      undefine move_target;
-    elsif move_phase = MOVE_RELEASED then
-      next_move();
-    else
-      scan();
-    end;
+  elsif wanted & move_phase = MOVE_RELEASED then
+    next_move();
+  elsif wanted & move_phase = MOVE_IDLE then
+    scan();
   end;
 
   head := head_after;
@@ -996,7 +1111,7 @@ end;
 
 -- ---------------------------------------------------------------- odd cycle
 -- Cycles 3, 5, 7, 9 and 11 of the requests in flight, and the pins.
-procedure odd_cycle(header_in: header_input_t; post_in: post_input_t;
+procedure odd_cycle(header_in: header_input_t; post_in: post_input_t; follow: boolean;
                     header_open: boolean; post_open: boolean);
 var
   current_epoch : epoch_t;
@@ -1134,27 +1249,20 @@ begin
   header_taken := header_in != HEADER_KINDS & header_open;
   if post_taken then
     keys := post_keys(post_in);
-    accept_post(keys);
-    post_queue.valid := true;
-    post_queue.keys := keys;
-    post_waiting := false;
+    accept_post(keys, posts_queued());
+    ingress[ingress_count].post := true;
+    ingress[ingress_count].keys := keys;
+    ingress_count := ingress_count + 1;
+    post_waiting := follow;
   elsif post_in != POST_KINDS then
     post_waiting := true;
   end;
   if header_taken then
     keys := header_keys(header_in);
     accept_header(keys);
-    header_queue.valid := true;
-    header_queue.keys := keys;
-  end;
-  if header_queue.valid & post_queue.valid then
-    if header_taken then
-      older_post := true;
-    elsif post_taken then
-      older_post := false;
-    end;
-  else
-    undefine older_post;
+    ingress[ingress_count].post := false;
+    ingress[ingress_count].keys := keys;
+    ingress_count := ingress_count + 1;
   end;
 
   -- every request moves on two cycles
@@ -1166,16 +1274,15 @@ begin
   head := head_after;
   if step_back then
     tail := (tail + 2 * CAPACITY - 1) % (2 * CAPACITY);
-    if header_queue.valid then
-      header_turn := true;
-    end;
+    header_turn := true;
+    drop_held_move();
   end;
 end;
 
-procedure two_cycles(header_in: header_input_t; post_in: post_input_t);
+procedure two_cycles(header_in: header_input_t; post_in: post_input_t; follow: boolean);
 begin
   even_cycle();
-  odd_cycle(header_in, post_in, header_ready(), post_ready());
+  odd_cycle(header_in, post_in, follow, header_ready(), post_ready());
 end;
 
 -- ---------------------------------------------------------------- reset
@@ -1211,11 +1318,8 @@ begin
   replay_count := 0;
   reissue_next := 0;
   credits := RESULT_CREDITS;
-  undefine header_queue;
-  header_queue.valid := false;
-  undefine post_queue;
-  post_queue.valid := false;
-  undefine older_post;
+  undefine ingress;
+  ingress_count := 0;
   move_phase := MOVE_IDLE;
   undefine move_source;
   undefine move_target;
@@ -1228,18 +1332,21 @@ begin
 end;
 
 -- ---------------------------------------------------------------- traffic
-ruleset header_in: header_input_t; post_in: post_input_t do
+-- With follow, another post is at the pins in the cycle after this one is
+-- taken, so that compaction does not pause between them.
+ruleset header_in: header_input_t; post_in: post_input_t; follow: boolean do
   rule "two cycles"
     (header_in = HEADER_KINDS | header_queue_open())
-    & (post_in = POST_KINDS | !post_queue.valid | post_waiting)
+    & (post_in = POST_KINDS | posts_queued() < POST_PLACES | post_waiting | OFFER_WHEN_FULL)
+    & (!follow | (BACK_TO_BACK & post_in != POST_KINDS & post_queue_open()))
     & (post_in != POST_KINDS | !post_waiting)
     & (post_in = POST_KINDS | post_in = 0 | post_queue_open())
   ==>
   var open: boolean;
   begin
     open := post_queue_open();
-    two_cycles(header_in, post_in);
-    assert post_in = POST_KINDS | open = !post_waiting "post ready differs from its prediction";
+    two_cycles(header_in, post_in, follow);
+    assert post_in = POST_KINDS | open = (!post_waiting | follow) "post ready differs from its prediction";
   end;
 end;
 
@@ -1262,9 +1369,9 @@ begin
   post_check := post_waiting & live_count < CAPACITY;
   while (!answered | (post_check & post_waiting)) & cycles < CHECK_CYCLES do
     if post_waiting then
-      two_cycles(HEADER_KINDS, 0);
+      two_cycles(HEADER_KINDS, 0, false);
     else
-      two_cycles(HEADER_KINDS, POST_KINDS);
+      two_cycles(HEADER_KINDS, POST_KINDS, false);
     end;
     cycles := cycles + 2;
     if !answered & expected_count < waiting then
@@ -1286,7 +1393,7 @@ invariant "tables hold exactly the live posts once writes settle"
   end end end end;
 
 invariant "live slots agree with the reference once writes settle"
-  (pipe_empty() & !post_queue.valid & expected_count = 0) ->
+  (pipe_empty() & ingress_count = 0 & expected_count = 0) ->
   forall slot: slot_t do
     valid[slot] = allocated[slot]
     & valid[slot] = (exists i: slot_t do i < live_count & live_posts[i].slot = slot end)
