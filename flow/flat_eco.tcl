@@ -527,6 +527,67 @@ proc repair_hold {analysis} {
   return $count
 }
 
+# ---------------------------------------------------------------- 4. clock slew at registers
+# The tree stage splits off far register clusters by its placement estimate.
+# In run E2 the fifteen register-port flops of clk_csr on one leaf net, 44 um
+# from its buffer, read 62.8 to 64.6 ps here and up to 61.0 ps at TT in
+# sign-off, against its limit of 60 ps. Pins over the target on this stage's
+# extraction get a BUFx8 at their centroid, fed from the same leaf net, as the
+# tree stage gives a far cluster.
+set clock_slew_target 55.0
+
+proc repair_clock_slew {} {
+  global block units clock_slew_target round_buffers
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set groups [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_target} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+
+  set count 0
+  dict for {net_name iterms} $groups {
+    set net [$block findNet $net_name]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set buffer [odb::dbInst_create $block $master clock_slew_buffer$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set cluster_net [odb::dbNet_create $block clock_slew$count]
+    $cluster_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $cluster_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $cluster_net
+    }
+    dict set round_buffers [$buffer getName] 1
+    touch_net $net
+    touch_net $cluster_net
+    puts [format "flat eco: clock slew, %d register clock pins of %s behind %s at (%.1f, %.1f) um" \
+      [llength $iterms] $net_name [$buffer getName] [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    incr count
+  }
+  if {$count} {
+    global_connect
+  }
+  return $count
+}
+
 # ============================================================================
 # Routing the changed nets
 # ============================================================================
@@ -588,8 +649,9 @@ for {set round 1} {1} {incr round} {
   set repeaters [expr {$round == 1 ? [repair_partition_slew] : 0}]
   set swaps     [expr {[repair_setup $analysis] + [repair_top_setup]}]
   set holds     [repair_hold $analysis]
-  puts "flat eco: round $round, $repeaters repeaters, $swaps cells to SLVT, $holds hold buffers"
-  if {$repeaters + $holds == 0} {
+  set clocks    [expr {$round == 1 ? [repair_clock_slew] : 0}]
+  puts "flat eco: round $round, $repeaters repeaters, $swaps cells to SLVT, $holds hold buffers, $clocks clock buffers"
+  if {$repeaters + $holds + $clocks == 0} {
     # SLVT twins change no wire.
     global_route -end_incremental -allow_congestion
     if {$swaps == 0} {
