@@ -170,8 +170,7 @@ set descriptions {}
 foreach mode $modes {
   set description [list \
     "Slack on the ports of $port_level in [dict get $mode_names $mode], in ps, setup at SS and hold at FF." \
-    "Setup at FF and hold at SS are left out, because on the signed-off layouts they gave more slack" \
-    "than setup at SS and hold at FF on every port pin, alone and in each copy, in both modes." \
+    "Setup at FF and hold at SS are not tabulated, and the summary of each session gives their worst path." \
     "Alone is the worst path from an input port or to an output port of $port_level timed by itself" \
     "([sources [record_of ${port_level}_${mode}_SS]])." \
     "The copies give the worst path through the same port pin of each copy in the flat run" \
