@@ -202,66 +202,115 @@ scan_en is held at 0 in functional mode and at 1 in shift.
 
 Flat timing reads the final netlists of all three levels with each level's
 extracted parasitics, one corner a session, with the top's constraints (make
-flat-timing). On the layouts of run L18 (run F5, commit 9cb9109) every session
-passes: in functional mode setup +25.6 ps at SS and hold +10.1 ps at FF, in
-shift mode setup +604.3 ps and hold +10.1 ps, with no unconstrained endpoint.
-The worst setup path runs from post_data[106] into the entry's ingress
-registers; the worst hold path lies inside each slice, from its hold registers
-into an SRAM (+7.1 ps with the slice timed alone).
+flat-timing). It also counts slew, capacitance and fanout violations across
+both levels, against the kit's Liberty and the constraints, with every driver
+held to 100 loads, since neither sets a fanout limit. On the final layouts (run
+F8: the top of run L21 with the partitions of run E2) every session passes with
+no unconstrained endpoint and no slew, capacitance or fanout violation. The
+worst slack of each session is shown below, in ps.
+
+=======  ======  ==========  ==========
+Mode     Corner  Setup       Hold
+=======  ======  ==========  ==========
+func     SS      +22.2       +35.4
+func     FF      +225.4      +9.8
+shift    SS      +605.4      +35.4
+shift    FF      +783.2      +9.8
+=======  ======  ==========  ==========
+
+The slice timed alone against its budgets gives +28.1 ps of setup at SS and
++7.1 ps of hold at FF in functional mode, and +156.7 ps of setup at FF and
++29.6 ps of hold at SS. Run F7, on E2's top before its last change, gave the
+same worst figures within 0.4 ps.
 
 The partitions' timing views carry each input pin's setup and hold check as one
 value, taken with an ideal transition at the pin, so the top's own sign-off
 does not see what a slow top net costs inside a partition. Run F4, on the
 layouts of run L17, missed setup by 86.5 ps on scan_in[19] into the scan chain
 of u_slice2, whose top net ran round u_slice3 and reached the slice's pin with
-958 ps of transition, and by 20.0 ps from u_merge.rsv_index[0] into two entry
-SRAM addresses; it missed hold by 3.9 ps from the entry's result_data
-registers into u_result_queue.station_data. The top's sign-off passed all of
-them. The top's last stage (flow/flat_eco.tcl) now runs this analysis on its
-routed database and repairs the top's cells until it passes with 15 ps of
-setup and 10 ps of hold (Integration Notes). In shift mode the scan enable is
+958 ps of transition. The top's last stage (flow/flat_eco.tcl) now runs this
+analysis on its routed database and repairs the top's cells until it passes
+with 15 ps of setup and 10 ps of hold (Integration Notes). Run F6, on the
+layouts of run L18, found 59 partition input pins over 320 ps of transition at
+SS, which the drivers beside the partition pins and the pins' transition
+limits removed (Specification, section 8.4). In shift mode the scan enable is
 held at the scan flops' own SE pins, since OpenSTA clocks nothing behind a
-clock gate whose test enable is held at 1; the shift sessions count no
-unconstrained endpoint (25,260 before, run F1). Earlier runs: F2 (setup -31.1
-ps, hold -87.4 ps), F3 (setup +8.1 ps, hold -4.9 ps) and F4 (setup -86.5 ps,
-hold -3.9 ps), on the layouts of runs L8, L11 and L17.
+clock gate whose test enable is held at 1. Earlier runs: F2 (setup -31.1 ps,
+hold -87.4 ps), F3 (setup +8.1 ps, hold -4.9 ps), F4 (setup -86.5 ps, hold
+-3.9 ps) and F5 (setup +25.6 ps, hold +10.1 ps), on the layouts of runs L8,
+L11, L17 and L18.
 
-The table below compares, on every slice port, the slack of the slice timed
+The tables below compare, on every slice port, the slack of the slice timed
 alone against its budgets with the slack through the same pin of each copy in
-the flat run, in ps, setup at SS and hold at FF. Each bus shows its worst bit.
-flow/flat_tables.tcl writes one such table for each mode, and the functional
-one is shown here. The CSV file beside the tables lists every bit, with the
+the flat run F8, in ps, setup at SS and hold at FF, one table a mode. Each bus
+shows its worst bit. Setup at FF and hold at SS are not tabulated. No path has
+less than 156.7 ps of setup at FF or 29.6 ps of hold at SS, alone or flat,
+against the 22.2 ps and 7.1 ps at the other corners. flow/flat_tables.tcl
+writes the tables and a CSV file beside them, which lists every bit, with the
 mode in its first column.
 
-Slack on the ports of tme_slice in functional mode, in ps, setup at SS and hold at FF. Setup at FF and hold at SS are left out, because on the signed-off layouts they gave more slack than setup at SS and hold at FF on every port pin, alone and in each copy, in both modes. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.func.sdc). The copies give the worst path through the same port pin of each copy in the flat run (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.func.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
+Slack on the ports of tme_slice in functional mode, in ps, setup at SS and hold at FF. Setup at FF and hold at SS are not tabulated, and the summary of each session gives their worst path. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.func.sdc). The copies give the worst path through the same port pin of each copy in the flat run (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.func.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
 
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
-``cand_first``         out  8     49.8         53.1            51.8            43.7            41.0            92.0        110.7          96.9           92.9           109.0
-``cand_first_valid``   out  1     85.1         532.4           472.2           509.2           504.0           91.5        91.4           119.5          106.3          106.5
-``cand_second``        out  8     57.3         90.8            86.1            162.1           118.8           79.9        86.4           80.9           93.3           91.7
-``cand_second_valid``  out  1     91.3         490.3           401.6           507.5           471.6           85.3        102.6          136.1          102.8          111.8
+``cand_first``         out  8     49.8         24.6            22.2            25.9            23.5            92.0        147.7          127.5          138.8          137.4
+``cand_first_valid``   out  1     85.1         469.5           421.5           485.3           487.5           91.5        133.5          146.7          131.4          128.5
+``cand_second``        out  8     57.3         57.1            41.6            121.2           87.3            79.9        123.6          112.1          123.8          115.5
+``cand_second_valid``  out  1     91.3         439.8           347.6           462.7           444.9           85.3        133.4          165.2          137.6          133.2
 ``clk_match``          in   1     -            -               -               -               -               -           -              -              -              -
-``cmd_any_src``        in   1     339.5        299.5           271.7           304.4           267.8           18.8        169.7          191.8          165.6          189.4
-``cmd_any_tag``        in   1     279.4        219.1           175.7           225.8           171.9           31.0        202.2          233.9          196.8          231.4
-``cmd_bucket_ctx``     in   8     262.6        138.0           114.2           146.2           110.2           7.2         148.0          180.1          142.4          178.0
-``cmd_bucket_src``     in   8     202.7        145.1           92.7            142.0           90.2            9.3         126.3          149.2          125.4          146.2
-``cmd_bucket_tag``     in   8     204.9        158.6           94.2            158.6           92.3            19.9        148.6          179.1          148.2          176.4
-``cmd_id``             in   2     478.7        334.6           305.9           339.0           302.1           18.7        166.1          194.4          161.3          192.0
-``cmd_index``          in   8     252.8        378.2           248.0           386.8           287.5           19.5        73.2           124.5          68.4           107.3
-``cmd_post``           in   1     189.0        224.9           215.5           226.8           212.2           37.3        118.9          127.3          117.2          124.5
-``cmd_valid``          in   1     192.3        282.5           257.3           298.1           196.2           58.3        123.2          147.1          116.3          157.8
-``commit_index``       in   8     245.0        376.3           342.9           377.8           332.1           13.7        194.7          203.2          193.5          196.1
-``commit_valid``       in   1     390.7        481.1           384.1           482.1           343.4           8.7         171.5          219.5          170.1          215.8
-``epoch``              in   3     158.4        301.0           264.8           309.9           247.3           15.5        192.4          202.4          189.7          195.8
-``init_done``          out  1     334.8        719.4           657.0           722.0           658.2           100.5       53.1           89.7           52.7           93.2
-``rst_match_n``        in   1     424.3        463.7           371.1           464.4           367.1           13.2        202.6          253.9          202.0          251.6
-``rsv_epoch``          in   3     302.0        396.5           236.5           398.0           234.2           12.1        85.3           146.6          84.1           143.8
-``rsv_index``          in   8     479.6        437.9           428.1           503.4           424.5           13.7        103.9          99.8           103.7          96.9
-``rsv_valid``          in   1     499.3        562.9           575.5           582.3           569.9           28.8        111.3          105.5          102.5          104.1
+``cmd_any_src``        in   1     339.5        295.0           251.5           296.8           238.5           18.8        138.7          161.1          137.2          167.9
+``cmd_any_tag``        in   1     279.4        270.6           194.1           273.6           181.3           31.0        131.9          167.8          129.4          174.7
+``cmd_bucket_ctx``     in   8     262.6        214.9           156.0           215.2           143.2           7.2         86.0           144.0          113.7          150.7
+``cmd_bucket_src``     in   8     202.7        149.7           120.5           150.8           108.3           9.3         90.6           135.0          88.5           141.7
+``cmd_bucket_tag``     in   8     204.9        161.3           123.5           162.0           111.3           19.9        92.1           134.8          89.8           141.5
+``cmd_id``             in   2     478.7        442.9           322.0           445.5           309.9           18.7        93.2           137.5          91.2           144.2
+``cmd_index``          in   8     252.8        396.8           296.9           419.8           269.6           19.5        46.2           77.0           33.5           94.8
+``cmd_post``           in   1     189.0        272.6           158.6           274.0           146.6           37.3        89.2           134.2          87.8           140.7
+``cmd_valid``          in   1     192.3        324.4           248.1           331.8           214.8           58.3        86.8           123.6          81.3           136.2
+``commit_index``       in   8     245.0        431.5           296.3           324.8           276.1           13.7        182.7          237.8          198.7          240.3
+``commit_valid``       in   1     390.7        475.6           370.0           472.3           340.7           8.7         173.3          220.2          173.6          229.9
+``epoch``              in   3     158.4        257.0           223.6           263.4           202.8           15.5        200.2          218.2          200.5          220.5
+``init_done``          out  1     334.8        679.1           611.6           681.7           623.1           100.5       83.1           123.2          82.7           112.6
+``rst_match_n``        in   1     424.3        476.6           389.5           476.2           376.7           13.2        166.4          207.0          166.7          213.9
+``rsv_epoch``          in   3     302.0        370.5           252.9           372.2           240.3           12.1        64.0           108.8          62.4           115.3
+``rsv_index``          in   8     479.6        537.7           461.8           472.1           449.3           13.7        63.7           76.9           62.9           93.8
+``rsv_valid``          in   1     499.3        602.8           616.8           597.8           601.5           28.8        74.8           68.4           75.6           76.2
 ``scan_en``            in   1     -            -               -               -               -               -           -              -              -              -
-``scan_in``            in   8     299.1        110.7           134.4           95.0            185.6           13.0        193.7          164.8          177.8          150.9
-``scan_out``           out  8     241.2        140.6           194.6           182.2           209.6           109.7       237.6          193.9          190.8          192.6
+``scan_in``            in   8     299.1        52.4            135.5           125.2           171.4           13.0        201.1          132.9          177.3          177.3
+``scan_out``           out  8     241.2        142.0           40.3            155.0           212.7           109.7       244.9          219.4          201.6          184.4
 ``test_mode``          in   1     -            -               -               -               -               -           -              -              -              -
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
+
+Slack on the ports of tme_slice in scan shift mode, in ps, setup at SS and hold at FF. Setup at FF and hold at SS are not tabulated, and the summary of each session gives their worst path. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.shift.sdc). The copies give the worst path through the same port pin of each copy in the flat run (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.shift.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
+
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
+Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
+``cand_first``         out  8     8733.5       8647.0          8644.6          8648.3          8645.9          61.8        147.7          127.5          138.8          137.4
+``cand_first_valid``   out  1     8768.7       9091.9          9043.9          9107.7          9109.9          61.2        133.5          146.7          131.4          128.5
+``cand_second``        out  8     8741.0       8679.5          8664.0          8743.6          8709.7          49.6        123.6          112.1          123.8          115.5
+``cand_second_valid``  out  1     8774.9       9062.2          8970.0          9085.1          9067.3          55.0        133.4          165.2          137.6          133.2
+``clk_match``          in   1     -            -               -               -               -               -           -              -              -              -
+``cmd_any_src``        in   1     8900.6       8917.4          8873.9          8919.2          8860.9          49.0        138.7          161.1          137.2          167.9
+``cmd_any_tag``        in   1     8840.5       8893.0          8816.5          8896.0          8803.7          61.3        131.9          167.8          129.4          174.7
+``cmd_bucket_ctx``     in   8     8823.8       8837.3          8778.4          8837.6          8765.6          37.5        86.0           144.0          113.7          150.7
+``cmd_bucket_src``     in   8     8763.9       8772.1          8742.9          8773.2          8730.7          39.6        90.6           135.0          88.5           141.7
+``cmd_bucket_tag``     in   8     8766.0       8783.7          8745.9          8784.4          8733.7          50.1        92.1           134.8          89.8           141.5
+``cmd_id``             in   2     9039.9       9065.3          8944.4          9067.9          8932.3          49.0        93.2           137.5          91.2           144.2
+``cmd_index``          in   8     8814.0       9019.2          8919.3          9042.2          8892.0          49.8        46.2           77.0           33.5           94.8
+``cmd_post``           in   1     8750.1       8895.0          8781.0          8896.4          8769.0          67.6        89.2           134.2          87.8           140.7
+``cmd_valid``          in   1     8753.4       8946.8          8870.5          8954.2          8837.2          88.6        86.8           123.6          81.3           136.2
+``commit_index``       in   8     8806.1       9053.9          8918.7          8947.2          8898.5          44.0        182.7          237.8          198.7          240.3
+``commit_valid``       in   1     8951.9       9098.0          8992.4          9094.7          8963.1          39.0        173.3          220.2          173.6          229.9
+``epoch``              in   3     8719.5       8879.4          8846.0          8885.8          8825.2          45.8        200.2          218.2          200.5          220.5
+``init_done``          out  1     9018.4       9301.5          9234.0          9304.1          9245.5          70.2        83.1           123.2          82.7           112.6
+``rst_match_n``        in   1     8985.4       9099.0          9011.9          9098.6          8999.1          43.5        166.4          207.0          166.7          213.9
+``rsv_epoch``          in   3     8863.1       8992.9          8875.3          8994.6          8862.7          42.4        64.0           108.8          62.4           115.3
+``rsv_index``          in   8     9040.8       9160.1          9084.2          9094.5          9071.7          44.0        63.7           76.9           62.9           93.8
+``rsv_valid``          in   1     9060.4       9225.2          9239.2          9220.2          9223.9          59.1        74.8           68.4           75.6           76.2
+``scan_en``            in   1     -            -               -               -               -               -           -              -              -              -
+``scan_in``            in   8     4360.2       4975.9          5059.0          5048.7          5094.8          43.3        195.0          126.8          171.2          171.2
+``scan_out``           out  8     4424.9       5063.4          4961.6          5076.3          5134.0          79.4        251.0          225.4          207.7          190.5
+``test_mode``          in   1     4006.8       4637.2          4637.2          4662.0          4648.1          137.1       313.9          313.8          303.4          310.9
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============

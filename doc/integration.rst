@@ -18,7 +18,9 @@ edge. The ports, handshakes and registers are specified in the Interface documen
 and the design, floorplan and budgets in the Specification.
 
 The RTL is frozen (Specification, section 8.6), and every level has been built to
-GDS and signed off; the figures below name the runs behind them.
+GDS from a clean checkout and run through sign-off. The partitions are signed off,
+and the top passes every check but the rate goal (section 9). The figures below name
+the runs behind them.
 
 
 2 Pins and Edges
@@ -133,7 +135,7 @@ the tester must run all three clocks during shift. In the functional mode both
 scan_en and test_mode must be held at 0. The scan shift check simulates the final
 netlists with scan_en and test_mode at 1, every reset released and the three clocks
 tied to one shift clock, and shifts a pattern through every chain at once (run
-RUN_K).
+K7).
 
 
 7 Power
@@ -153,8 +155,8 @@ partitions, 2% at the top level), measured from the bump sites. Any drop in the 
 own grid ahead of the bumps is outside this budget. The block's power is measured from
 the activity of the workload's one-pass mix (Specification, section 11.2), with each
 SRAM taken as 1.5 mW at full access on top of its
-Liberty power: 28.2 mW for each slice (run S22) and 19.5 mW for the entry (run S20).
-The whole block takes 151.2 mW in the workload (run S27).
+Liberty power: 28.2 mW for each slice (run S30) and 19.5 mW for the entry (run S31).
+The whole block takes 151.2 mW in the workload (run S35).
 
 
 8 Hand-Off Views
@@ -216,18 +218,24 @@ gates are left unclocked. The writer and the read-back therefore hold the scan
 enable at the scan flops' own SE pins, and leave out the gates' test-enable checks,
 whose pin is constant in shift. The SDC itself keeps scan_en held at the port.
 
-On the final layouts of runs L11 and L18, every view reads back and times as
-sign-off timed it (run H1). The worst slack of the top is listed below, in ps, with
-sign-off run S27.
+On the final layouts (run L21 for the top, run E2 for the partitions), every view
+reads back and times as sign-off timed it (run H3). The worst slack of the top is
+listed below, in ps, with sign-off run S35. The partitions read back equal to runs
+S30 and S31 in the same way, with no difference at any corner.
 
 =====  ==================  ========  ========  ==========
 Mode   Check               Hand-off  Sign-off  Difference
 =====  ==================  ========  ========  ==========
-func   setup at SS         +26.7     +26.7     0.0
-func   hold at FF          +11.6     +11.6     0.0
-shift  setup at SS         +604.3    +604.3    0.0
-shift  hold at FF          +11.6     +11.6     0.0
+func   setup at SS         +30.7     +30.7     0.0
+func   hold at FF          +13.4     +13.4     0.0
+shift  setup at SS         +605.4    +605.4    0.0
+shift  hold at FF          +13.4     +13.4     0.0
 =====  ==================  ========  ========  ==========
+
+The views are timed at SS, TT and FF with the kit's Liberty for the cells and the
+typical-only SRAM model, so every figure through an SRAM is an estimate. What was
+not run on the views: no chip-level timing with the chip's own clock latency, no
+chip-level DRC or LVS with the block placed, and no dynamic IR-drop analysis.
 
 The timing models list the supply pins VDD and VSS as plain inputs without
 capacitance, as OpenROAD's model writer does, while the LEF marks them as supplies.
@@ -238,16 +246,19 @@ the Partition Port Budgets document. A Liberty view that rests on the typical-on
 SRAM model is an estimate.
 
 A partition's Liberty view gives each input pin's setup and hold check as one value,
-taken with an ideal transition at the pin, and its pins carry no transition limit. A
-top that is timed only on these views does not see what a slow net into a partition
-costs inside it: on the layout of run L17 the top's own sign-off passed a path into
-u_slice2 that missed setup by 86.5 ps timed flat, since its net reached the slice's
-pin with 958 ps of transition (run F4). The block's top therefore ends with a repair
-on flat timing across both levels (flow/flat_eco.tcl), and the flat check
-(make flat-timing) is part of its sign-off. A chip that builds on the partitions'
-views should time the block flat too, with each partition's netlist and SPEF under
-every copy (read_spef -path).
-
+taken with an ideal transition at the pin. Each input pin therefore carries a
+max_transition of 320 ps, the kit's limit on the first cell inside, less what the
+pin's own net inside the partition adds (at most 65.9 ps in the slice and 86.8 ps in
+the entry), and a top that holds every partition pin to it stays within the kit's
+limit inside. The view still does not show what a slow net into a partition costs in
+setup or hold inside it: on the layout of run L17 the top's own sign-off passed a path
+into u_slice2 that missed setup by 86.5 ps timed flat, since its net reached the
+slice's pin with 958 ps of transition (run F4). The block's top therefore ends with a
+repair on flat timing across both levels (flow/flat_eco.tcl), and the flat check
+(make flat-timing), which also counts slew, capacitance and fanout violations across
+both levels, is part of its sign-off. A chip that builds on the partitions' views
+should time the block flat too, with each partition's netlist and SPEF under every
+copy (read_spef -path).
 
 9 Known Limits
 ==============
@@ -263,11 +274,10 @@ The block has the following known limits:
   pass (Specification, section 10). A mix of MPI keys under random hash keys, with
   0.75% of its headers reissued, ran at 2.010 cycles per request (run B9).
 * The SRAM Liberty is typical only, so SRAM timing figures are estimates.
-* Every level is signed off (runs S20, S22 and S27), and the flat timing across both
-  levels passes in both modes at SS and FF (run F5: setup +25.6 ps, hold +10.1 ps).
-  53 partition input pins, on the nets that fan out to all four slices and on
-  test_mode, still read more than 320 ps of transition at SS in the flow's extraction,
-  up to 506 ps, past the kit's limit on the first cell inside (run L18); no check
-  judges a partition pin's transition, and the slice ports they enter keep at least
-  90 ps of flat setup slack (run F5). The open
-  items and their figures are listed with the block's sign-off configuration.
+* The partitions are signed off (runs S30 and S31, and the release runs S33 and
+  S34). The top passes every check of its sign-off but the rate goal above (run
+  S35), so the block is not signed off. The flat timing across both levels passes in
+  both modes at SS and FF with no slew, capacitance or fanout violation (run F8:
+  setup +22.2 ps, hold +9.8 ps). The worst slew at the top is 0.319 ns against
+  0.32 ns (wire9903/A). The open items and their figures are listed with the block's
+  sign-off configuration.

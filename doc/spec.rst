@@ -805,6 +805,11 @@ partition pin to a limit. The top's stages read each partition's fast view at FF
 The top's ECO places the repeaters of a routed detour from the driver towards the
 load, each in front of the load on the net that feeds it, since the net's name stays
 with the load's side when a buffer is inserted (run L19 placed them in reverse).
+The flat repair also gives the top's register clock pins that read over 55 ps of
+slew on its extraction a BUFx8 at their centroid, fed from the same leaf net, since
+the tree stage splits off a far cluster on its placement estimate only: in run E2
+the fifteen register-port flops of clk_csr, 44 um from their leaf buffer, read up to
+61.0 ps at TT in sign-off (run S32, limit 60 ps).
 
 clk_pass enters on the east edge at the crossing's height. Each station has a branch
 of its own, driven by a BUFx12 in the middle of its strip, and the tree feeds the two
@@ -1262,16 +1267,19 @@ are fixed with the RTL at this revision (section 8.6).
 13 Layout and Sign-off Results
 ==============================
 
-Every level was rebuilt through make from the committed files (run L11), the slice
-with the leaf-parent move of section 7.1. Both partitions have had a whole
-sign-off run in both modes at SS, TT and FF with extracted parasitics, and both
-pass every check: the entry in run S20 and the slice in run S22 (SIGNOFF PASS).
-The bench figures come from the same runs. The figures are listed below.
+Every level was built by make signoff from a clean clone (run E2, commit 2a8f540),
+and the partitions came out byte for byte as in run L11. Both partitions have had a
+whole sign-off run in both modes at SS, TT and FF with extracted parasitics, and both
+pass every check: the slice in run S30 and the entry in run S31 (SIGNOFF PASS), and
+again as release runs S33 and S34. The bench figures come from the same runs, and
+the gate-level simulation of each final netlist gives the same. The figures are
+listed below.
 
 ====================================  ===========  =============================
 Target                                Limit        Measured
 ====================================  ===========  =============================
-cycles_per_request (workload)         2.0          1.997, no reissue in the run
+cycles_per_request (workload)         2.0          2.010 in the job mix, 1.997
+                                                   in the one-pass mix
 latency_cycles (latency)              17           13
 reissue_latency_cycles (alias)        none         21
 setup slack, SS, slice / entry        0 ps         +28.1 / +15.5
@@ -1283,27 +1291,26 @@ clock slew at registers               60 ps        33.5 / 41.3 ps
 routing violations, DRC, LVS          none         none at either partition
 ====================================  ===========  =============================
 
-The top was built again on the partitions of run L11 (run L17, commit 1403fc9), and
-against S23 the lanes' slew, the hold at FF, the clk_match port registers' skew and
-the register port's clock slew were closed (sections 7.1 and 8.4). The flat timing
-across both levels on that layout (run F4) missed setup at SS by 86.5 ps on
-scan_in[19] into u_slice2's scan chain and by 20 ps into two of the entry's SRAM
-addresses, and hold at FF by 3.9 ps, which the top's own sign-off (S26) passed. The
-top's last stage now repairs from flat timing (section 8.4, run L18, commit 9cb9109),
-and the top is signed off on that layout (S27): every check passes in both modes at
-SS, TT and FF, with DRC, LVS, routing, IR drop, gate-level simulation and mutants.
-The flat timing passes in both modes at SS and FF (run F5).
+The top of E2 (sign-off run S32) missed the clock slew limit at TT by 1.0 ps on 11
+register-port flops of clk_csr, which one leaf net reaches 44 um from its buffer. The
+top's flat repair now gives a register cluster whose clock pins read over 55 ps on its
+extraction a BUFx8 of its own (section 8.4), and run L21 ran that stage again on E2's
+top. On that layout the top passes every check but the rate goal (run S35), whose
+figure of 2.010 cycles per request comes from the reissues of the job mix (section
+10.3). The flat timing across both levels passes in both modes at SS and FF, with no
+slew, capacitance or fanout violation (run F8).
 
 ====================================  ===========  =============================
-Target                                Limit        Measured (S27, F5)
+Target                                Limit        Measured (S35, F8)
 ====================================  ===========  =============================
-setup slack, SS, top                  0 ps         +26.7
-hold slack, FF, top                   0 ps         +11.6
-flat setup / hold, func               0 ps         +25.6 / +10.1
-flat setup / hold, shift              0 ps         +604.3 / +10.1
-slew, top                             0.32 ns      worst 0.286 ns
-port-register skew, clk_match         55.6 ps      18.9
-IR drop, top, VDD / VSS               2%           1.64% / 1.74%
+setup slack, SS, top                  0 ps         +30.7
+hold slack, FF, top                   0 ps         +13.4
+flat setup / hold, func               0 ps         +22.2 / +9.8
+flat setup / hold, shift              0 ps         +605.4 / +9.8
+slew, top                             0.32 ns      worst 0.319 ns
+clock slew at registers, TT           60 ps        36.2 ps
+port-register skew, clk_match         55.6 ps      20.7
+IR drop, top, VDD / VSS               2%           1.66% / 1.74%
 power, top (workload)                 none         151.2 mW
 ====================================  ===========  =============================
 

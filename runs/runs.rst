@@ -109,4 +109,18 @@ L19    2026-12-26  f3143ba    tme_top     ECO          -51.3     n/a        n/a 
 L20    2026-12-26  f776d57    tme_top     flat repair  +30.7     0.0        +6.8    0         n/a    n/a         ECO chains detours from the driver; flat round 1 +22.2 ps SS; lost with the machine in round 2; `Partition inputs <2026-12-26-partition-inputs.rst>`_
 S28    2026-12-26  e4ba58a    tme_entry   sign-off     +15.5     0.0        +11.6   n/a       0      3,550       PASS, 28 checks, recorded, layout unchanged; job-mix bench; IR 0.47% / 0.46%; `Partition inputs <2026-12-26-partition-inputs.rst>`_
 S29    2026-12-26  e4ba58a    tme_slice   sign-off     +28.1     0.0        +7.1    n/a       0      4,592       PASS, 28 checks, recorded, layout unchanged; skew 44.4 ps; IR 0.65% / 0.50%; `Partition inputs <2026-12-26-partition-inputs.rst>`_
+S30    2026-12-26  2a8f540    tme_slice   sign-off     +28.1     0.0        +7.1    n/a       0      4,592       PASS, 27 checks, in E2; database as L11 byte for byte; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+S31    2026-12-26  2a8f540    tme_entry   sign-off     +15.5     0.0        +11.6   n/a       0      3,550       PASS, 27 checks, in E2; database as L11 byte for byte; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+S32    2026-12-26  2a8f540    tme_top     sign-off     +30.7     0.0        +13.4   n/a       0      2,822       FAIL, in E2: clock slew 61.0 ps at TT on 11 clk_csr pins; rate goal open; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+F7     2026-12-26  2a8f540    all levels  flat timing  +22.2     0.0        +9.8    n/a       n/a    n/a         PASS in both modes, no slew, capacitance or fanout violation; in E2; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+K6     2026-12-26  2a8f540    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains; SLVT 2.7%, 1.3%, 1.6%; utilization 62.5%, 60.4%; four-state, pass-through; in E2; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+E2     2026-12-26  2a8f540    all levels  full build   +30.7     0.0        +13.4   0         0      n/a         make signoff from a clean clone, 3 h 56 min: partitions PASS, top FAIL (clock slew), own checks pass; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+S33    2026-12-26  f9cdad7    tme_slice   release      +28.1     0.0        +7.1    n/a       0      4,592       --release on E2's slice: PASS, 29 checks, lock and record included; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+S34    2026-12-26  f9cdad7    tme_entry   release      +15.5     0.0        +11.6   n/a       0      3,550       --release on E2's entry: PASS, 29 checks, lock and record included; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+L21    2026-12-26  8017a59    tme_top     GDS          +30.7     0.0        +12.7   0         0      2,822       flat stage again on E2's top: a BUFx8 at the 15 clk_csr register-port flops, 6 hold buffers; flat +22.2 / +9.8 ps; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+S35    2026-12-26  8017a59    tme_top     sign-off     +30.7     0.0        +13.4   n/a       0      2,822       OPEN, 27 checks pass, rate goal open; clock slew 36.2 ps; worst slew 0.319 ns; IR 1.66% / 1.74%; recorded; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+S36    2026-12-26  8017a59    tme_top     release      +30.7     0.0        +13.4   n/a       0      2,822       --release on L21: FAIL on the open rate goal only, 29 checks pass, lock and record included; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+F8     2026-12-26  8017a59    all levels  flat timing  +22.2     0.0        +9.8    n/a       n/a    n/a         L21 with E2's partitions: PASS in both modes, no slew, capacitance or fanout violation; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+K7     2026-12-26  8017a59    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains; SLVT 2.7%, 1.3%, 1.6%; utilization 62.5%, 60.4%; four-state, pass-through; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+H3     2026-12-26  8017a59    all levels  hand-off     +15.5     0.0        +7.1    n/a       n/a    n/a         make handoff on L21 and E2: every view read back, 0.0 ps from S30, S31 and S35 in both modes at SS, TT and FF; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

@@ -55,20 +55,33 @@ tme_slice,setup_slack_ns,0.028065
 tme_slice,synth_cells,22067
 tme_slice,timed_endpoints,21002
 tme_slice,wire_length_um,315670
-tme_top,bench_cycles_per_request,1.997
+tme_top,bench_alias_percent_random_keys,0.75
+tme_top,bench_alias_percent_reset_keys,0.12
+tme_top,bench_aliased_headers_random_keys,12
+tme_top,bench_aliased_headers_reset_keys,2
+tme_top,bench_cycles_per_request,2.01
+tme_top,bench_cycles_per_request_one_pass,1.997
+tme_top,bench_cycles_per_request_random_keys,2.01
+tme_top,bench_cycles_per_request_reset_keys,1.999
 tme_top,bench_latency_cycles,13
+tme_top,bench_one_pass_end_ns,11251.7
 tme_top,bench_reissue_latency_cycles,21
-tme_top,bench_reissues,0
-tme_top,cell_area_um2,2858.12
+tme_top,bench_reissues,14
+tme_top,bench_reissues_random_keys,12
+tme_top,bench_reissues_reset_keys,2
+tme_top,bench_wildcard_percent_random_keys,19.5
+tme_top,bench_wildcard_percent_reset_keys,17.8
+tme_top,cell_area_um2,2822.22
 tme_top,core_area_um2,105189
 tme_top,die_area_um2,106740
+tme_top,die_aspect,1.5122
 tme_top,excepted_endpoints,344
 tme_top,exceptions,13
-tme_top,hold_slack_ns,0.011596
+tme_top,hold_slack_ns,0.0134
 tme_top,max_delays_ns,1
 tme_top,period_ns,1.111
-tme_top,power_mw,151.238
-tme_top,setup_slack_ns,0.026717
+tme_top,power_mw,151.162
+tme_top,setup_slack_ns,0.030668
 tme_top,synth_cells,8734
 tme_top,timed_endpoints,16320
-tme_top,wire_length_um,458242
+tme_top,wire_length_um,457075
