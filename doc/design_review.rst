@@ -34,8 +34,9 @@ cases 1 to 11 passes on the current RTL (run B2 of the run table), and the four-
 simulation passes. The placed timing of case 7 is setup at SS with ideal clocks (run
 P1). The crossings check needs the routed netlist and has not run. Case 10 is open in
 the frozen RTL, and its run fails as expected. The workload run of case 9 carries
-aliases that arise from its job mix under the reset and random keys, and its rate with
-them misses 2.0 (run B9).
+aliases that arise from its job mix under the reset and random keys. Its rate with
+them missed 2.0 under random keys with the full H3 hash (2.010, run B9) and is 1.999
+with the hash of the Specification, section 2.4 (run B10).
 
 
 2 Findings
@@ -88,13 +89,14 @@ No.   Failing case                              Severity  Fix, or reason for non
       cycle 20 after one reissue and 28 after             stated for headers resolved in one pass,  (FIGURE
       two, past the bound of 17.                          and the cost of a reissue is stated and   reissue_latency_cycles)
                                                           measured.
-9     Issue already uses every even cycle, so   medium    None, because every younger header must   workload (FIGURE
-      each alias costs issue slots. A                     still be squashed. The rate is stated     cycles_per_request with
-      workload in which about 10% of headers              for traffic resolved in one pass, the     FIGURE reissues)
-      alias runs at about 2.2 cycles per                  workload counts every issue slot, and a
-      request.                                            rate above 2.0 caused by reissues is a
-                                                          listed miss that calls for a design
-                                                          change.
+9     Issue already uses every even cycle, so   medium    The hash takes each field's low byte      workload (FIGURE
+      each alias costs issue slots. A workload            unchanged (Specification, section 2.4),   cycles_per_request with FIGURE
+      in which about 10% of headers alias runs            so ranks, tags and contexts that differ   reissues), and registers (key
+      at about 2.2 cycles per request.                    only there never alias, whatever the      bits [7:0] read zero)
+                                                          keys. An alias still costs issue slots,
+                                                          because every younger header must be
+                                                          squashed, so a rate above 2.0 caused by
+                                                          reissues stays a listed miss.
 10    One long-lived receive keeps its slot,    high      Open in the frozen RTL. The design keeps  long_lived, an extra run of
       and once the tail comes round to it,                the ring, because the merge takes a       the testbench, listed as a
       new posts are held while 1,023 slots                slot's age from its distance to the       miss, until the run

@@ -271,8 +271,9 @@ The block has the following known limits:
 * A header that meets a hash alias is reissued, which adds latency for each reissue
   and takes issue slots from new requests. The latency bound of 17
   cycles and the rate of one request every two cycles hold for requests resolved in one
-  pass (Specification, section 10). A mix of MPI keys under random hash keys, with
-  0.75% of its headers reissued, ran at 2.010 cycles per request (run B9).
+  pass (Specification, section 10). A mix of MPI keys runs at 1.999 cycles per request
+  under the reset and random hash keys, with 0.12% of its headers reissued (run B10),
+  and at up to 2.002 with other random draws (Specification, section 10.3).
 * The SRAM Liberty is typical only, so SRAM timing figures are estimates.
 * The partitions are signed off (runs S30 and S31, and the release runs S33 and
   S34). The top passes every check of its sign-off but the rate goal above (run

@@ -294,27 +294,29 @@ effect.
 5.5 Hash keys
 -------------
 
-The key words and their reset values are listed below. Bucket bit b of a field is the
-parity of the field ANDed with key word b of that field (Specification, section 2.4).
-With these values each bucket is the XOR of the field's bytes.
+The key words and their reset values are listed below. Bucket bit b of a field is bit
+b of the field XOR the parity of the field's bits from 8 up ANDed with key word b of
+that field (Specification, section 2.4). With these values each bucket is the XOR of
+the field's bytes.
 
 ===  ==========  ==========  ==========
 b    SRC_KEY[b]  TAG_KEY[b]  CTX_KEY[b]
 ===  ==========  ==========  ==========
-0    0x01010101  0x01010101  0x00000101
-1    0x02020202  0x02020202  0x00000202
-2    0x04040404  0x04040404  0x00000404
-3    0x08080808  0x08080808  0x00000808
-4    0x10101010  0x10101010  0x00001010
-5    0x20202020  0x20202020  0x00002020
-6    0x40404040  0x40404040  0x00004040
-7    0x80808080  0x80808080  0x00008080
+0    0x01010100  0x01010100  0x00000100
+1    0x02020200  0x02020200  0x00000200
+2    0x04040400  0x04040400  0x00000400
+3    0x08080800  0x08080800  0x00000800
+4    0x10101000  0x10101000  0x00001000
+5    0x20202000  0x20202000  0x00002000
+6    0x40404000  0x40404000  0x00004000
+7    0x80808000  0x80808000  0x00008000
 ===  ==========  ==========  ==========
 
-Bits [31:16] of CTX_KEY[b] read zero and ignore writes. A key write takes effect only
-while CTRL.enable is 0 and STATUS.empty is 1 at the moment the engine performs it.
-Otherwise the key is left unchanged, STATUS.key_refused is set, and the transfer is
-acknowledged as usual. Reads of the keys are always allowed.
+Bits [7:0] of every key word, and bits [31:16] of CTX_KEY[b], read zero and ignore
+writes. A key write takes effect only while CTRL.enable is 0 and STATUS.empty is 1 at
+the moment the engine performs it. Otherwise the key is left unchanged,
+STATUS.key_refused is set, and the transfer is acknowledged as usual. Reads of the
+keys are always allowed.
 
 
 6 Pass-Through

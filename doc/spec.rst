@@ -115,11 +115,21 @@ not change. A slice holds SLOTS_PER_SLICE/128 SRAMs per table.
 --------
 
 Each key field is reduced to an 8-bit bucket index by an H3 hash with programmable
-keys. Bit b of the bucket (b = 0 to 7) is the parity of the field ANDed with key
-word b of that field. The source and tag keys are 32-bit words and the context keys
-16-bit words. The default keys make each bucket the XOR of the field's bytes. Keys
-and their reset values are listed in the Interface document, section 5. A key write
-takes effect only while the engine is disabled and empty.
+keys whose low byte is fixed. Bit b of the bucket (b = 0 to 7) is bit b of the field
+XOR the parity of the field's bits from 8 up ANDed with key word b of that field. The
+field's low byte therefore enters the bucket unchanged, and two values that differ
+only in their low byte never share a bucket, whatever the keys. Only values that
+differ above bit 7 can share one, and the keys decide which. For two such values a
+key word drawn at random gives a shared bucket with a chance of 1 in 256, as a full
+H3 hash does. Source ranks, tags and contexts are small numbers in most MPI jobs, so
+they alias only with values 256 or more away (section 10.3).
+
+The source and tag keys are 32-bit words and the context keys 16-bit words. Bits
+[7:0] of every key word read zero and ignore writes. The default keys make each
+bucket the XOR of the field's bytes. Keys and their reset values are listed in the
+Interface document, section 5. A key write takes effect only while the engine is
+disabled and empty.
+
 
 2.5 Hash alias and reissue
 --------------------------
@@ -666,6 +676,15 @@ just below the target. The top logic takes 2,289.4 um\ :sup:`2` of cells after
 placement, the 1,088 lane drivers included, in the 20,805.1 um\ :sup:`2` of channels
 and strips left free by the partitions and their halos.
 
+The outlines are frozen with the RTL, because the locked limits bound each
+partition's die area. The floorplan scripts still derive the outline as above and
+report it beside the frozen one, but they build the frozen one. With the hash of
+section 2.4, whose key words have no low byte, the entry synthesizes to 15,059 cells
+and 2,693.6 um\ :sup:`2`, 1,155 cells and 187.5 um\ :sup:`2` below the figures above,
+and would derive a core of 52.704 x 226.800 um. It is built in its frozen outline at
+45.8% at floorplan (run P4). The slice's derivation gives its frozen outline exactly,
+and its floorplan and placement are unchanged byte for byte (run R6).
+
 
 8.2 Partition placement
 -----------------------
@@ -1034,21 +1053,30 @@ and latency figures of this section hold for requests resolved in one pass. A wo
 whose rate misses 2.0 cycles per request only because of reissues is a listed miss,
 and a design change is then sought.
 
-The workload run (section 11.2) measures both cases. Its figures from run B9 are
-listed below.
+The workload run (section 11.2) measures both cases. Its figures are listed below
+from run B10, with the hash of section 2.4, and from run B9, with the H3 hash whose
+keys also covered the low byte.
 
-===========  ==================  ========  ===============  ========================
-Mix          Cycles per request  Reissues  Aliased headers  Posts with a wildcard
-===========  ==================  ========  ===============  ========================
-one pass     1.997               0         0                not measured
-job, reset   1.999               2         2 (0.12%)        17.8%
-job, random  2.010               12        12 (0.75%)       19.5%
-===========  ==================  ========  ===============  ========================
+===========  ===  ==================  ========  ===============  ========================
+Mix          Run  Cycles per request  Reissues  Aliased headers  Posts with a wildcard
+===========  ===  ==================  ========  ===============  ========================
+one pass     B10  1.997               0         0                not measured
+job, reset   B10  1.999               2         2 (0.12%)        17.8%
+job, random  B10  1.999               2         2 (0.12%)        19.5%
+job, reset   B9   1.999               2         2 (0.12%)        17.8%
+job, random  B9   2.010               12        12 (0.75%)       19.5%
+===========  ===  ==================  ========  ===============  ========================
 
-The job mix under random keys takes 33 cycles more than two per request over its
-3,200 requests, about three for each of its 12 reissues, and the miss is listed. The
-same run with seeds 2 to 9, on a local build outside sign-off, gave 1.997 to 2.014
-cycles per request, with 0 to 15 reissues under random keys (record of run B9).
+Under random keys the full H3 hash let small ranks and tags share buckets with each
+other, and the job mix missed the rate by 33 cycles over its 3,200 requests, about
+three for each of its 12 reissues. With the low byte fixed, tags and contexts below
+256 never alias, and each rank from 256 to 383 aliases with exactly one rank below
+256, so random keys give as few aliases as the reset keys. The same run with seeds 2
+to 9 (local runs outside sign-off, record of run B10) gave 1.996 to 2.002 cycles per
+request, with 0 to 4 reissues under each key set. Seeds 3 and 8 run at 2.001 and
+2.002, with 7 and 5 reissues in all. A draw with more aliases than usual therefore
+still misses the rate by its reissues, since 384 ranks cannot fall in 256 buckets
+without sharing them.
 
 Slot compaction (section 14) also costs issue slots, but only while a post waits for
 a slot. Its worst case is the workload that it is built for: one long-lived receive at

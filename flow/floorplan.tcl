@@ -103,6 +103,19 @@ proc cell_area {} {
 # Level floorplan
 # ============================================================================
 
+# The outline was frozen with the RTL, and the locked limits bound the die
+# area. The derived core is kept for the report, and the frozen one is used.
+proc hold_frozen_outline {width_name height_name} {
+  global frozen_die core_margin_x core_margin_y derived_core
+  upvar 1 $width_name width $height_name height
+  set derived_core [list $width $height]
+  if {[info exists frozen_die]} {
+    lassign $frozen_die die_width die_height
+    set width  [expr {round(1000 * ($die_width - 2 * $core_margin_x)) / 1000.0}]
+    set height [expr {round(1000 * ($die_height - 2 * $core_margin_y)) / 1000.0}]
+  }
+}
+
 set synthesized_area [cell_area]
 source flow/floorplan_$level.tcl
 

@@ -22,6 +22,7 @@ set ratio  [expr {double($aspect_width) / $aspect_height}]
 set height [snap_up [expr {sqrt($core_area / $ratio)}] [expr {4 * $row_height}]]
 set width  [snap_up [expr {$core_area / $height}] 0.432]
 set width  [expr {max($width, [snap_up [expr {2 * $sram_width + 12.0}] 0.432])}]
+hold_frozen_outline width height
 
 set core_x1 $core_margin_x
 set core_y1 $core_margin_y

@@ -26,6 +26,7 @@ set width  [snap_up [expr {$core_area / $height}] 0.432]
 
 # Three facing pairs need room for their pin channels.
 set width [expr {max($width, [snap_up [expr {$sram_count * $sram_width + 3 * 12.0}] 0.432])}]
+hold_frozen_outline width height
 
 set core_x1 $core_margin_x
 set core_y1 $core_margin_y

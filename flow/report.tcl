@@ -141,6 +141,10 @@ proc report_floorplan {file synthesized_area} {
   global macro_halo
   set text [area_report floorplan $macro_halo]
   append text "\n" [format "%-24s %.1f um2 (after scan replacement)" "sized from cell area" $synthesized_area]
+  if {[info exists ::frozen_die]} {
+    append text "\n" [format "%-24s %.3f x %.3f um core, frozen die %.3f x %.3f um" "derived outline" \
+      {*}$::derived_core {*}$::frozen_die]
+  }
   if {[info exists ::target_utilization]} {
     append text "\n" [format "%-24s %.1f %% after growth of %.0f %%" "target utilization" \
       [expr {100.0 * $::target_utilization}] [expr {100.0 * ($::placement_growth - 1)}]]

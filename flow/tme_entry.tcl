@@ -19,6 +19,10 @@ set scan_enable_port     scan_en
 set target_utilization   0.54
 set placement_growth     1.10
 set outline_aspect       {56 240}
+
+# Frozen with the RTL, as the locked limits' die area states. The outline
+# derived from the cell area is reported beside it.
+set frozen_die           {54.432 231.120}
 set sram_count           4
 set macro_halo           2.0
 

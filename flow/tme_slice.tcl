@@ -19,6 +19,10 @@ set scan_enable_port     scan_en
 set target_utilization   0.54
 set placement_growth     1.10
 set outline_aspect       {148 114}
+
+# Frozen with the RTL, as the locked limits' die area states. The outline
+# derived from the cell area is reported beside it.
+set frozen_die           {149.472 115.560}
 set sram_count           6
 set macro_halo           2.0
 

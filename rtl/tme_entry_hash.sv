@@ -1,7 +1,11 @@
 // ============================================================================
 // tme_entry_hash.sv
-// H3 hash of the three key fields
+// Hash of the three key fields: an H3 hash whose low byte is the identity
 // ============================================================================
+// Bucket bit b is field bit b XOR the parity of the field's bits from 8 up
+// ANDed with key word b. Values that differ only in their low byte never
+// share a bucket, whatever the keys (Specification, section 2.4). Key bits
+// [7:0] are not read.
 
 module tme_entry_hash
   import tme_pkg::*;
@@ -21,12 +25,12 @@ module tme_entry_hash
   output logic [BUCKET_W-1:0]             bucket_ctx
 );
 
-  // one parity per bucket bit
+  // one parity per bucket bit, over the bits above the low byte
   always_comb begin
     for (int b = 0; b < BUCKET_W; b++) begin
-      bucket_src[b] = ^(src & src_key[b]);
-      bucket_tag[b] = ^(tag & tag_key[b]);
-      bucket_ctx[b] = ^(ctx & ctx_key[b]);
+      bucket_src[b] = src[b] ^ (^(src[SRC_W-1:BUCKET_W] & src_key[b][SRC_W-1:BUCKET_W]));
+      bucket_tag[b] = tag[b] ^ (^(tag[TAG_W-1:BUCKET_W] & tag_key[b][TAG_W-1:BUCKET_W]));
+      bucket_ctx[b] = ctx[b] ^ (^(ctx[CTX_W-1:BUCKET_W] & ctx_key[b][CTX_W-1:BUCKET_W]));
     end
   end
 

@@ -139,38 +139,44 @@ module tme_entry_regs
       .gated_clk   (ctx_clk)
     );
 
-    logic [31:0] src_word;
-    logic [31:0] tag_word;
-    logic [15:0] ctx_word;
+    // Bits [7:0] of every key word read zero: the hash takes the field's
+    // low byte unchanged (Specification, section 2.4).
+    logic [31:BUCKET_W] src_word;
+    logic [31:BUCKET_W] tag_word;
+    logic [15:BUCKET_W] ctx_word;
 
     // Default keys make each bucket the XOR of the field's bytes.
+    localparam logic [31:0] SRC_RESET = 32'h0101_0100 << b;
+    localparam logic [31:0] TAG_RESET = 32'h0101_0100 << b;
+    localparam logic [15:0] CTX_RESET = 16'h0100 << b;
+
     always_ff @(posedge src_clk) begin
       if (rst) begin
-        src_word <= 32'h0101_0101 << b;
+        src_word <= SRC_RESET[31:BUCKET_W];
       end else begin
-        src_word <= write_data;
+        src_word <= write_data[31:BUCKET_W];
       end
     end
 
     always_ff @(posedge tag_clk) begin
       if (rst) begin
-        tag_word <= 32'h0101_0101 << b;
+        tag_word <= TAG_RESET[31:BUCKET_W];
       end else begin
-        tag_word <= write_data;
+        tag_word <= write_data[31:BUCKET_W];
       end
     end
 
     always_ff @(posedge ctx_clk) begin
       if (rst) begin
-        ctx_word <= 16'h0101 << b;
+        ctx_word <= CTX_RESET[15:BUCKET_W];
       end else begin
-        ctx_word <= write_data[15:0];
+        ctx_word <= write_data[15:BUCKET_W];
       end
     end
 
-    assign src_key[b] = src_word;
-    assign tag_key[b] = tag_word;
-    assign ctx_key[b] = ctx_word;
+    assign src_key[b] = {src_word, BUCKET_W'(0)};
+    assign tag_key[b] = {tag_word, BUCKET_W'(0)};
+    assign ctx_key[b] = {ctx_word, BUCKET_W'(0)};
   end
 
   // ---------------------------------------------------------------- counters

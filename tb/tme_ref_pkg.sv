@@ -7,6 +7,9 @@ package tme_ref_pkg;
 
   import tme_pkg::*;
 
+  // Bits [7:0] of a key word read zero and ignore writes.
+  localparam logic [31:0] KEY_MASK = 32'hFFFF_FF00;
+
   // ==========================================================================
   // Records
   // ==========================================================================
@@ -167,9 +170,9 @@ package tme_ref_pkg;
 
     function void default_keys();
       for (int b = 0; b < 8; b++) begin
-        src_key[b] = 32'h0101_0101 << b;
-        tag_key[b] = 32'h0101_0101 << b;
-        ctx_key[b] = 16'h0101 << b;
+        src_key[b] = 32'h0101_0100 << b;
+        tag_key[b] = 32'h0101_0100 << b;
+        ctx_key[b] = 16'h0100 << b;
       end
     endfunction
 
@@ -177,21 +180,21 @@ package tme_ref_pkg;
     function logic [7:0] src_hash(logic [31:0] value);
       logic [7:0] bucket;
       for (int b = 0; b < 8; b++)
-        bucket[b] = ^(value & src_key[b]);
+        bucket[b] = value[b] ^ (^(value[31:8] & src_key[b][31:8]));
       return bucket;
     endfunction
 
     function logic [7:0] tag_hash(logic [31:0] value);
       logic [7:0] bucket;
       for (int b = 0; b < 8; b++)
-        bucket[b] = ^(value & tag_key[b]);
+        bucket[b] = value[b] ^ (^(value[31:8] & tag_key[b][31:8]));
       return bucket;
     endfunction
 
     function logic [7:0] ctx_hash(logic [15:0] value);
       logic [7:0] bucket;
       for (int b = 0; b < 8; b++)
-        bucket[b] = ^(value & ctx_key[b]);
+        bucket[b] = value[b] ^ (^(value[15:8] & ctx_key[b][15:8]));
       return bucket;
     endfunction
 
@@ -359,11 +362,11 @@ package tme_ref_pkg;
         if (enable || !empty()) begin
           key_refused = 1'b1;
         end else if (word_address < REG_TAG_KEY) begin
-          src_key[index] = data;
+          src_key[index] = data & KEY_MASK;
         end else if (word_address < REG_CTX_KEY) begin
-          tag_key[index] = data;
+          tag_key[index] = data & KEY_MASK;
         end else begin
-          ctx_key[index] = data[15:0];
+          ctx_key[index] = data[15:0] & KEY_MASK[15:0];
         end
       end
     endfunction
@@ -400,7 +403,7 @@ package tme_ref_pkg;
 
     // ------------------------------------------------------------ aliasing
     // The hash is linear, so value ^ d collides with value for any nonzero
-    // d in the kernel of the key words.
+    // d that hashes to zero. Such a d always has a bit set from 8 up.
     function logic [31:0] src_kernel(tme_random random);
       logic [31:0] candidate;
       candidate = 32'h0000_0101;

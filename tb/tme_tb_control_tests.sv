@@ -82,6 +82,9 @@ module tme_tb_control_tests;
     logic [31:0] src_keys[8];
     logic [31:0] tag_keys[8];
     logic [31:0] ctx_keys[8];
+    logic [31:0] written;
+    logic [31:0] expected;
+    logic [15:0] address;
     int          headers_before;
     int          posts_before;
 
@@ -171,12 +174,30 @@ module tme_tb_control_tests;
 
     // keys accepted while disabled and empty
     for (int b = 0; b < 8; b++) begin
-      src_keys[b] = random.word();
-      tag_keys[b] = random.word();
-      ctx_keys[b] = random.word() | 32'hFFFF_0000;
+      src_keys[b] = (random.word() & 32'hFFFF_FF00) | 32'(random.range(1, 255));
+      tag_keys[b] = (random.word() & 32'hFFFF_FF00) | 32'(random.range(1, 255));
+      ctx_keys[b] = (random.word() & 32'hFFFF_FF00) | 32'(random.range(1, 255)) | 32'hFFFF_0000;
     end
     tme_tb.u_checks.load_keys(src_keys, tag_keys, ctx_keys, "registers, key load");
     tme_tb.u_checks.compare_registers("registers, keys loaded");
+
+    // written low bytes read zero
+    for (int i = 0; i < 24; i++) begin
+      address = REG_SRC_KEY + 16'(4 * i);
+      if (i < 8)
+        written = src_keys[i];
+      else if (i < 16)
+        written = tag_keys[i - 8];
+      else
+        written = ctx_keys[i - 16];
+      expected = written & ((i < 16) ? 32'hFFFF_FF00 : 32'h0000_FF00);
+      if (tme_tb.u_traffic.model.register_read(address) != expected)
+        tme_tb.fail($sformatf("registers: model holds %08h for key word %0d, written %08h",
+                              tme_tb.u_traffic.model.register_read(address), i, written));
+      tme_tb.u_register.expect_read(address, expected,
+                                    $sformatf("registers, key word %0d written %08h", i, written));
+    end
+
     for (int i = 0; i < 8; i++)
       pair(16'h13, random.word(), random.word());
     tme_tb.u_stimulus.drain("registers, programmed keys");

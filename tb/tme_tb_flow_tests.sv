@@ -30,8 +30,9 @@ module tme_tb_flow_tests;
   // Job mix: source ranks of a job of 384 processes, tags 0 to 127 and four
   // communicators (contexts 1 to 4), each drawn uniformly. A receive is any_src
   // with 10% and any_tag with 10%, independently. 85% of headers take the keys
-  // of one of the 16 oldest receives. Ranks from 256 up share buckets with
-  // lower ones under the reset keys, so aliases arise without being placed.
+  // of one of the 16 oldest receives. Each rank from 256 up shares its bucket
+  // with one rank below 256 under any keys, so aliases arise without being
+  // placed.
   function automatic void job_pools();
     tme_tb.u_stimulus.default_pools();
     tme_tb.u_stimulus.src_pool.delete();

@@ -48,8 +48,8 @@ module tme_tb_stimulus;
   // Set-up
   // ==========================================================================
 
-  // Ranks, tags and contexts below 256 fall in distinct buckets under the
-  // default keys.
+  // Ranks, tags and contexts below 256 fall in distinct buckets under any
+  // keys.
   function automatic void default_pools();
     ctx_pool.delete();
     src_pool.delete();
