@@ -639,6 +639,7 @@ set_global_routing_layer_adjustment $min_routing_layer 0.40
 set_global_routing_layer_adjustment M3-$max_routing_layer 0.25
 
 set rounds {}
+set clock_buffers 0
 for {set round 1} {1} {incr round} {
   set analysis [flat_analysis $round]
   lappend rounds $round $analysis
@@ -650,6 +651,7 @@ for {set round 1} {1} {incr round} {
   set swaps     [expr {[repair_setup $analysis] + [repair_top_setup]}]
   set holds     [repair_hold $analysis]
   set clocks    [expr {$round == 1 ? [repair_clock_slew] : 0}]
+  incr clock_buffers $clocks
   puts "flat eco: round $round, $repeaters repeaters, $swaps cells to SLVT, $holds hold buffers, $clocks clock buffers"
   if {$repeaters + $holds + $clocks == 0} {
     # SLVT twins change no wire.
@@ -685,7 +687,7 @@ foreach {round analysis} $rounds {
       [dict get $summary setup_wns] [dict get $summary hold_wns] [dict get $summary verdict]]
   }
 }
-lappend lines "" "Cells moved to SLVT: [dict size $swapped]; buffers added: $new_buffers"
+lappend lines "" "Cells moved to SLVT: [dict size $swapped]; repeaters and hold buffers added: $new_buffers; clock buffers added: $clock_buffers"
 set stream [open $build_dir/reports/5_6_flat.rpt w]
 puts $stream [join $lines \n]
 close $stream
