@@ -124,6 +124,13 @@ names  = [
 ]
 reason = "reserved post bits, and the byte offset within a 32-bit register (interface, post format and register port)"
 
+# Key words read zero in bits 7:0, so of the write data's low byte only CTRL's
+# enable (bit 0) and STATUS's key_refused (bit 2) are stored.
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[1]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]"]
+reason = "write-data bits that no register stores: the hash keys hold bits 31:8 only (specification, hash; interface, hash keys)"
+
 # ---------------------------------------------------------------- power
 # Activity of the workload run up to the end of its one-pass mix, ahead of
 # the key loads
