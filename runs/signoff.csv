@@ -1,45 +1,45 @@
 name,figure,value
-tme_entry,bench_alias_percent_random_keys,0.75
+tme_entry,bench_alias_percent_random_keys,0.12
 tme_entry,bench_alias_percent_reset_keys,0.12
-tme_entry,bench_aliased_headers_random_keys,12
+tme_entry,bench_aliased_headers_random_keys,2
 tme_entry,bench_aliased_headers_reset_keys,2
-tme_entry,bench_cycles_per_request,2.01
+tme_entry,bench_cycles_per_request,1.999
 tme_entry,bench_cycles_per_request_one_pass,1.997
-tme_entry,bench_cycles_per_request_random_keys,2.01
+tme_entry,bench_cycles_per_request_random_keys,1.999
 tme_entry,bench_cycles_per_request_reset_keys,1.999
 tme_entry,bench_latency_cycles,13
 tme_entry,bench_one_pass_end_ns,11251.7
 tme_entry,bench_reissue_latency_cycles,21
-tme_entry,bench_reissues,14
-tme_entry,bench_reissues_random_keys,12
+tme_entry,bench_reissues,4
+tme_entry,bench_reissues_random_keys,2
 tme_entry,bench_reissues_reset_keys,2
 tme_entry,bench_wildcard_percent_random_keys,19.5
 tme_entry,bench_wildcard_percent_reset_keys,17.8
-tme_entry,cell_area_um2,3550.03
+tme_entry,cell_area_um2,3327.97
 tme_entry,core_area_um2,12322.8
 tme_entry,die_area_um2,12580.3
 tme_entry,excepted_endpoints,0
 tme_entry,exceptions,3
-tme_entry,hold_slack_ns,0.011605
+tme_entry,hold_slack_ns,0.008021
 tme_entry,period_ns,1.111
-tme_entry,power_mw,19.5382
-tme_entry,setup_slack_ns,0.015503
-tme_entry,synth_cells,16214
-tme_entry,timed_endpoints,19010
-tme_entry,wire_length_um,204691
-tme_slice,bench_alias_percent_random_keys,0.75
+tme_entry,power_mw,19.3987
+tme_entry,setup_slack_ns,0.009872
+tme_entry,synth_cells,15059
+tme_entry,timed_endpoints,18218
+tme_entry,wire_length_um,186069
+tme_slice,bench_alias_percent_random_keys,0.12
 tme_slice,bench_alias_percent_reset_keys,0.12
-tme_slice,bench_aliased_headers_random_keys,12
+tme_slice,bench_aliased_headers_random_keys,2
 tme_slice,bench_aliased_headers_reset_keys,2
-tme_slice,bench_cycles_per_request,2.01
+tme_slice,bench_cycles_per_request,1.999
 tme_slice,bench_cycles_per_request_one_pass,1.997
-tme_slice,bench_cycles_per_request_random_keys,2.01
+tme_slice,bench_cycles_per_request_random_keys,1.999
 tme_slice,bench_cycles_per_request_reset_keys,1.999
 tme_slice,bench_latency_cycles,13
 tme_slice,bench_one_pass_end_ns,11251.7
 tme_slice,bench_reissue_latency_cycles,21
-tme_slice,bench_reissues,14
-tme_slice,bench_reissues_random_keys,12
+tme_slice,bench_reissues,4
+tme_slice,bench_reissues_random_keys,2
 tme_slice,bench_reissues_reset_keys,2
 tme_slice,bench_wildcard_percent_random_keys,19.5
 tme_slice,bench_wildcard_percent_reset_keys,17.8
@@ -55,33 +55,33 @@ tme_slice,setup_slack_ns,0.028065
 tme_slice,synth_cells,22067
 tme_slice,timed_endpoints,21002
 tme_slice,wire_length_um,315670
-tme_top,bench_alias_percent_random_keys,0.75
+tme_top,bench_alias_percent_random_keys,0.12
 tme_top,bench_alias_percent_reset_keys,0.12
-tme_top,bench_aliased_headers_random_keys,12
+tme_top,bench_aliased_headers_random_keys,2
 tme_top,bench_aliased_headers_reset_keys,2
-tme_top,bench_cycles_per_request,2.01
+tme_top,bench_cycles_per_request,1.999
 tme_top,bench_cycles_per_request_one_pass,1.997
-tme_top,bench_cycles_per_request_random_keys,2.01
+tme_top,bench_cycles_per_request_random_keys,1.999
 tme_top,bench_cycles_per_request_reset_keys,1.999
 tme_top,bench_latency_cycles,13
 tme_top,bench_one_pass_end_ns,11251.7
 tme_top,bench_reissue_latency_cycles,21
-tme_top,bench_reissues,14
-tme_top,bench_reissues_random_keys,12
+tme_top,bench_reissues,4
+tme_top,bench_reissues_random_keys,2
 tme_top,bench_reissues_reset_keys,2
 tme_top,bench_wildcard_percent_random_keys,19.5
 tme_top,bench_wildcard_percent_reset_keys,17.8
-tme_top,cell_area_um2,2822.22
+tme_top,cell_area_um2,2801.65
 tme_top,core_area_um2,105189
 tme_top,die_area_um2,106740
 tme_top,die_aspect,1.5122
 tme_top,excepted_endpoints,344
 tme_top,exceptions,13
-tme_top,hold_slack_ns,0.0134
+tme_top,hold_slack_ns,0.010874
 tme_top,max_delays_ns,1
 tme_top,period_ns,1.111
-tme_top,power_mw,151.162
-tme_top,setup_slack_ns,0.030668
+tme_top,power_mw,150.971
+tme_top,setup_slack_ns,0.040505
 tme_top,synth_cells,8734
-tme_top,timed_endpoints,16320
-tme_top,wire_length_um,457075
+tme_top,timed_endpoints,16308
+tme_top,wire_length_um,454878
