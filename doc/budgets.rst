@@ -205,23 +205,24 @@ extracted parasitics, one corner a session, with the top's constraints (make
 flat-timing). It also counts slew, capacitance and fanout violations across
 both levels, against the kit's Liberty and the constraints, with every driver
 held to 100 loads, since neither sets a fanout limit. On the final layouts (run
-F8: the top of run L21 with the partitions of run E2) every session passes with
-no unconstrained endpoint and no slew, capacitance or fanout violation. The
-worst slack of each session is shown below, in ps.
+F9, in the clean build E3) every session passes with no unconstrained endpoint
+and no slew, capacitance or fanout violation. The worst slack of each session
+is shown below, in ps.
 
 =======  ======  ==========  ==========
 Mode     Corner  Setup       Hold
 =======  ======  ==========  ==========
-func     SS      +22.2       +35.4
-func     FF      +225.4      +9.8
-shift    SS      +605.4      +35.4
-shift    FF      +783.2      +9.8
+func     SS      +19.4       +14.1
+func     FF      +192.8      +9.9
+shift    SS      +629.1      +14.1
+shift    FF      +786.6      +9.9
 =======  ======  ==========  ==========
 
 The slice timed alone against its budgets gives +28.1 ps of setup at SS and
 +7.1 ps of hold at FF in functional mode, and +156.7 ps of setup at FF and
-+29.6 ps of hold at SS. Run F7, on E2's top before its last change, gave the
-same worst figures within 0.4 ps.
++29.6 ps of hold at SS. Run F8, on the layouts of L21 and E2 before the hash
+change of the Specification, section 2.4, gave +22.2 ps of setup and +9.8 ps
+of hold.
 
 The partitions' timing views carry each input pin's setup and hold check as one
 value, taken with an ideal transition at the pin, so the top's own sign-off
@@ -242,43 +243,43 @@ L11, L17 and L18.
 
 The tables below compare, on every slice port, the slack of the slice timed
 alone against its budgets with the slack through the same pin of each copy in
-the flat run F8, in ps, setup at SS and hold at FF, one table a mode. Each bus
-shows its worst bit. Setup at FF and hold at SS are not tabulated. No path has
-less than 156.7 ps of setup at FF or 29.6 ps of hold at SS, alone or flat,
-against the 22.2 ps and 7.1 ps at the other corners. flow/flat_tables.tcl
-writes the tables and a CSV file beside them, which lists every bit, with the
-mode in its first column.
+the flat run F9, in ps, setup at SS and hold at FF, one table a mode. Each bus
+shows its worst bit. Setup at FF and hold at SS are not tabulated. The worst
+setup at FF is 156.7 ps (the slice alone) and the worst hold at SS 14.1 ps
+(flat, in the functional session), against 19.4 ps and 7.1 ps at the other
+corners. flow/flat_tables.tcl writes the tables and a CSV file beside them,
+which lists every bit, with the mode in its first column.
 
 Slack on the ports of tme_slice in functional mode, in ps, setup at SS and hold at FF. Setup at FF and hold at SS are not tabulated, and the summary of each session gives their worst path. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.func.sdc). The copies give the worst path through the same port pin of each copy in the flat run (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.func.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
 
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
-``cand_first``         out  8     49.8         24.6            22.2            25.9            23.5            92.0        147.7          127.5          138.8          137.4
-``cand_first_valid``   out  1     85.1         469.5           421.5           485.3           487.5           91.5        133.5          146.7          131.4          128.5
-``cand_second``        out  8     57.3         57.1            41.6            121.2           87.3            79.9        123.6          112.1          123.8          115.5
-``cand_second_valid``  out  1     91.3         439.8           347.6           462.7           444.9           85.3        133.4          165.2          137.6          133.2
+``cand_first``         out  8     49.8         42.1            32.2            39.4            39.5            92.0        128.0          106.5          116.6          131.5
+``cand_first_valid``   out  1     85.1         498.9           447.3           522.0           484.1           91.5        116.1          125.8          107.6          127.8
+``cand_second``        out  8     57.3         71.7            50.5            140.4           103.2           79.9        104.2          93.2           103.4          105.6
+``cand_second_valid``  out  1     91.3         468.4           367.4           489.2           453.2           85.3        112.5          146.8          117.8          128.4
 ``clk_match``          in   1     -            -               -               -               -               -           -              -              -              -
-``cmd_any_src``        in   1     339.5        295.0           251.5           296.8           238.5           18.8        138.7          161.1          137.2          167.9
-``cmd_any_tag``        in   1     279.4        270.6           194.1           273.6           181.3           31.0        131.9          167.8          129.4          174.7
-``cmd_bucket_ctx``     in   8     262.6        214.9           156.0           215.2           143.2           7.2         86.0           144.0          113.7          150.7
-``cmd_bucket_src``     in   8     202.7        149.7           120.5           150.8           108.3           9.3         90.6           135.0          88.5           141.7
-``cmd_bucket_tag``     in   8     204.9        161.3           123.5           162.0           111.3           19.9        92.1           134.8          89.8           141.5
-``cmd_id``             in   2     478.7        442.9           322.0           445.5           309.9           18.7        93.2           137.5          91.2           144.2
-``cmd_index``          in   8     252.8        396.8           296.9           419.8           269.6           19.5        46.2           77.0           33.5           94.8
-``cmd_post``           in   1     189.0        272.6           158.6           274.0           146.6           37.3        89.2           134.2          87.8           140.7
-``cmd_valid``          in   1     192.3        324.4           248.1           331.8           214.8           58.3        86.8           123.6          81.3           136.2
-``commit_index``       in   8     245.0        431.5           296.3           324.8           276.1           13.7        182.7          237.8          198.7          240.3
-``commit_valid``       in   1     390.7        475.6           370.0           472.3           340.7           8.7         173.3          220.2          173.6          229.9
-``epoch``              in   3     158.4        257.0           223.6           263.4           202.8           15.5        200.2          218.2          200.5          220.5
-``init_done``          out  1     334.8        679.1           611.6           681.7           623.1           100.5       83.1           123.2          82.7           112.6
-``rst_match_n``        in   1     424.3        476.6           389.5           476.2           376.7           13.2        166.4          207.0          166.7          213.9
-``rsv_epoch``          in   3     302.0        370.5           252.9           372.2           240.3           12.1        64.0           108.8          62.4           115.3
-``rsv_index``          in   8     479.6        537.7           461.8           472.1           449.3           13.7        63.7           76.9           62.9           93.8
-``rsv_valid``          in   1     499.3        602.8           616.8           597.8           601.5           28.8        74.8           68.4           75.6           76.2
+``cmd_any_src``        in   1     339.5        235.7           206.2           235.8           202.4           18.8        183.7          209.6          183.4          207.3
+``cmd_any_tag``        in   1     279.4        217.0           190.5           215.6           187.1           31.0        165.6          187.4          167.3          184.8
+``cmd_bucket_ctx``     in   8     262.6        166.5           134.3           164.6           129.6           7.2         114.4          165.4          134.0          163.1
+``cmd_bucket_src``     in   8     202.7        129.6           98.8            128.8           95.2            9.3         116.9          167.4          116.2          165.2
+``cmd_bucket_tag``     in   8     204.9        133.7           101.5           131.0           97.5            19.9        127.9          171.2          127.2          169.2
+``cmd_id``             in   2     478.7        470.7           367.2           471.7           363.7           18.7        110.8          150.0          110.0          147.9
+``cmd_index``          in   8     252.8        400.2           273.8           402.5           267.9           19.5        53.4           104.8          51.2           98.9
+``cmd_post``           in   1     189.0        250.4           132.3           250.8           128.5           37.3        105.9          155.4          105.9          153.2
+``cmd_valid``          in   1     192.3        304.7           208.2           320.5           228.3           58.3        103.9          148.1          96.5           135.3
+``commit_index``       in   8     245.0        400.8           303.0           373.1           290.8           13.7        181.0          243.7          219.7          237.0
+``commit_valid``       in   1     390.7        507.7           389.4           509.3           401.8           8.7         178.2          224.9          178.6          217.7
+``epoch``              in   3     158.4        256.8           231.9           262.4           219.6           15.5        177.0          225.5          215.6          219.0
+``init_done``          out  1     334.8        700.4           646.9           704.7           634.7           100.5       68.4           98.8           66.5           107.9
+``rst_match_n``        in   1     424.3        412.0           320.0           412.7           315.3           13.2        198.3          234.4          197.9          232.5
+``rsv_epoch``          in   3     302.0        380.7           261.4           381.1           257.1           12.1        83.3           125.2          83.2           122.9
+``rsv_index``          in   8     479.6        482.2           476.4           456.3           452.9           13.7        88.6           97.4           89.4           97.6
+``rsv_valid``          in   1     499.3        589.4           595.5           599.4           595.5           28.8        91.2           86.5           85.0           81.9
 ``scan_en``            in   1     -            -               -               -               -               -           -              -              -              -
-``scan_in``            in   8     299.1        52.4            135.5           125.2           171.4           13.0        201.1          132.9          177.3          177.3
-``scan_out``           out  8     241.2        142.0           40.3            155.0           212.7           109.7       244.9          219.4          201.6          184.4
+``scan_in``            in   8     299.1        86.3            191.2           66.2            136.3           13.0        219.4          139.9          201.7          132.9
+``scan_out``           out  8     241.2        161.8           166.0           163.3           174.9           109.7       223.5          192.8          196.1          201.3
 ``test_mode``          in   1     -            -               -               -               -               -           -              -              -              -
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 
@@ -287,30 +288,30 @@ Slack on the ports of tme_slice in scan shift mode, in ps, setup at SS and hold 
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
-``cand_first``         out  8     8733.5       8647.0          8644.6          8648.3          8645.9          61.8        147.7          127.5          138.8          137.4
-``cand_first_valid``   out  1     8768.7       9091.9          9043.9          9107.7          9109.9          61.2        133.5          146.7          131.4          128.5
-``cand_second``        out  8     8741.0       8679.5          8664.0          8743.6          8709.7          49.6        123.6          112.1          123.8          115.5
-``cand_second_valid``  out  1     8774.9       9062.2          8970.0          9085.1          9067.3          55.0        133.4          165.2          137.6          133.2
+``cand_first``         out  8     8733.5       8664.5          8654.6          8661.8          8661.9          61.8        128.0          106.5          116.6          131.5
+``cand_first_valid``   out  1     8768.7       9121.3          9069.7          9144.4          9106.5          61.2        116.1          125.8          107.6          127.8
+``cand_second``        out  8     8741.0       8694.1          8672.9          8762.8          8725.6          49.6        104.2          93.2           103.4          105.6
+``cand_second_valid``  out  1     8774.9       9090.8          8989.8          9111.6          9075.6          55.0        112.5          146.8          117.8          128.4
 ``clk_match``          in   1     -            -               -               -               -               -           -              -              -              -
-``cmd_any_src``        in   1     8900.6       8917.4          8873.9          8919.2          8860.9          49.0        138.7          161.1          137.2          167.9
-``cmd_any_tag``        in   1     8840.5       8893.0          8816.5          8896.0          8803.7          61.3        131.9          167.8          129.4          174.7
-``cmd_bucket_ctx``     in   8     8823.8       8837.3          8778.4          8837.6          8765.6          37.5        86.0           144.0          113.7          150.7
-``cmd_bucket_src``     in   8     8763.9       8772.1          8742.9          8773.2          8730.7          39.6        90.6           135.0          88.5           141.7
-``cmd_bucket_tag``     in   8     8766.0       8783.7          8745.9          8784.4          8733.7          50.1        92.1           134.8          89.8           141.5
-``cmd_id``             in   2     9039.9       9065.3          8944.4          9067.9          8932.3          49.0        93.2           137.5          91.2           144.2
-``cmd_index``          in   8     8814.0       9019.2          8919.3          9042.2          8892.0          49.8        46.2           77.0           33.5           94.8
-``cmd_post``           in   1     8750.1       8895.0          8781.0          8896.4          8769.0          67.6        89.2           134.2          87.8           140.7
-``cmd_valid``          in   1     8753.4       8946.8          8870.5          8954.2          8837.2          88.6        86.8           123.6          81.3           136.2
-``commit_index``       in   8     8806.1       9053.9          8918.7          8947.2          8898.5          44.0        182.7          237.8          198.7          240.3
-``commit_valid``       in   1     8951.9       9098.0          8992.4          9094.7          8963.1          39.0        173.3          220.2          173.6          229.9
-``epoch``              in   3     8719.5       8879.4          8846.0          8885.8          8825.2          45.8        200.2          218.2          200.5          220.5
-``init_done``          out  1     9018.4       9301.5          9234.0          9304.1          9245.5          70.2        83.1           123.2          82.7           112.6
-``rst_match_n``        in   1     8985.4       9099.0          9011.9          9098.6          8999.1          43.5        166.4          207.0          166.7          213.9
-``rsv_epoch``          in   3     8863.1       8992.9          8875.3          8994.6          8862.7          42.4        64.0           108.8          62.4           115.3
-``rsv_index``          in   8     9040.8       9160.1          9084.2          9094.5          9071.7          44.0        63.7           76.9           62.9           93.8
-``rsv_valid``          in   1     9060.4       9225.2          9239.2          9220.2          9223.9          59.1        74.8           68.4           75.6           76.2
+``cmd_any_src``        in   1     8900.6       8858.1          8828.6          8858.2          8824.8          49.0        183.7          209.6          183.4          207.3
+``cmd_any_tag``        in   1     8840.5       8839.4          8812.9          8838.0          8809.5          61.3        165.6          187.4          167.3          184.8
+``cmd_bucket_ctx``     in   8     8823.8       8788.9          8756.7          8787.0          8752.0          37.5        114.4          165.4          134.0          163.1
+``cmd_bucket_src``     in   8     8763.9       8752.0          8721.2          8751.2          8717.6          39.6        116.9          167.4          116.2          165.2
+``cmd_bucket_tag``     in   8     8766.0       8756.1          8723.9          8753.4          8719.9          50.1        127.9          171.2          127.2          169.2
+``cmd_id``             in   2     9039.9       9093.1          8989.6          9094.1          8986.1          49.0        110.8          150.0          110.0          147.9
+``cmd_index``          in   8     8814.0       9022.6          8896.2          9024.9          8890.3          49.8        53.4           104.8          51.2           98.9
+``cmd_post``           in   1     8750.1       8872.8          8754.7          8873.2          8750.9          67.6        105.9          155.4          105.9          153.2
+``cmd_valid``          in   1     8753.4       8927.1          8830.6          8942.9          8850.7          88.6        103.9          148.1          96.5           135.3
+``commit_index``       in   8     8806.1       9023.2          8925.4          8995.5          8913.2          44.0        181.0          243.7          219.7          237.0
+``commit_valid``       in   1     8951.9       9130.1          9011.8          9131.7          9024.2          39.0        178.2          224.9          178.6          217.7
+``epoch``              in   3     8719.5       8879.2          8854.3          8884.8          8842.0          45.8        177.0          225.5          215.6          219.0
+``init_done``          out  1     9018.4       9322.8          9269.3          9327.1          9257.1          70.2        68.4           98.8           66.5           107.9
+``rst_match_n``        in   1     8985.4       9034.4          8942.4          9035.1          8937.7          43.5        198.3          234.4          197.9          232.5
+``rsv_epoch``          in   3     8863.1       9003.1          8883.8          9003.5          8879.5          42.4        83.3           125.2          83.2           122.9
+``rsv_index``          in   8     9040.8       9104.6          9098.8          9078.7          9075.3          44.0        88.6           97.4           89.4           97.6
+``rsv_valid``          in   1     9060.4       9211.8          9217.9          9221.8          9217.9          59.1        91.2           86.5           85.0           81.9
 ``scan_en``            in   1     -            -               -               -               -               -           -              -              -              -
-``scan_in``            in   8     4360.2       4975.9          5059.0          5048.7          5094.8          43.3        195.0          126.8          171.2          171.2
-``scan_out``           out  8     4424.9       5063.4          4961.6          5076.3          5134.0          79.4        251.0          225.4          207.7          190.5
-``test_mode``          in   1     4006.8       4637.2          4637.2          4662.0          4648.1          137.1       313.9          313.8          303.4          310.9
+``scan_in``            in   8     4360.2       5009.1          5114.0          4989.0          5059.0          43.3        208.6          129.1          190.9          122.1
+``scan_out``           out  8     4424.9       5083.9          5088.0          5085.3          5096.9          79.4        234.3          203.6          206.9          212.1
+``test_mode``          in   1     4006.8       4669.0          4668.9          4693.3          4689.3          137.1       298.0          298.0          286.5          283.7
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============

@@ -135,7 +135,7 @@ the tester must run all three clocks during shift. In the functional mode both
 scan_en and test_mode must be held at 0. The scan shift check simulates the final
 netlists with scan_en and test_mode at 1, every reset released and the three clocks
 tied to one shift clock, and shifts a pattern through every chain at once (run
-K7).
+K8).
 
 
 7 Power
@@ -155,8 +155,8 @@ partitions, 2% at the top level), measured from the bump sites. Any drop in the 
 own grid ahead of the bumps is outside this budget. The block's power is measured from
 the activity of the workload's one-pass mix (Specification, section 11.2), with each
 SRAM taken as 1.5 mW at full access on top of its
-Liberty power: 28.2 mW for each slice (run S30) and 19.5 mW for the entry (run S31).
-The whole block takes 151.2 mW in the workload (run S35).
+Liberty power: 28.2 mW for each slice (run S37) and 19.4 mW for the entry (run S38).
+The whole block takes 151.0 mW in the workload (run S39).
 
 
 8 Hand-Off Views
@@ -248,8 +248,8 @@ SRAM model is an estimate.
 A partition's Liberty view gives each input pin's setup and hold check as one value,
 taken with an ideal transition at the pin. Each input pin therefore carries a
 max_transition of 320 ps, the kit's limit on the first cell inside, less what the
-pin's own net inside the partition adds (at most 65.9 ps in the slice and 86.8 ps in
-the entry), and a top that holds every partition pin to it stays within the kit's
+pin's own net inside the partition adds (at most 65.9 ps in the slice and 91.5 ps in
+the entry, run E3), and a top that holds every partition pin to it stays within the kit's
 limit inside. The view still does not show what a slow net into a partition costs in
 setup or hold inside it: on the layout of run L17 the top's own sign-off passed a path
 into u_slice2 that missed setup by 86.5 ps timed flat, since its net reached the
@@ -275,10 +275,7 @@ The block has the following known limits:
   under the reset and random hash keys, with 0.12% of its headers reissued (run B10),
   and at up to 2.002 with other random draws (Specification, section 10.3).
 * The SRAM Liberty is typical only, so SRAM timing figures are estimates.
-* The partitions are signed off (runs S30 and S31, and the release runs S33 and
-  S34). The top passes every check of its sign-off but the rate goal above (run
-  S35), so the block is not signed off. The flat timing across both levels passes in
-  both modes at SS and FF with no slew, capacitance or fanout violation (run F8:
-  setup +22.2 ps, hold +9.8 ps). The worst slew at the top is 0.319 ns against
-  0.32 ns (wire9903/A). The open items and their figures are listed with the block's
-  sign-off configuration.
+* Every level is signed off (runs S37, S38 and S39, from the clean build E3). The
+  flat timing across both levels passes in both modes at SS and FF with no slew,
+  capacitance or fanout violation (run F9: setup +19.4 ps, hold +9.9 ps). The open
+  item and its figures are listed with the block's sign-off configuration.

@@ -819,7 +819,7 @@ the stub from it to the pin dont_touch, so that placement buffers only the trunk
 these drivers (227 of them, 54 for each slice and 11 for the entry). Each
 partition's timing view gives every input pin a max_transition of 320 ps less the
 transition that the pin's own net adds inside the partition (at most 65.9 ps in the
-slice and 86.8 ps in the entry), so that the top's repair and its sign-off hold each
+slice and 91.5 ps in the entry, run E3), so that the top's repair and its sign-off hold each
 partition pin to a limit. The top's stages read each partition's fast view at FF.
 The top's ECO places the repeaters of a routed detour from the driver towards the
 load, each in front of the load on the net that feeds it, since the net's name stays
@@ -1295,51 +1295,51 @@ are fixed with the RTL at this revision (section 8.6).
 13 Layout and Sign-off Results
 ==============================
 
-Every level was built by make signoff from a clean clone (run E2, commit 2a8f540),
-and the partitions came out byte for byte as in run L11. Both partitions have had a
-whole sign-off run in both modes at SS, TT and FF with extracted parasitics, and both
-pass every check: the slice in run S30 and the entry in run S31 (SIGNOFF PASS), and
-again as release runs S33 and S34. The bench figures come from the same runs, and
-the gate-level simulation of each final netlist gives the same. The figures are
-listed below.
+Every level was built by make signoff from a clean clone (run E3, commit d036a31,
+with the hash of section 2.4 and the frozen outlines of section 8.1), and every
+level says SIGNOFF PASS in both modes at SS, TT and FF with extracted parasitics:
+the slice in run S37, the entry in run S38 and the top in run S39. The slice came
+out byte for byte as in runs L11 and E2, since its RTL and its stages' inputs are
+unchanged. The own checks pass on the same layouts: scan shift through every chain,
+flat timing across both levels with slew, capacitance and fanout (run F9),
+utilization and SLVT share, the four-state simulation and the pass-through check.
+The bench figures come from the same runs, and the gate-level simulation of each
+final netlist gives the same. The figures are listed below.
 
 ====================================  ===========  =============================
 Target                                Limit        Measured
 ====================================  ===========  =============================
-cycles_per_request (workload)         2.0          2.010 in the job mix, 1.997
+cycles_per_request (workload)         2.0          1.999 in the job mix, 1.997
                                                    in the one-pass mix
 latency_cycles (latency)              17           13
 reissue_latency_cycles (alias)        none         21
-setup slack, SS, slice / entry        0 ps         +28.1 / +15.5
-hold slack, FF, slice / entry         0 ps         +7.1 / +11.6
-port-register skew, slice / entry     55.6 ps      44.4 / 26.7
-IR drop, slice / entry                1%           0.65% / 0.47%
-power, slice / entry (workload)       none         28.2 / 19.5 mW
-clock slew at registers               60 ps        33.5 / 41.3 ps
+setup slack, SS, slice / entry        0 ps         +28.1 / +9.9
+hold slack, FF, slice / entry         0 ps         +7.1 / +8.0
+port-register skew, slice / entry     55.6 ps      44.4 / 38.4
+IR drop, slice / entry                1%           0.65% / 0.45%
+power, slice / entry (workload)       none         28.2 / 19.4 mW
+clock slew at registers               60 ps        33.5 / 41.1 ps
 routing violations, DRC, LVS          none         none at either partition
 ====================================  ===========  =============================
 
-The top of E2 (sign-off run S32) missed the clock slew limit at TT by 1.0 ps on 11
-register-port flops of clk_csr, which one leaf net reaches 44 um from its buffer. The
-top's flat repair now gives a register cluster whose clock pins read over 55 ps on its
-extraction a BUFx8 of its own (section 8.4), and run L21 ran that stage again on E2's
-top. On that layout the top passes every check but the rate goal (run S35), whose
-figure of 2.010 cycles per request comes from the reissues of the job mix (section
-10.3). The flat timing across both levels passes in both modes at SS and FF, with no
-slew, capacitance or fanout violation (run F8).
+The top's figures are listed below. Its flat repair found no register cluster whose
+clock pins read over 55 ps (section 8.4), so it added no clock buffer, and the worst
+clock slew at a register pin is 50.6 ps at TT. The worst slew of any pin is 0.270 ns,
+where the top of run L21 read 0.319 ns.
 
 ====================================  ===========  =============================
-Target                                Limit        Measured (S35, F8)
+Target                                Limit        Measured (S39, F9)
 ====================================  ===========  =============================
-setup slack, SS, top                  0 ps         +30.7
-hold slack, FF, top                   0 ps         +13.4
-flat setup / hold, func               0 ps         +22.2 / +9.8
-flat setup / hold, shift              0 ps         +605.4 / +9.8
-slew, top                             0.32 ns      worst 0.319 ns
-clock slew at registers, TT           60 ps        36.2 ps
-port-register skew, clk_match         55.6 ps      20.7
-IR drop, top, VDD / VSS               2%           1.66% / 1.74%
-power, top (workload)                 none         151.2 mW
+setup slack, SS, top                  0 ps         +40.5
+hold slack, FF, top                   0 ps         +10.9
+flat setup / hold, func               0 ps         +19.4 / +9.9
+flat setup / hold, shift              0 ps         +629.1 / +9.9
+slew, top                             0.32 ns      worst 0.270 ns
+clock slew at registers, TT           60 ps        50.6 ps
+port-register skew, clk_match         55.6 ps      14.5
+port-register skew, clk_pass          50 ps        23.7
+IR drop, top, VDD / VSS               2%           1.63% / 1.74%
+power, top (workload)                 none         151.0 mW
 ====================================  ===========  =============================
 
 The SRAM power of 1.5 mW for each SRAM at full access is added to the SRAM

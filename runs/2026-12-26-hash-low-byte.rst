@@ -3,9 +3,9 @@
 .. Hash with a fixed low byte, and its rebuild
 .. ============================================================================
 
-==========================================
-Runs B10, P4, R6: hash with a fixed low byte
-==========================================
+==============================================================
+Runs B10, P4, R6 and E3: hash with a fixed low byte, and sign-off
+==============================================================
 
 Run B9 measured the job mix of the workload run at 2.010 cycles per request
 under random hash keys, with 12 of its 1,600 headers reissued, against 1.999
@@ -105,3 +105,85 @@ are byte for byte those of run E2::
 
     db0a1fbb7ba22bd78cf50f30fe6e6d47c4e33fc16314b8052b6b71ce0554a769  2_floorplan.odb (both)
     ff3b0970dec51a2280cf034486894cd9b7f279533415f77528e020b5314487cf  4_place.odb (both)
+
+Run E3: make signoff from a clean clone
+=======================================
+
+Run E3 cloned commit d036a31 (the hash, the frozen outlines and the flat
+repair's count of clock buffers) into /var/cache/tme/run_e3 and ran make
+signoff there at the Makefile's thread counts, from 19:04:57 to 22:57:53
+(3 h 53 min). An early sign-off run of the entry, started by hand beside the
+slice's build, failed the structure check on six register write-data bits
+that no register stores any more::
+
+    FAIL  structure    6 of 7 items passed, 35 s
+            fail unread_input: 6 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[1], reg_wdata[3], reg_wdata[4], reg_wdata[5], reg_wdata[6] and 1 more
+
+The entry's sign-off configuration now lists them with their reason (commit
+a260683), and the clone pulled that commit at 20:10, before the script's
+first sign-off step. No build stage reads either file that the commit
+changes. The script's summary::
+
+    20:28:41 build-tme_slice: pass
+    20:28:41 build-tme_entry: pass
+    20:44:17 tme_slice: SIGNOFF PASS tme_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record (exit 0)
+    20:58:15 tme_entry: SIGNOFF PASS tme_entry: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record (exit 0)
+    22:07:34 build-tme_top: pass
+    22:15:06 check-scan-shift: pass
+    22:39:09 flat-timing: pass
+    22:39:22 check-levels: pass
+    22:40:49 check-four-state: pass
+    22:40:53 check-passthrough: pass
+    22:57:53 tme_top: SIGNOFF PASS tme_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record (exit 0)
+    22:57:53 0 of 11 steps failed
+
+The slice's databases are those of runs L11 and E2 byte for byte
+(6_final.odb 813263e9...). The entry's placement equals run P4's figures
+(-4.4 ps with ideal clocks), and its later stages closed it as before:
+
+=========  ===================  ===================
+Stage      E2 entry (SS / FF)   E3 entry (SS / FF)
+=========  ===================  ===================
+5_2_cts    +3.0 / +3.7          +8.2 / +3.6
+5_3_route  -2.5 / -0.7          -11.7 / +0.6
+5_4_eco    -21.5 / +11.2        -12.9 / +6.9
+5_5_fix    +15.5 / +11.0        +10.2 / +7.7
+sign-off   +15.5 / +11.6 (S31)  +9.9 / +8.0 (S38)
+=========  ===================  ===================
+
+The top's flat repair found every session passing in its first round, added
+18 hold buffers to reach its 10 ps hold margin, and no clock buffer, since no
+register clock pin read over 55 ps on its extraction::
+
+    flat eco: round 1, 0 repeaters, 0 cells to SLVT, 18 hold buffers, 0 clock buffers
+    Cells moved to SLVT: 0; repeaters and hold buffers added: 18; clock buffers added: 0
+
+The sign-off figures of each level are listed below (S37, S38, S39), with the
+top of run L21 (S35) for comparison.
+
+==============================  ==========  ==========  ==========  ==========
+Figure                          S37 slice   S38 entry   S39 top     S35 top
+==============================  ==========  ==========  ==========  ==========
+verdict                         PASS        PASS        PASS        OPEN
+setup at SS (ps)                +28.1       +9.9        +40.5       +30.7
+hold at FF (ps)                 +7.1        +8.0        +10.9       +13.4
+worst slew (ns)                 n/a         n/a         0.270       0.319
+clock slew at TT (ps)           33.5        41.1        50.6        36.2
+port skew, clk_match (ps)       44.4        38.4        14.5        20.7
+IR drop, worst rail             0.65%       0.45%       1.74%       1.74%
+power (mW)                      28.2        19.4        151.0       151.2
+cycles_per_request              1.999       1.999       1.999       2.010
+mutants, general / control      93.3 / 95   93.3 / 90   96.7 / 90   96.7 / 90
+==============================  ==========  ==========  ==========  ==========
+
+Flat timing F9 passes in every session, with no slew, capacitance or fanout
+violation: functional setup +19.4 ps at SS and hold +9.9 ps at FF, shift
++629.1 ps and +9.9 ps. The own checks K8 pass: scan shift through 8, 8 and 48
+chains, SLVT share 2.7%, 1.3% and 1.3%, routed utilization 62.5% and 56.6%,
+the four-state simulation and the pass-through check.
+
+CI (.ci/run with no HOME, on a clean clone of a260683) passed, 8 steps of 8,
+in 15 min 30 s.
+
+Not run in E3: the lock check, since the clone has no locked limits beside it
+(signoff lock passes in the project's checkout).

@@ -123,4 +123,13 @@ S36    2026-12-26  8017a59    tme_top     release      +30.7     0.0        +13.
 F8     2026-12-26  8017a59    all levels  flat timing  +22.2     0.0        +9.8    n/a       n/a    n/a         L21 with E2's partitions: PASS in both modes, no slew, capacitance or fanout violation; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
 K7     2026-12-26  8017a59    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains; SLVT 2.7%, 1.3%, 1.6%; utilization 62.5%, 60.4%; four-state, pass-through; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
 H3     2026-12-26  8017a59    all levels  hand-off     +15.5     0.0        +7.1    n/a       n/a    n/a         make handoff on L21 and E2: every view read back, 0.0 ps from S30, S31 and S35 in both modes at SS, TT and FF; `Clean build, sign-off and release <2026-12-26-clean-build.rst>`_
+B10    2026-12-26  43ad745    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         hash with a fixed low byte: job mix 1.999 cycles per request with 2 + 2 reissues (2.010 with 12 in B9); seeds 2 to 9: 1.996 to 2.002; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+P4     2026-12-26  43ad745    tme_entry   placement    -4.4      -11.8      n/a     n/a       n/a    2,927       frozen outline, 15,059 cells, 45.8% at floorplan, 49.8% placed; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+R6     2026-12-26  43ad745    tme_slice   placement    n/a       n/a        n/a     n/a       n/a    n/a         frozen outline: floorplan and placement as E2 byte for byte; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+S37    2026-12-26  a260683    tme_slice   sign-off     +28.1     0.0        +7.1    n/a       0      4,592       PASS, 27 checks, in E3, recorded; database as L11 and E2 byte for byte; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+S38    2026-12-26  a260683    tme_entry   sign-off     +9.9      0.0        +8.0    n/a       0      3,328       PASS, 27 checks, in E3, recorded; IR 0.45%; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+S39    2026-12-26  a260683    tme_top     sign-off     +40.5     0.0        +10.9   n/a       0      2,802       PASS, 28 checks, in E3, recorded; worst slew 0.270 ns, clock slew 50.6 ps, IR 1.63% / 1.74%; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+F9     2026-12-26  a260683    all levels  flat timing  +19.4     0.0        +9.9    n/a       n/a    n/a         PASS in both modes, no slew, capacitance or fanout violation; in E3; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+K8     2026-12-26  a260683    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains; SLVT 2.7%, 1.3%, 1.3%; utilization 62.5%, 56.6%; four-state, pass-through; in E3; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+E3     2026-12-26  d036a31    all levels  full build   +40.5     0.0        +10.9   0         0      n/a         make signoff from a clean clone, 3 h 53 min: every level SIGNOFF PASS, own checks pass; sign-off at a260683; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
