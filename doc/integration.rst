@@ -218,18 +218,18 @@ gates are left unclocked. The writer and the read-back therefore hold the scan
 enable at the scan flops' own SE pins, and leave out the gates' test-enable checks,
 whose pin is constant in shift. The SDC itself keeps scan_en held at the port.
 
-On the final layouts (run L21 for the top, run E2 for the partitions), every view
-reads back and times as sign-off timed it (run H3). The worst slack of the top is
-listed below, in ps, with sign-off run S35. The partitions read back equal to runs
-S30 and S31 in the same way, with no difference at any corner.
+On the final layouts of run E3, every view reads back and times as sign-off timed it
+(run H4). The worst slack of the top is listed below, in ps, with sign-off run S39.
+The partitions read back equal to runs S37 and S38 in the same way, with no
+difference at any corner.
 
 =====  ==================  ========  ========  ==========
 Mode   Check               Hand-off  Sign-off  Difference
 =====  ==================  ========  ========  ==========
-func   setup at SS         +30.7     +30.7     0.0
-func   hold at FF          +13.4     +13.4     0.0
-shift  setup at SS         +605.4    +605.4    0.0
-shift  hold at FF          +13.4     +13.4     0.0
+func   setup at SS         +40.5     +40.5     0.0
+func   hold at FF          +10.9     +10.9     0.0
+shift  setup at SS         +629.1    +629.1    0.0
+shift  hold at FF          +10.9     +10.9     0.0
 =====  ==================  ========  ========  ==========
 
 The views are timed at SS, TT and FF with the kit's Liberty for the cells and the

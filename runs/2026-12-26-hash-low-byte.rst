@@ -185,5 +185,14 @@ the four-state simulation and the pass-through check.
 CI (.ci/run with no HOME, on a clean clone of a260683) passed, 8 steps of 8,
 in 15 min 30 s.
 
+Run H4, make handoff-only on E3's views in its clone, wrote every level's
+GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF and the stand-alone SDC of
+each mode and corner, and read each back in a fresh OpenROAD session. Every
+worst setup and hold equals S37, S38 and S39 to 0.0 ps in both modes at every
+corner (top: func +40.5 / +10.9 ps, shift +629.1 / +10.9 ps). make
+handoff-fault then failed on each of its three broken views (an SDC that
+sources a file outside the folder, a missing SPEF, a cell that no LEF holds),
+as it must.
+
 Not run in E3: the lock check, since the clone has no locked limits beside it
 (signoff lock passes in the project's checkout).

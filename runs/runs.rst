@@ -132,4 +132,6 @@ S39    2026-12-26  a260683    tme_top     sign-off     +40.5     0.0        +10.
 F9     2026-12-26  a260683    all levels  flat timing  +19.4     0.0        +9.9    n/a       n/a    n/a         PASS in both modes, no slew, capacitance or fanout violation; in E3; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
 K8     2026-12-26  a260683    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains; SLVT 2.7%, 1.3%, 1.3%; utilization 62.5%, 56.6%; four-state, pass-through; in E3; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
 E3     2026-12-26  d036a31    all levels  full build   +40.5     0.0        +10.9   0         0      n/a         make signoff from a clean clone, 3 h 53 min: every level SIGNOFF PASS, own checks pass; sign-off at a260683; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+H4     2026-12-26  a260683    all levels  hand-off     +9.9      0.0        +7.1    n/a       n/a    n/a         make handoff-only on E3: every view read back, 0.0 ps from S37, S38 and S39 in both modes at SS, TT and FF; handoff-fault fails on its three broken views; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+B11    2026-12-26  17eaa2f    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         branch wip-compact, slot compaction: 17 of 17 items, long_lived passes, longest chain 14,379 cycles (bound 14,473), latency 61 (81); not merged, no layout; `Compaction branch <2026-12-26-compaction-branch.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
