@@ -79,11 +79,20 @@ Not done, and open:
   into the chain search, the target decrement into the allocation decode, the
   store data through the post hash into the move register, and the read plan
   into the post_ready flop.
-- No bench case for Design Review case 23 yet. A copy of the RTL without the
-  drop at a tail step (case 12) was not caught by a directed burst test
-  outside the bench; the protection rests on the pipeline model and on
-  bench case 19.
-- The bench's runs take 70 s, over its 40 s budget.
+- No bench case for Design Review case 23 yet. A copy of the compaction unit
+  that keeps a held move across tail steps (Design Review, case 12) survives
+  the whole run compaction, bench case 19 included, since the bench cannot
+  time the scan at full size from the pins. That protection rests on the
+  pipeline model alone, and case 19 needs a better test.
+- Several compaction checks are pin-level proxies for internal timing (cases
+  15, 18, 21, 22 and 26), case 24 runs 500 pairs in place of 2,000, and the runs
+  latency and wildcard are merged into one (latency,wildcard) to keep twelve
+  runs, which the Specification, section 11.2, does not yet say. With the
+  bench's last commit on the branch (0bfae8b, after B11) the runs take about
+  82 s, over the bench's 40 s budget.
+- With headers flowing, the RTL takes the waiting post about 11 cycles after
+  the move's release, where the table of section 14.6 allows 4. The bound W
+  still held in every run.
 - The measured 44.9 cycles per request of case 24 stands against the "about
   10" that section 10.3 derives, because the scan that starts when the post
   begins to wait runs its full 66 cycles before the freeing match releases its

@@ -194,5 +194,16 @@ handoff-fault then failed on each of its three broken views (an SDC that
 sources a file outside the folder, a missing SPEF, a cell that no LEF holds),
 as it must.
 
+Release runs S40, S41 and S42 ran signoff run --release on E3's databases in
+the project's checkout at commit e80037a, with the locked limits beside it and
+E3's record::
+
+    SIGNOFF PASS tme_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tme_entry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tme_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock, goals and record checks pass at every level (the top's record: 32 of
+32 figures as E3 recorded them). This is release 1.1.
+
 Not run in E3: the lock check, since the clone has no locked limits beside it
 (signoff lock passes in the project's checkout).

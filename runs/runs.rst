@@ -134,4 +134,7 @@ K8     2026-12-26  a260683    all levels  own checks   n/a       n/a        n/a 
 E3     2026-12-26  d036a31    all levels  full build   +40.5     0.0        +10.9   0         0      n/a         make signoff from a clean clone, 3 h 53 min: every level SIGNOFF PASS, own checks pass; sign-off at a260683; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
 H4     2026-12-26  a260683    all levels  hand-off     +9.9      0.0        +7.1    n/a       n/a    n/a         make handoff-only on E3: every view read back, 0.0 ps from S37, S38 and S39 in both modes at SS, TT and FF; handoff-fault fails on its three broken views; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
 B11    2026-12-26  17eaa2f    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         branch wip-compact, slot compaction: 17 of 17 items, long_lived passes, longest chain 14,379 cycles (bound 14,473), latency 61 (81); not merged, no layout; `Compaction branch <2026-12-26-compaction-branch.rst>`_
+S40    2026-12-26  e80037a    tme_slice   release      +28.1     0.0        +7.1    n/a       0      4,592       --release on E3's slice: PASS, 29 checks, lock and record included; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+S41    2026-12-26  e80037a    tme_entry   release      +9.9      0.0        +8.0    n/a       0      3,328       --release on E3's entry: PASS, 29 checks, lock and record included; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+S42    2026-12-26  e80037a    tme_top     release      +40.5     0.0        +10.9   n/a       0      2,802       --release on E3's top: PASS, 30 checks, lock, goals and record included; release 1.1; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
