@@ -70,12 +70,23 @@ not judge:
   free. The bench's extra run `long_lived` shows it and fails on main (Design
   Review, case 10). Slot compaction, which closes it, is specified
   (Specification, section 14) and checked in the pipeline model (`make
-  model`, run M6). Its RTL and its bench cases (runs `compaction`, and cases in
-  `reset_alone` and `registers`) are written on the branch `wip-compact`,
-  where every bench run passes, `long_lived` included, though one of its cases
-  does not yet catch a faulty copy of the unit (case 19). That branch is not
-  merged: its layout has not been built, and its entry synthesizes about 3,900
-  cells larger than the frozen entry, before the hash change (run B11, [runs/2026-12-26-compaction-branch.rst](runs/2026-12-26-compaction-branch.rst)).
+  model`, run M6). Its RTL and bench are on the branch `wip-compact`, merged
+  there with release 1.1, and were laid out in run E4
+  ([runs/2026-12-27-compaction-layout.rst](runs/2026-12-27-compaction-layout.rst)):
+  - Every bench run passes, `long_lived` included, and the longest wait of a
+    post is 14,379 cycles against the corrected bound W = 172 + 14 j (14,480
+    at j = 1,022) (runs B12 and B13). The twelve runs now take 33 s.
+  - Both partitions say SIGNOFF PASS with compaction: the slice +2.3 ps
+    setup (run S43) and the entry +6.6 ps at 65.7% routed in its frozen
+    outline, once the fix stage repairs the entry with 30 ps of margin (run
+    S44).
+  - The top's detailed route did not converge: 3 markers after routing and 5
+    after the ECO, M6 and M7 shorts where the pass-through lanes of rxd bits
+    779 and 780 cross u_slice1 and where a repeater net passes u_slice2 (run
+    E4). E4 stopped there, so the top with compaction is not signed off, and
+    the branch is not merged.
+  - Mutants 99, 100, 106 and 108 survive on the branch; 108 is redundant logic
+    and no test at the pins kills the other three.
 
 ## Status
 
@@ -111,7 +122,9 @@ The figures below are those of run E3 unless a row names another run.
 
 The run records are
 [runs/2026-12-26-hash-low-byte.rst](runs/2026-12-26-hash-low-byte.rst) (B10,
-P4, R6, E3 and its runs) and, for the layouts before, 
+P4, R6, E3 and its runs), for the compaction branch
+[runs/2026-12-27-compaction-layout.rst](runs/2026-12-27-compaction-layout.rst)
+(B12, C2, B13, S43, S44, E4) and, for the layouts before, 
 [runs/2026-12-26-clean-build.rst](runs/2026-12-26-clean-build.rst). The runs
 are listed in [runs/runs.rst](runs/runs.rst).
 
