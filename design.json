@@ -21,6 +21,7 @@
     "rtl/tme_entry_ring.sv",
     "rtl/tme_entry_store.sv",
     "rtl/tme_entry_verify.sv",
+    "rtl/tme_entry_compact.sv",
     "rtl/tme_entry.sv",
     "rtl/tme_top_command_station.sv",
     "rtl/tme_top_csr_access.sv",

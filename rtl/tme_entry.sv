@@ -24,6 +24,7 @@ module tme_entry
   // command, registered at the end of cycle 2
   output logic                    cmd_valid,
   output logic                    cmd_post,
+  output logic                    cmd_move,
   output logic [ID_W-1:0]         cmd_id,
   output logic [BUCKET_W-1:0]     cmd_bucket_src,
   output logic [BUCKET_W-1:0]     cmd_bucket_tag,
@@ -144,6 +145,13 @@ module tme_entry
   logic [POST_W-1:POST_ANY_TAG] post_head_data;
   logic                post_pop;
   logic                ingress_idle;
+  logic                post_block;
+  logic                post_starved;
+  logic                source_hash;
+  logic [ROW_BITS-1:ENT_ANY_TAG] source_word;
+  logic [BUCKET_W-1:0] hash_bucket_src;
+  logic [BUCKET_W-1:0] hash_bucket_tag;
+  logic [BUCKET_W-1:0] hash_bucket_ctx;
 
   tme_entry_ingress u_ingress (
     .clk                  (clk_match),
@@ -161,7 +169,14 @@ module tme_entry
     .enable               (enable),
     .tables_ready         (tables_ready),
     .free_slots           (free_slots),
-    .post_issued          (cmd_valid && cmd_post),
+    .post_issued          (cmd_valid && cmd_post && !cmd_move),
+    .post_block           (post_block),
+    .post_starved         (post_starved),
+    .source_hash          (source_hash),
+    .source_keys          (source_word[ROW_BITS-1:ENT_TAG_LSB]),
+    .hash_bucket_src      (hash_bucket_src),
+    .hash_bucket_tag      (hash_bucket_tag),
+    .hash_bucket_ctx      (hash_bucket_ctx),
     .hdr_head_valid       (hdr_head_valid),
     .hdr_head_bucket_src  (hdr_head_bucket_src),
     .hdr_head_bucket_tag  (hdr_head_bucket_tag),
@@ -192,6 +207,7 @@ module tme_entry
   logic                 reissue_take;
   logic                 replay_empty;
   logic                 replay_full;
+  logic [REPLAY_COUNT_W-1:0] replay_entries;
   logic [PTR_W-1:0]     oldest_head;
   logic [HDR_W-1:0]     oldest_header;
   logic [REISSUE_W-1:0] oldest_reissues;
@@ -219,6 +235,7 @@ module tme_entry
     .alias_start_slot   (alias_start_slot),
     .empty              (replay_empty),
     .full               (replay_full),
+    .entries            (replay_entries),
     .oldest_head        (oldest_head),
     .oldest_header      (oldest_header),
     .oldest_reissues    (oldest_reissues),
@@ -234,7 +251,18 @@ module tme_entry
   );
 
   // ---------------------------------------------------------------- issue
-  logic credits_full;
+  logic                          credits_full;
+  logic                          issue_phase;
+  logic                          move_ready;
+  logic                          move_issue;
+  logic                          hold_all;
+  logic                          hold_hit;
+  logic [SLOT_W-1:0]             move_source;
+  logic [SLOT_W-1:0]             move_target;
+  logic [ROW_BITS-1:ENT_ANY_TAG] move_word;
+  logic [BUCKET_W-1:0]           move_bucket_src;
+  logic [BUCKET_W-1:0]           move_bucket_tag;
+  logic [BUCKET_W-1:0]           move_bucket_ctx;
 
   tme_entry_issue u_issue (
     .clk                  (clk_match),
@@ -262,6 +290,18 @@ module tme_entry
     .reissue_start_slot   (reissue_start_slot),
     .replay_full          (replay_full),
     .reissue_take         (reissue_take),
+    .move_ready           (move_ready),
+    .move_source          (move_source),
+    .move_target          (move_target),
+    .move_bucket_src      (move_bucket_src),
+    .move_bucket_tag      (move_bucket_tag),
+    .move_bucket_ctx      (move_bucket_ctx),
+    .move_any_src         (move_word[ENT_ANY_SRC]),
+    .move_any_tag         (move_word[ENT_ANY_TAG]),
+    .hold_all             (hold_all),
+    .hold_hit             (hold_hit),
+    .move_issue           (move_issue),
+    .issue_phase          (issue_phase),
     .ring_head            (ring_head[SLOT_W-1:0]),
     .ring_tail            (ring_tail),
     .ring_used            (ring_used),
@@ -270,6 +310,7 @@ module tme_entry
     .credits_full         (credits_full),
     .cmd_valid            (cmd_valid),
     .cmd_post             (cmd_post),
+    .cmd_move             (cmd_move),
     .cmd_id               (cmd_id),
     .cmd_bucket_src       (cmd_bucket_src),
     .cmd_bucket_tag       (cmd_bucket_tag),
@@ -284,14 +325,23 @@ module tme_entry
   );
 
   // ---------------------------------------------------------------- ring
-  logic              release_valid;
-  logic [SLOT_W-1:0] release_slot;
+  logic                commit_release;
+  logic [SLOT_W-1:0]   commit_release_slot;
+  logic                source_read;
+  logic                release_valid;
+  logic [SLOT_W-1:0]   release_slot;
+  logic                retreat;
+  logic                head_free;
+  logic [CAPACITY-1:0] allocated;
 
   tme_entry_ring u_ring (
     .clk           (clk_match),
     .rst           (rst),
     .test_enable   (test_enable),
     .allocate      (post_pop),
+    .move_allocate (move_issue),
+    .move_slot     (move_target),
+    .retreat       (retreat),
     .release_valid (release_valid),
     .release_slot  (release_slot),
     .base_valid    (!replay_empty),
@@ -300,7 +350,52 @@ module tme_entry
     .tail_slot     (ring_tail),
     .used          (ring_used),
     .free_slots    (free_slots),
-    .empty         (ring_empty)
+    .empty         (ring_empty),
+    .head_free     (head_free),
+    .allocated     (allocated)
+  );
+
+  // ---------------------------------------------------------------- slot compaction
+  logic compact_busy;
+
+  tme_entry_compact u_compact (
+    .clk                 (clk_match),
+    .rst                 (rst),
+    .test_enable         (test_enable),
+    .wanted              (post_starved),
+    .head_slot           (ring_head[SLOT_W-1:0]),
+    .tail_slot           (ring_tail),
+    .used                (ring_used),
+    .head_free           (head_free),
+    .allocated           (allocated),
+    .retreat             (retreat),
+    .commit_release      (commit_release),
+    .commit_release_slot (commit_release_slot),
+    .release_valid       (release_valid),
+    .release_slot        (release_slot),
+    .issue_phase         (issue_phase),
+    .post_pop            (post_pop),
+    .hdr_pop             (hdr_pop),
+    .move_issue          (move_issue),
+    .move_ready          (move_ready),
+    .hold_all            (hold_all),
+    .hold_hit            (hold_hit),
+    .replay_count        (replay_entries),
+    .resolve             (resolve),
+    .post_block          (post_block),
+    .source_read         (source_read),
+    .source_hash         (source_hash),
+    .source_word         (source_word),
+    .hash_bucket_src     (hash_bucket_src),
+    .hash_bucket_tag     (hash_bucket_tag),
+    .hash_bucket_ctx     (hash_bucket_ctx),
+    .move_source         (move_source),
+    .move_target         (move_target),
+    .move_word           (move_word),
+    .move_bucket_src     (move_bucket_src),
+    .move_bucket_tag     (move_bucket_tag),
+    .move_bucket_ctx     (move_bucket_ctx),
+    .busy                (compact_busy)
   );
 
   // ---------------------------------------------------------------- entry store
@@ -311,14 +406,17 @@ module tme_entry
     .clk         (clk_match),
     .rst         (rst),
     .test_enable (test_enable),
-    .write_load  (post_pop),
-    .write_slot  (ring_tail),
-    .write_word  (post_head_data),
+    .write_load  (post_pop || move_issue),
+    .write_slot  (move_issue ? move_target : ring_tail),
+    .write_word  (move_issue ? move_word : post_head_data),
     .win_valid   (win_valid),
     .win_found   (win_found),
     .win_slot    (win_slot),
     .read_slot   (read_slot),
-    .read_word   (read_word)
+    .read_word   (read_word),
+    .source_read (source_read),
+    .source_slot (move_source),
+    .source_word (source_word)
   );
 
   // ---------------------------------------------------------------- verify
@@ -350,8 +448,8 @@ module tme_entry
     .epoch            (epoch),
     .result_valid     (result_valid),
     .result_data      (result_data),
-    .release_valid    (release_valid),
-    .release_slot     (release_slot),
+    .release_valid    (commit_release),
+    .release_slot     (commit_release_slot),
     .match_event      (match_event),
     .no_match_event   (no_match_event),
     .alias_event      (alias_event),
@@ -360,6 +458,6 @@ module tme_entry
 
   // ---------------------------------------------------------------- empty
   // Results still queued at the east edge count as in flight.
-  assign engine_empty = ring_empty && ingress_idle && replay_empty && !verify_busy && credits_full;
+  assign engine_empty = ring_empty && ingress_idle && replay_empty && !verify_busy && credits_full && !compact_busy;
 
 endmodule

@@ -29,6 +29,15 @@ module tme_entry_ingress
   input  logic [PTR_W-1:0]                free_slots,
   input  logic                            post_issued,
 
+  // slot compaction
+  input  logic                            post_block,
+  output logic                            post_starved,
+  input  logic                            source_hash,
+  input  logic [POST_W-1:POST_TAG_LSB]    source_keys,
+  output logic [BUCKET_W-1:0]             hash_bucket_src,
+  output logic [BUCKET_W-1:0]             hash_bucket_tag,
+  output logic [BUCKET_W-1:0]             hash_bucket_ctx,
+
   // header queue head
   output logic                            hdr_head_valid,
   output logic [BUCKET_W-1:0]             hdr_head_bucket_src,
@@ -122,6 +131,9 @@ module tme_entry_ingress
   end
 
   // ---------------------------------------------------------------- hash
+  // In the cycle after a move's source is read no post is registered, so the
+  // post hash takes the source's entry instead.
+  logic [POST_W-1:POST_TAG_LSB] post_keys;
   logic [BUCKET_W-1:0] hdr_bucket_src;
   logic [BUCKET_W-1:0] hdr_bucket_tag;
   logic [BUCKET_W-1:0] hdr_bucket_ctx;
@@ -141,10 +153,12 @@ module tme_entry_ingress
     .bucket_ctx (hdr_bucket_ctx)
   );
 
+  assign post_keys = source_hash ? source_keys : post_in_data[POST_KEEP_W-1:POST_TAG_LSB-KEEP_LSB];
+
   tme_entry_hash u_post_hash (
-    .src        (post_in_data[POST_SRC_LSB-KEEP_LSB +: SRC_W]),
-    .tag        (post_in_data[POST_TAG_LSB-KEEP_LSB +: TAG_W]),
-    .ctx        (post_in_data[POST_CTX_LSB-KEEP_LSB +: CTX_W]),
+    .src        (post_keys[POST_SRC_LSB +: SRC_W]),
+    .tag        (post_keys[POST_TAG_LSB +: TAG_W]),
+    .ctx        (post_keys[POST_CTX_LSB +: CTX_W]),
     .src_key    (src_key),
     .tag_key    (tag_key),
     .ctx_key    (ctx_key),
@@ -152,6 +166,10 @@ module tme_entry_ingress
     .bucket_tag (post_bucket_tag),
     .bucket_ctx (post_bucket_ctx)
   );
+
+  assign hash_bucket_src = post_bucket_src;
+  assign hash_bucket_tag = post_bucket_tag;
+  assign hash_bucket_ctx = post_bucket_ctx;
 
   // ---------------------------------------------------------------- queues
   logic [HDR_ENTRY_W-1:0]  hdr_head_entry;
@@ -233,7 +251,16 @@ module tme_entry_ingress
       post_ready <= 1'b0;
     end else begin
       hdr_ready  <= enable && tables_ready_q && hdr_ready_next;
-      post_ready <= enable && tables_ready_q && post_ready_next;
+      post_ready <= enable && tables_ready_q && post_ready_next && !post_block;
+    end
+  end
+
+  // ---------------------------------------------------------------- post waiting for a slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      post_starved <= 1'b0;
+    end else begin
+      post_starved <= enable && tables_ready_q && post_valid && !post_ready && free_slots <= PTR_W'(post_claimed);
     end
   end
 

@@ -38,6 +38,20 @@ module tme_entry_issue
   input  logic                  replay_full,
   output logic                  reissue_take,
 
+  // slot compaction
+  input  logic                  move_ready,
+  input  logic [SLOT_W-1:0]     move_source,
+  input  logic [SLOT_W-1:0]     move_target,
+  input  logic [BUCKET_W-1:0]   move_bucket_src,
+  input  logic [BUCKET_W-1:0]   move_bucket_tag,
+  input  logic [BUCKET_W-1:0]   move_bucket_ctx,
+  input  logic                  move_any_src,
+  input  logic                  move_any_tag,
+  input  logic                  hold_all,
+  input  logic                  hold_hit,
+  output logic                  move_issue,
+  output logic                  issue_phase,
+
   // ring
   input  logic [SLOT_W-1:0]     ring_head,
   input  logic [SLOT_W-1:0]     ring_tail,
@@ -51,6 +65,7 @@ module tme_entry_issue
   // command, cycle 3
   output logic                  cmd_valid,
   output logic                  cmd_post,
+  output logic                  cmd_move,
   output logic [ID_W-1:0]       cmd_id,
   output logic [BUCKET_W-1:0]   cmd_bucket_src,
   output logic [BUCKET_W-1:0]   cmd_bucket_tag,
@@ -69,7 +84,6 @@ module tme_entry_issue
   // ---------------------------------------------------------------- phase
   // Bit 0 selects the issue cycles, and the upper bits number the issue slot.
   logic [ID_W:0] phase_count;
-  logic          issue_phase;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,17 +119,31 @@ module tme_entry_issue
   assign credit_available = credits != '0;
   assign credits_full     = credits == CREDIT_W'(RESULT_CREDITS);
 
+  // ---------------------------------------------------------------- header hold
+  // While a move waits for the headers before it, a header is held only when
+  // each of its buckets equals the source's or the source wildcards the field.
+  logic can_hit;
+  logic hdr_held;
+
+  assign can_hit  = (move_any_src || hdr_head_bucket_src == move_bucket_src)
+                 && (move_any_tag || hdr_head_bucket_tag == move_bucket_tag)
+                 && hdr_head_bucket_ctx == move_bucket_ctx;
+  assign hdr_held = hold_all || (hold_hit && can_hit);
+
   // ---------------------------------------------------------------- arbiter
-  // Reissues go first. Otherwise the older queue head goes, and it waits when
-  // it cannot issue, so that acceptance order is kept.
+  // Reissues go first, then a move. Otherwise the older queue head goes, and
+  // it waits when it cannot issue, so that acceptance order is kept.
   logic hdr_turn;
+  logic queue_turn;
   logic issue;
 
   assign hdr_turn     = hdr_head_valid && !post_head_first;
+  assign queue_turn   = issue_phase && !reissue_pending && !move_ready;
   assign reissue_take = issue_phase && reissue_pending;
-  assign post_pop     = issue_phase && !reissue_pending && post_head_first;
-  assign hdr_pop      = issue_phase && !reissue_pending && hdr_turn && credit_available && !replay_full;
-  assign issue        = reissue_take || post_pop || hdr_pop;
+  assign move_issue   = issue_phase && !reissue_pending && move_ready;
+  assign post_pop     = queue_turn && post_head_first;
+  assign hdr_pop      = queue_turn && hdr_turn && credit_available && !replay_full && !hdr_held;
+  assign issue        = reissue_take || move_issue || post_pop || hdr_pop;
 
   // ---------------------------------------------------------------- command register
   logic cmd_clk;
@@ -131,9 +159,11 @@ module tme_entry_issue
     if (rst) begin
       cmd_valid <= 1'b0;
       cmd_post  <= 1'b0;
+      cmd_move  <= 1'b0;
     end else begin
       cmd_valid <= issue;
-      cmd_post  <= post_pop;
+      cmd_post  <= post_pop || move_issue;
+      cmd_move  <= move_issue;
     end
   end
 
@@ -161,6 +191,18 @@ module tme_entry_issue
       cmd_head       <= reissue_head;
       cmd_start_age  <= reissue_start_age;
       cmd_limit_age  <= reissue_limit_age;
+      cmd_epoch      <= epoch;
+    end else if (move_ready) begin
+      cmd_id         <= phase_count[ID_W:1];
+      cmd_bucket_src <= move_bucket_src;
+      cmd_bucket_tag <= move_bucket_tag;
+      cmd_bucket_ctx <= move_bucket_ctx;
+      cmd_slot       <= move_target;
+      cmd_any_src    <= move_any_src;
+      cmd_any_tag    <= move_any_tag;
+      cmd_head       <= move_source;
+      cmd_start_age  <= '0;
+      cmd_limit_age  <= '0;
       cmd_epoch      <= epoch;
     end else if (post_head_first) begin
       cmd_id         <= phase_count[ID_W:1];
@@ -210,7 +252,7 @@ module tme_entry_issue
     else $error("result credits above their reset value");
   assert property (@(posedge clk) disable iff (rst || !reset_seen) issue |-> !cmd_valid)
     else $error("two issues in consecutive cycles");
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0({reissue_take, post_pop, hdr_pop}))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0({reissue_take, move_issue, post_pop, hdr_pop}))
     else $error("more than one issue in a cycle");
 `endif
 

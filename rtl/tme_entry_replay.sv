@@ -30,6 +30,7 @@ module tme_entry_replay
   // oldest header
   output logic                  empty,
   output logic                  full,
+  output logic [REPLAY_COUNT_W-1:0] entries,
   output logic [PTR_W-1:0]      oldest_head,
   output logic [HDR_W-1:0]      oldest_header,
   output logic [REISSUE_W-1:0]  oldest_reissues,
@@ -47,7 +48,7 @@ module tme_entry_replay
 );
 
   localparam int INDEX_W = $clog2(REPLAY_DEPTH);
-  localparam int COUNT_W = $clog2(REPLAY_DEPTH + 1);
+  localparam int COUNT_W = REPLAY_COUNT_W;
 
   function automatic logic [INDEX_W-1:0] index_next(input logic [INDEX_W-1:0] index);
     logic [INDEX_W-1:0] result;
@@ -96,6 +97,7 @@ module tme_entry_replay
     end
   end
 
+  assign entries         = count;
   assign empty           = count == '0;
   assign full            = count == COUNT_W'(REPLAY_DEPTH);
   assign reissue_pending = reissue_left != '0;

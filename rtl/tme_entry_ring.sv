@@ -10,8 +10,13 @@ module tme_entry_ring
   input  logic               rst,
   input  logic               test_enable,
 
-  // allocation at post issue
+  // allocation at the issue of a post, at the tail, or of a move, at its target
   input  logic               allocate,
+  input  logic               move_allocate,
+  input  logic [SLOT_W-1:0]  move_slot,
+
+  // tail step over the free slot before it
+  input  logic               retreat,
 
   // release in the commit's table write cycle
   input  logic               release_valid,
@@ -25,7 +30,9 @@ module tme_entry_ring
   output logic [SLOT_W-1:0]  tail_slot,
   output logic [PTR_W-1:0]   used,
   output logic [PTR_W-1:0]   free_slots,
-  output logic               empty
+  output logic               empty,
+  output logic               head_free,
+  output logic [CAPACITY-1:0] allocated
 );
 
   localparam int GROUP   = 16;
@@ -39,6 +46,16 @@ module tme_entry_ring
       result = {!pointer[SLOT_W], SLOT_W'(0)};
     end else begin
       result = pointer + PTR_W'(1);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [PTR_W-1:0] ring_back(input logic [PTR_W-1:0] pointer);
+    logic [PTR_W-1:0] result;
+    if (pointer[SLOT_W-1:0] == '0) begin
+      result = {!pointer[SLOT_W], SLOT_W'(CAPACITY - 1)};
+    end else begin
+      result = pointer - PTR_W'(1);
     end
     return result;
   endfunction
@@ -58,13 +75,17 @@ module tme_entry_ring
   // moves, so that the head can never take a newly allocated slot for a
   // released one.
   logic [PTR_W-1:0]    tail;
-  logic [CAPACITY-1:0] allocated;
+  logic                set_valid;
+  logic [SLOT_W-1:0]   set_slot;
   logic [CAPACITY-1:0] set_mask;
   logic [CAPACITY-1:0] clear_mask;
 
+  assign set_valid = allocate || move_allocate;
+  assign set_slot  = move_allocate ? move_slot : tail[SLOT_W-1:0];
+
   always_comb begin
     for (int s = 0; s < CAPACITY; s++) begin
-      set_mask[s]   = allocate && tail[SLOT_W-1:0] == SLOT_W'(s);
+      set_mask[s]   = set_valid && set_slot == SLOT_W'(s);
       clear_mask[s] = release_valid && release_slot == SLOT_W'(s);
     end
   end
@@ -74,7 +95,7 @@ module tme_entry_ring
     logic             group_write;
     logic [GROUP-1:0] group_bits;
 
-    assign group_write = (allocate && tail[SLOT_W-1:GROUP_W] == (SLOT_W - GROUP_W)'(g))
+    assign group_write = (set_valid && set_slot[SLOT_W-1:GROUP_W] == (SLOT_W - GROUP_W)'(g))
                       || (release_valid && release_slot[SLOT_W-1:GROUP_W] == (SLOT_W - GROUP_W)'(g));
 
     tme_clock_gate u_gate (
@@ -99,8 +120,9 @@ module tme_entry_ring
   // The head steps over one released slot per cycle and stops at the tail.
   logic advance;
 
-  assign empty   = head == tail;
-  assign advance = !empty && !allocated[head[SLOT_W-1:0]];
+  assign empty     = head == tail;
+  assign advance   = !empty && !allocated[head[SLOT_W-1:0]];
+  assign head_free = advance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -112,6 +134,8 @@ module tme_entry_ring
       end
       if (allocate) begin
         tail <= ring_next(tail);
+      end else if (retreat) begin
+        tail <= ring_back(tail);
       end
     end
   end
@@ -137,6 +161,10 @@ module tme_entry_ring
   end
 
 `ifndef SYNTHESIS
+  logic [SLOT_W-1:0] tail_last;
+
+  assign tail_last = tail_slot == '0 ? SLOT_W'(CAPACITY - 1) : tail_slot - SLOT_W'(1);
+
   // Invariants hold only once a reset has acted, not from power-up state.
   // A reset counts once it has been seen at two edges in a row: at power-up
   // the random state of the reset synchronizer and of the reset register
@@ -157,8 +185,13 @@ module tme_entry_ring
     else $error("tail passed the oldest head snapshot");
   assert property (@(posedge clk) disable iff (rst || !reset_seen) allocate |-> base_used < PTR_W'(CAPACITY))
     else $error("post issued without a free slot");
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) allocate |-> !allocated[tail[SLOT_W-1:0]])
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) set_valid |-> !allocated[set_slot])
     else $error("allocated slot still in use");
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(allocate && (move_allocate || retreat)))
+    else $error("post issue with a move or a tail step");
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+                   retreat |-> used >= PTR_W'(2) && !allocated[tail_last])
+    else $error("tail step over an allocated slot or onto the head");
   assert property (@(posedge clk) disable iff (rst || !reset_seen) release_valid |-> allocated[release_slot])
     else $error("released slot not allocated");
 `endif

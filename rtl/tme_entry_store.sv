@@ -22,7 +22,12 @@ module tme_entry_store
 
   // read data in the cycle after the read
   input  logic [SLOT_W-1:0]             read_slot,
-  output logic [ROW_BITS-1:0]           read_word
+  output logic [ROW_BITS-1:0]           read_word,
+
+  // read of a move's source in an odd cycle, data in the next cycle
+  input  logic                          source_read,
+  input  logic [SLOT_W-1:0]             source_slot,
+  output logic [ROW_BITS-1:ENT_ANY_TAG] source_word
 );
 
   localparam int BANK_W   = $clog2(SLICES);
@@ -61,15 +66,27 @@ module tme_entry_store
   // ---------------------------------------------------------------- addressing
   // Posts write in odd cycles and headers read in even cycles, so the write
   // register selects the address and the winner needs no flop on its way in.
+  // A move's source is read only in an odd cycle without a write.
   logic [INDEX_W-1:0] write_local;
   logic [INDEX_W-1:0] win_local;
+  logic [INDEX_W-1:0] source_local;
   logic [ROW_W-1:0]   address;
   logic               win_read;
 
-  assign write_local = INDEX_W'(write_slot_q >> BANK_W);
-  assign win_local   = INDEX_W'(win_slot >> BANK_W);
-  assign address     = write_valid ? write_local[ROW_W-1:0] : win_local[ROW_W-1:0];
-  assign win_read    = win_valid && win_found;
+  assign write_local  = INDEX_W'(write_slot_q >> BANK_W);
+  assign win_local    = INDEX_W'(win_slot >> BANK_W);
+  assign source_local = INDEX_W'(source_slot >> BANK_W);
+  assign win_read     = win_valid && win_found;
+
+  always_comb begin
+    if (write_valid) begin
+      address = write_local[ROW_W-1:0];
+    end else if (source_read) begin
+      address = source_local[ROW_W-1:0];
+    end else begin
+      address = win_local[ROW_W-1:0];
+    end
+  end
 
   // ---------------------------------------------------------------- SRAMs
   logic [ROW_BITS-1:0] ram_data [SLICES][RAMS];
@@ -78,6 +95,7 @@ module tme_entry_store
     for (genvar r = 0; r < RAMS; r++) begin : g_ram
       logic write_hit;
       logic read_hit;
+      logic source_hit;
 
       assign write_hit = write_valid
                       && write_slot_q[BANK_W-1:0] == BANK_W'(b)
@@ -85,10 +103,13 @@ module tme_entry_store
       assign read_hit  = win_read
                       && win_slot[BANK_W-1:0] == BANK_W'(b)
                       && (RAMS == 1 || win_local[INDEX_W-1:ROW_W] == RAM_W'(r));
+      assign source_hit = source_read
+                       && source_slot[BANK_W-1:0] == BANK_W'(b)
+                       && (RAMS == 1 || source_local[INDEX_W-1:ROW_W] == RAM_W'(r));
 
       tme_sram_256x128 u_ram (
         .clk        (clk),
-        .enable     (write_hit || read_hit),
+        .enable     (write_hit || read_hit || source_hit),
         .write      (write_valid),
         .address    (address),
         .write_data ({write_word_q, ENT_ANY_TAG'(0)}),
@@ -104,6 +125,14 @@ module tme_entry_store
   assign read_bank = read_slot[BANK_W-1:0];
   assign read_ram  = RAMS == 1 ? RAM_W'(0) : RAM_W'(read_slot >> (BANK_W + ROW_W));
   assign read_word = ram_data[read_bank][read_ram];
+
+  // The source slot stays in the move register, so it selects the data.
+  logic [BANK_W-1:0] source_bank;
+  logic [RAM_W-1:0]  source_ram;
+
+  assign source_bank = source_slot[BANK_W-1:0];
+  assign source_ram  = RAMS == 1 ? RAM_W'(0) : RAM_W'(source_slot >> (BANK_W + ROW_W));
+  assign source_word = ram_data[source_bank][source_ram][ROW_BITS-1:ENT_ANY_TAG];
 
 `ifndef SYNTHESIS
   // Invariants hold only once a reset has acted, not from power-up state.
@@ -122,6 +151,8 @@ module tme_entry_store
   // ---------------------------------------------------------------- checks
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(write_valid && win_read))
     else $error("entry store read and write in one cycle");
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(source_read && (write_valid || win_read)))
+    else $error("source read with another store access");
 `endif
 
 endmodule

@@ -27,6 +27,7 @@ package tme_pkg;
   localparam int EPOCH_W         = 3;
   localparam int ID_W            = 2;
   localparam int REPLAY_DEPTH    = 4;
+  localparam int REPLAY_COUNT_W  = $clog2(REPLAY_DEPTH + 1);
   localparam int RESULT_CREDITS  = 8;
 
   // ---------------------------------------------------------------- ports

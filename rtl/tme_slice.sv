@@ -16,6 +16,7 @@ module tme_slice
   // command, cycle 4
   input  logic                    cmd_valid,
   input  logic                    cmd_post,
+  input  logic                    cmd_clear,
   input  logic [ID_W-1:0]         cmd_id,
   input  logic [BUCKET_W-1:0]     cmd_bucket_src,
   input  logic [BUCKET_W-1:0]     cmd_bucket_tag,
@@ -54,6 +55,7 @@ module tme_slice
 
   typedef struct packed {
     logic                            post;
+    logic                            clear;
     logic [ID_W-1:0]                 id;
     logic [FIELDS-1:0][BUCKET_W-1:0] bucket;
     logic [LOCAL_W-1:0]              index;
@@ -84,6 +86,7 @@ module tme_slice
   // Fields are packed with FIELD_SRC lowest.
   always_comb begin
     command.post   = cmd_post;
+    command.clear  = cmd_clear;
     command.id     = cmd_id;
     command.bucket = {cmd_bucket_ctx, cmd_bucket_tag, cmd_bucket_src};
     command.index  = cmd_index;
@@ -188,6 +191,11 @@ module tme_slice
   end
 
   // ---------------------------------------------------------------- bitmaps
+  // A moved receive's source is cleared in its cycle 6. Commits use the clear
+  // port only in odd cycles, and a header that cannot hit the source may
+  // commit here in the move's cycle 5. Every lookup after the move's cycle 5
+  // falls in cycle 7 or later, so it still sees the source cleared.
+  logic                       source_clear;
   logic [SLOTS_PER_SLICE-1:0] valid;
   logic [SLOTS_PER_SLICE-1:0] any_src;
   logic [SLOTS_PER_SLICE-1:0] any_tag;
@@ -198,19 +206,23 @@ module tme_slice
     .clk_match   (clk_match),
     .rst_match_n (match_reset_n),
     .test_enable (test_enable),
-    .set_valid   (stage_valid[5] & stage_5.post),
+    .set_valid   (stage_valid[5] & stage_5.post & ~stage_5.clear),
     .set_index   (stage_5.index),
     .set_any_src (stage_5.any[FIELD_SRC]),
     .set_any_tag (stage_5.any[FIELD_TAG]),
-    .clear_valid (commit_valid_q),
-    .clear_index (commit_index_q),
+    .clear_valid (commit_valid_q | source_clear),
+    .clear_index (source_clear ? stage_6.index : commit_index_q),
     .valid       (valid),
     .any_src     (any_src),
     .any_tag     (any_tag)
   );
 
+  assign source_clear = stage_valid[6] & stage_6.post & stage_6.clear;
+
   // ---------------------------------------------------------------- table write, cycle 11
   logic                post_write;
+  logic                source_write;
+  logic                slot_write;
   logic                commit_write;
   logic                commit_any_src;
   logic                commit_any_tag;
@@ -219,23 +231,26 @@ module tme_slice
   logic [ROW_BITS-1:0] set_mask;
   logic [ROW_BITS-1:0] clear_mask;
 
-  assign post_write     = stage_valid[11] & stage_11.post;
+  assign post_write     = stage_valid[11] & stage_11.post & ~stage_11.clear;
+  assign source_write   = stage_valid[11] & stage_11.post & stage_11.clear;
+  assign slot_write     = stage_valid[11] & stage_11.post;
   assign commit_write   = commit_valid_q & stage_valid[11] & ~stage_11.post;
   assign commit_any_src = any_src[commit_index_q];
   assign commit_any_tag = any_tag[commit_index_q];
 
   // The clear mask is all ones during the table clear, so the clear writes
   // zero whatever the row hold contains.
-  assign write_position = post_write ? stage_11.index[ROW_W-1:0] : commit_index_q[ROW_W-1:0];
+  assign write_position = slot_write ? stage_11.index[ROW_W-1:0] : commit_index_q[ROW_W-1:0];
   assign write_bit      = ROW_BITS'(1) << write_position;
   assign set_mask       = {ROW_BITS{post_write}} & write_bit;
-  assign clear_mask     = {ROW_BITS{clearing}} | ({ROW_BITS{commit_write}} & write_bit);
+  assign clear_mask     = {ROW_BITS{clearing}} | ({ROW_BITS{commit_write | source_write}} & write_bit);
 
   // ---------------------------------------------------------------- tables
   // A header reads its row in every table and half. A post reads, and later
-  // writes, only the rows of its own half for its non-wildcard fields. A
-  // commit clears the bit in the rows of the committed post's non-wildcard
-  // fields, which are the held rows of the header at cycle 11.
+  // writes, only the rows of its own half for its non-wildcard fields, and so
+  // does the clear of a moved receive's source. A commit clears the bit in
+  // the rows of the committed post's non-wildcard fields, which are the held
+  // rows of the header at cycle 11.
   logic [FIELDS-1:0][HALVES-1:0]               read_request;
   logic [FIELDS-1:0][HALVES-1:0]               write_request;
   logic [FIELDS-1:0][BUCKET_W-1:0]             write_address;
@@ -266,7 +281,7 @@ module tme_slice
       assign read_request[f][h]  = cmd_valid & (~cmd_post | (command_half & ~command.any[f]));
       assign load_rows[f][h]     = ~stage_5.post | (load_half & ~stage_5.any[f]);
       assign write_request[f][h] = clearing
-                                 | (post_write & post_half & ~stage_11.any[f])
+                                 | (slot_write & post_half & ~stage_11.any[f])
                                  | (commit_write & commit_half & ~commit_any[f]);
       assign write_data[f][h]    = (write_row[f][h] | set_mask) & ~clear_mask;
 
@@ -362,7 +377,7 @@ module tme_slice
     logic [FIELDS-1:0]               any;
     logic [FIELDS-1:0]               field_hit;
 
-    assign is_post = bypass_post[k].post;
+    assign is_post = bypass_post[k].post & ~bypass_post[k].clear;
     assign bucket  = bypass_post[k].bucket;
     assign index   = bypass_post[k].index;
     assign any     = bypass_post[k].any;

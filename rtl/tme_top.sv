@@ -89,6 +89,7 @@ module tme_top
   // ---------------------------------------------------------------- entry
   logic                  entry_cmd_valid;
   logic                  entry_cmd_post;
+  logic                  entry_cmd_move;
   logic [ID_W-1:0]       entry_cmd_id;
   logic [BUCKET_W-1:0]   entry_cmd_bucket_src;
   logic [BUCKET_W-1:0]   entry_cmd_bucket_tag;
@@ -96,6 +97,7 @@ module tme_top
   logic [SLOT_W-1:0]     entry_cmd_slot;
   logic                  entry_cmd_any_src;
   logic                  entry_cmd_any_tag;
+  logic [SLOT_W-1:0]     entry_cmd_head;
   logic [PTR_W-1:0]      entry_cmd_start_age;
   logic [PTR_W-1:0]      entry_cmd_limit_age;
   logic [EPOCH_W-1:0]    entry_cmd_epoch;
@@ -116,9 +118,6 @@ module tme_top
   logic                  reg_ack;
   logic [CSR_DATA_W-1:0] reg_rdata;
 
-  // The head snapshot is left open because the merge measures ages from
-  // cmd_slot, which already holds head + start_age.
-  /* verilator lint_off PINCONNECTEMPTY */
   tme_entry u_entry (
     .clk_match      (clk_match),
     .rst_match_n    (match_reset_n),
@@ -134,6 +133,7 @@ module tme_top
     .post_data      (post_data),
     .cmd_valid      (entry_cmd_valid),
     .cmd_post       (entry_cmd_post),
+    .cmd_move       (entry_cmd_move),
     .cmd_id         (entry_cmd_id),
     .cmd_bucket_src (entry_cmd_bucket_src),
     .cmd_bucket_tag (entry_cmd_bucket_tag),
@@ -141,7 +141,7 @@ module tme_top
     .cmd_slot       (entry_cmd_slot),
     .cmd_any_src    (entry_cmd_any_src),
     .cmd_any_tag    (entry_cmd_any_tag),
-    .cmd_head       (),
+    .cmd_head       (entry_cmd_head),
     .cmd_start_age  (entry_cmd_start_age),
     .cmd_limit_age  (entry_cmd_limit_age),
     .cmd_epoch      (entry_cmd_epoch),
@@ -162,12 +162,12 @@ module tme_top
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // ---------------------------------------------------------------- command station
   logic [SLICES-1:0]              slice_cmd_valid;
   logic [SLICES-1:0][LOCAL_W-1:0] slice_cmd_index;
   logic                           slice_cmd_post;
+  logic [SLICES-1:0]              slice_cmd_clear;
   logic [ID_W-1:0]                slice_cmd_id;
   logic [BUCKET_W-1:0]            slice_cmd_bucket_src;
   logic [BUCKET_W-1:0]            slice_cmd_bucket_tag;
@@ -184,6 +184,7 @@ module tme_top
     .rst_match_n      (match_reset_n),
     .cmd_valid        (entry_cmd_valid),
     .cmd_post         (entry_cmd_post),
+    .cmd_move         (entry_cmd_move),
     .cmd_id           (entry_cmd_id),
     .cmd_bucket_src   (entry_cmd_bucket_src),
     .cmd_bucket_tag   (entry_cmd_bucket_tag),
@@ -191,12 +192,14 @@ module tme_top
     .cmd_slot         (entry_cmd_slot),
     .cmd_any_src      (entry_cmd_any_src),
     .cmd_any_tag      (entry_cmd_any_tag),
+    .cmd_head         (entry_cmd_head),
     .cmd_start_age    (entry_cmd_start_age),
     .cmd_limit_age    (entry_cmd_limit_age),
     .cmd_epoch        (entry_cmd_epoch),
     .slice_valid      (slice_cmd_valid),
     .slice_index      (slice_cmd_index),
     .slice_post       (slice_cmd_post),
+    .slice_clear      (slice_cmd_clear),
     .slice_id         (slice_cmd_id),
     .slice_bucket_src (slice_cmd_bucket_src),
     .slice_bucket_tag (slice_cmd_bucket_tag),
@@ -259,6 +262,7 @@ module tme_top
     .scan_out          (scan_out[0 * SLICE_CHAINS +: SLICE_CHAINS]),
     .cmd_valid         (slice_cmd_valid[0]),
     .cmd_post          (slice_cmd_post),
+    .cmd_clear         (slice_cmd_clear[0]),
     .cmd_id            (slice_cmd_id),
     .cmd_bucket_src    (slice_cmd_bucket_src),
     .cmd_bucket_tag    (slice_cmd_bucket_tag),
@@ -288,6 +292,7 @@ module tme_top
     .scan_out          (scan_out[1 * SLICE_CHAINS +: SLICE_CHAINS]),
     .cmd_valid         (slice_cmd_valid[1]),
     .cmd_post          (slice_cmd_post),
+    .cmd_clear         (slice_cmd_clear[1]),
     .cmd_id            (slice_cmd_id),
     .cmd_bucket_src    (slice_cmd_bucket_src),
     .cmd_bucket_tag    (slice_cmd_bucket_tag),
@@ -317,6 +322,7 @@ module tme_top
     .scan_out          (scan_out[2 * SLICE_CHAINS +: SLICE_CHAINS]),
     .cmd_valid         (slice_cmd_valid[2]),
     .cmd_post          (slice_cmd_post),
+    .cmd_clear         (slice_cmd_clear[2]),
     .cmd_id            (slice_cmd_id),
     .cmd_bucket_src    (slice_cmd_bucket_src),
     .cmd_bucket_tag    (slice_cmd_bucket_tag),
@@ -346,6 +352,7 @@ module tme_top
     .scan_out          (scan_out[3 * SLICE_CHAINS +: SLICE_CHAINS]),
     .cmd_valid         (slice_cmd_valid[3]),
     .cmd_post          (slice_cmd_post),
+    .cmd_clear         (slice_cmd_clear[3]),
     .cmd_id            (slice_cmd_id),
     .cmd_bucket_src    (slice_cmd_bucket_src),
     .cmd_bucket_tag    (slice_cmd_bucket_tag),

@@ -12,6 +12,7 @@ module tme_top_command_station
   // command from the entry
   input  logic                           cmd_valid,
   input  logic                           cmd_post,
+  input  logic                           cmd_move,
   input  logic [ID_W-1:0]                cmd_id,
   input  logic [BUCKET_W-1:0]            cmd_bucket_src,
   input  logic [BUCKET_W-1:0]            cmd_bucket_tag,
@@ -19,6 +20,7 @@ module tme_top_command_station
   input  logic [SLOT_W-1:0]              cmd_slot,
   input  logic                           cmd_any_src,
   input  logic                           cmd_any_tag,
+  input  logic [SLOT_W-1:0]              cmd_head,
   input  logic [PTR_W-1:0]               cmd_start_age,
   input  logic [PTR_W-1:0]               cmd_limit_age,
   input  logic [EPOCH_W-1:0]             cmd_epoch,
@@ -27,6 +29,7 @@ module tme_top_command_station
   output logic [SLICES-1:0]              slice_valid,
   output logic [SLICES-1:0][LOCAL_W-1:0] slice_index,
   output logic                           slice_post,
+  output logic [SLICES-1:0]              slice_clear,
   output logic [ID_W-1:0]                slice_id,
   output logic [BUCKET_W-1:0]            slice_bucket_src,
   output logic [BUCKET_W-1:0]            slice_bucket_tag,
@@ -47,14 +50,20 @@ module tme_top_command_station
   endfunction
 
   logic [SLICES-1:0]              next_valid;
+  logic [SLICES-1:0]              next_clear;
   logic [SLICES-1:0][LOCAL_W-1:0] next_index;
   logic [SLICES-1:0][LOCAL_W:0]   local_start;
   logic [1:0]                     owner;
   logic [LOCAL_W-1:0]             post_index;
+  logic [1:0]                     source_owner;
+  logic [LOCAL_W-1:0]             source_index;
   logic [PTR_W-1:0]               next_span;
 
-  assign owner      = cmd_slot[1:0];
-  assign post_index = cmd_slot[SLOT_W-1:2];
+  // A move is a post to the target's slice and a clear to the source's.
+  assign owner        = cmd_slot[1:0];
+  assign post_index   = cmd_slot[SLOT_W-1:2];
+  assign source_owner = cmd_head[1:0];
+  assign source_index = cmd_head[SLOT_W-1:2];
 
   for (genvar k = 0; k < SLICES; k++) begin : gen_decode
     tme_top_local_start #(
@@ -64,8 +73,11 @@ module tme_top_command_station
       .local_start (local_start[k])
     );
 
-    assign next_valid[k] = cmd_valid && (!cmd_post || owner == 2'(k));
-    assign next_index[k] = cmd_post ? post_index : wrap_index(local_start[k]);
+    assign next_clear[k] = cmd_move && source_owner == 2'(k);
+    assign next_valid[k] = cmd_valid && (!cmd_post || owner == 2'(k) || next_clear[k]);
+    assign next_index[k] = !cmd_post     ? wrap_index(local_start[k])
+                         : next_clear[k] ? source_index
+                         :                 post_index;
   end
 
   // ages left to search
@@ -85,6 +97,7 @@ module tme_top_command_station
   always_ff @(posedge clk_match) begin
     slice_index      <= next_index;
     slice_post       <= cmd_post;
+    slice_clear      <= next_clear;
     slice_id         <= cmd_id;
     slice_bucket_src <= cmd_bucket_src;
     slice_bucket_tag <= cmd_bucket_tag;
