@@ -11,9 +11,14 @@ package tme_ref_pkg;
   // Records
   // ==========================================================================
 
+  // Positions count slots along the ring without wrapping, within a frame.
+  // A frame starts at a match reset, with slot 0 at position 0, or when
+  // compaction may have moved receives that the model cannot follow; the
+  // slot of position 0 is then unknown until a result gives it.
   typedef struct {
     longint      number;
-    int          slot;
+    longint      position;
+    int          frame;
     logic [15:0] ctx;
     logic [31:0] src;
     logic [31:0] tag;
@@ -25,15 +30,46 @@ package tme_ref_pkg;
     logic [7:0]  tag_bucket;
   } receive_t;
 
-  // A slot of -1 marks a receive that the slot numbering rule cannot place,
-  // so its slot is not compared.
+  // Slot of a matched receive, kept until the engine must have released it
+  // and the head has swept past it.
+  typedef struct {
+    longint      number;
+    longint      position;
+    int          frame;
+    longint      released;
+  } freed_t;
+
   typedef struct {
     logic [15:0] msg;
     bit          match;
     logic [31:0] handle;
-    int          slot;
+    longint      number;
+    longint      position;
+    int          frame;
     int          aliases;
   } result_t;
+
+  // A post that waits for a slot while fewer than CAPACITY receives are
+  // posted, and the bound W of its wait
+  typedef struct {
+    longint      start;
+    int          cycles;
+    int          bound;
+    int          receives_ahead;
+    int          reissues;
+    bit          followed;
+    bit          checked;
+  } post_wait_t;
+
+  // Outcome of the compaction that lets a waiting post in, as the model
+  // predicts it for a quiet ring.
+  typedef struct {
+    bit          valid;
+    int          tail_steps;
+    int          moves;
+    int          receives_ahead;
+    string       reason;
+  } compaction_t;
 
   // ==========================================================================
   // Field packing
@@ -123,10 +159,14 @@ package tme_ref_pkg;
   // Engine model
   // ==========================================================================
 
+  // The head passes one freed slot per cycle, so a whole lap takes this long.
+  localparam int SWEEP_CYCLES = 1100;
+
   class tme_ref_model;
 
     // ------------------------------------------------------------ state
     receive_t     ring[$];
+    freed_t       freed[$];
     longint       posts_total;
     bit           enable;
     bit           key_refused;
@@ -134,10 +174,13 @@ package tme_ref_pkg;
     logic [31:0]  tag_key[8];
     logic [15:0]  ctx_key[8];
 
-    // Set to let a post take any free slot instead of only the tail of
-    // the ring. Slots stop being predictable once the tail wraps onto a
-    // live receive, and are then not compared.
-    bit           any_free_slot;
+    // ------------------------------------------------------------ slots
+    longint       tail_position;
+    int           frame;
+    bit           base_known;
+    int           base_slot;
+    int           frames_lost;
+    int           compactions;
 
     // ------------------------------------------------------------ counters
     logic [31:0]  header_count;
@@ -147,16 +190,22 @@ package tme_ref_pkg;
     logic [31:0]  reissue_count;
 
     function new();
-      any_free_slot = 1'b0;
       reset();
     endfunction
 
     // ------------------------------------------------------------ reset
     function void reset();
       ring.delete();
-      posts_total = 0;
-      enable      = 1'b1;
-      key_refused = 1'b0;
+      freed.delete();
+      posts_total    = 0;
+      tail_position  = 0;
+      frame          = 0;
+      base_known     = 1'b1;
+      base_slot      = 0;
+      frames_lost    = 0;
+      compactions    = 0;
+      enable         = 1'b1;
+      key_refused    = 1'b0;
       header_count   = '0;
       post_count     = '0;
       match_count    = '0;
@@ -196,35 +245,73 @@ package tme_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------ ring
-    function longint head_number();
-      if (ring.size() == 0)
-        return posts_total;
-      return ring[0].number;
-    endfunction
-
-    function longint occupancy();
-      return posts_total - head_number();
-    endfunction
-
     function int live();
       return ring.size();
-    endfunction
-
-    function bit full();
-      if (any_free_slot)
-        return ring.size() >= CAPACITY;
-      return occupancy() >= longint'(CAPACITY);
     endfunction
 
     function bit empty();
       return ring.size() == 0;
     endfunction
 
-    function bit slot_taken(int slot);
+    // Every live receive and every freed slot not yet swept lies in the
+    // present frame, so positions can be compared.
+    function bit placed();
       foreach (ring[i])
-        if (ring[i].slot == slot)
-          return 1'b1;
-      return 1'b0;
+        if (ring[i].frame != frame)
+          return 1'b0;
+      foreach (freed[i])
+        if (freed[i].frame != frame)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit occupancy_known();
+      foreach (ring[i])
+        if (ring[i].frame != frame)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function longint head_position();
+      if (ring.size() == 0)
+        return tail_position;
+      return ring[0].position;
+    endfunction
+
+    function longint occupancy();
+      return tail_position - head_position();
+    endfunction
+
+    function bit full();
+      if (occupancy_known())
+        return occupancy() >= longint'(CAPACITY);
+      return ring.size() >= CAPACITY;
+    endfunction
+
+    function int slot_of(longint position);
+      return int'((longint'(base_slot) + position) % longint'(CAPACITY));
+    endfunction
+
+    // Slot that the next post takes, or -1 while the frame's base is unknown
+    function int tail_slot();
+      if (!base_known)
+        return -1;
+      return slot_of(tail_position);
+    endfunction
+
+    // Slot of a live receive, or -1
+    function int receive_slot(int index);
+      if (!base_known || ring[index].frame != frame)
+        return -1;
+      return slot_of(ring[index].position);
+    endfunction
+
+    // Index of the live receive in slot, or -1
+    function int receive_at(int slot);
+      foreach (ring[i])
+        if (receive_slot(i) == slot)
+          return i;
+      return -1;
     endfunction
 
     // One of the oldest live receives, for traffic that should match.
@@ -234,11 +321,160 @@ package tme_ref_pkg;
       return ring[random.below(limit)];
     endfunction
 
+    // ------------------------------------------------------------ freed slots
+    // The result of the header that matched number has been seen, so the
+    // engine has released its slot.
+    function void record_release(longint number, longint cycle);
+      foreach (freed[i])
+        if (freed[i].number == number && freed[i].released < 0) begin
+          freed[i].released = cycle;
+          return;
+        end
+    endfunction
+
+    function bit release_pending();
+      foreach (freed[i])
+        if (freed[i].released < 0)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A freed slot is forgotten once the head must have swept past it: a
+    // whole lap after its release, with every header that may hold an older
+    // head snapshot resolved (oldest_due is the acceptance cycle of the oldest
+    // header without a result, or -1).
+    function void forget(longint cycle, longint oldest_due);
+      for (int i = freed.size() - 1; i >= 0; i--)
+        if (freed[i].released >= 0 && cycle - freed[i].released > longint'(SWEEP_CYCLES)
+            && (oldest_due < 0 || oldest_due > freed[i].released))
+          freed.delete(i);
+    endfunction
+
+    // The engine may lack a slot for a new post only when posts accepted
+    // since the oldest slot it may still count reach the capacity.
+    function bit shortage_possible();
+      longint oldest;
+      if (!placed())
+        return 1'b1;
+      oldest = head_position();
+      foreach (freed[i])
+        if (freed[i].position < oldest)
+          oldest = freed[i].position;
+      return tail_position - oldest >= longint'(CAPACITY);
+    endfunction
+
+    // ------------------------------------------------------------ compaction
+    // Compaction may have moved receives or stepped the tail at times that
+    // the model cannot see. A new frame starts at the tail, and the slot of
+    // its position 0 is learnt from the first result of one of its receives.
+    function void lose_slots();
+      frame         = frame + 1;
+      frames_lost   = frames_lost + 1;
+      base_known    = 1'b0;
+      tail_position = 0;
+    endfunction
+
+    function longint step_target(longint target, longint source);
+      if ((target - 1 - source) % longint'(SLICES) == 0)
+        return target - 2;
+      return target - 1;
+    endfunction
+
+    // Steps of the compaction unit on a quiet ring until a waiting post
+    // can take a slot: a tail step over a free slot just before the tail, or
+    // one chain of moves that closes the first free run after the head,
+    // youngest first, each target in another slice than its source.
+    function compaction_t compact(bit apply, bit headers_in_window);
+      compaction_t result;
+      receive_t    moved[$];
+      longint      tail;
+      longint      target;
+      longint      oldest;
+      int          gap;
+
+      result.valid          = 1'b1;
+      result.tail_steps     = 0;
+      result.moves          = 0;
+      result.receives_ahead = 0;
+      result.reason         = "";
+      if (!placed()) begin
+        result.valid  = 1'b0;
+        result.reason = "receives from an earlier frame are live";
+        return result;
+      end
+      if (release_pending()) begin
+        result.valid  = 1'b0;
+        result.reason = "a matched slot is not yet released";
+        return result;
+      end
+
+      moved = ring;
+      tail  = tail_position;
+      while (moved.size() > 0 && tail - moved[0].position >= longint'(CAPACITY)) begin
+        if (tail - moved[0].position >= 2 && moved[$].position != tail - 1) begin
+          tail = tail - 1;
+          result.tail_steps++;
+          continue;
+        end
+        gap = -1;
+        for (int i = 0; i + 1 < moved.size(); i++)
+          if (moved[i + 1].position != moved[i].position + 1) begin
+            gap = i;
+            break;
+          end
+        if (gap < 0) begin
+          result.valid  = 1'b0;
+          result.reason = "no free slot between the head and the tail";
+          return result;
+        end
+        target = step_target(moved[gap + 1].position, moved[gap].position);
+        moved[gap].position = target;
+        for (int i = gap - 1; i >= 0; i--) begin
+          target = step_target(target, moved[i].position);
+          moved[i].position = target;
+        end
+        result.moves          += gap + 1;
+        result.receives_ahead += gap + 1;
+      end
+
+      // A head that has not yet swept the freed slots before it keeps the
+      // engine short of a slot, so a free slot just before the tail may
+      // then take more tail steps.
+      oldest = (moved.size() > 0) ? moved[0].position : tail;
+      foreach (freed[i])
+        if (freed[i].position < oldest)
+          oldest = freed[i].position;
+      if (tail - oldest >= longint'(CAPACITY)
+          && (moved.size() == 0 || moved[$].position != tail - 1)) begin
+        result.valid  = 1'b0;
+        result.reason = "a free slot stays before the tail of an unswept ring";
+        return result;
+      end
+
+      // Headers issued during the window hold older head snapshots, which
+      // can keep the engine compacting while free slots remain.
+      if (headers_in_window && moved.size() > 0
+          && moved[$].position - moved[0].position + 1 != longint'(moved.size())) begin
+        result.valid  = 1'b0;
+        result.reason = "free slots remain while headers of the window are in flight";
+        return result;
+      end
+
+      if (apply) begin
+        ring          = moved;
+        tail_position = tail;
+        if (result.tail_steps > 0 || result.moves > 0)
+          compactions++;
+      end
+      return result;
+    endfunction
+
     // ------------------------------------------------------------ post
     function receive_t post(logic [POST_W-1:0] data);
       receive_t entry;
       entry.number     = posts_total;
-      entry.slot       = int'(posts_total % longint'(CAPACITY));
+      entry.position   = tail_position;
+      entry.frame      = frame;
       entry.ctx        = data[POST_CTX_LSB +: 16];
       entry.src        = data[POST_SRC_LSB +: 32];
       entry.tag        = data[POST_TAG_LSB +: 32];
@@ -248,11 +484,10 @@ package tme_ref_pkg;
       entry.ctx_bucket = ctx_hash(entry.ctx);
       entry.src_bucket = src_hash(entry.src);
       entry.tag_bucket = tag_hash(entry.tag);
-      if (any_free_slot && slot_taken(entry.slot))
-        entry.slot = -1;
       ring.push_back(entry);
-      posts_total = posts_total + 1;
-      post_count  = post_count + 1;
+      tail_position = tail_position + 1;
+      posts_total   = posts_total + 1;
+      post_count    = post_count + 1;
       return entry;
     endfunction
 
@@ -261,6 +496,7 @@ package tme_ref_pkg;
     // one reissue, whether or not a true match follows it.
     function result_t header(logic [HDR_W-1:0] data);
       result_t     result;
+      freed_t      slot;
       logic [15:0] ctx;
       logic [31:0] src;
       logic [31:0] tag;
@@ -278,12 +514,14 @@ package tme_ref_pkg;
       src_bucket = src_hash(src);
       tag_bucket = tag_hash(tag);
 
-      result.msg     = data[HDR_MSG_LSB +: 16];
-      result.match   = 1'b0;
-      result.handle  = '0;
-      result.slot    = 0;
-      result.aliases = 0;
-      winner         = -1;
+      result.msg      = data[HDR_MSG_LSB +: 16];
+      result.match    = 1'b0;
+      result.handle   = '0;
+      result.number   = -1;
+      result.position = 0;
+      result.frame    = -1;
+      result.aliases  = 0;
+      winner          = -1;
 
       foreach (ring[i]) begin
         key_hit    = (ring[i].ctx == ctx)
@@ -301,9 +539,16 @@ package tme_ref_pkg;
       end
 
       if (winner >= 0) begin
-        result.match  = 1'b1;
-        result.handle = ring[winner].handle;
-        result.slot   = ring[winner].slot;
+        result.match    = 1'b1;
+        result.handle   = ring[winner].handle;
+        result.number   = ring[winner].number;
+        result.position = ring[winner].position;
+        result.frame    = ring[winner].frame;
+        slot.number     = ring[winner].number;
+        slot.position   = ring[winner].position;
+        slot.frame      = ring[winner].frame;
+        slot.released   = -1;
+        freed.push_back(slot);
         ring.delete(winner);
         match_count = match_count + 1;
       end else begin
@@ -316,29 +561,45 @@ package tme_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------ result word
+    // The slot is known when the receive lies in the present frame and that
+    // frame's base is known. Otherwise only its top bit is checked, since a
+    // slot is below the capacity.
+    function bit slot_known(result_t result);
+      return result.match && result.frame == frame && base_known;
+    endfunction
+
     function logic [RESULT_W-1:0] result_word(result_t result);
       logic [RESULT_W-1:0] word;
       word = '0;
       word[RES_MSG_LSB +: 16] = result.msg;
       if (result.match) begin
-        word[RES_HANDLE_LSB +: 32]       = result.handle;
-        word[RES_SLOT_LSB +: RES_SLOT_W] = (result.slot < 0) ? '0 : RES_SLOT_W'(result.slot);
-        word[RES_STATUS_LSB +: 3]        = STATUS_MATCH;
+        word[RES_HANDLE_LSB +: 32] = result.handle;
+        if (slot_known(result))
+          word[RES_SLOT_LSB +: RES_SLOT_W] = RES_SLOT_W'(slot_of(result.position));
+        word[RES_STATUS_LSB +: 3] = STATUS_MATCH;
       end else begin
-        word[RES_STATUS_LSB +: 3]        = STATUS_NO_MATCH;
+        word[RES_STATUS_LSB +: 3] = STATUS_NO_MATCH;
       end
       word[RES_REISSUE_LSB +: 4] = (result.aliases > 15) ? 4'd15 : 4'(result.aliases);
       return word;
     endfunction
 
-    // Bits that a result must show: all of them, except the slot where the
-    // model cannot place the receive.
     function logic [RESULT_W-1:0] result_mask(result_t result);
       logic [RESULT_W-1:0] mask;
       mask = '1;
-      if (result.match && result.slot < 0)
-        mask[RES_SLOT_LSB +: RES_SLOT_W] = '0;
+      if (result.match && !slot_known(result))
+        mask[RES_SLOT_LSB +: RES_SLOT_W - 1] = '0;
       return mask;
+    endfunction
+
+    // The first result of a receive in a frame whose base is unknown gives
+    // that base.
+    function void learn(result_t result, int slot);
+      if (!result.match || result.frame != frame || base_known || slot >= CAPACITY)
+        return;
+      base_slot  = int'((longint'(slot) - result.position % longint'(CAPACITY)
+                         + 2 * longint'(CAPACITY)) % longint'(CAPACITY));
+      base_known = 1'b1;
     endfunction
 
     // ------------------------------------------------------------ registers
@@ -366,6 +627,19 @@ package tme_ref_pkg;
           ctx_key[index] = data[15:0];
         end
       end
+    endfunction
+
+    // Bits of a register that the model can predict. After compaction that
+    // it could not follow, the head and tail are known again only once every
+    // receive of earlier frames is gone.
+    function logic [31:0] register_mask(logic [CSR_ADDR_W-1:0] address);
+      logic [15:0] word_address;
+      word_address = {address[15:2], 2'b00};
+      if (word_address == REG_OCCUPANCY && !occupancy_known())
+        return 32'hFFFF_F800;
+      if (word_address == REG_STATUS && !occupancy_known())
+        return 32'hFFFF_FFF7;
+      return '1;
     endfunction
 
     // Value read from a quiet engine whose table clear has ended.

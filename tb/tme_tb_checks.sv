@@ -23,23 +23,30 @@ module tme_tb_checks;
     logic [31:0] status;
     logic [31:0] expected_occupancy;
     logic [31:0] expected_status;
+    logic [31:0] occupancy_mask;
+    logic [31:0] status_mask;
     for (int attempt = 0; attempt < 40; attempt++) begin
       expected_occupancy = tme_tb.u_traffic.model.register_read(REG_OCCUPANCY);
       expected_status    = tme_tb.u_traffic.model.register_read(REG_STATUS);
+      occupancy_mask     = tme_tb.u_traffic.model.register_mask(REG_OCCUPANCY);
+      status_mask        = tme_tb.u_traffic.model.register_mask(REG_STATUS);
       tme_tb.u_register.read(REG_OCCUPANCY, occupancy);
       tme_tb.u_register.read(REG_STATUS, status);
-      if (occupancy == expected_occupancy && status == expected_status)
+      if (((occupancy ^ expected_occupancy) & occupancy_mask) == '0
+          && ((status ^ expected_status) & status_mask) == '0)
         return;
     end
-    tme_tb.fail($sformatf("%s: OCCUPANCY %0d STATUS %h, expected %0d and %h after a drain",
-                          where, occupancy, status, expected_occupancy, expected_status));
+    tme_tb.fail($sformatf("%s: OCCUPANCY %0d STATUS %h, expected %0d and %h (masks %h and %h) after a drain",
+                          where, occupancy, status, expected_occupancy, expected_status,
+                          occupancy_mask, status_mask));
   endtask
 
   task automatic check_registers(string where);
     settle(where);
     foreach (REGISTERS[i])
       tme_tb.u_register.expect_read(REGISTERS[i],
-                                    tme_tb.u_traffic.model.register_read(REGISTERS[i]), where);
+                                    tme_tb.u_traffic.model.register_read(REGISTERS[i]), where,
+                                    tme_tb.u_traffic.model.register_mask(REGISTERS[i]));
   endtask
 
   task automatic check_keys(string where);

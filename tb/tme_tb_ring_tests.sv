@@ -259,12 +259,31 @@ module tme_tb_ring_tests;
                               tme_tb.u_traffic.alias_log[base + i], counts[i]));
   endfunction
 
+  // Slot that the next post takes. After compaction that the model could
+  // not follow, one receive is posted and matched so that its result gives
+  // the slot.
+  task automatic tail_slot(string what, output int slot);
+    slot = tme_tb.u_traffic.model.tail_slot();
+    if (slot >= 0)
+      return;
+    tme_tb.u_checks.clear_ring(what);
+    post(16'h4E, 32'hE1, 32'hE1);
+    header(16'h4E, 32'hE1, 32'hE1);
+    tme_tb.u_stimulus.drain(what);
+    slot = tme_tb.u_traffic.model.tail_slot();
+    if (slot < 0)
+      tme_tb.fail($sformatf("%s: slot of the tail still unknown after a probe", what));
+  endtask
+
   // Moves the tail off slots 504 to 511 of each 512, where slot s + 4 or
   // s + 8 of one slice would fall in the other half of its tables.
   task automatic align_tail(string what);
-    while (((tme_tb.u_traffic.model.posts_total % longint'(CAPACITY)) >> 2) % 128 >= 126) begin
+    int slot;
+    tail_slot(what, slot);
+    while ((slot >> 2) % 128 >= 126) begin
       post(16'h4F, 32'hE0, 32'hE0);
       tme_tb.u_stimulus.drain(what);
+      tail_slot(what, slot);
     end
     tme_tb.u_checks.clear_ring(what);
   endtask
@@ -456,7 +475,9 @@ module tme_tb_ring_tests;
   // empty ring.
   task automatic tail_to(int base, string what);
     int gap;
-    gap = (base - int'(tme_tb.u_traffic.model.posts_total % CAPACITY) + CAPACITY) % CAPACITY;
+    int slot;
+    tail_slot(what, slot);
+    gap = (base - slot + CAPACITY) % CAPACITY;
     for (int i = 0; i < gap; i++)
       post(16'hB, 32'h1, 32'h1);
     wait_posts(what, 8 * CAPACITY);
@@ -470,7 +491,8 @@ module tme_tb_ring_tests;
   task automatic after_sweep(string what);
     tme_tb.u_traffic.wait_cycles(1100);
     tme_tb.u_register.expect_read(REG_OCCUPANCY,
-                                  tme_tb.u_traffic.model.register_read(REG_OCCUPANCY), what);
+                                  tme_tb.u_traffic.model.register_read(REG_OCCUPANCY), what,
+                                  tme_tb.u_traffic.model.register_mask(REG_OCCUPANCY));
   endtask
 
   // The oldest receive of a full ring sits at slot base and is matched last
@@ -675,19 +697,23 @@ module tme_tb_ring_tests;
       tme_tb.fail("full_ring: ring not full after the fill");
     tme_tb.u_checks.compare_registers("full_ring, full");
 
-    // refused post while headers flow
+    // refused post while headers flow, then taken by a tail step once the
+    // youngest receive is matched
     posts_before = tme_tb.u_traffic.posts_accepted;
     post(16'h5, 32'h1, 32'h1);
     for (int i = 0; i < 4; i++)
       header(16'h6, 32'(i), 32'h0);
     tme_tb.u_stimulus.drain_headers("full_ring, headers past a full ring");
     lone_header(16'h4, 32'hFF, 32'h77, "full_ring, alias on the youngest slot", 1'b0);
-    lone_header(16'h4, 32'h01FE, 32'h77, "full_ring, youngest slot", 1'b0);
-    tme_tb.u_traffic.wait_cycles(100);
     if (tme_tb.u_traffic.posts_accepted != posts_before || tme_tb.u_traffic.post_ready_seen)
-      tme_tb.fail("full_ring: post_ready high with no free slot at the tail");
+      tme_tb.fail("full_ring: post_ready high on a full ring");
+    lone_header(16'h4, 32'h01FE, 32'h77, "full_ring, youngest slot", 1'b0);
+    wait_posts("full_ring, post after the youngest slot was freed", 165);
+    if (tme_tb.u_traffic.posts_accepted != posts_before + 1)
+      tme_tb.fail("full_ring: post not taken into the freed youngest slot");
 
-    // every other receive matched in random order behind the oldest
+    // every other receive matched in random order behind the oldest, with
+    // no post offered, so no slot is reserved
     order.delete();
     for (int i = 1; i < CAPACITY - 1; i++)
       order.push_back(i);
@@ -697,13 +723,12 @@ module tme_tb_ring_tests;
       header(ctx, src, tag);
     end
     tme_tb.u_stimulus.drain_headers("full_ring, match behind the oldest", 40000);
-    if (tme_tb.u_traffic.posts_accepted != posts_before || tme_tb.u_traffic.post_ready_seen)
+    if (tme_tb.u_traffic.posts_accepted != posts_before + 1 || tme_tb.u_traffic.post_ready_seen)
       tme_tb.fail("full_ring: post_ready high while the oldest receive holds the tail");
 
-    // freeing the head slot lets the post in
+    // the head sweeps to the post once the oldest is matched
     lone_header(16'h1, 32'h0, 32'h77, "full_ring, oldest slot", 1'b0);
-    wait_posts("full_ring, post after the head slot was freed", 400);
-    after_sweep("full_ring, post in the freed head slot");
+    after_sweep("full_ring, post in the freed youngest slot");
     header(16'h5, 32'h1, 32'h1);
     tme_tb.u_stimulus.drain("full_ring, match all");
     if (tme_tb.u_traffic.model.live() != 0)
@@ -866,6 +891,8 @@ module tme_tb_ring_tests;
   endtask
 
   task automatic order();
+    int slot;
+
     tme_tb.u_traffic.ready_high();
 
     // post then header on an empty ring, same cycle up to ten apart
@@ -904,11 +931,11 @@ module tme_tb_ring_tests;
     tme_tb.u_checks.clear_ring("order, drain");
     for (int spacing = 0; spacing <= 2; spacing++)
       spaced_pair(16'h35, 32'(spacing), 32'h54, 32'(spacing), spacing, "order, after a drain");
-    turn_over(16'h3D, 520 - int'(tme_tb.u_traffic.model.posts_total % CAPACITY),
-              "order, toward the upper half");
+    tail_slot("order, toward the upper half", slot);
+    turn_over(16'h3D, 520 - slot, "order, toward the upper half");
     held_row_sweep(16'h3E, "order, held rows in the upper half");
-    turn_over(16'h36, CAPACITY - 3 - int'(tme_tb.u_traffic.model.posts_total % CAPACITY),
-              "order, toward the wrap");
+    tail_slot("order, toward the wrap", slot);
+    turn_over(16'h36, CAPACITY - 3 - slot, "order, toward the wrap");
     for (int spacing = 0; spacing <= 5; spacing++)
       spaced_pair(16'h37, 32'(spacing), 32'h56, 32'(spacing), spacing, "order, across the wrap");
 
@@ -944,7 +971,6 @@ module tme_tb_ring_tests;
   task automatic long_lived();
     int posts_before;
 
-    tme_tb.u_traffic.model.any_free_slot = 1'b1;
     tme_tb.u_traffic.ready_high();
     post(16'h5A, 32'hAA, 32'hBB);
     tme_tb.u_stimulus.drain("long_lived, R");

@@ -26,13 +26,20 @@ module tme_tb_traffic
   localparam int  RESET_ACTS  = 5;
   localparam int  READY_LIMIT = 300;
 
+  // A post is taken within about twelve cycles when nothing ahead of it
+  // waits, so one accepted this long before a window has issued.
+  localparam int  QUIET_CYCLES = 32;
+
   typedef struct {
-    logic [RESULT_W-1:0] word;
-    logic [RESULT_W-1:0] mask;
+    result_t             result;
     longint              accepted;
     longint              shown;
     int                  aliases;
+    bit                  post_waiting;
+    int                  ahead;
+    int                  ahead_aliases;
   } expected_t;
+
 
   typedef enum int {READY_HIGH, READY_RANDOM, READY_HELD} ready_mode_t;
 
@@ -80,6 +87,7 @@ module tme_tb_traffic
   int                  posts_wildcard;
   int                  results_taken;
   int                  reissues_seen;
+  int                  slots_unknown;
   int                  max_latency;
   longint              last_header_cycle = -1;
   longint              last_post_cycle   = -1;
@@ -91,6 +99,29 @@ module tme_tb_traffic
   longint              post_accept_log[$];
   longint              header_accept_log[$];
 
+  // results as seen, for checks of a directed case
+  logic [RESULT_W-1:0] result_log[$];
+  bit                  header_waiting_log[$];
+  int                  header_ahead_log[$];
+  int                  header_ahead_alias_log[$];
+
+  // compaction windows: a post waits while the engine may lack a slot
+  bit                  window_active     = 1'b0;
+  bit                  window_quiet      = 1'b0;
+  longint              window_start      = -1;
+  bit                  wait_ready_low    = 1'b0;
+  bit                  wait_unbounded    = 1'b0;
+  longint              aliases_accepted  = 0;
+  longint              aliases_resolved  = 0;
+  longint              window_aliases    = 0;
+  int                  window_ahead      = 0;
+  int                  window_headers    = 0;
+  post_wait_t          post_wait_log[$];
+  compaction_t         compaction_log[$];
+  int                  max_post_wait     = 0;
+  int                  wait_overruns     = 0;
+  string               step_label        = "";
+
   function automatic void clear_statistics();
     first_accept     = -1;
     last_accept      = -1;
@@ -100,9 +131,17 @@ module tme_tb_traffic
     posts_wildcard   = 0;
     results_taken    = 0;
     reissues_seen    = 0;
+    slots_unknown    = 0;
     max_latency      = 0;
+    max_post_wait    = 0;
     latency_log.delete();
     alias_log.delete();
+    result_log.delete();
+    header_waiting_log.delete();
+    header_ahead_log.delete();
+    header_ahead_alias_log.delete();
+    post_wait_log.delete();
+    compaction_log.delete();
   endfunction
 
   initial begin
@@ -141,6 +180,7 @@ module tme_tb_traffic
     armed          = 1'b1;
     scramble       = 1'b0;
     last_res_valid = 1'b0;
+    window_active  = 1'b0;
   endfunction
 
   function automatic void track_reset();
@@ -167,8 +207,82 @@ module tme_tb_traffic
     accepted++;
   endfunction
 
+  // ==========================================================================
+  // Compaction windows
+  // ==========================================================================
+
+  function automatic longint oldest_due();
+    if (expected.size() == 0)
+      return -1;
+    return expected[0].accepted;
+  endfunction
+
+  // A post waits and the engine may lack a slot for it, so compaction may
+  // run. The wait is timed from here, and the window is quiet when no post
+  // can still be waiting to issue and no header older than the last post is
+  // in flight, so that the ring is as the model holds it.
+  function automatic void open_window();
+    if (window_active)
+      return;
+    model.forget(cycle, oldest_due());
+    if (model.live() >= CAPACITY || !model.shortage_possible())
+      return;
+    window_active  = 1'b1;
+    window_start   = cycle;
+    window_quiet   = (last_post_cycle < cycle - QUIET_CYCLES)
+                   && (expected.size() == 0 || expected[0].accepted > last_post_cycle);
+    wait_ready_low = 1'b0;
+    window_aliases = aliases_resolved;
+    window_ahead   = model.live();
+    window_headers = 0;
+    foreach (model.freed[i])
+      if (model.freed[i].released < 0)
+        window_ahead++;
+  endfunction
+
+  // The waiting post is taken. The model follows the compaction that made
+  // room when the window was quiet, and otherwise starts a new frame.
+  function automatic void close_window();
+    compaction_t outcome;
+    post_wait_t  record;
+
+    if (window_quiet) begin
+      outcome = model.compact(1'b1, window_headers > 0);
+    end else begin
+      outcome.valid          = 1'b0;
+      outcome.tail_steps     = 0;
+      outcome.moves          = 0;
+      outcome.receives_ahead = 0;
+      outcome.reason         = "headers or posts in flight";
+    end
+    if (!outcome.valid)
+      model.lose_slots();
+    compaction_log.push_back(outcome);
+
+    record.start          = window_start;
+    record.cycles         = int'(cycle - window_start);
+    record.followed       = outcome.valid;
+    record.receives_ahead = outcome.valid ? ((outcome.moves > 0) ? outcome.receives_ahead : 0)
+                                        : window_ahead;
+    record.reissues       = int'(aliases_accepted - window_aliases);
+    record.bound          = 165 + 14 * record.receives_ahead + 10 * record.reissues;
+    record.checked        = !wait_ready_low;
+    post_wait_log.push_back(record);
+    if (record.cycles > max_post_wait)
+      max_post_wait = record.cycles;
+    if (record.checked && record.cycles > record.bound) begin
+      wait_overruns++;
+      tme_tb.fail($sformatf("%spost waited %0d cycles for a slot, over W = %0d (j %0d%s, %0d reissues)",
+                            step_label, record.cycles, record.bound, record.receives_ahead,
+                            outcome.valid ? "" : " at most", record.reissues));
+    end
+    window_active = 1'b0;
+  endfunction
+
   function automatic void accept_post();
     receive_t entry;
+    if (window_active)
+      close_window();
     if (model.full())
       tme_tb.fail($sformatf("post accepted with no free slot (occupancy %0d, live %0d)",
                             model.occupancy(), model.live()));
@@ -186,13 +300,22 @@ module tme_tb_traffic
   function automatic void accept_header();
     result_t   result;
     expected_t entry;
-    result         = model.header(hdr_data);
-    entry.word     = model.result_word(result);
-    entry.mask     = model.result_mask(result);
-    entry.accepted = cycle;
-    entry.shown    = -1;
-    entry.aliases  = result.aliases;
+    result               = model.header(hdr_data);
+    entry.result         = result;
+    entry.accepted       = cycle;
+    entry.shown          = -1;
+    entry.aliases        = result.aliases;
+    entry.post_waiting   = window_active;
+    entry.ahead          = expected.size();
+    entry.ahead_aliases  = 0;
+    foreach (expected[i])
+      entry.ahead_aliases += expected[i].aliases;
     expected.push_back(entry);
+    aliases_accepted += result.aliases;
+    if (window_active)
+      window_headers++;
+    if (window_active && result.match)
+      window_quiet = 1'b0;
     headers_accepted++;
     last_header_cycle = cycle;
     hdr_taken         = 1'b1;
@@ -201,9 +324,16 @@ module tme_tb_traffic
     count_accept();
   endfunction
 
+  // The expected word is formed when the result is taken, since a result
+  // of an earlier header may have given the slots of its frame. While a post
+  // waits, a matched receive may have moved before its header issued, so
+  // its slot is then only held below the capacity.
   function automatic void show_result(bit taken);
-    expected_t entry;
-    int        latency;
+    expected_t           entry;
+    logic [RESULT_W-1:0] word;
+    logic [RESULT_W-1:0] mask;
+    int                  latency;
+    int                  slot;
     if (expected.size() == 0) begin
       tme_tb.fail($sformatf("result with no header outstanding: %s", result_text(res_data_seen)));
       return;
@@ -214,12 +344,30 @@ module tme_tb_traffic
       return;
 
     entry = expected.pop_front();
-    if (((res_data_seen ^ entry.word) & entry.mask) != '0)
-      tme_tb.fail($sformatf("result %0d: expected %s, seen %s", results_taken,
-                            result_text(entry.word), result_text(res_data_seen)));
+    word  = model.result_word(entry.result);
+    mask  = model.result_mask(entry.result);
+    if (window_active)
+      mask[RES_SLOT_LSB +: RES_SLOT_W - 1] = '0;
+    if (((res_data_seen ^ word) & mask) != '0)
+      tme_tb.fail($sformatf("%sresult %0d: expected %s, seen %s%s", step_label, results_taken,
+                            result_text(word), result_text(res_data_seen),
+                            model.slot_known(entry.result) ? "" : " (slot only below the capacity)"));
+    if (entry.result.match && (window_active || !model.slot_known(entry.result)))
+      slots_unknown++;
+    slot = int'(res_data_seen[RES_SLOT_LSB +: RES_SLOT_W]);
+    if (!window_active)
+      model.learn(entry.result, slot);
+    if (entry.result.match)
+      model.record_release(entry.result.number, cycle);
+    aliases_resolved += entry.aliases;
+
     latency = int'(entry.shown - entry.accepted);
     latency_log.push_back(latency);
     alias_log.push_back(entry.aliases);
+    result_log.push_back(res_data_seen);
+    header_waiting_log.push_back(entry.post_waiting);
+    header_ahead_log.push_back(entry.ahead);
+    header_ahead_alias_log.push_back(entry.ahead_aliases);
     if (latency > max_latency)
       max_latency = latency;
     reissues_seen += entry.aliases;
@@ -277,6 +425,12 @@ module tme_tb_traffic
       accept_header();
     if (res_valid_seen)
       show_result(res_fire);
+
+    // post waiting for a slot
+    if (post_valid && !post_ready_seen && !post_fire)
+      open_window();
+    if (window_active && (!res_ready || wait_unbounded))
+      wait_ready_low = 1'b1;
 
     last_res_valid = res_valid_seen;
     last_res_ready = res_ready;
