@@ -412,12 +412,13 @@ module tme_entry
     .win_valid   (win_valid),
     .win_found   (win_found),
     .win_slot    (win_slot),
-    .read_slot   (read_slot),
-    .read_word   (read_word),
     .source_read (source_read),
     .source_slot (move_source),
-    .source_word (source_word)
+    .read_slot   (read_slot),
+    .read_word   (read_word)
   );
+
+  assign source_word = read_word[ROW_BITS-1:ENT_ANY_TAG];
 
   // ---------------------------------------------------------------- verify
   logic verify_busy;
@@ -436,6 +437,8 @@ module tme_entry
     .win_slot         (win_slot),
     .read_slot        (read_slot),
     .read_word        (read_word),
+    .source_read      (source_read),
+    .source_slot      (move_source),
     .oldest_header    (oldest_header),
     .oldest_head      (oldest_head[SLOT_W-1:0]),
     .oldest_reissues  (oldest_reissues),

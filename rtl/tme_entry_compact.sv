@@ -82,6 +82,10 @@ module tme_entry_compact
     return (slot == '0) ? SLOT_W'(CAPACITY - 1) : slot - SLOT_W'(1);
   endfunction
 
+  function automatic logic [SLOT_W-1:0] slot_back_two(input logic [SLOT_W-1:0] slot);
+    return (slot < SLOT_W'(2)) ? slot + SLOT_W'(CAPACITY - 2) : slot - SLOT_W'(2);
+  endfunction
+
   function automatic logic [SLOT_W-1:0] slot_age(input logic [SLOT_W-1:0] slot,
                                                  input logic [SLOT_W-1:0] base);
     logic [SLOT_W:0] span;
@@ -106,7 +110,7 @@ module tme_entry_compact
                                                   input logic [1:0]        source_slice);
     logic [SLOT_W-1:0] last;
     last = slot_back(anchor);
-    return (last[1:0] == source_slice) ? slot_back(last) : last;
+    return (last[1:0] == source_slice) ? slot_back_two(anchor) : last;
   endfunction
 
   function automatic logic [POSITION_W-1:0] lowest(input logic [GROUP-1:0] bits);
@@ -144,6 +148,8 @@ module tme_entry_compact
   endfunction
 
   // ---------------------------------------------------------------- state
+  // The anchor is the allocated slot that ends the free run, or in a chain
+  // the last move's target, and the target follows from it.
   logic [2:0]          state;
   logic                reload;
   logic                before_tail_free;
@@ -165,12 +171,13 @@ module tme_entry_compact
   logic                move_release;
   logic                source_gone;
 
-  assign tail_last = slot_back(tail_slot);
-  assign can_step  = before_tail_free && used >= PTR_W'(2);
-  assign retreat   = !issue_phase && wanted && replay_count == '0 && can_step;
-  assign drop      = !wanted || retreat;
-  assign drained   = older == '0 && recent == '0;
-  assign busy      = state != IDLE;
+  assign tail_last   = slot_back(tail_slot);
+  assign move_target = target_of(anchor, move_source[1:0]);
+  assign can_step    = before_tail_free && used >= PTR_W'(2);
+  assign retreat     = !issue_phase && wanted && replay_count == '0 && can_step;
+  assign drop        = !wanted || retreat;
+  assign drained     = older == '0 && recent == '0;
+  assign busy        = state != IDLE;
 
   // ---------------------------------------------------------------- bitmap probe
   // One group of the allocation bitmap a cycle serves the scan, the chain
@@ -178,22 +185,33 @@ module tme_entry_compact
   // No two of them are active in one cycle.
   logic [GROUP_W-1:0] scan_group;
   logic [GROUP_W-1:0] chain_group;
+  logic [SLOT_W-1:0]  probe_slot;
   logic [GROUP_W-1:0] probe_group;
   logic [GROUP-1:0]   probe_bits;
+  logic               probe_bit;
 
   always_comb begin
     if (reload) begin
-      probe_group = tail_last[SLOT_W-1:POSITION_W];
+      probe_slot = tail_last;
+    end else if (check_target) begin
+      probe_slot = move_target;
+    end else begin
+      probe_slot = move_source;
+    end
+  end
+
+  always_comb begin
+    if (reload || state == HELD) begin
+      probe_group = probe_slot[SLOT_W-1:POSITION_W];
     end else if (state == CHAIN) begin
       probe_group = chain_group;
-    end else if (state == HELD) begin
-      probe_group = check_target ? move_target[SLOT_W-1:POSITION_W] : move_source[SLOT_W-1:POSITION_W];
     end else begin
       probe_group = scan_group;
     end
   end
 
   assign probe_bits = allocated[probe_group * GROUP +: GROUP];
+  assign probe_bit  = probe_bits[probe_slot[POSITION_W-1:0]];
 
   // ---------------------------------------------------------------- scan
   // The first cycle reads a group and the second finds in it, so that a
@@ -334,9 +352,8 @@ module tme_entry_compact
   logic target_ok;
 
   assign check_now = state == HELD && drained && !checked;
-  assign source_ok = probe_bits[move_source[POSITION_W-1:0]];
-  assign target_ok = !probe_bits[move_target[POSITION_W-1:0]]
-                  && PTR_W'(slot_age(move_target, head_slot)) < used;
+  assign source_ok = probe_bit;
+  assign target_ok = !probe_bit && PTR_W'(slot_age(move_target, head_slot)) < used;
 
   // ---------------------------------------------------------------- headers in flight at the hold
   // While a move is held, the count follows the headers that were in the
@@ -388,6 +405,7 @@ module tme_entry_compact
 
   assign word_load = source_hash && state == HELD;
 
+  // The word has no reset. It is used only once its load has set keys_known.
   tme_clock_gate u_word_gate (
     .clk         (clk),
     .enable      (word_load || rst),
@@ -396,17 +414,10 @@ module tme_entry_compact
   );
 
   always_ff @(posedge word_clk) begin
-    if (rst) begin
-      move_word       <= '0;
-      move_bucket_src <= '0;
-      move_bucket_tag <= '0;
-      move_bucket_ctx <= '0;
-    end else begin
-      move_word       <= source_word;
-      move_bucket_src <= hash_bucket_src;
-      move_bucket_tag <= hash_bucket_tag;
-      move_bucket_ctx <= hash_bucket_ctx;
-    end
+    move_word       <= source_word;
+    move_bucket_src <= hash_bucket_src;
+    move_bucket_tag <= hash_bucket_tag;
+    move_bucket_ctx <= hash_bucket_ctx;
   end
 
   // ---------------------------------------------------------------- issue and release
@@ -423,7 +434,6 @@ module tme_entry_compact
     if (rst) begin
       state        <= IDLE;
       move_source  <= '0;
-      move_target  <= '0;
       anchor       <= '0;
       chained      <= 1'b0;
       keys_known   <= 1'b0;
@@ -444,7 +454,6 @@ module tme_entry_compact
           end else if (scan_found) begin
             state        <= HELD;
             move_source  <= scan_source;
-            move_target  <= target_of(used_slot, scan_source[1:0]);
             anchor       <= used_slot;
             chained      <= 1'b0;
             keys_known   <= 1'b0;
@@ -495,7 +504,6 @@ module tme_entry_compact
           end else if (chain_found) begin
             state        <= HELD;
             move_source  <= chain_source;
-            move_target  <= target_of(anchor, chain_source[1:0]);
             chained      <= 1'b1;
             keys_known   <= 1'b0;
             check_target <= 1'b0;
@@ -523,7 +531,7 @@ module tme_entry_compact
     end else begin
       reload <= retreat;
       if (reload) begin
-        before_tail_free <= !post_pop && !probe_bits[tail_last[POSITION_W-1:0]];
+        before_tail_free <= !post_pop && !probe_bit;
       end else if (post_pop) begin
         before_tail_free <= 1'b0;
       end else if (release_valid && release_slot == tail_last) begin

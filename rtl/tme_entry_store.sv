@@ -20,14 +20,13 @@ module tme_entry_store
   input  logic                          win_found,
   input  logic [SLOT_W-1:0]             win_slot,
 
-  // read data in the cycle after the read
-  input  logic [SLOT_W-1:0]             read_slot,
-  output logic [ROW_BITS-1:0]           read_word,
-
-  // read of a move's source in an odd cycle, data in the next cycle
+  // read of a move's source in an odd cycle
   input  logic                          source_read,
   input  logic [SLOT_W-1:0]             source_slot,
-  output logic [ROW_BITS-1:ENT_ANY_TAG] source_word
+
+  // read data in the cycle after the read
+  input  logic [SLOT_W-1:0]             read_slot,
+  output logic [ROW_BITS-1:0]           read_word
 );
 
   localparam int BANK_W   = $clog2(SLICES);
@@ -125,14 +124,6 @@ module tme_entry_store
   assign read_bank = read_slot[BANK_W-1:0];
   assign read_ram  = RAMS == 1 ? RAM_W'(0) : RAM_W'(read_slot >> (BANK_W + ROW_W));
   assign read_word = ram_data[read_bank][read_ram];
-
-  // The source slot stays in the move register, so it selects the data.
-  logic [BANK_W-1:0] source_bank;
-  logic [RAM_W-1:0]  source_ram;
-
-  assign source_bank = source_slot[BANK_W-1:0];
-  assign source_ram  = RAMS == 1 ? RAM_W'(0) : RAM_W'(source_slot >> (BANK_W + ROW_W));
-  assign source_word = ram_data[source_bank][source_ram][ROW_BITS-1:ENT_ANY_TAG];
 
 `ifndef SYNTHESIS
   // Invariants hold only once a reset has acted, not from power-up state.

@@ -22,9 +22,11 @@ module tme_entry_verify
   input  logic                  win_found,
   input  logic [SLOT_W-1:0]     win_slot,
 
-  // entry store, cycle 9
+  // entry store, cycle 9, or a move's source in the cycle after its read
   output logic [SLOT_W-1:0]     read_slot,
   input  logic [ROW_BITS-1:0]   read_word,
+  input  logic                  source_read,
+  input  logic [SLOT_W-1:0]     source_slot,
 
   // oldest header in the replay buffer
   input  logic [HDR_W-1:0]      oldest_header,
@@ -88,6 +90,8 @@ module tme_entry_verify
   end
 
   // ---------------------------------------------------------------- winner register
+  // A move's source is read in an odd cycle, so its data takes the read
+  // select in an even cycle, when no header is verified.
   logic win_valid_q;
   logic win_found_q;
 
@@ -99,7 +103,7 @@ module tme_entry_verify
     end else begin
       win_valid_q <= win_valid;
       win_found_q <= win_found;
-      read_slot   <= win_slot;
+      read_slot   <= source_read ? source_slot : win_slot;
     end
   end
 
