@@ -256,13 +256,21 @@ module tme_entry_ingress
   end
 
   // ---------------------------------------------------------------- post waiting for a slot
+  // A refused post stays at the pins, so a refusal in the last cycle means
+  // that a post is offered now. It waits for a slot while the free count, as
+  // it stands in this cycle, covers no more than the posts already claimed.
+  logic post_refused;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      post_starved <= 1'b0;
+      post_refused <= 1'b0;
     end else begin
-      post_starved <= enable && tables_ready_q && post_valid && !post_ready && free_slots <= PTR_W'(post_claimed);
+      post_refused <= post_valid && !post_ready;
     end
   end
+
+  assign post_starved = post_refused && !post_ready && enable && tables_ready_q
+                     && free_slots <= PTR_W'(post_claimed);
 
   assign idle = !hdr_in_valid && !post_in_valid && hdr_count == 3'd0 && post_count == 3'd0;
 
