@@ -257,47 +257,46 @@ module tme_entry_compact
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scan_reading       <= 1'b0;
-      scan_first         <= 1'b0;
-      scan_left          <= '0;
-      scan_group         <= '0;
-      scan_head_position <= '0;
-      scan_end_position  <= '0;
-      scan_have_free     <= 1'b0;
-      scan_free          <= '0;
-      found_valid        <= 1'b0;
-      found_bits         <= '0;
-      found_group        <= '0;
-      found_first        <= 1'b0;
-      found_last         <= 1'b0;
+      scan_reading   <= 1'b0;
+      scan_have_free <= 1'b0;
+      found_valid    <= 1'b0;
     end else if (scan_start) begin
-      scan_reading       <= 1'b1;
+      scan_reading   <= 1'b1;
+      scan_have_free <= 1'b0;
+      found_valid    <= 1'b0;
+    end else if (state == SCAN) begin
+      scan_reading <= scan_reading && scan_left != '0;
+      found_valid  <= scan_reading;
+      if (found_valid && free_bits != '0) begin
+        scan_have_free <= 1'b1;
+      end
+    end else begin
+      scan_reading <= 1'b0;
+      found_valid  <= 1'b0;
+    end
+  end
+
+  // Positions and groups are used only while the scan runs.
+  always_ff @(posedge clk) begin
+    if (scan_start) begin
       scan_first         <= 1'b1;
       scan_left          <= VISIT_W'(scan_span >> POSITION_W);
       scan_group         <= head_slot[SLOT_W-1:POSITION_W];
       scan_head_position <= head_slot[POSITION_W-1:0];
       scan_end_position  <= tail_last[POSITION_W-1:0];
-      scan_have_free     <= 1'b0;
-      found_valid        <= 1'b0;
     end else if (state == SCAN) begin
-      scan_reading <= scan_reading && scan_left != '0;
-      scan_first   <= 1'b0;
-      scan_left    <= scan_left - VISIT_W'(scan_reading);
+      scan_first <= 1'b0;
+      scan_left  <= scan_left - VISIT_W'(scan_reading);
       if (scan_reading) begin
         scan_group <= group_next(scan_group);
       end
-      found_valid <= scan_reading;
       found_bits  <= probe_bits;
       found_group <= scan_group;
       found_first <= scan_first;
       found_last  <= scan_left == '0;
-      if (found_valid && !scan_have_free && free_bits != '0) begin
-        scan_have_free <= 1'b1;
-        scan_free      <= free_slot;
+      if (found_valid && !scan_have_free) begin
+        scan_free <= free_slot;
       end
-    end else begin
-      scan_reading <= 1'b0;
-      found_valid  <= 1'b0;
     end
   end
 
@@ -326,12 +325,7 @@ module tme_entry_compact
   assign chain_source = SLOT_W'({chain_group, highest(chain_bits)});
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      chain_first <= 1'b0;
-      chain_left  <= '0;
-      chain_low   <= '0;
-      chain_group <= '0;
-    end else if (chain_start) begin
+    if (chain_start) begin
       chain_first <= 1'b1;
       chain_left  <= VISIT_W'(below_span >> POSITION_W);
       chain_low   <= head_slot[POSITION_W-1:0];
@@ -433,8 +427,6 @@ module tme_entry_compact
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= IDLE;
-      move_source  <= '0;
-      anchor       <= '0;
       chained      <= 1'b0;
       keys_known   <= 1'b0;
       check_target <= 1'b0;
