@@ -132,26 +132,26 @@ module tme_entry
   );
 
   // ---------------------------------------------------------------- ingress
-  logic                hdr_head_valid;
-  logic [BUCKET_W-1:0] hdr_head_bucket_src;
-  logic [BUCKET_W-1:0] hdr_head_bucket_tag;
-  logic [BUCKET_W-1:0] hdr_head_bucket_ctx;
-  logic [HDR_W-1:0]    hdr_head_data;
-  logic                hdr_pop;
-  logic                post_head_first;
-  logic [BUCKET_W-1:0] post_head_bucket_src;
-  logic [BUCKET_W-1:0] post_head_bucket_tag;
-  logic [BUCKET_W-1:0] post_head_bucket_ctx;
-  logic [POST_W-1:POST_ANY_TAG] post_head_data;
-  logic                post_pop;
-  logic                ingress_idle;
-  logic                post_block;
-  logic                post_starved;
-  logic                source_hash;
+  logic                          hdr_head_valid;
+  logic [BUCKET_W-1:0]           hdr_head_bucket_src;
+  logic [BUCKET_W-1:0]           hdr_head_bucket_tag;
+  logic [BUCKET_W-1:0]           hdr_head_bucket_ctx;
+  logic [HDR_W-1:0]              hdr_head_data;
+  logic                          hdr_pop;
+  logic                          post_head_first;
+  logic [BUCKET_W-1:0]           post_head_bucket_src;
+  logic [BUCKET_W-1:0]           post_head_bucket_tag;
+  logic [BUCKET_W-1:0]           post_head_bucket_ctx;
+  logic [POST_W-1:POST_ANY_TAG]  post_head_data;
+  logic                          post_pop;
+  logic                          ingress_idle;
+  logic                          post_block;
+  logic                          post_starved;
+  logic                          source_hash;
   logic [ROW_BITS-1:ENT_ANY_TAG] source_word;
-  logic [BUCKET_W-1:0] hash_bucket_src;
-  logic [BUCKET_W-1:0] hash_bucket_tag;
-  logic [BUCKET_W-1:0] hash_bucket_ctx;
+  logic [BUCKET_W-1:0]           hash_bucket_src;
+  logic [BUCKET_W-1:0]           hash_bucket_tag;
+  logic [BUCKET_W-1:0]           hash_bucket_ctx;
 
   tme_entry_ingress u_ingress (
     .clk                  (clk_match),
@@ -196,25 +196,25 @@ module tme_entry
   );
 
   // ---------------------------------------------------------------- replay buffer
-  logic                 reissue_pending;
-  logic [BUCKET_W-1:0]  reissue_bucket_src;
-  logic [BUCKET_W-1:0]  reissue_bucket_tag;
-  logic [BUCKET_W-1:0]  reissue_bucket_ctx;
-  logic [SLOT_W-1:0]    reissue_head;
-  logic [PTR_W-1:0]     reissue_start_age;
-  logic [PTR_W-1:0]     reissue_limit_age;
-  logic [SLOT_W-1:0]    reissue_start_slot;
-  logic                 reissue_take;
-  logic                 replay_empty;
-  logic                 replay_full;
+  logic                      reissue_pending;
+  logic [BUCKET_W-1:0]       reissue_bucket_src;
+  logic [BUCKET_W-1:0]       reissue_bucket_tag;
+  logic [BUCKET_W-1:0]       reissue_bucket_ctx;
+  logic [SLOT_W-1:0]         reissue_head;
+  logic [PTR_W-1:0]          reissue_start_age;
+  logic [PTR_W-1:0]          reissue_limit_age;
+  logic [SLOT_W-1:0]         reissue_start_slot;
+  logic                      reissue_take;
+  logic                      replay_empty;
+  logic                      replay_full;
   logic [REPLAY_COUNT_W-1:0] replay_entries;
-  logic [PTR_W-1:0]     oldest_head;
-  logic [HDR_W-1:0]     oldest_header;
-  logic [REISSUE_W-1:0] oldest_reissues;
-  logic                 resolve;
-  logic                 alias_found;
-  logic [PTR_W-1:0]     alias_start_age;
-  logic [SLOT_W-1:0]    alias_start_slot;
+  logic [PTR_W-1:0]          oldest_head;
+  logic [HDR_W-1:0]          oldest_header;
+  logic [REISSUE_W-1:0]      oldest_reissues;
+  logic                      resolve;
+  logic                      alias_found;
+  logic [PTR_W-1:0]          alias_start_age;
+  logic [SLOT_W-1:0]         alias_start_slot;
 
   tme_entry_replay #(
     .REISSUE_W (REISSUE_W)

@@ -134,12 +134,12 @@ module tme_entry_ingress
   // In the cycle after a move's source is read no post is registered, so the
   // post hash takes the source's entry instead.
   logic [POST_W-1:POST_TAG_LSB] post_keys;
-  logic [BUCKET_W-1:0] hdr_bucket_src;
-  logic [BUCKET_W-1:0] hdr_bucket_tag;
-  logic [BUCKET_W-1:0] hdr_bucket_ctx;
-  logic [BUCKET_W-1:0] post_bucket_src;
-  logic [BUCKET_W-1:0] post_bucket_tag;
-  logic [BUCKET_W-1:0] post_bucket_ctx;
+  logic [BUCKET_W-1:0]          hdr_bucket_src;
+  logic [BUCKET_W-1:0]          hdr_bucket_tag;
+  logic [BUCKET_W-1:0]          hdr_bucket_ctx;
+  logic [BUCKET_W-1:0]          post_bucket_src;
+  logic [BUCKET_W-1:0]          post_bucket_tag;
+  logic [BUCKET_W-1:0]          post_bucket_ctx;
 
   tme_entry_hash u_hdr_hash (
     .src        (hdr_in_data[HDR_SRC_LSB +: SRC_W]),

@@ -8,43 +8,43 @@ module tme_entry_replay
 #(
   parameter int REISSUE_W = 4
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  test_enable,
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      test_enable,
 
   // first issue of a header
-  input  logic                  append,
-  input  logic [BUCKET_W-1:0]   append_bucket_src,
-  input  logic [BUCKET_W-1:0]   append_bucket_tag,
-  input  logic [BUCKET_W-1:0]   append_bucket_ctx,
-  input  logic [PTR_W-1:0]      append_head,
-  input  logic [PTR_W-1:0]      append_limit_age,
-  input  logic [HDR_W-1:0]      append_header,
+  input  logic                      append,
+  input  logic [BUCKET_W-1:0]       append_bucket_src,
+  input  logic [BUCKET_W-1:0]       append_bucket_tag,
+  input  logic [BUCKET_W-1:0]       append_bucket_ctx,
+  input  logic [PTR_W-1:0]          append_head,
+  input  logic [PTR_W-1:0]          append_limit_age,
+  input  logic [HDR_W-1:0]          append_header,
 
   // verify of the oldest header
-  input  logic                  resolve,
-  input  logic                  alias_found,
-  input  logic [PTR_W-1:0]      alias_start_age,
-  input  logic [SLOT_W-1:0]     alias_start_slot,
+  input  logic                      resolve,
+  input  logic                      alias_found,
+  input  logic [PTR_W-1:0]          alias_start_age,
+  input  logic [SLOT_W-1:0]         alias_start_slot,
 
   // oldest header
-  output logic                  empty,
-  output logic                  full,
+  output logic                      empty,
+  output logic                      full,
   output logic [REPLAY_COUNT_W-1:0] entries,
-  output logic [PTR_W-1:0]      oldest_head,
-  output logic [HDR_W-1:0]      oldest_header,
-  output logic [REISSUE_W-1:0]  oldest_reissues,
+  output logic [PTR_W-1:0]          oldest_head,
+  output logic [HDR_W-1:0]          oldest_header,
+  output logic [REISSUE_W-1:0]      oldest_reissues,
 
   // reissue
-  input  logic                  reissue_take,
-  output logic                  reissue_pending,
-  output logic [BUCKET_W-1:0]   reissue_bucket_src,
-  output logic [BUCKET_W-1:0]   reissue_bucket_tag,
-  output logic [BUCKET_W-1:0]   reissue_bucket_ctx,
-  output logic [SLOT_W-1:0]     reissue_head,
-  output logic [PTR_W-1:0]      reissue_start_age,
-  output logic [PTR_W-1:0]      reissue_limit_age,
-  output logic [SLOT_W-1:0]     reissue_start_slot
+  input  logic                      reissue_take,
+  output logic                      reissue_pending,
+  output logic [BUCKET_W-1:0]       reissue_bucket_src,
+  output logic [BUCKET_W-1:0]       reissue_bucket_tag,
+  output logic [BUCKET_W-1:0]       reissue_bucket_ctx,
+  output logic [SLOT_W-1:0]         reissue_head,
+  output logic [PTR_W-1:0]          reissue_start_age,
+  output logic [PTR_W-1:0]          reissue_limit_age,
+  output logic [SLOT_W-1:0]         reissue_start_slot
 );
 
   localparam int INDEX_W = $clog2(REPLAY_DEPTH);

@@ -6,33 +6,33 @@
 module tme_entry_ring
   import tme_pkg::*;
 (
-  input  logic               clk,
-  input  logic               rst,
-  input  logic               test_enable,
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_enable,
 
-  // allocation at the issue of a post, at the tail, or of a move, at its target
-  input  logic               allocate,
-  input  logic               move_allocate,
-  input  logic [SLOT_W-1:0]  move_slot,
+  // allocation at a post's issue (the tail) or a move's (its target)
+  input  logic                  allocate,
+  input  logic                  move_allocate,
+  input  logic [SLOT_W-1:0]     move_slot,
 
   // tail step over the free slot before it
-  input  logic               retreat,
+  input  logic                  retreat,
 
   // release in the commit's table write cycle
-  input  logic               release_valid,
-  input  logic [SLOT_W-1:0]  release_slot,
+  input  logic                  release_valid,
+  input  logic [SLOT_W-1:0]     release_slot,
 
   // head snapshot of the oldest header in flight
-  input  logic               base_valid,
-  input  logic [PTR_W-1:0]   base_head,
+  input  logic                  base_valid,
+  input  logic [PTR_W-1:0]      base_head,
 
-  output logic [PTR_W-1:0]   head,
-  output logic [SLOT_W-1:0]  tail_slot,
-  output logic [PTR_W-1:0]   used,
-  output logic [PTR_W-1:0]   free_slots,
-  output logic               empty,
-  output logic               head_free,
-  output logic [CAPACITY-1:0] allocated
+  output logic [PTR_W-1:0]      head,
+  output logic [SLOT_W-1:0]     tail_slot,
+  output logic [PTR_W-1:0]      used,
+  output logic [PTR_W-1:0]      free_slots,
+  output logic                  empty,
+  output logic                  head_free,
+  output logic [CAPACITY-1:0]   allocated
 );
 
   localparam int GROUP   = 16;

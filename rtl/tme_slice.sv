@@ -191,10 +191,10 @@ module tme_slice
   end
 
   // ---------------------------------------------------------------- bitmaps
-  // A moved receive's source is cleared in its cycle 6. Commits use the clear
-  // port only in odd cycles, and a header that cannot hit the source may
-  // commit here in the move's cycle 5. Every lookup after the move's cycle 5
-  // falls in cycle 7 or later, so it still sees the source cleared.
+  // A move's source is cleared in the move's cycle 6, an even cycle. Commits
+  // take the clear port in odd cycles, and a header let through the bucket
+  // filter may commit in this slice in the move's cycle 5. Lookups read the
+  // bitmap in odd cycles, so the next one still finds the source cleared.
   logic                       source_clear;
   logic [SLOTS_PER_SLICE-1:0] valid;
   logic [SLOTS_PER_SLICE-1:0] any_src;
