@@ -216,7 +216,9 @@ module tme_entry_compact
   // ---------------------------------------------------------------- scan
   // The first cycle reads a group and the second finds in it, so that a
   // group is read while the one before it is searched.
+  logic                  scan_ready;
   logic                  scan_start;
+  logic                  scan_restart;
   logic                  scan_reading;
   logic                  scan_first;
   logic [VISIT_W-1:0]    scan_left;
@@ -231,7 +233,8 @@ module tme_entry_compact
   logic                  found_last;
   logic [VISIT_W+POSITION_W:0] scan_span;
 
-  assign scan_start = state == IDLE && wanted && !can_step && !head_free && used >= PTR_W'(2) && !reload;
+  assign scan_ready = wanted && !can_step && !head_free && used >= PTR_W'(2) && !reload;
+  assign scan_start = state == IDLE && scan_ready;
   assign scan_span  = (VISIT_W + POSITION_W + 1)'(used) - 1'b1 + (VISIT_W + POSITION_W + 1)'(head_slot[POSITION_W-1:0]);
 
   logic [GROUP-1:0]      window;
@@ -255,12 +258,15 @@ module tme_entry_compact
   assign used_slot     = SLOT_W'({found_group, lowest(used_bits)});
   assign scan_source   = slot_back(free_slot);
 
+  // A scan that found nothing starts again from the head in the next cycle.
+  assign scan_restart  = state == SCAN && found_valid && found_last && !scan_found && scan_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_reading   <= 1'b0;
       scan_have_free <= 1'b0;
       found_valid    <= 1'b0;
-    end else if (scan_start) begin
+    end else if (scan_start || scan_restart) begin
       scan_reading   <= 1'b1;
       scan_have_free <= 1'b0;
       found_valid    <= 1'b0;
@@ -278,7 +284,7 @@ module tme_entry_compact
 
   // Positions and groups are used only while the scan runs.
   always_ff @(posedge clk) begin
-    if (scan_start) begin
+    if (scan_start || scan_restart) begin
       scan_first         <= 1'b1;
       scan_left          <= VISIT_W'(scan_span >> POSITION_W);
       scan_group         <= head_slot[SLOT_W-1:POSITION_W];
@@ -451,7 +457,7 @@ module tme_entry_compact
             keys_known   <= 1'b0;
             check_target <= 1'b0;
             checked      <= 1'b0;
-          end else if (found_valid && found_last) begin
+          end else if (found_valid && found_last && !scan_restart) begin
             state <= IDLE;
           end
         end
