@@ -79,6 +79,7 @@
       "tb/tme_tb_flow_tests.sv",
       "tb/tme_tb_ring_tests.sv",
       "tb/tme_tb_control_tests.sv",
+      "tb/tme_tb_compaction_tests.sv",
       "tb/tme_tb.sv"
     ],
     "inc": [],
@@ -87,9 +88,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency",
+      "+test=latency,wildcard +seed=3",
       "+test=alias +seed=2",
-      "+test=wildcard +seed=3",
       "+test=full_ring",
       "+test=backpressure +seed=4",
       "+test=registers +seed=5",
@@ -97,7 +97,8 @@
       "+test=reset_alone +seed=7",
       "+test=reset_together +seed=8",
       "+test=reset_csr_cycles",
-      "+test=order +seed=9"
+      "+test=order +seed=9",
+      "+test=compaction +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

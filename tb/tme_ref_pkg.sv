@@ -159,8 +159,9 @@ package tme_ref_pkg;
   // Engine model
   // ==========================================================================
 
-  // The head passes one freed slot per cycle, so a whole lap takes this long.
-  localparam int SWEEP_CYCLES = 1100;
+  // The head passes one freed slot per cycle; this covers the release, the
+  // head's register and the free count behind it.
+  localparam int SWEEP_MARGIN = 16;
 
   class tme_ref_model;
 
@@ -339,15 +340,43 @@ package tme_ref_pkg;
       return 1'b0;
     endfunction
 
-    // A freed slot is forgotten once the head must have swept past it: a
-    // whole lap after its release, with every header that may hold an older
-    // head snapshot resolved (oldest_due is the acceptance cycle of the oldest
-    // header without a result, or -1).
+    // A freed slot before the oldest live receive is forgotten once the head
+    // must have swept past it: every slot from it to the head released, one
+    // cycle for each of those slots since the last of the releases, and no
+    // header in flight that was accepted before the sweep ended, since it may
+    // hold an older head snapshot (oldest_due is the acceptance cycle of the
+    // oldest header without a result, or -1). A slot of an earlier frame may
+    // lie anywhere in the ring, so it is given a whole lap.
     function void forget(longint cycle, longint oldest_due);
-      for (int i = freed.size() - 1; i >= 0; i--)
-        if (freed[i].released >= 0 && cycle - freed[i].released > longint'(SWEEP_CYCLES)
-            && (oldest_due < 0 || oldest_due > freed[i].released))
+      longint head;
+      longint latest;
+      longint swept;
+      bit     known;
+      head  = head_position();
+      known = occupancy_known();
+      freed.rsort(entry) with (entry.position);
+      latest = -1;
+      for (int i = 0; i < freed.size(); i++) begin
+        if (freed[i].frame != frame || !known) begin
+          swept = freed[i].released + longint'(CAPACITY + SWEEP_MARGIN);
+          if (freed[i].released >= 0 && cycle > swept && (oldest_due < 0 || oldest_due > swept)) begin
+            freed.delete(i);
+            i--;
+          end
+          continue;
+        end
+        if (freed[i].position >= head)
+          continue;
+        if (freed[i].released < 0)
+          latest = cycle;
+        else if (freed[i].released > latest)
+          latest = freed[i].released;
+        swept = latest + head - freed[i].position + longint'(SWEEP_MARGIN);
+        if (cycle > swept && (oldest_due < 0 || oldest_due > swept)) begin
           freed.delete(i);
+          i--;
+        end
+      end
     endfunction
 
     // The engine may lack a slot for a new post only when posts accepted
@@ -653,7 +682,7 @@ package tme_ref_pkg;
         REG_ID:         return ENGINE_ID;
         REG_CTRL:       return {31'd0, enable};
         REG_STATUS:     return {28'd0, full(), key_refused, 1'b0, empty()};
-        REG_OCCUPANCY:  return 32'(occupancy());
+        REG_OCCUPANCY:  return occupancy_known() ? 32'(occupancy()) : 32'(live());
         REG_HEADERS:    return header_count;
         REG_POSTS:      return post_count;
         REG_MATCHES:    return match_count;

@@ -121,11 +121,12 @@ module tme_tb;
     .rxd_out     (rxd_out)
   );
 
-  tme_tb_stimulus       u_stimulus ();
-  tme_tb_checks         u_checks ();
-  tme_tb_flow_tests     u_flow ();
-  tme_tb_ring_tests     u_ring ();
-  tme_tb_control_tests  u_control ();
+  tme_tb_stimulus         u_stimulus ();
+  tme_tb_checks           u_checks ();
+  tme_tb_flow_tests       u_flow ();
+  tme_tb_ring_tests       u_ring ();
+  tme_tb_control_tests    u_control ();
+  tme_tb_compaction_tests u_compaction ();
 
   // ==========================================================================
   // Reporting
@@ -149,6 +150,7 @@ module tme_tb;
   endfunction
 
   function automatic void finish_run();
+    note(u_traffic.compaction_summary());
     if (errors == 0) begin
       note($sformatf("test %s done", test_name));
       $display("BENCH PASS");
@@ -238,7 +240,54 @@ module tme_tb;
   // Run selection
   // ==========================================================================
 
+  // One run may hold several tests, named in order and separated by commas.
+  function automatic void split_tests(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start)
+          names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic real watchdog_of(string name);
+    case (name)
+      "registers", "reset_csr_cycles": return 80_000.0;
+      "full_ring":                     return 120_000.0;
+      "reset_together", "order":       return 60_000.0;
+      "long_lived", "alias":           return 40_000.0;
+      "workload":                      return 60_000.0;
+      "reset_alone":                   return 160_000.0;
+      "compaction":                    return 400_000.0;
+      default:                         return 30_000.0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":         u_flow.workload();
+      "latency":          u_flow.latency();
+      "wildcard":         u_flow.wildcards();
+      "backpressure":     u_flow.backpressure();
+      "alias":            u_ring.hash_alias();
+      "full_ring":        u_ring.full_ring();
+      "order":            u_ring.order();
+      "long_lived":       u_ring.long_lived();
+      "compaction":       u_compaction.compaction();
+      "registers":        u_control.registers();
+      "passthrough":      u_control.passthrough();
+      "reset_alone":      u_control.reset_alone();
+      "reset_together":   u_control.reset_together();
+      "reset_csr_cycles": u_control.reset_csr_cycles();
+      default:            fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    string names[$];
+
     errors       = 0;
     match_fall   = 0.0;
     match_rise   = 0.0;
@@ -248,6 +297,7 @@ module tme_tb;
     void'($value$plusargs("period_ns=%f", match_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    split_tests(test_name, names);
 
     // random start for the combined reset
     if (test_name == "reset_together") begin
@@ -256,14 +306,9 @@ module tme_tb;
       rst_csr_n   = 1'b1;
     end
 
-    case (test_name)
-      "registers", "reset_csr_cycles":               watchdog_ns = 80_000.0;
-      "full_ring":                                   watchdog_ns = 120_000.0;
-      "reset_together", "order":                     watchdog_ns = 60_000.0;
-      "long_lived", "alias":                         watchdog_ns = 40_000.0;
-      "workload":                                    watchdog_ns = 60_000.0;
-      default:                                       watchdog_ns = 30_000.0;
-    endcase
+    watchdog_ns = 0.0;
+    foreach (names[i])
+      watchdog_ns += watchdog_of(names[i]);
     fork
       begin
         #(watchdog_ns);
@@ -283,22 +328,8 @@ module tme_tb;
       u_stimulus.wait_ready("reset at start");
     end
 
-    case (test_name)
-      "workload":         u_flow.workload();
-      "latency":          u_flow.latency();
-      "wildcard":         u_flow.wildcards();
-      "backpressure":     u_flow.backpressure();
-      "alias":            u_ring.hash_alias();
-      "full_ring":        u_ring.full_ring();
-      "order":            u_ring.order();
-      "long_lived":       u_ring.long_lived();
-      "registers":        u_control.registers();
-      "passthrough":      u_control.passthrough();
-      "reset_alone":      u_control.reset_alone();
-      "reset_together":   u_control.reset_together();
-      "reset_csr_cycles": u_control.reset_csr_cycles();
-      default:            fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i])
+      run_test(names[i]);
     finish_run();
   end
 

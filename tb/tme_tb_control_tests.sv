@@ -182,6 +182,8 @@ module tme_tb_control_tests;
     tme_tb.u_stimulus.drain("registers, programmed keys");
     tme_tb.u_checks.compare_registers("registers, programmed keys");
 
+    key_write_during_compaction();
+
     // match reset restores every register
     tme_tb.u_checks.write_register(REG_CTRL, 32'h0);
     tme_tb.pulse_match_reset();
@@ -189,6 +191,41 @@ module tme_tb_control_tests;
     tme_tb.u_stimulus.wait_ready("registers, after match reset");
     tme_tb.u_checks.compare_registers("registers, after match reset");
     tme_tb.u_checks.compare_keys("registers, after match reset");
+  endtask
+
+  // Protocol Models, section 8, case 27. Receives 0 to 299 move up one slot
+  // each while a post waits, and two key writes with CTRL.enable at 0 fall
+  // among the moves. The ring is never empty, so both are refused. The wait
+  // is not held to W, since the engine takes no post while disabled.
+  task automatic key_write_during_compaction();
+    logic [31:0] status;
+
+    tme_tb.u_compaction.step("registers, key write during compaction");
+    tme_tb.u_compaction.fresh();
+    tme_tb.u_compaction.fill();
+    void'(tme_tb.u_compaction.match_slot(300));
+    tme_tb.u_stimulus.drain_headers("registers, key write during compaction");
+    void'(tme_tb.u_compaction.fill_post(1200));
+    tme_tb.u_traffic.wait_cycles(200);
+    tme_tb.u_traffic.wait_unbounded = 1'b1;
+    tme_tb.u_checks.write_register(REG_CTRL, 32'h0);
+    tme_tb.u_checks.write_register(REG_SRC_KEY + 16'h4, 32'h1357_9BDF);
+    tme_tb.u_checks.write_register(REG_CTX_KEY + 16'h8, 32'h0000_2468);
+    tme_tb.u_register.read(REG_STATUS, status);
+    if (!status[2])
+      tme_tb.fail($sformatf("registers, key write during compaction: STATUS reads %08h without key_refused",
+                            status));
+    tme_tb.u_checks.compare_keys("registers, key write during compaction");
+    tme_tb.u_checks.write_register(REG_CTRL, 32'h1);
+    tme_tb.u_compaction.wait_posts(165 + 14 * 300 + 400);
+    tme_tb.u_compaction.drain();
+    tme_tb.u_traffic.wait_unbounded = 1'b0;
+    tme_tb.u_compaction.note_wait("post");
+    tme_tb.u_compaction.expect_followed(0, 300);
+    tme_tb.u_checks.write_register(REG_STATUS, 32'h4);
+    tme_tb.u_checks.compare_registers("registers, key write during compaction");
+    tme_tb.u_checks.compare_keys("registers, key write during compaction");
+    tme_tb.u_traffic.step_label = "";
   endtask
 
   // ==========================================================================
@@ -260,6 +297,119 @@ module tme_tb_control_tests;
     tme_tb.note($sformatf("reset_alone: %0d results since the last match reset",
                           tme_tb.u_traffic.results_taken));
     end_traffic("reset_alone");
+    reset_during_compaction();
+  endtask
+
+  // ==========================================================================
+  // Resets during compaction
+  // ==========================================================================
+
+  // Protocol Models, section 8, case 26. Slot 1 of a full ring is freed and a
+  // post is offered on an even cycle, so the move of slot 0 into slot 1
+  // follows at the same cycles each time. A first pass finds the cycle in
+  // which the post is taken; the move issues about 13 cycles earlier and is
+  // released 4 cycles earlier, and its source is read before the issue.
+  // Each later pass asserts one reset in one of those cycles.
+  localparam int MOVE_FIRST = 16;
+  localparam int MOVE_LAST  = 4;
+  localparam int STEP_FIRST = 6;
+  localparam int STEP_LAST  = 2;
+
+  // kind 0: match reset, 1: register reset, 2: pass-through reset
+  task automatic compaction_pass(bit tail, int kind, int offset, output int taken);
+    longint origin;
+    int     posts_before;
+    logic [15:0] first;
+    logic [15:0] second;
+
+    if (tail)
+      void'(tme_tb.u_compaction.match_slot((tme_tb.u_traffic.model.tail_slot() + CAPACITY - 1)
+                                           % CAPACITY));
+    else
+      void'(tme_tb.u_compaction.match_slot((tme_tb.u_traffic.model.receive_slot(0) + 1) % CAPACITY));
+    tme_tb.u_stimulus.drain_headers("reset_alone, reset during compaction");
+    while (tme_tb.u_traffic.cycle % 2 != 0)
+      tme_tb.u_traffic.wait_cycles(1);
+    origin       = tme_tb.u_traffic.cycle;
+    posts_before = tme_tb.u_traffic.posts_accepted;
+    void'(tme_tb.u_compaction.fill_post(1300 + offset));
+    if (offset >= 0) begin
+      tme_tb.u_traffic.wait_cycles(offset);
+      #(0.2);
+      case (kind)
+        0:       tme_tb.pulse_match_reset();
+        1:       tme_tb.pulse_csr_reset();
+        default: tme_tb.pulse_pass_reset();
+      endcase
+    end
+    if (kind == 0 && offset >= 0) begin
+      tme_tb.u_stimulus.wait_ready("reset_alone, reset during compaction");
+      tme_tb.u_compaction.wait_posts(400);
+      tme_tb.u_compaction.drain();
+
+      // bitmaps clear: a receive of the old ring is not found, and the first
+      // post after the reset, taken before it or offered anew, is in slot 0
+      if (tme_tb.u_traffic.model.live() == 0) begin
+        void'(tme_tb.u_compaction.fill_post(1400 + offset));
+        tme_tb.u_compaction.wait_posts(400);
+        tme_tb.u_compaction.drain();
+      end
+      first  = tme_tb.u_compaction.fill_header(1);
+      second = tme_tb.u_compaction.match_handle(tme_tb.u_traffic.model.ring[0].handle);
+      tme_tb.u_compaction.drain();
+      tme_tb.u_compaction.expect_result(first, 1'b0, '0, -1, 0, "receive of the ring before the reset");
+      tme_tb.u_compaction.expect_result(second, 1'b1, tme_tb.u_compaction.next_handle, 0, 0,
+                                        "first post after the reset");
+      taken = -1;
+      return;
+    end
+    tme_tb.u_compaction.wait_posts(400);
+    taken = int'(tme_tb.u_traffic.last_post_cycle - origin);
+    tme_tb.u_compaction.drain();
+    if (kind != 0)
+      tme_tb.u_register.expect_read(REG_CAPACITY, 32'(CAPACITY), "reset_alone, register reset");
+  endtask
+
+  task automatic reset_during_compaction();
+    int taken;
+    int move_taken;
+    int step_taken;
+
+    tme_tb.u_compaction.step("reset_alone, reset during compaction");
+    tme_tb.u_traffic.ready_high();
+
+    // cycles of a move and of a tail step without a reset
+    tme_tb.u_compaction.fresh();
+    tme_tb.u_compaction.fill();
+    compaction_pass(1'b0, 0, -1, move_taken);
+    compaction_pass(1'b1, 0, -1, step_taken);
+    tme_tb.note($sformatf("reset_alone: post taken %0d cycles after it was offered for a move, %0d for a tail step",
+                          move_taken, step_taken));
+
+    // match reset in each cycle, a full ring each time
+    for (int offset = move_taken - MOVE_FIRST; offset <= move_taken - MOVE_LAST; offset++) begin
+      tme_tb.u_compaction.fresh();
+      tme_tb.u_compaction.fill();
+      compaction_pass(1'b0, 0, offset, taken);
+    end
+    for (int offset = step_taken - STEP_FIRST; offset <= step_taken - STEP_LAST; offset++) begin
+      tme_tb.u_compaction.fresh();
+      tme_tb.u_compaction.fill();
+      compaction_pass(1'b1, 0, offset, taken);
+    end
+
+    // the other two resets in the same cycles change nothing
+    tme_tb.u_compaction.fresh();
+    tme_tb.u_compaction.fill();
+    for (int kind = 1; kind <= 2; kind++) begin
+      for (int offset = move_taken - MOVE_FIRST; offset <= move_taken - MOVE_LAST; offset++)
+        compaction_pass(1'b0, kind, offset, taken);
+      for (int offset = step_taken - STEP_FIRST; offset <= step_taken - STEP_LAST; offset++)
+        compaction_pass(1'b1, kind, offset, taken);
+    end
+    tme_tb.u_checks.clear_ring("reset_alone, reset during compaction");
+    tme_tb.u_checks.compare_registers("reset_alone, reset during compaction");
+    tme_tb.u_traffic.step_label = "";
   endtask
 
   // ==========================================================================

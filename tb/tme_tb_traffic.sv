@@ -101,6 +101,7 @@ module tme_tb_traffic
 
   // results as seen, for checks of a directed case
   logic [RESULT_W-1:0] result_log[$];
+  longint              result_cycle_log[$];
   bit                  header_waiting_log[$];
   int                  header_ahead_log[$];
   int                  header_ahead_alias_log[$];
@@ -137,6 +138,7 @@ module tme_tb_traffic
     latency_log.delete();
     alias_log.delete();
     result_log.delete();
+    result_cycle_log.delete();
     header_waiting_log.delete();
     header_ahead_log.delete();
     header_ahead_alias_log.delete();
@@ -263,7 +265,7 @@ module tme_tb_traffic
     record.cycles         = int'(cycle - window_start);
     record.followed       = outcome.valid;
     record.receives_ahead = outcome.valid ? ((outcome.moves > 0) ? outcome.receives_ahead : 0)
-                                        : window_ahead;
+                                          : window_ahead;
     record.reissues       = int'(aliases_accepted - window_aliases);
     record.bound          = 165 + 14 * record.receives_ahead + 10 * record.reissues;
     record.checked        = !wait_ready_low;
@@ -365,6 +367,7 @@ module tme_tb_traffic
     latency_log.push_back(latency);
     alias_log.push_back(entry.aliases);
     result_log.push_back(res_data_seen);
+    result_cycle_log.push_back(cycle);
     header_waiting_log.push_back(entry.post_waiting);
     header_ahead_log.push_back(entry.ahead);
     header_ahead_alias_log.push_back(entry.ahead_aliases);
@@ -504,6 +507,19 @@ module tme_tb_traffic
 
   function automatic bit idle();
     return headers_idle() && posts_idle();
+  endfunction
+
+  // Posts that waited for a slot, how many of those compactions the model
+  // followed, and results whose slot it could not hold
+  function automatic string compaction_summary();
+    int followed;
+    followed = 0;
+    foreach (post_wait_log[i])
+      if (post_wait_log[i].followed)
+        followed++;
+    return $sformatf("%0d posts waited for a slot, %0d compactions followed, %0d frames started, %0d results with the slot unknown, longest wait %0d cycles",
+                     post_wait_log.size(), followed, model.frames_lost, slots_unknown,
+                     max_post_wait);
   endfunction
 
   function automatic string status();

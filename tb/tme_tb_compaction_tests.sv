@@ -1,0 +1,900 @@
+// ============================================================================
+// tme_tb_compaction_tests.sv
+// Slot compaction cases and fill orders
+// ============================================================================
+
+module tme_tb_compaction_tests;
+
+  import tme_pkg::*;
+  import tme_ref_pkg::*;
+
+  // Keys of K and of its hash aliases C. XOR with a pair of equal bytes
+  // leaves every bucket of the default keys unchanged.
+  localparam logic [15:0] K_CTX = 16'h00A0;
+  localparam logic [31:0] K_SRC = 32'h0000_0031;
+  localparam logic [31:0] K_TAG = 32'h0000_0041;
+
+  localparam int          PAIRS = 500;
+
+  tme_random   random;
+  longint      seed;
+  logic [31:0] next_handle;
+  logic [15:0] next_msg;
+  string       label;
+  int          longest_wait;
+  int          longest_latency;
+
+  initial begin
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random          = new(64'(seed) ^ 64'h434F_4D50_0000_0000);
+    next_handle     = 32'hC000_0000;
+    next_msg        = 16'h8000;
+    longest_wait    = 0;
+    longest_latency = 0;
+  end
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  // Every post of this run has its own handle, so a result names its
+  // receive whatever slot it holds.
+  function automatic logic [31:0] post(logic [15:0] ctx, logic [31:0] src, logic [31:0] tag,
+                                       int delay = 0, bit any_src = 1'b0, bit any_tag = 1'b0);
+    next_handle++;
+    tme_tb.u_stimulus.push_post(post_word(ctx, src, tag, next_handle, any_src, any_tag), delay);
+    return next_handle;
+  endfunction
+
+  function automatic logic [15:0] header(logic [15:0] ctx, logic [31:0] src, logic [31:0] tag,
+                                         int delay = 0);
+    next_msg++;
+    tme_tb.u_stimulus.push_header(header_word(ctx, src, tag, next_msg), delay);
+    return next_msg;
+  endfunction
+
+  function automatic void step(string name);
+    label                       = name;
+    tme_tb.u_traffic.step_label = {name, ": "};
+    tme_tb.note(name);
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    if (!condition)
+      tme_tb.fail({label, ": ", text});
+  endfunction
+
+  // Keys of fill position n: distinct buckets for n below 2,048
+  function automatic void fill_keys(int n, output logic [15:0] ctx, output logic [31:0] src,
+                                    output logic [31:0] tag);
+    ctx = 16'h0080 + 16'((n >> 8) & 7);
+    src = 32'(n & 255);
+    tag = 32'h0000_0014;
+  endfunction
+
+  function automatic logic [31:0] fill_post(int n, int delay = 0);
+    logic [15:0] ctx;
+    logic [31:0] src;
+    logic [31:0] tag;
+    fill_keys(n, ctx, src, tag);
+    return post(ctx, src, tag, delay);
+  endfunction
+
+  function automatic logic [15:0] fill_header(int n, int delay = 0);
+    logic [15:0] ctx;
+    logic [31:0] src;
+    logic [31:0] tag;
+    fill_keys(n, ctx, src, tag);
+    return header(ctx, src, tag, delay);
+  endfunction
+
+  // Header with the keys of the live receive in slot, which the model must
+  // know.
+  function automatic logic [15:0] match_slot(int slot, int delay = 0);
+    int       index;
+    receive_t entry;
+    index = tme_tb.u_traffic.model.receive_at(slot);
+    if (index < 0) begin
+      tme_tb.fail($sformatf("%s: no known receive in slot %0d", label, slot));
+      return header(16'hFFFF, 32'hFFFF, 32'hFFFF, delay);
+    end
+    entry = tme_tb.u_traffic.model.ring[index];
+    return header(entry.ctx, entry.any_src ? 32'h7777 : entry.src,
+                  entry.any_tag ? 32'h7777 : entry.tag, delay);
+  endfunction
+
+  function automatic logic [15:0] match_handle(logic [31:0] handle, int delay = 0);
+    foreach (tme_tb.u_traffic.model.ring[i])
+      if (tme_tb.u_traffic.model.ring[i].handle == handle)
+        return header(tme_tb.u_traffic.model.ring[i].ctx, tme_tb.u_traffic.model.ring[i].src,
+                      tme_tb.u_traffic.model.ring[i].tag, delay);
+    tme_tb.fail($sformatf("%s: no live receive with handle %08h", label, handle));
+    return header(16'hFFFF, 32'hFFFF, 32'hFFFF, delay);
+  endfunction
+
+  task automatic wait_posts(int limit);
+    int waited;
+    waited = 0;
+    while (!tme_tb.u_traffic.posts_idle() && waited < limit) begin
+      tme_tb.u_traffic.wait_cycles(1);
+      waited++;
+    end
+    check(tme_tb.u_traffic.posts_idle(), $sformatf("posts not accepted after %0d cycles", limit));
+  endtask
+
+  task automatic drain(int limit = 40000);
+    tme_tb.u_stimulus.drain(label, limit);
+  endtask
+
+  // A match reset, so that the next post takes slot 0
+  task automatic fresh();
+    tme_tb.u_traffic.ready_high();
+    tme_tb.u_stimulus.drain(label);
+    tme_tb.pulse_match_reset();
+    tme_tb.u_stimulus.wait_ready(label);
+  endtask
+
+  // Posts fill positions first to last, then the ring is full.
+  task automatic fill(int first = 0, int last = CAPACITY - 1);
+    logic [31:0] ignored;
+    for (int n = first; n <= last; n++)
+      ignored = fill_post(n);
+    wait_posts(8 * (last - first + 1) + 100);
+    drain();
+  endtask
+
+  // The result of message msg, as taken at the pins
+  function automatic logic [RESULT_W-1:0] result_of(logic [15:0] msg);
+    for (int i = tme_tb.u_traffic.result_log.size() - 1; i >= 0; i--)
+      if (tme_tb.u_traffic.result_log[i][RES_MSG_LSB +: 16] == msg)
+        return tme_tb.u_traffic.result_log[i];
+    tme_tb.fail($sformatf("%s: no result for message %04h", label, msg));
+    return '0;
+  endfunction
+
+  function automatic longint result_cycle_of(logic [15:0] msg);
+    for (int i = tme_tb.u_traffic.result_log.size() - 1; i >= 0; i--)
+      if (tme_tb.u_traffic.result_log[i][RES_MSG_LSB +: 16] == msg)
+        return tme_tb.u_traffic.result_cycle_log[i];
+    return -1;
+  endfunction
+
+  function automatic int latency_of(logic [15:0] msg);
+    for (int i = tme_tb.u_traffic.result_log.size() - 1; i >= 0; i--)
+      if (tme_tb.u_traffic.result_log[i][RES_MSG_LSB +: 16] == msg)
+        return tme_tb.u_traffic.latency_log[i];
+    return -1;
+  endfunction
+
+  function automatic void expect_result(logic [15:0] msg, bit match, logic [31:0] handle,
+                                        int slot, int reissues, string what);
+    logic [RESULT_W-1:0] word;
+    word = result_of(msg);
+    if (word[RES_STATUS_LSB +: 3] != (match ? STATUS_MATCH : STATUS_NO_MATCH)
+        || (match && word[RES_HANDLE_LSB +: 32] != handle)
+        || (match && slot >= 0 && int'(word[RES_SLOT_LSB +: RES_SLOT_W]) != slot)
+        || (reissues >= 0 && int'(word[RES_REISSUE_LSB +: 4]) != reissues))
+      tme_tb.fail($sformatf("%s: %s: %s, expected %s handle %08h slot %0d reissues %0d", label,
+                            what, result_text(word), match ? "match" : "no match", handle, slot,
+                            reissues));
+  endfunction
+
+  // Last post wait, which the traffic agent has held to W
+  function automatic post_wait_t last_wait();
+    post_wait_t empty_wait;
+    if (tme_tb.u_traffic.post_wait_log.size() == 0) begin
+      tme_tb.fail($sformatf("%s: no post waited for a slot", label));
+      empty_wait.cycles = 0;
+      return empty_wait;
+    end
+    return tme_tb.u_traffic.post_wait_log[$];
+  endfunction
+
+  function automatic void note_wait(string what);
+    post_wait_t  wait_record;
+    compaction_t outcome;
+    wait_record = last_wait();
+    outcome     = tme_tb.u_traffic.compaction_log[$];
+    if (wait_record.cycles > longest_wait)
+      longest_wait = wait_record.cycles;
+    tme_tb.note($sformatf("%s: %s waited %0d cycles (W %0d), %s", label, what, wait_record.cycles,
+                          wait_record.bound,
+                          outcome.valid ? $sformatf("model followed %0d tail steps and %0d moves",
+                                                    outcome.tail_steps, outcome.moves)
+                                        : {"model lost the slots: ", outcome.reason}));
+  endfunction
+
+  // The model must have followed the last window exactly as planned.
+  function automatic void expect_followed(int tail_steps, int moves);
+    compaction_t outcome;
+    outcome = tme_tb.u_traffic.compaction_log[$];
+    check(outcome.valid && outcome.tail_steps == tail_steps && outcome.moves == moves,
+          $sformatf("compaction expected as %0d tail steps and %0d moves, model %s", tail_steps,
+                    moves, outcome.valid ? $sformatf("%0d and %0d", outcome.tail_steps,
+                                                     outcome.moves)
+                                         : {"lost: ", outcome.reason}));
+  endfunction
+
+  // Headers accepted while a post waited give their result within 25 cycles,
+  // 14 more for each header ahead and 10 more for each reissue ahead or of
+  // their own.
+  function automatic void check_latencies(int first);
+    int latency;
+    int bound;
+    for (int i = first; i < tme_tb.u_traffic.latency_log.size(); i++) begin
+      if (!tme_tb.u_traffic.header_waiting_log[i])
+        continue;
+      latency = tme_tb.u_traffic.latency_log[i];
+      bound   = 25 + 14 * tme_tb.u_traffic.header_ahead_log[i]
+              + 10 * (tme_tb.u_traffic.header_ahead_alias_log[i] + tme_tb.u_traffic.alias_log[i]);
+      if (latency > longest_latency)
+        longest_latency = latency;
+      if (latency > bound)
+        tme_tb.fail($sformatf("%s: header %0d took %0d cycles while a post waited, over %0d (q %0d)",
+                              label, i, latency, bound, tme_tb.u_traffic.header_ahead_log[i]));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Case 14: tail step
+  // ==========================================================================
+
+  task automatic tail_step(output logic [31:0] taken);
+    longint freed_at;
+    int     posts_before;
+
+    step("compaction, tail step");
+    fresh();
+    fill_with_aliases();
+    check(tme_tb.u_traffic.model.full(), "ring not full after 1,024 posts");
+
+    posts_before = tme_tb.u_traffic.posts_accepted;
+    taken = post(16'h00B1, 32'h14, 32'h14);
+    tme_tb.u_traffic.wait_cycles(60);
+    check(tme_tb.u_traffic.posts_accepted == posts_before, "post taken on a full ring");
+
+    void'(match_slot(CAPACITY - 1));
+    tme_tb.u_stimulus.drain_headers(label);
+    freed_at = tme_tb.u_traffic.last_header_cycle;
+    wait_posts(400);
+    check(tme_tb.u_traffic.last_post_cycle - freed_at <= 165,
+          $sformatf("post taken %0d cycles after the header, over 165",
+                    tme_tb.u_traffic.last_post_cycle - freed_at));
+    drain();
+    note_wait("post");
+    expect_followed(1, 0);
+  endtask
+
+  // ==========================================================================
+  // Cases 15 and 16: headers held during a move, move after headers in
+  // flight
+  // ==========================================================================
+
+  // Fill with three posts C of K at positions 5, 9 and 13.
+  task automatic fill_with_aliases();
+    logic [31:0] ignored;
+    for (int n = 0; n < CAPACITY; n++)
+      if (n == 5 || n == 9 || n == 13)
+        ignored = post(K_CTX, K_SRC ^ {8'(n), 8'(n), 16'h0}, K_TAG);
+      else
+        ignored = fill_post(n);
+    wait_posts(8 * CAPACITY + 100);
+    drain();
+  endtask
+
+  // Header acceptances in the cycles before the post was taken. While the
+  // move is in flight, only the header let through after its issue frees a
+  // header place, so at most one more header can be accepted then.
+  function automatic int accepted_before(longint taken_at, int span);
+    int count;
+    count = 0;
+    foreach (tme_tb.u_traffic.header_accept_log[i])
+      if (tme_tb.u_traffic.header_accept_log[i] < taken_at
+          && tme_tb.u_traffic.header_accept_log[i] >= taken_at - span)
+        count++;
+    return count;
+  endfunction
+
+  task automatic held_during_move(logic [31:0] oldest_taken);
+    logic [31:0] moved;
+    logic [31:0] taken;
+    logic [15:0] msg;
+    logic [15:0] k_msgs[$];
+    longint      freed_at;
+    int          during;
+
+    // the ring of case 14, full, with its head at slot 0
+    step("compaction, headers held during a move");
+    moved = tme_tb.u_traffic.model.ring[0].handle;
+    void'(match_slot(1));
+    tme_tb.u_stimulus.drain_headers(label);
+    freed_at = tme_tb.u_traffic.last_header_cycle;
+
+    tme_tb.u_traffic.header_accept_log.delete();
+    tme_tb.u_traffic.log_accepts = 1'b1;
+    taken = post(16'h00B2, 32'h15, 32'h15);
+    for (int i = 0; i < 6; i++)
+      k_msgs.push_back(header(K_CTX, K_SRC, K_TAG));
+    wait_posts(400 + 60 * 6);
+    drain();
+    tme_tb.u_traffic.log_accepts = 1'b0;
+    note_wait("post");
+    expect_followed(0, 1);
+    during = accepted_before(tme_tb.u_traffic.last_post_cycle, 9);
+    check(during <= 1, $sformatf("%0d headers accepted in the 9 cycles before the post", during));
+    foreach (k_msgs[i])
+      expect_result(k_msgs[i], 1'b0, '0, -1, 3, "header K");
+
+    // moved receive in slot 1, the post in slot 0, the post of case 14 in
+    // slot 1,023
+    msg = match_handle(moved);
+    drain();
+    expect_result(msg, 1'b1, moved, 1, -1, "moved receive");
+    msg = match_handle(taken);
+    drain();
+    expect_result(msg, 1'b1, taken, 0, -1, "post taken after the move");
+    step("compaction, tail step");
+    msg = match_handle(oldest_taken);
+    drain();
+    expect_result(msg, 1'b1, oldest_taken, CAPACITY - 1, -1, "post taken by the tail step");
+  endtask
+
+  task automatic move_after_headers();
+    logic [31:0] moved;
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] k_msgs[2];
+
+    step("compaction, move after headers in flight");
+    fresh();
+    fill_with_aliases();
+    moved = tme_tb.u_traffic.model.ring[0].handle;
+    void'(match_slot(1));
+    tme_tb.u_stimulus.drain_headers(label);
+
+    // two headers K alias the three posts C while the post is offered
+    k_msgs[0] = header(K_CTX, K_SRC, K_TAG);
+    k_msgs[1] = header(K_CTX, K_SRC, K_TAG);
+    void'(post(16'h00B3, 32'h16, 32'h16, 6));
+    wait_posts(600);
+    drain();
+    note_wait("post");
+    expect_followed(0, 1);
+    foreach (k_msgs[i])
+      expect_result(k_msgs[i], 1'b0, '0, -1, 3, "header K in flight");
+
+    first  = match_handle(moved);
+    drain();
+    second = header(16'h0080, 32'h0, 32'h14);
+    drain();
+    expect_result(first, 1'b1, moved, 1, 0, "moved receive");
+    expect_result(second, 1'b0, '0, -1, 0, "moved receive matched again");
+  endtask
+
+  // ==========================================================================
+  // Cases 18 and 17: source valid bit cleared, source row cleared
+  // ==========================================================================
+
+  // The receive M at the head moves into the slot just freed after it, and
+  // two headers with M's keys are offered while the move is held, so that the
+  // first is let through right after the move's issue and reads the source's
+  // rows before its write. Post N has M's tag and context buckets but not
+  // its source bucket, and it takes the slot that M left once the tail wraps.
+  task automatic source_cleared();
+    logic [31:0] moved;
+    logic [31:0] newer;
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] msg;
+    int          head;
+    int          delays[4] = '{6, 8, 10, 12};
+
+    step("compaction, source valid bit cleared");
+    fresh();
+    void'(post(16'h00A4, 32'h55, 32'h66));
+    fill(1);
+    moved = tme_tb.u_traffic.model.ring[0].handle;
+    void'(match_slot(1));
+    tme_tb.u_stimulus.drain_headers(label);
+
+    newer  = post(16'h00A4, 32'h56, 32'h66);
+    first  = header(16'h00A4, 32'h55, 32'h66, 6);
+    second = header(16'h00A4, 32'h55, 32'h66);
+    wait_posts(400);
+    drain();
+    note_wait("post N");
+    expect_result(first, 1'b1, moved, 1, 0, "first header on the moved receive");
+    expect_result(second, 1'b0, '0, -1, 0, "second header on the moved receive");
+
+    // the same hazard with the headers offered later, each time on a new
+    // move from the head into the slot freed after it, which the freeing
+    // header's result gives. A post first fills the ring again, since the
+    // head has passed the slot of the last receive matched.
+    foreach (delays[d]) begin
+      void'(fill_post(1110 + d));
+      wait_posts(400);
+      drain();
+      moved = tme_tb.u_traffic.model.ring[0].handle;
+      msg   = match_handle(tme_tb.u_traffic.model.ring[1].handle);
+      tme_tb.u_stimulus.drain_headers(label);
+      head  = int'(result_of(msg)[RES_SLOT_LSB +: RES_SLOT_W]);
+      void'(fill_post(1100 + d));
+      first  = match_handle(moved, delays[d]);
+      second = match_handle(moved);
+      wait_posts(400);
+      drain();
+      note_wait($sformatf("post with headers %0d cycles behind", delays[d]));
+      expect_result(first, 1'b1, moved, head, 0, "first header");
+      expect_result(second, 1'b0, '0, -1, 0, "second header");
+    end
+
+    // N still in slot 0, where M's rows must have been cleared
+    step("compaction, source row cleared");
+    msg = match_handle(newer);
+    drain();
+    expect_result(msg, 1'b1, newer, 0, 0, "header on the new receive in slot 0");
+    msg = header(16'h00A4, 32'h55, 32'h66);
+    drain();
+    expect_result(msg, 1'b0, '0, -1, 0, "header on the moved receive's keys");
+  endtask
+
+  // ==========================================================================
+  // Case 19: held move after a tail burst
+  // ==========================================================================
+
+  // X, a post C of K, sits in slot 1,019 with a free run after it, so a scan
+  // holds the move of X into slot 1,021. Slots 1,022 and 1,023 are freed
+  // while headers K wait behind the held move, and the tail steps back over
+  // the move's target while posts queue. A move of X from that scan would
+  // place it behind the younger post C with X's keys.
+  task automatic tail_burst();
+    logic [31:0] older;
+    logic [31:0] younger;
+    logic [31:0] others[$];
+    logic [15:0] msg;
+    logic [31:0] ignored;
+
+    step("compaction, held move after a tail burst");
+    fresh();
+    for (int n = 0; n < CAPACITY; n++) begin
+      if (n < 8)
+        ignored = post(K_CTX, K_SRC, K_TAG);
+      else if (n == 1019)
+        older = post(K_CTX, K_SRC ^ 32'h0101, K_TAG);
+      else
+        ignored = fill_post(n);
+    end
+    wait_posts(8 * CAPACITY + 100);
+    drain();
+    void'(match_slot(1020));
+    void'(match_slot(1021));
+    tme_tb.u_stimulus.drain_headers(label);
+
+    void'(post(16'h00B5, 32'h19, 32'h19));
+    void'(match_slot(1022, 4));
+    void'(match_slot(1023));
+    for (int i = 0; i < 4; i++)
+      void'(header(K_CTX, K_SRC, K_TAG));
+    younger = post(K_CTX, K_SRC ^ 32'h0101, K_TAG);
+    for (int i = 0; i < 3; i++)
+      others.push_back(post(16'h00B5, 32'h20 + 32'(i), 32'h19));
+    wait_posts(2000);
+    tme_tb.u_stimulus.drain_headers(label);
+    note_wait("last post of the burst");
+
+    void'(match_handle(others[0]));
+    void'(post(16'h00B5, 32'h30, 32'h19));
+    void'(header(K_CTX, K_SRC, K_TAG, 4));
+    wait_posts(2000);
+    drain();
+
+    // X is older than the post C with its keys
+    msg = header(K_CTX, K_SRC ^ 32'h0101, K_TAG);
+    drain();
+    expect_result(msg, 1'b1, older, -1, -1, "header with X's keys");
+    msg = header(K_CTX, K_SRC ^ 32'h0101, K_TAG);
+    drain();
+    expect_result(msg, 1'b1, younger, -1, -1, "second header with X's keys");
+  endtask
+
+  // ==========================================================================
+  // Cases 20, 22 and 23: header during a scan, match in a chain, longest
+  // chain
+  // ==========================================================================
+
+  task automatic during_scan();
+    logic [15:0] msg;
+    logic [31:0] handle;
+    int          first;
+    post_wait_t  wait_record;
+
+    step("compaction, header during a scan");
+    fresh();
+    fill();
+    void'(post(16'h00B6, 32'h20, 32'h20));
+    tme_tb.u_traffic.wait_cycles(20);
+    first  = tme_tb.u_traffic.latency_log.size();
+    handle = tme_tb.u_traffic.model.ring[500].handle;
+    msg    = match_slot(500);
+    tme_tb.u_stimulus.drain_headers(label);
+    expect_result(msg, 1'b1, handle, 500, 0, "header during the scan");
+    check(tme_tb.u_traffic.latency_log[first] <= 25,
+          $sformatf("header answered after %0d cycles", tme_tb.u_traffic.latency_log[first]));
+    wait_posts(165 + 14 * 500 + 200);
+    drain();
+    note_wait("post");
+    expect_followed(0, 500);
+    wait_record = last_wait();
+    check(wait_record.cycles <= 165 + 14 * 500,
+          $sformatf("post waited %0d cycles, over %0d", wait_record.cycles, 165 + 14 * 500));
+  endtask
+
+  // Receives 0 to 599 lie ahead of the free slot 600. While the post waits,
+  // every other receive below 600 is matched, youngest first, by headers that
+  // are let through one after each move, so the chain passes over them; a
+  // header of other buckets follows each one.
+  task automatic match_in_chain();
+    post_wait_t wait_record;
+    int         bound;
+
+    step("compaction, match in a chain");
+    fresh();
+    fill();
+    void'(match_slot(600));
+    tme_tb.u_stimulus.drain_headers(label);
+    void'(post(16'h00B7, 32'h22, 32'h22));
+    tme_tb.u_traffic.wait_cycles(4);
+    for (int slot = 598; slot >= 0; slot -= 2) begin
+      void'(match_slot(slot));
+      void'(header(16'h00B7, 32'h23, 32'h23));
+    end
+    wait_posts(165 + 14 * 600 + 400);
+    drain();
+    note_wait("post");
+    wait_record = last_wait();
+    bound       = 165 + 14 * 600 + 10 * wait_record.reissues;
+    check(wait_record.cycles <= bound,
+          $sformatf("post waited %0d cycles, over %0d, so a scan ran inside the chain",
+                    wait_record.cycles, bound));
+  endtask
+
+  task automatic longest_chain();
+    post_wait_t  wait_record;
+    logic [31:0] taken;
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [15:0] msg;
+
+    step("compaction, longest chain");
+    fresh();
+    fill();
+    first = tme_tb.u_traffic.model.ring[0].handle;
+    last  = tme_tb.u_traffic.model.ring[1021].handle;
+    void'(match_slot(1022));
+    drain();
+    taken = post(16'h00B8, 32'h23, 32'h23);
+    wait_posts(14_473 + 200);
+    drain();
+    note_wait("post");
+    expect_followed(0, 1022);
+    wait_record = last_wait();
+    check(wait_record.cycles <= 14_473,
+          $sformatf("post waited %0d cycles, over 14,473", wait_record.cycles));
+    tme_tb.figure("post_wait_cycles_longest_chain", $sformatf("%0d", wait_record.cycles));
+
+    // every receive ahead moved up by one, and the post took slot 0
+    msg = match_handle(first);
+    drain();
+    expect_result(msg, 1'b1, first, 1, -1, "receive posted into slot 0");
+    msg = match_handle(last);
+    drain();
+    expect_result(msg, 1'b1, last, 1022, -1, "receive posted into slot 1,021");
+    msg = match_handle(taken);
+    drain();
+    expect_result(msg, 1'b1, taken, 0, -1, "post after the chain");
+  endtask
+
+  // ==========================================================================
+  // Case 21: latency while a post waits
+  // ==========================================================================
+
+  // The first receives of the ring are aliases of K in contexts 0xC0 to
+  // 0xCB. The one in context 0xC0 stays at the head and moves up by one slot
+  // each time the receive after it is matched, so a header K of context
+  // 0xC0 can hit the source of every move and reissues once on it. Headers
+  // of context 0xB9 have other buckets.
+  task automatic latency_while_waiting();
+    logic [31:0] ignored;
+    logic [15:0] other;
+    int          first;
+    int          head;
+    int          q;
+    int          offset;
+    longint      taken_at;
+
+    step("compaction, latency while a post waits");
+    fresh();
+    for (int n = 0; n < CAPACITY; n++)
+      if (n < 12)
+        ignored = post(16'h00C0 + 16'(n), K_SRC ^ 32'h0101, K_TAG);
+      else
+        ignored = fill_post(n);
+    wait_posts(8 * CAPACITY + 100);
+    drain();
+    first = tme_tb.u_traffic.latency_log.size();
+
+    // held move: q headers ahead, offered at several points of the wait
+    for (int i = 0; i < 10; i++) begin
+      q      = i % 5;
+      offset = (3 * i) % 14;
+      head   = tme_tb.u_traffic.model.receive_slot(0);
+      void'(match_slot((head + 1) % CAPACITY));
+      tme_tb.u_stimulus.drain_headers(label);
+      void'(fill_post(1100 + i));
+      for (int k = 0; k <= q; k++)
+        void'(header(16'h00C0, K_SRC, K_TAG, (k == 0) ? offset : 0));
+      wait_posts(600);
+      drain();
+      note_wait($sformatf("post with %0d headers K offered %0d cycles after it", q + 1, offset));
+    end
+
+    // a header of other buckets while a move waits for a header K in flight
+    head = tme_tb.u_traffic.model.receive_slot(0);
+    void'(match_slot((head + 1) % CAPACITY));
+    tme_tb.u_stimulus.drain_headers(label);
+    void'(header(16'h00C0, K_SRC, K_TAG));
+    void'(fill_post(1120, 2));
+    other = header(16'h00B9, 32'h24, 32'h24, 6);
+    wait_posts(600);
+    taken_at = tme_tb.u_traffic.last_post_cycle;
+    drain();
+    note_wait("post with a header Z");
+    check(latency_of(other) <= 25 && result_cycle_of(other) < taken_at,
+          $sformatf("header of other buckets answered after %0d cycles, %0d cycles after the post was taken",
+                    latency_of(other), result_cycle_of(other) - taken_at));
+
+    // chain of eight moves with a header every seven cycles
+    head = tme_tb.u_traffic.model.receive_slot(0);
+    void'(match_slot((head + 8) % CAPACITY));
+    tme_tb.u_stimulus.drain_headers(label);
+    void'(fill_post(1121));
+    for (int k = 0; k < 16; k++)
+      void'(header(16'h00B9, 32'h25 + 32'(k), 32'h24, (k == 0) ? 2 : 6));
+    wait_posts(900);
+    drain();
+    note_wait("post after a chain of eight moves");
+
+    // tail steps with q headers offered behind each
+    for (int i = 0; i < 5; i++) begin
+      void'(match_slot((tme_tb.u_traffic.model.tail_slot() + CAPACITY - 1) % CAPACITY));
+      tme_tb.u_stimulus.drain_headers(label);
+      void'(fill_post(1130 + i));
+      for (int k = 0; k <= i; k++)
+        void'(header(16'h00B9, 32'h40 + 32'(k), 32'h24, (k == 0) ? i : 0));
+      wait_posts(400);
+      drain();
+      note_wait($sformatf("post taken by a tail step, %0d headers behind", i + 1));
+    end
+
+    check_latencies(first);
+    tme_tb.figure("compaction_latency_cycles", $sformatf("%0d", longest_latency));
+  endtask
+
+  // ==========================================================================
+  // Case 24: long-lived receive
+  // ==========================================================================
+
+  // Receive R stays in slot 0. The others are matched oldest first, each
+  // header followed by a post, so that every post needs the move of R.
+  task automatic long_lived_receive();
+    int     headers_sent;
+    int     posts_sent;
+    int     posts_base;
+    real    rate;
+
+    step("compaction, long-lived receive");
+    fresh();
+    void'(post(16'h00BA, 32'h55, 32'h55));
+    fill(1, CAPACITY - 1);
+
+    // header n matches the receive of fill position n, which stream post
+    // n - 1,024 brings in once n is past the first fill. Each header waits
+    // for the post of the pair before it.
+    tme_tb.u_traffic.clear_statistics();
+    posts_base   = tme_tb.u_traffic.posts_accepted;
+    headers_sent = 0;
+    posts_sent   = 0;
+    while (headers_sent < PAIRS || posts_sent < PAIRS || !tme_tb.u_traffic.idle()) begin
+      if (headers_sent < PAIRS && tme_tb.u_stimulus.header_queue.size() == 0
+          && !tme_tb.u_traffic.hdr_valid
+          && headers_sent <= tme_tb.u_traffic.posts_accepted - posts_base) begin
+        void'(fill_header(1 + headers_sent));
+        headers_sent++;
+      end
+      if (posts_sent < headers_sent && tme_tb.u_stimulus.post_queue.size() == 0
+          && !tme_tb.u_traffic.post_valid) begin
+        void'(fill_post(CAPACITY + posts_sent));
+        posts_sent++;
+      end
+      tme_tb.u_traffic.wait_cycles(1);
+    end
+    drain();
+    rate = real'(tme_tb.u_traffic.last_accept - tme_tb.u_traffic.first_accept)
+         / real'(tme_tb.u_traffic.accepted - 1);
+    tme_tb.figure("cycles_per_request_compaction", $sformatf("%0.3f", rate));
+    tme_tb.note($sformatf("%s: %0d headers and %0d posts, %0.3f cycles per request", label,
+                          headers_sent, posts_sent, rate));
+    check(tme_tb.u_traffic.model.live() == CAPACITY, "ring not full after the pairs");
+    check(tme_tb.u_traffic.model.ring[0].src == 32'h55, "receive R is not the oldest");
+  endtask
+
+  // ==========================================================================
+  // Case 25: slot field after compaction
+  // ==========================================================================
+
+  // Random posts and matches on a ring that is never short of slots, then a
+  // tail step and a move, then the same traffic with posts and headers
+  // together. Slots must equal the reference until the first compaction,
+  // and handles throughout.
+  task automatic random_pairs(int count, int window, int match_percent);
+    receive_t entry;
+    for (int i = 0; i < count; i++) begin
+      if (tme_tb.u_traffic.model.live() > 0 && random.chance(match_percent)) begin
+        entry = tme_tb.u_traffic.model.pick(random, window);
+        void'(header(entry.ctx, entry.any_src ? 32'h9999 : entry.src,
+                     entry.any_tag ? 32'h9999 : entry.tag));
+      end
+      void'(post(16'h00D0 + 16'(random.below(4)), 32'(random.below(64)), 32'(random.below(128)),
+                 0, random.chance(10), random.chance(10)));
+      tme_tb.u_traffic.wait_cycles(2);
+      tme_tb.u_stimulus.drain_headers(label);
+    end
+    drain();
+  endtask
+
+  task automatic slot_field();
+    int position;
+    int known;
+
+    step("compaction, slot field after compaction");
+    fresh();
+    tme_tb.u_traffic.clear_statistics();
+    random_pairs(200, 8, 90);
+    known = tme_tb.u_traffic.results_taken - tme_tb.u_traffic.slots_unknown;
+    check(tme_tb.u_traffic.post_wait_log.size() == 0 && tme_tb.u_traffic.slots_unknown == 0,
+          $sformatf("%0d of %0d results not held to a slot before any compaction",
+                    tme_tb.u_traffic.slots_unknown, tme_tb.u_traffic.results_taken));
+
+    // empty, filled, then a tail step and a move, both followed
+    tme_tb.u_checks.clear_ring(label);
+    position = 0;
+    while (tme_tb.u_traffic.model.live() + tme_tb.u_stimulus.post_queue.size() < CAPACITY) begin
+      void'(fill_post(position));
+      position++;
+    end
+    wait_posts(8 * CAPACITY + 100);
+    drain();
+    void'(match_slot((tme_tb.u_traffic.model.tail_slot() + CAPACITY - 1) % CAPACITY));
+    drain();
+    void'(fill_post(1500));
+    wait_posts(400);
+    drain();
+    note_wait("post taken by a tail step");
+    expect_followed(1, 0);
+    void'(match_slot((tme_tb.u_traffic.model.receive_slot(0) + 1) % CAPACITY));
+    drain();
+    void'(fill_post(1501));
+    wait_posts(400);
+    drain();
+    note_wait("post taken after a move");
+    expect_followed(0, 1);
+
+    // each header ahead of its post on the full ring, so that matches meet
+    // the compaction
+    random_pairs(24, 8, 100);
+    tme_tb.u_checks.clear_ring(label);
+    tme_tb.note($sformatf("%s: %0d results, %0d held to a slot before any compaction, %0d held to a slot in all, %0d with their slot unknown",
+                          label, tme_tb.u_traffic.results_taken, known,
+                          tme_tb.u_traffic.results_taken - tme_tb.u_traffic.slots_unknown,
+                          tme_tb.u_traffic.slots_unknown));
+  endtask
+
+  // ==========================================================================
+  // Fill orders
+  // ==========================================================================
+
+  // 1,024 receives, then pairs of a header and a post, the header matching
+  // a receive chosen by the order. The next pair waits until the post is
+  // taken and the ring is quiet, so the model can follow each compaction.
+  // The rest of the ring is then matched in the same order.
+  typedef enum int {ORDER_RANDOM, ORDER_REVERSE, ORDER_INTERLEAVED} order_t;
+
+  function automatic int chosen(order_t order, int live, int turn);
+    case (order)
+      ORDER_RANDOM:  return random.below(live < 32 ? live : 32);
+      ORDER_REVERSE: return live - 1;
+      default:       return (turn % 2 == 0) ? live - 1 : (live > 1 ? 1 : 0);
+    endcase
+  endfunction
+
+  task automatic fill_order(order_t order, int pairs, string name);
+    receive_t entry;
+    receive_t remaining[$];
+    int       index;
+    int       waits;
+    int       longest;
+    int       lost;
+
+    step({"compaction, fill in ", name, " order"});
+    fresh();
+    fill();
+    waits = tme_tb.u_traffic.post_wait_log.size();
+    for (int turn = 0; turn < pairs; turn++) begin
+      index = chosen(order, tme_tb.u_traffic.model.live(), turn);
+      entry = tme_tb.u_traffic.model.ring[index];
+      void'(header(entry.ctx, entry.src, entry.tag));
+      void'(fill_post(CAPACITY + turn));
+      wait_posts(165 + 14 * CAPACITY);
+      tme_tb.u_stimulus.drain_headers(label);
+      tme_tb.u_traffic.wait_cycles(36);
+    end
+    longest = 0;
+    lost    = 0;
+    for (int i = waits; i < tme_tb.u_traffic.post_wait_log.size(); i++) begin
+      if (tme_tb.u_traffic.post_wait_log[i].cycles > longest)
+        longest = tme_tb.u_traffic.post_wait_log[i].cycles;
+      if (!tme_tb.u_traffic.post_wait_log[i].followed)
+        lost++;
+    end
+    if (longest > longest_wait)
+      longest_wait = longest;
+    tme_tb.note($sformatf("%s: %0d posts waited, longest %0d cycles, %0d windows not followed",
+                          label, tme_tb.u_traffic.post_wait_log.size() - waits, longest, lost));
+
+    remaining = tme_tb.u_traffic.model.ring;
+    for (int turn = 0; remaining.size() > 0; turn++) begin
+      index = chosen(order, remaining.size(), turn);
+      entry = remaining[index];
+      void'(header(entry.ctx, entry.src, entry.tag));
+      remaining.delete(index);
+    end
+    drain();
+    check(tme_tb.u_traffic.model.live() == 0,
+          $sformatf("%0d receives left", tme_tb.u_traffic.model.live()));
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  task automatic compaction();
+    logic [31:0] tail_step_post;
+
+    tme_tb.u_traffic.ready_high();
+    tail_step(tail_step_post);
+    held_during_move(tail_step_post);
+    move_after_headers();
+    source_cleared();
+    tail_burst();
+    during_scan();
+    match_in_chain();
+    longest_chain();
+    latency_while_waiting();
+    long_lived_receive();
+    slot_field();
+
+    fill_order(ORDER_REVERSE, 96, "reverse");
+    fill_order(ORDER_INTERLEAVED, 96, "interleaved");
+    fill_order(ORDER_RANDOM, 24, "random");
+
+    step("compaction, long_lived");
+    fresh();
+    tme_tb.u_ring.long_lived();
+
+    tme_tb.figure("post_wait_cycles", $sformatf("%0d", longest_wait));
+    tme_tb.u_checks.clear_ring("compaction");
+    tme_tb.u_checks.compare_registers("compaction");
+  endtask
+
+endmodule
