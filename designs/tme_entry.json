@@ -13,6 +13,7 @@
     "rtl/tme_entry_ring.sv",
     "rtl/tme_entry_store.sv",
     "rtl/tme_entry_verify.sv",
+    "rtl/tme_entry_compact.sv",
     "rtl/tme_entry.sv"
   ],
   "inc": [],
