@@ -460,7 +460,9 @@ module tme_entry
   );
 
   // ---------------------------------------------------------------- empty
-  // Results still queued at the east edge count as in flight.
-  assign engine_empty = ring_empty && ingress_idle && replay_empty && !verify_busy && credits_full && !compact_busy;
+  // Results still queued at the east edge count as in flight, and so does a
+  // move that the compaction unit holds or has issued.
+  assign engine_empty = ring_empty && ingress_idle && replay_empty && !verify_busy && credits_full
+                     && !compact_busy;
 
 endmodule

@@ -235,7 +235,8 @@ module tme_entry_compact
 
   assign scan_ready = wanted && !can_step && !head_free && used >= PTR_W'(2) && !reload;
   assign scan_start = state == IDLE && scan_ready;
-  assign scan_span  = (VISIT_W + POSITION_W + 1)'(used) - 1'b1 + (VISIT_W + POSITION_W + 1)'(head_slot[POSITION_W-1:0]);
+  assign scan_span  = (VISIT_W + POSITION_W + 1)'(used) - 1'b1
+                    + (VISIT_W + POSITION_W + 1)'(head_slot[POSITION_W-1:0]);
 
   logic [GROUP-1:0]      window;
   logic [GROUP-1:0]      free_bits;

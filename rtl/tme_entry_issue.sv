@@ -252,7 +252,8 @@ module tme_entry_issue
     else $error("result credits above their reset value");
   assert property (@(posedge clk) disable iff (rst || !reset_seen) issue |-> !cmd_valid)
     else $error("two issues in consecutive cycles");
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0({reissue_take, move_issue, post_pop, hdr_pop}))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+                   $onehot0({reissue_take, move_issue, post_pop, hdr_pop}))
     else $error("more than one issue in a cycle");
 `endif
 

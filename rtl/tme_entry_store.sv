@@ -142,7 +142,8 @@ module tme_entry_store
   // ---------------------------------------------------------------- checks
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(write_valid && win_read))
     else $error("entry store read and write in one cycle");
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(source_read && (write_valid || win_read)))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+                   !(source_read && (write_valid || win_read)))
     else $error("source read with another store access");
 `endif
 
