@@ -180,7 +180,6 @@ package tme_ref_pkg;
     int           frame;
     bit           base_known;
     int           base_slot;
-    int           frames_lost;
     int           compactions;
 
     // ------------------------------------------------------------ counters
@@ -203,7 +202,6 @@ package tme_ref_pkg;
       frame          = 0;
       base_known     = 1'b1;
       base_slot      = 0;
-      frames_lost    = 0;
       compactions    = 0;
       enable         = 1'b1;
       key_refused    = 1'b0;
@@ -393,12 +391,22 @@ package tme_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------ compaction
+    // No free slot lies between the oldest live receive and the tail, and no
+    // matched slot awaits its release, so the engine has nothing to compact.
+    function bit contiguous();
+      if (!placed() || release_pending())
+        return 1'b0;
+      if (ring.size() == 0)
+        return 1'b1;
+      return ring[$].position == tail_position - 1
+          && ring[$].position - ring[0].position + 1 == longint'(ring.size());
+    endfunction
+
     // Compaction may have moved receives or stepped the tail at times that
     // the model cannot see. A new frame starts at the tail, and the slot of
     // its position 0 is learnt from the first result of one of its receives.
     function void lose_slots();
       frame         = frame + 1;
-      frames_lost   = frames_lost + 1;
       base_known    = 1'b0;
       tail_position = 0;
     endfunction

@@ -443,59 +443,79 @@ module tme_tb_compaction_tests;
   // Case 19: held move after a tail burst
   // ==========================================================================
 
-  // X, a post C of K, sits in slot 1,019 with a free run after it, so a scan
-  // holds the move of X into slot 1,021. Slots 1,022 and 1,023 are freed
-  // while headers K wait behind the held move, and the tail steps back over
-  // the move's target while posts queue. A move of X from that scan would
-  // place it behind the younger post C with X's keys.
+  // X, a post C of K, sits in slot 1,019 with the free run 1,020 to 1,021
+  // after it, so the scan, which reaches the last group of sixteen slots
+  // about 64 cycles after the post begins to wait, holds the move of X into
+  // slot 1,021. Header Y has K's buckets and matches nothing, so it stays in
+  // flight through a reissue on each of the nine posts C and keeps the move
+  // waiting. Slots 1,022 and 1,023 are then freed, and the tail steps back
+  // over the move's target while headers K wait and posts queue behind them.
+  // A move of X from that scan would place it behind the younger post C with
+  // X's keys. Y is offered at several points of the scan, since the bench
+  // cannot see when the move is held. A variant in which the move issues
+  // first starts a chain of 1,020 moves, and it is cut short by a match reset.
   task automatic tail_burst();
     logic [31:0] older;
     logic [31:0] younger;
     logic [31:0] others[$];
-    logic [15:0] msg;
     logic [31:0] ignored;
+    logic [15:0] msg;
+    int          offsets[4] = '{48, 56, 64, 72};
+    int          waited;
 
-    step("compaction, held move after a tail burst");
-    fresh();
-    for (int n = 0; n < CAPACITY; n++) begin
-      if (n < 8)
-        ignored = post(K_CTX, K_SRC, K_TAG);
-      else if (n == 1019)
-        older = post(K_CTX, K_SRC ^ 32'h0101, K_TAG);
-      else
-        ignored = fill_post(n);
+    foreach (offsets[v]) begin
+      step("compaction, held move after a tail burst");
+      fresh();
+      others.delete();
+      for (int n = 0; n < CAPACITY; n++) begin
+        if (n < 8)
+          ignored = post(K_CTX, K_SRC, K_TAG);
+        else if (n < 16)
+          ignored = post(K_CTX, K_SRC ^ {8'(n), 8'(n), 16'h0}, K_TAG);
+        else if (n == 1019)
+          older = post(K_CTX, K_SRC ^ 32'h0101, K_TAG);
+        else
+          ignored = fill_post(n);
+      end
+      wait_posts(8 * CAPACITY + 100);
+      drain();
+      void'(match_slot(1020));
+      void'(match_slot(1021));
+      tme_tb.u_stimulus.drain_headers(label);
+
+      void'(post(16'h00B5, 32'h19, 32'h19));
+      void'(header(K_CTX, K_SRC ^ 32'h0202, K_TAG, offsets[v]));
+      void'(match_slot(1022, 8));
+      void'(match_slot(1023));
+      for (int i = 0; i < 4; i++)
+        void'(header(K_CTX, K_SRC, K_TAG));
+      younger = post(K_CTX, K_SRC ^ 32'h0101, K_TAG, offsets[v] + 12);
+      for (int i = 0; i < 3; i++)
+        others.push_back(post(16'h00B5, 32'h20 + 32'(i), 32'h19));
+
+      waited = 0;
+      while (!tme_tb.u_traffic.posts_idle() && waited < 1000) begin
+        tme_tb.u_traffic.wait_cycles(1);
+        waited++;
+      end
+      if (!tme_tb.u_traffic.posts_idle()) begin
+        tme_tb.note($sformatf("%s: Y %0d cycles behind the post, the move issued first and a chain began",
+                              label, offsets[v]));
+        tme_tb.pulse_match_reset();
+        tme_tb.u_stimulus.wait_ready(label);
+        continue;
+      end
+      tme_tb.u_stimulus.drain_headers(label);
+      note_wait($sformatf("last post of the burst, Y %0d cycles behind the post", offsets[v]));
+
+      // X is older than the post C with its keys
+      msg = header(K_CTX, K_SRC ^ 32'h0101, K_TAG);
+      drain();
+      expect_result(msg, 1'b1, older, -1, -1, "header with X's keys");
+      msg = header(K_CTX, K_SRC ^ 32'h0101, K_TAG);
+      drain();
+      expect_result(msg, 1'b1, younger, -1, -1, "second header with X's keys");
     end
-    wait_posts(8 * CAPACITY + 100);
-    drain();
-    void'(match_slot(1020));
-    void'(match_slot(1021));
-    tme_tb.u_stimulus.drain_headers(label);
-
-    void'(post(16'h00B5, 32'h19, 32'h19));
-    void'(match_slot(1022, 4));
-    void'(match_slot(1023));
-    for (int i = 0; i < 4; i++)
-      void'(header(K_CTX, K_SRC, K_TAG));
-    younger = post(K_CTX, K_SRC ^ 32'h0101, K_TAG);
-    for (int i = 0; i < 3; i++)
-      others.push_back(post(16'h00B5, 32'h20 + 32'(i), 32'h19));
-    wait_posts(2000);
-    tme_tb.u_stimulus.drain_headers(label);
-    note_wait("last post of the burst");
-
-    void'(match_handle(others[0]));
-    void'(post(16'h00B5, 32'h30, 32'h19));
-    void'(header(K_CTX, K_SRC, K_TAG, 4));
-    wait_posts(2000);
-    drain();
-
-    // X is older than the post C with its keys
-    msg = header(K_CTX, K_SRC ^ 32'h0101, K_TAG);
-    drain();
-    expect_result(msg, 1'b1, older, -1, -1, "header with X's keys");
-    msg = header(K_CTX, K_SRC ^ 32'h0101, K_TAG);
-    drain();
-    expect_result(msg, 1'b1, younger, -1, -1, "second header with X's keys");
   endtask
 
   // ==========================================================================

@@ -109,6 +109,7 @@ module tme_tb_traffic
   // compaction windows: a post waits while the engine may lack a slot
   bit                  window_active     = 1'b0;
   bit                  window_quiet      = 1'b0;
+  bit                  window_clean      = 1'b0;
   longint              window_start      = -1;
   bit                  wait_ready_low    = 1'b0;
   bit                  wait_unbounded    = 1'b0;
@@ -117,6 +118,7 @@ module tme_tb_traffic
   longint              window_aliases    = 0;
   int                  window_ahead      = 0;
   int                  window_headers    = 0;
+  int                  frames_started    = 0;
   post_wait_t          post_wait_log[$];
   compaction_t         compaction_log[$];
   int                  max_post_wait     = 0;
@@ -133,6 +135,7 @@ module tme_tb_traffic
     results_taken    = 0;
     reissues_seen    = 0;
     slots_unknown    = 0;
+    frames_started   = 0;
     max_latency      = 0;
     max_post_wait    = 0;
     latency_log.delete();
@@ -233,6 +236,7 @@ module tme_tb_traffic
     window_start   = cycle;
     window_quiet   = (last_post_cycle < cycle - QUIET_CYCLES)
                    && (expected.size() == 0 || expected[0].accepted > last_post_cycle);
+    window_clean   = model.contiguous();
     wait_ready_low = 1'b0;
     window_aliases = aliases_resolved;
     window_ahead   = model.live();
@@ -243,12 +247,20 @@ module tme_tb_traffic
   endfunction
 
   // The waiting post is taken. The model follows the compaction that made
-  // room when the window was quiet, and otherwise starts a new frame.
+  // room when the window was quiet, and otherwise starts a new frame. A
+  // window that opened and closed on a ring with no free slot inside and
+  // saw no match had nothing to compact, whatever was in flight.
   function automatic void close_window();
     compaction_t outcome;
     post_wait_t  record;
 
-    if (window_quiet) begin
+    if (window_clean && model.contiguous()) begin
+      outcome.valid          = 1'b1;
+      outcome.tail_steps     = 0;
+      outcome.moves          = 0;
+      outcome.receives_ahead = 0;
+      outcome.reason         = "";
+    end else if (window_quiet) begin
       outcome = model.compact(1'b1, window_headers > 0);
     end else begin
       outcome.valid          = 1'b0;
@@ -257,8 +269,10 @@ module tme_tb_traffic
       outcome.receives_ahead = 0;
       outcome.reason         = "headers or posts in flight";
     end
-    if (!outcome.valid)
+    if (!outcome.valid) begin
       model.lose_slots();
+      frames_started++;
+    end
     compaction_log.push_back(outcome);
 
     record.start          = window_start;
@@ -316,8 +330,10 @@ module tme_tb_traffic
     aliases_accepted += result.aliases;
     if (window_active)
       window_headers++;
-    if (window_active && result.match)
+    if (window_active && result.match) begin
       window_quiet = 1'b0;
+      window_clean = 1'b0;
+    end
     headers_accepted++;
     last_header_cycle = cycle;
     hdr_taken         = 1'b1;
@@ -518,7 +534,7 @@ module tme_tb_traffic
       if (post_wait_log[i].followed)
         followed++;
     return $sformatf("%0d posts waited for a slot, %0d compactions followed, %0d frames started, %0d results with the slot unknown, longest wait %0d cycles",
-                     post_wait_log.size(), followed, model.frames_lost, slots_unknown,
+                     post_wait_log.size(), followed, frames_started, slots_unknown,
                      max_post_wait);
   endfunction
 
