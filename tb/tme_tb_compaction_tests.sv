@@ -370,6 +370,51 @@ module tme_tb_compaction_tests;
     drain();
     expect_result(first, 1'b1, moved, 1, 0, "moved receive");
     expect_result(second, 1'b0, '0, -1, 0, "moved receive matched again");
+    held_headers();
+  endtask
+
+  // Headers of other buckets, each resolved in one pass, are offered back to
+  // back while a move makes room for a post, so that their results come
+  // every two cycles but for the issue slots that the move takes and holds.
+  // From the move's issue to its release only the header in the slot right
+  // after the issue may go, so the results must show a gap of at least eight
+  // cycles (three empty issue slots after the one let through) before the
+  // post is taken. A second header let through would close it to six.
+  task automatic held_headers();
+    longint taken_at;
+    longint offset;
+    longint last;
+    longint widest;
+    string  nearby;
+
+    step("compaction, headers held during a move");
+    void'(fill_post(1140));
+    wait_posts(400);
+    drain();
+    void'(match_handle(tme_tb.u_traffic.model.ring[1].handle));
+    tme_tb.u_stimulus.drain_headers(label);
+    void'(fill_post(1141));
+    for (int i = 0; i < 24; i++)
+      void'(header(16'h00B4, 32'h60 + 32'(i), 32'h61));
+    wait_posts(400);
+    taken_at = tme_tb.u_traffic.last_post_cycle;
+    drain();
+    note_wait("post with headers of other buckets");
+    expect_followed(0, 1);
+    widest = 0;
+    last   = -1000;
+    nearby = "";
+    foreach (tme_tb.u_traffic.result_cycle_log[i]) begin
+      offset = tme_tb.u_traffic.result_cycle_log[i] - taken_at;
+      if (offset < -40 || offset > 2)
+        continue;
+      if (last > -1000 && offset - last > widest)
+        widest = offset - last;
+      last   = offset;
+      nearby = {nearby, $sformatf(" %0d", offset)};
+    end
+    check(widest >= 8, $sformatf("headers issued while the move was in flight: widest gap %0d cycles (results at%s cycles from the post)",
+                                 widest, nearby));
   endtask
 
   // ==========================================================================
