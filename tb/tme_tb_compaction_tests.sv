@@ -22,16 +22,18 @@ module tme_tb_compaction_tests;
   logic [15:0] next_msg;
   string       label;
   int          longest_wait;
+  int          longest_fill_wait;
   int          longest_latency;
 
   initial begin
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    random          = new(64'(seed) ^ 64'h434F_4D50_0000_0000);
-    next_handle     = 32'hC000_0000;
-    next_msg        = 16'h8000;
-    longest_wait    = 0;
-    longest_latency = 0;
+    random            = new(64'(seed) ^ 64'h434F_4D50_0000_0000);
+    next_handle       = 32'hC000_0000;
+    next_msg          = 16'h8000;
+    longest_wait      = 0;
+    longest_fill_wait = 0;
+    longest_latency   = 0;
   end
 
   // ==========================================================================
@@ -914,6 +916,8 @@ module tme_tb_compaction_tests;
     end
     if (longest > longest_wait)
       longest_wait = longest;
+    if (longest > longest_fill_wait)
+      longest_fill_wait = longest;
     tme_tb.note($sformatf("%s: %0d posts waited, longest %0d cycles, %0d windows not followed",
                           label, tme_tb.u_traffic.post_wait_log.size() - waits, longest, lost));
 
@@ -957,6 +961,7 @@ module tme_tb_compaction_tests;
     fresh();
     tme_tb.u_ring.long_lived();
 
+    tme_tb.figure("post_wait_cycles_fill", $sformatf("%0d", longest_fill_wait));
     tme_tb.figure("post_wait_cycles", $sformatf("%0d", longest_wait));
     tme_tb.u_checks.clear_ring("compaction");
     tme_tb.u_checks.compare_registers("compaction");
