@@ -435,7 +435,7 @@ module tme_tb_compaction_tests;
     logic [15:0] second;
     logic [15:0] msg;
     int          head;
-    int          delays[4] = '{6, 8, 10, 12};
+    int          delays[8] = '{2, 4, 6, 8, 10, 12, 14, 16};
 
     step("compaction, source valid bit cleared");
     fresh();
