@@ -195,4 +195,19 @@ No.   Failing case                              Severity  Fix, or reason for non
       compaction unit and rst_pass_n. The path
       from the store through the post hash
       into the move register has no budget.
+23    A header of other buckets, let through    high      The source's valid bit is cleared in the  not yet in the bench: a
+      by the bucket filter while a move waits,            move's cycle 6. Commits fall in odd       directed case with that header
+      is issued six cycles before the move and            cycles only, and no lookup reads the      six cycles ahead of a move is
+      commits a slot in the source's slice in             bitmap in an even cycle, so every header  to be written
+      its cycle 11, which is the move's cycle             sees the same bitmap as with a clear in
+      5. The commit and the source's clear                cycle 5 (Specification, section 14.4).
+      then need the valid bitmap's one clear
+      port in the same cycle.
+24    post_ready is registered, so in the       medium    A post waits while the free count of the  long_lived, and compaction
+      cycle after a tail step has raised the              current cycle is no larger than the       (case 14, tail step)
+      free count it is still low. Read as                 posts accepted and not yet issued, as
+      post_ready low, a post still waits in               the pipeline model has it
+      that cycle, and the tail steps back a               (Specification, section 14.1).
+      second time: the post of the long_lived
+      run takes slot 1,022 in place of 1,023.
 ====  ========================================  ========  ========================================  ==============================

@@ -1343,8 +1343,10 @@ Compaction keeps the ring and its age order. It reclaims free slots in two ways:
   slots that it left, as it does today.
 
 Compaction runs only while a post waits for a slot, that is while post_valid is high
-and post_ready is low because the free count of section 5.6 is no larger than the
-number of posts accepted and not yet issued. At all other times no issue slot is
+and the free count of section 5.6 in the current cycle is no larger than the number of
+posts accepted and not yet issued. post_ready is registered, so it is still low in the
+cycle after a tail step has raised the free count, and that cycle does not count as
+waiting (Design Review, case 24). At all other times no issue slot is
 spent on compaction. Its effects outlast it, however: after a tail step a post no
 longer takes slot n mod 1,024, and a moved receive is matched at its new slot (rule
 10 of section 14.7).
@@ -1444,8 +1446,9 @@ Cycle     Unit           Action
 3         entry, top     store written at t, command station registered with both decodes
 4         slices         each of the two slices reads the rows of its own half for the
                          fields that the receive does not wildcard
-5         slices         target slice sets its valid and wildcard bits, source slice
-                         clears its valid bit, both load the row hold
+5         slices         target slice sets its valid and wildcard bits, both load the
+                         row hold
+6         slice          source slice clears its valid bit
 7, 9, 11  slices         target slice bypasses t into later lookups as a post
 11        slices, entry  target slice writes its rows with bit t set, source slice writes
                          its rows with bit s cleared, both writes snooped, allocation bit
@@ -1455,8 +1458,10 @@ Cycle     Unit           Action
 The store write of cycle 3 falls on an odd cycle, as for a post. The two slices each
 make one read in cycle 4 and one write in cycle 11, like any request, so no SRAM sees
 two accesses in a cycle. The source's clear uses the valid bitmap's clear port in
-cycle 5, which a commit uses only in its own cycle 11 and which no header in flight
-can reach in that cycle (rule 1 of section 14.7). A clear is never bypassed into a
+cycle 6, an even cycle. A commit uses that port in its own cycle 11, which is always
+odd, and a header of other buckets that rule 8 lets through can be in its cycle 11 in
+the move's cycle 5 (Design Review, case 23). No lookup reads the bitmap in an even
+cycle, so every header sees the same bitmap as with a clear in cycle 5. A clear is never bypassed into a
 lookup, because the cleared valid bit already hides the old slot. The release of s
 in cycle 11 shares the allocation bitmap's clear address with commits, which fall in
 the cycle 11 of other issue slots, so the address takes a multiplexer and not a
@@ -1619,8 +1624,10 @@ the bound applies to it as well.
 2. Head snapshots, limit ages, start slots and resume points are unchanged by a move.
    No header that can find the receive is in the replay buffer when the move issues,
    and a move keeps the receive inside every later header's range (the target lies
-   after the source and before the tail). The move is checked at its issue: the
-   source must still be allocated and the target still free and before the tail.
+   after the source and before the tail). The move is checked in the two cycles
+   before its issue, once every older header has passed its cycle 11, after which
+   neither can change: the source must still be allocated and the target still free
+   and before the tail.
    Otherwise the unit scans again.
 3. A move carries no epoch and is never squashed, like a post. A header older than
    the move that is still in flight cannot hit its source, so an alias replays only
