@@ -383,11 +383,13 @@ module tme_tb_compaction_tests;
   // cycles (three empty issue slots after the one let through) before the
   // post is taken. A second header let through would close it to six.
   task automatic held_headers();
-    longint taken_at;
-    longint offset;
-    longint last;
-    longint widest;
-    string  nearby;
+    logic [15:0] first_msg;
+    logic [15:0] msg;
+    longint      taken_at;
+    longint      offset;
+    longint      last;
+    longint      widest;
+    string       nearby;
 
     step("compaction, headers held during a move");
     void'(fill_post(1140));
@@ -396,6 +398,7 @@ module tme_tb_compaction_tests;
     void'(match_handle(tme_tb.u_traffic.model.ring[1].handle));
     tme_tb.u_stimulus.drain_headers(label);
     void'(fill_post(1141));
+    first_msg = next_msg + 1;
     for (int i = 0; i < 24; i++)
       void'(header(16'h00B4, 32'h60 + 32'(i), 32'h61));
     wait_posts(400);
@@ -408,15 +411,17 @@ module tme_tb_compaction_tests;
     nearby = "";
     foreach (tme_tb.u_traffic.result_cycle_log[i]) begin
       offset = tme_tb.u_traffic.result_cycle_log[i] - taken_at;
-      if (offset < -40 || offset > 2)
+      msg    = tme_tb.u_traffic.result_log[i][RES_MSG_LSB +: 16];
+      if (offset < -40 || offset > 2 || msg - first_msg >= 16'd24)
         continue;
       if (last > -1000 && offset - last > widest)
         widest = offset - last;
       last   = offset;
       nearby = {nearby, $sformatf(" %0d", offset)};
     end
-    check(widest >= 8, $sformatf("headers issued while the move was in flight: widest gap %0d cycles (results at%s cycles from the post)",
-                                 widest, nearby));
+    tme_tb.note($sformatf("%s: results at%s cycles from the post", label, nearby));
+    check(widest >= 8, $sformatf("headers issued while the move was in flight: widest gap %0d cycles",
+                                 widest));
   endtask
 
   // ==========================================================================
