@@ -135,7 +135,7 @@ the tester must run all three clocks during shift. In the functional mode both
 scan_en and test_mode must be held at 0. The scan shift check simulates the final
 netlists with scan_en and test_mode at 1, every reset released and the three clocks
 tied to one shift clock, and shifts a pattern through every chain at once (run
-K7).
+K8).
 
 
 7 Power
@@ -155,8 +155,8 @@ partitions, 2% at the top level), measured from the bump sites. Any drop in the 
 own grid ahead of the bumps is outside this budget. The block's power is measured from
 the activity of the workload's one-pass mix (Specification, section 11.2), with each
 SRAM taken as 1.5 mW at full access on top of its
-Liberty power: 28.2 mW for each slice (run S30) and 19.5 mW for the entry (run S31).
-The whole block takes 151.2 mW in the workload (run S35).
+Liberty power: 28.2 mW for each slice (run S37) and 19.4 mW for the entry (run S38).
+The whole block takes 151.0 mW in the workload (run S39).
 
 
 8 Hand-Off Views
@@ -218,18 +218,18 @@ gates are left unclocked. The writer and the read-back therefore hold the scan
 enable at the scan flops' own SE pins, and leave out the gates' test-enable checks,
 whose pin is constant in shift. The SDC itself keeps scan_en held at the port.
 
-On the final layouts (run L21 for the top, run E2 for the partitions), every view
-reads back and times as sign-off timed it (run H3). The worst slack of the top is
-listed below, in ps, with sign-off run S35. The partitions read back equal to runs
-S30 and S31 in the same way, with no difference at any corner.
+On the final layouts of run E3, every view reads back and times as sign-off timed it
+(run H4). The worst slack of the top is listed below, in ps, with sign-off run S39.
+The partitions read back equal to runs S37 and S38 in the same way, with no
+difference at any corner.
 
 =====  ==================  ========  ========  ==========
 Mode   Check               Hand-off  Sign-off  Difference
 =====  ==================  ========  ========  ==========
-func   setup at SS         +30.7     +30.7     0.0
-func   hold at FF          +13.4     +13.4     0.0
-shift  setup at SS         +605.4    +605.4    0.0
-shift  hold at FF          +13.4     +13.4     0.0
+func   setup at SS         +40.5     +40.5     0.0
+func   hold at FF          +10.9     +10.9     0.0
+shift  setup at SS         +629.1    +629.1    0.0
+shift  hold at FF          +10.9     +10.9     0.0
 =====  ==================  ========  ========  ==========
 
 The views are timed at SS, TT and FF with the kit's Liberty for the cells and the
@@ -248,8 +248,8 @@ SRAM model is an estimate.
 A partition's Liberty view gives each input pin's setup and hold check as one value,
 taken with an ideal transition at the pin. Each input pin therefore carries a
 max_transition of 320 ps, the kit's limit on the first cell inside, less what the
-pin's own net inside the partition adds (at most 65.9 ps in the slice and 86.8 ps in
-the entry), and a top that holds every partition pin to it stays within the kit's
+pin's own net inside the partition adds (at most 65.9 ps in the slice and 91.5 ps in
+the entry, run E3), and a top that holds every partition pin to it stays within the kit's
 limit inside. The view still does not show what a slow net into a partition costs in
 setup or hold inside it: on the layout of run L17 the top's own sign-off passed a path
 into u_slice2 that missed setup by 86.5 ps timed flat, since its net reached the
@@ -271,13 +271,11 @@ The block has the following known limits:
 * A header that meets a hash alias is reissued, which adds latency for each reissue
   and takes issue slots from new requests. The latency bound of 17
   cycles and the rate of one request every two cycles hold for requests resolved in one
-  pass (Specification, section 10). A mix of MPI keys under random hash keys, with
-  0.75% of its headers reissued, ran at 2.010 cycles per request (run B9).
+  pass (Specification, section 10). A mix of MPI keys runs at 1.999 cycles per request
+  under the reset and random hash keys, with 0.12% of its headers reissued (run B10),
+  and at up to 2.002 with other random draws (Specification, section 10.3).
 * The SRAM Liberty is typical only, so SRAM timing figures are estimates.
-* The partitions are signed off (runs S30 and S31, and the release runs S33 and
-  S34). The top passes every check of its sign-off but the rate goal above (run
-  S35), so the block is not signed off. The flat timing across both levels passes in
-  both modes at SS and FF with no slew, capacitance or fanout violation (run F8:
-  setup +22.2 ps, hold +9.8 ps). The worst slew at the top is 0.319 ns against
-  0.32 ns (wire9903/A). The open items and their figures are listed with the block's
-  sign-off configuration.
+* Every level is signed off (runs S37, S38 and S39, from the clean build E3). The
+  flat timing across both levels passes in both modes at SS and FF with no slew,
+  capacitance or fanout violation (run F9: setup +19.4 ps, hold +9.9 ps). The open
+  item and its figures are listed with the block's sign-off configuration.

@@ -115,11 +115,21 @@ not change. A slice holds SLOTS_PER_SLICE/128 SRAMs per table.
 --------
 
 Each key field is reduced to an 8-bit bucket index by an H3 hash with programmable
-keys. Bit b of the bucket (b = 0 to 7) is the parity of the field ANDed with key
-word b of that field. The source and tag keys are 32-bit words and the context keys
-16-bit words. The default keys make each bucket the XOR of the field's bytes. Keys
-and their reset values are listed in the Interface document, section 5. A key write
-takes effect only while the engine is disabled and empty.
+keys whose low byte is fixed. Bit b of the bucket (b = 0 to 7) is bit b of the field
+XOR the parity of the field's bits from 8 up ANDed with key word b of that field. The
+field's low byte therefore enters the bucket unchanged, and two values that differ
+only in their low byte never share a bucket, whatever the keys. Only values that
+differ above bit 7 can share one, and the keys decide which. For two such values a
+key word drawn at random gives a shared bucket with a chance of 1 in 256, as a full
+H3 hash does. Source ranks, tags and contexts are small numbers in most MPI jobs, so
+they alias only with values 256 or more away (section 10.3).
+
+The source and tag keys are 32-bit words and the context keys 16-bit words. Bits
+[7:0] of every key word read zero and ignore writes. The default keys make each
+bucket the XOR of the field's bytes. Keys and their reset values are listed in the
+Interface document, section 5. A key write takes effect only while the engine is
+disabled and empty.
+
 
 2.5 Hash alias and reissue
 --------------------------
@@ -666,6 +676,15 @@ just below the target. The top logic takes 2,289.4 um\ :sup:`2` of cells after
 placement, the 1,088 lane drivers included, in the 20,805.1 um\ :sup:`2` of channels
 and strips left free by the partitions and their halos.
 
+The outlines are frozen with the RTL, because the locked limits bound each
+partition's die area. The floorplan scripts still derive the outline as above and
+report it beside the frozen one, but they build the frozen one. With the hash of
+section 2.4, whose key words have no low byte, the entry synthesizes to 15,059 cells
+and 2,693.6 um\ :sup:`2`, 1,155 cells and 187.5 um\ :sup:`2` below the figures above,
+and would derive a core of 52.704 x 226.800 um. It is built in its frozen outline at
+45.8% at floorplan (run P4). The slice's derivation gives its frozen outline exactly,
+and its floorplan and placement are unchanged byte for byte (run R6).
+
 
 8.2 Partition placement
 -----------------------
@@ -800,7 +819,7 @@ the stub from it to the pin dont_touch, so that placement buffers only the trunk
 these drivers (227 of them, 54 for each slice and 11 for the entry). Each
 partition's timing view gives every input pin a max_transition of 320 ps less the
 transition that the pin's own net adds inside the partition (at most 65.9 ps in the
-slice and 86.8 ps in the entry), so that the top's repair and its sign-off hold each
+slice and 91.5 ps in the entry, run E3), so that the top's repair and its sign-off hold each
 partition pin to a limit. The top's stages read each partition's fast view at FF.
 The top's ECO places the repeaters of a routed detour from the driver towards the
 load, each in front of the load on the net that feeds it, since the net's name stays
@@ -1034,21 +1053,30 @@ and latency figures of this section hold for requests resolved in one pass. A wo
 whose rate misses 2.0 cycles per request only because of reissues is a listed miss,
 and a design change is then sought.
 
-The workload run (section 11.2) measures both cases. Its figures from run B9 are
-listed below.
+The workload run (section 11.2) measures both cases. Its figures are listed below
+from run B10, with the hash of section 2.4, and from run B9, with the H3 hash whose
+keys also covered the low byte.
 
-===========  ==================  ========  ===============  ========================
-Mix          Cycles per request  Reissues  Aliased headers  Posts with a wildcard
-===========  ==================  ========  ===============  ========================
-one pass     1.997               0         0                not measured
-job, reset   1.999               2         2 (0.12%)        17.8%
-job, random  2.010               12        12 (0.75%)       19.5%
-===========  ==================  ========  ===============  ========================
+===========  ===  ==================  ========  ===============  ========================
+Mix          Run  Cycles per request  Reissues  Aliased headers  Posts with a wildcard
+===========  ===  ==================  ========  ===============  ========================
+one pass     B10  1.997               0         0                not measured
+job, reset   B10  1.999               2         2 (0.12%)        17.8%
+job, random  B10  1.999               2         2 (0.12%)        19.5%
+job, reset   B9   1.999               2         2 (0.12%)        17.8%
+job, random  B9   2.010               12        12 (0.75%)       19.5%
+===========  ===  ==================  ========  ===============  ========================
 
-The job mix under random keys takes 33 cycles more than two per request over its
-3,200 requests, about three for each of its 12 reissues, and the miss is listed. The
-same run with seeds 2 to 9, on a local build outside sign-off, gave 1.997 to 2.014
-cycles per request, with 0 to 15 reissues under random keys (record of run B9).
+Under random keys the full H3 hash let small ranks and tags share buckets with each
+other, and the job mix missed the rate by 33 cycles over its 3,200 requests, about
+three for each of its 12 reissues. With the low byte fixed, tags and contexts below
+256 never alias, and each rank from 256 to 383 aliases with exactly one rank below
+256, so random keys give as few aliases as the reset keys. The same run with seeds 2
+to 9 (local runs outside sign-off, record of run B10) gave 1.996 to 2.002 cycles per
+request, with 0 to 4 reissues under each key set. Seeds 3 and 8 run at 2.001 and
+2.002, with 7 and 5 reissues in all. A draw with more aliases than usual therefore
+still misses the rate by its reissues, since 384 ranks cannot fall in 256 buckets
+without sharing them.
 
 Slot compaction (section 14) also costs issue slots, but only while a post waits for
 a slot. Its worst case is the workload that it is built for: one long-lived receive at
@@ -1267,51 +1295,51 @@ are fixed with the RTL at this revision (section 8.6).
 13 Layout and Sign-off Results
 ==============================
 
-Every level was built by make signoff from a clean clone (run E2, commit 2a8f540),
-and the partitions came out byte for byte as in run L11. Both partitions have had a
-whole sign-off run in both modes at SS, TT and FF with extracted parasitics, and both
-pass every check: the slice in run S30 and the entry in run S31 (SIGNOFF PASS), and
-again as release runs S33 and S34. The bench figures come from the same runs, and
-the gate-level simulation of each final netlist gives the same. The figures are
-listed below.
+Every level was built by make signoff from a clean clone (run E3, commit d036a31,
+with the hash of section 2.4 and the frozen outlines of section 8.1), and every
+level says SIGNOFF PASS in both modes at SS, TT and FF with extracted parasitics:
+the slice in run S37, the entry in run S38 and the top in run S39. The slice came
+out byte for byte as in runs L11 and E2, since its RTL and its stages' inputs are
+unchanged. The own checks pass on the same layouts: scan shift through every chain,
+flat timing across both levels with slew, capacitance and fanout (run F9),
+utilization and SLVT share, the four-state simulation and the pass-through check.
+The bench figures come from the same runs, and the gate-level simulation of each
+final netlist gives the same. The figures are listed below.
 
 ====================================  ===========  =============================
 Target                                Limit        Measured
 ====================================  ===========  =============================
-cycles_per_request (workload)         2.0          2.010 in the job mix, 1.997
+cycles_per_request (workload)         2.0          1.999 in the job mix, 1.997
                                                    in the one-pass mix
 latency_cycles (latency)              17           13
 reissue_latency_cycles (alias)        none         21
-setup slack, SS, slice / entry        0 ps         +28.1 / +15.5
-hold slack, FF, slice / entry         0 ps         +7.1 / +11.6
-port-register skew, slice / entry     55.6 ps      44.4 / 26.7
-IR drop, slice / entry                1%           0.65% / 0.47%
-power, slice / entry (workload)       none         28.2 / 19.5 mW
-clock slew at registers               60 ps        33.5 / 41.3 ps
+setup slack, SS, slice / entry        0 ps         +28.1 / +9.9
+hold slack, FF, slice / entry         0 ps         +7.1 / +8.0
+port-register skew, slice / entry     55.6 ps      44.4 / 38.4
+IR drop, slice / entry                1%           0.65% / 0.45%
+power, slice / entry (workload)       none         28.2 / 19.4 mW
+clock slew at registers               60 ps        33.5 / 41.1 ps
 routing violations, DRC, LVS          none         none at either partition
 ====================================  ===========  =============================
 
-The top of E2 (sign-off run S32) missed the clock slew limit at TT by 1.0 ps on 11
-register-port flops of clk_csr, which one leaf net reaches 44 um from its buffer. The
-top's flat repair now gives a register cluster whose clock pins read over 55 ps on its
-extraction a BUFx8 of its own (section 8.4), and run L21 ran that stage again on E2's
-top. On that layout the top passes every check but the rate goal (run S35), whose
-figure of 2.010 cycles per request comes from the reissues of the job mix (section
-10.3). The flat timing across both levels passes in both modes at SS and FF, with no
-slew, capacitance or fanout violation (run F8).
+The top's figures are listed below. Its flat repair found no register cluster whose
+clock pins read over 55 ps (section 8.4), so it added no clock buffer, and the worst
+clock slew at a register pin is 50.6 ps at TT. The worst slew of any pin is 0.270 ns,
+where the top of run L21 read 0.319 ns.
 
 ====================================  ===========  =============================
-Target                                Limit        Measured (S35, F8)
+Target                                Limit        Measured (S39, F9)
 ====================================  ===========  =============================
-setup slack, SS, top                  0 ps         +30.7
-hold slack, FF, top                   0 ps         +13.4
-flat setup / hold, func               0 ps         +22.2 / +9.8
-flat setup / hold, shift              0 ps         +605.4 / +9.8
-slew, top                             0.32 ns      worst 0.319 ns
-clock slew at registers, TT           60 ps        36.2 ps
-port-register skew, clk_match         55.6 ps      20.7
-IR drop, top, VDD / VSS               2%           1.66% / 1.74%
-power, top (workload)                 none         151.2 mW
+setup slack, SS, top                  0 ps         +40.5
+hold slack, FF, top                   0 ps         +10.9
+flat setup / hold, func               0 ps         +19.4 / +9.9
+flat setup / hold, shift              0 ps         +629.1 / +9.9
+slew, top                             0.32 ns      worst 0.270 ns
+clock slew at registers, TT           60 ps        50.6 ps
+port-register skew, clk_match         55.6 ps      14.5
+port-register skew, clk_pass          50 ps        23.7
+IR drop, top, VDD / VSS               2%           1.63% / 1.74%
+power, top (workload)                 none         151.0 mW
 ====================================  ===========  =============================
 
 The SRAM power of 1.5 mW for each SRAM at full access is added to the SRAM
