@@ -127,7 +127,16 @@ set repaired [expr {$level_kind ne "top"
                     && ([dict get $before setup] < 0 || [dict get $before hold] < 0
                         || [dict get $before slew] > 0 || [dict get $before capacitance] > 0
                         || $ties > 0)}]
-if {$repaired} {
+# A round whose reroute leaves setup or hold short is followed by another
+# on the rerouted database, up to three rounds: the entry's first round at
+# the compaction change left five clock-gate enables 14.5 ps short, where
+# one round had always sufficed before (run E4).
+set rounds 0
+set after $before
+while {$repaired && $rounds < 3
+       && ($rounds == 0 || [dict get $after setup] < 0 || [dict get $after hold] < 0
+           || [dict get $after slew] > 0 || [dict get $after capacitance] > 0)} {
+  incr rounds
   remove_fillers
 
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -156,24 +165,26 @@ if {$repaired} {
   filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
   global_connect
   check_placement -verbose
+
+  # Saved ahead of extraction, which drops the router's patches.
+  save_checkpoint 5_5_fix
+  read_extracted 5_5_fix
+  set after [misses]
+  puts "fix: round $rounds, [join [lmap {key value} $after {format {%s %.1f} $key $value}] {, }]"
 }
 
 # ============================================================================
 # Checkpoint and reports
 # ============================================================================
-# Saved ahead of extraction, which drops the router's patches. Without a
-# repair the extraction above has already dropped them from this session's
-# database, so the ECO's database is copied as it is: saved from here, the
-# slice lost its patches and showed 8,313 M2 minimum-area and 4,500 corner
-# spacing markers (run S8).
-
-if {$repaired} {
-  save_checkpoint 5_5_fix
-} else {
+# Without a repair the extraction above has already dropped the router's
+# patches from this session's database, so the ECO's database is copied as
+# it is: saved from here, the slice lost its patches and showed 8,313 M2
+# minimum-area and 4,500 corner spacing markers (run S8).
+if {!$repaired} {
   file copy -force $build_dir/5_4_eco.odb $build_dir/5_5_fix.odb
+  read_extracted 5_5_fix
+  set after [misses]
 }
-read_extracted 5_5_fix
-set after [misses]
 puts "fix: after, [join [lmap {key value} $after {format {%s %.1f} $key $value}] {, }]"
 write_report $build_dir/reports/5_5_fix_area.rpt [area_report fix $macro_halo]
 report_timing_summary $build_dir/reports/5_5_fix_timing.rpt
