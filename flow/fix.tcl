@@ -143,6 +143,12 @@ while {$repaired && $rounds < 3
     -clock $clock_min_routing_layer-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer 0.40
   set_global_routing_layer_adjustment M3-$max_routing_layer 0.25
+  # The detailed route of a round leaves no guides for the nets that its
+  # repair changed, and the next repair then stopped on them (RSZ-0074, run
+  # E4): a later round routes globally from scratch first.
+  if {$rounds > 1} {
+    global_route -allow_congestion
+  }
   global_route -start_incremental
 
   split_port_ties
