@@ -212,4 +212,13 @@ No.   Failing case                              Severity  Fix, or reason for non
       that cycle, and the tail steps back a               (Specification, section 14.1).
       second time: the post of the long_lived
       run takes slot 1,022 in place of 1,023.
+25    The free count is taken from the head     medium    W gains a term of 7 cycles for that       compaction, with every wait's
+      snapshot of the oldest header in the                header, once a wait (W = 172 + 14 j,      bound raised by the 7 cycles
+      replay buffer. A header issued in the               14,480 cycles at j = 1,022), as           (all waits of run B12 lie
+      slot after a move's release records the             Specification, section 14.6, now says.    under the old bound too)
+      old head and holds the free count for               The RTL is unchanged.
+      7 cycles, so the waiting post is taken
+      11 cycles after the release where W
+      allowed 4. Seen in the run compaction
+      (run B12) in about 15 of 608 releases.
 ====  ========================================  ========  ========================================  ==============================

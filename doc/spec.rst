@@ -1081,14 +1081,18 @@ without sharing them.
 Slot compaction (section 14) also costs issue slots, but only while a post waits for
 a slot. Its worst case is the workload that it is built for: one long-lived receive at
 the head, the other receives matched oldest first, and each header followed by a
-post. Every post then needs one move, and a header and a post take about 20 cycles
-together, about 10 cycles per request against 2.0. Inside a long chain a header is
-issued once every 14 cycles, one seventh of the rate, for up to 14,308 cycles (j =
-1,022). This miss is listed. Any compaction that keeps age in ring order needs at least
-one move for each post in this workload. Chains issued back to back, one move every
-two cycles with headers held for the whole chain, would cost about 2 cycles per move
-in place of 14, but they have not been modelled and are not adopted. These figures
-come from the cycle plan of section 14.4 and have not been measured.
+post. Every post then needs one move. The cycle plan of section 14.4 gives about 20
+cycles for a header and a post together, but case 24 of the run compaction measured
+44.9 cycles per request over 500 such pairs (run B12). The plan assumed that the move
+is found as soon as the header frees its slot. In the RTL the scan that starts when
+the post begins to wait has already passed the slot, so it runs to its end and a
+second scan finds the move, which adds up to 66 cycles (section 14.6). Inside a long
+chain a header is issued once every 14 cycles, one seventh of the rate, and the
+longest chain of the run lasted 14,379 cycles (j = 1,022, bound 14,480). This miss
+is listed. Any compaction that keeps age in ring order needs at least one move for
+each post in this workload. Chains issued back to back, one move every two cycles
+with headers held for the whole chain, would cost about 2 cycles per move in place
+of 14, but they have not been modelled and are not adopted.
 
 
 11 Verification Plan
@@ -1123,11 +1127,11 @@ workload          sustained traffic offered back to back in three mixes, one of 
                   resolved in one pass and two with the aliases of an MPI job's keys,
                   prints FIGURE cycles_per_request (at most 2.0) and FIGURE reissues,
                   and gives the activity for power
-latency           single headers without contention, prints FIGURE latency_cycles,
-                  the largest latency seen (at most 17)
+latency,wildcard  single headers without contention, prints FIGURE latency_cycles,
+                  the largest latency seen (at most 17), then every combination of
+                  any_src and any_tag
 alias             forced aliases with one and two reissues, prints FIGURE
                   reissue_latency_cycles
-wildcard          every combination of any_src and any_tag
 full_ring         all slots filled, then matched, including an alias on the youngest
                   slot; the ring filled again with its head at slot 662 so that
                   low slots are found through the wrap; a freed head slot taken
@@ -1155,7 +1159,20 @@ order             post then header on an empty ring and after a drain, a forced 
                   on one row at spacings of 2 to 10 cycles, a header accepted after a
                   post, and back-to-back headers over receives of two or three keys
                   spread irregularly over the ring
+compaction        the compaction cases 14 to 25 of the Protocol Models document;
+                  1,024 receives posted and matched in reverse, interleaved and
+                  random order while posts keep coming, each post's wait held to W
+                  of section 14.6; one receive posted first and matched last while
+                  the others turn over (long_lived), with every post accepted;
+                  prints FIGURE post_wait_cycles, post_wait_cycles_fill,
+                  post_wait_cycles_longest_chain, compaction_latency_cycles and
+                  cycles_per_request_compaction
 ================  ==================================================================
+
+The runs latency and wildcard share one simulation, so that the bench keeps to the
+twelve runs that sign-off allows. Cases 26 and 27 of the Protocol Models document,
+the resets in mid-move and the key writes during a chain, are in reset_alone and
+registers.
 
 The workload run offers headers and posts back to back in the three mixes listed
 below, in this order. Every post draws its keys uniformly from the ranges of its mix
@@ -1211,11 +1228,10 @@ and sign-off reports the miss of section 10.3 through cycles_per_request. Power 
 the run's activity up to one_pass_end_ns, that is over the one-pass mix alone, so the
 idle time of the key load is left out.
 
-One more run, long_lived, keeps one receive posted while the others are matched and
-reposted, and checks that posts are held once the tail returns to its slot. It shows
-the limit of section 2.3 in the frozen RTL and stands as a listed miss. Once slot
-compaction is built, it is replaced by the run compaction, which holds the compaction
-cases of the Protocol Models document (cases 14 to 27).
+The case long_lived keeps one receive posted while 1,023 others are posted and
+matched, and fails unless the next post is accepted within 2,000 cycles, with the
+one receive still posted. It can also be run alone (+test=long_lived), outside the
+twelve runs of sign-off.
 
 11.3 Protocol models
 --------------------
@@ -1585,7 +1601,7 @@ slices, on the paths of cmd_post.
 While fewer than 1,024 receives are posted, with res_ready high and no reissue, a post
 waits at most
 
-    W = 165 + 14 j cycles,
+    W = 172 + 14 j cycles,
 
 counted from the later of the cycle in which the post is offered and the cycle in
 which a header brings the number of posted receives below 1,024. Here j is the number
@@ -1605,8 +1621,11 @@ headers issued during the scans leave the pipeline and the replay   10
 buffer
 read, hash and issue on the even phase                              4
 issue to release                                                    9
+a header issued in the slot after the release keeps the old head   7
+as its snapshot, and the free count counts from it until the
+header leaves the replay buffer in its cycle 9
 head, free count, ready flop and transfer                           4
-total for j = 1                                                     179
+total for j = 1                                                     186
 ==================================================================  ======
 
 Each further move costs 14 cycles. A move released in cycle R + 11 lets the next
@@ -1616,10 +1635,18 @@ cycle R + 13. When that header matches the next source, its release in cycle R +
 makes the unit search again below the freed slot, and the next move issues two cycles
 later, which costs less than the move that the match saves.
 
-In the case of the Design Review, case 10 (j = 1), a post waits at most 179 cycles.
+The free count is taken from the head snapshot of the oldest header in the replay
+buffer (section 5.6), not from the head. The head steps past the moved receive's old
+slot in cycle R + 12, so without a header in that issue slot the post is accepted in
+cycle R + 15 and issued in cycle R + 18. A header issued in cycle R + 12 still records
+the old head and holds the free count until it resolves in its cycle 9, and the post
+is then accepted in cycle R + 22. That term counts once a wait, at the move that frees
+the slot at the base, since the earlier moves of a chain free no slot there.
+
+In the case of the Design Review, case 10 (j = 1), a post waits at most 186 cycles.
 The longest chain has j = 1,022, with receives in slots 0 to 1,021 and 1,023 and the
 only free slot at 1,022. A free slot behind 1,023 receives is the slot before the
-tail, which a tail step reclaims (j = 0). At j = 1,022 a post waits at most 14,473
+tail, which a tail step reclaims (j = 0). At j = 1,022 a post waits at most 14,480
 cycles (16.1 us). The engine therefore meets the rule of section 14.1 in its bounded
 form, and not in the form in which no post waits while a slot is free.
 
