@@ -127,38 +127,29 @@ set repaired [expr {$level_kind ne "top"
                     && ([dict get $before setup] < 0 || [dict get $before hold] < 0
                         || [dict get $before slew] > 0 || [dict get $before capacitance] > 0
                         || $ties > 0)}]
-# A round whose reroute leaves setup or hold short is followed by another
-# on the rerouted database, up to three rounds: the entry's first round at
-# the compaction change left five clock-gate enables 14.5 ps short, where
-# one round had always sufficed before (run E4).
-set rounds 0
-set after $before
-while {$repaired && $rounds < 3
-       && ($rounds == 0 || [dict get $after setup] < 0 || [dict get $after hold] < 0
-           || [dict get $after slew] > 0 || [dict get $after capacitance] > 0)} {
-  incr rounds
+if {$repaired} {
   remove_fillers
 
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $clock_min_routing_layer-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer 0.40
   set_global_routing_layer_adjustment M3-$max_routing_layer 0.25
-  # The detailed route of a round leaves no guides for the nets that its
-  # repair changed, and the next repair then stopped on them (RSZ-0074, run
-  # E4): a later round routes globally from scratch first.
-  if {$rounds > 1} {
-    global_route -allow_congestion
-  }
   global_route -start_incremental
 
   split_port_ties
+
+  # The entry's clock-gate enables and SRAM read paths run on long wires
+  # that the reroute lengthens. At the compaction change they came out of
+  # it 21 ps worse than the repair left them (run E4), so the entry repairs
+  # setup with 30 ps of margin.
+  set setup_margin [dict get {tme_slice 5 tme_entry 30 tme_top 5} $level]
 
   # Slew first, then setup without removing the hold buffers that the ECO
   # placed, then hold only where setup allows it. With 10% of slew margin,
   # four of the entry's pins came out of the reroute at 0.3203 ns against
   # 0.32 (run S16).
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
   unset_case_analysis [get_ports $scan_enable_port]
   unset_case_analysis [get_ports test_mode]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
@@ -171,26 +162,24 @@ while {$repaired && $rounds < 3
   filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
   global_connect
   check_placement -verbose
-
-  # Saved ahead of extraction, which drops the router's patches.
-  save_checkpoint 5_5_fix
-  read_extracted 5_5_fix
-  set after [misses]
-  puts "fix: round $rounds, [join [lmap {key value} $after {format {%s %.1f} $key $value}] {, }]"
 }
 
 # ============================================================================
 # Checkpoint and reports
 # ============================================================================
-# Without a repair the extraction above has already dropped the router's
-# patches from this session's database, so the ECO's database is copied as
-# it is: saved from here, the slice lost its patches and showed 8,313 M2
-# minimum-area and 4,500 corner spacing markers (run S8).
-if {!$repaired} {
+# Saved ahead of extraction, which drops the router's patches. Without a
+# repair the extraction above has already dropped them from this session's
+# database, so the ECO's database is copied as it is: saved from here, the
+# slice lost its patches and showed 8,313 M2 minimum-area and 4,500 corner
+# spacing markers (run S8).
+
+if {$repaired} {
+  save_checkpoint 5_5_fix
+} else {
   file copy -force $build_dir/5_4_eco.odb $build_dir/5_5_fix.odb
-  read_extracted 5_5_fix
-  set after [misses]
 }
+read_extracted 5_5_fix
+set after [misses]
 puts "fix: after, [join [lmap {key value} $after {format {%s %.1f} $key $value}] {, }]"
 write_report $build_dir/reports/5_5_fix_area.rpt [area_report fix $macro_halo]
 report_timing_summary $build_dir/reports/5_5_fix_timing.rpt
