@@ -571,6 +571,87 @@ module tme_tb_compaction_tests;
   endtask
 
   // ==========================================================================
+  // Commit in the move's cycle 5
+  // ==========================================================================
+
+  // Receive X moves from the head slot 3v into slot 3v + 1, and a younger
+  // receive with X's keys waits in slot 3v + 2. Header Z aliases the posts C
+  // in slots 900 and 901, so the held move waits for its two reissues, and
+  // header E of other buckets, let through meanwhile, matches slot 3v + 512
+  // in X's slice. Its delay steps E's issue from ten to four cycles ahead of
+  // the move. Six cycles ahead, E's commit and the source's clear fall in
+  // the move's cycles 5 and 6, where a clear in cycle 5 would need the valid
+  // bitmap's one clear port twice.
+  task automatic commit_meets_clear();
+    logic [31:0] moved[4];
+    logic [31:0] younger[4];
+    logic [31:0] other[4];
+    logic [31:0] ignored;
+    logic [15:0] passed;
+    logic [15:0] first;
+    logic [15:0] second;
+    longint      ahead;
+    longint      behind;
+    int          head;
+    int          delays[4] = '{17, 19, 21, 23};
+    bit          met;
+
+    step("compaction, commit in the move's cycle 5");
+    fresh();
+    for (int n = 0; n < CAPACITY; n++) begin
+      if (n < 12 && n % 3 == 0)
+        moved[n / 3] = post(16'h00A4, 32'h55 + 32'(n), 32'h66);
+      else if (n < 12 && n % 3 == 2)
+        younger[n / 3] = post(16'h00A4, 32'h55 + 32'(n - 2), 32'h66);
+      else if (n >= 512 && n < 524 && (n - 512) % 3 == 0)
+        other[(n - 512) / 3] = fill_post(n);
+      else if (n == 900 || n == 901)
+        ignored = post(K_CTX, K_SRC ^ {8'(n), 8'(n), 16'h0}, K_TAG);
+      else
+        ignored = fill_post(n);
+    end
+    wait_posts(8 * CAPACITY + 100);
+    drain();
+
+    met = 1'b0;
+    foreach (delays[v]) begin
+      head = 3 * v;
+      void'(fill_header(head + 1));
+      tme_tb.u_stimulus.drain_headers(label);
+
+      void'(header(K_CTX, K_SRC, K_TAG));
+      void'(post(16'h00BC, 32'h26 + 32'(v), 32'h26, 2));
+      passed = fill_header(head + 512, delays[v]);
+      first  = header(16'h00A4, 32'h55 + 32'(head), 32'h66);
+      second = header(16'h00A4, 32'h55 + 32'(head), 32'h66);
+      wait_posts(400);
+      drain();
+      note_wait($sformatf("post with E delayed %0d cycles", delays[v]));
+
+      // The first header on X goes in the issue slot right after the move
+      // and the second after the release, eight cycles later, so E's result
+      // eight cycles before the first means that E was issued six cycles
+      // ahead of the move.
+      ahead  = result_cycle_of(first) - result_cycle_of(passed);
+      behind = result_cycle_of(second) - result_cycle_of(first);
+      tme_tb.note($sformatf("%s: results of E and of the second header on X %0d and %0d cycles from the first",
+                            label, -ahead, behind));
+      if (ahead == 8 && behind == 8)
+        met = 1'b1;
+      expect_result(passed, 1'b1, other[v], head + 512, 0, "header E");
+      expect_result(first, 1'b1, moved[v], head + 1, 0, "first header on X");
+      expect_result(second, 1'b1, younger[v], head + 2, 0, "second header on X");
+
+      // refill the slots that the two headers on X freed
+      void'(fill_post(1200 + 2 * v));
+      void'(fill_post(1201 + 2 * v));
+      wait_posts(100);
+      drain();
+    end
+    check(met, "no header E was issued six cycles ahead of its move");
+  endtask
+
+  // ==========================================================================
   // Cases 20, 22 and 23: header during a scan, match in a chain, longest
   // chain
   // ==========================================================================
@@ -950,6 +1031,7 @@ module tme_tb_compaction_tests;
     held_during_move(tail_step_post);
     move_after_headers();
     source_cleared();
+    commit_meets_clear();
     tail_burst();
     during_scan();
     match_in_chain();
