@@ -570,6 +570,63 @@ module tme_tb_compaction_tests;
     end
   endtask
 
+  // The scan holds the move of X from slot 1,021 into 1,022, and header Y
+  // of K's buckets, which matches nothing, keeps it waiting through twelve
+  // reissues. The header on slot 1,023, of other buckets, is let through
+  // meanwhile, and Y's aliases replay it into the slot right after Y's last
+  // pass, so that it frees slot 1,023 between the move's checks and its
+  // issue. The tail then steps back twice, over the move's target, while
+  // three headers K hold the posts behind them, and the post with X's keys
+  // takes slot 1,022. A held move kept through the steps would be issued
+  // over it.
+  task automatic checked_move_burst();
+    logic [31:0] older;
+    logic [31:0] younger;
+    logic [31:0] ignored;
+    logic [15:0] long_msg;
+    logic [15:0] freeing;
+    logic [15:0] msg;
+    longint      spacing;
+
+    step("compaction, held move after a tail burst");
+    fresh();
+    for (int n = 0; n < CAPACITY; n++) begin
+      if (n >= 1 && n <= 3)
+        ignored = post(K_CTX, K_SRC, K_TAG);
+      else if (n >= 500 && n < 508)
+        ignored = post(K_CTX, K_SRC ^ {8'(n), 8'(n), 16'h0}, K_TAG);
+      else if (n == 1021)
+        older = post(K_CTX, K_SRC ^ 32'h0101, K_TAG);
+      else
+        ignored = fill_post(n);
+    end
+    wait_posts(8 * CAPACITY + 100);
+    drain();
+    void'(fill_header(1022));
+    tme_tb.u_stimulus.drain_headers(label);
+
+    younger  = post(K_CTX, K_SRC ^ 32'h0101, K_TAG);
+    ignored  = post(16'h00B5, 32'h30, 32'h19);
+    ignored  = post(16'h00B5, 32'h31, 32'h19);
+    long_msg = header(K_CTX, K_SRC ^ 32'h0202, K_TAG, 4);
+    freeing  = fill_header(CAPACITY - 1, 78);
+    for (int i = 0; i < 3; i++)
+      void'(header(K_CTX, K_SRC, K_TAG));
+    wait_posts(1000);
+    drain();
+    note_wait("last post of the burst after the move's checks");
+    spacing = result_cycle_of(freeing) - result_cycle_of(long_msg);
+    check(spacing == 2, $sformatf("header on slot 1,023 answered %0d cycles after Y, not in the next issue slot",
+                                  spacing));
+
+    msg = header(K_CTX, K_SRC ^ 32'h0101, K_TAG);
+    drain();
+    expect_result(msg, 1'b1, older, 1021, -1, "header with X's keys");
+    msg = header(K_CTX, K_SRC ^ 32'h0101, K_TAG);
+    drain();
+    expect_result(msg, 1'b1, younger, 1022, -1, "second header with X's keys");
+  endtask
+
   // ==========================================================================
   // Commit in the move's cycle 5
   // ==========================================================================
@@ -1033,6 +1090,7 @@ module tme_tb_compaction_tests;
     source_cleared();
     commit_meets_clear();
     tail_burst();
+    checked_move_burst();
     during_scan();
     match_in_chain();
     longest_chain();
