@@ -197,10 +197,10 @@ No.   Failing case                              Severity  Fix, or reason for non
       compaction unit and rst_pass_n. The path
       from the store through the post hash
       into the move register has no budget.
-23    A header of other buckets, let through    high      The source's valid bit is cleared in the  not yet in the bench: a
-      by the bucket filter while a move waits,            move's cycle 6. Commits fall in odd       directed case with that header
-      is issued six cycles before the move and            cycles only, and no lookup reads the      six cycles ahead of a move is
-      commits a slot in the source's slice in             bitmap in an even cycle, so every header  to be written
+23    A header of other buckets, let through    high      The source's valid bit is cleared in the  compaction (commit in the
+      by the bucket filter while a move waits,            move's cycle 6. Commits fall in odd       move's cycle 5): a header of
+      is issued six cycles before the move and            cycles only, and no lookup reads the      other buckets issued 10, 8, 6
+      commits a slot in the source's slice in             bitmap in an even cycle, so every header  and 4 cycles ahead of a move
       its cycle 11, which is the move's cycle             sees the same bitmap as with a clear in
       5. The commit and the source's clear                cycle 5 (Specification, section 14.4).
       then need the valid bitmap's one clear

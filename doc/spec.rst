@@ -1440,8 +1440,11 @@ the tail back between a held move's source and target, and posts taken later fil
 those slots. The check at the move's issue (rule 2 of section 14.7) tests only the
 source and the target, so it cannot see such a post, and the move would place the
 older receive behind it (Design Review, case 12). The drop at each tail step is what
-keeps the order. The drop when compaction stops ends a move that no post needs any
-more.
+keeps the order in the pipeline model. In the RTL the free count is registered, so it
+rises in the second cycle after a step, the post then stops waiting, and the drop when
+compaction stops removes the held move as well. In the cycle between, no move can
+issue and no header is held, so the drop at the step changes nothing at the pins,
+and the bench cannot tell the two drops apart. It is kept as a second guard.
 
 14.3 Tail step-back
 -------------------
