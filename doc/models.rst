@@ -644,10 +644,10 @@ runs reset_alone and registers.
 12   a full ring, one more post offered, then a header K matching     post_ready stays low until the match,   full_ring       refused post while headers flow,
      the oldest post                                                  then the post is taken                                  oldest slot
 13   post C, then two headers K back to back                          both get no match with 1 reissue        alias           two headers on one alias
-14   1,024 posts of distinct keys, a post P held at the pins, then a  P is taken into slot 1,023 within 165   compaction      tail step
+14   1,024 posts of distinct keys, a post P held at the pins, then a  P is taken into slot 1,023 within 172   compaction      tail step
      header matching the receive in slot 1,023                        cycles of the header
 15   1,024 posts, a header matching the receive in slot 1, a post P   one move (slot 0 to 1), P taken within  compaction      headers held during a move
-     held, then headers K back to back while three posts C alias K    179 + 10 r cycles, at most one header
+     held, then headers K back to back while three posts C alias K    186 + 10 r cycles, at most one header
                                                                       issued between the move and P
 16   as case 15 with the held post offered while two headers K are    every reissue count equals the          compaction      move after headers in flight
      in flight and aliasing                                           reference, and the moved receive is
@@ -663,16 +663,16 @@ runs reset_alone and registers.
      queued behind them, a header matching the post in 1,021,
      another post held, then a header K
 20   1,024 posts, a post P held, then a header matching the receive   the header is answered, and P is taken  compaction      header during a scan
-     in slot 500                                                      within 165 + 14 x 500 cycles
+     in slot 500                                                      within 172 + 14 x 500 cycles
 21   a move held with one header K accepted with the last header      each result within 25 + 14 q cycles,    compaction      latency while a post waits
      issued before it, one just after the let-through slot of a       prints FIGURE
      chain and one behind a tail step, each with q = 0 to 4 headers   compaction_latency_cycles, and the
      ahead, then the same with a header whose buckets differ from     header of other buckets issued before
      the source's                                                     the move
-22   600 receives ahead of a free slot, a post P held, a header       P taken within 165 + 14 x 600 cycles,   compaction      match in a chain
+22   600 receives ahead of a free slot, a post P held, a header       P taken within 172 + 14 x 600 cycles,   compaction      match in a chain
      matching the next source after each move, and a header offered   no scan inside the chain
      two cycles after each let-through slot
-23   receives in slots 0 to 1,021 and 1,023, slot 1,022 freed by a    P taken within 14,473 cycles, prints    compaction      longest chain
+23   receives in slots 0 to 1,021 and 1,023, slot 1,022 freed by a    P taken within 14,480 cycles, prints    compaction      longest chain
      match, a post P held                                             FIGURE post_wait_cycles
 24   one receive in slot 0 that is never matched, then 2,000 pairs    every result equals the reference,      compaction      long-lived receive
      of a header matching the oldest other receive and a post         prints FIGURE

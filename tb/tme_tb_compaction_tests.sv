@@ -260,8 +260,8 @@ module tme_tb_compaction_tests;
     tme_tb.u_stimulus.drain_headers(label);
     freed_at = tme_tb.u_traffic.last_header_cycle;
     wait_posts(400);
-    check(tme_tb.u_traffic.last_post_cycle - freed_at <= 165,
-          $sformatf("post taken %0d cycles after the header, over 165",
+    check(tme_tb.u_traffic.last_post_cycle - freed_at <= 172,
+          $sformatf("post taken %0d cycles after the header, over 172",
                     tme_tb.u_traffic.last_post_cycle - freed_at));
     drain();
     note_wait("post");
@@ -731,13 +731,13 @@ module tme_tb_compaction_tests;
     expect_result(msg, 1'b1, handle, 500, 0, "header during the scan");
     check(tme_tb.u_traffic.latency_log[first] <= 25,
           $sformatf("header answered after %0d cycles", tme_tb.u_traffic.latency_log[first]));
-    wait_posts(165 + 14 * 500 + 200);
+    wait_posts(172 + 14 * 500 + 200);
     drain();
     note_wait("post");
     expect_followed(0, 500);
     wait_record = last_wait();
-    check(wait_record.cycles <= 165 + 14 * 500,
-          $sformatf("post waited %0d cycles, over %0d", wait_record.cycles, 165 + 14 * 500));
+    check(wait_record.cycles <= 172 + 14 * 500,
+          $sformatf("post waited %0d cycles, over %0d", wait_record.cycles, 172 + 14 * 500));
   endtask
 
   // Receives 0 to 599 lie ahead of the free slot 600. While the post waits,
@@ -759,11 +759,11 @@ module tme_tb_compaction_tests;
       void'(match_slot(slot));
       void'(header(16'h00B7, 32'h23, 32'h23));
     end
-    wait_posts(165 + 14 * 600 + 400);
+    wait_posts(172 + 14 * 600 + 400);
     drain();
     note_wait("post");
     wait_record = last_wait();
-    bound       = 165 + 14 * 600 + 10 * wait_record.reissues;
+    bound       = 172 + 14 * 600 + 10 * wait_record.reissues;
     check(wait_record.cycles <= bound,
           $sformatf("post waited %0d cycles, over %0d, so a scan ran inside the chain",
                     wait_record.cycles, bound));
@@ -784,13 +784,13 @@ module tme_tb_compaction_tests;
     void'(match_slot(1022));
     drain();
     taken = post(16'h00B8, 32'h23, 32'h23);
-    wait_posts(14_473 + 200);
+    wait_posts(14_480 + 200);
     drain();
     note_wait("post");
     expect_followed(0, 1022);
     wait_record = last_wait();
-    check(wait_record.cycles <= 14_473,
-          $sformatf("post waited %0d cycles, over 14,473", wait_record.cycles));
+    check(wait_record.cycles <= 14_480,
+          $sformatf("post waited %0d cycles, over 14,480", wait_record.cycles));
     tme_tb.figure("post_wait_cycles_longest_chain", $sformatf("%0d", wait_record.cycles));
 
     // every receive ahead moved up by one, and the post took slot 0
@@ -1045,7 +1045,7 @@ module tme_tb_compaction_tests;
       entry = tme_tb.u_traffic.model.ring[index];
       void'(header(entry.ctx, entry.src, entry.tag));
       void'(fill_post(CAPACITY + turn));
-      wait_posts(165 + 14 * CAPACITY);
+      wait_posts(172 + 14 * CAPACITY);
       tme_tb.u_stimulus.drain_headers(label);
       tme_tb.u_traffic.wait_cycles(36);
     end

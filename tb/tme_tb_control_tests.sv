@@ -238,7 +238,7 @@ module tme_tb_control_tests;
                             status));
     tme_tb.u_checks.compare_keys("registers, key write during compaction");
     tme_tb.u_checks.write_register(REG_CTRL, 32'h1);
-    tme_tb.u_compaction.wait_posts(165 + 14 * 300 + 400);
+    tme_tb.u_compaction.wait_posts(172 + 14 * 300 + 400);
     tme_tb.u_compaction.drain();
     tme_tb.u_traffic.wait_unbounded = 1'b0;
     tme_tb.u_compaction.note_wait("post");

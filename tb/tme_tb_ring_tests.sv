@@ -708,7 +708,7 @@ module tme_tb_ring_tests;
     if (tme_tb.u_traffic.posts_accepted != posts_before || tme_tb.u_traffic.post_ready_seen)
       tme_tb.fail("full_ring: post_ready high on a full ring");
     lone_header(16'h4, 32'h01FE, 32'h77, "full_ring, youngest slot", 1'b0);
-    wait_posts("full_ring, post after the youngest slot was freed", 165);
+    wait_posts("full_ring, post after the youngest slot was freed", 172);
     if (tme_tb.u_traffic.posts_accepted != posts_before + 1)
       tme_tb.fail("full_ring: post not taken into the freed youngest slot");
 

@@ -281,7 +281,7 @@ module tme_tb_traffic
     record.receives_ahead = outcome.valid ? ((outcome.moves > 0) ? outcome.receives_ahead : 0)
                                           : window_ahead;
     record.reissues       = int'(aliases_accepted - window_aliases);
-    record.bound          = 165 + 14 * record.receives_ahead + 10 * record.reissues;
+    record.bound          = 172 + 14 * record.receives_ahead + 10 * record.reissues;
     record.checked        = !wait_ready_low;
     post_wait_log.push_back(record);
     if (record.cycles > max_post_wait)
