@@ -153,7 +153,12 @@ module tme_tb_checks;
     ticket    = jobs_issued;
     jobs.push_back(job);
     jobs_issued++;
-    wait (jobs_completed > ticket);
+
+    // Waiting on the counter alone lets every inlined copy share one
+    // trigger. A wait on an expression with the ticket would give each copy
+    // a trigger of its own, evaluated at every step.
+    while (jobs_completed <= ticket)
+      @(jobs_completed);
   endtask
 
   task automatic compare_registers(string where);
