@@ -241,7 +241,13 @@ module tme_tb_register
     ticket          = issued;
     commands.push_back(command);
     issued++;
-    wait (completed > ticket);
+
+    // Waiting on the counter alone lets every inlined copy share one
+    // trigger. A wait on an expression with the ticket would give each copy
+    // a trigger of its own, evaluated at every step.
+    while (completed <= ticket)
+      @(completed);
+
     rdata = result_data[ticket];
     done  = result_done[ticket];
     result_data.delete(ticket);

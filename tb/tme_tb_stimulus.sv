@@ -253,7 +253,12 @@ module tme_tb_stimulus;
     ticket    = jobs_issued;
     jobs.push_back(job);
     jobs_issued++;
-    wait (jobs_completed > ticket);
+
+    // Waiting on the counter alone lets every inlined copy share one
+    // trigger. A wait on an expression with the ticket would give each copy
+    // a trigger of its own, evaluated at every step.
+    while (jobs_completed <= ticket)
+      @(jobs_completed);
   endtask
 
   // Waits for every queued request to be accepted and every result to be
