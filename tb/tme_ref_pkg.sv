@@ -185,6 +185,14 @@ package tme_ref_pkg;
     int           base_slot;
     int           compactions;
 
+    // ------------------------------------------------------------ tallies
+    // Receives and freed slots of earlier frames, and freed slots not yet
+    // released. Every change of ring, freed or frame must update them, since
+    // the checks made every cycle read them in place of a scan.
+    int           stale_receives;
+    int           stale_freed;
+    int           unreleased;
+
     // ------------------------------------------------------------ counters
     logic [31:0]  header_count;
     logic [31:0]  post_count;
@@ -206,6 +214,9 @@ package tme_ref_pkg;
       base_known     = 1'b1;
       base_slot      = 0;
       compactions    = 0;
+      stale_receives = 0;
+      stale_freed    = 0;
+      unreleased     = 0;
       enable         = 1'b1;
       key_refused    = 1'b0;
       header_count   = '0;
@@ -258,20 +269,11 @@ package tme_ref_pkg;
     // Every live receive and every freed slot not yet swept lies in the
     // present frame, so positions can be compared.
     function bit placed();
-      foreach (ring[i])
-        if (ring[i].frame != frame)
-          return 1'b0;
-      foreach (freed[i])
-        if (freed[i].frame != frame)
-          return 1'b0;
-      return 1'b1;
+      return stale_receives == 0 && stale_freed == 0;
     endfunction
 
     function bit occupancy_known();
-      foreach (ring[i])
-        if (ring[i].frame != frame)
-          return 1'b0;
-      return 1'b1;
+      return stale_receives == 0;
     endfunction
 
     function longint head_position();
@@ -330,15 +332,21 @@ package tme_ref_pkg;
       foreach (freed[i])
         if (freed[i].number == number && freed[i].released < 0) begin
           freed[i].released = cycle;
+          unreleased--;
           return;
         end
     endfunction
 
     function bit release_pending();
-      foreach (freed[i])
-        if (freed[i].released < 0)
-          return 1'b1;
-      return 1'b0;
+      return unreleased > 0;
+    endfunction
+
+    function void forget_at(int index);
+      if (freed[index].frame != frame)
+        stale_freed--;
+      if (freed[index].released < 0)
+        unreleased--;
+      freed.delete(index);
     endfunction
 
     // A freed slot before the oldest live receive is forgotten once the head
@@ -361,7 +369,7 @@ package tme_ref_pkg;
         if (freed[i].frame != frame || !known) begin
           swept = freed[i].released + longint'(CAPACITY + SWEEP_MARGIN);
           if (freed[i].released >= 0 && cycle > swept && (oldest_due < 0 || oldest_due > swept)) begin
-            freed.delete(i);
+            forget_at(i);
             i--;
           end
           continue;
@@ -374,7 +382,7 @@ package tme_ref_pkg;
           latest = freed[i].released;
         swept = latest + head - freed[i].position + longint'(SWEEP_MARGIN);
         if (cycle > swept && (oldest_due < 0 || oldest_due > swept)) begin
-          freed.delete(i);
+          forget_at(i);
           i--;
         end
       end
@@ -409,9 +417,11 @@ package tme_ref_pkg;
     // the model cannot see. A new frame starts at the tail, and the slot of
     // its position 0 is learnt from the first result of one of its receives.
     function void lose_slots();
-      frame         = frame + 1;
-      base_known    = 1'b0;
-      tail_position = 0;
+      frame          = frame + 1;
+      base_known     = 1'b0;
+      tail_position  = 0;
+      stale_receives = ring.size();
+      stale_freed    = freed.size();
     endfunction
 
     function longint step_target(longint target, longint source);
@@ -589,6 +599,11 @@ package tme_ref_pkg;
         slot.frame      = ring[winner].frame;
         slot.released   = -1;
         freed.push_back(slot);
+        unreleased++;
+        if (slot.frame != frame)
+          stale_freed++;
+        if (ring[winner].frame != frame)
+          stale_receives--;
         ring.delete(winner);
         match_count = match_count + 1;
       end else begin

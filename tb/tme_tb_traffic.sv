@@ -51,6 +51,7 @@ module tme_tb_traffic
   tme_random           random;
   longint              seed;
   expected_t           expected[$];
+  int                  expected_aliases  = 0;
 
   // result ready
   ready_mode_t         ready_mode        = READY_HIGH;
@@ -182,10 +183,11 @@ module tme_tb_traffic
   function automatic void flush();
     model.reset();
     expected.delete();
-    armed          = 1'b1;
-    scramble       = 1'b0;
-    last_res_valid = 1'b0;
-    window_active  = 1'b0;
+    expected_aliases = 0;
+    armed            = 1'b1;
+    scramble         = 1'b0;
+    last_res_valid   = 1'b0;
+    window_active    = 1'b0;
   endfunction
 
   function automatic void track_reset();
@@ -239,11 +241,8 @@ module tme_tb_traffic
     window_clean   = model.contiguous();
     wait_ready_low = 1'b0;
     window_aliases = aliases_resolved;
-    window_ahead   = model.live();
     window_headers = 0;
-    foreach (model.freed[i])
-      if (model.freed[i].released < 0)
-        window_ahead++;
+    window_ahead   = model.live() + model.unreleased;
   endfunction
 
   // The waiting post is taken. The model follows the compaction that made
@@ -323,10 +322,9 @@ module tme_tb_traffic
     entry.aliases        = result.aliases;
     entry.post_waiting   = window_active;
     entry.ahead          = expected.size();
-    entry.ahead_aliases  = 0;
-    foreach (expected[i])
-      entry.ahead_aliases += expected[i].aliases;
+    entry.ahead_aliases  = expected_aliases;
     expected.push_back(entry);
+    expected_aliases += result.aliases;
     aliases_accepted += result.aliases;
     if (window_active)
       window_headers++;
@@ -362,6 +360,7 @@ module tme_tb_traffic
       return;
 
     entry = expected.pop_front();
+    expected_aliases -= entry.aliases;
     word  = model.result_word(entry.result);
     mask  = model.result_mask(entry.result);
     if (window_active)
