@@ -26,6 +26,7 @@ module tme_tb;
   int      errors;
 
   logic    clk_match   = 1'b0;
+  logic    match_tick  = 1'b0;
   logic    clk_pass    = 1'b0;
   logic    clk_csr     = 1'b0;
   logic    rst_match_n = 1'b0;
@@ -209,12 +210,19 @@ module tme_tb;
     void'($value$plusargs("period_ns=%f", period));
     #0.25;
     forever begin
-      clk_match = 1'b1;
+      match_tick = 1'b1;
       #(high_phase(period));
-      clk_match = 1'b0;
+      match_tick = 1'b0;
       #(period - high_phase(period));
     end
   end
+
+  // The match clock is copied from match_tick by a process of its own edge,
+  // so that Verilator evaluates the clock-gate latches at its edges alone.
+  // Written straight from the delay loop, it would make them sensitive to
+  // every time step of every clock.
+  always @(edge match_tick)
+    clk_match = match_tick;
 
   initial begin
     #0.40;
