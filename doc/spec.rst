@@ -1549,8 +1549,7 @@ Both happen only while a post waits for a slot, so the rate of section 10.2 hold
 every workload in which no post waits. Where posts wait behind a long-lived receive,
 the rate falls far below it, and section 10.3 lists the miss.
 
-The logic is an estimate, counted by hand, since the change has not been synthesized.
-Its parts are listed below.
+The parts of the change were estimated by hand before the RTL, as listed below.
 
 ==================================================================  ==========  =======
 Part                                                                Partition   Cells
@@ -1576,27 +1575,22 @@ The checks of the source and the target at the issue take their groups through t
 scan's multiplexer, which is idle while a move is held, so they need no 1,024-to-1
 select of their own. The source and target are held in the move register until the
 release, because one move is in flight at a time (rule 5), so no pipeline carries s to
-cycle 11. The entry gains about 1,870 cells in all.
+cycle 11. The estimate came to about 1,870 cells for the entry.
 
-Every outline stays as frozen, because the locked limits bound the die's area. The
-change must therefore fit in the entry's present outline, at a higher utilization than
-the 54% from which section 8.1 derives it. Scaled from the entry's 16,214 synthesized
-cells of sign-off run S20, 1,870 cells raise its utilization at floorplan from 49.0%
-to about 54.7%, at placement from 53.4% to about 59.6% and after routing from 60.4%
-to about 67.4% (runs L11 and K5). These figures are estimates until the change is
-synthesized and placed. The entry must therefore place and route at about 59%
-utilization with the timing, DRC and IR-drop results of section 13. The floorplan
-scripts, which derive each outline from the cell area, must then take the frozen
-outline instead, and the utilization check in CI must take the entry's new figure,
-both with this written reason. The slice's 60 cells need 17.5 to 20.5 um\ :sup:`2`
-of core at 54%, against the 19.1 um\ :sup:`2` that the rounding of its width leaves,
-so its derivation must also be held at the frozen outline, where it places at about
-54.0% against 53.8% (run L7).
+Synthesis gave about twice the estimate. Run E4 synthesized the entry to 19,020
+cells and 3,075.1 um\ :sup:`2` after scan replacement, against 15,059 cells and
+2,693.6 um\ :sup:`2` without compaction (run E3), so the change adds 3,961 cells. The record of run B11
+puts about 1,000 to 1,300 of them in the 64-to-1 multiplexer of 16-bit groups. The
+slice gains 67 cells. Every outline stays as frozen, because the locked limits bound
+the die's area, and the floorplan scripts take the frozen outline (section 8.1). In
+it the entry stands at 52.3% at floorplan, 57.9% placed and 65.7% routed, against
+45.8%, 49.8% and 56.6% in run E3, and the slice at 49.0%, 53.1% and 62.1%. Both stay
+under the 70% ceiling that the own level check holds a partition to.
 
-The three ports of section 14.4 change both abstracts, and their budgets are to be
-added to the Partition Port Budgets document with the RTL. cmd_move and cmd_head run
-from the entry to the command station and cmd_clear from the command station to the
-slices, on the paths of cmd_post.
+The three ports of section 14.4 change both abstracts. cmd_move and cmd_head run from
+the entry to the command station and cmd_clear from the command station to the slices,
+on the paths of cmd_post, so they take the budgets of the entry's and the slice's
+cmd_* ports in the Partition Port Budgets document.
 
 14.6 Bounds
 -----------
