@@ -1,0 +1,106 @@
+.. ============================================================================
+.. 2026-12-27-compaction-layout.rst
+.. Slot compaction merged, laid out and signed off
+.. ============================================================================
+
+=====================================================
+Runs B12, M7, E4 and B13: slot compaction laid out
+=====================================================
+
+Slot compaction (Specification, section 14) was merged with release 1.1's hash
+and frozen outlines at commit 49a2540 and built through every level by one
+`make signoff` (run E4). The bench passed at the merge (run B12), and
+coverage and mutants passed on the same sources (run M7).
+
+Bench, coverage and mutants at the merge
+========================================
+
+Run B12 ran the bench check at 49a2540::
+
+    PASS  bench        17 of 17 items passed, 237 s
+            note: the runs took 94 s in all; over 40 s makes gatesim and mutants slow
+
+Every rate figure is that of release 1.1 (1.999 cycles per request, 2 + 2
+reissues, 13 cycles of latency), and the compaction figures are those of B11:
+longest chain 14,379 cycles, compaction latency 61 cycles, fill wait 496
+cycles and 44.9 cycles per request in case 24. The case long_lived, run alone
+on the same binary, ends in BENCH PASS.
+
+Run M7 (`--only coverage,mutants -j 2`, 57 min) passed both::
+
+    PASS  coverage     3 of 3 items passed, 385 s
+    PASS  mutants      2 of 2 items passed, 3411 s
+            note: survivor 91 (control): rtl/tme_entry_compact.sv:263: ... scan_restart
+            note: survivor 94 (control): rtl/tme_entry_compact.sv:104: ... scan_group
+            note: survivor 99 (control): rtl/tme_top_csr_access.sv:100: ... reg_addr
+            note: survivor 100 (control): rtl/tme_entry_compact.sv:335: ... chain_left
+            note: survivor 106 (control): rtl/tme_entry_ring.sv:83: ... set_valid
+            note: survivor 108 (control): rtl/tme_entry_compact.sv:357: ... target_ok
+
+The six survivors need better tests. SURVIVORS_RESULT
+
+Writing the bench time down found its cause in the testbench, not in the
+reference model: Verilator copies a task that waits into every caller, so
+`wait (jobs_completed > ticket)` and its two twins became about 490 triggers
+that were all evaluated at every time step. One shared event for each wait,
+counts kept by the model in place of scans, and a match clock driven from its
+delay loop by an edge process took the twelve runs from 102.4 s to 33.2 s
+with every FIGURE line unchanged (run B13 below).
+
+A bound corrected
+=================
+
+With headers flowing, the RTL took a waiting post 11 cycles after the release
+of the move that made room for it, where the table of section 14.6 allowed 4.
+The free count is taken from the head snapshot of the oldest header in the
+replay buffer, and a header issued in the slot right after the release
+records the old head, so the count waits 7 cycles for it to resolve. Of 608
+releases that freed the base in the run compaction, about 15 were taken in
+cycle R + 22 and 580 in cycle R + 15. The bound becomes W = 172 + 14 j (14,480
+cycles at j = 1,022), entered as Design Review case 25, and the bench checks
+each wait against it. Every wait of B12 also lay under the old bound.
+
+Layout (run E4)
+===============
+
+E4 ran in a clean clone under /var/cache, started at 49a2540 and was stopped
+three times at the partitions' fix stage, each time continued by `make
+signoff` at a later commit that changed flow/fix.tcl only. Make's stamps
+compare content, so every stage before the fix stage ran once, on inputs that
+are the same at every one of those commits.
+
+The entry synthesized to 19,020 cells (15,059 in E3) and placed at 57.9%, and
+its first build closed only to -14.5 ps::
+
+    fix: before, setup -85.2, hold 4.9, slew 3.0, capacitance 0.0
+    fix: after, setup -14.5, hold 11.4, slew 0.0, capacitance 0.0
+
+    Startpoint: u_verify.read_slot[0]$_SDFF_PP0_
+    Endpoint: u_replay.g_entry[1].u_start_gate.u_icg
+                                 -14.5   slack (VIOLATED)
+
+The five failing endpoints were the replay buffer's clock-gate enables and one
+compaction register, all from the read select of the entry store through the
+key compare. The fix stage's repair had left them at +6.3 ps, and the reroute
+after it took 21 ps back on the long wires between the SRAM corners and the
+middle band. The ECO stage before it had lost 36 ps the same way (-49.5 ps
+before its repair, -85.2 ps after its reroute).
+
+==========================  =============================================  ============================
+Attempt                     Change                                         Result
+==========================  =============================================  ============================
+1 (49a2540)                 none                                           -14.5 ps after one round
+2 (58ee3fe)                 up to three rounds of repair and reroute       round 1 -14.5 ps as before,
+                                                                           round 2 stopped: RSZ-0074 on
+                                                                           the read_slot[0] net
+3 (7ccf78c)                 a fresh global route before round 2            the same RSZ-0074
+4 (6a458d8)                 one round, the entry repairs with 30 ps of     +6.6 ps, hold +10.9 ps
+                            setup margin, the other levels with 5
+==========================  =============================================  ============================
+
+The slice gained only its clear path, but it came out of the fix stage at +2.3
+ps (+28.1 ps in E3), on the row-hold paths from the commit index, with its
+margin of 5 ps unchanged. Its fix stage ran in attempts 2, 3 and 4 with the same
+result.
+
+TOP_RESULT
