@@ -206,9 +206,9 @@ Bits     Name      Width  Meaning
 [13:0]   (zero)    14     always zero
 =======  ========  =====  ==========================================================
 
-Once slot compaction is built (Specification, section 14), the slot field gives the
-slot that the receive holds when it is matched, which can differ from the slot that it
-was posted into.
+With slot compaction (Specification, section 14), the slot field gives the slot that
+the receive holds when it is matched, which can differ from the slot that it was
+posted into.
 
 
 5 Register Map
@@ -387,12 +387,11 @@ Case                                              Outcome
 header and post accepted in the same cycle        The post takes effect first, and the header can match it.
 two headers that match the same receive           The earlier header takes it. The later one matches the next
                                                   oldest matching receive, or gets no match.
-post while no slot can be reserved (full ring,    post_ready stays low and the post waits. Headers are still
-or, until slot compaction is built, the tail      accepted, and their matches can free slots.
-back at a live receive's slot)
+post while 1,024 receives are posted (full        post_ready stays low and the post waits. Headers are still
+ring)                                             accepted, and their matches can free slots.
 post while fewer than 1,024 receives are posted   post_ready stays low for at most the bound W of the
-and no slot can be reserved (applies once slot    Specification, section 14.6, while the engine compacts its
-compaction is built)                              ring. Headers are still accepted, but some are held in the
+and no slot can be reserved                       Specification, section 14.6, while the engine compacts its
+                                                  ring. Headers are still accepted, but some are held in the
                                                   header queue while a move or a tail step is prepared, so
                                                   hdr_ready can fall once that queue fills.
 result back-pressure (res_ready low)              Up to eight results wait at the east edge. A header without a
@@ -461,8 +460,8 @@ cmd_bucket_ctx     8      in   cycle 4      context bucket index
 cmd_index          8      in   cycle 4      the post's local slot, or the header's local start
 cmd_any_src        1      in   cycle 4      the post's any_src
 cmd_any_tag        1      in   cycle 4      the post's any_tag
-cmd_clear          1      in   cycle 4      with cmd_post, clear the slot at cmd_index (once slot
-                                            compaction is built)
+cmd_clear          1      in   cycle 4      with cmd_post, clear the slot at cmd_index (a move's
+                                            source)
 cand_first_valid   1      out  cycle 7      a first candidate exists
 cand_first         8      out  cycle 7      local index of the first set bit from the start
 cand_second_valid  1      out  cycle 7      a second candidate exists
@@ -507,12 +506,12 @@ cmd_bucket_src     8      out  cycle 3       source bucket index
 cmd_bucket_tag     8      out  cycle 3       tag bucket index
 cmd_bucket_ctx     8      out  cycle 3       context bucket index
 cmd_slot           10     out  cycle 3       the post's slot, or the header's global start slot, or
-                                                 for a move the target (once slot compaction is built)
+                                                 for a move the target
 cmd_any_src        1      out  cycle 3       the post's any_src
 cmd_any_tag        1      out  cycle 3       the post's any_tag
 cmd_head           10     out  cycle 3       head snapshot of the header, or for a move the source
-                                                 slot (once slot compaction is built)
-cmd_move           1      out  cycle 3       the command is a move (once slot compaction is built)
+                                                 slot
+cmd_move           1      out  cycle 3       the command is a move
 cmd_start_age      11     out  cycle 3       start age of the header
 cmd_limit_age      11     out  cycle 3       limit age of the header, up to 1,024
 cmd_epoch          3      out  cycle 3       current epoch

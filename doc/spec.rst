@@ -67,9 +67,8 @@ are equal or the receive has any_src set, and the tags are equal or the receive
 has any_tag set. Of all the receives that it matches, the header takes the oldest,
 which is the one accepted first. Its result then carries that receive's handle and
 slot with status match, and the receive is removed. The slot is the one that the
-receive holds when it is matched. Until slot compaction is built this is the slot
-that it was posted into, and after that it can be a later slot (section 14.7, rule
-10). When no receive matches, the result has status no match and the posted receives
+receive holds when it is matched, which slot compaction can make a later slot than
+the one that it was posted into (section 14.7, rule 10). When no receive matches, the result has status no match and the posted receives
 are unchanged. Every accepted header gets exactly one result.
 
 2.2 Ordering
@@ -503,8 +502,8 @@ that domain only:
 
 * rst_match_n clears the ring and every posted receive, the queues, the pipeline, the
   replay buffer, the result queue, the counters, CTRL, STATUS and the hash keys, and
-  then starts the table clear of section 5.8. Once slot compaction is built, it also
-  clears the compaction unit (scan pointer, held move and move register).
+  then starts the table clear of section 5.8. It also clears the compaction unit
+  (scan pointer, held move and move register).
 * rst_pass_n clears both pass-through stations, so rxd_out is driven to zero.
 * rst_csr_n abandons a register transfer. The match side completes or drops its half
   without a hang, and the register side starts a new transfer only after the match
@@ -1021,9 +1020,8 @@ stations outside the read-clear loop (section 5.9).
 The bound applies to a header that is resolved in one pass without contention, that
 is with no alias, with res_ready high and with no older request waiting for issue.
 
-Once slot compaction is built, a post that waits for a slot while fewer than 1,024
-receives are posted also counts as contention, because compaction then holds headers
-(section 14.7, rule 8). A header accepted while such a post waits gives its result
+A post that waits for a slot while fewer than 1,024 receives are posted also counts
+as contention, because compaction then holds headers (section 14.7, rule 8). A header accepted while such a post waits gives its result
 within 25 + 14 q cycles, where q is the number of headers ahead of it in the header
 queue (at most 4, so 81 cycles), with res_ready high. Each reissue of an older header
 adds 10 cycles. Section 14.6 derives this bound.
@@ -1106,7 +1104,7 @@ testbench, implements section 2 and the register map of the Interface document. 
 keeps the posted receives in acceptance order, computes the hash with the current
 keys, predicts each result with its reissue count, and predicts each register value.
 
-Once slot compaction is built, the model predicts a result's slot field only until
+The model predicts a result's slot field only until
 the first post since the last match reset that waits for a slot while fewer than
 1,024 receives are posted. After that a tail step or a move can change slots at times
 that only the compaction unit decides (section 14.7, rule 10), so the model checks
