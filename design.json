@@ -80,6 +80,7 @@
       "tb/tme_tb_ring_tests.sv",
       "tb/tme_tb_control_tests.sv",
       "tb/tme_tb_compaction_tests.sv",
+      "tb/tme_tb_scan_tests.sv",
       "tb/tme_tb.sv"
     ],
     "inc": [],

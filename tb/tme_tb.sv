@@ -127,6 +127,7 @@ module tme_tb;
   tme_tb_ring_tests       u_ring ();
   tme_tb_control_tests    u_control ();
   tme_tb_compaction_tests u_compaction ();
+  tme_tb_scan_tests       u_scan ();
 
   // ==========================================================================
   // Reporting
@@ -275,7 +276,10 @@ module tme_tb;
       "full_ring":        u_ring.full_ring();
       "order":            u_ring.order();
       "long_lived":       u_ring.long_lived();
-      "compaction":       u_compaction.compaction();
+      "compaction": begin
+        u_scan.scan_period();
+        u_compaction.compaction();
+      end
       "registers":        u_control.registers();
       "passthrough":      u_control.passthrough();
       "reset_alone":      u_control.reset_alone();
