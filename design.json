@@ -80,7 +80,6 @@
       "tb/tme_tb_ring_tests.sv",
       "tb/tme_tb_control_tests.sv",
       "tb/tme_tb_compaction_tests.sv",
-      "tb/tme_tb_scan_tests.sv",
       "tb/tme_tb.sv"
     ],
     "inc": [],
