@@ -4,13 +4,13 @@
 .. ============================================================================
 
 =====================================================
-Runs B12, M7, E4 and B13: slot compaction laid out
+Runs B12, C2, E4 and B13: slot compaction laid out
 =====================================================
 
 Slot compaction (Specification, section 14) was merged with release 1.1's hash
 and frozen outlines at commit 49a2540 and built through every level by one
 `make signoff` (run E4). The bench passed at the merge (run B12), and
-coverage and mutants passed on the same sources (run M7).
+coverage and mutants passed on the same sources (run C2).
 
 Bench, coverage and mutants at the merge
 ========================================
@@ -26,7 +26,7 @@ longest chain 14,379 cycles, compaction latency 61 cycles, fill wait 496
 cycles and 44.9 cycles per request in case 24. The case long_lived, run alone
 on the same binary, ends in BENCH PASS.
 
-Run M7 (`--only coverage,mutants -j 2`, 57 min) passed both::
+Run C2 (`--only coverage,mutants -j 2`, 57 min) passed both::
 
     PASS  coverage     3 of 3 items passed, 385 s
     PASS  mutants      2 of 2 items passed, 3411 s
@@ -37,10 +37,35 @@ Run M7 (`--only coverage,mutants -j 2`, 57 min) passed both::
             note: survivor 106 (control): rtl/tme_entry_ring.sv:83: ... set_valid
             note: survivor 108 (control): rtl/tme_entry_compact.sv:357: ... target_ok
 
-The six survivors need better tests. SURVIVORS_RESULT
+The six survivors were each worked through against the pins:
 
-Writing the bench time down found its cause in the testbench, not in the
-reference model: Verilator copies a task that waits into every caller, so
+- 91 (no restart of a scan in the cycle after it ends) and 94 (the scan wraps
+  to group 8) are now caught by a case in the run compaction that frees the
+  slot after the head in four steps around the ring's wrap: two posts freed
+  two scans apart must be taken at most 132 cycles apart (the mutant gives
+  134), and a scan must find slot 0 again after the wrap (the mutant never
+  takes the post).
+- 108 (the target's age check removed) is redundant logic: at the check the
+  source is still allocated, the target lies after it, and every tail step
+  drops a held move, so the condition always holds.
+- 106 (the tail slot's allocation bit set every cycle) leaves stale bits only
+  at or beyond the tail. The one read that can see one is a chain search that
+  reaches a just-freed head slot on a full ring, and that search ends as
+  compaction stops; a case built for it gave a port trace equal to the RTL's.
+- 100 (the chain search two groups longer) differs only when the search reaches
+  the head without a receive, which ends compaction in the same cycle, except
+  behind a header that keeps being reissued. It then holds later headers a few
+  cycles longer, with results, slots and order unchanged, and section 14 gives
+  no cycle count to test that against.
+- 99 (the register address loads outside its start) cannot show with the
+  stated clocks: the synchronizer always leaves one clk_match edge in which
+  the mutant loads the new value before start.
+
+Mutants 99, 100, 106 and 108 still survive. 108 is redundant logic, and no
+test at the pins kills the other three.
+
+The bench's run time had its cause in the testbench, not in the reference
+model: Verilator copies a task that waits into every caller, so
 `wait (jobs_completed > ticket)` and its two twins became about 490 triggers
 that were all evaluated at every time step. One shared event for each wait,
 counts kept by the model in place of scans, and a match clock driven from its

@@ -137,4 +137,9 @@ B11    2026-12-26  17eaa2f    tme_top     bench        n/a       n/a        n/a 
 S40    2026-12-26  e80037a    tme_slice   release      +28.1     0.0        +7.1    n/a       0      4,592       --release on E3's slice: PASS, 29 checks, lock and record included; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
 S41    2026-12-26  e80037a    tme_entry   release      +9.9      0.0        +8.0    n/a       0      3,328       --release on E3's entry: PASS, 29 checks, lock and record included; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
 S42    2026-12-26  e80037a    tme_top     release      +40.5     0.0        +10.9   n/a       0      2,802       --release on E3's top: PASS, 30 checks, lock, goals and record included; release 1.1; `Hash with a fixed low byte <2026-12-26-hash-low-byte.rst>`_
+B12    2026-12-27  49a2540    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         compaction merged with release 1.1: 17 of 17 items, 94 s of runs; long_lived passes alone; `Compaction laid out <2026-12-27-compaction-layout.rst>`_
+C2     2026-12-27  49a2540    tme_top     mutants      n/a       n/a        n/a     n/a       n/a    n/a         coverage and mutants PASS, 6 control survivors (91, 94, 99, 100, 106, 108); `Compaction laid out <2026-12-27-compaction-layout.rst>`_
+B13    2026-12-27  775f393    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         faster bench (33 s of runs, figures unchanged), cases 23 and 19, scan period and wrap, W = 172 + 14 j: 17 of 17 items; `Compaction laid out <2026-12-27-compaction-layout.rst>`_
+S43    2026-12-27  48b2b45    tme_slice   sign-off     +2.3      0.0        +10.8   n/a       0      4,561       PASS, 27 checks, in E4; port skew 52.9 ps, IR 0.65%; `Compaction laid out <2026-12-27-compaction-layout.rst>`_
+S44    2026-12-27  48b2b45    tme_entry   sign-off     +6.6      0.0        +11.9   n/a       0      3,864       PASS, 27 checks, in E4; 19,020 cells, routed 65.7%, IR 0.46%; `Compaction laid out <2026-12-27-compaction-layout.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
