@@ -128,4 +128,64 @@ ps (+28.1 ps in E3), on the row-hold paths from the commit index, with its
 margin of 5 ps unchanged. Its fix stage ran in attempts 2, 3 and 4 with the same
 result.
 
-TOP_RESULT
+Both partitions then signed off in E4, the slice in run S43 (27 checks, setup
++2.3 ps, hold +10.8 ps, port-register skew 52.9 ps, IR drop 0.65%, 28.1 mW)
+and the entry in run S44 (27 checks, setup +6.6 ps, hold +11.9 ps, port skew
+33.1 ps, IR drop 0.46%, 19.9 mW, routed at 65.7% in its frozen outline).
+
+The top did not route clean
+===========================
+
+The top's build on those partitions reached the same timing as in E3 after
+its clock tree (+5.0 ps setup, +2.9 ps hold), but its detailed route did not
+converge. E3's converged in four iterations, and E4's stopped at its 60th with three
+markers::
+
+    violation type: Metal Spacing
+        srcs: inst:u_slice2 net:net5094
+        bbox = (221.6160, 90.4320) - (221.6780, 90.4640) on Layer M6
+    violation type: Short
+        srcs: net:_04812_ inst:u_slice1
+        bbox = (274.5490, 143.4240) - (274.8590, 143.4560) on Layer M6
+    violation type: Short
+        srcs: net:_04811_ net:_04812_
+        bbox = (274.8160, 143.4130) - (274.8480, 253.9950) on Layer M7
+
+_04811_ and _04812_ are the pass-through lanes of rxd bits 780 and 779, which
+run on M7 over u_slice1 (x = 274.8 um). u_slice1's command and candidate pins
+stand on its south edge at x = 271.8 to 275.3 um, as in E3 to within 12 nm,
+and the accesses to them share the channel below the slice with the lanes.
+Lane 779 drops to M6 at y = 143.4 um, inside the slice. net5094 is a repeater
+net of the top that passes the corner of u_slice2 on M6 at its minimum
+spacing. The top gains the nets cmd_head (10 bits) and cmd_move from the
+entry and one cmd_clear to each slice, which add to the channels' routing,
+but which of them pushes the lane off its track was not traced. The route
+stage took 91 minutes (E3: 28), most of it in detailed-route iterations that
+held three to eight markers from the 4th iteration on. The ECO stage routed
+every net again and stood at 5 markers (four M6 shorts and one on M7) from its
+7th iteration on, and E4 was stopped there, before the flat repair and the
+top's sign-off. Its timing before the ECO's repair was -23.7 ps setup and
+-4.8 ps hold (E3: +9.9 ps and -3.1 ps).
+
+Not tried: the lanes routed ahead of the other nets and held, keep-outs for
+the top's nets over the lane columns in the channels, or slice pins kept off
+the lanes' x range (a rebuild of the slice and the top, about three hours
+with their sign-off).
+
+==========================  ===========  ===========  ===========
+Figure                      E3           E4           Limit
+==========================  ===========  ===========  ===========
+entry cells (synthesized)   15,059       19,020       36,000
+entry placed / routed       49.8% /      57.9% /      70% (own
+                            56.6%        65.7%        ceiling)
+entry setup / hold (ps)     +9.9 / +8.0  +6.6 / +11.9 no violation
+slice setup / hold (ps)     +28.1 / +7.1 +2.3 / +10.8 no violation
+slice port skew (ps)        44.4         52.9         55.6
+top route markers           0            3            0
+top ECO route markers       0            5            0
+==========================  ===========  ===========  ===========
+
+Not run on E4: the flat repair and flat timing, the top's sign-off, the own
+checks (scan shift, levels, four-state, pass-through) and the hand-off. Slot
+compaction therefore stays on the branch wip-compact, and release 1.1 (run
+E3) stays the signed-off design on main.

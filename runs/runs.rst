@@ -142,4 +142,5 @@ C2     2026-12-27  49a2540    tme_top     mutants      n/a       n/a        n/a 
 B13    2026-12-27  775f393    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         faster bench (33 s of runs, figures unchanged), cases 23 and 19, scan period and wrap, W = 172 + 14 j: 17 of 17 items; `Compaction laid out <2026-12-27-compaction-layout.rst>`_
 S43    2026-12-27  48b2b45    tme_slice   sign-off     +2.3      0.0        +10.8   n/a       0      4,561       PASS, 27 checks, in E4; port skew 52.9 ps, IR 0.65%; `Compaction laid out <2026-12-27-compaction-layout.rst>`_
 S44    2026-12-27  48b2b45    tme_entry   sign-off     +6.6      0.0        +11.9   n/a       0      3,864       PASS, 27 checks, in E4; 19,020 cells, routed 65.7%, IR 0.46%; `Compaction laid out <2026-12-27-compaction-layout.rst>`_
+E4     2026-12-27  6a458d8    all levels  top ECO      -23.7     -207.4     -4.8    0         5      n/a         make signoff with slot compaction, from 49a2540: partitions PASS (S43, S44) after the entry repairs with 30 ps of margin; top route 3 markers, ECO 5 (M6/M7 shorts at lanes 779 and 780 over u_slice1); stopped before flat repair and top sign-off; `Compaction laid out <2026-12-27-compaction-layout.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
