@@ -159,16 +159,21 @@ Lane 779 drops to M6 at y = 143.4 um, inside the slice. net5094 is a repeater
 net of the top that passes the corner of u_slice2 on M6 at its minimum
 spacing. The top gains the nets cmd_head (10 bits) and cmd_move from the
 entry and one cmd_clear to each slice, which add to the channels' routing,
-but which of them pushes the lane off its track was not traced. The route
-stage took 91 minutes (E3: 28), most of it in detailed-route iterations that
+and the routed database (read from its DEF) shows two of the top's repeater
+nets, net5428 over u_slice1 and net5101 over u_slice3, on M7 at x = 272.912
+um inside the lanes' bundle. Lanes 778 and 779 keep their own M7 tracks from
+the south station up to the channel at y = 127.1 um, cross to other tracks
+there through M6, and 779 runs north over u_slice1 on the track of lane 780,
+where the short lies. Which new net first displaced the lanes was not traced.
+The route stage took 91 minutes (E3: 28), most of it in detailed-route iterations that
 held three to eight markers from the 4th iteration on. The ECO stage routed
 every net again and stood at 5 markers (four M6 shorts and one on M7) from its
 7th iteration on, and E4 was stopped there, before the flat repair and the
 top's sign-off. Its timing before the ECO's repair was -23.7 ps setup and
 -4.8 ps hold (E3: +9.9 ps and -3.1 ps).
 
-Not tried: the lanes routed ahead of the other nets and held, keep-outs for
-the top's nets over the lane columns in the channels, or slice pins kept off
+Not tried: the lanes routed ahead of the other nets and held, or M7 kept
+free of the top's other nets over the lanes' bundle, or slice pins kept off
 the lanes' x range (a rebuild of the slice and the top, about three hours
 with their sign-off).
 
