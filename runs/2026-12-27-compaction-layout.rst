@@ -161,7 +161,8 @@ spacing. The top gains the nets cmd_head (10 bits) and cmd_move from the
 entry and one cmd_clear to each slice, which add to the channels' routing,
 and the routed database (read from its DEF) shows two of the top's repeater
 nets, net5428 over u_slice1 and net5101 over u_slice3, on M7 at x = 272.912
-um inside the lanes' bundle. Lanes 778 and 779 keep their own M7 tracks from
+um among the lanes, where E3's routed top had no net but lanes between x =
+272.4 and 277 um. Lanes 778 and 779 keep their own M7 tracks from
 the south station up to the channel at y = 127.1 um, cross to other tracks
 there through M6, and 779 runs north over u_slice1 on the track of lane 780,
 where the short lies. Which new net first displaced the lanes was not traced.
