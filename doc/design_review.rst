@@ -197,4 +197,28 @@ No.   Failing case                              Severity  Fix, or reason for non
       compaction unit and rst_pass_n. The path
       from the store through the post hash
       into the move register has no budget.
+23    A header of other buckets, let through    high      The source's valid bit is cleared in the  compaction (commit in the
+      by the bucket filter while a move waits,            move's cycle 6. Commits fall in odd       move's cycle 5): a header of
+      is issued six cycles before the move and            cycles only, and no lookup reads the      other buckets issued 10, 8, 6
+      commits a slot in the source's slice in             bitmap in an even cycle, so every header  and 4 cycles ahead of a move
+      its cycle 11, which is the move's cycle             sees the same bitmap as with a clear in
+      5. The commit and the source's clear                cycle 5 (Specification, section 14.4).
+      then need the valid bitmap's one clear
+      port in the same cycle.
+24    post_ready is registered, so in the       medium    A post waits while the free count of the  long_lived, and compaction
+      cycle after a tail step has raised the              current cycle is no larger than the       (case 14, tail step)
+      free count it is still low. Read as                 posts accepted and not yet issued, as
+      post_ready low, a post still waits in               the pipeline model has it
+      that cycle, and the tail steps back a               (Specification, section 14.1).
+      second time: the post of the long_lived
+      run takes slot 1,022 in place of 1,023.
+25    The free count is taken from the head     medium    W gains a term of 7 cycles for that       compaction, with every wait's
+      snapshot of the oldest header in the                header, once a wait (W = 172 + 14 j,      bound raised by the 7 cycles
+      replay buffer. A header issued in the               14,480 cycles at j = 1,022), as           (all waits of run B12 lie
+      slot after a move's release records the             Specification, section 14.6, now says.    under the old bound too)
+      old head and holds the free count for               The RTL is unchanged.
+      7 cycles, so the waiting post is taken
+      11 cycles after the release where W
+      allowed 4. Seen in the run compaction
+      (run B12) in about 15 of 608 releases.
 ====  ========================================  ========  ========================================  ==============================

@@ -67,9 +67,8 @@ are equal or the receive has any_src set, and the tags are equal or the receive
 has any_tag set. Of all the receives that it matches, the header takes the oldest,
 which is the one accepted first. Its result then carries that receive's handle and
 slot with status match, and the receive is removed. The slot is the one that the
-receive holds when it is matched. Until slot compaction is built this is the slot
-that it was posted into, and after that it can be a later slot (section 14.7, rule
-10). When no receive matches, the result has status no match and the posted receives
+receive holds when it is matched, which slot compaction can make a later slot than
+the one that it was posted into (section 14.7, rule 10). When no receive matches, the result has status no match and the posted receives
 are unchanged. Every accepted header gets exactly one result.
 
 2.2 Ordering
@@ -503,8 +502,8 @@ that domain only:
 
 * rst_match_n clears the ring and every posted receive, the queues, the pipeline, the
   replay buffer, the result queue, the counters, CTRL, STATUS and the hash keys, and
-  then starts the table clear of section 5.8. Once slot compaction is built, it also
-  clears the compaction unit (scan pointer, held move and move register).
+  then starts the table clear of section 5.8. It also clears the compaction unit
+  (scan pointer, held move and move register).
 * rst_pass_n clears both pass-through stations, so rxd_out is driven to zero.
 * rst_csr_n abandons a register transfer. The match side completes or drops its half
   without a hang, and the register side starts a new transfer only after the match
@@ -1021,9 +1020,8 @@ stations outside the read-clear loop (section 5.9).
 The bound applies to a header that is resolved in one pass without contention, that
 is with no alias, with res_ready high and with no older request waiting for issue.
 
-Once slot compaction is built, a post that waits for a slot while fewer than 1,024
-receives are posted also counts as contention, because compaction then holds headers
-(section 14.7, rule 8). A header accepted while such a post waits gives its result
+A post that waits for a slot while fewer than 1,024 receives are posted also counts
+as contention, because compaction then holds headers (section 14.7, rule 8). A header accepted while such a post waits gives its result
 within 25 + 14 q cycles, where q is the number of headers ahead of it in the header
 queue (at most 4, so 81 cycles), with res_ready high. Each reissue of an older header
 adds 10 cycles. Section 14.6 derives this bound.
@@ -1081,14 +1079,18 @@ without sharing them.
 Slot compaction (section 14) also costs issue slots, but only while a post waits for
 a slot. Its worst case is the workload that it is built for: one long-lived receive at
 the head, the other receives matched oldest first, and each header followed by a
-post. Every post then needs one move, and a header and a post take about 20 cycles
-together, about 10 cycles per request against 2.0. Inside a long chain a header is
-issued once every 14 cycles, one seventh of the rate, for up to 14,308 cycles (j =
-1,022). This miss is listed. Any compaction that keeps age in ring order needs at least
-one move for each post in this workload. Chains issued back to back, one move every
-two cycles with headers held for the whole chain, would cost about 2 cycles per move
-in place of 14, but they have not been modelled and are not adopted. These figures
-come from the cycle plan of section 14.4 and have not been measured.
+post. Every post then needs one move. The cycle plan of section 14.4 gives about 20
+cycles for a header and a post together, but case 24 of the run compaction measured
+44.9 cycles per request over 500 such pairs (run B12). The plan assumed that the move
+is found as soon as the header frees its slot. In the RTL the scan that starts when
+the post begins to wait has already passed the slot, so it runs to its end and a
+second scan finds the move, which adds up to 66 cycles (section 14.6). Inside a long
+chain a header is issued once every 14 cycles, one seventh of the rate, and the
+longest chain of the run lasted 14,379 cycles (j = 1,022, bound 14,480). This miss
+is listed. Any compaction that keeps age in ring order needs at least one move for
+each post in this workload. Chains issued back to back, one move every two cycles
+with headers held for the whole chain, would cost about 2 cycles per move in place
+of 14, but they have not been modelled and are not adopted.
 
 
 11 Verification Plan
@@ -1102,7 +1104,7 @@ testbench, implements section 2 and the register map of the Interface document. 
 keeps the posted receives in acceptance order, computes the hash with the current
 keys, predicts each result with its reissue count, and predicts each register value.
 
-Once slot compaction is built, the model predicts a result's slot field only until
+The model predicts a result's slot field only until
 the first post since the last match reset that waits for a slot while fewer than
 1,024 receives are posted. After that a tail step or a move can change slots at times
 that only the compaction unit decides (section 14.7, rule 10), so the model checks
@@ -1123,11 +1125,11 @@ workload          sustained traffic offered back to back in three mixes, one of 
                   resolved in one pass and two with the aliases of an MPI job's keys,
                   prints FIGURE cycles_per_request (at most 2.0) and FIGURE reissues,
                   and gives the activity for power
-latency           single headers without contention, prints FIGURE latency_cycles,
-                  the largest latency seen (at most 17)
+latency,wildcard  single headers without contention, prints FIGURE latency_cycles,
+                  the largest latency seen (at most 17), then every combination of
+                  any_src and any_tag
 alias             forced aliases with one and two reissues, prints FIGURE
                   reissue_latency_cycles
-wildcard          every combination of any_src and any_tag
 full_ring         all slots filled, then matched, including an alias on the youngest
                   slot; the ring filled again with its head at slot 662 so that
                   low slots are found through the wrap; a freed head slot taken
@@ -1155,7 +1157,20 @@ order             post then header on an empty ring and after a drain, a forced 
                   on one row at spacings of 2 to 10 cycles, a header accepted after a
                   post, and back-to-back headers over receives of two or three keys
                   spread irregularly over the ring
+compaction        the compaction cases 14 to 25 of the Protocol Models document;
+                  1,024 receives posted and matched in reverse, interleaved and
+                  random order while posts keep coming, each post's wait held to W
+                  of section 14.6; one receive posted first and matched last while
+                  the others turn over (long_lived), with every post accepted;
+                  prints FIGURE post_wait_cycles, post_wait_cycles_fill,
+                  post_wait_cycles_longest_chain, compaction_latency_cycles and
+                  cycles_per_request_compaction
 ================  ==================================================================
+
+The runs latency and wildcard share one simulation, so that the bench keeps to the
+twelve runs that sign-off allows. Cases 26 and 27 of the Protocol Models document,
+the resets in mid-move and the key writes during a chain, are in reset_alone and
+registers.
 
 The workload run offers headers and posts back to back in the three mixes listed
 below, in this order. Every post draws its keys uniformly from the ranges of its mix
@@ -1211,11 +1226,10 @@ and sign-off reports the miss of section 10.3 through cycles_per_request. Power 
 the run's activity up to one_pass_end_ns, that is over the one-pass mix alone, so the
 idle time of the key load is left out.
 
-One more run, long_lived, keeps one receive posted while the others are matched and
-reposted, and checks that posts are held once the tail returns to its slot. It shows
-the limit of section 2.3 in the frozen RTL and stands as a listed miss. Once slot
-compaction is built, it is replaced by the run compaction, which holds the compaction
-cases of the Protocol Models document (cases 14 to 27).
+The case long_lived keeps one receive posted while 1,023 others are posted and
+matched, and fails unless the next post is accepted within 2,000 cycles, with the
+one receive still posted. It can also be run alone (+test=long_lived), outside the
+twelve runs of sign-off.
 
 11.3 Protocol models
 --------------------
@@ -1371,8 +1385,10 @@ Compaction keeps the ring and its age order. It reclaims free slots in two ways:
   slots that it left, as it does today.
 
 Compaction runs only while a post waits for a slot, that is while post_valid is high
-and post_ready is low because the free count of section 5.6 is no larger than the
-number of posts accepted and not yet issued. At all other times no issue slot is
+and the free count of section 5.6 in the current cycle is no larger than the number of
+posts accepted and not yet issued. post_ready is registered, so it is still low in the
+cycle after a tail step has raised the free count, and that cycle does not count as
+waiting (Design Review, case 24). At all other times no issue slot is
 spent on compaction. Its effects outlast it, however: after a tail step a post no
 longer takes slot n mod 1,024, and a moved receive is matched at its new slot (rule
 10 of section 14.7).
@@ -1422,8 +1438,11 @@ the tail back between a held move's source and target, and posts taken later fil
 those slots. The check at the move's issue (rule 2 of section 14.7) tests only the
 source and the target, so it cannot see such a post, and the move would place the
 older receive behind it (Design Review, case 12). The drop at each tail step is what
-keeps the order. The drop when compaction stops ends a move that no post needs any
-more.
+keeps the order in the pipeline model. In the RTL the free count is registered, so it
+rises in the second cycle after a step, the post then stops waiting, and the drop when
+compaction stops removes the held move as well. In the cycle between, no move can
+issue and no header is held, so the drop at the step changes nothing at the pins,
+and the bench cannot tell the two drops apart. It is kept as a second guard.
 
 14.3 Tail step-back
 -------------------
@@ -1472,8 +1491,9 @@ Cycle     Unit           Action
 3         entry, top     store written at t, command station registered with both decodes
 4         slices         each of the two slices reads the rows of its own half for the
                          fields that the receive does not wildcard
-5         slices         target slice sets its valid and wildcard bits, source slice
-                         clears its valid bit, both load the row hold
+5         slices         target slice sets its valid and wildcard bits, both load the
+                         row hold
+6         slice          source slice clears its valid bit
 7, 9, 11  slices         target slice bypasses t into later lookups as a post
 11        slices, entry  target slice writes its rows with bit t set, source slice writes
                          its rows with bit s cleared, both writes snooped, allocation bit
@@ -1483,8 +1503,10 @@ Cycle     Unit           Action
 The store write of cycle 3 falls on an odd cycle, as for a post. The two slices each
 make one read in cycle 4 and one write in cycle 11, like any request, so no SRAM sees
 two accesses in a cycle. The source's clear uses the valid bitmap's clear port in
-cycle 5, which a commit uses only in its own cycle 11 and which no header in flight
-can reach in that cycle (rule 1 of section 14.7). A clear is never bypassed into a
+cycle 6, an even cycle. A commit uses that port in its own cycle 11, which is always
+odd, and a header of other buckets that rule 8 lets through can be in its cycle 11 in
+the move's cycle 5 (Design Review, case 23). No lookup reads the bitmap in an even
+cycle, so every header sees the same bitmap as with a clear in cycle 5. A clear is never bypassed into a
 lookup, because the cleared valid bit already hides the old slot. The release of s
 in cycle 11 shares the allocation bitmap's clear address with commits, which fall in
 the cycle 11 of other issue slots, so the address takes a multiplexer and not a
@@ -1525,8 +1547,7 @@ Both happen only while a post waits for a slot, so the rate of section 10.2 hold
 every workload in which no post waits. Where posts wait behind a long-lived receive,
 the rate falls far below it, and section 10.3 lists the miss.
 
-The logic is an estimate, counted by hand, since the change has not been synthesized.
-Its parts are listed below.
+The parts of the change were estimated by hand before the RTL, as listed below.
 
 ==================================================================  ==========  =======
 Part                                                                Partition   Cells
@@ -1552,27 +1573,22 @@ The checks of the source and the target at the issue take their groups through t
 scan's multiplexer, which is idle while a move is held, so they need no 1,024-to-1
 select of their own. The source and target are held in the move register until the
 release, because one move is in flight at a time (rule 5), so no pipeline carries s to
-cycle 11. The entry gains about 1,870 cells in all.
+cycle 11. The estimate came to about 1,870 cells for the entry.
 
-Every outline stays as frozen, because the locked limits bound the die's area. The
-change must therefore fit in the entry's present outline, at a higher utilization than
-the 54% from which section 8.1 derives it. Scaled from the entry's 16,214 synthesized
-cells of sign-off run S20, 1,870 cells raise its utilization at floorplan from 49.0%
-to about 54.7%, at placement from 53.4% to about 59.6% and after routing from 60.4%
-to about 67.4% (runs L11 and K5). These figures are estimates until the change is
-synthesized and placed. The entry must therefore place and route at about 59%
-utilization with the timing, DRC and IR-drop results of section 13. The floorplan
-scripts, which derive each outline from the cell area, must then take the frozen
-outline instead, and the utilization check in CI must take the entry's new figure,
-both with this written reason. The slice's 60 cells need 17.5 to 20.5 um\ :sup:`2`
-of core at 54%, against the 19.1 um\ :sup:`2` that the rounding of its width leaves,
-so its derivation must also be held at the frozen outline, where it places at about
-54.0% against 53.8% (run L7).
+Synthesis gave about twice the estimate. Run E4 synthesized the entry to 19,020
+cells and 3,075.1 um\ :sup:`2` after scan replacement, against 15,059 cells and
+2,693.6 um\ :sup:`2` without compaction (run E3), so the change adds 3,961 cells. The record of run B11
+puts about 1,000 to 1,300 of them in the 64-to-1 multiplexer of 16-bit groups. The
+slice gains 67 cells. Every outline stays as frozen, because the locked limits bound
+the die's area, and the floorplan scripts take the frozen outline (section 8.1). In
+it the entry stands at 52.3% at floorplan, 57.9% placed and 65.7% routed, against
+45.8%, 49.8% and 56.6% in run E3, and the slice at 49.0%, 53.1% and 62.1%. Both stay
+under the 70% ceiling that the own level check holds a partition to.
 
-The three ports of section 14.4 change both abstracts, and their budgets are to be
-added to the Partition Port Budgets document with the RTL. cmd_move and cmd_head run
-from the entry to the command station and cmd_clear from the command station to the
-slices, on the paths of cmd_post.
+The three ports of section 14.4 change both abstracts. cmd_move and cmd_head run from
+the entry to the command station and cmd_clear from the command station to the slices,
+on the paths of cmd_post, so they take the budgets of the entry's and the slice's
+cmd_* ports in the Partition Port Budgets document.
 
 14.6 Bounds
 -----------
@@ -1580,7 +1596,7 @@ slices, on the paths of cmd_post.
 While fewer than 1,024 receives are posted, with res_ready high and no reissue, a post
 waits at most
 
-    W = 165 + 14 j cycles,
+    W = 172 + 14 j cycles,
 
 counted from the later of the cycle in which the post is offered and the cycle in
 which a header brings the number of posted receives below 1,024. Here j is the number
@@ -1600,8 +1616,11 @@ headers issued during the scans leave the pipeline and the replay   10
 buffer
 read, hash and issue on the even phase                              4
 issue to release                                                    9
+a header issued in the slot after the release keeps the old head   7
+as its snapshot, and the free count counts from it until the
+header leaves the replay buffer in its cycle 9
 head, free count, ready flop and transfer                           4
-total for j = 1                                                     179
+total for j = 1                                                     186
 ==================================================================  ======
 
 Each further move costs 14 cycles. A move released in cycle R + 11 lets the next
@@ -1611,10 +1630,18 @@ cycle R + 13. When that header matches the next source, its release in cycle R +
 makes the unit search again below the freed slot, and the next move issues two cycles
 later, which costs less than the move that the match saves.
 
-In the case of the Design Review, case 10 (j = 1), a post waits at most 179 cycles.
+The free count is taken from the head snapshot of the oldest header in the replay
+buffer (section 5.6), not from the head. The head steps past the moved receive's old
+slot in cycle R + 12, so without a header in that issue slot the post is accepted in
+cycle R + 15 and issued in cycle R + 18. A header issued in cycle R + 12 still records
+the old head and holds the free count until it resolves in its cycle 9, and the post
+is then accepted in cycle R + 22. That term counts once a wait, at the move that frees
+the slot at the base, since the earlier moves of a chain free no slot there.
+
+In the case of the Design Review, case 10 (j = 1), a post waits at most 186 cycles.
 The longest chain has j = 1,022, with receives in slots 0 to 1,021 and 1,023 and the
 only free slot at 1,022. A free slot behind 1,023 receives is the slot before the
-tail, which a tail step reclaims (j = 0). At j = 1,022 a post waits at most 14,473
+tail, which a tail step reclaims (j = 0). At j = 1,022 a post waits at most 14,480
 cycles (16.1 us). The engine therefore meets the rule of section 14.1 in its bounded
 form, and not in the form in which no post waits while a slot is free.
 
@@ -1647,8 +1674,10 @@ the bound applies to it as well.
 2. Head snapshots, limit ages, start slots and resume points are unchanged by a move.
    No header that can find the receive is in the replay buffer when the move issues,
    and a move keeps the receive inside every later header's range (the target lies
-   after the source and before the tail). The move is checked at its issue: the
-   source must still be allocated and the target still free and before the tail.
+   after the source and before the tail). The move is checked in the two cycles
+   before its issue, once every older header has passed its cycle 11, after which
+   neither can change: the source must still be allocated and the target still free
+   and before the tail.
    Otherwise the unit scans again.
 3. A move carries no epoch and is never squashed, like a post. A header older than
    the move that is still in flight cannot hit its source, so an alias replays only

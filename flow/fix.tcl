@@ -138,12 +138,18 @@ if {$repaired} {
 
   split_port_ties
 
+  # The entry's clock-gate enables and SRAM read paths run on long wires
+  # that the reroute lengthens. At the compaction change they came out of
+  # it 21 ps worse than the repair left them (run E4), so the entry repairs
+  # setup with 30 ps of margin.
+  set setup_margin [dict get {tme_slice 5 tme_entry 30 tme_top 5} $level]
+
   # Slew first, then setup without removing the hold buffers that the ECO
   # placed, then hold only where setup allows it. With 10% of slew margin,
   # four of the entry's pins came out of the reroute at 0.3203 ns against
   # 0.32 (run S16).
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
   unset_case_analysis [get_ports $scan_enable_port]
   unset_case_analysis [get_ports test_mode]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
