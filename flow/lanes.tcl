@@ -166,8 +166,8 @@ proc widen_m7_tracks {} {
 # taken from the other nets, with one column of margin on each side of
 # every run of lanes, so that they cross the partitions in the power
 # columns' free tracks or take a channel. The wires go as soon as the
-# routes are planned, and the detailed router routes the lanes along the
-# guides above.
+# routes are planned, the lanes take the guides above, and the detailed
+# router routes them along those.
 
 set lane_trunk_property lane_trunk
 
@@ -223,8 +223,11 @@ proc release_lanes {} {
   }
 }
 
-# Runs of lanes, each as its first and last lane's x in um, from the lane
-# pins on the north edge
+# Runs of lanes, each as the least and greatest x in um of its lane pins
+# on the north edge and its drivers' outputs. A lane's M7 guide stands in its
+# driver's column, up to half a driver's width from the lane pin, where
+# two repeater nets came through the margin of a run drawn from the lane
+# pins alone (net5428 at x = 306.66 um, beside the run ending at 306.588).
 proc lane_runs {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -234,6 +237,10 @@ proc lane_runs {} {
       set box [$bterm getBBox]
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
     }
+  }
+  foreach net [lane_nets] {
+    lassign [lane_ends $net] output sink
+    lappend xs [expr {[lindex [lane_pin_center $output] 0] / double($units)}]
   }
   if {[llength $xs] == 0} {
     error "lanes: no rxd_in pins"
@@ -323,8 +330,11 @@ proc ::global_route {args} {
     hold_lanes_out_of_global_route
   }
   uplevel 1 [list ::global_route_free {*}$args]
+  # Every net then has guides, as the antenna check on global routes needs
+  # (ANT-0008 where the lanes had none).
   if {"-start_incremental" ni $args} {
     release_lanes
+    straighten_lanes
     report_lane_column_sharing
   }
 }
