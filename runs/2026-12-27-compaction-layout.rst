@@ -181,20 +181,22 @@ free of the top's other nets over the lanes' bundle, or slice pins kept off
 the lanes' x range (a rebuild of the slice and the top, about three hours
 with their sign-off).
 
-==========================  ===========  ===========  ===========
-Figure                      E3           E4           Limit
-==========================  ===========  ===========  ===========
-entry cells (synthesized)   15,059       19,020       36,000
-entry placed / routed       49.8% /      57.9% /      70% (own
-                            56.6%        65.7%        ceiling)
-entry setup / hold (ps)     +9.9 / +8.0  +6.6 / +11.9 no violation
-slice setup / hold (ps)     +28.1 / +7.1 +2.3 / +10.8 no violation
-slice port skew (ps)        44.4         52.9         55.6
-top route markers           0            3            0
-top ECO route markers       0            5            0
-==========================  ===========  ===========  ===========
+==========================  ==============  ==============  =================
+Figure                      E3              E4              Limit
+==========================  ==============  ==============  =================
+entry cells (synthesized)   15,059          19,020          36,000
+entry placed / routed       49.8% / 56.6%   57.9% / 65.7%   70% (own ceiling)
+entry setup / hold (ps)     +9.9 / +8.0     +6.6 / +11.9    no violation
+slice setup / hold (ps)     +28.1 / +7.1    +2.3 / +10.8    no violation
+slice port skew (ps)        44.4            52.9            55.6
+top route markers           0               3               0
+top ECO route markers       0               5               0
+==========================  ==============  ==============  =================
 
 Not run on E4: the flat repair and flat timing, the top's sign-off, the own
 checks (scan shift, levels, four-state, pass-through) and the hand-off. Slot
 compaction therefore stays on the branch wip-compact, and release 1.1 (run
 E3) stays the signed-off design on main.
+
+The top's routing failure was then traced and removed, and the change merged
+and signed off at every level (runs E5 and E6, record "M7 over the lanes").

@@ -143,4 +143,13 @@ B13    2026-12-27  775f393    tme_top     bench        n/a       n/a        n/a 
 S43    2026-12-27  48b2b45    tme_slice   sign-off     +2.3      0.0        +10.8   n/a       0      4,561       PASS, 27 checks, in E4; port skew 52.9 ps, IR 0.65%; `Compaction laid out <2026-12-27-compaction-layout.rst>`_
 S44    2026-12-27  48b2b45    tme_entry   sign-off     +6.6      0.0        +11.9   n/a       0      3,864       PASS, 27 checks, in E4; 19,020 cells, routed 65.7%, IR 0.46%; `Compaction laid out <2026-12-27-compaction-layout.rst>`_
 E4     2026-12-27  6a458d8    all levels  top ECO      -23.7     -207.4     -4.8    0         5      n/a         make signoff with slot compaction, from 49a2540: partitions PASS (S43, S44) after the entry repairs with 30 ps of margin; top route 3 markers, ECO 5 (M6/M7 shorts at lanes 779 and 780 over u_slice1); stopped before flat repair and top sign-off; `Compaction laid out <2026-12-27-compaction-layout.rst>`_
+E5     2026-12-27  32de024    tme_top     final        +10.8     0.0        +10.0   0         0      2,810       top rebuilt from its route stage in E4's clone, each lane holding its M7 track while routes are planned: route clean in 7 iterations, ECO clean, flat repair passes in round 2; the first attempt at 8951b10 stopped at ANT-0008; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
+S45    2026-12-27  32de024    tme_top     sign-off     +9.7      0.0        +10.5   n/a       0      2,810       PASS, 28 checks, in E5; port skew 15.9 / 15.2 ps, IR 1.66% / 1.74%, 151.2 mW; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
+H5     2026-12-27  32de024    all levels  hand-off     +2.3      0.0        +10.5   n/a       n/a    n/a         make handoff-only on E5: every view read back, 0.0 ps from S43, S44 and S45 in both modes at SS, TT and FF; handoff-fault fails on its three broken views; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
+E6     2026-12-27  175a8c8    all levels  full build   +9.7      0.0        +10.5   0         0      n/a         clean clone, slot compaction merged: every level SIGNOFF PASS, every own check passes; partitions equal to E4's, top to E5's; 4 h 43 min; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
+S46    2026-12-27  175a8c8    tme_slice   sign-off     +2.3      0.0        +10.8   n/a       0      4,561       PASS, 27 checks, in E6; port skew 52.9 ps, IR 0.65%, 28.1 mW; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
+S47    2026-12-27  175a8c8    tme_entry   sign-off     +6.6      0.0        +11.9   n/a       0      3,864       PASS, 27 checks, in E6; 19,020 cells, port skew 33.1 ps, IR 0.46%, 19.9 mW; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
+S48    2026-12-27  175a8c8    tme_top     sign-off     +9.7      0.0        +10.5   n/a       0      2,810       PASS, 28 checks, in E6; equal to S45: port skew 15.9 / 15.2 ps, IR 1.66% / 1.74%, 151.2 mW, coverage 98.4% / 97.6%, mutants 100% / 80%; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
+F10    2026-12-27  175a8c8    all levels  flat timing  +12.0     0.0        +10.0   n/a       n/a    n/a         make flat-timing in E6: func +12.0 / +10.0 ps, shift +553.1 / +10.0 ps, no slew, capacitance or fanout violation; slice alone +1.7 ps at SS; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
+K9     2026-12-27  175a8c8    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains, SLVT 3.6% / 5.6% / 0.8%, routed utilization 62.1% / 65.7%, four-state and pass-through pass, in E6; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
