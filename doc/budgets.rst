@@ -205,24 +205,25 @@ extracted parasitics, one corner a session, with the top's constraints (make
 flat-timing). It also counts slew, capacitance and fanout violations across
 both levels, against the kit's Liberty and the constraints, with every driver
 held to 100 loads, since neither sets a fanout limit. On the final layouts (run
-F9, in the clean build E3) every session passes with no unconstrained endpoint
+F10, in the clean build E6) every session passes with no unconstrained endpoint
 and no slew, capacitance or fanout violation. The worst slack of each session
 is shown below, in ps.
 
 =======  ======  ==========  ==========
 Mode     Corner  Setup       Hold
 =======  ======  ==========  ==========
-func     SS      +19.4       +14.1
-func     FF      +192.8      +9.9
-shift    SS      +629.1      +14.1
-shift    FF      +786.6      +9.9
+func     SS      +12.0       +21.3
+func     FF      +212.2      +10.0
+shift    SS      +553.1      +21.3
+shift    FF      +739.3      +10.0
 =======  ======  ==========  ==========
 
-The slice timed alone against its budgets gives +28.1 ps of setup at SS and
-+7.1 ps of hold at FF in functional mode, and +156.7 ps of setup at FF and
-+29.6 ps of hold at SS. Run F8, on the layouts of L21 and E2 before the hash
-change of the Specification, section 2.4, gave +22.2 ps of setup and +9.8 ps
-of hold.
+The slice timed alone against its budgets gives +1.7 ps of setup at SS and
++10.8 ps of hold at FF in functional mode, and +183.0 ps of setup at FF and
++33.7 ps of hold at SS, in the flat check's own session; the slice's sign-off
+(run S46) reads +2.3 ps of setup at SS. Run F9, on the layouts of E3 before
+slot compaction, gave +19.4 ps of setup and +9.9 ps of hold flat, and the slice
+alone +28.1 ps and +7.1 ps.
 
 The partitions' timing views carry each input pin's setup and hold check as one
 value, taken with an ideal transition at the pin, so the top's own sign-off
@@ -243,11 +244,11 @@ L11, L17 and L18.
 
 The tables below compare, on every slice port, the slack of the slice timed
 alone against its budgets with the slack through the same pin of each copy in
-the flat run F9, in ps, setup at SS and hold at FF, one table a mode. Each bus
+the flat run F10, in ps, setup at SS and hold at FF, one table a mode. Each bus
 shows its worst bit. Setup at FF and hold at SS are not tabulated. The worst
-setup at FF is 156.7 ps (the slice alone) and the worst hold at SS 14.1 ps
-(flat, in the functional session), against 19.4 ps and 7.1 ps at the other
-corners. flow/flat_tables.tcl writes the tables and a CSV file beside them,
+setup at FF is 183.0 ps (the slice alone) and the worst hold at SS 21.3 ps
+(flat, in both sessions), against 1.7 ps (the slice alone) and 10.0 ps (flat) at
+the other corners. flow/flat_tables.tcl writes the tables and a CSV file beside them,
 which lists every bit, with the mode in its first column.
 
 Slack on the ports of tme_slice in functional mode, in ps, setup at SS and hold at FF. Setup at FF and hold at SS are not tabulated, and the summary of each session gives their worst path. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.func.sdc). The copies give the worst path through the same port pin of each copy in the flat run (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.func.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
@@ -255,31 +256,32 @@ Slack on the ports of tme_slice in functional mode, in ps, setup at SS and hold 
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
-``cand_first``         out  8     49.8         42.1            32.2            39.4            39.5            92.0        128.0          106.5          116.6          131.5
-``cand_first_valid``   out  1     85.1         498.9           447.3           522.0           484.1           91.5        116.1          125.8          107.6          127.8
-``cand_second``        out  8     57.3         71.7            50.5            140.4           103.2           79.9        104.2          93.2           103.4          105.6
-``cand_second_valid``  out  1     91.3         468.4           367.4           489.2           453.2           85.3        112.5          146.8          117.8          128.4
+``cand_first``         out  8     62.3         28.6            37.2            26.8            31.2            72.3        91.2           91.6           104.3          106.9
+``cand_first_valid``   out  1     127.5        445.5           504.0           487.7           497.2           64.4        103.0          103.4          107.0          85.6
+``cand_second``        out  8     44.4         72.5            142.7           74.4            116.8           77.6        95.2           86.5           90.6           96.8
+``cand_second_valid``  out  1     72.2         343.3           392.5           387.7           423.4           86.3        134.4          143.0          149.1          111.8
 ``clk_match``          in   1     -            -               -               -               -               -           -              -              -              -
-``cmd_any_src``        in   1     339.5        235.7           206.2           235.8           202.4           18.8        183.7          209.6          183.4          207.3
-``cmd_any_tag``        in   1     279.4        217.0           190.5           215.6           187.1           31.0        165.6          187.4          167.3          184.8
-``cmd_bucket_ctx``     in   8     262.6        166.5           134.3           164.6           129.6           7.2         114.4          165.4          134.0          163.1
-``cmd_bucket_src``     in   8     202.7        129.6           98.8            128.8           95.2            9.3         116.9          167.4          116.2          165.2
-``cmd_bucket_tag``     in   8     204.9        133.7           101.5           131.0           97.5            19.9        127.9          171.2          127.2          169.2
-``cmd_id``             in   2     478.7        470.7           367.2           471.7           363.7           18.7        110.8          150.0          110.0          147.9
-``cmd_index``          in   8     252.8        400.2           273.8           402.5           267.9           19.5        53.4           104.8          51.2           98.9
-``cmd_post``           in   1     189.0        250.4           132.3           250.8           128.5           37.3        105.9          155.4          105.9          153.2
-``cmd_valid``          in   1     192.3        304.7           208.2           320.5           228.3           58.3        103.9          148.1          96.5           135.3
-``commit_index``       in   8     245.0        400.8           303.0           373.1           290.8           13.7        181.0          243.7          219.7          237.0
-``commit_valid``       in   1     390.7        507.7           389.4           509.3           401.8           8.7         178.2          224.9          178.6          217.7
-``epoch``              in   3     158.4        256.8           231.9           262.4           219.6           15.5        177.0          225.5          215.6          219.0
-``init_done``          out  1     334.8        700.4           646.9           704.7           634.7           100.5       68.4           98.8           66.5           107.9
-``rst_match_n``        in   1     424.3        412.0           320.0           412.7           315.3           13.2        198.3          234.4          197.9          232.5
-``rsv_epoch``          in   3     302.0        380.7           261.4           381.1           257.1           12.1        83.3           125.2          83.2           122.9
-``rsv_index``          in   8     479.6        482.2           476.4           456.3           452.9           13.7        88.6           97.4           89.4           97.6
-``rsv_valid``          in   1     499.3        589.4           595.5           599.4           595.5           28.8        91.2           86.5           85.0           81.9
+``cmd_any_src``        in   1     209.5        106.2           83.5            104.2           74.3            33.4        183.7          204.3          186.0          206.4
+``cmd_any_tag``        in   1     250.7        152.2           138.1           148.6           129.5           78.9        222.1          234.5          226.0          236.4
+``cmd_bucket_ctx``     in   8     279.4        161.1           120.0           154.8           110.7           19.1        123.1          160.3          130.1          162.3
+``cmd_bucket_src``     in   8     71.3         75.8            40.8            72.8            31.8            20.5        115.4          161.3          117.4          163.7
+``cmd_bucket_tag``     in   8     176.1        90.7            42.6            83.2            33.8            32.4        127.6          173.0          129.4          175.4
+``cmd_clear``          in   1     375.9        506.5           401.1           462.6           337.6           112.1       157.5          201.2          173.2          223.1
+``cmd_id``             in   2     448.9        439.4           333.0           438.2           323.4           34.8        134.8          181.4          138.4          183.8
+``cmd_index``          in   8     90.2         239.1           128.2           242.8           146.8           43.6        86.2           109.0          80.2           119.4
+``cmd_post``           in   1     192.3        263.8           135.6           261.9           126.4           25.3        98.2           153.4          100.8          155.7
+``cmd_valid``          in   1     258.9        403.8           274.8           396.9           271.4           28.4        65.9           115.4          69.8           112.8
+``commit_index``       in   8     239.8        402.1           323.1           343.7           306.0           20.8        168.4          232.0          201.7          230.1
+``commit_valid``       in   1     329.4        459.2           329.2           456.1           327.6           31.6        179.1          230.1          182.3          227.8
+``epoch``              in   3     1.7          102.6           73.8            96.3            56.2            22.5        193.8          215.9          194.8          214.5
+``init_done``          out  1     333.2        695.8           628.1           703.1           655.1           93.5        58.4           96.2           54.0           81.4
+``rst_match_n``        in   1     314.2        331.6           303.5           416.1           294.6           62.8        234.4          265.5          206.0          267.5
+``rsv_epoch``          in   3     68.7         161.8           57.2            159.9           48.1            31.4        97.5           149.9          100.1          151.7
+``rsv_index``          in   8     399.2        487.0           487.1           402.7           396.0           26.8        96.8           102.6          99.2           127.5
+``rsv_valid``          in   1     266.3        364.5           362.7           377.3           331.3           54.9        113.7          115.9          110.9          126.8
 ``scan_en``            in   1     -            -               -               -               -               -           -              -              -              -
-``scan_in``            in   8     299.1        86.3            191.2           66.2            136.3           13.0        219.4          139.9          201.7          132.9
-``scan_out``           out  8     241.2        161.8           166.0           163.3           174.9           109.7       223.5          192.8          196.1          201.3
+``scan_in``            in   8     301.6        80.8            134.7           120.6           188.8           18.7        191.2          120.8          148.3          158.3
+``scan_out``           out  8     270.7        106.7           29.0            184.0           188.8           77.1        234.7          242.2          207.8          215.7
 ``test_mode``          in   1     -            -               -               -               -               -           -              -              -              -
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 
@@ -288,30 +290,31 @@ Slack on the ports of tme_slice in scan shift mode, in ps, setup at SS and hold 
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
-``cand_first``         out  8     8733.5       8664.5          8654.6          8661.8          8661.9          61.8        128.0          106.5          116.6          131.5
-``cand_first_valid``   out  1     8768.7       9121.3          9069.7          9144.4          9106.5          61.2        116.1          125.8          107.6          127.8
-``cand_second``        out  8     8741.0       8694.1          8672.9          8762.8          8725.6          49.6        104.2          93.2           103.4          105.6
-``cand_second_valid``  out  1     8774.9       9090.8          8989.8          9111.6          9075.6          55.0        112.5          146.8          117.8          128.4
+``cand_first``         out  8     8724.1       8651.0          8659.6          8649.2          8653.6          58.3        91.2           91.6           104.3          106.9
+``cand_first_valid``   out  1     8789.4       9067.9          9126.4          9110.1          9119.6          50.4        103.0          103.4          107.0          85.6
+``cand_second``        out  8     8706.2       8694.9          8765.1          8696.8          8739.2          63.6        95.2           86.5           90.6           96.8
+``cand_second_valid``  out  1     8734.1       8965.7          9014.9          9010.1          9045.8          72.3        134.4          143.0          149.1          111.8
 ``clk_match``          in   1     -            -               -               -               -               -           -              -              -              -
-``cmd_any_src``        in   1     8900.6       8858.1          8828.6          8858.2          8824.8          49.0        183.7          209.6          183.4          207.3
-``cmd_any_tag``        in   1     8840.5       8839.4          8812.9          8838.0          8809.5          61.3        165.6          187.4          167.3          184.8
-``cmd_bucket_ctx``     in   8     8823.8       8788.9          8756.7          8787.0          8752.0          37.5        114.4          165.4          134.0          163.1
-``cmd_bucket_src``     in   8     8763.9       8752.0          8721.2          8751.2          8717.6          39.6        116.9          167.4          116.2          165.2
-``cmd_bucket_tag``     in   8     8766.0       8756.1          8723.9          8753.4          8719.9          50.1        127.9          171.2          127.2          169.2
-``cmd_id``             in   2     9039.9       9093.1          8989.6          9094.1          8986.1          49.0        110.8          150.0          110.0          147.9
-``cmd_index``          in   8     8814.0       9022.6          8896.2          9024.9          8890.3          49.8        53.4           104.8          51.2           98.9
-``cmd_post``           in   1     8750.1       8872.8          8754.7          8873.2          8750.9          67.6        105.9          155.4          105.9          153.2
-``cmd_valid``          in   1     8753.4       8927.1          8830.6          8942.9          8850.7          88.6        103.9          148.1          96.5           135.3
-``commit_index``       in   8     8806.1       9023.2          8925.4          8995.5          8913.2          44.0        181.0          243.7          219.7          237.0
-``commit_valid``       in   1     8951.9       9130.1          9011.8          9131.7          9024.2          39.0        178.2          224.9          178.6          217.7
-``epoch``              in   3     8719.5       8879.2          8854.3          8884.8          8842.0          45.8        177.0          225.5          215.6          219.0
-``init_done``          out  1     9018.4       9322.8          9269.3          9327.1          9257.1          70.2        68.4           98.8           66.5           107.9
-``rst_match_n``        in   1     8985.4       9034.4          8942.4          9035.1          8937.7          43.5        198.3          234.4          197.9          232.5
-``rsv_epoch``          in   3     8863.1       9003.1          8883.8          9003.5          8879.5          42.4        83.3           125.2          83.2           122.9
-``rsv_index``          in   8     9040.8       9104.6          9098.8          9078.7          9075.3          44.0        88.6           97.4           89.4           97.6
-``rsv_valid``          in   1     9060.4       9211.8          9217.9          9221.8          9217.9          59.1        91.2           86.5           85.0           81.9
+``cmd_any_src``        in   1     8792.4       8728.6          8705.9          8726.6          8696.7          47.5        183.7          204.3          186.0          206.4
+``cmd_any_tag``        in   1     8833.7       8774.6          8760.5          8771.0          8751.9          92.9        222.1          234.5          226.0          236.4
+``cmd_bucket_ctx``     in   8     8862.4       8783.5          8742.4          8777.2          8733.1          33.1        123.1          160.3          130.1          162.3
+``cmd_bucket_src``     in   8     8654.3       8698.2          8663.2          8695.2          8654.2          34.5        115.4          161.3          117.4          163.7
+``cmd_bucket_tag``     in   8     8759.1       8713.1          8665.0          8705.6          8656.2          46.4        127.6          173.0          129.4          175.4
+``cmd_clear``          in   1     8958.9       9128.9          9023.5          9085.0          8960.0          126.1       157.5          201.2          173.2          223.1
+``cmd_id``             in   2     9031.8       9061.8          8955.4          9060.6          8945.8          48.8        134.8          181.4          138.4          183.8
+``cmd_index``          in   8     8673.2       8861.5          8750.6          8865.2          8769.2          57.6        86.2           109.0          80.2           119.4
+``cmd_post``           in   1     8775.3       8886.2          8758.0          8884.3          8748.8          39.3        98.2           153.4          100.8          155.7
+``cmd_valid``          in   1     8841.8       9026.2          8897.2          9019.3          8893.8          42.4        65.9           115.4          69.8           112.8
+``commit_index``       in   8     8822.8       9024.5          8945.5          8966.1          8928.4          34.8        168.4          232.0          201.7          230.1
+``commit_valid``       in   1     8912.3       9081.6          8951.6          9078.5          8950.0          45.6        179.1          230.1          182.3          227.8
+``epoch``              in   3     8584.7       8725.0          8696.2          8718.7          8678.6          36.5        193.8          215.9          194.8          214.5
+``init_done``          out  1     8995.0       9318.2          9250.5          9325.5          9277.5          79.5        58.4           96.2           54.0           81.4
+``rst_match_n``        in   1     8897.2       8954.0          8925.9          9038.5          8917.0          76.9        234.4          265.5          206.0          267.5
+``rsv_epoch``          in   3     8651.7       8784.2          8679.6          8782.3          8670.5          45.4        97.5           149.9          100.1          151.7
+``rsv_index``          in   8     8982.2       9109.4          9109.5          9025.1          9018.4          40.8        96.8           102.6          99.2           127.5
+``rsv_valid``          in   1     8849.3       8986.9          8985.1          8999.7          8953.7          68.9        113.7          115.9          110.9          126.8
 ``scan_en``            in   1     -            -               -               -               -               -           -              -              -              -
-``scan_in``            in   8     4360.2       5009.1          5114.0          4989.0          5059.0          43.3        208.6          129.1          190.9          122.1
-``scan_out``           out  8     4424.9       5083.9          5088.0          5085.3          5096.9          79.4        234.3          203.6          206.9          212.1
-``test_mode``          in   1     4006.8       4669.0          4668.9          4693.3          4689.3          137.1       298.0          298.0          286.5          283.7
+``scan_in``            in   8     4384.6       4985.5          5039.3          5025.2          5093.5          32.7        205.0          134.7          162.2          172.2
+``scan_out``           out  8     4432.5       5046.8          4969.2          5124.1          5129.0          63.1        220.9          228.3          194.0          201.9
+``test_mode``          in   1     4007.6       4652.9          4652.3          4679.1          4671.5          104.4       271.9          272.7          262.0          262.0
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============

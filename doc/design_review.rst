@@ -17,9 +17,9 @@ through it, recomputed its budgets, and reported only faults that they could sho
 with a failing case. Twelve reports reduced to nine distinct findings, listed as
 cases 1 to 9. A second review of the revised plan added cases 10 and 11. The plan was
 then fixed as shown, and the Specification describes the fixed design. A third review,
-of the slot compaction change (Specification, section 14), added cases 12 to 22. That
-change is not yet in the RTL, so its bench cases are listed in the Protocol Models
-document but not yet written.
+of the slot compaction change (Specification, section 14), added cases 12 to 22, and
+cases 23 to 25 followed from its bench. The change is in the RTL, and its bench cases
+are written in the runs named in the last column.
 
 Severity is high for a wrong result, a lost request or a hang, and medium for a
 missed target with correct results. The third review also rated as high a miss of the
@@ -32,8 +32,9 @@ gives the model runs M1 to M7. The burst configuration keeps one header in fligh
 so that it passes within the 300 s of make model (run M6). Every bench run named for
 cases 1 to 11 passes on the current RTL (run B2 of the run table), and the four-state
 simulation passes. The placed timing of case 7 is setup at SS with ideal clocks (run
-P1). The crossings check needs the routed netlist and has not run. Case 10 is open in
-the frozen RTL, and its run fails as expected. The workload run of case 9 carries
+P1). The crossings check needs the routed netlist and has not run. Case 10 was open
+in the frozen RTL, whose long_lived run failed as expected; with slot compaction that
+run passes (runs B12 and B13) and every level signs off (run E6). The workload run of case 9 carries
 aliases that arise from its job mix under the reset and random keys. Its rate with
 them missed 2.0 under random keys with the full H3 hash (2.010, run B9) and is 1.999
 with the hash of the Specification, section 2.4 (run B10).
@@ -97,11 +98,12 @@ No.   Failing case                              Severity  Fix, or reason for non
                                                           because every younger header must be
                                                           squashed, so a rate above 2.0 caused by
                                                           reissues stays a listed miss.
-10    One long-lived receive keeps its slot,    high      Open in the frozen RTL. The design keeps  long_lived, an extra run of
-      and once the tail comes round to it,                the ring, because the merge takes a       the testbench, listed as a
-      new posts are held while 1,023 slots                slot's age from its distance to the       miss, until the run
-      are free (Specification, sections 5.6               head. Slot compaction (Specification,     compaction replaces it
-      and 5.7).                                           section 14) closes the case once built.
+10    One long-lived receive keeps its slot,    high      Closed by slot compaction                 long_lived, an extra run of
+      and once the tail comes round to it,                (Specification, section 14), built and    the testbench, which passes
+      new posts are held while 1,023 slots                signed off at every level (run E6). The   (runs B12 and B13), and the
+      are free (Specification, sections 5.6               ring stays, because the merge takes a     run compaction
+      and 5.7).                                           slot's age from its distance to the
+                                                          head.
 11    A header accepted after a post could      high      Requests are issued in acceptance order,  order (a header accepted after
       overtake it at an arbiter that                      post first within a cycle. A post is      a post)
       alternates between the two queues, and              accepted only with a reserved slot, so
@@ -177,8 +179,8 @@ No.   Failing case                              Severity  Fix, or reason for non
       held. No bench case covers compaction or            run compaction once the change is built,
       a reset in mid-move.                                and cases 14 to 27 are added.
 20    The move register is given as 138 bits    medium    The register is 152 bits. The release     synthesis and placement of the
-      but holds the 128-bit word and 24 bucket            shares the clear address through a        entry with the change, to be
-      bits. The estimate leaves out the                   multiplexer, s stays in the move          run with the RTL
+      but holds the 128-bit word and 24 bucket            shares the clear address through a        entry with the change (runs E4
+      bits. The estimate leaves out the                   multiplexer, s stays in the move          and E6)
       release's input on the allocation                   register, the selects use the scan's
       bitmap's clear address, the carry of s              multiplexer, and the slot before the
       to cycle 11 and the bit selects for s,              tail has a flag. The estimate is 1,870

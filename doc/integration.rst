@@ -155,8 +155,8 @@ partitions, 2% at the top level), measured from the bump sites. Any drop in the 
 own grid ahead of the bumps is outside this budget. The block's power is measured from
 the activity of the workload's one-pass mix (Specification, section 11.2), with each
 SRAM taken as 1.5 mW at full access on top of its
-Liberty power: 28.2 mW for each slice (run S37) and 19.4 mW for the entry (run S38).
-The whole block takes 151.0 mW in the workload (run S39).
+Liberty power: 28.1 mW for each slice (run S46) and 19.9 mW for the entry (run S47).
+The whole block takes 151.2 mW in the workload (run S48).
 
 
 8 Hand-Off Views
@@ -218,18 +218,20 @@ gates are left unclocked. The writer and the read-back therefore hold the scan
 enable at the scan flops' own SE pins, and leave out the gates' test-enable checks,
 whose pin is constant in shift. The SDC itself keeps scan_en held at the port.
 
-On the final layouts of run E3, every view reads back and times as sign-off timed it
-(run H4). The worst slack of the top is listed below, in ps, with sign-off run S39.
-The partitions read back equal to runs S37 and S38 in the same way, with no
-difference at any corner.
+On the final layouts of run E5, every view reads back and times as sign-off timed it
+(run H5), and ``make handoff-fault`` fails on each of its three broken views as it
+must. Run E6 rebuilt the same layouts from a clean clone: its final netlists and DEF
+files are equal to E5's. The worst slack of the top is listed below, in ps, with
+sign-off run S45. The partitions read back equal to runs S43 and S44 (the same as S46
+and S47) in the same way, with no difference at any corner.
 
 =====  ==================  ========  ========  ==========
 Mode   Check               Hand-off  Sign-off  Difference
 =====  ==================  ========  ========  ==========
-func   setup at SS         +40.5     +40.5     0.0
-func   hold at FF          +10.9     +10.9     0.0
-shift  setup at SS         +629.1    +629.1    0.0
-shift  hold at FF          +10.9     +10.9     0.0
+func   setup at SS         +9.7      +9.7      0.0
+func   hold at FF          +10.5     +10.5     0.0
+shift  setup at SS         +553.1    +553.1    0.0
+shift  hold at FF          +10.5     +10.5     0.0
 =====  ==================  ========  ========  ==========
 
 The views are timed at SS, TT and FF with the kit's Liberty for the cells and the
@@ -248,8 +250,8 @@ SRAM model is an estimate.
 A partition's Liberty view gives each input pin's setup and hold check as one value,
 taken with an ideal transition at the pin. Each input pin therefore carries a
 max_transition of 320 ps, the kit's limit on the first cell inside, less what the
-pin's own net inside the partition adds (at most 65.9 ps in the slice and 91.5 ps in
-the entry, run E3), and a top that holds every partition pin to it stays within the kit's
+pin's own net inside the partition adds (at most 77.8 ps in the slice and 78.7 ps in
+the entry, run E6), and a top that holds every partition pin to it stays within the kit's
 limit inside. The view still does not show what a slow net into a partition costs in
 setup or hold inside it: on the layout of run L17 the top's own sign-off passed a path
 into u_slice2 that missed setup by 86.5 ps timed flat, since its net reached the
@@ -265,9 +267,14 @@ copy (read_spef -path).
 
 The block has the following known limits:
 
-* While one receive stays posted, no post is accepted once the tail of the ring has
-  come round to its slot, even if other slots are free. Posts then wait until that
-  receive is matched. This case is open (Design Review, case 10).
+* A post waits for a slot only while 1,024 receives are posted, or while slot
+  compaction frees one. With res_ready high and no reissue that takes at most
+  172 + 14 j cycles, where j is the number of receives that must move, 14,480 cycles
+  at j = 1,022 (Specification, section 14.6). While
+  compaction runs, headers are issued once every 14 cycles inside a chain of moves,
+  and a workload in which every post needs a move (one long-lived receive at the
+  head, the others matched oldest first, each header followed by a post) runs at
+  44.9 cycles per request (Specification, section 10.3). This miss is listed.
 * A header that meets a hash alias is reissued, which adds latency for each reissue
   and takes issue slots from new requests. The latency bound of 17
   cycles and the rate of one request every two cycles hold for requests resolved in one
@@ -275,7 +282,7 @@ The block has the following known limits:
   under the reset and random hash keys, with 0.12% of its headers reissued (run B10),
   and at up to 2.002 with other random draws (Specification, section 10.3).
 * The SRAM Liberty is typical only, so SRAM timing figures are estimates.
-* Every level is signed off (runs S37, S38 and S39, from the clean build E3). The
+* Every level is signed off (runs S46, S47 and S48, from the clean build E6). The
   flat timing across both levels passes in both modes at SS and FF with no slew,
-  capacitance or fanout violation (run F9: setup +19.4 ps, hold +9.9 ps). The open
-  item and its figures are listed with the block's sign-off configuration.
+  capacitance or fanout violation (run F10: setup +12.0 ps, hold +10.0 ps).
+  The block's sign-off configuration lists no open item.

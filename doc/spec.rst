@@ -98,8 +98,8 @@ The ring runs from the head, the oldest slot still allocated, to the tail, the n
 slot to be allocated. A slot that is freed in the middle of the ring is reused only
 after the head has passed it. While a receive stays posted in slot s, no post is
 accepted once the tail has come round to s again, even if other slots are free.
-This limit is known and open in the frozen RTL (Design Review, case 10), and slot
-compaction (section 14) closes it once it is built. Headers are never held by a full
+The frozen RTL had this limit (Design Review, case 10), and slot compaction
+(section 14), now in the RTL, closes it. Headers are never held by a full
 ring, because only matches can free it. With slot compaction, headers can be held
 while a post waits for a slot and the compaction unit holds a move or can step the
 tail (section 14.7, rule 8), but not while it scans or waits for a match, so a ring
@@ -817,8 +817,8 @@ reaches more than one partition input, just outside the partition's halo, and ma
 the stub from it to the pin dont_touch, so that placement buffers only the trunk to
 these drivers (227 of them, 54 for each slice and 11 for the entry). Each
 partition's timing view gives every input pin a max_transition of 320 ps less the
-transition that the pin's own net adds inside the partition (at most 65.9 ps in the
-slice and 91.5 ps in the entry, run E3), so that the top's repair and its sign-off hold each
+transition that the pin's own net adds inside the partition (at most 77.8 ps in the
+slice and 78.7 ps in the entry, run E6), so that the top's repair and its sign-off hold each
 partition pin to a limit. The top's stages read each partition's fast view at FF.
 The top's ECO places the repeaters of a routed detour from the driver towards the
 load, each in front of the load on the net that feeds it, since the net's name stays
@@ -1309,16 +1309,18 @@ are fixed with the RTL at this revision (section 8.6).
 13 Layout and Sign-off Results
 ==============================
 
-Every level was built by make signoff from a clean clone (run E3, commit d036a31,
-with the hash of section 2.4 and the frozen outlines of section 8.1), and every
-level says SIGNOFF PASS in both modes at SS, TT and FF with extracted parasitics:
-the slice in run S37, the entry in run S38 and the top in run S39. The slice came
-out byte for byte as in runs L11 and E2, since its RTL and its stages' inputs are
-unchanged. The own checks pass on the same layouts: scan shift through every chain,
-flat timing across both levels with slew, capacitance and fanout (run F9),
-utilization and SLVT share, the four-state simulation and the pass-through check.
-The bench figures come from the same runs, and the gate-level simulation of each
-final netlist gives the same. The figures are listed below.
+Every level was built by make signoff from a clean clone (run E6, commit 175a8c8,
+with slot compaction of section 14, the hash of section 2.4 and the frozen outlines of
+section 8.1), and every level says SIGNOFF PASS in both modes at SS, TT and FF with
+extracted parasitics: the slice in run S46, the entry in run S47 and the top in run
+S48. The partitions came out byte for byte as in run E4 (runs S43 and S44), and the
+top as in run E5 (run S45), which first built it with the top's routing of the lanes
+described in the record of runs E5 and E6. The own checks pass on the same layouts:
+scan shift through every chain, flat timing across both levels with slew,
+capacitance and fanout (run F10), utilization and SLVT share, the four-state
+simulation and the pass-through check. The bench figures come from the same runs, and
+the gate-level simulation of each final netlist gives the same. The figures are
+listed below.
 
 ====================================  ===========  =============================
 Target                                Limit        Measured
@@ -1327,33 +1329,35 @@ cycles_per_request (workload)         2.0          1.999 in the job mix, 1.997
                                                    in the one-pass mix
 latency_cycles (latency)              17           13
 reissue_latency_cycles (alias)        none         21
-setup slack, SS, slice / entry        0 ps         +28.1 / +9.9
-hold slack, FF, slice / entry         0 ps         +7.1 / +8.0
-port-register skew, slice / entry     55.6 ps      44.4 / 38.4
-IR drop, slice / entry                1%           0.65% / 0.45%
-power, slice / entry (workload)       none         28.2 / 19.4 mW
-clock slew at registers               60 ps        33.5 / 41.1 ps
+setup slack, SS, slice / entry        0 ps         +2.3 / +6.6
+hold slack, FF, slice / entry         0 ps         +10.8 / +11.9
+port-register skew, slice / entry     55.6 ps      52.9 / 33.1
+IR drop, slice / entry                1%           0.65% / 0.46%
+power, slice / entry (workload)       none         28.1 / 19.9 mW
+clock slew at registers               60 ps        31.6 / 31.4 ps
 routing violations, DRC, LVS          none         none at either partition
 ====================================  ===========  =============================
 
-The top's figures are listed below. Its flat repair found no register cluster whose
-clock pins read over 55 ps (section 8.4), so it added no clock buffer, and the worst
-clock slew at a register pin is 50.6 ps at TT. The worst slew of any pin is 0.270 ns,
-where the top of run L21 read 0.319 ns.
+The slice's setup slack of +2.3 ps and its port-register skew of 52.9 ps against
+55.6 ps leave little room: the row-hold paths from the commit index bind its setup,
+and the register commit_index_q[0] its skew.
+
+The top's figures are listed below. The worst clock slew at a register pin is 47.5
+ps at TT, and the worst slew of any pin is 0.282 ns at SS, on wire5465/A.
 
 ====================================  ===========  =============================
-Target                                Limit        Measured (S39, F9)
+Target                                Limit        Measured (S48, F10)
 ====================================  ===========  =============================
-setup slack, SS, top                  0 ps         +40.5
-hold slack, FF, top                   0 ps         +10.9
-flat setup / hold, func               0 ps         +19.4 / +9.9
-flat setup / hold, shift              0 ps         +629.1 / +9.9
-slew, top                             0.32 ns      worst 0.270 ns
-clock slew at registers, TT           60 ps        50.6 ps
-port-register skew, clk_match         55.6 ps      14.5
-port-register skew, clk_pass          50 ps        23.7
-IR drop, top, VDD / VSS               2%           1.63% / 1.74%
-power, top (workload)                 none         151.0 mW
+setup slack, SS, top                  0 ps         +9.7
+hold slack, FF, top                   0 ps         +10.5
+flat setup / hold, func               0 ps         +12.0 / +10.0
+flat setup / hold, shift              0 ps         +553.1 / +10.0
+slew, top                             0.32 ns      worst 0.282 ns
+clock slew at registers, TT           60 ps        47.5 ps
+port-register skew, clk_match         55.6 ps      15.9
+port-register skew, clk_pass          50 ps        15.2
+IR drop, top, VDD / VSS               2%           1.66% / 1.74%
+power, top (workload)                 none         151.2 mW
 ====================================  ===========  =============================
 
 The SRAM power of 1.5 mW for each SRAM at full access is added to the SRAM
@@ -1373,8 +1377,9 @@ round to it with 1,023 slots free (Design Review, case 10). Slot compaction clos
 this case. With it, a post waits for a slot only while 1,024 receives are posted, or
 at most for the time W given in section 14.6, and every header still takes the
 oldest receive that it matches, whatever the order of earlier matches. This section
-specifies the change ahead of its RTL, and the frozen RTL does not contain it yet.
-Sections 2, 5, 10 and 11 state where the change alters them once it is built.
+was written ahead of the RTL, which now contains the change, laid out and signed
+off in run E6 (section 13). Sections 2, 5, 10 and 11 state where the change alters
+them.
 
 Compaction keeps the ring and its age order. It reclaims free slots in two ways:
 
@@ -1616,7 +1621,7 @@ headers issued during the scans leave the pipeline and the replay   10
 buffer
 read, hash and issue on the even phase                              4
 issue to release                                                    9
-a header issued in the slot after the release keeps the old head   7
+a header issued in the slot after the release keeps the old head    7
 as its snapshot, and the free count counts from it until the
 header leaves the replay buffer in its cycle 9
 head, free count, ready flop and transfer                           4
