@@ -200,7 +200,7 @@ kit under `$FLOW_HOME/platforms/asap7`. `make model` needs the Debian package
 | `make place` | Synthesis, floorplan, power grid and placement of every level |
 | `make finish-LEVEL`, `make views` | Scan, clock tree, routing, ECO, the last repair on its own extraction (fix), at the top the repair on flat timing (`make flat-eco-tme_top`), final database, GDS and timing views of one level or of all |
 | `make bumps` | The top's bump feed points for the `[power]` table of `signoff/tme_top.toml`, from its power grid |
-| `make signoff` | Every level from a clean checkout to GDS (the partitions side by side), `signoff run` on each (the partitions while the top is built) and the own checks; 4 h 43 min on 15 cores, beside the runs of E5 on 15 cores (run E6) |
+| `make signoff` | Every level from a clean checkout to GDS (the partitions side by side), `signoff run` on each (the partitions while the top is built) and the own checks; 4 h 43 min on 15 cores beside the runs of E5 (run E6) |
 | `make handoff` | GDS, abstract LEF, netlist, and Liberty, SPEF and stand-alone SDC for each corner and mode of every level under `build/handoff`, read back and timed against sign-off (`make handoff-fault` shows the read-back failing on broken views) |
 | `make pins` | `doc/pins.rst`, the pin assignment of every level, from the final layouts |
 | `make check-four-state`, `make check-passthrough` | Own checks of reset values and of the two pass-through stations |
