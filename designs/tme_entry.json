@@ -66,7 +66,8 @@
       "+test=reset_alone +seed=7",
       "+test=reset_together +seed=8",
       "+test=reset_csr_cycles",
-      "+test=order +seed=9"
+      "+test=order +seed=9",
+      "+test=compaction +seed=10"
     ]
   },
   "spec": "doc/spec.rst",
