@@ -76,16 +76,18 @@ puts [join $lines \n]
 # Port slack tables
 # ============================================================================
 # Budgeted slack comes from the partition timed alone, flat slack from each
-# copy in the flat run: setup at SS, hold at FF, one table a mode.
+# copy in the flat run. Each mode gets two tables, one of setup at SS and
+# hold at FF, one of setup at FF and hold at SS.
 
 set modes      $::env(FLAT_MODES)
 set mode_names {func "functional mode" shift "scan shift mode"}
+set pairings   {{SS FF} {FF SS}}
 
 set slack {}
 set ports {}
 set copies {}
 foreach mode $modes {
-  foreach {corner check} {SS setup FF hold} {
+  foreach corner {SS FF} {
     foreach design [list $port_level $top] {
       set path $out_dir/ports_${design}_${mode}_$corner.txt
       if {![file exists $path]} {
@@ -94,7 +96,7 @@ foreach mode $modes {
         continue
       }
       foreach line [split [string trim [read_file $path]] \n] {
-        lassign $line copy port direction value
+        lassign $line copy port direction setup hold
         if {$copy eq "budget"} {
           set copy alone
           if {$port ni [dict keys $ports]} {
@@ -103,7 +105,8 @@ foreach mode $modes {
         } elseif {$copy ni $copies} {
           lappend copies $copy
         }
-        dict set slack $mode $check $copy $port $value
+        dict set slack $mode setup $corner $copy $port $setup
+        dict set slack $mode hold $corner $copy $port $hold
       }
     }
   }
@@ -120,14 +123,16 @@ set unread {}
 foreach mode $modes {
   dict set unread $mode 0
   foreach check {setup hold} {
-    foreach copy [concat alone $copies] {
-      dict for {port direction} $ports {
-        if {[dict exists $slack $mode $check $copy $port]} {
-          set value [dict get $slack $mode $check $copy $port]
-          if {$value eq "-" || [string is double -strict $value]} continue
+    foreach corner {SS FF} {
+      foreach copy [concat alone $copies] {
+        dict for {port direction} $ports {
+          if {[dict exists $slack $mode $check $corner $copy $port]} {
+            set value [dict get $slack $mode $check $corner $copy $port]
+            if {$value eq "-" || [string is double -strict $value]} continue
+          }
+          dict set slack $mode $check $corner $copy $port n/a
+          dict incr unread $mode
         }
-        dict set slack $mode $check $copy $port n/a
-        dict incr unread $mode
       }
     }
   }
@@ -139,9 +144,9 @@ dict for {mode count} $unread {
   }
 }
 
-proc slack_of {mode check copy port} {
+proc slack_of {mode check corner copy port} {
   global slack
-  return [dict get $slack $mode $check $copy $port]
+  return [dict get $slack $mode $check $corner $copy $port]
 }
 
 proc worst {values} {
@@ -168,48 +173,57 @@ proc record_of {session} {
 
 set descriptions {}
 foreach mode $modes {
-  set description [list \
-    "Slack on the ports of $port_level in [dict get $mode_names $mode], in ps, setup at SS and hold at FF." \
-    "Setup at FF and hold at SS are not tabulated, and the summary of each session gives their worst path." \
-    "Alone is the worst path from an input port or to an output port of $port_level timed by itself" \
-    "([sources [record_of ${port_level}_${mode}_SS]])." \
-    "The copies give the worst path through the same port pin of each copy in the flat run" \
-    "([sources [record_of ${mode}_SS]])." \
-    "A dash marks a port that no timed path crosses."]
-  if {[dict get $unread $mode]} {
-    lappend description "A cell marked n/a has no figure from its session and fails the run."
+  foreach pairing $pairings {
+    lassign $pairing setup_corner hold_corner
+    set description [list \
+      "Slack on the ports of $port_level in [dict get $mode_names $mode], in ps, setup at $setup_corner and hold at $hold_corner." \
+      "Alone is the worst path from an input port or to an output port of $port_level timed by itself" \
+      "([sources [record_of ${port_level}_${mode}_$setup_corner]])." \
+      "The copies give the worst path through the same port pin of each copy in the flat run" \
+      "([sources [record_of ${mode}_$setup_corner]])." \
+      "A dash marks a port that no timed path crosses."]
+    if {[dict get $unread $mode]} {
+      lappend description "A cell marked n/a has no figure from its session and fails the run."
+    }
+    if {$develop} {
+      lappend description "Development run: placed netlists, no parasitics, ideal clocks."
+    }
+    dict set descriptions $mode $pairing $description
   }
-  if {$develop} {
-    lappend description "Development run: placed netlists, no parasitics, ideal clocks."
-  }
-  dict set descriptions $mode $description
 }
 
 # ---------------------------------------------------------------- CSV, bit by bit
-set header [list mode port direction setup_alone]
-foreach copy $copies {
-  lappend header setup_$copy
+set columns {}
+foreach pairing $pairings {
+  lappend columns [list setup [lindex $pairing 0]] [list hold [lindex $pairing 1]]
 }
-lappend header setup_flat_minus_alone hold_alone
-foreach copy $copies {
-  lappend header hold_$copy
+
+set header [list mode port direction]
+foreach column $columns {
+  set prefix [string tolower [join $column _]]
+  foreach copy [concat alone $copies] {
+    lappend header ${prefix}_$copy
+  }
+  lappend header ${prefix}_flat_minus_alone
 }
-lappend header hold_flat_minus_alone
 
 set rows {}
-dict for {mode description} $descriptions {
-  foreach line $description {
-    lappend rows "# $line"
+dict for {mode tables} $descriptions {
+  dict for {pairing description} $tables {
+    foreach line $description {
+      lappend rows "# $line"
+    }
   }
 }
-lappend rows "# One row a bit and mode. Written by flow/flat_tables.tcl."
+lappend rows "# One row a bit and mode, the corner in each column's name. Written by flow/flat_tables.tcl."
 lappend rows [join $header ,]
 foreach mode $modes {
   dict for {port direction} $ports {
     set row [list $mode $port $direction]
-    foreach check {setup hold} {
-      set alone [slack_of $mode $check alone $port]
-      set flat [lmap copy $copies {slack_of $mode $check $copy $port}]
+    foreach column $columns {
+      lassign $column check corner
+      set alone [slack_of $mode $check $corner alone $port]
+      set flat [lmap copy $copies {slack_of $mode $check $corner $copy $port}]
       set worst_flat [worst $flat]
       set gap [worst [list $alone $worst_flat]]
       if {[string is double -strict $alone] && [string is double -strict $worst_flat]} {
@@ -242,47 +256,50 @@ proc table_row {row widths} {
 
 set text ""
 foreach mode $modes {
-  set table {}
-  set header [list Port Dir Bits "Setup alone"]
-  foreach copy $copies {
-    lappend header "Setup $copy"
-  }
-  lappend header "Hold alone"
-  foreach copy $copies {
-    lappend header "Hold $copy"
-  }
-  lappend table $header
-  dict for {bus bits} $buses {
-    set row [list "``$bus``" [dict get {input in output out} [dict get $bus_direction $bus]] [llength $bits]]
-    foreach check {setup hold} {
-      foreach copy [concat alone $copies] {
-        lappend row [ps [worst [lmap bit $bits {slack_of $mode $check $copy $bit}]]]
+  foreach pairing $pairings {
+    lassign $pairing setup_corner hold_corner
+    set table {}
+    set header [list Port Dir Bits "Setup alone"]
+    foreach copy $copies {
+      lappend header "Setup $copy"
+    }
+    lappend header "Hold alone"
+    foreach copy $copies {
+      lappend header "Hold $copy"
+    }
+    lappend table $header
+    dict for {bus bits} $buses {
+      set row [list "``$bus``" [dict get {input in output out} [dict get $bus_direction $bus]] [llength $bits]]
+      foreach check {setup hold} corner $pairing {
+        foreach copy [concat alone $copies] {
+          lappend row [ps [worst [lmap bit $bits {slack_of $mode $check $corner $copy $bit}]]]
+        }
+      }
+      lappend table $row
+    }
+
+    set widths [lmap column [lindex $table 0] {expr 0}]
+    foreach row $table {
+      set index 0
+      foreach cell $row {
+        lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+        incr index
       }
     }
-    lappend table $row
-  }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
 
-  set widths [lmap column [lindex $table 0] {expr 0}]
-  foreach row $table {
-    set index 0
-    foreach cell $row {
-      lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
-      incr index
+    if {$text ne ""} {
+      append text "\n"
     }
+    append text [join [dict get $descriptions $mode $pairing] " "]
+    append text " Each bus shows its worst bit in every column, and"
+    append text " the bit-by-bit figures are in the CSV file beside this table.\n\n"
+    append text "$rule\n[table_row [lindex $table 0] $widths]\n$rule\n"
+    foreach row [lrange $table 1 end] {
+      append text "[table_row $row $widths]\n"
+    }
+    append text "$rule\n"
   }
-  set rule [join [lmap width $widths {string repeat = $width}] "  "]
-
-  if {$text ne ""} {
-    append text "\n"
-  }
-  append text [join [dict get $descriptions $mode] " "]
-  append text " Each bus shows its worst bit in every column, and"
-  append text " the bit-by-bit figures are in the CSV file beside this table.\n\n"
-  append text "$rule\n[table_row [lindex $table 0] $widths]\n$rule\n"
-  foreach row [lrange $table 1 end] {
-    append text "[table_row $row $widths]\n"
-  }
-  append text "$rule\n"
 }
 write_file $out_dir/[string map {tme_ ""} $port_level]_ports.rst $text
 
