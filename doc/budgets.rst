@@ -242,16 +242,30 @@ hold -87.4 ps), F3 (setup +8.1 ps, hold -4.9 ps), F4 (setup -86.5 ps, hold
 -3.9 ps) and F5 (setup +25.6 ps, hold +10.1 ps), on the layouts of runs L8,
 L11, L17 and L18.
 
+Run F11 is the same flat check on the layouts of run E6, made with the
+scripts of commit e43786f, which also table setup at FF and hold at SS on the
+slice ports. Its sessions give the figures of F10 above, and so do its tables
+of setup at SS and hold at FF.
+
 The tables below compare, on every slice port, the slack of the slice timed
 alone against its budgets with the slack through the same pin of each copy in
-the flat run F10, in ps, setup at SS and hold at FF, one table a mode. Each bus
-shows its worst bit. Setup at FF and hold at SS are not tabulated. The worst
-setup at FF is 183.0 ps (the slice alone) and the worst hold at SS 21.3 ps
-(flat, in both sessions), against 1.7 ps (the slice alone) and 10.0 ps (flat) at
-the other corners. flow/flat_tables.tcl writes the tables and a CSV file beside them,
-which lists every bit, with the mode in its first column.
+run F11, in ps. Each mode has two tables, the first of setup at SS and hold at
+FF, the second of setup at FF and hold at SS, and each bus shows its worst bit.
+flow/flat_tables.tcl writes the tables and a CSV file beside them, which lists
+every bit, with the mode in its first column and the check and corner in the
+name of every other column. The worst port slack of each check in functional
+mode is shown below, in ps, for the slice alone and for the worst copy flat.
 
-Slack on the ports of tme_slice in functional mode, in ps, setup at SS and hold at FF. Setup at FF and hold at SS are not tabulated, and the summary of each session gives their worst path. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.func.sdc). The copies give the worst path through the same port pin of each copy in the flat run (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.func.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
+=========  ======  ===================  ===========================
+Check      Corner  Alone                Flat
+=========  ======  ===================  ===========================
+Setup      SS      1.7 (epoch)          26.8 (cand_first, u_slice2)
+Hold       FF      18.7 (scan_in)       54.0 (init_done, u_slice2)
+Setup      FF      183.0 (cand_second)  346.0 (scan_out, u_slice1)
+Hold       SS      49.5 (scan_in)       132.7 (init_done, u_slice2)
+=========  ======  ===================  ===========================
+
+Slack on the ports of tme_slice in functional mode, in ps, setup at SS and hold at FF. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.func.sdc). The copies give the worst path through the same port pin of each copy in the flat run F11 (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.func.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
 
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
@@ -285,7 +299,41 @@ Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  S
 ``test_mode``          in   1     -            -               -               -               -               -           -              -              -              -
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 
-Slack on the ports of tme_slice in scan shift mode, in ps, setup at SS and hold at FF. Setup at FF and hold at SS are not tabulated, and the summary of each session gives their worst path. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.shift.sdc). The copies give the worst path through the same port pin of each copy in the flat run (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.shift.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
+Slack on the ports of tme_slice in functional mode, in ps, setup at FF and hold at SS. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.func.sdc). The copies give the worst path through the same port pin of each copy in the flat run F11 (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.func.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
+
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
+Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
+``cand_first``         out  8     184.9        529.1           551.4           533.7           547.8           154.1       183.7          190.1          209.1          215.2
+``cand_first_valid``   out  1     215.9        755.8           781.6           780.5           776.0           140.6       228.3          229.4          241.5          187.0
+``cand_second``        out  8     183.0        565.2           606.0           573.9           591.1           173.1       215.3          201.3          204.9          212.7
+``cand_second_valid``  out  1     193.5        711.9           731.9           737.2           744.7           191.3       295.0          310.9          337.0          249.8
+``clk_match``          in   1     -            -               -               -               -               -           -              -              -              -
+``cmd_any_src``        in   1     481.5        582.0           559.0           580.3           557.2           88.0        415.1          435.3          417.5          445.4
+``cmd_any_tag``        in   1     476.3        583.2           567.8           579.6           566.2           152.8       462.3          475.0          466.2          484.7
+``cmd_bucket_ctx``     in   8     503.1        613.8           570.4           607.2           568.5           65.8        312.8          357.1          325.8          367.5
+``cmd_bucket_src``     in   8     403.3        571.6           536.5           567.1           534.8           67.5        281.6          365.1          283.5          375.1
+``cmd_bucket_tag``     in   8     442.6        554.7           507.5           546.5           505.9           84.0        307.5          395.7          309.0          406.0
+``cmd_clear``          in   1     567.1        785.0           736.6           768.7           713.1           219.9       336.9          424.1          369.1          472.3
+``cmd_id``             in   2     614.3        770.1           718.9           768.7           716.6           96.8        315.1          403.0          318.3          413.2
+``cmd_index``          in   8     407.1        636.3           587.8           637.3           597.4           109.9       207.0          267.3          201.6          297.5
+``cmd_post``           in   1     464.7        650.8           590.8           648.7           588.8           71.4        239.1          343.4          241.4          353.5
+``cmd_valid``          in   1     495.0        722.0           667.5           718.7           670.7           83.0        182.0          282.8          191.2          283.1
+``commit_index``       in   8     405.7        708.3           660.3           682.1           654.8           64.1        297.1          414.9          383.0          416.6
+``commit_valid``       in   1     452.7        732.7           684.8           730.1           680.4           88.4        352.0          448.9          355.3          441.1
+``epoch``              in   3     293.2        535.4           507.0           528.6           501.1           59.1        385.8          408.9          386.5          411.1
+``init_done``          out  1     464.0        883.5           849.8           889.0           860.0           204.7       137.8          199.7          132.7          171.6
+``rst_match_n``        in   1     471.1        689.9           656.7           725.7           655.0           149.0       483.0          517.9          419.0          527.8
+``rsv_epoch``          in   3     424.4        625.8           570.6           623.7           568.9           79.2        238.0          338.5          240.4          348.2
+``rsv_index``          in   8     582.9        773.1           772.9           732.6           733.9           74.4        238.3          251.1          240.8          309.6
+``rsv_valid``          in   1     522.4        721.9           720.9           727.2           709.2           125.1       273.2          276.4          261.9          304.7
+``scan_en``            in   1     -            -               -               -               -               -           -              -              -              -
+``scan_in``            in   8     413.3        352.2           417.9           369.1           429.7           49.5        358.1          235.8          294.2          276.2
+``scan_out``           out  8     416.1        385.9           346.0           425.9           439.5           168.1       437.8          446.1          383.5          390.0
+``test_mode``          in   1     -            -               -               -               -               -           -              -              -              -
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
+
+Slack on the ports of tme_slice in scan shift mode, in ps, setup at SS and hold at FF. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.shift.sdc). The copies give the worst path through the same port pin of each copy in the flat run F11 (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.shift.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
 
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
 Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
@@ -317,4 +365,38 @@ Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  S
 ``scan_in``            in   8     4384.6       4985.5          5039.3          5025.2          5093.5          32.7        205.0          134.7          162.2          172.2
 ``scan_out``           out  8     4432.5       5046.8          4969.2          5124.1          5129.0          63.1        220.9          228.3          194.0          201.9
 ``test_mode``          in   1     4007.6       4652.9          4652.3          4679.1          4671.5          104.4       271.9          272.7          262.0          262.0
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
+
+Slack on the ports of tme_slice in scan shift mode, in ps, setup at FF and hold at SS. Alone is the worst path from an input port or to an output port of tme_slice timed by itself (build/tme_slice/6_final.v, build/tme_slice/6_final.spef with constraints/tme_slice.shift.sdc). The copies give the worst path through the same port pin of each copy in the flat run F11 (build/tme_slice/6_final.v, build/tme_entry/6_final.v, build/tme_top/6_final.v, build/tme_top/6_final.spef, build/tme_slice/6_final.spef, build/tme_entry/6_final.spef with constraints/tme_top.shift.sdc). A dash marks a port that no timed path crosses. Each bus shows its worst bit in every column, and the bit-by-bit figures are in the CSV file beside this table.
+
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
+Port                   Dir  Bits  Setup alone  Setup u_slice0  Setup u_slice1  Setup u_slice2  Setup u_slice3  Hold alone  Hold u_slice0  Hold u_slice1  Hold u_slice2  Hold u_slice3
+=====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
+``cand_first``         out  8     8820.6       9151.5          9173.8          9156.1          9170.2          113.9       183.7          190.1          209.1          215.2
+``cand_first_valid``   out  1     8851.6       9378.2          9404.0          9402.9          9398.4          100.4       228.3          229.4          241.5          187.0
+``cand_second``        out  8     8818.7       9187.6          9228.4          9196.3          9213.5          132.9       215.3          201.3          204.9          212.7
+``cand_second_valid``  out  1     8829.2       9334.3          9354.3          9359.6          9367.1          151.1       295.0          310.9          337.0          249.8
+``clk_match``          in   1     -            -               -               -               -               -           -              -              -              -
+``cmd_any_src``        in   1     9090.6       9204.4          9181.4          9202.7          9179.6          128.2       415.1          435.3          417.5          445.4
+``cmd_any_tag``        in   1     9085.4       9205.6          9190.2          9202.0          9188.6          193.1       462.3          475.0          466.2          484.7
+``cmd_bucket_ctx``     in   8     9112.2       9236.2          9192.8          9229.6          9190.9          106.0       312.8          357.1          325.8          367.5
+``cmd_bucket_src``     in   8     9012.4       9194.0          9158.9          9189.5          9157.2          107.8       281.6          365.1          283.5          375.1
+``cmd_bucket_tag``     in   8     9051.8       9177.1          9129.9          9168.9          9128.2          124.2       307.5          395.7          309.0          406.0
+``cmd_clear``          in   1     9176.3       9407.4          9359.0          9391.1          9335.5          260.1       336.9          424.1          369.1          472.3
+``cmd_id``             in   2     9223.4       9392.5          9341.3          9391.1          9339.0          137.0       315.1          403.0          318.3          413.2
+``cmd_index``          in   8     9016.2       9258.7          9210.2          9259.7          9219.8          150.2       207.0          267.3          201.6          297.5
+``cmd_post``           in   1     9073.8       9273.2          9213.2          9271.1          9211.2          111.6       239.1          343.4          241.4          353.5
+``cmd_valid``          in   1     9104.1       9344.4          9289.9          9341.1          9293.1          123.3       182.0          282.8          191.2          283.1
+``commit_index``       in   8     9014.8       9330.7          9282.7          9304.5          9277.2          104.4       297.1          414.9          383.0          416.6
+``commit_valid``       in   1     9061.8       9355.1          9307.2          9352.5          9302.8          128.7       352.0          448.9          355.3          441.1
+``epoch``              in   3     8902.3       9157.8          9129.4          9151.0          9123.5          99.3        385.8          408.9          386.5          411.1
+``init_done``          out  1     9099.7       9505.9          9472.2          9511.4          9482.4          164.5       137.8          199.7          132.7          171.6
+``rst_match_n``        in   1     9080.2       9312.3          9279.1          9348.1          9277.4          189.3       483.0          517.9          419.0          527.8
+``rsv_epoch``          in   3     9033.5       9248.2          9192.9          9246.1          9191.3          119.4       238.0          338.5          240.4          348.2
+``rsv_index``          in   8     9192.0       9395.5          9395.3          9355.0          9356.3          114.6       238.3          251.1          240.8          309.6
+``rsv_valid``          in   1     9131.5       9344.3          9343.3          9349.6          9331.6          165.3       273.2          276.4          261.9          304.7
+``scan_en``            in   1     -            -               -               -               -               -           -              -              -              -
+``scan_in``            in   8     4522.4       5261.4          5327.0          5278.3          5338.8          89.8        378.5          256.2          314.7          296.6
+``scan_out``           out  8     4551.8       5321.6          5281.6          5361.5          5375.1          127.9       417.4          425.7          363.1          369.5
+``test_mode``          in   1     4302.6       5062.8          5061.9          5074.9          5074.6          219.5       488.8          489.5          465.8          473.8
 =====================  ===  ====  ===========  ==============  ==============  ==============  ==============  ==========  =============  =============  =============  =============
