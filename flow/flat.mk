@@ -69,7 +69,7 @@ define flat_run
 	  start=$$(date +%s); \
 	  $(call flat_environment,$(1),$(2)) PORT_LEVEL=$(FLAT_PORT_LEVEL) \
 	    DESIGN=$$design FLAT_LEVELS="$$levels" MODE=$$mode CORNER=$$corner \
-	    $(FLAT_STA) flow/flat_timing.tcl > $(2)/$$name.log 2>&1 || status=1; \
+	    $(FLAT_STA) flow/flat_ports.tcl > $(2)/$$name.log 2>&1 || status=1; \
 	  elapsed=$$(( $$(date +%s) - start )); \
 	  echo "$$name $$elapsed s" >> $(2)/run_times.txt; \
 	  echo "[flat] $$(tail -1 $(2)/$$name.log) ($$elapsed s)"; \

@@ -376,17 +376,11 @@ close $stream
 # ============================================================================
 # Partition port slack
 # ============================================================================
-# Setup and hold at this corner, bit by bit, in every mode. Alone, a
-# partition's paths start or end at its ports. Flat, every path through the
-# port pin of each copy is taken. Each line holds the copy, port, direction,
-# setup slack and hold slack.
+# Setup at the slow corner and hold at the fast one, bit by bit, in every
+# mode. Alone, a partition's paths start or end at its ports. Flat, every
+# path through the port pin of each copy is taken.
 
-proc worst_path_slack {side args} {
-  set path_ends [find_timing_paths {*}$args -path_delay $side \
-                   -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-  return [expr {[llength $path_ends] ? [get_property [lindex $path_ends 0] slack] : "-"}]
-}
-
+set side [dict get {SS max FF min} $corner]
 if {[info exists ::env(PORT_LEVEL)] && $::env(PORT_LEVEL) ne ""} {
   set port_level $::env(PORT_LEVEL)
   set lines {}
@@ -395,22 +389,20 @@ if {[info exists ::env(PORT_LEVEL)] && $::env(PORT_LEVEL) ne ""} {
       foreach pin [lsort -dictionary [lmap pin [get_pins $copy/*] {get_full_name $pin}]] {
         set port [string range $pin [string length $copy/] end]
         set direction [get_property [get_pins $pin] direction]
-        set line [list $copy $port $direction]
-        foreach side {max min} {
-          lappend line [worst_path_slack $side -through [get_pins $pin]]
-        }
-        lappend lines $line
+        set path_ends [find_timing_paths -through [get_pins $pin] -path_delay $side \
+                         -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+        set slack [expr {[llength $path_ends] ? [get_property [lindex $path_ends 0] slack] : "-"}]
+        lappend lines [list $copy $port $direction $slack]
       }
     }
   } else {
     foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
       set direction [get_property [get_ports $port] direction]
       set through [expr {$direction eq "input" ? "-from" : "-to"}]
-      set line [list budget $port $direction]
-      foreach side {max min} {
-        lappend line [worst_path_slack $side $through [get_ports $port]]
-      }
-      lappend lines $line
+      set path_ends [find_timing_paths $through [get_ports $port] -path_delay $side \
+                       -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      set slack [expr {[llength $path_ends] ? [get_property [lindex $path_ends 0] slack] : "-"}]
+      lappend lines [list budget $port $direction $slack]
     }
   }
   set stream [open $out_dir/ports_${design}_${mode}_$corner.txt w]
