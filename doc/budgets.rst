@@ -243,8 +243,10 @@ hold -87.4 ps), F3 (setup +8.1 ps, hold -4.9 ps), F4 (setup -86.5 ps, hold
 L11, L17 and L18.
 
 Run F11 is the same flat check on the layouts of run E6, made with the
-scripts of commit e43786f, which also table setup at FF and hold at SS on the
-slice ports. Its sessions give the figures of F10 above, and so do its tables
+scripts of commit 932898e, which also table setup at FF and hold at SS on the
+slice ports. The port slack at both checks is taken by flow/flat_ports.tcl
+after each session of flow/flat_timing.tcl, which the top's repair stage also
+runs and which is unchanged. Its sessions give the figures of F10 above, and so do its tables
 of setup at SS and hold at FF.
 
 The tables below compare, on every slice port, the slack of the slice timed
