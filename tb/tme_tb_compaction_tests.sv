@@ -342,6 +342,37 @@ module tme_tb_compaction_tests;
     expect_result(msg, 1'b1, oldest_taken, CAPACITY - 1, -1, "post taken by the tail step");
   endtask
 
+  // The case above with the head in the middle of the ring, at slot 765. The
+  // match of slot 766 is the last release before the move, so the move's
+  // allocation of its target meets that release's slot. The receive must stay
+  // posted in slot 766 once the head has passed its old slot.
+  task automatic move_into_released_slot();
+    logic [31:0] moved;
+    logic [31:0] taken;
+    logic [15:0] msg;
+
+    step("compaction, move into the slot of the last release");
+    fresh();
+    tme_tb.u_scan.tail_to(765);
+    fill();
+    moved = tme_tb.u_traffic.model.ring[0].handle;
+    void'(match_slot(766));
+    tme_tb.u_stimulus.drain_headers(label);
+
+    taken = post(16'h00B2, 32'h17, 32'h15);
+    wait_posts(400);
+    drain();
+    note_wait("post");
+    expect_followed(0, 1);
+
+    msg = match_handle(moved);
+    drain();
+    expect_result(msg, 1'b1, moved, 766, -1, "moved receive");
+    msg = match_handle(taken);
+    drain();
+    expect_result(msg, 1'b1, taken, 765, -1, "post taken after the move");
+  endtask
+
   task automatic move_after_headers();
     logic [31:0] moved;
     logic [15:0] first;
@@ -1086,6 +1117,7 @@ module tme_tb_compaction_tests;
     tme_tb.u_traffic.ready_high();
     tail_step(tail_step_post);
     held_during_move(tail_step_post);
+    move_into_released_slot();
     move_after_headers();
     source_cleared();
     commit_meets_clear();
