@@ -1158,6 +1158,9 @@ order             post then header on an empty ring and after a drain, a forced 
                   post, and back-to-back headers over receives of two or three keys
                   spread irregularly over the ring
 compaction        the compaction cases 14 to 25 of the Protocol Models document;
+                  the head's receive moved into the slot that the last match
+                  released, with the head at slot 765, and matched there after
+                  the head has passed its old slot;
                   1,024 receives posted and matched in reverse, interleaved and
                   random order while posts keep coming, each post's wait held to W
                   of section 14.6; one receive posted first and matched last while

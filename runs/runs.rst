@@ -152,4 +152,7 @@ S47    2026-12-27  175a8c8    tme_entry   sign-off     +6.6      0.0        +11.
 S48    2026-12-27  175a8c8    tme_top     sign-off     +9.7      0.0        +10.5   n/a       0      2,810       PASS, 28 checks, in E6; equal to S45: port skew 15.9 / 15.2 ps, IR 1.66% / 1.74%, 151.2 mW, coverage 98.4% / 97.6%, mutants 100% / 80%; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
 F10    2026-12-27  175a8c8    all levels  flat timing  +12.0     0.0        +10.0   n/a       n/a    n/a         make flat-timing in E6: func +12.0 / +10.0 ps, shift +553.1 / +10.0 ps, no slew, capacitance or fanout violation; slice alone +1.7 ps at SS; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
 K9     2026-12-27  175a8c8    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains, SLVT 3.6% / 5.6% / 0.8%, routed utilization 62.1% / 65.7%, four-state and pass-through pass, in E6; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
+C3     2026-12-27  97ad7b3    partitions  mutants      n/a       n/a        n/a     n/a       n/a    n/a         benches with the compaction run: entry 28/30 and 19/20 (survivors 12, 22, 95), slice 28/30 and 20/20 (survivors 4, 31); `Partition survivors <2026-12-27-partition-survivors.rst>`_
+C4     2026-12-27  5a82465    partitions  mutants      n/a       n/a        n/a     n/a       n/a    n/a         move into the slot of the last release at slot 766: entry 29/30 and 19/20 (survivors 12, 95, redundant), slice as in C3 (4 and 31, no pin changes); `Partition survivors <2026-12-27-partition-survivors.rst>`_
+B14    2026-12-27  5a82465    all levels  bench        n/a       n/a        n/a     n/a       n/a    n/a         top 17/17, entry 16/16, slice 16/16, figures as in B13, 19.0 / 18.6 / 19.1 s of runs; `Partition survivors <2026-12-27-partition-survivors.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

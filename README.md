@@ -69,6 +69,11 @@ live receives one slot at a time, in ring order:
   the ring. 108 is redundant logic, and no test at the pins kills the other
   three; the reasons are in
   [runs/2026-12-27-compaction-layout.rst](runs/2026-12-27-compaction-layout.rst).
+- With the compaction run in the partitions' benches, the entry catches 29 of
+  30 general and 19 of 20 control mutants and the slice 28 of 30 and 20 of 20
+  (run C4). The survivors (entry 12 and 95, slice 4 and 31) change no pin in
+  the functional mode, for the reasons given in
+  [runs/2026-12-27-partition-survivors.rst](runs/2026-12-27-partition-survivors.rst).
 - The cost of compaction in a workload where every post needs a move (one
   long-lived receive at the head, the others matched oldest first, each
   header followed by a post) is 44.9 cycles per request, a listed miss
