@@ -68,9 +68,10 @@ partitions' benches. The probe is not part of the bench.
   key write can see it. The probe counted 93,473 busy cycles, none with the
   head at the tail.
 * Entry 95, the scan's start without its test of tail minus head at two or
-  more. The same bound, with at most nine receives to alias on, keeps tail
-  minus head above 200 whenever a post waits, so the test always holds when
-  the others do. The probe counted 95,196 cycles in which a post waited, with
+  more. The same bound rules out a smaller tail minus head while a post
+  waits: with at most nine receives to alias on, the lead stays below 800
+  slots, and tail minus head would be above 200. The test therefore always
+  holds when the others do. The probe counted 95,196 cycles in which a post waited, with
   tail minus head never below 1,016.
 * Slice 4, ``u_hold.entry_live[9]`` inverted at its flop output (entry 1, tag
   table, upper half). The flop then loads its own inverted output, so the bit
@@ -124,5 +125,6 @@ tme_entry   16/16  6.4 s            18.6 s
 tme_slice   16/16  6.4 s            19.1 s
 ==========  =====  ===============  ===============
 
-The top's mutant check was not repeated, and gate-level simulation of the
-partitions was not run with the new case.
+Gate-level simulation of both partitions (``--only gatesim -j 2``) passes 26
+of 26 items at each on the netlists of run E6 with the new case. The top's
+mutant check and the coverage check were not repeated.

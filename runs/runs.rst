@@ -154,5 +154,5 @@ F10    2026-12-27  175a8c8    all levels  flat timing  +12.0     0.0        +10.
 K9     2026-12-27  175a8c8    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains, SLVT 3.6% / 5.6% / 0.8%, routed utilization 62.1% / 65.7%, four-state and pass-through pass, in E6; `M7 over the lanes <2026-12-27-lanes-held.rst>`_
 C3     2026-12-27  97ad7b3    partitions  mutants      n/a       n/a        n/a     n/a       n/a    n/a         benches with the compaction run: entry 28/30 and 19/20 (survivors 12, 22, 95), slice 28/30 and 20/20 (survivors 4, 31); `Partition survivors <2026-12-27-partition-survivors.rst>`_
 C4     2026-12-27  5a82465    partitions  mutants      n/a       n/a        n/a     n/a       n/a    n/a         move into the slot of the last release at slot 766: entry 29/30 and 19/20 (survivors 12, 95, redundant), slice as in C3 (4 and 31, no pin changes); `Partition survivors <2026-12-27-partition-survivors.rst>`_
-B14    2026-12-27  5a82465    all levels  bench        n/a       n/a        n/a     n/a       n/a    n/a         top 17/17, entry 16/16, slice 16/16, figures as in B13, 19.0 / 18.6 / 19.1 s of runs; `Partition survivors <2026-12-27-partition-survivors.rst>`_
+B14    2026-12-27  5a82465    all levels  bench        n/a       n/a        n/a     n/a       n/a    n/a         top 17/17, entry 16/16, slice 16/16, figures as in B13, 19.0 / 18.6 / 19.1 s of runs; partition gatesim 26/26 each on E6's netlists; `Partition survivors <2026-12-27-partition-survivors.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
