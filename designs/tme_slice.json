@@ -55,9 +55,8 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency",
+      "+test=latency,wildcard +seed=3",
       "+test=alias +seed=2",
-      "+test=wildcard +seed=3",
       "+test=full_ring",
       "+test=backpressure +seed=4",
       "+test=registers +seed=5",
