@@ -73,6 +73,10 @@ needs() {
 # It runs beside the flow, each on about half of the machine.
 background_step signoff-sources 40 signoff run signoff/tme_top.toml --only lock,design,bench,mutants,coverage -j 6
 
+# ---------------------------------------------------------------- partitions' sources
+# Each partition's own design check, which reads its bench list
+step sources-partitions 10 bash -c "signoff run signoff/tme_slice.toml --only lock,design -j 2 --out build/ci/signoff-tme_slice && signoff run signoff/tme_entry.toml --only lock,design -j 2 --out build/ci/signoff-tme_entry"
+
 # ---------------------------------------------------------------- flow
 step flow-tme_slice 90 make ci-flow
 step synth-partition-and-top 30 make synth-tme_entry synth-tme_top
