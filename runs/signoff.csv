@@ -3,12 +3,17 @@ tme_entry,bench_alias_percent_random_keys,0.12
 tme_entry,bench_alias_percent_reset_keys,0.12
 tme_entry,bench_aliased_headers_random_keys,2
 tme_entry,bench_aliased_headers_reset_keys,2
+tme_entry,bench_compaction_latency_cycles,61
 tme_entry,bench_cycles_per_request,1.999
+tme_entry,bench_cycles_per_request_compaction,44.916
 tme_entry,bench_cycles_per_request_one_pass,1.997
 tme_entry,bench_cycles_per_request_random_keys,1.999
 tme_entry,bench_cycles_per_request_reset_keys,1.999
 tme_entry,bench_latency_cycles,13
 tme_entry,bench_one_pass_end_ns,11251.7
+tme_entry,bench_post_wait_cycles,14379
+tme_entry,bench_post_wait_cycles_fill,496
+tme_entry,bench_post_wait_cycles_longest_chain,14379
 tme_entry,bench_reissue_latency_cycles,21
 tme_entry,bench_reissues,4
 tme_entry,bench_reissues_random_keys,2
@@ -31,12 +36,17 @@ tme_slice,bench_alias_percent_random_keys,0.12
 tme_slice,bench_alias_percent_reset_keys,0.12
 tme_slice,bench_aliased_headers_random_keys,2
 tme_slice,bench_aliased_headers_reset_keys,2
+tme_slice,bench_compaction_latency_cycles,61
 tme_slice,bench_cycles_per_request,1.999
+tme_slice,bench_cycles_per_request_compaction,44.916
 tme_slice,bench_cycles_per_request_one_pass,1.997
 tme_slice,bench_cycles_per_request_random_keys,1.999
 tme_slice,bench_cycles_per_request_reset_keys,1.999
 tme_slice,bench_latency_cycles,13
 tme_slice,bench_one_pass_end_ns,11251.7
+tme_slice,bench_post_wait_cycles,14379
+tme_slice,bench_post_wait_cycles_fill,496
+tme_slice,bench_post_wait_cycles_longest_chain,14379
 tme_slice,bench_reissue_latency_cycles,21
 tme_slice,bench_reissues,4
 tme_slice,bench_reissues_random_keys,2
