@@ -155,8 +155,8 @@ partitions, 2% at the top level), measured from the bump sites. Any drop in the 
 own grid ahead of the bumps is outside this budget. The block's power is measured from
 the activity of the workload's one-pass mix (Specification, section 11.2), with each
 SRAM taken as 1.5 mW at full access on top of its
-Liberty power: 28.1 mW for each slice (run S46) and 19.9 mW for the entry (run S47).
-The whole block takes 151.2 mW in the workload (run S48).
+Liberty power: 28.1 mW for each slice (run S50) and 19.9 mW for the entry (run S51).
+The whole block takes 151.2 mW in the workload (run S52).
 
 
 8 Hand-Off Views
@@ -218,12 +218,11 @@ gates are left unclocked. The writer and the read-back therefore hold the scan
 enable at the scan flops' own SE pins, and leave out the gates' test-enable checks,
 whose pin is constant in shift. The SDC itself keeps scan_en held at the port.
 
-On the final layouts of run E5, every view reads back and times as sign-off timed it
-(run H5), and ``make handoff-fault`` fails on each of its three broken views as it
-must. Run E6 rebuilt the same layouts from a clean clone: its final netlists and DEF
-files are equal to E5's. The worst slack of the top is listed below, in ps, with
-sign-off run S45. The partitions read back equal to runs S43 and S44 (the same as S46
-and S47) in the same way, with no difference at any corner.
+On the final layouts of release 1.2 (run E8), every view reads back and times as
+sign-off timed it (run H6, make handoff on E8's build), and ``make handoff-fault``
+fails on each of its three broken views as it must. The worst slack of the top is
+listed below, in ps, with sign-off run S52. The partitions read back equal to runs
+S50 and S51 in the same way, with no difference at any corner.
 
 =====  ==================  ========  ========  ==========
 Mode   Check               Hand-off  Sign-off  Difference
@@ -251,7 +250,7 @@ A partition's Liberty view gives each input pin's setup and hold check as one va
 taken with an ideal transition at the pin. Each input pin therefore carries a
 max_transition of 320 ps, the kit's limit on the first cell inside, less what the
 pin's own net inside the partition adds (at most 77.8 ps in the slice and 78.7 ps in
-the entry, run E6), and a top that holds every partition pin to it stays within the kit's
+the entry, run E6, whose layouts E8 repeats), and a top that holds every partition pin to it stays within the kit's
 limit inside. The view still does not show what a slow net into a partition costs in
 setup or hold inside it: on the layout of run L17 the top's own sign-off passed a path
 into u_slice2 that missed setup by 86.5 ps timed flat, since its net reached the
@@ -282,7 +281,8 @@ The block has the following known limits:
   under the reset and random hash keys, with 0.12% of its headers reissued (run B10),
   and at up to 2.002 with other random draws (Specification, section 10.3).
 * The SRAM Liberty is typical only, so SRAM timing figures are estimates.
-* Every level is signed off (runs S46, S47 and S48, from the clean build E6). The
-  flat timing across both levels passes in both modes at SS and FF with no slew,
-  capacitance or fanout violation (run F10: setup +12.0 ps, hold +10.0 ps).
+* Every level is signed off in release 1.2 (runs S50 to S52 from the clean build E8,
+  and the release runs S53 to S55). The flat timing across both levels passes in
+  both modes at SS and FF with no slew, capacitance or fanout violation (run F12:
+  setup +12.0 ps, hold +10.0 ps).
   The block's sign-off configuration lists no open item.

@@ -1312,15 +1312,16 @@ are fixed with the RTL at this revision (section 8.6).
 13 Layout and Sign-off Results
 ==============================
 
-Every level was built by make signoff from a clean clone (run E6, commit 175a8c8,
+Every level was built by make signoff from a clean clone (run E8, commit 6f67872,
 with slot compaction of section 14, the hash of section 2.4 and the frozen outlines of
 section 8.1), and every level says SIGNOFF PASS in both modes at SS, TT and FF with
-extracted parasitics: the slice in run S46, the entry in run S47 and the top in run
-S48. The partitions came out byte for byte as in run E4 (runs S43 and S44), and the
-top as in run E5 (run S45), which first built it with the top's routing of the lanes
-described in the record of runs E5 and E6. The own checks pass on the same layouts:
-scan shift through every chain, flat timing across both levels with slew,
-capacitance and fanout (run F10), utilization and SLVT share, the four-state
+extracted parasitics: the slice in run S50, the entry in run S51 and the top in run
+S52. The release runs S53 to S55 (signoff run --release, with the locked limits) pass
+on the same databases, and these are release 1.2. The layouts are byte for byte those
+of run E6 (runs S46 to S48), which first built slot compaction with the top's routing
+of the lanes described in the record of runs E5 and E6. The own checks pass on the
+same layouts: scan shift through every chain, flat timing across both levels with
+slew, capacitance and fanout (run F12), utilization and SLVT share, the four-state
 simulation and the pass-through check. The bench figures come from the same runs, and
 the gate-level simulation of each final netlist gives the same. The figures are
 listed below.
@@ -1343,13 +1344,16 @@ routing violations, DRC, LVS          none         none at either partition
 
 The slice's setup slack of +2.3 ps and its port-register skew of 52.9 ps against
 55.6 ps leave little room: the row-hold paths from the commit index bind its setup,
-and the register commit_index_q[0] its skew.
+and the register commit_index_q[0] its skew. Those paths had +37.0 ps before slot
+compaction (run E3). Their data path is now shorter, but the clock tree gave 9 of the
+24 row gates no delay buffer, so their capture clock comes 45.1 ps earlier (record of
+the slice's setup from E3 to E6).
 
 The top's figures are listed below. The worst clock slew at a register pin is 47.5
 ps at TT, and the worst slew of any pin is 0.282 ns at SS, on wire5465/A.
 
 ====================================  ===========  =============================
-Target                                Limit        Measured (S48, F10)
+Target                                Limit        Measured (S52, F12)
 ====================================  ===========  =============================
 setup slack, SS, top                  0 ps         +9.7
 hold slack, FF, top                   0 ps         +10.5

@@ -155,4 +155,17 @@ K9     2026-12-27  175a8c8    all levels  own checks   n/a       n/a        n/a 
 C3     2026-12-27  97ad7b3    partitions  mutants      n/a       n/a        n/a     n/a       n/a    n/a         benches with the compaction run: entry 28/30 and 19/20 (survivors 12, 22, 95), slice 28/30 and 20/20 (survivors 4, 31); `Partition survivors <2026-12-27-partition-survivors.rst>`_
 C4     2026-12-27  5a82465    partitions  mutants      n/a       n/a        n/a     n/a       n/a    n/a         move into the slot of the last release at slot 766: entry 29/30 and 19/20 (survivors 12, 95, redundant), slice as in C3 (4 and 31, no pin changes); `Partition survivors <2026-12-27-partition-survivors.rst>`_
 B14    2026-12-27  5a82465    all levels  bench        n/a       n/a        n/a     n/a       n/a    n/a         top 17/17, entry 16/16, slice 16/16, figures as in B13, 19.0 / 18.6 / 19.1 s of runs; partition gatesim 26/26 each on E6's netlists; `Partition survivors <2026-12-27-partition-survivors.rst>`_
+F11    2026-12-27  97ad7b3    all levels  flat timing  +12.0     0.0        +10.0   n/a       n/a    n/a         make flat-timing on E6 with the port tables at both corners (flow/flat_ports.tcl): every session as F10; Partition Port Budgets, section 7
+S49    2026-12-27  97ad7b3    tme_slice   sign-off     +2.3      0.0        +10.8   n/a       0      4,561       FAIL on design alone: 13 bench runs (at most 12); in E7; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+E7     2026-12-27  97ad7b3    all levels  full build   n/a       n/a        n/a     n/a       n/a    n/a         make signoff from a clean clone: partitions as E6 in 1 h 8 min, slice sign-off FAIL (S49), stopped in the top's ECO stage; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+E8     2026-12-27  6f67872    all levels  full build   +9.7      0.0        +10.5   0         0      n/a         make signoff from a clean clone, 3 h 3 min: every level SIGNOFF PASS, own checks pass, layouts equal to E6's; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+S50    2026-12-27  6f67872    tme_slice   sign-off     +2.3      0.0        +10.8   n/a       0      4,561       PASS, 27 checks, in E8; bench 15/15 with compaction, mutants 28/30 and 20/20; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+S51    2026-12-27  6f67872    tme_entry   sign-off     +6.6      0.0        +11.9   n/a       0      3,864       PASS, 27 checks, in E8; bench 15/15 with compaction, mutants 29/30 and 19/20; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+S52    2026-12-27  6f67872    tme_top     sign-off     +9.7      0.0        +10.5   n/a       0      2,810       PASS, 28 checks, in E8; figures of S48; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+F12    2026-12-27  6f67872    all levels  flat timing  +12.0     0.0        +10.0   n/a       n/a    n/a         make flat-timing in E8: func +12.0 / +10.0 ps, shift +553.1 / +10.0 ps, no slew, capacitance or fanout violation; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+K10    2026-12-27  6f67872    all levels  own checks   n/a       n/a        n/a     n/a       n/a    n/a         scan shift 8, 8 and 48 chains, SLVT 3.6% / 5.6% / 0.8%, routed utilization 62.1% / 65.7%, four-state, pass-through; in E8; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+S53    2026-12-27  4b01050    tme_slice   release      +2.3      0.0        +10.8   n/a       0      4,561       --release on E8's slice: PASS, 29 checks, lock and record included; release 1.2; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+S54    2026-12-27  4b01050    tme_entry   release      +6.6      0.0        +11.9   n/a       0      3,864       --release on E8's entry: PASS, 29 checks, lock and record included; release 1.2; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+S55    2026-12-27  4b01050    tme_top     release      +9.7      0.0        +10.5   n/a       0      2,810       --release on E8's top: PASS, 30 checks, lock, goals, levels and record included; release 1.2; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+H6     2026-12-27  4b01050    all levels  hand-off     +2.3      0.0        +10.5   n/a       n/a    n/a         make handoff on E8: no stage redone, every view read back, 0.0 ps from S50, S51 and S52 in both modes at SS, TT and FF; handoff-fault fails on its three broken views; `Release 1.2 <2026-12-27-release-1.2.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
