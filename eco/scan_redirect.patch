@@ -1,0 +1,553 @@
+diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
+--- a/rtl/tme_entry_compact.sv
++++ b/rtl/tme_entry_compact.sv
+@@ -82,6 +82,10 @@
+     return (slot == '0) ? SLOT_W'(CAPACITY - 1) : slot - SLOT_W'(1);
+   endfunction
+ 
++  function automatic logic [SLOT_W-1:0] slot_next(input logic [SLOT_W-1:0] slot);
++    return (slot == SLOT_W'(CAPACITY - 1)) ? '0 : slot + SLOT_W'(1);
++  endfunction
++
+   function automatic logic [SLOT_W-1:0] slot_back_two(input logic [SLOT_W-1:0] slot);
+     return (slot < SLOT_W'(2)) ? slot + SLOT_W'(CAPACITY - 2) : slot - SLOT_W'(2);
+   endfunction
+@@ -259,8 +263,36 @@
+   assign used_slot     = SLOT_W'({found_group, lowest(used_bits)});
+   assign scan_source   = slot_back(free_slot);
+ 
++  // ---------------------------------------------------------------- redirect on a release
++  // A commit can free a slot in a group that the scan has already read, and
++  // the scan would then pass it and run to its end. The release itself then
++  // gives the move: the receive just before the freed slot moves into it.
++  // The reach counts the ages read so far, the group of this cycle included,
++  // since its bits were sampled before the release clears the slot.
++  logic [SLOT_W:0]   scan_reach;
++  logic [SLOT_W-1:0] release_age;
++  logic [SLOT_W-1:0] free_age;
++  logic              free_known;
++  logic              redirect;
++
++  assign release_age = slot_age(commit_release_slot, head_slot);
++  assign free_age    = slot_age(free_slot, head_slot);
++  assign free_known  = scan_have_free || (found_valid && free_bits != '0);
++  assign redirect    = state == SCAN && commit_release && scan_ready && release_age != '0
++                    && (SLOT_W + 1)'(release_age) < scan_reach
++                    && (!free_known || release_age < free_age);
++
++  always_ff @(posedge clk) begin
++    if (scan_start || scan_restart) begin
++      scan_reach <= (SLOT_W + 1)'(GROUP) - (SLOT_W + 1)'(head_slot[POSITION_W-1:0]);
++    end else if (state == SCAN && scan_reading && scan_left != '0) begin
++      scan_reach <= scan_reach + (SLOT_W + 1)'(GROUP);
++    end
++  end
++
+   // A scan that found nothing starts again from the head in the next cycle.
+-  assign scan_restart  = state == SCAN && found_valid && found_last && !scan_found && scan_ready;
++  assign scan_restart  = state == SCAN && found_valid && found_last && !scan_found && scan_ready
++                      && !redirect;
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -450,6 +482,14 @@
+         SCAN: begin
+           if (drop) begin
+             state <= IDLE;
++          end else if (redirect) begin
++            state        <= HELD;
++            move_source  <= slot_back(commit_release_slot);
++            anchor       <= slot_next(commit_release_slot);
++            chained      <= 1'b0;
++            keys_known   <= 1'b0;
++            check_target <= 1'b0;
++            checked      <= 1'b0;
+           end else if (scan_found) begin
+             state        <= HELD;
+             move_source  <= scan_source;
+diff -ruN a/tb/tme_tb.sv b/tb/tme_tb.sv
+--- a/tb/tme_tb.sv
++++ b/tb/tme_tb.sv
+@@ -268,7 +268,7 @@
+       "reset_together", "order":       return 60_000.0;
+       "long_lived", "alias":           return 40_000.0;
+       "workload":                      return 60_000.0;
+-      "reset_alone":                   return 160_000.0;
++      "reset_alone":                   return 240_000.0;
+       "compaction":                    return 400_000.0;
+       default:                         return 30_000.0;
+     endcase
+@@ -285,7 +285,7 @@
+       "order":            u_ring.order();
+       "long_lived":       u_ring.long_lived();
+       "compaction": begin
+-        u_scan.scan_period();
++        u_scan.redirect();
+         u_compaction.compaction();
+       end
+       "registers":        u_control.registers();
+diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
+--- a/tb/tme_tb_compaction_tests.sv
++++ b/tb/tme_tb_compaction_tests.sv
+@@ -736,8 +736,9 @@
+     note_wait("post");
+     expect_followed(0, 500);
+     wait_record = last_wait();
+-    check(wait_record.cycles <= 172 + 14 * 500,
+-          $sformatf("post waited %0d cycles, over %0d", wait_record.cycles, 172 + 14 * 500));
++    check(wait_record.cycles <= tme_tb.u_traffic.wait_bound(500),
++          $sformatf("post waited %0d cycles, over %0d", wait_record.cycles,
++                    tme_tb.u_traffic.wait_bound(500)));
+   endtask
+ 
+   // Receives 0 to 599 lie ahead of the free slot 600. While the post waits,
+@@ -763,7 +764,7 @@
+     drain();
+     note_wait("post");
+     wait_record = last_wait();
+-    bound       = 172 + 14 * 600 + 10 * wait_record.reissues;
++    bound       = tme_tb.u_traffic.wait_bound(600) + 10 * wait_record.reissues;
+     check(wait_record.cycles <= bound,
+           $sformatf("post waited %0d cycles, over %0d, so a scan ran inside the chain",
+                     wait_record.cycles, bound));
+@@ -789,8 +790,9 @@
+     note_wait("post");
+     expect_followed(0, 1022);
+     wait_record = last_wait();
+-    check(wait_record.cycles <= 14_480,
+-          $sformatf("post waited %0d cycles, over 14,480", wait_record.cycles));
++    check(wait_record.cycles <= tme_tb.u_traffic.wait_bound(1022),
++          $sformatf("post waited %0d cycles, over %0d", wait_record.cycles,
++                    tme_tb.u_traffic.wait_bound(1022)));
+     tme_tb.figure("post_wait_cycles_longest_chain", $sformatf("%0d", wait_record.cycles));
+ 
+     // every receive ahead moved up by one, and the post took slot 0
+@@ -1115,7 +1117,7 @@
+ endmodule
+ 
+ // ============================================================================
+-// Scan period and ring wrap
++// Commits that meet a scan
+ // ============================================================================
+ 
+ module tme_tb_scan_tests;
+@@ -1124,10 +1126,13 @@
+   import tme_ref_pkg::*;
+ 
+   // 64 groups of sixteen allocation bits and two cycles for the find
+-  localparam int SCAN_CYCLES = 66;
++  localparam int SCAN_CYCLES  = 66;
+ 
+-  // W with one receive ahead of the free slot
+-  localparam int WAIT_BOUND  = 165 + 14;
++  // A header offered this long after the post is released well behind the
++  // scan's first group.
++  localparam int BEHIND_DELAY = 24;
++
++  int longest_first_move = 0;
+ 
+   // ==========================================================================
+   // Common steps
+@@ -1143,77 +1148,235 @@
+     tme_tb.u_compaction.drain();
+   endtask
+ 
++  // A full ring whose head is at slot
++  task automatic full_ring_at(int slot);
++    tme_tb.u_compaction.fresh();
++    tail_to(slot);
++    tme_tb.u_compaction.fill();
++  endtask
++
++  function automatic int head_slot();
++    return tme_tb.u_traffic.model.receive_slot(0);
++  endfunction
++
++  function automatic int slot_after(int slot, int distance);
++    return (slot + distance) % CAPACITY;
++  endfunction
++
+   // A post is offered on a ring of 1,024 receives, and the receive after the
+-  // head is matched by a header offered delay cycles behind it. The time is
+-  // counted from the post's offer to its acceptance. The post is offered in
+-  // an even cycle of the bench, so that every call sees the same issue phase.
+-  // A post still waiting well past W is dropped by a match reset, and the
+-  // time is then -1.
+-  task automatic free_after_head(int position, int delay, output longint taken);
+-    int     head;
+-    longint offered;
++  // head is matched by a header offered delay cycles behind it. The wait is
++  // the one that the traffic agent holds to W, from the header's acceptance.
++  // The post is offered in an even cycle of the bench, so that every call
++  // sees the same issue phase. A post still waiting well past W is dropped
++  // by a match reset, and the wait is then -1.
++  task automatic free_after_head(int position, int delay, output int waited);
++    post_wait_t wait_record;
++    int         head;
+ 
+     do
+       @(negedge tme_tb.clk_match);
+     while (tme_tb.u_traffic.cycle % 2 != 0);
+-    head = tme_tb.u_traffic.model.receive_slot(0);
++    head = head_slot();
+     void'(tme_tb.u_compaction.fill_post(position));
+-    void'(tme_tb.u_compaction.match_slot((head + 1) % CAPACITY, delay));
+-    wait (tme_tb.u_traffic.post_valid);
+-    offered = tme_tb.u_traffic.cycle;
++    void'(tme_tb.u_compaction.match_slot(slot_after(head, 1), delay));
+ 
+-    tme_tb.u_compaction.wait_posts(delay + WAIT_BOUND + 100);
++    tme_tb.u_compaction.wait_posts(delay + tme_tb.u_traffic.wait_bound(1) + 100);
+     if (tme_tb.u_traffic.posts_idle()) begin
+-      taken = tme_tb.u_traffic.last_post_cycle - offered;
+       tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.note_wait($sformatf("post, header %0d cycles behind, head at slot %0d",
++                                              delay, head));
++      tme_tb.u_compaction.expect_followed(0, 1);
++      wait_record = tme_tb.u_compaction.last_wait();
++      waited      = wait_record.cycles;
+     end else begin
+-      taken = -1;
++      waited = -1;
+       tme_tb.note($sformatf("%s: post still waiting with slot %0d freed after the head at slot %0d",
+-                            tme_tb.u_compaction.label, (head + 1) % CAPACITY, head));
++                            tme_tb.u_compaction.label, slot_after(head, 1), head));
+       tme_tb.pulse_match_reset();
+       tme_tb.u_stimulus.wait_ready("compaction, post dropped");
+     end
+   endtask
+ 
++  function automatic void first_move(int waited);
++    tme_tb.u_compaction.check(waited >= 0 && waited <= tme_tb.u_traffic.wait_bound(1),
++                              $sformatf("post waited %0d cycles with one receive ahead, over %0d",
++                                        waited, tme_tb.u_traffic.wait_bound(1)));
++    if (waited > longest_first_move)
++      longest_first_move = waited;
++  endfunction
++
+   // ==========================================================================
+-  // Scan period and wrap
++  // Commit in each cycle of a scan, and at the ring's wrap
+   // ==========================================================================
+ 
+-  // With no slot free, the unit scans again right after each scan, so the
+-  // scans that follow a post's offer start every 66 cycles. The first header
+-  // frees its slot after the first scan has passed it, and the second one
+-  // two scans later in its own wait, so the second post may be taken at most
+-  // two scans later than the first. With the head at slot 1,022 the freed slot
+-  // 1,023 is followed by the allocated slot 0, and with the head at slot
+-  // 1,023 the freed slot is slot 0 itself. A scan reaches slot 0 only
+-  // through its wrap from group 63 to group 0.
+-  task automatic scan_period();
+-    longint first;
+-    longint second;
+-    longint wrapped[2];
++  // With no slot free the unit scans again right after each scan, every 66
++  // cycles. The header's delay steps its release through every cycle of a
++  // scan period, so that the freed slot is met ahead of the scan, in the
++  // group being read, in the group being searched and behind both. The head
++  // starts at slot 1,021, so the first delays free slots 1,022, 1,023 and 0
++  // across the wrap from group 63 to group 0.
++  task automatic commit_each_cycle();
++    int waited;
++
++    tme_tb.u_compaction.step("compaction, commit in each cycle of a scan");
++    full_ring_at(CAPACITY - 3);
++    for (int delay = 0; delay <= SCAN_CYCLES + 2; delay++) begin
++      free_after_head(1200 + delay, delay, waited);
++      first_move(waited);
++      if (waited < 0)
++        return;
++    end
++  endtask
+ 
+-    tme_tb.u_compaction.step("compaction, scan period and wrap");
+-    tme_tb.u_compaction.fresh();
+-    tail_to(CAPACITY - 4);
+-    tme_tb.u_compaction.fill();
++  // With the head at slot 1,022 the freed slot 1,023 is followed by slot 0,
++  // and with the head at 1,023 the freed slot is slot 0 itself, which a scan
++  // reaches only after its read of group 63. Each release falls behind the
++  // scan or in its first groups.
++  task automatic commit_at_wrap();
++    int waited;
++    int delays[3] = '{2, 8, BEHIND_DELAY};
++
++    tme_tb.u_compaction.step("compaction, commit at the ring's wrap");
++    foreach (delays[d]) begin
++      full_ring_at(CAPACITY - 2);
++      for (int k = 0; k < 2; k++) begin
++        free_after_head(1300 + 2 * d + k, delays[d], waited);
++        first_move(waited);
++        if (waited < 0)
++          return;
++      end
++    end
++  endtask
+ 
+-    free_after_head(1200, 24, first);
+-    if (first < 0)
+-      return;
+-    free_after_head(1201, 24 + 2 * SCAN_CYCLES, second);
+-    if (second < 0)
+-      return;
+-    tme_tb.u_compaction.check(second - first <= 2 * SCAN_CYCLES,
+-                              $sformatf("posts taken %0d and %0d cycles after their offer, %0d apart for two scans of %0d cycles",
+-                                        first, second, second - first, SCAN_CYCLES));
+-
+-    foreach (wrapped[i]) begin
+-      free_after_head(1202 + i, 0, wrapped[i]);
+-      if (wrapped[i] < 0)
+-        return;
++  // ==========================================================================
++  // Commit behind a tail step
++  // ==========================================================================
++
++  // Two headers free the slot after the head, behind the scan, and the slot
++  // before the tail, their releases from six cycles apart in one order to
++  // six in the other. The tail step must win: it drops a move held from the
++  // release, and the post takes the slot before the tail. A second post
++  // then needs the move into the slot after the head.
++  task automatic commit_behind_tail_step();
++    logic [31:0] head_receive;
++    logic [31:0] taken;
++    logic [15:0] msg;
++    int          head;
++    int          last;
++
++    tme_tb.u_compaction.step("compaction, commit behind a tail step");
++    for (int spacing = -6; spacing <= 6; spacing += 2) begin
++      full_ring_at(0);
++      head         = head_slot();
++      last         = slot_after(head, CAPACITY - 1);
++      head_receive = tme_tb.u_traffic.model.ring[0].handle;
++      taken        = tme_tb.u_compaction.fill_post(1400 + spacing);
++      if (spacing >= 0) begin
++        void'(tme_tb.u_compaction.match_slot(slot_after(head, 1), BEHIND_DELAY));
++        void'(tme_tb.u_compaction.match_slot(last, spacing));
++      end else begin
++        void'(tme_tb.u_compaction.match_slot(last, BEHIND_DELAY));
++        void'(tme_tb.u_compaction.match_slot(slot_after(head, 1), -spacing));
++      end
++      tme_tb.u_compaction.wait_posts(400);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.note_wait($sformatf("post, releases %0d cycles apart", spacing));
++
++      void'(tme_tb.u_compaction.fill_post(1420 + spacing));
++      tme_tb.u_compaction.wait_posts(400);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.note_wait("second post");
++
++      msg = tme_tb.u_compaction.match_handle(taken);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.expect_result(msg, 1'b1, taken, last, -1, "post taken by the tail step");
++      msg = tme_tb.u_compaction.match_handle(head_receive);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.expect_result(msg, 1'b1, head_receive, -1, -1, "receive that was at the head");
++    end
++  endtask
++
++  // ==========================================================================
++  // Commit during a chain
++  // ==========================================================================
++
++  // A chain of eight moves runs while a header frees a slot twenty ahead of
++  // the head, its release falling in a different cycle of the chain each
++  // time. A chain runs no scan, so the freed slot is left to the next post,
++  // whose scan finds it.
++  task automatic commit_during_chain();
++    int head;
++
++    tme_tb.u_compaction.step("compaction, commit during a chain");
++    full_ring_at(0);
++    for (int offset = 0; offset <= 60; offset += 12) begin
++      head = head_slot();
++      if (head < 0) begin
++        full_ring_at(0);
++        head = head_slot();
++      end
++      void'(tme_tb.u_compaction.match_slot(slot_after(head, 8)));
++      tme_tb.u_stimulus.drain_headers(tme_tb.u_compaction.label);
++      void'(tme_tb.u_compaction.fill_post(1440 + 2 * offset / 12));
++      void'(tme_tb.u_compaction.match_slot(slot_after(head, 20), BEHIND_DELAY + offset));
++      tme_tb.u_compaction.wait_posts(800);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.note_wait($sformatf("post with a release %0d cycles into the wait",
++                                              BEHIND_DELAY + offset));
++      void'(tme_tb.u_compaction.fill_post(1441 + 2 * offset / 12));
++      tme_tb.u_compaction.wait_posts(800);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.note_wait("post on the slot freed during the chain");
+     end
+-    tme_tb.note($sformatf("compaction, scan period and wrap: posts taken %0d, %0d, %0d and %0d cycles after their offer",
+-                          first, second, wrapped[0], wrapped[1]));
++  endtask
++
++  // ==========================================================================
++  // Commit with a reissue in flight
++  // ==========================================================================
++
++  // The receive at the head is a hash alias C of header K, which matches
++  // nothing and reissues once on it. K is offered around the header that
++  // frees the slot after the head behind the scan, so that the move held on
++  // that release waits for K, whose buckets hit the source, to leave the
++  // pipeline, or holds K until it has issued.
++  task automatic commit_with_reissue();
++    logic [31:0] ignored;
++    logic [15:0] msg;
++    int          head;
++    int          offsets[7] = '{-8, -4, -2, 0, 2, 4, 8};
++
++    tme_tb.u_compaction.step("compaction, commit with a reissue in flight");
++    tme_tb.u_compaction.fresh();
++    ignored = tme_tb.u_compaction.post(16'h00A0, 32'h0000_0031 ^ 32'h0505_0000, 32'h0000_0041);
++    tme_tb.u_compaction.fill(1, CAPACITY - 1);
++    foreach (offsets[i]) begin
++      head = head_slot();
++      if (head < 0)
++        break;
++      void'(tme_tb.u_compaction.fill_post(1460 + i));
++      if (offsets[i] < 0) begin
++        msg = tme_tb.u_compaction.header(16'h00A0, 32'h0000_0031, 32'h0000_0041,
++                                         BEHIND_DELAY + offsets[i]);
++        void'(tme_tb.u_compaction.match_slot(slot_after(head, 1), -offsets[i]));
++      end else begin
++        void'(tme_tb.u_compaction.match_slot(slot_after(head, 1), BEHIND_DELAY));
++        msg = tme_tb.u_compaction.header(16'h00A0, 32'h0000_0031, 32'h0000_0041, offsets[i]);
++      end
++      tme_tb.u_compaction.wait_posts(400);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.note_wait($sformatf("post with K %0d cycles from the freeing header",
++                                              offsets[i]));
++      tme_tb.u_compaction.expect_result(msg, 1'b0, '0, -1, 1, "header K");
++    end
++  endtask
++
++  task automatic redirect();
++    commit_each_cycle();
++    commit_at_wrap();
++    commit_behind_tail_step();
++    commit_during_chain();
++    commit_with_reissue();
++    tme_tb.figure("post_wait_cycles_first_move", $sformatf("%0d", longest_first_move));
+   endtask
+ 
+ endmodule
+diff -ruN a/tb/tme_tb_control_tests.sv b/tb/tme_tb_control_tests.sv
+--- a/tb/tme_tb_control_tests.sv
++++ b/tb/tme_tb_control_tests.sv
+@@ -336,24 +336,39 @@
+   localparam int STEP_FIRST = 6;
+   localparam int STEP_LAST  = 2;
+ 
+-  // kind 0: match reset, 1: register reset, 2: pass-through reset
+-  task automatic compaction_pass(bit tail, int kind, int offset, output int taken);
++  // With the header on the slot after the head offered REDIRECT_DELAY cycles
++  // after the post, its release falls behind the scan about twelve cycles
++  // later and holds the move at once. The resets then step from just before
++  // that release through the move to its release.
++  localparam int REDIRECT_DELAY = 24;
++  localparam int REDIRECT_FIRST = 9;
++
++  // kind 0: match reset, 1: register reset, 2: pass-through reset. With
++  // redirect the post is offered first and the header after it.
++  task automatic compaction_pass(bit tail, int kind, int offset, output int taken,
++                                 input bit redirect = 1'b0);
+     longint origin;
+     int     posts_before;
++    int     head;
+     logic [15:0] first;
+     logic [15:0] second;
+ 
+-    if (tail)
+-      void'(tme_tb.u_compaction.match_slot((tme_tb.u_traffic.model.tail_slot() + CAPACITY - 1)
+-                                           % CAPACITY));
+-    else
+-      void'(tme_tb.u_compaction.match_slot((tme_tb.u_traffic.model.receive_slot(0) + 1) % CAPACITY));
+-    tme_tb.u_stimulus.drain_headers("reset_alone, reset during compaction");
++    head = tme_tb.u_traffic.model.receive_slot(0);
++    if (!redirect) begin
++      if (tail)
++        void'(tme_tb.u_compaction.match_slot((tme_tb.u_traffic.model.tail_slot() + CAPACITY - 1)
++                                             % CAPACITY));
++      else
++        void'(tme_tb.u_compaction.match_slot((head + 1) % CAPACITY));
++      tme_tb.u_stimulus.drain_headers("reset_alone, reset during compaction");
++    end
+     while (tme_tb.u_traffic.cycle % 2 != 0)
+       tme_tb.u_traffic.wait_cycles(1);
+     origin       = tme_tb.u_traffic.cycle;
+     posts_before = tme_tb.u_traffic.posts_accepted;
+     void'(tme_tb.u_compaction.fill_post(1300 + offset));
++    if (redirect)
++      void'(tme_tb.u_compaction.match_slot((head + 1) % CAPACITY, REDIRECT_DELAY));
+     if (offset >= 0) begin
+       tme_tb.u_traffic.wait_cycles(offset);
+       #(0.2);
+@@ -395,6 +410,7 @@
+     int taken;
+     int move_taken;
+     int step_taken;
++    int redirect_taken;
+ 
+     tme_tb.u_compaction.step("reset_alone, reset during compaction");
+     tme_tb.u_traffic.ready_high();
+@@ -404,8 +420,9 @@
+     tme_tb.u_compaction.fill();
+     compaction_pass(1'b0, 0, -1, move_taken);
+     compaction_pass(1'b1, 0, -1, step_taken);
+-    tme_tb.note($sformatf("reset_alone: post taken %0d cycles after it was offered for a move, %0d for a tail step",
+-                          move_taken, step_taken));
++    compaction_pass(1'b0, 0, -1, redirect_taken, 1'b1);
++    tme_tb.note($sformatf("reset_alone: post taken %0d cycles after it was offered for a move, %0d for a tail step, %0d for a move held on a release",
++                          move_taken, step_taken, redirect_taken));
+ 
+     // match reset in each cycle, a full ring each time
+     for (int offset = move_taken - MOVE_FIRST; offset <= move_taken - MOVE_LAST; offset++) begin
+@@ -418,6 +435,11 @@
+       tme_tb.u_compaction.fill();
+       compaction_pass(1'b1, 0, offset, taken);
+     end
++    for (int offset = REDIRECT_DELAY + REDIRECT_FIRST; offset <= redirect_taken - MOVE_LAST; offset++) begin
++      tme_tb.u_compaction.fresh();
++      tme_tb.u_compaction.fill();
++      compaction_pass(1'b0, 0, offset, taken, 1'b1);
++    end
+ 
+     // the other two resets in the same cycles change nothing
+     tme_tb.u_compaction.fresh();
+@@ -427,6 +449,8 @@
+         compaction_pass(1'b0, kind, offset, taken);
+       for (int offset = step_taken - STEP_FIRST; offset <= step_taken - STEP_LAST; offset++)
+         compaction_pass(1'b1, kind, offset, taken);
++      for (int offset = REDIRECT_DELAY + REDIRECT_FIRST; offset <= redirect_taken - MOVE_LAST; offset++)
++        compaction_pass(1'b0, kind, offset, taken, 1'b1);
+     end
+     tme_tb.u_checks.clear_ring("reset_alone, reset during compaction");
+     tme_tb.u_checks.compare_registers("reset_alone, reset during compaction");
+diff -ruN a/tb/tme_tb_traffic.sv b/tb/tme_tb_traffic.sv
+--- a/tb/tme_tb_traffic.sv
++++ b/tb/tme_tb_traffic.sv
+@@ -245,6 +245,13 @@
+     window_ahead   = model.live() + model.unreleased;
+   endfunction
+ 
++  // W for j receives ahead of the free slot, with no reissue. A release that
++  // the scan has passed holds the move at once, and otherwise the scan
++  // reaches the freed slot's group within (j + 15) / 16 reads.
++  function automatic int wait_bound(int receives_ahead);
++    return 43 + 14 * receives_ahead + (receives_ahead + 15) / 16;
++  endfunction
++
+   // The waiting post is taken. The model follows the compaction that made
+   // room when the window was quiet, and otherwise starts a new frame. A
+   // window that opened and closed on a ring with no free slot inside and
+@@ -280,7 +287,7 @@
+     record.receives_ahead = outcome.valid ? ((outcome.moves > 0) ? outcome.receives_ahead : 0)
+                                           : window_ahead;
+     record.reissues       = int'(aliases_accepted - window_aliases);
+-    record.bound          = 172 + 14 * record.receives_ahead + 10 * record.reissues;
++    record.bound          = wait_bound(record.receives_ahead) + 10 * record.reissues;
+     record.checked        = !wait_ready_low;
+     post_wait_log.push_back(record);
+     if (record.cycles > max_post_wait)
