@@ -46,7 +46,8 @@ pipeline        model/tme_pipeline.m  cycles 3 to 11 of every request, bucket ro
 fails when a model reports an error, runs out of time or cannot be built or run.
 ``make model-tools`` installs rumur. The runs are outside CI. ``make model`` also runs
 the pipeline model in its burst configuration (section 3.2), which it makes from the
-same file by replacing ten constants.
+same file by replacing ten constants, and in the redirect configuration of section
+5, which a sed script makes from it.
 
 
 2 Message Model
@@ -341,6 +342,9 @@ M6    tme_messages                  2        300 s     2,029,880  6,217,424    3
 M6    tme_pipeline                  2        300 s     3,333,696  12,242,304   268 s  751    no error
 M6    tme_pipeline, burst           2        300 s     994,864    4,152,256    127 s  847    no error
 M7    tme_pipeline, burst, no drop  1        900 s     1,032,337  4,117,668    265 s  847    order fails
+M8    tme_pipeline, redirect        2        300 s     217,984    689,200      18 s   757    no error
+M9    redirect, assert at redirect  2        300 s     5,972      11,843       1 s    757    assertion
+M10   redirect, no redirect         2        300 s     219,072    692,304      14 s   757    no error
 ====  ============================  =======  ========  =========  ===========  =====  =====  ==========
 
 M2 gives the same states and rules as the standard configuration gave before the
@@ -361,6 +365,29 @@ and 4,152,256 rules, which took 137 s on two threads in a first run and 127 s in
 Its copy without the drop still fails (M7), so the cut keeps the case. M4, M5 and M7
 run on one thread. A first run of M4 with 300 s ended without a result, so M4 and M5
 were given 1,800 s, and M5 needed 560 s.
+
+M8 to M10 check the scan redirect ECO of the Specification, section 15. The
+released model takes a scan in one step, because its ring of four slots is one
+group of 16 (section 3.3), so a commit never meets a running scan there. The
+redirect configuration, which ``make model`` builds from the same file with
+model/scan_redirect.sed, reads one age a step from the head instead, so that a
+scan of a full ring takes three steps, and adds the redirect: a release of a slot
+that the scan has read, before any free slot that it has found, holds the move of
+the receive before it into it. It keeps one result credit and posts B and C, the
+smallest size at which one header in flight commits during a scan while a post
+waits. M8 is that configuration under ``make model``. M9 is a copy with an
+assertion at the redirect, which fails as intended, so the redirect is reached.
+M10 is a copy in which no release redirects the scan.
+
+M8 holds every property of section 4 with the post wait check at 110 cycles.
+Both M8 and M10 pass with the wait check at 84 cycles and fail at 80, so at this
+size the redirect does not lower the longest wait. The longest wait comes from
+up to nine reissues of 10 cycles each, against at most two scan steps that the
+redirect saves. The bound of the Specification, section 15.6, therefore rests on
+its cycle plan and on the bench, and M8 to M10 gave no counterexample and no new
+bench case. The redirect's cases in the bench (a commit in each cycle of a scan,
+at the ring's wrap, behind a tail step, during a chain and with a reissue, and
+the resets in mid-redirect) are written from the specification.
 
 Copies of both models with three replay entries and three credits were run once
 before compaction was added (8,894,544 states in 176 s and 4,258,736 states in 248 s,

@@ -3,7 +3,7 @@
 # Murphi model checks of the match protocol
 # ============================================================================
 
-MODEL_NAMES   := tme_messages tme_pipeline tme_pipeline_burst
+MODEL_NAMES   := tme_messages tme_pipeline tme_pipeline_burst tme_pipeline_redirect
 MODEL_BUILD   := build/model
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
@@ -51,4 +51,18 @@ $(MODEL_BUILD)/tme_pipeline_burst.m: model/tme_pipeline.m
 	test $$(diff $< $@ | grep -c '^>') -eq 10
 
 $(MODEL_BUILD)/tme_pipeline_burst.c: $(MODEL_BUILD)/tme_pipeline_burst.m
+	rumur --threads $(MODEL_THREADS) --set-capacity $(MODEL_SET) --output $@ $<
+
+# ---------------------------------------------------------------- scan redirect
+# The pipeline model with a scan that reads one age a step and the redirect
+# of the scan redirect ECO, with one result credit and posts B and C. The
+# recipe counts the lines that the script removes and adds, so that a line
+# of the released model that no longer matches is seen.
+$(MODEL_BUILD)/tme_pipeline_redirect.m: model/tme_pipeline.m model/scan_redirect.sed
+	mkdir -p $(MODEL_BUILD)
+	sed -f model/scan_redirect.sed $< > $@
+	test $$(diff $< $@ | grep -c '^<') -eq 40
+	test $$(diff $< $@ | grep -c '^>') -eq 60
+
+$(MODEL_BUILD)/tme_pipeline_redirect.c: $(MODEL_BUILD)/tme_pipeline_redirect.m
 	rumur --threads $(MODEL_THREADS) --set-capacity $(MODEL_SET) --output $@ $<
