@@ -224,3 +224,26 @@ No.   Failing case                              Severity  Fix, or reason for non
       allowed 4. Seen in the run compaction
       (run B12) in about 15 of 608 releases.
 ====  ========================================  ========  ========================================  ==============================
+
+
+3 Scan Redirect on Release
+==========================
+
+The scan redirect ECO (Specification, section 15) adds the finding below, found
+while its bound was derived. It does not change a result or the order of
+receives, only the number of moves.
+
+====  ========================================  ========  ========================================  ==============================
+No.   Failing case                              Severity  Fix, or reason for none                   Covered by
+====  ========================================  ========  ========================================  ==============================
+26    The reach counts ages from the head at    low       The reach should step down by one with    none yet: the patch of the ECO
+      the scan's start. Headers in flight keep            each step of the head during a scan.      does not contain the fix, and
+      the free count's base, so the head can              Until then the bound of the               no bench case reaches it
+      step twice during one scan while the                Specification, section 15.6, holds only
+      post still waits. A release two ages                while the head does not step during the
+      beyond the reach then reads as behind               scan in which the release falls.
+      the scan, and the move into it passes
+      an unread free slot before it, so the
+      chain makes one move more than j and
+      the wait can exceed W by 14 cycles.
+====  ========================================  ========  ========================================  ==============================

@@ -1647,6 +1647,7 @@ is then accepted in cycle R + 22. That term counts once a wait, at the move that
 the slot at the base, since the earlier moves of a chain free no slot there.
 
 In the case of the Design Review, case 10 (j = 1), a post waits at most 186 cycles.
+Section 15 removes the two scans from this bound by the scan redirect on release.
 The longest chain has j = 1,022, with receives in slots 0 to 1,021 and 1,023 and the
 only free slot at 1,022. A free slot behind 1,023 receives is the slot before the
 tail, which a tail step reclaims (j = 0). At j = 1,022 a post waits at most 14,480
@@ -1759,3 +1760,249 @@ requests that meet (section 8) gives the bound W for a post that waits while few
 than 1,024 receives are posted, and its partition ports (section 9) list cmd_clear,
 cmd_move and the move's use of cmd_head. The latency of a header while a post waits
 is that of section 10.1.
+
+
+15 Scan Redirect on Release (ECO on Run E6)
+===========================================
+
+15.1 Change
+-----------
+
+The scan of section 14.2 reads the allocation bitmap one group of 16 slots per
+cycle. A slot that a commit frees behind the group being read is not seen until
+the next scan, so in the workload of the Design Review, case 18 (bench case 24),
+every post waits for the rest of one scan and the first groups of another
+(section 14.6). The ECO lets the release itself give the move. It changes only
+the compaction unit of the entry (tme_entry_compact), adds no port and leaves
+the slice and the top as they are. It is carried as a patch to the frozen RTL
+and testbench, which make eco-sources applies to a copy.
+
+15.2 Rule
+---------
+
+In a cycle in which the unit scans, a commit's release of slot r redirects the
+scan when all of the following hold:
+
+* The scan could start in that cycle (a post waits, the tail cannot step back,
+  the head slot is allocated and tail minus head is at least 2).
+* r is not the head slot.
+* The scan has already read the group of r, in this cycle or before.
+* The scan has found no free slot, or only free slots after r.
+
+The unit then holds the move of the receive in r - 1 into r, as if a scan had
+found the free run that starts at r, and the scan is dropped. From there the
+move follows sections 14.2 to 14.4 unchanged: the checks of the source and the
+target, the source's read and hash, the bucket filter, the issue, the release
+and the chain. A release of a slot that the scan has not yet read is left to the
+scan, which finds it when it reads that group.
+
+15.3 Mechanism
+--------------
+
+The unit keeps the number of ages (slots counted from the head) that the scan has
+read, in a register called the reach. A scan starts or restarts with the reach
+at 16 minus the head's position in its group, and the reach grows by 16 with
+every further group that the scan reads. The group read in the cycle of a
+release counts as read, because its bits were sampled before the release
+clears the slot at the end of that cycle. The release's age, the commit slot
+minus the head, is compared with the reach, and the age of the free slot that
+the scan has found, if any, with the release's age. The added logic is listed
+below.
+
+=========================================================  =====
+Part                                                       Bits
+=========================================================  =====
+reach, loaded at the scan's start, incremented by 16       11
+age of the released slot from the head (subtractor)        10
+age of the free slot that the scan found (subtractor)      10
+compares with the reach and with the free slot's age       2
+source r - 1 and anchor r + 1 into the move register's     10
+existing source and anchor multiplexers
+=========================================================  =====
+
+The anchor r + 1 gives the target r through the rule of section 14.2, since r - 1
+and r always lie in different slices. No slot lies between the source and the
+target, so the receive keeps its place in ring order whatever the slots after r
+hold. When r + 1 is free as well, the move is shorter than a scan's would be,
+and the chain that follows moves each receive down to the head by one slot.
+
+The redirect takes priority over a find or a restart of the scan in the same
+cycle, and a tail step or the end of the post's wait takes priority over the
+redirect (rule 11 of section 14.7). The release's slot comes from a register of
+the verify stage and the head from the ring's register, so the new path runs from
+flops through a 10-bit subtractor and an 11-bit compare into the unit's state
+and move registers. Its slack must be shown at the layout ECO.
+
+15.4 Ordering rules
+-------------------
+
+A redirect only changes which move the unit holds, and when. Every rule of
+section 14.7 therefore holds as follows:
+
+1. A redirected move is held like a found one. The count of headers in flight
+   is taken in the cycle of the redirect, the move waits for them, and the
+   bucket filter holds new headers that can hit the source.
+2. The move is checked in the two cycles before its issue. The source must be
+   allocated and r free and before the tail, otherwise the unit scans again.
+   Because r directly follows the source, no receive is passed.
+3. The move carries no epoch and is not squashed.
+4. The allocation bits are set at the issue and cleared at the release as for
+   any move.
+5. A redirect happens only while the unit scans, so no move is held or in flight.
+6. A match reset clears the unit's state, and the reach is loaded at every start
+   of a scan, so it needs no reset of its own.
+7. Key writes are unchanged, because the redirect changes no key or store
+   contents.
+8. Headers are held from the cycle of the redirect exactly as from a scan's find.
+   Until then they are issued during the scan.
+9. The post and header accepted with the move's issue are ordered as before.
+10. The slot field gives the slot that the receive holds when it is matched.
+11. A tail step or the end of the wait in the cycle of a release drops the scan,
+    and no redirect is made. A redirected move is dropped at a tail step like
+    any held move.
+
+15.5 Cycle plan of the case-24 pair
+-----------------------------------
+
+In bench case 24 the long-lived receive L sits in slot h, the header H matches the
+receive in slot h + 1, and the post P behind it waits, since 1,024 receives are
+posted. The scan starts in the cycle after P begins to wait and has read about
+nine groups when H releases its slot, so the release redirects it. The table below
+follows one pair from the cycle in which H is accepted, with H issued without a
+wait for the even phase.
+
+=====  ============================================================================
+Cycle  Event
+=====  ============================================================================
+0      H accepted, P waits
+2      H issued
+11     H's release of h + 1, behind the scan, redirects it
+12     move of L into h + 1 held; H has left the replay buffer and passed its
+       cycle 11, so the source is checked at once; source read planned on the
+       even phase
+13     source read from the entry store, target checked
+14     post hash of the source's word, checks complete
+15     keys known, move ready
+16     move issued
+25     move's release of h
+26     head advances past h
+27     free count registered from the head
+28     post_ready registered high
+29     P accepted
+32     next header accepted, in the third cycle after the bench sees P taken
+=====  ============================================================================
+
+A pair takes 32 cycles, 16.0 cycles per request. The bench's rate is the span from
+the first to the last acceptance over the requests less one, which for its 500
+pairs gives (499 x 32 + 29) / 999 = 16.013 cycles per request, against 44.9 in
+run B12. This figure is the ECO's target for cycles_per_request_compaction.
+It is still a listed miss of the rate of section 10.2, for the reason given in
+section 10.3: every post of this workload needs one move.
+
+15.6 Bound
+----------
+
+While fewer than 1,024 receives are posted, with res_ready high and no reissue,
+a post now waits at most
+
+    W = 43 + 14 j + floor((j + 15) / 16) cycles,
+
+counted as in section 14.6, with 10 cycles for each reissue. The terms for j = 1
+are listed below. Only the two scans of section 14.6 are replaced, and every other
+term keeps its figure.
+
+==================================================================  ======
+Term                                                                Cycles
+==================================================================  ======
+the header that frees a slot: 8 behind the header queue and 12 of   20
+its own to its release in cycle 11, with one cycle of wait for the
+even phase
+the move is held: 1 cycle after a release that the scan has read    4
+past, and at most 4 when the scan reaches the freed slot's group
+itself (a scan that starts in the cycle of the release, with the
+head in the last position of its group)
+headers issued during the scan leave the pipeline and the replay    10
+buffer
+read, hash and issue on the even phase                              4
+issue to release                                                    9
+a header issued in the slot after the release keeps the old head    7
+as its snapshot, and the free count counts from it until the
+header leaves the replay buffer in its cycle 9
+head, free count, ready flop and transfer                           4
+total for j = 1                                                     58
+==================================================================  ======
+
+For a larger j the freed slot can lie ahead of the scan. The scan then reaches its
+group within floor((j + 15) / 16) reads, so the second term becomes 3 + floor((j
++ 15) / 16), and each further move costs 14 cycles as before. The longest chain
+(j = 1,022) gives 14,415 cycles, against 14,480 in section 14.6. A post taken by a
+tail step (j = 0) is held to 43 cycles, where section 14.6 gave 172: the
+release, the flag of the slot before the tail, the headers in flight leaving the
+replay buffer and the ready flop take at most 20 + 1 + 8 + 4 cycles. The bound of section 10.1 on a header's
+latency while a post waits is unchanged, because a redirected move holds headers
+exactly as a found one. The reach counts ages from the head at the scan's start,
+so the bound holds while the head does not step during the scan in which the
+release falls (Design Review, case 26).
+
+15.7 Verification
+-----------------
+
+The ECO's sign-off configurations build on the patched copy in build/eco, with
+the limits of the released configurations and the goals listed below. The figures
+measured on the patched copy come from run B14, the bench of both configurations.
+
+==========================================  ======  ======  ======
+Figure                                      Goal    B14     E6
+==========================================  ======  ======  ======
+cycles_per_request_compaction               16.013  16.013  44.916
+post_wait_cycles_first_move (j = 1)         58      30      none
+post_wait_cycles_longest_chain (j = 1,022)  14,379  14,379  14,379
+cycles_per_request (job mix)                2.0     1.999   1.999
+cycles_per_request_one_pass                 1.997   1.997   1.997
+latency_cycles                              13      13      13
+compaction_latency_cycles                   none    61      61
+==========================================  ======  ======  ======
+
+Every goal except the first two is the figure of run E6, which the ECO must not
+make worse. Both configurations pass the lock, design and bench checks in run B14,
+the top's bench with 17 of 17 items and the entry's with 15 of 15. Every wait with
+one receive ahead took 29 or 30 cycles, whatever the cycle of the scan in which the
+release fell, against the 58 of the plan, because the drain of headers in flight,
+the source's read and the checks overlap in the RTL where the plan adds them. The
+longest chain is unchanged, because its post begins to wait after the free slot
+exists, so its first scan finds it. The testbench of the patched copy holds every post's wait to the W of
+section 15.6 and adds the cases listed below. The figure
+post_wait_cycles_first_move is the longest wait with j = 1 in the first two.
+
+==============================  ==============================================  ===========
+Case                            Stimulus                                        Run
+==============================  ==============================================  ===========
+commit in each cycle of a scan  a post on a full ring, the receive after the    compaction
+                                head freed by a header offered 0 to 68 cycles
+                                after it, so that the release falls in every
+                                cycle of a scan period, ahead of, in and
+                                behind the groups being read
+commit at the ring's wrap       the same with the head at slots 1,022 and       compaction
+                                1,023, the freed slot at 1,023 and 0
+commit behind a tail step       releases of the slot after the head and of the  compaction
+                                slot before the tail from 6 cycles apart in
+                                one order to 6 in the other; the tail step
+                                wins, and a second post takes the move
+commit during a chain           a release 20 slots ahead of the head in         compaction
+                                different cycles of a chain of eight moves,
+                                then a post whose scan finds that slot
+commit with a reissue           a header that aliases the head receive offered  compaction
+                                8 cycles before to 8 after the freeing header,
+                                so that the held move waits for its reissue
+reset in mid-redirect           rst_match_n in each cycle from three before     reset_alone
+                                the release through the redirected move to its
+                                release, then rst_csr_n and rst_pass_n in the
+                                same cycles
+==============================  ==============================================  ===========
+
+The pipeline model's redirect configuration (run M8 of the Protocol Models
+document) holds every property of the model at the smallest size at which a commit
+meets a running scan and a waiting post. At that size the redirect does not lower
+the model's longest wait, which reissues set (run M10). The layout ECO, its
+timing, the gate-level simulation and the [frozen] table of the ECO configurations
+have not been run.
