@@ -2000,6 +2000,16 @@ reset in mid-redirect           rst_match_n in each cycle from three before     
                                 same cycles
 ==============================  ==============================================  ===========
 
+Coverage and mutants pass on both configurations (run C3). No survivor lies in
+the redirect's own logic. At the top, mutants 93 (no restart in the cycle after a
+scan ends) and 94 (the scan wraps from group 63 to group 8) survive in the scan of
+section 14.2, which the release run's scan period case caught. The redirect now
+hides both whenever the freed slot is released during the scan, and a case in
+which the slot after the head is freed before the post is offered at the ring's
+wrap, with every wait of the first case held within one cycle of the shortest,
+is still to be added. The other survivors (99, 100, 106 and 108 at the top, 12,
+22 and 95 at the entry) lie in logic that the ECO does not change.
+
 The pipeline model's redirect configuration (run M8 of the Protocol Models
 document) holds every property of the model at the smallest size at which a commit
 meets a running scan and a waiting post. At that size the redirect does not lower
