@@ -12,34 +12,52 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
    function automatic logic [SLOT_W-1:0] slot_back_two(input logic [SLOT_W-1:0] slot);
      return (slot < SLOT_W'(2)) ? slot + SLOT_W'(CAPACITY - 2) : slot - SLOT_W'(2);
    endfunction
-@@ -259,8 +263,36 @@
+@@ -155,7 +159,6 @@
+   logic                before_tail_free;
+   logic                turn;
+   logic [SLOT_W-1:0]   anchor;
+-  logic                chained;
+   logic                keys_known;
+   logic                read_next;
+   logic                check_target;
+@@ -259,8 +262,46 @@
    assign used_slot     = SLOT_W'({found_group, lowest(used_bits)});
    assign scan_source   = slot_back(free_slot);
  
 +  // ---------------------------------------------------------------- redirect on a release
-+  // A commit can free a slot in a group that the scan has already read, and
-+  // the scan would then pass it and run to its end. The release itself then
-+  // gives the move: the receive just before the freed slot moves into it.
-+  // The reach counts the ages read so far, the group of this cycle included,
-+  // since its bits were sampled before the release clears the slot.
++  // A commit can free a slot in a group that the scan has already searched,
++  // and the scan would then pass it and run to its end. The release itself
++  // gives the move instead: the receive just before the freed slot moves into
++  // it. A release in the group being read is cleared in the sampled bits, so
++  // that the find sees it in ring order with the other free slots of its
++  // group.
 +  logic [SLOT_W:0]   scan_reach;
 +  logic [SLOT_W-1:0] release_age;
 +  logic [SLOT_W-1:0] free_age;
 +  logic              free_known;
++  logic              release_read;
++  logic              release_last;
 +  logic              redirect;
++  logic [GROUP-1:0]  read_bits;
 +
-+  assign release_age = slot_age(commit_release_slot, head_slot);
-+  assign free_age    = slot_age(free_slot, head_slot);
-+  assign free_known  = scan_have_free || (found_valid && free_bits != '0);
-+  assign redirect    = state == SCAN && commit_release && scan_ready && release_age != '0
-+                    && (SLOT_W + 1)'(release_age) < scan_reach
-+                    && (!free_known || release_age < free_age);
++  assign release_age  = slot_age(commit_release_slot, head_slot);
++  assign free_age     = slot_age(free_slot, head_slot);
++  assign free_known   = scan_have_free || (found_valid && free_bits != '0);
++  assign release_read = commit_release && scan_reading
++                     && commit_release_slot[SLOT_W-1:POSITION_W] == scan_group;
++  assign read_bits    = probe_bits & ~(GROUP'(release_read) << commit_release_slot[POSITION_W-1:0]);
++  assign redirect     = state == SCAN && commit_release && scan_ready && release_age != '0
++                     && !release_last
++                     && (SLOT_W + 1)'(release_age) < scan_reach
++                     && (!free_known || release_age < free_age);
 +
++  // The reach counts the ages of the groups read before this cycle.
 +  always_ff @(posedge clk) begin
 +    if (scan_start || scan_restart) begin
-+      scan_reach <= (SLOT_W + 1)'(GROUP) - (SLOT_W + 1)'(head_slot[POSITION_W-1:0]);
-+    end else if (state == SCAN && scan_reading && scan_left != '0) begin
-+      scan_reach <= scan_reach + (SLOT_W + 1)'(GROUP);
++      scan_reach <= '0;
++    end else if (state == SCAN && scan_reading) begin
++      scan_reach <= scan_reach + (SLOT_W + 1)'(GROUP)
++                  - (scan_first ? (SLOT_W + 1)'(scan_head_position) : '0);
 +    end
 +  end
 +
@@ -50,7 +68,34 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -450,6 +482,14 @@
+@@ -297,7 +338,7 @@
+       if (scan_reading) begin
+         scan_group <= group_next(scan_group);
+       end
+-      found_bits  <= probe_bits;
++      found_bits  <= read_bits;
+       found_group <= scan_group;
+       found_first <= scan_first;
+       found_last  <= scan_left == '0;
+@@ -426,15 +467,15 @@
+   assign move_release  = state == FLIGHT && flight == FLIGHT_W'(1);
+   assign release_valid = commit_release || move_release;
+   assign release_slot  = move_release ? move_source : commit_release_slot;
++  assign release_last  = release_slot == tail_last;
+   assign source_gone   = state == HELD && commit_release && commit_release_slot == move_source;
+   assign chain_start   = below_count != '0 && !drop
+-                      && ((move_release && wanted) || (source_gone && chained));
++                      && ((move_release && wanted) || source_gone);
+ 
+   // ---------------------------------------------------------------- control
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       state        <= IDLE;
+-      chained      <= 1'b0;
+       keys_known   <= 1'b0;
+       check_target <= 1'b0;
+       checked      <= 1'b0;
+@@ -450,11 +491,17 @@
          SCAN: begin
            if (drop) begin
              state <= IDLE;
@@ -58,25 +103,48 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
 +            state        <= HELD;
 +            move_source  <= slot_back(commit_release_slot);
 +            anchor       <= slot_next(commit_release_slot);
-+            chained      <= 1'b0;
 +            keys_known   <= 1'b0;
 +            check_target <= 1'b0;
 +            checked      <= 1'b0;
            end else if (scan_found) begin
              state        <= HELD;
              move_source  <= scan_source;
+             anchor       <= used_slot;
+-            chained      <= 1'b0;
+             keys_known   <= 1'b0;
+             check_target <= 1'b0;
+             checked      <= 1'b0;
+@@ -503,7 +550,6 @@
+           end else if (chain_found) begin
+             state        <= HELD;
+             move_source  <= chain_source;
+-            chained      <= 1'b1;
+             keys_known   <= 1'b0;
+             check_target <= 1'b0;
+             checked      <= 1'b0;
+@@ -533,7 +579,7 @@
+         before_tail_free <= !post_pop && !probe_bit;
+       end else if (post_pop) begin
+         before_tail_free <= 1'b0;
+-      end else if (release_valid && release_slot == tail_last) begin
++      end else if (release_valid && release_last) begin
+         before_tail_free <= 1'b1;
+       end
+     end
 diff -ruN a/tb/tme_tb.sv b/tb/tme_tb.sv
 --- a/tb/tme_tb.sv
 +++ b/tb/tme_tb.sv
-@@ -268,7 +268,7 @@
+@@ -268,8 +268,8 @@
        "reset_together", "order":       return 60_000.0;
        "long_lived", "alias":           return 40_000.0;
        "workload":                      return 60_000.0;
 -      "reset_alone":                   return 160_000.0;
+-      "compaction":                    return 400_000.0;
 +      "reset_alone":                   return 240_000.0;
-       "compaction":                    return 400_000.0;
++      "compaction":                    return 560_000.0;
        default:                         return 30_000.0;
      endcase
+   endfunction
 @@ -285,7 +285,7 @@
        "order":            u_ring.order();
        "long_lived":       u_ring.long_lived();
@@ -89,7 +157,7 @@ diff -ruN a/tb/tme_tb.sv b/tb/tme_tb.sv
 diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 --- a/tb/tme_tb_compaction_tests.sv
 +++ b/tb/tme_tb_compaction_tests.sv
-@@ -736,8 +736,9 @@
+@@ -767,8 +767,9 @@
      note_wait("post");
      expect_followed(0, 500);
      wait_record = last_wait();
@@ -101,7 +169,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
    endtask
  
    // Receives 0 to 599 lie ahead of the free slot 600. While the post waits,
-@@ -763,7 +764,7 @@
+@@ -794,7 +795,7 @@
      drain();
      note_wait("post");
      wait_record = last_wait();
@@ -110,7 +178,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
      check(wait_record.cycles <= bound,
            $sformatf("post waited %0d cycles, over %0d, so a scan ran inside the chain",
                      wait_record.cycles, bound));
-@@ -789,8 +790,9 @@
+@@ -820,8 +821,9 @@
      note_wait("post");
      expect_followed(0, 1022);
      wait_record = last_wait();
@@ -122,7 +190,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
      tme_tb.figure("post_wait_cycles_longest_chain", $sformatf("%0d", wait_record.cycles));
  
      // every receive ahead moved up by one, and the post took slot 0
-@@ -1115,7 +1117,7 @@
+@@ -1147,7 +1149,7 @@
  endmodule
  
  // ============================================================================
@@ -131,7 +199,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
  // ============================================================================
  
  module tme_tb_scan_tests;
-@@ -1124,10 +1126,13 @@
+@@ -1156,10 +1158,20 @@
    import tme_ref_pkg::*;
  
    // 64 groups of sixteen allocation bits and two cycles for the find
@@ -144,30 +212,22 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +  // scan's first group.
 +  localparam int BEHIND_DELAY = 24;
 +
++  // Spread of the waits over a scan period
++  localparam int SPREAD       = 1;
++
++  // A header offered this long after the post frees a slot of group 20
++  // after the scan has read it.
++  localparam int SOURCE_DELAY = 30;
++
 +  int longest_first_move = 0;
  
    // ==========================================================================
    // Common steps
-@@ -1143,77 +1148,235 @@
+@@ -1175,77 +1187,451 @@
      tme_tb.u_compaction.drain();
    endtask
  
-+  // A full ring whose head is at slot
-+  task automatic full_ring_at(int slot);
-+    tme_tb.u_compaction.fresh();
-+    tail_to(slot);
-+    tme_tb.u_compaction.fill();
-+  endtask
-+
-+  function automatic int head_slot();
-+    return tme_tb.u_traffic.model.receive_slot(0);
-+  endfunction
-+
-+  function automatic int slot_after(int slot, int distance);
-+    return (slot + distance) % CAPACITY;
-+  endfunction
-+
-   // A post is offered on a ring of 1,024 receives, and the receive after the
+-  // A post is offered on a ring of 1,024 receives, and the receive after the
 -  // head is matched by a header offered delay cycles behind it. The time is
 -  // counted from the post's offer to its acceptance. The post is offered in
 -  // an even cycle of the bench, so that every call sees the same issue phase.
@@ -176,27 +236,73 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 -  task automatic free_after_head(int position, int delay, output longint taken);
 -    int     head;
 -    longint offered;
-+  // head is matched by a header offered delay cycles behind it. The wait is
-+  // the one that the traffic agent holds to W, from the header's acceptance.
-+  // The post is offered in an even cycle of the bench, so that every call
-+  // sees the same issue phase. A post still waiting well past W is dropped
-+  // by a match reset, and the wait is then -1.
-+  task automatic free_after_head(int position, int delay, output int waited);
-+    post_wait_t wait_record;
-+    int         head;
++  // A full ring whose head is at slot
++  task automatic full_ring_at(int slot);
++    tme_tb.u_compaction.fresh();
++    tail_to(slot);
++    tme_tb.u_compaction.fill();
++  endtask
  
++  function automatic int head_slot();
++    return tme_tb.u_traffic.model.receive_slot(0);
++  endfunction
++
++  function automatic int slot_after(int slot, int distance);
++    return (slot + distance) % CAPACITY;
++  endfunction
++
++  function automatic logic [31:0] handle_at(int slot);
++    return tme_tb.u_traffic.model.ring[tme_tb.u_traffic.model.receive_at(slot)].handle;
++  endfunction
++
++  task automatic even_cycle();
      do
        @(negedge tme_tb.clk_match);
      while (tme_tb.u_traffic.cycle % 2 != 0);
 -    head = tme_tb.u_traffic.model.receive_slot(0);
-+    head = head_slot();
++  endtask
++
++  // The receive posted into slot must still be there.
++  task automatic expect_kept(logic [31:0] handle, int slot, string what);
++    logic [15:0] msg;
++    msg = tme_tb.u_compaction.match_handle(handle);
++    tme_tb.u_compaction.drain();
++    tme_tb.u_compaction.expect_result(msg, 1'b1, handle, slot, -1, what);
++  endtask
++
++  task automatic take_post(int position, int limit, string what);
      void'(tme_tb.u_compaction.fill_post(position));
 -    void'(tme_tb.u_compaction.match_slot((head + 1) % CAPACITY, delay));
 -    wait (tme_tb.u_traffic.post_valid);
 -    offered = tme_tb.u_traffic.cycle;
-+    void'(tme_tb.u_compaction.match_slot(slot_after(head, 1), delay));
++    tme_tb.u_compaction.wait_posts(limit);
++    tme_tb.u_compaction.drain();
++    tme_tb.u_compaction.note_wait(what);
++  endtask
++
++  // A post is offered on a ring of 1,024 receives, and the receive after the
++  // head is matched by a header offered delay cycles behind it. The wait is
++  // the one that the traffic agent holds to W, from the header's acceptance.
++  // The post is offered in an even cycle of the bench, so that every call
++  // sees the same issue phase. With a negative delay the slot is freed
++  // before the post is offered, so that the scan alone must find it. A post
++  // still waiting well past W is dropped by a match reset, and the wait is
++  // then -1.
++  task automatic free_after_head(int position, int delay, output int waited);
++    post_wait_t wait_record;
++    int         head;
  
 -    tme_tb.u_compaction.wait_posts(delay + WAIT_BOUND + 100);
++    head = head_slot();
++    if (delay < 0) begin
++      void'(tme_tb.u_compaction.match_slot(slot_after(head, 1)));
++      tme_tb.u_stimulus.drain_headers(tme_tb.u_compaction.label);
++    end
++    even_cycle();
++    void'(tme_tb.u_compaction.fill_post(position));
++    if (delay >= 0)
++      void'(tme_tb.u_compaction.match_slot(slot_after(head, 1), delay));
++
 +    tme_tb.u_compaction.wait_posts(delay + tme_tb.u_traffic.wait_bound(1) + 100);
      if (tme_tb.u_traffic.posts_idle()) begin
 -      taken = tme_tb.u_traffic.last_post_cycle - offered;
@@ -250,21 +356,31 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +  // across the wrap from group 63 to group 0.
 +  task automatic commit_each_cycle();
 +    int waited;
++    int shortest;
++    int longest;
 +
 +    tme_tb.u_compaction.step("compaction, commit in each cycle of a scan");
 +    full_ring_at(CAPACITY - 3);
++    shortest = -1;
++    longest  = 0;
 +    for (int delay = 0; delay <= SCAN_CYCLES + 2; delay++) begin
 +      free_after_head(1200 + delay, delay, waited);
 +      first_move(waited);
 +      if (waited < 0)
 +        return;
++      if (shortest < 0 || waited < shortest)
++        shortest = waited;
++      if (waited > longest)
++        longest = waited;
 +    end
++
++    // A release is met within a cycle wherever the scan stands, so only the
++    // issue phase spreads the waits.
++    tme_tb.u_compaction.check(longest - shortest <= SPREAD,
++                              $sformatf("waits from %0d to %0d cycles over one scan period",
++                                        shortest, longest));
 +  endtask
- 
--    tme_tb.u_compaction.step("compaction, scan period and wrap");
--    tme_tb.u_compaction.fresh();
--    tail_to(CAPACITY - 4);
--    tme_tb.u_compaction.fill();
++
 +  // With the head at slot 1,022 the freed slot 1,023 is followed by slot 0,
 +  // and with the head at 1,023 the freed slot is slot 0 itself, which a scan
 +  // reaches only after its read of group 63. Each release falls behind the
@@ -285,12 +401,43 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +    end
 +  endtask
  
+-    tme_tb.u_compaction.step("compaction, scan period and wrap");
+-    tme_tb.u_compaction.fresh();
+-    tail_to(CAPACITY - 4);
+-    tme_tb.u_compaction.fill();
++  // ==========================================================================
++  // Free slot ahead of the scan at the ring's wrap
++  // ==========================================================================
+ 
 -    free_after_head(1200, 24, first);
 -    if (first < 0)
 -      return;
 -    free_after_head(1201, 24 + 2 * SCAN_CYCLES, second);
 -    if (second < 0)
--      return;
++  // Each slot is freed before the post is offered, so the scan alone must
++  // find it. With the head at slot 1,022 the free slot 1,008 lies in the
++  // head's own group before the head, and only the scan's 65th read reaches
++  // it. The chain leaves the head at slot 1,023, and slot 0, which the scan
++  // reaches only through its wrap from group 63 to group 0, is freed next.
++  task automatic free_before_wrap();
++    logic [31:0] moved;
++    logic [31:0] kept;
++    int          waited;
++
++    tme_tb.u_compaction.step("compaction, free slot ahead of the scan at the ring's wrap");
++    full_ring_at(CAPACITY - 2);
++    moved = handle_at(1007);
++    kept  = handle_at(1009);
++    void'(tme_tb.u_compaction.match_slot(1008));
++    tme_tb.u_stimulus.drain_headers(tme_tb.u_compaction.label);
++    take_post(1320, tme_tb.u_traffic.wait_bound(1010) + 200,
++              "post, slot 1,008 free behind the head at slot 1,022");
++    tme_tb.u_compaction.expect_followed(0, 1010);
++
++    free_after_head(1321, -1, waited);
++    first_move(waited);
++    if (waited < 0)
+       return;
 -    tme_tb.u_compaction.check(second - first <= 2 * SCAN_CYCLES,
 -                              $sformatf("posts taken %0d and %0d cycles after their offer, %0d apart for two scans of %0d cycles",
 -                                        first, second, second - first, SCAN_CYCLES));
@@ -299,6 +446,147 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 -      free_after_head(1202 + i, 0, wrapped[i]);
 -      if (wrapped[i] < 0)
 -        return;
++    expect_kept(moved, 1008, "receive moved from slot 1,007");
++    expect_kept(kept, 1009, "receive in slot 1,009");
++  endtask
++
++  // ==========================================================================
++  // Commit in the group being read
++  // ==========================================================================
++
++  // Slot 33 is free before the post is offered, and a header frees slot 45
++  // in the same group. The post's offer steps that release through the
++  // cycles in which the scan reads and searches the group. The scan must
++  // still close the run that starts at slot 33 with 33 moves, so the
++  // receives in slots 34 to 44 stay where they are.
++  task automatic commit_in_read_group();
++    logic [31:0] kept;
++
++    tme_tb.u_compaction.step("compaction, commit in the group being read");
++    for (int offer = 0; offer <= 12; offer++) begin
++      tme_tb.u_compaction.fresh();
++      tme_tb.u_compaction.fill();
++      kept = handle_at(40);
++      void'(tme_tb.u_compaction.match_slot(33));
++      tme_tb.u_stimulus.drain_headers(tme_tb.u_compaction.label);
++      even_cycle();
++      void'(tme_tb.u_compaction.match_slot(45));
++      void'(tme_tb.u_compaction.fill_post(1340 + offer, offer));
++      tme_tb.u_compaction.wait_posts(tme_tb.u_traffic.wait_bound(33) + 100);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.note_wait($sformatf("post offered %0d cycles after the header", offer));
++      tme_tb.u_compaction.expect_followed(0, 33);
++      expect_kept(kept, 40, "receive between the two free slots");
++    end
++  endtask
++
++  // ==========================================================================
++  // Commit on a held source
++  // ==========================================================================
++
++  // The scan has passed slot 321 when a header frees it, so the release
++  // holds the move of slot 320 into it. A second header, right behind the
++  // first and issued before the hold, matches that source. The unit must go
++  // on below it as in a chain, so the post is taken no later than with the
++  // first header alone, which leaves one more move.
++  task automatic commit_on_held_source();
++    post_wait_t wait_record;
++    int         waits[2];
++
++    tme_tb.u_compaction.step("compaction, commit on a held source");
++    for (int second = 0; second < 2; second++) begin
++      tme_tb.u_compaction.fresh();
++      tme_tb.u_compaction.fill();
++      even_cycle();
++      void'(tme_tb.u_compaction.fill_post(1360 + second));
++      void'(tme_tb.u_compaction.match_slot(321, SOURCE_DELAY));
++      if (second)
++        void'(tme_tb.u_compaction.match_slot(320, 2));
++      tme_tb.u_compaction.wait_posts(tme_tb.u_traffic.wait_bound(321) + 200);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.note_wait(second ? "post, held source matched" : "post");
++      if (!second)
++        tme_tb.u_compaction.expect_followed(0, 321);
++      wait_record   = tme_tb.u_compaction.last_wait();
++      waits[second] = wait_record.cycles;
++    end
++    tme_tb.u_compaction.check(waits[1] <= waits[0],
++                              $sformatf("post waited %0d cycles with the held source matched, %0d without",
++                                        waits[1], waits[0]));
++  endtask
++
++  // ==========================================================================
++  // Head steps during a scan
++  // ==========================================================================
++
++  // Headers match the receives in slots 0 and 1 while the scan runs, so the
++  // head steps twice, and a third header frees slot 321 near the scan's
++  // reach. Two headers that match nothing keep the free count's base at
++  // slot 0 a few cycles longer, so the post still waits when that release
++  // is compared with a reach counted from the old head. A move held then
++  // waits for those headers, and the wait ends when they leave, so no
++  // receive may move.
++  task automatic head_steps_in_scan();
++    logic [31:0] below;
++    logic [31:0] above;
++
++    tme_tb.u_compaction.step("compaction, head steps during a scan");
++    for (int offer = 3; offer <= 11; offer++) begin
++      tme_tb.u_compaction.fresh();
++      tme_tb.u_compaction.fill();
++      below = handle_at(320);
++      above = handle_at(322);
++      even_cycle();
++      void'(tme_tb.u_compaction.fill_post(1380 + offer));
++      void'(tme_tb.u_compaction.match_slot(0, offer));
++      void'(tme_tb.u_compaction.match_slot(1));
++      void'(tme_tb.u_compaction.match_slot(321));
++      void'(tme_tb.u_compaction.fill_header(1600));
++      void'(tme_tb.u_compaction.fill_header(1601));
++      tme_tb.u_compaction.wait_posts(400);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.note_wait($sformatf("post, first head step %0d cycles behind it", offer));
++      expect_kept(below, 320, "receive before the freed slot");
++      expect_kept(above, 322, "receive after the freed slot");
++    end
++  endtask
++
++  // ==========================================================================
++  // Post waiting through a move's flight
++  // ==========================================================================
++
++  // Slot 2 is free, so the scan holds the move of slot 1 into it, and the
++  // post waits through the move's flight with a second post behind it.
++  // Header E matches the receive at the head, which is the next source of
++  // the chain. Its delay steps its release from the hold of that move to
++  // after the chain, so that the wait ends by a head step or by the chain.
++  task automatic wait_ends_in_flight();
++    logic [31:0] moved;
++    logic [31:0] behind;
++
++    tme_tb.u_compaction.step("compaction, post waiting through a move's flight");
++    for (int delay = 0; delay <= 10; delay += 2) begin
++      tme_tb.u_compaction.fresh();
++      tme_tb.u_compaction.fill();
++      moved  = handle_at(1);
++      behind = handle_at(3);
++      void'(tme_tb.u_compaction.match_slot(2));
++      tme_tb.u_stimulus.drain_headers(tme_tb.u_compaction.label);
++      even_cycle();
++      void'(tme_tb.u_compaction.fill_post(1400 + delay));
++      void'(tme_tb.u_compaction.fill_post(1401 + delay));
++      void'(tme_tb.u_compaction.match_slot(0, delay));
++      tme_tb.u_compaction.wait_posts(600);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.note_wait($sformatf("second post, head receive matched %0d cycles behind the first",
++                                              delay));
++      expect_kept(moved, 2, "moved receive");
++      expect_kept(behind, 3, "receive after the move's target");
+     end
+-    tme_tb.note($sformatf("compaction, scan period and wrap: posts taken %0d, %0d, %0d and %0d cycles after their offer",
+-                          first, second, wrapped[0], wrapped[1]));
++  endtask
++
 +  // ==========================================================================
 +  // Commit behind a tail step
 +  // ==========================================================================
@@ -378,9 +666,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +      tme_tb.u_compaction.wait_posts(800);
 +      tme_tb.u_compaction.drain();
 +      tme_tb.u_compaction.note_wait("post on the slot freed during the chain");
-     end
--    tme_tb.note($sformatf("compaction, scan period and wrap: posts taken %0d, %0d, %0d and %0d cycles after their offer",
--                          first, second, wrapped[0], wrapped[1]));
++    end
 +  endtask
 +
 +  // ==========================================================================
@@ -426,6 +712,11 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +  task automatic redirect();
 +    commit_each_cycle();
 +    commit_at_wrap();
++    free_before_wrap();
++    commit_in_read_group();
++    commit_on_held_source();
++    head_steps_in_scan();
++    wait_ends_in_flight();
 +    commit_behind_tail_step();
 +    commit_during_chain();
 +    commit_with_reissue();
