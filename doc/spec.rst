@@ -1411,7 +1411,11 @@ bitmap:
    steps back over that slot. No move is made, and a held move is not issued while
    this holds.
 2. Otherwise the unit scans the bitmap from the head, one group of 16 slots per
-   cycle, which takes at most 66 cycles (64 groups and 2 cycles for the find). It
+   cycle, until it has read every slot from the head to the one before the tail.
+   That is 64 groups with the head in the first slot of its group and 65 on a full
+   ring otherwise, since the head's group is read again for the slots before the
+   head. The find of each group follows its read by one cycle, and the move is
+   held in the cycle after, so a scan takes at most 66 or 67 cycles. It
    finds the first free slot c after the head and the first allocated slot e after
    c. The receive in slot s = c - 1 then moves to slot t = e - 1, or to e - 2 when
    e - 1 lies in the same slice as s (t - s a multiple of 4). The target is
@@ -1647,7 +1651,9 @@ is then accepted in cycle R + 22. That term counts once a wait, at the move that
 the slot at the base, since the earlier moves of a chain free no slot there.
 
 In the case of the Design Review, case 10 (j = 1), a post waits at most 186 cycles.
-Section 15 removes the two scans from this bound by the scan redirect on release.
+The two scan terms take 67 cycles each when the head is not in the first slot of
+its group (section 14.2), which adds 2 cycles to these figures. Section 15 removes
+the two scans from this bound by the scan redirect on release.
 The longest chain has j = 1,022, with receives in slots 0 to 1,021 and 1,023 and the
 only free slot at 1,022. A free slot behind 1,023 receives is the slot before the
 tail, which a tail step reclaims (j = 0). At j = 1,022 a post waits at most 14,480
@@ -1770,7 +1776,8 @@ is that of section 10.1.
 
 The scan of section 14.2 reads the allocation bitmap one group of 16 slots per
 cycle. A slot that a commit frees behind the group being read is not seen until
-the next scan, so in the workload of the Design Review, case 18 (bench case 24),
+the next scan, so in the workload of the Design Review, case 18, in which one
+long-lived receive stays at the head and each header is followed by a post,
 every post waits for the rest of one scan and the first groups of another
 (section 14.6). The ECO lets the release itself give the move. It changes only
 the compaction unit of the entry (tme_entry_compact), adds no port and leaves
@@ -1785,38 +1792,49 @@ scan when all of the following hold:
 
 * The scan could start in that cycle (a post waits, the tail cannot step back,
   the head slot is allocated and tail minus head is at least 2).
-* r is not the head slot.
-* The scan has already read the group of r, in this cycle or before.
+* r is neither the head slot nor the slot before the tail.
+* The scan has searched the group of r, that is, read it in an earlier cycle.
 * The scan has found no free slot, or only free slots after r.
 
 The unit then holds the move of the receive in r - 1 into r, as if a scan had
 found the free run that starts at r, and the scan is dropped. From there the
-move follows sections 14.2 to 14.4 unchanged: the checks of the source and the
-target, the source's read and hash, the bucket filter, the issue, the release
-and the chain. A release of a slot that the scan has not yet read is left to the
-scan, which finds it when it reads that group.
+move follows sections 14.2 to 14.4: the checks of the source and the target,
+the source's read and hash, the bucket filter, the issue, the release and the
+chain. A release in the group that the scan reads in the same cycle is cleared
+in the group's sampled bits, so the find of the next cycle sees it with the
+other free slots of that group and holds the move of the first free run. A
+release in a group that the scan has not yet read is left to the scan. The
+slot before the tail is left to the tail step of section 14.3, which takes
+priority over any move.
+
+A redirected move, like a found one, can lose its source to a header that was
+issued before the hold. The unit then searches for the next source below it,
+as the chain of section 14.2 does after a release, and keeps the target. It
+does not scan again.
 
 15.3 Mechanism
 --------------
 
-The unit keeps the number of ages (slots counted from the head) that the scan has
-read, in a register called the reach. A scan starts or restarts with the reach
-at 16 minus the head's position in its group, and the reach grows by 16 with
-every further group that the scan reads. The group read in the cycle of a
-release counts as read, because its bits were sampled before the release
-clears the slot at the end of that cycle. The release's age, the commit slot
-minus the head, is compared with the reach, and the age of the free slot that
-the scan has found, if any, with the release's age. The added logic is listed
-below.
+The unit keeps the number of ages (slots counted from the head) in the groups
+that the scan has read before the current cycle, in a register called the
+reach. It is loaded with zero in the cycle in which a scan starts or restarts,
+so a release in the first cycle of a scan never redirects it, and it needs no
+reset. It grows by 16 minus the head's position in its group after the first
+read and by 16 after each later read. The release's age, the commit slot
+minus the head, is compared with the reach, and with the age of the free slot
+that the scan has found, if any. A find result is taken into that compare in
+the cycle of the find, which is the cycle after its group is read. The added
+logic is listed below.
 
 =========================================================  =====
 Part                                                       Bits
 =========================================================  =====
-reach, loaded at the scan's start, incremented by 16       11
+reach, loaded at the scan's start, incremented per read    11
 age of the released slot from the head (subtractor)        10
 age of the free slot that the scan found (subtractor)      10
 compares with the reach and with the free slot's age       2
-source r - 1 and anchor r + 1 into the move register's     10
+mask of the release in the group being read               16
+source r - 1 and anchor r + 1 into the move register's     2 x 10
 existing source and anchor multiplexers
 =========================================================  =====
 
@@ -1826,12 +1844,25 @@ target, so the receive keeps its place in ring order whatever the slots after r
 hold. When r + 1 is free as well, the move is shorter than a scan's would be,
 and the chain that follows moves each receive down to the head by one slot.
 
-The redirect takes priority over a find or a restart of the scan in the same
-cycle, and a tail step or the end of the post's wait takes priority over the
-redirect (rule 11 of section 14.7). The release's slot comes from a register of
-the verify stage and the head from the ring's register, so the new path runs from
-flops through a 10-bit subtractor and an 11-bit compare into the unit's state
-and move registers. Its slack must be shown at the layout ECO.
+A find in the same cycle wins when its free slot lies before r. Otherwise the
+redirect wins over the find, as it does over a restart of the scan, and a tail
+step or the end of
+the post's wait takes priority over the redirect (rule 11 of section 14.7). The
+release's slot comes from a register of the verify stage and the head from the
+ring's register, so the new path runs from flops through a 10-bit subtractor and
+an 11-bit compare into the unit's state and move registers. Its slack must be
+shown at the layout ECO.
+
+The reach counts from the head at the scan's start, and the release's age from
+the head of the current cycle. When the head steps during a scan, the compare
+is therefore off by the number of steps, and a release just past the reach can
+hold a move. Such a move is never issued. The head steps only over a slot that
+a commit has freed, and the post still waits afterwards only while headers
+issued before the step hold the free count's base (section 5.6). The held move
+waits for those same headers to pass their cycle 11 and leave the replay
+buffer. The free count rises in the cycle after the last of them leaves, the
+wait ends and the move is dropped, two cycles before its checks could complete
+(Design Review, case 26).
 
 15.4 Ordering rules
 -------------------
@@ -1840,17 +1871,26 @@ A redirect only changes which move the unit holds, and when. Every rule of
 section 14.7 therefore holds as follows:
 
 1. A redirected move is held like a found one. The count of headers in flight
-   is taken in the cycle of the redirect, the move waits for them, and the
-   bucket filter holds new headers that can hit the source.
-2. The move is checked in the two cycles before its issue. The source must be
-   allocated and r free and before the tail, otherwise the unit scans again.
-   Because r directly follows the source, no receive is passed.
+   is taken in the cycle of the redirect, and the move waits until each of them
+   has passed its cycle 11 and left the replay buffer. A reissue of one of them
+   keeps it in the buffer, so the move also waits for the reissue. The bucket
+   filter then holds new headers that can hit the source.
+2. The source and the target are checked once those headers have left, after
+   which neither can change before the issue. The source must be allocated and
+   r free and before the tail, otherwise the unit scans again. Because r
+   directly follows the source, no receive is passed.
 3. The move carries no epoch and is not squashed.
 4. The allocation bits are set at the issue and cleared at the release as for
    any move.
-5. A redirect happens only while the unit scans, so no move is held or in flight.
+5. A redirect happens only while the unit scans. The unit stays in the flight
+   state from a move's issue to its release whatever post_valid and the free
+   count do, and a scan starts only from the idle state, so no move is held or
+   in flight during a scan, and the move register is not reloaded before a
+   release.
 6. A match reset clears the unit's state, and the reach is loaded at every start
-   of a scan, so it needs no reset of its own.
+   of a scan, so it needs no reset of its own. CTRL and the keys are registers
+   of the match domain, so rst_csr_n and rst_pass_n leave a scan, a held move
+   and a move in flight as they are.
 7. Key writes are unchanged, because the redirect changes no key or store
    contents.
 8. Headers are held from the cycle of the redirect exactly as from a scan's find.
@@ -1861,15 +1901,20 @@ section 14.7 therefore holds as follows:
     and no redirect is made. A redirected move is dropped at a tail step like
     any held move.
 
-15.5 Cycle plan of the case-24 pair
------------------------------------
+A sender keeps post_valid high until its transfer (Interface, section 2), so a
+wait ends only when the free count rises, by a head step, a tail step or a
+move's release, or at a match reset.
 
-In bench case 24 the long-lived receive L sits in slot h, the header H matches the
-receive in slot h + 1, and the post P behind it waits, since 1,024 receives are
-posted. The scan starts in the cycle after P begins to wait and has read about
-nine groups when H releases its slot, so the release redirects it. The table below
-follows one pair from the cycle in which H is accepted, with H issued without a
-wait for the even phase.
+15.5 Cycle plan of a pair behind a long-lived receive
+-----------------------------------------------------
+
+In the compaction run's pair workload the long-lived receive L sits in slot h,
+the header H matches the receive in slot h + 1, and the post P behind it waits,
+since 1,024 receives are posted. The scan starts in the cycle after P begins to
+wait and has searched ten groups (read in cycles 1 to 10) when H releases its
+slot in cycle 11, so the release redirects it. The table below follows one pair
+from the cycle in which H is accepted, with H issued without a wait for the even
+phase.
 
 =====  ============================================================================
 Cycle  Event
@@ -1878,10 +1923,11 @@ Cycle  Event
 2      H issued
 11     H's release of h + 1, behind the scan, redirects it
 12     move of L into h + 1 held; H has left the replay buffer and passed its
-       cycle 11, so the source is checked at once; source read planned on the
-       even phase
-13     source read from the entry store, target checked
-14     post hash of the source's word, checks complete
+       cycle 11, so the source is checked; the source's read is planned in this
+       even cycle
+13     source read from the entry store (odd cycle, post_ready low), target
+       checked
+14     post hash of the source's word
 15     keys known, move ready
 16     move issued
 25     move's release of h
@@ -1903,12 +1949,18 @@ section 10.3: every post of this workload needs one move.
 ----------
 
 While fewer than 1,024 receives are posted, with res_ready high and no reissue,
-a post now waits at most
+a post waits at most
 
     W = 43 + 14 j + floor((j + 15) / 16) cycles,
 
-counted as in section 14.6, with 10 cycles for each reissue. The terms for j = 1
-are listed below. Only the two scans of section 14.6 are replaced, and every other
+counted from the later of the cycle in which
+the post is offered and the acceptance of the header whose match brings the
+number of posted receives below 1,024. Here j is the number of receives from the
+head to the first free slot, taken once that header's release has been made, and
+each reissue of a header issued before the post is taken adds 10 cycles. Matches
+made later during the wait only lower j, because a match inside the run saves a
+move and a match of a held source continues as a chain. The terms for j = 1 are
+listed below. Only the two scans of section 14.6 are replaced, and every other
 term keeps its figure.
 
 ==================================================================  ======
@@ -1917,10 +1969,11 @@ Term                                                                Cycles
 the header that frees a slot: 8 behind the header queue and 12 of   20
 its own to its release in cycle 11, with one cycle of wait for the
 even phase
-the move is held: 1 cycle after a release that the scan has read    4
-past, and at most 4 when the scan reaches the freed slot's group
-itself (a scan that starts in the cycle of the release, with the
-head in the last position of its group)
+the move is held: 1 cycle after a release in a group that the       4
+scan has searched and 2 after one in the group being read; at
+most 4 after a release in the cycle in which a scan starts, with
+the head in the last slot of its group, so that the freed slot's
+group is the scan's second read and its find the third cycle
 headers issued during the scan leave the pipeline and the replay    10
 buffer
 read, hash and issue on the even phase                              4
@@ -1932,27 +1985,30 @@ head, free count, ready flop and transfer                           4
 total for j = 1                                                     58
 ==================================================================  ======
 
-For a larger j the freed slot can lie ahead of the scan. The scan then reaches its
-group within floor((j + 15) / 16) reads, so the second term becomes 3 + floor((j
-+ 15) / 16), and each further move costs 14 cycles as before. The longest chain
-(j = 1,022) gives 14,415 cycles, against 14,480 in section 14.6. A post taken by a
-tail step (j = 0) is held to 43 cycles, where section 14.6 gave 172: the
-release, the flag of the slot before the tail, the headers in flight leaving the
-replay buffer and the ready flop take at most 20 + 1 + 8 + 4 cycles. The bound of section 10.1 on a header's
+For a larger j the freed slot can lie ahead of the scan. A scan that starts in
+the cycle of the release reaches the freed slot's group within floor((j + 15) /
+16) reads after its first, so the second term becomes 3 + floor((j + 15) / 16),
+and each further move costs 14 cycles as before. The longest chain (j = 1,022) gives 14,415 cycles, against 14,480 in
+section 14.6.
+
+A post taken by a tail step (j = 0) waits for the header that frees the slot
+before the tail (20 cycles), the flag of that slot (1), the headers in flight
+leaving the replay buffer (8) and the ready flop and transfer (4), 33 cycles in
+all. The formula gives 43 at j = 0, where section 14.6 gave 172, and the
+testbench holds these waits to the formula, so the 10 cycles of the move's
+read and issue that a tail step does not spend are left unused. The bound of section 10.1 on a header's
 latency while a post waits is unchanged, because a redirected move holds headers
-exactly as a found one. The reach counts ages from the head at the scan's start,
-so the bound holds while the head does not step during the scan in which the
-release falls (Design Review, case 26).
+exactly as a found one.
 
 15.7 Verification
 -----------------
 
 The ECO's sign-off configurations build on the patched copy in build/eco, with
 the limits of the released configurations and the goals listed below. The figures
-measured on the patched copy come from run B14, the bench of both configurations.
+measured on the patched copy come from run B16, the bench of both configurations.
 
 ==========================================  ======  ======  ======
-Figure                                      Goal    B14     E6
+Figure                                      Goal    B16     E6
 ==========================================  ======  ======  ======
 cycles_per_request_compaction               16.013  16.013  44.916
 post_wait_cycles_first_move (j = 1)         58      30      none
@@ -1964,15 +2020,13 @@ compaction_latency_cycles                   none    61      61
 ==========================================  ======  ======  ======
 
 Every goal except the first two is the figure of run E6, which the ECO must not
-make worse. Both configurations pass the lock, design and bench checks in run B14,
-the top's bench with 17 of 17 items and the entry's with 15 of 15. Every wait with
-one receive ahead took 29 or 30 cycles, whatever the cycle of the scan in which the
-release fell, against the 58 of the plan, because the drain of headers in flight,
-the source's read and the checks overlap in the RTL where the plan adds them. The
-longest chain is unchanged, because its post begins to wait after the free slot
-exists, so its first scan finds it. The testbench of the patched copy holds every post's wait to the W of
-section 15.6 and adds the cases listed below. The figure
-post_wait_cycles_first_move is the longest wait with j = 1 in the first two.
+make worse. Both configurations pass the lock, design and bench checks in run B16, the top's
+bench with 17 of 17 items and the entry's with 15 of 15. Every wait with one
+receive ahead took 23 to 30 cycles, against the 58 of the plan, because the drain
+of headers in flight, the source's read and the checks overlap in the RTL where
+the plan adds them. The testbench of the patched copy holds every post's wait
+to the W of section 15.6 and adds the cases listed below. The figure
+post_wait_cycles_first_move is the longest wait with j = 1 in the first three.
 
 ==============================  ==============================================  ===========
 Case                            Stimulus                                        Run
@@ -1980,10 +2034,29 @@ Case                            Stimulus                                        
 commit in each cycle of a scan  a post on a full ring, the receive after the    compaction
                                 head freed by a header offered 0 to 68 cycles
                                 after it, so that the release falls in every
-                                cycle of a scan period, ahead of, in and
-                                behind the groups being read
+                                cycle of a scan period; every wait lies within
+                                one cycle of the shortest
 commit at the ring's wrap       the same with the head at slots 1,022 and       compaction
                                 1,023, the freed slot at 1,023 and 0
+free slot ahead of the scan at  the head at slot 1,022 and slot 1,008 freed     compaction
+the ring's wrap                 before the post, found by the scan's 65th
+                                read (1,010 moves); then slot 0 freed before
+                                the next post, found through the wrap from
+                                group 63 to group 0
+commit in the group being read  slot 33 free before the post and slot 45        compaction
+                                freed as the scan reads or searches their
+                                group; 33 moves, the receive in slot 40 kept
+commit on a held source         slot 321 freed behind the scan, then the held   compaction
+                                source 320 matched by a header issued before
+                                the hold; the wait is no longer than with
+                                slot 321 alone
+head steps during a scan        slots 0 and 1 matched during the scan, two      compaction
+                                headers that match nothing behind them, and
+                                slot 321 freed near the reach; no receive
+                                moves
+post waiting through a move's   slot 2 free, two posts, and the head receive    compaction
+flight                          matched in steps from the hold of the second
+                                move to after the chain
 commit behind a tail step       releases of the slot after the head and of the  compaction
                                 slot before the tail from 6 cycles apart in
                                 one order to 6 in the other; the tail step
@@ -2000,19 +2073,18 @@ reset in mid-redirect           rst_match_n in each cycle from three before     
                                 same cycles
 ==============================  ==============================================  ===========
 
-Coverage and mutants pass on both configurations (run C3). No survivor lies in
-the redirect's own logic. At the top, mutants 93 (no restart in the cycle after a
-scan ends) and 94 (the scan wraps from group 63 to group 8) survive in the scan of
-section 14.2, which the release run's scan period case caught. The redirect now
-hides both whenever the freed slot is released during the scan, and a case in
-which the slot after the head is freed before the post is offered at the ring's
-wrap, with every wait of the first case held within one cycle of the shortest,
-is still to be added. The other survivors (99, 100, 106 and 108 at the top, 12,
-22 and 95 at the entry) lie in logic that the ECO does not change.
+Run on the patch without the two fixes of this section (the clear of a release
+in the group being read and the chain on a held source's match), the compaction
+run fails: the post of the read-group case waited 624 cycles against W = 508
+with the receive of slot 40 moved to slot 41, and the post of the held-source
+case waited 4,523 cycles against 4,509 with slot 321 alone. With both fixes
+they wait 472 to 476 and 4,499 cycles.
 
 The pipeline model's redirect configuration (run M8 of the Protocol Models
 document) holds every property of the model at the smallest size at which a commit
 meets a running scan and a waiting post. At that size the redirect does not lower
-the model's longest wait, which reissues set (run M10). The layout ECO, its
+the model's longest wait, which reissues set (run M10). The model's scan reads the
+bitmap as it stands, so it does not hold the clear of a release in the group being
+read, and its held move is dropped when its source is matched. The layout ECO, its
 timing, the gate-level simulation and the [frozen] table of the ECO configurations
 have not been run.
