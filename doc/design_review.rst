@@ -242,7 +242,7 @@ No.   Failing case                              Severity  Fix, or reason for non
 26    The reach counts ages from the head at    low       None needed. Such a move is never         compaction (head steps during
       the scan's start and a release's age                issued: it waits for the headers issued   a scan: a stale-reach move is
       from the current head. Headers in flight            before the hold, which are the ones that  held and dropped, no receive
-      keep the free count's base, so the head             keep the base, and the free count rises   moves), run B16
+      keep the free count's base, so the head             keep the base, and the free count rises   moves), run B17
       can step twice during one scan while the            in the cycle after the last of them
       post still waits, and a release just                leaves, so the wait ends and the move is
       past the reach then reads as behind the             dropped two cycles before its checks
@@ -251,7 +251,7 @@ No.   Failing case                              Severity  Fix, or reason for non
       offered on a full ring with the head at             before the current cycle, and a release   group being read, 33 moves and
       slot 0, and a header frees slot 45 in               in the group being read is cleared in     slot 40 kept, 472 to 476
       the cycle in which the scan reads group             the sampled bits, so that the find sees   cycles), which fails without
-      2. The group counted as read, but its               it with the group's other free slots and  the fix, run B16
+      2. The group counted as read, but its               it with the group's other free slots and  the fix, run B17
       free slot 33 was not yet found, so the              closes the first free run. A find of a
       release held the move of slot 44 into 45            free slot before r wins over the
       and the chain passed slot 33. The post              redirect.
@@ -263,20 +263,21 @@ No.   Failing case                              Severity  Fix, or reason for non
       the head's group that lie before the                before the tail is covered, a 65th read   slot 1,008 behind the head at
       head were held to be never read by a                of the head's group in this case. The     slot 1,022, 1,010 moves in
       scan of 64 groups, so a post would wait             Specification, sections 14.2 and 14.6,    14,211 cycles against W =
-      while such a slot is free.                          now gives 65 groups and 67 cycles for     14,247), run B16
+      while such a slot is free.                          now gives 65 groups and 67 cycles for     14,247), run B17
                                                           such a scan.
 29    A redirected move's source is matched by  medium    A match of a held move's source starts    compaction (commit on a held
       a header issued before the hold. The                the search for the next source below it,  source: 4,499 cycles against
       unit then scanned again from the head,              as in a chain, with the target kept, for  4,509 with slot 321 alone,
       and W of section 15.6 has no term for a             found and redirected moves alike. The     4,523 without the fix), run
-      rescan. Each later header that matched              match saves a move and the search costs   B16
+      rescan. Each later header that matched              match saves a move and the search costs   B17
       the next held source in the same way                less.
       added one more scan.
-30    A scan, and so a redirect, would run      low       None in the RTL. The unit leaves its      compaction (post waiting
-      while a move is in flight if post_valid             flight state only at the move's release,  through a move's flight, with
-      fell before its transfer, and would                 whatever post_valid and the free count    a second post and the head
-      reload the move register's source before            do, and a scan starts only from the idle  receive matched around the
-      the move's release, which then clears               state. A sender may not drop post_valid   flight), run B16
-      the wrong slot's allocation bit.                    before its transfer (Interface, section
-                                                          2).
+30    A scan, and so a redirect, would run      low       None in the RTL. The unit leaves its      compaction (wait that ends
+      while a move is in flight if the post's             flight state only at the move's release,  during a move's flight: a tail
+      wait ended and began again during the               whatever post_valid and the free count    step in the flight takes the
+      flight, and would reload the move                   do, and a scan starts only from the idle  first post and the second
+      register's source before the move's                 state. A sender may not drop post_valid   waits before the release), run
+      release, which then clears the wrong                before its transfer (Interface, section   B17
+      slot's allocation bit.                              2), so a wait ends only when the free
+                                                          count rises.
 ====  ========================================  ========  ========================================  ==============================

@@ -2005,10 +2005,10 @@ exactly as a found one.
 
 The ECO's sign-off configurations build on the patched copy in build/eco, with
 the limits of the released configurations and the goals listed below. The figures
-measured on the patched copy come from run B16, the bench of both configurations.
+measured on the patched copy come from run B17, the bench of both configurations.
 
 ==========================================  ======  ======  ======
-Figure                                      Goal    B16     E6
+Figure                                      Goal    B17     E6
 ==========================================  ======  ======  ======
 cycles_per_request_compaction               16.013  16.013  44.916
 post_wait_cycles_first_move (j = 1)         58      30      none
@@ -2020,11 +2020,11 @@ compaction_latency_cycles                   none    61      61
 ==========================================  ======  ======  ======
 
 Every goal except the first two is the figure of run E6, which the ECO must not
-make worse. Both configurations pass the lock, design and bench checks in run B16, the top's
-bench with 17 of 17 items and the entry's with 15 of 15. Every wait with one
-receive ahead took 23 to 30 cycles, against the 58 of the plan, because the drain
-of headers in flight, the source's read and the checks overlap in the RTL where
-the plan adds them. The testbench of the patched copy holds every post's wait
+make worse. Both configurations pass the lock, design and bench checks in run
+B17, the top's bench with 17 of 17 items and the entry's with 15 of 15. Every
+wait with one receive ahead took 23 to 30 cycles, against the 58 of the plan,
+because the drain of headers in flight, the source's read and the checks overlap
+in the RTL where the plan adds them. The testbench of the patched copy holds every post's wait
 to the W of section 15.6 and adds the cases listed below. The figure
 post_wait_cycles_first_move is the longest wait with j = 1 in the first three.
 
@@ -2054,9 +2054,13 @@ head steps during a scan        slots 0 and 1 matched during the scan, two      
                                 headers that match nothing behind them, and
                                 slot 321 freed near the reach; no receive
                                 moves
-post waiting through a move's   slot 2 free, two posts, and the head receive    compaction
-flight                          matched in steps from the hold of the second
-                                move to after the chain
+wait that ends during a move's  slot 1 free, a header that keeps the move      compaction
+flight                          waiting through two reissues, and a header of
+                                other buckets on the slot before the tail,
+                                stepped through the flight, so that the tail
+                                steps back in the flight, the first post takes
+                                that slot and the second begins to wait before
+                                the move's release
 commit behind a tail step       releases of the slot after the head and of the  compaction
                                 slot before the tail from 6 cycles apart in
                                 one order to 6 in the other; the tail step
@@ -2079,6 +2083,15 @@ run fails: the post of the read-group case waited 624 cycles against W = 508
 with the receive of slot 40 moved to slot 41, and the post of the held-source
 case waited 4,523 cycles against 4,509 with slot 321 alone. With both fixes
 they wait 472 to 476 and 4,499 cycles.
+
+Coverage and mutants pass on both configurations (run C6). At the top 30 of 30
+general and 16 of 20 control mutants are caught, with 98.4% of lines and 97.7% of
+branches covered, and at the entry 29 of 30 and 19 of 20, with 98.2% and 97.7%.
+Mutants 93 (no restart in the cycle after a scan ends) and 94 (the scan wraps from
+group 63 to group 8), which the redirect had hidden, are caught again by the
+spread of the waits over one scan period and by the wrap with the slot freed
+before the post. The survivors (99, 100, 105 and 107 at the top, 12 and 95 at the
+entry) lie in logic that the ECO does not change.
 
 The pipeline model's redirect configuration (run M8 of the Protocol Models
 document) holds every property of the model at the smallest size at which a commit

@@ -77,11 +77,14 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
        found_group <= scan_group;
        found_first <= scan_first;
        found_last  <= scan_left == '0;
-@@ -426,15 +467,15 @@
+@@ -426,15 +467,18 @@
    assign move_release  = state == FLIGHT && flight == FLIGHT_W'(1);
    assign release_valid = commit_release || move_release;
    assign release_slot  = move_release ? move_source : commit_release_slot;
 +  assign release_last  = release_slot == tail_last;
++
++  // A match of a held move's source leaves the target free, so the search
++  // for the next source starts below it, as after a move's release.
    assign source_gone   = state == HELD && commit_release && commit_release_slot == move_source;
    assign chain_start   = below_count != '0 && !drop
 -                      && ((move_release && wanted) || (source_gone && chained));
@@ -95,7 +98,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
        keys_known   <= 1'b0;
        check_target <= 1'b0;
        checked      <= 1'b0;
-@@ -450,11 +491,17 @@
+@@ -450,11 +494,17 @@
          SCAN: begin
            if (drop) begin
              state <= IDLE;
@@ -114,7 +117,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
              keys_known   <= 1'b0;
              check_target <= 1'b0;
              checked      <= 1'b0;
-@@ -503,7 +550,6 @@
+@@ -503,7 +553,6 @@
            end else if (chain_found) begin
              state        <= HELD;
              move_source  <= chain_source;
@@ -122,7 +125,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
              keys_known   <= 1'b0;
              check_target <= 1'b0;
              checked      <= 1'b0;
-@@ -533,7 +579,7 @@
+@@ -533,7 +582,7 @@
          before_tail_free <= !post_pop && !probe_bit;
        end else if (post_pop) begin
          before_tail_free <= 1'b0;
@@ -223,7 +226,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
  
    // ==========================================================================
    // Common steps
-@@ -1175,77 +1187,451 @@
+@@ -1175,77 +1187,475 @@
      tme_tb.u_compaction.drain();
    endtask
  
@@ -271,10 +274,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +  endtask
 +
 +  task automatic take_post(int position, int limit, string what);
-     void'(tme_tb.u_compaction.fill_post(position));
--    void'(tme_tb.u_compaction.match_slot((head + 1) % CAPACITY, delay));
--    wait (tme_tb.u_traffic.post_valid);
--    offered = tme_tb.u_traffic.cycle;
++    void'(tme_tb.u_compaction.fill_post(position));
 +    tme_tb.u_compaction.wait_posts(limit);
 +    tme_tb.u_compaction.drain();
 +    tme_tb.u_compaction.note_wait(what);
@@ -291,18 +291,21 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +  task automatic free_after_head(int position, int delay, output int waited);
 +    post_wait_t wait_record;
 +    int         head;
- 
--    tme_tb.u_compaction.wait_posts(delay + WAIT_BOUND + 100);
++
 +    head = head_slot();
 +    if (delay < 0) begin
 +      void'(tme_tb.u_compaction.match_slot(slot_after(head, 1)));
 +      tme_tb.u_stimulus.drain_headers(tme_tb.u_compaction.label);
 +    end
 +    even_cycle();
-+    void'(tme_tb.u_compaction.fill_post(position));
+     void'(tme_tb.u_compaction.fill_post(position));
+-    void'(tme_tb.u_compaction.match_slot((head + 1) % CAPACITY, delay));
+-    wait (tme_tb.u_traffic.post_valid);
+-    offered = tme_tb.u_traffic.cycle;
 +    if (delay >= 0)
 +      void'(tme_tb.u_compaction.match_slot(slot_after(head, 1), delay));
-+
+ 
+-    tme_tb.u_compaction.wait_posts(delay + WAIT_BOUND + 100);
 +    tme_tb.u_compaction.wait_posts(delay + tme_tb.u_traffic.wait_bound(1) + 100);
      if (tme_tb.u_traffic.posts_idle()) begin
 -      taken = tme_tb.u_traffic.last_post_cycle - offered;
@@ -552,39 +555,61 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +  endtask
 +
 +  // ==========================================================================
-+  // Post waiting through a move's flight
++  // Wait that ends during a move's flight
 +  // ==========================================================================
 +
-+  // Slot 2 is free, so the scan holds the move of slot 1 into it, and the
-+  // post waits through the move's flight with a second post behind it.
-+  // Header E matches the receive at the head, which is the next source of
-+  // the chain. Its delay steps its release from the hold of that move to
-+  // after the chain, so that the wait ends by a head step or by the chain.
++  // Slot 1 is free, so the scan holds the move of X from slot 0 into it,
++  // and header K, issued before the hold, keeps the move waiting through
++  // two reissues on its aliases in slots 900 and 901. Header E, whose
++  // buckets cannot hit X, is let through meanwhile and matches the receive
++  // in the slot before the tail. Its delay steps its release through the
++  // move's flight, so that the tail steps back while the move is in flight,
++  // the first post takes that slot and the second post, offered right
++  // behind it, begins to wait before the move's release.
 +  task automatic wait_ends_in_flight();
 +    logic [31:0] moved;
-+    logic [31:0] behind;
++    logic [31:0] before_tail;
++    logic [31:0] first;
++    logic [31:0] second;
++    logic [31:0] ignored;
++    logic [15:0] freeing;
++    logic [15:0] msg;
 +
-+    tme_tb.u_compaction.step("compaction, post waiting through a move's flight");
-+    for (int delay = 0; delay <= 10; delay += 2) begin
++    tme_tb.u_compaction.step("compaction, wait that ends during a move's flight");
++    for (int delay = 15; delay <= 25; delay += 2) begin
 +      tme_tb.u_compaction.fresh();
-+      tme_tb.u_compaction.fill();
-+      moved  = handle_at(1);
-+      behind = handle_at(3);
-+      void'(tme_tb.u_compaction.match_slot(2));
++      for (int n = 0; n < CAPACITY; n++)
++        if (n == 0)
++          moved = tme_tb.u_compaction.post(16'h00A4, 32'h55, 32'h66);
++        else if (n == 900 || n == 901)
++          ignored = tme_tb.u_compaction.post(16'h00A0, 32'h31 ^ {8'(n), 8'(n), 16'h0}, 32'h41);
++        else
++          ignored = tme_tb.u_compaction.fill_post(n);
++      tme_tb.u_compaction.wait_posts(8 * CAPACITY + 100);
++      tme_tb.u_compaction.drain();
++      before_tail = handle_at(CAPACITY - 1);
++      void'(tme_tb.u_compaction.fill_header(1));
 +      tme_tb.u_stimulus.drain_headers(tme_tb.u_compaction.label);
++
 +      even_cycle();
-+      void'(tme_tb.u_compaction.fill_post(1400 + delay));
-+      void'(tme_tb.u_compaction.fill_post(1401 + delay));
-+      void'(tme_tb.u_compaction.match_slot(0, delay));
++      void'(tme_tb.u_compaction.header(16'h00A0, 32'h31, 32'h41));
++      first   = tme_tb.u_compaction.post(16'h00BD, 32'h27 + 32'(delay), 32'h27, 2);
++      second  = tme_tb.u_compaction.post(16'h00BE, 32'h27 + 32'(delay), 32'h27);
++      freeing = tme_tb.u_compaction.fill_header(CAPACITY - 1, delay);
 +      tme_tb.u_compaction.wait_posts(600);
 +      tme_tb.u_compaction.drain();
-+      tme_tb.u_compaction.note_wait($sformatf("second post, head receive matched %0d cycles behind the first",
-+                                              delay));
-+      expect_kept(moved, 2, "moved receive");
-+      expect_kept(behind, 3, "receive after the move's target");
-     end
--    tme_tb.note($sformatf("compaction, scan period and wrap: posts taken %0d, %0d, %0d and %0d cycles after their offer",
--                          first, second, wrapped[0], wrapped[1]));
++      tme_tb.u_compaction.note_wait($sformatf("second post, E delayed %0d cycles", delay));
++
++      tme_tb.u_compaction.expect_result(freeing, 1'b1, before_tail, CAPACITY - 1, -1,
++                                        "header E on the slot before the tail");
++      expect_kept(moved, 1, "moved receive");
++      msg = tme_tb.u_compaction.match_handle(first);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.expect_result(msg, 1'b1, first, -1, -1, "first post");
++      msg = tme_tb.u_compaction.match_handle(second);
++      tme_tb.u_compaction.drain();
++      tme_tb.u_compaction.expect_result(msg, 1'b1, second, -1, -1, "second post");
++    end
 +  endtask
 +
 +  // ==========================================================================
@@ -632,7 +657,9 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +      msg = tme_tb.u_compaction.match_handle(head_receive);
 +      tme_tb.u_compaction.drain();
 +      tme_tb.u_compaction.expect_result(msg, 1'b1, head_receive, -1, -1, "receive that was at the head");
-+    end
+     end
+-    tme_tb.note($sformatf("compaction, scan period and wrap: posts taken %0d, %0d, %0d and %0d cycles after their offer",
+-                          first, second, wrapped[0], wrapped[1]));
 +  endtask
 +
 +  // ==========================================================================
