@@ -345,6 +345,12 @@ M7    tme_pipeline, burst, no drop  1        900 s     1,032,337  4,117,668    2
 M8    tme_pipeline, redirect        2        300 s     217,984    689,200      18 s   757    no error
 M9    redirect, assert at redirect  2        300 s     5,972      11,843       1 s    757    assertion
 M10   redirect, no redirect         2        300 s     219,072    692,304      14 s   757    no error
+M11   tme_messages                  2        300 s     2,029,880  6,217,424    24 s   261    no error
+M11   tme_pipeline                  2        300 s     3,333,696  12,242,304   238 s  751    no error
+M11   tme_pipeline, burst           2        300 s     994,864    4,152,256    113 s  847    no error
+M11   tme_pipeline, redirect        2        300 s     217,984    689,200      14 s   757    no error
+M12   redirect, assert below source 2        300 s     217,984    689,200      15 s   757    no error
+M13   M12 with two result credits   2        900 s     694,976    2,300,480    56 s   757    no error
 ====  ============================  =======  ========  =========  ===========  =====  =====  ==========
 
 M2 gives the same states and rules as the standard configuration gave before the
@@ -388,6 +394,18 @@ its cycle plan and on the bench, and M8 to M10 gave no counterexample and no new
 bench case. The redirect's cases in the bench (a commit in each cycle of a scan,
 at the ring's wrap, behind a tail step, during a chain and with a reissue, and
 the resets in mid-redirect) are written from the specification.
+
+M11 is ``make model`` after the review of the ECO, which took 7 min 2 s in all.
+The redirect configuration now also holds the rule that a match of a held move's
+source moves the nearest allocated slot below it into the same target, as the
+chain does, with no new scan. Its stepped scan reads the bitmap as it stands in
+each step and compares a release only with the ages read in earlier steps, which
+is the RTL's clear of a release in the group being read. M12 is a copy with an
+assertion where a held source is matched, and M13 that copy with two result
+credits. Neither fails, so the new rule is never reached: the model holds one
+header key, and a header of one key never matches a receive older than the one
+that the header before it matched. That rule is checked on the bench only (commit
+on a held source, Specification, section 15.7).
 
 Copies of both models with three replay entries and three credits were run once
 before compaction was added (8,894,544 states in 176 s and 4,258,736 states in 248 s,

@@ -61,8 +61,8 @@ $(MODEL_BUILD)/tme_pipeline_burst.c: $(MODEL_BUILD)/tme_pipeline_burst.m
 $(MODEL_BUILD)/tme_pipeline_redirect.m: model/tme_pipeline.m model/scan_redirect.sed
 	mkdir -p $(MODEL_BUILD)
 	sed -f model/scan_redirect.sed $< > $@
-	test $$(diff $< $@ | grep -c '^<') -eq 40
-	test $$(diff $< $@ | grep -c '^>') -eq 60
+	test $$(diff $< $@ | grep -c '^<') -eq 38
+	test $$(diff $< $@ | grep -c '^>') -eq 92
 
 $(MODEL_BUILD)/tme_pipeline_redirect.c: $(MODEL_BUILD)/tme_pipeline_redirect.m
 	rumur --threads $(MODEL_THREADS) --set-capacity $(MODEL_SET) --output $@ $<

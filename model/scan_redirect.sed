@@ -83,8 +83,42 @@ begin\
       scan_gap := 0;\
     end;\
   end;\
+end;\
+\
+-- A match of a held move's source leaves its target free, so the nearest\
+-- allocated slot below the source takes the move, as in a chain. With no\
+-- such slot the head is free and the unit waits.\
+procedure continue_below(slot: slot_t);\
+var\
+  found  : boolean;\
+  source : slot_t;\
+  offset : 0..CAPACITY;\
+begin\
+  if (move_phase = MOVE_SCANNING | move_phase = MOVE_SCANNED) & slot = move_source then\
+    found := false;\
+    offset := age_of(move_source, head % CAPACITY);\
+    for k := 1 to CAPACITY - 1 do\
+      if !found & k <= offset then\
+        if allocated[(move_source + CAPACITY - k) % CAPACITY] then\
+          found := true;\
+          source := (move_source + CAPACITY - k) % CAPACITY;\
+        end;\
+      end;\
+    end;\
+    if found then\
+      move_phase := MOVE_SCANNING;\
+      move_source := source;\
+      undefine move_keys;\
+    else\
+      move_phase := MOVE_IDLE;\
+      undefine move_source;\
+      undefine move_target;\
+      undefine move_keys;\
+    end;\
+  end;\
 end;
 
 # ---------------------------------------------------------------- release of a commit
 s/^      allocated\[slot\] := false;$/      allocated[slot] := false;\
+      continue_below(slot);\
       redirect_on_release(slot);/
