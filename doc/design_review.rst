@@ -248,12 +248,12 @@ No.   Failing case                              Severity  Fix, or reason for non
       past the reach then reads as behind the             dropped two cycles before its checks
       scan and holds a move.                              complete (Specification, section 15.3).
 27    Slot 33 is free before the post is        medium    The reach counts only the groups read     compaction (commit in the
-      offered on a full ring with the head at             before the current cycle, and a release   group being read, 33 moves and
-      slot 0, and a header frees slot 45 in               in the group being read is cleared in     slot 40 kept, 472 to 476
-      the cycle in which the scan reads group             the sampled bits, so that the find sees   cycles), which fails without
-      2. The group counted as read, but its               it with the group's other free slots and  the fix, run B17
-      free slot 33 was not yet found, so the              closes the first free run. A find of a
-      release held the move of slot 44 into 45            free slot before r wins over the
+      offered on a full ring with the head at             before the current cycle, and a release   group being read: 33 moves
+      slot 0, and a header frees slot 45 in               in the group being read is cleared in     with slot 40 kept, 472 to 476
+      the cycle in which the scan reads group             the sampled bits, so that the find sees   cycles, and slot 61 alone in
+      2. The group counted as read, but its               it with the group's other free slots and  865 against 929 without the
+      free slot 33 was not yet found, so the              closes the first free run. A find of a    clear), which fails without
+      release held the move of slot 44 into 45            free slot before r wins over the          the fix, run B17
       and the chain passed slot 33. The post              redirect.
       waited 624 cycles against W = 508, and
       the receive posted into slot 40 moved to
@@ -263,8 +263,8 @@ No.   Failing case                              Severity  Fix, or reason for non
       the head's group that lie before the                before the tail is covered, a 65th read   slot 1,008 behind the head at
       head were held to be never read by a                of the head's group in this case. The     slot 1,022, 1,010 moves in
       scan of 64 groups, so a post would wait             Specification, sections 14.2 and 14.6,    14,211 cycles against W =
-      while such a slot is free.                          now gives 65 groups and 67 cycles for     14,247), run B17
-                                                          such a scan.
+      while such a slot is free.                          now gives 65 groups and 67 cycles for     14,247, then slot 1,010 passed
+                                                          such a scan.                              by the first read), run B17
 29    A redirected move's source is matched by  medium    A match of a held move's source starts    compaction (commit on a held
       a header issued before the hold. The                the search for the next source below it,  source: 4,499 cycles against
       unit then scanned again from the head,              as in a chain, with the target kept, for  4,509 with slot 321 alone,

@@ -2040,12 +2040,16 @@ commit at the ring's wrap       the same with the head at slots 1,022 and       
                                 1,023, the freed slot at 1,023 and 0
 free slot ahead of the scan at  the head at slot 1,022 and slot 1,008 freed     compaction
 the ring's wrap                 before the post, found by the scan's 65th
-                                read (1,010 moves); then slot 0 freed before
-                                the next post, found through the wrap from
-                                group 63 to group 0
+                                read (1,010 moves); then slots 1,010 and 0
+                                freed before the next post with the head at
+                                1,023, so that the first read must pass slot
+                                1,010 and slot 0 is found through the wrap
+                                from group 63 to group 0
 commit in the group being read  slot 33 free before the post and slot 45        compaction
                                 freed as the scan reads or searches their
-                                group; 33 moves, the receive in slot 40 kept
+                                group, 33 moves with the receive in slot 40
+                                kept; then slot 61 alone, freed as the scan
+                                reads or searches group 3
 commit on a held source         slot 321 freed behind the scan, then the held   compaction
                                 source 320 matched by a header issued before
                                 the hold; the wait is no longer than with
@@ -2082,7 +2086,9 @@ in the group being read and the chain on a held source's match), the compaction
 run fails: the post of the read-group case waited 624 cycles against W = 508
 with the receive of slot 40 moved to slot 41, and the post of the held-source
 case waited 4,523 cycles against 4,509 with slot 321 alone. With both fixes
-they wait 472 to 476 and 4,499 cycles.
+they wait 472 to 476 and 4,499 cycles. Without the clear alone, the release of
+slot 61 in the cycle of its group's read is left to the next scan, and the post
+waits 929 cycles against W = 901, where the fixed RTL takes 865.
 
 Coverage and mutants pass on both configurations (run C6). At the top 30 of 30
 general and 16 of 20 control mutants are caught, with 98.4% of lines and 97.7% of
@@ -2096,8 +2102,10 @@ entry) lie in logic that the ECO does not change.
 The pipeline model's redirect configuration (run M8 of the Protocol Models
 document) holds every property of the model at the smallest size at which a commit
 meets a running scan and a waiting post. At that size the redirect does not lower
-the model's longest wait, which reissues set (run M10). The model's scan reads the
-bitmap as it stands, so it does not hold the clear of a release in the group being
-read, and its held move is dropped when its source is matched. The layout ECO, its
+the model's longest wait, which reissues set (run M10). The model's stepped scan
+reads the bitmap as it stands in each step, which is the clear of a release in the
+group being read, and the model continues below a held source's match as the RTL
+does, though its one header key never reaches that case (runs M11 to M13). The
+layout ECO, its
 timing, the gate-level simulation and the [frozen] table of the ECO configurations
 have not been run.

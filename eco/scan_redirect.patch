@@ -226,7 +226,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
  
    // ==========================================================================
    // Common steps
-@@ -1175,77 +1187,475 @@
+@@ -1175,77 +1187,494 @@
      tme_tb.u_compaction.drain();
    endtask
  
@@ -274,12 +274,16 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +  endtask
 +
 +  task automatic take_post(int position, int limit, string what);
-+    void'(tme_tb.u_compaction.fill_post(position));
+     void'(tme_tb.u_compaction.fill_post(position));
+-    void'(tme_tb.u_compaction.match_slot((head + 1) % CAPACITY, delay));
+-    wait (tme_tb.u_traffic.post_valid);
+-    offered = tme_tb.u_traffic.cycle;
 +    tme_tb.u_compaction.wait_posts(limit);
 +    tme_tb.u_compaction.drain();
 +    tme_tb.u_compaction.note_wait(what);
 +  endtask
-+
+ 
+-    tme_tb.u_compaction.wait_posts(delay + WAIT_BOUND + 100);
 +  // A post is offered on a ring of 1,024 receives, and the receive after the
 +  // head is matched by a header offered delay cycles behind it. The wait is
 +  // the one that the traffic agent holds to W, from the header's acceptance.
@@ -298,14 +302,10 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +      tme_tb.u_stimulus.drain_headers(tme_tb.u_compaction.label);
 +    end
 +    even_cycle();
-     void'(tme_tb.u_compaction.fill_post(position));
--    void'(tme_tb.u_compaction.match_slot((head + 1) % CAPACITY, delay));
--    wait (tme_tb.u_traffic.post_valid);
--    offered = tme_tb.u_traffic.cycle;
++    void'(tme_tb.u_compaction.fill_post(position));
 +    if (delay >= 0)
 +      void'(tme_tb.u_compaction.match_slot(slot_after(head, 1), delay));
- 
--    tme_tb.u_compaction.wait_posts(delay + WAIT_BOUND + 100);
++
 +    tme_tb.u_compaction.wait_posts(delay + tme_tb.u_traffic.wait_bound(1) + 100);
      if (tme_tb.u_traffic.posts_idle()) begin
 -      taken = tme_tb.u_traffic.last_post_cycle - offered;
@@ -405,23 +405,18 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +  endtask
  
 -    tme_tb.u_compaction.step("compaction, scan period and wrap");
--    tme_tb.u_compaction.fresh();
--    tail_to(CAPACITY - 4);
--    tme_tb.u_compaction.fill();
 +  // ==========================================================================
 +  // Free slot ahead of the scan at the ring's wrap
 +  // ==========================================================================
- 
--    free_after_head(1200, 24, first);
--    if (first < 0)
--      return;
--    free_after_head(1201, 24 + 2 * SCAN_CYCLES, second);
--    if (second < 0)
++
 +  // Each slot is freed before the post is offered, so the scan alone must
 +  // find it. With the head at slot 1,022 the free slot 1,008 lies in the
 +  // head's own group before the head, and only the scan's 65th read reaches
-+  // it. The chain leaves the head at slot 1,023, and slot 0, which the scan
-+  // reaches only through its wrap from group 63 to group 0, is freed next.
++  // it. The chain leaves the head at slot 1,023. Slots 1,010 and 0 are then
++  // freed: the first read, of group 63, must not take slot 1,010, which lies
++  // before the head, and slot 0 is reached only through the wrap from group
++  // 63 to group 0, so the receive in slot 1,023 moves into slot 0 and the one
++  // in slot 1,009 stays.
 +  task automatic free_before_wrap();
 +    logic [31:0] moved;
 +    logic [31:0] kept;
@@ -437,18 +432,12 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +              "post, slot 1,008 free behind the head at slot 1,022");
 +    tme_tb.u_compaction.expect_followed(0, 1010);
 +
++    void'(tme_tb.u_compaction.match_slot(1010));
++    tme_tb.u_stimulus.drain_headers(tme_tb.u_compaction.label);
 +    free_after_head(1321, -1, waited);
 +    first_move(waited);
 +    if (waited < 0)
-       return;
--    tme_tb.u_compaction.check(second - first <= 2 * SCAN_CYCLES,
--                              $sformatf("posts taken %0d and %0d cycles after their offer, %0d apart for two scans of %0d cycles",
--                                        first, second, second - first, SCAN_CYCLES));
--
--    foreach (wrapped[i]) begin
--      free_after_head(1202 + i, 0, wrapped[i]);
--      if (wrapped[i] < 0)
--        return;
++      return;
 +    expect_kept(moved, 1008, "receive moved from slot 1,007");
 +    expect_kept(kept, 1009, "receive in slot 1,009");
 +  endtask
@@ -457,30 +446,59 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +  // Commit in the group being read
 +  // ==========================================================================
 +
-+  // Slot 33 is free before the post is offered, and a header frees slot 45
-+  // in the same group. The post's offer steps that release through the
-+  // cycles in which the scan reads and searches the group. The scan must
-+  // still close the run that starts at slot 33 with 33 moves, so the
-+  // receives in slots 34 to 44 stay where they are.
-+  task automatic commit_in_read_group();
++  // A header frees a slot, and the post's offer steps that release through
++  // the cycles in which the scan reads and searches the slot's group. With
++  // slot 33 free before the post and slot 45 freed in the same group, the
++  // scan must still close the run that starts at slot 33 with 33 moves, so
++  // the receives in slots 34 to 44 stay where they are. With slot 61 of
++  // group 3 freed alone, a release in the cycle of the group's read must be
++  // seen by that group's find, or the post waits for the next scan.
++  task automatic read_group_pass(bit early, int offer);
 +    logic [31:0] kept;
++    string       what;
++    int          freed;
 +
-+    tme_tb.u_compaction.step("compaction, commit in the group being read");
-+    for (int offer = 0; offer <= 12; offer++) begin
-+      tme_tb.u_compaction.fresh();
-+      tme_tb.u_compaction.fill();
-+      kept = handle_at(40);
++    freed = early ? 45 : 61;
++    what  = early ? ", slot 33 free" : "";
+     tme_tb.u_compaction.fresh();
+-    tail_to(CAPACITY - 4);
+     tme_tb.u_compaction.fill();
++    kept = handle_at(early ? 40 : freed + 1);
++    if (early) begin
 +      void'(tme_tb.u_compaction.match_slot(33));
 +      tme_tb.u_stimulus.drain_headers(tme_tb.u_compaction.label);
-+      even_cycle();
-+      void'(tme_tb.u_compaction.match_slot(45));
-+      void'(tme_tb.u_compaction.fill_post(1340 + offer, offer));
-+      tme_tb.u_compaction.wait_posts(tme_tb.u_traffic.wait_bound(33) + 100);
-+      tme_tb.u_compaction.drain();
-+      tme_tb.u_compaction.note_wait($sformatf("post offered %0d cycles after the header", offer));
-+      tme_tb.u_compaction.expect_followed(0, 33);
-+      expect_kept(kept, 40, "receive between the two free slots");
 +    end
++    even_cycle();
++    void'(tme_tb.u_compaction.match_slot(freed));
++    void'(tme_tb.u_compaction.fill_post(1340 + offer, offer));
++    tme_tb.u_compaction.wait_posts(tme_tb.u_traffic.wait_bound(freed) + 100);
++    tme_tb.u_compaction.drain();
++    tme_tb.u_compaction.note_wait($sformatf("post offered %0d cycles after the header freeing slot %0d%s",
++                                            offer, freed, what));
++    tme_tb.u_compaction.expect_followed(0, early ? 33 : freed);
++    expect_kept(kept, early ? 40 : freed + 1, "receive after the first free slot");
++  endtask
+ 
+-    free_after_head(1200, 24, first);
+-    if (first < 0)
+-      return;
+-    free_after_head(1201, 24 + 2 * SCAN_CYCLES, second);
+-    if (second < 0)
+-      return;
+-    tme_tb.u_compaction.check(second - first <= 2 * SCAN_CYCLES,
+-                              $sformatf("posts taken %0d and %0d cycles after their offer, %0d apart for two scans of %0d cycles",
+-                                        first, second, second - first, SCAN_CYCLES));
+-
+-    foreach (wrapped[i]) begin
+-      free_after_head(1202 + i, 0, wrapped[i]);
+-      if (wrapped[i] < 0)
+-        return;
++  task automatic commit_in_read_group();
++    tme_tb.u_compaction.step("compaction, commit in the group being read");
++    for (int offer = 0; offer <= 12; offer++)
++      read_group_pass(1'b1, offer);
++    for (int offer = 4; offer <= 11; offer++)
++      read_group_pass(1'b0, offer);
 +  endtask
 +
 +  // ==========================================================================
@@ -609,7 +627,9 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +      msg = tme_tb.u_compaction.match_handle(second);
 +      tme_tb.u_compaction.drain();
 +      tme_tb.u_compaction.expect_result(msg, 1'b1, second, -1, -1, "second post");
-+    end
+     end
+-    tme_tb.note($sformatf("compaction, scan period and wrap: posts taken %0d, %0d, %0d and %0d cycles after their offer",
+-                          first, second, wrapped[0], wrapped[1]));
 +  endtask
 +
 +  // ==========================================================================
@@ -657,9 +677,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +      msg = tme_tb.u_compaction.match_handle(head_receive);
 +      tme_tb.u_compaction.drain();
 +      tme_tb.u_compaction.expect_result(msg, 1'b1, head_receive, -1, -1, "receive that was at the head");
-     end
--    tme_tb.note($sformatf("compaction, scan period and wrap: posts taken %0d, %0d, %0d and %0d cycles after their offer",
--                          first, second, wrapped[0], wrapped[1]));
++    end
 +  endtask
 +
 +  // ==========================================================================
