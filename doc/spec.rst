@@ -1846,23 +1846,23 @@ and the chain that follows moves each receive down to the head by one slot.
 
 A find in the same cycle wins when its free slot lies before r. Otherwise the
 redirect wins over the find, as it does over a restart of the scan, and a tail
-step or the end of
-the post's wait takes priority over the redirect (rule 11 of section 14.7). The
-release's slot comes from a register of the verify stage and the head from the
-ring's register, so the new path runs from flops through a 10-bit subtractor and
-an 11-bit compare into the unit's state and move registers. Its slack must be
-shown at the layout ECO.
+step or the end of the post's wait takes priority over the redirect (rule 11 of
+section 14.7). The release's slot comes from a register of the verify stage and
+the head from the ring's register, so the new path runs from flops through a
+10-bit subtractor and an 11-bit compare into the unit's state and move
+registers. Its slack must be shown at the layout ECO.
 
-The reach counts from the head at the scan's start, and the release's age from
-the head of the current cycle. When the head steps during a scan, the compare
-is therefore off by the number of steps, and a release just past the reach can
-hold a move. Such a move is never issued. The head steps only over a slot that
-a commit has freed, and the post still waits afterwards only while headers
-issued before the step hold the free count's base (section 5.6). The held move
-waits for those same headers to pass their cycle 11 and leave the replay
-buffer. The free count rises in the cycle after the last of them leaves, the
-wait ends and the move is dropped, two cycles before its checks could complete
-(Design Review, case 26).
+While the head slot is free, the scan goes on reading groups from the head at its
+start, and a find still holds its move, but no release redirects the scan and the
+scan does not restart. The reach counts from the head at the scan's start, and the
+release's age from the head of the current cycle. When the head steps during a
+scan, the compare is therefore off by the number of steps, and a release just past
+the reach can hold a move. Such a move is never issued. The head steps only over a
+slot that a commit has freed, and the post still waits afterwards only while
+headers issued before the step hold the free count's base (section 5.6). The held
+move waits for those same headers to pass their cycle 11 and leave the replay
+buffer. The free count rises in the cycle after the last of them leaves, the wait
+ends and the move is dropped before its checks complete (Design Review, case 26).
 
 15.4 Ordering rules
 -------------------
@@ -1902,8 +1902,8 @@ section 14.7 therefore holds as follows:
     any held move.
 
 A sender keeps post_valid high until its transfer (Interface, section 2), so a
-wait ends only when the free count rises, by a head step, a tail step or a
-move's release, or at a match reset.
+wait ends only when the free count rises, after a head step or a tail step, or
+at a match reset.
 
 15.5 Cycle plan of a pair behind a long-lived receive
 -----------------------------------------------------
@@ -1953,15 +1953,14 @@ a post waits at most
 
     W = 43 + 14 j + floor((j + 15) / 16) cycles,
 
-counted from the later of the cycle in which
-the post is offered and the acceptance of the header whose match brings the
-number of posted receives below 1,024. Here j is the number of receives from the
-head to the first free slot, taken once that header's release has been made, and
-each reissue of a header issued before the post is taken adds 10 cycles. Matches
-made later during the wait only lower j, because a match inside the run saves a
-move and a match of a held source continues as a chain. The terms for j = 1 are
-listed below. Only the two scans of section 14.6 are replaced, and every other
-term keeps its figure.
+counted from the later of the cycle in which the post is offered and the
+acceptance of the header whose match brings the number of posted receives below
+1,024. Here j is the number of receives from the head to the first free slot,
+taken once that header's release has been made, and each reissue of a header
+issued before the post is taken adds 10 cycles. Matches made later during the wait
+only lower j, because a match inside the run saves a move and a match of a held
+source continues as a chain. The terms for j = 1 are listed below. Only the two
+scans of section 14.6 are replaced, and every other term keeps its figure.
 
 ==================================================================  ======
 Term                                                                Cycles
@@ -1988,17 +1987,18 @@ total for j = 1                                                     58
 For a larger j the freed slot can lie ahead of the scan. A scan that starts in
 the cycle of the release reaches the freed slot's group within floor((j + 15) /
 16) reads after its first, so the second term becomes 3 + floor((j + 15) / 16),
-and each further move costs 14 cycles as before. The longest chain (j = 1,022) gives 14,415 cycles, against 14,480 in
-section 14.6.
+and each further move costs 14 cycles as before. The longest chain (j = 1,022)
+gives 14,415 cycles, against 14,480 in section 14.6.
 
 A post taken by a tail step (j = 0) waits for the header that frees the slot
 before the tail (20 cycles), the flag of that slot (1), the headers in flight
 leaving the replay buffer (8) and the ready flop and transfer (4), 33 cycles in
 all. The formula gives 43 at j = 0, where section 14.6 gave 172, and the
 testbench holds these waits to the formula, so the 10 cycles of the move's
-read and issue that a tail step does not spend are left unused. The bound of section 10.1 on a header's
-latency while a post waits is unchanged, because a redirected move holds headers
-exactly as a found one.
+read and issue that a tail step does not spend are left unused.
+
+The bound of section 10.1 on a header's latency while a post waits is unchanged,
+because a redirected move holds headers exactly as a found one.
 
 15.7 Verification
 -----------------
@@ -2020,12 +2020,12 @@ compaction_latency_cycles                   none    61      61
 ==========================================  ======  ======  ======
 
 Every goal except the first two is the figure of run E6, which the ECO must not
-make worse. Both configurations pass the lock, design and bench checks in run
-B17, the top's bench with 17 of 17 items and the entry's with 15 of 15. Every
-wait with one receive ahead took 23 to 30 cycles, against the 58 of the plan,
-because the drain of headers in flight, the source's read and the checks overlap
-in the RTL where the plan adds them. The testbench of the patched copy holds every post's wait
-to the W of section 15.6 and adds the cases listed below. The figure
+make worse. Both configurations pass the lock, design and bench checks in run B17,
+the top's bench with 17 of 17 items and the entry's with 15 of 15. Every wait with
+one receive ahead took 23 to 30 cycles, against the 58 of the plan, because the
+drain of headers in flight, the source's read and the checks overlap in the RTL
+where the plan adds them. The testbench of the patched copy holds every post's
+wait to the W of section 15.6 and adds the cases listed below. The figure
 post_wait_cycles_first_move is the longest wait with j = 1 in the first three.
 
 ==============================  ==============================================  ===========
@@ -2090,14 +2090,17 @@ they wait 472 to 476 and 4,499 cycles. Without the clear alone, the release of
 slot 61 in the cycle of its group's read is left to the next scan, and the post
 waits 929 cycles against W = 901, where the fixed RTL takes 865.
 
-Coverage and mutants pass on both configurations (run C6). At the top 30 of 30
+Coverage and mutants pass on both configurations (run C8). At the top 30 of 30
 general and 16 of 20 control mutants are caught, with 98.4% of lines and 97.7% of
 branches covered, and at the entry 29 of 30 and 19 of 20, with 98.2% and 97.7%.
 Mutants 93 (no restart in the cycle after a scan ends) and 94 (the scan wraps from
 group 63 to group 8), which the redirect had hidden, are caught again by the
 spread of the waits over one scan period and by the wrap with the slot freed
 before the post. The survivors (99, 100, 105 and 107 at the top, 12 and 95 at the
-entry) lie in logic that the ECO does not change.
+entry) lie in logic that the ECO leaves as released. A third draw of the entry's
+mutants (--seed 3, run C9) catches the lost clear of a release and the first
+group searched whole, and still misses the bar with 24 of 30 on survivors outside
+the new logic.
 
 The pipeline model's redirect configuration (run M8 of the Protocol Models
 document) holds every property of the model at the smallest size at which a commit

@@ -3,15 +3,16 @@
 .. Scan redirect ECO after the review of the change
 .. ============================================================================
 
-==============================================================
-Runs B16 and C6: scan redirect after the review of the change
-==============================================================
+========================================================================
+Runs B16, B17 and C6 to C9: scan redirect after the review of the change
+========================================================================
 
 The review of the scan redirect (Specification, section 15) reported four
 faults. Two of them are in the RTL of the patch (Design Review, cases 27 and
 29), and two are not (cases 28 and 30). Case 26 does not reach the pins. Runs
-B16 and C6 are the bench, coverage and mutants of both ECO configurations on
-the patched copy that make eco-sources builds from the rebased branch.
+B16 and B17 are the bench of both ECO configurations, and C6 to C9 their
+coverage and mutants, on the patched copy that make eco-sources builds from
+the rebased branch.
 
 Cause
 =====
@@ -63,10 +64,12 @@ mutant 93 were simulations of the bench on a local copy, not sign-off runs.
 Bench
 =====
 
-Both configurations pass (run B16): the top's bench with 17 of 17 items in
-109 s, the entry's with 15 of 15 in 106 s. The compaction run took 12.1 s and
-all twelve runs about 31 s together. The figures are those of section 15.7 of
-the Specification:
+Both configurations pass in run B16 (top 17 of 17 items in 109 s, entry 15 of
+15 in 106 s) and again in run B17 on the final patch, which adds the cases of
+the mutants section below (top in 132 s, entry in 125 s). In B17 the compaction
+run simulates 396 us against its watchdog of 560 us and takes 13.9 s, and all
+twelve runs take 29.8 s together. The figures of both runs are equal and are
+those of section 15.7 of the Specification:
 
 ::
 
@@ -78,3 +81,52 @@ the Specification:
 The scan's 65th read found slot 1,008 behind the head at slot 1,022 in 14,211
 cycles against W = 14,247 (1,010 moves), and slot 0, freed before the post
 with the head at slot 1,023, was found through the wrap in 23 cycles.
+
+Coverage and mutants
+====================
+
+Run C6, on the patch of the first fix, passes coverage and mutants on both
+configurations. The top's mutants 93 (no restart in the cycle after a scan
+ends) and 94 (the scan wraps from group 63 to group 8), which the redirect had
+hidden since run C5, are caught again by the compaction run.
+
+Run C7 drew the entry's mutants again with --seed 2 and --seed 3, to reach more
+of the new logic. The second draw passes. The third failed at 22 of 30, and two
+of its survivors lay in the scan:
+
+::
+
+    note: survivor 0 (all): .../tme_entry_compact.sv:284: 'commit_release && scan_reading' stuck at 0, in the logic of u_compact.release_read
+    note: survivor 31 (all): .../tme_entry_compact.sv:329: the value after 'end else if (state == SCAN) begin' stuck at 0 in 'if (scan_start || scan_restart) begin', in the logic of u_compact.found_first
+
+The read-group case had its release in the same group as an earlier free
+slot, whose find hid a lost release. It now also frees slot 61 alone, in the
+cycles around the read of group 3. The wrap case now frees slot 1,010, before
+the head at slot 1,023, with slot 0, so that a first group searched whole moves
+the receive in slot 1,009. Both mutants, applied by hand to the fixed RTL, fail
+the new cases (929 cycles against W = 901, and a post still waiting past W).
+In run C9 the same draw catches 24 of 30, and both are caught.
+
+The table below gives the mutant figures.
+
+=====  =========  ========  ========  ========  ========  ==================================
+Run    Draw       Top       Top       Entry     Entry     Survivors
+                  general   control   general   control
+=====  =========  ========  ========  ========  ========  ==================================
+C6     default    30 of 30  16 of 20  29 of 30  19 of 20  top 99, 100, 105, 107; entry 12, 95
+C7     seed 2     not run   not run   29 of 30  19 of 20  entry 18, 93
+C7     seed 3     not run   not run   22 of 30  18 of 20  entry 0, 11, 14, 16, 17, 24, 25, 31, 93, 107
+C8     default    30 of 30  16 of 20  29 of 30  19 of 20  top 99, 100, 105, 107; entry 12, 95
+C9     seed 3     not run   not run   24 of 30  18 of 20  entry 11, 14, 16, 17, 24, 25, 93, 107
+=====  =========  ========  ========  ========  ========  ==================================
+
+The survivors of the default draw lie in logic that the ECO leaves as released
+and are those of runs C2 and C4. The third draw still misses the bar of 26 with
+six general survivors: four outside the compaction unit (a clock gate's test
+pin, a bit of the ring's set address, the alias start slot of the replay buffer
+and a reset value of the issue stage) and two in the unit's released logic (the
+reload of the flag of the slot before the tail after a tail step, and the head
+position loaded at a scan's start). They have no case yet. Coverage is 98.4% of
+lines and 97.7% of branches at the top and 98.2% and 97.7% at the entry, in C6
+and in C8. The layout ECO, gate-level simulation and the [frozen] table of the
+ECO configurations have not been run.
