@@ -157,8 +157,8 @@ C4     2026-12-27  5a82465    partitions  mutants      n/a       n/a        n/a 
 B14    2026-12-27  5a82465    all levels  bench        n/a       n/a        n/a     n/a       n/a    n/a         top 17/17, entry 16/16, slice 16/16, figures as in B13, 19.0 / 18.6 / 19.1 s of runs; partition gatesim 26/26 each on E6's netlists; `Partition survivors <2026-12-27-partition-survivors.rst>`_
 B15    2026-12-27  4dda85f    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         scan redirect ECO on build/eco: tme_top_eco 17 of 17 items, tme_entry_eco 15 of 15; case 24 at 16.013 cycles per request (44.916 in B13), wait with j = 1 at most 30 cycles, longest chain 14,379
 C5     2026-12-27  4dda85f    tme_top     mutants      n/a       n/a        n/a     n/a       n/a    n/a         scan redirect ECO: coverage and mutants PASS on both ECO configurations; survivors at the top 93, 94, 99, 100, 106, 108, at the entry 12, 22, 95
-B16    2026-12-27  8673ba4    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         scan redirect after review, both ECO configurations: top 17/17, entry 15/15; case 24 at 16.013, wait with j = 1 at most 30, longest chain 14,379, job mix 1.999; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
-C6     2026-12-27  8673ba4    tme_top     mutants      n/a       n/a        n/a     n/a       n/a    n/a         scan redirect after review, both ECO configurations: PASS, top 30/30 and 16/20, entry 29/30 and 19/20; top survivors 93 and 94 caught again; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
+B16    2026-12-27  918f6ea    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         scan redirect after review, both ECO configurations: top 17/17, entry 15/15; case 24 at 16.013, wait with j = 1 at most 30, longest chain 14,379, job mix 1.999; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
+C6     2026-12-27  918f6ea    tme_top     mutants      n/a       n/a        n/a     n/a       n/a    n/a         scan redirect after review, both ECO configurations: PASS, top 30/30 and 16/20, entry 29/30 and 19/20; top survivors 93 and 94 caught again; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
 C7     2026-12-27  72c0513    tme_entry   mutants      n/a       n/a        n/a     n/a       n/a    n/a         ECO entry, draws --seed 2 (29/30, 19/20) and --seed 3 (FAIL, 22/30, 18/20: clear of a release and first group window survive); `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
 B17    2026-12-27  00c8c90    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         final ECO patch, both configurations: top 17/17, entry 15/15, figures as B16, 29.8 s of runs; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
 C8     2026-12-27  00c8c90    tme_top     mutants      n/a       n/a        n/a     n/a       n/a    n/a         final ECO patch, both configurations: PASS, as C6; lines 98.4% / 98.2%, branches 97.7%; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
