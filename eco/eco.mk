@@ -14,7 +14,7 @@ ECO_DESIGNS := design.json designs/tme_entry.json designs/tme_slice.json
 # targets come from the compaction run, which every level's bench list must
 # already hold, since the lists stay as released.
 eco-sources:
-	rm -rf $(ECO_BUILD)
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $(ECO_BUILD)/designs $(ECO_BUILD)/design.json
 	mkdir -p $(ECO_BUILD)/designs
 	cp -r rtl tb $(ECO_BUILD)/
 	for json in $(ECO_DESIGNS); do \
@@ -24,3 +24,5 @@ eco-sources:
 	done
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_PATCH)
 	test -z "$$(find $(ECO_BUILD) -name '*.rej')"
+
+-include eco/layout.mk

@@ -1,0 +1,662 @@
+# ============================================================================
+# eco_entry.tcl
+# Functional ECO of the entry on its routed database
+# ============================================================================
+
+source flow/corners.tcl
+source flow/report.tcl
+source flow/reroute.tcl
+set ::clock_tree_built 1
+
+read_db $::env(ECO_START)
+read_constraints
+set_layer_parasitics
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+if {![info exists clock_min_routing_layer]} {
+  set clock_min_routing_layer $min_routing_layer
+}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ============================================================================
+# State of the start database
+# ============================================================================
+
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# A detailed route that touches a net writes a new wire, so the wire's id
+# tells a rerouted net from a kept one.
+proc wire_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {SIGNAL CLOCK} && $wire ne "NULL"} {
+      dict set state [$net getName] [list [$wire getId] [$wire count]]
+    }
+  }
+  return $state
+}
+
+proc output_loads {inst} {
+  set outputs 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr loads [llength [$net getBTerms]]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+  }
+  return [list $outputs $loads]
+}
+
+set start_cells [cell_state]
+set start_wires [wire_state]
+set dangling_at_start {}
+foreach inst [$block getInsts] {
+  lassign [output_loads $inst] outputs loads
+  if {$outputs > 0 && $loads == 0} {
+    lappend dangling_at_start [$inst getName]
+  }
+}
+
+remove_fillers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer 0.40
+set_global_routing_layer_adjustment M3-$max_routing_layer 0.25
+global_route -start_incremental
+
+# ============================================================================
+# Cones of the changed registers
+# ============================================================================
+# The patch names layout nets by the pin that drives them, because repair
+# renamed many nets but kept the cells. Cone leaves on a register take the
+# net at its QN pin, ahead of any repair buffer.
+
+source $::env(ECO_PATCH)
+
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] 1
+  }
+}
+
+proc reconnect {iterm net} {
+  touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+set tie_nets [dict create]
+proc patch_net {reference} {
+  global block db tie_nets synth_vts vt_cell_tag
+  lassign $reference kind name pin
+  switch $kind {
+    net {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+    pin {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: cell $name of the patch is not in the layout"
+      }
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_[$inst getId]_$pin]
+        $iterm connect $net
+      }
+      return $net
+    }
+    port {
+      set net [[$block findBTerm $name] getNet]
+      if {$net eq "NULL"} {
+        error "eco: port $name has no net"
+      }
+      return $net
+    }
+    tie {
+      if {![dict exists $tie_nets $name]} {
+        set tag [dict get $vt_cell_tag [lindex $synth_vts 0]]
+        set master [$db findMaster [expr {$name ? "TIEHIx1" : "TIELOx1"}]_ASAP7_75t_$tag]
+        set tie [odb::dbInst_create $block $master eco_tie$name]
+        set net [odb::dbNet_create $block eco_tie_net$name]
+        foreach iterm [$tie getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+          }
+        }
+        dict set tie_nets $name $net
+      }
+      return [dict get $tie_nets $name]
+    }
+  }
+  error "eco: unknown reference $reference"
+}
+
+set new_cells {}
+foreach cell $patch_cells {
+  lassign $cell name master_name pins
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  foreach {pin reference} $pins {
+    reconnect [$inst findITerm $pin] [patch_net $reference]
+  }
+  lappend new_cells $inst
+}
+
+# New registers are scan flops from the start, as the base flow swaps them
+# before its floorplan.
+set new_registers {}
+foreach register $patch_registers {
+  lassign $register name master_name pins clock
+  regexp {^(DFF[HL]QNx[0-9])_ASAP7_75t_(\w+)$} $master_name -> family vt
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_swap $family]_ASAP7_75t_$vt] $name]
+  foreach {pin reference} $pins {
+    reconnect [$inst findITerm $pin] [patch_net $reference]
+  }
+  lappend new_cells $inst
+  lappend new_registers [list $inst $clock]
+}
+
+foreach endpoint $patch_endpoints {
+  lassign $endpoint name pin reference
+  if {$name eq "port"} {
+    error "eco: a changed output port needs its buffer rewired, which this script does not do"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: endpoint $name is not in the layout"
+  }
+  reconnect [$inst findITerm $pin] [patch_net $reference]
+}
+foreach net [dict values $tie_nets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend new_cells [$iterm getInst]
+    }
+  }
+}
+puts "eco: [llength $patch_cells] cells and [llength $patch_registers] registers added, [llength $patch_endpoints] endpoints rewired"
+
+# ============================================================================
+# Sweep of cells that drive nothing
+# ============================================================================
+# Cells that drove nothing already in the start database are left alone.
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set dangling [dict create]
+foreach name $dangling_at_start {
+  dict set dangling $name 1
+}
+set candidates {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [driver_of $net] ne "NULL"} {
+    lappend candidates [driver_of $net]
+  }
+}
+set swept 0
+while {[llength $candidates]} {
+  set next {}
+  foreach inst [lsort -unique $candidates] {
+    lassign [output_loads $inst] outputs loads
+    if {$outputs == 0 || $loads > 0 || [dict exists $dangling [$inst getName]]} {
+      continue
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      touch $net
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $net
+      } elseif {[driver_of $net] ne "NULL"} {
+        lappend next [driver_of $net]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+      }
+    }
+    incr swept
+  }
+  set candidates $next
+}
+puts "eco: $swept cells swept"
+
+# ============================================================================
+# Placement of the new cells
+# ============================================================================
+# Each new cell starts at the mean of the cells that it connects to, found
+# by a few rounds of averaging, and only the new cells are legalized.
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set core [$block getCoreArea]
+set estimates [dict create]
+foreach inst $new_cells {
+  dict set estimates [$inst getName] [list [expr {([$core xMin] + [$core xMax]) / 2.0}] \
+                                           [expr {([$core yMin] + [$core yMax]) / 2.0}]]
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[dict exists $estimates [$neighbour getName]]} {
+          lassign [dict get $estimates [$neighbour getName]] x y
+        } else {
+          lassign [inst_center $neighbour] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set estimates [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach inst $new_cells {
+  lassign [dict get $estimates [$inst getName]] x y
+  set master [$inst getMaster]
+  set x [expr {min(max(int($x - [$master getWidth] / 2), [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(int($y - [$master getHeight] / 2), [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc place_only {movable} {
+  set free [dict create]
+  foreach inst $movable {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+place_only $new_cells
+
+# ============================================================================
+# Clock, scan enable and chain of the new registers
+# ============================================================================
+# A new register takes the clock leaf and the scan enable branch of the
+# nearest register on the same clock, and joins the chain right after it,
+# so no chain changes clock and none grows by more than the few flops that
+# land near its members.
+
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list gate [$inst getName]]
+    }
+    if {![string match {BUF*} $master] && ![string match {CKINV*} $master] && ![string match {INV*} $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+set chain_file [file join [file dirname $::env(ECO_START)] reports 5_2_cts_chains.rpt]
+set stream [open $chain_file]
+set chain_text [read $stream]
+close $stream
+set chains [dict create]
+set chain_clocks [dict create]
+foreach line [split $chain_text \n] {
+  if {[regexp {^chain ([0-9]+)  clock (\S+)} $line -> index clock]} {
+    set current $index
+    dict set chains $index {}
+    dict set chain_clocks $index $clock
+  } elseif {[regexp {^\s+[0-9]+\s+(\S+)$} $line -> name]} {
+    dict lappend chains $current $name
+  }
+}
+
+set chain_of [dict create]
+dict for {index members} $chains {
+  foreach name $members {
+    dict set chain_of $name $index
+  }
+}
+
+set clock_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $chain_of [$inst getName]]} {
+    dict lappend clock_groups [list {*}[clock_source [$inst findITerm CLK]]] $inst
+  }
+}
+
+set scan_lines {}
+foreach entry $new_registers {
+  lassign $entry inst clock
+  set clock [list {*}$clock]
+  if {![dict exists $clock_groups $clock]} {
+    error "eco: no scan flop in the layout is clocked from $clock"
+  }
+  lassign [inst_center $inst] x y
+  set nearest ""
+  foreach candidate [dict get $clock_groups $clock] {
+    lassign [inst_center $candidate] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $candidate
+      set best $distance
+    }
+  }
+  set neighbour [$nearest getName]
+  set index [dict get $chain_of $neighbour]
+  set members [dict get $chains $index]
+  set position [lsearch -exact $members $neighbour]
+  if {$position == [llength $members] - 1} {
+    set next [[$block findInst scan_output$index] findITerm A]
+  } else {
+    set next [[$block findInst [lindex $members [expr {$position + 1}]]] findITerm SI]
+  }
+
+  reconnect [$inst findITerm CLK] [[$nearest findITerm CLK] getNet]
+  reconnect [$inst findITerm SE] [[$nearest findITerm SE] getNet]
+  reconnect [$inst findITerm SI] [$next getNet]
+  reconnect $next [[$inst findITerm QN] getNet]
+
+  dict set chains $index [linsert $members [expr {$position + 1}] [$inst getName]]
+  dict set chain_of [$inst getName] $index
+  dict lappend clock_groups $clock $inst
+  lappend scan_lines [format "  %-50s after %s in chain %d" [$inst getName] $neighbour $index]
+}
+
+set report_lines [list "scan chains: $top_module, with the ECO's registers beside their nearest neighbours" \
+  "Each stage inverts: SI of a flop takes QN of the one before it." \
+  "Flops are listed from scan_in to scan_out."]
+dict for {index members} $chains {
+  lappend report_lines "" [format "chain %d  clock %s  flops %d  scan_in\[%d\] to scan_out\[%d\]" \
+    $index [dict get $chain_clocks $index] [llength $members] $index $index]
+  set position 0
+  foreach name $members {
+    lappend report_lines [format "  %4d  %s" $position $name]
+    incr position
+  }
+}
+write_report $build_dir/reports/5_2_cts_chains.rpt [join $report_lines "\n"]
+
+# ============================================================================
+# Incremental routing
+# ============================================================================
+# Only nets whose pins changed lose their wires. Where the detailed router
+# then stops on a net that the ECO did not touch (DRT-1231, a pin without
+# access), every signal wire is removed and the nets are routed again along
+# the guides, as the base flow's own repairs do.
+
+proc remove_touched_wires {} {
+  global touched block
+  set removed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "eco: wires of $removed nets removed"
+  set touched [dict create]
+}
+
+proc route_changes {drc_report} {
+  remove_touched_wires
+  global_route -end_incremental -allow_congestion
+  if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    puts "eco: detailed route stopped ($message), every signal net is routed again"
+    global_route -start_incremental
+    reroute_signal_nets $drc_report
+  }
+}
+
+route_changes $build_dir/reports/eco_route_drc.rpt
+
+proc fill {} {
+  filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+  global_connect
+  check_placement -verbose
+}
+fill
+
+# ============================================================================
+# Repair on the ECO's own extraction
+# ============================================================================
+# As in the fix stage, the extracted parasitics are read back from SPEF, and
+# hold is judged with the scan enable and test mode free. The setup margin
+# is kept small so that the repair stays on the ECO's paths, because the
+# start database has only 6.6 ps of setup slack left (run E6).
+
+proc read_extracted {name} {
+  global build_dir kit_dir
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+proc misses {} {
+  global scan_enable_port
+  set setup [sta::worst_slack -max]
+  unset_case_analysis [get_ports $scan_enable_port]
+  unset_case_analysis [get_ports test_mode]
+  set hold [sta::worst_slack -min]
+  read_constraints
+  set_propagated_clock [all_clocks]
+  return [list setup $setup hold $hold slew [sta::max_slew_violation_count] \
+            capacitance [sta::max_capacitance_violation_count]]
+}
+
+proc connections {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set state [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $state
+}
+
+save_checkpoint eco_routed
+define_process_corner -ext_model_index 0 X
+read_extracted eco_routed
+write_corner_summary $build_dir/reports/eco_routed_corners.rpt
+set before [misses]
+puts "eco: routed, [join [lmap {key value} $before {format {%s %.1f} $key $value}] {, }]"
+
+set repaired [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0
+                    || [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
+if {$repaired} {
+  remove_fillers
+  global_route -start_incremental
+  set cells_before [cell_state]
+  set nets_before  [connections]
+
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100
+  unset_case_analysis [get_ports $scan_enable_port]
+  unset_case_analysis [get_ports test_mode]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+  read_constraints
+  set_propagated_clock [all_clocks]
+
+  # Cells that the repair added or resized are legalized, the rest stay.
+  set movable {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+        || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend movable $inst
+    }
+  }
+  place_only $movable
+  dict for {name pins} [connections] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  foreach inst $movable {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+  route_changes $build_dir/reports/eco_repair_drc.rpt
+  fill
+}
+
+# ============================================================================
+# Final views
+# ============================================================================
+# Written before extraction, which drops the router's patches.
+
+save_checkpoint 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+
+# ============================================================================
+# Cells and nets changed
+# ============================================================================
+
+set final_cells [cell_state]
+set final_wires [wire_state]
+set added {}
+set removed {}
+set resized {}
+set moved {}
+dict for {name state} $final_cells {
+  if {![dict exists $start_cells $name]} {
+    lappend added "$name [lindex $state 0]"
+    continue
+  }
+  set old [dict get $start_cells $name]
+  if {[lindex $old 0] ne [lindex $state 0]} {
+    lappend resized "$name [lindex $old 0] -> [lindex $state 0]"
+  }
+  if {[lrange $old 1 end] ne [lrange $state 1 end]} {
+    lappend moved "$name [lrange $old 1 end] -> [lrange $state 1 end]"
+  }
+}
+dict for {name state} $start_cells {
+  if {![dict exists $final_cells $name]} {
+    lappend removed "$name [lindex $state 0]"
+  }
+}
+set rerouted {}
+dict for {name state} $final_wires {
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $state} {
+    lappend rerouted $name
+  }
+}
+
+set lines [list "eco changes: $top_module, from $::env(ECO_START)" "Fillers are left out." ""]
+foreach {label items} [list "cells added" $added "cells removed" $removed "cells resized" $resized \
+                         "cells moved" $moved "nets rerouted" $rerouted] {
+  lappend lines [format "%-16s %6d" $label [llength $items]]
+}
+foreach {label items} [list added $added removed $removed resized $resized moved $moved rerouted $rerouted] {
+  lappend lines "" "$label:"
+  foreach item [lsort $items] {
+    lappend lines "  $item"
+  }
+}
+write_report $build_dir/reports/eco_changes.rpt [join $lines "\n"]
+puts [join [lrange $lines 0 7] "\n"]
+
+# ============================================================================
+# Extracted timing and reports
+# ============================================================================
+
+read_extracted 6_final
+set after [misses]
+puts "eco: final, [join [lmap {key value} $after {format {%s %.1f} $key $value}] {, }]"
+write_report $build_dir/reports/6_final_area.rpt [area_report final $macro_halo]
+report_timing_summary $build_dir/reports/6_final_timing.rpt
+write_corner_summary $build_dir/reports/6_final_corners.rpt
+report_clock_skew -digits 1 > $build_dir/reports/6_final_skew.rpt
+check_antennas -report_file $build_dir/reports/6_final_antenna.rpt
