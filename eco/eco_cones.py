@@ -75,7 +75,7 @@ class Netlist:
         self.widths = {}
         self.inputs = []
         self.outputs = []
-        for kind, msb, lsb, names in re.findall(r"\b(input|output)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", text):
+        for kind, msb, lsb, names in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", text, re.M):
             for name in [item.strip() for item in names.split(",") if item.strip()]:
                 if msb:
                     self.widths[name] = (int(msb), int(lsb))

@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ============================================================================
-# State of the start database
+# Cells that drive nothing at the start
 # ============================================================================
 
 proc cell_state {} {
@@ -32,19 +32,6 @@ proc cell_state {} {
       continue
     }
     dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-
-# A detailed route that touches a net writes a new wire, so the wire's id
-# tells a rerouted net from a kept one.
-proc wire_state {} {
-  set state [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] in {SIGNAL CLOCK} && $wire ne "NULL"} {
-      dict set state [$net getName] [list [$wire getId] [$wire count]]
-    }
   }
   return $state
 }
@@ -71,8 +58,6 @@ proc output_loads {inst} {
   return [list $outputs $loads]
 }
 
-set start_cells [cell_state]
-set start_wires [wire_state]
 set dangling_at_start {}
 foreach inst [$block getInsts] {
   lassign [output_loads $inst] outputs loads
@@ -508,14 +493,22 @@ fill
 # Repair on the ECO's own extraction
 # ============================================================================
 # As in the fix stage, the extracted parasitics are read back from SPEF, and
-# hold is judged with the scan enable and test mode free. The setup margin
-# is kept small so that the repair stays on the ECO's paths, because the
-# start database has only 6.6 ps of setup slack left (run E6).
+# hold is judged with the scan enable and test mode free. Setup is repaired
+# with 20 ps of margin, since the reroute lengthens the repaired paths: with
+# 10 ps, a first repair that met timing on global routes came out of its
+# reroute 88.6 ps short.
 
+# Extraction drops the router's patches from the database in memory, and
+# an incremental reroute does not restore them on the nets that it keeps. So
+# each database is saved and extracted in a session of its own, and only its
+# SPEF is read here.
 proc read_extracted {name} {
-  global build_dir kit_dir
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
+  global build_dir
+  save_checkpoint $name
+  set ::env(ECO_EXTRACT_DB)   $build_dir/$name.odb
+  set ::env(ECO_EXTRACT_SPEF) $build_dir/$name.spef
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit eco/eco_extract.tcl \
+    > $build_dir/logs/${name}_extract.log 2>@1
   read_spef $build_dir/$name.spef
   read_constraints
   set_propagated_clock [all_clocks]
@@ -542,23 +535,30 @@ proc connections {} {
   return $state
 }
 
-save_checkpoint eco_routed
-define_process_corner -ext_model_index 0 X
-read_extracted eco_routed
-write_corner_summary $build_dir/reports/eco_routed_corners.rpt
-set before [misses]
-puts "eco: routed, [join [lmap {key value} $before {format {%s %.1f} $key $value}] {, }]"
+# Each round extracts the routed database, and repairs and reroutes while
+# anything fails.
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  read_extracted eco_round$round
+  write_corner_summary $build_dir/reports/eco_round${round}_corners.rpt
+  set before [misses]
+  puts "eco: round $round, [join [lmap {key value} $before {format {%s %.1f} $key $value}] {, }]"
+  if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+      && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+    break
+  }
+  if {$round == $rounds} {
+    puts "eco: timing still fails after $rounds rounds"
+    break
+  }
 
-set repaired [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0
-                    || [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
-if {$repaired} {
   remove_fillers
   global_route -start_incremental
   set cells_before [cell_state]
   set nets_before  [connections]
 
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100
+  repair_timing -setup -setup_margin 20 -skip_buffer_removal -repair_tns 100
   unset_case_analysis [get_ports $scan_enable_port]
   unset_case_analysis [get_ports test_mode]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
@@ -585,74 +585,25 @@ if {$repaired} {
       touch [$iterm getNet]
     }
   }
-  route_changes $build_dir/reports/eco_repair_drc.rpt
+  route_changes $build_dir/reports/eco_round${round}_drc.rpt
   fill
 }
 
 # ============================================================================
 # Final views
 # ============================================================================
-# Written before extraction, which drops the router's patches.
+# The database is the last round's, unchanged since its extraction.
 
 save_checkpoint 6_final
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+file copy -force $build_dir/eco_round$round.spef $build_dir/6_final.spef
 
 # ============================================================================
-# Cells and nets changed
+# Reports
 # ============================================================================
 
-set final_cells [cell_state]
-set final_wires [wire_state]
-set added {}
-set removed {}
-set resized {}
-set moved {}
-dict for {name state} $final_cells {
-  if {![dict exists $start_cells $name]} {
-    lappend added "$name [lindex $state 0]"
-    continue
-  }
-  set old [dict get $start_cells $name]
-  if {[lindex $old 0] ne [lindex $state 0]} {
-    lappend resized "$name [lindex $old 0] -> [lindex $state 0]"
-  }
-  if {[lrange $old 1 end] ne [lrange $state 1 end]} {
-    lappend moved "$name [lrange $old 1 end] -> [lrange $state 1 end]"
-  }
-}
-dict for {name state} $start_cells {
-  if {![dict exists $final_cells $name]} {
-    lappend removed "$name [lindex $state 0]"
-  }
-}
-set rerouted {}
-dict for {name state} $final_wires {
-  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $state} {
-    lappend rerouted $name
-  }
-}
-
-set lines [list "eco changes: $top_module, from $::env(ECO_START)" "Fillers are left out." ""]
-foreach {label items} [list "cells added" $added "cells removed" $removed "cells resized" $resized \
-                         "cells moved" $moved "nets rerouted" $rerouted] {
-  lappend lines [format "%-16s %6d" $label [llength $items]]
-}
-foreach {label items} [list added $added removed $removed resized $resized moved $moved rerouted $rerouted] {
-  lappend lines "" "$label:"
-  foreach item [lsort $items] {
-    lappend lines "  $item"
-  }
-}
-write_report $build_dir/reports/eco_changes.rpt [join $lines "\n"]
-puts [join [lrange $lines 0 7] "\n"]
-
-# ============================================================================
-# Extracted timing and reports
-# ============================================================================
-
-read_extracted 6_final
 set after [misses]
 puts "eco: final, [join [lmap {key value} $after {format {%s %.1f} $key $value}] {, }]"
 write_report $build_dir/reports/6_final_area.rpt [area_report final $macro_halo]

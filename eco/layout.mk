@@ -41,12 +41,12 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "[stamp] $(@F) of eco/$(ECO_LEVEL) changed"; fi
 endef
 
-.PHONY: eco-entry eco-entry-stages eco-entry-synth eco-entry-cones eco-entry-layout eco-entry-views
+.PHONY: eco-entry eco-entry-stages eco-entry-synth eco-entry-cones eco-entry-layout eco-entry-views eco-entry-report
 
 eco-entry: eco-sources
 	$(MAKE) --no-print-directory eco-entry-stages
 
-eco-entry-stages: eco-entry-views $(ECO_DIR)/6_final.gds
+eco-entry-stages: eco-entry-views $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/eco_changes.rpt
 
 # ---------------------------------------------------------------- synthesis
 # The released settings on the patched copy. Flops are swapped for scan
@@ -67,7 +67,7 @@ $(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/stamps/cones
 	  --liberty $(ECO_LIBERTY) --patch $@ --report $(ECO_DIR)/reports/eco_cones.rpt --work $(ECO_DIR)/eco_miter)
 
 # ---------------------------------------------------------------- layout
-$(ECO_DIR)/stamps/layout: $(ECO_DIR)/eco_patch.tcl eco/eco_entry.tcl $(ECO_SDC) $(ECO_FLOW) FORCE
+$(ECO_DIR)/stamps/layout: $(ECO_DIR)/eco_patch.tcl eco/eco_entry.tcl eco/eco_extract.tcl $(ECO_SDC) $(ECO_FLOW) FORCE
 	$(call eco_stamp,$(ECO_RELEASE_LAYOUT))
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef &: $(ECO_DIR)/stamps/layout
@@ -76,6 +76,14 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def
 	$(call run_stage,eco/$(ECO_LEVEL),6_gds,$(let BUILD,$(ECO_BUILD),$(call stream_gds,$(ECO_LEVEL))))
+
+# ---------------------------------------------------------------- cells and nets changed
+$(ECO_DIR)/stamps/changes: $(ECO_DIR)/6_final.odb eco/eco_changes.tcl FORCE
+	$(call eco_stamp,$(ECO_START))
+
+$(ECO_DIR)/reports/eco_changes.rpt: $(ECO_DIR)/stamps/changes
+	$(call run_stage,eco/$(ECO_LEVEL),eco_changes,ECO_FINAL=$(ECO_DIR)/6_final.odb ECO_START=$(ECO_START) ECO_REPORT=$@ \
+	  $(ECO_OPENROAD) eco/eco_changes.tcl)
 
 # ---------------------------------------------------------------- timing views
 $(ECO_DIR)/stamps/abstract: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef flow/abstract.tcl $(ECO_SDC) $(ECO_FLOW) FORCE
@@ -91,3 +99,4 @@ eco-entry-synth:  $(ECO_DIR)/1_synth.v
 eco-entry-cones:  $(ECO_DIR)/eco_patch.tcl
 eco-entry-layout: $(ECO_DIR)/6_final.odb
 eco-entry-views:  $(ECO_DIR)/abstract/$(ECO_LEVEL).lef
+eco-entry-report: $(ECO_DIR)/reports/eco_changes.rpt
