@@ -15,11 +15,17 @@ gds   = "build/eco/tme_entry/6_final.gds"
 # ---------------------------------------------------------------- frozen layout
 # The ECO starts from the released layout of run E6 and may change only the
 # logic of the compaction unit, so ports, pin shapes and order and the
-# outline must stay as they are.
+# outline must stay as they are. The clock tree keeps its cells, places and
+# sinks, except the flops of the new register scan_reach, which the ECO
+# hangs on existing clock leaves. Placement is not kept: the ECO removes the
+# old next-state logic of the changed registers, and its timing repair
+# resizes and legalizes cells on their paths, and those cells' names follow
+# the patch and the repair. The ECO's change report lists them.
 [frozen]
 start  = "build/tme_entry/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "functional ECO of the compaction unit on the released entry layout"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_compact.scan_reach*"]
+reason = "functional ECO of the compaction unit on the released entry layout, which adds the register scan_reach (specification, scan redirect on release)"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
