@@ -396,7 +396,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set scan_lines {}
 foreach entry $new_registers {
   lassign $entry inst clock
   set clock [list {*}$clock]
@@ -431,7 +430,7 @@ foreach entry $new_registers {
   dict set chains $index [linsert $members [expr {$position + 1}] [$inst getName]]
   dict set chain_of [$inst getName] $index
   dict lappend clock_groups $clock $inst
-  lappend scan_lines [format "  %-50s after %s in chain %d" [$inst getName] $neighbour $index]
+  puts "eco: [$inst getName] follows $neighbour in chain $index"
 }
 
 set report_lines [list "scan chains: $top_module, with the ECO's registers beside their nearest neighbours" \
