@@ -108,9 +108,17 @@ cells moved     66
 nets rerouted   3,397
 ==============  ======
 
-Run S57 (`--only frozen,placement,routing,slack -j 2`) on this layout:
+Run S57 (`--only frozen,placement,routing,slack -j 2`) on this layout
+passed frozen with the clock tree kept, and failed only slack::
 
-SIGNOFF
+    PASS  placement    4 of 4 items passed, 13 s
+    PASS  frozen       6 of 6 items passed, 51 s
+            note: clock_tree: frozen.except allows 11 changes
+    PASS  routing      6 of 6 items passed, 173 s
+    FAIL  slack        35 of 36 items passed, 213 s
+            fail setup/func/SS: -0.071147 ns (at least 0), u_ring.head[2]$_SDFFE_PP0P_/QN to u_compact.scan_left[3]$_DFFE_PP_/D; 90 of 9452 endpoints miss, by 3.139 ns in all
+
+Every detailed route of both runs ended with no marker.
 
 Compared with E6's entry, the figures are these.
 

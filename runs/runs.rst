@@ -165,5 +165,6 @@ C8     2026-12-27  00c8c90    tme_top     mutants      n/a       n/a        n/a 
 C9     2026-12-27  00c8c90    tme_entry   mutants      n/a       n/a        n/a     n/a       n/a    n/a         ECO entry, draw --seed 3: FAIL, 24/30 and 18/20, both scan survivors of C7 caught, six survivors outside the new logic; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
 L22    2026-12-27  a14bd06    tme_entry   ECO          -88.6     -4,884.4   +10.9   n/a       0      3,908       scan redirect on E6's entry, one repair at 10 ps met on global routes and was short after its reroute; `ECO layout <2026-12-27-eco-layout.rst>`_
 S56    2026-12-27  a14bd06    tme_entry   sign-off     -88.6     n/a        +11.9   n/a       0      3,908       frozen, placement, routing and slack on L22: slack FAIL at 91 endpoints; `ECO layout <2026-12-27-eco-layout.rst>`_
-L23    2026-12-27  87c1ff0    tme_entry   ECO          -71.1     -3,139.4   +10.7   n/a       0      n/a         three repair rounds at 20 ps, each reroute about 90 ps worse; 694 cells added, 343 removed; `ECO layout <2026-12-27-eco-layout.rst>`_
+L23    2026-12-27  87c1ff0    tme_entry   ECO          -71.1     -3,139.4   +10.7   n/a       0      3,911       three repair rounds at 20 ps, each reroute about 90 ps worse; 694 cells added, 343 removed; `ECO layout <2026-12-27-eco-layout.rst>`_
+S57    2026-12-27  87c1ff0    tme_entry   sign-off     -71.1     n/a        +11.7   n/a       0      3,911       frozen with the clock tree kept, placement and routing PASS, slack FAIL at 90 endpoints; `ECO layout <2026-12-27-eco-layout.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
