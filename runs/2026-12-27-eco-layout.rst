@@ -13,7 +13,9 @@ touching the released scripts: the patched copy is synthesized with the
 released settings, the registers whose next state changed are found, their
 cones are added to the routed database, and only the new cells are placed
 and only the changed nets routed. Both runs used the patch of commit
-4dda85f, E6's entry, and two threads.
+4dda85f (kept on branch eco-layout), E6's entry, and two threads. That patch
+predates the fixes of Design Review cases 27 and 29, so the layout has to be
+made again from the current patch before any ECO sign-off.
 
 Changed registers
 =================
