@@ -168,4 +168,16 @@ S53    2026-12-27  4b01050    tme_slice   release      +2.3      0.0        +10.
 S54    2026-12-27  4b01050    tme_entry   release      +6.6      0.0        +11.9   n/a       0      3,864       --release on E8's entry: PASS, 29 checks, lock and record included; release 1.2; `Release 1.2 <2026-12-27-release-1.2.rst>`_
 S55    2026-12-27  4b01050    tme_top     release      +9.7      0.0        +10.5   n/a       0      2,810       --release on E8's top: PASS, 30 checks, lock, goals, levels and record included; release 1.2; `Release 1.2 <2026-12-27-release-1.2.rst>`_
 H6     2026-12-27  4b01050    all levels  hand-off     +2.3      0.0        +10.5   n/a       n/a    n/a         make handoff on E8: no stage redone, every view read back, 0.0 ps from S50, S51 and S52 in both modes at SS, TT and FF; handoff-fault fails on its three broken views; `Release 1.2 <2026-12-27-release-1.2.rst>`_
+B15    2026-12-27  4dda85f    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         scan redirect ECO on build/eco: tme_top_eco 17 of 17 items, tme_entry_eco 15 of 15; case 24 at 16.013 cycles per request (44.916 in B13), wait with j = 1 at most 30 cycles, longest chain 14,379
+C5     2026-12-27  4dda85f    tme_top     mutants      n/a       n/a        n/a     n/a       n/a    n/a         scan redirect ECO: coverage and mutants PASS on both ECO configurations; survivors at the top 93, 94, 99, 100, 106, 108, at the entry 12, 22, 95
+B16    2026-12-27  918f6ea    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         scan redirect after review, both ECO configurations: top 17/17, entry 15/15; case 24 at 16.013, wait with j = 1 at most 30, longest chain 14,379, job mix 1.999; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
+C6     2026-12-27  918f6ea    tme_top     mutants      n/a       n/a        n/a     n/a       n/a    n/a         scan redirect after review, both ECO configurations: PASS, top 30/30 and 16/20, entry 29/30 and 19/20; top survivors 93 and 94 caught again; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
+C7     2026-12-27  72c0513    tme_entry   mutants      n/a       n/a        n/a     n/a       n/a    n/a         ECO entry, draws --seed 2 (29/30, 19/20) and --seed 3 (FAIL, 22/30, 18/20: clear of a release and first group window survive); `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
+B17    2026-12-27  00c8c90    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         final ECO patch, both configurations: top 17/17, entry 15/15, figures as B16, 29.8 s of runs; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
+C8     2026-12-27  00c8c90    tme_top     mutants      n/a       n/a        n/a     n/a       n/a    n/a         final ECO patch, both configurations: PASS, as C6; lines 98.4% / 98.2%, branches 97.7%; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
+C9     2026-12-27  00c8c90    tme_entry   mutants      n/a       n/a        n/a     n/a       n/a    n/a         ECO entry, draw --seed 3: FAIL, 24/30 and 18/20, both scan survivors of C7 caught, six survivors outside the new logic; `Scan redirect review <2026-12-27-scan-redirect-review.rst>`_
+L22    2026-12-27  a14bd06    tme_entry   ECO          -88.6     -4,884.4   +10.9   n/a       0      3,908       scan redirect on E6's entry, one repair at 10 ps met on global routes and was short after its reroute; `ECO layout <2026-12-27-eco-layout.rst>`_
+S56    2026-12-27  a14bd06    tme_entry   sign-off     -88.6     n/a        +11.9   n/a       0      3,908       frozen, placement, routing and slack on L22: slack FAIL at 91 endpoints; `ECO layout <2026-12-27-eco-layout.rst>`_
+L23    2026-12-27  87c1ff0    tme_entry   ECO          -71.1     -3,139.4   +10.7   n/a       0      3,911       three repair rounds at 20 ps, each reroute about 90 ps worse; 694 cells added, 343 removed; `ECO layout <2026-12-27-eco-layout.rst>`_
+S57    2026-12-27  87c1ff0    tme_entry   sign-off     -71.1     n/a        +11.7   n/a       0      3,911       frozen with the clock tree kept, placement and routing PASS, slack FAIL at 90 endpoints; `ECO layout <2026-12-27-eco-layout.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================
