@@ -349,7 +349,7 @@ M11   tme_messages                  2        300 s     2,029,880  6,217,424    2
 M11   tme_pipeline                  2        300 s     3,333,696  12,242,304   238 s  751    no error
 M11   tme_pipeline, burst           2        300 s     994,864    4,152,256    113 s  847    no error
 M11   tme_pipeline, redirect        2        300 s     217,984    689,200      14 s   757    no error
-M12   redirect, assert below source 2        300 s     217,984    689,200      15 s   757    no error
+M12   redirect, assert below src    2        300 s     217,984    689,200      15 s   757    no error
 M13   M12 with two result credits   2        900 s     694,976    2,300,480    56 s   757    no error
 ====  ============================  =======  ========  =========  ===========  =====  =====  ==========
 

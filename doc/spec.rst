@@ -1830,17 +1830,17 @@ that the scan has found, if any. A find result is taken into that compare in
 the cycle of the find, which is the cycle after its group is read. The added
 logic is listed below.
 
-=========================================================  =====
+=========================================================  ======
 Part                                                       Bits
-=========================================================  =====
+=========================================================  ======
 reach, loaded at the scan's start, incremented per read    11
 age of the released slot from the head (subtractor)        10
 age of the free slot that the scan found (subtractor)      10
 compares with the reach and with the free slot's age       2
-mask of the release in the group being read               16
+mask of the release in the group being read                16
 source r - 1 and anchor r + 1 into the move register's     2 x 10
 existing source and anchor multiplexers
-=========================================================  =====
+=========================================================  ======
 
 The anchor r + 1 gives the target r through the rule of section 14.2, since r - 1
 and r always lie in different slices. No slot lies between the source and the
@@ -2062,7 +2062,7 @@ head steps during a scan        slots 0 and 1 matched during the scan, two      
                                 headers that match nothing behind them, and
                                 slot 321 freed near the reach; no receive
                                 moves
-wait that ends during a move's  slot 1 free, a header that keeps the move      compaction
+wait that ends during a move's  slot 1 free, a header that keeps the move       compaction
 flight                          waiting through two reissues, and a header of
                                 other buckets on the slot before the tail,
                                 stepped through the flight, so that the tail
