@@ -22,8 +22,8 @@ goals and record checks, on the databases of run E8, a `make signoff` from a
 clean clone of commit 6f67872 in which every level says SIGNOFF PASS and every
 own check passes. Commit 4b01050 adds to 6f67872 the CI step for the
 partitions' design checks and E8's record of the partitions' figures, which
-no build stage reads. The tag `release-1.2` is on the commit that records
-these runs.
+no build stage reads. The tag `release-1.2` is on commit 02d9cad, which
+records these runs; the commits after it hold the ECO below.
 
 ```
 16:50:55 build of the partitions
@@ -91,6 +91,41 @@ check: the compaction run was a thirteenth run, and the check takes twelve.
 The partitions now share one run between latency and wildcard, as the top
 does, and CI runs each partition's design check
 ([runs/2026-12-27-release-1.2.rst](runs/2026-12-27-release-1.2.rst)).
+
+## ECO in progress: scan redirect on release
+
+The first change after release 1.2 is a functional ECO (Specification,
+section 15). A release that frees a slot behind the compaction unit's scan
+makes it hold the move into that slot at once, where the scan used to run to
+its end and a second scan found the move. `rtl/` stays as released and
+locked; the RTL change and its bench cases are the patch
+`eco/scan_redirect.patch`, which `make eco-sources` applies to a copy in
+`build/eco`. It is not signed off:
+
+- On RTL the ECO configurations (`signoff/tme_entry_eco.toml`,
+  `signoff/tme_top_eco.toml`) pass their bench, coverage and mutants, and CI
+  runs their lock, design and bench checks on the patched copy: case 24
+  runs at 16.013 cycles per request (44.916 released), a post waits at most
+  30 cycles at j = 1 against the new bound W = 43 + 14 j + floor((j + 15) /
+  16) (58), and the other bench figures are as released (run B17, C8).
+- A review of the change by a reviewer with no part in it found four faults.
+  Two were real in the RTL (a release in the group being read, and a held
+  move's source matched by a header in flight) and are fixed in the patch,
+  with cases that fail without the fixes. The other two are not in the RTL,
+  and a head step during a scan issues no move (Design Review, cases 26 to 30,
+  [runs/2026-12-27-scan-redirect-review.rst](runs/2026-12-27-scan-redirect-review.rst)).
+  The model's redirect configuration passes in `make model` (Protocol Models,
+  run M11).
+- A third draw of the entry's mutants (`--seed 3`) catches 24 of 30 against
+  26 (run C9); its six survivors have no case yet.
+- The layout stage (`make eco-entry`, eco/eco_entry.tcl) takes the changed
+  registers' cones into E6's routed entry. Its only run so far used the patch
+  before the review's fixes: 694 cells added, 343 removed, 403 resized, 66
+  moved and 3,397 nets rerouted, routing clean, [frozen] passing, and setup
+  at SS 71.1 ps short at 90 endpoints (runs L22, L23, S56 and S57,
+  [runs/2026-12-27-eco-layout.rst](runs/2026-12-27-eco-layout.rst)). The
+  stage must run again on the fixed patch and close setup. No ECO view, top
+  run, `make signoff` of the ECO, `--release` run or release 1.3 exists yet.
 
 ## Status
 
@@ -222,7 +257,8 @@ kit under `$FLOW_HOME/platforms/asap7`. `make model` needs the Debian package
 | `make pins` | `doc/pins.rst`, the pin assignment of every level, from the final layouts |
 | `make check-four-state`, `make check-passthrough` | Own checks of reset values and of the two pass-through stations |
 | `make check-scan-shift`, `make flat-timing`, `make check-levels` | Own checks: shift through every chain, flat timing with the slice-port table, utilization and SLVT share |
-| `make model` | The Murphi models of the ordering and replay rules |
+| `make model` | The Murphi models of the ordering and replay rules, the scan redirect configuration included |
+| `make eco-sources`, `make eco-entry` | The scan redirect ECO: the patched copy of `rtl/` and `tb/` in `build/eco`, and the entry's layout ECO on its released routed database |
 | `make picture`, `make picture-final` | Layout pictures of the placed top (`runs/tme_top_place.png`) and of the routed top (`runs/tme_top_final.png`, above) |
 | `signoff run signoff/LEVEL.toml` | Sign-off of one level |
 
@@ -237,7 +273,8 @@ CI runs `bash .ci/run`, which installs what is missing and calls `make ci`.
 | `model/` | Murphi models of the protocol and the pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `signoff/` | Sign-off configuration, locked limits and the pending list, and the ECO's configurations |
+| `eco/` | The scan redirect ECO: its patch, the make rules and the layout ECO scripts |
 | `doc/` | Specification, interface, budgets, design review, integration notes |
 | `runs/` | Table of runs, run records and the layout picture |
 | `tests/` | Own checks and their inputs |
