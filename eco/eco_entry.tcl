@@ -479,23 +479,56 @@ proc route_changes {drc_report} {
   }
 }
 
-route_changes $build_dir/reports/eco_route_drc.rpt
+# ============================================================================
+# Repair
+# ============================================================================
+# Hold is judged with the scan enable and test mode free, as in the fix
+# stage. A repair reads extracted parasitics for the nets it leaves alone
+# and placement estimates for the nets it changes or adds: without an
+# estimate loaded first, the resizer sized its new cells on wire-load
+# models with no wire (EST-0027), and each reroute of run L23 then lost
+# about 90 ps that the repair had counted as met. The estimates still
+# leave out detours and the lower layers' resistance, so the ECO's own
+# endpoints, the changed and the added registers, are repaired with 40 ps
+# more setup uncertainty than the clock's. The released paths keep the
+# stage's small margin, so the repair does not reach into logic that only
+# has to stay met.
 
-proc fill {} {
-  filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-  global_connect
-  check_placement -verbose
+set setup_margin     10
+set eco_extra_margin 40.0
+
+set eco_endpoint_clocks {}
+foreach endpoint $patch_endpoints {
+  lappend eco_endpoint_clocks [[$block findInst [lindex $endpoint 0]] findITerm CLK]
 }
-fill
+foreach entry $new_registers {
+  lappend eco_endpoint_clocks [[lindex $entry 0] findITerm CLK]
+}
+set eco_endpoint_clocks [lsort -unique $eco_endpoint_clocks]
+puts "eco: [llength $eco_endpoint_clocks] endpoints repaired with $eco_extra_margin ps more setup margin"
 
-# ============================================================================
-# Repair on the ECO's own extraction
-# ============================================================================
-# As in the fix stage, the extracted parasitics are read back from SPEF, and
-# hold is judged with the scan enable and test mode free. Setup is repaired
-# with 20 ps of margin, since the reroute lengthens the repaired paths: with
-# 10 ps, a first repair that met timing on global routes came out of its
-# reroute 88.6 ps short.
+proc eco_margin {on} {
+  global eco_endpoint_clocks eco_extra_margin
+  set pins [lmap iterm $eco_endpoint_clocks {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  if {[llength [concat {*}$pins]] != [llength $eco_endpoint_clocks]} {
+    error "eco: [llength $eco_endpoint_clocks] endpoint clock pins, [llength [concat {*}$pins]] found by name"
+  }
+  if {$on} {
+    set clock_margin ""
+    foreach file $::env(SDC_FILES) {
+      set stream [open $file]
+      regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks clk_match\]} [read $stream] -> clock_margin
+      close $stream
+    }
+    if {$clock_margin eq ""} {
+      error "eco: no setup uncertainty of clk_match in $::env(SDC_FILES)"
+    }
+    set_clock_uncertainty -setup [expr {$clock_margin + $eco_extra_margin}] $pins
+  } else {
+    unset_clock_uncertainty -setup $pins
+  }
+}
 
 # Extraction drops the router's patches from the database in memory, and
 # an incremental reroute does not restore them on the nets that it keeps. So
@@ -508,6 +541,7 @@ proc read_extracted {name} {
   set ::env(ECO_EXTRACT_SPEF) $build_dir/$name.spef
   exec openroad -no_init -no_splash -threads $::env(THREADS) -exit eco/eco_extract.tcl \
     > $build_dir/logs/${name}_extract.log 2>@1
+  estimate_parasitics -placement
   read_spef $build_dir/$name.spef
   read_constraints
   set_propagated_clock [all_clocks]
@@ -534,6 +568,76 @@ proc connections {} {
   return $state
 }
 
+# One repair: design rules, setup with the margin, then hold. Cells that it
+# adds or resizes are legalized with every other cell locked, and each net
+# whose pins changed, or that reaches a moved cell, loses its wires.
+proc repair_changes {} {
+  global block setup_margin scan_enable_port
+  set cells_before [cell_state]
+  set nets_before  [connections]
+
+  repair_design -slew_margin 20 -cap_margin 20
+  eco_margin 1
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+  eco_margin 0
+  unset_case_analysis [get_ports $scan_enable_port]
+  unset_case_analysis [get_ports test_mode]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+  read_constraints
+  set_propagated_clock [all_clocks]
+
+  set movable {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+        || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend movable $inst
+    }
+  }
+  place_only $movable
+  dict for {name pins} [connections] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set ::touched $name 1
+    }
+  }
+  foreach inst $movable {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+
+# ============================================================================
+# First repair, ahead of the first route
+# ============================================================================
+# The released extraction stands for every net that the patch left alone,
+# and the patch's nets are estimated from placement, so the new cones are
+# repaired before any of them is routed.
+
+set stream [open $build_dir/eco_touched_nets.txt w]
+puts $stream [join [dict keys $touched] \n]
+close $stream
+exec python3 eco/eco_spef_keep.py --spef $::env(ECO_START_SPEF) --drop $build_dir/eco_touched_nets.txt \
+  --out $build_dir/eco_released_kept.spef >@ stdout 2>@ stderr
+estimate_parasitics -placement
+read_spef $build_dir/eco_released_kept.spef
+read_constraints
+set_propagated_clock [all_clocks]
+set before [misses]
+puts "eco: placed, [join [lmap {key value} $before {format {%s %.1f} $key $value}] {, }]"
+repair_changes
+set after [misses]
+puts "eco: repaired on estimates, [join [lmap {key value} $after {format {%s %.1f} $key $value}] {, }]"
+
+route_changes $build_dir/reports/eco_route_drc.rpt
+
+proc fill {} {
+  filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+  global_connect
+  check_placement -verbose
+}
+fill
+
 # Each round extracts the routed database, and repairs and reroutes while
 # anything fails.
 set rounds 3
@@ -553,37 +657,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   remove_fillers
   global_route -start_incremental
-  set cells_before [cell_state]
-  set nets_before  [connections]
-
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 20 -skip_buffer_removal -repair_tns 100
-  unset_case_analysis [get_ports $scan_enable_port]
-  unset_case_analysis [get_ports test_mode]
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-  read_constraints
-  set_propagated_clock [all_clocks]
-
-  # Cells that the repair added or resized are legalized, the rest stay.
-  set movable {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]
-        || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend movable $inst
-    }
-  }
-  place_only $movable
-  dict for {name pins} [connections] {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-      dict set touched $name 1
-    }
-  }
-  foreach inst $movable {
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
-    }
-  }
+  repair_changes
   route_changes $build_dir/reports/eco_round${round}_drc.rpt
   fill
 }

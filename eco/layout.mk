@@ -17,7 +17,8 @@ ECO_OPENROAD  := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_RELEASED  := $(BUILD)/$(ECO_LEVEL)
 ECO_START     := $(ECO_RELEASED)/6_final.odb
 ECO_RELEASE_NETLISTS := $(ECO_RELEASED)/1_synth.v $(ECO_RELEASED)/6_final.v
-ECO_RELEASE_LAYOUT   := $(ECO_START) $(ECO_RELEASED)/reports/5_2_cts_chains.rpt
+ECO_START_SPEF := $(ECO_RELEASED)/6_final.spef
+ECO_RELEASE_LAYOUT   := $(ECO_START) $(ECO_START_SPEF) $(ECO_RELEASED)/reports/5_2_cts_chains.rpt
 
 ECO_DESIGN    := $(ECO_BUILD)/designs/$(ECO_LEVEL).json
 eco_rtl_files  = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
@@ -67,11 +68,11 @@ $(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/stamps/cones
 	  --liberty $(ECO_LIBERTY) --patch $@ --report $(ECO_DIR)/reports/eco_cones.rpt --work $(ECO_DIR)/eco_miter)
 
 # ---------------------------------------------------------------- layout
-$(ECO_DIR)/stamps/layout: $(ECO_DIR)/eco_patch.tcl eco/eco_entry.tcl eco/eco_extract.tcl $(ECO_SDC) $(ECO_FLOW) FORCE
+$(ECO_DIR)/stamps/layout: $(ECO_DIR)/eco_patch.tcl eco/eco_entry.tcl eco/eco_extract.tcl eco/eco_spef_keep.py $(ECO_SDC) $(ECO_FLOW) FORCE
 	$(call eco_stamp,$(ECO_RELEASE_LAYOUT))
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef &: $(ECO_DIR)/stamps/layout
-	$(call run_stage,eco/$(ECO_LEVEL),eco_layout,$(eco_env) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/eco_patch.tcl \
+	$(call run_stage,eco/$(ECO_LEVEL),eco_layout,$(eco_env) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH=$(ECO_DIR)/eco_patch.tcl \
 	  $(ECO_OPENROAD) eco/eco_entry.tcl)
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def
