@@ -25,4 +25,4 @@ eco-sources:
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_PATCH)
 	test -z "$$(find $(ECO_BUILD) -name '*.rej')"
 
--include eco/layout.mk
+-include eco/layout.mk eco/top.mk

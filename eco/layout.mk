@@ -8,7 +8,10 @@
 
 ECO_LEVEL     := tme_entry
 ECO_DIR       := $(ECO_BUILD)/$(ECO_LEVEL)
-ECO_THREADS   := $(or $(THREADS),$(THREADS_$(ECO_LEVEL)))
+# Pinned, since the router's result follows the thread count: make signoff
+# lays the ECO out beside the top's build, on the cores that the
+# partitions' sign-off runs leave.
+ECO_THREADS   := 4
 ECO_OPENROAD  := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 # The released entry is read, never rebuilt from here: the ECO starts from
@@ -35,11 +38,11 @@ eco_env = LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_DIR) THREADS=$(ECO_THREADS) SDC_FIL
 # names hashed in
 define eco_stamp
 	$(if $(1),@for file in $(1); do \
-	  test -e $$file || { echo "[eco] $$file missing: build the released entry first (make finish-$(ECO_LEVEL))"; exit 1; }; \
+	  test -e $$file || { echo "[eco] $$file missing: build the released levels first"; exit 1; }; \
 	done)
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "[stamp] $(@F) of eco/$(ECO_LEVEL) changed"; fi
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "[stamp] $(@F) of $(patsubst $(BUILD)/%/stamps,%,$(@D)) changed"; fi
 endef
 
 .PHONY: eco-entry eco-entry-stages eco-entry-synth eco-entry-cones eco-entry-layout eco-entry-views eco-entry-report

@@ -14,6 +14,14 @@
 # Threads: each partition build runs at its pinned count (seven), the top's at
 # eight. The partitions' sign-off runs use SIGNOFF_PARTITION_JOBS (6) one
 # after the other beside the top's build; the top's uses SIGNOFF_JOBS (8).
+#
+# The scan redirect ECO follows (eco/eco.mk). Its entry is laid out on the
+# released entry at its pinned four threads once the partitions are signed
+# off, still beside the top's build. Its sign-off runs beside the released
+# top's, and the top with the ECO's entry, its own checks and hand-off are
+# run last. The released levels are built and signed off once, and none of
+# their runs is repeated for the ECO: the ECO's top keeps the released
+# top's layout, and its slice is the released slice.
 
 set -uo pipefail
 cd "${BASH_SOURCE[0]%/*}/.."
@@ -65,13 +73,23 @@ wait "$entry_pid"; count build-tme_entry $?
 # ---------------------------------------------------------------- top, and the partitions' sign-off
 # The partitions go first: the top's levels check reads their runs. They
 # run one after the other, since each records into runs/signoff.csv.
+rm -f "$out/partitions.done"
 (
   f=0
   signoff_level tme_slice "$partition_jobs" || f=$((f + 1))
   signoff_level tme_entry "$partition_jobs" || f=$((f + 1))
+  touch "$out/partitions.done"
   exit $f
 ) &
 partitions_pid=$!
+# The ECO's entry needs only the released entry, and is laid out once the
+# partitions' sign-off runs have ended, so that the cores are not shared
+# three ways. Its result is waited for after the top's build.
+(
+  while [[ ! -e $out/partitions.done ]]; do sleep 20; done
+  make --no-print-directory eco-entry > "$out/build-tme_entry_eco.log" 2>&1
+) &
+eco_entry_pid=$!
 note "build of the top"
 make --no-print-directory finish-tme_top abstract-tme_top > "$out/build-tme_top.log" 2>&1
 count build-tme_top $?
@@ -97,11 +115,46 @@ failed=$((failed + partitions_failed))
   exit $f
 ) &
 checks_pid=$!
+# The ECO's entry is signed off beside the released top.
+wait "$eco_entry_pid"
+count build-tme_entry_eco $?
+(
+  f=0
+  make --no-print-directory eco-top > "$out/build-tme_top_eco.log" 2>&1
+  status=$?
+  echo "$(date -u +%H:%M:%S) build-tme_top_eco: $( ((status == 0)) && echo pass || echo "FAIL (exit $status), see $out/build-tme_top_eco.log")" | tee -a "$summary"
+  ((status == 0)) || f=$((f + 1))
+  signoff_level tme_entry_eco "$partition_jobs" || f=$((f + 1))
+  exit $f
+) &
+eco_pid=$!
 signoff_level tme_top "$jobs"
 wait "$checks_pid"
 checks_failed=$?
 steps=$((steps + 5))
 failed=$((failed + checks_failed))
+wait "$eco_pid"
+eco_failed=$?
+steps=$((steps + 2))
+failed=$((failed + eco_failed))
+
+# ---------------------------------------------------------------- the top with the ECO's entry
+# Its own checks run on the ECO's hierarchy beside its sign-off, and the
+# hand-off views of the ECO design are written and read back after both.
+(
+  if make --no-print-directory eco-checks > "$out/eco-checks.log" 2>&1; then
+    echo "$(date -u +%H:%M:%S) eco-checks: pass" | tee -a "$summary"
+  else
+    echo "$(date -u +%H:%M:%S) eco-checks: FAIL, see $out/eco-checks.log" | tee -a "$summary"
+    exit 1
+  fi
+) &
+eco_checks_pid=$!
+signoff_level tme_top_eco "$jobs"
+wait "$eco_checks_pid"
+count eco-checks $?
+make --no-print-directory eco-handoff-only > "$out/eco-handoff.log" 2>&1
+count eco-handoff $?
 
 note "$failed of $steps steps failed"
 (( failed == 0 ))

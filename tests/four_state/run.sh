@@ -4,13 +4,16 @@
 # Four-state reset simulation of tme_top in Icarus
 # ============================================================================
 # run.sh [PATCH]: exit 0 when every control output is known, 1 when one is
-# unknown, 2 when the run cannot be made or ends early.
+# unknown, 2 when the run cannot be made or ends early. FOUR_STATE_DESIGN
+# names another design file (the ECO's patched copy) and FOUR_STATE_CASE
+# the work folder's name for it.
 
 set -uo pipefail
 cd "${BASH_SOURCE[0]%/*}/../.."
 
 patch_file=${1:-}
 cycles=${FOUR_STATE_CYCLES:-500}
+design=${FOUR_STATE_DESIGN:-design.json}
 seconds=${FOUR_STATE_SECONDS:-1800}
 
 cannot_run() {
@@ -27,14 +30,14 @@ done
 cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 bench=tests/four_state/tme_four_state_tb.v
 sram_model=tests/models/fakeram_256x128.v
-for file in design.json "$bench" "$sram_model" "$cell_models" tests/four_state/convert.tcl; do
+for file in "$design" "$bench" "$sram_model" "$cell_models" tests/four_state/convert.tcl; do
   [[ -s $file ]] || cannot_run "missing $file"
 done
 
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])') \
-  || cannot_run "design.json has no top"
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || cannot_run "design.json has no file list"
+top=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' "$design") \
+  || cannot_run "$design has no top"
+rtl_files=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || cannot_run "$design has no file list"
 
 # ---------------------------------------------------------------- work folder
 if [[ -n $patch_file ]]; then
@@ -42,7 +45,7 @@ if [[ -n $patch_file ]]; then
   command -v patch > /dev/null || cannot_run "patch not found"
   case_name=$(basename "$patch_file" .patch)
 else
-  case_name=design
+  case_name=${FOUR_STATE_CASE:-design}
 fi
 work=build/checks/four_state/$case_name
 rm -rf "$work"
