@@ -450,10 +450,12 @@ write_report $build_dir/reports/5_2_cts_chains.rpt [join $report_lines "\n"]
 # ============================================================================
 # Incremental routing
 # ============================================================================
-# Only nets whose pins changed lose their wires. Where the detailed router
-# then stops on a net that the ECO did not touch (DRT-1231, a pin without
-# access), every signal wire is removed and the nets are routed again along
-# the guides, as the base flow's own repairs do.
+# Only nets whose pins changed lose their wires. The detailed router can
+# stop on a pin of a cell that the ECO did not touch (DRT-1231, a pin
+# without access point). The nets of each such cell then lose their wires
+# too, and the route is run again. Only after three such stops is every
+# signal net routed again along the guides, as the base flow's repairs do:
+# on runs L25 and L26 that full reroute cost more than 150 ps of setup.
 
 proc remove_touched_wires {} {
   global touched block
@@ -470,13 +472,37 @@ proc remove_touched_wires {} {
 }
 
 proc route_changes {drc_report} {
+  global block build_dir
   remove_touched_wires
   global_route -end_incremental -allow_congestion
-  if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-    puts "eco: detailed route stopped ($message), every signal net is routed again"
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set log $build_dir/logs/[file rootname [file tail $drc_report]]_route$attempt.log
+    if {![catch {tee -file $log {detailed_route -output_drc $drc_report -verbose 1}} message]} {
+      return
+    }
+    set stream [open $log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {![llength $pins]} {
+      error "eco: detailed route stopped ($message) with no pin named, see $log"
+    }
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no cell for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      puts "eco: detailed route stopped ($message) at $pin, the nets of its cell lose their wires"
+    }
     global_route -start_incremental
-    reroute_signal_nets $drc_report
+    remove_touched_wires
+    global_route -end_incremental -allow_congestion
   }
+  puts "eco: detailed route stopped three times, every signal net is routed again"
+  global_route -start_incremental
+  reroute_signal_nets $drc_report
 }
 
 # ============================================================================
@@ -541,7 +567,6 @@ proc read_extracted {name} {
   set ::env(ECO_EXTRACT_SPEF) $build_dir/$name.spef
   exec openroad -no_init -no_splash -threads $::env(THREADS) -exit eco/eco_extract.tcl \
     > $build_dir/logs/${name}_extract.log 2>@1
-  estimate_parasitics -placement
   read_spef $build_dir/$name.spef
   read_constraints
   set_propagated_clock [all_clocks]
@@ -655,8 +680,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
 
+  # The estimate and the extraction are loaded again after the fillers
+  # are removed and the incremental route is opened, since the estimator
+  # refuses a repair with changes left from those edits (EST-0104).
   remove_fillers
   global_route -start_incremental
+  estimate_parasitics -placement
+  read_spef $build_dir/eco_round$round.spef
+  read_constraints
+  set_propagated_clock [all_clocks]
   repair_changes
   route_changes $build_dir/reports/eco_round${round}_drc.rpt
   fill
