@@ -477,7 +477,7 @@ proc route_changes {drc_report} {
   global_route -end_incremental -allow_congestion
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set log $build_dir/logs/[file rootname [file tail $drc_report]]_route$attempt.log
-    if {![catch {tee -file $log {detailed_route -output_drc $drc_report -verbose 1}} message]} {
+    if {![catch {tee -file $log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
       return
     }
     set stream [open $log]
