@@ -58,11 +58,6 @@ proc output_loads {inst} {
   return [list $outputs $loads]
 }
 
-set released_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set released_cells [$inst getName] 1
-}
-
 set dangling_at_start {}
 foreach inst [$block getInsts] {
   lassign [output_loads $inst] outputs loads
@@ -314,17 +309,7 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-# The averaged places pull the patch's cells into a few spots: run L28
-# legalized them into 5 um bins at 93 and 100% cell density, and its
-# routes detoured there (a two-pin net of 8.6 um came out at 20.6 fF). New
-# cells are therefore legalized with 6 sites of padding on each side, which
-# spreads the patch's 74 um2 over enough of the region, at about 57% before
-# the ECO, to keep each bin near 75%. Cells of the released layout that a
-# repair resizes get no padding, so that they stay in place.
-set eco_padding 6
-
 proc place_only {movable} {
-  global eco_padding released_cells
   set free [dict create]
   foreach inst $movable {
     dict set free [$inst getName] 1
@@ -336,18 +321,8 @@ proc place_only {movable} {
       lappend locked $inst
     }
   }
-  set padded {}
-  foreach inst $movable {
-    if {![dict exists $released_cells [$inst getName]]} {
-      dpl::set_padding_inst $inst $eco_padding $eco_padding
-      lappend padded $inst
-    }
-  }
   global_connect
   detailed_placement
-  foreach inst $padded {
-    dpl::set_padding_inst $inst 0 0
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
