@@ -104,3 +104,10 @@ eco-entry-cones:  $(ECO_DIR)/eco_patch.tcl
 eco-entry-layout: $(ECO_DIR)/6_final.odb
 eco-entry-views:  $(ECO_DIR)/abstract/$(ECO_LEVEL).lef
 eco-entry-report: $(ECO_DIR)/reports/eco_changes.rpt
+
+# ---------------------------------------------------------------- frozen table
+# Written from the change report of the ECO's layout and committed with it,
+# so that sign-off keeps the placement of every other released cell.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_DIR)/reports/eco_changes.rpt
+	python3 eco/eco_frozen.py --report $< --out signoff/tme_entry_eco.frozen.toml
