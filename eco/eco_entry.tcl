@@ -523,19 +523,6 @@ proc route_changes {drc_report} {
 set setup_margin     10
 set eco_extra_margin 40.0
 
-# The patch's nets come out of the router about 1.7 times as long as their
-# placement estimates (run L27: 1,366 fF of wire against 820 fF estimated
-# on the 732 nets of its cones, median 1.24, tenth largest share 1.73),
-# because they are routed through the released layout's crowded tracks. The
-# repairs' estimates scale the kit's signal wire by that factor.
-set wire_detour 1.7
-set stream [open $kit_dir/setRC.tcl]
-if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $stream] -> wire_r wire_c]} {
-  error "eco: no signal wire in $kit_dir/setRC.tcl"
-}
-close $stream
-set_wire_rc -signal -resistance [expr {$wire_r * $wire_detour}] -capacitance [expr {$wire_c * $wire_detour}]
-
 set eco_endpoint_clocks {}
 foreach endpoint $patch_endpoints {
   lappend eco_endpoint_clocks [[$block findInst [lindex $endpoint 0]] findITerm CLK]
@@ -677,7 +664,9 @@ proc fill {} {
 fill
 
 # Each round extracts the routed database, and repairs and reroutes while
-# anything fails.
+# anything fails. Each reroute of the repaired nets loses less than the one
+# before (run L27: -190.0, -51.6 and -18.0 ps after three), so five rounds
+# are allowed.
 set rounds 5
 for {set round 1} {$round <= $rounds} {incr round} {
   read_extracted eco_round$round
