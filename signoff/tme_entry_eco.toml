@@ -9,8 +9,8 @@ design  = "build/eco/designs/tme_entry.json"
 # ---------------------------------------------------------------- build outputs
 [files]
 synth = "build/eco/tme_entry/1_synth.v"
-odb   = "build/eco/tme_entry/6_final.odb"
-gds   = "build/eco/tme_entry/6_final.gds"
+odb   = "build/eco/final/tme_entry/6_final.odb"
+gds   = "build/eco/final/tme_entry/6_final.gds"
 
 # ---------------------------------------------------------------- frozen layout
 # The ECO starts from the released layout of run E6 and may change only the
