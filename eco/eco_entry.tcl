@@ -664,10 +664,8 @@ proc fill {} {
 fill
 
 # Each round extracts the routed database, and repairs and reroutes while
-# anything fails. Each reroute of the repaired nets loses less than the one
-# before (run L27: -190.0, -51.6 and -18.0 ps after three), so five rounds
-# are allowed.
-set rounds 5
+# anything fails.
+set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   read_extracted eco_round$round
   write_corner_summary $build_dir/reports/eco_round${round}_corners.rpt

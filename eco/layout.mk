@@ -85,7 +85,7 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_
 	  $(ECO_OPENROAD) eco/eco_entry.tcl)
 
 # ---------------------------------------------------------------- threshold swaps
-$(ECO_FINAL)/stamps/swap: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(ECO_DIR)/eco_patch.tcl eco/eco_swap.tcl $(ECO_SDC) $(ECO_FLOW) FORCE
+$(ECO_FINAL)/stamps/swap: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(ECO_DIR)/eco_patch.tcl eco/eco_swap.tcl eco/eco_extract.tcl $(ECO_SDC) $(ECO_FLOW) FORCE
 	$(call eco_stamp,)
 
 $(ECO_FINAL)/6_final.odb $(ECO_FINAL)/6_final.def $(ECO_FINAL)/6_final.v $(ECO_FINAL)/6_final.spef &: $(ECO_FINAL)/stamps/swap
