@@ -139,154 +139,40 @@ proc swap_slew_drivers {} {
   puts "eco: $swapped drivers of pins over the slew limit swapped to SLVT"
 }
 
-# The incremental route is held open around the swaps: the router's
-# callbacks on a swapped cell crash without it.
-proc threshold_swaps {label} {
-  global state setup_margin
-  for {set pass 1} {$pass <= 3 && ![passes $state]} {incr pass} {
-    swap_slew_drivers
-    read_extraction
-    eco_margin 1
-    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-      -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
-    eco_margin 0
-    read_extraction
-    set state [misses]
-    puts "eco: $label swap pass $pass, [summary $state]"
-  }
-}
-
-proc check_unchanged {start {movable {}}} {
-  global block
-  foreach {name before} $start {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: swaps removed $name"
-    }
-    if {$name in $movable} {
-      continue
-    }
-    set after [list [[$inst getMaster] getWidth] {*}[$inst getLocation] [lmap iterm [$inst getITerms] {$iterm getNet}]]
-    if {$after ne $before} {
-      error "eco: swaps moved, resized or rewired $name"
-    }
-  }
-}
-
 set state [misses]
 puts "eco: routed layout, [summary $state]"
 set start [layout_state]
+
+# The incremental route is held open around the swaps: the router's
+# callbacks on a swapped cell crash without it.
 global_route -start_incremental
-threshold_swaps first
-check_unchanged $start
-
-# ============================================================================
-# Sizing in place
-# ============================================================================
-# Where the swaps leave setup short, cells on the failing paths are sized
-# up, each resized cell is legalized with every other cell locked, and only
-# the nets of the resized cells are routed again and extracted, before a
-# last round of swaps.
-
-if {![passes $state]} {
-  remove_fillers
+for {set pass 1} {$pass <= 3 && ![passes $state]} {incr pass} {
+  swap_slew_drivers
   read_extraction
-  set masters_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  }
   eco_margin 1
-  repair_timing -setup -setup_margin $setup_margin -sequence sizeup -skip_pin_swap -skip_gate_cloning \
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
   eco_margin 0
-
-  set resized {}
-  foreach inst [$block getInsts] {
-    if {[dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
-      lappend resized $inst
-    }
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  global_connect
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set rerouted 0
-  foreach inst $resized {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-  }
-  puts "eco: [llength $resized] cells sized up, wires of $rerouted nets removed"
-  global_route -end_incremental -allow_congestion
-
-  # As in the layout stage, a stop on a pin without access point reroutes
-  # that pin's cell and tries again.
-  set routed 0
-  for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
-    set log $build_dir/logs/eco_swap_route$attempt.log
-    if {![catch {tee -file $log [list detailed_route -output_drc $build_dir/reports/eco_swap_drc.rpt -verbose 1]} message]} {
-      set routed 1
-      break
-    }
-    set stream [open $log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    if {![llength $pins]} {
-      error "eco: detailed route stopped ($message), see $log"
-    }
-    global_route -start_incremental
-    foreach {line pin} $pins {
-      foreach iterm [[$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "eco: detailed route stopped at $pin, the nets of its cell lose their wires"
-    }
-    global_route -end_incremental -allow_congestion
-  }
-  if {!$routed} {
-    error "eco: detailed route stopped three times"
-  }
-  filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-  global_connect
-  check_placement -verbose
-
-  # Extraction drops the router's patches from the database in memory, so
-  # the database is saved and extracted in a session of its own.
-  save_checkpoint eco_sized
-  set ::env(ECO_EXTRACT_DB)   $build_dir/eco_sized.odb
-  set ::env(ECO_EXTRACT_SPEF) $build_dir/eco_sized.spef
-  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit eco/eco_extract.tcl \
-    > $build_dir/logs/eco_sized_extract.log 2>@1
-  set spef $build_dir/eco_sized.spef
   read_extraction
   set state [misses]
-  puts "eco: sized, [summary $state]"
-
-  global_route -start_incremental
-  threshold_swaps last
-  check_unchanged $start [lmap inst $resized {$inst getName}]
+  puts "eco: swap pass $pass, [summary $state]"
 }
 global_route -end_incremental -allow_congestion
+
+foreach {name before} $start {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: swaps removed $name"
+  }
+  set after [list [[$inst getMaster] getWidth] {*}[$inst getLocation] [lmap iterm [$inst getITerms] {$iterm getNet}]]
+  if {$after ne $before} {
+    error "eco: swaps moved, resized or rewired $name"
+  }
+}
 if {![passes $state]} {
   puts "eco: timing still fails"
 }
+
 # ============================================================================
 # Final views
 # ============================================================================
