@@ -24,11 +24,6 @@ ECO_START_SPEF := $(ECO_RELEASED)/6_final.spef
 ECO_RELEASE_LAYOUT   := $(ECO_START) $(ECO_START_SPEF) $(ECO_RELEASED)/reports/5_2_cts_chains.rpt
 
 ECO_DESIGN    := $(ECO_BUILD)/designs/$(ECO_LEVEL).json
-
-# The threshold swap stage writes the ECO's final views in a folder of their
-# own, under the released names, so that the own checks and the hand-off
-# read them as they read a released level.
-ECO_FINAL     := $(ECO_BUILD)/final/$(ECO_LEVEL)
 eco_rtl_files  = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
 
 ECO_SDC       := $(sort $(wildcard constraints/$(ECO_LEVEL).*.sdc constraints/*.tcl))
@@ -38,7 +33,6 @@ ECO_LIBERTY   := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_2111
                    OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
 
 eco_env = LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_DIR) THREADS=$(ECO_THREADS) SDC_FILES="constraints/$(ECO_LEVEL).func.sdc"
-eco_final_env = LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_FINAL) THREADS=$(ECO_THREADS) SDC_FILES="constraints/$(ECO_LEVEL).func.sdc"
 
 # A stamp as the base flow writes it, with the released files that $(1)
 # names hashed in
@@ -51,12 +45,12 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "[stamp] $(@F) of $(patsubst $(BUILD)/%/stamps,%,$(@D)) changed"; fi
 endef
 
-.PHONY: eco-entry eco-entry-stages eco-entry-synth eco-entry-cones eco-entry-layout eco-entry-swap eco-entry-views eco-entry-report
+.PHONY: eco-entry eco-entry-stages eco-entry-synth eco-entry-cones eco-entry-layout eco-entry-views eco-entry-report
 
 eco-entry: eco-sources
 	$(MAKE) --no-print-directory eco-entry-stages
 
-eco-entry-stages: eco-entry-views $(ECO_FINAL)/6_final.gds $(ECO_FINAL)/reports/eco_changes.rpt
+eco-entry-stages: eco-entry-views $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/eco_changes.rpt
 
 # ---------------------------------------------------------------- synthesis
 # The released settings on the patched copy. Flops are swapped for scan
@@ -84,45 +78,36 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_
 	$(call run_stage,eco/$(ECO_LEVEL),eco_layout,$(eco_env) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_PATCH=$(ECO_DIR)/eco_patch.tcl \
 	  $(ECO_OPENROAD) eco/eco_entry.tcl)
 
-# ---------------------------------------------------------------- threshold swaps
-$(ECO_FINAL)/stamps/swap: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(ECO_DIR)/eco_patch.tcl eco/eco_swap.tcl eco/eco_extract.tcl $(ECO_SDC) $(ECO_FLOW) FORCE
-	$(call eco_stamp,)
-
-$(ECO_FINAL)/6_final.odb $(ECO_FINAL)/6_final.def $(ECO_FINAL)/6_final.v $(ECO_FINAL)/6_final.spef &: $(ECO_FINAL)/stamps/swap
-	$(call run_stage,eco/final/$(ECO_LEVEL),eco_swap,$(eco_final_env) ECO_LAYOUT_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/eco_patch.tcl \
-	  $(ECO_OPENROAD) eco/eco_swap.tcl)
-
-$(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/6_final.def
-	$(call run_stage,eco/final/$(ECO_LEVEL),6_gds,$(let BUILD,$(ECO_BUILD)/final,$(call stream_gds,$(ECO_LEVEL))))
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def
+	$(call run_stage,eco/$(ECO_LEVEL),6_gds,$(let BUILD,$(ECO_BUILD),$(call stream_gds,$(ECO_LEVEL))))
 
 # ---------------------------------------------------------------- cells and nets changed
-$(ECO_FINAL)/stamps/changes: $(ECO_FINAL)/6_final.odb eco/eco_changes.tcl FORCE
+$(ECO_DIR)/stamps/changes: $(ECO_DIR)/6_final.odb eco/eco_changes.tcl FORCE
 	$(call eco_stamp,$(ECO_START))
 
-$(ECO_FINAL)/reports/eco_changes.rpt: $(ECO_FINAL)/stamps/changes
-	$(call run_stage,eco/final/$(ECO_LEVEL),eco_changes,ECO_FINAL=$(ECO_FINAL)/6_final.odb ECO_START=$(ECO_START) ECO_REPORT=$@ \
+$(ECO_DIR)/reports/eco_changes.rpt: $(ECO_DIR)/stamps/changes
+	$(call run_stage,eco/$(ECO_LEVEL),eco_changes,ECO_FINAL=$(ECO_DIR)/6_final.odb ECO_START=$(ECO_START) ECO_REPORT=$@ \
 	  $(ECO_OPENROAD) eco/eco_changes.tcl)
 
 # ---------------------------------------------------------------- timing views
-$(ECO_FINAL)/stamps/abstract: $(ECO_FINAL)/6_final.odb $(ECO_FINAL)/6_final.spef flow/abstract.tcl $(ECO_SDC) $(ECO_FLOW) FORCE
+$(ECO_DIR)/stamps/abstract: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef flow/abstract.tcl $(ECO_SDC) $(ECO_FLOW) FORCE
 	$(call eco_stamp,)
 
 # One corner a session, as for the released views
-$(ECO_FINAL)/abstract/$(ECO_LEVEL).lef $(ECO_FINAL)/abstract/$(ECO_LEVEL)_SS.lib $(ECO_FINAL)/abstract/$(ECO_LEVEL)_FF.lib $(ECO_FINAL)/abstract/$(ECO_LEVEL)_TT.lib &: $(ECO_FINAL)/stamps/abstract
-	$(call run_stage,eco/final/$(ECO_LEVEL),5_abstract_SS,$(eco_final_env) CORNER=SS CHECKPOINT=6_final $(ECO_OPENROAD) flow/abstract.tcl)
-	$(call run_stage,eco/final/$(ECO_LEVEL),5_abstract_FF,$(eco_final_env) CORNER=FF CHECKPOINT=6_final $(ECO_OPENROAD) flow/abstract.tcl)
-	$(call run_stage,eco/final/$(ECO_LEVEL),5_abstract_TT,$(eco_final_env) CORNER=TT CHECKPOINT=6_final $(ECO_OPENROAD) flow/abstract.tcl)
+$(ECO_DIR)/abstract/$(ECO_LEVEL).lef $(ECO_DIR)/abstract/$(ECO_LEVEL)_SS.lib $(ECO_DIR)/abstract/$(ECO_LEVEL)_FF.lib $(ECO_DIR)/abstract/$(ECO_LEVEL)_TT.lib &: $(ECO_DIR)/stamps/abstract
+	$(call run_stage,eco/$(ECO_LEVEL),5_abstract_SS,$(eco_env) CORNER=SS CHECKPOINT=6_final $(ECO_OPENROAD) flow/abstract.tcl)
+	$(call run_stage,eco/$(ECO_LEVEL),5_abstract_FF,$(eco_env) CORNER=FF CHECKPOINT=6_final $(ECO_OPENROAD) flow/abstract.tcl)
+	$(call run_stage,eco/$(ECO_LEVEL),5_abstract_TT,$(eco_env) CORNER=TT CHECKPOINT=6_final $(ECO_OPENROAD) flow/abstract.tcl)
 
 eco-entry-synth:  $(ECO_DIR)/1_synth.v
 eco-entry-cones:  $(ECO_DIR)/eco_patch.tcl
 eco-entry-layout: $(ECO_DIR)/6_final.odb
-eco-entry-swap:   $(ECO_FINAL)/6_final.odb
-eco-entry-views:  $(ECO_FINAL)/abstract/$(ECO_LEVEL).lef
-eco-entry-report: $(ECO_FINAL)/reports/eco_changes.rpt
+eco-entry-views:  $(ECO_DIR)/abstract/$(ECO_LEVEL).lef
+eco-entry-report: $(ECO_DIR)/reports/eco_changes.rpt
 
 # ---------------------------------------------------------------- frozen table
 # Written from the change report of the ECO's layout and committed with it,
 # so that sign-off keeps the placement of every other released cell.
 .PHONY: eco-frozen
-eco-frozen: $(ECO_FINAL)/reports/eco_changes.rpt
+eco-frozen: $(ECO_DIR)/reports/eco_changes.rpt
 	python3 eco/eco_frozen.py --report $< --out signoff/tme_entry_eco.frozen.toml

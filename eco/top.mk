@@ -41,10 +41,10 @@ $(addprefix $(ECO_TOP_DIR)/,$(ECO_TOP_FILES)) &: $(ECO_TOP_DIR)/stamps/copy
 # The released slice is read, never rebuilt from here: its files are hashed
 # into the stamp.
 ECO_SLICE_VIEWS := $(BUILD)/tme_slice/abstract/tme_slice.lef $(BUILD)/tme_slice/6_final.gds
-ECO_TOP_LEFS     = $(KIT_LEFS) $(BUILD)/tme_slice/abstract/tme_slice.lef $(ECO_FINAL)/abstract/tme_entry.lef
-ECO_TOP_GDS      = $(KIT_GDS) $(BUILD)/tme_slice/6_final.gds $(ECO_FINAL)/6_final.gds
+ECO_TOP_LEFS     = $(KIT_LEFS) $(BUILD)/tme_slice/abstract/tme_slice.lef $(ECO_DIR)/abstract/tme_entry.lef
+ECO_TOP_GDS      = $(KIT_GDS) $(BUILD)/tme_slice/6_final.gds $(ECO_DIR)/6_final.gds
 
-$(ECO_TOP_DIR)/stamps/gds: $(ECO_TOP_DIR)/6_final.def $(ECO_FINAL)/abstract/tme_entry.lef $(ECO_FINAL)/6_final.gds eco/top.mk FORCE
+$(ECO_TOP_DIR)/stamps/gds: $(ECO_TOP_DIR)/6_final.def $(ECO_DIR)/abstract/tme_entry.lef $(ECO_DIR)/6_final.gds eco/top.mk FORCE
 	$(call eco_stamp,$(ECO_SLICE_VIEWS))
 
 $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/stamps/gds
@@ -60,7 +60,7 @@ $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/stamps/gds
 eco-levels:
 	@mkdir -p $(ECO_LEVELS_DIR) $(ECO_SIGNOFF_DIR)
 	@ln -sfn ../../tme_slice $(ECO_LEVELS_DIR)/tme_slice
-	@ln -sfn ../final/tme_entry $(ECO_LEVELS_DIR)/tme_entry
+	@ln -sfn ../tme_entry $(ECO_LEVELS_DIR)/tme_entry
 	@ln -sfn ../tme_top $(ECO_LEVELS_DIR)/tme_top
 	@ln -sfn ../../signoff/tme_slice $(ECO_SIGNOFF_DIR)/tme_slice
 	@ln -sfn ../../signoff/tme_entry_eco $(ECO_SIGNOFF_DIR)/tme_entry

@@ -3,29 +3,20 @@
 # Sign-off configuration of the entry with the scan redirect ECO
 # ============================================================================
 
-include = "signoff/tme_entry.limits.toml"
+include = ["signoff/tme_entry.limits.toml", "signoff/tme_entry_eco.frozen.toml"]
 design  = "build/eco/designs/tme_entry.json"
 
 # ---------------------------------------------------------------- build outputs
 [files]
 synth = "build/eco/tme_entry/1_synth.v"
-odb   = "build/eco/final/tme_entry/6_final.odb"
-gds   = "build/eco/final/tme_entry/6_final.gds"
+odb   = "build/eco/tme_entry/6_final.odb"
+gds   = "build/eco/tme_entry/6_final.gds"
 
 # ---------------------------------------------------------------- frozen layout
-# The ECO starts from the released layout of run E6 and may change only the
-# logic of the compaction unit, so ports, pin shapes and order and the
-# outline must stay as they are. The clock tree keeps its cells, places and
-# sinks, except the flops of the new register scan_reach, which the ECO
-# hangs on existing clock leaves. Placement is not kept: the ECO removes the
-# old next-state logic of the changed registers, and its timing repair
-# resizes and legalizes cells on their paths, and those cells' names follow
-# the patch and the repair. The ECO's change report lists them.
-[frozen]
-start  = "build/tme_entry/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_compact.scan_reach*"]
-reason = "functional ECO of the compaction unit on the released entry layout, which adds the register scan_reach (specification, scan redirect on release)"
+# The [frozen] table is signoff/tme_entry_eco.frozen.toml, written by
+# 'make eco-frozen' from the ECO's change report: ports, pins, outline,
+# the clock tree and the placement of every released cell are kept, except
+# the new flops and the cells that the ECO removed or moved.
 
 # ---------------------------------------------------------------- modes
 [[mode]]
