@@ -2112,7 +2112,27 @@ meets a running scan and a waiting post. At that size the redirect does not lowe
 the model's longest wait, which reissues set (run M10). The model's stepped scan
 reads the bitmap as it stands in each step, which is the clear of a release in the
 group being read, and the model continues below a held source's match as the RTL
-does, though its one header key never reaches that case (runs M11 to M13). The
-layout ECO, its
-timing, the gate-level simulation and the [frozen] table of the ECO configurations
-have not been run.
+does, though its one header key never reaches that case (runs M11 to M13).
+
+15.8 Layout
+-----------
+
+The change is laid out on the released entry, and the top keeps its layout
+and takes the entry's new views. The entry's layout (run L27) adds 1,025
+cells, removes 411 and resizes 562, and keeps the placement of every other
+released cell but 114. The figures below are those of its sign-off run S60
+and of run E8 for the released entry.
+
+========================  ========  ========
+Figure                    E8        L27
+========================  ========  ========
+Setup WNS at SS (ps)      +6.6      -18.0
+Hold WNS at FF (ps)       +11.9     +10.4
+Pins over the slew limit  none      6
+Cell area (um2)           3,864.0   3,940.8
+Routed utilization        65.7%     67.0%
+========================  ========  ========
+
+The entry's setup and slew do not meet the released limits, so the ECO is
+not signed off. The redirect's cones lie in tracks that the released layout
+already crowds, and each repair's reroute gives back part of what it gained.

@@ -180,4 +180,14 @@ L22    2026-12-27  a14bd06    tme_entry   ECO          -88.6     -4,884.4   +10.
 S56    2026-12-27  a14bd06    tme_entry   sign-off     -88.6     n/a        +11.9   n/a       0      3,908       frozen, placement, routing and slack on L22: slack FAIL at 91 endpoints; `ECO layout <2026-12-27-eco-layout.rst>`_
 L23    2026-12-27  87c1ff0    tme_entry   ECO          -71.1     -3,139.4   +10.7   n/a       0      3,911       three repair rounds at 20 ps, each reroute about 90 ps worse; 694 cells added, 343 removed; `ECO layout <2026-12-27-eco-layout.rst>`_
 S57    2026-12-27  87c1ff0    tme_entry   sign-off     -71.1     n/a        +11.7   n/a       0      3,911       frozen with the clock tree kept, placement and routing PASS, slack FAIL at 90 endpoints; `ECO layout <2026-12-27-eco-layout.rst>`_
+L24    2026-12-27  8125736    tme_entry   ECO          -113.6    -4,758.0   +10.9   n/a       n/a    3,925       stage of L23 on the fixed patch: first route -2,127.5 ps, its repairs sized on wire-load models (EST-0027); `ECO closure <2026-12-28-eco-closure.rst>`_
+L25    2026-12-27  5809962    tme_entry   ECO          -200.7    n/a        +9.9    n/a       n/a    n/a         estimates for changed nets, first repair before the route, 40 ps everywhere in the run's copy; DRT-1231, full reroute, stopped by EST-0104; `ECO closure <2026-12-28-eco-closure.rst>`_
+L26    2026-12-27  5809962    tme_entry   ECO          -153.2    n/a        +12.3   n/a       n/a    n/a         as L25 with 10 ps and 40 ps more on the 114 ECO endpoints: +11.7 ps on estimates, DRT-1231, full reroute, EST-0104; `ECO closure <2026-12-28-eco-closure.rst>`_
+L27    2026-12-27  4f3dea7    tme_entry   ECO          -18.0     -126.6     +10.4   n/a       0      3,941       one retry after DRT-1231 on five nets; rounds -190.0, -51.6, -18.0 ps; 6 pins over the slew limit; the ECO's layout; `ECO closure <2026-12-28-eco-closure.rst>`_
+L28    2026-12-27  4f3dea7    tme_entry   ECO          -352.7    n/a        +10.5   n/a       n/a    n/a         40 ps everywhere in the run's copy; cones packed into bins at 93 and 100%, 5,261 router violations; stopped; `ECO closure <2026-12-28-eco-closure.rst>`_
+L29    2026-12-27  e72df81    tme_entry   ECO          -542.8    n/a        +7.7    n/a       n/a    n/a         six sites of padding round each new cell, 8,175 router violations; stopped, padding dropped; `ECO closure <2026-12-28-eco-closure.rst>`_
+L30    2026-12-27  3dbb3a9    tme_entry   ECO          -275.7    -8,443.0   +10.3   n/a       n/a    n/a         estimates at 1.7 times the signal wire; stopped, dropped; `ECO closure <2026-12-28-eco-closure.rst>`_
+L31    2026-12-28  44ce037    tme_entry   ECO          -48.1     -694.9     +10.8   n/a       n/a    n/a         L27's script with five rounds, routed differently: -229.2, -66.6, -48.1 ps; stopped in round 4; `ECO closure <2026-12-28-eco-closure.rst>`_
+S58    2026-12-28  4f3dea7    tme_entry   sign-off     -18.0     n/a        +10.4   n/a       0      3,941       ECO entry on L27 before the final configuration: FAIL slack, slew (6 pins) and record only; `ECO closure <2026-12-28-eco-closure.rst>`_
+S59    2026-12-28  4f3dea7    tme_top     sign-off     n/a       n/a        n/a     n/a       0      n/a         top with L27's entry views before the final configuration: slack, DRC, LVS, bench, mutants PASS; frozen, levels, power, IR could not run; `ECO closure <2026-12-28-eco-closure.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

@@ -100,7 +100,9 @@ makes it hold the move into that slot at once, where the scan used to run to
 its end and a second scan found the move. `rtl/` stays as released and
 locked; the RTL change and its bench cases are the patch
 `eco/scan_redirect.patch`, which `make eco-sources` applies to a copy in
-`build/eco`. It is not signed off:
+`build/eco`. **It is not signed off**: the entry's layout ECO is 18.0 ps
+short of setup at SS at 15 endpoints and has 6 pins over the slew limit,
+and both stand in `signoff/pending` (run S60).
 
 - On RTL the ECO configurations (`signoff/tme_entry_eco.toml`,
   `signoff/tme_top_eco.toml`) pass their bench, coverage and mutants, and CI
@@ -108,24 +110,38 @@ locked; the RTL change and its bench cases are the patch
   runs at 16.013 cycles per request (44.916 released), a post waits at most
   30 cycles at j = 1 against the new bound W = 43 + 14 j + floor((j + 15) /
   16) (58), and the other bench figures are as released (run B17, C8).
-- A review of the change by a reviewer with no part in it found four faults.
-  Two were real in the RTL (a release in the group being read, and a held
-  move's source matched by a header in flight) and are fixed in the patch,
-  with cases that fail without the fixes. The other two are not in the RTL,
-  and a head step during a scan issues no move (Design Review, cases 26 to 30,
+- A review of the change found four faults. Two were real in the RTL and are
+  fixed in the patch, with cases that fail without the fixes. The other two
+  are not in the RTL (Design Review, cases 26 to 30,
   [runs/2026-12-27-scan-redirect-review.rst](runs/2026-12-27-scan-redirect-review.rst)).
-  The model's redirect configuration passes in `make model` (Protocol Models,
-  run M11).
+  The model's redirect configuration passes in `make model` (run M11).
 - A third draw of the entry's mutants (`--seed 3`) catches 24 of 30 against
-  26 (run C9); its six survivors have no case yet.
-- The layout stage (`make eco-entry`, eco/eco_entry.tcl) takes the changed
-  registers' cones into E6's routed entry. Its only run so far used the patch
-  before the review's fixes: 694 cells added, 343 removed, 403 resized, 66
-  moved and 3,397 nets rerouted, routing clean, [frozen] passing, and setup
-  at SS 71.1 ps short at 90 endpoints (runs L22, L23, S56 and S57,
-  [runs/2026-12-27-eco-layout.rst](runs/2026-12-27-eco-layout.rst)). The
-  stage must run again on the fixed patch and close setup. No ECO view, top
-  run, `make signoff` of the ECO, `--release` run or release 1.3 exists yet.
+  26 (run C9), with six survivors.
+- The entry's layout ECO (`make eco-entry`, eco/eco_entry.tcl) takes the
+  changed registers' cones into E8's routed entry, sweeps the dead cells,
+  places only the new cells, repairs before the first route on the released
+  extraction and placement estimates, routes incrementally and repairs in
+  three rounds on its own extraction. Run L27, the ECO's layout: 1,025 cells
+  added, 411 removed, 562 resized, 114 moved, setup -190.0, -51.6 and -18.0
+  ps after its rounds, hold +10.4 ps, 67.0% routed utilization.
+  Eight runs (L24 to L31) found and fixed repairs sized on wire-load models,
+  a stop of the detailed router on a pin without access point and the
+  estimator's refusal after fill; padding round the new cells, scaled wire
+  estimates, more rounds and a threshold swap stage were tried and dropped
+  ([runs/2026-12-28-eco-closure.rst](runs/2026-12-28-eco-closure.rst)). The
+  detailed router's result differs between runs of the same script at four
+  threads (L27 and L31), so a clean build does not repeat L27 exactly.
+- The entry's `[frozen]` table (`signoff/tme_entry_eco.frozen.toml`, written
+  by `make eco-frozen` from the change report) keeps pins, outline, the clock
+  tree and the placement of every released cell but the 411 removed and 114
+  moved, and the top's keeps its whole released layout.
+- `make eco-top` merges the released top with the ECO's entry, `make
+  eco-checks` runs scan shift, flat timing, levels, four-state and
+  pass-through on the ECO's hierarchy, and `make eco-handoff` writes and
+  reads back its views. `make signoff` now builds and signs off the ECO after
+  the released levels, but has not been run whole since.
+
+SIGNOFF_NOTE
 
 ## Status
 
@@ -252,13 +268,14 @@ kit under `$FLOW_HOME/platforms/asap7`. `make model` needs the Debian package
 | `make place` | Synthesis, floorplan, power grid and placement of every level |
 | `make finish-LEVEL`, `make views` | Scan, clock tree, routing, ECO, the last repair on its own extraction (fix), at the top the repair on flat timing (`make flat-eco-tme_top`), final database, GDS and timing views of one level or of all |
 | `make bumps` | The top's bump feed points for the `[power]` table of `signoff/tme_top.toml`, from its power grid |
-| `make signoff` | Every level from a clean checkout to GDS (the partitions side by side), `signoff run` on each (the partitions while the top is built) and the own checks; 3 h 3 min on 15 cores (run E8) |
+| `make signoff` | Every level from a clean checkout to GDS (the partitions side by side), `signoff run` on each (the partitions while the top is built) and the own checks, then the scan redirect ECO, its two sign-off runs, own checks and hand-off; the released part took 3 h 3 min on 15 cores (run E8), and the whole has not been run |
 | `make handoff` | GDS, abstract LEF, netlist, and Liberty, SPEF and stand-alone SDC for each corner and mode of every level under `build/handoff`, read back and timed against sign-off (`make handoff-fault` shows the read-back failing on broken views) |
 | `make pins` | `doc/pins.rst`, the pin assignment of every level, from the final layouts |
 | `make check-four-state`, `make check-passthrough` | Own checks of reset values and of the two pass-through stations |
 | `make check-scan-shift`, `make flat-timing`, `make check-levels` | Own checks: shift through every chain, flat timing with the slice-port table, utilization and SLVT share |
 | `make model` | The Murphi models of the ordering and replay rules, the scan redirect configuration included |
-| `make eco-sources`, `make eco-entry` | The scan redirect ECO: the patched copy of `rtl/` and `tb/` in `build/eco`, and the entry's layout ECO on its released routed database |
+| `make eco-sources`, `make eco-entry`, `make eco-frozen` | The scan redirect ECO: the patched copy of `rtl/` and `tb/` in `build/eco`, the entry's layout ECO on its released routed database, and the entry's frozen table from its change report |
+| `make eco-top`, `make eco-checks`, `make eco-handoff` | The top with the ECO's entry, the own checks on the ECO's hierarchy, and its hand-off views |
 | `make picture`, `make picture-final` | Layout pictures of the placed top (`runs/tme_top_place.png`) and of the routed top (`runs/tme_top_final.png`, above) |
 | `signoff run signoff/LEVEL.toml` | Sign-off of one level |
 
