@@ -116,7 +116,25 @@ start was the copied database itself, nor the checks that read the entry's
 ECO report, which did not exist yet. Its frozen table now starts from the
 released DEF and keeps the whole layout, and passes (25 of 25 items).
 
-SIGNOFF_RESULTS
+Run S60, the entry's ECO configuration with --record on L27, in a
+development clone whose tree is that of commit e071ea9 but for the records,
+says SIGNOFF FAIL with 26 checks passed::
+
+    FAIL  slack        35 of 36 items passed, 109 s
+            fail setup/func/SS: -0.018037 ns (at least 0), u_compact.anchor[1]$_DFFE_PP_/QN to u_compact.move_source[6]$_DFFE_PP_/D; 15 of 9452 endpoints miss, by 0.1266 ns in all
+    FAIL  electrical   11 of 13 items passed, 101 s
+            fail slew/func/SS: 6 pins over; worst wire9746/A 0.3528 ns (at most 0.32), eco_cell474/A1 0.3468 ns (at most 0.32)
+    SIGNOFF FAIL tme_entry_eco (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Frozen passes with the placement kept (note: 525 changes allowed), as do
+equivalence, bench (15 of 15), gate-level simulation (24 of 24), coverage,
+mutants, DRC, LVS, routing, IR drop and the goals. Hold is +11.2 ps at FF.
+Run S61, the top with L27's entry views, had passed frozen, slack,
+electrical, equivalence, bench (17 of 17), gate-level simulation, LVS and
+routing when this record was written, and was still running. Its power and
+IR checks could not run, since they started before S60's report existed. Of
+run K11 (`make eco-checks`) scan shift had passed, and flat timing had not
+finished.
 
 Compared with the released entry of run E8, L27 stands as follows.
 

@@ -190,4 +190,6 @@ L30    2026-12-27  3dbb3a9    tme_entry   ECO          -275.7    -8,443.0   +10.
 L31    2026-12-28  44ce037    tme_entry   ECO          -48.1     -694.9     +10.8   n/a       n/a    n/a         L27's script with five rounds, routed differently: -229.2, -66.6, -48.1 ps; stopped in round 4; `ECO closure <2026-12-28-eco-closure.rst>`_
 S58    2026-12-28  4f3dea7    tme_entry   sign-off     -18.0     n/a        +10.4   n/a       0      3,941       ECO entry on L27 before the final configuration: FAIL slack, slew (6 pins) and record only; `ECO closure <2026-12-28-eco-closure.rst>`_
 S59    2026-12-28  4f3dea7    tme_top     sign-off     n/a       n/a        n/a     n/a       0      n/a         top with L27's entry views before the final configuration: slack, DRC, LVS, bench, mutants PASS; frozen, levels, power, IR could not run; `ECO closure <2026-12-28-eco-closure.rst>`_
+S60    2026-12-28  e071ea9    tme_entry   sign-off     -18.0     n/a        +11.2   n/a       0      3,941       ECO entry on L27 with --record: FAIL on slack (15 endpoints) and slew (6 pins), 26 checks PASS, frozen with placement kept; `ECO closure <2026-12-28-eco-closure.rst>`_
+S61    2026-12-28  e071ea9    tme_top     sign-off     n/a       n/a        n/a     n/a       n/a    n/a         top with L27's entry views, not finished when recorded: frozen, slack, electrical, bench, gatesim, LVS, routing PASS; power and IR could not run; `ECO closure <2026-12-28-eco-closure.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

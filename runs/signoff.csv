@@ -32,6 +32,40 @@ tme_entry,setup_slack_ns,0.006615
 tme_entry,synth_cells,19020
 tme_entry,timed_endpoints,19254
 tme_entry,wire_length_um,231226
+tme_entry_eco,bench_alias_percent_random_keys,0.12
+tme_entry_eco,bench_alias_percent_reset_keys,0.12
+tme_entry_eco,bench_aliased_headers_random_keys,2
+tme_entry_eco,bench_aliased_headers_reset_keys,2
+tme_entry_eco,bench_compaction_latency_cycles,61
+tme_entry_eco,bench_cycles_per_request,1.999
+tme_entry_eco,bench_cycles_per_request_compaction,16.013
+tme_entry_eco,bench_cycles_per_request_one_pass,1.997
+tme_entry_eco,bench_cycles_per_request_random_keys,1.999
+tme_entry_eco,bench_cycles_per_request_reset_keys,1.999
+tme_entry_eco,bench_latency_cycles,13
+tme_entry_eco,bench_one_pass_end_ns,11251.7
+tme_entry_eco,bench_post_wait_cycles,14379
+tme_entry_eco,bench_post_wait_cycles_fill,436
+tme_entry_eco,bench_post_wait_cycles_first_move,30
+tme_entry_eco,bench_post_wait_cycles_longest_chain,14379
+tme_entry_eco,bench_reissue_latency_cycles,21
+tme_entry_eco,bench_reissues,4
+tme_entry_eco,bench_reissues_random_keys,2
+tme_entry_eco,bench_reissues_reset_keys,2
+tme_entry_eco,bench_wildcard_percent_random_keys,19.5
+tme_entry_eco,bench_wildcard_percent_reset_keys,17.8
+tme_entry_eco,cell_area_um2,3940.8
+tme_entry_eco,core_area_um2,12322.8
+tme_entry_eco,die_area_um2,12580.3
+tme_entry_eco,excepted_endpoints,0
+tme_entry_eco,exceptions,3
+tme_entry_eco,hold_slack_ns,0.011199
+tme_entry_eco,period_ns,1.111
+tme_entry_eco,power_mw,19.9356
+tme_entry_eco,setup_slack_ns,-0.018037
+tme_entry_eco,synth_cells,19322
+tme_entry_eco,timed_endpoints,19298
+tme_entry_eco,wire_length_um,242284
 tme_slice,bench_alias_percent_random_keys,0.12
 tme_slice,bench_alias_percent_reset_keys,0.12
 tme_slice,bench_aliased_headers_random_keys,2

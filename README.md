@@ -54,7 +54,8 @@ E6's at every level. Release 1.1 (tag `release-1.1`, commit 0ff2846, run E3)
 has no compaction. Release 1.0 (tag `release-1.0`, commit 1a09836) was not
 signed off: its top missed the rate goal.
 
-`signoff/pending` is empty. Its last row, `long_lived_receive`, was closed by
+`signoff/pending` holds no row of the released configurations, only the three
+rows of the ECO below. Its last released row, `long_lived_receive`, was closed by
 slot compaction: one receive that stays posted held the head of the ring, so
 new posts stalled once the tail reached it although 1,023 slots were free
 (Design Review, case 10). Slot compaction reclaims free slots by stepping the
@@ -141,7 +142,21 @@ and both stand in `signoff/pending` (run S60).
   reads back its views. `make signoff` now builds and signs off the ECO after
   the released levels, but has not been run whole since.
 
-SIGNOFF_NOTE
+Run S60 (`signoff run signoff/tme_entry_eco.toml --record`, in a development
+clone whose tree is that of commit e071ea9 but for the records, on L27's
+layout, made at commit 4f3dea7 with the layout script that e071ea9 holds) says
+SIGNOFF FAIL with 26 checks passed and two failed, both now in
+`signoff/pending`: setup -18.0 ps at SS at 15 of 9,452 endpoints, and 6 pins
+over the slew limit (worst 0.353 ns). Frozen with placement kept, equivalence,
+bench (15 of 15), gate-level simulation (24 of 24), coverage, mutants, DRC,
+LVS, routing, IR drop and the goals pass, and hold is +11.2 ps at FF. The
+top with the entry's ECO views (run S61, still running when these records
+were written) had passed frozen (whole layout kept), slack, electrical,
+equivalence, bench (17 of 17), gate-level simulation, LVS and routing; its
+power and IR checks could not run, because they started before S60's report
+existed. Of the ECO's own checks (run K11, `make eco-checks`) scan shift
+passed, and flat timing had not finished. No hand-off of the ECO design has
+been read back.
 
 ## Status
 
