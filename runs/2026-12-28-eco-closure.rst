@@ -133,8 +133,11 @@ Run S61, the top with L27's entry views, had passed frozen, slack,
 electrical, equivalence, bench (17 of 17), gate-level simulation, LVS and
 routing when this record was written, and was still running. Its power and
 IR checks could not run, since they started before S60's report existed. Of
-run K11 (`make eco-checks`) scan shift had passed, and flat timing had not
-finished.
+run K11 (`make eco-checks`) scan shift had passed, and flat timing across
+the ECO's hierarchy failed at SS as the entry does (setup -18.04 ps, 6 pins
+over the slew limit) and passed at FF (hold +10.1 ps); its slice sessions,
+levels, four-state and pass-through had not all run when this record was
+written.
 
 Compared with the released entry of run E8, L27 stands as follows.
 

@@ -155,7 +155,10 @@ were written) had passed frozen (whole layout kept), slack, electrical,
 equivalence, bench (17 of 17), gate-level simulation, LVS and routing; its
 power and IR checks could not run, because they started before S60's report
 existed. Of the ECO's own checks (run K11, `make eco-checks`) scan shift
-passed, and flat timing had not finished. No hand-off of the ECO design has
+passed, and flat timing across the ECO's hierarchy fails at SS as the entry
+does (setup -18.0 ps, 6 pins over the slew limit) and passes at FF (hold
++10.1 ps), with no other failure in the sessions that had ended; levels,
+four-state and pass-through had not run. No hand-off of the ECO design has
 been read back.
 
 ## Status
