@@ -17,9 +17,11 @@ also carries the NIC's 1,088-bit receive data bus from its north edge to its sou
 edge. The ports, handshakes and registers are specified in the Interface document,
 and the design, floorplan and budgets in the Specification.
 
-The RTL is frozen (Specification, section 8.6), and every level has been built to
-GDS from a clean checkout and run through sign-off. The partitions are signed off,
-and the top passes every check but the rate goal (section 9). The figures below name
+The RTL is frozen (Specification, section 8.6). In release 1.2 every level has been
+built to GDS from a clean checkout and signed off (runs S53 to S55 on the clean build
+E8). The scan redirect ECO of the Specification, section 15, is in progress and not
+signed off, because the entry's layout misses setup at SS by 18.0 ps and has 6 pins
+over the slew limit (run S60). The figures below are those of release 1.2 and name
 the runs behind them.
 
 
@@ -59,7 +61,9 @@ the Specification, section 7.1. They are mutually
 asynchronous, and the block requires no phase relation between them. clk_pass must be
 the clock of the receive data path that drives rxd_in and takes rxd_out. clk_match
 must be the clock of the header, post and result interfaces, and clk_csr that of the
-register host.
+register host. In the functional mode clk_pass may stop at any time, clk_csr between
+register transfers, and clk_match with no request queued or in flight and no register
+transfer in progress.
 
 The port budgets of the Specification, section 9.2, count from the mean clock arrival
 at the block's port registers. The chip's clock tree must deliver each clock to the
@@ -267,13 +271,19 @@ copy (read_spef -path).
 The block has the following known limits:
 
 * A post waits for a slot only while 1,024 receives are posted, or while slot
-  compaction frees one. With res_ready high and no reissue that takes at most
-  172 + 14 j cycles, where j is the number of receives that must move, 14,480 cycles
-  at j = 1,022 (Specification, section 14.6). While
-  compaction runs, headers are issued once every 14 cycles inside a chain of moves,
-  and a workload in which every post needs a move (one long-lived receive at the
-  head, the others matched oldest first, each header followed by a post) runs at
-  44.9 cycles per request (Specification, section 10.3). This miss is listed.
+  compaction frees one. With CTRL.enable at 1 and res_ready high throughout the wait,
+  and no reissue, that takes at most 172 + 14 j cycles, where j is the number of
+  receives from the head to the first free slot, 14,480 cycles at j = 1,022
+  (Specification, section 14.6). Release 1.2 exceeds this bound when a slot is freed
+  behind the compaction scan and a second one ahead of it before the move is held,
+  because the chain then starts from the later slot. The scan redirect of the
+  Specification, section 15, holds the move into the first slot.
+* A post needs up to j moves, for example about 1,020 for the second post after the
+  newest two receives of a full ring are matched. While compaction runs, headers are
+  issued once every 14 cycles inside a chain of moves. The workload of case 24 of
+  the compaction run needs one move per post (one long-lived receive at the head,
+  the others matched oldest first, each header followed by a post) and runs at 44.9
+  cycles per request (Specification, section 10.3). This miss is listed.
 * A header that meets a hash alias is reissued, which adds latency for each reissue
   and takes issue slots from new requests. The latency bound of 17
   cycles and the rate of one request every two cycles hold for requests resolved in one
@@ -285,4 +295,4 @@ The block has the following known limits:
   and the release runs S53 to S55). The flat timing across both levels passes in
   both modes at SS and FF with no slew, capacitance or fanout violation (run F12:
   setup +12.0 ps, hold +10.0 ps).
-  The block's sign-off configuration lists no open item.
+  The released sign-off configurations list no open item.

@@ -127,9 +127,11 @@ apply:
 
 hdr_ready is low while CTRL.enable is 0, while the table clear runs after a match
 reset, while the header queue is full, and while rst_match_n is in effect.
-post_ready is low in the same cases and also while no slot can be reserved for a new
-post. Starting from an idle engine, at least eight headers are accepted while res_ready
-is held low. The exact number is not specified.
+post_ready is low while CTRL.enable is 0, during the table clear, while the post queue
+is full, while rst_match_n is in effect, and while no slot can be reserved for a new
+post. Each ready is low only in the cases listed, so neither port can keep the other
+waiting. Starting from an idle engine, at least eight headers are accepted while
+res_ready is held low. The exact number is not specified.
 
 
 3 Register Port Handshake
@@ -145,9 +147,9 @@ The register port uses a four-phase handshake on clk_csr:
 4. The engine drops csr_ack. The host may then start the next transfer.
 
 With no reset asserted, csr_ack rises at most 8 clk_csr cycles after csr_req rises,
-and falls at most 8 clk_csr cycles after csr_req falls. A transfer normally takes 4 to
-8 clk_csr cycles in each direction. The exceptions are the waits after the resets of
-section 7.
+and falls at most 8 clk_csr cycles after csr_req falls. csr_ack normally rises 4 or 5
+clk_csr cycles after csr_req and falls 1 cycle after csr_req falls. The exceptions are
+the waits after the resets of section 7.
 
 When csr_ack rises after a write, the write has taken effect in the engine. A write of
 CTRL.enable = 0 has then already brought hdr_ready and post_ready low. A read returns
@@ -254,9 +256,9 @@ saturation. Squashed and replayed headers count nowhere.
 
 OCCUPANCY is tail minus head, 0 to 1,024, in bits [10:0]. It includes slots freed
 behind the oldest posted receive that the head has not yet passed. The head advances
-one slot per clk_match cycle, so after 1,100 cycles without an accepted request,
-OCCUPANCY equals the number of slots from the oldest posted receive to the tail, or
-zero when none is posted.
+one slot per clk_match cycle, so after 1,100 cycles without an accepted request and
+with res_ready high, OCCUPANCY equals the number of slots from the oldest posted
+receive to the tail, or zero when none is posted.
 
 5.3 CTRL
 --------
@@ -279,8 +281,9 @@ The fields of STATUS are listed below.
 =======  ===========  ======  =====  ======================================================
 Bits     Name         Access  Reset  Meaning
 =======  ===========  ======  =====  ======================================================
-[0]      empty        RO      1      1 when the head equals the tail and no request is
-                                     queued or in flight
+[0]      empty        RO      1      1 when the head equals the tail, no request is
+                                     queued or in flight, and no result waits at the
+                                     result port
 [1]      init_busy    RO      1      1 while the table clear after a match reset runs
 [2]      key_refused  W1C     0      set when a key write is refused, cleared by writing 1
 [3]      ring_full    RO      0      1 when tail minus head equals the capacity
@@ -340,7 +343,8 @@ edge of the named clock after the pin changes.
 The match reset has the following effects:
 
 * hdr_ready, post_ready and res_valid are low from at most 4 clk_match cycles after
-  the pin falls. A result that was offered is withdrawn without a transfer.
+  the pin falls. A result that was offered is withdrawn without a transfer. A result
+  transferred before res_valid falls is valid and the next in order.
 * Every request accepted before that point, and every result not yet transferred, is
   dropped. No result is produced for a dropped header.
 * All posted receives are lost, and the registers return to their reset values.
@@ -359,7 +363,8 @@ The register-side reset has the following effects:
 * A transfer in progress is abandoned. Its access may or may not take effect, and the
   engine's side of the crossing completes or drops it without a hang.
 * Once the pin has risen, the port takes a new request only after its own reset has
-  ended and the engine's side of the crossing is idle, a few clk_csr cycles later.
+  ended and the engine's side of the crossing is idle. csr_ack rises at most 12
+  clk_csr cycles after the later of the rise of csr_req and the rise of rst_csr_n.
 * The engine, its registers and the pass-through are not affected.
 
 7.3 rst_pass_n
@@ -389,10 +394,11 @@ two headers that match the same receive           The earlier header takes it. T
                                                   oldest matching receive, or gets no match.
 post while 1,024 receives are posted (full        post_ready stays low and the post waits. Headers are still
 ring)                                             accepted, and their matches can free slots.
-post while fewer than 1,024 receives are posted   post_ready stays low for at most the bound W of the
-and no slot can be reserved                       Specification, section 14.6, while the engine compacts its
-                                                  ring. Headers are still accepted, but some are held in the
-                                                  header queue while a move or a tail step is prepared, so
+post while fewer than 1,024 receives are posted   While the engine compacts its ring, post_ready stays low for
+and no slot can be reserved                       at most the bound W of the Specification, section 14.6, with
+                                                  CTRL.enable at 1 and res_ready high throughout the wait, and
+                                                  no reissue. Headers are still accepted, but some are held in
+                                                  the header queue while a move or a tail step is prepared, so
                                                   hdr_ready can fall once that queue fills.
 result back-pressure (res_ready low)              Up to eight results wait at the east edge. A header without a
                                                   reserved result place is not issued, and requests behind it
@@ -407,9 +413,11 @@ CTRL.enable written 0 during traffic              hdr_ready and post_ready are l
                                                   requests finish and their results are delivered.
 register read during traffic                      Order free. The value is that of some cycle between the rise
                                                   of csr_req and the rise of csr_ack.
-register access during a match reset              Waits. csr_ack rises only after the engine has left reset. The
-                                                  order of access and reset is free, so a write may take effect
-                                                  before the reset and be cleared by it, or take effect after it.
+register access during a match reset              Waits. csr_ack rises only after the engine has left reset, and
+                                                  at most 8 clk_csr cycles after the later of the rise of
+                                                  csr_req and the rise of rst_match_n. The order of access and
+                                                  reset is free, so a write may take effect before the reset
+                                                  and be cleared by it, or take effect after it.
 register access in the first cycle after          Acknowledged once the engine has left reset. Reads return reset
 rst_match_n rises                                 values, and STATUS.init_busy may still be 1.
 register access in the first cycle after          Held until the port has left reset and the engine's side is

@@ -141,9 +141,10 @@ header is reissued with its search resuming just after the aliased slot.
 The result is therefore always the one defined in section 2.1, and an alias costs
 only time. A header is reissued once for every alias that is older than its match,
 or once for every alias when nothing matches. Only receives posted before the header
-count. The count is returned in the result's reissues field, saturating at 15, and
-added to the REISSUES register. Headers that are replayed only because an older header aliased
-(section 5.5) do not count. The cost of a reissue is given in section 10.3.
+and not taken by an earlier header count. The count is returned in the result's
+reissues field, saturating at 15, and added to the REISSUES register. Headers that
+are replayed only because an older header aliased (section 5.5) do not count. The
+cost of a reissue is given in section 10.3.
 
 
 3 Partitions
@@ -1077,10 +1078,19 @@ still misses the rate by its reissues, since 384 ranks cannot fall in 256 bucket
 without sharing them.
 
 Slot compaction (section 14) also costs issue slots, but only while a post waits for
-a slot. Its worst case is the workload that it is built for: one long-lived receive at
-the head, the other receives matched oldest first, and each header followed by a
-post. Every post then needs one move. The cycle plan of section 14.4 gives about 20
-cycles for a header and a post together, but case 24 of the run compaction measured
+a slot. A post waits for up to j moves, where j is the number of receives from the
+head to the first free slot (section 14.6). For example, when the newest two or more
+receives of a full ring are matched, one tail step frees one slot and the first post
+takes it, after which that post stops waiting (section 14.1). The other free slots
+then lie behind that post, so the next post waits for a chain of about 1,020 moves.
+With and without the scan redirect of section 15, two headers that matched the
+newest two receives and then two posts took 14,401 cycles from the first header to
+the second post.
+
+The workload that compaction is built for needs one move per post. It is case 24 of
+the compaction run, with one long-lived receive at the head, the other receives
+matched oldest first, and each header followed by a post. The cycle plan of section
+14.4 gives about 20 cycles for a header and a post together, but the run measured
 44.9 cycles per request over 500 such pairs (run B12). The plan assumed that the move
 is found as soon as the header frees its slot. In the RTL the scan that starts when
 the post begins to wait has already passed the slot, so it runs to its end and a
@@ -1609,8 +1619,8 @@ cmd_* ports in the Partition Port Budgets document.
 14.6 Bounds
 -----------
 
-While fewer than 1,024 receives are posted, with res_ready high and no reissue, a post
-waits at most
+While fewer than 1,024 receives are posted, with CTRL.enable at 1 and res_ready high
+throughout the wait, and no reissue, a post waits at most
 
     W = 172 + 14 j cycles,
 
@@ -1661,8 +1671,15 @@ the two scans from this bound by the scan redirect on release.
 The longest chain has j = 1,022, with receives in slots 0 to 1,021 and 1,023 and the
 only free slot at 1,022. A free slot behind 1,023 receives is the slot before the
 tail, which a tail step reclaims (j = 0). At j = 1,022 a post waits at most 14,480
-cycles (16.1 us). The engine therefore meets the rule of section 14.1 in its bounded
-form, and not in the form in which no post waits while a slot is free.
+cycles (16.1 us). Apart from the case below, the engine therefore meets the rule of
+section 14.1 in its bounded form, and not in the form in which no post waits while a
+slot is free.
+
+Release 1.2 exceeds W when a slot is freed behind the scan and a second one ahead of
+it before the move is held. The scan then finds the later slot, and the chain starts
+from there. With slots 41 and 864 places from the head freed in that order, a post
+waited 12,136 cycles against a W of 748. The scan redirect of section 15 holds the
+move into the first slot at its release.
 
 A header accepted while a post waits for a slot is issued after at most one move for
 itself and one for every header ahead of it in the header queue, because one header
@@ -1952,8 +1969,8 @@ section 10.3: every post of this workload needs one move.
 15.6 Bound
 ----------
 
-While fewer than 1,024 receives are posted, with res_ready high and no reissue,
-a post waits at most
+While fewer than 1,024 receives are posted, with CTRL.enable at 1 and res_ready
+high throughout the wait, and no reissue, a post waits at most
 
     W = 43 + 14 j + floor((j + 15) / 16) cycles,
 
