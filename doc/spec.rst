@@ -1814,7 +1814,9 @@ scan when all of the following hold:
 * The scan could start in that cycle (a post waits, the tail cannot step back,
   the head slot is allocated and tail minus head is at least 2).
 * r is neither the head slot nor the slot before the tail.
-* The scan has searched the group of r, that is, read it in an earlier cycle.
+* The scan has searched the group of r, that is, read it in an earlier cycle,
+  or r lies beyond the scan's range, whose length is tail minus head in the
+  cycle in which the scan starts or restarts.
 * The scan has found no free slot, or only free slots after r.
 
 The unit then holds the move of the receive in r - 1 into r, as if a scan had
@@ -1824,9 +1826,12 @@ the source's read and hash, the bucket filter, the issue, the release and the
 chain. A release in the group that the scan reads in the same cycle is cleared
 in the group's sampled bits, so the find of the next cycle sees it with the
 other free slots of that group and holds the move of the first free run. A
-release in a group that the scan has not yet read is left to the scan. The
-slot before the tail is left to the tail step of section 14.3, which takes
-priority over any move.
+release within the scan's range, in a group that the scan has not yet read, is
+left to the scan. Posts accepted before the wait began can still issue after
+the scan starts, so the tail can pass the end of the range. A release between
+that end and the tail is never read by the scan and redirects it. The slot
+before the tail is left to the tail step of section 14.3, which takes priority
+over any move.
 
 A redirected move, like a found one, can lose its source to a header that was
 issued before the hold. The unit then searches for the next source below it,
@@ -1841,9 +1846,10 @@ that the scan has read before the current cycle, in a register called the
 reach. It is loaded with zero in the cycle in which a scan starts or restarts,
 so a release in the first cycle of a scan never redirects it, and it needs no
 reset. It grows by 16 minus the head's position in its group after the first
-read and by 16 after each later read. The release's age, the commit slot
-minus the head, is compared with the reach, and with the age of the free slot
-that the scan has found, if any. A find result is taken into that compare in
+read and by 16 after each later read. The scan's length, tail minus head, is
+loaded in the same cycle into a second register. The release's age, the commit
+slot minus the head, is compared with the reach and with the length, and with
+the age of the free slot that the scan has found, if any. A find result is taken into that compare in
 the cycle of the find, which is the cycle after its group is read. The added
 logic is listed below.
 
@@ -1851,9 +1857,10 @@ logic is listed below.
 Part                                                       Bits
 =========================================================  ======
 reach, loaded at the scan's start, incremented per read    11
+length, loaded at the scan's start                         11
 age of the released slot from the head (subtractor)        10
 age of the free slot that the scan found (subtractor)      10
-compares with the reach and with the free slot's age       2
+compares with the reach, the length and the free slot      3
 mask of the release in the group being read                16
 source r - 1 and anchor r + 1 into the move register's     2 x 10
 existing source and anchor multiplexers
@@ -1990,7 +1997,8 @@ the header that frees a slot: 8 behind the header queue and 12 of   20
 its own to its release in cycle 11, with one cycle of wait for the
 even phase
 the move is held: 1 cycle after a release in a group that the       4
-scan has searched and 2 after one in the group being read; at
+scan has searched or beyond its range, and 2 after one in the
+group being read; at
 most 4 after a release in the cycle in which a scan starts, with
 the head in the last slot of its group, so that the freed slot's
 group is the scan's second read and its find the third cycle

@@ -20,7 +20,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
    logic                keys_known;
    logic                read_next;
    logic                check_target;
-@@ -259,8 +262,46 @@
+@@ -259,8 +262,54 @@
    assign used_slot     = SLOT_W'({found_group, lowest(used_bits)});
    assign scan_source   = slot_back(free_slot);
  
@@ -31,7 +31,13 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
 +  // it. A release in the group being read is cleared in the sampled bits, so
 +  // that the find sees it in ring order with the other free slots of its
 +  // group.
++  //
++  // The scan's range is loaded from used when it starts, and posts accepted
++  // before the wait can still issue after that and move the tail. A release
++  // beyond the loaded range is never read, so it redirects too.
 +  logic [SLOT_W:0]   scan_reach;
++  logic [PTR_W-1:0]  scan_used;
++  logic              release_past;
 +  logic [SLOT_W-1:0] release_age;
 +  logic [SLOT_W-1:0] free_age;
 +  logic              free_known;
@@ -46,15 +52,17 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
 +  assign release_read = commit_release && scan_reading
 +                     && commit_release_slot[SLOT_W-1:POSITION_W] == scan_group;
 +  assign read_bits    = probe_bits & ~(GROUP'(release_read) << commit_release_slot[POSITION_W-1:0]);
++  assign release_past = PTR_W'(release_age) >= scan_used;
 +  assign redirect     = state == SCAN && commit_release && scan_ready && release_age != '0
 +                     && !release_last
-+                     && (SLOT_W + 1)'(release_age) < scan_reach
++                     && ((SLOT_W + 1)'(release_age) < scan_reach || release_past)
 +                     && (!free_known || release_age < free_age);
 +
 +  // The reach counts the ages of the groups read before this cycle.
 +  always_ff @(posedge clk) begin
 +    if (scan_start || scan_restart) begin
 +      scan_reach <= '0;
++      scan_used  <= used;
 +    end else if (state == SCAN && scan_reading) begin
 +      scan_reach <= scan_reach + (SLOT_W + 1)'(GROUP)
 +                  - (scan_first ? (SLOT_W + 1)'(scan_head_position) : '0);
@@ -68,7 +76,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -297,7 +338,7 @@
+@@ -297,7 +346,7 @@
        if (scan_reading) begin
          scan_group <= group_next(scan_group);
        end
@@ -77,7 +85,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
        found_group <= scan_group;
        found_first <= scan_first;
        found_last  <= scan_left == '0;
-@@ -426,15 +467,18 @@
+@@ -426,15 +475,18 @@
    assign move_release  = state == FLIGHT && flight == FLIGHT_W'(1);
    assign release_valid = commit_release || move_release;
    assign release_slot  = move_release ? move_source : commit_release_slot;
@@ -98,7 +106,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
        keys_known   <= 1'b0;
        check_target <= 1'b0;
        checked      <= 1'b0;
-@@ -450,11 +494,17 @@
+@@ -450,11 +502,17 @@
          SCAN: begin
            if (drop) begin
              state <= IDLE;
@@ -117,7 +125,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
              keys_known   <= 1'b0;
              check_target <= 1'b0;
              checked      <= 1'b0;
-@@ -503,7 +553,6 @@
+@@ -503,7 +561,6 @@
            end else if (chain_found) begin
              state        <= HELD;
              move_source  <= chain_source;
@@ -125,7 +133,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
              keys_known   <= 1'b0;
              check_target <= 1'b0;
              checked      <= 1'b0;
-@@ -533,7 +582,7 @@
+@@ -533,7 +590,7 @@
          before_tail_free <= !post_pop && !probe_bit;
        end else if (post_pop) begin
          before_tail_free <= 1'b0;

@@ -6,8 +6,9 @@
 # Run from the repository root by 'make signoff'. The Makefile builds one
 # level at a time, so the script runs the two partitions' builds as two make
 # invocations side by side (their stages write only their own level's
-# folder), then signs the partitions off while the top is built, and runs the
-# own checks beside the top's sign-off. Every step runs, and the script fails
+# folder), checks each placed level against its floorplan, then signs the
+# partitions off while the top is built, and runs the own checks beside the
+# top's sign-off. Every step runs, and the script fails
 # unless every build step succeeds, every level says SIGNOFF PASS and every
 # own check passes.
 #
@@ -70,6 +71,12 @@ entry_pid=$!
 wait "$slice_pid"; count build-tme_slice $?
 wait "$entry_pid"; count build-tme_entry $?
 
+# Floorplan, pin sides and scan flops of each placed partition
+for level in tme_slice tme_entry; do
+  make --no-print-directory "check-floorplan-$level" > "$out/check-floorplan-$level.log" 2>&1
+  count "check-floorplan-$level" $?
+done
+
 # ---------------------------------------------------------------- top, and the partitions' sign-off
 # The partitions go first: the top's levels check reads their runs. They
 # run one after the other, since each records into runs/signoff.csv.
@@ -104,7 +111,7 @@ failed=$((failed + partitions_failed))
 # The own checks run one after the other beside the top's sign-off.
 (
   f=0
-  for target in check-scan-shift flat-timing check-levels check-four-state check-passthrough; do
+  for target in check-floorplan-tme_top check-floorplan-fault check-scan-shift flat-timing check-levels check-four-state check-passthrough; do
     if make --no-print-directory "$target" > "$out/$target.log" 2>&1; then
       echo "$(date -u +%H:%M:%S) $target: pass" | tee -a "$summary"
     else
@@ -131,7 +138,7 @@ eco_pid=$!
 signoff_level tme_top "$jobs"
 wait "$checks_pid"
 checks_failed=$?
-steps=$((steps + 5))
+steps=$((steps + 7))
 failed=$((failed + checks_failed))
 wait "$eco_pid"
 eco_failed=$?

@@ -3,10 +3,12 @@
 # Placed level held to the floorplan and scan targets
 # ============================================================================
 
-# CHECK_DB and CHECK_SETTINGS stand in for the level's own files.
+# CHECK_DB and CHECK_SETTINGS stand in for the level's own files, and
+# CHECK_CASE names a script that edits the database after it is read.
 set level    $::env(LEVEL)
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/$level/4_place.odb"}]
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/$level.tcl"}]
+set case     [expr {[info exists ::env(CHECK_CASE)] ? $::env(CHECK_CASE) : ""}]
 
 # ============================================================================
 # Targets
@@ -35,12 +37,14 @@ set planned_sides {
     *        east
   }
   tme_top {
-    hdr_*    west
-    post_*   west
-    res_*    east
-    rxd_in*  north
-    rxd_out* south
-    *        south
+    hdr_*     west
+    post_*    west
+    res_*     east
+    clk_match east
+    clk_pass  east
+    rxd_in*   north
+    rxd_out*  south
+    *         south
   }
 }
 
@@ -63,7 +67,7 @@ proc fail {message} {
   puts "FAIL $message"
 }
 
-foreach file [list $database $settings] {
+foreach file [concat [list $database $settings] [expr {$case eq "" ? {} : [list $case]}]] {
   if {![file exists $file]} {
     puts "FAIL missing $file"
     exit 1
@@ -73,6 +77,9 @@ source $settings
 read_db $database
 
 set block [ord::get_db_block]
+if {$case ne ""} {
+  source $case
+}
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]

@@ -7,7 +7,7 @@
 CHECKS_DIR        := $(BUILD)/checks
 PASSTHROUGH_FAULT := $(CHECKS_DIR)/passthrough_bypass
 
-.PHONY: check-four-state check-four-state-fault check-passthrough check-passthrough-fault
+.PHONY: check-four-state check-four-state-fault check-passthrough check-passthrough-fault check-floorplan-fault
 
 # ============================================================================
 # Four-state reset simulation
@@ -49,3 +49,18 @@ check-passthrough-fault:
 	  echo "check-passthrough-fault FAIL: the check did not fail on the patched copy (status $$status)"; exit 1; \
 	fi; \
 	echo "check-passthrough-fault PASS: the check fails on the patched copy"
+
+# ============================================================================
+# Floorplan and pin sides
+# ============================================================================
+
+# Passes only when the check reports the clock pin that the case moves to
+# the south edge of the placed top.
+check-floorplan-fault: $(BUILD)/tme_top/4_place.odb
+	@mkdir -p $(CHECKS_DIR); status=0; LEVEL=tme_top CHECK_CASE=tests/cases/floorplan_clock_south.tcl $(OPENROAD) tests/check_floorplan.tcl \
+	  > $(CHECKS_DIR)/floorplan_fault.log 2>&1 || status=$$?; \
+	cat $(CHECKS_DIR)/floorplan_fault.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL pin clk_match on the south edge' $(CHECKS_DIR)/floorplan_fault.log; then \
+	  echo "check-floorplan-fault FAIL: the check did not report the moved clock pin (status $$status)"; exit 1; \
+	fi; \
+	echo "check-floorplan-fault PASS: the check fails on the moved clock pin"

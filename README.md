@@ -290,6 +290,7 @@ kit under `$FLOW_HOME/platforms/asap7`. `make model` needs the Debian package
 | `make handoff` | GDS, abstract LEF, netlist, and Liberty, SPEF and stand-alone SDC for each corner and mode of every level under `build/handoff`, read back and timed against sign-off (`make handoff-fault` shows the read-back failing on broken views) |
 | `make pins` | `doc/pins.rst`, the pin assignment of every level, from the final layouts |
 | `make check-four-state`, `make check-passthrough` | Own checks of reset values and of the two pass-through stations |
+| `make check-floorplan-LEVEL`, `make check-floorplan-fault` | Own check of a placed level against its floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, scan flops, routing layers, SLVT share), and the same check failing on the top with clk_match moved to the south edge |
 | `make check-scan-shift`, `make flat-timing`, `make check-levels` | Own checks: shift through every chain, flat timing with the slice-port table, utilization and SLVT share |
 | `make model` | The Murphi models of the ordering and replay rules, the scan redirect configuration included |
 | `make eco-sources`, `make eco-entry`, `make eco-frozen` | The scan redirect ECO: the patched copy of `rtl/` and `tb/` in `build/eco`, the entry's layout ECO on its released routed database, and the entry's frozen table from its change report |
