@@ -1082,10 +1082,8 @@ a slot. A post waits for up to j moves, where j is the number of receives from t
 head to the first free slot (section 14.6). For example, when the newest two or more
 receives of a full ring are matched, one tail step frees one slot and the first post
 takes it, after which that post stops waiting (section 14.1). The other free slots
-then lie behind that post, so the next post waits for a chain of about 1,020 moves.
-With and without the scan redirect of section 15, two headers that matched the
-newest two receives and then two posts took 14,401 cycles from the first header to
-the second post.
+then lie behind that post, so the next post waits for a chain of about 1,020 moves,
+with or without the scan redirect of section 15.
 
 The workload that compaction is built for needs one move per post. It is case 24 of
 the compaction run, with one long-lived receive at the head, the other receives
@@ -1454,8 +1452,10 @@ chain. When no allocated slot remains before s, the head slot is free, and the c
 ends. The receives from the head to c - 1 therefore move forward one after another,
 youngest first, and the head slot is freed by the last of them. The number of moves
 before the head slot is freed is at most j, the number of receives from the head to
-the first free slot (1 in the case of the Design Review, case 10). A receive matched
-during the chain is passed over and costs no move.
+the first free slot (1 in the case of the Design Review, case 10), when c is that
+slot. A slot freed behind the scan is not found by it, so the chain can start from a
+later free slot (section 14.6). A receive matched during the chain is passed over and
+costs no move.
 
 A scan in progress, a move that the unit holds (found by a scan or as the next move
 of a chain) and a chain between two moves are dropped at every tail step and whenever
@@ -1730,8 +1730,8 @@ the bound applies to it as well.
    so no half-moved receive remains. Neither rst_csr_n nor rst_pass_n has any effect
    on compaction, because neither domain holds match state.
 7. A key write takes effect only while the engine is disabled and empty (section
-   2.4). Empty means that the head equals the tail and no request or move is in
-   flight. A move exists only while its receive is posted, so it always hashes the
+   2.4). Empty means that the head equals the tail, no request or move is in flight
+   and no result waits at the result port, as STATUS.empty reports. A move exists only while its receive is posted, so it always hashes the
    receive with the keys that it was posted with.
 8. While a post waits for a slot, new headers are held as follows. While the unit can
    step the tail, every header is held. From the cycle in which the unit holds a move
