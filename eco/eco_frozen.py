@@ -21,8 +21,8 @@ HEADER = '''# ==================================================================
 '''
 
 REASON = ("functional ECO of the compaction unit on the released entry layout "
-          "(specification, scan redirect on release): the flops of the new register "
-          "scan_reach join existing clock leaves; the removed cells are the old "
+          "(specification, scan redirect on release): the flops of the new registers "
+          "scan_reach and scan_used join existing clock leaves; the removed cells are the old "
           "next-state logic of the changed registers, left without loads and swept; "
           "the moved cells were resized by the ECO's timing repair and legalized in place "
           "with every other cell locked")
@@ -57,7 +57,7 @@ def main():
         if key not in found:
             sys.exit(f"eco_frozen: {args.report} has no '{key}:' section")
 
-    excepted = ["u_compact.scan_reach*"] + sorted(set(found["removed"]) | set(found["moved"]))
+    excepted = ["u_compact.scan_reach*", "u_compact.scan_used*"] + sorted(set(found["removed"]) | set(found["moved"]))
     lines = [HEADER.rstrip("\n"), "", "[frozen]",
              'start  = "build/tme_entry/6_final.odb"',
              'keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]',

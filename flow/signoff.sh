@@ -131,6 +131,11 @@ count build-tme_entry_eco $?
   status=$?
   echo "$(date -u +%H:%M:%S) build-tme_top_eco: $( ((status == 0)) && echo pass || echo "FAIL (exit $status), see $out/build-tme_top_eco.log")" | tee -a "$summary"
   ((status == 0)) || f=$((f + 1))
+  # The frozen table names the cells that this layout removed and moved.
+  make --no-print-directory eco-frozen > "$out/eco-frozen.log" 2>&1
+  status=$?
+  echo "$(date -u +%H:%M:%S) eco-frozen: $( ((status == 0)) && echo pass || echo "FAIL (exit $status), see $out/eco-frozen.log")" | tee -a "$summary"
+  ((status == 0)) || f=$((f + 1))
   signoff_level tme_entry_eco "$partition_jobs" || f=$((f + 1))
   exit $f
 ) &
@@ -142,7 +147,7 @@ steps=$((steps + 7))
 failed=$((failed + checks_failed))
 wait "$eco_pid"
 eco_failed=$?
-steps=$((steps + 2))
+steps=$((steps + 3))
 failed=$((failed + eco_failed))
 
 # ---------------------------------------------------------------- the top with the ECO's entry
