@@ -1815,8 +1815,8 @@ scan when all of the following hold:
   the head slot is allocated and tail minus head is at least 2).
 * r is neither the head slot nor the slot before the tail.
 * The scan has searched the group of r, that is, read it in an earlier cycle,
-  or r lies beyond the scan's range, whose length is tail minus head in the
-  cycle in which the scan starts or restarts.
+  or r is the last slot of the scan's range or lies beyond it. The range's
+  length is tail minus head in the cycle in which the scan starts or restarts.
 * The scan has found no free slot, or only free slots after r.
 
 The unit then holds the move of the receive in r - 1 into r, as if a scan had
@@ -1829,9 +1829,10 @@ other free slots of that group and holds the move of the first free run. A
 release within the scan's range, in a group that the scan has not yet read, is
 left to the scan. Posts accepted before the wait began can still issue after
 the scan starts, so the tail can pass the end of the range. A release between
-that end and the tail is never read by the scan and redirects it. The slot
-before the tail is left to the tail step of section 14.3, which takes priority
-over any move.
+that end and the tail is never read by the scan, and a free last slot of the
+range has no allocated slot after it inside the range, so the scan cannot find
+a move into either, and both redirect it. The slot before the tail is left to
+the tail step of section 14.3, which takes priority over any move.
 
 A redirected move, like a found one, can lose its source to a header that was
 issued before the hold. The unit then searches for the next source below it,
@@ -1848,8 +1849,8 @@ so a release in the first cycle of a scan never redirects it, and it needs no
 reset. It grows by 16 minus the head's position in its group after the first
 read and by 16 after each later read. The scan's length, tail minus head, is
 loaded in the same cycle into a second register. The release's age, the commit
-slot minus the head, is compared with the reach and with the length, and with
-the age of the free slot that the scan has found, if any. A find result is taken into that compare in
+slot minus the head, is compared with the reach and with the length less one,
+and with the age of the free slot that the scan has found, if any. A find result is taken into that compare in
 the cycle of the find, which is the cycle after its group is read. The added
 logic is listed below.
 

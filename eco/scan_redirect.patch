@@ -20,7 +20,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
    logic                keys_known;
    logic                read_next;
    logic                check_target;
-@@ -259,8 +262,54 @@
+@@ -259,8 +262,56 @@
    assign used_slot     = SLOT_W'({found_group, lowest(used_bits)});
    assign scan_source   = slot_back(free_slot);
  
@@ -34,7 +34,9 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
 +  //
 +  // The scan's range is loaded from used when it starts, and posts accepted
 +  // before the wait can still issue after that and move the tail. A release
-+  // beyond the loaded range is never read, so it redirects too.
++  // beyond the loaded range is never read, and one in its last slot has no
++  // allocated slot after it in the range, so the scan finds neither and
++  // both redirect.
 +  logic [SLOT_W:0]   scan_reach;
 +  logic [PTR_W-1:0]  scan_used;
 +  logic              release_past;
@@ -52,7 +54,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
 +  assign release_read = commit_release && scan_reading
 +                     && commit_release_slot[SLOT_W-1:POSITION_W] == scan_group;
 +  assign read_bits    = probe_bits & ~(GROUP'(release_read) << commit_release_slot[POSITION_W-1:0]);
-+  assign release_past = PTR_W'(release_age) >= scan_used;
++  assign release_past = PTR_W'(release_age) + PTR_W'(1) >= scan_used;
 +  assign redirect     = state == SCAN && commit_release && scan_ready && release_age != '0
 +                     && !release_last
 +                     && ((SLOT_W + 1)'(release_age) < scan_reach || release_past)
@@ -76,7 +78,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -297,7 +346,7 @@
+@@ -297,7 +348,7 @@
        if (scan_reading) begin
          scan_group <= group_next(scan_group);
        end
@@ -85,7 +87,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
        found_group <= scan_group;
        found_first <= scan_first;
        found_last  <= scan_left == '0;
-@@ -426,15 +475,18 @@
+@@ -426,15 +477,18 @@
    assign move_release  = state == FLIGHT && flight == FLIGHT_W'(1);
    assign release_valid = commit_release || move_release;
    assign release_slot  = move_release ? move_source : commit_release_slot;
@@ -106,7 +108,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
        keys_known   <= 1'b0;
        check_target <= 1'b0;
        checked      <= 1'b0;
-@@ -450,11 +502,17 @@
+@@ -450,11 +504,17 @@
          SCAN: begin
            if (drop) begin
              state <= IDLE;
@@ -125,7 +127,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
              keys_known   <= 1'b0;
              check_target <= 1'b0;
              checked      <= 1'b0;
-@@ -503,7 +561,6 @@
+@@ -503,7 +563,6 @@
            end else if (chain_found) begin
              state        <= HELD;
              move_source  <= chain_source;
@@ -133,7 +135,7 @@ diff -ruN a/rtl/tme_entry_compact.sv b/rtl/tme_entry_compact.sv
              keys_known   <= 1'b0;
              check_target <= 1'b0;
              checked      <= 1'b0;
-@@ -533,7 +590,7 @@
+@@ -533,7 +592,7 @@
          before_tail_free <= !post_pop && !probe_bit;
        end else if (post_pop) begin
          before_tail_free <= 1'b0;
@@ -152,7 +154,7 @@ diff -ruN a/tb/tme_tb.sv b/tb/tme_tb.sv
 -      "reset_alone":                   return 160_000.0;
 -      "compaction":                    return 400_000.0;
 +      "reset_alone":                   return 240_000.0;
-+      "compaction":                    return 560_000.0;
++      "compaction":                    return 700_000.0;
        default:                         return 30_000.0;
      endcase
    endfunction
@@ -234,7 +236,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
  
    // ==========================================================================
    // Common steps
-@@ -1175,77 +1187,494 @@
+@@ -1175,77 +1187,634 @@
      tme_tb.u_compaction.drain();
    endtask
  
@@ -253,7 +255,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +    tail_to(slot);
 +    tme_tb.u_compaction.fill();
 +  endtask
- 
++
 +  function automatic int head_slot();
 +    return tme_tb.u_traffic.model.receive_slot(0);
 +  endfunction
@@ -265,7 +267,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +  function automatic logic [31:0] handle_at(int slot);
 +    return tme_tb.u_traffic.model.ring[tme_tb.u_traffic.model.receive_at(slot)].handle;
 +  endfunction
-+
+ 
 +  task automatic even_cycle();
      do
        @(negedge tme_tb.clk_match);
@@ -290,8 +292,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +    tme_tb.u_compaction.drain();
 +    tme_tb.u_compaction.note_wait(what);
 +  endtask
- 
--    tme_tb.u_compaction.wait_posts(delay + WAIT_BOUND + 100);
++
 +  // A post is offered on a ring of 1,024 receives, and the receive after the
 +  // head is matched by a header offered delay cycles behind it. The wait is
 +  // the one that the traffic agent holds to W, from the header's acceptance.
@@ -303,7 +304,8 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +  task automatic free_after_head(int position, int delay, output int waited);
 +    post_wait_t wait_record;
 +    int         head;
-+
+ 
+-    tme_tb.u_compaction.wait_posts(delay + WAIT_BOUND + 100);
 +    head = head_slot();
 +    if (delay < 0) begin
 +      void'(tme_tb.u_compaction.match_slot(slot_after(head, 1)));
@@ -635,9 +637,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +      msg = tme_tb.u_compaction.match_handle(second);
 +      tme_tb.u_compaction.drain();
 +      tme_tb.u_compaction.expect_result(msg, 1'b1, second, -1, -1, "second post");
-     end
--    tme_tb.note($sformatf("compaction, scan period and wrap: posts taken %0d, %0d, %0d and %0d cycles after their offer",
--                          first, second, wrapped[0], wrapped[1]));
++    end
 +  endtask
 +
 +  // ==========================================================================
@@ -719,7 +719,9 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +      tme_tb.u_compaction.wait_posts(800);
 +      tme_tb.u_compaction.drain();
 +      tme_tb.u_compaction.note_wait("post on the slot freed during the chain");
-+    end
+     end
+-    tme_tb.note($sformatf("compaction, scan period and wrap: posts taken %0d, %0d, %0d and %0d cycles after their offer",
+-                          first, second, wrapped[0], wrapped[1]));
 +  endtask
 +
 +  // ==========================================================================
@@ -762,7 +764,146 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +    end
 +  endtask
 +
++  // ==========================================================================
++  // Releases either side of the scan
++  // ==========================================================================
++
++  // The wait is held to W with the j that the case sets up. The traffic agent
++  // cannot follow a window in which a second match or a post was in flight,
++  // so it takes j as every receive then posted.
++  function automatic void expect_wait(int receives_ahead, string what);
++    post_wait_t wait_record;
++    int         bound;
++
++    wait_record = tme_tb.u_compaction.last_wait();
++    bound       = tme_tb.u_traffic.wait_bound(receives_ahead) + 10 * wait_record.reissues;
++    tme_tb.note($sformatf("%s: %s waited %0d cycles (W %0d, j %0d)", tme_tb.u_compaction.label,
++                          what, wait_record.cycles, bound, receives_ahead));
++    tme_tb.u_compaction.check(wait_record.cycles <= bound,
++                              $sformatf("%s waited %0d cycles, over W = %0d at j %0d", what,
++                                        wait_record.cycles, bound, receives_ahead));
++  endfunction
++
++  // The window must open at the acceptance of the header that frees the
++  // first slot, so that the wait is counted as W counts it.
++  function automatic void expect_start(longint freed_at, string what);
++    post_wait_t wait_record;
++
++    wait_record = tme_tb.u_compaction.last_wait();
++    tme_tb.u_compaction.check(wait_record.start == freed_at,
++                              $sformatf("%s began to wait in cycle %0d, not at the freeing header's %0d",
++                                        what, wait_record.start, freed_at));
++  endfunction
++
++  // On a full ring with the head at slot 0, H1 frees the slot first places
++  // from the head once the scan has read that slot's group, and H2, accepted
++  // one to eight cycles later, frees the slot second places from the head,
++  // ahead of the scan. The release behind the scan must give the move, so
++  // the post waits for a chain of first moves and not for one of second
++  // moves.
++  task automatic releases_either_side(int first, int second, int delay, int spacing);
++    logic [15:0] ignored;
++    longint      accepts[$];
++    longint      apart;
++    string       what;
++
++    tme_tb.u_compaction.fresh();
++    tme_tb.u_compaction.fill();
++    tme_tb.u_traffic.header_accept_log.delete();
++    tme_tb.u_traffic.log_accepts = 1'b1;
++    even_cycle();
++    void'(tme_tb.u_compaction.fill_post(1500));
++    ignored = tme_tb.u_compaction.match_slot(first, delay);
++    ignored = tme_tb.u_compaction.match_slot(second, spacing);
++    tme_tb.u_compaction.wait_posts(delay + tme_tb.u_traffic.wait_bound(second) + 200);
++    tme_tb.u_compaction.drain();
++    tme_tb.u_traffic.log_accepts = 1'b0;
++
++    accepts = tme_tb.u_traffic.header_accept_log;
++    apart   = (accepts.size() == 2) ? accepts[1] - accepts[0] : -1;
++    what    = $sformatf("post, slots %0d and %0d freed %0d cycles apart, H1 offered %0d cycles after it",
++                        first, second, apart, delay);
++    tme_tb.u_compaction.check(apart >= 1 && apart <= 8,
++                              $sformatf("H1 and H2 accepted %0d cycles apart", apart));
++    if (accepts.size() > 0)
++      expect_start(accepts[0], what);
++    expect_wait(first, what);
++  endtask
++
++  task automatic commit_either_side();
++    tme_tb.u_compaction.step("compaction, releases either side of the scan");
++    releases_either_side(41, 864, 0, 2);
++    releases_either_side(8, 700, 6, 0);
++    releases_either_side(47, 947, 12, 6);
++    releases_either_side(20, 640, 20, 4);
++    releases_either_side(33, 900, 30, 1);
++  endtask
++
++  // ==========================================================================
++  // Release beyond the scan's end
++  // ==========================================================================
++
++  // The posts into the last late slots of a full ring are accepted spacing
++  // cycles apart from an even or odd cycle, and the post P is offered right
++  // behind them, so that its scan starts before they have all issued and
++  // takes an end short of the tail. Header H, offered delay cycles after the
++  // posts, frees the first of them, so j is CAPACITY - late. The phase sets
++  // whether that slot lies beyond the scan's end or was the slot before the
++  // tail when the scan started. The scan finds neither, since it leaves the
++  // slot before the tail to the tail step.
++  task automatic release_beyond_end(int head, int late, int spacing, bit odd, int delay);
++    logic [15:0] ignored;
++    longint      headers[$];
++    longint      posts[$];
++    string       what;
++    string       offsets;
++    string       phase;
++
++    tme_tb.u_compaction.fresh();
++    tail_to(head);
++    tme_tb.u_compaction.fill(0, CAPACITY - 1 - late);
++    tme_tb.u_traffic.post_accept_log.delete();
++    tme_tb.u_traffic.header_accept_log.delete();
++    tme_tb.u_traffic.log_accepts = 1'b1;
++    even_cycle();
++    if (odd)
++      @(negedge tme_tb.clk_match);
++    void'(tme_tb.u_compaction.fill_post(CAPACITY - late));
++    for (int n = CAPACITY - late + 1; n < CAPACITY; n++)
++      void'(tme_tb.u_compaction.fill_post(n, spacing - 1));
++    void'(tme_tb.u_compaction.fill_post(1500));
++    ignored = tme_tb.u_compaction.fill_header(CAPACITY - late, delay);
++    tme_tb.u_compaction.wait_posts(delay + tme_tb.u_traffic.wait_bound(CAPACITY - late) + 200);
++    tme_tb.u_compaction.drain();
++    tme_tb.u_traffic.log_accepts = 1'b0;
++
++    headers = tme_tb.u_traffic.header_accept_log;
++    posts   = tme_tb.u_traffic.post_accept_log;
++    offsets = "";
++    for (int i = 0; i < late && i < posts.size() && headers.size() > 0; i++)
++      offsets = {offsets, $sformatf(" %0d", posts[i] - headers[0])};
++    phase = "even";
++    if (odd)
++      phase = "odd";
++    what = $sformatf("post, head at slot %0d, receive %0d places from it freed, %s posts accepted in cycles%s",
++                     head, CAPACITY - late, phase, offsets);
++    if (headers.size() > 0)
++      expect_start(headers[0], what);
++    expect_wait(CAPACITY - late, what);
++  endtask
++
++  task automatic release_beyond_scan_end();
++    tme_tb.u_compaction.step("compaction, release beyond the scan's end");
++    release_beyond_end(0, 2, 1, 1'b1, 14);
++    release_beyond_end(0, 2, 2, 1'b0, 14);
++    release_beyond_end(0, 2, 1, 1'b0, 6);
++    release_beyond_end(8, 2, 1, 1'b0, 14);
++    release_beyond_end(CAPACITY - 4, 2, 1, 1'b0, 22);
++    release_beyond_end(0, 3, 1, 1'b0, 6);
++  endtask
++
 +  task automatic redirect();
++    commit_either_side();
 +    commit_each_cycle();
 +    commit_at_wrap();
 +    free_before_wrap();
@@ -773,6 +914,7 @@ diff -ruN a/tb/tme_tb_compaction_tests.sv b/tb/tme_tb_compaction_tests.sv
 +    commit_behind_tail_step();
 +    commit_during_chain();
 +    commit_with_reissue();
++    release_beyond_scan_end();
 +    tme_tb.figure("post_wait_cycles_first_move", $sformatf("%0d", longest_first_move));
    endtask
  
