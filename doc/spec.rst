@@ -1677,9 +1677,9 @@ slot is free.
 
 Release 1.2 exceeds W when a slot is freed behind the scan and a second one ahead of
 it before the move is held. The scan then finds the later slot, and the chain starts
-from there. With slots 41 and 864 places from the head freed in that order, a post
-waited 12,136 cycles against a W of 748. The scan redirect of section 15 holds the
-move into the first slot at its release.
+from there. With the head at slot 0 and slots 41 and 864 freed 3 cycles apart, a post
+waited 12,143 cycles against a W of 746 (run B18). The scan redirect of section 15
+holds the move into the first slot at its release.
 
 A header accepted while a post waits for a slot is issued after at most one move for
 itself and one for every header ahead of it in the header queue, because one header
@@ -2109,6 +2109,17 @@ reset in mid-redirect           rst_match_n in each cycle from three before     
                                 the release through the redirected move to its
                                 release, then rst_csr_n and rst_pass_n in the
                                 same cycles
+releases either side of the     a post on a full ring, H1 frees a slot in a     compaction
+scan                            group that the scan has read and H2, 1 to 7
+                                cycles later, one ahead of the scan (slots 8
+                                to 47 and 640 to 947 from the head), at five
+                                scan phases
+release past the scan's end     the last two or three posts of a full ring      compaction
+                                accepted just before the post that waits, so
+                                that its scan starts before they issue, and
+                                the first of them freed (j = 1,022 with the
+                                head at slots 0, 8 and 1,020 and both phases,
+                                and j = 1,021)
 ==============================  ==============================================  ===========
 
 Run on the patch without the two fixes of this section (the clear of a release
@@ -2119,6 +2130,17 @@ case waited 4,523 cycles against 4,509 with slot 321 alone. With both fixes
 they wait 472 to 476 and 4,499 cycles. Without the clear alone, the release of
 slot 61 in the cycle of its group's read is left to the next scan, and the post
 waits 929 cycles against W = 901, where the fixed RTL takes 865.
+
+Without the redirect on a release at the end of the scan's range, the six points
+of the case past the scan's end wait 14,425 to 14,439 cycles against W = 14,415
+(14,427 against 14,401 at j = 1,021), since the scan leaves the freed slot and the
+move waits for the next scan. Where one late post has issued when the scan starts,
+the freed slot is the last of the range, which a redirect only from beyond the
+range misses (five of the six points). With the rule of section 15.2 every point
+waits 14,309 to 14,324 cycles (runs B18 and B19). On release 1.2 with only the
+bench's changes, the case of releases either side of the scan waits 8,973 to
+13,299 cycles, against 156 to 704 by section 15.6 and 284 to 830 by section 14.6,
+where the patched copy takes 127 to 679.
 
 Coverage and mutants pass on both configurations (run C8). At the top 30 of 30
 general and 16 of 20 control mutants are caught, with 98.4% of lines and 97.7% of
