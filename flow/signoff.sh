@@ -17,8 +17,9 @@
 # after the other beside the top's build; the top's uses SIGNOFF_JOBS (8).
 #
 # The scan redirect ECO follows (eco/eco.mk). Its entry is laid out on the
-# released entry at its pinned four threads once the partitions are signed
-# off, still beside the top's build. Its sign-off runs beside the released
+# released entry at its pinned four threads as soon as the partitions are
+# built, beside their sign-off and the top's build, so that the three overlap
+# on 18 threads for about an hour. Its sign-off runs beside the released
 # top's, and the top with the ECO's entry, its own checks and hand-off are
 # run last. The released levels are built and signed off once, and none of
 # their runs is repeated for the ECO: the ECO's top keeps the released
@@ -80,22 +81,16 @@ done
 # ---------------------------------------------------------------- top, and the partitions' sign-off
 # The partitions go first: the top's levels check reads their runs. They
 # run one after the other, since each records into runs/signoff.csv.
-rm -f "$out/partitions.done"
 (
   f=0
   signoff_level tme_slice "$partition_jobs" || f=$((f + 1))
   signoff_level tme_entry "$partition_jobs" || f=$((f + 1))
-  touch "$out/partitions.done"
   exit $f
 ) &
 partitions_pid=$!
-# The ECO's entry needs only the released entry, and is laid out once the
-# partitions' sign-off runs have ended, so that the cores are not shared
-# three ways. Its result is waited for after the top's build.
-(
-  while [[ ! -e $out/partitions.done ]]; do sleep 20; done
-  make --no-print-directory eco-entry > "$out/build-tme_entry_eco.log" 2>&1
-) &
+# The ECO's entry needs only the released entry, and its layout takes about
+# an hour and a half, so it starts at once.
+make --no-print-directory eco-entry > "$out/build-tme_entry_eco.log" 2>&1 &
 eco_entry_pid=$!
 note "build of the top"
 make --no-print-directory finish-tme_top abstract-tme_top > "$out/build-tme_top.log" 2>&1
