@@ -192,4 +192,7 @@ S58    2026-12-28  4f3dea7    tme_entry   sign-off     -18.0     n/a        +10.
 S59    2026-12-28  4f3dea7    tme_top     sign-off     n/a       n/a        n/a     n/a       0      n/a         top with L27's entry views before the final configuration: slack, DRC, LVS, bench, mutants PASS; frozen, levels, power, IR could not run; `ECO closure <2026-12-28-eco-closure.rst>`_
 S60    2026-12-28  e071ea9    tme_entry   sign-off     -18.0     n/a        +11.2   n/a       0      3,941       ECO entry on L27 with --record: FAIL on slack (15 endpoints) and slew (6 pins), 26 checks PASS, frozen with placement kept; `ECO closure <2026-12-28-eco-closure.rst>`_
 S61    2026-12-28  e071ea9    tme_top     sign-off     n/a       n/a        n/a     n/a       n/a    n/a         top with L27's entry views, not finished when recorded: frozen, slack, electrical, bench, gatesim, LVS, routing PASS; power and IR could not run; `ECO closure <2026-12-28-eco-closure.rst>`_
+B18    2026-12-28  179f5f0    tme_entry   bench        n/a       n/a        n/a     n/a       n/a    n/a         the bench hunks of 179f5f0 on earlier RTL: release past the scan's end fails 6 of 6 points on the patch and 5 of 6 with fca8608's mend (14,425 to 14,439 against 14,415); releases either side of the scan fail on release 1.2 (8,973 to 13,299 cycles) and pass on the patch; `Scan range <2026-12-28-scan-range.rst>`_
+B19    2026-12-28  179f5f0    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         both ECO configurations with the range mend: entry 15/15, top 17/17, every point within W (14,309 to 14,324), goals as B17; `Scan range <2026-12-28-scan-range.rst>`_
+K12    2026-12-28  19306dd    tme_top     own checks   n/a       n/a        n/a     n/a       n/a    n/a         floorplan check on E9's placed top: the old table reports clk_match and clk_pass on the east edge, the new passes, clk_match moved south fails; `Scan range <2026-12-28-scan-range.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

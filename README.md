@@ -209,7 +209,7 @@ slice's setup fell from E3 to E6),
 (B12, C2, B13, S43, S44, E4); the runs
 are listed in [runs/runs.rst](runs/runs.rst).
 
-Known weaknesses, none of them failing a limit:
+Known weaknesses. Only the last misses a bound of the Specification, and it stands in `signoff/pending` as `two_releases_around_scan`:
 
 - The slice has +2.3 ps of setup at SS and a port-register skew of 52.9 ps
   against 55.6 ps (run S50). Its row-hold paths had +37.0 ps before slot
@@ -232,6 +232,13 @@ Known weaknesses, none of them failing a limit:
   traced.
 - The partitions' survivors entry 12 and 95 rest on a bound argued by hand and
   on event counts of a probe outside the bench, not on a proof.
+- Release 1.2 exceeds the bound W of the Specification, section 14.6, when a
+  slot is freed behind the compaction scan and a second one ahead of it before
+  the move is held, since the chain then starts from the later slot: with
+  slots 41 and 864 freed 3 cycles apart a post waited 12,143 cycles against
+  746, and five such points waited 8,973 to 13,299 cycles (run B18, on the
+  released RTL with the scan redirect's bench cases). The scan redirect ECO
+  holds the move into the first slot (127 to 679 cycles on the patched copy).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -251,7 +258,7 @@ Known weaknesses, none of them failing a limit:
 | Throughput (`bench_cycles_per_request`) | at most 2.0 | 1.999 with 4 reissues (job mix, reset and random keys); 1.997 with none (one-pass mix); RTL and netlists alike | S50, S51, S52 |
 | Latency (`bench_max_latency_cycles`) | at most 17 | 13, RTL and netlists | S50, S51, S52 |
 | Latency with one reissue | stated, not bounded | 21 | S50, S51, S52 |
-| Wait of a post for a slot, fewer than 1,024 posted | W = 172 + 14 j (14,480 at j = 1,022) | longest 14,379 cycles (j = 1,022) | B13 |
+| Wait of a post for a slot, fewer than 1,024 posted | W = 172 + 14 j (14,480 at j = 1,022) | longest 14,379 cycles (j = 1,022) in the bench; exceeded with two releases on either side of the scan, 12,143 against 746 | B13, B18 |
 | Cells, slice / entry / top logic (synthesized) | 38,000 / 36,000 / 18,000 | 22,134 / 19,020 / 8,896 | S50, S51, S52 |
 | SRAMs | 28 | 28 | E8 |
 | Utilization at placement, slice / entry | 54% at freeze; outline frozen | 53.1% / 57.9% | E8 |
