@@ -231,8 +231,9 @@ No.   Failing case                              Severity  Fix, or reason for non
 
 Case 26 was found while the bound of the scan redirect ECO (Specification, section
 15) was derived. A review of the change by a reviewer with no part in it then added
-cases 27 to 30 and the wording that section 15 now carries. None of them changes a
-result or the order of receives. The bench cases named are those of the
+cases 27 to 30 and the wording that section 15 now carries. Cases 31 and 32 were
+found later by directed trials of the bound. None of them changes a result or the
+order of receives. The bench cases named are those of the
 Specification, section 15.7, and each run named in the last column passes on the
 patched copy.
 
@@ -280,4 +281,22 @@ No.   Failing case                              Severity  Fix, or reason for non
       release, which then clears the wrong                before its transfer (Interface, section   B17
       slot's allocation bit.                              2), so a wait ends only when the free
                                                           count rises.
+31    Posts into slots 1,022 and 1,023 of a     medium    A release in the last slot of the scan's  compaction (release past the
+      ring holding 1,022 receives are accepted            range or beyond it redirects the scan,    scan's end: 14,309 to 14,324
+      just before a post that must wait, so               since the scan can find no move into      cycles against W; 14,425 to
+      its scan loads a range that ends at                 either (Specification, section 15.2).     14,439 without the fix, and
+      slot 1,021 or 1,022. A header then frees                                                      five of six points failing
+      slot 1,022. The scan never reads a slot                                                       with a redirect only beyond
+      past its range and cannot move into its                                                       the range), runs B18 and B19
+      last slot, and a release there did not
+      redirect it, so the move waited for the
+      next scan and the post waited up to 24
+      cycles past W at j = 1,022.
+32    On release 1.2, a header frees a slot     medium    The scan redirect holds the move into     compaction (releases either
+      that the scan has passed and a second               the first slot at its release. Release    side of the scan: 127 to 679
+      header, 1 to 7 cycles later, one ahead              1.2 keeps the fault, which stands in      cycles on the patched copy,
+      of it. The scan finds the second slot,              the pending list (Specification, section  8,973 to 13,299 on release
+      and the chain moves every receive below             14.6).                                    1.2), run B18
+      it: 12,143 cycles against W = 746 for
+      slots 41 and 864.
 ====  ========================================  ========  ========================================  ==============================
