@@ -471,6 +471,21 @@ proc remove_touched_wires {} {
   set touched [dict create]
 }
 
+# A route that ends with markers stops the stage. Run L32 went on after 387
+# of them, and its next round's reroute did not converge.
+proc route_markers {log} {
+  set stream [open $log]
+  set counts [regexp -all -inline -line {DRT-0199\]\s+Number of violations = (\d+)} [read $stream]]
+  close $stream
+  if {![llength $counts]} {
+    error "eco: no violation count in $log"
+  }
+  set markers [lindex $counts end]
+  if {$markers > 0} {
+    error "eco: detailed route ended with $markers violations, see $log"
+  }
+}
+
 proc route_changes {drc_report} {
   global block build_dir
   remove_touched_wires
@@ -478,6 +493,7 @@ proc route_changes {drc_report} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set log $build_dir/logs/[file rootname [file tail $drc_report]]_route$attempt.log
     if {![catch {tee -file $log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
+      route_markers $log
       return
     }
     set stream [open $log]

@@ -117,6 +117,10 @@ failed=$((failed + partitions_failed))
   exit $f
 ) &
 checks_pid=$!
+# The released top's sign-off does not wait for the ECO's layout. The
+# subshell's counts are lost, so its status is counted below.
+( signoff_level tme_top "$jobs" ) &
+top_signoff_pid=$!
 # The ECO's entry is signed off beside the released top.
 wait "$eco_entry_pid"
 count build-tme_entry_eco $?
@@ -135,7 +139,10 @@ count build-tme_entry_eco $?
   exit $f
 ) &
 eco_pid=$!
-signoff_level tme_top "$jobs"
+wait "$top_signoff_pid"
+top_status=$?
+steps=$((steps + 1))
+((top_status == 0)) || failed=$((failed + 1))
 wait "$checks_pid"
 checks_failed=$?
 steps=$((steps + 7))

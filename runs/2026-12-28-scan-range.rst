@@ -86,3 +86,48 @@ both clocks on the east edge, make signoff runs the check on each placed
 partition after its build and on the placed top with the other own checks,
 and ``make check-floorplan-fault`` shows it failing on the placed top with
 clk_match moved to the south edge (tests/cases/floorplan_clock_south.tcl).
+
+Run E9
+======
+
+Run E9 is ``make signoff`` in a clean clone of commit fca8608. It built both
+partitions and checked them against their floorplans, and was then stopped
+and started again at commit 19306dd, which lays out the entry's ECO as soon
+as the partitions are built, beside their sign-off and the top's build, where
+it had waited for their sign-off. Between the two commits only the ECO's
+patch and scripts, flow/signoff.sh and documents changed, so the restart
+repeated no stage. The partitions' builds took 1 h 56 min on a machine that
+also ran CI and the bench, against 1 h in run E8.
+
+The released levels repeat run E8. Both partitions say SIGNOFF PASS (runs S62
+and S63), and every figure that their --record runs wrote equals the figure
+that runs/signoff.csv already held from E8: setup +2.3 and +6.6 ps at SS, hold
++10.8 and +11.9 ps at FF, IR drop 0.65% and 0.46%. The floorplan check passes
+on both placed partitions (slice 53.1%, entry 57.9%, every flop a scan flop).
+
+The entry's layout ECO of the mended patch (run L32, eco/eco_entry.tcl as in
+run L27, four threads) took the new cones into the released entry: 819
+cells and 22 registers added, 103 endpoints rewired and 397 cells swept, with
+125 ECO endpoints, 11 more than L27 for the flops of ``scan_used``. Placed
+and repaired on estimates it stood at +9.9 ps. Its first detailed route
+stopped on the same released pin without access point as L27's, and the
+retry on the five nets of that cell did not converge as L27's had::
+
+    [INFO DRT-0199]   Number of violations = 387.
+    [INFO DRT-0267] cpu time = 02:13:19, elapsed time = 00:42:07
+
+The 387 markers after the router's 64 iterations (178 end-of-line keep-out,
+109 shorts, 46 metal spacing, 28 end-of-line spacing, 14 rechecks) lie
+spread over the west half of the entry, from x = 17 to 41 um. The stage went
+on with them: the first round read -367.5 ps of setup (L27: -190.0 ps),
+repaired to -37.5 ps on estimates, and its reroute of 1,045 nets stood at
+1,019 markers after nine iterations. The run was stopped there, since it
+was not converging and the session could not hold another layout. The stage
+now stops on a route that ends with markers, reading the router's last
+violation count from its log. Why the retry after DRT-1231 routed clean in
+L27 and not here was not traced.
+
+E9's driver waited for the ECO's layout before the released top's sign-off,
+so it was stopped with the layout. The top's build went on, and its sign-off
+and own checks were then run by hand with the driver's commands
+(flow/signoff.sh now starts the top's sign-off before it waits for the ECO).
