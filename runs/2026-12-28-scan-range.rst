@@ -3,9 +3,9 @@
 .. Scan redirect at the end of the scan's range
 .. ============================================================================
 
-===========================================================================
-Runs B18, B19 and E9: the scan's range, two releases and the top's pin sides
-===========================================================================
+=================================================================================
+Runs B18, B19, E9 and L32: the scan's range, two releases and the top's pin sides
+=================================================================================
 
 Three faults were mended together, so that the entry's layout ECO is made
 once more: a post could wait past W on the patched RTL when its scan started
