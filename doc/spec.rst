@@ -2166,10 +2166,14 @@ does, though its one header key never reaches that case (runs M11 to M13).
 -----------
 
 The change is laid out on the released entry, and the top keeps its layout
-and takes the entry's new views. The entry's layout (run L27) adds 1,025
-cells, removes 411 and resizes 562, and keeps the placement of every other
-released cell but 114. The figures below are those of its sign-off run S60
-and of run E8 for the released entry.
+and takes the entry's new views. The last complete layout (run L27) is that
+of the patch before the redirect at the end of the scan's range. It adds
+1,025 cells, removes 411 and resizes 562, and keeps the placement of every
+other released cell but 114. The figures below are those of its sign-off run
+S60 and of run E8 for the released entry. The layout of the current patch
+(run L32) adds 819 cells and 22 registers and sweeps 397, and was stopped
+after its first detailed route ended with 387 markers and its first round
+read -367.5 ps.
 
 ========================  ========  ========
 Figure                    E8        L27

@@ -96,70 +96,66 @@ does, and CI runs each partition's design check
 ## ECO in progress: scan redirect on release
 
 The first change after release 1.2 is a functional ECO (Specification,
-section 15). A release that frees a slot behind the compaction unit's scan
-makes it hold the move into that slot at once, where the scan used to run to
-its end and a second scan found the move. `rtl/` stays as released and
-locked; the RTL change and its bench cases are the patch
-`eco/scan_redirect.patch`, which `make eco-sources` applies to a copy in
-`build/eco`. **It is not signed off**: the entry's layout ECO is 18.0 ps
-short of setup at SS at 15 endpoints and has 6 pins over the slew limit,
-and both stand in `signoff/pending` (run S60).
+section 15). A release that frees a slot behind the compaction unit's scan,
+in the last slot of the scan's range or beyond it makes the unit hold the
+move into that slot at once, where the scan used to run to its end and a
+second scan found the move. `rtl/` stays as released and locked; the RTL
+change and its bench cases are the patch `eco/scan_redirect.patch`, which
+`make eco-sources` applies to a copy in `build/eco`. **It is not signed
+off, and the patch as it now stands has no layout**: run L32, its layout ECO
+in run E9, was stopped after its detailed routes failed to converge, and
+the last complete layout, run L27 of the patch before the range mend, was
+18.0 ps short of setup at SS with 6 pins over the slew limit (run S60). Both
+stand in `signoff/pending`.
 
 - On RTL the ECO configurations (`signoff/tme_entry_eco.toml`,
-  `signoff/tme_top_eco.toml`) pass their bench, coverage and mutants, and CI
-  runs their lock, design and bench checks on the patched copy: case 24
-  runs at 16.013 cycles per request (44.916 released), a post waits at most
-  30 cycles at j = 1 against the new bound W = 43 + 14 j + floor((j + 15) /
-  16) (58), and the other bench figures are as released (run B17, C8).
-- A review of the change found four faults. Two were real in the RTL and are
-  fixed in the patch, with cases that fail without the fixes. The other two
-  are not in the RTL (Design Review, cases 26 to 30,
+  `signoff/tme_top_eco.toml`) pass their bench, and CI runs their lock,
+  design and bench checks on the patched copy: case 24 runs at 16.013
+  cycles per request (44.916 released), a post waits at most 30 cycles at
+  j = 1 against the new bound W = 43 + 14 j + floor((j + 15) / 16) (58), and
+  the other bench figures are as released (run B19: entry 15 of 15 items,
+  top 17 of 17). Coverage and mutants were last run on the patch before the
+  range mend (run C8, PASS on both).
+- The patch's bench holds every post's wait to that W. Two cases were added
+  for faults found by directed trials (Design Review, cases 31 and 32): a
+  release past the scan's end, where the scan starts before the ring's last
+  posts have issued (14,309 to 14,324 cycles against 14,415 and 14,401, where
+  the patch before the mend took up to 14,439), and two releases on either
+  side of the scan, which release 1.2 fails (8,973 to 13,299 cycles against
+  at most 830) and the patch passes (127 to 679 cycles) (runs B18, B19,
+  [runs/2026-12-28-scan-range.rst](runs/2026-12-28-scan-range.rst)).
+- A review of the change found four faults before. Two were real in the RTL
+  and are fixed in the patch, with cases that fail without the fixes (Design
+  Review, cases 26 to 30,
   [runs/2026-12-27-scan-redirect-review.rst](runs/2026-12-27-scan-redirect-review.rst)).
-  The model's redirect configuration passes in `make model` (run M11).
-- A third draw of the entry's mutants (`--seed 3`) catches 24 of 30 against
-  26 (run C9), with six survivors.
+  The model's redirect configuration passes in `make model` (run M11); it
+  does not model the scan's range.
+- A third draw of the entry's mutants (`--seed 3`) caught 24 of 30 against
+  26 on the patch before the range mend (run C9), with six survivors.
 - The entry's layout ECO (`make eco-entry`, eco/eco_entry.tcl) takes the
-  changed registers' cones into E8's routed entry, sweeps the dead cells,
-  places only the new cells, repairs before the first route on the released
-  extraction and placement estimates, routes incrementally and repairs in
-  three rounds on its own extraction. Run L27, the ECO's layout: 1,025 cells
+  changed registers' cones into the released routed entry, sweeps the dead
+  cells, places only the new cells, repairs before the first route on the
+  released extraction and placement estimates, routes incrementally and
+  repairs in three rounds on its own extraction, and stops on a route that
+  ends with markers. Run L27 (patch before the range mend): 1,025 cells
   added, 411 removed, 562 resized, 114 moved, setup -190.0, -51.6 and -18.0
-  ps after its rounds, hold +10.4 ps, 67.0% routed utilization.
-  Eight runs (L24 to L31) found and fixed repairs sized on wire-load models,
-  a stop of the detailed router on a pin without access point and the
-  estimator's refusal after fill; padding round the new cells, scaled wire
-  estimates, more rounds and a threshold swap stage were tried and dropped
-  ([runs/2026-12-28-eco-closure.rst](runs/2026-12-28-eco-closure.rst)). The
-  detailed router's result differs between runs of the same script at four
-  threads (L27 and L31), so a clean build does not repeat L27 exactly.
-- The entry's `[frozen]` table (`signoff/tme_entry_eco.frozen.toml`, written
-  by `make eco-frozen` from the change report) keeps pins, outline, the clock
-  tree and the placement of every released cell but the 411 removed and 114
-  moved, and the top's keeps its whole released layout.
+  ps after its rounds, hold +10.4 ps, 67.0% routed utilization
+  ([runs/2026-12-28-eco-closure.rst](runs/2026-12-28-eco-closure.rst)). Run
+  L32 (the current patch, 819 cells and 22 registers added, 397 swept) was
+  at +9.9 ps on estimates, but its first route ended with 387 markers after
+  64 iterations, its first round read -367.5 ps, and the second round's
+  reroute stood at 1,019 markers when it was stopped. The detailed router's
+  result differs between runs of the same script at four threads.
+- The entry's `[frozen]` table (`signoff/tme_entry_eco.frozen.toml`) is
+  written by `make eco-frozen` from the change report of the layout that
+  it judges, and `make signoff` writes it before the entry ECO's sign-off.
+  The committed table is L27's. The top's table keeps its whole released
+  layout.
 - `make eco-top` merges the released top with the ECO's entry, `make
   eco-checks` runs scan shift, flat timing, levels, four-state and
   pass-through on the ECO's hierarchy, and `make eco-handoff` writes and
-  reads back its views. `make signoff` now builds and signs off the ECO after
-  the released levels, but has not been run whole since.
-
-Run S60 (`signoff run signoff/tme_entry_eco.toml --record`, in a development
-clone whose tree is that of commit e071ea9 but for the records, on L27's
-layout, made at commit 4f3dea7 with the layout script that e071ea9 holds) says
-SIGNOFF FAIL with 26 checks passed and two failed, both now in
-`signoff/pending`: setup -18.0 ps at SS at 15 of 9,452 endpoints, and 6 pins
-over the slew limit (worst 0.353 ns). Frozen with placement kept, equivalence,
-bench (15 of 15), gate-level simulation (24 of 24), coverage, mutants, DRC,
-LVS, routing, IR drop and the goals pass, and hold is +11.2 ps at FF. The
-top with the entry's ECO views (run S61, still running when these records
-were written) had passed frozen (whole layout kept), slack, electrical,
-equivalence, bench (17 of 17), gate-level simulation, LVS and routing; its
-power and IR checks could not run, because they started before S60's report
-existed. Of the ECO's own checks (run K11, `make eco-checks`) scan shift
-passed, and flat timing across the ECO's hierarchy fails at SS as the entry
-does (setup -18.0 ps, 6 pins over the slew limit) and passes at FF (hold
-+10.1 ps), with no other failure in the sessions that had ended; levels,
-four-state and pass-through had not run. No hand-off of the ECO design has
-been read back.
+  reads back its views. None of these has run on a layout of the current
+  patch, and no hand-off of the ECO design has been read back.
 
 ## Status
 
