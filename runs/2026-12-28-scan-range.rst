@@ -131,3 +131,35 @@ E9's driver waited for the ECO's layout before the released top's sign-off,
 so it was stopped with the layout. The top's build went on, and its sign-off
 and own checks were then run by hand with the driver's commands
 (flow/signoff.sh now starts the top's sign-off before it waits for the ECO).
+
+Run C10 ran lock, design, bench, coverage and mutants of both ECO
+configurations on the patch of commit 8330ef0, outside E9. Both pass, with
+the figures of run C8 on the patch before the range mend: the entry catches
+29 of 30 general and 19 of 20 control mutants (survivors 12 and 95) with
+98.2% of lines and 97.7% of branches covered, and the top 30 of 30 and 16
+of 20 (survivors 99, 100, 105 and 107) with 98.4% and 97.7%. The third draw
+(--seed 3) was not run on this patch.
+
+What was not run
+================
+
+- No layout of the current patch exists, so neither ECO configuration was
+  signed off on it, and eco-checks, eco-top, eco-frozen and eco-handoff did
+  not run in E9. The committed frozen table is still that of L27.
+- A probe during the cases' development, outside the committed points, gave
+  one wait of 14,445 cycles (head at slot 8, the late posts back to back,
+  the header two cycles behind) on the RTL before the final mend. It was not
+  run again on the final RTL.
+- The bench cannot see at the pins whether the late posts have issued when
+  the scan starts, so a change of issue timing could turn a point of the
+  case past the scan's end into an ordinary chain, which passes.
+- The pipeline model does not model the scan's range.
+
+The released top's sign-off (run S64, by hand in E9 with ``signoff run
+signoff/tme_top.toml -j 8 --record``) had passed 25 checks when these
+records were written, among them slack, electrical, corners, routing, LVS,
+IR drop, power, bench (17 of 17), gate-level simulation (24 of 24), coverage
+and mutants, with DRC still running and no check failed. Its own checks (run
+K13, by hand with the driver's targets) had passed the floorplan check of
+the placed top, the fault case and scan shift, and flat timing was still
+running; levels, four-state and pass-through had not started.

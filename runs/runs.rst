@@ -195,4 +195,11 @@ S61    2026-12-28  e071ea9    tme_top     sign-off     n/a       n/a        n/a 
 B18    2026-12-28  179f5f0    tme_entry   bench        n/a       n/a        n/a     n/a       n/a    n/a         the bench hunks of 179f5f0 on earlier RTL: release past the scan's end fails 6 of 6 points on the patch and 5 of 6 with fca8608's mend (14,425 to 14,439 against 14,415); releases either side of the scan fail on release 1.2 (8,973 to 13,299 cycles) and pass on the patch; `Scan range <2026-12-28-scan-range.rst>`_
 B19    2026-12-28  179f5f0    tme_top     bench        n/a       n/a        n/a     n/a       n/a    n/a         both ECO configurations with the range mend: entry 15/15, top 17/17, every point within W (14,309 to 14,324), goals as B17; `Scan range <2026-12-28-scan-range.rst>`_
 K12    2026-12-28  19306dd    tme_top     own checks   n/a       n/a        n/a     n/a       n/a    n/a         floorplan check on E9's placed top: the old table reports clk_match and clk_pass on the east edge, the new passes, clk_match moved south fails; `Scan range <2026-12-28-scan-range.rst>`_
+E9     2026-12-28  19306dd    all levels  full build   n/a       n/a        n/a     n/a       n/a    n/a         clean clone of fca8608, restarted at 19306dd after the partitions' builds; released levels as E8; ECO layout L32 stopped, so the driver was stopped and the top's sign-off and checks run by hand; `Scan range <2026-12-28-scan-range.rst>`_
+S62    2026-12-28  19306dd    tme_slice   sign-off     +2.3      0.0        +10.8   n/a       0      4,561       PASS, 27 checks, in E9; every recorded figure as E8's; `Scan range <2026-12-28-scan-range.rst>`_
+S63    2026-12-28  19306dd    tme_entry   sign-off     +6.6      0.0        +11.9   n/a       0      3,864       PASS, 27 checks, in E9; every recorded figure as E8's; `Scan range <2026-12-28-scan-range.rst>`_
+S64    2026-12-28  19306dd    tme_top     sign-off     n/a       n/a        n/a     n/a       0      2,810       in E9, not finished at landing: 25 checks PASS (slack, electrical, routing, LVS, IR, bench, gatesim, mutants among them), DRC running; `Scan range <2026-12-28-scan-range.rst>`_
+L32    2026-12-28  19306dd    tme_entry   ECO          -367.5    n/a        +11.8   n/a       387    n/a         the range mend's layout in E9: +9.9 ps on estimates, first route 387 markers after 64 iterations, round 1 -367.5 ps, round 2 reroute at 1,019 markers; stopped; `Scan range <2026-12-28-scan-range.rst>`_
+C10    2026-12-28  8330ef0    tme_top     mutants      n/a       n/a        n/a     n/a       n/a    n/a         both ECO configurations on the range mend: PASS, entry 29/30 and 19/20, top 30/30 and 16/20, coverage as C8; `Scan range <2026-12-28-scan-range.rst>`_
+K13    2026-12-28  19306dd    tme_top     own checks   n/a       n/a        n/a     n/a       n/a    n/a         E9's own checks by hand: floorplan top and fault case, scan shift PASS; flat timing still running at landing, levels, four-state and pass-through not reached; `Scan range <2026-12-28-scan-range.rst>`_
 =====  ==========  =========  ==========  ===========  ========  =========  ======  ========  =====  ==========  ==================================

@@ -48,6 +48,18 @@ SIGNOFF PASS tme_entry: 29 passed; not applicable: frozen, antenna, rebuilt, lev
 SIGNOFF PASS tme_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 ```
 
+Run E9, `make signoff` from a clean clone of commit fca8608 restarted at
+commit 19306dd once the partitions were built, repeats release 1.2: both
+partitions say SIGNOFF PASS with every recorded figure as in E8 (runs S62 and
+S63), the floorplan check passes on every placed level and fails on the top
+with clk_match moved to the south edge, and the top had passed 25 checks, slack,
+electrical, routing, LVS, IR drop, bench, gate-level simulation and mutants
+among them, with DRC still running when these records were written (run S64,
+own checks K13: scan shift passes, flat timing was still running). Its ECO layout (run L32) was stopped, and with it the driver,
+whose released top sign-off and own checks were then run by hand with the
+same commands
+([runs/2026-12-28-scan-range.rst](runs/2026-12-28-scan-range.rst)).
+
 Release 1.2 is slot compaction (Specification, section 14), laid out and
 signed off first in run E6. E8's final netlists and DEF files are equal to
 E6's at every level. Release 1.1 (tag `release-1.1`, commit 0ff2846, run E3)
@@ -289,7 +301,7 @@ kit under `$FLOW_HOME/platforms/asap7`. `make model` needs the Debian package
 | `make place` | Synthesis, floorplan, power grid and placement of every level |
 | `make finish-LEVEL`, `make views` | Scan, clock tree, routing, ECO, the last repair on its own extraction (fix), at the top the repair on flat timing (`make flat-eco-tme_top`), final database, GDS and timing views of one level or of all |
 | `make bumps` | The top's bump feed points for the `[power]` table of `signoff/tme_top.toml`, from its power grid |
-| `make signoff` | Every level from a clean checkout to GDS (the partitions side by side), `signoff run` on each (the partitions while the top is built) and the own checks, then the scan redirect ECO, its two sign-off runs, own checks and hand-off; the released part took 3 h 3 min on 15 cores (run E8), and the whole has not been run |
+| `make signoff` | Every level from a clean checkout to GDS (the partitions side by side), the floorplan check of each placed level, `signoff run` on each level (the partitions while the top is built) and the own checks, with the scan redirect ECO's layout beside them, then the ECO's frozen table, its two sign-off runs, own checks and hand-off; the released part took 3 h 3 min on 15 cores (run E8), and no run has reached the ECO's sign-off (run E9) |
 | `make handoff` | GDS, abstract LEF, netlist, and Liberty, SPEF and stand-alone SDC for each corner and mode of every level under `build/handoff`, read back and timed against sign-off (`make handoff-fault` shows the read-back failing on broken views) |
 | `make pins` | `doc/pins.rst`, the pin assignment of every level, from the final layouts |
 | `make check-four-state`, `make check-passthrough` | Own checks of reset values and of the two pass-through stations |
