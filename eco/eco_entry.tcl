@@ -38,8 +38,23 @@ set route_repair 0
 # margin of a new cell are routed again as well.
 set region_margin_um 0.0
 set region_layers    M1,M2
+# Share of each layer's tracks that the global router keeps back for the
+# detailed router, on the lowest signal layer and on M3 and up, in the
+# ECO's incremental routes. With the base flow's 0.40 and 0.25, the kept
+# nets' guides fill the compaction unit's neighbourhood, and the patch's
+# global routes ran 1.59 times their pins' half perimeter, 36 nets over
+# four times (run X0); with 0.20 and 0.10, 1.27 and none (X1); with 0.05
+# and 0, 1.17 (X2).
+set route_adjust_low  0.05
+set route_adjust_high 0.0
+# ECO_STOP_AT_GLOBAL=1 ends the stage after the first global route of the
+# patch, with the database saved and the guides' lengths reported, so that
+# a setting can be judged before any detailed route.
+set stop_at_global 0
 foreach {name variable} {ECO_SPREAD_DENSITY spread_density ECO_SPREAD_PASSES spread_passes ECO_RIP_OVER rip_over_cells
-                         ECO_ROUTE_REPAIR route_repair ECO_REGION_MARGIN region_margin_um ECO_REGION_LAYERS region_layers} {
+                         ECO_ROUTE_REPAIR route_repair ECO_REGION_MARGIN region_margin_um ECO_REGION_LAYERS region_layers
+                         ECO_ROUTE_ADJUST_LOW route_adjust_low ECO_ROUTE_ADJUST_HIGH route_adjust_high
+                         ECO_STOP_AT_GLOBAL stop_at_global} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
@@ -117,8 +132,8 @@ set bin_room [bin_areas 1]
 remove_fillers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer 0.40
-set_global_routing_layer_adjustment M3-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer $route_adjust_low
+set_global_routing_layer_adjustment M3-$max_routing_layer $route_adjust_high
 global_route -start_incremental
 
 # ============================================================================
@@ -696,6 +711,17 @@ proc route_changes {drc_report} {
   }
   remove_touched_wires
   global_route -end_incremental -allow_congestion
+  # The global routes of the nets that the ECO changed, against their pins'
+  # half perimeter: a detour here is a detour of the detailed route too.
+  set name [file rootname [file tail $drc_report]]
+  save_checkpoint ${name}_global
+  exec openroad -python -no_init -no_splash -exit eco/eco_guides.py --start $::env(ECO_START) \
+    --eco $build_dir/${name}_global.odb --report $build_dir/reports/${name}_guides.rpt >@ stdout 2>@ stderr
+  file delete $build_dir/${name}_global.odb
+  if {$::stop_at_global} {
+    puts "eco: stopped after the first global route (ECO_STOP_AT_GLOBAL)"
+    exit
+  }
   set marker_attempts 0
   set stops 0
   for {set attempt 1} {$stops < 3} {incr attempt} {

@@ -71,7 +71,7 @@ $(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/stamps/cones
 	  --liberty $(ECO_LIBERTY) --patch $@ --report $(ECO_DIR)/reports/eco_cones.rpt --work $(ECO_DIR)/eco_miter)
 
 # ---------------------------------------------------------------- layout
-$(ECO_DIR)/stamps/layout: $(ECO_DIR)/eco_patch.tcl eco/eco_entry.tcl eco/eco_extract.tcl eco/eco_spef_keep.py eco/eco_overlap.py $(ECO_SDC) $(ECO_FLOW) FORCE
+$(ECO_DIR)/stamps/layout: $(ECO_DIR)/eco_patch.tcl eco/eco_entry.tcl eco/eco_extract.tcl eco/eco_guides.py eco/eco_spef_keep.py eco/eco_overlap.py $(ECO_SDC) $(ECO_FLOW) FORCE
 	$(call eco_stamp,$(ECO_RELEASE_LAYOUT))
 
 # The layout stage works in a folder of its own, and the threshold swaps
