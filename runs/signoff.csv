@@ -54,18 +54,18 @@ tme_entry_eco,bench_reissues_random_keys,2
 tme_entry_eco,bench_reissues_reset_keys,2
 tme_entry_eco,bench_wildcard_percent_random_keys,19.5
 tme_entry_eco,bench_wildcard_percent_reset_keys,17.8
-tme_entry_eco,cell_area_um2,3967.03
+tme_entry_eco,cell_area_um2,3954.85
 tme_entry_eco,core_area_um2,12322.8
 tme_entry_eco,die_area_um2,12580.3
 tme_entry_eco,excepted_endpoints,0
 tme_entry_eco,exceptions,3
-tme_entry_eco,hold_slack_ns,0.013179
+tme_entry_eco,hold_slack_ns,0.012997
 tme_entry_eco,period_ns,1.111
-tme_entry_eco,power_mw,19.9759
-tme_entry_eco,setup_slack_ns,-0.061559
-tme_entry_eco,synth_cells,19418
+tme_entry_eco,power_mw,19.9584
+tme_entry_eco,setup_slack_ns,0.016037
+tme_entry_eco,synth_cells,19395
 tme_entry_eco,timed_endpoints,19342
-tme_entry_eco,wire_length_um,252013
+tme_entry_eco,wire_length_um,247295
 tme_slice,bench_alias_percent_random_keys,0.12
 tme_slice,bench_alias_percent_reset_keys,0.12
 tme_slice,bench_aliased_headers_random_keys,2
@@ -165,7 +165,7 @@ tme_top_eco,exceptions,13
 tme_top_eco,hold_slack_ns,0.010543
 tme_top_eco,max_delays_ns,1
 tme_top_eco,period_ns,1.111
-tme_top_eco,power_mw,151.316
+tme_top_eco,power_mw,151.298
 tme_top_eco,setup_slack_ns,0.00972
 tme_top_eco,synth_cells,8896
 tme_top_eco,timed_endpoints,16364

@@ -18,15 +18,13 @@ except = [
   "_18014_",
   "_18130_",
   "_18132_",
-  "_18173_",
-  "_18178_",
   "_18875_",
-  "_19052_",
   "_19420_",
   "_19427_",
   "_19521_",
   "_19533_",
   "_19535_",
+  "_21468_",
   "_22060_",
   "_22654_",
   "_22655_",
@@ -55,7 +53,6 @@ except = [
   "_22832_",
   "_22833_",
   "_22834_",
-  "_22853_",
   "_22862_",
   "_22863_",
   "_22864_",
@@ -114,17 +111,16 @@ except = [
   "_23126_",
   "_23164_",
   "_23175_",
+  "_23182_",
   "_23282_",
   "_23283_",
   "_23377_",
   "_23378_",
   "_23473_",
   "_23474_",
-  "_23565_",
   "_23567_",
   "_23568_",
   "_23569_",
-  "_23627_",
   "_23662_",
   "_23663_",
   "_23664_",
@@ -135,7 +131,6 @@ except = [
   "_23854_",
   "_23855_",
   "_23856_",
-  "_23945_",
   "_23951_",
   "_23974_",
   "_24044_",
@@ -154,7 +149,6 @@ except = [
   "_24529_",
   "_24530_",
   "_24531_",
-  "_24599_",
   "_24624_",
   "_24625_",
   "_24626_",
@@ -460,20 +454,16 @@ except = [
   "place4248",
   "place4249",
   "place4250",
-  "place4251",
   "place4252",
   "place4402",
   "place4405",
   "place4413",
+  "place4425",
   "place4481",
   "place4484",
-  "place4487",
-  "place4492",
   "place4515",
   "place4518",
   "place4528",
-  "place4532",
-  "place4543",
   "place4556",
   "place4560",
   "place4562",
@@ -492,12 +482,13 @@ except = [
   "place4832",
   "place4923",
   "place4954",
+  "place4955",
+  "place4965",
   "place5689",
-  "place5690",
+  "place5693",
   "place5738",
   "place5742",
   "place5805",
-  "place5816",
   "place5819",
   "place5822",
   "place5840",
@@ -505,9 +496,8 @@ except = [
   "place5944",
   "place5953",
   "place5955",
+  "place5964",
   "place5967",
-  "place5970",
-  "place5974",
   "place5976",
   "place5977",
   "place5980",
@@ -522,12 +512,10 @@ except = [
   "place6073",
   "rebuffer6475",
   "rebuffer6476",
-  "rebuffer6485",
-  "rebuffer6487",
   "rebuffer6488",
   "rebuffer6495",
   "rebuffer6496",
+  "rebuffer6500",
   "rebuffer8224",
-  "rebuffer8232",
   "split",
 ]
