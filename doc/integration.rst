@@ -19,10 +19,10 @@ and the design, floorplan and budgets in the Specification.
 
 The RTL is frozen (Specification, section 8.6). In release 1.2 every level has been
 built to GDS from a clean checkout and signed off (runs S53 to S55 on the clean build
-E8). The scan redirect ECO of the Specification, section 15, is in progress and not
-signed off. The layout of its current patch routes with no marker, misses setup at
-SS by 58.5 ps and has 4 pins over the slew limit (run S75 on layout L41 of the clean
-build E11). The figures below are those of release 1.2 and name the runs behind them.
+E8). The scan redirect ECO of the Specification, section 15, is laid out on the
+released entry (layout L43): the entry with the ECO says SIGNOFF PASS with setup
++16.0 ps at SS (run S78), and the top with that entry says SIGNOFF PASS (run S79). The figures
+below are those of release 1.2 and name the runs behind them.
 
 
 2 Pins and Edges

@@ -2172,23 +2172,23 @@ The change is laid out on the released entry, and the top keeps its layout
 and takes the entry's new views. The new cells are spread so that no 4 um
 bin holds more than 65% of its free area, every net with wiring over a
 placed cell is routed again, and setup is repaired after the rounds of
-repair and reroute by threshold swaps that keep every wire. The layout of
-the clean build E11 (run L41) adds 1,203 cells, removes 419, resizes 678
-and keeps the placement of every other released cell but 99. The figures
-below are those of its sign-off run S75 and of run E8 for the released
-entry.
+repair and reroute by threshold swaps that keep every wire. The ECO's
+incremental global routes keep back 5% of M2's tracks and none above for
+the detailed router, where the base flow keeps 40% and 25%: with the base
+flow's share the kept nets' routes fill the compaction unit's
+neighbourhood, and the patch's nets were routed far round it (runs X0 to
+X2). Layout L43 adds 1,154 cells, removes 419, resizes 609 and keeps the
+placement of every other released cell but 87. The figures below are
+those of its sign-off run S78 and of run E8 for the released entry.
 
 ========================  ========  ========
-Figure                    E8        L41
+Figure                    E8        L43
 ========================  ========  ========
-Setup WNS at SS (ps)      +6.6      -58.5
-Hold WNS at FF (ps)       +11.9     +13.1
-Pins over the slew limit  none      4
-Cell area (um2)           3,864.0   3,960.7
-Routed utilization        65.7%     67.4%
+Setup WNS at SS (ps)      +6.6      +16.0
+Hold WNS at FF (ps)       +11.9     +13.0
+Pins over the slew limit  none      none
+Cell area (um2)           3,864.0   3,954.9
+Routed utilization        65.7%     67.3%
 ========================  ========  ========
 
-The entry's setup and slew do not meet the released limits, so the ECO is not
-signed off. The layout routes with no marker, but the incremental route
-gives the patch's nets 1.64 times the wire capacitance that the repairs
-estimate for them (run L38), and the rounds do not recover the difference.
+The entry with the ECO says SIGNOFF PASS (run S78).

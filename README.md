@@ -105,7 +105,7 @@ The partitions now share one run between latency and wildcard, as the top
 does, and CI runs each partition's design check
 ([runs/2026-12-27-release-1.2.rst](runs/2026-12-27-release-1.2.rst)).
 
-## ECO in progress: scan redirect on release
+## ECO: scan redirect on release
 
 The first change after release 1.2 is a functional ECO (Specification,
 section 15). A release that frees a slot behind the compaction unit's scan,
@@ -113,19 +113,21 @@ in the last slot of the scan's range or beyond it makes the unit hold the
 move into that slot at once, where the scan used to run to its end and a
 second scan found the move. `rtl/` stays as released and locked; the RTL
 change and its bench cases are the patch `eco/scan_redirect.patch`, which
-`make eco-sources` applies to a copy in `build/eco`. **It is not signed
-off.** Run E11, `make signoff` from a clean clone of main on a new machine,
-built every level and the ECO. The ECO's entry routes with no marker and
-its configuration passes every check but setup and slew at SS: run S75 on
-layout L41 reads -58.5 ps at 7 of 9,474 endpoints, and 4 pins are over the
-slew limit (worst 0.381 ns against 0.32 ns). The top with that entry (run
-S76) says SIGNOFF OPEN with 28 checks passed, open only on the entry's
-result. These stand in `signoff/pending`, with the ECO hierarchy's flat
-timing
-([runs/2026-12-29-eco-ring-order.rst](runs/2026-12-29-eco-ring-order.rst)).
-The figures in this section come from E11, which built the released levels
-at commit 0bbb59b, laid out the ECO at c94afb2 and signed it off at
-b2b07dd, unless a run names another.
+`make eco-sources` applies to a copy in `build/eco`. **The ECO's entry
+says SIGNOFF PASS** (run S78 on layout L43: setup +16.0 ps at SS, hold
++13.0 ps, no pin over the slew limit) and **the top with that entry says
+SIGNOFF PASS** (run S79). The top passes 29 checks, levels
+among them, with setup +9.7 ps at SS and hold +10.5 ps at FF, and the
+ECO's own checks pass (run K18), flat timing across both levels included
+(func +12.0 ps at SS, hold +10.5 ps at FF). `signoff/pending` holds no
+row of the ECO's any more; only release 1.2's own bound stays there
+([runs/2026-12-29-eco-route-reserve.rst](runs/2026-12-29-eco-route-reserve.rst)).
+L43 was laid out by `make eco-entry` at commit 9ea37c6 on the released
+build of run E11 (built at 0bbb59b), and its sign-off and the ECO's
+checks and hand-off ran at 9ea37c6 in the order of `make signoff`; the
+figures in this section come from those runs unless a run names another.
+`make signoff` from a clean clone was not run at 9ea37c6. Of the earlier
+figures, the bench and mutant ones come from E11 (b2b07dd).
 
 - On RTL the ECO configurations (`signoff/tme_entry_eco.toml`,
   `signoff/tme_top_eco.toml`) pass their bench, and CI runs their lock,
@@ -172,33 +174,34 @@ b2b07dd, unless a run names another.
   that stops on RSZ-0074 keeps its changes, and a route that ends with a
   few markers routes their nets again. A threshold swap stage then repairs
   setup by flavours of the same size, applied to the routed database in a
-  session of its own, which keeps every wire (eco/eco_swap.tcl). In E11
-  (layout L41) the rounds read -456.5, -99.7 and -84.8 ps and the swaps
-  -58.5 ps, with 1,203 cells added, 419 removed, 678 resized and 99 moved.
-- The gap between estimates and routes is traced, not closed. Placement and
-  global-route estimates both read the cones as met (+10.4 and +31.1 ps in
-  run L38), but the incremental detailed route gives the patch's nets 1.64
-  times their estimated wire capacitance, and single nets up to nine times,
-  since they are routed round the wires that the released layout keeps.
-  A repair on global routes (L38), a wider reroute round the new cells
-  (L40) and the shallower comparison (L41) did not close it. L37 (-37.1
-  ps, run S65), made by hand from L33's second round, is the best layout.
+  session of its own, which keeps every wire (eco/eco_swap.tcl).
+- The ECO's incremental global routes keep back 5% of M2's tracks and none
+  above for the detailed router, where the base flow keeps 40% and 25%.
+  With the base flow's share, the released nets' routes filled the
+  compaction unit's neighbourhood, and the global router sent the patch's
+  nets round it: 1.59 times their pins' half perimeter, 36 nets over four
+  times (run X0), against 1.17 and none with the new share (X2). Each
+  route now reports those lengths (eco/eco_guides.py). The first routed
+  round went from -456.5 ps (L41) to -50.0 ps (L43); L43's rounds read
+  -50.0, -14.1 and -7.6 ps and its 225 swaps +16.0 ps, with 1,154 cells
+  added, 419 removed, 609 resized and 87 moved. Shares of 0.20/0.10 (L42,
+  +7.0 ps) and 0.10/0.05 (L44, +1.0 ps) met too and were not signed off.
 - The entry's `[frozen]` table (`signoff/tme_entry_eco.frozen.toml`) is
   written by `make eco-frozen` from the change report of the layout that
   it judges, and `make signoff` writes it before the entry ECO's sign-off.
-  The committed table is L41's. The top's table keeps its whole released
+  The committed table is L43's. The top's table keeps its whole released
   layout.
 - `make eco-top` merges the released top with the ECO's entry, `make
   eco-checks` runs scan shift, flat timing, levels, four-state and
   pass-through on the ECO's hierarchy, and `make eco-handoff` writes the
   top's timing views again with the ECO entry's views (`make
   eco-top-views`) and writes and reads back the hand-off views.
-  In E11 (run K17) every ECO check passes but flat timing, which fails at
-  SS on the entry's own setup miss and slew pins (hold +10.5 ps at FF).
-  The hand-off of the ECO design (run H7) reads every view back in a fresh
-  session at 0.0 ps from sign-off at every level, mode and corner, the
-  entry's -58.5 ps at SS included, so the views carry the layout as it
-  stands, not a closed one.
+  Run K18 passes every ECO check: scan shift, flat timing (func +12.0 ps
+  at SS, hold +10.5 ps at FF), levels, four-state and pass-through. The
+  hand-off of the ECO design (run H8) reads every view back in a fresh
+  session at 0.0 ps from sign-off at every level, mode and corner, and
+  `make handoff-fault` on its views fails on each of its three broken
+  views as it must (run H9).
 
 ## Status
 
@@ -210,7 +213,9 @@ slice and the entry (runs S72 and S73, SIGNOFF PASS) and of the top (run
 S74, SIGNOFF PASS with 28 checks, mutants among them, with the survivors
 of release 1.2), and its own checks pass (run K16). Run E10's top had
 stopped on mutants when the command's bench could not start (Text file
-busy) on a loaded machine; E11 ran the same step to its end.
+busy) on a loaded machine; E11 ran the same step to its end. The scan
+redirect ECO is signed off at the entry and at the top (runs S78 and S79,
+section above); the figures below stay those of the released design.
 
 - `tme_slice`: **SIGNOFF PASS** (runs S50, S53): setup +2.3 ps at SS, hold
   +10.8 ps at FF, port-register skew 52.9 ps (limit 55.6), IR drop 0.65%,
@@ -244,6 +249,8 @@ busy) on a loaded machine; E11 ran the same step to its end.
   stage, since every stage's inputs hash as in E8.
 
 The run records are
+[runs/2026-12-29-eco-route-reserve.rst](runs/2026-12-29-eco-route-reserve.rst)
+(X0 to X2, L42 to L44, S77 to S79, K18, H8, H9),
 [runs/2026-12-29-eco-ring-order.rst](runs/2026-12-29-eco-ring-order.rst)
 (E11, S72 to S76, K16, K17, H7),
 [runs/2026-12-27-release-1.2.rst](runs/2026-12-27-release-1.2.rst) (E7, E8,
