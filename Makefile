@@ -30,7 +30,6 @@ OPENROAD     := openroad -no_init -no_splash -threads $(or $(THREADS),6) -exit
 ABSTRACT_FROM := 6_final
 
 -include model/model.mk
--include eco/eco.mk
 
 # ============================================================================
 # Inputs of each level

@@ -15,21 +15,19 @@
 # Threads: each partition build runs at its pinned count (seven), the top's at
 # eight. The partitions' sign-off runs use SIGNOFF_PARTITION_JOBS (6) one
 # after the other beside the top's build; the top's uses SIGNOFF_JOBS (8).
+# The hand-off views are written and read back last (make handoff).
 #
-# The scan redirect ECO follows (eco/eco.mk). Its entry is laid out on the
-# released entry at its pinned four threads as soon as the partitions are
-# built, beside their sign-off and the top's build, so that the three overlap
-# on 18 threads for about an hour. Its sign-off runs beside the released
-# top's, and the top with the ECO's entry, its own checks and hand-off are
-# run last. The released levels are built and signed off once, and none of
-# their runs is repeated for the ECO: the ECO's top keeps the released
-# top's layout, and its slice is the released slice.
+# SIGNOFF_RELEASE=1 adds the release bars (signoff run --release) to every
+# level's run: nothing may then be open, and the lock check needs the locked
+# limits beside the checkout.
 
 set -uo pipefail
 cd "${BASH_SOURCE[0]%/*}/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 partition_jobs=${SIGNOFF_PARTITION_JOBS:-6}
+release=()
+[[ -n ${SIGNOFF_RELEASE:-} ]] && release=(--release)
 out=build/signoff
 summary=$out/summary.txt
 mkdir -p "$out"
@@ -53,7 +51,7 @@ count() {
 # line).
 signoff_level() {
   local level=$1 j=$2 log=$out/$1.log status verdict
-  signoff run "signoff/$level.toml" -j "$j" --record > "$log" 2>&1
+  signoff run "signoff/$level.toml" -j "$j" --record "${release[@]}" > "$log" 2>&1
   status=$?
   verdict=$(tail -1 "$log")
   steps=$((steps + 1))
@@ -88,10 +86,6 @@ done
   exit $f
 ) &
 partitions_pid=$!
-# The ECO's entry needs only the released entry, and its layout takes about
-# an hour and a half, so it starts at once.
-make --no-print-directory eco-entry > "$out/build-tme_entry_eco.log" 2>&1 &
-eco_entry_pid=$!
 note "build of the top"
 make --no-print-directory finish-tme_top abstract-tme_top > "$out/build-tme_top.log" 2>&1
 count build-tme_top $?
@@ -117,58 +111,17 @@ failed=$((failed + partitions_failed))
   exit $f
 ) &
 checks_pid=$!
-# The released top's sign-off does not wait for the ECO's layout. The
-# subshell's counts are lost, so its status is counted below.
-( signoff_level tme_top "$jobs" ) &
-top_signoff_pid=$!
-# The ECO's entry is signed off beside the released top.
-wait "$eco_entry_pid"
-count build-tme_entry_eco $?
-(
-  f=0
-  make --no-print-directory eco-top > "$out/build-tme_top_eco.log" 2>&1
-  status=$?
-  echo "$(date -u +%H:%M:%S) build-tme_top_eco: $( ((status == 0)) && echo pass || echo "FAIL (exit $status), see $out/build-tme_top_eco.log")" | tee -a "$summary"
-  ((status == 0)) || f=$((f + 1))
-  # The frozen table names the cells that this layout removed and moved.
-  make --no-print-directory eco-frozen > "$out/eco-frozen.log" 2>&1
-  status=$?
-  echo "$(date -u +%H:%M:%S) eco-frozen: $( ((status == 0)) && echo pass || echo "FAIL (exit $status), see $out/eco-frozen.log")" | tee -a "$summary"
-  ((status == 0)) || f=$((f + 1))
-  signoff_level tme_entry_eco "$partition_jobs" || f=$((f + 1))
-  exit $f
-) &
-eco_pid=$!
-wait "$top_signoff_pid"
-top_status=$?
-steps=$((steps + 1))
-((top_status == 0)) || failed=$((failed + 1))
+signoff_level tme_top "$jobs"
 wait "$checks_pid"
 checks_failed=$?
 steps=$((steps + 7))
 failed=$((failed + checks_failed))
-wait "$eco_pid"
-eco_failed=$?
-steps=$((steps + 3))
-failed=$((failed + eco_failed))
 
-# ---------------------------------------------------------------- the top with the ECO's entry
-# Its own checks run on the ECO's hierarchy beside its sign-off, and the
-# hand-off views of the ECO design are written and read back after both.
-(
-  if make --no-print-directory eco-checks > "$out/eco-checks.log" 2>&1; then
-    echo "$(date -u +%H:%M:%S) eco-checks: pass" | tee -a "$summary"
-  else
-    echo "$(date -u +%H:%M:%S) eco-checks: FAIL, see $out/eco-checks.log" | tee -a "$summary"
-    exit 1
-  fi
-) &
-eco_checks_pid=$!
-signoff_level tme_top_eco "$jobs"
-wait "$eco_checks_pid"
-count eco-checks $?
-make --no-print-directory eco-handoff-only > "$out/eco-handoff.log" 2>&1
-count eco-handoff $?
+# ---------------------------------------------------------------- hand-off
+# Every view is written and read back, and timed against the sign-off
+# reports just written.
+make --no-print-directory handoff > "$out/handoff.log" 2>&1
+count handoff $?
 
 note "$failed of $steps steps failed"
 (( failed == 0 ))

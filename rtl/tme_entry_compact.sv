@@ -82,6 +82,10 @@ module tme_entry_compact
     return (slot == '0) ? SLOT_W'(CAPACITY - 1) : slot - SLOT_W'(1);
   endfunction
 
+  function automatic logic [SLOT_W-1:0] slot_next(input logic [SLOT_W-1:0] slot);
+    return (slot == SLOT_W'(CAPACITY - 1)) ? '0 : slot + SLOT_W'(1);
+  endfunction
+
   function automatic logic [SLOT_W-1:0] slot_back_two(input logic [SLOT_W-1:0] slot);
     return (slot < SLOT_W'(2)) ? slot + SLOT_W'(CAPACITY - 2) : slot - SLOT_W'(2);
   endfunction
@@ -94,6 +98,14 @@ module tme_entry_compact
       span = span + (SLOT_W + 1)'(CAPACITY);
     end
     return span[SLOT_W-1:0];
+  endfunction
+
+  // slot_age(first, base) < slot_age(second, base), without the subtraction
+  function automatic logic ring_before(input logic [SLOT_W-1:0] first,
+                                       input logic [SLOT_W-1:0] second,
+                                       input logic [SLOT_W-1:0] base);
+    return (base <= first && first < second) || (first < second && second < base)
+        || (second < base && base <= first);
   endfunction
 
   function automatic logic [GROUP_W-1:0] group_back(input logic [GROUP_W-1:0] group);
@@ -155,7 +167,6 @@ module tme_entry_compact
   logic                before_tail_free;
   logic                turn;
   logic [SLOT_W-1:0]   anchor;
-  logic                chained;
   logic                keys_known;
   logic                read_next;
   logic                check_target;
@@ -259,8 +270,54 @@ module tme_entry_compact
   assign used_slot     = SLOT_W'({found_group, lowest(used_bits)});
   assign scan_source   = slot_back(free_slot);
 
+  // ---------------------------------------------------------------- redirect on a release
+  // A commit can free a slot in a group that the scan has already searched,
+  // and the scan would then pass it and run to its end. The release itself
+  // gives the move instead: the receive just before the freed slot moves into
+  // it. A release in the group being read is cleared in the sampled bits, so
+  // that the find sees it in ring order with the other free slots of its
+  // group.
+  //
+  // The scan's range is loaded from used when it starts, and posts accepted
+  // before the wait can still issue after that and move the tail. A release
+  // beyond the loaded range is never read, and one in its last slot has no
+  // allocated slot after it in the range, so the scan finds neither and
+  // both redirect.
+  logic [SLOT_W:0]   scan_reach;
+  logic [PTR_W-1:0]  scan_used;
+  logic              release_past;
+  logic [SLOT_W-1:0] release_age;
+  logic              free_known;
+  logic              release_read;
+  logic              release_last;
+  logic              redirect;
+  logic [GROUP-1:0]  read_bits;
+
+  assign release_age  = slot_age(commit_release_slot, head_slot);
+  assign free_known   = scan_have_free || (found_valid && free_bits != '0);
+  assign release_read = commit_release && scan_reading
+                     && commit_release_slot[SLOT_W-1:POSITION_W] == scan_group;
+  assign read_bits    = probe_bits & ~(GROUP'(release_read) << commit_release_slot[POSITION_W-1:0]);
+  assign release_past = PTR_W'(release_age) + PTR_W'(1) >= scan_used;
+  assign redirect     = state == SCAN && commit_release && scan_ready && release_age != '0
+                     && !release_last
+                     && ((SLOT_W + 1)'(release_age) < scan_reach || release_past)
+                     && (!free_known || ring_before(commit_release_slot, free_slot, head_slot));
+
+  // The reach counts the ages of the groups read before this cycle.
+  always_ff @(posedge clk) begin
+    if (scan_start || scan_restart) begin
+      scan_reach <= '0;
+      scan_used  <= used;
+    end else if (state == SCAN && scan_reading) begin
+      scan_reach <= scan_reach + (SLOT_W + 1)'(GROUP)
+                  - (scan_first ? (SLOT_W + 1)'(scan_head_position) : '0);
+    end
+  end
+
   // A scan that found nothing starts again from the head in the next cycle.
-  assign scan_restart  = state == SCAN && found_valid && found_last && !scan_found && scan_ready;
+  assign scan_restart  = state == SCAN && found_valid && found_last && !scan_found && scan_ready
+                      && !redirect;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -297,7 +354,7 @@ module tme_entry_compact
       if (scan_reading) begin
         scan_group <= group_next(scan_group);
       end
-      found_bits  <= probe_bits;
+      found_bits  <= read_bits;
       found_group <= scan_group;
       found_first <= scan_first;
       found_last  <= scan_left == '0;
@@ -426,15 +483,18 @@ module tme_entry_compact
   assign move_release  = state == FLIGHT && flight == FLIGHT_W'(1);
   assign release_valid = commit_release || move_release;
   assign release_slot  = move_release ? move_source : commit_release_slot;
+  assign release_last  = release_slot == tail_last;
+
+  // A match of a held move's source leaves the target free, so the search
+  // for the next source starts below it, as after a move's release.
   assign source_gone   = state == HELD && commit_release && commit_release_slot == move_source;
   assign chain_start   = below_count != '0 && !drop
-                      && ((move_release && wanted) || (source_gone && chained));
+                      && ((move_release && wanted) || source_gone);
 
   // ---------------------------------------------------------------- control
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= IDLE;
-      chained      <= 1'b0;
       keys_known   <= 1'b0;
       check_target <= 1'b0;
       checked      <= 1'b0;
@@ -450,11 +510,17 @@ module tme_entry_compact
         SCAN: begin
           if (drop) begin
             state <= IDLE;
+          end else if (redirect) begin
+            state        <= HELD;
+            move_source  <= slot_back(commit_release_slot);
+            anchor       <= slot_next(commit_release_slot);
+            keys_known   <= 1'b0;
+            check_target <= 1'b0;
+            checked      <= 1'b0;
           end else if (scan_found) begin
             state        <= HELD;
             move_source  <= scan_source;
             anchor       <= used_slot;
-            chained      <= 1'b0;
             keys_known   <= 1'b0;
             check_target <= 1'b0;
             checked      <= 1'b0;
@@ -503,7 +569,6 @@ module tme_entry_compact
           end else if (chain_found) begin
             state        <= HELD;
             move_source  <= chain_source;
-            chained      <= 1'b1;
             keys_known   <= 1'b0;
             check_target <= 1'b0;
             checked      <= 1'b0;
@@ -533,7 +598,7 @@ module tme_entry_compact
         before_tail_free <= !post_pop && !probe_bit;
       end else if (post_pop) begin
         before_tail_free <= 1'b0;
-      end else if (release_valid && release_slot == tail_last) begin
+      end else if (release_valid && release_last) begin
         before_tail_free <= 1'b1;
       end
     end

@@ -89,6 +89,34 @@ name      = "*"
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
+# ---------------------------------------------------------------- bench goals
+# The compaction workload's rate (case 24) and the wait of a post with one
+# receive ahead come from the cycle plan of the scan redirect (Specification,
+# section 14); the other figures are held at release 1.2's.
+[[goal]]
+figure = "bench_cycles_per_request_compaction"
+max    = 16.013
+
+[[goal]]
+figure = "bench_post_wait_cycles_first_move"
+max    = 58
+
+[[goal]]
+figure = "bench_post_wait_cycles_longest_chain"
+max    = 14379
+
+[[goal]]
+figure = "bench_cycles_per_request"
+max    = 2.0
+
+[[goal]]
+figure = "bench_cycles_per_request_one_pass"
+max    = 1.997
+
+[[goal]]
+figure = "bench_latency_cycles"
+max    = 13
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 ports  = ["scan_in*", "scan_out*"]

@@ -268,8 +268,8 @@ module tme_tb;
       "reset_together", "order":       return 60_000.0;
       "long_lived", "alias":           return 40_000.0;
       "workload":                      return 60_000.0;
-      "reset_alone":                   return 160_000.0;
-      "compaction":                    return 400_000.0;
+      "reset_alone":                   return 240_000.0;
+      "compaction":                    return 700_000.0;
       default:                         return 30_000.0;
     endcase
   endfunction
@@ -285,7 +285,7 @@ module tme_tb;
       "order":            u_ring.order();
       "long_lived":       u_ring.long_lived();
       "compaction": begin
-        u_scan.scan_period();
+        u_scan.redirect();
         u_compaction.compaction();
       end
       "registers":        u_control.registers();

@@ -336,24 +336,39 @@ module tme_tb_control_tests;
   localparam int STEP_FIRST = 6;
   localparam int STEP_LAST  = 2;
 
-  // kind 0: match reset, 1: register reset, 2: pass-through reset
-  task automatic compaction_pass(bit tail, int kind, int offset, output int taken);
+  // With the header on the slot after the head offered REDIRECT_DELAY cycles
+  // after the post, its release falls behind the scan about twelve cycles
+  // later and holds the move at once. The resets then step from just before
+  // that release through the move to its release.
+  localparam int REDIRECT_DELAY = 24;
+  localparam int REDIRECT_FIRST = 9;
+
+  // kind 0: match reset, 1: register reset, 2: pass-through reset. With
+  // redirect the post is offered first and the header after it.
+  task automatic compaction_pass(bit tail, int kind, int offset, output int taken,
+                                 input bit redirect = 1'b0);
     longint origin;
     int     posts_before;
+    int     head;
     logic [15:0] first;
     logic [15:0] second;
 
-    if (tail)
-      void'(tme_tb.u_compaction.match_slot((tme_tb.u_traffic.model.tail_slot() + CAPACITY - 1)
-                                           % CAPACITY));
-    else
-      void'(tme_tb.u_compaction.match_slot((tme_tb.u_traffic.model.receive_slot(0) + 1) % CAPACITY));
-    tme_tb.u_stimulus.drain_headers("reset_alone, reset during compaction");
+    head = tme_tb.u_traffic.model.receive_slot(0);
+    if (!redirect) begin
+      if (tail)
+        void'(tme_tb.u_compaction.match_slot((tme_tb.u_traffic.model.tail_slot() + CAPACITY - 1)
+                                             % CAPACITY));
+      else
+        void'(tme_tb.u_compaction.match_slot((head + 1) % CAPACITY));
+      tme_tb.u_stimulus.drain_headers("reset_alone, reset during compaction");
+    end
     while (tme_tb.u_traffic.cycle % 2 != 0)
       tme_tb.u_traffic.wait_cycles(1);
     origin       = tme_tb.u_traffic.cycle;
     posts_before = tme_tb.u_traffic.posts_accepted;
     void'(tme_tb.u_compaction.fill_post(1300 + offset));
+    if (redirect)
+      void'(tme_tb.u_compaction.match_slot((head + 1) % CAPACITY, REDIRECT_DELAY));
     if (offset >= 0) begin
       tme_tb.u_traffic.wait_cycles(offset);
       #(0.2);
@@ -395,6 +410,7 @@ module tme_tb_control_tests;
     int taken;
     int move_taken;
     int step_taken;
+    int redirect_taken;
 
     tme_tb.u_compaction.step("reset_alone, reset during compaction");
     tme_tb.u_traffic.ready_high();
@@ -404,8 +420,9 @@ module tme_tb_control_tests;
     tme_tb.u_compaction.fill();
     compaction_pass(1'b0, 0, -1, move_taken);
     compaction_pass(1'b1, 0, -1, step_taken);
-    tme_tb.note($sformatf("reset_alone: post taken %0d cycles after it was offered for a move, %0d for a tail step",
-                          move_taken, step_taken));
+    compaction_pass(1'b0, 0, -1, redirect_taken, 1'b1);
+    tme_tb.note($sformatf("reset_alone: post taken %0d cycles after it was offered for a move, %0d for a tail step, %0d for a move held on a release",
+                          move_taken, step_taken, redirect_taken));
 
     // match reset in each cycle, a full ring each time
     for (int offset = move_taken - MOVE_FIRST; offset <= move_taken - MOVE_LAST; offset++) begin
@@ -418,6 +435,11 @@ module tme_tb_control_tests;
       tme_tb.u_compaction.fill();
       compaction_pass(1'b1, 0, offset, taken);
     end
+    for (int offset = REDIRECT_DELAY + REDIRECT_FIRST; offset <= redirect_taken - MOVE_LAST; offset++) begin
+      tme_tb.u_compaction.fresh();
+      tme_tb.u_compaction.fill();
+      compaction_pass(1'b0, 0, offset, taken, 1'b1);
+    end
 
     // the other two resets in the same cycles change nothing
     tme_tb.u_compaction.fresh();
@@ -427,6 +449,8 @@ module tme_tb_control_tests;
         compaction_pass(1'b0, kind, offset, taken);
       for (int offset = step_taken - STEP_FIRST; offset <= step_taken - STEP_LAST; offset++)
         compaction_pass(1'b1, kind, offset, taken);
+      for (int offset = REDIRECT_DELAY + REDIRECT_FIRST; offset <= redirect_taken - MOVE_LAST; offset++)
+        compaction_pass(1'b0, kind, offset, taken, 1'b1);
     end
     tme_tb.u_checks.clear_ring("reset_alone, reset during compaction");
     tme_tb.u_checks.compare_registers("reset_alone, reset during compaction");

@@ -245,6 +245,13 @@ module tme_tb_traffic
     window_ahead   = model.live() + model.unreleased;
   endfunction
 
+  // W for j receives ahead of the free slot, with no reissue. A release that
+  // the scan has passed holds the move at once, and otherwise the scan
+  // reaches the freed slot's group within (j + 15) / 16 reads.
+  function automatic int wait_bound(int receives_ahead);
+    return 43 + 14 * receives_ahead + (receives_ahead + 15) / 16;
+  endfunction
+
   // The waiting post is taken. The model follows the compaction that made
   // room when the window was quiet, and otherwise starts a new frame. A
   // window that opened and closed on a ring with no free slot inside and
@@ -280,7 +287,7 @@ module tme_tb_traffic
     record.receives_ahead = outcome.valid ? ((outcome.moves > 0) ? outcome.receives_ahead : 0)
                                           : window_ahead;
     record.reissues       = int'(aliases_accepted - window_aliases);
-    record.bound          = 172 + 14 * record.receives_ahead + 10 * record.reissues;
+    record.bound          = wait_bound(record.receives_ahead) + 10 * record.reissues;
     record.checked        = !wait_ready_low;
     post_wait_log.push_back(record);
     if (record.cycles > max_post_wait)

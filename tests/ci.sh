@@ -90,10 +90,6 @@ step early-tme_top 20 bash -c "$(declare -f needs); needs build/tme_top/1_synth.
 # ---------------------------------------------------------------- floorplan and scan targets
 step floorplan-tme_slice 20 bash -c "$(declare -f needs); needs tests/check_floorplan.tcl $slice_placed && make check-floorplan-tme_slice"
 
-# ---------------------------------------------------------------- scan redirect ECO
-# The patched copy in build/eco; the goals need its layout
-step eco-sources 20 bash -c "make eco-sources && signoff run signoff/tme_entry_eco.toml --only lock,design,bench -j 3 --out build/ci/signoff-tme_entry_eco && signoff run signoff/tme_top_eco.toml --only lock,design,bench -j 3 --out build/ci/signoff-tme_top_eco"
-
 join_step signoff-sources
 
 # ---------------------------------------------------------------- summary
