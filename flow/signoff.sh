@@ -17,17 +17,19 @@
 # after the other beside the top's build; the top's uses SIGNOFF_JOBS (8).
 # The hand-off views are written and read back last (make handoff).
 #
-# SIGNOFF_RELEASE=1 adds the release bars (signoff run --release) to every
-# level's run: nothing may then be open, and the lock check needs the locked
-# limits beside the checkout.
+# SIGNOFF_RELEASE=1 adds a release run (signoff run --release, in
+# build/signoff/release) of every level after its recorded run, since a
+# release run compares the figures with runs/signoff.csv and may not write
+# them: nothing may then be open, and the lock check needs the locked limits
+# beside the checkout. The partitions' release runs follow their recorded runs
+# beside the top's build, and the top's runs beside the hand-off.
 
 set -uo pipefail
 cd "${BASH_SOURCE[0]%/*}/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 partition_jobs=${SIGNOFF_PARTITION_JOBS:-6}
-release=()
-[[ -n ${SIGNOFF_RELEASE:-} ]] && release=(--release)
+release=${SIGNOFF_RELEASE:-}
 out=build/signoff
 summary=$out/summary.txt
 mkdir -p "$out"
@@ -45,17 +47,24 @@ count() {
   if [[ $2 -eq 0 ]]; then note "$1: pass"; else note "$1: FAIL (exit $2), see $out/$1.log"; failed=$((failed + 1)); fi
 }
 
-# $1 level: one sign-off run, recorded. The command's last line names the
+# $1 level, $2 cores, $3 'release' for a release run: one sign-off run,
+# recorded unless it is a release run. The command's last line names the
 # level and its counts after the verdict: "SIGNOFF PASS tme_top: 29 passed;
 # ..." (run E1 counted every level as failed while this compared the whole
 # line).
 signoff_level() {
-  local level=$1 j=$2 log=$out/$1.log status verdict
-  signoff run "signoff/$level.toml" -j "$j" --record "${release[@]}" > "$log" 2>&1
+  local level=$1 j=$2 kind=${3:-record} log status verdict
+  if [[ $kind == release ]]; then
+    log=$out/release-$level.log
+    signoff run "signoff/$level.toml" -j "$j" --release --out "$out/release/$level" > "$log" 2>&1
+  else
+    log=$out/$level.log
+    signoff run "signoff/$level.toml" -j "$j" --record > "$log" 2>&1
+  fi
   status=$?
   verdict=$(tail -1 "$log")
   steps=$((steps + 1))
-  note "$level: $verdict (exit $status)"
+  note "$level ($kind): $verdict (exit $status)"
   if [[ $status -eq 0 && $verdict == "SIGNOFF PASS "* ]]; then return 0; fi
   failed=$((failed + 1))
   return 1
@@ -83,6 +92,10 @@ done
   f=0
   signoff_level tme_slice "$partition_jobs" || f=$((f + 1))
   signoff_level tme_entry "$partition_jobs" || f=$((f + 1))
+  if [[ -n $release ]]; then
+    signoff_level tme_slice "$partition_jobs" release || f=$((f + 1))
+    signoff_level tme_entry "$partition_jobs" release || f=$((f + 1))
+  fi
   exit $f
 ) &
 partitions_pid=$!
@@ -94,6 +107,7 @@ count build-tme_top $?
 wait "$partitions_pid"
 partitions_failed=$?
 steps=$((steps + 2))
+[[ -n $release ]] && steps=$((steps + 2))
 failed=$((failed + partitions_failed))
 
 # ---------------------------------------------------------------- top's sign-off and own checks
@@ -118,10 +132,20 @@ steps=$((steps + 7))
 failed=$((failed + checks_failed))
 
 # ---------------------------------------------------------------- hand-off
-# Every view is written and read back, and timed against the sign-off
-# reports just written.
+# Every view is written and read back, and timed against the recorded
+# sign-off reports just written, beside the top's release run.
+if [[ -n $release ]]; then
+  ( signoff_level tme_top "$jobs" release ) &
+  top_release_pid=$!
+fi
 make --no-print-directory handoff > "$out/handoff.log" 2>&1
 count handoff $?
+if [[ -n $release ]]; then
+  wait "$top_release_pid"
+  top_release_status=$?
+  steps=$((steps + 1))
+  ((top_release_status == 0)) || failed=$((failed + 1))
+fi
 
 note "$failed of $steps steps failed"
 (( failed == 0 ))
