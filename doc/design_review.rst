@@ -215,9 +215,9 @@ No.   Failing case                              Severity  Fix, or reason for non
       second time: the post of the long_lived
       run takes slot 1,022 in place of 1,023.
 25    The free count is taken from the head     medium    W gains a term of 7 cycles for that       compaction, with every wait's
-      snapshot of the oldest header in the                header, once a wait (W = 172 + 14 j,      bound raised by the 7 cycles
-      replay buffer. A header issued in the               14,480 cycles at j = 1,022), as           (all waits of run B12 lie
-      slot after a move's release records the             Specification, section 14.6, now says.    under the old bound too)
+      snapshot of the oldest header in the                header, once a wait, as the terms of      bound raised by the 7 cycles
+      replay buffer. A header issued in the               the Specification, section 14.6, list     (all waits of run B12 lie
+      slot after a move's release records the             it.                                       under the old bound too)
       old head and holds the free count for               The RTL is unchanged.
       7 cycles, so the waiting post is taken
       11 cycles after the release where W
@@ -229,13 +229,12 @@ No.   Failing case                              Severity  Fix, or reason for non
 3 Scan Redirect on Release
 ==========================
 
-Case 26 was found while the bound of the scan redirect ECO (Specification, section
-15) was derived. A review of the change by a reviewer with no part in it then added
-cases 27 to 30 and the wording that section 15 now carries. Cases 31 and 32 were
-found later by directed trials of the bound. None of them changes a result or the
-order of receives. The bench cases named are those of the
-Specification, section 15.7, and each run named in the last column passes on the
-patched copy.
+Case 26 was found while the bound of the scan redirect (Specification, section 15)
+was derived. A review of the change, written apart from it, then added cases 27 to
+30 and the wording that section 15 now carries. Cases 31 and 32 were found later by
+directed trials of the bound. None of them changes a result or the order of
+receives. The bench cases named are those of the Specification, section 15.7, and
+each run named in the last column passes on the RTL.
 
 ====  ========================================  ========  ========================================  ==============================
 No.   Failing case                              Severity  Fix, or reason for none                   Covered by
@@ -293,10 +292,10 @@ No.   Failing case                              Severity  Fix, or reason for non
       next scan and the post waited up to 24
       cycles past W at j = 1,022.
 32    On release 1.2, a header frees a slot     medium    The scan redirect holds the move into     compaction (releases either
-      that the scan has passed and a second               the first slot at its release. Release    side of the scan: 127 to 679
-      header, 1 to 7 cycles later, one ahead              1.2 keeps the fault, which stands in      cycles on the patched copy,
-      of it. The scan finds the second slot,              the pending list (Specification, section  8,973 to 13,299 on release
-      and the chain moves every receive below             14.6).                                    1.2), run B18
+      that the scan has passed and a second               the first slot at its release, and the    side of the scan: 127 to 679
+      header, 1 to 7 cycles later, one ahead              RTL holds it (Specification, sections     cycles, 8,973 to 13,299 on
+      of it. The scan finds the second slot,              14.6 and 15.2).                           release 1.2's RTL), runs B18
+      and the chain moves every receive below                                                       and B23
       it: 12,143 cycles against W = 746 for
       slots 41 and 864.
 ====  ========================================  ========  ========================================  ==============================

@@ -17,12 +17,11 @@ also carries the NIC's 1,088-bit receive data bus from its north edge to its sou
 edge. The ports, handshakes and registers are specified in the Interface document,
 and the design, floorplan and budgets in the Specification.
 
-The RTL is frozen (Specification, section 8.6). In release 1.2 every level has been
-built to GDS from a clean checkout and signed off (runs S53 to S55 on the clean build
-E8). The scan redirect ECO of the Specification, section 15, is laid out on the
-released entry (layout L43): the entry with the ECO says SIGNOFF PASS with setup
-+16.0 ps at SS (run S78), and the top with that entry says SIGNOFF PASS (run S79). The figures
-below are those of release 1.2 and name the runs behind them.
+The RTL is frozen (Specification, section 8.6) and holds slot compaction with the
+scan redirect on release (Specification, sections 14 and 15). Every level has been
+built to GDS from a clean checkout and signed off with the release bars (runs
+S81, S82 and S85 of the clean build E12). The figures below name the runs
+behind them.
 
 
 2 Pins and Edges
@@ -159,8 +158,8 @@ partitions, 2% at the top level), measured from the bump sites. Any drop in the 
 own grid ahead of the bumps is outside this budget. The block's power is measured from
 the activity of the workload's one-pass mix (Specification, section 11.2), with each
 SRAM taken as 1.5 mW at full access on top of its
-Liberty power: 28.1 mW for each slice (run S50) and 19.9 mW for the entry (run S51).
-The whole block takes 151.2 mW in the workload (run S52).
+Liberty power: 28.1 mW for each slice (run S81) and 20.0 mW for the entry (run
+S82). The whole block takes 151.3 mW in the workload (run S85).
 
 
 8 Hand-Off Views
@@ -222,19 +221,19 @@ gates are left unclocked. The writer and the read-back therefore hold the scan
 enable at the scan flops' own SE pins, and leave out the gates' test-enable checks,
 whose pin is constant in shift. The SDC itself keeps scan_en held at the port.
 
-On the final layouts of release 1.2 (run E8), every view reads back and times as
-sign-off timed it (run H6, make handoff on E8's build), and ``make handoff-fault``
-fails on each of its three broken views as it must. The worst slack of the top is
-listed below, in ps, with sign-off run S52. The partitions read back equal to runs
-S50 and S51 in the same way, with no difference at any corner.
+On the final layouts of run E12, every view reads back and times as sign-off timed
+it (run H10, make handoff on E12's build), and ``make handoff-fault`` fails on each of
+its three broken views as it must (run H11). The worst slack of the top is listed
+below, in ps, with sign-off run S85. The partitions read back equal to runs
+S81 and S82 in the same way, with no difference at any corner.
 
 =====  ==================  ========  ========  ==========
 Mode   Check               Hand-off  Sign-off  Difference
 =====  ==================  ========  ========  ==========
-func   setup at SS         +9.7      +9.7      0.0
-func   hold at FF          +10.5     +10.5     0.0
-shift  setup at SS         +553.1    +553.1    0.0
-shift  hold at FF          +10.5     +10.5     0.0
+func   setup at SS         +23.4     +23.4     0.0
+func   hold at FF          +12.7     +12.7     0.0
+shift  setup at SS         +604.6    +604.6    0.0
+shift  hold at FF          +12.7     +12.7     0.0
 =====  ==================  ========  ========  ==========
 
 The views are timed at SS, TT and FF with the kit's Liberty for the cells and the
@@ -253,8 +252,8 @@ SRAM model is an estimate.
 A partition's Liberty view gives each input pin's setup and hold check as one value,
 taken with an ideal transition at the pin. Each input pin therefore carries a
 max_transition of 320 ps, the kit's limit on the first cell inside, less what the
-pin's own net inside the partition adds (at most 77.8 ps in the slice and 78.7 ps in
-the entry, run E6, whose layouts E8 repeats), and a top that holds every partition pin to it stays within the kit's
+pin's own net inside the partition adds (at most 77.8 ps in the slice and 57.7 ps in
+the entry, run E12), and a top that holds every partition pin to it stays within the kit's
 limit inside. The view still does not show what a slow net into a partition costs in
 setup or hold inside it: on the layout of run L17 the top's own sign-off passed a path
 into u_slice2 that missed setup by 86.5 ps timed flat, since its net reached the
@@ -272,18 +271,17 @@ The block has the following known limits:
 
 * A post waits for a slot only while 1,024 receives are posted, or while slot
   compaction frees one. With CTRL.enable at 1 and res_ready high throughout the wait,
-  and no reissue, that takes at most 172 + 14 j cycles, where j is the number of
-  receives from the head to the first free slot, 14,480 cycles at j = 1,022
-  (Specification, section 14.6). Release 1.2 exceeds this bound when a slot is freed
-  behind the compaction scan and a second one ahead of it before the move is held,
-  because the chain then starts from the later slot. The scan redirect of the
-  Specification, section 15, holds the move into the first slot.
+  and no reissue, that takes at most W = 43 + 14 j + floor((j + 15) / 16) cycles,
+  where j is the number of receives from the head to the first free slot once the
+  freeing header's release is made, 58 cycles at j = 1 and 14,415 at j = 1,022
+  (Specification, section 15.6). Each reissue of a header issued before the post is
+  taken adds 10 cycles.
 * A post needs up to j moves, for example about 1,020 for the second post after the
   newest two receives of a full ring are matched. While compaction runs, headers are
   issued once every 14 cycles inside a chain of moves. The workload of case 24 of
   the compaction run needs one move per post (one long-lived receive at the head,
-  the others matched oldest first, each header followed by a post) and runs at 44.9
-  cycles per request (Specification, section 10.3). This miss is listed.
+  the others matched oldest first, each header followed by a post) and runs at
+  16.013 cycles per request (Specification, section 10.3). This miss is listed.
 * A header that meets a hash alias is reissued, which adds latency for each reissue
   and takes issue slots from new requests. The latency bound of 17
   cycles and the rate of one request every two cycles hold for requests resolved in one
@@ -291,8 +289,7 @@ The block has the following known limits:
   under the reset and random hash keys, with 0.12% of its headers reissued (run B10),
   and at up to 2.002 with other random draws (Specification, section 10.3).
 * The SRAM Liberty is typical only, so SRAM timing figures are estimates.
-* Every level is signed off in release 1.2 (runs S50 to S52 from the clean build E8,
-  and the release runs S53 to S55). The flat timing across both levels passes in
-  both modes at SS and FF with no slew, capacitance or fanout violation (run F12:
-  setup +12.0 ps, hold +10.0 ps).
-  The released sign-off configurations list no open item.
+* Every level is signed off with the release bars (runs S81 to S85 from the clean
+  build E12). The flat timing across both levels passes in both modes at SS and FF
+  with no slew, capacitance or fanout violation (run K19: setup +12.0 ps,
+  hold +10.3 ps). The sign-off configurations list no open item.

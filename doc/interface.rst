@@ -395,7 +395,7 @@ two headers that match the same receive           The earlier header takes it. T
 post while 1,024 receives are posted (full        post_ready stays low and the post waits. Headers are still
 ring)                                             accepted, and their matches can free slots.
 post while fewer than 1,024 receives are posted   While the engine compacts its ring, post_ready stays low for
-and no slot can be reserved                       at most the bound W of the Specification, section 14.6, with
+and no slot can be reserved                       at most the bound W of the Specification, section 15.6, with
                                                   CTRL.enable at 1 and res_ready high throughout the wait, and
                                                   no reissue. Headers are still accepted, but some are held in
                                                   the header queue while a move or a tail step is prepared, so

@@ -372,7 +372,7 @@ Its copy without the drop still fails (M7), so the cut keeps the case. M4, M5 an
 run on one thread. A first run of M4 with 300 s ended without a result, so M4 and M5
 were given 1,800 s, and M5 needed 560 s.
 
-M8 to M10 check the scan redirect ECO of the Specification, section 15. The
+M8 to M10 check the scan redirect of the Specification, section 15. The
 released model takes a scan in one step, because its ring of four slots is one
 group of 16 (section 3.3), so a commit never meets a running scan there. The
 redirect configuration, which ``make model`` builds from the same file with
@@ -395,7 +395,7 @@ bench case. The redirect's cases in the bench (a commit in each cycle of a scan,
 at the ring's wrap, behind a tail step, during a chain and with a reissue, and
 the resets in mid-redirect) are written from the specification.
 
-M11 is ``make model`` after the review of the ECO, which took 7 min 2 s in all.
+M11 is ``make model`` after the review of the scan redirect, which took 7 min 2 s in all.
 The redirect configuration now also holds the rule that a match of a held move's
 source moves the nearest allocated slot below it into the same target, as the
 chain does, with no new scan. Its stepped scan reads the bitmap as it stands in

@@ -819,7 +819,7 @@ the stub from it to the pin dont_touch, so that placement buffers only the trunk
 these drivers (227 of them, 54 for each slice and 11 for the entry). Each
 partition's timing view gives every input pin a max_transition of 320 ps less the
 transition that the pin's own net adds inside the partition (at most 77.8 ps in the
-slice and 78.7 ps in the entry, run E6), so that the top's repair and its sign-off hold each
+slice and 57.7 ps in the entry, run E12), so that the top's repair and its sign-off hold each
 partition pin to a limit. The top's stages read each partition's fast view at FF.
 The top's ECO places the repeaters of a routed detour from the driver towards the
 load, each in front of the load on the net that feeds it, since the net's name stays
@@ -1087,15 +1087,13 @@ with or without the scan redirect of section 15.
 
 The workload that compaction is built for needs one move per post. It is case 24 of
 the compaction run, with one long-lived receive at the head, the other receives
-matched oldest first, and each header followed by a post. The cycle plan of section
-14.4 gives about 20 cycles for a header and a post together, but the run measured
-44.9 cycles per request over 500 such pairs (run B12). The plan assumed that the move
-is found as soon as the header frees its slot. In the RTL the scan that starts when
-the post begins to wait has already passed the slot, so it runs to its end and a
-second scan finds the move, which adds up to 66 cycles (section 14.6). Inside a long
-chain a header is issued once every 14 cycles, one seventh of the rate, and the
-longest chain of the run lasted 14,379 cycles (j = 1,022, bound 14,480). This miss
-is listed. Any compaction that keeps age in ring order needs at least one move for
+matched oldest first, and each header followed by a post. The scan that starts when
+the post begins to wait has already passed the slot that the header frees, and the
+scan redirect of section 15 holds the move at the release, so a pair takes 32 cycles
+(section 15.5) and the run measures 16.013 cycles per request over 500 such pairs
+(run S82). Inside a long chain a header is issued once every 14 cycles, one
+seventh of the rate, and the longest chain of the run lasts 14,379 cycles (j = 1,022,
+bound 14,415 by section 15.6). This miss is listed. Any compaction that keeps age in ring order needs at least one move for
 each post in this workload. Chains issued back to back, one move every two cycles
 with headers held for the whole chain, would cost about 2 cycles per move in place
 of 14, but they have not been modelled and are not adopted.
@@ -1152,8 +1150,9 @@ backpressure      res_ready low in random patterns, with no result lost or reord
 registers         every register's access and reset value, refused key writes,
                   unmapped addresses
 passthrough       the two-cycle delay of every rxd bit
-reset_alone       each reset alone in mid-traffic, and an access in the first cycle
-                  after each reset ends
+reset_alone       each reset alone in mid-traffic and around a redirected move
+                  (section 15.7), and an access in the first cycle after each
+                  reset ends
 reset_together    all resets together at their minimum length from a random start,
                   with the bitmaps checked afterwards; about four laps of the ring
                   held at 1,008 receives, with some matches deferred, and a bound of
@@ -1171,8 +1170,9 @@ compaction        the compaction cases 14 to 25 of the Protocol Models document;
                   the head has passed its old slot;
                   1,024 receives posted and matched in reverse, interleaved and
                   random order while posts keep coming, each post's wait held to W
-                  of section 14.6; one receive posted first and matched last while
-                  the others turn over (long_lived), with every post accepted;
+                  of section 15.6; one receive posted first and matched last while
+                  the others turn over (long_lived), with every post accepted; the
+                  scan redirect's cases of section 15.7;
                   prints FIGURE post_wait_cycles, post_wait_cycles_fill,
                   post_wait_cycles_longest_chain, compaction_latency_cycles and
                   cycles_per_request_compaction
@@ -1320,33 +1320,34 @@ are fixed with the RTL at this revision (section 8.6).
 13 Layout and Sign-off Results
 ==============================
 
-Every level was built by make signoff from a clean clone (run E8, commit 6f67872,
-with slot compaction of section 14, the hash of section 2.4 and the frozen outlines of
-section 8.1), and every level says SIGNOFF PASS in both modes at SS, TT and FF with
-extracted parasitics: the slice in run S50, the entry in run S51 and the top in run
-S52. The release runs S53 to S55 (signoff run --release, with the locked limits) pass
-on the same databases, and these are release 1.2. The layouts are byte for byte those
-of run E6 (runs S46 to S48), which first built slot compaction with the top's routing
-of the lanes described in the record of runs E5 and E6. The own checks pass on the
-same layouts: scan shift through every chain, flat timing across both levels with
-slew, capacitance and fanout (run F12), utilization and SLVT share, the four-state
-simulation and the pass-through check. The bench figures come from the same runs, and
-the gate-level simulation of each final netlist gives the same. The figures are
-listed below.
+Every level was built by make signoff from a clean checkout of commit 9614ee8,
+restarted at commit f6c2f13 once the partitions were built (run E12), with slot
+compaction of section 14, the scan redirect of section 15, the hash of section 2.4
+and the frozen outlines of section 8.1. Every level says SIGNOFF PASS in both modes
+at SS, TT and FF with extracted parasitics: the slice in run S81, the entry in run
+S82 and the top in run S85, and again with the release bars and the lock check in
+runs S83, S84 and S86. The own checks on the same layouts (run K19) pass but one:
+scan shift through every chain, flat timing across both levels with slew,
+capacitance and fanout, routed utilization and SLVT share, the four-state
+simulation, the pass-through check and the floorplan checks of the slice and the
+top. The entry's placed utilization is 59.0% of its free core area, over the 54%
++/- 4 points that its floorplan check holds it to (section 8.1): its outline was
+fixed at the freeze, and the compaction and the redirect added cells after it. The
+bench figures come from the same runs, and the gate-level simulation of each final
+netlist gives the same. The figures are listed below.
 
 ====================================  ===========  =============================
 Target                                Limit        Measured
 ====================================  ===========  =============================
-cycles_per_request (workload)         2.0          1.999 in the job mix, 1.997
-                                                   in the one-pass mix
+cycles_per_request (workload)         2.0          1.999 in the job mix, 1.997 in the one-pass mix
 latency_cycles (latency)              17           13
 reissue_latency_cycles (alias)        none         21
-setup slack, SS, slice / entry        0 ps         +2.3 / +6.6
-hold slack, FF, slice / entry         0 ps         +10.8 / +11.9
-port-register skew, slice / entry     55.6 ps      52.9 / 33.1
-IR drop, slice / entry                1%           0.65% / 0.46%
-power, slice / entry (workload)       none         28.1 / 19.9 mW
-clock slew at registers               60 ps        31.6 / 31.4 ps
+setup slack, SS, slice / entry        0 ps         +2.3 / +14.3
+hold slack, FF, slice / entry         0 ps         +10.8 / +10.3
+port-register skew, slice / entry     55.6 ps      52.9 / 49.5
+IR drop, slice / entry                1%           0.65% / 0.49%
+power, slice / entry (workload)       none         28.1 / 20.0 mW
+clock slew at registers               60 ps        31.6 / 44.9 ps
 routing violations, DRC, LVS          none         none at either partition
 ====================================  ===========  =============================
 
@@ -1357,22 +1358,22 @@ compaction (run E3). Their data path is now shorter, but the clock tree gave 9 o
 24 row gates no delay buffer, so their capture clock comes 45.1 ps earlier (record of
 the slice's setup from E3 to E6).
 
-The top's figures are listed below. The worst clock slew at a register pin is 47.5
-ps at TT, and the worst slew of any pin is 0.282 ns at SS, on wire5465/A.
+The top's figures are listed below. The worst clock slew at a register pin is
+43.3 ps at TT, and the worst slew of any pin is 0.289 ns (wire5472/A) at SS.
 
 ====================================  ===========  =============================
-Target                                Limit        Measured (S52, F12)
+Target                                Limit        Measured (S85, K19)
 ====================================  ===========  =============================
-setup slack, SS, top                  0 ps         +9.7
-hold slack, FF, top                   0 ps         +10.5
-flat setup / hold, func               0 ps         +12.0 / +10.0
-flat setup / hold, shift              0 ps         +553.1 / +10.0
-slew, top                             0.32 ns      worst 0.282 ns
-clock slew at registers, TT           60 ps        47.5 ps
-port-register skew, clk_match         55.6 ps      15.9
-port-register skew, clk_pass          50 ps        15.2
-IR drop, top, VDD / VSS               2%           1.66% / 1.74%
-power, top (workload)                 none         151.2 mW
+setup slack, SS, top                  0 ps         +23.4
+hold slack, FF, top                   0 ps         +12.7
+flat setup / hold, func               0 ps         +12.0 / +10.3
+flat setup / hold, shift              0 ps         +604.6 / +10.3
+slew, top                             0.32 ns      worst 0.289 ns (wire5472/A)
+clock slew at registers, TT           60 ps        43.3 ps
+port-register skew, clk_match         55.6 ps      42.9 ps
+port-register skew, clk_pass          50 ps        17.0 ps
+IR drop, top, VDD / VSS               2%           1.67% / 1.74%
+power, top (workload)                 none         151.3 mW
 ====================================  ===========  =============================
 
 The SRAM power of 1.5 mW for each SRAM at full access is added to the SRAM
@@ -1390,11 +1391,11 @@ The ring of section 2.3 frees a slot only when the head passes it, so one receiv
 that stays posted holds every slot behind it, and posts stall once the tail comes
 round to it with 1,023 slots free (Design Review, case 10). Slot compaction closes
 this case. With it, a post waits for a slot only while 1,024 receives are posted, or
-at most for the time W given in section 14.6, and every header still takes the
-oldest receive that it matches, whatever the order of earlier matches. This section
-was written ahead of the RTL, which now contains the change, laid out and signed
-off in run E6 (section 13). Sections 2, 5, 10 and 11 state where the change alters
-them.
+at most for the time W given in section 15.6, and every header still takes the
+oldest receive that it matches, whatever the order of earlier matches. The RTL
+contains the change together with the scan redirect of section 15, laid out and
+signed off as described in section 13. Sections 2, 5, 10 and 11 state where the
+change alters them.
 
 Compaction keeps the ring and its age order. It reclaims free slots in two ways:
 
@@ -1453,9 +1454,9 @@ ends. The receives from the head to c - 1 therefore move forward one after anoth
 youngest first, and the head slot is freed by the last of them. The number of moves
 before the head slot is freed is at most j, the number of receives from the head to
 the first free slot (1 in the case of the Design Review, case 10), when c is that
-slot. A slot freed behind the scan is not found by it, so the chain can start from a
-later free slot (section 14.6). A receive matched during the chain is passed over and
-costs no move.
+slot. A slot freed behind the scan is not found by it. The scan redirect of section
+15 gives that slot's move at its release, so the chain starts from the first free
+slot. A receive matched during the chain is passed over and costs no move.
 
 A scan in progress, a move that the unit holds (found by a scan or as the next move
 of a chain) and a chain between two moves are dropped at every tail step and whenever
@@ -1619,16 +1620,11 @@ cmd_* ports in the Partition Port Budgets document.
 14.6 Bounds
 -----------
 
-While fewer than 1,024 receives are posted, with CTRL.enable at 1 and res_ready high
-throughout the wait, and no reissue, a post waits at most
-
-    W = 172 + 14 j cycles,
-
-counted from the later of the cycle in which the post is offered and the cycle in
-which a header brings the number of posted receives below 1,024. Here j is the number
-of receives from the head to the first free slot (section 14.2). Each reissue of a
-header issued before the post is taken adds 10 cycles (section 10.3). The terms of the
-first move are listed below.
+A post that waits while fewer than 1,024 receives are posted waits at most the bound
+W of section 15.6. This section gives the terms of a move that a scan finds, on which
+that bound builds. The terms of the first move are listed below, with the scan that
+has passed the freed slot and the next scan that finds it, as a scan alone would
+give them. The scan redirect of section 15 replaces those two scan terms.
 
 ==================================================================  ======
 Term                                                                Cycles
@@ -1646,7 +1642,7 @@ a header issued in the slot after the release keeps the old head    7
 as its snapshot, and the free count counts from it until the
 header leaves the replay buffer in its cycle 9
 head, free count, ready flop and transfer                           4
-total for j = 1                                                     186
+total for j = 1 with the two scans                                  186
 ==================================================================  ======
 
 Each further move costs 14 cycles. A move released in cycle R + 11 lets the next
@@ -1664,22 +1660,16 @@ the old head and holds the free count until it resolves in its cycle 9, and the 
 is then accepted in cycle R + 22. That term counts once a wait, at the move that frees
 the slot at the base, since the earlier moves of a chain free no slot there.
 
-In the case of the Design Review, case 10 (j = 1), a post waits at most 186 cycles.
-The two scan terms take 67 cycles each when the head is not in the first slot of
-its group (section 14.2), which adds 2 cycles to these figures. Section 15 removes
-the two scans from this bound by the scan redirect on release.
-The longest chain has j = 1,022, with receives in slots 0 to 1,021 and 1,023 and the
-only free slot at 1,022. A free slot behind 1,023 receives is the slot before the
-tail, which a tail step reclaims (j = 0). At j = 1,022 a post waits at most 14,480
-cycles (16.1 us). Apart from the case below, the engine therefore meets the rule of
-section 14.1 in its bounded form, and not in the form in which no post waits while a
-slot is free.
-
-Release 1.2 exceeds W when a slot is freed behind the scan and a second one ahead of
-it before the move is held. The scan then finds the later slot, and the chain starts
-from there. With the head at slot 0 and slots 41 and 864 freed 3 cycles apart, a post
-waited 12,143 cycles against a W of 746 (run B18). The scan redirect of section 15
-holds the move into the first slot at its release.
+The two scan terms would take 67 cycles each when the head is not in the first slot
+of its group (section 14.2). A scan alone gives no bound of this form: a slot freed
+behind the scan is not found by it, and when a second slot ahead of the scan is
+freed before the move is held, the scan finds that one and the chain starts from
+there, so the post waits for a chain of moves below the later slot. The redirect of
+section 15 holds the move into the first slot at its release. The longest chain has
+j = 1,022, with receives in slots 0 to 1,021 and 1,023 and the only free slot at
+1,022. A free slot behind 1,023 receives is the slot before the tail, which a tail
+step reclaims (j = 0). The engine therefore meets the rule of section 14.1 in its
+bounded form, and not in the form in which no post waits while a slot is free.
 
 A header accepted while a post waits for a slot is issued after at most one move for
 itself and one for every header ahead of it in the header queue, because one header
@@ -1789,8 +1779,8 @@ cmd_move and the move's use of cmd_head. The latency of a header while a post wa
 is that of section 10.1.
 
 
-15 Scan Redirect on Release (ECO on Run E6)
-===========================================
+15 Scan Redirect on Release
+===========================
 
 15.1 Change
 -----------
@@ -1799,11 +1789,11 @@ The scan of section 14.2 reads the allocation bitmap one group of 16 slots per
 cycle. A slot that a commit frees behind the group being read is not seen until
 the next scan, so in the workload of the Design Review, case 18, in which one
 long-lived receive stays at the head and each header is followed by a post,
-every post waits for the rest of one scan and the first groups of another
-(section 14.6). The ECO lets the release itself give the move. It changes only
-the compaction unit of the entry (tme_entry_compact), adds no port and leaves
-the slice and the top as they are. It is carried as a patch to the frozen RTL
-and testbench, which make eco-sources applies to a copy.
+every post would wait for the rest of one scan and the first groups of another
+(section 14.6), and a slot freed ahead of the scan in the meantime would start the
+chain from there. The release itself gives the move instead. The redirect lies in
+the compaction unit of the entry (tme_entry_compact), adds no port and leaves the
+slice and the top as they are.
 
 15.2 Rule
 ---------
@@ -1882,7 +1872,7 @@ step or the end of the post's wait takes priority over the redirect (rule 11 of
 section 14.7). The release's slot comes from a register of the verify stage and
 the head from the ring's register, so the new path runs from flops through a
 10-bit subtractor and an 11-bit compare into the unit's state and move
-registers. Its slack must be shown at the layout ECO.
+registers. Its slack is part of the entry's sign-off (section 15.8).
 
 While the head slot is free, the scan goes on reading groups from the head at its
 start, and a find still holds its move, but no release redirects the scan and the
@@ -1972,8 +1962,9 @@ Cycle  Event
 
 A pair takes 32 cycles, 16.0 cycles per request. The bench's rate is the span from
 the first to the last acceptance over the requests less one, which for its 500
-pairs gives (499 x 32 + 29) / 999 = 16.013 cycles per request, against 44.9 in
-run B12. This figure is the ECO's target for cycles_per_request_compaction.
+pairs gives (499 x 32 + 29) / 999 = 16.013 cycles per request, against 44.9 with
+the scan alone (run B12). This figure is the goal for cycles_per_request_compaction
+in the sign-off configurations of the entry and the top.
 It is still a listed miss of the rate of section 10.2, for the reason given in
 section 10.3: every post of this workload needs one move.
 
@@ -1991,8 +1982,9 @@ acceptance of the header whose match brings the number of posted receives below
 taken once that header's release has been made, and each reissue of a header
 issued before the post is taken adds 10 cycles. Matches made later during the wait
 only lower j, because a match inside the run saves a move and a match of a held
-source continues as a chain. The terms for j = 1 are listed below. Only the two
-scans of section 14.6 are replaced, and every other term keeps its figure.
+source continues as a chain. The Interface document and the Integration Notes give
+this bound. The terms for j = 1 are listed below. Only the two scan terms of section
+14.6 are replaced, and every other term keeps its figure.
 
 ==================================================================  ======
 Term                                                                Cycles
@@ -2021,14 +2013,14 @@ For a larger j the freed slot can lie ahead of the scan. A scan that starts in
 the cycle of the release reaches the freed slot's group within floor((j + 15) /
 16) reads after its first, so the second term becomes 3 + floor((j + 15) / 16),
 and each further move costs 14 cycles as before. The longest chain (j = 1,022)
-gives 14,415 cycles, against 14,480 in section 14.6.
+gives 14,415 cycles.
 
 A post taken by a tail step (j = 0) waits for the header that frees the slot
 before the tail (20 cycles), the flag of that slot (1), the headers in flight
 leaving the replay buffer (8) and the ready flop and transfer (4), 33 cycles in
-all. The formula gives 43 at j = 0, where section 14.6 gave 172, and the
-testbench holds these waits to the formula, so the 10 cycles of the move's
-read and issue that a tail step does not spend are left unused.
+all. The formula gives 43 at j = 0, and the testbench holds these waits to the
+formula, so the 10 cycles of the move's read and issue that a tail step does not
+spend are left unused.
 
 The bound of section 10.1 on a header's latency while a post waits is unchanged,
 because a redirected move holds headers exactly as a found one.
@@ -2036,29 +2028,29 @@ because a redirected move holds headers exactly as a found one.
 15.7 Verification
 -----------------
 
-The ECO's sign-off configurations build on the patched copy in build/eco, with
-the limits of the released configurations and the goals listed below. The figures
-measured on the patched copy come from run B17, the bench of both configurations.
+The sign-off configurations of the entry and the top hold the goals listed
+below. The measured figures are those of the entry's sign-off run S82; the
+top's run S85 gives the same.
 
-==========================================  ======  ======  ======
-Figure                                      Goal    B17     E6
-==========================================  ======  ======  ======
-cycles_per_request_compaction               16.013  16.013  44.916
-post_wait_cycles_first_move (j = 1)         58      30      none
-post_wait_cycles_longest_chain (j = 1,022)  14,379  14,379  14,379
-cycles_per_request (job mix)                2.0     1.999   1.999
-cycles_per_request_one_pass                 1.997   1.997   1.997
-latency_cycles                              13      13      13
-compaction_latency_cycles                   none    61      61
-==========================================  ======  ======  ======
+==========================================  ======  ========
+Figure                                      Goal    S82
+==========================================  ======  ========
+cycles_per_request_compaction               16.013  16.013
+post_wait_cycles_first_move (j = 1)         58      30
+post_wait_cycles_longest_chain (j = 1,022)  14,379  14,379
+cycles_per_request (job mix)                2.0     1.999
+cycles_per_request_one_pass                 1.997   1.997
+latency_cycles                              13      13
+compaction_latency_cycles                   none    61
+==========================================  ======  ========
 
-Every goal except the first two is the figure of run E6, which the ECO must not
-make worse. Both configurations pass the lock, design and bench checks in run B17,
-the top's bench with 17 of 17 items and the entry's with 15 of 15. Every wait with
-one receive ahead took 23 to 30 cycles, against the 58 of the plan, because the
-drain of headers in flight, the source's read and the checks overlap in the RTL
-where the plan adds them. The testbench of the patched copy holds every post's
-wait to the W of section 15.6 and adds the cases listed below. The figure
+The first two goals come from the plan of sections 15.5 and 15.6, and the others
+hold the figures of the compaction of section 14 without the redirect (run E6),
+which the redirect must not make worse. Every wait with one receive ahead takes 23
+to 30 cycles, against the 58 of the plan, because the drain of headers in flight,
+the source's read and the checks overlap in the RTL where the plan adds them. The
+testbench holds every post's wait to the W of section 15.6, and its compaction
+and reset_alone runs hold the cases listed below. The figure
 post_wait_cycles_first_move is the longest wait with j = 1 in the first three.
 
 ==============================  ==============================================  ===========
@@ -2125,37 +2117,28 @@ release past the scan's end     the last two or three posts of a full ring      
                                 and j = 1,021)
 ==============================  ==============================================  ===========
 
-Run on the patch without the two fixes of this section (the clear of a release
-in the group being read and the chain on a held source's match), the compaction
-run fails: the post of the read-group case waited 624 cycles against W = 508
-with the receive of slot 40 moved to slot 41, and the post of the held-source
-case waited 4,523 cycles against 4,509 with slot 321 alone. With both fixes
-they wait 472 to 476 and 4,499 cycles. Without the clear alone, the release of
-slot 61 in the cycle of its group's read is left to the next scan, and the post
-waits 929 cycles against W = 901, where the fixed RTL takes 865.
+Each case fails on RTL without the part of the redirect that it holds. Without the
+clear of a release in the group being read, the release of slot 61 in the cycle of
+its group's read is left to the next scan, and the post waits 929 cycles against
+W = 901, where the RTL takes 865. Without the chain on a held source's match, the
+held-source case waits 4,523 cycles against 4,509, where the RTL takes 4,499
+(record of the scan redirect's review). Without the redirect on a release at the
+end of the scan's range, the case past the scan's end waits 14,425 to 14,439
+cycles against W = 14,415, where the RTL takes 14,309 to 14,324 (runs B18 and
+B19). Without the redirect, with the compaction unit of section 14 alone, the case
+of releases either side of the scan waits 8,973 to 13,299 cycles against 156 to
+704, where the RTL takes 127 to 679 (run B23).
 
-Without the redirect on a release at the end of the scan's range, the six points
-of the case past the scan's end wait 14,425 to 14,439 cycles against W = 14,415
-(14,427 against 14,401 at j = 1,021), since the scan leaves the freed slot and the
-move waits for the next scan. Where one late post has issued when the scan starts,
-the freed slot is the last of the range, which a redirect only from beyond the
-range misses (five of the six points). With the rule of section 15.2 every point
-waits 14,309 to 14,324 cycles (runs B18 and B19). On release 1.2 with only the
-bench's changes, the case of releases either side of the scan waits 8,973 to
-13,299 cycles, against 156 to 704 by section 15.6 and 284 to 830 by section 14.6,
-where the patched copy takes 127 to 679.
-
-Coverage and mutants pass on both configurations (run C8). At the top 30 of 30
+Coverage and mutants pass at every level (runs S81, S82 and S85). At the top 30 of 30
 general and 16 of 20 control mutants are caught, with 98.4% of lines and 97.7% of
-branches covered, and at the entry 29 of 30 and 19 of 20, with 98.2% and 97.7%.
+branches covered, at the entry 29 of 30 and 19 of 20, with 98.2% and 97.7%, and at
+the slice 28 of 30 and 20 of 20, with 100% and 100%. The survivors are 99, 100, 105
+and 107 at the top, 12 and 95 at the entry and 4 and 31 at the slice.
 Mutants 93 (no restart in the cycle after a scan ends) and 94 (the scan wraps from
-group 63 to group 8), which the redirect had hidden, are caught again by the
-spread of the waits over one scan period and by the wrap with the slot freed
-before the post. The survivors (99, 100, 105 and 107 at the top, 12 and 95 at the
-entry) lie in logic that the ECO leaves as released. A third draw of the entry's
-mutants (--seed 3, run C9) catches the lost clear of a release and the first
-group searched whole, and still misses the bar with 24 of 30 on survivors outside
-the new logic.
+group 63 to group 8), which the redirect hides from the other cases, are caught by
+the spread of the waits over one scan period and by the wrap with the slot freed
+before the post. A third draw of the entry's mutants (--seed 3, run C14) catches
+26 of 30 general and 18 of 20 control mutants.
 
 The pipeline model's redirect configuration (run M8 of the Protocol Models
 document) holds every property of the model at the smallest size at which a commit
@@ -2168,27 +2151,24 @@ does, though its one header key never reaches that case (runs M11 to M13).
 15.8 Layout
 -----------
 
-The change is laid out on the released entry, and the top keeps its layout
-and takes the entry's new views. The new cells are spread so that no 4 um
-bin holds more than 65% of its free area, every net with wiring over a
-placed cell is routed again, and setup is repaired after the rounds of
-repair and reroute by threshold swaps that keep every wire. The ECO's
-incremental global routes keep back 5% of M2's tracks and none above for
-the detailed router, where the base flow keeps 40% and 25%: with the base
-flow's share the kept nets' routes fill the compaction unit's
-neighbourhood, and the patch's nets were routed far round it (runs X0 to
-X2). Layout L43 adds 1,154 cells, removes 419, resizes 609 and keeps the
-placement of every other released cell but 87. The figures below are
-those of its sign-off run S78 and of run E8 for the released entry.
+The entry is laid out from the RTL, with the redirect in it, by the flow of
+section 8 in its frozen outline (run E12, make signoff from a clean checkout).
+The redirect's path from the release's slot and the head through the age
+subtraction and the compares into the unit's state and move registers is timed
+with every other path of the entry. The figures below are those of the entry's
+sign-off run S82, beside those of the entry with the compaction of section
+14 alone (run S51).
 
-========================  ========  ========
-Figure                    E8        L43
-========================  ========  ========
-Setup WNS at SS (ps)      +6.6      +16.0
-Hold WNS at FF (ps)       +11.9     +13.0
-Pins over the slew limit  none      none
-Cell area (um2)           3,864.0   3,954.9
-Routed utilization        65.7%     67.3%
-========================  ========  ========
+===========================  ========  ==========
+Figure                       S51       S82
+===========================  ========  ==========
+Setup WNS at SS (ps)         +6.6      +14.3
+Hold WNS at FF (ps)          +11.9     +10.3
+Pins over the slew limit     none      none
+Synthesized cells            19,020    19,395
+Cell area (um2)              3,864.0   3,914.7
+Power, workload at TT (mW)   19.9      20.0
+===========================  ========  ==========
 
-The entry with the ECO says SIGNOFF PASS (run S78).
+The entry says SIGNOFF PASS with the release bars (run S82), and so does the
+top with its views (run S85).

@@ -2,6 +2,10 @@
 # eco/eco.mk
 # Patched copy of the sources for the scan redirect ECO
 # ============================================================================
+# The ECO laid the scan redirect out on release 1.2's entry. Its files run at
+# commit 39eebdf, where the Makefile includes this file and the three
+# configurations of eco/signoff/ lie in signoff/. The tree's rtl/ now holds
+# the redirect, and neither the build nor CI reads this folder.
 
 ECO_BUILD   := build/eco
 ECO_PATCH   := eco/scan_redirect.patch

@@ -1,6 +1,7 @@
 # ============================================================================
 # tme_entry_eco.toml
 # Sign-off configuration of the entry with the scan redirect ECO
+# Runs at commit 39eebdf from signoff/ (eco/eco.mk); no build or CI step reads it.
 # ============================================================================
 
 include = ["signoff/tme_entry.limits.toml", "signoff/tme_entry_eco.frozen.toml"]
