@@ -24,7 +24,14 @@ SIGNOFF PASS at every level, `make handoff` wrote every view and read it back
 at 0.0 ps from sign-off (run H10), and every own check passes (run K19) but
 the entry's floorplan check, on its placed utilization of 59.0% (Known
 weaknesses). The run took 4 h 19 min on 15 cores (02:04 to 06:23, with the
-restart at 03:24). The figures of this README come from E12; the commits
+restart at 03:24). Run E13, `make signoff` from a clean checkout of commit
+c8170eb, ran once without a restart (3 h 7 min) and built the same design:
+its recorded runs S87 to S89 wrote `runs/signoff.csv` again unchanged, its
+own checks (K20) and hand-off (H12) gave E12's results, and the same one step
+failed. Its release runs S90 to S92 were run by hand beside it with the
+command that `SIGNOFF_RELEASE=1` runs
+([runs/2026-12-30-entry-utilization.rst](runs/2026-12-30-entry-utilization.rst)).
+The figures of this README come from E12, and E13 repeats them; the commits
 after f6c2f13 change only documents and records. No release tag was made,
 since one own check fails.
 
@@ -88,7 +95,8 @@ commit 1a09836) was not signed off: its top missed the rate goal.
 ## Status
 
 The figures below are those of run E12 and its sign-off runs S81 to
-S85, own checks K19 and hand-off H10, from commit f6c2f13.
+S85, own checks K19 and hand-off H10, from commit f6c2f13. Run E13 (S87 to
+S92, K20, H12, commit c8170eb) gave the same figures.
 
 - `tme_slice`: **SIGNOFF PASS** (runs S81, S83): setup +2.3 ps at SS, hold
   +10.8 ps at FF, port-register skew 52.9 ps (limit 55.6), IR drop 0.65%,
@@ -114,6 +122,8 @@ S85, own checks K19 and hand-off H10, from commit f6c2f13.
 The run records are
 [runs/2026-12-30-redirect-in-rtl.rst](runs/2026-12-30-redirect-in-rtl.rst)
 (B23, E12, S81 to S85, K19, H10, H11),
+[runs/2026-12-30-entry-utilization.rst](runs/2026-12-30-entry-utilization.rst)
+(P5 to P9, the views by corner V1, and E13 with S87 to S92, K20, H12),
 [runs/2026-12-29-eco-route-reserve.rst](runs/2026-12-29-eco-route-reserve.rst)
 (the ECO's layout L43 and its sign-off S78 and S79),
 [runs/2026-12-28-scan-range.rst](runs/2026-12-28-scan-range.rst) (B18, B19),
@@ -133,7 +143,14 @@ Known weaknesses. Only the first misses a target that the project holds itself t
   and the locked die area holds it; slot compaction and the redirect added
   cells after the freeze (the redirect 375 synthesized cells and 69.6 um2 of
   placed cell area). The entry routes with no violation and meets every
-  limit in that outline (run S82). No change to reduce its area was tried.
+  limit in that outline (run S82). Probes of the placement (runs P5 to P9)
+  found one place where the flow spends area that a net does not need: the
+  scan-enable tree is 357 buffers of BUFx6f to BUFx12f, 86.8 um2, and a tree
+  of BUFx2 to BUFx4 (31.7 um2) meets the slew and capacitance limits. That
+  would take the entry to about 58.1%, still outside the band, and with no
+  buffer at all it would stand at 57.6%; the rest is the RTL's growth. The
+  smaller tree is not in the flow, since it changes the entry's layout and
+  its sign-off, and no synthesis for area was tried.
 - Case 24 of the compaction run, in which every post needs a move, runs at
   16.013 cycles per request, a listed miss of the rate (Specification,
   section 10.3).
@@ -213,7 +230,7 @@ kit under `$FLOW_HOME/platforms/asap7`. `make model` needs the Debian package
 | `make place` | Synthesis, floorplan, power grid and placement of every level |
 | `make finish-LEVEL`, `make views` | Scan, clock tree, routing, ECO, the last repair on its own extraction (fix), at the top the repair on flat timing (`make flat-eco-tme_top`), final database, GDS and timing views of one level or of all |
 | `make bumps` | The top's bump feed points for the `[power]` table of `signoff/tme_top.toml`, from its power grid |
-| `make signoff` | Every level from a clean checkout to GDS (the partitions side by side), the floorplan check of each placed level, `signoff run` on each level (the partitions while the top is built), the own checks beside the top's sign-off, then `make handoff`; `SIGNOFF_RELEASE=1` adds the release bars, which need the locked limits beside the checkout. Run E12 went through the whole of it in 4 h 19 min (02:04 to 06:23, with the restart at 03:24) on 15 cores |
+| `make signoff` | Every level from a clean checkout to GDS (the partitions side by side), the floorplan check of each placed level, `signoff run` on each level (the partitions while the top is built), the own checks beside the top's sign-off, then `make handoff`; `SIGNOFF_RELEASE=1` adds the release bars, which need the locked limits beside the checkout. Run E12 went through the whole of it in 4 h 19 min (02:04 to 06:23, with the restart at 03:24) on 15 cores, and run E13, without `SIGNOFF_RELEASE` and not restarted, in 3 h 7 min |
 | `make handoff` | GDS, abstract LEF, netlist, and Liberty, SPEF and stand-alone SDC for each corner and mode of every level under `build/handoff`, read back and timed against sign-off (`make handoff-fault` shows the read-back failing on broken views) |
 | `make pins` | `doc/pins.rst`, the pin assignment of every level, from the final layouts |
 | `make check-four-state`, `make check-passthrough` | Own checks of reset values and of the two pass-through stations |
